@@ -1,0 +1,361 @@
+Huila-TM specification
+======================
+
+Huila-TM is the egress traffic manager of one group of four 100GbE ports.
+It sits between the packet buffer (north) and the four egress pipelines
+(south) and schedules flow tags only. Packets stay in the packet buffer.
+Every arrival is metered by a per-flow single-rate three-color policer and
+checked by per-class WRED, and the block answers with a verdict. Admitted
+packets make their flow backlogged, and each backlogged flow has one entry in
+its port's queue, ordered by a self-clocked fair queueing finish tag. The block
+is built in ASAP7 for a core clock of 850 MHz (1.176 ns) at the slow corner.
+
+This document is the reference for the RTL, the testbench and the layout.
+The partitions are described in :doc:`queue`, :doc:`flow` and :doc:`top`, the
+ports and registers in :doc:`interface`, the floorplan in :doc:`floorplan`
+and the test logic in :doc:`test`.
+
+Levels and instances
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances at the top
+     - contents
+     - SRAMs
+   * - ``tm_queue``
+     - ``u_queue0`` to ``u_queue3``, west to east in port order
+     - sorter, heap, look-up interface, departure FIFO of one port
+     - two ``fakeregfile_64x64``, three ``fakeregfile_128x64``
+   * - ``tm_flow``
+     - ``u_flow``, in the centre
+     - arrival path (policer, shaper, WRED), schedule side (banks,
+       in-flight table, tags, virtual times), configuration tables
+     - sixteen ``fakeregfile_128x64``
+   * - ``huila_tm``
+     - top
+     - pin registers, tag steering, APB slave and register block, BIST
+       controller, reset synchronizers
+     - none
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func`` and ``bist``
+     - period in ``shift``
+     - use
+   * - ``clk``
+     - 1.176 ns
+     - 10 ns
+     - every register of the core domain, both SRAM clocks
+   * - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - APB slave only, asynchronous to ``clk``
+
+``rst_n`` and ``apb_rst_n`` are asserted low. Each is asserted
+asynchronously and released synchronously by a two-flop reset synchronizer
+in the top, which ``test_mode`` bypasses. Every other register uses a
+synchronous reset, because the scan flops of the library have no reset pin.
+The top registers the synchronized core reset once more before it reaches
+the partitions, so a partition sees ``rst_n`` as a synchronous input with the
+same latency in all five places.
+
+Partition boundaries
+--------------------
+
+Every partition registers each of its inputs and drives each output from a
+register. The top adds exactly one register stage on every path between the
+flow partition and a queue partition, whatever the distance, so all four
+queue partitions see the same latencies and one set of port budgets serves
+them. Transfers between partitions use valid signals and credits. The
+receiver owns a buffer of a stated depth, the sender starts with that many
+credits after reset or flush, spends one per valid cycle and gets one back for
+each credit pulse. No ready signal crosses a partition boundary.
+
+Queue partition ports
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, synchronous reset (asserted low)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3
+     - the partition's three scan chains (tied low in the RTL)
+   * - ``bist_cmd``
+     - in
+     - 15
+     - registered BIST command, see `Memory BIST command`_
+   * - ``bist_fail``
+     - out
+     - 5
+     - sticky fail bits, heap levels 7, 8, 9, 10 (lower), 10 (upper)
+   * - ``hold``
+     - in
+     - 1
+     - start no new dequeue, while look-ups in flight complete
+   * - ``flush``
+     - in
+     - 1
+     - one-cycle pulse: discard all scheduling state and clear the SRAMs
+   * - ``clearing``
+     - out
+     - 1
+     - SRAM clear after reset or flush is running
+   * - ``idle``
+     - out
+     - 1
+     - no look-up outstanding and the departure FIFO empty
+   * - ``enq_valid``, ``enq_flow``, ``enq_tag``
+     - in
+     - 1, 10, 18
+     - enqueue of one flow with its finish tag
+   * - ``enq_credit``
+     - out
+     - 1
+     - one pulse for each enqueue slot freed (8 slots)
+   * - ``lku_valid``, ``lku_flow``, ``lku_tag``
+     - out
+     - 1, 10, 18
+     - look-up of a dequeued flow, with its tag
+   * - ``lku_credit``
+     - in
+     - 1
+     - one pulse for each look-up slot freed in the flow partition
+   * - ``lkr_valid``, ``lkr_flow``, ``lkr_length``
+     - in
+     - 1, 10, 16
+     - look-up result in look-up order: the flow and its head length
+   * - ``dep_valid``, ``dep_ready``, ``dep_flow``, ``dep_length``
+     - out, in, out, out
+     - 1, 1, 10, 16
+     - departure port, wired straight to ``dep<p>_*`` of the top
+
+Flow partition ports
+~~~~~~~~~~~~~~~~~~~~
+
+Per-port buses are flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - as for the queue partition
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3
+     - the partition's three scan chains (tied low in the RTL)
+   * - ``bist_cmd``
+     - in
+     - 15
+     - registered BIST command
+   * - ``bist_fail``
+     - out
+     - 16
+     - sticky fail bits, metering banks 0 to 7 in bits 7:0, schedule banks
+       0 to 7 in bits 15:8
+   * - ``hold``
+     - in
+     - 1
+     - accept no arrival (BIST drain); returns are still taken
+   * - ``flush``
+     - in
+     - 1
+     - one-cycle pulse: discard all state but the configuration tables and
+       clear the SRAMs
+   * - ``clearing``, ``idle``
+     - out
+     - 1
+     - SRAM clear running; nothing in the arrival pipeline, no admit pending
+       and the in-flight table empty
+   * - ``arr_valid``, ``arr_data``
+     - in
+     - 1, 32
+     - arrival from the top's pin register
+   * - ``arr_accept``
+     - out
+     - 1
+     - the partition takes arrivals; the top may still send four after it
+       falls
+   * - ``vrd_valid``, ``vrd_flow``, ``vrd_drop``, ``vrd_color``
+     - out
+     - 1, 10, 1, 2
+     - verdict, in arrival order
+   * - ``enq_valid``, ``enq_flow``, ``enq_tag``
+     - out
+     - 4, 40, 72
+     - enqueues to the four queues
+   * - ``enq_credit``
+     - in
+     - 4
+     - enqueue credits from the queues
+   * - ``lku_valid``, ``lku_flow``, ``lku_tag``
+     - in
+     - 4, 40, 72
+     - look-ups from the queues
+   * - ``lku_credit``
+     - out
+     - 4
+     - look-up credits (4 slots a port)
+   * - ``lkr_valid``, ``lkr_flow``, ``lkr_length``
+     - out
+     - 4, 40, 64
+     - look-up results
+   * - ``ret_valid``, ``ret_flow``, ``ret_length``
+     - in
+     - 4, 40, 64
+     - head-length returns from the top's south registers
+   * - ``ret_credit``
+     - out
+     - 4
+     - return credits (4 slots a port)
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 16, 32
+     - register access from the top, held until ``cfg_done``
+   * - ``cfg_done``, ``cfg_error``, ``cfg_rdata``
+     - out
+     - 1, 1, 32
+     - one-cycle completion, with an error for an unmapped address
+
+SRAM wrapper
+------------
+
+Every macro is instantiated through ``tm_sram`` (parameter ``WORDS``, 64 or
+128). It holds the macro's input registers, the read data register beside the
+macro, the test bypass and the BIST logic. A read requested in cycle t (``ren``
+and ``raddr`` presented to the wrapper) is captured by the input register at
+the end of t, by the macro at the end of t+1, and by the read data register at
+the end of t+2, so ``rdata`` is valid in cycle t+3. A write presented in cycle t
+changes the macro at the end of t+1. A read presented in cycle t+1 or later
+returns the new word. A read presented in the same cycle as a write of the
+same address returns an undefined word, and the users forward instead. Only
+the bits set in ``wmask`` are written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``, ``test_mode``
+     - in
+     - 1
+     - both macro clocks are ``clk``
+   * - ``ren``, ``raddr``
+     - in
+     - 1, 7
+     - read request (bit 6 unused at 64 words)
+   * - ``wen``, ``waddr``, ``wdata``, ``wmask``
+     - in
+     - 1, 7, 64, 64
+     - write request
+   * - ``rdata``
+     - out
+     - 64
+     - registered read data, three cycles after the request
+   * - ``bist_cmd``
+     - in
+     - 15
+     - BIST command
+   * - ``bist_fail``
+     - out
+     - 1
+     - sticky compare failure
+
+Under ``test_mode`` the read data register takes the write data register's
+content instead of the macro's output, so the logic on both sides of every
+macro is tested by scan. The behavioural models ``fakeregfile_64x64`` and
+``fakeregfile_128x64`` carry the LEF's pin names and are used only in
+simulation.
+
+Memory BIST command
+-------------------
+
+The BIST controller in the top drives ``bist_cmd`` to all partitions through
+registers. A wrapper that sees ``en`` ignores its functional requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 0
+     - ``en``
+     - BIST owns the macro ports
+   * - 1
+     - ``wen``
+     - write the background word at ``addr``
+   * - 2
+     - ``ren``
+     - read ``addr``
+   * - 3
+     - ``check``
+     - compare this read with the background word
+   * - 4
+     - ``clear``
+     - clear the sticky fail bit
+   * - 5
+     - ``invert``
+     - invert the background word
+   * - 7:6
+     - ``background``
+     - 0 solid, 1 checkerboard (bit i is i[0] xor addr[0]), 2 column
+       stripes (i[0]), 3 row stripes (addr[0])
+   * - 14:8
+     - ``addr``
+     - word address; 64-word wrappers skip addresses with bit 6 set
+
+Each wrapper delays ``check``, ``addr`` and the background fields by the read
+latency and compares the macro's read data with the expected word, so the
+controller needs no knowledge of where a macro sits.
+
+Scan chains at the top
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - top ports
+     - chains
+   * - ``scan_in[3p+2:3p]``, ``scan_out[3p+2:3p]``
+     - the three chains of ``u_queue<p>``
+   * - ``scan_in[14:12]``, ``scan_out[14:12]``
+     - the three chains of ``u_flow``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - the top's own chain, ending with its APB-domain flops behind a
+       lockup latch
+
+Register budgets
+----------------
+
+Each chain holds at most 1,600 flops, so the queue and flow partitions are
+designed to at most 4,600 flops each and the top to at most 1,500, which leaves
+room for flops that timing repair may clone.
