@@ -247,7 +247,9 @@ SRAM wrapper
 ------------
 
 Every macro is instantiated through ``tm_sram`` (parameter ``WORDS``, 64 or
-128). It holds the macro's input registers, the read data register beside the
+128, and ``MASK_GROUP``, the number of adjacent data bits that share one mask
+register, 1 by default). The macro instance is ``g_words64.u_macro`` or
+``g_words128.u_macro`` inside the wrapper. It holds the macro's input registers, the read data register beside the
 macro, the test bypass and the BIST logic. A read requested in cycle t (``ren``
 and ``raddr`` presented to the wrapper) is captured by the input register at
 the end of t, by the macro at the end of t+1, and by the read data register at
@@ -255,7 +257,8 @@ the end of t+2, so ``rdata`` is valid in cycle t+3. A write presented in cycle t
 changes the macro at the end of t+1. A read presented in cycle t+1 or later
 returns the new word. A read presented in the same cycle as a write of the
 same address returns an undefined word, and the users forward instead. Only
-the bits set in ``wmask`` are written.
+the bits set in ``wmask`` are written, and the bits of one mask group must
+agree.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +355,16 @@ Scan chains at the top
    * - ``scan_in[15]``, ``scan_out[15]``
      - the top's own chain, ending with its APB-domain flops behind a
        lockup latch
+
+Partition control timing
+------------------------
+
+The BIST controller and the register block rely on three properties of the
+partitions. ``idle`` falls within 5 cycles of any work that started before
+``hold`` arrived. ``clearing`` rises within 14 cycles of ``flush`` or of the
+release of ``rst_n``, and stays high until the clear ends (holding it high
+through reset meets this). A partition adds at most 19 register stages in
+all to ``bist_cmd`` and ``bist_fail``.
 
 Register budgets
 ----------------
