@@ -1,0 +1,181 @@
+module tm_flow_meter_bucket (
+  input  logic        chain,
+  input  logic [14:0] chain_committed,
+  input  logic [14:0] chain_excess,
+  input  logic [13:0] chain_shaper,
+  input  logic [14:0] base_committed,
+  input  logic [14:0] base_excess,
+  input  logic [13:0] base_shaper,
+
+  // sums prepared in cycle 5
+  input  logic [19:0] refill,
+  input  logic [19:0] refill_over_committed,
+  input  logic [19:0] refill_less_charge,
+  input  logic [19:0] refill_over_both,
+  input  logic [19:0] refill_over_committed_less_charge,
+  input  logic [21:0] shaper_refill,
+  input  logic [21:0] shaper_refill_over,
+  input  logic [21:0] shaper_refill_less_length,
+
+  input  logic [14:0] committed_burst,
+  input  logic [14:0] excess_burst,
+  input  logic [13:0] shaper_burst,
+  input  logic [14:0] charge,
+  input  logic [15:0] length,
+  input  logic        arrival,
+  input  logic        settings,
+  input  logic        drop_green,
+  input  logic        drop_yellow,
+
+  output logic [14:0] committed,
+  output logic [14:0] excess,
+  output logic [13:0] shaper,
+  output logic [13:0] shaper_refilled,
+  output logic [1:0]  color,
+  output logic        passed
+);
+
+  // newest buckets
+  logic [14:0] committed_in;
+  logic [14:0] excess_in;
+  logic [13:0] shaper_in;
+
+  assign committed_in = chain ? chain_committed : base_committed;
+  assign excess_in = chain ? chain_excess : base_excess;
+  assign shaper_in = chain ? chain_shaper : base_shaper;
+
+  // policer sums, some used for their sign only
+  // verilator lint_off UNUSEDSIGNAL
+  logic [19:0] committed_wide;
+  logic [19:0] excess_wide;
+  logic [19:0] sum_refilled;
+  logic [19:0] sum_full;
+  logic [19:0] sum_green;
+  logic [19:0] sum_overflow;
+  logic [19:0] sum_excess_full;
+  logic [19:0] sum_yellow;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign committed_wide = {5'd0, committed_in};
+  assign excess_wide = {5'd0, excess_in};
+  assign sum_refilled = committed_wide + refill;
+  assign sum_full = committed_wide + refill_over_committed;
+  assign sum_green = committed_wide + refill_less_charge;
+  assign sum_overflow = excess_wide + committed_wide + refill_over_committed + 20'd1;
+  assign sum_excess_full = excess_wide + committed_wide + refill_over_both;
+  assign sum_yellow = excess_wide + committed_wide + refill_over_committed_less_charge;
+
+  // differences without the refill
+  // verilator lint_off UNUSEDSIGNAL
+  logic [15:0] excess_over_burst;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [15:0] excess_less_charge;
+  logic [15:0] committed_burst_less_charge;
+  logic [15:0] excess_burst_less_charge;
+
+  assign excess_over_burst = {1'b0, excess_in} - {1'b0, excess_burst} - 16'd1;
+  assign excess_less_charge = {1'b0, excess_in} - {1'b0, charge};
+  assign committed_burst_less_charge = {1'b0, committed_burst} - {1'b0, charge};
+  assign excess_burst_less_charge = {1'b0, excess_burst} - {1'b0, charge};
+
+  // clamp cases and color
+  logic committed_full;
+  logic excess_full;
+  logic green;
+  logic yellow_fits;
+  logic yellow;
+
+  assign committed_full = !sum_full[19];
+  assign excess_full = committed_full ? !sum_excess_full[19] : !excess_over_burst[15];
+  assign green = committed_full ? !committed_burst_less_charge[15] : !sum_green[19];
+
+  always_comb begin
+    if (excess_full) begin
+      yellow_fits = !excess_burst_less_charge[15];
+    end else if (committed_full) begin
+      yellow_fits = !sum_yellow[19];
+    end else begin
+      yellow_fits = !excess_less_charge[15];
+    end
+  end
+
+  assign yellow = !green && yellow_fits;
+
+  // policer results
+  logic [14:0] committed_refilled;
+  logic [14:0] committed_charged;
+  logic [14:0] excess_refilled;
+  logic [14:0] excess_charged;
+
+  assign committed_refilled = committed_full ? committed_burst : sum_refilled[14:0];
+  assign committed_charged = committed_full ? committed_burst_less_charge[14:0] : sum_green[14:0];
+
+  always_comb begin
+    if (excess_full) begin
+      excess_refilled = excess_burst;
+      excess_charged = excess_burst_less_charge[14:0];
+    end else if (committed_full) begin
+      excess_refilled = sum_overflow[14:0];
+      excess_charged = sum_yellow[14:0];
+    end else begin
+      excess_refilled = excess_in;
+      excess_charged = excess_less_charge[14:0];
+    end
+  end
+
+  // shaper sums
+  // verilator lint_off UNUSEDSIGNAL
+  logic [21:0] shaper_wide;
+  logic [21:0] shaper_sum;
+  logic [21:0] shaper_sum_full;
+  logic [21:0] shaper_sum_fits;
+  logic [16:0] shaper_burst_less_length;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        shaper_full;
+  logic        shaper_fits;
+  logic [13:0] shaper_charged;
+
+  assign shaper_wide = {8'd0, shaper_in};
+  assign shaper_sum = shaper_wide + shaper_refill;
+  assign shaper_sum_full = shaper_wide + shaper_refill_over;
+  assign shaper_sum_fits = shaper_wide + shaper_refill_less_length;
+  assign shaper_burst_less_length = {3'd0, shaper_burst} - {1'b0, length};
+
+  assign shaper_full = !shaper_sum_full[21];
+  assign shaper_fits = shaper_full ? !shaper_burst_less_length[16] : !shaper_sum_fits[21];
+  assign shaper_charged = shaper_full ? shaper_burst_less_length[13:0] : shaper_sum_fits[13:0];
+  assign shaper_refilled = shaper_full ? shaper_burst : shaper_sum[13:0];
+
+  // admit
+  assign passed = arrival && (green ? !drop_green : (yellow && !drop_yellow));
+
+  // outputs
+  always_comb begin
+    if (settings) begin
+      committed = committed_burst;
+      excess = excess_burst;
+      shaper = shaper_burst;
+    end else begin
+      committed = green ? committed_charged : committed_refilled;
+      excess = yellow ? excess_charged : excess_refilled;
+      if (!passed) begin
+        shaper = shaper_refilled;
+      end else if (shaper_fits) begin
+        shaper = shaper_charged;
+      end else begin
+        shaper = 14'd0;
+      end
+    end
+  end
+
+  always_comb begin
+    if (green) begin
+      color = 2'd0;
+    end else if (yellow) begin
+      color = 2'd1;
+    end else begin
+      color = 2'd2;
+    end
+  end
+
+endmodule

@@ -1,0 +1,118 @@
+module tm_flow_meter_wred (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              flush,
+
+  input  logic              admit_valid,
+  input  logic [3:0]        admit_class,
+  input  logic              cls_dec_valid,
+  input  logic [3:0]        cls_dec_class,
+  input  logic              cls_inc_valid,
+  input  logic [3:0]        cls_inc_class,
+  input  logic [15:0][2:0]  average_weight,
+
+  input  logic              random_step,
+  output logic [11:0]       random,
+
+  output logic [15:0][11:0] class_depth,
+  output logic [15:0][11:0] class_average
+);
+
+  localparam logic [15:0] SEED = 16'hACE1;
+
+  // class depths
+  logic [15:0][11:0] depth_q;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 16; c++) begin
+      logic [1:0]  up;
+      logic        down;
+      logic [13:0] next;
+      up = 2'(admit_valid && admit_class == 4'(c)) + 2'(cls_inc_valid && cls_inc_class == 4'(c));
+      down = cls_dec_valid && cls_dec_class == 4'(c);
+      next = {2'd0, depth_q[c]} + {12'd0, up} - {13'd0, down};
+      if (!rst_n || flush) begin
+        depth_q[c] <= '0;
+      end else if (next[13]) begin
+        depth_q[c] <= '0;
+      end else if (next[12]) begin
+        depth_q[c] <= 12'hFFF;
+      end else begin
+        depth_q[c] <= next[11:0];
+      end
+    end
+  end
+
+  // average rotation
+  logic [15:0][11:0] average_q;
+  logic [3:0]  rotation_q;
+  logic        sample_valid_q;
+  logic [3:0]  sample_class_q;
+  logic [11:0] sample_depth_q;
+  logic [11:0] sample_average_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      rotation_q <= '0;
+      sample_valid_q <= 1'b0;
+    end else begin
+      rotation_q <= rotation_q + 4'd1;
+      sample_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_class_q <= rotation_q;
+    sample_depth_q <= depth_q[rotation_q];
+    sample_average_q <= average_q[rotation_q];
+  end
+
+  // average step
+  logic [12:0]       difference;
+  logic [11:0]       magnitude;
+  logic [11:0]       step;
+  logic [11:0]       average_next;
+
+  assign difference = {1'b0, sample_depth_q} - {1'b0, sample_average_q};
+  assign magnitude = difference[12] ? 12'(-difference) : difference[11:0];
+  assign step = magnitude >> average_weight[sample_class_q];
+
+  always_comb begin
+    if (difference == 13'd0) begin
+      average_next = sample_average_q;
+    end else if (difference[12]) begin
+      average_next = sample_average_q - ((step == 12'd0) ? 12'd1 : step);
+    end else begin
+      average_next = sample_average_q + ((step == 12'd0) ? 12'd1 : step);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 16; c++) begin
+      if (!rst_n || flush) begin
+        average_q[c] <= '0;
+      end else if (sample_valid_q && sample_class_q == 4'(c)) begin
+        average_q[c] <= average_next;
+      end
+    end
+  end
+
+  // random number, one step per arrival
+  logic [15:0] random_q;
+  logic        feedback;
+
+  assign feedback = random_q[0] ^ random_q[2] ^ random_q[3] ^ random_q[5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      random_q <= SEED;
+    end else if (random_step) begin
+      random_q <= {feedback, random_q[15:1]};
+    end
+  end
+
+  assign random = random_q[11:0];
+  assign class_depth = depth_q;
+  assign class_average = average_q;
+
+endmodule
