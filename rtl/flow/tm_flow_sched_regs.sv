@@ -1,0 +1,155 @@
+module tm_flow_sched_regs
+  import tm_flow_sched_pkg::*;
+#(
+  parameter int ENTRIES = 16,
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1)
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    scfg_valid,
+  input  logic                    scfg_write,
+  input  logic [10:0]             scfg_addr,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0]             scfg_wdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic                    scfg_done,
+  output logic                    scfg_error,
+  output logic [31:0]             scfg_rdata,
+
+  input  logic [3:0][17:0]        vtime,
+  input  logic [15:0]             stray,
+  input  logic [15:0]             mismatch,
+  input  logic [COUNT_BITS-1:0]   table_used,
+  input  logic [10:0]             owed_count,
+  input  logic [ENTRIES-1:0]      entry_valid,
+  input  logic [ENTRIES-1:0][9:0] entry_flow,
+
+  // window read through a free read port
+  output logic                    window_valid,
+  output logic [9:0]              window_flow,
+  input  logic                    window_grant,
+  input  logic [7:0][63:0]        bank_rdata,
+
+  output logic                    busy
+);
+
+  localparam logic [10:0] STRAY = 11'h010;
+  localparam logic [10:0] MISMATCH = 11'h014;
+  localparam logic [10:0] OCCUPANCY = 11'h018;
+  localparam logic [10:0] WORD_SELECT = 11'h020;
+  localparam logic [10:0] WORD_LOW = 11'h024;
+  localparam logic [10:0] WORD_HIGH = 11'h028;
+  localparam logic [10:0] WORD_STATE = 11'h02C;
+
+  logic        done_q;
+  logic        error_q;
+  logic [31:0] rdata_q;
+  logic [9:0]  select_q;
+  logic        window_q;
+  logic        high_q;
+  logic [3:1]  wait_q;
+  logic        accept;
+  logic        window_access;
+
+  assign accept = scfg_valid && !done_q && !window_q && wait_q == 3'b000;
+  assign window_access = !scfg_write && (scfg_addr == WORD_LOW || scfg_addr == WORD_HIGH);
+
+  // decode of the accesses that complete in the next cycle
+  logic        in_flight;
+  logic [31:0] value;
+  logic        error;
+
+  always_comb begin
+    in_flight = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (entry_valid[i] && entry_flow[i] == select_q) begin
+        in_flight = 1'b1;
+      end
+    end
+
+    value = 32'd0;
+    error = 1'b0;
+    case (scfg_addr)
+      11'h000, 11'h004, 11'h008, 11'h00C: begin
+        value = {14'd0, vtime[scfg_addr[3:2]]};
+        error = scfg_write;
+      end
+      STRAY: begin
+        value = {16'd0, stray};
+        error = scfg_write;
+      end
+      MISMATCH: begin
+        value = {16'd0, mismatch};
+        error = scfg_write;
+      end
+      OCCUPANCY: begin
+        value = {5'd0, owed_count, 11'd0, 5'(table_used)};
+        error = scfg_write;
+      end
+      WORD_SELECT: begin
+        value = {22'd0, select_q};
+      end
+      WORD_LOW, WORD_HIGH: begin
+        error = scfg_write;
+      end
+      WORD_STATE: begin
+        value = {31'd0, in_flight};
+        error = scfg_write;
+      end
+      default: begin
+        error = 1'b1;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_q <= '0;
+    end else if (accept && scfg_write && scfg_addr == WORD_SELECT) begin
+      select_q <= scfg_wdata[9:0];
+    end
+  end
+
+  // an access in progress completes across a flush
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+      window_q <= 1'b0;
+      wait_q <= '0;
+    end else begin
+      done_q <= (accept && !window_access) || wait_q[3];
+      if (accept && window_access) begin
+        window_q <= 1'b1;
+      end else if (window_grant) begin
+        window_q <= 1'b0;
+      end
+      wait_q <= {wait_q[2:1], window_grant};
+    end
+  end
+
+  logic [63:0] word;
+
+  assign word = bank_rdata[bank_of(select_q)];
+
+  always_ff @(posedge clk) begin
+    if (accept && !window_access) begin
+      error_q <= error;
+      rdata_q <= error ? 32'd0 : value;
+    end else if (wait_q[3]) begin
+      error_q <= 1'b0;
+      rdata_q <= high_q ? word[63:32] : word[31:0];
+    end
+    if (accept) begin
+      high_q <= scfg_addr == WORD_HIGH;
+    end
+  end
+
+  assign window_valid = window_q;
+  assign window_flow = select_q;
+  assign scfg_done = done_q;
+  assign scfg_error = error_q;
+  assign scfg_rdata = rdata_q;
+  assign busy = scfg_valid || window_q || wait_q != 3'b000 || done_q;
+
+endmodule
