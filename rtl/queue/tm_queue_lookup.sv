@@ -1,0 +1,128 @@
+module tm_queue_lookup #(
+  parameter int DEPTH = 8,
+  parameter int CREDITS = 4
+) (
+  input  logic        clk,
+  input  logic        restart,
+  input  logic        clearing,
+  input  logic        hold,
+  input  logic        dequeue,
+  input  logic [27:0] dequeue_entry,
+  output logic        dequeue_ok,
+  output logic        lku_valid,
+  output logic [9:0]  lku_flow,
+  output logic [17:0] lku_tag,
+  input  logic        lku_credit,
+  input  logic        lkr_valid,
+  input  logic [9:0]  lkr_flow,
+  input  logic [15:0] lkr_length,
+  output logic        dep_valid,
+  input  logic        dep_ready,
+  output logic [9:0]  dep_flow,
+  output logic [15:0] dep_length,
+  output logic        idle
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
+
+  // look-up output register
+  logic        lku_valid_q;
+  logic [27:0] lku_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      lku_valid_q <= 1'b0;
+    end else begin
+      lku_valid_q <= dequeue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dequeue) begin
+      lku_entry_q <= dequeue_entry;
+    end
+  end
+
+  assign lku_valid = lku_valid_q;
+  assign lku_flow = lku_entry_q[9:0];
+  assign lku_tag = lku_entry_q[27:10];
+
+  // credits, counted as the pulse arrives. Pulses still in flight from before a flush are ignored.
+  logic [CREDIT_BITS-1:0] credits_q;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      credits_q <= CREDIT_BITS'(CREDITS);
+    end else begin
+      credits_q <= credits_q - CREDIT_BITS'(dequeue) + CREDIT_BITS'(lku_credit && !clearing);
+    end
+  end
+
+  // departure fifo, slot 0 drives the departure port
+  logic                  result;
+  logic                  leave;
+  logic                  dep_valid_q;
+  logic [COUNT_BITS-1:0] fill_q;
+  logic [COUNT_BITS-1:0] fill_next;
+  logic [COUNT_BITS-1:0] write_slot;
+  logic [COUNT_BITS-1:0] outstanding_q;
+  logic [COUNT_BITS-1:0] outstanding_next;
+  logic [25:0]           slots [DEPTH];
+
+  assign result = lkr_valid && !clearing;
+  assign leave = dep_valid_q && dep_ready;
+  assign write_slot = fill_q - COUNT_BITS'(leave);
+  assign fill_next = fill_q - COUNT_BITS'(leave) + COUNT_BITS'(result);
+  assign outstanding_next = outstanding_q + COUNT_BITS'(dequeue) - COUNT_BITS'(result);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (result && write_slot == COUNT_BITS'(i)) begin
+        slots[i] <= {lkr_flow, lkr_length};
+      end else if (leave && i + 1 < DEPTH) begin
+        slots[i] <= slots[(i+1)%DEPTH];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      fill_q <= '0;
+      dep_valid_q <= 1'b0;
+      outstanding_q <= '0;
+    end else begin
+      fill_q <= fill_next;
+      dep_valid_q <= fill_next != '0;
+      outstanding_q <= outstanding_next;
+    end
+  end
+
+  assign dep_valid = dep_valid_q;
+  assign dep_flow = slots[0][25:16];
+  assign dep_length = slots[0][15:0];
+
+  // a dequeue needs a credit and a fifo slot for every look-up outstanding
+  assign dequeue_ok = !hold && !clearing && credits_q != '0 && (outstanding_q + fill_q) < COUNT_BITS'(DEPTH);
+
+  // idle
+  logic idle_q;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      idle_q <= 1'b1;
+    end else begin
+      idle_q <= outstanding_next == '0 && fill_next == '0;
+    end
+  end
+
+  assign idle = idle_q;
+
+  always_ff @(posedge clk) begin
+    if (!restart) begin
+      assert (!(result && outstanding_q == '0));
+      assert (!(dequeue && !dequeue_ok));
+    end
+  end
+
+endmodule
