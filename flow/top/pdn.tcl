@@ -1,0 +1,32 @@
+source $::env(FLOW_DIR)/open.tcl
+
+read_db $out/scan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails in the channels rise on M5 straps, which stop at the partitions, to the M8 and M9 mesh
+# over the whole block.
+define_pdn_grid -name core -voltage_domains Core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$m8_pitch / 2 - $strap_width}] -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$m9_pitch / 2 - $strap_width}] -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# the partitions' M5 straps are their supply pins, met by the M8 straps that cross them
+define_pdn_grid -name partitions -voltage_domains Core -macro -cells $partition_masters \
+  -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+add_pdn_connect -grid partitions -layers {M5 M8}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out/pdn.odb

@@ -1,0 +1,47 @@
+set level $::env(LEVEL)
+set margin 60.0
+source flow/platform.tcl
+read_db $::env(ODB)
+foreach lib [concat [cell_libs SS] $macro_libs] {
+  read_liberty $lib
+}
+
+# functional mode at the slow corner, wires estimated from placement
+set ::env(SIGNOFF_MODE) func
+read_sdc constraints/$level.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+proc worst_slack {args} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# worst setup slack into and out of each SRAM
+set failures 0
+set macros [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"]
+foreach macro $macros {
+  set name [get_full_name $macro]
+  set into [worst_slack -to [get_pins $name/*_in*]]
+  set out_of [worst_slack -through [get_pins $name/rdata_out*]]
+  foreach {direction slack} [list into $into "out of" $out_of] {
+    if {$slack eq ""} {
+      puts "FAIL $level: no timed path $direction $name"
+      incr failures
+    } elseif {$slack < $margin} {
+      puts [format "FAIL %s: %.1f ps %s %s" $level $slack $direction $name]
+      incr failures
+    } else {
+      puts [format "%s: %.1f ps %s %s" $level $slack $direction $name]
+    }
+  }
+}
+if {[llength $macros] == 0} {
+  puts "FAIL $level: no SRAM in $::env(ODB)"
+  incr failures
+}
+puts "check_sram_slack $level: [expr {2 * [llength $macros] - $failures}] passed, $failures failed"
+exit [expr {$failures > 0}]

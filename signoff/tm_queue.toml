@@ -1,0 +1,61 @@
+include = "signoff/tm_queue.limits.toml"
+design = "designs/tm_queue.json"
+
+[files]
+synth = "build/tm_queue/synth.v"
+odb = "build/tm_queue/final.odb"
+gds = "build/tm_queue/final.gds"
+
+# one constraint file for all modes, which it tells apart by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/tm_queue.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tm_queue.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tm_queue.sdc"]
+
+# Port budgets of the partition, one set for all four placements. A path to or from one of
+# the top's steering registers has 40% of the period outside, and the departure port, which
+# the top wires straight to its pins, has the specification's south budget.
+[[timing.port]]
+name = "dep_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties the chains off, and the flow swaps in scan flops and stitches them after placement"
