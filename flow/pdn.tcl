@@ -1,0 +1,26 @@
+source $::env(FLOW_DIR)/open.tcl
+
+read_db $out/scan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# rails on M1 and M2, straps on M5, which are also the partition's supply pins
+define_pdn_grid -name core -voltage_domains Core -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# the macros' supply pins are M4 bars, reached from the M5 straps that cross them
+define_pdn_grid -name macros -voltage_domains Core -macro -cells $macro_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out/pdn.odb
