@@ -8,10 +8,11 @@ input buffers on the south edge, the reset synchronizers, the APB slave with
 its register block, and the memory BIST controller. Every register of the top
 except the APB slave runs on ``clk``. The top holds no SRAM.
 
-The top's own logic synthesizes to 1,116 flops, against a budget of 1,500
+The top's own logic synthesizes to 1,124 flops, against a budget of 1,500
 (yosys ``read_slang`` and ``synth`` of ``huila_tm`` with ``tm_queue`` and
-``tm_flow`` as black boxes). Of these, 93 are in the APB domain and 4 are the
-two reset synchronizers.
+``tm_flow`` as black boxes, each unit also synthesized alone for the table).
+Of these, 91 are the APB slave's on ``apb_clk`` and 4 are the two reset
+synchronizers, one on each clock. Every other flop runs on ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +26,9 @@ two reset synchronizers.
    * - tag steering, one for each port
      - ``tm_top_steer``
      - 4 x 87
-   * - head-length input, one for each port
+   * - south pin registers and head-length input, one for each port
      - ``tm_top_south``
-     - 4 x 68
+     - 4 x 70
    * - APB slave (``apb_clk``)
      - ``tm_top_apb``
      - 91
@@ -48,10 +49,13 @@ North channel
 -------------
 
 An arrival is taken at the pins when ``arr_valid`` and ``arr_ready`` are both
-high at a rising edge of ``clk``. The arrival pin register holds it for the
-next cycle (cycle 0) and drives ``arr_valid`` and ``arr_data`` of ``u_flow``.
-``arr_ready`` comes from a register that is high when the flow partition's
-``arr_accept`` was high two cycles earlier and the block is in service.
+high at a rising edge of ``clk``. Cycles of the arrival path are counted from
+that edge (edge n), and cycle k is the clock cycle between edges n + k and
+n + k + 1. The arrival pin register holds the arrival in cycle 0 and drives
+``arr_valid`` and ``arr_data`` of ``u_flow``, and the ``ARRIVALS`` counter
+counts its valid bit rather than the pins. ``arr_ready`` comes from a
+register that is high when the flow partition's ``arr_accept`` was high two
+cycles earlier and the block is in service.
 
 The flow partition may lower ``arr_accept`` with up to four arrivals still to
 come. Because ``arr_accept`` passes one register in the top and ``arr_ready``
@@ -59,33 +63,60 @@ is registered, at most three arrivals reach ``u_flow`` after ``arr_accept``
 falls (those in the cycle of the fall and the two after it). No skid buffer
 is needed for that.
 
-The flow partition registers its verdict in cycle 7, and the verdict pin
-register drives ``vrd_*`` in cycle 8. The verdict therefore leaves the pins
-8 cycles after the edge that accepted the arrival, and a testbench sampling
-at rising edges sees ``vrd_valid`` at the ninth edge after the accepting one.
-The limit is 10 cycles.
+The flow partition works on the arrival in cycles 1 to 7 and drives its
+verdict from a register in cycle 7. The verdict pin register drives ``vrd_*``
+in cycle 8, so a testbench sampling at rising edges sees ``vrd_valid`` at
+edge n + 9, the ninth edge after the accepting one. The bench's latency run
+reports this as ``verdict_cycles 9``. The limit is 10 cycles.
 
 South channel
 -------------
 
-Departures go straight from each queue partition to ``dep<p>_*``, whose
-outputs are registers in the partition. Nothing in the top lies on them.
+Departures come from the departure FIFO of each queue partition, whose output
+registers drive ``dep<p>_flow`` and ``dep<p>_length`` straight. ``dep<p>_valid``
+passes one AND gate in the top with the top's synchronized core reset, so it
+falls as soon as ``rst_n`` is asserted. The queue partition registers its reset
+once more inside and on its own would still offer a departure up to the third
+edge of a core reset. ``dep<p>_ready`` goes to the queue partition without a
+gate and pops the FIFO there, so every transfer at the pins is also a pop in
+the queue. In the first two edges of a core reset the queue may still pop
+a departure that the pins no longer offer. The queue's own reset empties the
+FIFO at the third edge, so that pop changes nothing.
+
+No pin input of the south edge reaches a counter or other logic of the top
+without a register. A flop of each port records every departure taken at the
+pins (``dep<p>_valid`` and ``dep<p>_ready`` both high), and the
+``DEPARTURES`` counter and the owed count below use that flop, one cycle
+after the transfer. Inside the queue partition ``dep<p>_ready`` drives the
+FIFO enables directly, within that partition's own port budget.
 
 Each port's head-length input is a two-entry buffer whose entries are the
-input registers. A return is written when ``hl<p>_valid`` and
-``hl<p>_ready`` are both high. ``hl<p>_ready`` is a register, high when the
-buffer will hold at most one entry at the end of the cycle, so the port takes
-one return every cycle while the flow partition keeps up. The buffer's head
-drives ``ret_valid``, ``ret_flow`` and ``ret_length`` of ``u_flow`` when the
-port has a return credit. The top starts with four credits per port after
-reset and after a BIST flush, spends one for every return sent and gets one
-back for every ``ret_credit`` pulse.
+input registers of ``hl<p>_flow`` and ``hl<p>_length``. A return is taken when
+``hl<p>_valid`` and ``hl<p>_ready`` are both high at an edge. Only a flag
+register, which records each return taken, and the write pointer use that
+handshake. The entry at the write pointer is free whenever ``hl<p>_ready`` is
+high, and it takes the pins in every such cycle, whether or not a return is
+offered. The buffer's count, the owed count and the ``RETURNS`` and
+``STRAY_RETURNS`` counters follow from the flag one cycle later. ``hl<p>_ready`` is a register. Because the count lags the pins by one
+cycle, the ready logic treats every cycle in which ``hl<p>_ready`` was high as
+one in which a return was taken, and raises ``hl<p>_ready`` for the next cycle
+only when that count leaves at least one of the two entries free. A return
+taken at one edge is offered to the flow partition from that edge on, so the
+port still takes one return every cycle while the flow partition keeps up,
+and the flag adds no cycle to the departure loop.
+
+The buffer's head drives ``ret_valid``, ``ret_flow`` and ``ret_length`` of
+``u_flow`` when the port has a return credit. The top starts with four
+credits per port after reset and after a BIST flush, spends one for every
+return sent and gets one back for every ``ret_credit`` pulse.
 
 The top counts for each port the departures whose returns are still owed. A
-return arriving while its port owes none is a stray return. It is still sent
-to the flow partition, which drops it, and it is counted in
-``STRAY_RETURNS``. After a core reset the owed counts are zero, so returns of
-departures made before the reset are counted as strays.
+return taken while its port owes none is a stray return. It is still sent to
+the flow partition, which drops it, and it is counted in ``STRAY_RETURNS``.
+Departures and returns enter the owed count from their registered copies, so
+both arrive one cycle late and a return taken at the edge after its
+departure still settles it. After a core reset the owed counts are zero, so
+returns of departures made before the reset are counted as strays.
 
 Tag steering
 ------------
@@ -141,6 +172,18 @@ reset, payload registers are not.
      - ``u_flow``
      - ``arr_ready`` register
      - 1
+   * - ``dep<p>_valid``, ``dep<p>_flow``, ``dep<p>_length``
+     - ``u_queue<p>``
+     - pins
+     - 0 (``dep<p>_valid`` passes the reset gate)
+   * - ``dep<p>_ready``
+     - pins
+     - ``u_queue<p>``
+     - 0
+   * - ``hl<p>_valid``, ``hl<p>_flow``, ``hl<p>_length``
+     - pins
+     - head-length buffer
+     - 1 (the return flag and the buffer entries)
 
 Partition control
 -----------------
@@ -183,11 +226,13 @@ reset as a synchronous reset. The partitions see ``rst_n`` one cycle after the
 top's core logic. Under ``test_mode`` both synchronizers pass their reset pin
 straight through, so the tester controls the resets during scan.
 
-``arr_ready``, ``vrd_valid``, every ``hl<p>_ready`` and ``apb_pready`` are
-gated by their domain's synchronized reset, so each falls at once when its
-reset is asserted and no port accepts a transfer while the logic behind it is
-in reset. ``dep<p>_valid`` falls at the first edge at which the queue partition
-sees its reset.
+``arr_ready``, ``vrd_valid``, every ``hl<p>_ready``, every ``dep<p>_valid``
+and ``apb_pready`` are gated by their domain's synchronized reset, so each
+falls at once when its reset is asserted and no port accepts or offers a
+transfer while the logic behind it is in reset. A queue partition takes the core
+reset through two more registers (the top's partition reset register and its
+own input register), and the gate on ``dep<p>_valid`` covers that delay (see
+`South channel`_).
 
 A core reset alone does the following.
 
@@ -195,7 +240,9 @@ A core reset alone does the following.
   that were accepted but not yet answered get no verdict. Departures whose
   returns are still owed are answered by stray returns later.
 * ``arr_ready`` and every ``hl<p>_ready`` stay low until the partitions have
-  finished the SRAM clear that follows the reset.
+  finished the SRAM clear that follows the reset. Every ``dep<p>_valid`` falls
+  when ``rst_n`` is asserted and stays low until the queue has a departure
+  looked up after the clear.
 * The register block is closed for the same time. An APB access that starts
   while the APB side sees the core closed completes at once with
   ``apb_pslverr`` high. An access in progress when the core reset arrives
@@ -230,10 +277,37 @@ lowers ``req``. The core then lowers ``ack``, and the APB half waits for that
 before it starts the next access.
 
 A transfer starts in its setup phase and ``apb_pready`` stays low until its
-answer is back. An access to a top register takes 5 ``apb_clk`` cycles from
-the setup phase to the completing edge (6 when it follows another access
-directly). A forwarded access takes that plus the flow partition's time from
-``cfg_valid`` to ``cfg_done``.
+answer is back. ``req`` rises at the edge that ends the setup phase, and the
+core half raises ``ack`` for a top register within five ``clk`` cycles, well
+inside one ``apb_clk`` period. The synchronized ``ack`` sets the
+``apb_pready`` register at the third edge after ``req`` rose, and the transfer
+completes at the fourth. The APB half raises ``req`` for the next access no
+earlier than the third edge after the previous completing edge, because it
+must first see ``ack`` fall. A setup phase that starts sooner waits for that
+edge, as the table shows.
+
+.. list-table:: Access to a top register, ``apb_clk`` at 10 ns, ``clk`` at 1.176 ns
+   :header-rows: 1
+
+   * - idle ``apb_clk`` cycles between the previous completing edge and the
+       setup phase
+     - ``apb_clk`` cycles from the start of the setup phase to the completing
+       edge
+   * - 0 (the access directly follows another)
+     - 7
+   * - 1
+     - 6
+   * - 2 or more, or no previous access
+     - 5
+
+A simulation of ``tm_top_apb`` and ``tm_top_regs`` alone, with reads of
+``ID`` at several phases of ``apb_clk`` against ``clk``, gives these figures
+at every phase. A forwarded access takes that plus the flow partition's time
+from ``cfg_valid`` to ``cfg_done``.
+
+Unlike the north and south pins, the APB inputs feed the slave's handshake
+logic and request registers without a register of their own. Their budget
+of 4 ns on a 10 ns clock leaves ample room for the few cells in between.
 
 Besides ``req`` and ``ack``, the core half synchronizes the APB domain's reset,
 and the APB half synchronizes a core-domain flag that is low from a core reset
@@ -241,7 +315,7 @@ until the partitions have finished their SRAM clear. The flag stays low for at
 least 32 cycles, more than three ``apb_clk`` periods, so the APB side always
 sees it.
 
-The request fields (18 bits of address and direction, 32 of data) must reach
+The request fields (17 bits of address and direction, 32 of data) must reach
 the core's capture registers within one ``clk`` period of ``req``, and the
 answer (33 bits) must reach ``apb_prdata`` and ``apb_pslverr`` within one
 ``apb_clk`` period of ``ack``. The constraints state these as maximum delays
@@ -337,6 +411,11 @@ zero and ignore writes.
      - 0
      - bits 15:0, returns at a port that owed none, saturating
 
+The four event counters all count from pin registers. A write that clears a
+counter takes effect at one edge of ``clk``. Arrivals, departures and returns
+taken at the edge before it are lost to that counter, and those taken from
+that edge on are counted.
+
 .. list-table:: ``STATUS`` fields
    :header-rows: 1
 
@@ -351,7 +430,8 @@ zero and ignore writes.
      - a BIST run is in progress
    * - 2
      - ``DRAINING``
-     - the run waits for the partitions to become idle
+     - the run waits for the owed returns and for the partitions to become
+       idle
    * - 3
      - ``BIST_DONE``
      - a run has ended since the last start
@@ -396,17 +476,24 @@ tables. The top's registers keep their values. A run goes through these steps.
    finish their look-ups and send every departure already looked up. The
    flow partition refuses arrivals but still takes returns, and
    ``hl<p>_ready`` stays high. The controller waits at least 9 cycles and
-   until every partition reports idle and the north and south buffers are
-   empty, so every head-length return owed by the egress is back.
+   until every partition reports idle and no port owes a head-length return,
+   so every return owed by the egress is back.
 #. Every ``hl<p>_ready`` falls. The controller waits at least 9 cycles and
-   until the block is still idle with empty buffers, sending the ``clear``
-   command all the while.
+   until the block is still idle, nothing is owed and the north pin register
+   and the south buffers are empty, sending the ``clear`` command all the
+   while.
 #. The march runs for 5,120 cycles, one command per cycle.
 #. The controller sends empty commands with ``en`` set for 25 cycles and then
    takes the 36 fail bits into ``BIST_FAIL0`` and ``BIST_FAIL1``.
 #. ``flush`` pulses to all partitions and the south credit counters return to
    four. The controller waits at least 17 cycles and until no partition is
    clearing, then releases ``hold``, sets ``BIST_DONE`` and reopens the ports.
+
+Stray returns are taken and counted in step 2 as at any other time. The end of
+the drain depends only on the owed counts and the partitions' ``idle``, and
+neither changes for a stray, so an egress that keeps offering strays cannot
+hold the run. The empty south buffers are required only in step 3, when
+``hl<p>_ready`` is low and no stray can enter them.
 
 The march is March C- at the core clock, over word addresses 0 to 127 for
 each of the four backgrounds of the command (solid, checkerboard, column
@@ -511,8 +598,8 @@ stitches the chains.
    * - ``scan_in[14:12]``, ``scan_out[14:12]``
      - the three chains of ``u_flow``
    * - ``scan_in[15]``, ``scan_out[15]``
-     - the top's own chain of about 1,112 flops, core domain first, then the
-       91 APB-domain flops behind a lockup latch
+     - the top's own chain of 1,120 flops, the core domain's 1,029 first,
+       then the APB slave's 91 behind a lockup latch
 
 The four flops of the reset synchronizers have an asynchronous reset and stay
 out of the chain.

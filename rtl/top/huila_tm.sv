@@ -199,6 +199,7 @@ module huila_tm (
   // queue partitions and their steering
   logic [3:0] departure;
   logic [3:0] south_empty;
+  logic [3:0] south_settled;
   logic [3:0] stray;
   logic [3:0] head_return;
   logic       returns_open;
@@ -214,6 +215,7 @@ module huila_tm (
   logic        queue_lkr_valid [4];
   logic [9:0]  queue_lkr_flow [4];
   logic [15:0] queue_lkr_length [4];
+  logic        queue_dep_valid [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     tm_top_steer u_steer (
@@ -244,25 +246,27 @@ module huila_tm (
     );
 
     tm_top_south u_south (
-      .clk        (clk),
-      .rst_n      (core_rst_n),
-      .flush      (bist_flush),
-      .open       (returns_open),
-      .hl_valid   (hl_valid[p]),
-      .hl_ready   (hl_ready[p]),
-      .hl_flow    (hl_flow[p]),
-      .hl_length  (hl_length[p]),
-      .departure  (departure[p]),
-      .ret_valid  (flow_ret_valid[p]),
-      .ret_flow   (flow_ret_flow[10*p +: 10]),
-      .ret_length (flow_ret_length[16*p +: 16]),
-      .ret_credit (flow_ret_credit[p]),
-      .empty      (south_empty[p]),
-      .stray      (stray[p])
+      .clk             (clk),
+      .rst_n           (core_rst_n),
+      .flush           (bist_flush),
+      .open            (returns_open),
+      .hl_valid        (hl_valid[p]),
+      .hl_ready        (hl_ready[p]),
+      .hl_flow         (hl_flow[p]),
+      .hl_length       (hl_length[p]),
+      .dep_valid       (dep_valid[p]),
+      .dep_ready       (dep_ready[p]),
+      .queue_dep_valid (queue_dep_valid[p]),
+      .ret_valid       (flow_ret_valid[p]),
+      .ret_flow        (flow_ret_flow[10*p +: 10]),
+      .ret_length      (flow_ret_length[16*p +: 16]),
+      .ret_credit      (flow_ret_credit[p]),
+      .empty           (south_empty[p]),
+      .settled         (south_settled[p]),
+      .departure       (departure[p]),
+      .taken           (head_return[p]),
+      .stray           (stray[p])
     );
-
-    assign departure[p] = dep_valid[p] && dep_ready[p];
-    assign head_return[p] = hl_valid[p] && hl_ready[p];
   end
 
   tm_queue u_queue0 (
@@ -289,7 +293,7 @@ module huila_tm (
     .lkr_valid  (queue_lkr_valid[0]),
     .lkr_flow   (queue_lkr_flow[0]),
     .lkr_length (queue_lkr_length[0]),
-    .dep_valid  (dep_valid[0]),
+    .dep_valid  (queue_dep_valid[0]),
     .dep_ready  (dep_ready[0]),
     .dep_flow   (dep_flow[0]),
     .dep_length (dep_length[0])
@@ -319,7 +323,7 @@ module huila_tm (
     .lkr_valid  (queue_lkr_valid[1]),
     .lkr_flow   (queue_lkr_flow[1]),
     .lkr_length (queue_lkr_length[1]),
-    .dep_valid  (dep_valid[1]),
+    .dep_valid  (queue_dep_valid[1]),
     .dep_ready  (dep_ready[1]),
     .dep_flow   (dep_flow[1]),
     .dep_length (dep_length[1])
@@ -349,7 +353,7 @@ module huila_tm (
     .lkr_valid  (queue_lkr_valid[2]),
     .lkr_flow   (queue_lkr_flow[2]),
     .lkr_length (queue_lkr_length[2]),
-    .dep_valid  (dep_valid[2]),
+    .dep_valid  (queue_dep_valid[2]),
     .dep_ready  (dep_ready[2]),
     .dep_flow   (dep_flow[2]),
     .dep_length (dep_length[2])
@@ -379,7 +383,7 @@ module huila_tm (
     .lkr_valid  (queue_lkr_valid[3]),
     .lkr_flow   (queue_lkr_flow[3]),
     .lkr_length (queue_lkr_length[3]),
-    .dep_valid  (dep_valid[3]),
+    .dep_valid  (queue_dep_valid[3]),
     .dep_ready  (dep_ready[3]),
     .dep_flow   (dep_flow[3]),
     .dep_length (dep_length[3])
@@ -487,6 +491,7 @@ module huila_tm (
     .clearing       (clearing_q),
     .idle           (idle_q),
     .channels_empty (north_empty && &south_empty),
+    .settled        (&south_settled),
     .fail           (bist_fail_q),
     .open           (registers_open),
     .arrivals_open  (arrivals_open),

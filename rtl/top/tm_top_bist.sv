@@ -7,6 +7,7 @@ module tm_top_bist (
   input  logic [4:0]  clearing,
   input  logic [4:0]  idle,
   input  logic        channels_empty,
+  input  logic        settled,
   input  logic [35:0] fail,
 
   // service
@@ -42,10 +43,13 @@ module tm_top_bist (
   state_t     state_q;
   logic [4:0] wait_q;
   logic       waited;
+  logic       drained;
   logic       quiet;
 
+  // the drain ends on what is owed alone, because stray returns can keep the south buffers busy
   assign waited = wait_q == 5'd0;
-  assign quiet = &idle && channels_empty;
+  assign drained = &idle && settled;
+  assign quiet = drained && channels_empty;
 
   // march position
   logic [1:0] background_q;
@@ -90,7 +94,7 @@ module tm_top_bist (
           end
         end
         DRAIN: begin
-          if (waited && quiet) begin
+          if (waited && drained) begin
             wait_q <= 5'd8;
             state_q <= STOP_RETURNS;
           end

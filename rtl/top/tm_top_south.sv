@@ -9,7 +9,11 @@ module tm_top_south (
   output logic        hl_ready,
   input  logic [9:0]  hl_flow,
   input  logic [15:0] hl_length,
-  input  logic        departure,
+  output logic        dep_valid,
+  input  logic        dep_ready,
+
+  // queue partition
+  input  logic        queue_dep_valid,
 
   // flow partition
   output logic        ret_valid,
@@ -17,49 +21,91 @@ module tm_top_south (
   output logic [15:0] ret_length,
   input  logic        ret_credit,
 
+  // state and counted events, all from registers
   output logic        empty,
+  output logic        settled,
+  output logic        departure,
+  output logic        taken,
   output logic        stray
 );
 
   localparam int SLOTS = 4;
 
-  // two-entry skid, written from the pins
+  // departure pin register
+  logic departure_q;
+
+  // cut the queue's offer as soon as the top is in reset, because the queue sees its reset up to three edges late
+  assign dep_valid = queue_dep_valid && rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      departure_q <= 1'b0;
+    end else begin
+      departure_q <= dep_valid && dep_ready;
+    end
+  end
+
+  assign departure = departure_q;
+
+  // two-entry buffer, whose entries are the pin registers
   logic        ready_q;
-  logic [1:0]  count_q;
+  logic        taken_q;
+  logic [1:0]  held_q;
   logic        write_q;
   logic        read_q;
   logic [25:0] entry_q [2];
   logic        push;
   logic        pop;
-  logic [1:0]  count_next;
+  logic [1:0]  held_next;
+  logic [1:0]  bound;
 
   assign push = hl_valid && hl_ready;
   assign pop = ret_valid;
-  assign count_next = count_q + {1'b0, push} - {1'b0, pop};
+  assign held_next = held_q + {1'b0, taken_q} - {1'b0, pop};
+  assign bound = held_next + {1'b0, ready_q};
+
+  // the entry at the write pointer is free whenever ready is high, and it takes the pins in every such cycle whether or not a return is offered
+  always_ff @(posedge clk) begin
+    if (ready_q) begin
+      entry_q[write_q] <= {hl_flow, hl_length};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      ready_q <= 1'b0;
-      count_q <= '0;
       write_q <= 1'b0;
+      taken_q <= 1'b0;
+    end else begin
+      write_q <= write_q ^ push;
+      taken_q <= push;
+    end
+  end
+
+  // only the flag and the write pointer use the pin handshake. Ready assumes
+  // a return was taken whenever it was high, because the count follows one
+  // edge later.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      ready_q <= 1'b0;
+      held_q <= '0;
       read_q <= 1'b0;
     end else begin
-      ready_q <= open && count_next != 2'd2;
-      count_q <= count_next;
-      write_q <= write_q ^ push;
+      ready_q <= open && bound <= 2'd1;
+      held_q <= held_next;
       read_q <= read_q ^ pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry_q[write_q] <= {hl_flow, hl_length};
+    if (rst_n && !flush) begin
+      assert ({1'b0, held_q} + {2'b00, taken_q} <= 3'd2);
     end
   end
 
   // no return is taken in the first cycle of an asynchronous reset
   assign hl_ready = ready_q && rst_n;
-  assign empty = count_q == 2'd0;
+  assign empty = held_q == 2'd0 && !taken_q;
+  assign taken = taken_q;
 
   // return credits
   logic [2:0] credits_q;
@@ -82,15 +128,16 @@ module tm_top_south (
   logic       settle;
 
   assign owed_none = owed_q == 8'd0;
-  assign settle = push && !owed_none;
-  assign stray = push && owed_none;
+  assign settle = taken_q && !owed_none;
+  assign stray = taken_q && owed_none;
+  assign settled = owed_none;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed_q <= '0;
-    end else if (departure && !settle && owed_q != 8'hFF) begin
+    end else if (departure_q && !settle && owed_q != 8'hFF) begin
       owed_q <= owed_q + 8'd1;
-    end else if (settle && !departure) begin
+    end else if (settle && !departure_q) begin
       owed_q <= owed_q - 8'd1;
     end
   end
