@@ -973,7 +973,8 @@ the write completes on APB.
      - The queues dequeue no new entry from cycle s + 10, but departures
        already dequeued are still offered and must be taken by the egress.
        ``hl<p>_ready`` stays high, and the run waits until every return owed
-       for a departure has been taken.
+       for a departure has been taken. Stray returns are taken and counted
+       during the drain as at other times and do not extend it.
    * - march
      - Every ``hl<p>_ready`` is low and no departure is offered. The
        scheduling state and the SRAM contents are overwritten.
@@ -998,14 +999,10 @@ Resets
 asserted asynchronously, and its release is synchronized to its own clock
 inside the block. Either may be asserted alone, at any time.
 
-``arr_ready``, ``vrd_valid`` and every ``hl<p>_ready`` are gated by the core
-domain's synchronized reset, and ``apb_pready`` by the APB domain's, so each
-falls as soon as its reset is asserted and no port takes a transfer while the
-logic behind it is in reset. ``dep<p>_valid`` is the exception. The queue
-partitions see the core reset two cycles after the top (one register in the
-top and one at their input), so ``dep<p>_valid`` can stay high up to the third
-edge after ``rst_n`` falls. A departure taken at those edges belongs to the
-state that the reset discards, like every departure before it.
+``arr_ready``, ``vrd_valid``, every ``dep<p>_valid`` and every
+``hl<p>_ready`` are gated by the core domain's synchronized reset, and
+``apb_pready`` by the APB domain's, so each falls as soon as its reset is
+asserted and no port takes a transfer while the logic behind it is in reset.
 
 A core reset alone does the following.
 

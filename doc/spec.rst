@@ -67,6 +67,15 @@ The top registers the synchronized core reset once more before it reaches
 the partitions, so a partition sees ``rst_n`` as a synchronous input with the
 same latency in all five places.
 
+Cycle numbering
+---------------
+
+Cycles of the arrival path are counted from the arrival pin register in the
+top, which is cycle 0. The flow partition registers the verdict in cycle 7
+and the verdict pin register drives ``vrd_*`` in cycle 8, so a testbench that
+accepts an arrival at edge n samples its ``vrd_valid`` at edge n + 9. The
+specification's limit is 10 cycles.
+
 Partition boundaries
 --------------------
 
@@ -148,7 +157,8 @@ Queue partition ports
    * - ``dep_valid``, ``dep_ready``, ``dep_flow``, ``dep_length``
      - out, in, out, out
      - 1, 1, 10, 16
-     - departure port, wired straight to ``dep<p>_*`` of the top
+     - departure port, wired to ``dep<p>_*`` of the top; ``dep_valid``
+       passes one gate with the top's synchronized core reset
 
 Flow partition ports
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had
+no part in it and worked concrete cases through it. The first review gave
+R1 to R11, and the plan was fixed as they state. The second review gave S1
+to S6, which are answered in the specification and the RTL as the table
+says. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
+or the flow run that covers it. The state column gives the outcome of the
+latest run listed in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+     - state
+   * - R1
+     - A flow idle across a wrap of its port's virtual time returns with a
+       stale tag, and the modular compare then has a cycle.
+     - serious
+     - A flow that becomes backlogged takes ``V + inc``; its stored tag is
+       never used. The increment saturates below 2^16 and includes the
+       shaper deficit. A backlogged flow keeps its port and class.
+     - ``order``
+     - see runs
+   * - R2
+     - Same-flow forwarding came before the value it needs, so three
+       back-to-back packets of one flow were all green.
+     - serious
+     - The bucket update takes the previous cycle's result of the same
+       flow and the write-back registers for older ones (a one-cycle loop);
+       refill times are forwarded at the elapsed-time stage.
+     - ``latency``
+     - see runs
+   * - R3
+     - Flows 0, 8, 16 and 24 shared one schedule bank, which needed two
+       reads per departure.
+     - serious
+     - The word is read once at the look-up and carried to the return in
+       the in-flight table; the bank is a hash of all ten flow bits.
+     - ``workload``, ``loop_rate``
+     - see runs
+   * - R4
+     - Each departure cost two heap operations, so the heap halved the
+       port's rate.
+     - serious
+     - One heap operation per cycle with forwarding; the refill pairs with
+       the next enqueue as one replace; a lone delete-minimum only below
+       the low mark.
+     - ``fill_drain``
+     - see runs
+   * - R5
+     - An admit racing a head-length return was enqueued twice, stranded
+       or sent with a length of zero.
+     - serious
+     - The in-flight table records the first length admitted during the
+       flight, and a zero return takes it.
+     - ``return_race``
+     - see runs
+   * - R6
+     - WRED class depth never fell, so a steady class was dropped after
+       about 200 admits.
+     - serious
+     - The class is kept in the schedule word and its depth falls at the
+       look-up.
+     - ``workload``
+     - see runs
+   * - R7
+     - BIST started in traffic rewrote the macros under live scheduling
+       state.
+     - serious
+     - A start lowers ``arr_ready``, holds departures, drains, runs the
+       march and then the post-reset clear; scheduling state is discarded.
+     - ``bist``
+     - see runs
+   * - R8
+     - Twelve of the flow partition's sixteen macros could not reach the
+       centre through the gaps between them.
+     - serious
+     - Each bank's metering and schedule macros face each other with the
+       bank's logic in their shared channel.
+     - flow partition floorplan and global route (``runs/``)
+     - see runs
+   * - R9
+     - Two scan chains could not hold the flow partition's flops.
+     - serious
+     - Three chains in each partition and one in the top; wrappers share
+       registers across banks.
+     - scan chain report of each placed partition
+     - see runs
+   * - R10
+     - One flow could not depart again before its return, so a port with
+       four flows reached 0.18 departures per cycle.
+     - serious
+     - The loop is counted in the specification, which states the number
+       of backlogged flows per port that the rate needs.
+     - ``workload``, ``loop_rate``
+     - see runs
+   * - R11
+     - Outlines sized from synthesis leave no room for scan, the tree and
+       repair.
+     - minor
+     - Utilization is the routed partition's, and outlines are sized for
+       52% there.
+     - utilization check of each partition (``scripts/check_floorplan.tcl``)
+     - see runs
+   * - S1
+     - A flow whose return comes late gets ``prev + inc`` far behind the
+       virtual time, and the sorter loses an entry.
+     - serious
+     - The next tag is the later of ``prev + inc`` and ``V``, and an
+       in-flight entry that ``V`` has left 2^16 behind takes ``V``. Every
+       live tag stays within ``[V, V + 2^16)``.
+     - ``order``
+     - see runs
+   * - S2
+     - Dependent heap replaces every two cycles need a value that the SRAM
+       levels have not produced yet.
+     - serious
+     - Operations that share a path into the SRAM levels are interlocked
+       at one every four cycles; paths that part above level 6 run at one
+       every two cycles.
+     - ``fill_drain``
+     - open
+   * - S3
+     - A return owed from before a BIST run or core reset is accepted
+       afterwards as a new one.
+     - serious
+     - BIST keeps ``hl<p>_ready`` up until every owed return is in. A
+       return that matches no in-flight entry is dropped and counted. The
+       egress pipelines must discard owed returns at a core reset.
+     - ``return_race``, ``bist``
+     - see runs
+   * - S4
+     - A per-flow setting written during traffic is overwritten by an
+       arrival's write-back.
+     - serious
+     - Each window access runs through the arrival pipeline in its own slot
+       with the same forwarding.
+     - ``registers``
+     - see runs
+   * - S5
+     - The refill time wraps while a flow is idle, so a conforming packet
+       is dropped.
+     - serious
+     - A background refresh brings every flow's refill time forward on
+       free SRAM ports before the field can wrap.
+     - ``refill_wrap``
+     - see runs
+   * - S6
+     - Head-length returns need the flow's weight, which only the metering
+       word held.
+     - serious
+     - The schedule word holds a copy of the weight, which the settings
+       window updates together with any in-flight entry.
+     - ``registers``, ``order``
+     - see runs
