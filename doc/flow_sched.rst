@@ -8,11 +8,13 @@ The word is read once for a departure, at its look-up, and the fields that the
 return needs are carried in a table of flops until the return writes the word
 back. Admits to a flow in that table change the table instead of the macro.
 
-The words stand in eight ``fakeregfile_128x64`` macros, one per bank, each
-behind a ``tm_sram`` wrapper. Three lanes work on them side by side, each
-taking at most one operation per cycle: the admit lane, the look-up lane and
-the return lane. A sweeper and the register window use ports that the lanes
-leave free.
+The words stand in eight ``fakeregfile_128x64`` macros, one per bank. Three
+lanes work on them side by side, each taking at most one operation per cycle:
+the admit lane, the look-up lane and the return lane. A sweeper and the
+register window use ports that the lanes leave free. Each macro has a wrapper
+``tm_sram_lane`` that holds only its own read request and write selects, and
+the data of a read or a write is held once, in the lane that uses it (see
+`Macros and lanes`_).
 
 .. list-table::
    :header-rows: 1
@@ -20,31 +22,34 @@ leave free.
    * - module
      - contents
    * - ``tm_flow_sched``
-     - wrappers, bank port selection, virtual times, enqueue outputs and
-       credits, class-decrement queue, post-reset clear, ``idle``,
-       ``adm_room``, and in the same file the package ``tm_flow_sched_pkg``
-       (word layout, bank map, tag and increment arithmetic)
+     - macros, read and write ports, writer registers, bist expected word,
+       virtual times, enqueue outputs and credits, class-decrement queue,
+       post-reset clear, ``idle``, ``adm_room``, and in the same file the
+       package ``tm_flow_sched_pkg`` (word layout, bank map, tag and increment
+       arithmetic)
    * - ``tm_flow_sched_admit``
-     - admit lane and the record of its decisions
+     - admit lane and what it knows of the words of its admits
    * - ``tm_flow_sched_lookup``
-     - look-up queues, look-up lane, look-up results
+     - look-up slots, look-up lane, look-up results
    * - ``tm_flow_sched_table``
      - in-flight table, return matching, stale marking
    * - ``tm_flow_sched_return``
-     - return lane, next tag, record of closes
+     - return lane, next tag
    * - ``tm_flow_sched_sweep``
      - enqueues that waited for a credit
    * - ``tm_flow_sched_regs``
      - registers at 0x0800 to 0x0FFF
    * - ``tm_flow_sched_fifo``
-     - small first-in first-out queue of flops
+     - small first-in first-out queue of flops, head first
+   * - ``tm_sram_lane`` (``rtl/common``)
+     - one macro with its read request, write selects and bist compare
 
 Ports
 -----
 
 ``tm_flow`` connects the look-up, return and enqueue ports straight to its
 own ports. The schedule side registers every one of them itself (look-ups
-into their queues, returns and enqueue credits into input registers) and
+into their slots, returns and enqueue credits into input registers) and
 drives every output from a register, so ``tm_flow`` adds no stage. The admit
 channel and ``scfg_*`` must come from registers of the arrival path. Per-port
 buses are flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
@@ -63,7 +68,7 @@ buses are flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
    * - ``bist_cmd``, ``bist_fail``
      - in, out
      - 15, 8
-     - BIST command to the eight wrappers, their sticky fail bits (bank k in
+     - BIST command to the eight macros, their sticky fail bits (bank k in
        bit k)
    * - ``clearing``, ``idle``
      - out
@@ -115,8 +120,15 @@ buses are flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
      - completion of that access
 
 At most one look-up result leaves in a cycle, so the four ``lkr_flow`` and
-``lkr_length`` fields are driven by one shared register, and ``lkr_valid``
-names the port.
+``lkr_length`` fields are driven by one register for all four, and
+``lkr_valid`` names the port.
+
+``lku_tag`` is not kept. The tag of a queued flow also stands in the tag field
+of its word, which the look-up reads, and the lane takes it from there (see
+`Tags and virtual time`_).
+
+A return is matched in the cycle in which it stands in its input register, so
+its slot is free at once, and ``ret_credit`` is that register's valid bit.
 
 Schedule word
 -------------
@@ -161,33 +173,101 @@ because the deficit is kept in units of 16 bytes. An admit's deficit ``d`` in
 bytes is stored as ``d >> 4``, so up to 15 bytes of a deficit are never
 charged. A zero word is an idle flow with weight 0.
 
-The wrappers use byte mask groups (``MASK_GROUP = 8``). The fields are placed
-so that every partial write touches only bytes whose whole content the writer
-knows.
+Writes are masked by field, and every partial write touches only fields whose
+whole content the writer knows.
 
 .. list-table::
    :header-rows: 1
 
-   * - write
-     - bytes
-     - writer
-   * - whole word
-     - 0 to 7
-     - admit of an idle flow, return close, clear
-   * - weight, deficit, state, port
-     - 0 to 2
-     - admit of a queued flow
-   * - weight
-     - 0
-     - weight update of a flow that is not in flight
-   * - ``owed``, ``tag``, ``head[15:12]``
-     - 5 to 7
-     - owed enqueue
+   * - writer
+     - fields written
+   * - admit of an idle flow, clear, bist
+     - whole word
+   * - admit of a queued flow
+     - ``weight``, ``deficit``
+   * - weight update of a flow that is not in flight
+     - ``weight``
+   * - return close, flow stays backlogged
+     - ``weight``, ``deficit``, ``state``, ``head``, ``tag``
+   * - return close, flow goes idle
+     - ``weight``, ``deficit`` (0), ``state``, ``head`` (0)
+   * - owed enqueue
+     - ``owed``, ``tag``
+
+Port and class are written only when a flow becomes backlogged, and the tag
+is left alone when a flow goes idle, so it is still the tag of its last
+departure.
 
 A flow maps to bank ``flow[2:0] ^ flow[5:3] ^ flow[8:6] ^ {2'b00, flow[9]}``
 and word address ``flow[9:3]``. For fixed upper bits the bank is a
 permutation of ``flow[2:0]``, so every aligned block of eight consecutive
 flows covers all eight banks, and so do the flows ``8k`` for k = 0 to 7.
+
+Macros and lanes
+----------------
+
+Each macro has its own read request register (enable and address) and one
+write select register for each writer, all in its ``tm_sram_lane``. The
+address, data and mask of a write are held once for all macros, in the
+registers of the writer, and each macro pin is driven from a register through
+one and-or level. The read word is registered by its reader after the bank
+multiplexer, so there is one read data register for each reader and none for
+each macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - writer
+     - registers
+     - drives
+   * - admit lane
+     - address, data, two field groups
+     - decisions of the admit lane
+   * - return lane
+     - address, data, three field groups
+     - closes, and the sweeper's owed enqueues, which take precedence
+   * - fill
+     - ``fill_q``, pattern pair, ``clear_address_q``
+     - the post-reset clear and the bist writes, to all eight macros at once
+
+.. list-table::
+   :header-rows: 1
+
+   * - reader
+     - read data register
+   * - admit lane
+     - what the admit knows of its word in A3 (state, class, port, deficit,
+       weight)
+   * - look-up lane
+     - the allocated in-flight entry (tag, class, weight, deficit) and the
+       look-up result (head)
+   * - sweeper
+     - ``owed``, port and increment
+   * - register window
+     - ``scfg_rdata``
+
+A read requested in cycle t is registered in the macro's request register at
+the end of t, read by the macro at the end of t+1, and registered by its
+reader at the end of t+2. A write decided in cycle t is registered in its
+writer's registers and the macro's write select at the end of t, and changes
+the word at the end of t+1. A read requested in cycle t therefore returns
+every write decided up to t-1. A write decided in t and a read requested in
+t meet at the macro in the same cycle, and the read word is undefined, so
+the lanes never let that happen on one word (see `Order of operations on one
+flow`_). Each bank takes at most one read and one write a cycle.
+
+Under ``test_mode`` every reader takes the admit lane's write data register
+instead of the macro output, so the logic on both sides of the macros is
+tested by scan.
+
+Memory BIST follows the command bus of the specification. While ``en`` is
+set, each macro's request register takes the bist read, the write selects
+are cleared and the bist write goes through the fill registers to all eight
+macros. The expected word is a pair of bits (odd bits, even bits) delayed by
+the two cycles from the command to the macro output, common to the eight
+macros. Each ``tm_sram_lane`` compares its own macro's output with it and
+keeps its own sticky fail bit, so a failing macro is named. A compare
+under ``test_mode`` does not set the bit.
 
 Tags and virtual time
 ---------------------
@@ -210,6 +290,11 @@ after the queue dequeued it, and an enqueue sent in between can carry a tag
 earlier than the dequeued one. The queue then dequeues that tag next, and
 without the rule ``V[p]`` would step back by up to 2^16.
 
+The tag t of a look-up is the ``tag`` field of its word. Every enqueue writes
+its tag into that field before the enqueue can reach the queue (new backlog
+in A3, close in R3, owed enqueue in S3), and no write changes the field while
+the flow is queued, so it equals the tag that the queue dequeued.
+
 .. list-table::
    :header-rows: 1
 
@@ -229,8 +314,9 @@ without the rule ``V[p]`` would step back by up to 2^16.
 
 ``V[p]`` is the register value in the cycle of the decision, so a look-up
 decided in the same cycle is not yet included. An in-flight entry of port p
-becomes stale in any cycle in which ``(V[p] - prev) mod 2^18 >= 2^16``, and
-stays stale.
+becomes stale when ``(V[p] - prev) mod 2^18 >= 2^16`` after an update of
+``V[p]``, and stays stale. The check runs in the cycle after each update, on
+the entries of that port whose look-up is decided.
 
 Window invariant
 ~~~~~~~~~~~~~~~~
@@ -244,7 +330,7 @@ with ``V`` unwrapped as it moves forward.
 1. Every tag is formed in ``[V, V + 2^16)``. For a new flow and an owed
    enqueue this holds because ``inc < 2^16``. A stale entry takes ``V``. For
    an entry that is not stale, ``prev`` was at most ``V`` when the entry was
-   made (the look-up itself moved ``V`` to ``later_of(V, prev)``), ``V``
+   decided (the look-up itself moved ``V`` to ``later_of(V, prev)``), ``V``
    moves by less than 2^16 at each update (step 3), and the entry would have
    been marked once ``V - prev`` reached 2^16, so ``0 <= V - prev < 2^16``.
    Then ``prev + inc - V`` lies in ``(-2^16, 2^16)``, its modular sign is
@@ -280,36 +366,40 @@ every one of them without waiting. Stage A0 is the cycle in which
    * - stage
      - work
    * - A0
-     - bank and address, match against the in-flight table, the lane and
-       the record, read request unless the read is left out (see below),
-       ``L + 16 * D``
+     - match against the in-flight table and the lane, read request unless
+       the read is left out (see below), ``L + 16 * D`` and ``W + 1``
    * - A1
-     - SRAM read, the two halves of the product with ``W + 1``
+     - SRAM read, the two halves of the product
    * - A2
-     - read data registered in the wrapper, increment
+     - word at the macro output, increment
    * - A3
-     - decision, class corrections, in-flight table update, ``V[p] + inc``
+     - decision, write registers, enqueue output register, in-flight table
+       update, class corrections, ``V[p] + inc``
    * - A4
-     - write request and enqueue from registers
-   * - A5
-     - ``enq_valid`` at the output
+     - write at the macro, ``enq_valid`` at the output
 
-The lane keeps a record of its last four decisions on words (flow, state,
-class, port, deficit, weight), and the return lane one of its last three
-closes. In A3 the flow's state is taken from the first of these that applies:
+The read in A0 misses every decision and close made from A0 on. Each admit in
+A0 to A2 therefore watches the decisions (A3) and closes (R3) of its flow and
+keeps the newest one as its view of the word, a close counting as later than
+a decision of the same cycle. In A2 the word at the macro output becomes the
+view unless an event is already kept. In A3 the flow's state is taken from
+the first of these that applies:
 
 1. the in-flight table, if it holds the flow in A3,
-2. the newest decision or close on the flow on record (admit decisions from
-   A0 - 1 on and closes from A0 on, which are the ones that the A0 read can
-   miss), where a close counts as later than an admit decided in the same
-   cycle,
-3. the word read in A0.
+2. the admit's view of the word.
 
-The read is left out when the flow is in the table in A0, or when an older
-admit of the flow is in A1 to A3 or was decided in the cycle before A0. That
-decision is then still on record in A3. Leaving the read out merges a run of
-admits of one flow, up to four cycles apart, into one read, and it also keeps
-the read away from the A4 write of the same word.
+The read is left out when the flow is in the table in A0, when an older admit
+of the flow is in A1 to A3, or when the last cycle's decision on a word was on
+the flow. That decision is kept for one cycle for this purpose. Leaving the
+read out merges a run of admits of one flow, up to four cycles apart, into
+one read. It also keeps the read away from the write of an admit of the flow
+decided in the same cycle, which reaches the macro together with the read.
+
+An entry whose look-up has not yet read the word (L1 or L2) has no class. An
+admit that finds its flow in such an entry takes the class from its own view
+of the word, which always exists because the look-up issued after the admit's
+read. A decision in the table is also passed to younger admits of the flow for
+the same reason.
 
 .. list-table::
    :header-rows: 1
@@ -323,17 +413,16 @@ the read away from the A4 write of the same word.
        deficit 0, and an enqueue (or the owed mark)
      - weight written if it changed
    * - queued
-     - bytes 0 to 2 written with the admit's weight and deficit, stored state
-       and port, if either value changed, and the mismatch check
+     - weight and deficit written if either changed, and the mismatch check
      - weight written if it changed
    * - in flight
-     - table entry updated (weight, deficit and its fresh bit, first length
-       recorded), and the mismatch check
+     - table entry updated (weight, deficit, first length recorded), and the
+       mismatch check
      - weight of the entry replaced
 
 A queued-flow write is also left out when the next admit, in A2, is a passed
 packet of the same flow. That admit then writes its own values even if they
-equal the recorded ones, because the macro has not seen the recorded ones.
+equal the ones it knows, because the macro has not seen them.
 
 Mismatch check. A passed packet of a queued or in-flight flow whose class or
 port differs from the stored one counts one mismatch. The packet is scheduled
@@ -341,23 +430,17 @@ under the stored port and class. When the class differs, the lane also sends
 ``cls_dec`` of the admit's class and ``cls_inc`` of the stored class, because
 the arrival path counted the packet under its own class.
 
-Enqueues. The admit lane has the first claim on every port's enqueue register.
-An admit of an idle flow enqueues when its port has more credits than the
-enqueue already in A4 will use. Otherwise it writes the word with ``owed``
-set and the increment in the tag field, and the sweeper sends it later.
+Enqueues. The admit lane has the first claim on every port's enqueue
+register. An admit of an idle flow enqueues when its port has a credit.
+Otherwise it writes the word with ``owed`` set and the increment in the tag
+field, and the sweeper sends it later.
 
 Look-up lane
 ------------
 
-Each port's look-ups enter a queue of four entries, which are the port's four
-slots. The lane issues at most one look-up per cycle over the four ports. In
-L0 it chooses, in round-robin order, a port with a waiting look-up, provided
-that the in-flight table has an entry free after counting the look-ups in L1
-to L3, the class-decrement queue holds at most two entries and the clear is
-not running. The oldest look-up of the chosen port issues unless the admit
-lane may read its bank in the same cycle (an admit in A0 on that bank that
-matches no admit in A1 to A3 and not the last decision) or the A4 write is to
-the same word. The port then tries again in the next cycle.
+Each port's look-ups enter a shift queue of four entries, which are the
+port's four slots. The lane issues at most one look-up per cycle over the
+four ports.
 
 .. list-table::
    :header-rows: 1
@@ -365,32 +448,38 @@ the same word. The port then tries again in the next cycle.
    * - stage
      - work
    * - L0
-     - read request, entry leaves its queue, ``lku_credit`` registered
+     - port chosen, entry leaves its slot, ``lku_credit`` registered, in-flight
+       entry allocated with flow and port, read request
    * - L1
-     - SRAM read
+     - SRAM read, the word's bank registered for the macro output
    * - L2
-     - read data registered in the wrapper
+     - word at the macro output into the entry (tag, class, weight and
+       deficit) and its head into the result register
    * - L3
-     - decision: weight and deficit forwarded from admits on the flow decided
-       in L0 - 1 to L3, result registered, ``V[p]`` updated, in-flight
-       entry written, class decrement queued
-   * - L4
-     - ``lkr_valid`` at the output
+     - decision: ``V[p]`` updated from the entry's tag, class decrement
+       queued, ``lkr_valid`` at the output
 
-The result carries the word's head length. The entry takes the look-up's tag,
-the word's class, weight and deficit (after forwarding), and clears its
-recorded length and return flags. An admit decided in L3 counts as earlier
-than the look-up, so its weight and deficit reach the entry and it is itself
-a queued-flow admit.
+In L0 the lane chooses, in round-robin order, a port whose head look-up does
+not meet a possible read of the admit lane on the same bank (an admit in A0
+that matches no admit in A1 to A3 and not the last decision), provided that
+the in-flight table has an entry free, the class-decrement queue holds at most
+two entries and the clear is not running. The chosen look-up is held for a
+cycle if the admit in A3 writes its word. The admit's write to a queued word
+depends only on its A3 registers (a weight or deficit that changed and is not
+left to the next admit), so the hold does not wait for the admit's decision.
+
+From the end of L0 the flow is in flight, and admits decided from L1 on update
+the entry. Weight and deficit that such an admit wrote in L1 or L2 are kept
+when the word arrives in L2. An admit decided in L0 writes the macro before
+the read (or holds the look-up), and the read returns its values.
 
 In-flight table
 ---------------
 
-The table has ``INFLIGHT_ENTRIES`` entries (16), shared by the four ports. An
-entry is reserved when its look-up issues (L0), written when the look-up is
-decided (L3) and freed when the return lane closes it (R3). A flow is in at
-most one entry, since it cannot depart again before its return is closed and
-its new tag is enqueued.
+The table has ``INFLIGHT_ENTRIES`` entries (14), used by all four ports. An
+entry is allocated when its look-up issues (L0) and freed when the return lane
+closes it (R3). A flow is in at most one entry, since it cannot depart again
+before its return is closed and its new tag is enqueued.
 
 .. list-table::
    :header-rows: 1
@@ -403,65 +492,51 @@ its new tag is enqueued.
      - entry in use
    * - ``port``, ``flow``
      - 2, 10
-     - the look-up's port and flow
+     - the look-up's port and flow, from L0
    * - ``prev``
      - 18
-     - the look-up's tag
+     - the look-up's tag, from L2
    * - ``stale``
      - 1
      - set by stale marking
    * - ``class``
      - 4
-     - stored class of the flow
+     - stored class of the flow, from L2
    * - ``weight``
      - 8
      - newest weight
-   * - ``deficit``, ``fresh``
-     - 12, 1
-     - newest deficit, set by an admit since the return lane took the entry
-   * - ``known``, ``length``
-     - 1, 16
-     - next head length known, and its value
+   * - ``deficit``
+     - 12
+     - newest deficit not yet charged
+   * - ``length``
+     - 16
+     - next head length, 0 while it is not known
    * - ``returned``
      - 1
-     - the head-length return has come back
-   * - ``busy``
-     - 1
-     - the entry is in the return lane
+     - the head-length return has come back and the return lane has not
+       taken the entry
 
-A passed-packet admit of the flow sets ``known`` and ``length`` to its own
-length if ``known`` is clear. A return with a length ``L > 0`` sets ``known``
-and ``length = L`` in any case. A zero return changes neither. Both may happen
-in one cycle with the same result in either order. So the next head is the
-returned length when it is not zero, and otherwise the first length admitted
-while the flow was in flight.
+A passed-packet admit of the flow sets ``length`` to its own length if
+``length`` is 0. A return with a length ``L > 0`` sets ``length = L`` in any
+case. A zero return leaves it. Both may happen in one cycle with the same
+result in either order. So the next head is the returned length when it is
+not zero, and otherwise the first length admitted while the flow was in
+flight. A packet of length 0 is never recorded (see `Integration rules`_).
 
 Returns
 -------
 
 Returns come back in departure order on each port, and are matched by port
-and flow against the entries that have not yet returned. A return that matches
-no entry is dropped and counted in ``STRAY``. Every return, matched or not,
-frees its slot one cycle after it is registered, and ``ret_credit`` pulses in
-the cycle after that.
-
-.. list-table::
-   :header-rows: 1
-
-   * - cycle
-     - work
-   * - b
-     - ``ret_valid`` at the input
-   * - b + 1
-     - input register, match, entry marked returned
-   * - b + 2
-     - ``ret_credit`` at the output
+and flow against the entries that have not yet returned and are not in the
+return lane. A return that matches no entry is dropped and counted in
+``STRAY``. Every return, matched or not, is taken in the cycle after
+``ret_valid``, and ``ret_credit`` pulses in that cycle.
 
 Return lane
 -----------
 
-The lane takes one returned entry per cycle, the lowest-numbered one that is
-returned and not busy.
+The lane takes one returned entry per cycle, the lowest-numbered one, and
+clears its ``returned`` bit while it holds it.
 
 .. list-table::
    :header-rows: 1
@@ -469,43 +544,43 @@ returned and not busy.
    * - stage
      - work
    * - R0
-     - entry taken and marked busy, ``fresh`` cleared, ``length`` (or 0 when
-       not ``known``) plus ``16 * deficit``
+     - entry taken, ``length`` plus ``16 * deficit`` and ``weight + 1``, and
+       the entry's deficit cleared if ``length`` is not 0
    * - R1
-     - the two halves of the product with ``weight + 1``
+     - the two halves of the product
    * - R2
      - increment, ``prev + inc``
    * - R3
      - close: next tag, word written, enqueue, entry freed
 
-The increment uses the deficit and weight as they stood at the start of R0.
-An admit decided in R0 to R3 changes the entry as usual. The close writes the
-newest weight, and the deficit is written as the entry's deficit when
-``fresh`` is set (a deficit that arrived after R0 waits for the next
-increment), otherwise as 0.
+The increment uses the length, deficit and weight as they stood at the start
+of R0. The deficit charged in R0 is cleared in the entry, so what remains is a
+deficit admitted from R0 on, which waits for the next increment. An admit
+decided in R0 to R3 changes the entry as usual. The close writes the newest
+weight and the entry's deficit.
 
 .. list-table::
    :header-rows: 1
 
    * - entry at R3
      - outcome
-   * - ``known``
-     - word with state queued, head ``length``, the next tag and the entry's
-       port and class, and an enqueue on the entry's port
-   * - not ``known``, taken as not known in R0
-     - word with state idle, head 0 and tag ``prev``, and no enqueue
-   * - ``known`` now, taken as not known in R0
-     - close abandoned, entry no longer busy, taken again later
+   * - length known in R0
+     - word with state queued, head ``length`` and the next tag, and an
+       enqueue on the entry's port
+   * - length not known in R0 and not now
+     - word with state idle and head 0, and no enqueue
+   * - length not known in R0 but known now
+     - close abandoned, entry marked returned again and taken again later
 
-R3 waits while the A4 write or the sweeper's write is to the same bank, and
-for a backlogged outcome while the A4 enqueue or the sweeper uses the port or
-the port has fewer than two credits. R0 to R2 wait with it. One credit is
-kept for the admit lane, which cannot wait.
+R3 waits while the admit lane writes the same bank in this cycle or the
+sweeper has an owed word in S3, and for a backlogged outcome while the admit
+lane enqueues on the port or the port has fewer than two credits. R0 to R2
+wait with it. One credit is kept for the admit lane, which cannot wait.
 
 Owed enqueues
 -------------
 
-A word made owed by the admit lane is also put on a list of four flows. The
+A word made owed by the admit lane is also put on a list of two flows. The
 sweeper serves the list first. When the list is full, a further owed word
 sets an overflow mark, and then the sweeper also reads the words in flow
 order (flow i in its bank and address), from where it last stopped, until no
@@ -513,20 +588,21 @@ word is owed.
 
 The sweeper handles one word at a time. It reads (S0) when neither the admit
 lane nor a waiting look-up may use the bank and no write of the word can be
-presented. The data is registered in S3 and used in S4. An owed word is sent
-in S4 when its port has at least two credits, the A4 enqueue does not use the
-port, the A4 write does not use the bank and no admit in A0 names the flow.
-The send writes bytes 5 to 7 with ``owed`` clear and the tag ``V[p] + inc``,
-and sends the enqueue. The return lane gives way to it. Otherwise the sweeper
-reads the same word again. A listed word that is not owed (the scan sent it)
-leaves the list, and a scanned one moves the scan to the next flow.
+presented. The word is registered at the macro output in S2 and used in S3.
+An owed word is sent in S3 when its port has at least two credits, the admit
+lane neither enqueues on the port nor writes the bank and no admit in A0
+names the flow. The send writes ``owed`` clear and the tag ``V[p] + inc``
+through the return lane's write registers, and sends the enqueue. The return
+lane gives way to it. Otherwise the sweeper reads the same word again. A
+listed word that is not owed (the scan sent it) leaves the list, and a
+scanned one moves the scan to the next flow.
 
 Owed words appear when a port needs more enqueues than its queue takes, for
 example eleven new flows at one per cycle on a port that also departs at one
 per two cycles, or when a queue stops returning credits. A queue that takes
 one enqueue per cycle from its buffer returns credits within the round trip
-of about seven cycles. A listed flow waits about five cycles after a credit
-comes back. After an overflow, a scan visits every word in at least 5,120
+of about seven cycles. A listed flow waits about four cycles after a credit
+comes back. After an overflow, a scan visits every word in at least 4,096
 cycles.
 
 Order of operations on one flow
@@ -534,8 +610,8 @@ Order of operations on one flow
 
 Each operation takes effect at one point, and operations on a flow take effect
 in the order of those points. In one cycle the order is: admit (A3), return
-close (R3), look-up (L3). Return arrivals and admits in one cycle give the
-same result in either order.
+close (R3), look-up decision (L3). Return arrivals and admits in one cycle
+give the same result in either order.
 
 .. list-table::
    :header-rows: 1
@@ -545,19 +621,20 @@ same result in either order.
      - reaches the macro
    * - admit
      - A3, three cycles after ``adm_valid``
-     - write presented in A4
+     - written at the end of A4
    * - look-up
-     - L3, three cycles after issue
+     - flow in flight from the end of L0, word in the entry from the end of
+       L2, ``V[p]`` from the end of L3
      - no write
    * - return arrival
      - the cycle after ``ret_valid``
      - no write
    * - return close
      - R3
-     - write presented in R3
+     - written at the end of the next cycle
    * - owed enqueue
-     - S4
-     - write presented in S4
+     - S3
+     - written at the end of the next cycle
 
 .. list-table::
    :header-rows: 1
@@ -565,17 +642,16 @@ same result in either order.
    * - collision
      - outcome
    * - admits of one flow in consecutive cycles
-     - each decides in turn from the record, with one read for the run
-   * - admit and look-up of one flow decided in one cycle
-     - the admit is a queued-flow admit, its weight and deficit reach the
-       entry
-   * - admit after the look-up's decision
-     - in-flight update
+     - each decides in turn from what it saw, with one read for the run
+   * - admit decided in L0 of the flow's look-up, writing the word
+     - look-up held for a cycle, then reads the written word
+   * - admit decided in L1 to L3 of the flow's look-up
+     - in-flight update, its weight and deficit kept over the word read
    * - admit in R0 to R3 of the flow's close
      - in-flight update, and a first recorded length after a zero return
        abandons the close
-   * - admit in the three cycles after the close
-     - decided from the record of closes
+   * - admit in A0 to A2 while the flow's close is decided
+     - decided from the close as the admit saw it
    * - passed packet during the flight, return not zero
      - the return's length is the next head, the packet stays behind it
    * - passed packet during the flight, zero return
@@ -584,20 +660,19 @@ same result in either order.
      - flow idle
    * - return with no matching entry
      - dropped, counted in ``STRAY``, credit returned
-   * - look-up read and A4 write of one word in one cycle
-     - look-up waits a cycle
    * - two reads or two writes of one bank in one cycle
      - reads go to the admit lane, the look-up lane, the sweeper and the
-       register window in this order, writes to the admit lane, the sweeper
-       and the return lane
-   * - admit of an idle flow, port without a spare credit
+       register window in this order, writes to the admit lane, then the
+       sweeper, then the return lane
+   * - admit of an idle flow, port without a credit
      - owed, sent by the sweeper
    * - weight update of an in-flight flow
      - entry weight replaced, written by the close
 
-A passed packet admitted before the look-up's decision is in the packet
-buffer by the cycle after its verdict, at least six cycles before the egress
-sees the departure, so the return reflects it.
+A passed packet decided no later than L0 of its flow's look-up is in the
+packet buffer by the cycle after its verdict, at least eight cycles before the
+egress sees the departure, so the return reflects it. A packet decided from L1
+on is recorded in the entry, and the return may or may not reflect it.
 
 Departure loop
 --------------
@@ -624,53 +699,53 @@ dequeue.
      - steering register
    * - 3
      - flow
-     - look-up queue entry, L0
+     - look-up slot, L0, entry allocated
+   * - 5
+     - flow
+     - L2, word into the entry and the result register
    * - 6
      - flow
-     - L3, in-flight entry written
+     - ``lkr`` at the output (L3)
    * - 7
-     - flow
-     - ``lkr`` output register
-   * - 8
      - top
      - steering register
-   * - 9
+   * - 8
      - queue
      - ``lkr`` input register (assumed)
-   * - 10
+   * - 9
      - queue
      - departure FIFO output, ``dep_valid`` and accept (assumed)
-   * - 11
+   * - 10
      - egress
      - ``hl_valid`` at the pins
-   * - 12
+   * - 11
      - top
      - south register, ``ret_valid`` at the flow partition
-   * - 13
+   * - 12
      - flow
      - return registered and matched
-   * - 14 to 17
+   * - 13 to 16
      - flow
-     - R0 to R3, entry freed at the end of 17
-   * - 18
+     - R0 to R3, entry freed at the end of 16
+   * - 17
      - flow
      - ``enq`` output register
-   * - 19
+   * - 18
      - top
      - steering register
-   * - 20
+   * - 19
      - queue
      - enqueue buffer register (assumed)
-   * - 21
+   * - 20
      - queue
      - in the sorter, may be dequeued
 
-The loop is 21 cycles. With an egress that returns E cycles after it accepts,
-it is 20 + E cycles, and a look-up holds its table entry from L0 to R3, for
+The loop is 20 cycles. With an egress that returns E cycles after it accepts,
+it is 19 + E cycles, and a look-up holds its table entry from L0 to R3, for
 13 + E cycles. A port departs one flow every two cycles only with at least
-``ceil((20 + E) / 2)`` backlogged flows, 11 for E = 1. With n backlogged flows
-and nothing else in the way a port reaches ``min(0.5, n / (20 + E))``
-departures per cycle, for example 0.19 with four flows and 0.048 with one.
+``ceil((19 + E) / 2)`` backlogged flows, 10 for E = 1. With n backlogged flows
+and nothing else in the way a port reaches ``min(0.5, n / (19 + E))``
+departures per cycle, for example 0.2 with four flows and 0.05 with one.
 
 Rates and back-pressure
 -----------------------
@@ -688,9 +763,8 @@ Rates and back-pressure
      - 0.67 per cycle
      - four slots over a slot round trip of about 6 cycles
    * - departures, all ports together
-     - ``min(1, 16 / (13 + E))`` per cycle, less the cycles in which a
-       chosen look-up gives way to an admit read
-     - in-flight table, admit reads
+     - ``min(1, 14 / (13 + E))`` per cycle
+     - in-flight table
    * - returns
      - 1 per cycle
      - one return lane
@@ -698,12 +772,64 @@ Rates and back-pressure
      - 1 per cycle, never waits
      - admit lane
 
-Any one or two ports depart at one per two cycles. Four ports together share
-at most one look-up per cycle, and with arrivals at one per cycle some cycles
-go to admit reads, so each of the four gets a little over 0.2. Together that
-is above the 0.70 per cycle that four ports of minimum frames need. Serving
-four ports at 0.5 each would need a second ``cls_dec`` lane to the arrival
-path, a second look-up lane and return lane, and about 30 in-flight entries.
+A look-up whose bank meets a possible admit read gives way to another port's
+look-up, so the lane loses a cycle to admit reads only when every waiting
+look-up meets one. With arrivals at one per cycle the lane then issues in
+nearly every cycle, and up to E = 1 the four ports together depart at one per
+cycle. From E = 2 on the table sets the rate. Any one port, and any two ports
+up to E = 1, depart at one per two cycles. Four ports of minimum frames need
+0.70 departures per cycle, which the table carries up to E = 7. Serving four
+ports at 0.5 each would need a second ``cls_dec`` lane to the arrival path, a
+second look-up lane and return lane, and ``2 * (13 + E)`` in-flight entries.
+
+The table below was measured at one arrival per cycle, spread over 11
+backlogged flows a port (flows ``16p`` to ``16p + 10``, 64 to 70 bytes,
+weight 15), in 2,000-cycle windows, by a testbench of ``tm_flow_sched`` alone
+with models of the queues, the egress and the packet buffer (kept outside the
+repository, run with ``+test=all +seed=1`` and ``+egress=E``). The queue model
+takes one dequeue per cycle, so one port can exceed 0.5. The left column of
+each pair is the design with 16 entries and one wrapper register set per
+macro, the right column this design.
+
+.. list-table:: Departures in 2,000 cycles
+   :header-rows: 1
+
+   * - traffic
+     - E = 1
+     - E = 3
+     - E = 5
+     - E = 8
+   * - one port, 11 flows
+     - 1,001 / 1,091
+     - 948 / 999
+     - 858 / 908
+     - 777 / 800
+   * - one port, 4 flows
+     - 381 / 400
+     - 348 / 362
+     - 320 / 332
+     - 284 / 296
+   * - two ports, 11 flows each, both ports
+     - 2,000 / 2,000
+     - 1,750 / 1,748
+     - 1,667 / 1,556
+     - 1,430 / 1,329
+   * - four ports, 11 flows each, all ports
+     - 1,709 / 1,995
+     - 1,749 / 1,749
+     - 1,648 / 1,556
+     - 1,430 / 1,333
+   * - four busy flows in bank 0, each flow
+     - 96 / 100
+     - 87 / 84
+     - 80 / 83
+     - 71 / 71
+
+The cut from 16 to 14 entries costs rate once the table sets it, by up to
+7 % at E = 5 to 8, as ``14 / (13 + E)`` predicts. Below that the shorter
+loop and the look-up choice around admit reads give the same or a higher
+rate. In every run the four busy flows of bank 0 took all 2,000 arrivals
+with ``adm_room`` high throughout.
 
 Bank load. A packet costs its flow's bank at most two reads (its admit, its
 look-up) and two writes (its admit, its close). An admit of an in-flight flow
@@ -716,26 +842,17 @@ per cycle and takes them first. Look-ups, closes, the sweeper and the
 register window take the ports that are left.
 
 If admits keep a bank busy, its look-ups and closes wait. A counter counts the
-cycles in which the chosen look-up gave way to an admit read, or no look-up
-could be chosen only because of the A4 write or the class-decrement queue, or
-R3 waited for the A4 write's bank. A cycle without such a wait clears it.
-When it reaches 8, ``adm_room`` falls until it is cleared again. Arrivals
-then pause and the bank serves the waiting operations. ``adm_room`` is also
-low during the clear. The arrival path may send up to 12 admits after it
-sees ``adm_room`` low, and the lane takes them all.
+cycles in which a waiting look-up could not issue only because of admit reads,
+the A3 write of its word or the class-decrement queue, or R3 waited for the
+admit lane's write to its bank. A cycle without such a wait clears it. When it
+reaches 8, ``adm_room`` falls until it is cleared again. Arrivals then pause
+and the bank serves the waiting operations. ``adm_room`` is also low during
+the clear. The arrival path may send up to 12 admits after it sees
+``adm_room`` low, and the lane takes them all.
 
 The stated rates hold when the flows that carry the traffic are spread so
 that no bank carries more than half of the packets over a few tens of cycles.
-Consecutive flow numbers from a multiple of 8 cover all banks equally, and the
-workload gives port p the flows ``16p`` to ``16p + 15`` (two flows of every
-bank on every port).
-
-Four busy flows in one bank (flows 0, 9, 18 and 27, one on each port,
-arrivals at one per cycle spread over them) cost bank 0 about 0.19 look-up
-reads and 0.19 close writes per cycle. Their admits read only at the start
-of a run and write only when a deficit or weight changes. Arrivals therefore
-stay at one per cycle and each port departs at the loop rate of one per 21
-cycles.
+Consecutive flow numbers from a multiple of 8 cover all banks equally.
 
 Class depths
 ------------
@@ -743,8 +860,9 @@ Class depths
 A look-up decision queues ``cls_dec`` of the stored class. A class correction
 of the admit lane queues ``cls_dec`` of the admit's class and sends
 ``cls_inc`` of the stored class directly. The class-decrement queue has eight
-entries and sends one decrement per cycle. Since look-ups issue only while it
-holds at most two entries, it never overflows.
+entries and sends one decrement per cycle. Look-ups issue only while it holds
+at most two entries, taken one cycle ahead from its count and this cycle's
+pushes and pop, so it never overflows.
 
 Registers
 ---------
@@ -752,7 +870,8 @@ Registers
 Addresses are byte addresses of the register space. Other addresses in
 0x0800 to 0x0FFF and writes to read-only registers complete with
 ``scfg_error``. Counters saturate at 65,535 and are cleared by reset, not by
-``flush``.
+``flush``. A stray return or a mismatch shows in its counter two cycles
+after the return is taken or the admit decided.
 
 .. list-table::
    :header-rows: 1
@@ -798,20 +917,21 @@ Addresses are byte addresses of the register space. Other addresses in
 A read of ``WORD_LOW`` or ``WORD_HIGH`` reads the macro in a cycle in which
 no lane, the sweeper or a waiting look-up may use the bank's read port and no
 write of the word can be presented. It completes three cycles later and
-returns the word with every write presented before its read. The two halves
+returns the word with every write decided before its read. The two halves
 come from separate reads, so they match only while the flow is idle. Other
 accesses complete in the cycle after they are taken.
 
 Reset, flush and clear
 ----------------------
 
-Reset and ``flush`` empty the look-up queues, the lanes, the in-flight table
-and the records, clear ``V``, the owed count and the class-decrement queue,
-and set every enqueue credit count to 8. Then all eight macros are written
-with zero words in parallel, one address per cycle, for 128 cycles, with
-``clearing`` high and ``adm_room`` low. Look-ups that arrive during the clear
-wait in their queues, and returns are matched as usual (against an empty
-table after reset). A register access in progress completes across a flush.
+Reset and ``flush`` empty the look-up slots, the lanes and the in-flight
+table, clear ``V``, the owed count and the class-decrement queue, and set
+every enqueue credit count to 8. Then all eight macros are written with zero
+words in parallel through the fill registers, one address per cycle, for 128
+cycles, with ``clearing`` high and ``adm_room`` low. Look-ups that arrive
+during the clear wait in their slots, and returns are matched as usual
+(against an empty table after reset). A register access in progress completes
+across a flush.
 
 Owed returns. The top keeps ``hl<p>_ready`` high during a BIST drain until
 the schedule side is idle, so every return owed for a look-up comes back
@@ -823,14 +943,20 @@ that still arrives is counted in ``STRAY`` and dropped.
 Idle
 ----
 
-``idle`` is high when the look-up queues and all lanes are empty, the
-in-flight table is empty, no word is owed, the class-decrement queue is
-empty, no register access is in progress and the clear is not running. The
-top waits for it before a BIST march.
+``idle`` is high when the look-up slots and all lanes are empty, the
+in-flight table is empty, no return stands in its input register, no word is
+owed, the class-decrement queue is empty, no register access is in progress
+and the clear is not running. The top waits for it before a BIST march.
 
 Integration rules
 -----------------
 
+* The arrival path must drop an arrival of length 0 (verdict drop) and never
+  admit it. A head length of 0 in a return means that the flow has no further
+  packet, and a length of 0 in the in-flight table means that no next head is
+  known, so a passed packet of length 0 would either never be scheduled
+  (behind another packet of its flow) or depart with length 0 (as the head of
+  an idle flow).
 * The queue partition takes one enqueue per cycle from its buffer while it is
   not clearing, so that credits come back within about seven cycles.
   Otherwise admits of new flows become owed and wait for the sweeper.
@@ -838,48 +964,87 @@ Integration rules
   earlier than the cycle in which it accepts the departure.
 * The packet buffer links a passed packet to its flow by the cycle after its
   verdict.
-* A head length of 0 in a return means that the flow has no further packet,
-  so a passed packet of length 0 behind another packet of its flow is never
-  scheduled. Such packets must not reach the packet buffer.
 * ``adm_*`` and ``scfg_*`` come from registers of the arrival path.
 
 Size and timing
 ---------------
 
-The counts below come from a synthesis of ``tm_flow_sched`` alone with yosys
-and the flow's ABC script on the SS libraries, and the slack from OpenSTA on
-that netlist after ``repair_design`` has buffered its fan-out, with an ideal
-clock and no wires.
+The counts below come from a synthesis of ``tm_flow_sched`` alone, with
+``INFLIGHT_ENTRIES`` 14, by the steps of ``flow/synth.tcl`` (``read_slang``,
+``synth -booth``, ``dfflibmap``, ``abc`` with ``flow/abc.script`` at 1,176 ps)
+on the SS libraries of all three flavours. Flops are grouped by register name
+in the netlist. The design before this one is in the left column, with the
+virtual times counted in the admit lane in both columns, as its report did.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - flops
-   * - eight wrappers (input, mask, read data and BIST registers)
+     - flops before
+     - flops now
+   * - macro registers: per macro request and write selects and fail bit,
+       writer registers, bist expected word, fill and clear (before, eight
+       wrappers with input, mask, read data and bist registers)
      - 1,200
-   * - in-flight table, 16 entries, and its count
+     - 240
+   * - in-flight table (16 entries of 76 bits before, 14 of 73 now)
      - 1,221
-   * - look-up queues, L1 to L3, results
+     - 1,022
+   * - look-up slots, lane and results
      - 605
-   * - admit lane, its record and the A4 registers
+     - 228
+   * - admit lane, its view of the words, virtual times
      - 549
-   * - return lane, return inputs and the record of closes
+     - 423
+   * - return lane and return inputs
      - 344
-   * - enqueue outputs, credits, counters, class-decrement queue, clear
+     - 209
+   * - enqueue outputs and credits, counters, class-decrement queue, valve
+       and ``idle``
      - 236
+     - 226
    * - sweeper and its list, registers
      - 156
+     - 127
    * - total
      - 4,311
+     - 2,475
 
-The netlist has 32,105 cells including the eight macros. Both figures are far
-above half of the partition's budget (4,600 flops, about 20,000 cells). The
-in-flight table, the wrappers and the look-up queues hold most of the flops.
-Twelve in-flight entries would save about 300 flops at about 0.8 departures
-per cycle for all ports together.
+.. list-table::
+   :header-rows: 1
 
-The worst register-to-register path has 65 ps of slack at 1.176 ns. The
-paths with the most logic are the look-up choice in L0 with its read request,
-the product halves in A1 and R1, the close in R3 with its enqueue and write,
-and the admit lane's read decision in A0 (table match over 16 entries).
+   * - item
+     - before
+     - now
+   * - flops
+     - 4,311
+     - 2,475
+   * - cells, including the eight macros
+     - 32,105
+     - 25,011
+
+Most of the saving comes from three changes. The wrappers hold no data
+registers of their own, because the write data is held once in each writer
+and the read word is registered by its reader. The look-up slots hold only
+the flow, because the tag comes from the word. The in-flight entry lost its
+``known``, ``fresh`` and ``busy`` bits, and the table has two entries fewer.
+
+The cell count is still above half of the partition's budget of about
+20,000. The table (about 8,100 cells when synthesized as its own top, mostly
+return matching over 14 entries and four ports and the entry updates) and
+the return lane (about 5,200, mostly its 14-way selection of entry fields and
+the product) hold most of them, and each macro's pins and compare take about
+300.
+
+Timing is taken with OpenSTA on that netlist after ``repair_design`` has
+buffered its fan-out, with an ideal clock, 35 ps of uncertainty and no wires.
+The worst register-to-register path has 88 ps of slack at 1.176 ns. Paths out
+of the macros, with the macro's clock-to-output derated by 10 %, keep at
+least 518 ps of slack, and paths into the macros at least 746 ps, because
+every macro pin is one and-or level after a register and every read word
+goes through the bank multiplexer into a register. The paths with the most
+logic are the look-up choice in L0 with the allocation of its entry, the
+admit decision in A3, the close in R3 with its enqueue and write, and the
+product halves in A1 and R1. These figures are estimates until the placed
+partition is timed, since the macro timing is abstract and the netlist has no
+wires.

@@ -32,30 +32,25 @@ package tm_flow_sched_pkg;
     logic        read;
   } admit_t;
 
-  // decided admit, kept three cycles for younger operations on the flow
+  // what an admit in the lane knows of its flow's word, from its own read or
+  // from a later decision or close
   typedef struct packed {
     logic        valid;
-    logic [9:0]  flow;
-    logic [1:0]  state;
+    logic        queued;
     logic [3:0]  class_id;
     logic [1:0]  port;
     logic [11:0] deficit;
     logic [7:0]  weight;
     logic        deferred;
-  } decision_t;
+  } known_t;
 
-  // closed in-flight entry, kept three cycles for the admit lane
+  // a decision or close that changed a word
   typedef struct packed {
-    logic        valid;
-    logic [9:0]  flow;
-    logic [1:0]  state;
-    logic [3:0]  class_id;
-    logic [1:0]  port;
-    logic [11:0] deficit;
-    logic [7:0]  weight;
-  } close_t;
+    logic [9:0] flow;
+    known_t     state;
+  } event_t;
 
-  // helpers read only some bits of their arguments
+  // these functions read only some bits of their arguments
   // verilator lint_off UNUSEDSIGNAL
   function automatic logic [2:0] bank_of(input logic [9:0] flow);
     return flow[2:0] ^ flow[5:3] ^ flow[8:6] ^ {2'b00, flow[9]};
@@ -95,10 +90,12 @@ package tm_flow_sched_pkg;
     logic [20:0] high;
   } halves_t;
 
-  function automatic halves_t halves(input logic [16:0] charged, input logic [7:0] weight);
-    logic [8:0] factor;
-    halves_t    result;
-    factor = {1'b0, weight} + 9'd1;
+  function automatic logic [8:0] factor_of(input logic [7:0] weight);
+    return {1'b0, weight} + 9'd1;
+  endfunction
+
+  function automatic halves_t halves(input logic [16:0] charged, input logic [8:0] factor);
+    halves_t result;
     result.low = 22'(charged) * 22'(factor[4:0]);
     result.high = 21'(charged) * 21'(factor[8:5]);
     return result;
@@ -120,11 +117,20 @@ package tm_flow_sched_pkg;
   endfunction
 
   // verilator lint_on UNUSEDSIGNAL
-  function automatic logic [63:0] byte_mask(input logic [7:0] bytes);
-    logic [63:0] mask;
-    for (int i = 0; i < 8; i++) begin
-      mask[8 * i +: 8] = {8{bytes[i]}};
-    end
+  // write mask of a partial write by field
+  function automatic logic [63:0] field_mask(input logic weight, input logic deficit, input logic state,
+                                             input logic place, input logic head, input logic tag,
+                                             input logic owed);
+    word_t mask;
+    mask.weight = {8{weight}};
+    mask.deficit = {12{deficit}};
+    mask.state = {2{state}};
+    mask.port = {2{place}};
+    mask.class_id = {4{place}};
+    mask.head = {16{head}};
+    mask.tag = {18{tag}};
+    mask.owed = owed;
+    mask.spare = owed;
     return mask;
   endfunction
 
@@ -133,7 +139,7 @@ endpackage
 module tm_flow_sched
   import tm_flow_sched_pkg::*;
 #(
-  parameter int INFLIGHT_ENTRIES = 16
+  parameter int INFLIGHT_ENTRIES = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -189,45 +195,107 @@ module tm_flow_sched
 );
 
   localparam int ENTRIES = INFLIGHT_ENTRIES;
-  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+  localparam int INDEX_BITS = $clog2(ENTRIES);
 
   logic restart;
 
   assign restart = !rst_n || flush;
 
-  // post-reset clear of the eight macros
+  // bist command fields
+  logic       bist_en;
+  logic       bist_wen;
+  logic       bist_ren;
+  logic       bist_check;
+  logic       bist_invert;
+  logic [1:0] bist_kind;
+  logic [6:0] bist_addr;
+
+  assign bist_en = bist_cmd[0];
+  assign bist_wen = bist_cmd[1];
+  assign bist_ren = bist_cmd[2];
+  assign bist_check = bist_cmd[3];
+  assign bist_invert = bist_cmd[5];
+  assign bist_kind = bist_cmd[7:6];
+  assign bist_addr = bist_cmd[14:8];
+
+  // every background repeats one pair of bits, odd bit over even bit
+  function automatic logic [1:0] background(input logic [1:0] kind, input logic row, input logic invert);
+    logic [1:0] pair;
+    case (kind)
+      2'd0: pair = 2'b00;
+      2'd1: pair = {!row, row};
+      2'd2: pair = 2'b10;
+      default: pair = {row, row};
+    endcase
+    return pair ^ {2{invert}};
+  endfunction
+
+  // post-reset clear
+  // the clear and the bist write all eight macros at once through the fill
+  // registers, and the bist address takes the clear address register
   logic       clearing_q;
   logic [6:0] clear_address_q;
+  logic       fill_q;
+  logic [1:0] fill_pattern_q;
 
   always_ff @(posedge clk) begin
     if (restart) begin
       clearing_q <= 1'b1;
+    end else if (clearing_q && clear_address_q == 7'd127 && !bist_en) begin
+      clearing_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bist_en) begin
+      clear_address_q <= bist_addr;
+      fill_q <= bist_wen;
+      fill_pattern_q <= background(bist_kind, bist_addr[0], bist_invert);
+    end else if (restart) begin
       clear_address_q <= '0;
-    end else if (clearing_q) begin
-      clear_address_q <= clear_address_q + 7'd1;
-      if (clear_address_q == 7'd127) begin
-        clearing_q <= 1'b0;
+      fill_q <= 1'b1;
+      fill_pattern_q <= 2'b00;
+    end else begin
+      if (clearing_q) begin
+        clear_address_q <= clear_address_q + 7'd1;
       end
+      fill_q <= clearing_q && clear_address_q != 7'd127;
+      fill_pattern_q <= 2'b00;
     end
   end
 
   assign clearing = clearing_q;
 
+  // expected word, delayed to the cycle in which the macros drive the read word
+  logic [1:0]      bist_check_q;
+  logic [1:0][1:0] bist_expect_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_check_q <= '0;
+    end else begin
+      bist_check_q <= {bist_check_q[0], bist_en && bist_ren && bist_check};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_expect_q <= {bist_expect_q[0], background(bist_kind, bist_addr[0], bist_invert)};
+  end
+
   // input registers of returns and enqueue credits
+  // a return is matched in the cycle in which it stands in its register, so
+  // its slot is free again at once
   logic [3:0]       return_valid_q;
   logic [3:0][9:0]  return_flow_q;
   logic [3:0][15:0] return_length_q;
-  logic [3:0]       return_credit_q;
   logic [3:0]       enq_credit_q;
 
   always_ff @(posedge clk) begin
     if (restart) begin
       return_valid_q <= '0;
-      return_credit_q <= '0;
       enq_credit_q <= '0;
     end else begin
       return_valid_q <= ret_valid;
-      return_credit_q <= return_valid_q;
       enq_credit_q <= enq_credit;
     end
   end
@@ -237,29 +305,34 @@ module tm_flow_sched
     return_length_q <= ret_length;
   end
 
-  assign ret_credit = return_credit_q;
+  assign ret_credit = return_valid_q;
 
   // virtual times
   logic [3:0][17:0] vtime_q;
 
   // enqueue credits, eight slots a queue
+  // the return lane and the sweeper leave the last credit to the admit lane,
+  // which cannot wait
   logic [3:0][3:0] credits_q;
   logic [3:0]      credit_ready;
   logic [3:0]      credit_spare;
 
-  // the admit lane decides in A3 and sends in A4, so a send in A4 is
-  // counted ahead; the other senders leave one credit for A4
-  logic [3:0] admit_sending;
-
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      credit_ready[p] = credits_q[p] > 4'(admit_sending[p]);
+      credit_ready[p] = credits_q[p] != 4'd0;
       credit_spare[p] = credits_q[p] >= 4'd2;
     end
   end
 
-  // read data of the eight banks
+  // read words at the macro outputs
+  // under test_mode every reader takes the admit lane's write register instead
   logic [7:0][63:0] bank_rdata;
+  word_t            bypass_word;
+
+  function automatic word_t read_word(input logic [7:0][63:0] words, input logic [2:0] bank,
+                                      input logic bypass, input word_t bypass_value);
+    return bypass ? bypass_value : word_t'(words[bank]);
+  endfunction
 
   // in-flight table
   logic [ENTRIES-1:0]        entry_valid;
@@ -269,44 +342,48 @@ module tm_flow_sched
   logic [ENTRIES-1:0]        entry_stale;
   logic [ENTRIES-1:0][3:0]   entry_class;
   logic [ENTRIES-1:0]        entry_returned;
-  logic [ENTRIES-1:0]        entry_busy;
-  logic [ENTRIES-1:0]        entry_known;
   logic [ENTRIES-1:0][15:0]  entry_length;
   logic [ENTRIES-1:0][11:0]  entry_deficit;
   logic [ENTRIES-1:0][7:0]   entry_weight;
-  logic [ENTRIES-1:0]        entry_fresh;
-  logic [COUNT_BITS-1:0]     table_used;
+  logic [INDEX_BITS-1:0]     free_index;
+  logic                      table_full;
   logic [2:0]                stray_count;
 
   // admit lane
-  logic                 update_valid;
-  logic                 update_pending;
-  logic [9:0]           update_flow;
-  logic [ENTRIES-1:0]   update_select;
-  logic                 update_kind;
-  logic [15:0]          update_length;
-  logic [11:0]          update_deficit;
-  logic [7:0]           update_weight;
-  close_t [2:0]         closes;
-  logic                 admit_read_valid;
-  logic                 admit_read_possible;
-  logic [9:0]           admit_read_flow;
-  logic                 admit_write_valid;
-  logic [9:0]           admit_write_flow;
-  logic [63:0]          admit_write_data;
-  logic [7:0]           admit_write_bytes;
-  logic                 admit_enq_valid;
-  logic [1:0]           admit_enq_port;
-  logic [9:0]           admit_enq_flow;
-  logic [17:0]          admit_enq_tag;
-  logic                 admit_owed;
-  logic                 admit_mismatch;
-  logic                 admit_dec_valid;
-  logic [3:0]           admit_dec_class;
-  logic                 admit_inc_valid;
-  logic [3:0]           admit_inc_class;
-  decision_t [4:0]      decisions;
-  logic                 admit_busy;
+  logic               update_valid;
+  logic [ENTRIES-1:0] update_select;
+  logic               update_kind;
+  logic [15:0]        update_length;
+  logic [11:0]        update_deficit;
+  logic [7:0]         update_weight;
+  logic               admit_pending_valid;
+  logic [9:0]         admit_pending_flow;
+  logic               admit_queued_write;
+  event_t             close_event;
+  logic [2:0]         admit_data_bank;
+  word_t              admit_data_word;
+  logic               admit_read_valid;
+  logic               admit_read_possible;
+  logic [9:0]         admit_read_flow;
+  logic               admit_write_valid;
+  logic [9:0]         admit_write_flow;
+  word_t              admit_write_word;
+  logic               admit_write_deficit;
+  logic               admit_write_rest;
+  logic               admit_enq_valid;
+  logic [1:0]         admit_enq_port;
+  logic [9:0]         admit_enq_flow;
+  logic [17:0]        admit_enq_tag;
+  logic               admit_owed;
+  logic               admit_mismatch;
+  logic               admit_dec_valid;
+  logic [3:0]         admit_dec_class;
+  logic               admit_inc_valid;
+  logic [3:0]         admit_inc_class;
+  logic               admit_busy;
+  logic [ENTRIES-1:0] unloaded;
+
+  assign admit_data_word = read_word(bank_rdata, admit_data_bank, test_mode, bypass_word);
 
   tm_flow_sched_admit #(
     .ENTRIES (ENTRIES)
@@ -325,16 +402,19 @@ module tm_flow_sched
     .entry_flow     (entry_flow),
     .entry_port     (entry_port),
     .entry_class    (entry_class),
+    .entry_loaded   (~unloaded),
     .update_valid   (update_valid),
     .update_select  (update_select),
-    .update_pending (update_pending),
-    .update_flow    (update_flow),
     .update_kind    (update_kind),
     .update_length  (update_length),
     .update_deficit (update_deficit),
     .update_weight  (update_weight),
-    .closes         (closes),
-    .bank_rdata     (bank_rdata),
+    .pending_valid  (admit_pending_valid),
+    .pending_flow   (admit_pending_flow),
+    .pending_write  (admit_queued_write),
+    .close_event    (close_event),
+    .data_bank      (admit_data_bank),
+    .data_word      (admit_data_word),
     .vtime          (vtime_q),
     .credit_ready   (credit_ready),
     .read_valid     (admit_read_valid),
@@ -342,8 +422,9 @@ module tm_flow_sched
     .read_flow      (admit_read_flow),
     .write_valid    (admit_write_valid),
     .write_flow     (admit_write_flow),
-    .write_data     (admit_write_data),
-    .write_bytes    (admit_write_bytes),
+    .write_word     (admit_write_word),
+    .write_deficit  (admit_write_deficit),
+    .write_rest     (admit_write_rest),
     .enq_valid      (admit_enq_valid),
     .enq_port       (admit_enq_port),
     .enq_flow       (admit_enq_flow),
@@ -354,37 +435,119 @@ module tm_flow_sched
     .dec_class      (admit_dec_class),
     .inc_valid      (admit_inc_valid),
     .inc_class      (admit_inc_class),
-    .decisions      (decisions),
     .busy           (admit_busy)
   );
 
-  logic [7:0] admit_write_banks;
-  logic [3:0] admit_enq_ports;
-  logic [7:0] sweep_write_banks;
-  logic [3:0] sweep_enq_ports;
+  // look-up lane
+  logic [3:0]            dec_count;
+  logic                  dec_held_q;
+  logic                  lookup_issue;
+  logic [1:0]            lookup_port;
+  logic [9:0]            lookup_flow;
+  logic [2:0]            lookup_data_bank;
+  word_t                 lookup_data_word;
+  logic                  load_valid;
+  logic [INDEX_BITS-1:0] load_index;
+  logic                  load_keep_weight;
+  logic                  load_keep_deficit;
+  logic                  decide_valid;
+  logic [1:0]            decide_port;
+  logic [17:0]           decide_vtime;
+  logic [3:0]            decide_class;
+  logic [7:0]            head_banks;
+  logic                  lookup_blocked;
+  logic                  lookup_busy;
 
-  assign admit_write_banks = 8'(admit_write_valid) << bank_of(admit_write_flow);
-  assign admit_enq_ports = 4'(admit_enq_valid) << admit_enq_port;
-  assign admit_sending = admit_enq_ports;
+  assign lookup_data_word = read_word(bank_rdata, lookup_data_bank, test_mode, bypass_word);
+
+  tm_flow_sched_lookup #(
+    .ENTRIES (ENTRIES)
+  ) u_lookup (
+    .clk                 (clk),
+    .restart             (restart),
+    .clearing            (clearing_q),
+    .lku_valid           (lku_valid),
+    .lku_flow            (lku_flow),
+    .lku_tag             (lku_tag),
+    .lku_credit          (lku_credit),
+    .lkr_valid           (lkr_valid),
+    .lkr_flow            (lkr_flow),
+    .lkr_length          (lkr_length),
+    .admit_read_possible (admit_read_possible),
+    .admit_read_flow     (admit_read_flow),
+    .admit_write_valid   (admit_write_valid),
+    .admit_write_flow    (admit_write_flow),
+    .admit_queued_write  (admit_queued_write),
+    .dec_held            (dec_held_q),
+    .table_full          (table_full),
+    .free_index          (free_index),
+    .entry_flow          (entry_flow),
+    .entry_port          (entry_port),
+    .entry_prev          (entry_prev),
+    .entry_class         (entry_class),
+    .update_valid        (update_valid),
+    .update_select       (update_select),
+    .update_kind         (update_kind),
+    .issue               (lookup_issue),
+    .issue_port          (lookup_port),
+    .issue_flow          (lookup_flow),
+    .unloaded            (unloaded),
+    .data_bank           (lookup_data_bank),
+    .data_word           (lookup_data_word),
+    .vtime               (vtime_q),
+    .load_valid          (load_valid),
+    .load_index          (load_index),
+    .load_keep_weight    (load_keep_weight),
+    .load_keep_deficit   (load_keep_deficit),
+    .decide_valid        (decide_valid),
+    .decide_port         (decide_port),
+    .decide_vtime        (decide_vtime),
+    .decide_class        (decide_class),
+    .head_banks          (head_banks),
+    .blocked_by_admit    (lookup_blocked),
+    .busy                (lookup_busy)
+  );
+
+  // the table marks stale entries in the cycle after V moves
+  logic       moved_valid_q;
+  logic [1:0] moved_port_q;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      vtime_q <= '0;
+      moved_valid_q <= 1'b0;
+    end else begin
+      if (decide_valid) begin
+        vtime_q[decide_port] <= decide_vtime;
+      end
+      moved_valid_q <= decide_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    moved_port_q <= decide_port;
+  end
 
   // return lane
-  logic                 take_valid;
-  logic [ENTRIES-1:0]   take_select;
-  logic                 release_valid;
-  logic [ENTRIES-1:0]   release_select;
-  logic                 close_valid;
-  logic [ENTRIES-1:0]   close_select;
-  logic                 close_write_valid;
-  logic [9:0]           close_write_flow;
-  logic [63:0]          close_write_data;
-  logic                 close_enq_valid;
-  logic [1:0]           close_enq_port;
-  logic [9:0]           close_enq_flow;
-  logic [17:0]          close_enq_tag;
-  logic                 pending_valid;
-  logic [9:0]           pending_flow;
-  logic                 close_blocked;
-  logic                 return_busy;
+  logic                  take_valid;
+  logic [INDEX_BITS-1:0] take_index;
+  logic                  release_valid;
+  logic [ENTRIES-1:0]    lane_entries;
+  logic                  close_valid;
+  logic [INDEX_BITS-1:0] close_index;
+  logic                  close_write_valid;
+  logic [9:0]            close_write_flow;
+  word_t                 close_write_word;
+  logic                  close_write_queued;
+  logic                  close_enq_valid;
+  logic [1:0]            close_enq_port;
+  logic [9:0]            close_enq_flow;
+  logic [17:0]           close_enq_tag;
+  logic                  close_pending_valid;
+  logic [9:0]            close_pending_flow;
+  logic                  close_blocked;
+  logic                  return_busy;
+  logic                  sweep_pending;
 
   tm_flow_sched_return #(
     .ENTRIES (ENTRIES)
@@ -398,206 +561,142 @@ module tm_flow_sched
     .entry_stale       (entry_stale),
     .entry_class       (entry_class),
     .entry_returned    (entry_returned),
-    .entry_busy        (entry_busy),
-    .entry_known       (entry_known),
     .entry_length      (entry_length),
     .entry_deficit     (entry_deficit),
     .entry_weight      (entry_weight),
-    .entry_fresh       (entry_fresh),
-    .admit_valid       (update_pending),
+    .admit_valid       (update_valid),
     .admit_kind        (update_kind),
-    .admit_flow        (update_flow),
+    .admit_flow        (admit_pending_flow),
+    .admit_length      (update_length),
     .admit_deficit     (update_deficit),
     .admit_weight      (update_weight),
     .take_valid        (take_valid),
-    .take_select       (take_select),
+    .take_index        (take_index),
     .release_valid     (release_valid),
-    .release_select    (release_select),
     .close_valid       (close_valid),
-    .close_select      (close_select),
+    .close_index       (close_index),
+    .lane              (lane_entries),
     .vtime             (vtime_q),
-    .admit_write_banks (admit_write_banks),
-    .admit_enq_ports   (admit_enq_ports),
-    .sweep_write_banks (sweep_write_banks),
-    .sweep_enq_ports   (sweep_enq_ports),
+    .admit_write_valid (admit_write_valid),
+    .admit_write_flow  (admit_write_flow),
+    .admit_enq_valid   (admit_enq_valid),
+    .admit_enq_port    (admit_enq_port),
     .credit_spare      (credit_spare),
+    .sweep_pending     (sweep_pending),
     .write_valid       (close_write_valid),
     .write_flow        (close_write_flow),
-    .write_data        (close_write_data),
+    .write_word        (close_write_word),
+    .write_queued      (close_write_queued),
     .enq_valid         (close_enq_valid),
     .enq_port          (close_enq_port),
     .enq_flow          (close_enq_flow),
     .enq_tag           (close_enq_tag),
-    .closes            (closes),
-    .pending_valid     (pending_valid),
-    .pending_flow      (pending_flow),
+    .close_event       (close_event),
+    .pending_valid     (close_pending_valid),
+    .pending_flow      (close_pending_flow),
     .blocked_by_admit  (close_blocked),
     .busy              (return_busy)
   );
 
-
-  // look-up lane
-  logic [3:0]  dec_count;
-  logic        lookup_read_valid;
-  logic [9:0]  lookup_read_flow;
-  logic        decide_valid;
-  logic [1:0]  decide_port;
-  logic [9:0]  decide_flow;
-  logic [17:0] decide_tag;
-  logic [17:0] decide_vtime;
-  logic [3:0]  decide_class;
-  logic [7:0]  decide_weight;
-  logic [11:0] decide_deficit;
-  logic [7:0]  head_banks;
-  logic        lookup_blocked;
-  logic        lookup_busy;
-
-  tm_flow_sched_lookup #(
-    .ENTRIES (ENTRIES)
-  ) u_lookup (
-    .clk               (clk),
-    .restart           (restart),
-    .clearing          (clearing_q),
-    .lku_valid         (lku_valid),
-    .lku_flow          (lku_flow),
-    .lku_tag           (lku_tag),
-    .lku_credit        (lku_credit),
-    .lkr_valid         (lkr_valid),
-    .lkr_flow          (lkr_flow),
-    .lkr_length        (lkr_length),
-    .admit_read_possible (admit_read_possible),
-    .admit_read_flow   (admit_read_flow),
-    .admit_write_valid (admit_write_valid),
-    .admit_write_flow  (admit_write_flow),
-    .table_used        (table_used),
-    .dec_count         (dec_count),
-    .read_valid        (lookup_read_valid),
-    .read_flow         (lookup_read_flow),
-    .bank_rdata        (bank_rdata),
-    .decisions         (decisions),
-    .vtime             (vtime_q),
-    .decide_valid      (decide_valid),
-    .decide_port       (decide_port),
-    .decide_flow       (decide_flow),
-    .decide_tag        (decide_tag),
-    .decide_vtime      (decide_vtime),
-    .decide_class      (decide_class),
-    .decide_weight     (decide_weight),
-    .decide_deficit    (decide_deficit),
-    .head_banks        (head_banks),
-    .blocked_by_admit  (lookup_blocked),
-    .busy              (lookup_busy)
-  );
-
-
-  always_ff @(posedge clk) begin
-    if (restart) begin
-      vtime_q <= '0;
-    end else if (decide_valid) begin
-      vtime_q[decide_port] <= decide_vtime;
-    end
-  end
-
   tm_flow_sched_table #(
     .ENTRIES (ENTRIES)
   ) u_table (
-    .clk            (clk),
-    .restart        (restart),
-    .insert_valid   (decide_valid),
-    .insert_flow    (decide_flow),
-    .insert_port    (decide_port),
-    .insert_prev    (decide_tag),
-    .insert_class   (decide_class),
-    .insert_weight  (decide_weight),
-    .insert_deficit (decide_deficit),
-    .vtime          (vtime_q),
-    .update_valid   (update_valid),
-    .update_select  (update_select),
-    .update_kind    (update_kind),
-    .update_length  (update_length),
-    .update_deficit (update_deficit),
-    .update_weight  (update_weight),
-    .return_valid   (return_valid_q),
-    .return_flow    (return_flow_q),
-    .return_length  (return_length_q),
-    .stray_count    (stray_count),
-    .take_valid     (take_valid),
-    .take_select    (take_select),
-    .release_valid  (release_valid),
-    .release_select (release_select),
-    .close_valid    (close_valid),
-    .close_select   (close_select),
-    .entry_valid    (entry_valid),
-    .entry_flow     (entry_flow),
-    .entry_port     (entry_port),
-    .entry_prev     (entry_prev),
-    .entry_stale    (entry_stale),
-    .entry_class    (entry_class),
-    .entry_returned (entry_returned),
-    .entry_busy     (entry_busy),
-    .entry_known    (entry_known),
-    .entry_length   (entry_length),
-    .entry_deficit  (entry_deficit),
-    .entry_weight   (entry_weight),
-    .entry_fresh    (entry_fresh),
-    .used           (table_used)
+    .clk               (clk),
+    .restart           (restart),
+    .alloc_valid       (lookup_issue),
+    .alloc_flow        (lookup_flow),
+    .alloc_port        (lookup_port),
+    .free_index        (free_index),
+    .full              (table_full),
+    .load_valid        (load_valid),
+    .load_index        (load_index),
+    .load_keep_weight  (load_keep_weight),
+    .load_keep_deficit (load_keep_deficit),
+    .load_word         (lookup_data_word),
+    .unloaded          (unloaded),
+    .moved_valid       (moved_valid_q),
+    .moved_port        (moved_port_q),
+    .vtime             (vtime_q),
+    .update_valid      (update_valid),
+    .update_select     (update_select),
+    .update_kind       (update_kind),
+    .update_length     (update_length),
+    .update_deficit    (update_deficit),
+    .update_weight     (update_weight),
+    .return_valid      (return_valid_q),
+    .return_flow       (return_flow_q),
+    .return_length     (return_length_q),
+    .stray_count       (stray_count),
+    .take_valid        (take_valid),
+    .take_index        (take_index),
+    .release_valid     (release_valid),
+    .close_valid       (close_valid),
+    .close_index       (close_index),
+    .lane              (lane_entries),
+    .entry_valid       (entry_valid),
+    .entry_flow        (entry_flow),
+    .entry_port        (entry_port),
+    .entry_prev        (entry_prev),
+    .entry_stale       (entry_stale),
+    .entry_class       (entry_class),
+    .entry_returned    (entry_returned),
+    .entry_length      (entry_length),
+    .entry_deficit     (entry_deficit),
+    .entry_weight      (entry_weight)
   );
 
   // owed enqueues
+  // the sweeper reads after the lanes and the waiting look-ups, and writes
+  // through the return lane's registers, which give way to it
+  logic [7:0]  admit_read_banks;
   logic        sweep_read_valid;
   logic [9:0]  sweep_read_flow;
-  logic        sweep_write_valid;
-  logic [9:0]  sweep_write_flow;
-  logic [63:0] sweep_write_data;
-  logic        sweep_enq_valid;
-  logic [1:0]  sweep_enq_port;
-  logic [9:0]  sweep_enq_flow;
-  logic [17:0] sweep_enq_tag;
+  logic [2:0]  sweep_data_bank;
+  word_t       sweep_data_word;
+  logic        sweep_send;
+  logic [9:0]  sweep_flow;
+  logic [1:0]  sweep_port;
+  logic [17:0] sweep_tag;
   logic [10:0] owed_count;
   logic        sweep_busy;
 
-  // the sweeper reads after the lanes and the waiting look-ups, and writes
-  // and enqueues after the admit lane but before the return lane; the window
-  // comes last
-  logic [7:0] admit_read_banks;
-
   assign admit_read_banks = 8'(admit_read_possible) << bank_of(admit_read_flow);
+  assign sweep_data_word = read_word(bank_rdata, sweep_data_bank, test_mode, bypass_word);
 
   tm_flow_sched_sweep u_sweep (
-    .clk               (clk),
-    .restart           (restart),
-    .owed_add          (admit_owed),
-    .owed_flow         (admit_write_flow),
-    .read_banks        (admit_read_banks | head_banks),
-    .write_banks       (admit_write_banks),
-    .admit_valid       (adm_valid),
-    .admit_flow        (adm_flow),
-    .admit_write_valid (admit_write_valid),
-    .admit_write_flow  (admit_write_flow),
-    .close_valid       (pending_valid),
-    .close_flow        (pending_flow),
-    .enq_ports         (admit_enq_ports),
-    .credit_spare      (credit_spare),
-    .vtime             (vtime_q),
-    .bank_rdata        (bank_rdata),
-    .read_valid        (sweep_read_valid),
-    .read_flow         (sweep_read_flow),
-    .write_valid       (sweep_write_valid),
-    .write_flow        (sweep_write_flow),
-    .write_data        (sweep_write_data),
-    .enq_valid         (sweep_enq_valid),
-    .enq_port          (sweep_enq_port),
-    .enq_flow          (sweep_enq_flow),
-    .enq_tag           (sweep_enq_tag),
-    .owed_count        (owed_count),
-    .busy              (sweep_busy)
+    .clk                 (clk),
+    .restart             (restart),
+    .owed_add            (admit_owed),
+    .owed_flow           (admit_write_flow),
+    .read_banks          (admit_read_banks | head_banks),
+    .admit_pending_valid (admit_pending_valid),
+    .admit_pending_flow  (admit_pending_flow),
+    .close_pending_valid (close_pending_valid),
+    .close_pending_flow  (close_pending_flow),
+    .admit_valid         (adm_valid),
+    .admit_flow          (adm_flow),
+    .admit_write_valid   (admit_write_valid),
+    .admit_write_flow    (admit_write_flow),
+    .admit_enq_valid     (admit_enq_valid),
+    .admit_enq_port      (admit_enq_port),
+    .credit_spare        (credit_spare),
+    .vtime               (vtime_q),
+    .data_bank           (sweep_data_bank),
+    .data_word           (sweep_data_word),
+    .read_valid          (sweep_read_valid),
+    .read_flow           (sweep_read_flow),
+    .pending             (sweep_pending),
+    .send                (sweep_send),
+    .send_flow           (sweep_flow),
+    .send_port           (sweep_port),
+    .send_tag            (sweep_tag),
+    .owed_count          (owed_count),
+    .busy                (sweep_busy)
   );
 
   logic [7:0] sweep_read_banks;
 
   assign sweep_read_banks = 8'(sweep_read_valid) << bank_of(sweep_read_flow);
-  assign sweep_write_banks = 8'(sweep_write_valid) << bank_of(sweep_write_flow);
-  assign sweep_enq_ports = 4'(sweep_enq_valid) << sweep_enq_port;
 
   // registers and the word window, which reads last
   logic [15:0] stray_q;
@@ -605,15 +704,17 @@ module tm_flow_sched
   logic        window_valid;
   logic [9:0]  window_flow;
   logic        window_grant;
+  logic [63:0] window_word;
   logic        regs_busy;
 
   assign window_grant = window_valid && !clearing_q
-                     && !(admit_read_banks[bank_of(window_flow)])
-                     && !(head_banks[bank_of(window_flow)])
-                     && !(sweep_read_banks[bank_of(window_flow)])
-                     && !(admit_write_valid && admit_write_flow == window_flow)
-                     && !(pending_valid && pending_flow == window_flow)
-                     && !(sweep_write_valid && sweep_write_flow == window_flow);
+                     && !admit_read_banks[bank_of(window_flow)]
+                     && !head_banks[bank_of(window_flow)]
+                     && !sweep_read_banks[bank_of(window_flow)]
+                     && !(admit_pending_valid && admit_pending_flow == window_flow)
+                     && !(close_pending_valid && close_pending_flow == window_flow)
+                     && !(sweep_pending && sweep_flow == window_flow);
+  assign window_word = read_word(bank_rdata, bank_of(window_flow), test_mode, bypass_word);
 
   tm_flow_sched_regs #(
     .ENTRIES (ENTRIES)
@@ -630,62 +731,100 @@ module tm_flow_sched
     .vtime        (vtime_q),
     .stray        (stray_q),
     .mismatch     (mismatch_q),
-    .table_used   (table_used),
     .owed_count   (owed_count),
     .entry_valid  (entry_valid),
     .entry_flow   (entry_flow),
     .window_valid (window_valid),
     .window_flow  (window_flow),
     .window_grant (window_grant),
-    .bank_rdata   (bank_rdata),
+    .window_word  (window_word),
     .busy         (regs_busy)
   );
 
-  // bank ports; the requesters give way to each other by the rules above, so
-  // at most one reader and one writer meet at a bank, and the ports are plain
-  // and-or selects
-  logic [7:0]       bank_ren;
-  logic [7:0][6:0]  bank_raddr;
-  logic [7:0]       bank_wen;
-  logic [7:0][6:0]  bank_waddr;
-  logic [7:0][63:0] bank_wdata;
-  logic [7:0][63:0] bank_wmask;
-  logic [7:0][3:0]  readers;
-  logic [7:0][2:0]  writers;
+  // read ports
+  // the readers give way to each other by the rules above, so at most one
+  // meets a bank
+  logic [7:0]      bank_ren;
+  logic [7:0][6:0] bank_raddr;
+  logic [7:0][3:0] readers;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       readers[k][0] = admit_read_valid && bank_of(admit_read_flow) == 3'(k);
-      readers[k][1] = lookup_read_valid && bank_of(lookup_read_flow) == 3'(k);
+      readers[k][1] = lookup_issue && bank_of(lookup_flow) == 3'(k);
       readers[k][2] = sweep_read_valid && bank_of(sweep_read_flow) == 3'(k);
       readers[k][3] = window_grant && bank_of(window_flow) == 3'(k);
-      writers[k][0] = admit_write_valid && bank_of(admit_write_flow) == 3'(k);
-      writers[k][1] = close_write_valid && bank_of(close_write_flow) == 3'(k);
-      writers[k][2] = sweep_write_valid && bank_of(sweep_write_flow) == 3'(k);
-
       bank_ren[k] = |readers[k] && !clearing_q;
       bank_raddr[k] = ({7{readers[k][0]}} & address_of(admit_read_flow))
-                    | ({7{readers[k][1]}} & address_of(lookup_read_flow))
+                    | ({7{readers[k][1]}} & address_of(lookup_flow))
                     | ({7{readers[k][2]}} & address_of(sweep_read_flow))
                     | ({7{readers[k][3]}} & address_of(window_flow));
+    end
+  end
 
-      bank_wen[k] = |writers[k] || clearing_q;
-      bank_waddr[k] = clearing_q ? clear_address_q
-                    : ({7{writers[k][0]}} & address_of(admit_write_flow))
-                    | ({7{writers[k][1]}} & address_of(close_write_flow))
-                    | ({7{writers[k][2]}} & address_of(sweep_write_flow));
-      bank_wdata[k] = ({64{writers[k][0] && !clearing_q}} & admit_write_data)
-                    | ({64{writers[k][1] && !clearing_q}} & close_write_data)
-                    | ({64{writers[k][2] && !clearing_q}} & sweep_write_data);
-      bank_wmask[k] = clearing_q ? '1
-                    : ({64{writers[k][0]}} & byte_mask(admit_write_bytes))
-                    | ({64{writers[k][1]}} & '1)
-                    | ({64{writers[k][2]}} & byte_mask(8'hE0));
+  // writer registers of the admit lane and of the return lane, which the
+  // sweeper also uses
+  logic [6:0]  admit_waddr_q;
+  word_t       admit_wdata_q;
+  logic        admit_deficit_q;
+  logic        admit_rest_q;
+  logic [6:0]  close_waddr_q;
+  word_t       close_wdata_q;
+  logic        close_main_q;
+  logic        close_tag_q;
+  logic        close_owed_q;
+  word_t       sweep_word;
+
+  always_comb begin
+    sweep_word = '0;
+    sweep_word.tag = sweep_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    admit_waddr_q <= address_of(admit_write_flow);
+    admit_wdata_q <= admit_write_word;
+    admit_deficit_q <= admit_write_deficit;
+    admit_rest_q <= admit_write_rest;
+    if (sweep_send) begin
+      close_waddr_q <= address_of(sweep_flow);
+      close_wdata_q <= sweep_word;
+      close_main_q <= 1'b0;
+      close_tag_q <= 1'b1;
+      close_owed_q <= 1'b1;
+    end else begin
+      close_waddr_q <= address_of(close_write_flow);
+      close_wdata_q <= close_write_word;
+      close_main_q <= 1'b1;
+      close_tag_q <= close_write_queued;
+      close_owed_q <= 1'b0;
+    end
+  end
+
+  assign bypass_word = admit_wdata_q;
+
+  logic [1:0][6:0]  lane_waddr;
+  logic [1:0][63:0] lane_wdata;
+  logic [1:0][63:0] lane_wmask;
+  logic [7:0][1:0]  writers;
+
+  assign lane_waddr = {close_waddr_q, admit_waddr_q};
+  assign lane_wdata = {close_wdata_q, admit_wdata_q};
+  assign lane_wmask[0] = field_mask(1'b1, admit_deficit_q, admit_rest_q, admit_rest_q, admit_rest_q,
+                                    admit_rest_q, admit_rest_q);
+  assign lane_wmask[1] = field_mask(close_main_q, close_main_q, close_main_q, 1'b0, close_main_q,
+                                    close_tag_q, close_owed_q);
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      writers[k][0] = admit_write_valid && bank_of(admit_write_flow) == 3'(k);
+      writers[k][1] = (close_write_valid && bank_of(close_write_flow) == 3'(k))
+                   || (sweep_send && bank_of(sweep_flow) == 3'(k));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!restart) begin
+      assert (!(close_write_valid && sweep_send));
       for (int k = 0; k < 8; k++) begin
         assert ($onehot0(readers[k]));
         assert ($onehot0(writers[k]));
@@ -694,36 +833,44 @@ module tm_flow_sched
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
-    tm_sram #(
-      .WORDS      (128),
-      .MASK_GROUP (8)
+    tm_sram_lane #(
+      .WORDS   (128),
+      .WRITERS (2)
     ) u_sram (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .test_mode (test_mode),
-      .ren       (bank_ren[k]),
-      .raddr     (bank_raddr[k]),
-      .wen       (bank_wen[k]),
-      .waddr     (bank_waddr[k]),
-      .wdata     (bank_wdata[k]),
-      .wmask     (bank_wmask[k]),
-      .rdata     (bank_rdata[k]),
-      .bist_cmd  (bist_cmd),
-      .bist_fail (bist_fail[k])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .test_mode     (test_mode),
+      .ren           (bank_ren[k]),
+      .raddr         (bank_raddr[k]),
+      .wsel          (writers[k]),
+      .lane_waddr    (lane_waddr),
+      .lane_wdata    (lane_wdata),
+      .lane_wmask    (lane_wmask),
+      .fill          (fill_q),
+      .fill_waddr    (clear_address_q),
+      .fill_wdata    ({32{fill_pattern_q}}),
+      .rdata         (bank_rdata[k]),
+      .bist_cmd      (bist_cmd),
+      .bist_check    (bist_check_q[1]),
+      .bist_expected ({32{bist_expect_q[1]}}),
+      .bist_fail     (bist_fail[k])
     );
   end
 
-  // enqueue output registers, admit lane first, then the sweeper
+  // enqueue output registers
+  // the admit lane, the sweeper and the return lane never meet on a port
   logic [3:0]       enq_valid_q;
   logic [3:0][9:0]  enq_flow_q;
   logic [3:0][17:0] enq_tag_q;
   logic [3:0]       sent;
+  logic [3:0][2:0]  senders;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      sent[p] = (admit_enq_valid && admit_enq_port == 2'(p))
-             || (close_enq_valid && close_enq_port == 2'(p))
-             || (sweep_enq_valid && sweep_enq_port == 2'(p));
+      senders[p][0] = admit_enq_valid && admit_enq_port == 2'(p);
+      senders[p][1] = sweep_send && sweep_port == 2'(p);
+      senders[p][2] = close_enq_valid && close_enq_port == 2'(p);
+      sent[p] = |senders[p];
     end
   end
 
@@ -741,12 +888,12 @@ module tm_flow_sched
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (admit_enq_valid && admit_enq_port == 2'(p)) begin
+      if (senders[p][0]) begin
         enq_flow_q[p] <= admit_enq_flow;
         enq_tag_q[p] <= admit_enq_tag;
-      end else if (sweep_enq_valid && sweep_enq_port == 2'(p)) begin
-        enq_flow_q[p] <= sweep_enq_flow;
-        enq_tag_q[p] <= sweep_enq_tag;
+      end else if (senders[p][1]) begin
+        enq_flow_q[p] <= sweep_flow;
+        enq_tag_q[p] <= sweep_tag;
       end else begin
         enq_flow_q[p] <= close_enq_flow;
         enq_tag_q[p] <= close_enq_tag;
@@ -757,6 +904,15 @@ module tm_flow_sched
   assign enq_valid = enq_valid_q;
   assign enq_flow = enq_flow_q;
   assign enq_tag = enq_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (!restart) begin
+      for (int p = 0; p < 4; p++) begin
+        assert ($onehot0(senders[p]));
+        assert (!sent[p] || credits_q[p] != 4'd0);
+      end
+    end
+  end
 
   // class depth corrections
   logic [3:0] dec_head;
@@ -782,13 +938,21 @@ module tm_flow_sched
     .count            (dec_count)
   );
 
+  // look-ups issue only while the queue holds at most two, so it never
+  // overflows, and the count is taken one cycle ahead
+  logic [4:0] dec_next;
+
+  assign dec_next = 5'(dec_count) + 5'(decide_valid) + 5'(admit_dec_valid) - 5'(!dec_empty);
+
   always_ff @(posedge clk) begin
     if (restart) begin
       cls_dec_valid_q <= 1'b0;
       cls_inc_valid_q <= 1'b0;
+      dec_held_q <= 1'b0;
     end else begin
       cls_dec_valid_q <= !dec_empty;
       cls_inc_valid_q <= admit_inc_valid;
+      dec_held_q <= dec_next > 5'd2;
     end
   end
 
@@ -803,17 +967,24 @@ module tm_flow_sched
   assign cls_inc_class = cls_inc_class_q;
 
   // counters, kept over flush
+  // strays and mismatches are counted one cycle late
   logic [16:0] stray_sum;
   logic [16:0] mismatch_sum;
+  logic [2:0]  stray_seen_q;
+  logic        mismatch_seen_q;
 
-  assign stray_sum = {1'b0, stray_q} + 17'(stray_count);
-  assign mismatch_sum = {1'b0, mismatch_q} + 17'(admit_mismatch);
+  assign stray_sum = {1'b0, stray_q} + 17'(stray_seen_q);
+  assign mismatch_sum = {1'b0, mismatch_q} + 17'(mismatch_seen_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stray_q <= '0;
       mismatch_q <= '0;
+      stray_seen_q <= '0;
+      mismatch_seen_q <= 1'b0;
     end else begin
+      stray_seen_q <= stray_count;
+      mismatch_seen_q <= admit_mismatch;
       stray_q <= stray_sum[16] ? 16'hFFFF : stray_sum[15:0];
       mismatch_q <= mismatch_sum[16] ? 16'hFFFF : mismatch_sum[15:0];
     end
@@ -838,7 +1009,7 @@ module tm_flow_sched
       end
       room_q <= !clearing_q && interference_q < 4'd8;
       idle_q <= !clearing_q && !admit_busy && !lookup_busy && !return_busy && !sweep_busy
-             && table_used == '0 && dec_empty && !regs_busy;
+             && !(|entry_valid) && !(|return_valid_q) && dec_empty && !regs_busy;
     end
   end
 

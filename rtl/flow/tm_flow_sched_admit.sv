@@ -1,7 +1,7 @@
 module tm_flow_sched_admit
   import tm_flow_sched_pkg::*;
 #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = 12
 ) (
   input  logic                      clk,
   input  logic                      restart,
@@ -19,37 +19,49 @@ module tm_flow_sched_admit
   input  logic [15:0]               adm_deficit,
   // verilator lint_on UNUSEDSIGNAL
 
-  // in-flight table
+  // in-flight table, whose entries are loaded once their look-up has read
+  // the word
   input  logic [ENTRIES-1:0]        entry_valid,
   input  logic [ENTRIES-1:0][9:0]   entry_flow,
   input  logic [ENTRIES-1:0][1:0]   entry_port,
   input  logic [ENTRIES-1:0][3:0]   entry_class,
+  input  logic [ENTRIES-1:0]        entry_loaded,
   output logic                      update_valid,
   output logic [ENTRIES-1:0]        update_select,
-  output logic                      update_pending,
-  output logic [9:0]                update_flow,
   output logic                      update_kind,
   output logic [15:0]               update_length,
   output logic [11:0]               update_deficit,
   output logic [7:0]                update_weight,
 
-  // closes of the last three cycles, newest first
-  input  close_t [2:0]              closes,
+  // the admit in A3, for the lanes that meet it on a flow, word or bank
+  output logic                      pending_valid,
+  output logic [9:0]                pending_flow,
+  output logic                      pending_write,
 
-  input  logic [7:0][63:0]          bank_rdata,
+  // close of the return lane in this cycle
+  input  event_t                    close_event,
+
+  // read word of the bank read in A0, two cycles later, of which the lane
+  // uses the fields up to the class
+  output logic [2:0]                data_bank,
+  // verilator lint_off UNUSEDSIGNAL
+  input  word_t                     data_word,
+  // verilator lint_on UNUSEDSIGNAL
+
   input  logic [3:0][17:0]          vtime,
   input  logic [3:0]                credit_ready,
 
-  // macro requests; the read is decided late in the cycle, so the other
-  // requesters give way to a read that is possible by an early subset of the
-  // conditions
+  // macro requests
+  // the read is decided late in the cycle, so the other readers give way to a
+  // read that is possible by an early subset of the conditions
   output logic                      read_valid,
   output logic                      read_possible,
   output logic [9:0]                read_flow,
   output logic                      write_valid,
   output logic [9:0]                write_flow,
-  output logic [63:0]               write_data,
-  output logic [7:0]                write_bytes,
+  output word_t                     write_word,
+  output logic                      write_deficit,
+  output logic                      write_rest,
 
   // results
   output logic                      enq_valid,
@@ -63,15 +75,31 @@ module tm_flow_sched_admit
   output logic                      inc_valid,
   output logic [3:0]                inc_class,
 
-  // this cycle's decision and the four before, newest first
-  output decision_t [4:0]           decisions,
-
   output logic                      busy
 );
+
+  admit_t a1_q;
+  admit_t a2_q;
+  // the read mark ends in A2
+  // verilator lint_off UNUSEDSIGNAL
+  admit_t a3_q;
+  // verilator lint_on UNUSEDSIGNAL
+  known_t known1_q;
+  known_t known2_q;
+  known_t known3_q;
+  event_t record_q;
+  event_t decided;
+  logic   from_table;
+  logic   from_word;
+
+  function automatic logic hits(input event_t change, input logic [9:0] flow);
+    return change.state.valid && change.flow == flow;
+  endfunction
 
   // A0
   admit_t      a0;
   logic        a0_in_table;
+  logic        lane_admit;
   logic [16:0] a0_charge;
 
   always_comb begin
@@ -83,19 +111,14 @@ module tm_flow_sched_admit
     end
   end
 
-  admit_t          a1_q;
-  admit_t          a2_q;
-  admit_t          a3_q;
-  decision_t [3:0] record_q;
-  logic            lane_admit;
-
-  // an older admit of the flow that decides by A2, or decided in the last
-  // cycle, is on record in A3, so the read is left out (it would also meet
-  // that admit's write in A4)
+  // an older admit of the flow in the lane, or decided in the last cycle,
+  // tells the admit what the word holds, so the read is left out. This also
+  // keeps the read away from the write of an admit of the flow in A3, which
+  // reaches the macro in the same cycle.
   assign lane_admit = (a1_q.valid && a1_q.flow == adm_flow)
                    || (a2_q.valid && a2_q.flow == adm_flow)
                    || (a3_q.valid && a3_q.flow == adm_flow)
-                   || (record_q[0].valid && record_q[0].flow == adm_flow);
+                   || hits(record_q, adm_flow);
 
   always_comb begin
     a0.valid = adm_valid;
@@ -114,8 +137,57 @@ module tm_flow_sched_admit
   assign read_possible = adm_valid && !lane_admit;
   assign read_flow = adm_flow;
 
+  // A0 to A2 keep the newest close or decision that their read missed, and a
+  // close counts as later than a decision of the same cycle
+  known_t known1_next;
+  known_t known2_next;
+  known_t known3_next;
+  known_t read_known;
+
+  always_comb begin
+    if (hits(close_event, adm_flow)) begin
+      known1_next = close_event.state;
+    end else if (hits(decided, adm_flow)) begin
+      known1_next = decided.state;
+    end else if (hits(record_q, adm_flow)) begin
+      known1_next = record_q.state;
+      known1_next.deferred = 1'b0;
+    end else begin
+      known1_next = '0;
+    end
+
+    if (hits(close_event, a1_q.flow)) begin
+      known2_next = close_event.state;
+    end else if (hits(decided, a1_q.flow)) begin
+      known2_next = decided.state;
+    end else begin
+      known2_next = known1_q;
+    end
+
+    read_known.valid = a2_q.read;
+    read_known.queued = data_word.state != IDLE;
+    read_known.class_id = data_word.class_id;
+    read_known.port = data_word.port;
+    read_known.deficit = data_word.deficit;
+    read_known.weight = data_word.weight;
+    read_known.deferred = 1'b0;
+
+    if (hits(close_event, a2_q.flow)) begin
+      known3_next = close_event.state;
+    end else if (hits(decided, a2_q.flow)) begin
+      known3_next = decided.state;
+    end else if (known2_q.valid) begin
+      known3_next = known2_q;
+    end else begin
+      known3_next = read_known;
+    end
+  end
+
+  assign data_bank = bank_of(a2_q.flow);
+
   // A1 to A3
   logic [16:0] charge_q;
+  logic [8:0]  factor_q;
   halves_t     halves_q;
   logic [15:0] increment_q;
 
@@ -124,10 +196,12 @@ module tm_flow_sched_admit
       a1_q.valid <= 1'b0;
       a2_q.valid <= 1'b0;
       a3_q.valid <= 1'b0;
+      record_q.state.valid <= 1'b0;
     end else begin
       a1_q.valid <= a0.valid;
       a2_q.valid <= a1_q.valid;
       a3_q.valid <= a2_q.valid;
+      record_q.state.valid <= from_word;
     end
   end
 
@@ -135,207 +209,104 @@ module tm_flow_sched_admit
     a1_q[$bits(admit_t)-2:0] <= a0[$bits(admit_t)-2:0];
     a2_q[$bits(admit_t)-2:0] <= a1_q[$bits(admit_t)-2:0];
     a3_q[$bits(admit_t)-2:0] <= a2_q[$bits(admit_t)-2:0];
+    known1_q <= known1_next;
+    known2_q <= known2_next;
+    known3_q <= known3_next;
+    record_q.flow <= decided.flow;
+    record_q.state[$bits(known_t)-2:0] <= decided.state[$bits(known_t)-2:0];
     charge_q <= a0_charge;
-    halves_q <= halves(charge_q, a1_q.weight);
+    factor_q <= factor_of(adm_weight);
+    halves_q <= halves(charge_q, factor_q);
     increment_q <= saturate(scaled(halves_q));
   end
 
-  // A3 state of the flow
-  // verilator lint_off UNUSEDSIGNAL
-  word_t                stored;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [ENTRIES-1:0]   table_match;
-  logic                 in_table;
-  logic [1:0]           state;
-  logic [3:0]           stored_class;
-  logic [1:0]           stored_port;
-  logic [11:0]          stored_deficit;
-  logic [7:0]           stored_weight;
-  logic                 on_record;
-
-  assign stored = word_t'(bank_rdata[bank_of(a3_q.flow)]);
-
-  // newest first, a close before the admit decided in the same cycle; every
-  // event on record is one that the A0 read missed or that stands in for a
-  // read left out
-  localparam int EVENTS = 7;
-
-  logic [EVENTS-1:0]       event_hit;
-  logic [EVENTS-1:0]       event_select;
-  close_t [EVENTS-1:0]     event_state;
+  // A3 state of the flow, from the in-flight table first
+  logic [ENTRIES-1:0] table_match;
+  logic               in_table;
+  logic [3:0]         table_class;
+  logic [1:0]         table_port;
+  logic               table_loaded;
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      event_hit[2 * k] = closes[k].valid && closes[k].flow == a3_q.flow;
-      event_state[2 * k] = closes[k];
-      event_hit[2 * k + 1] = record_q[k].valid && record_q[k].flow == a3_q.flow;
-      event_state[2 * k + 1] = '{record_q[k].valid, record_q[k].flow, record_q[k].state,
-                                 record_q[k].class_id, record_q[k].port, record_q[k].deficit,
-                                 record_q[k].weight};
-    end
-    event_hit[6] = record_q[3].valid && record_q[3].flow == a3_q.flow;
-    event_state[6] = '{record_q[3].valid, record_q[3].flow, record_q[3].state,
-                       record_q[3].class_id, record_q[3].port, record_q[3].deficit,
-                       record_q[3].weight};
-    for (int e = 0; e < EVENTS; e++) begin
-      event_select[e] = event_hit[e];
-      for (int n = 0; n < e; n++) begin
-        if (event_hit[n]) begin
-          event_select[e] = 1'b0;
-        end
-      end
-    end
-    on_record = |event_hit;
-  end
-
-  always_comb begin
-    table_match = '0;
+    table_class = '0;
+    table_port = '0;
+    table_loaded = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       table_match[i] = entry_valid[i] && entry_flow[i] == a3_q.flow;
+      if (table_match[i]) begin
+        table_class = table_class | entry_class[i];
+        table_port = table_port | entry_port[i];
+        table_loaded = table_loaded | entry_loaded[i];
+      end
     end
     in_table = |table_match;
-
-    state = on_record ? IDLE : stored.state;
-    stored_class = on_record ? 4'd0 : stored.class_id;
-    stored_port = on_record ? 2'd0 : stored.port;
-    stored_deficit = on_record ? 12'd0 : stored.deficit;
-    stored_weight = on_record ? 8'd0 : stored.weight;
-    for (int e = 0; e < EVENTS; e++) begin
-      if (event_select[e]) begin
-        state = state | event_state[e].state;
-        stored_class = stored_class | event_state[e].class_id;
-        stored_port = stored_port | event_state[e].port;
-        stored_deficit = stored_deficit | event_state[e].deficit;
-        stored_weight = stored_weight | event_state[e].weight;
-      end
-    end
-    if (in_table) begin
-      stored_class = '0;
-      stored_port = '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (table_match[i]) begin
-          stored_class = stored_class | entry_class[i];
-          stored_port = stored_port | entry_port[i];
-        end
-      end
-    end
   end
 
   // A3 decision
-  logic        from_table;
-  logic        from_word;
   logic        new_flow;
   logic        queued_update;
   logic        weight_update;
   logic        checked;
+  logic [3:0]  stored_class;
+  logic [1:0]  stored_port;
   logic        class_differs;
   logic        port_differs;
   logic        credit;
   logic        skip_write;
-  logic        deferred;
   logic        changed;
   logic [17:0] new_tag;
-  word_t       word;
 
   assign from_table = a3_q.valid && in_table;
   assign from_word = a3_q.valid && !in_table;
-  assign new_flow = from_word && !a3_q.kind && state == IDLE;
-  assign queued_update = from_word && !a3_q.kind && state != IDLE;
+  assign new_flow = from_word && !a3_q.kind && !known3_q.queued;
+  assign queued_update = from_word && !a3_q.kind && known3_q.queued;
   assign weight_update = from_word && a3_q.kind;
   assign checked = (from_table || queued_update) && !a3_q.kind;
+
+  // an entry whose look-up has not yet read the word has no class, and the
+  // admit's own view of the word stands in for it
+  assign stored_class = (in_table && table_loaded) ? table_class : known3_q.class_id;
+  assign stored_port = in_table ? table_port : known3_q.port;
   assign class_differs = checked && a3_q.class_id != stored_class;
   assign port_differs = checked && a3_q.port != stored_port;
   assign credit = credit_ready[a3_q.port];
   assign new_tag = vtime[a3_q.port] + {2'b00, increment_q};
 
-  // the next admit writes newer values of the same bytes one cycle later,
-  // and a write of unchanged values is left out; the record then holds
-  // values that the macro has not seen, so the next admit writes them
+  // the next admit writes newer values of the same fields one cycle later,
+  // and a write of unchanged values is left out. The next admit then knows
+  // values that the macro has not seen, so it writes them.
   assign skip_write = a2_q.valid && !a2_q.kind && a2_q.flow == a3_q.flow;
-  assign deferred = record_q[0].valid && record_q[0].flow == a3_q.flow && record_q[0].deferred;
-  assign changed = a3_q.weight != stored_weight || (!a3_q.kind && a3_q.deficit != stored_deficit) || deferred;
-
-  logic [7:0] bytes;
+  assign changed = a3_q.weight != known3_q.weight
+                || (!a3_q.kind && a3_q.deficit != known3_q.deficit)
+                || known3_q.deferred;
 
   always_comb begin
-    word = '0;
-    bytes = 8'h00;
+    write_word = '0;
+    write_word.weight = a3_q.weight;
     if (new_flow) begin
-      word.owed = !credit;
-      word.tag = credit ? new_tag : {2'b00, increment_q};
-      word.head = a3_q.length;
-      word.class_id = a3_q.class_id;
-      word.port = a3_q.port;
-      word.state = QUEUED;
-      word.weight = a3_q.weight;
-      bytes = 8'hFF;
-    end else if (queued_update) begin
-      word.port = stored_port;
-      word.state = state;
-      word.deficit = a3_q.deficit;
-      word.weight = a3_q.weight;
-      bytes = 8'h07;
-    end else if (weight_update) begin
-      word.weight = a3_q.weight;
-      bytes = 8'h01;
-    end
-  end
-
-  // A4, the write and the enqueue leave from registers
-  logic        write_valid_q;
-  logic [9:0]  write_flow_q;
-  logic [63:0] write_data_q;
-  logic [7:0]  write_bytes_q;
-  logic        enq_valid_q;
-  logic [1:0]  enq_port_q;
-  logic [9:0]  enq_flow_q;
-  logic [17:0] enq_tag_q;
-
-  always_ff @(posedge clk) begin
-    if (restart) begin
-      write_valid_q <= 1'b0;
-      enq_valid_q <= 1'b0;
+      write_word.owed = !credit;
+      write_word.tag = credit ? new_tag : {2'b00, increment_q};
+      write_word.head = a3_q.length;
+      write_word.class_id = a3_q.class_id;
+      write_word.port = a3_q.port;
+      write_word.state = QUEUED;
     end else begin
-      write_valid_q <= new_flow || ((queued_update && !skip_write) || weight_update) && changed;
-      enq_valid_q <= new_flow && credit;
+      write_word.deficit = a3_q.deficit;
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_flow_q <= a3_q.flow;
-    write_data_q <= word;
-    write_bytes_q <= bytes;
-    enq_port_q <= a3_q.port;
-    enq_flow_q <= a3_q.flow;
-    enq_tag_q <= new_tag;
-  end
+  assign write_valid = new_flow || ((queued_update && !skip_write) || weight_update) && changed;
+  assign write_flow = a3_q.flow;
+  assign write_deficit = new_flow || queued_update;
+  assign write_rest = new_flow;
 
-  assign write_valid = write_valid_q;
-  assign write_flow = write_flow_q;
-  assign write_data = write_data_q;
-  assign write_bytes = write_bytes_q;
-  assign enq_valid = enq_valid_q;
-  assign enq_port = enq_port_q;
-  assign enq_flow = enq_flow_q;
-  assign enq_tag = enq_tag_q;
+  assign enq_valid = new_flow && credit;
+  assign enq_port = a3_q.port;
+  assign enq_flow = a3_q.flow;
+  assign enq_tag = new_tag;
+  assign owed = new_flow && !credit;
 
-  // counted one cycle late
-  logic owed_q;
-  logic mismatch_q;
-
-  always_ff @(posedge clk) begin
-    if (restart) begin
-      owed_q <= 1'b0;
-      mismatch_q <= 1'b0;
-    end else begin
-      owed_q <= new_flow && !credit;
-      mismatch_q <= class_differs || port_differs;
-    end
-  end
-
-  assign owed = owed_q;
-
-  assign mismatch = mismatch_q;
+  assign mismatch = class_differs || port_differs;
   assign dec_valid = class_differs;
   assign dec_class = a3_q.class_id;
   assign inc_valid = class_differs;
@@ -343,60 +314,48 @@ module tm_flow_sched_admit
 
   assign update_valid = from_table;
   assign update_select = table_match;
-  assign update_pending = a3_q.valid;
-  assign update_flow = a3_q.flow;
   assign update_kind = a3_q.kind;
   assign update_length = a3_q.length;
   assign update_deficit = a3_q.deficit;
   assign update_weight = a3_q.weight;
 
-  // record
-  decision_t decided;
+  assign pending_valid = a3_q.valid;
+  assign pending_flow = a3_q.flow;
 
+  // whether the admit writes the word if its flow is queued and not in
+  // flight, as a flow waiting for a look-up is. It comes from registers
+  // alone, ahead of the decision.
+  assign pending_write = a3_q.valid
+                      && ((changed && (a3_q.kind || !skip_write)) || (!a3_q.kind && !known3_q.queued));
+
+  // what the word holds after this decision
+  // a decision in the table also tells younger admits of the flow its class
+  // and port, because the entry may not have them yet, but only decisions on
+  // the word merge reads
   always_comb begin
-    decided.valid = from_word;
     decided.flow = a3_q.flow;
-    decided.state = a3_q.kind ? state : QUEUED;
-    decided.class_id = new_flow ? a3_q.class_id : stored_class;
-    decided.port = new_flow ? a3_q.port : stored_port;
+    decided.state.valid = a3_q.valid;
+    decided.state.queued = (a3_q.kind && !in_table) ? known3_q.queued : 1'b1;
+    decided.state.class_id = new_flow ? a3_q.class_id : stored_class;
+    decided.state.port = new_flow ? a3_q.port : stored_port;
     if (new_flow) begin
-      decided.deficit = 12'd0;
+      decided.state.deficit = 12'd0;
     end else if (a3_q.kind) begin
-      decided.deficit = stored_deficit;
+      decided.state.deficit = known3_q.deficit;
     end else begin
-      decided.deficit = a3_q.deficit;
+      decided.state.deficit = a3_q.deficit;
     end
-    decided.weight = a3_q.weight;
-    decided.deferred = queued_update && skip_write && changed;
+    decided.state.weight = a3_q.weight;
+    decided.state.deferred = queued_update && skip_write && changed;
   end
 
-  always_ff @(posedge clk) begin
-    if (restart) begin
-      for (int k = 0; k < 4; k++) begin
-        record_q[k].valid <= 1'b0;
-      end
-    end else begin
-      record_q[0].valid <= decided.valid;
-      for (int k = 1; k < 4; k++) begin
-        record_q[k].valid <= record_q[k - 1].valid;
-      end
-    end
-  end
+  assign busy = adm_valid || a1_q.valid || a2_q.valid || a3_q.valid;
 
-  always_ff @(posedge clk) begin
-    record_q[0][$bits(decision_t)-2:0] <= decided[$bits(decision_t)-2:0];
-    for (int k = 1; k < 4; k++) begin
-      record_q[k][$bits(decision_t)-2:0] <= record_q[k - 1][$bits(decision_t)-2:0];
-    end
-  end
-
-  assign decisions = {record_q[3], record_q[2], record_q[1], record_q[0], decided};
-  assign busy = adm_valid || a1_q.valid || a2_q.valid || a3_q.valid || write_valid_q || enq_valid_q || owed_q;
-
-  // a skipped read is always covered by the table or the record
+  // a skipped read is always covered by the table or by a later event
   always_ff @(posedge clk) begin
     if (!restart && a3_q.valid) begin
-      assert (in_table || on_record || a3_q.read);
+      assert (in_table || known3_q.valid);
+      assert (!in_table || table_loaded || known3_q.valid);
       assert ($onehot0(table_match));
     end
   end

@@ -1,7 +1,6 @@
 module tm_flow_sched_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
-  localparam int INDEX_BITS = $clog2(DEPTH),
   localparam int COUNT_BITS = $clog2(DEPTH + 1)
 ) (
   input  logic                  clk,
@@ -16,38 +15,40 @@ module tm_flow_sched_fifo #(
   output logic [COUNT_BITS-1:0] count
 );
 
-  logic [WIDTH-1:0]      entry_q [DEPTH];
-  logic [INDEX_BITS-1:0] write_q;
-  logic [INDEX_BITS-1:0] read_q;
-  logic [COUNT_BITS-1:0] count_q;
-  logic [1:0]            pushes;
-  logic [WIDTH-1:0]      first_data;
+  // entries shift towards the head, so the head is a register of its own
+  logic [DEPTH-1:0][WIDTH-1:0] entry_q;
+  logic [DEPTH-1:0][WIDTH-1:0] shifted;
+  logic [COUNT_BITS-1:0]       count_q;
+  logic [COUNT_BITS-1:0]       first;
+  logic [1:0]                  pushes;
+  logic [WIDTH-1:0]            first_data;
 
   assign pushes = {1'b0, push} + {1'b0, push_second};
   assign first_data = push ? push_data : push_second_data;
+  assign first = count_q - COUNT_BITS'(pop);
+  assign shifted = entry_q >> WIDTH;
 
   always_ff @(posedge clk) begin
     if (restart) begin
-      write_q <= '0;
-      read_q <= '0;
       count_q <= '0;
     end else begin
-      write_q <= write_q + INDEX_BITS'(pushes);
-      read_q <= read_q + INDEX_BITS'(pop);
       count_q <= count_q + COUNT_BITS'(pushes) - COUNT_BITS'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pushes != 2'd0) begin
-      entry_q[write_q] <= first_data;
-    end
-    if (pushes == 2'd2) begin
-      entry_q[INDEX_BITS'(write_q + 1'b1)] <= push_second_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (pushes != 2'd0 && COUNT_BITS'(i) == first) begin
+        entry_q[i] <= first_data;
+      end else if (pushes == 2'd2 && COUNT_BITS'(i) == first + 1'b1) begin
+        entry_q[i] <= push_second_data;
+      end else if (pop) begin
+        entry_q[i] <= shifted[i];
+      end
     end
   end
 
-  assign head = entry_q[read_q];
+  assign head = entry_q[0];
   assign empty = count_q == '0;
   assign count = count_q;
 

@@ -1,72 +1,89 @@
 module tm_flow_sched_lookup
   import tm_flow_sched_pkg::*;
 #(
-  parameter int ENTRIES = 16,
-  localparam int COUNT_BITS = $clog2(ENTRIES + 1)
+  parameter int ENTRIES = 12,
+  localparam int INDEX_BITS = $clog2(ENTRIES)
 ) (
-  input  logic                  clk,
-  input  logic                  restart,
-  input  logic                  clearing,
+  input  logic                            clk,
+  input  logic                            restart,
+  input  logic                            clearing,
 
   // queue ports
-  input  logic [3:0]            lku_valid,
-  input  logic [39:0]           lku_flow,
-  input  logic [71:0]           lku_tag,
-  output logic [3:0]            lku_credit,
-  output logic [3:0]            lkr_valid,
-  output logic [39:0]           lkr_flow,
-  output logic [63:0]           lkr_length,
+  // the tag of a look-up is also the tag field of its word, which the lane
+  // reads, so the port's tag is not kept
+  input  logic [3:0]                      lku_valid,
+  input  logic [39:0]                     lku_flow,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [71:0]                     lku_tag,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [3:0]                      lku_credit,
+  output logic [3:0]                      lkr_valid,
+  output logic [39:0]                     lkr_flow,
+  output logic [63:0]                     lkr_length,
 
   // what the look-up may not collide with
-  input  logic                  admit_read_possible,
-  input  logic [9:0]            admit_read_flow,
-  input  logic                  admit_write_valid,
-  input  logic [9:0]            admit_write_flow,
-  input  logic [COUNT_BITS-1:0] table_used,
-  input  logic [3:0]            dec_count,
+  input  logic                            admit_read_possible,
+  input  logic [9:0]                      admit_read_flow,
+  input  logic                            admit_write_valid,
+  input  logic [9:0]                      admit_write_flow,
+  input  logic                            admit_queued_write,
+  input  logic                            dec_held,
 
-  // macro
-  output logic                  read_valid,
-  output logic [9:0]            read_flow,
-  input  logic [7:0][63:0]      bank_rdata,
+  // in-flight table
+  input  logic                            table_full,
+  input  logic [INDEX_BITS-1:0]           free_index,
+  input  logic [ENTRIES-1:0][9:0]         entry_flow,
+  input  logic [ENTRIES-1:0][1:0]         entry_port,
+  input  logic [ENTRIES-1:0][17:0]        entry_prev,
+  input  logic [ENTRIES-1:0][3:0]         entry_class,
+  input  logic                            update_valid,
+  input  logic [ENTRIES-1:0]              update_select,
+  input  logic                            update_kind,
+  output logic                            issue,
+  output logic [1:0]                      issue_port,
+  output logic [9:0]                      issue_flow,
+  output logic [ENTRIES-1:0]              unloaded,
 
-  // admit decisions on record, newest first
-  input  decision_t [4:0]       decisions,
-  input  logic [3:0][17:0]      vtime,
+  // word read in L0, at the macro output two cycles later
+  output logic [2:0]                      data_bank,
+  // verilator lint_off UNUSEDSIGNAL
+  input  word_t                           data_word,
+  // verilator lint_on UNUSEDSIGNAL
 
-  // L3 decision
-  output logic                  decide_valid,
-  output logic [1:0]            decide_port,
-  output logic [9:0]            decide_flow,
-  output logic [17:0]           decide_tag,
-  output logic [17:0]           decide_vtime,
-  output logic [3:0]            decide_class,
-  output logic [7:0]            decide_weight,
-  output logic [11:0]           decide_deficit,
+  // word into the entry in L2, decision in L3
+  input  logic [3:0][17:0]                vtime,
+  output logic                            load_valid,
+  output logic [INDEX_BITS-1:0]           load_index,
+  output logic                            load_keep_weight,
+  output logic                            load_keep_deficit,
+  output logic                            decide_valid,
+  output logic [1:0]                      decide_port,
+  output logic [17:0]                     decide_vtime,
+  output logic [3:0]                      decide_class,
 
-  output logic [7:0]            head_banks,
-  output logic                  blocked_by_admit,
-  output logic                  busy
+  output logic [7:0]                      head_banks,
+  output logic                            blocked_by_admit,
+  output logic                            busy
 );
 
   // four slots a port
-  logic [3:0][27:0] head;
-  logic [3:0]       empty;
-  logic [3:0]       pop;
+  logic [3:0][9:0] head;
+  logic [3:0]      empty;
+  logic [3:0]      pop;
 
   for (genvar p = 0; p < 4; p++) begin : g_slots
     logic [2:0] count;
 
     tm_flow_sched_fifo #(
-      .WIDTH (28),
+      .WIDTH (10),
       .DEPTH (4)
     ) u_slots (
       .clk              (clk),
       .restart          (restart),
       .push             (lku_valid[p]),
-      .push_data        ({lku_flow[10 * p +: 10], lku_tag[18 * p +: 18]}),
+      .push_data        (lku_flow[10 * p +: 10]),
       .push_second      (1'b0),
-      .push_second_data (28'd0),
+      .push_second_data (10'd0),
       .pop              (pop[p]),
       .head             (head[p]),
       .empty            (empty[p]),
@@ -79,35 +96,23 @@ module tm_flow_sched_lookup
     // verilator lint_on UNUSEDSIGNAL
   end
 
-  // lane stages L1 to L3
-  logic [3:1]        stage_valid_q;
-  logic [3:1][1:0]   stage_port_q;
-  logic [3:1][9:0]   stage_flow_q;
-  logic [3:1][17:0]  stage_tag_q;
-  logic [1:0]        lane_count;
-
-  assign lane_count = 2'(stage_valid_q[1]) + 2'(stage_valid_q[2]) + 2'(stage_valid_q[3]);
-
-  // issue in L0, round robin over the ports; the port is chosen from
-  // registers alone, and a possible read of the admit lane on its bank or
-  // the A4 write of its word holds it back
+  // issue in L0, round robin over the ports whose head does not meet a
+  // possible read of the admit lane on its bank
+  // the admit lane's write of the chosen word would meet the read and holds
+  // it back, and since the word is queued that write is known from the
+  // admit's registers
   logic       held;
+  logic [3:0] waiting;
   logic [3:0] eligible;
-  logic       room;
   logic [1:0] pointer_q;
   logic       chosen;
-  logic [1:0] issue_port;
-  logic [9:0] issue_flow;
-  logic       admit_conflict;
   logic       write_conflict;
-  logic       issue;
-
-  assign room = 32'(table_used) + 32'(lane_count) < ENTRIES;
 
   always_comb begin
-    held = dec_count > 4'd2;
+    held = dec_held;
     for (int p = 0; p < 4; p++) begin
-      eligible[p] = !empty[p] && !held && room && !clearing;
+      waiting[p] = !empty[p] && !held && !table_full && !clearing;
+      eligible[p] = waiting[p] && !(admit_read_possible && bank_of(head[p]) == bank_of(admit_read_flow));
     end
 
     chosen = 1'b0;
@@ -120,10 +125,9 @@ module tm_flow_sched_lookup
     end
   end
 
-  assign issue_flow = head[issue_port][27:18];
-  assign admit_conflict = admit_read_possible && bank_of(admit_read_flow) == bank_of(issue_flow);
-  assign write_conflict = admit_write_valid && admit_write_flow == issue_flow;
-  assign issue = chosen && !admit_conflict && !write_conflict;
+  assign issue_flow = head[issue_port];
+  assign write_conflict = admit_queued_write && admit_write_flow == issue_flow;
+  assign issue = chosen && !write_conflict;
 
   always_comb begin
     pop = '0;
@@ -134,14 +138,24 @@ module tm_flow_sched_lookup
     head_banks = '0;
     for (int p = 0; p < 4; p++) begin
       if (!empty[p]) begin
-        head_banks[bank_of(head[p][27:18])] = 1'b1;
+        head_banks[bank_of(head[p])] = 1'b1;
       end
     end
   end
 
-  assign read_valid = issue;
-  assign read_flow = issue_flow;
-  assign blocked_by_admit = (chosen && (admit_conflict || write_conflict)) || (held && !(&empty));
+  assign blocked_by_admit = (chosen && write_conflict) || (|waiting && !chosen) || (held && !(&empty));
+
+  // L1 to L3
+  // admits of the flow decided in L1 already stand in the entry, and the
+  // word read must not overwrite them
+  logic [3:1]                 stage_valid_q;
+  logic [3:1][INDEX_BITS-1:0] stage_index_q;
+  logic [2:0]                 stage_bank_q;
+  logic                       keep_weight_q;
+  logic                       keep_deficit_q;
+  logic                       touched;
+
+  assign touched = update_valid && update_select[stage_index_q[1]] && stage_valid_q[1];
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -158,46 +172,45 @@ module tm_flow_sched_lookup
   end
 
   always_ff @(posedge clk) begin
-    stage_port_q[1] <= issue_port;
-    stage_flow_q[1] <= issue_flow;
-    stage_tag_q[1] <= head[issue_port][17:0];
-    for (int s = 2; s <= 3; s++) begin
-      stage_port_q[s] <= stage_port_q[s - 1];
-      stage_flow_q[s] <= stage_flow_q[s - 1];
-      stage_tag_q[s] <= stage_tag_q[s - 1];
-    end
+    stage_index_q[1] <= free_index;
+    stage_index_q[2] <= stage_index_q[1];
+    stage_index_q[3] <= stage_index_q[2];
+    stage_bank_q <= bank_of(entry_flow[stage_index_q[1]]);
+    keep_weight_q <= touched;
+    keep_deficit_q <= touched && !update_kind;
   end
 
-  // L3 decision, with the weight and deficit of admits that the read missed
-  // verilator lint_off UNUSEDSIGNAL
-  word_t       word;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [7:0]  weight;
-  logic [11:0] deficit;
-
-  assign word = word_t'(bank_rdata[bank_of(stage_flow_q[3])]);
-
   always_comb begin
-    weight = word.weight;
-    deficit = word.deficit;
-    for (int k = 4; k >= 0; k--) begin
-      if (decisions[k].valid && decisions[k].flow == stage_flow_q[3]) begin
-        weight = decisions[k].weight;
-        deficit = decisions[k].deficit;
+    unloaded = '0;
+    for (int s = 1; s <= 3; s++) begin
+      if (stage_valid_q[s]) begin
+        unloaded[stage_index_q[s]] = 1'b1;
       end
     end
   end
 
-  assign decide_valid = stage_valid_q[3];
-  assign decide_port = stage_port_q[3];
-  assign decide_flow = stage_flow_q[3];
-  assign decide_tag = stage_tag_q[3];
-  assign decide_vtime = later_of(vtime[stage_port_q[3]], stage_tag_q[3]);
-  assign decide_class = word.class_id;
-  assign decide_weight = weight;
-  assign decide_deficit = deficit;
+  // L2 loads the word into the entry and the result register straight from
+  // the macro output
+  // the entry holds the flow and port since L0, and the bank is registered
+  // in L1, ahead of the macro output
+  logic [9:0] flow;
+  logic [1:0] port;
 
-  // one shared result register, the valid names the port
+  assign flow = entry_flow[stage_index_q[2]];
+  assign port = entry_port[stage_index_q[2]];
+  assign data_bank = stage_bank_q;
+  assign load_valid = stage_valid_q[2];
+  assign load_index = stage_index_q[2];
+  assign load_keep_weight = keep_weight_q;
+  assign load_keep_deficit = keep_deficit_q;
+
+  // L3 decision from the entry
+  assign decide_valid = stage_valid_q[3];
+  assign decide_port = entry_port[stage_index_q[3]];
+  assign decide_vtime = later_of(vtime[decide_port], entry_prev[stage_index_q[3]]);
+  assign decide_class = entry_class[stage_index_q[3]];
+
+  // one result register for all ports, the valid names the port
   logic [3:0]  result_valid_q;
   logic [9:0]  result_flow_q;
   logic [15:0] result_length_q;
@@ -206,13 +219,13 @@ module tm_flow_sched_lookup
     if (restart) begin
       result_valid_q <= '0;
     end else begin
-      result_valid_q <= 4'(stage_valid_q[3]) << stage_port_q[3];
+      result_valid_q <= 4'(stage_valid_q[2]) << port;
     end
   end
 
   always_ff @(posedge clk) begin
-    result_flow_q <= stage_flow_q[3];
-    result_length_q <= word.head;
+    result_flow_q <= flow;
+    result_length_q <= data_word.head;
   end
 
   assign lkr_valid = result_valid_q;
@@ -223,8 +236,11 @@ module tm_flow_sched_lookup
 
   // a look-up finds its flow queued on its own port, never owed
   always_ff @(posedge clk) begin
-    if (!restart && stage_valid_q[3]) begin
-      assert (word.state == QUEUED && word.port == stage_port_q[3] && !word.owed);
+    if (!restart && issue && admit_write_valid) begin
+      assert (admit_write_flow != issue_flow);
+    end
+    if (!restart && stage_valid_q[2]) begin
+      assert (data_word.state == QUEUED && data_word.port == port && !data_word.owed);
     end
   end
 

@@ -1,8 +1,6 @@
 module tm_flow_sched_regs
-  import tm_flow_sched_pkg::*;
 #(
-  parameter int ENTRIES = 16,
-  localparam int COUNT_BITS = $clog2(ENTRIES + 1)
+  parameter int ENTRIES = 12
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -20,16 +18,16 @@ module tm_flow_sched_regs
   input  logic [3:0][17:0]        vtime,
   input  logic [15:0]             stray,
   input  logic [15:0]             mismatch,
-  input  logic [COUNT_BITS-1:0]   table_used,
   input  logic [10:0]             owed_count,
   input  logic [ENTRIES-1:0]      entry_valid,
   input  logic [ENTRIES-1:0][9:0] entry_flow,
 
-  // window read through a free read port
+  // window read through a free read port, and the word at the macro output
+  // two cycles later
   output logic                    window_valid,
   output logic [9:0]              window_flow,
   input  logic                    window_grant,
-  input  logic [7:0][63:0]        bank_rdata,
+  input  logic [63:0]             window_word,
 
   output logic                    busy
 );
@@ -48,24 +46,27 @@ module tm_flow_sched_regs
   logic [9:0]  select_q;
   logic        window_q;
   logic        high_q;
-  logic [3:1]  wait_q;
+  logic [2:1]  wait_q;
   logic        accept;
   logic        window_access;
 
-  assign accept = scfg_valid && !done_q && !window_q && wait_q == 3'b000;
+  assign accept = scfg_valid && !done_q && !window_q && wait_q == 2'b00;
   assign window_access = !scfg_write && (scfg_addr == WORD_LOW || scfg_addr == WORD_HIGH);
 
   // decode of the accesses that complete in the next cycle
   logic        in_flight;
+  logic [4:0]  used;
   logic [31:0] value;
   logic        error;
 
   always_comb begin
     in_flight = 1'b0;
+    used = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (entry_valid[i] && entry_flow[i] == select_q) begin
         in_flight = 1'b1;
       end
+      used = used + 5'(entry_valid[i]);
     end
 
     value = 32'd0;
@@ -84,7 +85,7 @@ module tm_flow_sched_regs
         error = scfg_write;
       end
       OCCUPANCY: begin
-        value = {5'd0, owed_count, 11'd0, 5'(table_used)};
+        value = {5'd0, owed_count, 11'd0, used};
         error = scfg_write;
       end
       WORD_SELECT: begin
@@ -118,27 +119,23 @@ module tm_flow_sched_regs
       window_q <= 1'b0;
       wait_q <= '0;
     end else begin
-      done_q <= (accept && !window_access) || wait_q[3];
+      done_q <= (accept && !window_access) || wait_q[2];
       if (accept && window_access) begin
         window_q <= 1'b1;
       end else if (window_grant) begin
         window_q <= 1'b0;
       end
-      wait_q <= {wait_q[2:1], window_grant};
+      wait_q <= {wait_q[1], window_grant};
     end
   end
-
-  logic [63:0] word;
-
-  assign word = bank_rdata[bank_of(select_q)];
 
   always_ff @(posedge clk) begin
     if (accept && !window_access) begin
       error_q <= error;
       rdata_q <= error ? 32'd0 : value;
-    end else if (wait_q[3]) begin
+    end else if (wait_q[2]) begin
       error_q <= 1'b0;
-      rdata_q <= high_q ? word[63:32] : word[31:0];
+      rdata_q <= high_q ? window_word[63:32] : window_word[31:0];
     end
     if (accept) begin
       high_q <= scfg_addr == WORD_HIGH;
@@ -150,6 +147,6 @@ module tm_flow_sched_regs
   assign scfg_done = done_q;
   assign scfg_error = error_q;
   assign scfg_rdata = rdata_q;
-  assign busy = scfg_valid || window_q || wait_q != 3'b000 || done_q;
+  assign busy = scfg_valid || window_q || wait_q != 2'b00 || done_q;
 
 endmodule

@@ -8,47 +8,57 @@ module tm_flow_sched_sweep
   input  logic               owed_add,
   input  logic [9:0]         owed_flow,
 
-  // ports that the lanes may take in this cycle, from registers
+  // read ports that others may take in this cycle, from registers
   input  logic [7:0]         read_banks,
-  input  logic [7:0]         write_banks,
+
+  // writes that may be presented in this cycle
+  input  logic               admit_pending_valid,
+  input  logic [9:0]         admit_pending_flow,
+  input  logic               close_pending_valid,
+  input  logic [9:0]         close_pending_flow,
+
+  // what the admit lane takes in this cycle
   input  logic               admit_valid,
   input  logic [9:0]         admit_flow,
   input  logic               admit_write_valid,
   input  logic [9:0]         admit_write_flow,
-  input  logic               close_valid,
-  input  logic [9:0]         close_flow,
-  input  logic [3:0]         enq_ports,
+  input  logic               admit_enq_valid,
+  input  logic [1:0]         admit_enq_port,
   input  logic [3:0]         credit_spare,
 
   input  logic [3:0][17:0]   vtime,
-  input  logic [7:0][63:0]   bank_rdata,
+
+  // word read in S0, at the macro output two cycles later
+  output logic [2:0]         data_bank,
+  // verilator lint_off UNUSEDSIGNAL
+  input  word_t              data_word,
+  // verilator lint_on UNUSEDSIGNAL
 
   output logic               read_valid,
   output logic [9:0]         read_flow,
-  output logic               write_valid,
-  output logic [9:0]         write_flow,
-  output logic [63:0]        write_data,
-  output logic               enq_valid,
-  output logic [1:0]         enq_port,
-  output logic [9:0]         enq_flow,
-  output logic [17:0]        enq_tag,
+  output logic               pending,
+  output logic               send,
+  output logic [9:0]         send_flow,
+  output logic [1:0]         send_port,
+  output logic [17:0]        send_tag,
   output logic [10:0]        owed_count,
   output logic               busy
 );
 
-  // owed flows wait in a list of four; when it overflows, the sweeper also
-  // reads every word in flow order until no word is owed
+  // owed flows wait in a list of two
+  // when it overflows, the sweeper also reads every word in flow order until
+  // no word is owed
   logic [10:0] count_q;
-  logic [9:0]  list_q [4];
-  logic [1:0]  list_read_q;
-  logic [1:0]  list_write_q;
-  logic [2:0]  list_count_q;
+  logic [9:0]  list_q [2];
+  logic        list_read_q;
+  logic        list_write_q;
+  logic [1:0]  list_count_q;
   logic        overflow_q;
   logic [9:0]  pointer_q;
   logic        listed;
   logic        pop;
 
-  assign listed = list_count_q != 3'd0;
+  assign listed = list_count_q != 2'd0;
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -57,14 +67,14 @@ module tm_flow_sched_sweep
       list_count_q <= '0;
       overflow_q <= 1'b0;
     end else begin
-      if (owed_add && list_count_q != 3'd4) begin
-        list_write_q <= list_write_q + 2'd1;
+      if (owed_add && list_count_q != 2'd2) begin
+        list_write_q <= !list_write_q;
       end
       if (pop) begin
-        list_read_q <= list_read_q + 2'd1;
+        list_read_q <= !list_read_q;
       end
-      list_count_q <= list_count_q + 3'(owed_add && list_count_q != 3'd4) - 3'(pop);
-      if (owed_add && list_count_q == 3'd4) begin
+      list_count_q <= list_count_q + 2'(owed_add && list_count_q != 2'd2) - 2'(pop);
+      if (owed_add && list_count_q == 2'd2) begin
         overflow_q <= 1'b1;
       end else if (count_q == 11'd0) begin
         overflow_q <= 1'b0;
@@ -73,25 +83,25 @@ module tm_flow_sched_sweep
   end
 
   always_ff @(posedge clk) begin
-    if (owed_add && list_count_q != 3'd4) begin
+    if (owed_add && list_count_q != 2'd2) begin
       list_q[list_write_q] <= owed_flow;
     end
   end
 
   // S0, one word at a time, the listed flows first
+  // the read keeps away from a write of the same word in the same cycle
   logic [9:0] target;
   logic [9:0] target_q;
   logic       from_list_q;
-  logic [4:1] stage_q;
+  logic [3:1] stage_q;
   logic       issue;
-  logic       sent;
   logic       skip;
 
   assign target = listed ? list_q[list_read_q] : pointer_q;
-  assign issue = (listed || overflow_q) && stage_q == 4'b0000
+  assign issue = (listed || overflow_q) && stage_q == 3'b000
               && !read_banks[bank_of(target)]
-              && !(admit_write_valid && admit_write_flow == target)
-              && !(close_valid && close_flow == target);
+              && !(admit_pending_valid && admit_pending_flow == target)
+              && !(close_pending_valid && close_pending_flow == target);
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -100,37 +110,31 @@ module tm_flow_sched_sweep
     end
   end
 
-  // S3 read data registered, S4 decision
-  // verilator lint_off UNUSEDSIGNAL
-  word_t       word;
-  // verilator lint_on UNUSEDSIGNAL
+  // word registered at the macro output in S2, decision in S3
   logic        owed_q;
   logic [1:0]  port_q;
-  logic [3:0]  head_q;
   logic [15:0] increment_q;
-  logic [17:0] tag;
   logic        free;
 
-  assign word = word_t'(bank_rdata[bank_of(target_q)]);
+  assign data_bank = bank_of(target_q);
 
   always_ff @(posedge clk) begin
-    owed_q <= word.owed;
-    port_q <= word.port;
-    head_q <= word.head[15:12];
-    increment_q <= word.tag[15:0];
+    owed_q <= data_word.owed;
+    port_q <= data_word.port;
+    increment_q <= data_word.tag[15:0];
   end
 
-  assign tag = vtime[port_q] + {2'b00, increment_q};
-  assign free = !write_banks[bank_of(target_q)]
+  assign pending = stage_q[3] && owed_q;
+  assign free = !(admit_write_valid && bank_of(admit_write_flow) == bank_of(target_q))
              && !(admit_valid && admit_flow == target_q)
-             && !enq_ports[port_q]
+             && !(admit_enq_valid && admit_enq_port == port_q)
              && credit_spare[port_q];
-  assign sent = stage_q[4] && owed_q && free;
-  assign skip = stage_q[4] && !owed_q;
+  assign send = pending && free;
+  assign skip = stage_q[3] && !owed_q;
 
-  // a listed flow leaves the list once it is sent or found not owed; the
+  // a listed flow leaves the list once it is sent or found not owed, and the
   // pointer moves on in the same way
-  assign pop = from_list_q && (sent || skip);
+  assign pop = from_list_q && (send || skip);
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -138,33 +142,25 @@ module tm_flow_sched_sweep
       pointer_q <= '0;
       stage_q <= '0;
     end else begin
-      count_q <= count_q + 11'(owed_add) - 11'(sent);
-      stage_q <= {stage_q[3:1], issue};
-      if (!from_list_q && (sent || skip)) begin
+      count_q <= count_q + 11'(owed_add) - 11'(send);
+      stage_q <= {stage_q[2:1], issue};
+      if (!from_list_q && (send || skip)) begin
         pointer_q <= pointer_q + 10'd1;
       end
     end
   end
 
-  always_comb begin
-    write_data = '0;
-    write_data[63:40] = {1'b0, 1'b0, tag, head_q};
-  end
-
   assign read_valid = issue;
   assign read_flow = target;
-  assign write_valid = sent;
-  assign write_flow = target_q;
-  assign enq_valid = sent;
-  assign enq_port = port_q;
-  assign enq_flow = target_q;
-  assign enq_tag = tag;
+  assign send_flow = target_q;
+  assign send_port = port_q;
+  assign send_tag = vtime[port_q] + {2'b00, increment_q};
   assign owed_count = count_q;
-  assign busy = count_q != 11'd0 || stage_q != 4'b0000;
+  assign busy = count_q != 11'd0 || stage_q != 3'b000;
 
   always_ff @(posedge clk) begin
     if (!restart) begin
-      assert (!(count_q == 11'd0 && sent));
+      assert (!(count_q == 11'd0 && send));
     end
   end
 

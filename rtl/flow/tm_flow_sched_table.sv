@@ -1,22 +1,30 @@
 module tm_flow_sched_table
   import tm_flow_sched_pkg::*;
 #(
-  parameter int ENTRIES = 16,
-  localparam int COUNT_BITS = $clog2(ENTRIES + 1)
+  parameter int ENTRIES = 12,
+  localparam int INDEX_BITS = $clog2(ENTRIES)
 ) (
   input  logic                      clk,
   input  logic                      restart,
 
-  // look-up decision
-  input  logic                      insert_valid,
-  input  logic [9:0]                insert_flow,
-  input  logic [1:0]                insert_port,
-  input  logic [17:0]               insert_prev,
-  input  logic [3:0]                insert_class,
-  input  logic [7:0]                insert_weight,
-  input  logic [11:0]               insert_deficit,
+  // look-up issue in L0, and its word two cycles later
+  input  logic                      alloc_valid,
+  input  logic [9:0]                alloc_flow,
+  input  logic [1:0]                alloc_port,
+  output logic [INDEX_BITS-1:0]     free_index,
+  output logic                      full,
+  input  logic                      load_valid,
+  input  logic [INDEX_BITS-1:0]     load_index,
+  input  logic                      load_keep_weight,
+  input  logic                      load_keep_deficit,
+  // verilator lint_off UNUSEDSIGNAL
+  input  word_t                     load_word,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [ENTRIES-1:0]        unloaded,
 
-  // virtual times, for stale marking
+  // the port whose virtual time moved in the last cycle, for stale marking
+  input  logic                      moved_valid,
+  input  logic [1:0]                moved_port,
   input  logic [3:0][17:0]          vtime,
 
   // admit of an in-flight flow
@@ -34,14 +42,16 @@ module tm_flow_sched_table
   output logic [2:0]                stray_count,
 
   // return lane
+  // a taken entry is no longer marked returned, and an abandoned close marks
+  // it again
   input  logic                      take_valid,
-  input  logic [ENTRIES-1:0]        take_select,
+  input  logic [INDEX_BITS-1:0]     take_index,
   input  logic                      release_valid,
-  input  logic [ENTRIES-1:0]        release_select,
   input  logic                      close_valid,
-  input  logic [ENTRIES-1:0]        close_select,
+  input  logic [INDEX_BITS-1:0]     close_index,
+  input  logic [ENTRIES-1:0]        lane,
 
-  // entries as they stand
+  // entries as they stand, a length of 0 meaning that no next head is known
   output logic [ENTRIES-1:0]        entry_valid,
   output logic [ENTRIES-1:0][9:0]   entry_flow,
   output logic [ENTRIES-1:0][1:0]   entry_port,
@@ -49,15 +59,9 @@ module tm_flow_sched_table
   output logic [ENTRIES-1:0]        entry_stale,
   output logic [ENTRIES-1:0][3:0]   entry_class,
   output logic [ENTRIES-1:0]        entry_returned,
-  output logic [ENTRIES-1:0]        entry_busy,
-  output logic [ENTRIES-1:0]        entry_known,
   output logic [ENTRIES-1:0][15:0]  entry_length,
   output logic [ENTRIES-1:0][11:0]  entry_deficit,
-  output logic [ENTRIES-1:0][7:0]   entry_weight,
-
-  output logic [ENTRIES-1:0]        entry_fresh,
-
-  output logic [COUNT_BITS-1:0]     used
+  output logic [ENTRIES-1:0][7:0]   entry_weight
 );
 
   logic [ENTRIES-1:0]        valid_q;
@@ -68,29 +72,25 @@ module tm_flow_sched_table
   logic [ENTRIES-1:0][3:0]   class_q;
   logic [ENTRIES-1:0][7:0]   weight_q;
   logic [ENTRIES-1:0][11:0]  deficit_q;
-  logic [ENTRIES-1:0]        fresh_q;
-  logic [ENTRIES-1:0]        known_q;
   logic [ENTRIES-1:0][15:0]  length_q;
   logic [ENTRIES-1:0]        returned_q;
-  logic [ENTRIES-1:0]        busy_q;
 
   // free entry for a look-up, lowest first
-  logic [ENTRIES-1:0] insert_select;
-
   always_comb begin
-    insert_select = '0;
+    free_index = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (!valid_q[i]) begin
-        insert_select = '0;
-        insert_select[i] = insert_valid;
+        free_index = INDEX_BITS'(i);
       end
     end
   end
 
+  assign full = &valid_q;
+
   // return matching by port and flow
-  logic [3:0][ENTRIES-1:0] return_match;
-  logic [ENTRIES-1:0]      returned_now;
-  logic [ENTRIES-1:0]      nonzero_now;
+  logic [3:0][ENTRIES-1:0]  return_match;
+  logic [ENTRIES-1:0]       returned_now;
+  logic [ENTRIES-1:0]       nonzero_now;
   logic [ENTRIES-1:0][15:0] return_value;
 
   always_comb begin
@@ -100,7 +100,7 @@ module tm_flow_sched_table
     stray_count = 3'd0;
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        return_match[p][i] = return_valid[p] && valid_q[i] && !returned_q[i]
+        return_match[p][i] = return_valid[p] && valid_q[i] && !returned_q[i] && !lane[i]
                           && port_q[i] == 2'(p) && flow_q[i] == return_flow[p];
         if (return_match[p][i]) begin
           returned_now[i] = 1'b1;
@@ -113,31 +113,24 @@ module tm_flow_sched_table
   end
 
   // next state of every entry
-  logic [ENTRIES-1:0]        admit_hit;
-  logic [ENTRIES-1:0]        packet_hit;
-  logic [ENTRIES-1:0]        record;
-  logic [ENTRIES-1:0][7:0]   next_weight;
-  logic [ENTRIES-1:0][11:0]  next_deficit;
-  logic [ENTRIES-1:0]        next_fresh;
-  logic [ENTRIES-1:0]        next_known;
-  logic [ENTRIES-1:0][15:0]  next_length;
+  logic [ENTRIES-1:0] admit_hit;
+  logic [ENTRIES-1:0] packet_hit;
+  logic [ENTRIES-1:0] loading;
+  logic [ENTRIES-1:0] taking;
+  logic [ENTRIES-1:0] releasing;
+  logic [ENTRIES-1:0] allocating;
+  logic [17:0]        moved_vtime;
+
+  assign moved_vtime = vtime[moved_port];
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       admit_hit[i] = update_valid && update_select[i];
       packet_hit[i] = admit_hit[i] && !update_kind;
-      record[i] = packet_hit[i] && !known_q[i];
-      next_weight[i] = admit_hit[i] ? update_weight : weight_q[i];
-      next_deficit[i] = packet_hit[i] ? update_deficit : deficit_q[i];
-      next_fresh[i] = packet_hit[i] || (fresh_q[i] && !(take_valid && take_select[i]));
-      next_known[i] = known_q[i] || record[i] || nonzero_now[i];
-      if (nonzero_now[i]) begin
-        next_length[i] = return_value[i];
-      end else if (record[i]) begin
-        next_length[i] = update_length;
-      end else begin
-        next_length[i] = length_q[i];
-      end
+      loading[i] = load_valid && load_index == INDEX_BITS'(i);
+      taking[i] = take_valid && take_index == INDEX_BITS'(i);
+      releasing[i] = release_valid && close_index == INDEX_BITS'(i);
+      allocating[i] = alloc_valid && free_index == INDEX_BITS'(i);
     end
   end
 
@@ -146,9 +139,9 @@ module tm_flow_sched_table
       valid_q <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (insert_select[i]) begin
+        if (allocating[i]) begin
           valid_q[i] <= 1'b1;
-        end else if (close_valid && close_select[i]) begin
+        end else if (close_valid && close_index == INDEX_BITS'(i)) begin
           valid_q[i] <= 1'b0;
         end
       end
@@ -157,49 +150,51 @@ module tm_flow_sched_table
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (insert_select[i]) begin
-        flow_q[i] <= insert_flow;
-        port_q[i] <= insert_port;
-        prev_q[i] <= insert_prev;
+      if (allocating[i]) begin
+        flow_q[i] <= alloc_flow;
+        port_q[i] <= alloc_port;
         stale_q[i] <= 1'b0;
-        class_q[i] <= insert_class;
-        weight_q[i] <= insert_weight;
-        deficit_q[i] <= insert_deficit;
-        fresh_q[i] <= 1'b0;
-        known_q[i] <= 1'b0;
         length_q[i] <= 16'd0;
         returned_q[i] <= 1'b0;
-        busy_q[i] <= 1'b0;
       end else begin
-        if (stale_distance(vtime[port_q[i]], prev_q[i])) begin
+        // entries whose look-up has not yet read the word have no tag
+        if (moved_valid && port_q[i] == moved_port && !unloaded[i]
+            && stale_distance(moved_vtime, prev_q[i])) begin
           stale_q[i] <= 1'b1;
         end
-        weight_q[i] <= next_weight[i];
-        deficit_q[i] <= next_deficit[i];
-        fresh_q[i] <= next_fresh[i];
-        known_q[i] <= next_known[i];
-        length_q[i] <= next_length[i];
-        returned_q[i] <= returned_q[i] || returned_now[i];
-        if (take_valid && take_select[i]) begin
-          busy_q[i] <= 1'b1;
-        end else if (release_valid && release_select[i]) begin
-          busy_q[i] <= 1'b0;
+        if (nonzero_now[i]) begin
+          length_q[i] <= return_value[i];
+        end else if (packet_hit[i] && length_q[i] == 16'd0) begin
+          length_q[i] <= update_length;
         end
+        if (taking[i]) begin
+          returned_q[i] <= 1'b0;
+        end else if (returned_now[i] || releasing[i]) begin
+          returned_q[i] <= 1'b1;
+        end
+      end
+
+      if (loading[i]) begin
+        prev_q[i] <= load_word.tag;
+        class_q[i] <= load_word.class_id;
+      end
+
+      // a taken entry with a known head charges its deficit in this flight,
+      // so what stays is only a deficit admitted from then on
+      if (admit_hit[i]) begin
+        weight_q[i] <= update_weight;
+      end else if (loading[i] && !load_keep_weight) begin
+        weight_q[i] <= load_word.weight;
+      end
+      if (packet_hit[i]) begin
+        deficit_q[i] <= update_deficit;
+      end else if (taking[i] && length_q[i] != 16'd0) begin
+        deficit_q[i] <= 12'd0;
+      end else if (loading[i] && !load_keep_deficit) begin
+        deficit_q[i] <= load_word.deficit;
       end
     end
   end
-
-  logic [COUNT_BITS-1:0] used_q;
-
-  always_ff @(posedge clk) begin
-    if (restart) begin
-      used_q <= '0;
-    end else begin
-      used_q <= used_q + COUNT_BITS'(insert_valid) - COUNT_BITS'(close_valid);
-    end
-  end
-
-  assign used = used_q;
 
   assign entry_valid = valid_q;
   assign entry_flow = flow_q;
@@ -208,16 +203,14 @@ module tm_flow_sched_table
   assign entry_stale = stale_q;
   assign entry_class = class_q;
   assign entry_returned = returned_q;
-  assign entry_busy = busy_q;
-  assign entry_known = known_q;
   assign entry_length = length_q;
   assign entry_deficit = deficit_q;
   assign entry_weight = weight_q;
-  assign entry_fresh = fresh_q;
 
   always_ff @(posedge clk) begin
     if (!restart) begin
-      assert (!insert_valid || insert_select != '0);
+      assert (!alloc_valid || !full);
+      assert (!load_valid || valid_q[load_index]);
       for (int p = 0; p < 4; p++) begin
         assert ($onehot0(return_match[p]));
       end
@@ -226,9 +219,9 @@ module tm_flow_sched_table
 
   // a flow is in at most one entry
   always_ff @(posedge clk) begin
-    if (!restart && insert_valid) begin
+    if (!restart && alloc_valid) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        assert (!(valid_q[i] && flow_q[i] == insert_flow));
+        assert (!(valid_q[i] && flow_q[i] == alloc_flow));
       end
     end
   end

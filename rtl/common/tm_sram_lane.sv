@@ -1,0 +1,159 @@
+module tm_sram_lane #(
+  parameter int WORDS = 128,
+  parameter int WRITERS = 2
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           test_mode,
+
+  // read request, registered here
+  input  logic                           ren,
+  input  logic [6:0]                     raddr,
+
+  // write request, the writer that drives this macro in the next cycle
+  input  logic [WRITERS-1:0]             wsel,
+
+  // writer registers, common to all macros of the group
+  input  logic [WRITERS-1:0][6:0]        lane_waddr,
+  input  logic [WRITERS-1:0][63:0]       lane_wdata,
+  input  logic [WRITERS-1:0][63:0]       lane_wmask,
+
+  // clear and bist writes, from common registers
+  input  logic                           fill,
+  input  logic [6:0]                     fill_waddr,
+  input  logic [63:0]                    fill_wdata,
+
+  // macro output, registered by its readers after their bank multiplexer
+  output logic [63:0]                    rdata,
+
+  // bist
+  // the caller aligns check and expected with the macro output, and drives
+  // the bist writes through the fill registers
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [14:0]                    bist_cmd,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic                           bist_check,
+  input  logic [63:0]                    bist_expected,
+  output logic                           bist_fail
+);
+
+  localparam int ADDR_BITS = (WORDS == 64) ? 6 : 7;
+
+  // bist command fields
+  logic       bist_en;
+  logic       bist_ren;
+  logic       bist_clear;
+  logic [6:0] bist_addr;
+  logic       bist_in_range;
+
+  assign bist_en = bist_cmd[0];
+  assign bist_ren = bist_cmd[2];
+  assign bist_clear = bist_cmd[4];
+  assign bist_addr = bist_cmd[14:8];
+  assign bist_in_range = (WORDS == 128) || !bist_addr[6];
+
+  // input registers of this macro
+  logic                 ren_q;
+  logic [ADDR_BITS-1:0] raddr_q;
+  logic [WRITERS-1:0]   wsel_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ren_q <= 1'b0;
+      wsel_q <= '0;
+    end else if (bist_en) begin
+      ren_q <= bist_ren && bist_in_range;
+      wsel_q <= '0;
+    end else begin
+      ren_q <= ren;
+      wsel_q <= wsel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bist_en) begin
+      raddr_q <= bist_addr[ADDR_BITS-1:0];
+    end else begin
+      raddr_q <= raddr[ADDR_BITS-1:0];
+    end
+  end
+
+  // one and-or level between the registers and the write pins
+  logic                 macro_wen;
+  logic [ADDR_BITS-1:0] macro_waddr;
+  logic [63:0]          macro_wdata;
+  logic [63:0]          macro_wmask;
+
+  always_comb begin
+    macro_wen = fill;
+    macro_waddr = {ADDR_BITS{fill}} & fill_waddr[ADDR_BITS-1:0];
+    macro_wdata = {64{fill}} & fill_wdata;
+    macro_wmask = {64{fill}};
+    for (int w = 0; w < WRITERS; w++) begin
+      macro_wen = macro_wen | wsel_q[w];
+      macro_waddr = macro_waddr | ({ADDR_BITS{wsel_q[w]}} & lane_waddr[w][ADDR_BITS-1:0]);
+      macro_wdata = macro_wdata | ({64{wsel_q[w]}} & lane_wdata[w]);
+      macro_wmask = macro_wmask | ({64{wsel_q[w]}} & lane_wmask[w]);
+    end
+  end
+
+  // macro
+  logic [63:0] macro_rdata;
+
+  if (WORDS == 64) begin : g_words64
+    fakeregfile_64x64 u_macro (
+      .rdata_out (macro_rdata),
+      .raddr_in  (raddr_q),
+      .ren_in    (ren_q),
+      .rclk      (clk),
+      .waddr_in  (macro_waddr),
+      .wdata_in  (macro_wdata),
+      .wmask_in  (macro_wmask),
+      .wen_in    (macro_wen),
+      .wclk      (clk)
+    );
+  end else begin : g_words128
+    fakeregfile_128x64 u_macro (
+      .rdata_out (macro_rdata),
+      .raddr_in  (raddr_q),
+      .ren_in    (ren_q),
+      .rclk      (clk),
+      .waddr_in  (macro_waddr),
+      .wdata_in  (macro_wdata),
+      .wmask_in  (macro_wmask),
+      .wen_in    (macro_wen),
+      .wclk      (clk)
+    );
+  end
+
+  assign rdata = macro_rdata;
+
+  // sticky compare of this macro's own word
+  // under test_mode the macro output is not known to the scan patterns, so
+  // the bit holds
+  logic mismatch;
+  logic fail_q;
+
+  assign mismatch = |(macro_rdata ^ bist_expected);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_clear) begin
+      fail_q <= 1'b0;
+    end else if (bist_check && mismatch && !test_mode) begin
+      fail_q <= 1'b1;
+    end
+  end
+
+  assign bist_fail = fail_q;
+
+  // one writer at a time, and no word beyond a 64-word macro
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($onehot0({wsel_q, fill}));
+    end
+    if (rst_n && !bist_en && WORDS == 64) begin
+      assert (!(ren && raddr[6]));
+    end
+  end
+
+endmodule
