@@ -5,6 +5,7 @@
     "rtl/common/tm_reset_sync.sv",
     "rtl/common/tm_sram.sv",
     "rtl/common/tm_sram_group.sv",
+    "rtl/common/tm_sram_lane.sv",
     "rtl/queue/tm_queue_order.sv",
     "rtl/queue/tm_queue_control.sv",
     "rtl/queue/tm_queue_enq_buffer.sv",
@@ -103,7 +104,8 @@
       "+test=return_race",
       "+test=loop_rate",
       "+test=refill_wrap"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/tb_verdict_model.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/tm_sram.sv",
     "rtl/common/tm_sram_group.sv",
+    "rtl/common/tm_sram_lane.sv",
     "rtl/flow/tm_flow_cfg.sv",
     "rtl/flow/tm_flow_meter_bucket.sv",
     "rtl/flow/tm_flow_meter_elapsed.sv",
@@ -92,7 +93,8 @@
       "+test=return_race",
       "+test=loop_rate",
       "+test=refill_wrap"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/tb_verdict_model.sv",

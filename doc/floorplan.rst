@@ -5,7 +5,7 @@ Both partitions are hardened by the project's own Yosys and OpenROAD flow in
 ``flow/``, with the constraints in ``constraints/``. Each partition is a
 rectangle 88.56 um tall, so that the top can stand the five of them in one
 row, and its width follows from its synthesized area. Its SRAMs stand along
-the north and south core edges with their pins facing shared channels, its
+the north and south core edges with their pins facing common channels, its
 pins are on M5 along the north edge (the departure port of ``tm_queue`` on
 the south edge), and its supplies come out on M5. Signals route on M1 to M5.
 
@@ -27,40 +27,43 @@ are added at their drawn size. The core height is fixed at 312 rows
    * - quantity
      - ``tm_queue``
      - ``tm_flow``
-   * - standard-cell area after synthesis
-     - 4,093.8 um2
-     - 7,111.8 um2
+   * - standard cells after synthesis
+     - 32,310 cells, 4,080.1 um2
+     - 45,347 cells, 5,362.8 um2
    * - flops, each 0.0729 um2 larger as a scan flop
-     - 4,403 (+321.0 um2)
-     - 7,778 (+567.0 um2)
+     - 4,404 (+321.1 um2)
+     - 4,464 (+325.4 um2)
    * - growth allowance, 16%
-     - +706.4 um2
-     - +1,228.6 um2
+     - +704.2 um2
+     - +910.1 um2
    * - standard cells when routed
-     - 5,121.1 um2
-     - 8,907.4 um2
+     - 5,105.4 um2
+     - 6,598.3 um2
    * - taps (0.0292 um2 each)
      - 1,723 (50.2 um2)
-     - 3,834 (111.8 um2)
+     - 3,651 (106.5 um2)
    * - macros
      - 1,310.8 um2
      - 4,494.3 um2
    * - core at 52%
-     - 12,466 um2
-     - 25,988 um2
+     - 12,436 um2
+     - 21,537 um2
    * - core width at 84.24 um
-     - 148.0 um
-     - 308.5 um
-   * - outline
+     - 147.6 um
+     - 255.7 um
+   * - outline, in whole sites
      - 152.28 um by 88.56 um
-     - 312.876 um by 88.56 um
+     - 258.876 um by 88.56 um
+   * - utilization expected when routed
+     - 51.9%
+     - 52.2%
 
-Both partitions are far larger than planned (24,000 and 20,000 cells). The
-queue partition synthesizes to 32,694 cells and the flow partition to 57,996,
-so the outlines are 1.55 and 2.0 times as wide as planned, and the row of
-five partitions with its 10 um channels comes to about 972 um by 109 um, not
-600 um by 100 um. The flow partition also holds 7,778 flops against a budget
-of 4,600 (see `Scan chains`_).
+The flow partition's outline was set from a synthesis 0.8% smaller than the
+one above, so it comes to 52.2%. Both partitions are larger than planned
+(24,000 and 20,000 cells), so the outlines are 1.55 and 1.67 times as wide as
+planned, and the row of five partitions with its 10 um channels comes to about
+918 um by 109 um, not 600 um by 100 um. The outline must be derived again
+whenever synthesis moves by more than a few percent.
 
 Rows, margins and taps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -84,7 +87,7 @@ The five heap macros stand in one row along the north edge, in level order
 from west to east. Macros of neighbouring levels face each other across a
 channel that holds their wrappers (input registers, read data registers and
 BIST compare), so each channel is as wide as its share of the five wrappers.
-The flop heap, the sorter and the control lie in the 48.6 um below the row,
+The flop heap, the sorter and the control lie in the 50.6 um below the row,
 with the sorter and the departure FIFO along the south edge next to the
 departure pins.
 
@@ -149,102 +152,112 @@ channels, where no macro is in the way.
 Flow partition
 --------------
 
-Each bank's metering macro and schedule macro face each other across a
-14 um channel that holds the bank's two wrappers and its select logic, so
-that only the shared buses leave the pair. Four pairs stand at each side of
-the partition, side by side and alternately flush with the north and the
-south core edge. The centre, 62.8 um wide, holds the arrival pipeline under
-the north pins. The configuration tables and the schedule side spread over
-the centre and the free halves of the pair columns.
+Each bank's metering macro and schedule macro face each other across a 14 um
+channel that holds the bank's two wrappers and its select logic, so that only
+the bank's buses to the centre leave the pair. The pairs stand in four columns,
+two at each side of the partition. A column holds two banks, one pair flush
+with the north edge and one flush with the south edge, and neighbouring
+columns stand back to back. The centre, 131.7 um wide, holds the arrival
+pipeline under the north pins, the configuration tables and the schedule side.
+Cells are placed at a target density of 0.5, lower than in the queue
+partition, so that they spread over the whole centre (see `Global routing`_).
 
 .. list-table:: Bank pairs (``build/tm_flow/reports/macros.txt``)
    :header-rows: 1
 
-   * - pair column, west to east
-     - edge
-     - bank
+   * - column
      - metering macro (MY, pins east), x
      - schedule macro (R0, pins west), x
-   * - 1
-     - north
-     - 0
+     - banks, north and south
+   * - west outer
      - 2.16
      - 24.52
-   * - 2
-     - south
-     - 4
+     - 0 and 4
+   * - west inner
      - 32.88
      - 55.24
-   * - 3
-     - north
-     - 1
-     - 63.60
-     - 85.96
-   * - 4
-     - south
-     - 5
-     - 94.32
-     - 116.68
-   * - 5
-     - north
-     - 2
-     - 187.84
-     - 210.20
-   * - 6
-     - south
-     - 6
-     - 218.56
-     - 240.92
-   * - 7
-     - north
-     - 3
-     - 249.28
-     - 271.64
-   * - 8
-     - south
-     - 7
-     - 280.00
-     - 302.36
+     - 1 and 5
+   * - east inner
+     - 195.28
+     - 217.64
+     - 2 and 6
+   * - east outer
+     - 226.00
+     - 248.36
+     - 3 and 7
 
 .. list-table:: Flow partition pins, all on the north edge
    :header-rows: 1
 
    * - x (um)
      - ports
-   * - 96 to 124, over the free north half of column 4
+   * - 68 to 95
      - ``cfg_*``, ``bist_*``, ``test_mode``, ``scan_*``, ``hold``, ``flush``,
        ``clearing``, ``idle``
-   * - 126 to 153
+   * - 96 to 126
      - ``enq_*``, ``lku_*``
-   * - 153 to 163
+   * - 126 to 136
      - ``rst_n``, ``clk``, ``arr_*``, ``vrd_*``
-   * - 163 to 187
+   * - 136 to 164
      - ``lkr_*``, ``ret_*``
 
 Tracks between the pairs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 M2 and M4 are blocked over every macro, and M1 and M3 by the macro's own
-obstruction, so a horizontal wire can pass a macro only above or below it.
-Had both pairs of a column stood in it, one flush with each edge, the only
-passage would be the strip between them, 84.24 - 2 x 33.6 = 17.04 um or 355
-M4 tracks. With one pair to a column, every column leaves 50.64 um free, or
-1,055 M4 tracks and 1,406 M2 tracks, of which the cells there use much of
+obstruction, so a horizontal wire can pass a column of pairs only through the
+strip between its north and south macros. That strip is
+84.24 - 2 x 33.6 = 17.04 um tall, which holds 355 M4 tracks (48 nm pitch)
+and 473 M2 tracks (36 nm pitch), of which the cells in the strip use much of
 M2. The nets that must pass each macro are counted from the placed database
 (``crossing_report`` in ``flow/report.tcl``, written to
-``build/tm_flow/reports/placed_crossings.txt``).
+``build/tm_flow/reports/placed_crossings.txt``). A net that passes two
+abutting macros is counted at each.
 
-CROSSING_TABLE
+.. list-table:: Nets that must pass each macro column of the flow partition
+   :header-rows: 1
+
+   * - macros (x, um)
+     - M4 tracks free
+     - nets
+   * - schedule 0 and 4 (24.52 to 32.88)
+     - 355
+     - 684
+   * - metering 1 and 5 (32.88 to 41.24)
+     - 355
+     - 816
+   * - schedule 1 and 5 (55.24 to 63.60)
+     - 355
+     - 1,111
+   * - metering 2 and 6 (195.28 to 203.64)
+     - 355
+     - 1,260
+   * - schedule 2 and 6 (217.64 to 226.00)
+     - 355
+     - 948
+   * - metering 3 and 7 (226.00 to 234.36)
+     - 355
+     - 650
+
+The inner columns carry 1,111 and 1,260 nets through 355 M4 tracks, so about
+three quarters of them must take M2 in the strip, where the cells need it too.
+The count holds each bank's own buses to the centre and the nets of centre
+logic that the placer put in the channels. Global routing confirms the
+shortage (see `Global routing`_). A layout with one pair to a column,
+alternately north and south, leaves 50.6 um free at every column but shrinks
+the centre to 62.8 um. On an earlier netlist of 6,460 flops it was left with
+41,340 global-routing overflows, while this layout, on a still earlier and
+larger netlist of 7,778 flops, was left with 25,260, so it was set aside. The
+two runs did not share a netlist, and the comparison is only a coarse one.
 
 Power grid
 ----------
 
 The grid has M1 and M2 rails on every row and pairs of M5 straps (VDD and
 VSS, 0.12 um wide, 0.072 um apart) every 5.4 um, which are also the
-partition's supply pins. M2 meets M5 through
-stacked vias at every crossing. The macros' supply pins are M4 bars across
-the full macro width, and the M5 straps that cross a macro connect to them
-through M4 to M5 vias.
+partition's supply pins. M2 meets M5 through stacked vias at every crossing.
+The macros' supply pins are M4 bars across the full macro width, and the M5
+straps that cross a macro connect to them through M4 to M5 vias.
 
 The pitch is set by the macros, not by the drop. A macro is 8.36 um wide, and
 at a pitch of 5.4 um at least one full pair of straps crosses every macro
@@ -360,9 +373,11 @@ north edge. The chain begins at ``scan_in[k]`` and its last flop drives
 ``scan_out[k]`` in place of the RTL's tie cell. A chain never ends on the
 first stage of a synchronizer or on a flop that already drives a port.
 
-An ``SDFH`` has only an inverted output, so every flop inverts the chain:
-a value shifted in arrives at ``scan_out[k]`` inverted once for each flop
-ahead of it.
+An ``SDFH`` has only an inverted output, so a bit is inverted once by every
+flop it passes. Flop i of a chain (counting from 1 at ``scan_in``) holds the
+shifted bit inverted i times, and a chain of even length, as all six are,
+delivers it at ``scan_out`` unchanged. Note that a flop's state is therefore
+the inverse of the bit shifted into it wherever i is odd.
 
 .. list-table:: Chains (``build/LEVEL/reports/scan_chains.txt``)
    :header-rows: 1
@@ -371,15 +386,15 @@ ahead of it.
      - flops in chains 0, 1, 2
      - wire of the chain, um
    * - ``tm_queue``
-     - QUEUE_CHAINS
-     - QUEUE_CHAIN_WIRE
+     - 1,468, 1,468, 1,468
+     - 3,078, 3,358, 3,553
    * - ``tm_flow``
-     - FLOW_CHAINS
-     - FLOW_CHAIN_WIRE
+     - 1,488, 1,488, 1,488
+     - 4,172, 3,461, 3,935
 
-The flow partition's chains are over the limit of 1,600 flops. The flow still
-stitches them, so that the layout can be timed, and the chain table marks them
-"over".
+A level with more flops than its chains can take is still stitched, so that
+its layout can be timed, and the chain table marks every chain over the limit
+of 1,600.
 
 Flow
 ----
@@ -435,6 +450,10 @@ stops the rebuild there.
      - ``flow/modes.tcl``
      - ``reports/placed_MODE_timing.txt``
      - placed timing in ``func``, ``bist`` and ``shift``
+   * - global routing
+     - ``flow/route_global.tcl``
+     - ``grt.odb``
+     - global route on M2 to M5, overflow and congestion map
 
 Settings for each level are in ``flow/tm_queue.cfg.tcl`` and
 ``flow/tm_flow.cfg.tcl``, and the platform's files are named in
@@ -454,14 +473,139 @@ from ``flow/image.tcl``).
    * - ``make synth``, ``floorplan``, ``scan``, ``pdn``, ``gplace``,
        ``stitch``, ``repair``
      - both partitions to that stage
+   * - ``make grt``
+     - both partitions to global routing
    * - ``make LEVEL-STAGE``
      - one partition to one stage, for example ``make tm_flow-gplace``
    * - ``make LEVEL-clean``
      - removes ``build/LEVEL``
 
-``THREADS`` (default 4) sets the thread count of every OpenROAD run.
+Timing before global placement has no wires and no buffers on the high-fanout
+nets, so it only shows logic depth. The figures that count are those after
+repair and detailed placement. ``THREADS`` (default 4) sets the thread count
+of every OpenROAD run.
+
+Global routing
+--------------
+
+Global routing runs on the placed database, with signals on M2 to M5, the
+clock net on M4 and M5 (no tree is built yet) and 25% of every layer held
+back for the detailed router. It stops after ten rounds of rip-up and
+reroute and reports the overflow that is left, with a congestion map
+(``reports/grt_congestion.png``).
+
+.. list-table:: Global routing after placement (``build/LEVEL/logs/grt.log``)
+   :header-rows: 1
+
+   * - layer
+     - ``tm_queue`` usage, overflow
+     - ``tm_flow`` usage, overflow
+   * - M2
+     - 51.5%, 0
+     - 74.5%, 23,105
+   * - M3
+     - 36.7%, 0
+     - 58.2%, 206
+   * - M4
+     - 22.8%, 0
+     - 48.7%, 17,584
+   * - M5
+     - 3.2%, 0
+     - 10.7%, 46
+
+The queue partition routes without overflow. The flow partition is left
+with 40,941 overflows, nearly all on the horizontal layers, in the strips
+between the north and south pairs and across the centre (the map in
+``build/tm_flow/reports/grt_congestion.png``). It needs fewer horizontal
+nets past the pair columns (for example read data chained from bank to bank
+in the channels, so that one bus per side reaches the centre), a taller
+strip, or more area, and the choice belongs with the architecture.
 
 Results
 -------
 
-RESULTS_TABLE
+The figures below come from ``make place grt`` on the RTL of this round,
+read from ``build/LEVEL/reports/``. Timing is at SS with the scan flops in,
+5% derates (10% on the macros) and 35 ps of uncertainty, on wires estimated
+from placement and with ideal clocks, since no tree is built yet. They are
+estimates that rest on the macros' typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tm_queue``
+     - ``tm_flow``
+   * - cells after synthesis (flops)
+     - 32,310 (4,404)
+     - 45,347 (4,464)
+   * - cells when placed, taps included
+     - 33,917
+     - 52,443
+   * - cell area when placed, taps included
+     - 4,510.1 um2
+     - 6,168.5 um2
+   * - utilization when placed
+     - 46.7%
+     - 49.7%
+   * - SLVT share of the placed cells, taps included
+     - 19.9%
+     - 6.6%
+   * - worst and total setup slack, ``func``
+     - +42.1 ps, 0
+     - +16.4 ps, 0
+   * - worst and total setup slack, ``bist``
+     - +42.1 ps, 0
+     - +16.4 ps, 0
+   * - worst and total setup slack, ``shift``
+     - +5,396.1 ps, 0
+     - +5,314.2 ps, 0
+   * - worst slack into and out of an SRAM, ``func``
+     - 673.3 ps, 806.3 ps
+     - 308.6 ps, 330.0 ps
+   * - global-routing overflow
+     - 0
+     - 40,941
+
+Both partitions meet the target of this round (no worse than -59 ps, 5% of
+the period) and the 60 ps on every SRAM path. The worst paths are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - slack
+     - path
+   * - ``tm_queue``
+     - 42.1 ps
+     - ``dep_ready`` to ``u_lookup.slots``: after 530 ps outside, the port
+       drives the enable of about 90 flops through an AND gate and three
+       buffers, instead of a register near the pin
+   * - ``tm_queue``
+     - 66.0 ps
+     - ``u_heap.ahead_node`` to ``u_heap.node_entry``, the flop heap's select
+       of a node, whose index fans out to over a thousand flops
+   * - ``tm_flow``
+     - 16.4 ps
+     - ``u_meter.refresh_load_word`` to ``u_meter.refresh_word``
+   * - ``tm_flow``
+     - 16.7 ps
+     - ``u_meter.cycle6_chain`` to ``u_cfg.window_word``
+   * - ``tm_flow``
+     - 17.6 ps
+     - ``u_meter.cycle4_op`` to ``u_meter.cycle5_drop_yellow``
+   * - ``tm_flow``
+     - 19.1 ps
+     - ``u_meter.time_q`` to ``class_average``
+
+Not yet done or not yet checked:
+
+- No clock tree is built, so hold is not analysed, no hold buffer stands at
+  the SRAM inputs, and the port budgets rest on the 50 ps skew allowance.
+- The flow partition does not route as floorplanned. Its global routing
+  leaves overflow in the strips between the pairs and across the centre
+  (see `Global routing`_).
+- The pins of the two 64x64 macros lie 16 nm off the M4 tracks. Whether the
+  detailed router reaches them cleanly is not known until routing.
+- The drop estimate of the power grid is not yet checked by an IR analysis.
+- The outlines make the block about 918 um wide, against the plan's 600 um.

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/open.tcl
 
 read_db $out/scan.odb
+read_flow_constraints
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -24,3 +25,4 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 write_db $out/pdn.odb
+stage_report pdn

@@ -23,7 +23,7 @@ foreach lib [concat $libs $macro_libs] {
 read_slang --top $level --ignore-assertions {*}$::env(RTL)
 hierarchy -check -top $level
 
-# coarse
+# generic gates, flattened
 synth -flatten -top $level -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
