@@ -19,7 +19,9 @@ schedule macro, used only by the schedule side.
    * - ``tm_flow_cfg``
      - register decoder, policer, shaper and WRED tables, settings window
    * - ``tm_flow_meter``
-     - arrival pipeline, eight metering banks, post-reset clear
+     - arrival pipeline, post-reset clear
+   * - ``tm_sram_group``
+     - the eight metering macros with one set of channel registers, and their BIST
    * - ``tm_flow_meter_bucket``
      - bucket update and color of cycle 6
    * - ``tm_flow_meter_wred``
@@ -70,72 +72,88 @@ verdict leaves the block nine cycles after the arrival was taken at the pins.
      - work
    * - 1
      - operation select (arrival or inserted), bank select, match against
-       older operations of the same flow, read request to the metering wrapper
+       the five older operations in cycles 2 to 6, read request to the
+       metering banks
    * - 2
      - SRAM read
    * - 3
      - read data registered in the wrapper
    * - 4
-     - newest refill time, profiles and weight (forwarded or from the word),
-       elapsed time, profile look-up, buckets forwarded from distance 3 to 6,
-       WRED excess over the thresholds
+     - newest profiles and weight (forwarded or from the word), elapsed time,
+       buckets forwarded from distance 3 to 5, WRED decision
    * - 5
-     - refill multiplies and the sums that cycle 6 needs, buckets forwarded
-       from distance 2, WRED probability compare
+     - rate look-up, refill multiplies and the sums that cycle 6 needs,
+       buckets forwarded from distance 2
    * - 6
-     - bucket update and color, buckets forwarded from distance 1
+     - bucket update and color, buckets forwarded from distance 1, write-back
+       request unless superseded
    * - 7
-     - write-back to the wrapper unless superseded, shaper deficit, verdict and
-       admit registers
+     - write-back in the macro, shaper deficit, verdict and admit registers,
+       settings window reply
    * - 8
      - ``vrd_*`` and ``adm_*`` valid at the outputs, class depth raised
 
 The distance d of an operation is the number of cycles by which the newest
-older operation of the same flow is ahead of it (1 to 6), found in cycle 1 by
-comparing the flow with the six operations in cycles 2 to 7. An operation
-writes its word back in cycle 7, and the macro returns that word to reads
-presented seven or more cycles later. For d of 6 or less the macro word would
-be stale, so the operation reads no macro at all and takes every value from the
-newer operation, as the table shows. This also keeps a read and a write of one
-address out of the same cycle. The newest operation of a flow always holds the
-whole state of the flow. In the table, the cycle k register is the one that
-holds an operation during its cycle k.
+older operation of the same flow is ahead of it (1 to 5), found in cycle 1 by
+comparing the flow with the five operations in cycles 2 to 6. An operation
+presents its write-back in cycle 6 with the buckets formed in that cycle, and
+the macro holds the word at the end of cycle 7, so a read presented by an
+operation six or more cycles behind returns it. For d of 5 or less the macro
+word would be stale, so the operation reads no macro at all and takes every
+value from the newer operation, as the table shows. This also keeps a read
+and a write of one address out of the same cycle. The newest operation of a
+flow always holds the whole state of the flow. In the table, the cycle k
+register is the one that holds an operation during its cycle k. The state of
+cycle 7 is the write data register of the metering wrapper, and the states of
+cycles 8 and 9 are two registers behind it.
 
 .. list-table::
    :header-rows: 1
 
    * - d
-     - refill time, profiles, weight
+     - profiles and weight
      - buckets
    * - 1
      - cycle 5 register, in cycle 4
-     - cycle 7 register, in cycle 6 (the loop)
+     - state of cycle 7, in cycle 6 (the loop)
    * - 2
      - cycle 6 register, in cycle 4
-     - cycle 7 register, in cycle 5
+     - state of cycle 7, in cycle 5
    * - 3
-     - cycle 7 register, in cycle 4
-     - cycle 7 register, in cycle 4
-   * - 4, 5, 6
-     - write-back copies 1, 2, 3 cycles old, in cycle 4
-     - the same copies, in cycle 4
-   * - none or 7 and more
+     - state of cycle 7, in cycle 4
+     - state of cycle 7, in cycle 4
+   * - 4, 5
+     - states of cycles 8 and 9, in cycle 4
+     - the same states, in cycle 4
+   * - none or 6 and more
      - the word read from the macro
      - the word read from the macro
 
+No refill time is kept with a forwarded state. The newer operation took its
+stamp in its own cycle 4, one to five cycles earlier, so the elapsed time
+follows from the cycle counter (see `Time and elapsed time`_).
+
 An operation that is followed by a newer operation of its flow at a distance
-of 1 to 6 skips its write-back, because the newer one writes the whole state
-later and has taken the values by forwarding. A stream of one flow therefore
+of 1 to 5 skips its write-back, because the newer one writes the whole state
+later and has taken the values by forwarding. The operation in cycle 6 is
+followed in this way when one of the operations in cycles 1 to 5 has the
+matching distance, so no flag is kept for it. A stream of one flow therefore
 writes its bank only when the stream pauses, which leaves the bank's write
 port to the refresh. An operation that reads the macro always finds the word
-of the newest older operation, since that one had no follower within six
-cycles and wrote back at least one cycle before the read.
+of the newest older operation, since that one had no follower within five
+cycles and its write landed before the read.
 
 Cycle 6 is the one-cycle loop. With d = 1 it starts from the previous cycle's
 result, so all sums that do not depend on the buckets are formed in cycle 5
-and cycle 6 only adds them to the buckets, compares and selects. Its logic
-depth is budgeted below in ASAP7 gate levels at the slow corner. The levels
-are estimates until the partition's timing runs report the path.
+and cycle 6 only adds them to the buckets, compares and selects. The bursts
+and the charge are not registered for cycle 6. They are differences of the
+prepared sums, for example ``CBS = (NC - LC) - (NC - CBS - LC)``, formed
+beside the loop. The prepared policer sums have 17 bits and the shaper sums
+18 bits, which is exact while the refill is below 2^16. A larger refill fills
+every bucket, because ``CBS + EBS`` and ``SBS`` are below 2^16, so a flag
+registered with the sums selects the full case. The logic depth of the loop is
+budgeted below in ASAP7 gate levels at the slow corner. The levels are
+estimates, and `Flop and cell counts`_ gives the placed figures.
 
 .. list-table::
    :header-rows: 1
@@ -146,22 +164,27 @@ are estimates until the partition's timing runs report the path.
      - 1
    * - 3:2 compression of bucket, bucket and prepared sum
      - 2
-   * - 20-bit prefix adder, sign only for compares
-     - 6 to 7
-   * - clamp case, green, yellow
+   * - 18-bit prefix adder, sign only for compares
+     - 6
+   * - clamp case with the large-refill flag, green, yellow
      - 3
    * - admit (color and WRED flags)
      - 1
    * - output select with fan-out to 14 bits
      - 3
    * - total, shaper bucket path
-     - 16 to 17
+     - 16
 
-Cycle 5 holds the two refill multiplies (10 by 8 and 12 by 8 bits) and the
-subtractions of bursts and charge from their products, estimated at 17 levels
-when synthesis folds the subtracted terms into the partial-product trees.
-Cycle 4 holds the forwarding select, the profile look-up and an 8-bit masked
-subtraction, about 14 levels.
+The state of cycle 7 also drives the write data pins of the eight metering
+macros, so the placement must keep the loop's own branch of that register
+short.
+
+Cycle 5 holds the rate look-up, the two refill multiplies (10 by 8 and 12 by
+8 bits) and the subtractions of bursts and charge from their products. The
+rate look-up is a 4:1 selection on the multiplicand, beside the recoding of
+the elapsed time. Cycle 4 holds the forwarding select, the profile look-up and
+an 8-bit masked subtraction, about 14 levels, and beside them the WRED
+decision, a 16:1 class selection followed by one three-input sum.
 
 Metering word
 ~~~~~~~~~~~~~
@@ -207,7 +230,8 @@ Time and elapsed time
 A 16-bit cycle counter is cleared by reset and by ``flush`` and counts every
 cycle. Its bits [15:8] are the stamp ``t`` (unit 256 cycles, 301 ns). An
 operation's stamp is ``t`` in its cycle 4, and every operation writes its
-stamp into ``T``.
+stamp into ``T``. The clear address and the WRED rotation are low bits of the
+same counter.
 
 Each profile has a rate ``R`` and an exponent ``X`` (0 to 6). The elapsed time
 of a profile is counted in units of 2^X stamps:
@@ -219,6 +243,11 @@ This equals ``floor(t' / 2^X) - floor(T' / 2^X)`` for the unwrapped times
 no fraction of a unit is lost. The value is correct while ``t' - T'`` is at
 most ``256 - 2^X`` stamps, which is 192 stamps (49,152 cycles) for ``X = 6``.
 The refresh below keeps every flow within that age.
+
+An operation that takes its state by forwarding has as ``T`` the stamp that
+the newer operation took d cycles earlier. That is ``t - 1`` when the low eight
+counter bits are below d, and ``t`` otherwise. Its elapsed time is therefore 1
+when ``T = t - 1`` and the low X bits of ``t`` are zero, and 0 otherwise.
 
 The refills are ``NC = RC * eC`` in 4-byte units and ``NS = RS * eS`` in
 bytes, exact integers without saturation (``NC`` below 2^18, ``NS`` below
@@ -279,7 +308,9 @@ its class gives the minimum ``MIN`` (units of 16 packets) and the slope
    drop   = LFSR[11:0] < P
 
 ``P = 4096`` always drops and ``P = 0`` never does. ``AVG`` is read in the
-arrival's cycle 4.
+arrival's cycle 4. The decision is formed in that cycle as the sign of
+``(LFSR[11:0] >> SLOPE) + 16 * MIN - AVG``, which is negative exactly when the
+packet drops, for every 12-bit random number.
 
 The random number is a 16-bit Fibonacci LFSR for the polynomial
 x^16 + x^14 + x^13 + x^11 + 1. One step is
@@ -287,7 +318,9 @@ x^16 + x^14 + x^13 + x^11 + 1. One step is
 ``16'hACE1``, loaded by reset and by ``flush``. Each arrival uses the value in
 its cycle 5 and then steps it once, so the k-th arrival since reset or flush
 (counting from 0) sees the seed stepped k times. Inserted operations neither
-use nor step it. The period is 65,535.
+use nor step it. The period is 65,535. The arrival in cycle 4 is given the
+value that it meets in cycle 5, which is the next value when the operation in
+cycle 5 is an arrival.
 
 The depth of class c is one higher from cycle 9 of a passed arrival of class c
 on, the cycle after its admit is presented. The schedule side lowers it
@@ -295,10 +328,11 @@ with ``cls_dec`` and raises it with ``cls_inc``. The counter saturates at 4,095
 and at 0. Saturation makes the count differ from the true depth, which the
 thresholds cannot reach (4,080 packets at most).
 
-Averages are updated in rotation, one class per cycle. A 4-bit counter ``u``,
-cleared by reset and flush, counts cycles. In the cycle with ``u = c`` the
-depth and average of class c are sampled, and in the next cycle the new
-average is computed and written, with ``W`` the class's average weight:
+Averages are updated in rotation, one class per cycle. The rotation ``u`` is
+the low four bits of the cycle counter. In the cycle with ``u = c`` the
+difference between depth and average of class c is sampled as magnitude and
+sign, and in the next cycle the new average is computed from the class's
+average, read again, and written, with ``W`` the class's average weight:
 
 .. code-block:: text
 
@@ -392,13 +426,17 @@ takes 4,194,176 stamps (1.07 x 10^9 cycles, 1.26 s), which needs a 23-bit
 field in stamps.
 
 The refresh unit therefore rewrites every flow's word with the refill up to
-the present, using the metering macros' ports that the arrival path leaves
-free. The arrival path uses one read port and one write port in a cycle, so at
-least seven banks are free for each. Because refills add up exactly, a refresh
+the present, through the update channel of the metering wrapper (see
+`Metering wrapper`_), on the ports that the arrival path leaves free. The
+arrival path uses one read port and one write port in a cycle, so at least
+seven banks are free for each. Because refills add up exactly, a refresh
 changes no color, drop or deficit, and the reference model can ignore it.
 
-The unit visits the words in the order ``i = 0`` to 1023 (bank ``i[2:0]``,
-address ``i[9:3]``). Its arithmetic is one 22-bit adder, used once a cycle:
+The unit visits the words in index order (bank ``i[2:0]``, address
+``i[9:3]``). The address is the update channel's address register and the word
+under refresh is the channel's word register, in which each step replaces its
+field and ``T`` changes last. The arithmetic is one 19-bit adder, used once a
+cycle. A product stops at 2^16, which already fills every bucket:
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +452,7 @@ address ``i[9:3]``). Its arithmetic is one 22-bit adder, used once a cycle:
      - read latency
    * - load
      - 1
-     - word, stamp and both elapsed times
+     - stamp, from which both elapsed times follow
    * - committed refill
      - 8
      - ``NC`` by shift and add, one elapsed bit a cycle
@@ -433,12 +471,15 @@ address ``i[9:3]``). Its arithmetic is one 22-bit adder, used once a cycle:
    * - write
      - 1
      - the word with ``T`` set to the stamp, when the bank's write port is free
+   * - written
+     - 1
+     - the index moves on, after the write has used the address register
 
-A visit takes 27 cycles, so a sweep of all flows takes 27,648 cycles. A word
+A visit takes 28 cycles, so a sweep of all flows takes 28,672 cycles. A word
 is skipped without a write when an operation of the same flow is in cycles 1
-to 7 at the read request or enters cycle 1 before the write, because that operation
-updates the time itself and the refresh would otherwise overwrite newer
-state.
+to 6 at the read request or enters cycle 1 before the write, because that
+operation updates the time itself and the refresh would otherwise overwrite
+newer state. An operation in cycle 7 has already written its word.
 
 A stream of seven or more flows of one bank in turn, one every cycle, reads
 and writes that bank in every cycle and could keep the unit out without end.
@@ -452,8 +493,9 @@ request), 25 for the arithmetic, 4 waiting for the write port, and 13 until the
 hand-over enters, when a settings access takes the first free slot and the
 next one comes eight cycles later. A sweep therefore takes at most 47,104
 cycles, and two refreshes of one flow are at most 185 stamps apart, within the
-192 stamps that the elapsed time allows for ``X = 6``. The unit starts at
-``i = 0`` after every clear and pauses while the BIST owns the macros.
+192 stamps that the elapsed time allows for ``X = 6``. After a clear the
+unit starts at ``i = 1016`` (bank 0 of address 127, where the clear ended),
+and it pauses while the BIST owns the macros.
 
 A change of a profile table applies to every interval refilled after it. An
 interval that began before the change can be refilled at either value,
@@ -465,7 +507,8 @@ Clear, flush and hold
 ~~~~~~~~~~~~~~~~~~~~~
 
 After reset and after ``flush``, the arrival path writes all eight metering
-macros in parallel, one address per cycle, for 128 cycles. ``clearing`` is
+macros in parallel through the update channel, one address per cycle, for 128
+cycles. ``clearing`` is
 high and ``arr_accept`` low meanwhile. Every flow's word becomes profile 0 for
 both policer and shaper, weight 0, buckets full at ``CBS``, ``EBS`` and ``SBS``
 of profile 0 as the tables stand, and ``T = 0``. The schedule side clears its
@@ -477,53 +520,230 @@ values over ``flush`` and return to their reset values at reset. ``hold``
 keeps ``arr_accept`` low, while the pipeline drains and inserted operations
 still run.
 
+Metering wrapper
+~~~~~~~~~~~~~~~~
+
+The eight metering macros are instantiated through ``tm_sram_group``
+(parameters ``MACROS``, 8 here, and ``WORDS``, 64 or 128), which keeps one set
+of registers for all its macros instead of a set for each. The macro
+of bank k is ``u_meter.u_banks.g_macro[k].g_words128.u_macro``. The wrapper
+has two request channels.
+
+* The access channel serves the pipeline. It has a read port and a write port
+  with per-macro enables, one read address register, one write address
+  register, one 64-bit write data register and one read data register behind
+  the 8:1 bank multiplexer.
+* The update channel serves the refresh, the clear and the BIST. It has
+  per-macro read and write enables, one address register for both, and one
+  64-bit word register that receives the word read and drives the write data,
+  because its users change a word in place.
+
+Each macro pin is driven from the registers of one channel or the other
+through a single multiplexer, selected by that macro's update enable
+registers. Every write is of a whole word, and the mask pins are tied high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``ren``, ``raddr``, ``rdata``
+     - in, in, out
+     - ``MACROS``, 7, 64
+     - access read, data three cycles after the request
+   * - ``wen``, ``waddr``, ``wdata``
+     - in
+     - ``MACROS``, 7, 64
+     - access write
+   * - ``raddr_q``, ``waddr_q``, ``wdata_q``
+     - out
+     - 7, 7, 64
+     - the access channel's address and write data registers
+   * - ``update_ren``, ``update_wen``, ``update_addr``
+     - in
+     - ``MACROS``, ``MACROS``, 7
+     - update read or write, never both in one cycle
+   * - ``update_load``, ``update_data``
+     - in
+     - 1, 64
+     - load the word register
+   * - ``update_addr_q``, ``update_word``
+     - out
+     - 7, 64
+     - the update channel's address and word registers
+   * - ``bist_cmd``, ``bist_fail``
+     - in, out
+     - 15, ``MACROS``
+     - BIST command, one sticky fail bit for each macro
+   * - ``clk``, ``rst_n``, ``test_mode``
+     - in
+     - 1
+     - as for ``tm_sram``
+
+The latencies are those of ``tm_sram``. A request presented in cycle t is
+captured by the channel's registers at the end of t and reaches the macro at
+the end of t+1. A read word is in ``rdata`` or ``update_word`` in cycle t+3,
+and a read presented in cycle t+1 or later returns the word of a write
+presented in cycle t. Each channel reads at most one macro in a cycle, and a macro is not
+used by both channels in one cycle. A load of the word register wins over a
+read that returns in the same cycle, so that the clear after a flush is not
+overwritten by a refresh read requested in the cycle of the flush.
+
+The access channel's registers carry no BIST multiplexer, so the pipeline
+uses them as its own registers. The read address register holds the upper
+flow bits of cycle 2, the write address register those of cycle 7, and the
+write data register the state of cycle 7. The refresh keeps the upper bits of
+its index in the update channel's address register and works on the word in
+the word register.
+
+Under ``bist_cmd`` ``en`` the update channel's registers take the command, so
+every macro gets the same enables, address and background word, and the
+access enables are held low. Each macro's read word is compared with the
+expected word in the cycle in which the macro drives it, without a register
+of its own, and sets that macro's sticky fail bit. Every background repeats
+every two bits, so the two low bits of the word register, taken one cycle
+after the command, give the whole expected word. A fail bit is set two cycles
+after its read command, one cycle earlier than in ``tm_sram``.
+
+Under ``test_mode`` the access read data register takes the write data
+register, and the word register never takes a macro output. Scan therefore
+covers both channels' registers but not the logic between them and the
+macros. The march covers the update side of the pin multiplexers and the
+compare. The access side of the pin multiplexers and the bank multiplexer of
+the access read data are covered by neither.
+
+Every macro input comes from a channel register through one multiplexer, and
+every macro output reaches a register through the bank multiplexer or the
+compare. The margins of these paths are in `Flop and cell counts`_.
+
 Flop and cell counts
 ~~~~~~~~~~~~~~~~~~~~
 
-The counts come from Yosys synthesis with the steps of ``flow/synth.tcl``
-(ASAP7 libraries at the slow corner, before scan insertion). The partition was
-synthesized as a whole, and each part of the arrival path as its own top.
-Cell counts include the macros.
+The counts come from ``flow/synth.tcl`` (ASAP7 libraries at the slow corner,
+before scan insertion), run on ``tm_flow`` as a whole and on each part of the
+arrival path as its own top. Cell counts include the macros. The earlier
+figures are those of the arrival path with a ``tm_sram`` for each metering
+macro, and both partition figures use the same schedule side.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - flops
-     - cells
-   * - metering wrappers, 8 ``tm_sram`` with ``MASK_GROUP = 64``
+     - flops before
+     - flops now
+     - cells before
+     - cells now
+   * - metering wrappers (8 ``tm_sram``, now one ``tm_sram_group``)
      - 1,280
+     - 264
      - 4,952
+     - 4,376
    * - arrival pipeline and forwarding
      - 911
+     - 650
      - 7,718
+     - 4,512
    * - ``tm_flow_meter_bucket``
      - 0
+     - 0
      - 1,712
+     - 2,165
    * - ``tm_flow_meter_wred``
      - 433
+     - 413
      - 4,038
+     - 4,442
    * - ``tm_flow_meter_refresh``
      - 120
+     - 38
      - 2,178
+     - 1,661
    * - ``tm_flow_cfg``
      - 820
+     - 782
      - 5,832
-   * - arrival path and decoder in all
+     - 6,043
+   * - arrival path and decoder, parts added up
      - 3,564
+     - 2,149
      - 26,430
-   * - ``tm_flow`` with the schedule side
-     - 7,208
-     - 52,259
+     - 23,199
+   * - ``tm_flow``
+     - 7,841
+     - 6,446
+     - 57,756
+     - 54,147
+   * - ``tm_flow`` less the schedule side alone (4,311 flops, 32,317 cells)
+     - 3,530
+     - 2,135
+     - 25,439
+     - 21,830
 
-The arrival path exceeds its half of the partition budget (about 2,300 flops
-and 10,000 cells), and the partition exceeds its 4,600 flops, the limit that
-its three scan chains of at most 1,600 flops set. Without the wrappers the arrival path has 2,284 flops.
-Each wrapper holds its own input and read data registers, and the refresh
-needs a read and a write channel of its own, so the metering banks cannot
-share one set of registers. The largest items of logic are the wrappers, the
-table read-back and the 16 class counters. The partition does not meet its
-budget yet.
+The pipeline's cells are its module's count less those of its four
+submodules, so they are approximate. Synthesis of the whole partition removes
+or merges a few registers across the boundary (the schedule side uses only
+bits 15:4 of ``adm_deficit``, for example), which is why the last row is below
+the sum of the parts.
+
+The partition was also placed with the stages of ``make tm_flow-place``
+(floorplan to detailed placement, then the timing of each mode with parasitics
+estimated from placement) on this netlist. It meets setup in ``func`` and
+``bist``. Repair stops at 20 ps of margin, so many paths end near it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, placed, ``func``
+     - worst setup slack
+   * - whole partition (``arr_valid`` to the refresh's hand-over flow)
+     - 2.1 ps
+   * - into the macros
+     - 567.9 ps
+   * - out of the macros
+     - 449.9 ps
+   * - cycle 6 loop, into the state of cycle 7
+     - 41.0 ps
+   * - cycle 5 sums
+     - 30.7 ps
+   * - cycle 4 WRED decision
+     - 24.7 ps
+   * - cycle 4 elapsed time
+     - 64.2 ps
+   * - class average rotation
+     - 35.7 ps
+   * - update word of the refresh
+     - 25.3 ps
+
+The placed partition has 61,203 standard cells and 16 macros at 55.7%
+utilization. Its three scan chains hold 2,148 or 2,149 flops each, above the
+limit of 1,600.
+
+The flops were cut in these steps:
+
+* the eight wrappers became one group with one set of registers, and the
+  pipeline's own cycle 2 address, cycle 7 address and cycle 7 state are those
+  registers;
+* the write-back moved to cycle 6, which shortened the forwarding window to
+  five cycles and left two state registers behind cycle 7 instead of three;
+* bursts, charge and the plain refills are no longer carried into cycle 6,
+  the refill sums are narrower, and rates and WRED slopes are not copied
+  into pipeline registers;
+* WRED is decided in cycle 4, so only two drop flags go on;
+* the refresh works in the update channel's word register and keeps neither a
+  copy of the word nor its elapsed times;
+* the clear address, the WRED rotation and the write-back skip are derived
+  from registers that exist anyway;
+* the decoder's input data register also returns the read data.
+
+The arrival path is still 49 flops above its target of 2,100 (35 in the
+partition), and the partition as a whole is 1,846 flops above the 4,600 that
+its three scan chains of at most 1,600 flops allow, most of them on the
+schedule side. The remaining flops of the arrival path hold state that the
+function needs: the tables (730), the class depths and averages (384), the
+operations in flight with their forwarding states and prepared sums, and the
+wrapper's three data registers.
 
 Configuration tables
 --------------------
@@ -601,19 +821,26 @@ With the reset values no flow below about 100 Gb/s is ever red, and WRED
 drops only above an average of 4,080 packets. Four profiles of each kind keep
 the tables small, and the metering word has two bits for each profile number.
 
-A table write takes effect for operations that read the table after it. Rates
-and exponents are read in cycle 4, bursts in cycle 5, WRED minimums and slopes
-in cycle 4.
+A table write takes effect for operations that read the table after it.
+Exponents, WRED minimums and slopes are read in cycle 4, rates and bursts in
+cycle 5. Every table value that an operation uses is read once, so a write
+never gives one operation two values of one field.
 
 The access protocol on ``cfg_*`` follows the specification. ``cfg_valid`` is
 held until ``cfg_done``, and the decoder takes no new access until it has seen
 ``cfg_valid`` low after a completion. ``cfg_done`` of a table access is high
 two cycles after ``cfg_valid`` reaches the partition. Accesses to the settings
 window complete after their operation has passed the pipeline, and accesses to
-the schedule side when ``scfg_done`` returns. On ``scfg_*``, ``scfg_valid`` is high from the
-start of an access up to and including the cycle of ``scfg_done`` and low for
-at least one cycle between accesses, and the schedule side answers each access
-with exactly one ``scfg_done`` pulse.
+the schedule side when ``scfg_done`` returns. On ``scfg_*``, ``scfg_valid`` is
+high from the start of an access up to and including the cycle of
+``scfg_done`` and low for at least one cycle between accesses, and the
+schedule side answers each access with exactly one ``scfg_done`` pulse.
+
+One 32-bit register holds the write data of an access and then its read data.
+It follows ``cfg_wdata`` while no access runs, keeps it through the access,
+and takes the reply when the access completes, so ``cfg_rdata`` is valid only
+in the cycle of ``cfg_done``. This relies on the top holding ``cfg_wdata``
+from before ``cfg_valid`` rises until after ``cfg_done``.
 
 Per-flow settings
 -----------------

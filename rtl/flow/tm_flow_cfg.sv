@@ -46,11 +46,14 @@ module tm_flow_cfg (
   input  logic [15:0][11:0] class_average
 );
 
-  // input register
+  // input registers
+  // the data register also carries the read data back, because the top holds cfg_wdata through an
+  // access and samples cfg_rdata only with cfg_done
   logic        valid_q;
   logic        write_q;
-  logic [15:0] addr_q;
-  logic [31:0] wdata_q;
+  logic        local_q;
+  logic [11:2] addr_q;
+  logic [31:0] data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,12 +65,11 @@ module tm_flow_cfg (
 
   always_ff @(posedge clk) begin
     write_q <= cfg_write;
-    addr_q <= cfg_addr;
-    wdata_q <= cfg_wdata;
+    local_q <= cfg_addr[1:0] == 2'b00 && cfg_addr[15:12] == 4'h0;
+    addr_q <= cfg_addr[11:2];
   end
 
   // decode
-  logic       aligned;
   logic       policer_hit;
   logic       shaper_hit;
   logic       wred_hit;
@@ -79,14 +81,13 @@ module tm_flow_cfg (
   logic [3:0] class_index;
   logic [1:0] window_register;
 
-  assign aligned = addr_q[1:0] == 2'b00;
-  assign policer_hit = aligned && addr_q[15:5] == 11'h008;
-  assign shaper_hit = aligned && addr_q[15:4] == 12'h014;
-  assign wred_hit = aligned && addr_q[15:6] == 10'h008;
-  assign state_hit = aligned && addr_q[15:6] == 10'h00A && !write_q;
-  assign select_hit = aligned && addr_q == 16'h0300;
-  assign window_hit = aligned && addr_q[15:4] == 12'h030 && addr_q[3:2] != 2'd0 && (!write_q || addr_q[3:2] == 2'd1);
-  assign schedule_hit = aligned && addr_q[15:11] == 5'b00001;
+  assign policer_hit = local_q && addr_q[11:5] == 7'h08;
+  assign shaper_hit = local_q && addr_q[11:4] == 8'h14;
+  assign wred_hit = local_q && addr_q[11:6] == 6'h08;
+  assign state_hit = local_q && addr_q[11:6] == 6'h0A && !write_q;
+  assign select_hit = local_q && addr_q[11:2] == 10'h0C0;
+  assign window_hit = local_q && addr_q[11:4] == 8'h30 && addr_q[3:2] != 2'd0 && (!write_q || addr_q[3:2] == 2'd1);
+  assign schedule_hit = local_q && addr_q[11];
   assign profile = policer_hit ? addr_q[4:3] : addr_q[3:2];
   assign class_index = addr_q[5:2];
   assign window_register = addr_q[3:2];
@@ -121,15 +122,15 @@ module tm_flow_cfg (
         shaper_burst[p] <= 14'd16383;
       end
     end else if (table_write && policer_hit && !addr_q[2]) begin
-      policer_rate[profile] <= wdata_q[9:0];
-      policer_exponent[profile] <= (wdata_q[18:16] == 3'd7) ? 3'd6 : wdata_q[18:16];
+      policer_rate[profile] <= data_q[9:0];
+      policer_exponent[profile] <= (data_q[18:16] == 3'd7) ? 3'd6 : data_q[18:16];
     end else if (table_write && policer_hit) begin
-      committed_burst[profile] <= wdata_q[14:0];
-      excess_burst[profile] <= wdata_q[30:16];
+      committed_burst[profile] <= data_q[14:0];
+      excess_burst[profile] <= data_q[30:16];
     end else if (table_write && shaper_hit) begin
-      shaper_rate[profile] <= wdata_q[11:0];
-      shaper_exponent[profile] <= (wdata_q[14:12] == 3'd7) ? 3'd6 : wdata_q[14:12];
-      shaper_burst[profile] <= wdata_q[29:16];
+      shaper_rate[profile] <= data_q[11:0];
+      shaper_exponent[profile] <= (data_q[14:12] == 3'd7) ? 3'd6 : data_q[14:12];
+      shaper_burst[profile] <= data_q[29:16];
     end
   end
 
@@ -143,11 +144,11 @@ module tm_flow_cfg (
         average_weight[c] <= 3'd0;
       end
     end else if (table_write && wred_hit) begin
-      green_minimum[class_index] <= wdata_q[7:0];
-      yellow_minimum[class_index] <= wdata_q[15:8];
-      green_slope[class_index] <= wdata_q[19:16];
-      yellow_slope[class_index] <= wdata_q[23:20];
-      average_weight[class_index] <= wdata_q[26:24];
+      green_minimum[class_index] <= data_q[7:0];
+      yellow_minimum[class_index] <= data_q[15:8];
+      green_slope[class_index] <= data_q[19:16];
+      yellow_slope[class_index] <= data_q[23:20];
+      average_weight[class_index] <= data_q[26:24];
     end
   end
 
@@ -155,7 +156,7 @@ module tm_flow_cfg (
     if (!rst_n) begin
       select_q <= '0;
     end else if (table_write && select_hit) begin
-      select_q <= wdata_q[9:0];
+      select_q <= data_q[9:0];
     end
   end
 
@@ -216,17 +217,14 @@ module tm_flow_cfg (
 
   // access sequence
   // a new access starts only after cfg_valid has been seen low, because the top drops it some cycles after cfg_done
-  logic        done_q;
-  logic        error_q;
-  logic [31:0] rdata_q;
+  logic done_q;
+  logic error_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
       done_q <= 1'b0;
       error_q <= 1'b0;
-      rdata_q <= '0;
-      window_valid <= 1'b0;
       scfg_valid <= 1'b0;
     end else begin
       done_q <= 1'b0;
@@ -234,7 +232,6 @@ module tm_flow_cfg (
         IDLE: begin
           if (valid_q) begin
             if (window_hit) begin
-              window_valid <= 1'b1;
               state_q <= WINDOW;
             end else if (schedule_hit) begin
               scfg_valid <= 1'b1;
@@ -242,17 +239,14 @@ module tm_flow_cfg (
             end else begin
               done_q <= 1'b1;
               error_q <= table_error;
-              rdata_q <= table_error ? 32'd0 : table_rdata;
               state_q <= COMPLETE;
             end
           end
         end
         WINDOW: begin
           if (window_done) begin
-            window_valid <= 1'b0;
             done_q <= 1'b1;
             error_q <= 1'b0;
-            rdata_q <= write_q ? 32'd0 : window_rdata;
             state_q <= COMPLETE;
           end
         end
@@ -261,7 +255,6 @@ module tm_flow_cfg (
             scfg_valid <= 1'b0;
             done_q <= 1'b1;
             error_q <= scfg_error;
-            rdata_q <= scfg_error ? 32'd0 : scfg_rdata;
             state_q <= COMPLETE;
           end
         end
@@ -274,16 +267,42 @@ module tm_flow_cfg (
     end
   end
 
+  // the data register follows cfg_wdata while idle, holds it through the access and takes the reply at its end
+  always_ff @(posedge clk) begin
+    case (state_q)
+      IDLE: begin
+        if (!valid_q) begin
+          data_q <= cfg_wdata;
+        end else if (!window_hit && !schedule_hit) begin
+          data_q <= table_error ? 32'd0 : table_rdata;
+        end
+      end
+      WINDOW: begin
+        if (window_done) begin
+          data_q <= write_q ? 32'd0 : window_rdata;
+        end
+      end
+      SCHEDULE: begin
+        if (scfg_done) begin
+          data_q <= scfg_error ? 32'd0 : scfg_rdata;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
   assign cfg_done = done_q;
   assign cfg_error = error_q;
-  assign cfg_rdata = rdata_q;
+  assign cfg_rdata = data_q;
 
   assign scfg_write = write_q;
-  assign scfg_addr = addr_q[10:0];
-  assign scfg_wdata = wdata_q;
+  assign scfg_addr = {addr_q[10:2], 2'b00};
+  assign scfg_wdata = data_q;
 
+  assign window_valid = state_q == WINDOW;
   assign window_write = write_q;
   assign window_flow = select_q;
-  assign window_settings = {wdata_q[15:8], wdata_q[5:4], wdata_q[1:0]};
+  assign window_settings = {data_q[15:8], data_q[5:4], data_q[1:0]};
 
 endmodule

@@ -18,18 +18,20 @@ module tm_flow_meter_refresh (
   input  logic             entry_read,
   input  logic [9:0]       entry_flow,
   input  logic [2:0]       entry_bank,
-  input  logic [5:0]       pipe_valid,
-  input  logic [5:0][9:0]  pipe_flow,
+  input  logic [4:0]       pipe_valid,
+  input  logic [4:0][9:0]  pipe_flow,
   input  logic             writeback_valid,
   input  logic [2:0]       writeback_bank,
 
-  // macro ports
+  // update channel of the metering banks, whose address register holds the upper index bits
   output logic             read_valid,
   output logic             write_valid,
   output logic [2:0]       bank,
-  output logic [6:0]       address,
-  input  logic [63:0]      read_word,
-  output logic [63:0]      write_word,
+  input  logic [6:0]       address,
+  output logic [6:0]       next_address,
+  input  logic [63:0]      word,
+  output logic             load,
+  output logic [63:0]      load_word,
 
   // flows handed to the arrival path
   output logic             handover_valid,
@@ -51,31 +53,21 @@ module tm_flow_meter_refresh (
     SHAPER_ADD,
     SHAPER_CLAMP,
     WRITE,
+    WRITTEN,
     HANDOVER
   } state_t;
 
   state_t      state_q;
-  logic [9:0]  index_q;
+  logic [2:0]  bank_q;
   logic [2:0]  count_q;
   logic        aborted_q;
-
-  // word under refresh
-  logic [14:0] committed_q;
-  logic [14:0] excess_q;
-  logic [13:0] shaper_q;
-  logic [1:0]  policer_profile_q;
-  logic [1:0]  shaper_profile_q;
-  logic [7:0]  weight_q;
   logic [7:0]  stamp_q;
-  logic [7:0]  elapsed_committed_q;
-  logic [7:0]  elapsed_shaper_q;
-  logic [21:0] sum_q;
+  logic [18:0] sum_q;
 
   // flow of the visited word
   logic [9:0] flow;
 
-  assign bank = index_q[2:0];
-  assign address = index_q[9:3];
+  assign bank = bank_q;
   assign flow[9:3] = address;
   assign flow[2:0] = bank ^ address[2:0] ^ address[5:3] ^ {2'b00, address[6]};
 
@@ -91,70 +83,84 @@ module tm_flow_meter_refresh (
 
   always_comb begin
     pipe_match = 1'b0;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 5; k++) begin
       if (pipe_valid[k] && pipe_flow[k] == flow) begin
         pipe_match = 1'b1;
       end
     end
   end
 
-  // elapsed times of the word's profiles
-  logic [1:0] word_policer_profile;
-  logic [1:0] word_shaper_profile;
+  // the word is refreshed in place in the update word register, and its refill time changes last
+  logic [14:0] committed;
+  logic [14:0] excess;
+  logic [13:0] shaper;
+  logic [7:0]  refill_time;
+  logic [1:0]  policer_profile;
+  logic [1:0]  shaper_profile;
+
+  assign committed = word[14:0];
+  assign excess = word[29:15];
+  assign shaper = word[43:30];
+  assign refill_time = word[51:44];
+  assign policer_profile = word[53:52];
+  assign shaper_profile = word[55:54];
+
+  // elapsed times up to the stamp taken at load
   logic [7:0] elapsed_committed;
   logic [7:0] elapsed_shaper;
-
-  assign word_policer_profile = read_word[53:52];
-  assign word_shaper_profile = read_word[55:54];
+  logic [2:0] elapsed_bit;
 
   tm_flow_meter_elapsed u_elapsed_committed (
-    .stamp       (stamp),
-    .refill_time (read_word[51:44]),
-    .exponent    (policer_exponent[word_policer_profile]),
+    .stamp       (stamp_q),
+    .refill_time (refill_time),
+    .exponent    (policer_exponent[policer_profile]),
     .elapsed     (elapsed_committed)
   );
 
   tm_flow_meter_elapsed u_elapsed_shaper (
-    .stamp       (stamp),
-    .refill_time (read_word[51:44]),
-    .exponent    (shaper_exponent[word_shaper_profile]),
+    .stamp       (stamp_q),
+    .refill_time (refill_time),
+    .exponent    (shaper_exponent[shaper_profile]),
     .elapsed     (elapsed_shaper)
   );
 
+  assign elapsed_bit = 3'd7 - count_q;
+
   // one adder serves every step, and a multiply shifts left and adds the rate for each elapsed bit, msb first
-  logic [21:0] addend;
+  // a product stops at 2^16, which fills every bucket, so that the sum needs 19 bits
+  logic [18:0] addend;
   logic        subtract;
-  logic [21:0] sum;
+  logic [18:0] sum;
 
   always_comb begin
     addend = '0;
     subtract = 1'b0;
     case (state_q)
       COMMITTED_MULTIPLY: begin
-        addend = elapsed_committed_q[7] ? 22'(policer_rate[policer_profile_q]) : 22'd0;
+        addend = elapsed_committed[elapsed_bit] ? 19'(policer_rate[policer_profile]) : 19'd0;
       end
       COMMITTED_ADD: begin
-        addend = 22'(committed_q);
+        addend = 19'(committed);
       end
       COMMITTED_CLAMP: begin
-        addend = 22'(committed_burst[policer_profile_q]);
+        addend = 19'(committed_burst[policer_profile]);
         subtract = 1'b1;
       end
       EXCESS_ADD: begin
-        addend = 22'(excess_q);
+        addend = 19'(excess);
       end
       EXCESS_CLAMP: begin
-        addend = 22'(excess_burst[policer_profile_q]);
+        addend = 19'(excess_burst[policer_profile]);
         subtract = 1'b1;
       end
       SHAPER_MULTIPLY: begin
-        addend = elapsed_shaper_q[7] ? 22'(shaper_rate[shaper_profile_q]) : 22'd0;
+        addend = elapsed_shaper[elapsed_bit] ? 19'(shaper_rate[shaper_profile]) : 19'd0;
       end
       SHAPER_ADD: begin
-        addend = 22'(shaper_q);
+        addend = 19'(shaper);
       end
       SHAPER_CLAMP: begin
-        addend = 22'(shaper_burst[shaper_profile_q]);
+        addend = 19'(shaper_burst[shaper_profile]);
         subtract = 1'b1;
       end
       default: begin
@@ -163,25 +169,49 @@ module tm_flow_meter_refresh (
   end
 
   logic        multiply;
-  logic [21:0] augend;
+  logic [18:0] augend;
+  logic [18:0] product;
 
   assign multiply = state_q == COMMITTED_MULTIPLY || state_q == SHAPER_MULTIPLY;
-  assign augend = multiply ? {sum_q[20:0], 1'b0} : sum_q;
+  assign augend = multiply ? {sum_q[17:0], 1'b0} : sum_q;
   assign sum = subtract ? augend - addend : augend + addend;
+  assign product = (sum[18:16] != 3'd0) ? 19'h10000 : sum;
 
   // sequence
+  // a visit that has written moves on one cycle later, so that the address stays put while the write
+  // is at the macro
   logic request;
   logic write;
   logic over;
+  logic advance;
 
   assign request = state_q == REQUEST && !clearing && !paused && !entry_match && !pipe_match && !read_busy;
   assign write = state_q == WRITE && !clearing && !aborted_q && !entry_match && !write_busy;
-  assign over = !sum[21] && sum != 22'd0;
+  assign over = !sum[18] && sum != 19'd0;
+
+  always_comb begin
+    case (state_q)
+      REQUEST: advance = !paused && (entry_match || pipe_match);
+      WRITE: advance = aborted_q || entry_match;
+      WRITTEN: advance = 1'b1;
+      HANDOVER: advance = handover_taken;
+      default: advance = 1'b0;
+    endcase
+  end
+
+  assign next_address = address + 7'(advance && bank_q == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clearing) begin
+      bank_q <= '0;
+    end else if (advance) begin
+      bank_q <= bank_q + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
       state_q <= REQUEST;
-      index_q <= '0;
       count_q <= '0;
       aborted_q <= 1'b0;
     end else begin
@@ -193,7 +223,6 @@ module tm_flow_meter_refresh (
           if (paused) begin
             count_q <= '0;
           end else if (entry_match || pipe_match) begin
-            index_q <= index_q + 10'd1;
             count_q <= '0;
           end else if (read_busy) begin
             count_q <= count_q + 3'd1;
@@ -213,10 +242,12 @@ module tm_flow_meter_refresh (
           end
         end
         WRITE: begin
-          if (aborted_q || entry_match || write) begin
-            index_q <= index_q + 10'd1;
+          if (aborted_q || entry_match) begin
             count_q <= '0;
             state_q <= REQUEST;
+          end else if (write) begin
+            count_q <= '0;
+            state_q <= WRITTEN;
           end else begin
             count_q <= count_q + 3'd1;
             if (count_q == 3'd3) begin
@@ -224,9 +255,11 @@ module tm_flow_meter_refresh (
             end
           end
         end
+        WRITTEN: begin
+          state_q <= REQUEST;
+        end
         HANDOVER: begin
           if (handover_taken) begin
-            index_q <= index_q + 10'd1;
             count_q <= '0;
             state_q <= REQUEST;
           end
@@ -242,40 +275,19 @@ module tm_flow_meter_refresh (
   always_ff @(posedge clk) begin
     case (state_q)
       LOAD: begin
-        committed_q <= read_word[14:0];
-        excess_q <= read_word[29:15];
-        shaper_q <= read_word[43:30];
-        policer_profile_q <= word_policer_profile;
-        shaper_profile_q <= word_shaper_profile;
-        weight_q <= read_word[63:56];
         stamp_q <= stamp;
-        elapsed_committed_q <= elapsed_committed;
-        elapsed_shaper_q <= elapsed_shaper;
         sum_q <= '0;
-      end
-      COMMITTED_MULTIPLY: begin
-        sum_q <= sum;
-        elapsed_committed_q <= {elapsed_committed_q[6:0], 1'b0};
       end
       COMMITTED_CLAMP: begin
-        if (over) begin
-          committed_q <= committed_burst[policer_profile_q];
-          sum_q <= sum;
-        end else begin
-          committed_q <= sum_q[14:0];
-          sum_q <= '0;
-        end
+        sum_q <= over ? sum : '0;
       end
       EXCESS_CLAMP: begin
-        excess_q <= over ? excess_burst[policer_profile_q] : sum_q[14:0];
         sum_q <= '0;
       end
-      SHAPER_MULTIPLY: begin
-        sum_q <= sum;
-        elapsed_shaper_q <= {elapsed_shaper_q[6:0], 1'b0};
-      end
       SHAPER_CLAMP: begin
-        shaper_q <= over ? shaper_burst[shaper_profile_q] : sum_q[13:0];
+      end
+      COMMITTED_MULTIPLY, SHAPER_MULTIPLY: begin
+        sum_q <= product;
       end
       default: begin
         sum_q <= sum;
@@ -283,10 +295,32 @@ module tm_flow_meter_refresh (
     endcase
   end
 
+  // results written into the word
+  always_comb begin
+    load = 1'b0;
+    load_word = word;
+    case (state_q)
+      COMMITTED_CLAMP: begin
+        load = 1'b1;
+        load_word[14:0] = over ? committed_burst[policer_profile] : sum_q[14:0];
+      end
+      EXCESS_CLAMP: begin
+        load = 1'b1;
+        load_word[29:15] = over ? excess_burst[policer_profile] : sum_q[14:0];
+      end
+      SHAPER_CLAMP: begin
+        load = 1'b1;
+        load_word[43:30] = over ? shaper_burst[shaper_profile] : sum_q[13:0];
+        load_word[51:44] = stamp_q;
+      end
+      default: begin
+      end
+    endcase
+  end
+
   // macro requests
   assign read_valid = request;
   assign write_valid = write;
-  assign write_word = {weight_q, shaper_profile_q, policer_profile_q, stamp_q, shaper_q, excess_q, committed_q};
 
   assign handover_valid = state_q == HANDOVER;
   assign handover_flow = flow;

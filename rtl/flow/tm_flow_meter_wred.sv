@@ -2,6 +2,7 @@ module tm_flow_meter_wred (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              flush,
+  input  logic [3:0]        rotation,
 
   input  logic              admit_valid,
   input  logic [3:0]        admit_class,
@@ -44,46 +45,41 @@ module tm_flow_meter_wred (
   end
 
   // average rotation
+  // the distance of the sampled class is applied one cycle later, when that class's average is read again
   logic [15:0][11:0] average_q;
-  logic [3:0]  rotation_q;
-  logic        sample_valid_q;
-  logic [3:0]  sample_class_q;
-  logic [11:0] sample_depth_q;
-  logic [11:0] sample_average_q;
+  logic [3:0]  sample_class;
+  logic [12:0] sample_difference;
+  logic [11:0] sample_magnitude_q;
+  logic        sample_below_q;
+
+  assign sample_difference = {1'b0, depth_q[rotation]} - {1'b0, average_q[rotation]};
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      rotation_q <= '0;
-      sample_valid_q <= 1'b0;
+      sample_magnitude_q <= '0;
+      sample_below_q <= 1'b0;
     end else begin
-      rotation_q <= rotation_q + 4'd1;
-      sample_valid_q <= 1'b1;
+      sample_magnitude_q <= sample_difference[12] ? 12'(-sample_difference) : sample_difference[11:0];
+      sample_below_q <= sample_difference[12];
     end
   end
 
-  always_ff @(posedge clk) begin
-    sample_class_q <= rotation_q;
-    sample_depth_q <= depth_q[rotation_q];
-    sample_average_q <= average_q[rotation_q];
-  end
-
   // average step
-  logic [12:0]       difference;
-  logic [11:0]       magnitude;
-  logic [11:0]       step;
-  logic [11:0]       average_next;
+  logic [11:0] sample_average;
+  logic [11:0] step;
+  logic [11:0] average_next;
 
-  assign difference = {1'b0, sample_depth_q} - {1'b0, sample_average_q};
-  assign magnitude = difference[12] ? 12'(-difference) : difference[11:0];
-  assign step = magnitude >> average_weight[sample_class_q];
+  assign sample_class = rotation - 4'd1;
+  assign sample_average = average_q[sample_class];
+  assign step = sample_magnitude_q >> average_weight[sample_class];
 
   always_comb begin
-    if (difference == 13'd0) begin
-      average_next = sample_average_q;
-    end else if (difference[12]) begin
-      average_next = sample_average_q - ((step == 12'd0) ? 12'd1 : step);
+    if (sample_magnitude_q == 12'd0) begin
+      average_next = sample_average;
+    end else if (sample_below_q) begin
+      average_next = sample_average - ((step == 12'd0) ? 12'd1 : step);
     end else begin
-      average_next = sample_average_q + ((step == 12'd0) ? 12'd1 : step);
+      average_next = sample_average + ((step == 12'd0) ? 12'd1 : step);
     end
   end
 
@@ -91,27 +87,28 @@ module tm_flow_meter_wred (
     for (int c = 0; c < 16; c++) begin
       if (!rst_n || flush) begin
         average_q[c] <= '0;
-      end else if (sample_valid_q && sample_class_q == 4'(c)) begin
+      end else if (sample_class == 4'(c)) begin
         average_q[c] <= average_next;
       end
     end
   end
 
-  // random number, one step per arrival
+  // random number, one step per arrival in cycle 5
+  // the arrival in cycle 4 is given the value that it will meet there
   logic [15:0] random_q;
-  logic        feedback;
+  logic [15:0] random_next;
 
-  assign feedback = random_q[0] ^ random_q[2] ^ random_q[3] ^ random_q[5];
+  assign random_next = {random_q[0] ^ random_q[2] ^ random_q[3] ^ random_q[5], random_q[15:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       random_q <= SEED;
     end else if (random_step) begin
-      random_q <= {feedback, random_q[15:1]};
+      random_q <= random_next;
     end
   end
 
-  assign random = random_q[11:0];
+  assign random = random_step ? random_next[11:0] : random_q[11:0];
   assign class_depth = depth_q;
   assign class_average = average_q;
 
