@@ -92,11 +92,9 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # west edge: scan
-if {$mode eq "shift"} {
-  set test_budget 4000
-} else {
-  set test_budget $north
-}
+# The tester's 4 ns stands in every mode. Outside shift, scan_en and test_mode are held by
+# case analysis, so the scan inputs reach only inactive scan-data pins.
+set test_budget 4000
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set test_outputs [get_ports scan_out*]
 set_input_delay {*}$core_outside -max $test_budget $test_inputs
