@@ -393,8 +393,11 @@ packet's length when it forms the tag increment. It is always below 2^16.
      - shaper deficit
      - 0
 
-Arrivals with a length of zero are legal. They are green, are never charged
-and pass unless WRED drops them.
+Arrivals with a length of zero are legal, but they are always dropped
+(``vrd_drop`` set), because a head-length return of zero means that the flow
+has no further packet and a zero-length packet could never be scheduled. The
+policer still colors them green and charges nothing, so no flow state
+changes, and they do not raise their class depth.
 
 Accepting arrivals
 ~~~~~~~~~~~~~~~~~~

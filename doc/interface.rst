@@ -285,14 +285,14 @@ the packet buffer must take one in every cycle.
    * - ``vrd_color``
      - 0 green, 1 yellow, 2 red (3 does not occur)
    * - ``vrd_drop``
-     - 1 when the packet is red or dropped by WRED
+     - 1 when the packet is red, dropped by WRED or of length 0
 
 The color comes from the flow's single-rate three-color policer and the drop
 from WRED of the arrival's class, computed as the sections "Policer", "WRED"
 and "Shaper and admit" of :doc:`flow` state. The profile tables and per-flow
 settings that they use are registers (see `Arrival-path registers`_). An
-arrival of length 0 is green, is never charged and passes unless WRED drops
-it.
+arrival of length 0 is green and is never charged, but it is always dropped,
+because a head-length return of 0 means that the flow has no further packet.
 
 A passed packet (``vrd_drop`` low) must be linked to its flow in the packet
 buffer by cycle n + 10, the cycle after its verdict, so that every head-length

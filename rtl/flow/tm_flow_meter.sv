@@ -572,7 +572,7 @@ module tm_flow_meter (
     cycle7_port <= cycle6_op.port;
     cycle7_shaper_refilled <= shaper_refilled;
     cycle7_color <= color;
-    cycle7_passed <= passed;
+    cycle7_passed <= passed && cycle6_op.length != 16'd0;
   end
 
   assign cycle7_flow = {cycle7_address, cycle7_flow_low};
