@@ -28,6 +28,9 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   # shift mode: every flop takes its scan input
   set_case_analysis 1 [get_ports scan_en]
+  # shift mode: the tester holds both resets inactive while it shifts, and test_mode passes
+  # them straight to the gates on the ready and valid pins
+  set_case_analysis 1 [get_ports {rst_n apb_rst_n}]
 } else {
   # functional and BIST modes: macros, reset synchronizers and functional flop inputs are in use
   set_case_analysis 0 [get_ports test_mode]
@@ -92,9 +95,14 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # west edge: scan
-# The tester's 4 ns stands in every mode. Outside shift, scan_en and test_mode are held by
-# case analysis, so the scan inputs reach only inactive scan-data pins.
-set test_budget 4000
+# The tester's 4 ns applies in shift. In the other modes the scan ports carry nothing, but the
+# last flop of every chain still drives its scan_out, so they take the north edge's tighter
+# budget instead of leaving those paths untimed.
+if {$mode eq "shift"} {
+  set test_budget 4000
+} else {
+  set test_budget $north
+}
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set test_outputs [get_ports scan_out*]
 set_input_delay {*}$core_outside -max $test_budget $test_inputs

@@ -11,9 +11,10 @@ its port's queue, ordered by a self-clocked fair queueing finish tag. The block
 is built in ASAP7 for a core clock of 850 MHz (1.176 ns) at the slow corner.
 
 This document is the reference for the RTL, the testbench and the layout.
-The partitions are described in :doc:`queue`, :doc:`flow` and :doc:`top`, the
-ports and registers in :doc:`interface`, the floorplan in :doc:`floorplan`
-and the test logic in :doc:`test`.
+The partitions are described in :doc:`queue`, :doc:`flow`, :doc:`flow_sched`
+and :doc:`top`, the ports and registers in :doc:`interface`, the floorplan in
+:doc:`floorplan`, memory BIST in :doc:`top`, and scan and the chip's
+obligations in :doc:`integration`.
 
 Levels and instances
 --------------------
@@ -308,6 +309,19 @@ macro is tested by scan. The behavioural models ``fakeregfile_64x64`` and
 ``fakeregfile_128x64`` carry the LEF's pin names and are used only in
 simulation.
 
+Two variants share registers where only a fixed set of accesses can occur in
+a cycle, as the scan budget requires. ``tm_sram_group`` (the eight metering
+macros) holds one set of input registers for the arrival pipeline and one for
+the refresh and BIST, with one read-data register after the bank multiplexer;
+its BIST compare reads each macro's own output, so a failing macro is still
+named, and its fail bit is set one cycle earlier than in ``tm_sram``.
+``tm_sram_lane`` (the eight schedule macros) holds only a macro's read request,
+write selects and fail bit, while the lanes of the schedule side hold the
+write data and the read data after the bank multiplexer. Both are described
+in :doc:`flow` and :doc:`flow_sched`. Every macro input comes from a register
+through at most one multiplexer level, and every macro output reaches a
+register.
+
 Memory BIST command
 -------------------
 
@@ -382,3 +396,24 @@ Register budgets
 Each chain holds at most 1,600 flops, so the queue and flow partitions are
 designed to at most 4,600 flops each and the top to at most 1,500, which leaves
 room for flops that timing repair may clone.
+
+Rates
+-----
+
+An arrival is taken in every cycle, without a bubble, also when successive
+arrivals belong to one flow (see :doc:`flow`). A port departs at most one
+flow per two cycles. The queue partition issues a heap replace at most every
+two cycles, and replaces that share a path into the SRAM levels at most every
+four (see :doc:`queue`), so a port with a large backlog of flows of equal
+weight departs at 0.46 to 0.48 per cycle. The schedule side has one look-up
+lane for all four ports, so four busy ports share one look-up per cycle, 0.25
+departures per cycle each (see :doc:`flow_sched`). That covers the 0.70
+departures per cycle in all that four ports of minimum frames need, but not
+the specification's one departure per two cycles on every port at once. This
+shortfall is open. A second look-up and return lane and a replace path that
+takes two entries per heap extraction are the known remedies, and both cost
+flops that the scan budget does not have at present.
+
+A flow cannot depart again before its head-length return has come back and its
+next tag is enqueued. The loop is counted in :doc:`flow_sched`, which states
+how many backlogged flows a port needs for one departure per two cycles.

@@ -19,20 +19,21 @@ sdc = ["constraints/huila_tm.sdc"]
 name = "shift"
 sdc = ["constraints/huila_tm.sdc"]
 
-# The specification gives the scan ports 4 ns in every mode, while the locked limits name them
-# in shift alone. Clocks and resets have no budget, only the pins' driver.
+# The locked limits give the scan ports the tester's 4 ns in shift alone. In the other modes
+# they carry nothing, but the last flop of each chain still drives its scan_out, so they take
+# the north edge's 470 ps there. Clocks and resets have no budget, only the pins' driver.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func", "bist"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 0.47]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

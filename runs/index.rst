@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is the worst setup slack at SS in
+``func`` with the placement's wire estimate, ideal clocks and the macros'
+typical-only view derated by 10%, so every figure is an estimate. Hold, DRC
+and routed figures wait for the clock tree and detailed routing. Area is the
+standard-cell area over the core as the flow's report gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`r01_first_placement`
+     - between ``aae7368`` and ``b204e8e``
+     - ``tm_queue``
+     - detailed placement
+     - +53.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,516 of 12,464
+   * - :doc:`r01_first_placement`
+     - between ``aae7368`` and ``b204e8e``
+     - ``tm_flow``
+     - detailed placement
+     - -22.9
+     - -2,195.7
+     - not run
+     - not run
+     - not run
+     - 8,302 of 25,383
+   * - :doc:`r02_shared_wrappers`
+     - ``b204e8e``
+     - ``tm_queue``
+     - global route
+     - +42.1
+     - 0
+     - not run
+     - 0
+     - not run
+     - 4,510 of 12,464
+   * - :doc:`r02_shared_wrappers`
+     - between ``b204e8e`` and ``e7d99ec``
+     - ``tm_flow``
+     - global route
+     - +16.4
+     - 0
+     - not run
+     - 40,941
+     - not run
+     - 6,141 of 21,444
