@@ -104,11 +104,15 @@ if {$mode eq "shift"} {
   set test_budget $north
 }
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
-set test_outputs [get_ports scan_out*]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_outside -max $test_budget $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
 set_output_delay {*}$core_outside -max $test_budget $test_outputs
 set_output_delay {*}$core_outside -min 0 $test_outputs
+# The top's chain ends on its APB-domain flops, which shift on apb_clk, so its output is
+# timed against that clock.
+set_output_delay {*}$apb_outside -max $test_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # Both resets are asserted asynchronously and released through a reset synchronizer (or,

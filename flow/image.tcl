@@ -8,6 +8,10 @@ set picture {
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Layers/M1" visible false
   gui::set_display_controls "Layers/M2" visible false
+  # the top's mesh on M8 and M9 would hide everything beneath it
+  foreach layer {M6 M7 M8 M9 V5 V6 V7 V8 Pad} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
