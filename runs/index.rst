@@ -60,3 +60,33 @@ standard-cell area over the core as the flow's report gives it.
      - 40,941
      - not run
      - 6,141 of 21,444
+   * - :doc:`r03_assembly`
+     - ``9fed201``
+     - ``tm_queue``
+     - detailed placement
+     - +42.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,510 of 12,464
+   * - :doc:`r03_assembly`
+     - ``9fed201``
+     - ``tm_flow``
+     - detailed placement
+     - +19.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,083 of 21,444
+   * - :doc:`r03_assembly`
+     - ``9e50009``, timed at ``9af7a72``
+     - ``huila_tm``
+     - detailed placement
+     - -113.9
+     - -163.3
+     - not run
+     - not run
+     - not run
+     - 1,071 of 97,237 (partitions 76,870)
