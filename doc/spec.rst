@@ -417,3 +417,51 @@ flops that the scan budget does not have at present.
 A flow cannot depart again before its head-length return has come back and its
 next tag is enqueued. The loop is counted in :doc:`flow_sched`, which states
 how many backlogged flows a port needs for one departure per two cycles.
+
+Sizes
+-----
+
+``SORTER_ENTRIES`` is 16, the smallest size the plan accepts. The queue
+partition already has more cells than planned at that size, and 24 entries
+would pass its flop budget. The counts below are from run 3 in ``runs/``
+(placed standard cells include the taps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - cells after synthesis
+     - placed standard cells
+     - flops
+     - SRAMs
+   * - ``tm_queue``, each of four
+     - 24,000
+     - 32,315
+     - 33,917
+     - 4,404
+     - 5
+   * - ``tm_flow``
+     - 20,000
+     - 45,468
+     - 51,976
+     - 4,464
+     - 16
+   * - ``huila_tm`` own
+     - 10,000
+     - 4,459
+     - 11,202
+     - 1,124
+     - 0
+   * - block
+     - about 126,000
+     - 179,187
+     - 198,846
+     - 23,204
+     - 36
+
+The block is 1.58 times the planned size. The queue partition's heap and
+sorter logic and the flow partition's in-flight table matching and
+configuration read-back are the largest contributors (see :doc:`queue`,
+:doc:`flow` and :doc:`flow_sched`). The outline is therefore set at RTL
+freeze, from the routed partitions, as the floorplan document describes.
