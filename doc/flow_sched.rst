@@ -269,6 +269,25 @@ macros. Each ``tm_sram_lane`` compares its own macro's output with it and
 keeps its own sticky fail bit, so a failing macro is named. A compare
 under ``test_mode`` does not set the bit.
 
+Behavioural macro models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fakeregfile_64x64`` and ``fakeregfile_128x64`` (``sim/models``) stand in
+for the macros in every simulation of the block and carry the LEF's pin
+names. A read of an address that is written on the same edge returns the old
+word inverted in place of the macro's undefined word, so that a design which
+relies on either the old or the new word fails its tests. The model also
+reports the collision as an error, but only after it has seen both enables
+low at eight clock edges in a row, as they are while the wrapper is in reset.
+A model cannot see the reset, and registers start random or unknown in
+gate-level and four-state simulation, so collisions before the reset has
+acted are not reported. A single quiet edge is not enough, because the random
+state alone can give one (seen at 2 ns in a run with random initial values).
+
+``+sram_stuck=TEXT`` sets bit 5 of every read word in each model whose
+instance path contains TEXT. Backslashes and spaces are removed from both
+before the compare, because a gate-level netlist escapes instance names.
+
 Tags and virtual time
 ---------------------
 
@@ -476,7 +495,7 @@ the read (or holds the look-up), and the read returns its values.
 In-flight table
 ---------------
 
-The table has ``INFLIGHT_ENTRIES`` entries (14), used by all four ports. An
+The table has ``INFLIGHT_ENTRIES`` entries (12), used by all four ports. An
 entry is allocated when its look-up issues (L0) and freed when the return lane
 closes it (R3). A flow is in at most one entry, since it cannot depart again
 before its return is closed and its new tag is enqueued.
@@ -678,9 +697,11 @@ Departure loop
 --------------
 
 A flow cannot depart again before its return is closed and its new tag is in
-the sorter. The loop below assumes the egress returns in the cycle after it
-accepts the departure, and the queue's own stages as stated. Cycle 0 is the
-dequeue.
+the sorter. The count below follows the RTL of the three levels and was
+checked against a trace of the top-level testbench (``+test=loop_rate``,
+one flow on port 0). Cycle 0 is the dequeue, and the egress drives
+``hl_valid`` E cycles after the cycle in which it accepts the departure
+(E = 1 when it returns in the next cycle).
 
 .. list-table::
    :header-rows: 1
@@ -693,59 +714,62 @@ dequeue.
      - dequeue from the sorter
    * - 1
      - queue
-     - ``lku`` output register (queue, assumed)
+     - ``lku`` output register
    * - 2
      - top
-     - steering register
+     - steering register, look-up enters its slot
    * - 3
      - flow
-     - look-up slot, L0, entry allocated
+     - L0, entry allocated, read request
+   * - 4
+     - flow
+     - L1, macro read
    * - 5
      - flow
      - L2, word into the entry and the result register
    * - 6
      - flow
-     - ``lkr`` at the output (L3)
+     - L3, ``lkr`` at the output
    * - 7
      - top
-     - steering register
+     - steering register, result written into the queue's departure FIFO
    * - 8
      - queue
-     - ``lkr`` input register (assumed)
-   * - 9
-     - queue
-     - departure FIFO output, ``dep_valid`` and accept (assumed)
-   * - 10
+     - ``dep_valid`` at the pins, departure accepted
+   * - 8 + E
      - egress
-     - ``hl_valid`` at the pins
-   * - 11
+     - ``hl_valid`` at the pins, taken by the south register
+   * - 9 + E
      - top
-     - south register, ``ret_valid`` at the flow partition
-   * - 12
+     - ``ret_valid`` at the flow partition
+   * - 10 + E
      - flow
      - return registered and matched
-   * - 13 to 16
+   * - 11 + E to 14 + E
      - flow
-     - R0 to R3, entry freed at the end of 16
-   * - 17
+     - R0 to R3, entry freed at the end of R3
+   * - 15 + E
      - flow
      - ``enq`` output register
-   * - 18
+   * - 16 + E
      - top
-     - steering register
-   * - 19
+     - steering register, enqueue written into the queue's buffer
+   * - 17 + E
      - queue
-     - enqueue buffer register (assumed)
-   * - 20
+     - buffer head inserted into the sorter
+   * - 18 + E
      - queue
      - in the sorter, may be dequeued
 
-The loop is 20 cycles. With an egress that returns E cycles after it accepts,
-it is 19 + E cycles, and a look-up holds its table entry from L0 to R3, for
-13 + E cycles. A port departs one flow every two cycles only with at least
-``ceil((19 + E) / 2)`` backlogged flows, 10 for E = 1. With n backlogged flows
-and nothing else in the way a port reaches ``min(0.5, n / (19 + E))``
-departures per cycle, for example 0.2 with four flows and 0.05 with one.
+The loop is 18 + E cycles, 19 for E = 1. The trace gave 19 cycles between
+dequeues of the flow at E = 1, and the same run finds departures of one flow
+at least 19 cycles apart at E = 1 and 24 at E = 6. A look-up holds its table
+entry from L0 to R3, for 12 + E cycles. A port departs one flow every two
+cycles only with at least ``ceil((18 + E) / 2)`` backlogged flows, 10 for
+E = 1. With n backlogged flows and nothing else in the way a port reaches
+``min(0.5, n / (18 + E))`` departures per cycle. For E = 1 that is 0.053
+with one flow, 0.21 with four and 0.42 with eight, and the run measured
+0.053, 0.211 and 0.421.
 
 Rates and back-pressure
 -----------------------
@@ -763,8 +787,8 @@ Rates and back-pressure
      - 0.67 per cycle
      - four slots over a slot round trip of about 6 cycles
    * - departures, all ports together
-     - ``min(1, 14 / (13 + E))`` per cycle
-     - in-flight table
+     - ``min(1, 12 / (12 + E))`` per cycle
+     - in-flight table of 12 entries, each held for 12 + E cycles
    * - returns
      - 1 per cycle
      - one return lane
@@ -775,23 +799,30 @@ Rates and back-pressure
 A look-up whose bank meets a possible admit read gives way to another port's
 look-up, so the lane loses a cycle to admit reads only when every waiting
 look-up meets one. With arrivals at one per cycle the lane then issues in
-nearly every cycle, and up to E = 1 the four ports together depart at one per
-cycle. From E = 2 on the table sets the rate. Any one port, and any two ports
-up to E = 1, depart at one per two cycles. Four ports of minimum frames need
-0.70 departures per cycle, which the table carries up to E = 7. Serving four
-ports at 0.5 each would need a second ``cls_dec`` lane to the arrival path, a
-second look-up lane and return lane, and ``2 * (13 + E)`` in-flight entries.
+nearly every cycle, and from E = 1 on the table sets the rate of the four
+ports together (0.92 per cycle at E = 1). Any one port departs at one per two
+cycles. Four ports of minimum frames need 0.70 departures per cycle, which
+the table carries up to E = 5. Serving four ports at 0.5 each would need a
+second ``cls_dec`` lane to the arrival path, a second look-up lane and return
+lane, and ``2 * (12 + E)`` in-flight entries.
+
+The table has 12 entries to keep the partition within its flop budget of
+4,600. The partition's synthesis in :doc:`floorplan` has 4,464 flops with 12
+entries, and each further entry costs 73, so 14 entries (4,610 flops) would
+exceed the budget, while 13 (4,537) would fit it and give one departure per
+cycle at E = 1.
 
 The table below was measured at one arrival per cycle, spread over 11
 backlogged flows a port (flows ``16p`` to ``16p + 10``, 64 to 70 bytes,
 weight 15), in 2,000-cycle windows, by a testbench of ``tm_flow_sched`` alone
 with models of the queues, the egress and the packet buffer (kept outside the
 repository, run with ``+test=all +seed=1`` and ``+egress=E``). The queue model
-takes one dequeue per cycle, so one port can exceed 0.5. The left column of
-each pair is the design with 16 entries and one wrapper register set per
-macro, the right column this design.
+takes one dequeue per cycle, so one port can exceed 0.5. The bench's egress
+model answers one cycle later than the E of the departure loop above, so its
+combined rates follow ``12 / (13 + E)``. The left column of each pair is the
+same RTL built with 14 entries, the right column this design.
 
-.. list-table:: Departures in 2,000 cycles
+.. list-table:: Departures in 2,000 cycles, 14 entries / 12 entries
    :header-rows: 1
 
    * - traffic
@@ -800,35 +831,34 @@ macro, the right column this design.
      - E = 5
      - E = 8
    * - one port, 11 flows
-     - 1,001 / 1,091
-     - 948 / 999
-     - 858 / 908
-     - 777 / 800
+     - 1,091 / 1,091
+     - 999 / 999
+     - 908 / 908
+     - 800 / 800
    * - one port, 4 flows
-     - 381 / 400
-     - 348 / 362
-     - 320 / 332
-     - 284 / 296
+     - 400 / 400
+     - 362 / 362
+     - 332 / 332
+     - 296 / 296
    * - two ports, 11 flows each, both ports
-     - 2,000 / 2,000
-     - 1,750 / 1,748
-     - 1,667 / 1,556
-     - 1,430 / 1,329
+     - 2,000 / 1,714
+     - 1,748 / 1,500
+     - 1,556 / 1,333
+     - 1,329 / 1,141
    * - four ports, 11 flows each, all ports
-     - 1,709 / 1,995
-     - 1,749 / 1,749
-     - 1,648 / 1,556
-     - 1,430 / 1,333
+     - 1,995 / 1,714
+     - 1,749 / 1,500
+     - 1,556 / 1,333
+     - 1,333 / 1,142
    * - four busy flows in bank 0, each flow
-     - 96 / 100
-     - 87 / 84
-     - 80 / 83
+     - 100 / 100
+     - 84 / 84
+     - 83 / 83
      - 71 / 71
 
-The cut from 16 to 14 entries costs rate once the table sets it, by up to
-7 % at E = 5 to 8, as ``14 / (13 + E)`` predicts. Below that the shorter
-loop and the look-up choice around admit reads give the same or a higher
-rate. In every run the four busy flows of bank 0 took all 2,000 arrivals
+One port alone is not held back by the table. Two or four busy ports lose up
+to 14 % against 14 entries, as ``12 / (13 + E)`` against ``14 / (13 + E)``
+predicts. In every run the four busy flows of bank 0 took all 2,000 arrivals
 with ``adm_room`` high throughout.
 
 Bank load. A packet costs its flow's bank at most two reads (its admit, its
@@ -966,85 +996,97 @@ Integration rules
   verdict.
 * ``adm_*`` and ``scfg_*`` come from registers of the arrival path.
 
+Simulation
+----------
+
+Every assertion of the schedule side is evaluated only after the first
+reset. Each module with assertions keeps a flop (``checking_q``) that starts
+at 0 in simulation and is set by the reset, because registers start random or
+unknown in gate-level and four-state simulation. Synthesis reads the RTL with
+``--ignore-assertions``, so the flop has no load and is removed.
+
+The one-hot selects of a bank or a port are formed by compares
+(``bank_select`` and ``port_select``) rather than by shifts, so that an
+unknown flow or port gives a known zero while its valid is low. A shift by an
+unknown amount gives an unknown vector, and after reset it made ``lkr_valid``,
+and from it the queue's ``dep_valid``, unknown in the four-state check. The
+RTL copies an element of a two-dimensional packed array into a variable of
+its own before it selects bits of it, and tests one-hot vectors with
+``at_most_one`` rather than ``$onehot0``, because Icarus Verilog 13 rejects a
+select after a variable index and evaluates ``$onehot0`` of such an element
+or of a concatenation wrongly. The four-state check (``tests/xcheck/run.sh``)
+elaborates these files and passes.
+
 Size and timing
 ---------------
 
-The counts below come from a synthesis of ``tm_flow_sched`` alone, with
-``INFLIGHT_ENTRIES`` 14, by the steps of ``flow/synth.tcl`` (``read_slang``,
-``synth -booth``, ``dfflibmap``, ``abc`` with ``flow/abc.script`` at 1,176 ps)
-on the SS libraries of all three flavours. Flops are grouped by register name
-in the netlist. The design before this one is in the left column, with the
-virtual times counted in the admit lane in both columns, as its report did.
+The counts below come from a synthesis of ``tm_flow_sched`` alone by the
+steps of ``flow/synth.tcl`` (``read_slang``, ``synth -booth``, ``dfflibmap``,
+``abc`` with ``flow/abc.script`` at 1,176 ps) on the SS libraries of all three
+flavours, with ``INFLIGHT_ENTRIES`` 12 as ``tm_flow`` builds it and, for
+comparison, 14. Flops are grouped by register name in the netlist, with the
+virtual times counted in the admit lane.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - flops before
-     - flops now
+     - flops, 14 entries
+     - flops, 12 entries
    * - macro registers: per macro request and write selects and fail bit,
-       writer registers, bist expected word, fill and clear (before, eight
-       wrappers with input, mask, read data and bist registers)
-     - 1,200
+       writer registers, bist expected word, fill and clear
      - 240
-   * - in-flight table (16 entries of 76 bits before, 14 of 73 now)
-     - 1,221
+     - 240
+   * - in-flight table, 73 bits an entry
      - 1,022
+     - 876
    * - look-up slots, lane and results
-     - 605
+     - 228
      - 228
    * - admit lane, its view of the words, virtual times
-     - 549
+     - 423
      - 423
    * - return lane and return inputs
-     - 344
+     - 209
      - 209
    * - enqueue outputs and credits, counters, class-decrement queue, valve
        and ``idle``
-     - 236
+     - 226
      - 226
    * - sweeper and its list, registers
-     - 156
+     - 127
      - 127
    * - total
-     - 4,311
      - 2,475
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - before
-     - now
-   * - flops
-     - 4,311
-     - 2,475
+     - 2,329
    * - cells, including the eight macros
-     - 32,105
-     - 25,011
+     - 24,984
+     - 23,608
 
-Most of the saving comes from three changes. The wrappers hold no data
-registers of their own, because the write data is held once in each writer
-and the read word is registered by its reader. The look-up slots hold only
-the flow, because the tag comes from the word. The in-flight entry lost its
-``known``, ``fresh`` and ``busy`` bits, and the table has two entries fewer.
+The assertion flops (``checking_q``) do not appear, since synthesis ignores
+the assertions that load them. The wrappers hold no data registers of their
+own, because the write data is held once in each writer and the read word is
+registered by its reader, and the look-up slots hold only the flow, because
+the tag comes from the word.
 
 The cell count is still above half of the partition's budget of about
-20,000. The table (about 8,100 cells when synthesized as its own top, mostly
-return matching over 14 entries and four ports and the entry updates) and
-the return lane (about 5,200, mostly its 14-way selection of entry fields and
-the product) hold most of them, and each macro's pins and compare take about
-300.
+20,000. The table (about 8,100 cells at 14 entries when synthesized as its
+own top, mostly return matching over the entries and four ports and the entry
+updates) and the return lane (about 5,200 at 14 entries, mostly its selection
+of entry fields and the product) hold most of them, and each macro's pins and
+compare take about 300.
 
-Timing is taken with OpenSTA on that netlist after ``repair_design`` has
-buffered its fan-out, with an ideal clock, 35 ps of uncertainty and no wires.
-The worst register-to-register path has 88 ps of slack at 1.176 ns. Paths out
-of the macros, with the macro's clock-to-output derated by 10 %, keep at
-least 518 ps of slack, and paths into the macros at least 746 ps, because
-every macro pin is one and-or level after a register and every read word
-goes through the bank multiplexer into a register. The paths with the most
-logic are the look-up choice in L0 with the allocation of its entry, the
-admit decision in A3, the close in R3 with its enqueue and write, and the
-product halves in A1 and R1. These figures are estimates until the placed
-partition is timed, since the macro timing is abstract and the netlist has no
-wires.
+Timing was taken with OpenSTA on the 14-entry netlist after
+``repair_design`` had buffered its fan-out, with an ideal clock, 35 ps of
+uncertainty and no wires. The worst register-to-register path had 88 ps of
+slack at 1.176 ns. Paths out of the macros, with the macro's clock-to-output
+derated by 10 %, kept at least 518 ps of slack, and paths into the macros at
+least 746 ps, because every macro pin is one and-or level after a register
+and every read word goes through the bank multiplexer into a register. The
+paths with the most logic are the look-up choice in L0 with the allocation of
+its entry, the admit decision in A3, the close in R3 with its enqueue and
+write, and the product halves in A1 and R1. The 12-entry netlist of this
+round, whose logic differs only in the table size, was not timed again on its
+own. The placed flow partition, with 12 entries, is timed in
+:doc:`floorplan`. All these figures are estimates, since the macro timing is
+abstract.

@@ -83,15 +83,20 @@ module tm_sram_lane #(
   logic [ADDR_BITS-1:0] macro_waddr;
   logic [63:0]          macro_wdata;
   logic [63:0]          macro_wmask;
+  logic [ADDR_BITS-1:0] writer_waddr;
 
+  // the writer's address goes through a variable of its own, because some
+  // simulators take no part select after a variable index
   always_comb begin
     macro_wen = fill;
     macro_waddr = {ADDR_BITS{fill}} & fill_waddr[ADDR_BITS-1:0];
     macro_wdata = {64{fill}} & fill_wdata;
     macro_wmask = {64{fill}};
+    writer_waddr = '0;
     for (int w = 0; w < WRITERS; w++) begin
+      writer_waddr = ADDR_BITS'(lane_waddr[w]);
       macro_wen = macro_wen | wsel_q[w];
-      macro_waddr = macro_waddr | ({ADDR_BITS{wsel_q[w]}} & lane_waddr[w][ADDR_BITS-1:0]);
+      macro_waddr = macro_waddr | ({ADDR_BITS{wsel_q[w]}} & writer_waddr);
       macro_wdata = macro_wdata | ({64{wsel_q[w]}} & lane_wdata[w]);
       macro_wmask = macro_wmask | ({64{wsel_q[w]}} & lane_wmask[w]);
     end
@@ -146,12 +151,30 @@ module tm_sram_lane #(
 
   assign bist_fail = fail_q;
 
-  // one writer at a time, and no word beyond a 64-word macro
+  // registers start random in simulation, so the checks below wait for the
+  // first reset. The flop has no load in synthesis, which ignores assertions.
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ($onehot0({wsel_q, fill}));
+    if (!rst_n) begin
+      checking_q <= 1'b1;
     end
-    if (rst_n && !bist_en && WORDS == 64) begin
+  end
+
+  // one writer at a time, and no word beyond a 64-word macro
+  // the sources are tested by arithmetic, because some simulators get
+  // $onehot0 wrong on a concatenation
+  logic [WRITERS:0] write_sources;
+
+  assign write_sources = {wsel_q, fill};
+
+  always_ff @(posedge clk) begin
+    if (checking_q && rst_n) begin
+      assert ((write_sources & (write_sources - (WRITERS + 1)'(1))) == '0);
+    end
+    if (checking_q && rst_n && !bist_en && WORDS == 64) begin
       assert (!(ren && raddr[6]));
     end
   end

@@ -60,6 +60,31 @@ package tm_flow_sched_pkg;
     return flow[9:3];
   endfunction
 
+  // one-hot selects are formed by compares rather than shifts, so that an
+  // unknown flow or port with a low valid gives a known zero in four-state
+  // simulation
+  function automatic logic [7:0] bank_select(input logic valid, input logic [9:0] flow);
+    logic [7:0] result;
+    for (int k = 0; k < 8; k++) begin
+      result[k] = valid && bank_of(flow) == 3'(k);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] port_select(input logic valid, input logic [1:0] port);
+    logic [3:0] result;
+    for (int p = 0; p < 4; p++) begin
+      result[p] = valid && port == 2'(p);
+    end
+    return result;
+  endfunction
+
+  // stands in for $onehot0, which some simulators get wrong on a select of a
+  // packed array
+  function automatic logic at_most_one(input logic [31:0] bits);
+    return (bits & (bits - 32'd1)) == 32'd0;
+  endfunction
+
   // a is earlier than b when (a - b) mod 2^18 >= 2^17
   function automatic logic earlier(input logic [17:0] a, input logic [17:0] b);
     logic [17:0] difference;
@@ -660,7 +685,7 @@ module tm_flow_sched
   logic [10:0] owed_count;
   logic        sweep_busy;
 
-  assign admit_read_banks = 8'(admit_read_possible) << bank_of(admit_read_flow);
+  assign admit_read_banks = bank_select(admit_read_possible, admit_read_flow);
   assign sweep_data_word = read_word(bank_rdata, sweep_data_bank, test_mode, bypass_word);
 
   tm_flow_sched_sweep u_sweep (
@@ -696,7 +721,7 @@ module tm_flow_sched
 
   logic [7:0] sweep_read_banks;
 
-  assign sweep_read_banks = 8'(sweep_read_valid) << bank_of(sweep_read_flow);
+  assign sweep_read_banks = bank_select(sweep_read_valid, sweep_read_flow);
 
   // registers and the word window, which reads last
   logic [15:0] stray_q;
@@ -744,21 +769,30 @@ module tm_flow_sched
   // read ports
   // the readers give way to each other by the rules above, so at most one
   // meets a bank
+  // the requests of a bank are gathered in a variable of their own, because
+  // some simulators take no further select after a variable index
   logic [7:0]      bank_ren;
   logic [7:0][6:0] bank_raddr;
   logic [7:0][3:0] readers;
+  logic [7:0]      admit_reads;
+  logic [7:0]      lookup_reads;
+  logic [7:0]      window_reads;
+  logic [3:0]      bank_readers;
+
+  assign admit_reads = bank_select(admit_read_valid, admit_read_flow);
+  assign lookup_reads = bank_select(lookup_issue, lookup_flow);
+  assign window_reads = bank_select(window_grant, window_flow);
 
   always_comb begin
+    bank_readers = '0;
     for (int k = 0; k < 8; k++) begin
-      readers[k][0] = admit_read_valid && bank_of(admit_read_flow) == 3'(k);
-      readers[k][1] = lookup_issue && bank_of(lookup_flow) == 3'(k);
-      readers[k][2] = sweep_read_valid && bank_of(sweep_read_flow) == 3'(k);
-      readers[k][3] = window_grant && bank_of(window_flow) == 3'(k);
-      bank_ren[k] = |readers[k] && !clearing_q;
-      bank_raddr[k] = ({7{readers[k][0]}} & address_of(admit_read_flow))
-                    | ({7{readers[k][1]}} & address_of(lookup_flow))
-                    | ({7{readers[k][2]}} & address_of(sweep_read_flow))
-                    | ({7{readers[k][3]}} & address_of(window_flow));
+      bank_readers = {window_reads[k], sweep_read_banks[k], lookup_reads[k], admit_reads[k]};
+      readers[k] = bank_readers;
+      bank_ren[k] = |bank_readers && !clearing_q;
+      bank_raddr[k] = ({7{bank_readers[0]}} & address_of(admit_read_flow))
+                    | ({7{bank_readers[1]}} & address_of(lookup_flow))
+                    | ({7{bank_readers[2]}} & address_of(sweep_read_flow))
+                    | ({7{bank_readers[3]}} & address_of(window_flow));
     end
   end
 
@@ -806,6 +840,8 @@ module tm_flow_sched
   logic [1:0][63:0] lane_wdata;
   logic [1:0][63:0] lane_wmask;
   logic [7:0][1:0]  writers;
+  logic [7:0]       admit_writes;
+  logic [7:0]       close_writes;
 
   assign lane_waddr = {close_waddr_q, admit_waddr_q};
   assign lane_wdata = {close_wdata_q, admit_wdata_q};
@@ -814,20 +850,34 @@ module tm_flow_sched
   assign lane_wmask[1] = field_mask(close_main_q, close_main_q, close_main_q, 1'b0, close_main_q,
                                     close_tag_q, close_owed_q);
 
+  assign admit_writes = bank_select(admit_write_valid, admit_write_flow);
+  assign close_writes = bank_select(close_write_valid, close_write_flow)
+                      | bank_select(sweep_send, sweep_flow);
+
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      writers[k][0] = admit_write_valid && bank_of(admit_write_flow) == 3'(k);
-      writers[k][1] = (close_write_valid && bank_of(close_write_flow) == 3'(k))
-                   || (sweep_send && bank_of(sweep_flow) == 3'(k));
+      writers[k] = {close_writes[k], admit_writes[k]};
+    end
+  end
+
+  // registers start random in simulation, so the checks below wait for the
+  // first reset. The flop has no load in synthesis, which ignores assertions.
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      checking_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!restart) begin
+    if (checking_q && !restart) begin
       assert (!(close_write_valid && sweep_send));
       for (int k = 0; k < 8; k++) begin
-        assert ($onehot0(readers[k]));
-        assert ($onehot0(writers[k]));
+        assert (at_most_one(32'(readers[k])));
+        assert (at_most_one(32'(writers[k])));
       end
     end
   end
@@ -864,13 +914,18 @@ module tm_flow_sched
   logic [3:0][17:0] enq_tag_q;
   logic [3:0]       sent;
   logic [3:0][2:0]  senders;
+  logic [3:0]       admit_sends;
+  logic [3:0]       sweep_sends;
+  logic [3:0]       close_sends;
+
+  assign admit_sends = port_select(admit_enq_valid, admit_enq_port);
+  assign sweep_sends = port_select(sweep_send, sweep_port);
+  assign close_sends = port_select(close_enq_valid, close_enq_port);
+  assign sent = admit_sends | sweep_sends | close_sends;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      senders[p][0] = admit_enq_valid && admit_enq_port == 2'(p);
-      senders[p][1] = sweep_send && sweep_port == 2'(p);
-      senders[p][2] = close_enq_valid && close_enq_port == 2'(p);
-      sent[p] = |senders[p];
+      senders[p] = {close_sends[p], sweep_sends[p], admit_sends[p]};
     end
   end
 
@@ -888,10 +943,10 @@ module tm_flow_sched
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (senders[p][0]) begin
+      if (admit_sends[p]) begin
         enq_flow_q[p] <= admit_enq_flow;
         enq_tag_q[p] <= admit_enq_tag;
-      end else if (senders[p][1]) begin
+      end else if (sweep_sends[p]) begin
         enq_flow_q[p] <= sweep_flow;
         enq_tag_q[p] <= sweep_tag;
       end else begin
@@ -906,9 +961,9 @@ module tm_flow_sched
   assign enq_tag = enq_tag_q;
 
   always_ff @(posedge clk) begin
-    if (!restart) begin
+    if (checking_q && !restart) begin
       for (int p = 0; p < 4; p++) begin
-        assert ($onehot0(senders[p]));
+        assert (at_most_one(32'(senders[p])));
         assert (!sent[p] || credits_q[p] != 4'd0);
       end
     end
@@ -1018,7 +1073,7 @@ module tm_flow_sched
 
   // no admit arrives while the macros are cleared
   always_ff @(posedge clk) begin
-    if (!restart) begin
+    if (checking_q && !restart) begin
       assert (!(clearing_q && adm_valid));
     end
   end

@@ -351,12 +351,23 @@ module tm_flow_sched_admit
 
   assign busy = adm_valid || a1_q.valid || a2_q.valid || a3_q.valid;
 
+  // checks start at the first reset
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      checking_q <= 1'b1;
+    end
+  end
+
   // a skipped read is always covered by the table or by a later event
   always_ff @(posedge clk) begin
-    if (!restart && a3_q.valid) begin
+    if (checking_q && !restart && a3_q.valid) begin
       assert (in_table || known3_q.valid);
       assert (!in_table || table_loaded || known3_q.valid);
-      assert ($onehot0(table_match));
+      assert (at_most_one(32'(table_match)));
     end
   end
 

@@ -52,8 +52,19 @@ module tm_flow_sched_fifo #(
   assign empty = count_q == '0;
   assign count = count_q;
 
+  // checks start at the first reset
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (!restart) begin
+    if (restart) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart) begin
       assert (!(pop && empty));
       assert (32'(count_q) + 32'(pushes) - 32'(pop) <= DEPTH);
     end

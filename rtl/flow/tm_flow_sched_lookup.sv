@@ -219,7 +219,7 @@ module tm_flow_sched_lookup
     if (restart) begin
       result_valid_q <= '0;
     end else begin
-      result_valid_q <= 4'(stage_valid_q[2]) << port;
+      result_valid_q <= port_select(stage_valid_q[2], port);
     end
   end
 
@@ -234,12 +234,23 @@ module tm_flow_sched_lookup
 
   assign busy = !(&empty) || |stage_valid_q;
 
+  // checks start at the first reset
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      checking_q <= 1'b1;
+    end
+  end
+
   // a look-up finds its flow queued on its own port, never owed
   always_ff @(posedge clk) begin
-    if (!restart && issue && admit_write_valid) begin
+    if (checking_q && !restart && issue && admit_write_valid) begin
       assert (admit_write_flow != issue_flow);
     end
-    if (!restart && stage_valid_q[2]) begin
+    if (checking_q && !restart && stage_valid_q[2]) begin
       assert (data_word.state == QUEUED && data_word.port == port && !data_word.owed);
     end
   end

@@ -225,8 +225,19 @@ module tm_flow_sched_return
 
   assign busy = r1_valid_q || r2_valid_q || r3_valid_q;
 
+  // checks start at the first reset
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (!restart && r3_valid_q) begin
+    if (restart) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart && r3_valid_q) begin
       assert (entry_valid[r3_index_q] && !entry_returned[r3_index_q]);
     end
   end

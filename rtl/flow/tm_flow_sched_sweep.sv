@@ -158,8 +158,19 @@ module tm_flow_sched_sweep
   assign owed_count = count_q;
   assign busy = count_q != 11'd0 || stage_q != 3'b000;
 
+  // checks start at the first reset
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (!restart) begin
+    if (restart) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart) begin
       assert (!(count_q == 11'd0 && send));
     end
   end

@@ -88,7 +88,10 @@ module tm_flow_sched_table
   assign full = &valid_q;
 
   // return matching by port and flow
+  // each port's matches are formed in a row of their own, because some
+  // simulators take no further select after a variable index
   logic [3:0][ENTRIES-1:0]  return_match;
+  logic [ENTRIES-1:0]       match_row;
   logic [ENTRIES-1:0]       returned_now;
   logic [ENTRIES-1:0]       nonzero_now;
   logic [ENTRIES-1:0][15:0] return_value;
@@ -98,17 +101,19 @@ module tm_flow_sched_table
     nonzero_now = '0;
     return_value = '0;
     stray_count = 3'd0;
+    match_row = '0;
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        return_match[p][i] = return_valid[p] && valid_q[i] && !returned_q[i] && !lane[i]
-                          && port_q[i] == 2'(p) && flow_q[i] == return_flow[p];
-        if (return_match[p][i]) begin
+        match_row[i] = return_valid[p] && valid_q[i] && !returned_q[i] && !lane[i]
+                    && port_q[i] == 2'(p) && flow_q[i] == return_flow[p];
+        if (match_row[i]) begin
           returned_now[i] = 1'b1;
           nonzero_now[i] = return_length[p] != 16'd0;
           return_value[i] = return_length[p];
         end
       end
-      stray_count = stray_count + 3'(return_valid[p] && !(|return_match[p]));
+      return_match[p] = match_row;
+      stray_count = stray_count + 3'(return_valid[p] && !(|match_row));
     end
   end
 
@@ -207,19 +212,30 @@ module tm_flow_sched_table
   assign entry_deficit = deficit_q;
   assign entry_weight = weight_q;
 
+  // checks start at the first reset
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (!restart) begin
+    if (restart) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart) begin
       assert (!alloc_valid || !full);
       assert (!load_valid || valid_q[load_index]);
       for (int p = 0; p < 4; p++) begin
-        assert ($onehot0(return_match[p]));
+        assert (at_most_one(32'(return_match[p])));
       end
     end
   end
 
   // a flow is in at most one entry
   always_ff @(posedge clk) begin
-    if (!restart && alloc_valid) begin
+    if (checking_q && !restart && alloc_valid) begin
       for (int i = 0; i < ENTRIES; i++) begin
         assert (!(valid_q[i] && flow_q[i] == alloc_flow));
       end

@@ -13,7 +13,23 @@ module fakeregfile_128x64 (
   logic [63:0] memory [128];
   logic [63:0] read_word;
   logic        stuck;
+  logic        armed;
+  int unsigned quiet_edges;
+  logic        collision;
   string       stuck_name;
+
+  // gate-level netlists escape instance names, so backslashes and spaces
+  // are dropped before a name is compared
+  function automatic string plain(input string text);
+    string result;
+    result = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] != "\\" && text[i] != " ") begin
+        result = {result, text.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
 
   function automatic bit contains(input string text, input string part);
     if (part.len() == 0) begin
@@ -31,10 +47,31 @@ module fakeregfile_128x64 (
   initial begin
     stuck = 1'b0;
     if ($value$plusargs("sram_stuck=%s", stuck_name)) begin
-      stuck = contains($sformatf("%m"), stuck_name);
+      stuck = contains(plain($sformatf("%m")), plain(stuck_name));
     end
     if (stuck) begin
       $display("%m: read bit 5 stuck at one");
+    end
+  end
+
+  // The collision check is armed once both enables have been low at eight
+  // edges in a row, as they are while the wrapper is in reset. A model cannot
+  // see the reset, and registers start random or unknown in gate-level and
+  // four-state simulation, so a single quiet edge may still come from the
+  // random state before the reset has acted.
+  initial begin
+    armed = 1'b0;
+    quiet_edges = 0;
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in !== 1'b0 || wen_in !== 1'b0) begin
+      quiet_edges <= 0;
+    end else if (quiet_edges < 8) begin
+      quiet_edges <= quiet_edges + 1;
+    end
+    if (quiet_edges == 7 && ren_in === 1'b0 && wen_in === 1'b0) begin
+      armed <= 1'b1;
     end
   end
 
@@ -44,12 +81,15 @@ module fakeregfile_128x64 (
     end
   end
 
-  // the old word is returned on a collision
+  // a read that meets a write of its address returns the old word inverted,
+  // standing in for the undefined word of the macro
+  assign collision = ren_in && wen_in && waddr_in == raddr_in;
+
   always @(posedge rclk) begin
     if (ren_in) begin
-      assert (!(wen_in && waddr_in == raddr_in))
+      assert (!(armed && collision))
         else $error("%m: read and write of address %0d on one edge", raddr_in);
-      read_word <= memory[raddr_in];
+      read_word <= collision ? ~memory[raddr_in] : memory[raddr_in];
     end
   end
 
