@@ -363,7 +363,7 @@ inside the block are counted in :doc:`flow_sched` ("Departure loop").
    * - return closed, next tag formed
      - r + 6
    * - next departure of the same flow offered on ``dep<p>_valid``
-     - r + 20
+     - r + 18
 
 .. list-table:: Rates
    :header-rows: 1
@@ -373,22 +373,22 @@ inside the block are counted in :doc:`flow_sched` ("Departure loop").
    * - arrivals
      - one per cycle
    * - departures of one port
-     - four per look-up credit round trip of about seven cycles, and one per
+     - four per look-up credit round trip of six cycles, and one per
        cycle in short bursts from the departure FIFO
    * - departures of all ports together
-     - the lower of one per cycle and ``INFLIGHT_ENTRIES / (10 + E)`` per
+     - the lower of one per cycle and ``INFLIGHT_ENTRIES / (12 + E)`` per
        cycle, with ``INFLIGHT_ENTRIES`` the size of the flow partition's
-       in-flight table
+       in-flight table (12 entries)
    * - departures of one flow
-     - one per ``20 + E`` cycles
+     - one per ``18 + E`` cycles
    * - head-length returns, all ports together
      - one per cycle
 
 One port reaches one departure per two cycles only with at least
-``ceil((20 + E) / 2)`` backlogged flows. With four busy ports the single
+``ceil((18 + E) / 2)`` backlogged flows. With four busy ports the single
 look-up lane of the flow partition gives each port one departure per four
 cycles. This covers four ports of minimum frames (0.70 departures per cycle in
-all) but not four ports at one departure per two cycles each.
+all) up to E = 5, but not four ports at one departure per two cycles each.
 
 APB
 ---
