@@ -401,21 +401,21 @@ Rates
 -----
 
 An arrival is taken in every cycle, without a bubble, also when successive
-arrivals belong to one flow (see :doc:`flow`). A port departs at most one
-flow per two cycles. The queue partition issues a heap replace at most every
-two cycles, and replaces that share a path into the SRAM levels at most every
-four (see :doc:`queue`), so a port with a large backlog of flows of equal
-weight departs at 0.46 to 0.48 per cycle. The schedule side has one look-up
-lane for all four ports, so four busy ports share one look-up per cycle, 0.25
+arrivals belong to one flow (see :doc:`flow`). A port departs at most one flow
+per two cycles. The queue partition issues a heap replace at most every two
+cycles, and replaces that share a path into the SRAM levels at most every four
+(see :doc:`queue`), so a port with a large backlog of flows of equal weight
+departs at 0.46 to 0.48 per cycle. The schedule side has one look-up lane for
+all four ports, so four busy ports share one look-up per cycle, 0.25
 departures per cycle each, and 12 in-flight entries limit all ports together
 to ``12 / (12 + E)`` per cycle for an egress that returns E cycles after it
-takes a departure (see :doc:`flow_sched`). With an egress that
-returns within 5 cycles that covers the 0.70 departures per cycle in all that
-four ports of minimum frames need, but not
-the specification's one departure per two cycles on every port at once. This
-shortfall is open. A second look-up and return lane and a replace path that
-takes two entries per heap extraction are the known remedies, and both cost
-flops that the scan budget does not have at present.
+takes a departure (see :doc:`flow_sched`). With an egress that returns within
+5 cycles that covers the 0.70 departures per cycle in all that four ports of
+minimum frames need, but not the specification's one departure per two cycles
+on every port at once. This shortfall is open. A second look-up and return
+lane and a replace path that takes two entries per heap extraction are the
+known remedies, and both cost flops that the scan budget does not have at
+present.
 
 A flow cannot depart again before its head-length return has come back and its
 next tag is enqueued. The loop is counted in :doc:`flow_sched`, which states
