@@ -127,7 +127,7 @@ module huila_tm_tb;
     .scan_out     (scan_out)
   );
 
-  // bench settings shared by the units
+  // bench settings that the units read
   int     return_latency [4];
   logic   snapshot_at_return [4];
   logic   hold_returns [4];

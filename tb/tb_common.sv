@@ -4,8 +4,11 @@ module tb_common;
   localparam int CALIBRATION_PROFILE = 3;
   localparam int CALIBRATION_ARRIVALS = 600;
 
-  // the stamp counter starts a few cycles after the reset pin rises
-  localparam int COUNTER_START = 4;
+  // The partitions see rst_n high from edge 4 after the release and register
+  // it, so the stamp counter is 0 in the cycle after edge 4 and reads n in
+  // cycle 4 of an arrival taken at edge n, which the bench numbers
+  // release + n - 1.
+  localparam int COUNTER_START = 3;
 
   longint reset_asserted_at;
   longint reset_released_at;
@@ -26,9 +29,9 @@ module tb_common;
   endtask
 
   // every expectation that a core reset or a BIST flush discards
-  function automatic void forget_scheduling(input longint counter_start);
+  function automatic void forget_scheduling(input longint counter_start, input logic phase_known);
     huila_tm_tb.buffer.clear();
-    huila_tm_tb.model.restart(counter_start);
+    huila_tm_tb.model.restart(counter_start, phase_known);
     huila_tm_tb.egress0.forget();
     huila_tm_tb.egress1.forget();
     huila_tm_tb.egress2.forget();
@@ -61,7 +64,7 @@ module tb_common;
     reset_released_at = huila_tm_tb.cycle;
     accepted_at_reset = huila_tm_tb.source.accepted;
     huila_tm_tb.settings.reset_tables();
-    forget_scheduling(reset_released_at + COUNTER_START);
+    forget_scheduling(reset_released_at + COUNTER_START, 1'b1);
     huila_tm_tb.monitors_on = 1'b1;
     wait_ready(2000);
 
@@ -82,7 +85,7 @@ module tb_common;
     reset_released_at = huila_tm_tb.cycle;
     accepted_at_reset = huila_tm_tb.source.accepted;
     huila_tm_tb.settings.reset_tables();
-    forget_scheduling(reset_released_at + COUNTER_START);
+    forget_scheduling(reset_released_at + COUNTER_START, 1'b1);
     huila_tm_tb.monitors_on = 1'b1;
   endtask
 
@@ -95,11 +98,12 @@ module tb_common;
     huila_tm_tb.apb_rst_n = 1'b1;
   endtask
 
-  // The stamp counter's phase at the pins is not stated, so it is measured.
   // A profile of one unit per stamp and a one-unit bucket passes exactly one
   // 4-byte packet per stamp: in a stream of one arrival per cycle the first
   // green after the initial one marks the arrival whose cycle 4 starts a
-  // stamp.
+  // stamp. After a reset the phase must be the one that follows from the
+  // pins, and after a BIST run, whose flush the pins do not show, the
+  // measured phase is taken.
   task automatic calibrate_stamp();
     longint greens[$];
     longint base;
@@ -139,7 +143,14 @@ module tb_common;
       while (estimate - base > 128) begin
         base += 256;
       end
-      $display("stamp counter base %0d, estimated %0d", base, estimate);
+      if (huila_tm_tb.model.phase_known()) begin
+        $display("stamp counter base %0d, %0d from the reset release", base, estimate);
+        if (base != estimate) begin
+          huila_tm_tb.fail($sformatf("stamp counter base %0d, the reset release gives %0d", base, estimate));
+        end
+      end else begin
+        $display("stamp counter base %0d, measured after a flush", base);
+      end
       huila_tm_tb.model.calibrate(base);
     end
     huila_tm_tb.model.unchecked[CALIBRATION_FLOW] = 1'b0;

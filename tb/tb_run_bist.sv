@@ -40,7 +40,7 @@ module tb_run_bist;
     huila_tm_tb.quiet_departures = 1'b1;
 
     // everything queued is discarded by the run
-    huila_tm_tb.common.forget_scheduling(huila_tm_tb.cycle);
+    huila_tm_tb.common.forget_scheduling(huila_tm_tb.cycle, 1'b0);
     while (huila_tm_tb.hl_ready == 4'b0000 && !huila_tm_tb.arr_ready) begin
       @(posedge huila_tm_tb.clk);
     end

@@ -4,10 +4,21 @@ module tb_run_latency;
   localparam int SECOND_FLOW = 15;
   localparam int FILLER_FIRST = 100;
   localparam int TRAIN = 30;
+  localparam int TRAIN_CLASS = 1;
+  localparam int FILLER_CLASS = 2;
+
+  // an idle flow and a class that no other packet of the run uses
+  localparam int IDLE_FLOW = 8;
+  localparam int IDLE_CLASS = 6;
+
+  // one stream of a fresh flow for each phase of the WRED rotation
+  localparam int ROTATION_CLASS = 9;
+  localparam int ROTATION_FLOW = 700;
+  localparam int ROTATION_STREAM = 28;
 
   // Lengths that cross the 4-byte charge unit and the bucket sizes. With
-  // +zero_length the 4-byte packet becomes a zero-length one, which the
-  // head-length returns cannot report behind another packet.
+  // +zero_length the 4-byte packet becomes one of length 0, which is
+  // dropped at every forwarding distance.
   logic zero_length;
 
   initial begin
@@ -26,12 +37,12 @@ module tb_run_latency;
   task automatic train(input int flow, input int gap, input logic filled, input int seed);
     for (int i = 0; i < TRAIN; i++) begin
       if (filled) begin
-        huila_tm_tb.source.send(flow, length_of(i + seed), 1, 0, 0);
+        huila_tm_tb.source.send(flow, length_of(i + seed), TRAIN_CLASS, 0, 0);
         for (int g = 0; g < gap; g++) begin
-          huila_tm_tb.source.send(FILLER_FIRST + (i * 7 + g) % 64, 64 + 16 * g, 2, 1 + g % 3, 0);
+          huila_tm_tb.source.send(FILLER_FIRST + (i * 7 + g) % 64, 64 + 16 * g, FILLER_CLASS, 1 + g % 3, 0);
         end
       end else begin
-        huila_tm_tb.source.send(flow, length_of(i + seed), 1, 0, i == 0 ? 0 : gap);
+        huila_tm_tb.source.send(flow, length_of(i + seed), TRAIN_CLASS, 0, i == 0 ? 0 : gap);
       end
     end
   endtask
@@ -53,7 +64,7 @@ module tb_run_latency;
     huila_tm_tb.model.trace_log.delete();
     huila_tm_tb.model.traced[FLOW] = 1'b1;
     for (int i = 0; i < 3; i++) begin
-      huila_tm_tb.source.send(FLOW, 1000, 1, 0, 0);
+      huila_tm_tb.source.send(FLOW, 1000, TRAIN_CLASS, 0, 0);
     end
     huila_tm_tb.common.wait_verdicts(200);
     for (int i = 0; i < 3; i++) begin
@@ -86,11 +97,99 @@ module tb_run_latency;
     $display("verdicts %0d, yellow %0d, red %0d, latency %0d cycles", huila_tm_tb.model.verdicts, huila_tm_tb.model.yellows, huila_tm_tb.model.reds, huila_tm_tb.model.latency_max);
     huila_tm_tb.figure("verdict_cycles", huila_tm_tb.model.latency_max);
 
-    huila_tm_tb.common.wait_drained(5000);
+    if (zero_length && huila_tm_tb.model.zero_length_verdicts == 0) begin
+      huila_tm_tb.fail("no packet of length 0 in the trains");
+    end
 
-    // a zero-length packet of an idle flow is green and departs alone
-    huila_tm_tb.source.send(FLOW + 1, 0, 1, 2, 0);
+    // every passed packet has been looked up, and only passed ones counted
+    huila_tm_tb.common.wait_drained(5000);
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.CLASS_STATE + 16'(4 * TRAIN_CLASS), 32'h0, 32'h0000_0fff);
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.CLASS_STATE + 16'(4 * FILLER_CLASS), 32'h0, 32'h0000_0fff);
+    zero_length_alone();
+    rotation_phase();
+  endtask
+
+  // Packets of length 0 of an idle flow, with departures held so that a
+  // scheduled one would still stand in its class depth. The model checks
+  // that each is green and dropped, and nothing of the flow may change.
+  task automatic zero_length_alone();
+    huila_tm_tb.settings.hold_departures(1'b1);
+    for (int i = 0; i < 4; i++) begin
+      huila_tm_tb.source.send(IDLE_FLOW, 0, IDLE_CLASS, 2, i);
+    end
+    huila_tm_tb.common.wait_verdicts(200);
+    huila_tm_tb.common.cycles(40);
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.CLASS_STATE + 16'(4 * IDLE_CLASS), 32'h0, 32'h0fff_0fff);
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.OCCUPANCY, 32'h0, 32'hffff_ffff);
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(IDLE_FLOW));
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.WORD_LOW, 32'h0, 32'hffff_ffff);
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.WORD_HIGH, 32'h0, 32'hffff_ffff);
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.WORD_STATE, 32'h0, 32'hffff_ffff);
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.FLOW_SELECT, 32'(IDLE_FLOW));
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.FLOW_POLICER, huila_tm_tb.settings.policer_burst_word(0), 32'hffff_ffff);
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.FLOW_SHAPER, 32'(huila_tm_tb.settings.burst_shaper[0]), 32'h0000_3fff);
+    huila_tm_tb.settings.hold_departures(1'b0);
     huila_tm_tb.common.wait_drained(500);
+    if (huila_tm_tb.buffer.departures_of_flow[IDLE_FLOW] != 0) begin
+      huila_tm_tb.fail($sformatf("flow %0d departed %0d times with only packets of length 0", IDLE_FLOW, huila_tm_tb.buffer.departures_of_flow[IDLE_FLOW]));
+    end
+    $display("packets of length 0: %0d dropped of %0d verdicts", huila_tm_tb.model.zero_length_drops, huila_tm_tb.model.zero_length_verdicts);
+  endtask
+
+  // With W = 0, both MIN 0 and both SLOPE 12, the class average is the
+  // depth at the class's last sample and a packet drops exactly when that
+  // is 1 or more. Departures are held, so the depth counts every passed
+  // packet from its cycle 9. The first packet of a stream passes, and the
+  // others pass until the first sample at or after its cycle 9 is read in
+  // their cycle 4, two cycles after the sample.
+  task automatic rotation_phase();
+    int wrong;
+    int passes [16];
+    huila_tm_tb.settings.wred(ROTATION_CLASS, 0, 0, 12, 12, 0);
+    wrong = 0;
+    for (int k = 0; k < 16; k++) begin
+      int     flow;
+      longint sample;
+      logic   expected;
+      flow = ROTATION_FLOW + k;
+      huila_tm_tb.apb.read_expect(huila_tm_tb.settings.CLASS_STATE + 16'(4 * ROTATION_CLASS), 32'h0, 32'h0fff_0fff);
+      huila_tm_tb.settings.hold_departures(1'b1);
+      huila_tm_tb.common.cycles(40);
+      while (huila_tm_tb.model.rotation(huila_tm_tb.cycle) != k) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      huila_tm_tb.model.trace_log.delete();
+      huila_tm_tb.model.traced[flow] = 1'b1;
+      for (int i = 0; i < ROTATION_STREAM; i++) begin
+        huila_tm_tb.source.send(flow, 64, ROTATION_CLASS, 3, 0);
+      end
+      huila_tm_tb.common.wait_verdicts(300);
+      huila_tm_tb.model.traced[flow] = 1'b0;
+
+      sample = huila_tm_tb.model.trace_log[0].accepted_at + huila_tm_tb.model.VERDICT_CYCLE_ADMIT;
+      while (huila_tm_tb.model.rotation(sample) != ROTATION_CLASS) begin
+        sample++;
+      end
+      passes[k] = 0;
+      foreach (huila_tm_tb.model.trace_log[i]) begin
+        expected = huila_tm_tb.model.trace_log[i].accepted_at + huila_tm_tb.model.STAMP_CYCLE >= sample + 2;
+        if (huila_tm_tb.model.trace_log[i].drop != expected) begin
+          wrong++;
+          if (wrong <= 4) begin
+            huila_tm_tb.fail($sformatf("class %0d sampled in cycle %0d: arrival of cycle %0d drop %0b, expected %0b", ROTATION_CLASS, sample,
+                                       huila_tm_tb.model.trace_log[i].accepted_at, huila_tm_tb.model.trace_log[i].drop, expected));
+          end
+        end
+        passes[k] += huila_tm_tb.model.trace_log[i].drop ? 0 : 1;
+      end
+      huila_tm_tb.model.trace_log.delete();
+      huila_tm_tb.settings.hold_departures(1'b0);
+      huila_tm_tb.common.wait_drained(2000);
+    end
+    huila_tm_tb.settings.wred(ROTATION_CLASS, 255, 255, 0, 0, 0);
+    $display("rotation: 16 phases, passes %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d, %0d verdicts off",
+             passes[0], passes[1], passes[2], passes[3], passes[4], passes[5], passes[6], passes[7],
+             passes[8], passes[9], passes[10], passes[11], passes[12], passes[13], passes[14], passes[15], wrong);
   endtask
 
 endmodule

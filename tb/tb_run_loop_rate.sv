@@ -1,10 +1,18 @@
 module tb_run_loop_rate;
 
-  // the departure loop is 20 + E cycles for an egress that returns E cycles
-  // after it takes the departure
-  localparam int LOOP_BASE = 20;
+  // A flow departs again 18 + E cycles after its departure, for an egress
+  // that returns E cycles after it takes the departure, and a port with n
+  // backlogged flows departs min(0.5, n / (18 + E)) times a cycle. All ports
+  // together depart at most min(1, 12 / (12 + E)) times a cycle, the rate of
+  // the 12 in-flight entries, each held for 12 + E cycles. Rates are held to
+  // the bench's own tolerance of 10 %, the spacing exactly.
+  localparam int LOOP_BASE = 18;
+  localparam int INFLIGHT_ENTRIES = 12;
+  localparam int INFLIGHT_BASE = 12;
   localparam int TOLERANCE_PERCENT = 10;
   localparam int LOOPS = 20;
+  localparam int FLOW_FIRST = 600;
+  localparam int PACKETS = LOOPS + 10;
 
   // flows 0, 9, 18 and 27 all map to bank 0
   int same_bank [4] = '{0, 9, 18, 27};
@@ -16,6 +24,17 @@ module tb_run_loop_rate;
       2: return huila_tm_tb.egress2.departures;
       default: return huila_tm_tb.egress3.departures;
     endcase
+  endfunction
+
+  // equal ports share the in-flight table's rate
+  function automatic real port_rate(input int ports, input int flows, input int egress_cycles);
+    real rate;
+    real table_rate;
+    rate = real'(flows) / real'(LOOP_BASE + egress_cycles);
+    rate = rate < 0.5 ? rate : 0.5;
+    table_rate = real'(INFLIGHT_ENTRIES) / real'(INFLIGHT_BASE + egress_cycles);
+    table_rate = (table_rate < 1.0 ? table_rate : 1.0) / real'(ports);
+    return rate < table_rate ? rate : table_rate;
   endfunction
 
   function automatic void check_rate(input string what, input longint measured, input longint cycles, input real expected);
@@ -40,28 +59,45 @@ module tb_run_loop_rate;
       end
       last_of[flow] = huila_tm_tb.egress0.log[i].at;
     end
+    $display("closest departures of one flow on port 0: %0d cycles, loop %0d", closest, loop);
     if (closest < loop) begin
       huila_tm_tb.fail($sformatf("departures of one flow %0d cycles apart, the loop is %0d", closest, loop));
     end
     huila_tm_tb.egress0.log.delete();
   endfunction
 
-  // n backlogged flows on port 0, each departing once a loop
-  task automatic few_flows(input int count, input int egress_cycles);
+  // n backlogged flows on each of the first ports, built up with departures
+  // held and then measured over LOOPS loops
+  task automatic busy_ports(input int ports, input int count, input int egress_cycles);
     int     loop;
-    longint counted;
+    longint counted [4];
     loop = LOOP_BASE + egress_cycles;
-    huila_tm_tb.return_latency[0] = egress_cycles - 1;
+    for (int p = 0; p < ports; p++) begin
+      huila_tm_tb.return_latency[p] = egress_cycles - 1;
+      huila_tm_tb.ready_mode[p] = 3;
+    end
+    huila_tm_tb.egress0.log.delete();
     huila_tm_tb.egress0.record = 1'b1;
-    for (int k = 0; k < LOOPS + 10; k++) begin
+    for (int k = 0; k < PACKETS; k++) begin
       for (int f = 0; f < count; f++) begin
-        huila_tm_tb.source.send(600 + f, 64, 0, 0, 0);
+        for (int p = 0; p < ports; p++) begin
+          huila_tm_tb.source.send(FLOW_FIRST + 16 * p + f, 64, 0, p, 0);
+        end
       end
     end
+    huila_tm_tb.common.wait_verdicts(ports * count * PACKETS + 200);
+    for (int p = 0; p < ports; p++) begin
+      huila_tm_tb.ready_mode[p] = 0;
+    end
+
     huila_tm_tb.common.cycles(4 * loop);
-    counted = huila_tm_tb.egress0.departures;
+    for (int p = 0; p < ports; p++) begin
+      counted[p] = departures_of(p);
+    end
     huila_tm_tb.common.cycles(LOOPS * loop);
-    check_rate($sformatf("%0d flows, egress E = %0d", count, egress_cycles), huila_tm_tb.egress0.departures - counted, LOOPS * loop, real'(count) / real'(loop));
+    for (int p = 0; p < ports; p++) begin
+      check_rate($sformatf("%0d flows on port %0d of %0d, egress E = %0d", count, p, ports, egress_cycles), departures_of(p) - counted[p], LOOPS * loop, port_rate(ports, count, egress_cycles));
+    end
     huila_tm_tb.common.wait_drained(20000);
     check_spacing(loop);
     huila_tm_tb.egress0.record = 1'b0;
@@ -74,10 +110,16 @@ module tb_run_loop_rate;
 
     huila_tm_tb.common.power_up();
 
-    few_flows(1, 1);
-    few_flows(4, 1);
-    few_flows(8, 1);
-    few_flows(4, 6);
+    // below the port's limit, at the limit (ceil(19 / 2) flows), on two and
+    // four ports that the in-flight table limits, and with a slower egress
+    busy_ports(1, 1, 1);
+    busy_ports(1, 4, 1);
+    busy_ports(1, 8, 1);
+    busy_ports(1, 10, 1);
+    busy_ports(2, 10, 1);
+    busy_ports(4, 10, 1);
+    busy_ports(1, 4, 6);
+    busy_ports(2, 12, 6);
 
     // Four busy flows in one bank, one a port, arrivals every cycle spread
     // over them: arrivals stay at one a cycle and each port departs at the
@@ -101,7 +143,7 @@ module tb_run_loop_rate;
       huila_tm_tb.fail($sformatf("four busy flows in one bank take %0d arrivals in %0d cycles", huila_tm_tb.source.window_accepted, window));
     end
     for (int p = 0; p < 4; p++) begin
-      check_rate($sformatf("flow %0d in bank 0 on port %0d", same_bank[p], p), departures_of(p) - counted[p], window, 1.0 / real'(LOOP_BASE + 1));
+      check_rate($sformatf("flow %0d in bank 0 on port %0d", same_bank[p], p), departures_of(p) - counted[p], window, port_rate(4, 1, 1));
     end
     huila_tm_tb.common.wait_drained(40000);
   endtask

@@ -274,7 +274,7 @@ module tb_run_registers;
     end
     huila_tm_tb.apb.read_expect(huila_tm_tb.settings.FLOW_SETTINGS, huila_tm_tb.settings.settings_word(2, 0, 40), 32'hffff_ffff);
 
-    // one flow alone departs once a loop, about 25 cycles
+    // one flow alone departs once a loop of 23 cycles
     huila_tm_tb.common.wait_drained(12000);
 
     // the schedule side's copy of the weight followed

@@ -1,6 +1,6 @@
 module tb_run_workload;
 
-  // 16 flows a port covers the departure loop of 21 cycles (11 flows)
+  // 16 flows a port cover the departure loop of 19 cycles (10 flows)
   localparam int FLOWS_PER_PORT = 16;
   localparam int STEADY_CLASS = 5;
   localparam int BUILD = 600;

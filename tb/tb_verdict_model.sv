@@ -14,10 +14,9 @@ module tb_verdict_model (
   // changes its class depths has been seen.
   localparam int LAG = 3;
 
-  // The rotation of the class averages is assumed to run in phase with the
-  // stamp counter, give or take two cycles, and at any phase before the
-  // counter has been calibrated.
-  localparam int PHASE_SLACK = 2;
+  // The rotation of the class averages is the low four bits of the stamp
+  // counter. Until the counter's phase is known, as after a BIST run before
+  // the calibration, the rotation is taken at any phase.
   localparam int PHASE_UNKNOWN = 8;
 
   // a class correction of the schedule side lands within this window
@@ -105,9 +104,11 @@ module tb_verdict_model (
   longint drops_of_class [CLASSES];
   longint open_of_class [CLASSES];
   longint certain_drops_of_class [CLASSES];
+  longint zero_length_verdicts;
+  longint zero_length_drops;
 
   initial begin
-    restart(0);
+    restart(0, 1'b0);
     clear_statistics();
   end
 
@@ -118,6 +119,8 @@ module tb_verdict_model (
     yellows = 0;
     latency_max = 0;
     latency_min = 1 << 30;
+    zero_length_verdicts = 0;
+    zero_length_drops = 0;
     for (int c = 0; c < CLASSES; c++) begin
       verdicts_of_class[c] = 0;
       drops_of_class[c] = 0;
@@ -127,14 +130,14 @@ module tb_verdict_model (
   endfunction
 
   // State after the SRAM clear that follows a reset or a BIST flush. The
-  // counter restarts there, at a cycle the pins do not show, so base is an
-  // estimate until calibrate() is called.
-  function automatic void restart(input longint base);
+  // counter's phase follows from the pins after a reset but not after a
+  // flush, where base is an estimate until calibrate() is called.
+  function automatic void restart(input longint base, input logic phase_known);
     arrivals.delete();
     observed.delete();
     trace_log.delete();
     counter_base = base;
-    phase_slack = PHASE_UNKNOWN;
+    phase_slack = phase_known ? 0 : PHASE_UNKNOWN;
     lfsr = SEED;
     for (int f = 0; f < FLOWS; f++) begin
       policer_profile[f] = 0;
@@ -167,7 +170,11 @@ module tb_verdict_model (
 
   function automatic void calibrate(input longint base);
     counter_base = base;
-    phase_slack = PHASE_SLACK;
+    phase_slack = 0;
+  endfunction
+
+  function automatic logic phase_known();
+    return phase_slack == 0;
   endfunction
 
   // bounds of a class depth in the last settled cycle
@@ -441,7 +448,10 @@ module tb_verdict_model (
     chance_high = probability(average_highest, floor_count, slope);
     draw = int'(lfsr[11:0]);
     lfsr = lfsr_step(lfsr);
-    if (color == 2) begin
+    // length 0 always drops, whatever WRED decides
+    if (item.length == 0) begin
+      wred = 1;
+    end else if (color == 2) begin
       wred = 1;
     end else if (draw < chance_low) begin
       wred = 1;
@@ -458,6 +468,8 @@ module tb_verdict_model (
       if (seen.color != color) begin
         huila_tm_tb.fail($sformatf("flow %0d length %0d accepted in cycle %0d: color %0d, expected %0d (committed %0d, excess %0d before the charge)",
                                    item.flow, item.length, item.accepted_at, seen.color, color, committed_next + (color == 0 ? units : 0), excess_next + (color == 1 ? units : 0)));
+      end else if (item.length == 0 && !seen.drop) begin
+        huila_tm_tb.fail($sformatf("flow %0d class %0d accepted in cycle %0d: a packet of length 0 passed", item.flow, item.class_id, item.accepted_at));
       end else if (wred != 2 && seen.drop != wred[0]) begin
         huila_tm_tb.fail($sformatf("flow %0d class %0d accepted in cycle %0d: drop %0b, expected %0b (random %0d, probability %0d to %0d, average %0d to %0d)",
                                    item.flow, item.class_id, item.accepted_at, seen.drop, wred[0], draw, chance_low, chance_high, average_lowest, average_highest));
@@ -513,6 +525,10 @@ module tb_verdict_model (
       drops++;
       drops_of_class[item.class_id]++;
     end
+    if (item.length == 0) begin
+      zero_length_verdicts++;
+      zero_length_drops += drop ? 1 : 0;
+    end
   endfunction
 
   // A passed packet raises its class in cycle 9. When its flow was already
@@ -534,34 +550,38 @@ module tb_verdict_model (
     longint now;
     now = huila_tm_tb.cycle;
 
-    // verdict at the pins
-    if (vrd_valid && huila_tm_tb.monitors_on) begin
-      observed_t seen;
-      seen.flow = int'(vrd_flow);
-      seen.drop = vrd_drop;
-      seen.color = int'(vrd_color);
-      seen.seen_at = now;
-      if (observed.size() >= arrivals.size()) begin
-        huila_tm_tb.fail($sformatf("verdict for flow %0d without an arrival", vrd_flow));
-      end else begin
-        observed.push_back(seen);
-        if (!vrd_drop) begin
-          admitted(arrivals[observed.size() - 1]);
+    // nothing is judged before a reset has acted, since the state of the
+    // block and of the bench is arbitrary until then
+    if (huila_tm_tb.monitors_on) begin
+      // verdict at the pins
+      if (vrd_valid) begin
+        observed_t seen;
+        seen.flow = int'(vrd_flow);
+        seen.drop = vrd_drop;
+        seen.color = int'(vrd_color);
+        seen.seen_at = now;
+        if (observed.size() >= arrivals.size()) begin
+          huila_tm_tb.fail($sformatf("verdict for flow %0d without an arrival", vrd_flow));
+        end else begin
+          observed.push_back(seen);
+          if (!vrd_drop) begin
+            admitted(arrivals[observed.size() - 1]);
+          end
         end
       end
-    end
 
-    // packets that may have been looked up ahead of their departure
-    for (int c = 0; c < CLASSES; c++) begin
-      early[now % HISTORY][c] = minimum(4 * AHEAD_PER_PORT, huila_tm_tb.buffer.lookable[c]);
-    end
+      // packets that may have been looked up ahead of their departure
+      for (int c = 0; c < CLASSES; c++) begin
+        early[now % HISTORY][c] = minimum(4 * AHEAD_PER_PORT, huila_tm_tb.buffer.lookable[c]);
+      end
 
-    // settle, then evaluate every arrival whose averages are settled
-    while (settled < now - LAG) begin
-      settle(settled + 1);
-    end
-    while (arrivals.size() > 0 && observed.size() > 0 && arrivals[0].accepted_at + STAMP_CYCLE + 2 * phase_slack <= settled) begin
-      evaluate(arrivals.pop_front(), observed.pop_front());
+      // settle, then evaluate every arrival whose averages are settled
+      while (settled < now - LAG) begin
+        settle(settled + 1);
+      end
+      while (arrivals.size() > 0 && observed.size() > 0 && arrivals[0].accepted_at + STAMP_CYCLE + 2 * phase_slack <= settled) begin
+        evaluate(arrivals.pop_front(), observed.pop_front());
+      end
     end
   end
 
