@@ -1,13 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had
-no part in it and worked concrete cases through it. The first review gave
-R1 to R11, and the plan was fixed as they state. The second review gave S1
-to S6, which are answered in the specification and the RTL as the table
-says. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
+The plan was reviewed twice, each time by working concrete cases through it.
+The first review gave R1 to R11, and the plan was fixed as they state. The
+second review gave S1 to S6, which are answered in the specification and the
+RTL as the table says. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
 or the flow run that covers it. The state column gives the outcome of the
-latest run listed in ``runs/``.
+bench at commit ``6e758b1`` and of the layout runs in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +26,7 @@ latest run listed in ``runs/``.
        never used. The increment saturates below 2^16 and includes the
        shaper deficit. A backlogged flow keeps its port and class.
      - ``order``
-     - see runs
+     - open: ``order`` fails, cause not settled
    * - R2
      - Same-flow forwarding came before the value it needs, so three
        back-to-back packets of one flow were all green.
@@ -36,7 +35,7 @@ latest run listed in ``runs/``.
        flow and the write-back registers for older ones (a one-cycle loop);
        refill times are forwarded at the elapsed-time stage.
      - ``latency``
-     - see runs
+     - passes
    * - R3
      - Flows 0, 8, 16 and 24 shared one schedule bank, which needed two
        reads per departure.
@@ -44,7 +43,7 @@ latest run listed in ``runs/``.
      - The word is read once at the look-up and carried to the return in
        the in-flight table; the bank is a hash of all ten flow bits.
      - ``workload``, ``loop_rate``
-     - see runs
+     - passes
    * - R4
      - Each departure cost two heap operations, so the heap halved the
        port's rate.
@@ -53,7 +52,7 @@ latest run listed in ``runs/``.
        the next enqueue as one replace; a lone delete-minimum only below
        the low mark.
      - ``fill_drain``
-     - see runs
+     - passes
    * - R5
      - An admit racing a head-length return was enqueued twice, stranded
        or sent with a length of zero.
@@ -61,7 +60,7 @@ latest run listed in ``runs/``.
      - The in-flight table records the first length admitted during the
        flight, and a zero return takes it.
      - ``return_race``
-     - see runs
+     - passes
    * - R6
      - WRED class depth never fell, so a steady class was dropped after
        about 200 admits.
@@ -69,7 +68,7 @@ latest run listed in ``runs/``.
      - The class is kept in the schedule word and its depth falls at the
        look-up.
      - ``workload``
-     - see runs
+     - passes
    * - R7
      - BIST started in traffic rewrote the macros under live scheduling
        state.
@@ -77,7 +76,7 @@ latest run listed in ``runs/``.
      - A start lowers ``arr_ready``, holds departures, drains, runs the
        march and then the post-reset clear; scheduling state is discarded.
      - ``bist``
-     - see runs
+     - passes
    * - R8
      - Twelve of the flow partition's sixteen macros could not reach the
        centre through the gaps between them.
@@ -85,14 +84,14 @@ latest run listed in ``runs/``.
      - Each bank's metering and schedule macros face each other with the
        bank's logic in their shared channel.
      - flow partition floorplan and global route (``runs/``)
-     - see runs
+     - open: 40,941 overflows (run 2)
    * - R9
      - Two scan chains could not hold the flow partition's flops.
      - serious
      - Three chains in each partition and one in the top; wrappers share
        registers across banks.
      - scan chain report of each placed partition
-     - see runs
+     - met: chains of 1,468, 1,488 and 1,120 (run 3)
    * - R10
      - One flow could not depart again before its return, so a port with
        four flows reached 0.18 departures per cycle.
@@ -100,7 +99,7 @@ latest run listed in ``runs/``.
      - The loop is counted in the specification, which states the number
        of backlogged flows per port that the rate needs.
      - ``workload``, ``loop_rate``
-     - see runs
+     - passes
    * - R11
      - Outlines sized from synthesis leave no room for scan, the tree and
        repair.
@@ -108,7 +107,7 @@ latest run listed in ``runs/``.
      - Utilization is the routed partition's, and outlines are sized for
        52% there.
      - utilization check of each partition (``scripts/check_floorplan.tcl``)
-     - see runs
+     - open: not routed yet
    * - S1
      - A flow whose return comes late gets ``prev + inc`` far behind the
        virtual time, and the sorter loses an entry.
@@ -117,7 +116,7 @@ latest run listed in ``runs/``.
        in-flight entry that ``V`` has left 2^16 behind takes ``V``. Every
        live tag stays within ``[V, V + 2^16)``.
      - ``order``
-     - see runs
+     - open: ``order`` fails, cause not settled
    * - S2
      - Dependent heap replaces every two cycles need a value that the SRAM
        levels have not produced yet.
@@ -125,7 +124,8 @@ latest run listed in ``runs/``.
      - Operations that share a path into the SRAM levels are interlocked
        at one every four cycles; paths that part above level 6 run at one
        every two cycles.
-     - ``fill_drain``
+     - ``fill_drain`` measures the rate at a large backlog; a case with every
+       replace on one path has no committed test yet
      - open
    * - S3
      - A return owed from before a BIST run or core reset is accepted
@@ -135,7 +135,7 @@ latest run listed in ``runs/``.
        return that matches no in-flight entry is dropped and counted. The
        egress pipelines must discard owed returns at a core reset.
      - ``return_race``, ``bist``
-     - see runs
+     - passes
    * - S4
      - A per-flow setting written during traffic is overwritten by an
        arrival's write-back.
@@ -143,7 +143,7 @@ latest run listed in ``runs/``.
      - Each window access runs through the arrival pipeline in its own slot
        with the same forwarding.
      - ``registers``
-     - see runs
+     - passes
    * - S5
      - The refill time wraps while a flow is idle, so a conforming packet
        is dropped.
@@ -151,7 +151,7 @@ latest run listed in ``runs/``.
      - A background refresh brings every flow's refill time forward on
        free SRAM ports before the field can wrap.
      - ``refill_wrap``
-     - see runs
+     - passes
    * - S6
      - Head-length returns need the flow's weight, which only the metering
        word held.
@@ -159,4 +159,4 @@ latest run listed in ``runs/``.
      - The schedule word holds a copy of the weight, which the settings
        window updates together with any in-flight entry.
      - ``registers``, ``order``
-     - see runs
+     - ``registers`` passes
