@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice, each time by working concrete cases through it.
 The first review gave R1 to R11, and the plan was fixed as they state. The
 second review gave S1 to S6, which are answered in the specification and the
-RTL as the table says. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
+RTL as the table says. F1 was found later, while the departure rate was
+measured. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
 or the flow run that covers it. The state column gives the outcome of the
 bench at commit ``6e758b1`` and of the layout runs in ``runs/``.
 
@@ -160,3 +161,17 @@ bench at commit ``6e758b1`` and of the layout runs in ``runs/``.
        window updates together with any in-flight entry.
      - ``registers``, ``order``
      - ``registers`` passes
+   * - F1
+     - Four ports at one departure per two cycles need two look-ups and two
+       returns a cycle, and each departure holds an in-flight entry of 73
+       flops for 12 + E cycles, so the table needs ``2 * (12 + E)`` entries
+       (about 2,500 flops at E = 5). The flow partition's three chains hold
+       4,800 flops and the partition has 4,464 with 12 entries.
+     - serious
+     - None yet. With one look-up lane and 12 entries the four ports share
+       ``min(1, 12 / (12 + E))`` departures a cycle, which covers the 0.70
+       that four ports of minimum frames need up to E = 5, but not 0.5 on
+       every port at once. A remedy moves state out of the flow partition's
+       flops or changes the scan split, and needs the plan reviewed again.
+     - ``workload``, ``loop_rate``
+     - open: 228 departures per 1,000 cycles on the lowest port

@@ -9,8 +9,23 @@ set_thread_count $::env(THREADS)
 
 # the libraries' timing groups on output pins are harmless
 suppress_message STA 1212
-foreach lib [concat [cell_libs SS] $macro_libs] {
-  read_liberty $lib
+
+# The slow corner alone until the tree is built. From then on a stage sets corners to
+# SS and FF before it opens the database, so that hold is repaired at the fast corner.
+if {![info exists corners]} {
+  set corners SS
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [cell_libs $corner] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat [cell_libs $corners] $macro_libs] {
+    read_liberty $lib
+  }
 }
 
 # functional mode with the test controls left free, so that shift paths are timed and repaired too

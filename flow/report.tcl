@@ -105,6 +105,8 @@ proc timing_report {file} {
   puts $channel "worst setup slack  [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
   puts $channel "total negative     [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
   puts $channel "failing endpoints  [sta::endpoint_violation_count max]"
+  puts $channel "worst hold slack   [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  puts $channel "hold failures      [sta::endpoint_violation_count min]"
   puts $channel "into macros        [worst_slack_of -to [macro_pins input]] ps"
   puts $channel "out of macros      [worst_slack_of -through [macro_pins output]] ps"
 

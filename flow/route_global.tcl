@@ -1,7 +1,10 @@
+set corners {SS FF}
 source $::env(FLOW_DIR)/open.tcl
 
-read_db $out/placed.odb
+read_db $out/cts.odb
+set ::clock_tree_built 1
 read_flow_constraints
+set_wire_rc -clock -layer M5
 
 # signals on M2 to M5, the clock on M4 and M5
 set_routing_layers -signal M2-M5 -clock M4-M5
@@ -14,6 +17,20 @@ global_route \
   -congestion_report_file $reports/grt_congestion.rpt \
   -allow_congestion \
   -verbose
+
+# repair against the routes' parasitics, rerouting only what it changes
+estimate_parasitics -global_routing
+timing_report $reports/grt_before_repair_timing.txt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_incremental_congestion.rpt
+check_placement -verbose
+global_connect
 
 write_db $out/grt.odb
 estimate_parasitics -global_routing

@@ -1,0 +1,96 @@
+set corners {SS FF}
+source $::env(FLOW_DIR)/open.tcl
+
+read_db $out/placed.odb
+read_flow_constraints
+
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree while it is built
+# The tree builder puts macros on a tree of their own, which reaches them well before the
+# registers beside them. They are hung on the register tree afterwards instead.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name {rclk wclk} {
+    set iterm [$inst findITerm $name]
+    lappend macro_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# register tree
+# The platform estimates clock wires at the M4 average. The tree is routed on M4 and M5, and
+# its long runs are on M5.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -balance_levels
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins on the nearest leaf net of the register tree
+proc is_flop_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [cell_kind [[$iterm getInst] getMaster]] eq "flop"} {
+      return 1
+    }
+  }
+  return 0
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  set net [$output getNet]
+  if {$net ne "NULL" && [is_flop_net $net]} {
+    lassign [$output getAvgXY] found x y
+    lappend leaves [list $net $x $y]
+  }
+}
+if {![llength $leaves]} {
+  error "no leaf net of the clock tree found"
+}
+foreach iterm $macro_clock_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance {}
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [expr {$best_distance / [$block getDbUnitsPerMicron]}] um from its buffer"
+}
+
+# propagated clocks from here on, and port budgets from the mean arrival at the registers
+set ::clock_tree_built 1
+read_flow_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.txt
+report_clock_latency > $reports/cts_latency.txt
+
+# setup, then hold at the fast corner with delay cells allowed
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use [get_lib_cells $hold_cells]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $out/cts.odb
+estimate_parasitics -placement
+stage_report cts

@@ -1,0 +1,25 @@
+set corners {SS FF}
+source $::env(FLOW_DIR)/open.tcl
+
+read_db $out/grt.odb
+set ::clock_tree_built 1
+read_flow_constraints
+
+# the guides come with the database from global routing
+if {![grt::have_routes]} {
+  error "no global routes in $out/grt.odb"
+}
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M5 \
+  -output_drc $reports/route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+# fill after routing: the filler and decap cells have no pins, only the rails
+filler_placement $filler_masters
+check_placement -verbose
+global_connect
+
+write_db $out/route.odb
