@@ -9,6 +9,9 @@ set_thread_count $::env(THREADS)
 
 # the libraries' timing groups on output pins are harmless
 suppress_message STA 1212
+# The fast RVT library gives some XOR and XNOR cells other arc types than the slow one. The
+# warning comes once for every arc, whenever both corners are read.
+suppress_message STA 1111
 
 # The slow corner alone until the tree is built. From then on a stage sets corners to
 # SS and FF before it opens the database, so that hold is repaired at the fast corner.
