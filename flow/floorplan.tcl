@@ -43,8 +43,8 @@ proc find_macro {pattern} {
 }
 
 # Each row is placed west to east, each macro a gap away from its west neighbour. A gap of
-# "east" puts the macro flush with the east core edge. Every macro is flush with the north
-# or south core edge.
+# "east" puts the macro flush with the east core edge. Every macro stands at the north or
+# south core edge.
 proc place_macro_row {edge items} {
   global core_left core_right core_bottom core_top dbu
   set x $core_left
@@ -62,7 +62,9 @@ proc place_macro_row {edge items} {
     }
     set x [expr {round($x * $dbu) / double($dbu)}]
     if {$edge eq "north"} {
-      set y [expr {$core_top - $height}]
+      # The macro's pins lie on the M4 track grid only when its origin does. A 64x64 macro
+      # (28 um tall) therefore stands 32 nm below the core edge.
+      set y [expr {floor(($core_top - $height) / 0.048 + 1e-6) * 0.048}]
     } else {
       set y $core_bottom
     }

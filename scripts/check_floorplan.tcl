@@ -130,7 +130,9 @@ if {$level ne "huila_tm"} {
 }
 
 # macros inside the core, apart, and flush with an edge or clear of it by a tap row
+# A gap smaller than one row holds no cells, so it counts as flush.
 set tap_clearance [expr {14 * $dbu}]
+set row_height [expr {round(0.27 * $dbu)}]
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -139,7 +141,7 @@ foreach inst $macros {
     "$name lies outside the core"
   if {$level eq "huila_tm"} continue
   foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
-    judge [expr {$gap == 0 || $gap >= $tap_clearance}] [format "%s is %.2f um from a core edge, neither flush nor 14 um clear" $name [um $gap]]
+    judge [expr {$gap < $row_height || $gap >= $tap_clearance}] [format "%s is %.2f um from a core edge, neither flush nor 14 um clear" $name [um $gap]]
   }
 }
 foreach first $macros {
