@@ -821,8 +821,11 @@ returns 0. Bits not listed read as 0 and ignore writes.
      - 0
 
 With the reset values no flow below about 100 Gb/s is ever red, and WRED
-drops only above an average of 4,080 packets. Four profiles of each kind keep
-the tables small, and the metering word has two bits for each profile number.
+drops only above an average of 4,080 packets. The shaper still acts at its
+reset values. A flow that sends more than 16,383 bytes plus 4,095 bytes a
+stamp (about 108.8 Gb/s) gets a deficit, which enters its next tag. Four
+profiles of each kind keep the tables small, and the metering word has two
+bits for each profile number.
 
 A table write takes effect for operations that read the table after it.
 Exponents, WRED minimums and slopes are read in cycle 4, rates and bursts in

@@ -566,6 +566,12 @@ takes its mask from bit ``g*MASK_GROUP`` of ``wmask``, and an assertion checks
 that every bit of a group agrees. At the default a 128-word wrapper holds 224
 flops.
 
+Every assertion in the RTL is evaluated only after the first reset. A module
+with assertions keeps a flop (``checking_q``) that starts at 0 in simulation
+and is set in the first cycle of its reset, because registers start random or
+unknown in gate-level, random-start and four-state simulation. Synthesis reads
+the RTL with ``--ignore-assertions``, so the flop has no load and is removed.
+
 ``tm_sync2`` is a two-flop synchronizer of parameter width without reset. It
 is the only place where a signal from the other clock domain is first sampled.
 A width above one is used only for independent single-bit signals.

@@ -183,6 +183,18 @@ module tm_sram #(
 
   assign bist_fail = fail_q;
 
+  // registers start random in simulation, so the checks wait for the first
+  // reset. The flop has no load in synthesis, which ignores assertions.
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking_q <= 1'b1;
+    end
+  end
+
   // a group shares one mask bit, so its bits must agree
   logic mask_uniform;
 
@@ -196,14 +208,14 @@ module tm_sram #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && wen && !bist_en) begin
+    if (checking_q && rst_n && wen && !bist_en) begin
       assert (mask_uniform);
     end
   end
 
   // a 64-word macro has no word at address bit 6
   always_ff @(posedge clk) begin
-    if (rst_n && !bist_en && WORDS == 64) begin
+    if (checking_q && rst_n && !bist_en && WORDS == 64) begin
       assert (!(ren && raddr[6]));
       assert (!(wen && waddr[6]));
     end

@@ -263,9 +263,21 @@ module tm_sram_group #(
 
   assign update_word = update_word_reg;
 
+  // registers start random in simulation, so the checks wait for the first
+  // reset. The flop has no load in synthesis, which ignores assertions.
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking_q <= 1'b1;
+    end
+  end
+
   // request rules
   always_ff @(posedge clk) begin
-    if (rst_n && !bist_en) begin
+    if (checking_q && rst_n && !bist_en) begin
       assert ((ren & (ren - 1'b1)) == '0);
       assert ((update_ren & (update_ren - 1'b1)) == '0);
       assert ((ren & update_ren) == '0);
@@ -276,7 +288,7 @@ module tm_sram_group #(
 
   // a 64-word macro has no word at address bit 6
   always_ff @(posedge clk) begin
-    if (rst_n && !bist_en && WORDS == 64) begin
+    if (checking_q && rst_n && !bist_en && WORDS == 64) begin
       assert (!(|ren && raddr[6]));
       assert (!(|wen && waddr[6]));
       assert (!((|update_ren || |update_wen) && update_addr[6]));

@@ -730,8 +730,20 @@ module tm_flow_meter (
   assign clearing = clearing_q;
   assign idle = !arr_valid && !(|ahead_valid) && !cycle7_valid && !vrd_valid_q && !adm_valid_q && !window_valid && !handover_valid;
 
+  // registers start random in simulation, so the checks wait for the first
+  // reset. The flop has no load in synthesis, which ignores assertions.
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q && rst_n) begin
       assert (!(arr_valid && clearing_q));
     end
   end

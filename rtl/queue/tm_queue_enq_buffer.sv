@@ -48,8 +48,20 @@ module tm_queue_enq_buffer #(
   assign head = slots[0];
   assign credit = credit_q;
 
+  // registers start random in simulation, so the checks wait for the first
+  // reset. The flop has no load in synthesis, which ignores assertions.
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (!restart) begin
+    if (restart) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart) begin
       assert (!(take && count_q == COUNT_BITS'(SLOTS) && !pop));
       assert (!(pop && count_q == '0));
     end

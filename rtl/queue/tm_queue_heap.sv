@@ -306,8 +306,20 @@ module tm_queue_heap (
   assign insert_ok = advance && !(stage_valid[2] && !stage_insert[2]);
   assign sift_ok = advance && !stage_valid[2];
 
+  // registers start random in simulation, so the checks wait for the first
+  // reset. The flop has no load in synthesis, which ignores assertions.
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (!restart) begin
+    if (restart) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart) begin
       assert (!(issue && !advance));
       assert (!(issue && issue_insert && full));
       assert (!(issue && issue_delete && empty));

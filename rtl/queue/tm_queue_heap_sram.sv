@@ -52,6 +52,18 @@ module tm_queue_heap_sram (
   logic [27:0] stage_child_entry [4];
   logic [3:0]  stage_child_count [4];
 
+  // registers start random in simulation, so the checks wait for the first
+  // reset. The flop has no load in synthesis, which ignores assertions.
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      checking_q <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < 4; s++) begin : g_stage
     localparam int POSITION = 3 * (s + 1);
     localparam int COUNT_BITS = 4 - s;
@@ -102,7 +114,7 @@ module tm_queue_heap_sram (
     // count bits above the level's width stay zero
     if (COUNT_BITS < 4) begin : g_narrow
       always_ff @(posedge clk) begin
-        if (!restart && slot_valid[POSITION]) begin
+        if (checking_q && !restart && slot_valid[POSITION]) begin
           assert (word[31:28+COUNT_BITS] == '0 && word[63:60+COUNT_BITS] == '0);
         end
       end
@@ -307,7 +319,7 @@ module tm_queue_heap_sram (
   end
 
   always_ff @(posedge clk) begin
-    if (!restart && !clear_q) begin
+    if (checking_q && !restart && !clear_q) begin
       for (int s = 0; s < 3; s++) begin
         assert (!(grow[s] && sift[s+1]));
       end

@@ -96,8 +96,20 @@ module tm_top_south (
     end
   end
 
+  // registers start random in simulation, so the checks wait for the first
+  // reset. The flop has no load in synthesis, which ignores assertions.
+  // verilator lint_off PROCASSINIT
+  logic checking_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n && !flush) begin
+    if (!rst_n) begin
+      checking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q && rst_n && !flush) begin
       assert ({1'b0, held_q} + {2'b00, taken_q} <= 3'd2);
     end
   end
