@@ -13,7 +13,7 @@ RTL_tm_queue := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/queue/
 RTL_tm_flow := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/flow/*.sv))
 
 OPENROAD := openroad -no_init -exit
-OPENROAD_SETTINGS := flow/platform.tcl flow/open.tcl flow/report.tcl
+OPENROAD_SETTINGS := flow/platform.tcl flow/backend.tcl flow/open.tcl flow/report.tcl
 PYTHON_EXE ?= python3
 
 # LEF and GDS of the platform, for streaming out

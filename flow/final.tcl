@@ -5,6 +5,11 @@ read_db $out/route.odb
 set ::clock_tree_built 1
 read_flow_constraints
 
+# fill after routing: the filler and decap cells have no pins, only the rails
+filler_placement $filler_masters
+check_placement -verbose
+global_connect
+
 # database, DEF and netlist before extraction, which drops the router's patches
 write_db $out/final.odb
 write_def $out/final.def

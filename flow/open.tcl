@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/backend.tcl
 source $::env(LEVEL_CFG)
 
 set level $::env(LEVEL)

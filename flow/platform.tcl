@@ -52,16 +52,3 @@ set tie_high [list TIEHIx1_ASAP7_75t_[lindex $flavours 0] H]
 set tie_low [list TIELOx1_ASAP7_75t_[lindex $flavours 0] L]
 set tap_master TAPCELL_ASAP7_75t_[lindex $flavours 0]
 set site asap7sc7p5t
-
-# clock tree and hold repair
-set clock_root_buffer BUFx12f_ASAP7_75t_[lindex $flavours 0]
-set clock_buffers [list BUFx4_ASAP7_75t_[lindex $flavours 0] BUFx8_ASAP7_75t_[lindex $flavours 0] BUFx12f_ASAP7_75t_[lindex $flavours 0]]
-set hold_cells {HB*xp67_ASAP7_75t_*}
-set hold_margin 10
-
-# filler cells, the widest first
-set filler_masters {}
-foreach width {10 6 4 2 1} {
-  lappend filler_masters DECAPx${width}_ASAP7_75t_[lindex $flavours 0]
-}
-lappend filler_masters FILLER_ASAP7_75t_[lindex $flavours 0] FILLERxp5_ASAP7_75t_[lindex $flavours 0]

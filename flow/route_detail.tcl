@@ -16,9 +16,4 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
-# fill after routing: the filler and decap cells have no pins, only the rails
-filler_placement $filler_masters
-check_placement -verbose
-global_connect
-
 write_db $out/route.odb

@@ -1,0 +1,15 @@
+# clock tree and hold repair
+set clock_root_buffer BUFx12f_ASAP7_75t_[lindex $flavours 0]
+set clock_buffers [list BUFx4_ASAP7_75t_[lindex $flavours 0] BUFx8_ASAP7_75t_[lindex $flavours 0] BUFx12f_ASAP7_75t_[lindex $flavours 0]]
+set hold_cells {HB*xp67_ASAP7_75t_*}
+set hold_margin 10
+
+# filler cells, the widest first, in every flavour, since a gap takes the flavour of its
+# neighbours
+set filler_masters {}
+foreach flavour $flavours {
+  foreach width {10 6 4 2 1} {
+    lappend filler_masters DECAPx${width}_ASAP7_75t_$flavour
+  }
+  lappend filler_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
