@@ -276,7 +276,7 @@ in the register map of :doc:`interface`.
      - ``u_queue<p>.u_heap.u_sram.g_macro[4].u_sram.g_words128.u_macro``
    * - 20 + b (20 to 27)
      - ``fakeregfile_128x64``, metering bank b
-     - ``u_flow.u_meter.g_bank[b].u_sram.g_words128.u_macro``
+     - ``u_flow.u_meter.u_banks.g_macro[b].g_words128.u_macro``
    * - 28 + b (28 to 35)
      - ``fakeregfile_128x64``, schedule bank b
      - ``u_flow.u_sched.g_bank[b].u_sram.g_words128.u_macro``

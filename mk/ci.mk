@@ -8,9 +8,9 @@ CI_TOP := $(BUILD)/huila_tm/synth.v
 ci: ci-bench ci-queue ci-early ci-floorplan ci-floorplan-bad
 	@echo "ci: 5 passed, 0 failed"
 
-# the top's bench on the RTL
+# the top's bench on the RTL, its coverage and its mutants
 ci-bench:
-	signoff run signoff/huila_tm.toml --only lock,design,bench --out $(CI_DIR)/signoff_huila_tm
+	signoff run signoff/huila_tm.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_huila_tm
 
 # The queue partition through global placement and chain stitching, with its macros legal
 # and every supply pin on the grid. Constraints that match nothing and unconstrained

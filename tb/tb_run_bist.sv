@@ -146,18 +146,22 @@ module tb_run_bist;
     end
   endtask
 
-  // +sram_stuck names one macro of the behavioural models and +stuck_bit its
-  // fail bit, or +stuck_all says that the text names every macro
+  // +sram_stuck names macros of the behavioural models by a part of their
+  // instance path, and +stuck_bit gives the fail bit of a single one,
+  // +stuck_mask the fail bits of several in hexadecimal, or +stuck_all says
+  // that the text names every macro
   task automatic run_stuck();
     int          stuck_bit;
     logic [35:0] expected;
     longint      register_cycles;
     if ($test$plusargs("stuck_all")) begin
       expected = '1;
+    end else if ($value$plusargs("stuck_mask=%h", expected)) begin
+      $display("BIST with fail bits 0x%09h expected", expected);
     end else if ($value$plusargs("stuck_bit=%d", stuck_bit)) begin
       expected = 36'h1 << stuck_bit;
     end else begin
-      huila_tm_tb.fail("run needs +stuck_bit or +stuck_all");
+      huila_tm_tb.fail("run needs +stuck_bit, +stuck_mask or +stuck_all");
       expected = '0;
     end
     huila_tm_tb.common.power_up();

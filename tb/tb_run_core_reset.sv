@@ -1,7 +1,10 @@
 module tb_run_core_reset;
 
   localparam int RESET_CYCLES = 40;
-  localparam int FLOWS_PER_PORT = 16;
+
+  // more flows a port than its sorter holds, so that the heaps are busy when
+  // the reset arrives
+  localparam int FLOWS_PER_PORT = 48;
 
   // Edges after a release are counted from 1, the first edge with rst_n
   // high. Arrivals and returns are first taken at edge 137, and an APB
@@ -67,7 +70,7 @@ module tb_run_core_reset;
       int k;
       p = i % 4;
       k = (i / 4 + seed) % FLOWS_PER_PORT;
-      huila_tm_tb.source.send(16 * p + k, 64 + ((i + seed) * 131) % 1400, k % 3, p, 0);
+      huila_tm_tb.source.send(FLOWS_PER_PORT * p + k, 64 + ((i + seed) * 131) % 1400, k % 3, p, 0);
     end
   endtask
 

@@ -301,8 +301,32 @@ module tb_run_fill_drain;
     $display("port %0d: 1,024 flows, order checked over %0d departures, %0d out of order", port, checked, order);
   endtask
 
+  // A port whose egress takes about one departure in seven cycles keeps
+  // its departure FIFO nearly full, so that look-up results land in its last
+  // slots in the same cycles as departures leave it.
+  localparam int SLOW_FLOWS = 24;
+  localparam int SLOW_PACKETS = 4;
+  localparam int SLOW_PERCENT = 15;
+
+  task automatic slow_egress(input int port);
+    huila_tm_tb.ready_mode[port] = 2;
+    huila_tm_tb.ready_percent[port] = SLOW_PERCENT;
+    huila_tm_tb.return_latency[port] = 0;
+    for (int k = 0; k < SLOW_PACKETS; k++) begin
+      for (int f = 0; f < SLOW_FLOWS; f++) begin
+        huila_tm_tb.source.send(32 * port + f, 64 + 37 * f + 5 * k, 0, port, 0);
+      end
+    end
+    huila_tm_tb.common.wait_drained(SLOW_FLOWS * SLOW_PACKETS * 20);
+    huila_tm_tb.ready_mode[port] = 0;
+    huila_tm_tb.ready_percent[port] = 100;
+  endtask
+
   task automatic run();
     huila_tm_tb.common.power_up();
+    for (int p = 0; p < 4; p++) begin
+      slow_egress(p);
+    end
     for (int p = 0; p < 4; p++) begin
       one_port(p);
     end

@@ -6,9 +6,11 @@ module tb_run_order;
   localparam int LENGTH = 1500;
   localparam int INCREMENT = 24000;
 
-  // port 0: four busy flows, and two that go idle and come back
+  // Port 0: busy flows, and two that go idle and come back. Twelve busy
+  // flows are more than the port looks up ahead of its egress, so some stay
+  // queued when the egress stops.
   localparam int BUSY_FIRST = 100;
-  localparam int BUSY = 4;
+  localparam int BUSY = 12;
   localparam int BUSY_PACKETS = 24;
   localparam int FLOW_A = 90;
   localparam int FLOW_B = 91;
@@ -27,12 +29,13 @@ module tb_run_order;
   localparam int SHARE_FLOWS = 8;
   localparam int SHARE_PACKETS = 20;
   localparam int MOVER = 92;
-  localparam int PORT2_FIRST = 160;
+  localparam int PORT2_FIRST = 80;
 
   // port 3: a backlogged flow named with other classes and ports, and a
   // shaped flow whose deficit enters its tag
   localparam int NAMER = 93;
   localparam int SHAPED = 94;
+  localparam int SHAPED_NEXT = 86;
 
   // Port 3 again: a flow whose return is held while eight new flows of
   // weight 127 (increment 12,000) move V by 96,000, so its in-flight entry
@@ -42,6 +45,12 @@ module tb_run_order;
   localparam int FRESH = 8;
   localparam int NAMER_CLASS = 3;
   localparam int OTHER_CLASS = 4;
+
+  // Port 3 once more: 5,000 bytes at weight 255 make an increment of 80,000,
+  // which saturates at 65,535, for a new flow and at a close alike.
+  localparam int SATURATED = 96;
+  localparam int SATURATED_LENGTH = 5000;
+  localparam logic [17:0] SATURATED_INCREMENT = 18'd65535;
 
   logic [31:0] value;
   int          flows_zero [$];
@@ -83,14 +92,131 @@ module tb_run_order;
     end
   endfunction
 
-  // departures of the port from a flow's arrival to its first departure
-  task automatic time_to_depart(input int port, input int flow, input int limit);
-    longint start;
-    longint departures_before;
-    longint departures_of_flow;
-    start = huila_tm_tb.cycle;
+  // entry order of the queues: modular tags, equal tags by flow number
+  function automatic logic earlier(input logic [17:0] tag_a, input int flow_a, input logic [17:0] tag_b, input int flow_b);
+    logic [17:0] difference;
+    difference = tag_a - tag_b;
+    if (difference == 18'h0) begin
+      return flow_a < flow_b;
+    end
+    return difference[17];
+  endfunction
+
+  function automatic logic listed(input int wanted, input int values [$]);
+    foreach (values[i]) begin
+      if (values[i] == wanted) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // V of port 0 is read with its egress stopped, so that it stands still,
+  // and counted across wraps. The egress is let go for about a round of the
+  // busy flows at a time, because their shaper deficits make the step
+  // larger than one increment.
+  task automatic run_to(input int target, inout longint unwrapped);
+    while (unwrapped < longint'(target)) begin
+      huila_tm_tb.ready_mode[0] = 0;
+      huila_tm_tb.common.cycles(16);
+      huila_tm_tb.ready_mode[0] = 3;
+      huila_tm_tb.common.cycles(16);
+      huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME, value);
+      unwrapped += longint'(18'(value[17:0] - 18'(unwrapped)));
+      if (huila_tm_tb.buffer.busy_flows_on(0) == 0) begin
+        huila_tm_tb.fail($sformatf("port 0 ran dry at V %0d, short of %0d", unwrapped, target));
+        return;
+      end
+    end
+  endtask
+
+  function automatic string listing(input int values [$]);
+    string text;
+    text = "(";
+    foreach (values[i]) begin
+      text = {text, i == 0 ? "" : " ", $sformatf("%0d", values[i])};
+    end
+    return {text, ")"};
+  endfunction
+
+  // A flow that comes back gets V + inc at its admit, whatever its old tag.
+  // The queues are held meanwhile, so V stands still, every other backlogged
+  // flow of the port is queued with a tag that can be read, and after the
+  // release exactly the queued entries earlier than the flow's own depart
+  // ahead of it, in their order. A queued tag may lie behind V by the few
+  // cycles between a dequeue and its look-up decision, so a second departure
+  // of a flow is allowed only when its tag plus the increment is still
+  // earlier.
+  task automatic comes_back(input int port, input int flow, input int packets, input logic old_looks_later);
+    logic [17:0] virtual_time;
+    logic [17:0] old_tag;
+    logic [17:0] tag;
+    logic [17:0] tags [int];
+    int          ahead [$];
+    int          seen [$];
+    int          repeated [$];
+    int          first;
+    longint      start;
+    longint      departures_of_flow;
+
+    // The egress stops first, so V moves by no more than the departure
+    // FIFO while the hold crosses from APB.
+    huila_tm_tb.ready_mode[port] = 3;
+    huila_tm_tb.settings.hold_departures(1'b1);
+    huila_tm_tb.ready_mode[port] = 0;
+    huila_tm_tb.common.cycles(60);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * port), value);
+    virtual_time = value[17:0];
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(flow));
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.WORD_HIGH, value);
+    old_tag = value[29:12];
+    $display("flow %0d comes back on port %0d: V %0d, old tag %0d", flow, port, virtual_time, old_tag);
+    if (old_looks_later && (old_tag - virtual_time) >= 18'h20000) begin
+      huila_tm_tb.fail($sformatf("flow %0d: old tag %0d does not look later than V %0d, so the run misses its case", flow, old_tag, virtual_time));
+    end
+
+    for (int k = 0; k < packets; k++) begin
+      huila_tm_tb.source.send(flow, LENGTH, 0, port, 0);
+    end
+    huila_tm_tb.common.wait_verdicts(3000);
+    huila_tm_tb.common.cycles(20);
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.VTIME + 16'(4 * port), 32'(virtual_time), 32'h3ffff);
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(flow));
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.WORD_LOW, {8'h0, 2'(port), 2'b01, 20'h0}, 32'h00f00000);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.WORD_HIGH, value);
+    tag = value[29:12];
+    if (value[30] || tag != virtual_time + 18'(INCREMENT)) begin
+      huila_tm_tb.fail($sformatf("flow %0d came back with tag %0d (owed %0b), V %0d plus %0d gives %0d", flow, tag, value[30], virtual_time, INCREMENT, 18'(virtual_time + 18'(INCREMENT))));
+    end
+
+    // every other backlogged flow of the port, queued
+    for (int f = 0; f < 1024; f++) begin
+      if (f != flow && huila_tm_tb.buffer.busy[f] && huila_tm_tb.buffer.port_of[f] == port) begin
+        huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(f));
+        huila_tm_tb.apb.read_expect(huila_tm_tb.settings.WORD_STATE, 32'h0, 32'h1);
+        huila_tm_tb.apb.read_ok(huila_tm_tb.settings.WORD_HIGH, value);
+        if (value[30]) begin
+          huila_tm_tb.fail($sformatf("flow %0d is owed on a held port", f));
+        end
+        tags[f] = value[29:12];
+        if (earlier(value[29:12], f, tag, flow)) begin
+          ahead.push_back(f);
+        end
+      end
+    end
+    for (int i = 1; i < ahead.size(); i++) begin
+      for (int j = i; j > 0 && earlier(tags[ahead[j]], ahead[j], tags[ahead[j - 1]], ahead[j - 1]); j--) begin
+        int swap;
+        swap = ahead[j];
+        ahead[j] = ahead[j - 1];
+        ahead[j - 1] = swap;
+      end
+    end
+
+    first = huila_tm_tb.common.log_size(port);
     departures_of_flow = huila_tm_tb.buffer.departures_of_flow[flow];
-    departures_before = port == 0 ? huila_tm_tb.egress0.departures : huila_tm_tb.egress2.departures;
+    huila_tm_tb.settings.hold_departures(1'b0);
+    start = huila_tm_tb.cycle;
     while (huila_tm_tb.buffer.departures_of_flow[flow] == departures_of_flow) begin
       @(posedge huila_tm_tb.clk);
       if (huila_tm_tb.cycle - start > 3000) begin
@@ -98,10 +224,21 @@ module tb_run_order;
         return;
       end
     end
-    departures_before = (port == 0 ? huila_tm_tb.egress0.departures : huila_tm_tb.egress2.departures) - departures_before - 1;
-    $display("flow %0d came back on port %0d and departed after %0d others", flow, port, departures_before);
-    if (departures_before > limit) begin
-      huila_tm_tb.fail($sformatf("flow %0d waited behind %0d departures on port %0d, more than %0d", flow, departures_before, port, limit));
+    for (int i = first; i < huila_tm_tb.common.log_size(port); i++) begin
+      int other;
+      other = huila_tm_tb.common.log_flow(port, i);
+      if (other == flow) begin
+        break;
+      end
+      if (listed(other, seen) && !listed(other, repeated) && tags.exists(other) && earlier(tags[other] + 18'(INCREMENT), other, tag, flow)) begin
+        repeated.push_back(other);
+      end else begin
+        seen.push_back(other);
+      end
+    end
+    $display("flow %0d: tag %0d, %0d departures ahead of it, %0d expected by tag", flow, tag, seen.size(), ahead.size());
+    if (seen != ahead) begin
+      huila_tm_tb.fail($sformatf("port %0d: flows %s depart ahead of flow %0d (tag %0d), the tags give %s", port, listing(seen), flow, tag, listing(ahead)));
     end
   endtask
 
@@ -113,7 +250,9 @@ module tb_run_order;
 
   // A shaper with a 1,000-byte burst and no refill: a 1,500-byte packet of
   // the idle flow leaves a 500-byte deficit in its first tag, and a 100-byte
-  // packet behind it leaves 100 bytes in the schedule word.
+  // packet behind it leaves 100 bytes in the schedule word. A packet of
+  // another flow follows in the next cycle, so that the deficit's write
+  // cannot be left to a next admit of the same flow.
   task automatic shaper_deficit();
     logic [17:0] virtual_time;
     logic [17:0] tag;
@@ -134,6 +273,7 @@ module tb_run_order;
       huila_tm_tb.fail($sformatf("shaped flow: deficit %0d, tag %0d over V, expected %0d", deficit, tag - virtual_time, increment(1500, 500, 15)));
     end
     huila_tm_tb.source.send(SHAPED, 100, 0, 3, 0);
+    huila_tm_tb.source.send(SHAPED_NEXT, 100, 0, 3, 0);
     huila_tm_tb.common.wait_verdicts(200);
     deficit = huila_tm_tb.model.last_deficit[SHAPED];
     huila_tm_tb.apb.read_ok(huila_tm_tb.settings.WORD_LOW, value);
@@ -179,6 +319,32 @@ module tb_run_order;
     huila_tm_tb.common.wait_drained(3000);
   endtask
 
+  task automatic saturated_increment();
+    logic [17:0] virtual_time;
+    longint      departures;
+    huila_tm_tb.settings.flow(SATURATED, 0, 0, WEIGHT);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * 3), value);
+    virtual_time = value[17:0];
+    huila_tm_tb.ready_mode[3] = 3;
+    huila_tm_tb.source.send(SATURATED, SATURATED_LENGTH, 0, 3, 0);
+    huila_tm_tb.source.send(SATURATED, SATURATED_LENGTH, 0, 3, 0);
+    huila_tm_tb.common.wait_verdicts(200);
+    huila_tm_tb.common.cycles(30);
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(SATURATED));
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.WORD_HIGH, {2'b00, 18'(virtual_time + SATURATED_INCREMENT), 12'h0}, 32'hffff_f000);
+
+    // one departure, then the next tag is read while it waits in the FIFO
+    departures = huila_tm_tb.egress3.departures;
+    huila_tm_tb.ready_mode[3] = 0;
+    while (huila_tm_tb.egress3.departures == departures) begin
+      @(posedge huila_tm_tb.clk);
+    end
+    huila_tm_tb.ready_mode[3] = 3;
+    huila_tm_tb.common.cycles(60);
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.WORD_HIGH, {2'b00, 18'(virtual_time + 2 * SATURATED_INCREMENT), 12'h0}, 32'hffff_f000);
+    huila_tm_tb.ready_mode[3] = 0;
+  endtask
+
   // live tags of a held port lie within 2^16 of its virtual time
   task automatic check_window(input int port, input int flows [$]);
     logic [17:0] virtual_time;
@@ -204,12 +370,13 @@ module tb_run_order;
   endtask
 
   task automatic run();
-    longint virtual_estimate;
-    int     low;
-    int     high;
-    int     heavy;
-    int     light;
-    int     end_of_share;
+    longint      unwrapped;
+    longint      counted;
+    int          low;
+    int          high;
+    int          heavy;
+    int          light;
+    int          end_of_share;
 
     huila_tm_tb.common.power_up();
     for (int p = 0; p < 4; p++) begin
@@ -236,10 +403,26 @@ module tb_run_order;
     huila_tm_tb.source.send(MOVER, LENGTH, 0, 1, 0);
     huila_tm_tb.common.wait_drained(500);
 
-    // the busy flows carry V of port 0 round the wrap
+    // the mover comes back on port 2 once that port's flows have spread
+    // their tags
     huila_tm_tb.egress0.record = 1'b1;
     huila_tm_tb.egress1.record = 1'b1;
     huila_tm_tb.egress2.record = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      for (int f = 0; f < 3; f++) begin
+        huila_tm_tb.source.send(PORT2_FIRST + f, LENGTH, 2, 2, 0);
+      end
+    end
+    counted = huila_tm_tb.egress2.departures;
+    while (huila_tm_tb.egress2.departures < counted + 6) begin
+      @(posedge huila_tm_tb.clk);
+    end
+    comes_back(2, MOVER, 3, 1'b0);
+    flows_two.push_back(MOVER);
+
+    // the busy flows carry V of port 0 round the wrap
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME, value);
+    unwrapped = longint'(value[17:0]);
     for (int k = 0; k < BUSY_PACKETS; k++) begin
       for (int f = 0; f < BUSY; f++) begin
         huila_tm_tb.source.send(BUSY_FIRST + f, LENGTH, 0, 0, 0);
@@ -251,43 +434,15 @@ module tb_run_order;
         huila_tm_tb.source.send(LIGHT_FIRST + f, LENGTH, 1, 1, 0);
       end
     end
-    for (int k = 0; k < 12; k++) begin
-      for (int f = 0; f < 3; f++) begin
-        huila_tm_tb.source.send(PORT2_FIRST + f, LENGTH, 2, 2, 0);
-      end
-    end
-
-    // V of port 0 grows by one increment a round of the busy flows
-    virtual_estimate = INCREMENT;
-    while (virtual_estimate + INCREMENT * huila_tm_tb.egress0.departures / BUSY < RETURN_A_AT && huila_tm_tb.buffer.busy_flows_on(0) > 0) begin
+    while (huila_tm_tb.buffer.busy_flows_on(0) < BUSY) begin
       @(posedge huila_tm_tb.clk);
     end
-    for (int k = 0; k < RETURN_PACKETS; k++) begin
-      huila_tm_tb.source.send(FLOW_A, LENGTH, 0, 0, 0);
-    end
+    run_to(RETURN_A_AT, unwrapped);
+    comes_back(0, FLOW_A, RETURN_PACKETS, 1'b1);
     flows_zero.push_back(FLOW_A);
-    time_to_depart(0, FLOW_A, BUSY + 4);
-    virtual_estimate = INCREMENT + INCREMENT * huila_tm_tb.egress0.departures / BUSY;
-
-    // the mover comes back on port 2
-    for (int k = 0; k < 3; k++) begin
-      huila_tm_tb.source.send(MOVER, LENGTH, 0, 2, 0);
-    end
-    flows_two.push_back(MOVER);
-    time_to_depart(2, MOVER, 3 + 4);
-
-    begin
-      longint counted;
-      counted = huila_tm_tb.egress0.departures;
-      while (virtual_estimate + INCREMENT * (huila_tm_tb.egress0.departures - counted) / (BUSY + 1) < RETURN_B_AT && huila_tm_tb.buffer.busy_flows_on(0) > 0) begin
-        @(posedge huila_tm_tb.clk);
-      end
-    end
-    for (int k = 0; k < RETURN_PACKETS; k++) begin
-      huila_tm_tb.source.send(FLOW_B, LENGTH, 0, 0, 0);
-    end
+    run_to(RETURN_B_AT, unwrapped);
+    comes_back(0, FLOW_B, RETURN_PACKETS, 1'b0);
     flows_zero.push_back(FLOW_B);
-    time_to_depart(0, FLOW_B, BUSY + 5);
 
     // window invariant with port 0 held
     huila_tm_tb.ready_mode[0] = 3;
@@ -321,6 +476,7 @@ module tb_run_order;
     shaper_deficit();
     huila_tm_tb.common.wait_drained(20000);
     late_return();
+    saturated_increment();
 
     huila_tm_tb.common.wait_drained(20000);
     huila_tm_tb.apb.read_expect(huila_tm_tb.settings.MISMATCH, 32'(huila_tm_tb.buffer.port_mismatches + huila_tm_tb.buffer.class_mismatches), 32'hffff);
