@@ -609,3 +609,366 @@ Not yet done or not yet checked:
   detailed router reaches them cleanly is not known until routing.
 - The drop estimate of the power grid is not yet checked by an IR analysis.
 - The outlines make the block about 918 um wide, against the plan's 600 um.
+
+Top level
+---------
+
+The top, ``huila_tm``, places the five partitions as hard blocks in one row
+and keeps its own logic (pin registers, tag steering, the APB slave, the
+register block and the BIST controller) in the channels around them. It is
+built by ``flow/top/`` from the partitions' views, with the constraints in
+``constraints/huila_tm.sdc``.
+
+Outline and channels
+~~~~~~~~~~~~~~~~~~~~
+
+Each partition stands on a grid of 0.432 um in x and 2.16 um in y, so that
+its M4 and M5 pins fall on the top's tracks and its rows on the top's rows.
+Every channel is rounded down to that grid and never exceeds its 10 um.
+
+.. list-table:: Partitions (``build/huila_tm/reports/partitions.txt``)
+   :header-rows: 1
+
+   * - instance
+     - x (um)
+     - y (um)
+   * - ``u_queue0``
+     - 9.936 to 162.216
+     - 8.640 to 97.200
+   * - ``u_queue1``
+     - 171.936 to 324.216
+     - 8.640 to 97.200
+   * - ``u_flow``
+     - 333.936 to 592.812
+     - 8.640 to 97.200
+   * - ``u_queue2``
+     - 602.640 to 754.920
+     - 8.640 to 97.200
+   * - ``u_queue3``
+     - 764.640 to 916.920
+     - 8.640 to 97.200
+
+The die is 917.46 um by 107.19 um (8.6 to 1). The north channel is 9.99 um
+tall and the south channel 8.64 um. Rows are cut back 1 um around every
+partition, and taps stand every 25 um in the channels.
+
+.. list-table:: Block pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - north, over ``u_flow``
+     - ``arr_*``, ``vrd_*``, ``clk``, ``rst_n``
+   * - south, under ``u_queue<p>``
+     - ``dep<p>_*``, ``hl<p>_*``
+   * - west
+     - ``apb_*``, ``scan_*``, ``test_mode``
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The top reads each partition through a hand-off set that ``make top-views``
+writes into ``build/huila_tm/blocks/<partition>/``. The make variable
+``PARTITION_STAGE`` selects the database it comes from: ``final`` (the
+default) takes the routed partition with its extracted parasitics, and
+``placed`` takes the placed database with ideal clocks and wires estimated
+from placement, for use until the partitions are routed.
+
+.. list-table:: Hand-off set of one partition
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``<partition>.lef``
+     - abstract, every layer that the partition uses blocked
+   * - ``<partition>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of each corner
+   * - ``<partition>.v``
+     - netlist without taps, fill and decap
+   * - ``<partition>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted parasitics (routed partitions only)
+   * - ``<partition>.sdc``
+     - the partition's constraints
+   * - ``<partition>.gds``
+     - layout (routed partitions only)
+
+Each Liberty file is written in an OpenROAD session with only its own corner
+loaded, because a session with several corners gives every view the slow
+clock-to-output and hides hold misses at the top. The constraints are read
+without ``set_driving_cell``, which ``write_timing_model`` would otherwise
+count into every arc (about 25 ps). A routed partition is read with its
+clock propagated, so its views carry the insertion delay of its own tree in
+every arc and in the clock pin's ``max_clock_tree_path``.
+
+A placed partition has no tree, and its clock pin would present the whole
+ideal clock net (2.3 pF) to the top. Its views give the clock pin the input
+capacitance of the partition's future root buffer (``BUFx12f``) instead, and
+an insertion delay of zero. Both are estimates until the routed views
+replace them.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from ``clk`` to the top's own flops, and each partition's
+clock pin gets a driver of its own (``clock_u_<name>``), fed from the clock
+port just north of the pin. The partition pins are taken off the net while
+the tree builder runs. It would give them a macro tree and then delay the
+register tree to match that tree's latency, which it takes from the views'
+pin capacitance. With the 2.3 pF of a placed partition's ideal clock net,
+the register tree came out 12 ns long with 699 delay buffers.
+
+The partitions are then balanced to the top's flops. The offset of a
+partition is the clock arrival at its pin, plus the insertion delay that its
+view gives, less the mean arrival at the top's flops of ``clk``
+(``reports/cts_partition_clocks.txt``). While any partition is more than
+20 ps later than the flops, a delay buffer is added ahead of the register
+tree's root. Each partition that is then more than 20 ps earlier gets delay
+buffers ahead of its own driver. The tree builder ignores
+``set_clock_latency`` on pins, so the balance is built into the tree, not
+constrained.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 and the clock on M4 to M7. The partitions' abstracts
+block M1 to M5, so only M6 and M7 pass over them. Global routing keeps 25% of
+every layer for the detailed router. It routes the worst 5% of the nets by
+slack first and runs in its resistance-aware mode, which gives those nets
+the upper layers, and it takes up to 30 rounds to remove overflow.
+
+Scan ports of the far partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outside shift the scan ports take the north edge's 470 ps, and the scan
+outputs of ``u_queue3`` (``scan_out[9]`` to ``scan_out[11]``) missed it by up
+to 113.9 ps at placement. Their paths run from the last flop of each chain to
+the partition's north pin, which takes 176 to 249 ps inside the partition,
+and then about 800 um west along the north channel to the pins at the north
+end of the west edge. The top's repair buffers that route every 75 to 90 um
+with ``BUFx12f`` stages of about 60 ps each, about 535 ps in all, so the
+worst path takes 784 ps of the 671 ps that the budget leaves.
+
+The placement estimate times every net at the platform's average wire
+(32 ohm/um), whatever layer it will take. On M6 (12 ohm/um) the same distance
+takes about 340 ps, so the fix belongs in global routing, where the layers
+are known. OpenROAD's global router has no layer range for a single net. With
+only the resistance-aware mode, it put parts of these routes on M4 to M7, and
+``scan_out[10]`` still missed by 161.8 ps. Routing the worst nets first as
+well, with more rounds, brings the three paths to within 15 ps of the budget
+and leaves no overflow. The stage takes 5%, the best of the three shares
+tried, and its repair on the routes' parasitics then gives them +87.1 ps and
+more (see `Top-level results`_).
+
+.. list-table:: Scan outputs after ``global_route`` on the placed top, before repair, with ideal clocks
+   :header-rows: 1
+
+   * - global routing
+     - ``scan_out[9]``
+     - ``scan_out[10]``
+     - ``scan_out[11]``
+     - overflow
+   * - 10 rounds, no layer preference
+     - -68.8 ps
+     - -178.7 ps
+     - -238.3 ps
+     - left, not counted
+   * - 10 rounds, resistance-aware
+     - -4.3 ps
+     - -161.8 ps
+     - -95.8 ps
+     - left, not counted
+   * - 30 rounds, resistance-aware, worst 2% first
+     - -13.5 ps
+     - +10.6 ps
+     - -10.3 ps
+     - 0
+   * - 30 rounds, resistance-aware, worst 5% first
+     - +35.1 ps
+     - +42.6 ps
+     - -14.6 ps
+     - 0
+   * - 30 rounds, resistance-aware, worst 10% first
+     - -19.6 ps
+     - +2.6 ps
+     - -53.0 ps
+     - 0
+
+The first two rows are on the placement of run 3, the others on the
+placement below (``make top``, -90.1 ps at placement).
+
+Repeaters placed in the channels between the partitions, to force each hop
+over a partition on M6, were tried first and made the paths slower (by
+325 ps on ``scan_out[11]``). Several hops came out of global routing on M3
+alone, so that change was not kept.
+
+Power grid and bump sites
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channels carry M1 and M2 rails on every row and M5 straps every 5.4 um,
+like the partitions. Over the whole block, M8 straps (1.6 um, VDD and VSS
+alternating every 5.4 um) meet the partitions' M5 straps and the channels'
+M5 straps, and M9 straps (1.6 um, alternating every 4 um) cross the M8
+straps. All vias above M5 use the V8 cut pitch of 0.114 um, because pdngen's
+default arrays break the spacing rules of V6 and V8. The M9 straps are the
+block's supply pins.
+
+Power enters at the chip's bumps on M9. Each supply has its bumps on a
+square array of 40 um, the VSS array half a pitch off the VDD array in both
+directions, with a VDD bump at the centre of the block, and each pad is
+16 um wide. Over this block that gives 69 VDD and 44 VSS bumps. The feed
+points that sign-off takes are three points along each M9 strap of the
+bump's own supply under the pad (``flow/top/bumps.tcl``).
+
+The pitch follows from the top's share of the drop, 2% of 0.63 V. The
+placed partitions draw 73.1 mW (``tm_queue``) and 137 mW (``tm_flow``) in
+``report_power`` at SS with the default input activity of 0.1, of which
+23.6 mW and 75.4 mW is the register files' own Liberty power. With the
+specification's 1.5 mW per SRAM in its place they draw 57 mW and 86 mW, and
+the top's own cells 5.8 mW, so the block draws about 320 mW on 0.098 mm2,
+3.3 W/mm2. An allowance for the
+clock trees, which the placed partitions lack, raises this to 4 W/mm2.
+
+The drop of a mesh fed at bumps grows with the current of each bump, which
+is the power density times p squared for a pitch p, and with the spreading
+term ln(R/a) - (1 - a^2/R^2)/2, where R = p / sqrt(pi) is the radius of one
+bump's share and a = 8 um the pad's half width. The ASAP7 notes of the
+sign-off command give 1.3% for a mesh of 1.6 um M8 and M9 straps at
+1.6 W/mm2 with each supply's bumps 50 um apart and fed under 16 um pads.
+Scaled to 4 W/mm2:
+
+.. list-table:: Drop against bump pitch, scaled from the ASAP7 figure
+   :header-rows: 1
+
+   * - pitch of each supply
+     - spreading term
+     - drop
+   * - 50 um
+     - 0.80
+     - 3.3%
+   * - 45 um
+     - 0.71
+     - 2.3%
+   * - 43 um
+     - 0.66
+     - 2.0%
+   * - 40 um
+     - 0.60
+     - 1.6%
+
+A pitch of 40 um keeps the estimate at 1.6%, and leaves about a fifth of the
+share for error in the power figure. An IR analysis of the top has not yet
+confirmed it (see `Top-level results`_). The block's VSS array has two rows of
+bumps against three for VDD, so VSS is the rail to watch in the IR analysis.
+
+Stages and make targets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - builds
+   * - ``make top-views``
+     - the partitions' hand-off sets
+   * - ``make top``
+     - the top to detailed placement, with its timing in every mode
+   * - ``make top-cts``, ``top-grt``, ``top-route``, ``top-final``
+     - the top to that stage (``flow/top/cts.tcl``, ``route_global.tcl``,
+       ``route_detail.tcl``, ``final.tcl``)
+   * - ``make top-gds``
+     - the top's GDS with the partitions' GDS merged in
+   * - ``make top-routed``
+     - GDS and the routed timing of every mode at SS and FF
+       (``flow/top/timing.tcl``)
+
+The register files have no layout in the platform, so their cells stay empty
+in the merged GDS (``GDS_ALLOW_EMPTY``). Every stage reruns when the content
+of its inputs changes, the views included.
+
+Top-level results
+~~~~~~~~~~~~~~~~~
+
+The figures below come from ``make top top-views top-grt PARTITION_STAGE=placed``
+on the placed partitions of run 3, read from ``build/huila_tm/reports/``
+(global route from ``grt_timing.txt``, the tree from ``cts_timing.txt``).
+Timing is at SS in ``func`` with 35 ps of uncertainty and 5% derates. Before
+the tree the clocks are ideal, and the placed figures rest on the placement's
+wire estimate. Every figure rests on the partitions' placed views (ideal
+clocks inside them and the estimated clock pin), so all of them are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placed
+     - clock tree
+     - global route
+   * - standard cells of the top, taps included
+     - 11,143
+     - 11,526
+     - 11,826
+   * - SLVT share
+     - 4.2%
+     - 4.5%
+     - 4.5%
+   * - worst and total setup slack
+     - -90.1 ps, -167.2 ps
+     - -72.9 ps, -207.9 ps
+     - -62.2 ps, -186.0 ps
+   * - setup endpoints failing
+     - 3
+     - 7
+     - 4
+   * - worst hold slack
+     - +12.1 ps (SS, ideal clocks)
+     - +9.8 ps (SS and FF)
+     - +7.1 ps (SS and FF)
+   * - hold buffers added in the stage
+     - 0
+     - 101
+     - 5
+   * - global-routing overflow
+     - not routed
+     - not routed
+     - 0
+
+In ``shift`` the placed top has +745.1 ps. The tree reaches the top's 1,032
+flops of ``clk`` at 317.8 to 362.2 ps (mean 335.8 ps), and the partitions'
+pins within -16.5 to +6.0 ps of that mean, after 30 delay buffers ahead of
+the partitions' drivers (``reports/cts_partition_clocks.txt``).
+
+After global routing and its repair, on the routes' parasitics, the scan
+outputs of ``u_queue2`` and ``u_queue3`` have +87.1 ps (``scan_out[11]``) to
++159.2 ps, and ``shift`` has +703.0 ps with no hold miss. The four failing
+endpoints are ``dep<p>_ready`` into the queue partitions (-34.2 to
+-62.2 ps). The queue partition's budget on ``dep_*`` is the block's own south
+budget of 530 ps, so it leaves nothing for the top's port buffer (26 ps), and
+the partition's driver, fed from the clock port, shares no clock path with
+the top's tree, so 5% of both clock paths (about 30 ps) counts against it.
+Inside the partition ``dep_ready`` enables about 90 flops through a gate and
+three buffers (a setup of 557 ps in the view). A register at the
+partition's pin, or a partition budget on ``dep_*`` about 70 ps below the
+block's, is needed.
+
+Global routing left no overflow (``reports/grt_congestion.png``) with
+301,355 um of wire, 25.1% of M2, 21.3% of M4 and 7.5% of M6 used.
+
+Not yet done or not yet checked at the top:
+
+- The views come from the placed partitions. The balance of the tree, hold
+  and the port paths must be measured again on the routed views.
+- Detailed routing, fill, extraction, the GDS merge and the routed timing of
+  every mode (``make top-routed``) have not been run, since setup is not met
+  at global route.
+- The bump pitch rests on a scaled estimate of the drop. OpenROAD's
+  ``analyze_power_grid`` on the top after global routing, with bumps of
+  16 um every 40 um and the partitions as loads of 57 mW and 86 mW (320 mW in
+  all), gave 15.6 mV (2.5%) on VDD and 34.6 mV (5.5%) on VSS, both at the
+  partitions' centres, where it attaches each partition's whole current.
+  The top's own cells saw at most 5.1 mV on VDD and 20.8 mV on VSS (a clock
+  buffer above ``u_flow``). The figures did not change with bumps every
+  34 um, so they are set by the grid between the M8 straps and the loads,
+  not by the bumps, and the grid must be understood (VSS in particular)
+  before sign-off's IR analysis can confirm the pitch.
+- The via arrays above M5 have not been checked against the DRC deck.

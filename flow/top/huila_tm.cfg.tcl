@@ -3,8 +3,8 @@ set partitions {u_queue0 tm_queue u_queue1 tm_queue u_flow tm_flow u_queue2 tm_q
 set partition_orientation R0
 set partition_masters {tm_queue tm_flow}
 foreach master $partition_masters {
-  lappend macro_lefs $::env(BLOCKS_DIR)/$master.lef
-  lappend macro_libs $::env(BLOCKS_DIR)/${master}_SS.lib
+  lappend macro_lefs $::env(BLOCKS_DIR)/$master/$master.lef
+  lappend macro_libs $::env(BLOCKS_DIR)/$master/${master}_SS.lib
 }
 
 # channels of the specification, at most 10 um each

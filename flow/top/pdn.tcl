@@ -17,13 +17,15 @@ add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$m8_pitc
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$m9_pitch / 2 - $strap_width}] -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# Via arrays above M5 take the V8 pitch, because pdngen's default arrays break the spacing
+# rules of V6 and V8.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # the partitions' M5 straps are their supply pins, met by the M8 straps that cross them
 define_pdn_grid -name partitions -voltage_domains Core -macro -cells $partition_masters \
   -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
-add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.114 0.114}
 
 pdngen
 check_power_grid -net VDD

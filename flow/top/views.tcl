@@ -1,24 +1,63 @@
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/backend.tcl
 
 set partition $::env(PARTITION)
 set corner $::env(CORNER)
-set blocks $::env(BLOCKS_DIR)
+set stage $::env(PARTITION_STAGE)
+set source $::env(PARTITION_DIR)
+set handoff $::env(HANDOFF_DIR)
+set work $::env(VIEWS_DIR)
 set_thread_count $::env(THREADS)
 
 # one corner in the session, so each view keeps its own clock-to-output
-read_db $::env(PARTITION_ODB)
+read_db $source/$stage.odb
 foreach lib [concat [cell_libs $corner] $macro_libs] {
   read_liberty $lib
 }
 
 # The partition's functional constraints, less set_driving_cell, which write_timing_model
-# would otherwise count into every arc.
+# would otherwise count into every arc. A routed partition has its tree, so its views carry
+# the clock's insertion delay in every arc and in the clock pin's tree path.
 set ::env(SIGNOFF_MODE) func
-read_sdc $blocks/${partition}_views.sdc
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
+read_sdc $work/$partition.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "placed"} {
+  estimate_parasitics -placement
+} else {
+  read_spef $source/${stage}_$corner.spef
+}
 
-write_timing_model -library_name ${partition}_$corner $blocks/${partition}_$corner.lib
+write_timing_model -library_name ${partition}_$corner $handoff/${partition}_$corner.lib
+
+# A placed partition has no tree yet, so its clock pin would carry the whole ideal clock net
+# (about 2.3 pF), and the top would balance its tree to that. The view takes the input of the
+# partition's future root buffer instead, an estimate until the routed view replaces it.
+if {$stage eq "placed"} {
+  set root_input [get_property [get_lib_pins */$clock_root_buffer/A] capacitance]
+  set channel [open $handoff/${partition}_$corner.lib]
+  set text [read $channel]
+  close $channel
+  if {![regsub {(pin\("clk"\) \{\s*direction : input;\s*clock : true;\s*capacitance : )[0-9.]+;} $text "\\1$root_input;" text]} {
+    error "no clock pin capacitance in the view of $partition"
+  }
+  set channel [open $handoff/${partition}_$corner.lib w]
+  puts -nonewline $channel $text
+  close $channel
+}
+report_clock_latency > $work/${partition}_${corner}_latency.txt
+
+# abstract and netlist once, from the slow session
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $blocks/$partition.lef
+  write_abstract_lef -bloat_occupied_layers $handoff/$partition.lef
+  set physical_only {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master]} {
+      lappend physical_only $master
+    }
+  }
+  write_verilog -remove_cells [lsort -unique $physical_only] $handoff/$partition.v
 }
