@@ -46,6 +46,10 @@ proc cell_table {file} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
+    # filler and decap cells count in neither the cells nor the utilization
+    if {$kind eq "fill"} {
+      continue
+    }
     set flavour [cell_flavour $master]
     dict incr flavours $flavour
     set cell_area [expr {$cell_area + $area}]
