@@ -2,12 +2,13 @@ Floorplan and physical flow
 ===========================
 
 Both partitions are hardened by the project's own Yosys and OpenROAD flow in
-``flow/``, with the constraints in ``constraints/``. Each partition is a
-rectangle 88.56 um tall, so that the top can stand the five of them in one
-row, and its width follows from its synthesized area. Its SRAMs stand along
-the north and south core edges with their pins facing common channels, its
-pins are on M5 along the north edge (the departure port of ``tm_queue`` on
-the south edge), and its supplies come out on M5. Signals route on M1 to M5.
+``flow/``, with the constraints in ``constraints/``. Both are 108.0 um tall,
+the height at which the row of five partitions makes a 6:1 block, and each
+one's width follows from its synthesized area. Their SRAMs stand against the
+north and south core edges with their pins facing channels that open onto the
+logic. Their pins are on M5 along the north edge (the departure port of
+``tm_queue`` on the south edge), and their supplies come out on M5. Signals
+route on M1 to M5.
 
 Outlines
 --------
@@ -18,52 +19,89 @@ the scan flops (an ``SDFHx1`` is 0.0729 um2 larger than the ``DFFHQNx1`` it
 replaces), and then by a growth allowance of 16% for the clock tree, hold
 buffers and timing repair, the middle of the 8 to 24% that ASAP7 blocks of
 this size have shown between the scan netlist and routing. Taps and macros
-are added at their drawn size. The core height is fixed at 312 rows
-(84.24 um) and a margin of 2.16 um surrounds the core.
+are added at their drawn size. Both cores are 384 rows (103.68 um) tall, and
+a margin of 2.16 um surrounds each core.
 
-.. list-table:: Outline derivation (synthesis of this round)
+.. list-table:: Outline derivation (``make synth floorplan``)
    :header-rows: 1
 
    * - quantity
      - ``tm_queue``
      - ``tm_flow``
    * - standard cells after synthesis
-     - 32,310 cells, 4,080.1 um2
-     - 45,347 cells, 5,362.8 um2
+     - 32,315 cells, 4,080.1 um2
+     - 45,635 cells, 5,412.9 um2
    * - flops, each 0.0729 um2 larger as a scan flop
      - 4,404 (+321.1 um2)
      - 4,464 (+325.4 um2)
    * - growth allowance, 16%
      - +704.2 um2
-     - +910.1 um2
+     - +918.1 um2
    * - standard cells when routed
      - 5,105.4 um2
-     - 6,598.3 um2
+     - 6,656.4 um2
    * - taps (0.0292 um2 each)
-     - 1,723 (50.2 um2)
-     - 3,651 (106.5 um2)
+     - 1,909 (55.7 um2)
+     - 3,964 (115.6 um2)
    * - macros
      - 1,310.8 um2
      - 4,494.3 um2
    * - core at 52%
-     - 12,436 um2
-     - 21,537 um2
-   * - core width at 84.24 um
-     - 147.6 um
-     - 255.7 um
-   * - outline, in whole sites
-     - 152.28 um by 88.56 um
-     - 258.876 um by 88.56 um
+     - 12,445.9 um2
+     - 21,666.1 um2
+   * - core width at 103.68 um, in whole sites
+     - 120.042 um
+     - 208.980 um
+   * - outline
+     - 124.362 um by 108.0 um
+     - 213.300 um by 108.0 um
    * - utilization expected when routed
-     - 51.9%
-     - 52.2%
+     - 52.0%
+     - 52.0%
 
-The flow partition's outline was set from a synthesis 0.8% smaller than the
-one above, so it comes to 52.2%. Both partitions are larger than planned
-(24,000 and 20,000 cells), so the outlines are 1.55 and 1.67 times as wide as
-planned, and the row of five partitions with its 10 um channels comes to about
-918 um by 109 um, not 600 um by 100 um. The outline must be derived again
-whenever synthesis moves by more than a few percent.
+The outline must be derived again whenever synthesis moves by more than a few
+percent.
+
+Common height
+~~~~~~~~~~~~~
+
+The block's aspect ratio is set by the partitions' common height, because each
+core's area is fixed by the table above and a taller core makes both
+partitions narrower. The top stands the partitions in one row with channels of
+10 um to the west, north and south and between neighbours, each rounded down
+to the top's grid (0.432 um across, 2.16 um for the partitions' lower edge,
+which puts them 8.64 um above the die edge), and a margin of 0.54 um on the
+east. The block is therefore about 50.3 um wider than the five partitions
+together and 18.64 um taller than one of them. The core height moves in steps
+of eight rows (see `Rows, margins and taps`_).
+
+.. list-table:: Block outline against the core height
+   :header-rows: 1
+
+   * - core rows
+     - core height
+     - ``tm_queue``, ``tm_flow`` width
+     - block
+     - aspect
+   * - 376
+     - 101.52 um
+     - 126.954 um, 217.782 um
+     - 775.9 um by 124.5 um
+     - 6.23
+   * - 384
+     - 103.68 um
+     - 124.362 um, 213.300 um
+     - 760.8 um by 126.6 um
+     - 6.01
+   * - 392
+     - 105.84 um
+     - 121.932 um, 209.034 um
+     - 746.7 um by 128.8 um
+     - 5.80
+
+Both partitions take 384 rows. The figures rest on the top's present channel
+settings, and the top's floorplan derives its own outline from the
+partitions' abstracts.
 
 Rows, margins and taps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -72,13 +110,15 @@ Rows are 0.27 um tall and the M4 tracks repeat every 48 nm from the die
 origin. A core edge on both grids must lie on a multiple of 2.16 um, hence
 the 2.16 um margin and a row count in multiples of eight. A 128x64 macro
 (33.6 um, 700 M4 pitches) flush with either core edge then has every pin on
-an M4 track. A 64x64 macro (28 um) flush with the north edge has its pins
-16 nm off the tracks, which the router must reach by off-track access.
+an M4 track. A 64x64 macro (28 um) at the north edge stands 32 nm below it,
+so that its origin and pins are on the tracks too. Flush with the edge, its
+pins lay 16 nm off the tracks, and the detailed router found no path to some
+of them.
 
-Every macro is flush with a core edge or at least 14 um clear of it, so no
-short row is left without a tap. Taps (``TAPCELL_ASAP7_75t_L``) stand every
+Every macro is flush with a core edge (within less than one row) or at least
+14 um clear of it, so no short row is left without a tap. Taps (``TAPCELL_ASAP7_75t_L``) stand every
 25 um and at both ends of every row segment. Rows within 2 um of a macro are
-removed, which keeps the macro's pin edge free for its hold buffers.
+removed.
 
 Queue partition
 ---------------
@@ -87,9 +127,10 @@ The five heap macros stand in one row along the north edge, in level order
 from west to east. Macros of neighbouring levels face each other across a
 channel that holds their wrappers (input registers, read data registers and
 BIST compare), so each channel is as wide as its share of the five wrappers.
-The flop heap, the sorter and the control lie in the 50.6 um below the row,
-with the sorter and the departure FIFO along the south edge next to the
-departure pins.
+Of the 78.24 um left beside the macros, channels 1 and 3 take two fifths each
+and channel 2 one fifth. The flop heap, the sorter and the control lie in the
+70.08 um below the row, with the sorter and the departure FIFO along the
+south edge next to the departure pins.
 
 .. list-table:: Heap macros (``build/tm_queue/reports/macros.txt``)
    :header-rows: 1
@@ -103,31 +144,35 @@ departure pins.
      - ``u_heap.u_sram.g_macro[0]``, 64x64
      - MY, east
      - 2.16
-     - 1, 42.46 um wide
+     - 1, 31.30 um wide
    * - 8
      - ``u_heap.u_sram.g_macro[1]``, 64x64
      - R0, west
-     - 52.98
+     - 41.82
      - 1
    * - 9
      - ``u_heap.u_sram.g_macro[2]``, 128x64
      - R0, west
-     - 82.57
-     - 2, 21.23 um wide
+     - 65.83
+     - 2, 15.65 um wide
    * - 10, words 0 to 127
      - ``u_heap.u_sram.g_macro[3]``, 128x64
      - MY, east
-     - 90.93
-     - 3, 42.47 um wide
+     - 74.19
+     - 3, 31.30 um wide
    * - 10, words 128 to 255
      - ``u_heap.u_sram.g_macro[4]``, 128x64
      - R0, west
-     - 141.76
+     - 113.84
      - 3
 
 Levels 9 and 10 stand back to back, and the outer macros are flush with the
-west and east core edges. The pins to the flow partition stand over the
-channels, where no macro is in the way.
+west and east core edges. Channel 2, the narrowest, has 11.65 um of rows
+beside its halos (about 390 um2), and five hold buffers (``HB1xp67``,
+0.058 um2) at each of its macro's 144 inputs would take 42 um2 of it. The
+pins to the flow partition stand over the channels, 2 um clear of the macros,
+where no macro is in the way. The departure pins are centred on the south
+edge.
 
 .. list-table:: Queue partition pins
    :header-rows: 1
@@ -136,119 +181,183 @@ channels, where no macro is in the way.
      - x (um)
      - ports
    * - north, over channel 1
-     - 13.0 to 50.5
+     - 12.9 to 39.4
      - ``rst_n``, ``hold``, ``flush``, ``clearing``, ``idle``, ``bist_*``,
        ``test_mode``, ``scan_*``
    * - north, over channel 2
-     - 64.0 to 80.0
+     - 52.4 to 63.7
      - ``clk``, ``enq_*``
    * - north, over channel 3
-     - 102.0 to 139.0
+     - 84.8 to 111.6
      - ``lku_*``, ``lkr_*``
    * - south
-     - 51.5 to 100.5
+     - 38.6 to 85.8
      - ``dep_*``
 
 Flow partition
 --------------
 
 Each bank's metering macro and schedule macro face each other across a 14 um
-channel that holds the bank's two wrappers and its select logic, so that only
-the bank's buses to the centre leave the pair. The pairs stand in four columns,
-two at each side of the partition. A column holds two banks, one pair flush
-with the north edge and one flush with the south edge, and neighbouring
-columns stand back to back. The centre, 131.7 um wide, holds the arrival
-pipeline under the north pins, the configuration tables and the schedule side.
-Cells are placed at a target density of 0.5, lower than in the queue
-partition, so that they spread over the whole centre (see `Global routing`_).
+channel, and the channel opens onto a band 36.48 um tall that runs the length
+of the partition between two rows of macros. Banks 0 to 3 stand in the north
+row, flush with the north core edge, and banks 4 to 7 in the south row, flush
+with the south edge. The outer pairs of both rows stand at the west and east
+core edges. In the north row banks 1 and 2 abut them, which leaves the middle
+86.1 um of the north edge for the partition's pins. In the south row banks 5
+and 6 stand together under that middle, 43.05 um from the outer pairs. The
+arrival pipeline, the configuration tables and the schedule side lie in the
+band, under the pins and in the open parts of the south row. A channel has
+10 um of rows beside the macros' halos, about 330 um2, and five hold buffers
+(``HB1xp67``, 0.058 um2) at each of the pair's 166 inputs in use take 48 um2
+of it.
 
 .. list-table:: Bank pairs (``build/tm_flow/reports/macros.txt``)
    :header-rows: 1
 
-   * - column
-     - metering macro (MY, pins east), x
-     - schedule macro (R0, pins west), x
-     - banks, north and south
-   * - west outer
+   * - bank
+     - row
+     - metering macro (MY, pins east), x (um)
+     - schedule macro (R0, pins west), x (um)
+   * - 0
+     - north
      - 2.16
      - 24.52
-     - 0 and 4
-   * - west inner
+   * - 1
+     - north
      - 32.88
      - 55.24
-     - 1 and 5
-   * - east inner
-     - 195.28
-     - 217.64
-     - 2 and 6
-   * - east outer
-     - 226.00
-     - 248.36
-     - 3 and 7
+   * - 2
+     - north
+     - 149.70
+     - 172.06
+   * - 3
+     - north
+     - 180.42
+     - 202.78
+   * - 4
+     - south
+     - 2.16
+     - 24.52
+   * - 5
+     - south
+     - 75.93
+     - 98.29
+   * - 6
+     - south
+     - 106.65
+     - 129.01
+   * - 7
+     - south
+     - 180.42
+     - 202.78
 
-.. list-table:: Flow partition pins, all on the north edge
+The plan put the pairs in two columns at each side, one pair of each column
+against the north edge and one against the south edge, with the logic in the
+centre. Run 2 built that layout 88.56 um tall and was left with 40,941
+global-routing overflows, nearly all on M2 and M4 in the 17.04 um strips
+through which the outer columns' buses had to cross the inner columns (see
+`Tracks for the buses`_). The present layout needs no bus to cross a column of
+macros. Each channel's buses leave vertically into the band, and along the
+band a horizontal bus has the band and the height of one open row beside it,
+except past the outer pairs at the two ends, which only their own buses pass.
+
+All ports stand on the north edge over the middle of the north row, from
+64.60 um to 148.70 um, spread evenly in the order ``cfg_*``, ``bist_*``,
+``test_mode``, ``scan_*``, ``hold``, ``flush``, ``clearing``, ``idle``,
+``enq_*``, ``lku_*``, ``rst_n``, ``clk``, ``arr_*``, ``vrd_*``, ``lkr_*`` and
+``ret_*`` (637 pins, 0.13 um apart).
+
+Tracks for the buses
+~~~~~~~~~~~~~~~~~~~~
+
+M1 to M4 are blocked over every macro and M5 is not. A horizontal wire can
+pass a macro only above or below it, and a channel's buses leave it on M3 and
+M5 through its open end. Global routing holds back a quarter of every layer,
+the M5 straps take about 7% of M5, and M2 has six signal tracks in every
+0.27 um row (the seventh is the rail).
+
+Most of the macros' inputs come from registers that serve every bank. Traced
+back to flops in the synthesized netlist, the metering macros' inputs come
+from 150 flops common to all banks (the refresh and window words and the
+address registers) and four of each bank's own, and the schedule macros'
+inputs from 145 common flops (the admit and close lanes' words, masks and
+addresses, and the fill registers) and ten of each bank's own. A pair has 166
+input pins in use (81 metering, 85 schedule, the metering write mask being
+tied) and 128 read-data pins, 294 pin nets in all. With the select logic
+outside the channel those nets alone pass its open end, and with the select
+logic inside, about 440 (309 register outputs, 128 read-data bits and the two
+fail bits).
+
+.. list-table:: Nets and tracks at the narrowest crossings
    :header-rows: 1
 
-   * - x (um)
-     - ports
-   * - 68 to 95
-     - ``cfg_*``, ``bist_*``, ``test_mode``, ``scan_*``, ``hold``, ``flush``,
-       ``clearing``, ``idle``
-   * - 96 to 126
-     - ``enq_*``, ``lku_*``
-   * - 126 to 136
-     - ``rst_n``, ``clk``, ``arr_*``, ``vrd_*``
-   * - 136 to 164
-     - ``lkr_*``, ``ret_*``
-
-Tracks between the pairs
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-M2 and M4 are blocked over every macro, and M1 and M3 by the macro's own
-obstruction, so a horizontal wire can pass a column of pairs only through the
-strip between its north and south macros. That strip is
-84.24 - 2 x 33.6 = 17.04 um tall, which holds 355 M4 tracks (48 nm pitch)
-and 473 M2 tracks (36 nm pitch), of which the cells in the strip use much of
-M2. The nets that must pass each macro are counted from the placed database
-(``crossing_report`` in ``flow/report.tcl``, written to
-``build/tm_flow/reports/placed_crossings.txt``). A net that passes two
-abutting macros is counted at each.
-
-.. list-table:: Nets that must pass each macro column of the flow partition
-   :header-rows: 1
-
-   * - macros (x, um)
-     - M4 tracks free
+   * - crossing
+     - tracks
+     - usable
      - nets
-   * - schedule 0 and 4 (24.52 to 32.88)
-     - 355
-     - 684
-   * - metering 1 and 5 (32.88 to 41.24)
-     - 355
-     - 816
-   * - schedule 1 and 5 (55.24 to 63.60)
-     - 355
-     - 1,111
-   * - metering 2 and 6 (195.28 to 203.64)
-     - 355
-     - 1,260
-   * - schedule 2 and 6 (217.64 to 226.00)
-     - 355
-     - 948
-   * - metering 3 and 7 (226.00 to 234.36)
-     - 355
-     - 650
+   * - open end of a 14 um channel, M3 and M5
+     - 388 and 270
+     - 494
+     - 294 to about 440
+   * - band past an outer pair, 36.48 um, M2 and M4
+     - 810 and 760
+     - 1,178
+     - 650 and 675 (placed)
+   * - band and one open row, 70.08 um, M2 and M4
+     - 1,557 and 1,460
+     - 2,263
+     - 702 to 1,143 (placed)
+   * - strip of run 2, 17.04 um, M2 and M4
+     - 378 and 355
+     - 550
+     - 1,036 to 1,146 at the inner columns (run 3)
+   * - the plan's inner column at 103.68 um, M2 and M4
+     - 810 and 760
+     - 1,178
+     - about 1,100
 
-The inner columns carry 1,111 and 1,260 nets through 355 M4 tracks, so about
-three quarters of them must take M2 in the strip, where the cells need it too.
-The count holds each bank's own buses to the centre and the nets of centre
-logic that the placer put in the channels. Global routing confirms the
-shortage (see `Global routing`_). A layout with one pair to a column,
-alternately north and south, leaves 50.6 um free at every column but shrinks
-the centre to 62.8 um. On an earlier netlist of 6,460 flops it was left with
-41,340 global-routing overflows, while this layout, on a still earlier and
-larger netlist of 7,778 flops, was left with 25,260, so it was set aside. The
-two runs did not share a netlist, and the comparison is only a coarse one.
+The placed counts come from ``crossing_report`` in ``flow/report.tcl``
+(``build/tm_flow/reports/placed_crossings.txt``), which counts for every column
+of macros the nets with pins on both sides of it. At the new height the plan's
+layout would pass the inner columns' counts of run 3 through the band alone,
+about 93% of its usable tracks before the cells' own wiring on M2, so it was
+set aside. In the present layout the busiest crossing of the band uses about
+half of its usable tracks. A channel's open end, which the pins alone would
+fill to 60%, passes 400 to 970 nets in the placed database, because the
+placer fills the channels with other logic as well (1,160 to 1,410 cells, 117
+to 134 um2 each), most of all those of banks 1, 2, 5 and 6 next to the
+middle.
+
+Wrappers behind their macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every pair one macro's channel faces away from the logic in the middle of
+the partition: the metering macros of banks 2, 3, 6 and 7 and the schedule
+macros of banks 0, 1, 4 and 5. The placer sees no cost in a wire across a
+macro, and it puts part of such a macro's wrapper at the macro's back, beside
+the neighbouring macro. From there every wire to the pins has to cross the
+macro on M2 or M4, where it has no track, or take a detour of some 70 um
+through the band. In the placed database the drivers of 67 of the 80 driven
+inputs of bank 3's metering macro stand behind it, and 70 of bank 7's (the
+other 64 inputs, the write mask, are tied), as do those of 38 and 27 of the
+144 inputs of the schedule macros of banks 4 and 5. The read multiplexers
+that join neighbouring banks are split the same way: between banks 5 and 6
+their cells stand in both channels, and the wires between them cross the two
+macros that stand back to back. These wires cause most of the overflow that
+remains (see `Global routing`_).
+
+Holding the wrappers to their channels, or the other logic out of them, has
+not helped so far. Four ways were tried on this netlist and floorplan and set
+aside. Placement regions over the channels let the wrappers fill them, so that
+the channels' open ends also pass the wrappers' inputs (19,222 overflows).
+Moving the stray wrapper cells into their channels after placement left about
+1,300 cells and 600 to 1,200 leaving nets in every channel (34,384
+overflows). Blocking the channels and moving the wrappers to the channels'
+open ends emptied the channels, but the wire demand rose by a third (49,985
+overflows). With soft blockages instead, timing repair put repeaters of
+passing nets into the channels of banks 5 and 6, where global routing stopped
+with ``GRT-0229``. The floorplan scripts therefore leave the cells where the
+placer puts them, and the floorplan of the flow partition is not finished.
 
 Power grid
 ----------
@@ -485,6 +594,217 @@ nets, so it only shows logic depth. The figures that count are those after
 repair and detailed placement. ``THREADS`` (default 4) sets the thread count
 of every OpenROAD run.
 
+Partition port budgets
+----------------------
+
+A partition port faces a register in the top, and one set of budgets serves
+all four queue partitions. On an input, the time outside the partition is the
+top register's clock-to-output plus the channel route to the pin. On an
+output it is the route from the pin plus the top register's setup. The top
+adds a register stage wherever a route exceeds about 250 um.
+
+.. list-table:: Outside time of a partition port at SS
+   :header-rows: 1
+
+   * - part
+     - time
+   * - clock to output of the top's register (``SDFHx1``, LVT, measured in
+       the queue layout)
+     - 58 ps
+   * - route of 250 um, buffered on M5 (a ``BUFx4`` stage of about 30 ps
+       every 50 um, with the platform's M5 resistance and capacitance)
+     - 175 ps
+   * - clock skew between the top's register and the partition's, until
+       the tree is built
+     - 50 ps
+   * - setup of the receiving register
+     - 25 ps
+   * - sum
+     - 308 ps
+   * - budget, 40% of the period
+     - 470 ps
+
+The budget of 470 ps leaves 160 ps for detours and hold buffers in the
+channel, and 671 ps inside the partition after the 35 ps of uncertainty, in
+which each port is to be registered within a few cells. ``dep_*`` of the
+queue partition are wired straight to the block's south pins, so they carry
+the specification's south budget of 530 ps. In shift mode every port has
+4 ns. The minimum delay of every port is 0, so hold is checked as if the top's
+register changed at the mean clock arrival.
+
+Constraints
+-----------
+
+``constraints/tm_queue.sdc``, ``constraints/tm_flow.sdc`` and
+``constraints/huila_tm.sdc`` each serve the three modes, which they tell
+apart by the variable ``SIGNOFF_MODE``. Times are in ps and loads in fF. The
+port delays count from the mean clock arrival at the registers
+(``at_mean_arrival`` of sign-off's ``sdc.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``test_mode``, ``scan_en``
+     - partition ports
+     - ``dep_*``
+   * - ``func``
+     - 1,176 ps
+     - 0, 0
+     - 470 ps
+     - 530 ps
+   * - ``bist``
+     - 1,176 ps
+     - 0, 0
+     - 470 ps
+     - 530 ps
+   * - ``shift``
+     - 10,000 ps
+     - 1, 1
+     - 4,000 ps
+     - 4,000 ps
+
+Every mode has 35 ps of setup and 8 ps of hold uncertainty, derates of 5%
+early and late on cells and nets and of 10% on the fakeregfile macros, which
+have a typical view only, a maximum transition of 250 ps, a maximum
+capacitance of 60 fF and a maximum fanout of 32. Inputs are driven by a
+``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF. The flow itself times the
+``func`` constraints with the case analysis on ``test_mode`` and ``scan_en``
+removed, so that shift paths are timed, buffered and later repaired for hold
+along with the rest.
+
+The top adds ``apb_clk`` (10,000 ps in every mode), the pin budgets of the
+specification, and a bound of one core period with no hold check on both
+resets and on the APB crossing, whose request and acknowledge pass tm_sync2
+while the data is held.
+
+Scan chains
+-----------
+
+Synthesis maps every flop to a ``DFFHQNx1`` (``DFFHQx4`` is kept out because
+it has no scan twin). The scan stage replaces each one by the ``SDFHx1`` of
+the same flavour, under its own name, and ties its scan enable to
+``scan_en``. After global placement the flops are cut into three slices from
+west to east, one per chain, with equal counts. Each chain runs down the
+west half of its slice and back up the east half, in bands of 5.4 um walked
+alternately west to east and east to west, so both its ends lie near the
+north edge. The chain begins at ``scan_in[k]`` and its last flop drives
+``scan_out[k]`` in place of the RTL's tie cell. A chain never ends on the
+first stage of a synchronizer or on a flop that already drives a port.
+
+An ``SDFH`` has only an inverted output, so a bit is inverted once by every
+flop it passes. Flop i of a chain (counting from 1 at ``scan_in``) holds the
+shifted bit inverted i times, and a chain of even length, as all six are,
+delivers it at ``scan_out`` unchanged. Note that a flop's state is therefore
+the inverse of the bit shifted into it wherever i is odd.
+
+.. list-table:: Chains (``build/LEVEL/reports/scan_chains.txt``)
+   :header-rows: 1
+
+   * - level
+     - flops in chains 0, 1, 2
+     - wire of the chain, um
+   * - ``tm_queue``
+     - 1,468, 1,468, 1,468
+     - 3,324, 3,409, 3,606
+   * - ``tm_flow``
+     - 1,488, 1,488, 1,488
+     - 3,949, 3,432, 3,860
+
+A level with more flops than its chains can take is still stitched, so that
+its layout can be timed, and the chain table marks every chain over the limit
+of 1,600.
+
+Flow
+----
+
+Make runs one script for each stage. Every stage reads the checkpoint of the
+one before and writes its own under ``build/LEVEL/``, with its log in
+``logs/`` and its reports in ``reports/``. A stage reruns when the hash of
+its inputs (RTL, scripts, settings, constraints and the checkpoint it reads)
+changes, not when their dates do, so a stage whose output comes out the same
+stops the rebuild there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - writes
+     - work
+   * - synthesis
+     - ``flow/synth.tcl``
+     - ``synth.v``
+     - ``read_slang``, flatten, flops named after their registers, LVT
+       flops, ABC over LVT, RVT and SLVT
+   * - floorplan
+     - ``flow/floorplan.tcl``
+     - ``floorplan.odb``
+     - outline, tracks, macros and pins by query, taps
+   * - scan
+     - ``flow/scan.tcl``
+     - ``scan.odb``
+     - ``DFFHQN`` to ``SDFH``, scan enable
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``pdn.odb``
+     - rails, straps, macro connections
+   * - global placement
+     - ``flow/place_global.tcl``
+     - ``gplace.odb``
+     - timing- and routability-driven placement
+   * - stitching
+     - ``flow/stitch.tcl``
+     - ``stitch.odb``
+     - chains by location
+   * - repair
+     - ``flow/repair.tcl``
+     - ``repair.odb``
+     - port buffers, slew, capacitance and fanout, setup
+   * - detailed placement
+     - ``flow/place_detail.tcl``
+     - ``placed.odb``
+     - legal placement, mirroring, column crossings
+   * - modes
+     - ``flow/modes.tcl``
+     - ``reports/placed_MODE_timing.txt``
+     - placed timing in ``func``, ``bist`` and ``shift``
+   * - global routing
+     - ``flow/route_global.tcl``
+     - ``grt.odb``
+     - global route on M2 to M5, overflow and congestion map
+
+Settings for each level are in ``flow/tm_queue.cfg.tcl`` and
+``flow/tm_flow.cfg.tcl``, and the platform's files are named in
+``flow/platform.tcl``. Every stage reports its timing (worst and total
+slack, failing endpoints, the worst slack into and out of the macros, and
+the five worst paths), its cell counts by kind and flavour with the SLVT
+share and utilization, and a picture of the layout (``reports/STAGE.png``,
+from ``flow/image.tcl``).
+
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - target
+     - builds
+   * - ``make`` or ``make place``
+     - both partitions to detailed placement, with the timing of every mode
+   * - ``make synth``, ``floorplan``, ``scan``, ``pdn``, ``gplace``,
+       ``stitch``, ``repair``
+     - both partitions to that stage
+   * - ``make grt``
+     - both partitions to global routing
+   * - ``make LEVEL-STAGE``
+     - one partition to one stage, for example ``make tm_flow-gplace``
+   * - ``make LEVEL-clean``
+     - removes ``build/LEVEL``
+
+Timing before global placement has no wires and no buffers on the high-fanout
+nets, so it only shows logic depth. The figures that count are those after
+repair and detailed placement. ``THREADS`` (default 4) sets the thread count
+of every OpenROAD run.
+
 Global routing
 --------------
 
@@ -501,34 +821,37 @@ reroute and reports the overflow that is left, with a congestion map
      - ``tm_queue`` usage, overflow
      - ``tm_flow`` usage, overflow
    * - M2
-     - 51.5%, 0
-     - 74.5%, 23,105
+     - 45.5%, 0
+     - 61.2%, 5,789
    * - M3
-     - 36.7%, 0
-     - 58.2%, 206
+     - 41.9%, 0
+     - 65.0%, 943
    * - M4
-     - 22.8%, 0
-     - 48.7%, 17,584
+     - 11.3%, 0
+     - 40.7%, 5,654
    * - M5
-     - 3.2%, 0
-     - 10.7%, 46
+     - 3.6%, 0
+     - 25.4%, 331
 
-The queue partition routes without overflow. The flow partition is left
-with 40,941 overflows, nearly all on the horizontal layers, in the strips
-between the north and south pairs and across the centre (the map in
-``build/tm_flow/reports/grt_congestion.png``). It needs fewer horizontal
-nets past the pair columns (for example read data chained from bank to bank
-in the channels, so that one bus per side reaches the centre), a taller
-strip, or more area, and the choice belongs with the architecture.
+The queue partition routes without overflow. The flow partition is left with
+12,717 overflows, against 40,941 in run 2. Of them, 10,317 are horizontal
+wires over macros, where M2 and M4 have no track, from cells that stand on the
+far side of a macro from the pins or cells they drive (see `Wrappers behind
+their macros`_). Most lie over the north row's banks 2 and 3 (3,562) and the
+south row's banks 5 and 6 (5,105). The rest lie at the open ends of the
+channels of banks 1, 2, 5 and 6 and along the band between them, where the
+channels' logic and the middle's logic meet. The map is
+``build/tm_flow/reports/grt_congestion.png``, written by ``make tm_flow-grt``.
 
 Results
 -------
 
-The figures below come from ``make place grt`` on the RTL of this round,
-read from ``build/LEVEL/reports/``. Timing is at SS with the scan flops in,
-5% derates (10% on the macros) and 35 ps of uncertainty, on wires estimated
-from placement and with ideal clocks, since no tree is built yet. They are
-estimates that rest on the macros' typical-only view.
+The figures below come from ``make grt place`` on the RTL of this round,
+read from ``build/LEVEL/reports/`` and ``build/LEVEL/logs/grt.log``. Timing
+is at SS with the scan flops in, 5% derates (10% on the macros) and 35 ps of
+uncertainty, on wires estimated from placement and with ideal clocks, since no
+tree is built yet. They are estimates that rest on the macros' typical-only
+view.
 
 .. list-table::
    :header-rows: 1
@@ -536,79 +859,51 @@ estimates that rest on the macros' typical-only view.
    * - figure
      - ``tm_queue``
      - ``tm_flow``
+   * - outline
+     - 124.362 um by 108.0 um
+     - 213.300 um by 108.0 um
    * - cells after synthesis (flops)
-     - 32,310 (4,404)
-     - 45,347 (4,464)
+     - 32,315 (4,404)
+     - 45,635 (4,464)
    * - cells when placed, taps included
-     - 33,917
-     - 52,443
+     - 33,911
+     - 52,420
    * - cell area when placed, taps included
-     - 4,510.1 um2
-     - 6,168.5 um2
+     - 4,489.6 um2
+     - 6,173.2 um2
    * - utilization when placed
-     - 46.7%
-     - 49.7%
+     - 46.6%
+     - 49.2%
    * - SLVT share of the placed cells, taps included
      - 19.9%
-     - 6.6%
-   * - worst and total setup slack, ``func``
-     - +42.1 ps, 0
-     - +16.4 ps, 0
-   * - worst and total setup slack, ``bist``
-     - +42.1 ps, 0
+     - 8.0%
+   * - worst and total setup slack, ``func`` and ``bist``
+     - +66.2 ps, 0
      - +16.4 ps, 0
    * - worst and total setup slack, ``shift``
-     - +5,396.1 ps, 0
-     - +5,314.2 ps, 0
+     - +5,430.4 ps, 0
+     - +5,312.1 ps, 0
    * - worst slack into and out of an SRAM, ``func``
-     - 673.3 ps, 806.3 ps
-     - 308.6 ps, 330.0 ps
+     - 618.8 ps, 822.3 ps
+     - 323.1 ps, 362.2 ps
    * - global-routing overflow
      - 0
-     - 40,941
+     - 12,717
 
 Both partitions meet the target of this round (no worse than -59 ps, 5% of
-the period) and the 60 ps on every SRAM path. The worst paths are these.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - slack
-     - path
-   * - ``tm_queue``
-     - 42.1 ps
-     - ``dep_ready`` to ``u_lookup.slots``: after 530 ps outside, the port
-       drives the enable of about 90 flops through an AND gate and three
-       buffers, instead of a register near the pin
-   * - ``tm_queue``
-     - 66.0 ps
-     - ``u_heap.ahead_node`` to ``u_heap.node_entry``, the flop heap's select
-       of a node, whose index fans out to over a thousand flops
-   * - ``tm_flow``
-     - 16.4 ps
-     - ``u_meter.refresh_load_word`` to ``u_meter.refresh_word``
-   * - ``tm_flow``
-     - 16.7 ps
-     - ``u_meter.cycle6_chain`` to ``u_cfg.window_word``
-   * - ``tm_flow``
-     - 17.6 ps
-     - ``u_meter.cycle4_op`` to ``u_meter.cycle5_drop_yellow``
-   * - ``tm_flow``
-     - 19.1 ps
-     - ``u_meter.time_q`` to ``class_average``
+the period) and the 60 ps on every SRAM path.
 
 Not yet done or not yet checked:
 
+- The flow partition does not route as floorplanned. Its global routing
+  leaves 12,717 overflows, most of them from cells placed behind their
+  macros (see `Wrappers behind their macros`_).
 - No clock tree is built, so hold is not analysed, no hold buffer stands at
   the SRAM inputs, and the port budgets rest on the 50 ps skew allowance.
-- The flow partition does not route as floorplanned. Its global routing
-  leaves overflow in the strips between the pairs and across the centre
-  (see `Global routing`_).
-- The pins of the two 64x64 macros lie 16 nm off the M4 tracks. Whether the
-  detailed router reaches them cleanly is not known until routing.
 - The drop estimate of the power grid is not yet checked by an IR analysis.
-- The outlines make the block about 918 um wide, against the plan's 600 um.
+- The block outline of 760.8 um by 126.6 um (6.01 to 1) follows from the
+  partitions' outlines and the top's channel settings. The top has not yet
+  been placed with the new partitions.
 
 Top level
 ---------
