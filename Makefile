@@ -13,7 +13,7 @@ RTL_tm_queue := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/queue/
 RTL_tm_flow := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/flow/*.sv))
 
 OPENROAD := openroad -no_init -exit
-OPENROAD_SETTINGS := flow/platform.tcl flow/backend.tcl flow/open.tcl flow/report.tcl
+OPENROAD_SETTINGS := flow/platform.tcl flow/backend.tcl flow/open.tcl flow/report.tcl flow/extract.tcl
 PYTHON_EXE ?= python3
 
 # LEF and GDS of the platform, for streaming out
@@ -77,7 +77,8 @@ $(eval $(call stage,$1,placed,place_detail.tcl,$(BUILD)/$1/repair.odb,$(BUILD)/$
 $(eval $(call stage,$1,cts,cts.tcl,$(BUILD)/$1/placed.odb,$(BUILD)/$1/cts.odb))
 $(eval $(call stage,$1,grt,route_global.tcl,$(BUILD)/$1/cts.odb,$(BUILD)/$1/grt.odb))
 $(eval $(call stage,$1,route,route_detail.tcl,$(BUILD)/$1/grt.odb,$(BUILD)/$1/route.odb))
-$(eval $(call stage,$1,final,final.tcl,$(BUILD)/$1/route.odb,$(BUILD)/$1/final.odb))
+$(eval $(call stage,$1,eco,eco.tcl,$(BUILD)/$1/route.odb,$(BUILD)/$1/eco.odb))
+$(eval $(call stage,$1,final,final.tcl,$(BUILD)/$1/eco.odb,$(BUILD)/$1/final.odb))
 
 # GDS: the DEF streamed with the cells' layouts. The register files have no layout in the
 # platform, so their cells stay empty.
@@ -136,7 +137,7 @@ $1-place: $(BUILD)/$1/modes.done
 $1-clean:
 	rm -rf $(BUILD)/$1
 
-.PHONY: $1-synth $1-floorplan $1-scan $1-pdn $1-gplace $1-stitch $1-repair $1-placed $1-place $1-cts $1-grt $1-route $1-final $1-gds $1-routed $1-clean
+.PHONY: $1-synth $1-floorplan $1-scan $1-pdn $1-gplace $1-stitch $1-repair $1-placed $1-place $1-cts $1-grt $1-route $1-eco $1-final $1-gds $1-routed $1-clean
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -32,6 +32,7 @@ clock_tree_synthesis \
   -balance_levels
 set_wire_rc -clock -layer M5
 
+
 # SRAM clock pins on the nearest leaf net of the register tree
 proc is_flop_net {net} {
   foreach iterm [$net getITerms] {
@@ -71,6 +72,12 @@ foreach iterm $macro_clock_pins {
   $iterm connect $best
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [expr {$best_distance / [$block getDbUnitsPerMicron]}] um from its buffer"
 }
+
+# The specification holds clock pins to 60 ps of slew at the typical corner. The tree, with
+# the SRAMs on it, is held to that at the slow corner, which leaves room for the routed wires.
+set_max_transition -clock_path $clock_slew [get_clocks clk]
+estimate_parasitics -placement
+repair_clock_nets
 
 # propagated clocks from here on, and port budgets from the mean arrival at the registers
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 set corners {SS FF}
 source $::env(FLOW_DIR)/open.tcl
 
-read_db $out/route.odb
+read_db $out/eco.odb
 set ::clock_tree_built 1
 read_flow_constraints
 
