@@ -85,7 +85,7 @@
       "+test=latency",
       "+test=latency +zero_length",
       "+test=bist",
-      "+test=bist_stuck +sram_stuck=u_queue2.u_heap.u_sram.g_macro[2] +stuck_bit=12",
+      "+test=bist_stuck +sram_stuck=g_words128 +stuck_mask=ffffe739c",
       "+test=resets",
       "+test=registers",
       "+test=order",
