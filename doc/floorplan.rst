@@ -808,9 +808,10 @@ of every OpenROAD run.
 Global routing
 --------------
 
-Global routing runs on the placed database, with signals on M2 to M5, the
-clock net on M4 and M5 (no tree is built yet) and 25% of every layer held
-back for the detailed router. It stops after ten rounds of rip-up and
+Floorplans are judged by global routing on the placed database, before the
+clock tree is built (run 5), with signals on M2 to M5, the clock net on M4
+and M5 and 25% of every layer held back for the detailed router. In the
+flow itself global routing follows the clock tree (see `Routing`_). It stops after ten rounds of rip-up and
 reroute and reports the overflow that is left, with a congestion map
 (``reports/grt_congestion.png``).
 
@@ -904,6 +905,81 @@ Not yet done or not yet checked:
 - The block outline of 760.8 um by 126.6 um (6.01 to 1) follows from the
   partitions' outlines and the top's channel settings. The top has not yet
   been placed with the new partitions.
+
+Clock tree
+----------
+
+The tree is built on the placed database by ``flow/cts.tcl``. The SRAMs'
+clock pins (``rclk`` and ``wclk``) are disconnected first, because the tree
+builder puts macros on a tree of their own that reaches them well before the
+registers beside them. After the tree is built, both clock pins of each
+macro are connected to the nearest leaf net of the register tree, so the
+macro is clocked with the wrapper registers that feed it and take its read
+data. The tree uses ``BUFx12f`` at the root and ``BUFx4``, ``BUFx8`` and
+``BUFx12f`` below it, all LVT, and clock wires are estimated with M5's
+resistance, since the tree is routed on M4 and M5. The specification holds
+clock pins to 60 ps of slew at the typical corner, and the tree, with the
+macros on it, is held to that at SS.
+
+From this stage on every session reads the slow (SS) and fast (FF) corners,
+the constraints are read again with propagated clocks, and the port budgets
+count from the mean clock arrival at the registers. Setup is repaired with
+a margin of 20 ps, then hold with a margin of 10 ps over the 8 ps of
+uncertainty, with the ``HB`` delay cells allowed for that step alone.
+
+Routing
+-------
+
+Global routing (``flow/route_global.tcl``) runs on the tree, with signals on
+M2 to M5, the clock on M4 and M5 and 25% of every layer held back. Setup and
+hold are then repaired again against the routes' parasitics, rerouting only
+the nets that the repair changed. Detailed routing (``flow/route_detail.tcl``)
+follows the stored guides on the same layers.
+
+An ECO stage (``flow/eco.tcl``) then repairs the routed database against
+extracted parasitics, because the repairs before it worked on estimates and
+left misses of a few picoseconds (run 4). The parasitics are extracted in a
+session of their own, since extraction drops the router's patches from the
+database it reads. Slew and capacitance are repaired with 10% of each limit
+kept free, then setup with a margin of 10 ps and hold with 5 ps. The nets of
+every cell that the repair added, resized or moved lose their wires, and the
+detailed router connects them again while the other wires stay.
+
+``flow/final.tcl`` fills the rows with filler and decap cells of every
+flavour, then writes the final database, DEF and netlist (without taps
+and fill), then extracts parasitics with the platform's rules. The platform
+has one set of extraction rules, so the SPEF files of the three corners
+(``final_SS.spef``, ``final_TT.spef``, ``final_FF.spef``) are the same. The
+GDS is streamed by KLayout from the DEF and the cells' layouts. The register
+files have no layout in the platform, so their cells in the GDS are empty.
+
+.. list-table:: Targets of the back end
+   :header-rows: 1
+
+   * - target
+     - command
+     - output in ``build/LEVEL/``
+   * - ``make LEVEL-cts``
+     - clock tree, setup and hold repair
+     - ``cts.odb``
+   * - ``make LEVEL-grt``
+     - global routing and repair
+     - ``grt.odb``
+   * - ``make LEVEL-route``
+     - detailed routing
+     - ``route.odb``
+   * - ``make LEVEL-eco``
+     - repair against extracted parasitics
+     - ``eco.odb``
+   * - ``make LEVEL-final``
+     - fill, database, DEF, netlist and SPEF
+     - ``final.odb``, ``final.def``, ``final.v``, ``final_*.spef``
+   * - ``make LEVEL-gds``
+     - GDS
+     - ``final.gds``
+   * - ``make LEVEL-routed``
+     - the GDS and routed timing in every mode at SS and FF
+     - ``reports/final_MODE_timing.txt``
 
 Top level
 ---------

@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow. Slack is the worst setup slack at SS in
-``func`` with the placement's wire estimate, ideal clocks and the macros'
-typical-only view derated by 10%, so every figure is an estimate. Hold, DRC
-and routed figures wait for the clock tree and detailed routing. Area is the
-standard-cell area over the core as the flow's report gives it.
+``func``, and hold the worst hold slack at FF. Up to detailed placement the
+wires are estimated and the clocks ideal; a routed row gives the flow's own
+extraction, and its record gives sign-off's figures too. Every figure rests
+on the macros' typical-only view derated by 10%, so it is an estimate. Area
+is the standard-cell area over the core as the flow's report gives it.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +91,33 @@ standard-cell area over the core as the flow's report gives it.
      - not run
      - not run
      - 1,071 of 97,237 (partitions 76,870)
+   * - :doc:`r04_first_route`
+     - ``f9d9463``, routed at ``0daf734``
+     - ``tm_queue``
+     - GDS, whole sign-off run
+     - +24.3
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - 4,676 of 12,464
+   * - :doc:`r05_common_height`
+     - ``d4d9ecd`` (floorplan), RTL of ``f018a4f``
+     - ``tm_queue``
+     - global route after placement
+     - +66.2
+     - 0
+     - not run
+     - 0
+     - not run
+     - 46.6% utilization
+   * - :doc:`r05_common_height`
+     - ``d4d9ecd`` (floorplan), RTL of ``f018a4f``
+     - ``tm_flow``
+     - global route after placement
+     - +16.4
+     - 0
+     - not run
+     - 12,717
+     - not run
+     - 49.2% utilization
