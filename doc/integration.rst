@@ -288,30 +288,32 @@ run ends or the core is reset.
 Hand-off views
 --------------
 
-The flow builds the views of each level from its signed-off database. Paths
-are relative to the checkout, and ``<corner>`` is ``SS``, ``TT`` or ``FF``.
+The views of each partition are written into one folder,
+``build/huila_tm/blocks/<level>/``, by ``make top-views``. Each Liberty model
+is written in a session with that corner alone, from the partition's
+constraints without ``set_driving_cell``. ``<corner>`` is ``SS``, ``TT`` or
+``FF``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - path for each level (``tm_queue``, ``tm_flow``, ``huila_tm``)
-   * - GDS
-     - ``build/<level>/final.gds``
+     - file in ``build/huila_tm/blocks/<level>/``
    * - LEF abstract
-     - ``build/<level>/<level>.lef``
+     - ``<level>.lef``
    * - Liberty timing model
-     - ``build/<level>/<level>_<corner>.lib``
+     - ``<level>_<corner>.lib``
    * - netlist after scan insertion and routing
-     - ``build/<level>/final.v``
-   * - parasitics
-     - ``build/<level>/final.spef``
+     - ``<level>.v``
    * - constraints for the modes ``func``, ``bist`` and ``shift``
-     - ``build/<level>/<level>_<mode>.sdc``
+     - ``<level>.sdc``
+   * - parasitics, routed partitions only
+     - ``<level>_<corner>.spef``
+   * - GDS, routed partitions only
+     - ``<level>.gds``
 
-``make views`` builds all of them. The Makefile does not have this target yet,
-and the flow does not yet write the top's views. ``make top-views`` builds
-only the partitions' Liberty and LEF abstracts that the top's own placement
-reads (``build/huila_tm/blocks/<level>_<corner>.lib`` and
-``build/huila_tm/blocks/<level>.lef``), from the placed and not the routed
-partitions, so they are estimates and not hand-off views.
+``PARTITION_STAGE=final`` (the default) takes them from the routed database
+and its extracted parasitics, ``PARTITION_STAGE=placed`` from the placed
+database with estimated wires and ideal clocks, which gives estimates only.
+Only the queue partition has been routed so far. The top's own GDS is
+``build/huila_tm/final.gds``, which its detailed routing has not yet reached.

@@ -397,6 +397,17 @@ Each chain holds at most 1,600 flops, so the queue and flow partitions are
 designed to at most 4,600 flops each and the top to at most 1,500, which leaves
 room for flops that timing repair may clone.
 
+Power
+-----
+
+Power enters the block at the chip's bumps on M9. Each supply has its bumps
+on a square grid of 40 um pitch, the VSS grid offset from the VDD grid by half
+a pitch in both directions, with 16 um pads. The static drop limit of 3% on
+each rail is split into 1% inside a partition and 2% in the top, since their
+drops add. Every SRAM counts as 1.5 mW. The pitch is derived in
+:doc:`floorplan` from the block's estimated power density. It is an
+estimate, and sign-off's IR analysis of the top has not yet confirmed it.
+
 Rates
 -----
 

@@ -11,38 +11,60 @@ flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 
 ![placed top level](runs/images/r03_huila_tm_placed.png)
 
-The design is not signed off. The RTL, testbench, constraints and the flow
-through placement of every level exist; clock trees, routing, GDS and sign-off
-are the next work. The layout figures come from run 3 in
-[runs/](runs/index.rst) (partitions at commit `9fed201`, the top at `9e50009`), and
-the bench figures from `signoff run --only lock,design,bench` at commit `6e758b1`,
-where 11 of the 12 runs pass.
+The design is not signed off. The queue partition is routed to GDS and has
+had one whole `signoff run` (run 4: 22 checks pass, six fail, each listed in
+`signoff/pending`). The flow partition does not yet route, so neither it nor
+the top has a GDS. The bench passes all 12 runs, with coverage and mutants in
+CI. The layout figures come from runs 3 to 5 in [runs/](runs/index.rst)
+(run 4: `tm_queue` at `f9d9463`, routed at `0daf734`; run 5: the floorplans of
+`d4d9ecd`), the top's from its global route on placed partition views at
+`b95c399`, and the bench figures from `signoff run --only
+lock,design,bench,coverage,mutants` at `9ad9979`.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, placed setup slack no worse than -59 ps | `tm_queue` +42.1 ps, `tm_flow` +19.8 ps, top -113.9 ps | run 3 | top open |
-| 60 ps setup slack into and out of every SRAM in `func` | 673 / 806 ps (`tm_queue`), 330 / 315 ps (`tm_flow`) | run 3 | met, estimate |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` routed +24.3 ps (sign-off); `tm_flow` placed +16.4 ps; top -62.2 ps at global route | 4, 5, top | partitions met where built, top open |
+| hold at FF | `tm_queue` routed -0.25 ps at one endpoint (sign-off) | 4 | open, ECO stage added since |
+| 60 ps setup slack into and out of every SRAM in `func` | 482.6 / 739.2 ps (`tm_queue` routed), 323 / 362 ps (`tm_flow` placed) | 4, 5 | met, estimate |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
-| departures, 500 per 1,000 cycles on the lowest port | 228 | bench `workload` | open |
+| departures, 500 per 1,000 cycles on the lowest port | 228 | bench `workload` | open (review finding F1) |
 | verdict within 10 cycles | 9 | bench `latency` | met |
-| BIST of all 36 SRAMs within 12,000 cycles | 5,302 (5,352 started in traffic) | bench `bist` | met |
-| 16 scan chains, none over 1,600 flops | 3 x 1,468 per queue, 3 x 1,488 flow, 1 x 1,120 top | run 3 | met, stitched |
-| SLVT at most 32% of cells | 19.9% queue, 6.9% flow, 3.2% top, 15.5% in all | run 3 | met |
-| about 126,000 placed cells, 36 SRAMs | 198,846 cells (15,115 taps), 36 SRAMs | run 3 | open |
-| outline 6:1 | 917.5 by 107.2 um, 8.6:1 | run 3 | open |
-| utilization 52% per routed partition | 46.7% and 49.3% placed, not routed | run 3 | open |
-| `tm_flow` global route without overflow | 40,941 overflows on M2 and M4 | run 2 | open |
-| IR drop 3% per rail, hold at FF, routing, GDS | not run | | open |
-| `signoff run` at every level | only `lock`, `design`, `bench` and `--early` run | | open |
+| BIST of all 36 SRAMs within 12,000 cycles, a failing macro named | 5,302 (5,352 started in traffic); `bist_stuck` names every stuck macro | bench `bist`, `bist_stuck` | met |
+| coverage 90% of lines and branches | 98.5% and 97.5% | sign-off `coverage` | met |
+| mutants, 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | sign-off `mutants` | met |
+| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,468 per queue, 3 x 1,488 flow, 1 x 1,120 top; 16 of 16 shift | scan shift on placed netlists | met on placed netlists |
+| SLVT at most 32% of cells | 19.1% queue routed, 8.0% flow placed, 4.5% top | 4, 5 | met |
+| clock pin slew 60 ps at TT | 76.6 ps at 40 pins (`tm_queue`) | 4 | open, tree limited since |
+| static IR drop 1% in a partition | 1.08% (`tm_queue`) | 4 | open |
+| about 126,000 placed cells, 36 SRAMs | 198,846 cells (15,115 taps), 36 SRAMs | 3 | open |
+| outline 6:1 | 760.8 by 126.6 um (6.01:1) computed from the 108 um partitions, not built | 5 | open |
+| utilization 52% per routed partition | 48.0% (`tm_queue`, old floorplan) | 4 | open |
+| `tm_flow` global route without overflow | 12,717 overflows | 5 | open |
+| `signoff run` of every level | `tm_queue` whole run FAIL with six checks; `tm_flow` and the top only `--early` | 4 | open |
 
 ## Test command
 
     make ci
 
 `.ci/run` installs what it needs and calls it. It runs `signoff run --only
-lock,design,bench` on the top, the queue partition through placement and scan
-stitching with its own placement and floorplan checks (and a rotated-macro
-case that must fail), and `signoff run --early` on every level.
+lock,design,bench,coverage,mutants` on the top, the queue partition through
+placement and scan stitching with its own placement and floorplan checks (and
+a rotated-macro case that must fail), and `signoff run --early` on every
+level.
+
+## Building
+
+| command | what it builds |
+|---|---|
+| `make place` | both partitions from synthesis to detailed placement, with timing in every mode |
+| `make LEVEL-routed` | a partition through the clock tree, routing, ECO, fill, extraction and GDS (`build/LEVEL/final.*`) |
+| `make top` | the top's own placement from the partitions' views (`PARTITION_STAGE=placed` before they are routed) |
+| `make top-routed` | the top through its clock tree, routing and GDS |
+| `make scan-shift` | the scan shift simulation through all 16 chains of the final netlists |
+| `make signoff` | every level to GDS, `signoff run` of each and the project's own checks, with the figures in `runs/signoff.csv` |
+
+`THREADS` sets the thread count of every OpenROAD run. Stages rerun when the
+content of their inputs changes.
 
 ## Tools
 
@@ -58,47 +80,51 @@ level; only its SIGNOFF PASS counts as signed off.
 | `rtl/` | SystemVerilog RTL: `common/` (SRAM wrappers, synchronizers), `queue/`, `flow/`, `top/` |
 | `sim/models/` | behavioural models of the two register-file macros |
 | `tb/` | the top-level testbench and its reference model |
-| `tests/` | the four-state check and the project's own failing cases |
+| `tests/` | the four-state check, the scan shift simulation and the project's own failing cases |
 | `constraints/` | SDC of each level, modes `func`, `bist` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one a stage; `flow/top/` assembles the top |
-| `Makefile`, `mk/` | `make place` (partitions), `make top`, `make ci`, own checks |
+| `Makefile`, `mk/` | the targets above, CI and the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations and design files of the three levels |
-| `scripts/` | the project's own checks (floorplan, SLVT share, SRAM slack) |
-| `doc/` | specification, interface, partitions, floorplan, design review |
+| `scripts/` | the project's own checks (floorplan, utilization, layers, channels, SLVT share, SRAM slack, flat timing) |
+| `doc/` | specification, interface, partitions, floorplan, design review, the project's own checks |
 | `runs/` | the table of runs and their records |
 
 ## Open
 
 Closed: the specification and review table, the RTL of every level, the
-top-level testbench with its reference model, constraints by mode, the flow
-through placement of every level at full size, CI, and the scan chains within
-their limits.
+top-level testbench with its reference model (all 12 runs pass, coverage and
+mutants above their bars), constraints by mode, the flow of the partitions
+from synthesis to GDS with an ECO stage, the queue partition routed to GDS
+with a whole sign-off run on record, the scan chains within their limits and
+a shift simulation through all 16.
 
 Open, in the order the next work takes them:
 
-- Departures. With all four ports busy, each departs at about 0.23 per cycle
-  against the specification's 0.5, because the flow partition has one
-  look-up lane for the four ports, and a queue partition issues a heap
-  replace at most every two cycles (every four where replaces share a path
-  into the SRAM levels, the second review's case S2). Both remedies cost
-  flops that the scan budget does not have yet (see the specification,
-  "Rates").
-- The flow partition does not route: 40,941 global-route overflows on M2 and
-  M4 beside its macro columns (design-review finding R8, run 2). Its floorplan
-  must change, together with the 6:1 outline, which the block misses at 8.6:1
-  because it is 1.58 times the planned cell count.
-- The top misses placed timing by 113.9 ps on three scan outputs outside
-  shift (run 3).
-- The bench's `order` run fails: a flow that returns to a busy port waits
-  behind 96 departures against a bound of 8. The schedule side's trace shows
-  the flow accepted at the pins five departures before it leaves, and the
-  bench counts from the cycle in which it queued the packets, so the cause is
-  not settled. Mutants need a passing bench and are not in CI yet.
-- Clock trees, hold, routing, GDS, hand-off views, IR drop, flat timing, the
-  scan shift simulation and a whole `signoff run` of every level have not
-  been run. Coverage is not in CI yet.
-- RTL assertions in the queue partition, `tm_sram`, `tm_sram_group` and the
-  arrival path can fire before reset from a random initial state; those of
-  the schedule side wait for reset.
+- The flow partition does not route: 12,717 global-route overflows at its
+  108 um height (run 5), most of them horizontal wires over macros, from
+  logic placed behind the macros whose pins face away from the centre. Its
+  cell count is 2.3 times the plan's. One macro to a channel, each facing the
+  middle, is the next floorplan, and it needs the plan reviewed again.
+- Departures: 228 per 1,000 cycles on the lowest port against 500, with all
+  four ports busy. The schedule side has one look-up lane and 12 in-flight
+  entries for the four ports, and the two lanes and `2 * (12 + E)` entries
+  that 0.5 a port needs do not fit the flow partition's scan budget (review
+  finding F1).
+- The queue partition's sign-off misses (run 4): hold -0.25 ps at one SRAM
+  input, slew 262 ps at seven pins, clock slew 76.6 ps against 60 at TT, IR
+  drop 1.08% against 1%. The ECO stage and the tree's slew limit that answer
+  the first three have not yet been signed off, and the IR drop needs more
+  supply over the corner macro.
+- The top: -62.2 ps at global route on `dep<p>_ready` into the queue
+  partitions, whose departure budget equals the block's and leaves nothing
+  for the top (a budget below 530 ps, or a register at the partition pin),
+  then detailed routing, GDS and sign-off once both partitions are routed.
+  The 40 um bump pitch rests on an estimate that the IR analysis has not
+  confirmed.
+- The block is 1.58 times the planned cell count, and the 6:1 outline is only
+  computed. RTL freeze waits for a routable flow partition.
+- Flat timing across the levels, the project's utilization, layer and channel
+  checks, and the scan shift simulation have run only on placed or estimated
+  data, since no routed top exists.
 
 `signoff/pending` lists each miss with its figure.
