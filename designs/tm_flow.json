@@ -63,6 +63,7 @@
       "tb/tb_egress.sv",
       "tb/tb_packet_buffer.sv",
       "tb/tb_verdict_model.sv",
+      "tb/tb_heap_model.sv",
       "tb/tb_run_workload.sv",
       "tb/tb_run_latency.sv",
       "tb/tb_run_bist.sv",

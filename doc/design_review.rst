@@ -7,7 +7,8 @@ second review gave S1 to S6, which are answered in the specification and the
 RTL as the table says. F1 was found later, while the departure rate was
 measured. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
 or the flow run that covers it. The state column gives the outcome of the
-bench at commit ``6e758b1`` and of the layout runs in ``runs/``.
+bench at commit ``9ad9979`` (``signoff run --only lock,design,bench,coverage,mutants``)
+and of the layout runs in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ bench at commit ``6e758b1`` and of the layout runs in ``runs/``.
        never used. The increment saturates below 2^16 and includes the
        shaper deficit. A backlogged flow keeps its port and class.
      - ``order``
-     - open: ``order`` fails, cause not settled
+     - passes
    * - R2
      - Same-flow forwarding came before the value it needs, so three
        back-to-back packets of one flow were all green.
@@ -117,7 +118,7 @@ bench at commit ``6e758b1`` and of the layout runs in ``runs/``.
        in-flight entry that ``V`` has left 2^16 behind takes ``V``. Every
        live tag stays within ``[V, V + 2^16)``.
      - ``order``
-     - open: ``order`` fails, cause not settled
+     - passes
    * - S2
      - Dependent heap replaces every two cycles need a value that the SRAM
        levels have not produced yet.
@@ -125,9 +126,10 @@ bench at commit ``6e758b1`` and of the layout runs in ``runs/``.
      - Operations that share a path into the SRAM levels are interlocked
        at one every four cycles; paths that part above level 6 run at one
        every two cycles.
-     - ``fill_drain`` measures the rate at a large backlog; a case with every
-       replace on one path has no committed test yet
-     - open
+     - ``fill_drain``: a heap of 1,024 flows built so that successive
+       minimums come down one path, drained as replaces
+     - order holds; 253 departures per 1,000 cycles on that path against
+       the specification's 500, so open
    * - S3
      - A return owed from before a BIST run or core reset is accepted
        afterwards as a new one.
@@ -160,7 +162,7 @@ bench at commit ``6e758b1`` and of the layout runs in ``runs/``.
      - The schedule word holds a copy of the weight, which the settings
        window updates together with any in-flight entry.
      - ``registers``, ``order``
-     - ``registers`` passes
+     - passes
    * - F1
      - Four ports at one departure per two cycles need two look-ups and two
        returns a cycle, and each departure holds an in-flight entry of 73

@@ -322,6 +322,217 @@ module tb_run_fill_drain;
     huila_tm_tb.ready_percent[port] = 100;
   endtask
 
+  // Replaces down one path. Every flow of one port has two packets of 64
+  // bytes, so the first entries share one tag, the second ones the next, and
+  // the flow number orders each round. Flows 0 to 15 fill the sorter, and the
+  // others are admitted with departures held, in the order that puts flow
+  // 16 + r at the heap node of pre-order rank r (each lands where the
+  // insert's counts send it, since it is later than every node above). Every
+  // left subtree then precedes its right neighbour, so the heap's successive
+  // minimums come down one path, and each returning entry sinks to a leaf.
+  // The drain runs at the fastest egress.
+  localparam int PATH_PORT = 1;
+  localparam int PATH_SORTER = 16;
+  localparam int PATH_HEAP = FLOWS - PATH_SORTER;
+  localparam int PATH_LENGTH = 64;
+  localparam int HEAP_NODES = 1023;
+
+  // weight 0 and no shaper deficit
+  localparam int PATH_INCREMENT = PATH_LENGTH / 16;
+
+  // The stretch is the rest of the first round once the sorter's own
+  // entries have gone, so every departure in it came up by a replace.
+  localparam int STRETCH_FIRST = 32;
+  localparam int STRETCH_LAST = FLOWS - 1;
+
+  // one replace every four cycles
+  localparam int ONE_PATH_PER_KCYCLE = 250;
+  localparam int SHARED_PERCENT = 90;
+
+  tb_heap_model heap ();
+
+  function automatic longint log_at(input int port, input int index);
+    case (port)
+      0: return huila_tm_tb.egress0.log[index].at;
+      1: return huila_tm_tb.egress1.log[index].at;
+      2: return huila_tm_tb.egress2.log[index].at;
+      default: return huila_tm_tb.egress3.log[index].at;
+    endcase
+  endfunction
+
+  task automatic one_path(input int port);
+    int          position [PATH_HEAP];
+    int          flow_of [PATH_HEAP];
+    int          below [HEAP_NODES + 1];
+    logic        used [HEAP_NODES];
+    int          expected [$];
+    int          departures_of_flow [FLOWS];
+    logic [31:0] value;
+    logic [17:0] virtual_time;
+    logic [17:0] tag;
+    int          owed_most;
+    int          wrong;
+    int          lost;
+    int          pairs;
+    int          shared_node;
+    int          shared;
+    int          shared_leaf;
+    int          spaced;
+    longint      first_at;
+    longint      last_at;
+    longint      rate;
+
+    // heap nodes in fill order, and the flow that each must receive
+    heap.clear();
+    for (int r = 0; r < HEAP_NODES; r++) begin
+      used[r] = 1'b0;
+    end
+    for (int k = 0; k < PATH_HEAP; k++) begin
+      position[k] = heap.insert(k);
+      used[heap.preorder_rank(position[k])] = 1'b1;
+    end
+    below[0] = 0;
+    for (int r = 0; r < HEAP_NODES; r++) begin
+      below[r + 1] = below[r] + (used[r] ? 1 : 0);
+    end
+    for (int k = 0; k < PATH_HEAP; k++) begin
+      flow_of[k] = PATH_SORTER + below[heap.preorder_rank(position[k])];
+    end
+
+    // the same admits in the model
+    heap.clear();
+    wrong = 0;
+    for (int k = 0; k < PATH_HEAP; k++) begin
+      if (heap.insert(flow_of[k]) != position[k]) begin
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      huila_tm_tb.fail($sformatf("one path: %0d admits land away from their planned heap node in the model", wrong));
+    end
+
+    // fill with departures held, so that V stands still
+    huila_tm_tb.ready_mode[port] = 0;
+    huila_tm_tb.return_latency[port] = 0;
+    huila_tm_tb.settings.hold_departures(1'b1);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * port), value);
+    virtual_time = value[17:0];
+    huila_tm_tb.common.log_start(port);
+    for (int f = 0; f < PATH_SORTER; f++) begin
+      huila_tm_tb.source.send(f, PATH_LENGTH, 0, port, 0);
+    end
+    for (int k = 0; k < PATH_HEAP; k++) begin
+      huila_tm_tb.source.send(flow_of[k], PATH_LENGTH, 0, port, 0);
+    end
+    for (int f = 0; f < FLOWS; f++) begin
+      huila_tm_tb.source.send(f, PATH_LENGTH, 0, port, 0);
+    end
+
+    // an owed enqueue would reach the queue out of admit order
+    owed_most = 0;
+    while (huila_tm_tb.source.outstanding() > 0) begin
+      huila_tm_tb.apb.read_ok(huila_tm_tb.settings.OCCUPANCY, value);
+      owed_most = int'(value[26:16]) > owed_most ? int'(value[26:16]) : owed_most;
+    end
+    huila_tm_tb.common.wait_verdicts(1000);
+    huila_tm_tb.common.cycles(40);
+    if (owed_most > 0) begin
+      huila_tm_tb.fail($sformatf("one path: %0d owed words during the fill, so the heap may not hold the planned order", owed_most));
+    end
+
+    // Expected order. Every tag lies within 2^16 after V, so the modular
+    // order is that of the distance from V.
+    for (int f = 0; f < FLOWS; f++) begin
+      tag = virtual_time + 18'(PATH_INCREMENT);
+      expected.push_back(int'(18'(tag - virtual_time)) * FLOWS + f);
+      tag = tag + 18'(PATH_INCREMENT);
+      expected.push_back(int'(18'(tag - virtual_time)) * FLOWS + f);
+    end
+    expected.sort();
+
+    huila_tm_tb.settings.hold_departures(1'b0);
+    huila_tm_tb.common.wait_drained(20000);
+
+    // every entry once, in order
+    for (int f = 0; f < FLOWS; f++) begin
+      departures_of_flow[f] = 0;
+    end
+    wrong = 0;
+    for (int i = 0; i < huila_tm_tb.common.log_size(port); i++) begin
+      int flow;
+      flow = huila_tm_tb.common.log_flow(port, i);
+      departures_of_flow[flow]++;
+      if (i < expected.size() && flow != expected[i] % FLOWS) begin
+        if (wrong < 10) begin
+          huila_tm_tb.fail($sformatf("one path: departure %0d is flow %0d, the order gives flow %0d", i, flow, expected[i] % FLOWS));
+        end
+        wrong++;
+      end
+    end
+    lost = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (departures_of_flow[f] != 2) begin
+        if (lost < 10) begin
+          huila_tm_tb.fail($sformatf("one path: flow %0d departs %0d times, not twice", f, departures_of_flow[f]));
+        end
+        lost++;
+      end
+    end
+    $display("one path: %0d departures of %0d entries, %0d out of order, %0d flows not departed twice",
+             huila_tm_tb.common.log_size(port), expected.size(), wrong, lost);
+    if (huila_tm_tb.common.log_size(port) != expected.size() || wrong > 0 || lost > 0) begin
+      huila_tm_tb.fail("one path: departures differ from the order");
+      return;
+    end
+
+    // The model replays the drain: replace k takes flow 16 + k to the
+    // sorter and puts the returned entry of flow k into the heap.
+    wrong = 0;
+    for (int k = 0; k < PATH_HEAP; k++) begin
+      if (heap.replace(FLOWS + k) != PATH_SORTER + k) begin
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      huila_tm_tb.fail($sformatf("one path: %0d model replaces took a root out of order", wrong));
+    end
+
+    // Departures i - 1 and i of the stretch follow replaces i - 17 and
+    // i - 16. The model counts the pairs that pass one level-5 node (the
+    // interlock's test), read the same level-7 pair (the hazard) and the
+    // same level-10 pair. At the pins the departures trail the replaces by
+    // the few entries left in the sorter, so the pins are compared with the
+    // model in totals over the stretch, not pair by pair.
+    pairs = 0;
+    shared_node = 0;
+    shared = 0;
+    shared_leaf = 0;
+    spaced = 0;
+    for (int i = STRETCH_FIRST + 1; i <= STRETCH_LAST; i++) begin
+      pairs++;
+      shared_node += heap.same_pair(i - 1 - PATH_SORTER, i - PATH_SORTER, 6) ? 1 : 0;
+      shared += heap.same_pair(i - 1 - PATH_SORTER, i - PATH_SORTER, 7) ? 1 : 0;
+      shared_leaf += heap.same_pair(i - 1 - PATH_SORTER, i - PATH_SORTER, 10) ? 1 : 0;
+      spaced += log_at(port, i) - log_at(port, i - 1) >= 4 ? 1 : 0;
+    end
+    first_at = log_at(port, STRETCH_FIRST);
+    last_at = log_at(port, STRETCH_LAST);
+    rate = longint'(pairs) * 1000 / (last_at - first_at);
+    $display("one path: model %0d departure pairs, %0d through one level-5 node, %0d reading the same level-7 pair, %0d the same level-10 pair",
+             pairs, shared_node, shared, shared_leaf);
+    $display("one path: block %0d departure pairs in %0d cycles, %0d of them four cycles or more apart", pairs, last_at - first_at, spaced);
+    huila_tm_tb.figure("one_path_departures_per_kcycle", rate);
+    if (shared * 100 < pairs * SHARED_PERCENT) begin
+      huila_tm_tb.fail($sformatf("one path: %0d of %0d replaces read the level-7 pair of the one before, so the run misses its case", shared, pairs));
+    end
+    if (spaced * 100 < pairs * SHARED_PERCENT) begin
+      huila_tm_tb.fail($sformatf("one path: %0d of %0d departures four cycles apart, so the block did not see one path", spaced, pairs));
+    end
+    if ((last_at - first_at) * ONE_PATH_PER_KCYCLE > longint'(pairs) * 1000) begin
+      huila_tm_tb.fail($sformatf("one path: %0d departures in %0d cycles, below one every four cycles", pairs, last_at - first_at));
+    end
+  endtask
+
   task automatic run();
     huila_tm_tb.common.power_up();
     for (int p = 0; p < 4; p++) begin
@@ -337,6 +548,7 @@ module tb_run_fill_drain;
       owed(p);
     end
     mixed();
+    one_path(PATH_PORT);
   endtask
 
 endmodule
