@@ -32,3 +32,4 @@ foreach corner $corners {
 stage_report final
 report_clock_skew > $reports/final_skew.txt
 report_clock_latency > $reports/final_latency.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt

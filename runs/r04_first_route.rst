@@ -94,7 +94,10 @@ Causes and the fixes that followed:
   reran the router over 553,881 markers, because extraction had dropped the
   router's patches from the database it read; extraction now runs in a
   session of its own. On this database the ECO added 12 buffers for slew,
-  8 hold buffers and resized 4 cells, and rerouted 109 nets.
+  8 hold buffers and resized 4 cells, and rerouted 109 nets, which the router
+  closed with no marker after two passes. The flow's own extraction of the
+  result gave setup +24.3 ps, hold +5.5 ps and no slew, capacitance or fanout
+  violator. Sign-off was not run on it.
 - Clock slew. The tree had no slew limit of its own, and the macros hung on
   leaf nets add 25 fF a pin. The tree is now held to 60 ps at SS, after the
   macros are hung, by ``repair_clock_nets``.
