@@ -6,11 +6,20 @@ foreach lib [concat [cell_libs SS] $macro_libs] {
   read_liberty $lib
 }
 
-# functional mode at the slow corner, wires estimated from placement
+# Functional mode at the slow corner. A routed level is timed with its extracted parasitics
+# and its tree, a placed one with wires estimated from placement and ideal clocks.
 set ::env(SIGNOFF_MODE) func
-read_sdc constraints/$level.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+  read_spef $::env(SPEF)
+  read_sdc constraints/$level.sdc
+  # again after the port loads that the constraints set
+  read_spef $::env(SPEF)
+} else {
+  read_sdc constraints/$level.sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 proc worst_slack {args} {
   set ends [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
