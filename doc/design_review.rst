@@ -83,10 +83,16 @@ and of the layout runs in ``runs/``.
      - Twelve of the flow partition's sixteen macros could not reach the
        centre through the gaps between them.
      - serious
-     - Each bank's metering and schedule macros face each other with the
-       bank's logic in their shared channel.
+     - The plan's facing pair of each bank still left 12,717 overflows
+       (run 5), because the logic that joins the banks (the 8:1 read
+       selects of each group) sat in neighbouring channels and was wired
+       over the macros between them. The schedule macros now stand in the
+       north row and the metering macros in the south row, two banks of one
+       group facing each shared channel, with every macro's back against
+       another macro or the core edge. This departs from the plan's fix and
+       has not been reviewed again.
      - flow partition floorplan and global route (``runs/``)
-     - open: 40,941 overflows (run 2)
+     - open: 682 overflows (run 6; 40,941 in run 2)
    * - R9
      - Two scan chains could not hold the flow partition's flops.
      - serious

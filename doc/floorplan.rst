@@ -197,75 +197,104 @@ edge.
 Flow partition
 --------------
 
-Each bank's metering macro and schedule macro face each other across a 14 um
-channel, and the channel opens onto a band 36.48 um tall that runs the length
-of the partition between two rows of macros. Banks 0 to 3 stand in the north
-row, flush with the north core edge, and banks 4 to 7 in the south row, flush
-with the south edge. The outer pairs of both rows stand at the west and east
-core edges. In the north row banks 1 and 2 abut them, which leaves the middle
-86.1 um of the north edge for the partition's pins. In the south row banks 5
-and 6 stand together under that middle, 43.05 um from the outer pairs. The
-arrival pipeline, the configuration tables and the schedule side lie in the
-band, under the pins and in the open parts of the south row. A channel has
-10 um of rows beside the macros' halos, about 330 um2, and five hold buffers
-(``HB1xp67``, 0.058 um2) at each of the pair's 166 inputs in use take 48 um2
-of it.
+The macros stand in two rows whose pin channels open onto a band 36.48 um
+tall that runs the length of the partition. The eight schedule macros stand
+in the north row, flush with the north core edge, under the pins that mostly
+serve the schedule side (460 of the 637 pins). The eight metering macros
+stand in the south row, flush with the south edge. In each row banks 0 to 7
+run from west to east, and banks 2k (MY, pins east) and 2k+1 (R0, pins west)
+face each other across a channel that holds both wrappers and the select
+logic between them. Neighbouring pairs stand back to back, and the outer
+macros are flush with the west and east core edges, so that every macro's
+back faces another macro or the core edge. The arrival pipeline, the
+configuration tables and the rest of both sides lie in the band and the
+channels.
 
-.. list-table:: Bank pairs (``build/tm_flow/reports/macros.txt``)
+The four north channels are equal, 35.48 um wide. The back-to-back macros of
+the south row stand under north channels, which leaves the band and one open
+row beside every column of macros (see `Tracks for the buses`_). The outer
+south channel in the west is 14 um wide, the two middle ones are centred
+under the two middle north channels, and the east one takes the rest. A
+35.48 um channel has 31.48 um of rows beside the macros' halos, about
+1,060 um2, and five hold buffers (``HB1xp67``, 0.058 um2) at each of a
+pair's inputs in use take about 50 um2 of it.
+
+.. list-table:: Macro positions (``build/tm_flow/reports/macros.txt``)
    :header-rows: 1
 
    * - bank
-     - row
-     - metering macro (MY, pins east), x (um)
-     - schedule macro (R0, pins west), x (um)
+     - schedule macro, north, x (um)
+     - metering macro, south, x (um)
+     - orientation, pins
    * - 0
-     - north
-     - 2.16
-     - 24.52
+     - 2.160
+     - 2.160
+     - MY, east
    * - 1
-     - north
-     - 32.88
-     - 55.24
+     - 45.998
+     - 24.516
+     - R0, west
    * - 2
-     - north
-     - 149.70
-     - 172.06
+     - 54.358
+     - 32.876
+     - MY, east
    * - 3
-     - north
-     - 180.42
-     - 202.78
+     - 98.196
+     - 72.090
+     - R0, west
    * - 4
-     - south
-     - 2.16
-     - 24.52
+     - 106.556
+     - 80.450
+     - MY, east
    * - 5
-     - south
-     - 75.93
-     - 98.29
+     - 150.394
+     - 124.308
+     - R0, west
    * - 6
-     - south
-     - 106.65
-     - 129.01
+     - 158.754
+     - 132.668
+     - MY, east
    * - 7
-     - south
-     - 180.42
-     - 202.78
+     - 202.780
+     - 202.780
+     - R0, west
 
-The plan put the pairs in two columns at each side, one pair of each column
-against the north edge and one against the south edge, with the logic in the
-centre. Run 2 built that layout 88.56 um tall and was left with 40,941
-global-routing overflows, nearly all on M2 and M4 in the 17.04 um strips
-through which the outer columns' buses had to cross the inner columns (see
-`Tracks for the buses`_). The present layout needs no bus to cross a column of
-macros. Each channel's buses leave vertically into the band, and along the
-band a horizontal bus has the band and the height of one open row beside it,
-except past the outer pairs at the two ends, which only their own buses pass.
+.. list-table:: Channels between facing macros
+   :header-rows: 1
 
-All ports stand on the north edge over the middle of the north row, from
-64.60 um to 148.70 um, spread evenly in the order ``cfg_*``, ``bist_*``,
-``test_mode``, ``scan_*``, ``hold``, ``flush``, ``clearing``, ``idle``,
-``enq_*``, ``lku_*``, ``rst_n``, ``clk``, ``arr_*``, ``vrd_*``, ``lkr_*`` and
-``ret_*`` (637 pins, 0.13 um apart).
+   * - row
+     - banks 0 and 1
+     - banks 2 and 3
+     - banks 4 and 5
+     - banks 6 and 7
+   * - north, schedule
+     - 35.48 um
+     - 35.48 um
+     - 35.48 um
+     - 35.67 um
+   * - south, metering
+     - 14.00 um
+     - 30.85 um
+     - 35.50 um
+     - 61.75 um
+
+The fix for finding R8 of the design review paired each bank's metering and
+schedule macros across one channel, in two columns at each side. Run 2 built
+that layout 88.56 um tall and was left with 40,941 global-routing overflows,
+nearly all on M2 and M4 in the 17.04 um strips through which the outer
+columns' buses had to cross the inner columns. Pairs of one group replace the
+bank pairs because the logic that joins banks lies within a group: the
+metering macros' read data meet in two 8:1 selects, and the schedule macros'
+in four (the admit, lookup, sweep and window words). Where a channel held a
+metering and a schedule macro, that logic joined neighbouring channels across
+the macros between them, and global routing put those wires over the macros
+(see `Macro backs and pairing`_).
+
+All ports stand on the north edge over the two middle north channels and the
+macros between them, from 63.72 um to 149.39 um, spread evenly in the order
+``cfg_*``, ``bist_*``, ``test_mode``, ``scan_*``, ``hold``, ``flush``,
+``clearing``, ``idle``, ``enq_*``, ``lku_*``, ``rst_n``, ``clk``, ``arr_*``,
+``vrd_*``, ``lkr_*`` and ``ret_*`` (637 pins, 0.13 um apart).
 
 Tracks for the buses
 ~~~~~~~~~~~~~~~~~~~~
@@ -281,12 +310,11 @@ back to flops in the synthesized netlist, the metering macros' inputs come
 from 150 flops common to all banks (the refresh and window words and the
 address registers) and four of each bank's own, and the schedule macros'
 inputs from 145 common flops (the admit and close lanes' words, masks and
-addresses, and the fill registers) and ten of each bank's own. A pair has 166
-input pins in use (81 metering, 85 schedule, the metering write mask being
-tied) and 128 read-data pins, 294 pin nets in all. With the select logic
-outside the channel those nets alone pass its open end, and with the select
-logic inside, about 440 (309 register outputs, 128 read-data bits and the two
-fail bits).
+addresses, and the fill registers) and ten of each bank's own. Both macros
+of a pair take the common nets, so a metering pair brings in 158 nets and a
+schedule pair 165, and each pair's two macros give 128 read-data bits. About
+300 pin nets therefore pass the open end of a channel, against 1,254 usable
+tracks on M3 and M5 in a 35.48 um channel and 494 in the 14 um one.
 
 .. list-table:: Nets and tracks at the narrowest crossings
    :header-rows: 1
@@ -295,69 +323,63 @@ fail bits).
      - tracks
      - usable
      - nets
-   * - open end of a 14 um channel, M3 and M5
+   * - open end of a 35.48 um channel, M3 and M5
+     - 985 and 687
+     - 1,254
+     - about 300 pin nets
+   * - open end of the 14 um channel, M3 and M5
      - 388 and 270
      - 494
-     - 294 to about 440
-   * - band past an outer pair, 36.48 um, M2 and M4
-     - 810 and 760
-     - 1,178
-     - 650 and 675 (placed)
+     - about 290 pin nets
    * - band and one open row, 70.08 um, M2 and M4
      - 1,557 and 1,460
      - 2,263
-     - 702 to 1,143 (placed)
-   * - strip of run 2, 17.04 um, M2 and M4
-     - 378 and 355
-     - 550
-     - 1,036 to 1,146 at the inner columns (run 3)
-   * - the plan's inner column at 103.68 um, M2 and M4
+     - 553 to 1,051 (placed)
+   * - band alone, 36.48 um, M2 and M4
      - 810 and 760
      - 1,178
-     - about 1,100
+     - none; no column of macros stands in both rows
 
 The placed counts come from ``crossing_report`` in ``flow/report.tcl``
 (``build/tm_flow/reports/placed_crossings.txt``), which counts for every column
-of macros the nets with pins on both sides of it. At the new height the plan's
-layout would pass the inner columns' counts of run 3 through the band alone,
-about 93% of its usable tracks before the cells' own wiring on M2, so it was
-set aside. In the present layout the busiest crossing of the band uses about
-half of its usable tracks. A channel's open end, which the pins alone would
-fill to 60%, passes 400 to 970 nets in the placed database, because the
-placer fills the channels with other logic as well (1,160 to 1,410 cells, 117
-to 134 um2 each), most of all those of banks 1, 2, 5 and 6 next to the
-middle.
+of macros the nets with pins on both sides of it. The busiest crossing, at
+the back-to-back schedule macros of banks 3 and 4 under the middle of the
+pins, uses 46% of the usable tracks before the cells' own wiring on M2.
 
-Wrappers behind their macros
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Macro backs and pairing
+~~~~~~~~~~~~~~~~~~~~~~~
 
-In every pair one macro's channel faces away from the logic in the middle of
-the partition: the metering macros of banks 2, 3, 6 and 7 and the schedule
-macros of banks 0, 1, 4 and 5. The placer sees no cost in a wire across a
-macro, and it puts part of such a macro's wrapper at the macro's back, beside
-the neighbouring macro. From there every wire to the pins has to cross the
-macro on M2 or M4, where it has no track, or take a detour of some 70 um
-through the band. In the placed database the drivers of 67 of the 80 driven
-inputs of bank 3's metering macro stand behind it, and 70 of bank 7's (the
-other 64 inputs, the write mask, are tied), as do those of 38 and 27 of the
-144 inputs of the schedule macros of banks 4 and 5. The read multiplexers
-that join neighbouring banks are split the same way: between banks 5 and 6
-their cells stand in both channels, and the wires between them cross the two
-macros that stand back to back. These wires cause most of the overflow that
-remains (see `Global routing`_).
+The placer sees no cost in a wire across a macro, so logic that belongs to a
+channel can stand on the far side of a macro, and global routing then puts
+horizontal wires over the macro, where M2 and M4 have no track. Three things
+in the floorplan cause this, and the present layout removes each of them.
 
-Holding the wrappers to their channels, or the other logic out of them, has
-not helped so far. Four ways were tried on this netlist and floorplan and set
-aside. Placement regions over the channels let the wrappers fill them, so that
-the channels' open ends also pass the wrappers' inputs (19,222 overflows).
-Moving the stray wrapper cells into their channels after placement left about
-1,300 cells and 600 to 1,200 leaving nets in every channel (34,384
-overflows). Blocking the channels and moving the wrappers to the channels'
-open ends emptied the channels, but the wire demand rose by a third (49,985
-overflows). With soft blockages instead, timing repair put repeaters of
-passing nets into the channels of banks 5 and 6, where global routing stopped
-with ``GRT-0229``. The floorplan scripts therefore leave the cells where the
-placer puts them, and the floorplan of the flow partition is not finished.
+A macro whose back faces open rows draws its wrapper behind it. In the
+layout of run 5, with bank pairs at the ends of each row and an open middle,
+the drivers of 67 of the 80 driven inputs of bank 3's metering macro stood
+behind it, and 10,317 of its 12,717 overflows lay over macros. In the
+present layout every back faces another macro or the core edge.
+
+Back-to-back macros in both rows at one x leave only the band for the buses
+that cross them. With the four channels of each row equal and the rows
+aligned, 1,310 nets crossed the middle column against 1,178 usable tracks,
+and 13,980 overflows were left. The south row is therefore offset, so that
+every column of macros has the height of one open row beside the band.
+
+Bank pairs put the select logic that joins two banks of one group into two
+channels, on either side of a pair of back-to-back macros. With the rows
+offset but still in bank pairs, the schedule macros' read data and their
+select (``OA211``, ``OA222``) between banks 5 and 6, and the write data of
+the macros of banks 1 and 2, still crossed the back-to-back macros near the
+middle, and 12,623 overflows were left. Pairs of one group cut the wire
+demand by 11% and the overflow to 682 (see `Global routing`_).
+
+Placement regions, blockages and moving the wrappers after placement were
+tried on the layout of run 5 and set aside. Regions let the wrappers fill the
+channels (19,222 overflows), moved wrappers left 600 to 1,200 leaving nets in
+every channel (34,384), hard blockages raised the wire demand by a third
+(49,985), and with soft blockages timing repair put repeaters of passing nets
+into two channels, where global routing stopped with ``GRT-0229``.
 
 Power grid
 ----------
@@ -823,26 +845,29 @@ reroute and reports the overflow that is left, with a congestion map
      - ``tm_flow`` usage, overflow
    * - M2
      - 45.5%, 0
-     - 61.2%, 5,789
+     - 53.8%, 115
    * - M3
      - 41.9%, 0
-     - 65.0%, 943
+     - 54.0%, 102
    * - M4
      - 11.3%, 0
-     - 40.7%, 5,654
+     - 36.5%, 431
    * - M5
      - 3.6%, 0
-     - 25.4%, 331
+     - 18.6%, 34
 
 The queue partition routes without overflow. The flow partition is left with
-12,717 overflows, against 40,941 in run 2. Of them, 10,317 are horizontal
-wires over macros, where M2 and M4 have no track, from cells that stand on the
-far side of a macro from the pins or cells they drive (see `Wrappers behind
-their macros`_). Most lie over the north row's banks 2 and 3 (3,562) and the
-south row's banks 5 and 6 (5,105). The rest lie at the open ends of the
-channels of banks 1, 2, 5 and 6 and along the band between them, where the
-channels' logic and the middle's logic meet. The map is
-``build/tm_flow/reports/grt_congestion.png``, written by ``make tm_flow-grt``.
+682 overflows, against 12,717 in run 5 and 40,941 in run 2. Of them, 471 are
+horizontal wires over macros, nearly all over the back-to-back schedule macros
+of banks 3 and 4 (98.2 to 114.9 um), and most of the rest lie at the open ends
+of the two channels beside them. The 66 nets that cross those macros join
+logic in the two middle north channels under the pins, and are driven by flops
+(31) and by the ports' input buffers (17). The pins above the two macros put
+port logic on both sides of them. The map is
+``build/tm_flow/reports/grt_congestion.png``, written by ``flow/image.tcl``
+after global routing of ``placed.odb`` with the settings of
+``flow/route_global.tcl`` and without its repair. ``make tm_flow-grt``, which
+routes after the clock tree, has not been run on this floorplan.
 
 Results
 -------
@@ -896,9 +921,9 @@ the period) and the 60 ps on every SRAM path.
 
 Not yet done or not yet checked:
 
-- The flow partition does not route as floorplanned. Its global routing
-  leaves 12,717 overflows, most of them from cells placed behind their
-  macros (see `Wrappers behind their macros`_).
+- The flow partition's global routing after placement leaves 682 overflows,
+  nearly all over and beside the schedule macros of banks 3 and 4 under the
+  pins (see `Global routing`_).
 - No clock tree is built, so hold is not analysed, no hold buffer stands at
   the SRAM inputs, and the port budgets rest on the 50 ps skew allowance.
 - The drop estimate of the power grid is not yet checked by an IR analysis.

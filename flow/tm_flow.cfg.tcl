@@ -4,30 +4,47 @@ set die_height 108.0
 set core_margin 2.16
 set macro_halo 2.0
 
-# Each bank's metering macro (pins east) and schedule macro (pins west) face a 14 um channel
-# that holds the bank's two wrappers and opens into the band between the rows. Banks 0 to 3
-# stand in the north row and 4 to 7 in the south row. The outer pairs of both rows stand at
-# the west and east core edges. The inner north pairs abut them, and the inner south pairs
-# stand together under the middle of the north row, so that past the inner pairs a bus
-# along the band also has the height of the open row beside it.
-set channel 14.0
+# Schedule macros in the north row under the pins, metering macros in the south row, banks 0
+# to 7 from west to east. Banks 2k (pins east) and 2k+1 (pins west) face a shared channel, and
+# pairs stand back to back, so no macro has open rows behind it. The south row's back-to-back
+# macros stand under north channels, so that no column of macros spans both rows.
+set pair_count 4
+set channel [expr {floor(($die_width - 2 * $core_margin - 2 * $pair_count * 8.36) / $pair_count / 0.054) * 0.054}]
 set pair [expr {2 * 8.36 + $channel}]
-set middle [expr {$die_width - 2 * $core_margin - 4 * $pair}]
+set outer_channel 14.0
+set south_backs [list [expr {$core_margin + 8.36 + $outer_channel}]]
+foreach north_channel {1 2} {
+  lappend south_backs [expr {$core_margin + $north_channel * $pair + $channel / 2}]
+}
+
+set gaps(north) [lrepeat [expr {$pair_count - 1}] $channel]
+set gaps(south) {}
+set west_end [expr {$core_margin + 8.36}]
+foreach back $south_backs {
+  set back [expr {round($back / 0.054) * 0.054}]
+  lappend gaps(south) [expr {$back - $west_end}]
+  set west_end [expr {$back + 2 * 8.36}]
+}
+
 set macro_rows {}
-foreach {edge banks gaps} [list \
-  north {0 1 2 3} [list 0 0 $middle 0] \
-  south {4 5 6 7} [list 0 [expr {$middle / 2}] 0 [expr {$middle / 2}]]] {
+foreach {edge group} {north u_sched south u_meter} {
   set items {}
-  foreach bank $banks gap $gaps {
-    lappend items [list "u_meter.*\\\[$bank\\\].*" MY $gap]
-    lappend items [list "u_sched.*\\\[$bank\\\].*" R0 [expr {$bank % 4 == 3 ? "east" : $channel}]]
+  foreach bank {0 1 2 3 4 5 6 7} {
+    set pattern "$group.*\\\[$bank\\\].*"
+    if {$bank % 2 == 0} {
+      lappend items [list $pattern MY 0]
+    } elseif {$bank == 7} {
+      lappend items [list $pattern R0 east]
+    } else {
+      lappend items [list $pattern R0 [lindex $gaps($edge) [expr {$bank / 2}]]]
+    }
   }
   lappend macro_rows $edge $items
 }
 
-# every port on the north edge over the middle of the north row: edge, from, to (um), ports
-set pins_west [expr {$core_margin + 2 * $pair + 1.0}]
-set pins_east [expr {$core_margin + 2 * $pair + $middle - 1.0}]
+# every port on the north edge over the two middle channels and the macros between them
+set pins_west [expr {$core_margin + $pair + 8.36 + 1.0}]
+set pins_east [expr {$core_margin + 3 * $pair - 8.36 - 1.0}]
 set pin_groups [list [list north $pins_west $pins_east {
   cfg_* bist_cmd* bist_fail* test_mode scan_en scan_in* scan_out* hold flush clearing idle
   enq_* lku_* rst_n clk arr_* vrd_* lkr_* ret_*

@@ -121,3 +121,13 @@ is the standard-cell area over the core as the flow's report gives it.
      - 12,717
      - not run
      - 49.2% utilization
+   * - :doc:`r06_group_pairs`
+     - settings of this record on ``57398ac``
+     - ``tm_flow``
+     - global route after placement
+     - +2.7
+     - 0
+     - not run
+     - 682
+     - not run
+     - 48.8% utilization
