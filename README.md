@@ -13,8 +13,8 @@ flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 
 The design is not signed off. The queue partition is routed to GDS and has
 had one whole `signoff run` (run 4: 22 checks pass, six fail, each listed in
-`signoff/pending`). The flow partition does not yet route, so neither it nor
-the top has a GDS. The bench passes all 12 runs, with coverage and mutants in
+`signoff/pending`). The flow partition does not yet route (682 global-route
+overflows in run 6), so neither it nor the top has a GDS. The bench passes all 12 runs, with coverage and mutants in
 CI. The layout figures come from runs 3 to 5 in [runs/](runs/index.rst)
 (run 4: `tm_queue` at `f9d9463`, routed at `0daf734`; run 5: the floorplans of
 `d4d9ecd`), the top's from its global route on placed partition views at
@@ -38,8 +38,10 @@ lock,design,bench,coverage,mutants` at `9ad9979`.
 | static IR drop 1% in a partition | 1.08% (`tm_queue`) | 4 | open |
 | about 126,000 placed cells, 36 SRAMs | 198,846 cells (15,115 taps), 36 SRAMs | 3 | open |
 | outline 6:1 | 760.8 by 126.6 um (6.01:1) computed from the 108 um partitions, not built | 5 | open |
-| utilization 52% per routed partition | 48.0% (`tm_queue`, old floorplan) | 4 | open |
-| `tm_flow` global route without overflow | 12,717 overflows | 5 | open |
+| utilization 52% per routed partition | 48.0% (`tm_queue`, old floorplan) | 4, `check-utilization` | open |
+| top channels at most 10 um | 9.72 to 9.99 um (placed top of run 3) | `check-channels` | met where built |
+| flat timing across the levels, every mode at SS and FF | setup -88.2 ps, hold -12.0 ps on placed data with ideal clocks | `check-flat`, run 3 data | open |
+| `tm_flow` global route without overflow | 682 overflows | 6 | open |
 | `signoff run` of every level | `tm_queue` whole run FAIL with six checks; `tm_flow` and the top only `--early` | 4 | open |
 
 ## Test command
@@ -61,6 +63,7 @@ level.
 | `make top` | the top's own placement from the partitions' views (`PARTITION_STAGE=placed` before they are routed) |
 | `make top-routed` | the top through its clock tree, routing and GDS |
 | `make scan-shift` | the scan shift simulation through all 16 chains of the final netlists |
+| `make checks` | flat timing, utilization, layers and channels (`doc/checks.rst`); `make checks-cases` shows each failing on its case |
 | `make signoff` | every level to GDS, `signoff run` of each and the project's own checks, with the figures in `runs/signoff.csv` |
 
 `THREADS` sets the thread count of every OpenROAD run. Stages rerun when the
@@ -100,11 +103,11 @@ a shift simulation through all 16.
 
 Open, in the order the next work takes them:
 
-- The flow partition does not route: 12,717 global-route overflows at its
-  108 um height (run 5), most of them horizontal wires over macros, from
-  logic placed behind the macros whose pins face away from the centre. Its
-  cell count is 2.3 times the plan's. One macro to a channel, each facing the
-  middle, is the next floorplan, and it needs the plan reviewed again.
+- The flow partition does not route: 682 global-route overflows (run 6), most
+  of them over the two schedule macros under its pins, after its macros were
+  paired by group instead of by bank (a departure from review finding R8's
+  fix that has not been reviewed again). Its worst placed path is +2.7 ps,
+  from `arr_valid`. Its cell count is 2.3 times the plan's.
 - Departures: 228 per 1,000 cycles on the lowest port against 500, with all
   four ports busy. The schedule side has one look-up lane and 12 in-flight
   entries for the four ports, and the two lanes and `2 * (12 + E)` entries
@@ -123,8 +126,11 @@ Open, in the order the next work takes them:
   confirmed.
 - The block is 1.58 times the planned cell count, and the 6:1 outline is only
   computed. RTL freeze waits for a routable flow partition.
-- Flat timing across the levels, the project's utilization, layer and channel
-  checks, and the scan shift simulation have run only on placed or estimated
-  data, since no routed top exists.
+- Flat timing across the levels, the project's layer and channel checks and
+  the scan shift simulation have run only on placed or estimated data, since
+  no routed top exists. On that data flat timing misses by -88.2 ps (setup)
+  and -12.0 ps (hold), and the queue partition's port budgets for `dep_*` and
+  the scan pins are not met in the flat design, because they equal the
+  block's and leave nothing for the top.
 
 `signoff/pending` lists each miss with its figure.
