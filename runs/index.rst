@@ -131,3 +131,13 @@ is the standard-cell area over the core as the flow's report gives it.
      - 682
      - not run
      - 48.8% utilization
+   * - :doc:`r07_queue_at_108`
+     - ``accd580``, floorplan of ``d4d9ecd``
+     - ``tm_queue``
+     - GDS
+     - +12.0
+     - 0
+     - +7.2
+     - 0
+     - 1
+     - 4,859 of 12,446
