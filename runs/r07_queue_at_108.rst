@@ -72,6 +72,5 @@ the macros, outside their pins, are the next thing to try.
 
 The SRAMs' clock pins are still clocked about 83 ps after their read-data
 registers at SS (233.4 ps against 150.0 ps), as in run 4. Utilization is
-49.6% against 52%, so the outline could shrink by about 5%. Not run: IR
-analysis and the whole sign-off run on this database, whose result follows
-below when it is recorded.
+49.6% against 52%, so the outline could shrink by about 5%. Not run in this
+record: sign-off's IR analysis and its other checks on this database.
