@@ -134,7 +134,7 @@ is the standard-cell area over the core as the flow's report gives it.
    * - :doc:`r07_queue_at_108`
      - ``accd580``, floorplan of ``d4d9ecd``
      - ``tm_queue``
-     - GDS
+     - GDS, whole sign-off run
      - +12.0
      - 0
      - +7.2

@@ -12,20 +12,20 @@ flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 ![placed top level](runs/images/r03_huila_tm_placed.png)
 
 The design is not signed off. The queue partition is routed to GDS and has
-had one whole `signoff run` (run 4: 22 checks pass, six fail, each listed in
-`signoff/pending`). The flow partition does not yet route (682 global-route
+had two whole `signoff run`s (run 7: 21 checks pass; a router short, clock
+slew, IR drop and the record remain, each listed in `signoff/pending`). The flow partition does not yet route (682 global-route
 overflows in run 6), so neither it nor the top has a GDS. The bench passes all 12 runs, with coverage and mutants in
 CI. The layout figures come from runs 3 to 5 in [runs/](runs/index.rst)
-(run 4: `tm_queue` at `f9d9463`, routed at `0daf734`; run 5: the floorplans of
-`d4d9ecd`), the top's from its global route on placed partition views at
+(run 7: `tm_queue` at `accd580` with the floorplan of `d4d9ecd`, signed off
+at `7b5b71f`; run 6: `tm_flow`'s floorplan), the top's from its global route on placed partition views at
 `b95c399`, and the bench figures from `signoff run --only
 lock,design,bench,coverage,mutants` at `9ad9979`.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` routed +24.3 ps (sign-off); `tm_flow` placed +16.4 ps; top -62.2 ps at global route | 4, 5, top | partitions met where built, top open |
-| hold at FF | `tm_queue` routed -0.25 ps at one endpoint (sign-off) | 4 | open, ECO stage added since |
-| 60 ps setup slack into and out of every SRAM in `func` | 482.6 / 739.2 ps (`tm_queue` routed), 323 / 362 ps (`tm_flow` placed) | 4, 5 | met, estimate |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` routed +12.0 ps (sign-off); `tm_flow` placed +2.7 ps; top -62.2 ps at global route | 7, 6, top | partitions met where built, top open |
+| hold at FF | `tm_queue` routed +7.2 ps (sign-off) | 7 | met for `tm_queue` |
+| 60 ps setup slack into and out of every SRAM in `func` | 444.3 / 756.5 ps (`tm_queue` routed), 323 / 362 ps (`tm_flow` placed) | 7, 5 | met, estimate |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
 | departures, 500 per 1,000 cycles on the lowest port | 228 | bench `workload` | open (review finding F1) |
 | verdict within 10 cycles | 9 | bench `latency` | met |
@@ -34,15 +34,15 @@ lock,design,bench,coverage,mutants` at `9ad9979`.
 | mutants, 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | sign-off `mutants` | met |
 | 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,468 per queue, 3 x 1,488 flow, 1 x 1,120 top; 16 of 16 shift | scan shift on placed netlists | met on placed netlists |
 | SLVT at most 32% of cells | 19.1% queue routed, 8.0% flow placed, 4.5% top | 4, 5 | met |
-| clock pin slew 60 ps at TT | 76.6 ps at 40 pins (`tm_queue`) | 4 | open, tree limited since |
-| static IR drop 1% in a partition | 1.08% (`tm_queue`) | 4 | open |
+| clock pin slew 60 ps at TT | 71.9 ps at 34 pins (`tm_queue`) | 7 | open |
+| static IR drop 1% in a partition | 1.08% (`tm_queue`) | 4, 7 | open |
 | about 126,000 placed cells, 36 SRAMs | 198,846 cells (15,115 taps), 36 SRAMs | 3 | open |
 | outline 6:1 | 760.8 by 126.6 um (6.01:1) computed from the 108 um partitions, not built | 5 | open |
-| utilization 52% per routed partition | 48.0% (`tm_queue`, old floorplan) | 4, `check-utilization` | open |
+| utilization 52% per routed partition | 49.6% (`tm_queue`) | 7 | open |
 | top channels at most 10 um | 9.72 to 9.99 um (placed top of run 3) | `check-channels` | met where built |
 | flat timing across the levels, every mode at SS and FF | setup -88.2 ps, hold -12.0 ps on placed data with ideal clocks | `check-flat`, run 3 data | open |
 | `tm_flow` global route without overflow | 682 overflows | 6 | open |
-| `signoff run` of every level | `tm_queue` whole run FAIL with six checks; `tm_flow` and the top only `--early` | 4 | open |
+| `signoff run` of every level | `tm_queue` whole run FAIL: one router short, clock slew, IR drop, no record (21 checks pass); `tm_flow` and the top only `--early` | 7 | open |
 
 ## Test command
 
@@ -113,11 +113,9 @@ Open, in the order the next work takes them:
   entries for the four ports, and the two lanes and `2 * (12 + E)` entries
   that 0.5 a port needs do not fit the flow partition's scan budget (review
   finding F1).
-- The queue partition's sign-off misses (run 4): hold -0.25 ps at one SRAM
-  input, slew 262 ps at seven pins, clock slew 76.6 ps against 60 at TT, IR
-  drop 1.08% against 1%. The ECO stage and the tree's slew limit that answer
-  the first three have not yet been signed off, and the IR drop needs more
-  supply over the corner macro.
+- The queue partition's sign-off misses (run 7): one M4 short at a macro's
+  pin strip, clock slew 71.9 ps against 60 at TT after routing, IR drop 1.08%
+  against 1% at the corner macro, and no `runs/signoff.csv` yet.
 - The top: -62.2 ps at global route on `dep<p>_ready` into the queue
   partitions, whose departure budget equals the block's and leaves nothing
   for the top (a budget below 530 ps, or a register at the partition pin),
