@@ -275,6 +275,68 @@ can show its effect only on levels that have trees. On the trial above,
 with ``SKEW_BOUND=400``, the spread rose from 388.6 ps (passes) to 495.0 ps
 (fails) when the clock net into ``u_queue3`` grew from 138.8 ps to 238.8 ps.
 
+Scan shift simulation
+---------------------
+
+The scan shift simulation shifts patterns through all 16 chains of the block's
+gate-level netlist. The top's netlist holds the four ``tm_queue`` instances and
+``tm_flow`` as modules of their own netlists. Standard cells use the platform's
+Verilog models, and the SRAMs use the models in ``sim/models``. It runs in
+Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - netlists
+   * - ``make scan-shift``
+     - ``build/<level>/final.v`` of ``huila_tm``, ``tm_queue`` and ``tm_flow``
+   * - ``make scan-shift SCAN_STAGE=placed``
+     - written from ``build/<level>/placed.odb`` into ``build/scan/placed``
+   * - ``make scan-shift-bad``
+     - the same netlists with the SI pin of one flop of chain 15 tied low
+
+``SCAN_TOP_V``, ``SCAN_QUEUE_V`` and ``SCAN_FLOW_V`` override single
+netlists, and ``SCAN_ODB_ROOT`` selects another build tree. Results are in
+``build/scan/<stage>/trace.txt`` and ``shift.log``.
+
+Each chain is first traced in the netlist. The trace starts at its
+``scan_in`` port, passes through buffers and inverters to an SI pin, continues
+from that flop's QN or a lockup latch's Q, and ends at ``scan_out``. A chain's
+length is its number of flops. Its parity counts the inversions, one for each
+SDFH flop (the library's SDFHx1 has only QN) and one for each inverter on the
+path. The trace fails a chain that breaks, forks, loops or ends at another
+``scan_out``. It also fails a flop whose SE is not ``scan_en`` or that no clock
+port clocks, a change of clock without a lockup latch that is open while its
+clock is low, and a scan flop that lies on no chain or on two.
+
+The simulation holds ``test_mode`` and ``scan_en`` high and both resets
+asserted. ``clk`` and ``apb_clk`` run at 100 MHz, with ``apb_clk`` 2 ns behind
+``clk``, so chain 15 shifts correctly only through its lockup latch. Flops
+start random. Every chain receives zeros for the longest chain plus 64 cycles,
+then a single one, then PRBS-31 until the whole pattern has left the longest
+chain. From cycle L - 1 on, each ``scan_out`` bit must equal the bit shifted in
+L - 1 cycles earlier, inverted when the parity is odd. The cycle at which the
+walking one appears gives a second measure of the length, and a chain passes
+when no bit differs and the two lengths agree.
+
+The simulation has no delays. A flop clocked through more buffers than the
+flop before it in its chain would capture the new bit, so the trace names such
+flops in a note. Shift timing is left to static timing analysis. The SRAM
+models' collision assertion is switched off (``+verilator+noassert``), because
+the macro inputs carry scan data in shift.
+
+On the placed netlists of run 3 (``make scan-shift SCAN_STAGE=placed``) all 16
+chains pass: 1,468 flops in each of chains 0 to 11, 1,488 in chains 12 to 14,
+and 1,120 in chain 15 (1,029 on ``clk``, the latch, 91 on ``apb_clk``), all of
+even parity. All 23,200 scan flops lie on a chain, and the four
+reset-synchronizer flops have no scan. The 4,593 shift cycles took 63 to 117 s
+after a build of 844 to 1,037 s. The same run with the top and queue
+databases after clock-tree synthesis passed as well. ``make scan-shift-bad``
+reports chain 15 broken after 611 flops in the trace and failing in the
+shift, with the other 15 chains passing. The final netlists have not been
+simulated yet, since the flow partition and the top are not routed.
+
 Results
 -------
 
