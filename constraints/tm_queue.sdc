@@ -63,11 +63,15 @@ set_input_delay {*}$outside -min 0 $steered_inputs
 set_output_delay {*}$outside -max $budget $steered_outputs
 set_output_delay {*}$outside -min 0 $steered_outputs
 
-# departure port, wired straight to the block's south pins
+# departure port, wired straight to the block's south pins. The top spends up to 710 ps of the
+# period outside the partition on these pins: the block's south budget of 530 ps, its port
+# buffer, the reset gate on dep_valid and the clock paths that the partition does not share
+# with the top (flat timing on the placed levels, doc/checks.rst). The partition keeps 720 ps
+# free for the outside.
 if {$mode eq "shift"} {
   set south 4000
 } else {
-  set south 530
+  set south 720
 }
 set departure_inputs [get_ports dep_ready]
 set departure_outputs [get_ports {dep_valid dep_flow* dep_length*}]

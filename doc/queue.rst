@@ -492,13 +492,17 @@ A dequeue sends the entry on ``lku_valid``, ``lku_flow`` and ``lku_tag``
 or flush, spends one for each look-up and gets one back for each
 ``lku_credit`` pulse, which goes straight into the credit count. The flow
 partition answers in look-up order with ``lkr_valid``, ``lkr_flow`` and
-``lkr_length``, which are written straight into the departure FIFO, and the
-FIFO's first slot drives ``dep_valid``, ``dep_flow`` and ``dep_length``.
+``lkr_length``, which are written straight into the departure FIFO. The FIFO
+is a ring of eight slots with a write and a read pointer, and the slot under
+the read pointer drives ``dep_flow`` and ``dep_length`` through an 8:1
+multiplexer. ``dep_valid`` is a register.
 
-``dep_ready`` goes straight to the enables of the FIFO slots. A valid and
+``dep_ready`` is the one input that is not registered, since a valid and
 ready port that registered ``ready`` would learn of each transfer a cycle late
-and send every word twice, so this is the one input that is not registered.
-Its path is a buffer tree to register enables.
+and send every word twice. It moves only the read pointer, the fill count and
+the ``dep_valid`` and ``idle`` registers. The FIFO shifted its slots towards
+the port up to run 7, which put ``dep_ready`` on the enables of 208 flops, and
+the top missed setup on it by 62.2 ps after global routing.
 
 .. list-table:: Latencies of the partition
    :header-rows: 1

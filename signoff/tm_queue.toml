@@ -20,13 +20,14 @@ name = "shift"
 sdc = ["constraints/tm_queue.sdc"]
 
 # Port budgets of the partition, one set for all four placements. A path to or from one of
-# the top's steering registers has 40% of the period outside, and the departure port, which
-# the top wires straight to its pins, has the specification's south budget.
+# the top's steering registers has 40% of the period outside. The departure port, which the
+# top wires straight to its pins, has the specification's south budget with the top's port
+# buffer, reset gate and unshared clock paths on top: 720 ps outside.
 [[timing.port]]
 name = "dep_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.53]
-output_ns = [0.0, 0.53]
+input_ns = [0.0, 0.72]
+output_ns = [0.0, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

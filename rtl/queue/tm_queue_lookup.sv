@@ -59,30 +59,35 @@ module tm_queue_lookup #(
     end
   end
 
-  // departure fifo, slot 0 drives the departure port
-  logic                  result;
-  logic                  leave;
-  logic                  dep_valid_q;
-  logic [COUNT_BITS-1:0] fill_q;
-  logic [COUNT_BITS-1:0] fill_next;
-  logic [COUNT_BITS-1:0] write_slot;
-  logic [COUNT_BITS-1:0] outstanding_q;
-  logic [COUNT_BITS-1:0] outstanding_next;
-  logic [25:0]           slots [DEPTH];
+  // departure fifo: a ring of slots with read and write pointers. The departure port reads the
+  // slot under the read pointer, so dep_ready moves only the read pointer, the fill count and
+  // the valid and idle flags. A shifting fifo put it on the enable of every slot's 26 flops,
+  // which the top could not meet through its port buffer.
+  localparam int POINTER_BITS = DEPTH > 1 ? $clog2(DEPTH) : 1;
+
+  logic                    result;
+  logic                    leave;
+  logic                    dep_valid_q;
+  logic [COUNT_BITS-1:0]   fill_q;
+  logic [COUNT_BITS-1:0]   fill_next;
+  logic [POINTER_BITS-1:0] read_q;
+  logic [POINTER_BITS-1:0] write_q;
+  logic [COUNT_BITS-1:0]   outstanding_q;
+  logic [COUNT_BITS-1:0]   outstanding_next;
+  logic [25:0]             slots [DEPTH];
 
   assign result = lkr_valid && !clearing;
   assign leave = dep_valid_q && dep_ready;
-  assign write_slot = fill_q - COUNT_BITS'(leave);
   assign fill_next = fill_q - COUNT_BITS'(leave) + COUNT_BITS'(result);
   assign outstanding_next = outstanding_q + COUNT_BITS'(dequeue) - COUNT_BITS'(result);
 
+  function automatic logic [POINTER_BITS-1:0] next_slot(input logic [POINTER_BITS-1:0] slot);
+    return slot == POINTER_BITS'(DEPTH - 1) ? '0 : slot + 1'b1;
+  endfunction
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (result && write_slot == COUNT_BITS'(i)) begin
-        slots[i] <= {lkr_flow, lkr_length};
-      end else if (leave && i + 1 < DEPTH) begin
-        slots[i] <= slots[(i+1)%DEPTH];
-      end
+    if (result) begin
+      slots[write_q] <= {lkr_flow, lkr_length};
     end
   end
 
@@ -91,16 +96,24 @@ module tm_queue_lookup #(
       fill_q <= '0;
       dep_valid_q <= 1'b0;
       outstanding_q <= '0;
+      read_q <= '0;
+      write_q <= '0;
     end else begin
       fill_q <= fill_next;
       dep_valid_q <= fill_next != '0;
       outstanding_q <= outstanding_next;
+      if (leave) begin
+        read_q <= next_slot(read_q);
+      end
+      if (result) begin
+        write_q <= next_slot(write_q);
+      end
     end
   end
 
   assign dep_valid = dep_valid_q;
-  assign dep_flow = slots[0][25:16];
-  assign dep_length = slots[0][15:0];
+  assign dep_flow = slots[read_q][25:16];
+  assign dep_length = slots[read_q][15:0];
 
   // a dequeue needs a credit and a fifo slot for every look-up outstanding
   assign dequeue_ok = !hold && !clearing && credits_q != '0 && (outstanding_q + fill_q) < COUNT_BITS'(DEPTH);
