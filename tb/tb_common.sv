@@ -236,6 +236,31 @@ module tb_common;
     return huila_tm_tb.egress0.owed_count() + huila_tm_tb.egress1.owed_count() + huila_tm_tb.egress2.owed_count() + huila_tm_tb.egress3.owed_count();
   endfunction
 
+  // Single packets of weight 255, each sent once the one before has left,
+  // move V of a port by 16 times their length until it reaches the target.
+  // V follows the tag V + inc of every one exactly.
+  task automatic move_time(input int port, input logic [17:0] target, input int flow);
+    logic [31:0] value;
+    logic [17:0] start;
+    int          needed;
+    int          length;
+    int          moved;
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * port), value);
+    start = value[17:0];
+    needed = int'(18'(target - start));
+    moved = 0;
+    huila_tm_tb.settings.flow(flow, 0, 0, 255);
+    while (needed >= 16) begin
+      length = needed > 65520 ? 4095 : needed / 16;
+      huila_tm_tb.source.send(flow, length, 0, port, 0);
+      wait_drained(2000);
+      needed -= 16 * length;
+      moved += 16 * length;
+    end
+    huila_tm_tb.settings.flow(flow, 0, 0, 0);
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.VTIME + 16'(4 * port), 32'(18'(start + 18'(moved))), 32'h3ffff);
+  endtask
+
   // traffic stopped, every verdict out and every admitted packet departed
   task automatic wait_drained(input int limit);
     longint start;
@@ -253,6 +278,26 @@ module tb_common;
     end
     cycles(40);
     huila_tm_tb.buffer.check_drained();
+  endtask
+
+  // A FLOW_POLICER read refills the flow up to its own stamp, which falls
+  // somewhere inside the APB access, so every stamp of the access is tried.
+  task automatic read_policer(input int flow, output logic [31:0] value, output int committed,
+                              output int excess, output logic matched);
+    longint first;
+    longint last;
+    int     shaper;
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.FLOW_SELECT, 32'(flow));
+    first = huila_tm_tb.model.stamp(huila_tm_tb.cycle);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.FLOW_POLICER, value);
+    last = huila_tm_tb.model.stamp(huila_tm_tb.cycle);
+    matched = 1'b0;
+    for (longint t = first; t <= last; t++) begin
+      huila_tm_tb.model.refilled(flow, t, committed, excess, shaper);
+      if (value[14:0] == committed[14:0] && value[30:16] == excess[14:0]) begin
+        matched = 1'b1;
+      end
+    end
   endtask
 
 endmodule

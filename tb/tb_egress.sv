@@ -154,6 +154,7 @@ module tb_egress #(
       0: ready_next = 1'b1;
       1: ready_next = ready_phase[0];
       2: ready_next = ($urandom_range(99) < huila_tm_tb.ready_percent[PORT]);
+      4: ready_next = ready_phase % 8 == 0;
       default: ready_next = 1'b0;
     endcase
     dep_ready <= ready_next;

@@ -13,6 +13,17 @@ module tb_run_core_reset;
   localparam int FIRST_TRANSFER = 137;
   localparam int APB_OPEN_AFTER = 135;
 
+  // A second reset lands while port 2 takes a new flow every cycle with its
+  // departures held and its sorter full, so that its heap is inserting. V of
+  // port 2 is first moved to 3 * 2^16, where the tags queued before the
+  // reset look earlier than any tag formed after it. The arrivals go on
+  // through the reset and fill the cleared queue past its sorter again.
+  localparam int INSERT_PORT = 2;
+  localparam int INSERT_FIRST = 600;
+  localparam int INSERT_FLOWS = 400;
+  localparam int TIME_FLOW = 1000;
+  localparam logic [17:0] INSERT_TIME = 18'h30000;
+
   logic [31:0] value;
   logic        checking;
   logic        interrupted_error;
@@ -77,6 +88,23 @@ module tb_run_core_reset;
   task automatic interrupted_read();
     huila_tm_tb.apb.read(huila_tm_tb.settings.WRED + 16'h8, value);
     interrupted_error = huila_tm_tb.apb.last_error;
+  endtask
+
+  task automatic reset_in_inserts();
+    longint accepted_before;
+    huila_tm_tb.common.move_time(INSERT_PORT, INSERT_TIME, TIME_FLOW);
+    huila_tm_tb.settings.hold_departures(1'b1);
+    accepted_before = huila_tm_tb.source.accepted;
+    for (int k = 0; k < INSERT_FLOWS; k++) begin
+      huila_tm_tb.source.send(INSERT_FIRST + k, 64 + (k * 53) % 1400, 0, INSERT_PORT, 0);
+    end
+    while (huila_tm_tb.source.accepted < accepted_before + INSERT_FLOWS / 2) begin
+      @(posedge huila_tm_tb.clk);
+    end
+    huila_tm_tb.common.cycles(20);
+    huila_tm_tb.common.core_reset_pulse(RESET_CYCLES);
+    huila_tm_tb.common.wait_drained(30000);
+    $display("core reset in heap inserts: %0d arrivals taken after it", huila_tm_tb.source.accepted - huila_tm_tb.common.accepted_at_reset);
   endtask
 
   task automatic run();
@@ -150,6 +178,7 @@ module tb_run_core_reset;
     if (value != huila_tm_tb.source.accepted - accepted_before) begin
       huila_tm_tb.fail($sformatf("ARRIVALS reads %0d, %0d taken since the reset", value, huila_tm_tb.source.accepted - accepted_before));
     end
+    reset_in_inserts();
   endtask
 
 endmodule

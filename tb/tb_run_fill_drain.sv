@@ -173,13 +173,34 @@ module tb_run_fill_drain;
     $display("deep backlog: %0d departures, %0d out of round order", DEEP * DEEP_PACKETS, wrong);
   endtask
 
+  // V of one port is moved APART past V of another. An owed word sent with
+  // the wrong port's V then moves V by more than the owed run can.
+  localparam int APART_FLOW = 1000;
+  localparam int APART = 98304;
+
+  task automatic apart(input int port, input int other);
+    logic [31:0] value;
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * port), value);
+    huila_tm_tb.common.move_time(other, value[17:0] + 18'(APART), APART_FLOW);
+  endtask
+
   // A port drains 64 flows at one departure every two cycles while new flows
   // arrive for it at one a cycle. That is one and a half enqueues a cycle for
   // a queue that takes one, so admits of new flows run out of credits and
-  // wait as owed words for the sweeper.
+  // wait as owed words for the sweeper. Every tag is formed at most one
+  // increment past V, so each look-up moves V by at most the largest one.
+  localparam int OWED_INCREMENT = (64 + 23 * 63) / 16;
+
   task automatic owed(input int port);
     logic [31:0] value;
+    logic [17:0] first_time;
+    longint      departures_before;
+    longint      departed;
+    int          moved;
     int          owed_most;
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * port), value);
+    first_time = value[17:0];
+    departures_before = departures_of(port);
     huila_tm_tb.ready_mode[port] = 3;
     huila_tm_tb.return_latency[port] = 0;
     for (int k = 0; k < 4; k++) begin
@@ -199,7 +220,13 @@ module tb_run_fill_drain;
     end
     huila_tm_tb.common.wait_drained(8000);
     huila_tm_tb.apb.read_expect(huila_tm_tb.settings.OCCUPANCY, 32'h0, 32'hffff_ffff);
-    $display("port %0d owed enqueues: at most %0d owed words seen", port, owed_most);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * port), value);
+    moved = int'(18'(value[17:0] - first_time));
+    departed = departures_of(port) - departures_before;
+    $display("port %0d owed enqueues: at most %0d owed words seen, V moved %0d in %0d departures", port, owed_most, moved, departed);
+    if (moved > departed * OWED_INCREMENT) begin
+      huila_tm_tb.fail($sformatf("port %0d: V moved %0d in %0d departures, more than %0d a departure", port, moved, departed, OWED_INCREMENT));
+    end
   endtask
 
   // Random traffic over 1,000 flows on all ports, with random lengths,
@@ -544,6 +571,7 @@ module tb_run_fill_drain;
     ties();
     every_port();
     deep();
+    apart(0, 2);
     for (int p = 0; p < 4; p++) begin
       owed(p);
     end

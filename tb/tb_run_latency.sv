@@ -16,6 +16,21 @@ module tb_run_latency;
   localparam int ROTATION_FLOW = 700;
   localparam int ROTATION_STREAM = 28;
 
+  // Packets over 16 KB against a 100-unit committed and a 2,000-unit excess
+  // bucket that never refill. The first is charged 4,500 units and is red.
+  localparam int LONG_FLOW = 830;
+  localparam int LONG_PROFILE = 3;
+
+  // one flow a class, with class c holding c + 1 packets
+  localparam int AVERAGE_FLOW = 800;
+
+  // Class 4 drops every yellow packet above a depth of 0, while its
+  // neighbours keep the slope of 0. Green packets are never dropped.
+  localparam int YELLOW_CLASS = 4;
+  localparam int YELLOW_FLOW = 820;
+  localparam int YELLOW_PROFILE = 3;
+  localparam int YELLOW_PACKETS = 12;
+
   // Lengths that cross the 4-byte charge unit and the bucket sizes. With
   // +zero_length the 4-byte packet becomes one of length 0, which is
   // dropped at every forwarding distance.
@@ -107,6 +122,51 @@ module tb_run_latency;
     huila_tm_tb.apb.read_expect(huila_tm_tb.settings.CLASS_STATE + 16'(4 * FILLER_CLASS), 32'h0, 32'h0000_0fff);
     zero_length_alone();
     rotation_phase();
+    long_packets();
+    own_averages();
+  endtask
+
+  task automatic long_packets();
+    int lengths [4] = '{18000, 6000, 20000, 4000};
+    huila_tm_tb.settings.policer(LONG_PROFILE, 0, 0, 100, 2000);
+    huila_tm_tb.settings.flow(LONG_FLOW, LONG_PROFILE, 0, 15);
+    foreach (lengths[i]) begin
+      huila_tm_tb.source.send(LONG_FLOW, lengths[i], TRAIN_CLASS, 1, 0);
+    end
+    huila_tm_tb.common.wait_drained(2000);
+  endtask
+
+  // With departures held every class keeps its depth, and with W = 0 its
+  // average reaches the depth within one rotation. Yellow packets then test
+  // the slope of their own class.
+  task automatic own_averages();
+    logic [11:0] expected;
+    huila_tm_tb.settings.hold_departures(1'b1);
+    for (int c = 0; c < 16; c++) begin
+      for (int i = 0; i <= c; i++) begin
+        huila_tm_tb.source.send(AVERAGE_FLOW + c, 64, c, c % 4, 0);
+      end
+    end
+    huila_tm_tb.common.wait_verdicts(500);
+    huila_tm_tb.common.cycles(40);
+    for (int c = 0; c < 16; c++) begin
+      expected = 12'(c + 1);
+      huila_tm_tb.apb.read_expect(huila_tm_tb.settings.CLASS_STATE + 16'(4 * c), {4'h0, expected, 4'h0, expected}, 32'h0fff_0fff);
+    end
+
+    huila_tm_tb.settings.policer(YELLOW_PROFILE, 0, 0, 16, 32767);
+    huila_tm_tb.settings.wred(YELLOW_CLASS, 255, 0, 0, 12, 0);
+    huila_tm_tb.settings.flow(YELLOW_FLOW, YELLOW_PROFILE, 0, 15);
+    for (int i = 0; i < YELLOW_PACKETS; i++) begin
+      huila_tm_tb.source.send(YELLOW_FLOW, 64, YELLOW_CLASS, 0, 0);
+    end
+    huila_tm_tb.common.wait_verdicts(500);
+    huila_tm_tb.settings.wred(YELLOW_CLASS, 255, 255, 0, 0, 0);
+    huila_tm_tb.settings.hold_departures(1'b0);
+    huila_tm_tb.common.wait_drained(3000);
+    if (huila_tm_tb.buffer.departures_of_flow[YELLOW_FLOW] != 1) begin
+      huila_tm_tb.fail($sformatf("flow %0d departed %0d times, only its green packet passes", YELLOW_FLOW, huila_tm_tb.buffer.departures_of_flow[YELLOW_FLOW]));
+    end
   endtask
 
   // Packets of length 0 of an idle flow, with departures held so that a

@@ -52,6 +52,22 @@ module tb_run_order;
   localparam int SATURATED_LENGTH = 5000;
   localparam logic [17:0] SATURATED_INCREMENT = 18'd65535;
 
+  // Port 3 once more: 10,000 bytes at weight 15 make an increment of 10,000,
+  // whose product with weight + 1 needs bit 17 of the multiplier's low half.
+  localparam int LONG = 97;
+  localparam int LONG_LENGTH = 10000;
+
+  // Port 1 at the end: flows whose tags lie 4 apart, each with tag bit 1
+  // set, drained by an egress that takes one departure in eight cycles. Once
+  // the sorter is down to two entries, every dequeue meets a delete-minimum,
+  // and the new head comes from the second entry or the heap root.
+  localparam int PROBE_PORT = 1;
+  localparam int PROBE_FIRST = 300;
+  localparam int PROBE_FLOWS = 40;
+  localparam int PROBE_TAKEN = 16;
+  localparam int PROBE_FLOW = 350;
+  localparam int SORTER_ENTRIES = 16;
+
   logic [31:0] value;
   int          flows_zero [$];
   int          flows_two [$];
@@ -345,6 +361,21 @@ module tb_run_order;
     huila_tm_tb.ready_mode[3] = 0;
   endtask
 
+  task automatic long_increment();
+    logic [17:0] virtual_time;
+    huila_tm_tb.settings.flow(LONG, 0, 0, 15);
+    huila_tm_tb.settings.hold_departures(1'b1);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * 3), value);
+    virtual_time = value[17:0];
+    huila_tm_tb.source.send(LONG, LONG_LENGTH, 0, 3, 0);
+    huila_tm_tb.common.wait_verdicts(200);
+    huila_tm_tb.common.cycles(30);
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(LONG));
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.WORD_HIGH, {2'b00, 18'(virtual_time + 18'(increment(LONG_LENGTH, 0, 15))), 12'h0}, 32'hffff_f000);
+    huila_tm_tb.settings.hold_departures(1'b0);
+    huila_tm_tb.common.wait_drained(3000);
+  endtask
+
   // live tags of a held port lie within 2^16 of its virtual time
   task automatic check_window(input int port, input int flows [$]);
     logic [17:0] virtual_time;
@@ -367,6 +398,75 @@ module tb_run_order;
       end
     end
     $display("port %0d: V %0d, tags checked for %0d flows", port, virtual_time, flows.size());
+  endtask
+
+  // A flow admitted while the egress is stopped, one tag unit ahead of the
+  // sorter's head, must depart right before that head.
+  task automatic ahead_of_head();
+    logic [17:0] start_time;
+    logic [17:0] virtual_time;
+    logic [17:0] distance;
+    int          offset;
+    int          head;
+    int          expected [$];
+    int          seen [$];
+    longint      start;
+
+    // tags start_time + 4 (k + 1) + offset, with departures held
+    huila_tm_tb.return_latency[PROBE_PORT] = 0;
+    huila_tm_tb.ready_mode[PROBE_PORT] = 4;
+    huila_tm_tb.settings.hold_departures(1'b1);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * PROBE_PORT), value);
+    start_time = value[17:0];
+    offset = int'(2'(2'd2 - start_time[1:0]));
+    huila_tm_tb.common.log_start(PROBE_PORT);
+    for (int k = 0; k < PROBE_FLOWS; k++) begin
+      huila_tm_tb.source.send(PROBE_FIRST + k, 16 * (4 * (k + 1) + offset), 0, PROBE_PORT, 0);
+    end
+    huila_tm_tb.common.wait_verdicts(500);
+    huila_tm_tb.common.cycles(40);
+
+    // slow drain, then the egress stops with the departure FIFO full
+    huila_tm_tb.settings.hold_departures(1'b0);
+    start = huila_tm_tb.cycle;
+    while (huila_tm_tb.common.log_size(PROBE_PORT) < PROBE_TAKEN) begin
+      @(posedge huila_tm_tb.clk);
+      if (huila_tm_tb.cycle - start > 2000) begin
+        huila_tm_tb.fail($sformatf("port %0d: %0d of %0d departures in 2,000 cycles", PROBE_PORT, huila_tm_tb.common.log_size(PROBE_PORT), PROBE_TAKEN));
+        return;
+      end
+    end
+    huila_tm_tb.ready_mode[PROBE_PORT] = 3;
+    huila_tm_tb.common.cycles(40);
+
+    // V is the tag of the last look-up, and the next flow is the head
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * PROBE_PORT), value);
+    virtual_time = value[17:0];
+    distance = virtual_time - start_time;
+    head = (int'(distance) - offset) / 4;
+    if ((int'(distance) - offset) % 4 != 0 || head <= SORTER_ENTRIES || head + 2 >= PROBE_FLOWS) begin
+      huila_tm_tb.fail($sformatf("port %0d: V %0d lies %0d past the first tag base, so the run misses its case", PROBE_PORT, virtual_time, distance));
+      return;
+    end
+    huila_tm_tb.source.send(PROBE_FLOW, 16 * 3, 0, PROBE_PORT, 0);
+    huila_tm_tb.common.wait_verdicts(200);
+    huila_tm_tb.common.cycles(40);
+    huila_tm_tb.ready_mode[PROBE_PORT] = 0;
+    huila_tm_tb.common.wait_drained(3000);
+
+    for (int k = 0; k < PROBE_FLOWS; k++) begin
+      if (k == head) begin
+        expected.push_back(PROBE_FLOW);
+      end
+      expected.push_back(PROBE_FIRST + k);
+    end
+    for (int i = 0; i < huila_tm_tb.common.log_size(PROBE_PORT); i++) begin
+      seen.push_back(huila_tm_tb.common.log_flow(PROBE_PORT, i));
+    end
+    $display("port %0d: flow %0d admitted one tag unit ahead of flow %0d, departure %0d of %0d", PROBE_PORT, PROBE_FLOW, PROBE_FIRST + head, head, seen.size());
+    if (seen != expected) begin
+      huila_tm_tb.fail($sformatf("port %0d departs %s, the tags give %s", PROBE_PORT, listing(seen), listing(expected)));
+    end
   endtask
 
   task automatic run();
@@ -477,6 +577,8 @@ module tb_run_order;
     huila_tm_tb.common.wait_drained(20000);
     late_return();
     saturated_increment();
+    huila_tm_tb.common.wait_drained(20000);
+    long_increment();
 
     huila_tm_tb.common.wait_drained(20000);
     huila_tm_tb.apb.read_expect(huila_tm_tb.settings.MISMATCH, 32'(huila_tm_tb.buffer.port_mismatches + huila_tm_tb.buffer.class_mismatches), 32'hffff);
@@ -504,6 +606,7 @@ module tb_run_order;
     if (light == 0 || heavy * 10 < light * 15 || heavy * 10 > light * 25) begin
       huila_tm_tb.fail($sformatf("weights 0 and 1 share port 1 as %0d to %0d, not about 2 to 1", heavy, light));
     end
+    ahead_of_head();
   endtask
 
 endmodule

@@ -3,6 +3,13 @@ module tb_run_registers;
   localparam int RACE_FLOW = 300;
   localparam int RACE_PORT = 2;
 
+  // Window reads of a flow's word against that flow's first admit, the
+  // arrival moved by one cycle against the access in each trial, so that
+  // one trial meets the admit's write to the word.
+  localparam int WINDOW_FLOW = 600;
+  localparam int WINDOW_PORT = 1;
+  localparam int WINDOW_TRIALS = 24;
+
   typedef struct {
     logic [15:0] address;
     logic [31:0] value;
@@ -180,6 +187,8 @@ module tb_run_registers;
     for (int f = 40; f < 48; f++) begin
       huila_tm_tb.settings.flow(f, f % 2, f % 2, 16 + f);
       huila_tm_tb.apb.read_expect(huila_tm_tb.settings.FLOW_SETTINGS, huila_tm_tb.settings.settings_word(f % 2, f % 2, 16 + f), 32'hffff_ffff);
+      huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(f));
+      huila_tm_tb.apb.read_expect(huila_tm_tb.settings.WORD_LOW, 32'(16 + f), 32'h0000_00ff);
     end
     for (int i = 0; i < 40; i++) begin
       huila_tm_tb.source.send(40 + i % 8, 300 + 11 * i, 0, i % 4, i % 3);
@@ -188,17 +197,7 @@ module tb_run_registers;
 
     // the read refills up to its own stamp, somewhere inside the access
     for (int f = 40; f < 48; f += 3) begin
-      huila_tm_tb.apb.write_ok(huila_tm_tb.settings.FLOW_SELECT, 32'(f));
-      first = huila_tm_tb.model.stamp(huila_tm_tb.cycle);
-      huila_tm_tb.apb.read_ok(huila_tm_tb.settings.FLOW_POLICER, value);
-      last = huila_tm_tb.model.stamp(huila_tm_tb.cycle);
-      matched = 1'b0;
-      for (longint t = first; t <= last; t++) begin
-        huila_tm_tb.model.refilled(f, t, committed, excess, shaper);
-        if (value[14:0] == committed[14:0] && value[30:16] == excess[14:0]) begin
-          matched = 1'b1;
-        end
-      end
+      huila_tm_tb.common.read_policer(f, value, committed, excess, matched);
       if (!matched) begin
         huila_tm_tb.fail($sformatf("FLOW_POLICER of flow %0d reads %0d and %0d, model %0d and %0d", f, value[14:0], value[30:16], committed, excess));
       end
@@ -282,6 +281,45 @@ module tb_run_registers;
     huila_tm_tb.apb.read_expect(huila_tm_tb.settings.WORD_LOW, 32'd40, 32'h0000_00ff);
   endtask
 
+  // The read returns the idle word or the queued one, never a mixture.
+  task automatic window_race();
+    logic [31:0] queued;
+    int          flow;
+    int          length;
+    int          earlier;
+    int          later;
+    huila_tm_tb.settings.hold_departures(1'b1);
+    earlier = 0;
+    later = 0;
+    for (int k = 0; k < WINDOW_TRIALS; k++) begin
+      flow = WINDOW_FLOW + k;
+      length = 100 + k;
+      queued = {4'(length), 4'h0, 2'(WINDOW_PORT), 2'b01, 20'h0};
+      huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(flow));
+      fork
+        huila_tm_tb.apb.read_ok(huila_tm_tb.settings.WORD_LOW, value);
+        begin
+          @(posedge huila_tm_tb.apb_psel);
+          huila_tm_tb.common.cycles(k);
+          huila_tm_tb.source.send(flow, length, 0, WINDOW_PORT, 0);
+        end
+      join
+      if (value == 32'h0) begin
+        earlier++;
+      end else if (value == queued) begin
+        later++;
+      end else begin
+        huila_tm_tb.fail($sformatf("WORD_LOW of flow %0d read 0x%08h during its admit, the word is 0 before and 0x%08h after", flow, value, queued));
+      end
+    end
+    $display("window reads during admits: %0d before the write, %0d after", earlier, later);
+    if (earlier == 0 || later == 0) begin
+      huila_tm_tb.fail("window reads never passed an admit, so the run misses its case");
+    end
+    huila_tm_tb.settings.hold_departures(1'b0);
+    huila_tm_tb.common.wait_drained(3000);
+  endtask
+
   task automatic run();
     huila_tm_tb.common.power_up();
     reset_values();
@@ -291,6 +329,7 @@ module tb_run_registers;
     counters();
     settings_window();
     race();
+    window_race();
   endtask
 
 endmodule
