@@ -89,10 +89,12 @@ and of the layout runs in ``runs/``.
        over the macros between them. The schedule macros now stand in the
        north row and the metering macros in the south row, two banks of one
        group facing each shared channel, with every macro's back against
-       another macro or the core edge. This departs from the plan's fix and
-       has not been reviewed again.
+       another macro or the core edge, and a 4.32 um margin leaves a
+       routing strip between each macro row and the die edge. This departs
+       from the plan's fix and has not been reviewed again.
      - flow partition floorplan and global route (``runs/``)
-     - open: 682 overflows (run 6; 40,941 in run 2)
+     - open: 140 overflows after the clock tree (run 9; 682 in run 6,
+       40,941 in run 2)
    * - R9
      - Two scan chains could not hold the flow partition's flops.
      - serious

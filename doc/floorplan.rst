@@ -99,7 +99,10 @@ of eight rows (see `Rows, margins and taps`_).
      - 746.7 um by 128.8 um
      - 5.80
 
-Both partitions take 384 rows. The figures rest on the top's present channel
+Both partitions are 108.0 um tall, the queue partition with 384 rows. The
+flow partition keeps the width of the 384-row line but has 368 rows, since
+its wider margin takes 4.32 um of core height and width (run 9), so its core area is
+6% below the table's. The figures rest on the top's present channel
 settings, and the top's floorplan derives its own outline from the
 partitions' abstracts.
 
@@ -108,7 +111,13 @@ Rows, margins and taps
 
 Rows are 0.27 um tall and the M4 tracks repeat every 48 nm from the die
 origin. A core edge on both grids must lie on a multiple of 2.16 um, hence
-the 2.16 um margin and a row count in multiples of eight. A 128x64 macro
+the 2.16 um margin of the queue partition and a row count in multiples of
+eight. The flow partition has a margin of 4.32 um and 368 rows. Its macros
+stand flush with the core's north and south edges, so the margin leaves a
+strip above and below each macro row in which horizontal wires on M2 and M4
+pass the macros. After the clock tree, global routing left 704 overflows
+with a margin of 2.16 um, most of them over the back-to-back schedule macros
+under the pins, and 140 with 4.32 um (run 9). A 128x64 macro
 (33.6 um, 700 M4 pitches) flush with either core edge then has every pin on
 an M4 track. A 64x64 macro (28 um) at the north edge stands 32 nm below it,
 so that its origin and pins are on the tracks too. Flush with the edge, its
@@ -393,7 +402,10 @@ straps that cross a macro connect to them through M4 to M5 vias.
 The pitch is set by the macros, not by the drop. A macro is 8.36 um wide, and
 at a pitch of 5.4 um at least one full pair of straps crosses every macro
 wherever it stands. A pair and its spacing take about eight of the 112 M5
-tracks in a pitch (7%).
+tracks in a pitch (7%). The queue partition has straps every 2.7 um, since
+its 64x64 macro in the north-west corner, with one pair of straps across its
+bars, dropped 1.08% in sign-off's analysis of run 7 against the 1% below.
+Routing used 3.9% of the queue partition's M5 there.
 
 The drop inside a partition is held to 1% (6.3 mV at 0.63 V). Taking a cell
 power density of 3 W/mm2 (an allowance until the workload gives a power
@@ -403,7 +415,9 @@ figure), a row draws 1.3 uA per um. The M1 and M2 rails in parallel have
 from M2 to M5 (46 ohm) carries 7 uA, another 0.32 mV. A macro draws 1.5 mW
 (2.4 mA), which enters through about 44 vias on each of its supply nets,
 under 1 mV in all. The drop inside the partition is therefore about 1.5 mV,
-a quarter of its share.
+a quarter of its share. Sign-off's analysis of run 7 found 6.8 mV at the
+64x64 macro in the queue partition's north-west corner, so the estimate
+misses most of the drop at a macro that one pair of straps feeds.
 
 Partition port budgets
 ----------------------
@@ -438,8 +452,12 @@ adds a register stage wherever a route exceeds about 250 um.
 The budget of 470 ps leaves 160 ps for detours and hold buffers in the
 channel, and 671 ps inside the partition after the 35 ps of uncertainty, in
 which each port is to be registered within a few cells. ``dep_*`` of the
-queue partition are wired straight to the block's south pins, so they carry
-the specification's south budget of 530 ps. In shift mode every port has
+queue partition are wired straight to the block's south pins. The block's
+south budget is 530 ps, and the top adds its port buffer, the reset gate on
+``dep_valid`` and 5% of the clock paths that it does not share with the
+partition, up to 710 ps in flat timing on the placed levels
+(:doc:`checks`). The partition therefore leaves 720 ps outside on
+``dep_*``. In shift mode every port has
 4 ns. The minimum delay of every port is 0, so hold is checked as if the top's
 register changed at the mean clock arrival.
 
@@ -464,12 +482,12 @@ port delays count from the mean clock arrival at the registers
      - 1,176 ps
      - 0, 0
      - 470 ps
-     - 530 ps
+     - 720 ps
    * - ``bist``
      - 1,176 ps
      - 0, 0
      - 470 ps
-     - 530 ps
+     - 720 ps
    * - ``shift``
      - 10,000 ps
      - 1, 1
@@ -522,217 +540,6 @@ the inverse of the bit shifted into it wherever i is odd.
    * - ``tm_flow``
      - 1,488, 1,488, 1,488
      - 4,172, 3,461, 3,935
-
-A level with more flops than its chains can take is still stitched, so that
-its layout can be timed, and the chain table marks every chain over the limit
-of 1,600.
-
-Flow
-----
-
-Make runs one script for each stage. Every stage reads the checkpoint of the
-one before and writes its own under ``build/LEVEL/``, with its log in
-``logs/`` and its reports in ``reports/``. A stage reruns when the hash of
-its inputs (RTL, scripts, settings, constraints and the checkpoint it reads)
-changes, not when their dates do, so a stage whose output comes out the same
-stops the rebuild there.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - script
-     - writes
-     - work
-   * - synthesis
-     - ``flow/synth.tcl``
-     - ``synth.v``
-     - ``read_slang``, flatten, flops named after their registers, LVT
-       flops, ABC over LVT, RVT and SLVT
-   * - floorplan
-     - ``flow/floorplan.tcl``
-     - ``floorplan.odb``
-     - outline, tracks, macros and pins by query, taps
-   * - scan
-     - ``flow/scan.tcl``
-     - ``scan.odb``
-     - ``DFFHQN`` to ``SDFH``, scan enable
-   * - power grid
-     - ``flow/pdn.tcl``
-     - ``pdn.odb``
-     - rails, straps, macro connections
-   * - global placement
-     - ``flow/place_global.tcl``
-     - ``gplace.odb``
-     - timing- and routability-driven placement
-   * - stitching
-     - ``flow/stitch.tcl``
-     - ``stitch.odb``
-     - chains by location
-   * - repair
-     - ``flow/repair.tcl``
-     - ``repair.odb``
-     - port buffers, slew, capacitance and fanout, setup
-   * - detailed placement
-     - ``flow/place_detail.tcl``
-     - ``placed.odb``
-     - legal placement, mirroring, column crossings
-   * - modes
-     - ``flow/modes.tcl``
-     - ``reports/placed_MODE_timing.txt``
-     - placed timing in ``func``, ``bist`` and ``shift``
-   * - global routing
-     - ``flow/route_global.tcl``
-     - ``grt.odb``
-     - global route on M2 to M5, overflow and congestion map
-
-Settings for each level are in ``flow/tm_queue.cfg.tcl`` and
-``flow/tm_flow.cfg.tcl``, and the platform's files are named in
-``flow/platform.tcl``. Every stage reports its timing (worst and total
-slack, failing endpoints, the worst slack into and out of the macros, and
-the five worst paths), its cell counts by kind and flavour with the SLVT
-share and utilization, and a picture of the layout (``reports/STAGE.png``,
-from ``flow/image.tcl``).
-
-.. list-table:: Make targets
-   :header-rows: 1
-
-   * - target
-     - builds
-   * - ``make`` or ``make place``
-     - both partitions to detailed placement, with the timing of every mode
-   * - ``make synth``, ``floorplan``, ``scan``, ``pdn``, ``gplace``,
-       ``stitch``, ``repair``
-     - both partitions to that stage
-   * - ``make grt``
-     - both partitions to global routing
-   * - ``make LEVEL-STAGE``
-     - one partition to one stage, for example ``make tm_flow-gplace``
-   * - ``make LEVEL-clean``
-     - removes ``build/LEVEL``
-
-Timing before global placement has no wires and no buffers on the high-fanout
-nets, so it only shows logic depth. The figures that count are those after
-repair and detailed placement. ``THREADS`` (default 4) sets the thread count
-of every OpenROAD run.
-
-Partition port budgets
-----------------------
-
-A partition port faces a register in the top, and one set of budgets serves
-all four queue partitions. On an input, the time outside the partition is the
-top register's clock-to-output plus the channel route to the pin. On an
-output it is the route from the pin plus the top register's setup. The top
-adds a register stage wherever a route exceeds about 250 um.
-
-.. list-table:: Outside time of a partition port at SS
-   :header-rows: 1
-
-   * - part
-     - time
-   * - clock to output of the top's register (``SDFHx1``, LVT, measured in
-       the queue layout)
-     - 58 ps
-   * - route of 250 um, buffered on M5 (a ``BUFx4`` stage of about 30 ps
-       every 50 um, with the platform's M5 resistance and capacitance)
-     - 175 ps
-   * - clock skew between the top's register and the partition's, until
-       the tree is built
-     - 50 ps
-   * - setup of the receiving register
-     - 25 ps
-   * - sum
-     - 308 ps
-   * - budget, 40% of the period
-     - 470 ps
-
-The budget of 470 ps leaves 160 ps for detours and hold buffers in the
-channel, and 671 ps inside the partition after the 35 ps of uncertainty, in
-which each port is to be registered within a few cells. ``dep_*`` of the
-queue partition are wired straight to the block's south pins, so they carry
-the specification's south budget of 530 ps. In shift mode every port has
-4 ns. The minimum delay of every port is 0, so hold is checked as if the top's
-register changed at the mean clock arrival.
-
-Constraints
------------
-
-``constraints/tm_queue.sdc``, ``constraints/tm_flow.sdc`` and
-``constraints/huila_tm.sdc`` each serve the three modes, which they tell
-apart by the variable ``SIGNOFF_MODE``. Times are in ps and loads in fF. The
-port delays count from the mean clock arrival at the registers
-(``at_mean_arrival`` of sign-off's ``sdc.tcl``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode
-     - ``clk``
-     - ``test_mode``, ``scan_en``
-     - partition ports
-     - ``dep_*``
-   * - ``func``
-     - 1,176 ps
-     - 0, 0
-     - 470 ps
-     - 530 ps
-   * - ``bist``
-     - 1,176 ps
-     - 0, 0
-     - 470 ps
-     - 530 ps
-   * - ``shift``
-     - 10,000 ps
-     - 1, 1
-     - 4,000 ps
-     - 4,000 ps
-
-Every mode has 35 ps of setup and 8 ps of hold uncertainty, derates of 5%
-early and late on cells and nets and of 10% on the fakeregfile macros, which
-have a typical view only, a maximum transition of 250 ps, a maximum
-capacitance of 60 fF and a maximum fanout of 32. Inputs are driven by a
-``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF. The flow itself times the
-``func`` constraints with the case analysis on ``test_mode`` and ``scan_en``
-removed, so that shift paths are timed, buffered and later repaired for hold
-along with the rest.
-
-The top adds ``apb_clk`` (10,000 ps in every mode), the pin budgets of the
-specification, and a bound of one core period with no hold check on both
-resets and on the APB crossing, whose request and acknowledge pass tm_sync2
-while the data is held.
-
-Scan chains
------------
-
-Synthesis maps every flop to a ``DFFHQNx1`` (``DFFHQx4`` is kept out because
-it has no scan twin). The scan stage replaces each one by the ``SDFHx1`` of
-the same flavour, under its own name, and ties its scan enable to
-``scan_en``. After global placement the flops are cut into three slices from
-west to east, one per chain, with equal counts. Each chain runs down the
-west half of its slice and back up the east half, in bands of 5.4 um walked
-alternately west to east and east to west, so both its ends lie near the
-north edge. The chain begins at ``scan_in[k]`` and its last flop drives
-``scan_out[k]`` in place of the RTL's tie cell. A chain never ends on the
-first stage of a synchronizer or on a flop that already drives a port.
-
-An ``SDFH`` has only an inverted output, so a bit is inverted once by every
-flop it passes. Flop i of a chain (counting from 1 at ``scan_in``) holds the
-shifted bit inverted i times, and a chain of even length, as all six are,
-delivers it at ``scan_out`` unchanged. Note that a flop's state is therefore
-the inverse of the bit shifted into it wherever i is odd.
-
-.. list-table:: Chains (``build/LEVEL/reports/scan_chains.txt``)
-   :header-rows: 1
-
-   * - level
-     - flops in chains 0, 1, 2
-     - wire of the chain, um
-   * - ``tm_queue``
-     - 1,468, 1,468, 1,468
-     - 3,324, 3,409, 3,606
-   * - ``tm_flow``
-     - 1,488, 1,488, 1,488
-     - 3,949, 3,432, 3,860
 
 A level with more flops than its chains can take is still stitched, so that
 its layout can be timed, and the chain table marks every chain over the limit

@@ -33,45 +33,60 @@ clock_tree_synthesis \
 set_wire_rc -clock -layer M5
 
 
-# SRAM clock pins on the nearest leaf net of the register tree
-proc is_flop_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [cell_kind [[$iterm getInst] getMaster]] eq "flop"} {
-      return 1
-    }
-  }
-  return 0
-}
+# SRAM clock pins on leaf buffers of their own
+# Each macro clock pin gets a buffer of the tree's strongest kind beside it, driven by the net
+# that drives the nearest leaf buffer, so that the macro is clocked at the depth of the
+# registers next to it. Hung on a leaf net instead (run 7), the macros took that net's slew
+# past 60 ps at the typical corner and were clocked 83 ps after their read registers. A pin
+# takes 25 fF, so one BUFx8 for both pins of a macro still gave 88 ps of slew at SS.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
     continue
   }
-  set output [$inst getFirstOutput]
-  set net [$output getNet]
-  if {$net ne "NULL" && [is_flop_net $net]} {
-    lassign [$output getAvgXY] found x y
-    lappend leaves [list $net $x $y]
-  }
+  lassign [[$inst getFirstOutput] getAvgXY] found x y
+  lappend leaves [list $inst $x $y]
 }
 if {![llength $leaves]} {
-  error "no leaf net of the clock tree found"
+  error "no leaf buffer of the clock tree found"
 }
+set dbu [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster $clock_root_buffer]
+set sram_index 0
 foreach iterm $macro_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best {}
   set best_distance {}
   foreach leaf $leaves {
-    lassign $leaf net x y
+    lassign $leaf inst x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
-      set best $net
+      set best $inst
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [expr {$best_distance / [$block getDbUnitsPerMicron]}] um from its buffer"
+  set parent [[$best findITerm A] getNet]
+
+  # beside the pin edge, outside the macro's halo
+  set macro [$iterm getInst]
+  set box [$macro getBBox]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set x [expr {[$box xMin] - 2 * $dbu - [$master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + 2 * $dbu}]
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_sram_$sram_index]
+  set net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "[$macro getName]/[[$iterm getMTerm] getName] on [$buffer getName], fed by [$parent getName] of [$best getName], [expr {$best_distance / $dbu}] um away"
+  incr sram_index
 }
+detailed_placement
 
 # The specification holds clock pins to 60 ps of slew at the typical corner. The tree, with
 # the SRAMs on it, is held to that at the slow corner, which leaves room for the routed wires.

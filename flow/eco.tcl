@@ -62,6 +62,70 @@ detailed_route \
   -output_drc $reports/eco_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+
+# Markers at a macro: the router has been seen to keep a wire inside a macro's obstruction,
+# over a supply bar at the pin edge, through the ECO's reroute (run 7: one short on M4). The
+# marker's box is blocked on its layer, the nets that it names lose their wires, and the
+# router connects them again, for at most two rounds.
+proc macro_markers {report} {
+  set block [ord::get_db_block]
+  set markers {}
+  set channel [open $report]
+  set nets {}
+  set macro 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type:} $line]} {
+      set nets {}
+      set macro 0
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source [split $sources " "] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend nets $name
+        } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+          set inst [$block findInst $name]
+          if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            set macro 1
+          }
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+      $line -> x1 y1 x2 y2 layer]} {
+      if {$macro && [llength $nets]} {
+        lappend markers [list $layer [list $x1 $y1 $x2 $y2] $nets]
+      }
+    }
+  }
+  close $channel
+  return $markers
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+for {set round 1} {$round <= 2} {incr round} {
+  set markers [macro_markers $reports/eco_drc.rpt]
+  if {![llength $markers]} {
+    break
+  }
+  global_route -start_incremental
+  foreach marker $markers {
+    lassign $marker layer box nets
+    set corners [lmap value $box {expr {round($value * $dbu)}}]
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$corners
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: round $round blocks $layer at $box and reroutes $nets"
+  }
+  global_route -end_incremental
+  detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+
 check_placement -verbose
 global_connect
 

@@ -28,7 +28,10 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_incremental_congestion.rpt
+# The repair's buffers can leave overflow that rip-up does not clear, which the detailed
+# router is left to settle.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/grt_incremental_congestion.rpt
 check_placement -verbose
 global_connect
 

@@ -1,7 +1,7 @@
 # outline, derived in doc/floorplan.rst
 set die_width 213.3
 set die_height 108.0
-set core_margin 2.16
+set core_margin 4.32
 set macro_halo 2.0
 
 # Schedule macros in the north row under the pins, metering macros in the south row, banks 0

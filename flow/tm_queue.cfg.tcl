@@ -33,8 +33,10 @@ set pin_groups [list \
     {dep_valid dep_ready dep_flow* dep_length*}]]
 
 # power grid
-set strap_pitch 5.4
-set strap_offset 2.7
+# M5 straps at half the flow partition's pitch: at 5.4 um the 64x64 macro in the north-west
+# corner had one supply strap across its bars and dropped 1.08% (run 7). Routing used 3.9% of M5.
+set strap_pitch 2.7
+set strap_offset 1.35
 
 # placement
 set place_density 0.60
