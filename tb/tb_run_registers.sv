@@ -145,7 +145,7 @@ module tb_run_registers;
     huila_tm_tb.apb.write_ok(huila_tm_tb.settings.CONTROL, 32'h2);
     huila_tm_tb.common.wait_verdicts(500);
 
-    // look-ups started previous_value the hold still depart
+    // look-ups started before the hold still depart
     huila_tm_tb.common.cycles(60);
     last = huila_tm_tb.buffer.departed;
     huila_tm_tb.quiet_departures = 1'b1;
