@@ -18,20 +18,23 @@ global_route \
   -allow_congestion \
   -verbose
 
-# repair against the routes' parasitics, rerouting only what it changes
+# Repair against the routes' parasitics, then route again. An incremental route after each
+# buffer stopped the flow partition's repair with GRT-0232 where the first route had left
+# overflow, so the whole design is routed once more instead.
 estimate_parasitics -global_routing
 timing_report $reports/grt_before_repair_timing.txt
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
-# The repair's buffers can leave overflow that rip-up does not clear, which the detailed
-# router is left to settle.
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/grt_incremental_congestion.rpt
+global_route \
+  -congestion_iterations 10 \
+  -congestion_report_file $reports/grt_repaired_congestion.rpt \
+  -allow_congestion \
+  -verbose
+
 check_placement -verbose
 global_connect
 

@@ -141,3 +141,13 @@ is the standard-cell area over the core as the flow's report gives it.
      - 0
      - 1
      - 4,859 of 12,446
+   * - :doc:`r08_queue_closed`
+     - ``c719fcb``, global route of ``5825c40``
+     - ``tm_queue``
+     - GDS, SIGNOFF PASS
+     - +23.9
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 4,848 of 12,446
