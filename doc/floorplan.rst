@@ -673,8 +673,11 @@ logic in the two middle north channels under the pins, and are driven by flops
 port logic on both sides of them. The map is
 ``build/tm_flow/reports/grt_congestion.png``, written by ``flow/image.tcl``
 after global routing of ``placed.odb`` with the settings of
-``flow/route_global.tcl`` and without its repair. ``make tm_flow-grt``, which
-routes after the clock tree, has not been run on this floorplan.
+``flow/route_global.tcl`` and without its repair. After the clock tree
+(``make tm_flow-grt``, run 9) the same floorplan left 704 overflows, and 140
+with the wider margin of `Rows, margins and taps`_. Moving the pins off the
+macros into two groups over the middle channels made it 7,769, since the
+port logic then sat on both sides of the schedule macros between them.
 
 Results
 -------
@@ -764,8 +767,10 @@ Routing
 
 Global routing (``flow/route_global.tcl``) runs on the tree, with signals on
 M2 to M5, the clock on M4 and M5 and 25% of every layer held back. Setup and
-hold are then repaired again against the routes' parasitics, rerouting only
-the nets that the repair changed. Detailed routing (``flow/route_detail.tcl``)
+hold are then repaired again against the routes' parasitics, and the whole
+level is routed again. Routing only the nets that the repair changed stopped
+the flow partition's repair with ``GRT-0232`` where the first route had left
+overflow, and held the top's for over 40 minutes (run 9). Detailed routing (``flow/route_detail.tcl``)
 follows the stored guides on the same layers.
 
 An ECO stage (``flow/eco.tcl``) then repairs the routed database against

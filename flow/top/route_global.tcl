@@ -22,18 +22,24 @@ global_route \
   -resistance_aware \
   -verbose
 
-# repair against the routes' parasitics, rerouting only what it changes
+# Repair against the routes' parasitics, then route again. With overflow left by the first
+# route, the incremental route after each buffer held repair_design for over 40 minutes.
 estimate_parasitics -global_routing
 timing_report $reports/grt_before_repair_timing.txt
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
-global_route -end_incremental -allow_congestion -resistance_aware -critical_nets_percentage 5 \
-  -congestion_report_file $reports/grt_incremental_congestion.rpt
+global_route \
+  -congestion_iterations 30 \
+  -critical_nets_percentage 5 \
+  -congestion_report_file $reports/grt_repaired_congestion.rpt \
+  -allow_congestion \
+  -resistance_aware \
+  -verbose
+
 check_placement -verbose
 global_connect
 
