@@ -9,40 +9,41 @@ in the packet buffer; the block handles flow tags only. It is built as a top
 level, `huila_tm`, with four copies of the queue partition `tm_queue` and one
 flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 
-![placed top level](runs/images/r03_huila_tm_placed.png)
+![placed top level](runs/images/r10_huila_tm_cts.png)
 
-The design is not signed off. The queue partition is routed to GDS and has
-had two whole `signoff run`s (run 7: 21 checks pass; a router short, clock
-slew, IR drop and the record remain, each listed in `signoff/pending`). The flow partition does not yet route (682 global-route
-overflows in run 6), so neither it nor the top has a GDS. The bench passes all 12 runs, with coverage and mutants in
-CI. The layout figures come from runs 3 to 5 in [runs/](runs/index.rst)
-(run 7: `tm_queue` at `accd580` with the floorplan of `d4d9ecd`, signed off
-at `7b5b71f`; run 6: `tm_flow`'s floorplan), the top's from its global route on placed partition views at
-`b95c399`, and the bench figures from `signoff run --only
-lock,design,bench,coverage,mutants` at `9ad9979`.
+The design is not signed off as a whole. The queue partition is signed off
+(run 8: SIGNOFF PASS, 28 checks, at `c719fcb` with the global-route script of
+`5825c40`). The flow partition is in its first pass to GDS (run 9), and the
+top is placed on the partitions' views (run 10, see [runs/](runs/index.rst)).
+The bench passes all 12 runs,
+with coverage and mutants in CI. Layout figures name their run in the table
+below; the bench figures come from `signoff run --only
+lock,design,bench,coverage,mutants` at `9ad9979` and were printed unchanged
+by every later bench run, and the coverage and mutant figures from the runs
+listed in [doc/verification.rst](doc/verification.rst).
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` routed +12.0 ps (sign-off); `tm_flow` placed +2.7 ps; top -62.2 ps at global route | 7, 6, top | partitions met where built, top open |
-| hold at FF | `tm_queue` routed +7.2 ps (sign-off) | 7 | met for `tm_queue` |
-| 60 ps setup slack into and out of every SRAM in `func` | 444.3 / 756.5 ps (`tm_queue` routed), 323 / 362 ps (`tm_flow` placed) | 7, 5 | met, estimate |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` routed +23.9 ps (sign-off); `tm_flow` -55.7 ps after global routing and its repair; top placed +1.1 ps, -120.6 ps at global route before repair | 8, 9, 10 | `tm_queue` met, `tm_flow` and top open |
+| hold at FF | `tm_queue` routed +6.8 ps (sign-off); `tm_flow` -12.7 ps after global routing | 8, 9 | met for `tm_queue` |
+| 60 ps setup slack into and out of every SRAM in `func` | 479.1 / 795.8 ps (`tm_queue` routed), 330.6 / 257.4 ps (`tm_flow` global route) | 8, 9 | met, estimate |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
 | departures, 500 per 1,000 cycles on the lowest port | 228 | bench `workload` | open (review finding F1) |
 | verdict within 10 cycles | 9 | bench `latency` | met |
 | BIST of all 36 SRAMs within 12,000 cycles, a failing macro named | 5,302 (5,352 started in traffic); `bist_stuck` names every stuck macro | bench `bist`, `bist_stuck` | met |
-| coverage 90% of lines and branches | 98.5% and 97.5% | sign-off `coverage` | met |
-| mutants, 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | sign-off `mutants` | met |
+| coverage 90% of lines and branches | 98.9% and 98.0% | sign-off `coverage` ([verification](doc/verification.rst)) | met |
+| mutants, 26 of 30 and 14 of 20 | `tm_queue` 28 and 20, `tm_flow` 29 and 16, top 28 and 18 | sign-off `mutants` ([verification](doc/verification.rst)) | met |
 | 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,468 per queue, 3 x 1,488 flow, 1 x 1,120 top; 16 of 16 shift | scan shift on placed netlists | met on placed netlists |
-| SLVT at most 32% of cells | 19.1% queue routed, 8.0% flow placed, 4.5% top | 4, 5 | met |
-| clock pin slew 60 ps at TT | 71.9 ps at 34 pins (`tm_queue`) | 7 | open |
-| static IR drop 1% in a partition | 1.08% (`tm_queue`) | 4, 7 | open |
-| about 126,000 placed cells, 36 SRAMs | 198,846 cells (15,115 taps), 36 SRAMs | 3 | open |
-| outline 6:1 | 760.8 by 126.6 um (6.01:1) computed from the 108 um partitions, not built | 5 | open |
-| utilization 52% per routed partition | 49.6% (`tm_queue`) | 7 | open |
+| SLVT at most 32% of cells | 22.8% queue routed, 8.3% flow at global route, 3.8% top placed | 8, 9, 10 | met |
+| clock pin slew 60 ps at TT | 36.6 ps (`tm_queue`, sign-off) | 8 | met for `tm_queue` |
+| static IR drop 1% in a partition | 0.52% (`tm_queue`, sign-off) | 8 | met for `tm_queue` |
+| about 126,000 placed cells, 36 SRAMs | 207,028 cells (taps included), 36 SRAMs | 10 | open |
+| outline 6:1 | 760.806 by 126.630 um (6.01:1), built and placed | 10 | met when placed |
+| utilization 52% per routed partition | 49.5% (`tm_queue` routed), 53.0% (`tm_flow` after the tree) | 8, 9 | open |
 | top channels at most 10 um | 9.72 to 9.99 um (placed top of run 3) | `check-channels` | met where built |
 | flat timing across the levels, every mode at SS and FF | setup -88.2 ps, hold -12.0 ps on placed data with ideal clocks | `check-flat`, run 3 data | open |
-| `tm_flow` global route without overflow | 682 overflows | 6 | open |
-| `signoff run` of every level | `tm_queue` whole run FAIL: one router short, clock slew, IR drop, no record (21 checks pass); `tm_flow` and the top only `--early` | 7 | open |
+| `tm_flow` global route without overflow | 304 after repair (140 before) | 9 | open |
+| `signoff run` of every level | `tm_queue` SIGNOFF PASS (28 checks); `tm_flow` and the top not yet | 8 | open |
 
 ## Test command
 
@@ -96,39 +97,35 @@ level; only its SIGNOFF PASS counts as signed off.
 
 Closed: the specification and review table, the RTL of every level, the
 top-level testbench with its reference model (all 12 runs pass, coverage and
-mutants above their bars), constraints by mode, the flow of the partitions
-from synthesis to GDS with an ECO stage, the queue partition routed to GDS
-with a whole sign-off run on record, the scan chains within their limits and
-a shift simulation through all 16.
+mutants above their bars at every level), constraints by mode, the flow of
+the partitions from synthesis to GDS with an ECO stage, the queue partition
+signed off (run 8), the scan chains within their limits and a shift
+simulation through all 16, and the 6:1 outline built and placed.
 
 Open, in the order the next work takes them:
 
-- The flow partition does not route: 682 global-route overflows (run 6), most
-  of them over the two schedule macros under its pins, after its macros were
-  paired by group instead of by bank (a departure from review finding R8's
-  fix that has not been reviewed again). Its worst placed path is +2.7 ps,
-  from `arr_valid`. Its cell count is 2.3 times the plan's.
+- The flow partition's first pass to GDS (run 9). Its floorplan keeps the
+  macros paired by group (a departure from review finding R8's fix that has
+  not been reviewed again) with a 4.32 um margin for routing past the macro
+  rows. Global routing leaves 304 overflows after repair, and setup misses by
+  55.7 ps on the routes' parasitics: paths from the look-up slots to the far
+  banks' read enables cross most of the partition from weak scan flops. Its
+  utilization is 53.0% after the tree against 52%.
 - Departures: 228 per 1,000 cycles on the lowest port against 500, with all
   four ports busy. The schedule side has one look-up lane and 12 in-flight
   entries for the four ports, and the two lanes and `2 * (12 + E)` entries
   that 0.5 a port needs do not fit the flow partition's scan budget (review
   finding F1).
-- The queue partition's sign-off misses (run 7): one M4 short at a macro's
-  pin strip, clock slew 71.9 ps against 60 at TT after routing, IR drop 1.08%
-  against 1% at the corner macro, and no `runs/signoff.csv` yet.
-- The top: -62.2 ps at global route on `dep<p>_ready` into the queue
-  partitions, whose departure budget equals the block's and leaves nothing
-  for the top (a budget below 530 ps, or a register at the partition pin),
-  then detailed routing, GDS and sign-off once both partitions are routed.
-  The 40 um bump pitch rests on an estimate that the IR analysis has not
+- The top (run 10): placed at +1.1 ps on the partitions' placed views, but
+  -120.6 ps at global route on the far queue partition's scan ports, whose
+  470 ps budget leaves nothing for 800 um of wire; its global routing takes
+  about 50 minutes and was stopped before repair. Detailed routing, GDS and
+  sign-off of the top, and flat timing on routed data, are still to run. The
+  40 um bump pitch rests on an estimate that the IR analysis has not
   confirmed.
-- The block is 1.58 times the planned cell count, and the 6:1 outline is only
-  computed. RTL freeze waits for a routable flow partition.
-- Flat timing across the levels, the project's layer and channel checks and
-  the scan shift simulation have run only on placed or estimated data, since
-  no routed top exists. On that data flat timing misses by -88.2 ps (setup)
-  and -12.0 ps (hold), and the queue partition's port budgets for `dep_*` and
-  the scan pins are not met in the flat design, because they equal the
-  block's and leave nothing for the top.
+- The block places 207,028 cells against about 126,000. RTL freeze waits for
+  the flow partition's timing.
+- `make signoff` has not been run from a clean checkout; `runs/signoff.csv`
+  holds the queue partition's figures from its sign-off run with `--record`.
 
 `signoff/pending` lists each miss with its figure.
