@@ -1096,6 +1096,16 @@ of its inputs changes, the views included.
 Top-level results
 ~~~~~~~~~~~~~~~~~
 
+On the placed views of run 8's queue partition and run 9's flow partition
+(run 10), the top is 760.806 um by 126.630 um and meets setup when placed
+(+1.1 ps in ``func`` and ``bist``, +778.7 ps in ``shift``) and after its tree
+(+4.9 ps, hold +10.2 ps). The ``dep<p>_ready`` paths below no longer fail,
+since the queue partition's departure FIFO keeps ``dep_ready`` off its slot
+enables and leaves 720 ps outside. At global route, before repair, the scan
+ports of ``u_queue3`` miss by up to 120.6 ps with 95 overflows left, and the
+stage was stopped there. The rest of this section gives the earlier run on
+the partitions of run 3.
+
 The figures below come from ``make top top-views top-grt PARTITION_STAGE=placed``
 on the placed partitions of run 3, read from ``build/huila_tm/reports/``
 (global route from ``grt_timing.txt``, the tree from ``cts_timing.txt``).
