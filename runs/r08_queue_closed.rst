@@ -95,6 +95,10 @@ database and configuration ended::
 
 Power came to 41.1 mW and the extracted wire to 228,296 um.
 
-Utilization is 49.5% against 52%, so the outline could still shrink by about
-5%. Not run in this record: flat timing with the top, which waits for the
+The project's own checks, run by hand on ``final.odb`` with the commands
+that ``make signoff`` uses (``scripts/check_slvt.tcl``,
+``scripts/check_sram_slack.tcl``, ``scripts/check_utilization.tcl``), give an
+SLVT share of 24.0% (within 32%), all ten SRAM paths in ``func`` at 478.5 ps or more against 60 ps,
+and utilization 49.5%, which fails its bar of 52% +/- 1. The outline could
+still shrink by about 5%. Not run in this record: flat timing with the top, which waits for the
 top's routed database.
