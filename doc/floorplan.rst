@@ -747,10 +747,14 @@ Clock tree
 The tree is built on the placed database by ``flow/cts.tcl``. The SRAMs'
 clock pins (``rclk`` and ``wclk``) are disconnected first, because the tree
 builder puts macros on a tree of their own that reaches them well before the
-registers beside them. After the tree is built, both clock pins of each
-macro are connected to the nearest leaf net of the register tree, so the
-macro is clocked with the wrapper registers that feed it and take its read
-data. The tree uses ``BUFx12f`` at the root and ``BUFx4``, ``BUFx8`` and
+registers beside them. After the tree is built, each clock pin gets a
+``BUFx12f`` of its own beside the macro's pin edge, driven by the net that
+drives the nearest leaf buffer, so the macro is clocked at the depth of the
+wrapper registers that feed it and take its read data. A pin takes 25 fF.
+Hung straight on a leaf net (run 7), the macros took that net past 60 ps of
+slew at TT and were clocked 83 ps after their read registers; with buffers of
+their own (run 8) they see 26 ps of slew at SS and fall inside the registers'
+spread of arrivals. The tree uses ``BUFx12f`` at the root and ``BUFx4``, ``BUFx8`` and
 ``BUFx12f`` below it, all LVT, and clock wires are estimated with M5's
 resistance, since the tree is routed on M4 and M5. The specification holds
 clock pins to 60 ps of slew at the typical corner, and the tree, with the
