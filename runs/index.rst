@@ -161,3 +161,13 @@ is the standard-cell area over the core as the flow's report gives it.
      - 95
      - not run
      - 1,048.5 of 95,383.6
+   * - :doc:`r09_flow_margin`
+     - ``c719fcb``, global route of ``23e3ebe``
+     - ``tm_flow``
+     - detailed route, ECO stage running
+     - -88.2
+     - -10,694.5
+     - -7.1
+     - 304
+     - 37
+     - 53.0% utilization after the tree

@@ -81,5 +81,36 @@ the bank hash to bank 0's read enable at the west edge. The flop drove
 28.8 fF at 378 ps of slew, and the capture clock came 48 ps early. Repair
 brought the worst path to -43.7 ps on the first route's parasitics, and the
 second route, with different detours, left -55.7 ps and 36 hold misses.
-Detailed routing had not ended when these figures were recorded: 20,533
-markers after its first pass and 47 after its 22nd.
+Detailed routing ran all 64 passes in 2 h 57 min on 8 threads (18 GB at
+its peak) and left 37 markers, from 20,533 after its first pass::
+
+    violation type: Short
+        srcs: net:_01870_ inst:u_sched.g_bank\[3\].u_sram.g_words128.u_macro
+        bbox = (101.6530, 96.2400) - (106.4560, 96.2640) on Layer M4
+
+36 are M4 shorts of 18 nets that the router took across the back-to-back
+schedule macros of banks 3 and 4, inside their obstruction, each reported
+against the macro and against a supply bar, and one is a V4 cut spacing.
+They lie where global routing had left its overflow, under the pins.
+
+.. list-table:: Routed, before the ECO stage's repair (own extraction, SS in ``func``)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, TNS, failing endpoints
+     - -88.2 ps, -10,694.5 ps, 591
+   * - hold WNS, failing endpoints
+     - -7.1 ps, 11
+   * - SRAM paths, in and out
+     - 328.3 ps, 229.0 ps
+   * - wire
+     - 493,800 um
+
+The worst paths start at ``u_sched.admit_enq_flow[3]`` and end in the admit
+stage's ``known3_q`` register, and next come the look-up slots into bank 1's
+read address. The ECO stage's repair, on those parasitics, changed 716 cells
+and brought its own estimate to -7.2 ps with hold met (+5.4 ps), and it
+rerouted 1,362 nets. Its detailed routing, the marker rounds at the macros,
+fill, GDS and sign-off had not ended when the session closed, so the flow
+partition has no GDS yet.

@@ -13,7 +13,7 @@ flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 
 The design is not signed off as a whole. The queue partition is signed off
 (run 8: SIGNOFF PASS, 28 checks, at `c719fcb` with the global-route script of
-`5825c40`). The flow partition is in its first pass to GDS (run 9), and the
+`5825c40`). The flow partition is routed but has no GDS yet (run 9), and the
 top is placed on the partitions' views (run 10, see [runs/](runs/index.rst)).
 The bench passes all 12 runs,
 with coverage and mutants in CI. Layout figures name their run in the table
@@ -24,8 +24,8 @@ listed in [doc/verification.rst](doc/verification.rst).
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` routed +23.9 ps (sign-off); `tm_flow` -55.7 ps after global routing and its repair; top placed +1.1 ps, -120.6 ps at global route before repair | 8, 9, 10 | `tm_queue` met, `tm_flow` and top open |
-| hold at FF | `tm_queue` routed +6.8 ps (sign-off); `tm_flow` -12.7 ps after global routing | 8, 9 | met for `tm_queue` |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` routed +23.9 ps (sign-off); `tm_flow` routed -88.2 ps before its ECO repair; top placed +1.1 ps, -120.6 ps at global route before repair | 8, 9, 10 | `tm_queue` met, `tm_flow` and top open |
+| hold at FF | `tm_queue` routed +6.8 ps (sign-off); `tm_flow` routed -7.1 ps before its ECO repair | 8, 9 | met for `tm_queue` |
 | 60 ps setup slack into and out of every SRAM in `func` | 479.1 / 795.8 ps (`tm_queue` routed), 330.6 / 257.4 ps (`tm_flow` global route) | 8, 9 | met, estimate |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
 | departures, 500 per 1,000 cycles on the lowest port | 228 | bench `workload` | open (review finding F1) |
@@ -107,10 +107,12 @@ Open, in the order the next work takes them:
 - The flow partition's first pass to GDS (run 9). Its floorplan keeps the
   macros paired by group (a departure from review finding R8's fix that has
   not been reviewed again) with a 4.32 um margin for routing past the macro
-  rows. Global routing leaves 304 overflows after repair, and setup misses by
-  55.7 ps on the routes' parasitics: paths from the look-up slots to the far
-  banks' read enables cross most of the partition from weak scan flops. Its
-  utilization is 53.0% after the tree against 52%.
+  rows. Global routing leaves 304 overflows after repair, and detailed
+  routing 37 markers, 36 of them M4 shorts across the back-to-back schedule
+  macros under the pins. Routed, setup misses by 88.2 ps before the ECO
+  stage's repair (admit and look-up paths that cross the partition), and the
+  ECO stage, fill, GDS and sign-off have not ended. Its utilization is 53.0%
+  after the tree against 52%.
 - Departures: 228 per 1,000 cycles on the lowest port against 500, with all
   four ports busy. The schedule side has one look-up lane and 12 in-flight
   entries for the four ports, and the two lanes and `2 * (12 + E)` entries
