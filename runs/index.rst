@@ -151,16 +151,6 @@ is the standard-cell area over the core as the flow's report gives it.
      - 0
      - 0
      - 4,848 of 12,446
-   * - :doc:`r10_top_placed`
-     - ``1b45994``, partitions of runs 8 and 9 (placed views)
-     - ``huila_tm``
-     - global route, stopped before its repair
-     - +4.9 after the tree, -120.6 at global route
-     - -9,332.3 at global route
-     - +10.2 after the tree
-     - 95
-     - not run
-     - 1,048.5 of 95,383.6
    * - :doc:`r09_flow_margin`
      - ``c719fcb``, global route of ``23e3ebe``
      - ``tm_flow``
@@ -171,3 +161,13 @@ is the standard-cell area over the core as the flow's report gives it.
      - 304
      - 37
      - 53.0% utilization after the tree
+   * - :doc:`r10_top_placed`
+     - ``1b45994``, partitions of runs 8 and 9 (placed views)
+     - ``huila_tm``
+     - global route, stopped before its repair
+     - +4.9 after the tree, -120.6 at global route
+     - -9,332.3 at global route
+     - +10.2 after the tree
+     - 95
+     - not run
+     - 1,048.5 of 95,383.6
