@@ -326,8 +326,11 @@ flops in a note. Shift timing is left to static timing analysis. The SRAM
 models' collision assertion is switched off (``+verilator+noassert``), because
 the macro inputs carry scan data in shift.
 
-On the placed netlists of run 3 (``make scan-shift SCAN_STAGE=placed``) all 16
-chains pass: 1,468 flops in each of chains 0 to 11, 1,488 in chains 12 to 14,
+On the placed netlists of runs 8, 9 and 10 (``make scan-shift
+SCAN_STAGE=placed``) all 16 chains pass: 1,471 flops of odd parity in each of
+chains 0 to 11, 1,488 in chains 12 to 14 and 1,120 in chain 15, with all
+23,236 scan flops on a chain, after a build of 1,053 s. On the placed
+netlists of run 3 all 16 chains passed as well: 1,468 flops in each of chains 0 to 11, 1,488 in chains 12 to 14,
 and 1,120 in chain 15 (1,029 on ``clk``, the latch, 91 on ``apb_clk``), all of
 even parity. All 23,200 scan flops lie on a chain, and the four
 reset-synchronizer flops have no scan. The 4,593 shift cycles took 63 to 117 s

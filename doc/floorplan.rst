@@ -524,22 +524,23 @@ first stage of a synchronizer or on a flop that already drives a port.
 
 An ``SDFH`` has only an inverted output, so a bit is inverted once by every
 flop it passes. Flop i of a chain (counting from 1 at ``scan_in``) holds the
-shifted bit inverted i times, and a chain of even length, as all six are,
-delivers it at ``scan_out`` unchanged. Note that a flop's state is therefore
-the inverse of the bit shifted into it wherever i is odd.
+shifted bit inverted i times. A chain of even length delivers it at
+``scan_out`` unchanged and one of odd length inverted, so the tester's
+patterns follow each chain's parity. Note that a flop's state is the inverse
+of the bit shifted into it wherever i is odd.
 
-.. list-table:: Chains (``build/LEVEL/reports/scan_chains.txt``)
+.. list-table:: Chains of runs 8 and 9 (``build/LEVEL/reports/scan_chains.txt``)
    :header-rows: 1
 
    * - level
      - flops in chains 0, 1, 2
      - wire of the chain, um
    * - ``tm_queue``
-     - 1,468, 1,468, 1,468
-     - 3,078, 3,358, 3,553
+     - 1,471, 1,471, 1,471 (odd)
+     - 3,431, 3,553, 3,522
    * - ``tm_flow``
-     - 1,488, 1,488, 1,488
-     - 4,172, 3,461, 3,935
+     - 1,488, 1,488, 1,488 (even)
+     - 3,829, 3,398, 3,665
 
 A level with more flops than its chains can take is still stitched, so that
 its layout can be timed, and the chain table marks every chain over the limit

@@ -33,7 +33,7 @@ listed in [doc/verification.rst](doc/verification.rst).
 | BIST of all 36 SRAMs within 12,000 cycles, a failing macro named | 5,302 (5,352 started in traffic); `bist_stuck` names every stuck macro | bench `bist`, `bist_stuck` | met |
 | coverage 90% of lines and branches | 98.9% and 98.0% | sign-off `coverage` ([verification](doc/verification.rst)) | met |
 | mutants, 26 of 30 and 14 of 20 | `tm_queue` 28 and 20, `tm_flow` 29 and 16, top 28 and 18 | sign-off `mutants` ([verification](doc/verification.rst)) | met |
-| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,468 per queue, 3 x 1,488 flow, 1 x 1,120 top; 16 of 16 shift | scan shift on placed netlists | met on placed netlists |
+| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,471 per queue, 3 x 1,488 flow, 1 x 1,120 top; 16 of 16 shift | scan shift on the placed netlists of runs 8 to 10 | met on placed netlists |
 | SLVT at most 32% of cells | 22.8% queue routed, 8.3% flow at global route, 3.8% top placed | 8, 9, 10 | met |
 | clock pin slew 60 ps at TT | 36.6 ps (`tm_queue`, sign-off) | 8 | met for `tm_queue` |
 | static IR drop 1% in a partition | 0.52% (`tm_queue`, sign-off) | 8 | met for `tm_queue` |
