@@ -43,10 +43,12 @@ partition's scan budget of 470 ps does not leave room for, and
 
 Global routing took about 50 minutes for its 60 rounds. Its repair then ran
 for over 40 minutes with an incremental route after each change, and was
-stopped; the script now repairs and routes the whole top again. That run was
-stopped as well, during its first route, so that the flow partition could
-finish. Not run: the top's repair after global routing, detailed routing,
-fill, GDS and sign-off. With 126,630 um of height the block now stands at the
+stopped; the script now repairs and routes the whole top again. In a rerun
+with that script (``make top-grt PARTITION_STAGE=placed``), repair on the
+first route's parasitics brought setup to -72.8 ps with two endpoints failing,
+both scan outputs of ``u_queue3`` (``scan_out[11]`` worst), and hold to
++4.5 ps. Its second route was still running when the session ended. Not run:
+detailed routing, fill, GDS and sign-off of the top. With 126,630 um of height the block now stands at the
 6:1 outline, built and placed; 207,028 cells are placed in all (the top's
 11,385 and 36,140 and 51,083 in each queue and flow partition, taps
 included), against about 126,000.
