@@ -1,6 +1,59 @@
 set corners {SS FF}
 source $::env(FLOW_DIR)/open.tcl
 
+# Routing session of the ECO: reads ECO_IN, blocks the boxes listed in ECO_BLOCKS (layer and
+# box in um, one a line), destroys the wires of the nets listed in ECO_NETS (or of every net
+# but the supplies, for "*"), routes in detail and writes ECO_OUT.
+if {[info exists ::env(ECO_IN)]} {
+  read_db $::env(ECO_IN)
+  set_routing_layers -signal M2-M5 -clock M4-M5
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  if {$::env(ECO_BLOCKS) ne ""} {
+    set channel [open $::env(ECO_BLOCKS)]
+    foreach line [split [string trim [read $channel]] "\n"] {
+      lassign $line layer x1 y1 x2 y2
+      set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+      odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+    }
+    close $channel
+  }
+  set channel [open $::env(ECO_NETS)]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  if {$names eq "*"} {
+    set nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  } else {
+    set nets [lmap name $names {$block findNet $name}]
+  }
+  set destroyed 0
+  foreach net $nets {
+    if {$net eq "NULL"} {
+      error "eco: a net to reroute is not in $::env(ECO_IN)"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets destroyed"
+  detailed_route \
+    -output_drc $::env(ECO_DRC) \
+    -droute_end_iter $::env(ECO_PASSES) \
+    -verbose 1
+  check_placement -verbose
+  global_connect
+  write_db $::env(ECO_OUT)
+  return
+}
+
+
 read_db $out/route.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -48,27 +101,79 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts "eco: $changed cells added, resized or moved, [dict size $touched] nets to reroute"
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+# The repaired database keeps the routed wires and the global router's guides. Routing runs in
+# sessions of its own, so that a router that stops leaves this database as it was.
+write_db $out/eco_repaired.odb
+set channel [open $out/eco_nets.txt w]
+puts $channel [join [dict keys $touched] "\n"]
+close $channel
+
+# One routing session; returns the first error line of its log, or nothing when it ended.
+proc eco_route {step in nets blocks passes} {
+  global out reports
+  set log $::env(LEVEL_DIR)/logs/eco_$step.log
+  file delete -force $out/eco_$step.odb
+  set failed [catch {
+    exec env ECO_IN=$in ECO_OUT=$out/eco_$step.odb ECO_NETS=$nets ECO_BLOCKS=$blocks \
+      ECO_PASSES=$passes ECO_DRC=$reports/eco_${step}_drc.rpt \
+      openroad -no_init -exit $::env(FLOW_DIR)/eco.tcl > $log 2>@ stderr
+  }]
+  if {!$failed && [file exists $out/eco_$step.odb]} {
+    return ""
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^.*(ERROR|Error).*$} $text line]} {
+    set line "no error line in $log"
+  }
+  return $line
+}
+
+# Only the changed cells' nets lose their wires, where the change is small. The router then
+# routes around the kept wires, and has been seen to stop with DRT-1231 (a pin without access
+# point) on a net that it did not touch (run 9: 1,362 nets to reroute, 13,720 markers at the
+# first pass, stopped at the third). Past 500 nets, or when that session stops, every wire is
+# destroyed and the design is routed again along the kept guides. The first 16 passes took
+# run 9's route from 20,533 markers to 12; later passes moved no further, so the markers left
+# go to the rounds below.
+set route_passes 16
+file delete -force $out/eco.odb
+puts "eco: [dict size $touched] nets to reroute"
+set route_step changed
+set route_error ""
+if {[dict size $touched] <= 500} {
+  set route_error [eco_route changed $out/eco_repaired.odb $out/eco_nets.txt "" $route_passes]
+  if {$route_error ne ""} {
+    puts "eco: routing of the changed nets stopped: $route_error"
   }
 }
-puts "eco: $changed cells added, resized or moved, [dict size $touched] nets rerouted"
-global_route -end_incremental
-
-set_routing_layers -signal M2-M5 -clock M4-M5
-detailed_route \
-  -output_drc $reports/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+if {[dict size $touched] > 500 || $route_error ne ""} {
+  set channel [open $out/eco_all.txt w]
+  puts $channel "*"
+  close $channel
+  set route_step all
+  set route_error [eco_route all $out/eco_repaired.odb $out/eco_all.txt "" $route_passes]
+  if {$route_error ne ""} {
+    error "eco: routing of every net stopped: $route_error"
+  }
+}
+puts "eco: routed by step $route_step"
+set routed_odb $out/eco_$route_step.odb
+set drc $reports/eco_${route_step}_drc.rpt
 
 # Markers at a macro: the router has been seen to keep a wire inside a macro's obstruction,
 # over a supply bar at the pin edge, through the ECO's reroute (run 7: one short on M4). The
 # marker's box is blocked on its layer, the nets that it names lose their wires, and the
-# router connects them again, for at most two rounds.
+# router connects them again, for at most two rounds. A round whose
+# router stops is dropped, and the routed database before it stands.
 proc macro_markers {report} {
-  set block [ord::get_db_block]
+  global macro_masters
   set markers {}
   set channel [open $report]
   set nets {}
@@ -82,8 +187,7 @@ proc macro_markers {report} {
         if {[regexp {^net:(.+)$} $source -> name]} {
           lappend nets $name
         } elseif {[regexp {^inst:(.+)$} $source -> name]} {
-          set inst [$block findInst $name]
-          if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          if {[dict exists $macro_masters $name]} {
             set macro 1
           }
         }
@@ -99,34 +203,39 @@ proc macro_markers {report} {
   return $markers
 }
 
-set dbu [$block getDbUnitsPerMicron]
-set tech [[ord::get_db] getTech]
+set macro_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_masters [$inst getName] 1
+  }
+}
 for {set round 1} {$round <= 2} {incr round} {
-  set markers [macro_markers $reports/eco_drc.rpt]
+  set markers [macro_markers $drc]
   if {![llength $markers]} {
     break
   }
-  global_route -start_incremental
+  set blocks [open $out/eco_round${round}_blocks.txt w]
+  set names {}
   foreach marker $markers {
     lassign $marker layer box nets
-    set corners [lmap value $box {expr {round($value * $dbu)}}]
-    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$corners
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    puts $blocks [concat $layer $box]
+    lappend names {*}$nets
     puts "eco: round $round blocks $layer at $box and reroutes $nets"
   }
-  global_route -end_incremental
-  detailed_route \
-    -output_drc $reports/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+  close $blocks
+  set channel [open $out/eco_round${round}_nets.txt w]
+  puts $channel [join [lsort -unique $names] "\n"]
+  close $channel
+  set round_error [eco_route round$round $routed_odb $out/eco_round${round}_nets.txt \
+    $out/eco_round${round}_blocks.txt $route_passes]
+  if {$round_error ne ""} {
+    puts "eco: round $round stopped, its result dropped: $round_error"
+    break
+  }
+  set routed_odb $out/eco_round$round.odb
+  set drc $reports/eco_round${round}_drc.rpt
 }
 
-check_placement -verbose
-global_connect
-
-write_db $out/eco.odb
+file copy -force $drc $reports/eco_drc.rpt
+file copy -force $routed_odb $out/eco.odb
+puts "eco: [file tail $routed_odb] is the routed database"

@@ -10,8 +10,12 @@ RTL_huila_tm := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/queue/
 TOP_ENV := LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) LEVEL_CFG=flow/top/huila_tm.cfg.tcl BLOCKS_DIR=$(TOP_BLOCKS)
 
 # The views come from the routed partitions (final) or, before they are routed, from their
-# placed databases with ideal clocks and estimated wires (placed).
+# placed databases with ideal clocks and estimated wires (placed). A partition's own setting
+# overrides it: route takes the detail-routed database before the ECO stage, with its clock
+# tree as built and the parasitics extracted from its wires.
 PARTITION_STAGE ?= final
+PARTITION_STAGE_tm_queue ?= $(PARTITION_STAGE)
+PARTITION_STAGE_tm_flow ?= $(PARTITION_STAGE)
 
 .PHONY: top top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-routed top-clean
 
@@ -30,22 +34,36 @@ top-routed: $(TOP_DIR)/final.gds $(TOP_DIR)/final_modes.done
 # constraints, and for a routed partition its parasitics and layout. Each corner's Liberty is
 # written in a session of its own from the partition's constraints less set_driving_cell.
 define top_views
-$(TOP_VIEWS_DIR)/$1_$2.hash: $(BUILD)/$1/$(PARTITION_STAGE).odb $(TOP_VIEWS_DIR)/$1.sdc FORCE
-	$$(call hash,$$@,$(BUILD)/$1/$(PARTITION_STAGE).odb $(if $(filter placed,$(PARTITION_STAGE)),,$(BUILD)/$1/$(PARTITION_STAGE)_$2.spef) $(TOP_VIEWS_DIR)/$1.sdc flow/top/views.tcl flow/platform.tcl flow/backend.tcl)
+$(TOP_VIEWS_DIR)/$1_$2.hash: $(BUILD)/$1/$(PARTITION_STAGE_$1).odb $(TOP_VIEWS_DIR)/$1.sdc \
+  $(if $(filter route,$(PARTITION_STAGE_$1)),$(BUILD)/$1/route_$2.spef) FORCE
+	$$(call hash,$$@,$(BUILD)/$1/$(PARTITION_STAGE_$1).odb $(if $(filter placed,$(PARTITION_STAGE_$1)),,$(BUILD)/$1/$(PARTITION_STAGE_$1)_$2.spef) $(TOP_VIEWS_DIR)/$1.sdc flow/top/views.tcl flow/platform.tcl flow/backend.tcl)
 
 $(TOP_BLOCKS)/$1/$1_$2.lib: $(TOP_VIEWS_DIR)/$1_$2.hash
 	@mkdir -p $(TOP_BLOCKS)/$1
-	@echo "$(TOP): $1 view at $2 from $(PARTITION_STAGE).odb"
-	@env $(TOP_ENV) PARTITION=$1 CORNER=$2 PARTITION_STAGE=$(PARTITION_STAGE) PARTITION_DIR=$(BUILD)/$1 \
+	@echo "$(TOP): $1 view at $2 from $(PARTITION_STAGE_$1).odb"
+	@env $(TOP_ENV) PARTITION=$1 CORNER=$2 PARTITION_STAGE=$(PARTITION_STAGE_$1) PARTITION_DIR=$(BUILD)/$1 \
 	  HANDOFF_DIR=$(TOP_BLOCKS)/$1 VIEWS_DIR=$(TOP_VIEWS_DIR) \
 	  $(OPENROAD) flow/top/views.tcl > $(TOP_VIEWS_DIR)/$1_$2.log 2>&1 \
 	  || { tail -n 20 $(TOP_VIEWS_DIR)/$1_$2.log; exit 1; }
 
 $(TOP_BLOCKS)/$1/$1_$2.spef: $(TOP_VIEWS_DIR)/$1_$2.hash
 	@mkdir -p $(TOP_BLOCKS)/$1
-	cp $(BUILD)/$1/$(PARTITION_STAGE)_$2.spef $$@
+	cp $(BUILD)/$1/$(PARTITION_STAGE_$1)_$2.spef $$@
 endef
 $(foreach p,$(TOP_PARTITIONS),$(foreach c,$(TOP_CORNERS),$(eval $(call top_views,$(p),$(c)))))
+
+# parasitics of a detail-routed partition before its ECO stage, one extraction for every
+# corner, as the platform has one set of rules
+define route_spef
+$(BUILD)/$1/route_SS.spef: $(BUILD)/$1/route.odb
+	@echo "$1: parasitics of route.odb"
+	@env EXTRACT_ODB=$$< EXTRACT_SPEF=$$@ $(OPENROAD) flow/extract.tcl > $(BUILD)/$1/logs/route_spef.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$1/logs/route_spef.log; exit 1; }
+
+$(BUILD)/$1/route_TT.spef $(BUILD)/$1/route_FF.spef: $(BUILD)/$1/route_SS.spef
+	cp $$< $$@
+endef
+$(foreach p,$(TOP_PARTITIONS),$(eval $(call route_spef,$(p))))
 
 define top_handoff
 $(TOP_BLOCKS)/$1/$1.lef $(TOP_BLOCKS)/$1/$1.v: $(TOP_BLOCKS)/$1/$1_SS.lib
@@ -63,7 +81,7 @@ $(TOP_BLOCKS)/$1/$1.gds: $(BUILD)/$1/final.gds
 	cp $$< $$@
 
 TOP_HANDOFF_$1 := $(foreach f,$1.lef $1.v $1.sdc $(foreach c,$(TOP_CORNERS),$1_$c.lib),$(TOP_BLOCKS)/$1/$f) \
-  $(if $(filter placed,$(PARTITION_STAGE)),,$(foreach c,$(TOP_CORNERS),$(TOP_BLOCKS)/$1/$1_$c.spef) $(TOP_BLOCKS)/$1/$1.gds)
+  $(if $(filter placed,$(PARTITION_STAGE_$1)),,$(foreach c,$(TOP_CORNERS),$(TOP_BLOCKS)/$1/$1_$c.spef) $(TOP_BLOCKS)/$1/$1.gds)
 endef
 $(foreach p,$(TOP_PARTITIONS),$(eval $(call top_handoff,$(p))))
 

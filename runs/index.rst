@@ -164,10 +164,10 @@ is the standard-cell area over the core as the flow's report gives it.
    * - :doc:`r10_top_placed`
      - ``1b45994``, partitions of runs 8 and 9 (placed views)
      - ``huila_tm``
-     - global route, stopped before its repair
-     - +4.9 after the tree, -120.6 at global route
-     - -9,332.3 at global route
-     - +10.2 after the tree
-     - 95
+     - global route; detailed routing stopped after its first pass
+     - +4.9 after the tree, -3.1 at global route
+     - -3.1 at global route
+     - +4.1 at global route
+     - 0
      - not run
      - 1,048.5 of 95,383.6

@@ -47,8 +47,18 @@ stopped; the script now repairs and routes the whole top again. In a rerun
 with that script (``make top-grt PARTITION_STAGE=placed``), repair on the
 first route's parasitics brought setup to -72.8 ps with two endpoints failing,
 both scan outputs of ``u_queue3`` (``scan_out[11]`` worst), and hold to
-+4.5 ps. Its second route was still running when the session ended. Not run:
-detailed routing, fill, GDS and sign-off of the top. With 126,630 um of height the block now stands at the
++4.5 ps. Its second route (16 minutes) ended with no overflow, setup -3.1 ps
+on one endpoint (``u_queue3/scan_out[1]`` to ``scan_out[10]``) and hold
++4.1 ps (``reports/grt_timing.txt``); the whole stage took about 85 minutes.
+
+Detailed routing on this database was started and then stopped after its
+first pass (3,117 markers), since the placed views carry no clock insertion
+delay: the tree report lists each partition's inside delay as 0.0 ps, so the
+tree clocked the partitions' pins 5 to 17 ps before the top's flops, while
+the routed queue partition's registers sit 130 to 200 ps behind its pin
+(its routed view at SS). Run 11 builds the top again from its floorplan on
+the routed views. Not run on this database: detailed routing, fill, GDS and
+sign-off. With 126,630 um of height the block now stands at the
 6:1 outline, built and placed; 207,028 cells are placed in all (the top's
 11,385 and 36,140 and 51,083 in each queue and flow partition, taps
 included), against about 126,000.
