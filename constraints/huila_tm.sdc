@@ -95,13 +95,14 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # west edge: scan
-# The tester's 4 ns applies in shift. In the other modes the scan ports carry nothing, but the
-# last flop of every chain still drives its scan_out, so they take the north edge's tighter
-# budget instead of leaving those paths untimed.
+# The tester's 4 ns applies in shift. In the other modes the chip holds the scan ports still,
+# but the last flop of every chain still drives its scan_out, so they stay timed. The chip's
+# test logic is taken to sit at the west edge with 20% of the period, which leaves the far
+# queue copies the partition's 700 ps for the wire along the block.
 if {$mode eq "shift"} {
   set test_budget 4000
 } else {
-  set test_budget $north
+  set test_budget 235
 }
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]

@@ -81,10 +81,14 @@ set_output_delay {*}$outside -max $south $departure_outputs
 set_output_delay {*}$outside -min 0 $departure_outputs
 
 # scan ports
+# Outside shift the scan ports are held still, but the last flop of each chain drives its
+# scan_out in every mode, so they stay timed. The far copies lie up to 500 um from the west
+# edge, so these pins leave 700 ps outside, and the top gives its own scan pins 20% of the
+# period.
 if {$mode eq "shift"} {
   set test_budget 4000
 } else {
-  set test_budget $budget
+  set test_budget 700
 }
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set test_outputs [get_ports scan_out*]

@@ -457,8 +457,13 @@ south budget is 530 ps, and the top adds its port buffer, the reset gate on
 ``dep_valid`` and 5% of the clock paths that it does not share with the
 partition, up to 710 ps in flat timing on the placed levels
 (:doc:`checks`). The partition therefore leaves 720 ps outside on
-``dep_*``. In shift mode every port has
-4 ns. The minimum delay of every port is 0, so hold is checked as if the top's
+``dep_*``. Outside shift the scan ports are held still, but the last flop of
+each chain drives its ``scan_out`` in every mode, so they stay timed. The
+block gives its own scan pins 20% of the period (235 ps), taking the chip's
+test logic to sit at the west edge, and a queue partition's scan pins leave
+700 ps outside, enough for ``u_queue3``, whose pins lie about 500 um from that
+edge (five buffers and about 330 ps at run 11's global route). In shift mode
+every port has 4 ns. The minimum delay of every port is 0, so hold is checked as if the top's
 register changed at the mean clock arrival.
 
 Constraints
@@ -478,19 +483,23 @@ port delays count from the mean clock arrival at the registers
      - ``test_mode``, ``scan_en``
      - partition ports
      - ``dep_*``
+     - queue partition scan ports
    * - ``func``
      - 1,176 ps
      - 0, 0
      - 470 ps
      - 720 ps
+     - 700 ps
    * - ``bist``
      - 1,176 ps
      - 0, 0
      - 470 ps
      - 720 ps
+     - 700 ps
    * - ``shift``
      - 10,000 ps
      - 1, 1
+     - 4,000 ps
      - 4,000 ps
      - 4,000 ps
 

@@ -12,10 +12,12 @@ TOP_ENV := LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) LEVEL_CFG=flow/top/huila_tm.cfg.tcl
 # The views come from the routed partitions (final) or, before they are routed, from their
 # placed databases with ideal clocks and estimated wires (placed). A partition's own setting
 # overrides it: route takes the detail-routed database before the ECO stage, with its clock
-# tree as built and the parasitics extracted from its wires.
+# tree as built and the parasitics extracted from its wires, and cts or grt the tree as built
+# with wires estimated from placement.
 PARTITION_STAGE ?= final
 PARTITION_STAGE_tm_queue ?= $(PARTITION_STAGE)
 PARTITION_STAGE_tm_flow ?= $(PARTITION_STAGE)
+ESTIMATED_STAGES := placed cts grt
 
 .PHONY: top top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-routed top-clean
 
@@ -36,7 +38,7 @@ top-routed: $(TOP_DIR)/final.gds $(TOP_DIR)/final_modes.done
 define top_views
 $(TOP_VIEWS_DIR)/$1_$2.hash: $(BUILD)/$1/$(PARTITION_STAGE_$1).odb $(TOP_VIEWS_DIR)/$1.sdc \
   $(if $(filter route,$(PARTITION_STAGE_$1)),$(BUILD)/$1/route_$2.spef) FORCE
-	$$(call hash,$$@,$(BUILD)/$1/$(PARTITION_STAGE_$1).odb $(if $(filter placed,$(PARTITION_STAGE_$1)),,$(BUILD)/$1/$(PARTITION_STAGE_$1)_$2.spef) $(TOP_VIEWS_DIR)/$1.sdc flow/top/views.tcl flow/platform.tcl flow/backend.tcl)
+	$$(call hash,$$@,$(BUILD)/$1/$(PARTITION_STAGE_$1).odb $(if $(filter $(ESTIMATED_STAGES),$(PARTITION_STAGE_$1)),,$(BUILD)/$1/$(PARTITION_STAGE_$1)_$2.spef) $(TOP_VIEWS_DIR)/$1.sdc flow/top/views.tcl flow/platform.tcl flow/backend.tcl)
 
 $(TOP_BLOCKS)/$1/$1_$2.lib: $(TOP_VIEWS_DIR)/$1_$2.hash
 	@mkdir -p $(TOP_BLOCKS)/$1
@@ -81,7 +83,7 @@ $(TOP_BLOCKS)/$1/$1.gds: $(BUILD)/$1/final.gds
 	cp $$< $$@
 
 TOP_HANDOFF_$1 := $(foreach f,$1.lef $1.v $1.sdc $(foreach c,$(TOP_CORNERS),$1_$c.lib),$(TOP_BLOCKS)/$1/$f) \
-  $(if $(filter placed,$(PARTITION_STAGE_$1)),,$(foreach c,$(TOP_CORNERS),$(TOP_BLOCKS)/$1/$1_$c.spef) $(TOP_BLOCKS)/$1/$1.gds)
+  $(if $(filter $(ESTIMATED_STAGES),$(PARTITION_STAGE_$1)),,$(foreach c,$(TOP_CORNERS),$(TOP_BLOCKS)/$1/$1_$c.spef) $(TOP_BLOCKS)/$1/$1.gds)
 endef
 $(foreach p,$(TOP_PARTITIONS),$(eval $(call top_handoff,$(p))))
 

@@ -171,3 +171,23 @@ is the standard-cell area over the core as the flow's report gives it.
      - 0
      - not run
      - 1,048.5 of 95,383.6
+   * - :doc:`r11_routed_views`
+     - ``dfbe75c``, route of run 9
+     - ``tm_flow``
+     - ECO stage, stopped in its full reroute (93 violations after pass 11)
+     - -7.2 estimated after repair
+     - not kept
+     - +5.4 estimated after repair
+     - not run
+     - not kept
+     - not kept
+   * - :doc:`r11_routed_views`
+     - ``dfbe75c``, views of run 8's final and run 9's route
+     - ``huila_tm``
+     - global route; detailed routing stopped when the machine was replaced
+     - -51.4 after the tree, -37.8 at global route
+     - not kept
+     - +10.7 at global route
+     - 0
+     - not run
+     - not kept

@@ -31,6 +31,22 @@ output_ns = [0.0, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Outside shift the scan ports are held still but stay timed. The far copies lie up to 500 um
+# from the block's west edge, so these pins leave 700 ps outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]

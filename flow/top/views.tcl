@@ -24,7 +24,9 @@ if {$stage ne "placed"} {
 }
 read_sdc $work/$partition.sdc
 source $platform/setRC.tcl
-if {$stage eq "placed"} {
+# Before detailed routing (cts, grt) the wires are estimated from placement, with the tree
+# as built.
+if {$stage in {placed cts grt}} {
   estimate_parasitics -placement
 } else {
   read_spef $source/${stage}_$corner.spef
