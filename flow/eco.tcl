@@ -50,7 +50,7 @@ if {[info exists ::env(ECO_IN)]} {
   check_placement -verbose
   global_connect
   write_db $::env(ECO_OUT)
-  return
+  exit
 }
 
 
