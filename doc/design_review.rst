@@ -101,7 +101,7 @@ and of the layout runs in ``runs/``.
      - Three chains in each partition and one in the top; wrappers share
        registers across banks.
      - scan chain report of each placed partition
-     - met: chains of 1,468, 1,488 and 1,120 (run 3)
+     - met: chains of 1,471, 1,488 and 1,120 (run 12)
    * - R10
      - One flow could not depart again before its return, so a port with
        four flows reached 0.18 departures per cycle.
@@ -116,8 +116,9 @@ and of the layout runs in ``runs/``.
      - minor
      - Utilization is the routed partition's, and outlines are sized for
        52% there.
-     - utilization check of each partition (``scripts/check_floorplan.tcl``)
-     - open: not routed yet
+     - utilization check of each routed partition
+       (``scripts/check_utilization.tcl``)
+     - open: the queue partition routes to 49.5% (run 12)
    * - S1
      - A flow whose return comes late gets ``prev + inc`` far behind the
        virtual time, and the sorter loses an entry.

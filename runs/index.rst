@@ -191,3 +191,33 @@ is the standard-cell area over the core as the flow's report gives it.
      - 0
      - not run
      - not kept
+   * - :doc:`r12_rebuild`
+     - ``a5cb40f``
+     - ``tm_queue``
+     - GDS, SIGNOFF PASS
+     - +28.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 4,791 of 12,446
+   * - :doc:`r12_rebuild`
+     - ``a5cb40f``
+     - ``tm_flow``
+     - ECO stage, in its marker rounds
+     - -88.2 before the ECO stage
+     - -11,166.0 before the ECO stage
+     - -7.1 before the ECO stage
+     - 304
+     - 22 after the ECO stage's reroute
+     - 53.0% utilization after the tree
+   * - :doc:`r12_rebuild`
+     - ``a5cb40f``, partition views from global route
+     - ``huila_tm``
+     - final (fill and extraction), no GDS yet
+     - +22.2
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - not taken

@@ -1,0 +1,128 @@
+Run 12: every level rebuilt, the top routed
+===========================================
+
+Every level was built again from synthesis at ``a5cb40f``, after the machine
+was replaced: ``make tm_queue-routed THREADS=6`` and ``make tm_flow-routed
+THREADS=8`` side by side, and the top with ``make top-final
+PARTITION_STAGE_tm_queue=grt PARTITION_STAGE_tm_flow=grt THREADS=4`` on
+views written from both partitions' global-route databases, with their trees
+as built and wires estimated from placement. Three changes came in with it:
+the scan pins' budgets outside ``shift`` (235 ps at the block's pins, 700 ps
+outside the queue partition's), detailed routing cut to 16 passes, and the
+ECO stage's routing sessions ending with ``exit``.
+
+Queue partition
+---------------
+
+The new scan budget left the queue partition's timing as it was. At global
+route ``test_mode``, which the flow times with its case analysis removed and
+which now leaves 700 ps outside, took the worst paths into the bypass
+registers of the SRAM wrappers at +3.1 ps. Detailed routing ended without a
+marker after 7 passes (12,930, 2,095, 1,505, 48, 1, 1, 0) in 54 minutes.
+
+The first ECO run showed a fault of the stage itself. Its routing session
+wrote its database and then stopped with::
+
+    Error: eco.tcl, 54 invoked "return" outside of a proc.
+
+so the stage took the session for failed and started a full reroute. With
+``exit`` in its place, the rerun repaired 41 cells and routed their 76 nets
+in the session of the changed nets, from 191 markers to none in four passes.
+
+.. list-table:: Queue partition, own reports and sign-off (SS in ``func``)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+     - other
+   * - clock tree
+     - +19.4 ps
+     - +8.5 ps
+     -
+   * - global route
+     - +3.1 ps
+     - +5.9 ps
+     - no overflow
+   * - detailed route, own extraction
+     - +12.3 ps
+     - +4.1 ps
+     - no marker
+   * - final, own extraction
+     - +27.3 ps
+     - +6.0 ps
+     - SRAM paths 485.3 ps in, 807.4 ps out
+   * - sign-off
+     - +28.4 ps
+     - +6.0 ps
+     - IR drop 0.50%, utilization 49.5%, 35,819 cells
+
+``signoff run signoff/tm_queue.toml -j 3 --record`` ended in SIGNOFF PASS
+with 27 checks passed, as run 8 did. The project's own checks on the final
+database give 23.9% SLVT cells, at least 481.5 ps of slack into an SRAM and
+839.3 ps out of one, and 49.5% utilization against 52%, which stays open.
+
+.. image:: images/r12_tm_queue_final.png
+
+Top
+---
+
+The top's tree is balanced to the partitions' inside delays from their
+views, 254.9 ps in ``u_flow`` and 211.9 ps in each queue copy, and every
+partition pin's arrival lands within 21.0 ps of its target (``u_queue3``,
+the worst). The far queue copies' scan pins, which failed runs 10 and 11,
+are no longer among the failing paths.
+
+.. list-table:: Top, own reports (SS in ``func``, hold at FF)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+     - other
+   * - clock tree
+     - +30.2 ps
+     - +9.6 ps
+     - top flops at 406.2 to 454.4 ps after routing
+   * - global route, before repair
+     - -75.7 ps (24 endpoints)
+     - -86.5 ps (26 endpoints)
+     - 87 overflows (M2 16, M4 19, M6 52), 34 minutes
+   * - global route, after repair and second route
+     - +7.1 ps
+     - +9.4 ps
+     - no overflow
+   * - detailed route
+     -
+     -
+     - 6 passes (2,832, 498, 428, 23, 7, 0), 1 h 40 min on 4 threads
+   * - final, own extraction
+     - +22.2 ps
+     - +3.4 ps
+     - no failing endpoint
+
+Before repair the worst paths ran from ``scan_en`` into the scan enables
+of the APB synchronizer's flops and from ``hl0_flow[6]`` into the south
+port's input register. After the final stage the worst is ``hl1_ready`` at
++22.2 ps, then ``scan_en`` into the scan enables of the APB synchronizer
+and of the look-up steering registers of ``g_port[3]``.
+
+.. image:: images/r12_huila_tm_final.png
+
+Flow partition
+--------------
+
+Up to its detailed route the flow partition repeated run 9 on the same 8
+threads: -22.7 ps after the tree, 140 overflows at global route and 304
+after repair, -55.7 ps after the second route. Detailed routing stopped
+after 16 passes at 12 markers, in 1 h 36 min. On its own extraction it had
+-88.2 ps (606 failing endpoints) and hold -7.1 ps (11), as in run 9.
+
+The ECO stage repaired 717 cells and rerouted 1,364 nets, so it destroyed
+every wire and routed again along the kept guides: 20,510 markers after the
+first pass, 232 after the fourth and 22 after the sixteenth. 15 of them are
+shorts against the schedule macros of bank 4, so the first marker round
+blocked their boxes and rerouted their nets; its first pass opened 251
+markers, and it stood at 34 after six passes when this record was written.
+A marker round is taken even when it ends with more markers than it started
+with, which the stage should not do.

@@ -9,12 +9,14 @@ in the packet buffer; the block handles flow tags only. It is built as a top
 level, `huila_tm`, with four copies of the queue partition `tm_queue` and one
 flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 
-![placed top level](runs/images/r10_huila_tm_cts.png)
+![routed top level](runs/images/r12_huila_tm_final.png)
 
-The design is not signed off as a whole. The queue partition is signed off
-(run 8: SIGNOFF PASS, 28 checks, at `c719fcb` with the global-route script of
-`5825c40`). The flow partition is routed but has no GDS yet (run 9), and the
-top is placed on the partitions' views (run 10, see [runs/](runs/index.rst)).
+The design is not signed off as a whole. Run 12 rebuilt every level at
+`a5cb40f` (see [runs/](runs/index.rst)). The queue partition is signed off
+(SIGNOFF PASS, 27 checks). The top is routed without a marker and meets
+setup and hold on its own extraction, on views of the partitions written
+from their global-route databases; its GDS and sign-off wait for the flow
+partition, whose ECO stage was still routing when these figures were taken.
 The bench passes all 12 runs,
 with coverage and mutants in CI. Layout figures name their run in the table
 below; the bench figures come from `signoff run --only
@@ -24,26 +26,26 @@ listed in [doc/verification.rst](doc/verification.rst).
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` routed +23.9 ps (sign-off); `tm_flow` routed -88.2 ps before its ECO repair; top placed +1.1 ps, -120.6 ps at global route before repair | 8, 9, 10 | `tm_queue` met, `tm_flow` and top open |
-| hold at FF | `tm_queue` routed +6.8 ps (sign-off); `tm_flow` routed -7.1 ps before its ECO repair | 8, 9 | met for `tm_queue` |
-| 60 ps setup slack into and out of every SRAM in `func` | 479.1 / 795.8 ps (`tm_queue` routed), 330.6 / 257.4 ps (`tm_flow` global route) | 8, 9 | met, estimate |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +28.4 ps (sign-off); `tm_flow` routed -88.2 ps before its ECO repair; top routed +22.2 ps (own extraction, partition views from global route) | 12 | `tm_queue` met, `tm_flow` and top open |
+| hold at FF | `tm_queue` +6.0 ps (sign-off); `tm_flow` routed -7.1 ps before its ECO repair; top routed +3.4 ps (own extraction) | 12 | met for `tm_queue` |
+| 60 ps setup slack into and out of every SRAM in `func` | 481.5 / 839.3 ps (`tm_queue` final), 328.3 / 229.0 ps (`tm_flow` routed before its ECO) | 12 | met, estimate |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
 | departures, 500 per 1,000 cycles on the lowest port | 228 | bench `workload` | open (review finding F1) |
 | verdict within 10 cycles | 9 | bench `latency` | met |
 | BIST of all 36 SRAMs within 12,000 cycles, a failing macro named | 5,302 (5,352 started in traffic); `bist_stuck` names every stuck macro | bench `bist`, `bist_stuck` | met |
 | coverage 90% of lines and branches | 98.9% and 98.0% | sign-off `coverage` ([verification](doc/verification.rst)) | met |
 | mutants, 26 of 30 and 14 of 20 | `tm_queue` 28 and 20, `tm_flow` 29 and 16, top 28 and 18 | sign-off `mutants` ([verification](doc/verification.rst)) | met |
-| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,471 per queue, 3 x 1,488 flow, 1 x 1,120 top; 16 of 16 shift | scan shift on the placed netlists of runs 8 to 10 | met on placed netlists |
-| SLVT at most 32% of cells | 22.8% queue routed, 8.3% flow at global route, 3.8% top placed | 8, 9, 10 | met |
-| clock pin slew 60 ps at TT | 36.6 ps (`tm_queue`, sign-off) | 8 | met for `tm_queue` |
-| static IR drop 1% in a partition | 0.52% (`tm_queue`, sign-off) | 8 | met for `tm_queue` |
+| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,471 per queue, 3 x 1,488 flow, 1 x 1,120 top; 16 of 16 shift | chains of run 12; shift on the placed netlists of runs 8 to 10 | met on placed netlists |
+| SLVT at most 32% of cells | 23.9% queue final (run 12), 8.3% flow at global route, 3.8% top placed | 12, 9, 10 | met |
+| clock pin slew 60 ps at TT | 16.7 ps (`tm_queue`, sign-off) | 12 | met for `tm_queue` |
+| static IR drop 1% in a partition | 0.50% (`tm_queue`, sign-off) | 12 | met for `tm_queue` |
 | about 126,000 placed cells, 36 SRAMs | 207,028 cells (taps included), 36 SRAMs | 10 | open |
 | outline 6:1 | 760.806 by 126.630 um (6.01:1), built and placed | 10 | met when placed |
-| utilization 52% per routed partition | 49.5% (`tm_queue` routed), 53.0% (`tm_flow` after the tree) | 8, 9 | open |
+| utilization 52% per routed partition | 49.5% (`tm_queue`, sign-off), 53.0% (`tm_flow` after the tree) | 12, 9 | open |
 | top channels at most 10 um | 9.72 to 9.99 um (placed top of run 3) | `check-channels` | met where built |
 | flat timing across the levels, every mode at SS and FF | setup -88.2 ps, hold -12.0 ps on placed data with ideal clocks | `check-flat`, run 3 data | open |
-| `tm_flow` global route without overflow | 304 after repair (140 before) | 9 | open |
-| `signoff run` of every level | `tm_queue` SIGNOFF PASS (28 checks); `tm_flow` and the top not yet | 8 | open |
+| `tm_flow` global route without overflow | 304 after repair (140 before) | 9, 12 | open |
+| `signoff run` of every level | `tm_queue` SIGNOFF PASS (27 checks); `tm_flow` and the top not yet | 12 | open |
 
 ## Test command
 
@@ -99,34 +101,35 @@ Closed: the specification and review table, the RTL of every level, the
 top-level testbench with its reference model (all 12 runs pass, coverage and
 mutants above their bars at every level), constraints by mode, the flow of
 the partitions from synthesis to GDS with an ECO stage, the queue partition
-signed off (run 8), the scan chains within their limits and a shift
-simulation through all 16, and the 6:1 outline built and placed.
+signed off (run 12, as in run 8), the scan chains within their limits and a
+shift simulation through all 16, the 6:1 outline built, and the top routed
+without a marker and meeting timing on its own extraction (run 12).
 
 Open, in the order the next work takes them:
 
-- The flow partition's first pass to GDS (run 9). Its floorplan keeps the
-  macros paired by group (a departure from review finding R8's fix that has
-  not been reviewed again) with a 4.32 um margin for routing past the macro
-  rows. Global routing leaves 304 overflows after repair, and detailed
-  routing 37 markers, 36 of them M4 shorts across the back-to-back schedule
-  macros under the pins. Routed, setup misses by 88.2 ps before the ECO
-  stage's repair (admit and look-up paths that cross the partition), and the
-  ECO stage, fill, GDS and sign-off have not ended. Its utilization is 53.0%
-  after the tree against 52%.
+- The flow partition's sign-off. Run 12 repeats run 9 up to its detailed
+  route (global routing leaves 304 overflows after repair, setup -88.2 ps
+  and hold -7.1 ps on its own extraction). Its floorplan keeps the macros
+  paired by group, a departure from review finding R8's fix that has not
+  been reviewed again. The ECO stage repaired 717 cells and rerouted every
+  net to 22 markers, and its marker rounds at the macros were still running
+  when these figures were taken; fill, GDS and sign-off follow. Its
+  utilization is 53.0% after the tree against 52%.
+- The top's GDS and sign-off, on views written from the partitions' final
+  databases, and flat timing and scan shift on the routed netlists. The
+  top's own layer check finds its signal wires over the partitions' 2.16 um
+  side margins, which their abstracts leave open on M1 to M5 (848 groups of
+  shapes, run 12); the top's DRC with the partitions' layouts is to show
+  whether any of them meets a partition shape. The 40 um bump pitch rests
+  on an estimate that the IR analysis has not confirmed.
 - Departures: 228 per 1,000 cycles on the lowest port against 500, with all
   four ports busy. The schedule side has one look-up lane and 12 in-flight
   entries for the four ports, and the two lanes and `2 * (12 + E)` entries
   that 0.5 a port needs do not fit the flow partition's scan budget (review
   finding F1).
-- The top (run 10): placed at +1.1 ps on the partitions' placed views, but
-  -120.6 ps at global route on the far queue partition's scan ports, whose
-  470 ps budget leaves nothing for 800 um of wire; its global routing takes
-  about 50 minutes and was stopped before repair. Detailed routing, GDS and
-  sign-off of the top, and flat timing on routed data, are still to run. The
-  40 um bump pitch rests on an estimate that the IR analysis has not
-  confirmed.
-- The block places 207,028 cells against about 126,000. RTL freeze waits for
-  the flow partition's timing.
+- The block places 207,028 cells against about 126,000, and the queue
+  partition routes to 49.5% against 52%. RTL freeze waits for the flow
+  partition's timing.
 - `make signoff` has not been run from a clean checkout; `runs/signoff.csv`
   holds the queue partition's figures from its sign-off run with `--record`.
 
