@@ -170,8 +170,9 @@ set drc $reports/eco_${route_step}_drc.rpt
 # Markers at a macro: the router has been seen to keep a wire inside a macro's obstruction,
 # over a supply bar at the pin edge, through the ECO's reroute (run 7: one short on M4). The
 # marker's box is blocked on its layer, the nets that it names lose their wires, and the
-# router connects them again, for at most two rounds. A round whose
-# router stops is dropped, and the routed database before it stands.
+# router connects them again, for at most two rounds. A round whose router stops, or which
+# leaves no fewer markers than it started from, is dropped, and the routed database before
+# it stands (run 12's flow partition went from 22 markers to 27 in its first round).
 proc macro_markers {report} {
   global macro_masters
   set markers {}
@@ -203,6 +204,13 @@ proc macro_markers {report} {
   return $markers
 }
 
+proc marker_count {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
 set macro_masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -232,6 +240,13 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "eco: round $round stopped, its result dropped: $round_error"
     break
   }
+  set before [marker_count $drc]
+  set after [marker_count $reports/eco_round${round}_drc.rpt]
+  if {$after >= $before} {
+    puts "eco: round $round left $after markers of $before, its result dropped"
+    break
+  }
+  puts "eco: round $round left $after markers of $before"
   set routed_odb $out/eco_round$round.odb
   set drc $reports/eco_round${round}_drc.rpt
 }

@@ -122,7 +122,9 @@ The ECO stage repaired 717 cells and rerouted 1,364 nets, so it destroyed
 every wire and routed again along the kept guides: 20,510 markers after the
 first pass, 232 after the fourth and 22 after the sixteenth. 15 of them are
 shorts against the schedule macros of bank 4, so the first marker round
-blocked their boxes and rerouted their nets; its first pass opened 251
-markers, and it stood at 34 after six passes when this record was written.
-A marker round is taken even when it ends with more markers than it started
-with, which the stage should not do.
+blocked their boxes and rerouted their nets. Its first pass opened 251
+markers, and it ended at 27 after 16 passes, five more than it started
+from, but the stage took its result all the same and began a second round
+from it. From the next run on a round stands only when it leaves fewer
+markers than it started from (``flow/eco.tcl`` after ``c44d439``); run 12
+keeps the rule it started with.

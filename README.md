@@ -119,8 +119,9 @@ Open, in the order the next work takes them:
   databases, and flat timing and scan shift on the routed netlists. The
   top's own layer check finds its signal wires over the partitions' 2.16 um
   side margins, which their abstracts leave open on M1 to M5 (848 groups of
-  shapes, run 12); the top's DRC with the partitions' layouts is to show
-  whether any of them meets a partition shape. The 40 um bump pitch rests
+  shapes, run 12). The queue partition's final layout has no wire or strap
+  in those margins; the flow partition's and the top's DRC on the merged
+  layout are still to be seen. The 40 um bump pitch rests
   on an estimate that the IR analysis has not confirmed.
 - Departures: 228 per 1,000 cycles on the lowest port against 500, with all
   four ports busy. The schedule side has one look-up lane and 12 in-flight
