@@ -202,22 +202,22 @@ is the standard-cell area over the core as the flow's report gives it.
      - 0
      - 4,791 of 12,446
    * - :doc:`r12_rebuild`
-     - ``a5cb40f``
+     - ``a5cb40f``, ECO result under ``6485ea8``'s rule
      - ``tm_flow``
-     - ECO stage, in its marker rounds
-     - -88.2 before the ECO stage
-     - -11,166.0 before the ECO stage
-     - -7.1 before the ECO stage
+     - GDS
+     - -43.2
+     - -1,587.5
+     - -4.4
      - 304
-     - 22 after the ECO stage's reroute
-     - 53.0% utilization after the tree
+     - 22
+     - 6,376.8 of 20,335.0 (53.9% utilization)
    * - :doc:`r12_rebuild`
      - ``a5cb40f``, partition views from global route
      - ``huila_tm``
-     - final (fill and extraction), no GDS yet
-     - +22.2
-     - 0
-     - +3.4
+     - GDS; +22.2 ps and hold +3.4 ps on the global-route views
+     - -0.3 on the final views
+     - -0.3
+     - -13.6 on the final views
      - 0
      - 0
      - not taken

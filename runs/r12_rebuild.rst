@@ -125,6 +125,59 @@ shorts against the schedule macros of bank 4, so the first marker round
 blocked their boxes and rerouted their nets. Its first pass opened 251
 markers, and it ended at 27 after 16 passes, five more than it started
 from, but the stage took its result all the same and began a second round
-from it. From the next run on a round stands only when it leaves fewer
-markers than it started from (``flow/eco.tcl`` after ``c44d439``); run 12
-keeps the rule it started with.
+from it, which ended at 29. A round now stands only when it leaves fewer
+markers than it started from (``flow/eco.tcl`` of ``6485ea8``).
+
+That change was saved while the stage still ran, and OpenROAD reads its
+script as it goes, so the stage read the new lines after its own end and
+stopped::
+
+    eco: eco_round2.odb is the routed database
+    Error: eco.tcl, 242 invalid command name "stopped,"
+
+and make deleted ``eco.odb``. Under the rule now committed the stage keeps
+the full reroute's database (22 markers), since the first round left 27. The
+run's own ``eco_all.odb`` and its marker report were therefore copied to
+``eco.odb`` and ``reports/eco_drc.rpt``, and ``make tm_flow-routed
+THREADS=8 -o build/tm_flow/eco.odb`` went on from the final stage. A clean
+build at ``6485ea8`` runs the stage in full, from the same repaired database
+on the same 8 threads, but it has not been run.
+
+.. list-table:: Flow partition, own reports (SS in ``func``, hold at FF)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, TNS, failing endpoints
+     - hold WNS, failing endpoints
+   * - global route, after repair
+     - -55.7 ps, -6,970 ps, 381
+     - -12.7 ps, 36
+   * - detailed route, own extraction
+     - -88.2 ps, -11,166 ps, 606
+     - -7.1 ps, 11
+   * - final, after the ECO stage
+     - -43.2 ps, -1,587.5 ps, 87
+     - -4.4 ps, 1
+
+The ECO repair had estimated -7.2 ps on the routed parasitics, but the full
+reroute that followed took new detours, and the final stage's extraction
+gives -43.2 ps. The worst paths start at ``u_sched.close_index[1]`` and end
+in ``enq_tag`` and the admit stage's ``known1_q`` registers. The project's
+own checks on the final database give 53.9% utilization against 52%, 9.0%
+SLVT cells, and at least 365.0 ps of slack on every SRAM path. The database
+keeps the full reroute's 22 markers (16 shorts, 5 metal spacings and one
+end-of-line spacing), most of them at the schedule macro of bank 4.
+
+.. image:: images/r12_tm_flow_final.png
+
+Top on the final views
+----------------------
+
+Once both partitions had a final database, their views were written from it
+(``make top-views PARTITION_STAGE=final``) and the routed top was timed on
+them without being built again (``make top-routed PARTITION_STAGE=final -o
+build/huila_tm/final.odb``). The tree had been balanced to the global-route
+views, whose inside delays were 254.9 ps and 211.9 ps. On the final views
+setup is -0.3 ps on one endpoint (``scan_in[11]`` to
+``u_queue3/scan_in[2]``) and hold -13.6 ps on 25 endpoints at FF, in every
+mode. The top's tree is to be balanced again on the final views.

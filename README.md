@@ -13,10 +13,11 @@ flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 
 The design is not signed off as a whole. Run 12 rebuilt every level at
 `a5cb40f` (see [runs/](runs/index.rst)). The queue partition is signed off
-(SIGNOFF PASS, 27 checks). The top is routed without a marker and meets
-setup and hold on its own extraction, on views of the partitions written
-from their global-route databases; its GDS and sign-off wait for the flow
-partition, whose ECO stage was still routing when these figures were taken.
+(SIGNOFF PASS, 27 checks). The flow partition has its final database and
+GDS, at -43.2 ps and hold -4.4 ps with 22 router markers. The top is routed
+without a marker and has its GDS; it meets +22.2 ps and hold +3.4 ps on the
+partitions' global-route views that its tree was balanced to, and -0.3 ps
+and hold -13.6 ps on their final views.
 The bench passes all 12 runs,
 with coverage and mutants in CI. Layout figures name their run in the table
 below; the bench figures come from `signoff run --only
@@ -26,9 +27,9 @@ listed in [doc/verification.rst](doc/verification.rst).
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +28.4 ps (sign-off); `tm_flow` routed -88.2 ps before its ECO repair; top routed +22.2 ps (own extraction, partition views from global route) | 12 | `tm_queue` met, `tm_flow` and top open |
-| hold at FF | `tm_queue` +6.0 ps (sign-off); `tm_flow` routed -7.1 ps before its ECO repair; top routed +3.4 ps (own extraction) | 12 | met for `tm_queue` |
-| 60 ps setup slack into and out of every SRAM in `func` | 481.5 / 839.3 ps (`tm_queue` final), 328.3 / 229.0 ps (`tm_flow` routed before its ECO) | 12 | met, estimate |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +28.4 ps (sign-off); `tm_flow` final -43.2 ps; top -0.3 ps on the partitions' final views | 12 | `tm_queue` met, `tm_flow` and top open |
+| hold at FF | `tm_queue` +6.0 ps (sign-off); `tm_flow` final -4.4 ps; top -13.6 ps on the partitions' final views | 12 | met for `tm_queue` |
+| 60 ps setup slack into and out of every SRAM in `func` | at least 481.5 ps (`tm_queue` final) and 365.0 ps (`tm_flow` final), `check-sram-slack` | 12 | met, estimate |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
 | departures, 500 per 1,000 cycles on the lowest port | 228 | bench `workload` | open (review finding F1) |
 | verdict within 10 cycles | 9 | bench `latency` | met |
@@ -36,13 +37,13 @@ listed in [doc/verification.rst](doc/verification.rst).
 | coverage 90% of lines and branches | 98.9% and 98.0% | sign-off `coverage` ([verification](doc/verification.rst)) | met |
 | mutants, 26 of 30 and 14 of 20 | `tm_queue` 28 and 20, `tm_flow` 29 and 16, top 28 and 18 | sign-off `mutants` ([verification](doc/verification.rst)) | met |
 | 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,471 per queue, 3 x 1,488 flow, 1 x 1,120 top; 16 of 16 shift | chains of run 12; shift on the placed netlists of runs 8 to 10 | met on placed netlists |
-| SLVT at most 32% of cells | 23.9% queue final (run 12), 8.3% flow at global route, 3.8% top placed | 12, 9, 10 | met |
+| SLVT at most 32% of cells | 23.9% queue, 9.0% flow, 6.5% top, final databases | 12 | met |
 | clock pin slew 60 ps at TT | 16.7 ps (`tm_queue`, sign-off) | 12 | met for `tm_queue` |
 | static IR drop 1% in a partition | 0.50% (`tm_queue`, sign-off) | 12 | met for `tm_queue` |
 | about 126,000 placed cells, 36 SRAMs | 207,028 cells (taps included), 36 SRAMs | 10 | open |
 | outline 6:1 | 760.806 by 126.630 um (6.01:1), built and placed | 10 | met when placed |
-| utilization 52% per routed partition | 49.5% (`tm_queue`, sign-off), 53.0% (`tm_flow` after the tree) | 12, 9 | open |
-| top channels at most 10 um | 9.72 to 9.99 um (placed top of run 3) | `check-channels` | met where built |
+| utilization 52% per routed partition | 49.5% (`tm_queue`, sign-off), 53.9% (`tm_flow` final) | 12 | open |
+| top channels at most 10 um | 8.64 to 9.99 um (routed top) | `check-channels`, run 12 | met |
 | flat timing across the levels, every mode at SS and FF | setup -88.2 ps, hold -12.0 ps on placed data with ideal clocks | `check-flat`, run 3 data | open |
 | `tm_flow` global route without overflow | 304 after repair (140 before) | 9, 12 | open |
 | `signoff run` of every level | `tm_queue` SIGNOFF PASS (27 checks); `tm_flow` and the top not yet | 12 | open |
@@ -107,16 +108,16 @@ without a marker and meeting timing on its own extraction (run 12).
 
 Open, in the order the next work takes them:
 
-- The flow partition's sign-off. Run 12 repeats run 9 up to its detailed
-  route (global routing leaves 304 overflows after repair, setup -88.2 ps
-  and hold -7.1 ps on its own extraction). Its floorplan keeps the macros
-  paired by group, a departure from review finding R8's fix that has not
-  been reviewed again. The ECO stage repaired 717 cells and rerouted every
-  net to 22 markers, and its marker rounds at the macros were still running
-  when these figures were taken; fill, GDS and sign-off follow. Its
-  utilization is 53.0% after the tree against 52%.
-- The top's GDS and sign-off, on views written from the partitions' final
-  databases, and flat timing and scan shift on the routed netlists. The
+- The flow partition's timing and sign-off. Run 12 repeats run 9 up to its
+  detailed route (global routing leaves 304 overflows after repair), and
+  after the ECO stage's full reroute the final database misses setup by
+  43.2 ps (87 endpoints, from `u_sched.close_index` into the admit and
+  enqueue registers) and hold by 4.4 ps, with 22 router markers at the
+  schedule macros. Its floorplan keeps the macros paired by group, a
+  departure from review finding R8's fix that has not been reviewed again.
+  Its utilization is 53.9% against 52%.
+- The top's tree, balanced again on the partitions' final views, and its
+  sign-off; flat timing and scan shift on the routed netlists. The
   top's own layer check finds its signal wires over the partitions' 2.16 um
   side margins, which their abstracts leave open on M1 to M5 (848 groups of
   shapes, run 12). The queue partition's final layout has no wire or strap
