@@ -93,8 +93,8 @@ and of the layout runs in ``runs/``.
        routing strip between each macro row and the die edge. This departs
        from the plan's fix and has not been reviewed again.
      - flow partition floorplan and global route (``runs/``)
-     - open: 140 overflows after the clock tree (run 9; 682 in run 6,
-       40,941 in run 2)
+     - open: 140 overflows after the clock tree (runs 9 and 12; 682 in
+       run 6, 40,941 in run 2)
    * - R9
      - Two scan chains could not hold the flow partition's flops.
      - serious
@@ -118,7 +118,8 @@ and of the layout runs in ``runs/``.
        52% there.
      - utilization check of each routed partition
        (``scripts/check_utilization.tcl``)
-     - open: the queue partition routes to 49.5% (run 12)
+     - open: the queue partition routes to 49.5% and the flow partition
+       to 53.9% (run 12)
    * - S1
      - A flow whose return comes late gets ``prev + inc`` far behind the
        virtual time, and the sorter loses an entry.

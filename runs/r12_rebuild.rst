@@ -181,3 +181,73 @@ views, whose inside delays were 254.9 ps and 211.9 ps. On the final views
 setup is -0.3 ps on one endpoint (``scan_in[11]`` to
 ``u_queue3/scan_in[2]``) and hold -13.6 ps on 25 endpoints at FF, in every
 mode. The top's tree is to be balanced again on the final views.
+
+Sign-off runs and the project's own checks
+------------------------------------------
+
+``signoff run signoff/tm_flow.toml -j 5 --record`` was started on the flow
+partition's final database and ``signoff run signoff/huila_tm.toml -j 4
+--record`` on the top's, the top with the partitions' final views. The
+checks below had ended when this record was written; the rest of both runs
+(the flow partition's DRC, RTL and mutant checks, the top's DRC, LVS, slack
+and what follows) had not, so neither run has a verdict on record.
+
+.. list-table:: Failed sign-off checks
+   :header-rows: 1
+
+   * - level and check
+     - tool's line, shortened
+   * - ``tm_flow`` ``structure``
+     - 72 unread inputs ..., ``lku_tag[0]`` ... and 67 more
+   * - ``tm_flow`` ``lvs``
+     - 3 shorts: VDD to ``_01928_``, VSS to ``_01870_`` to ``_12180_``,
+       ``net10379`` to ``u_sched.g_bank[4].u_sram.macro_wdata[10]``
+   * - ``tm_flow`` ``routing``
+     - 4 of 12 items passed: the 22 markers at the schedule macros of banks
+       3 and 4
+   * - ``tm_flow`` ``electrical``
+     - slew/func/SS: 657 pins over; worst
+       ``u_meter.u_banks.g_macro[0].g_words128.u_macro/wmask_in[63]``
+       10.73 ns (at most 0.25)
+   * - ``tm_flow`` ``slack``
+     - setup/func/SS: -0.043216 ns ... 98 of 10720 endpoints miss;
+       hold/func/FF: -0.004409 ns, ``u_meter.refresh_word[28]`` to bank 5's
+       ``wdata_in[28]``
+   * - ``huila_tm`` ``structure``
+     - 1 unread inputs ...: ``apb_penable``
+   * - ``huila_tm`` ``crossings``
+     - other/rst_n: ``rst_n``, ``apb_rst_n``: matches no crossing that an
+       earlier entry has not taken
+   * - ``huila_tm`` ``macros``
+     - lef/tm_flow: 11 differences from the LEF that the layout was made
+       with: the obstructions on LVTN ...
+   * - ``huila_tm`` ``electrical``
+     - slew/func/SS: 35 pins over; worst ``u_queue3/test_mode`` 3.735 ns
+
+Of the flow partition's, ``lock``, ``design``, ``size``, ``equiv``,
+``placement``, ``grid``, ``bench``, ``parasitics``, ``corners``,
+``coverage``, ``power``, ``macros``, ``crossings``, ``ir``,
+``exceptions``, ``clocks``, ``constrained``, ``sdc`` and ``gatesim`` had
+passed. The flow partition's 72 unread inputs are the four ports' look-up
+tags: the schedule side takes the port's virtual time from the flow's own
+last tag in its schedule word, so the tag that each queue sends, and the
+top's steering registers that carry it, serve nothing. The top ignores
+``apb_penable``. Both are RTL changes for the freeze. The top's ``macros``
+failure comes from timing a top built on the global-route abstracts against
+the final ones. ``test_mode`` and the 10.73 ns slew at the metering macros'
+write masks have not been looked into yet.
+
+The scan shift simulation on the final netlists of all three levels
+(``make scan-shift``) passes 16 of 16 chains. Flat timing on the final
+netlists and extracted parasitics of every level (``make check-flat``)
+fails: -55.5 ps setup and -27.8 ps hold at SS in ``func``, -20.9 ps hold at
+FF, and 96.6 ps of clock skew over 23,220 sinks against 50 ps. Against the
+one set of queue-partition budgets, the far copies' ``scan_in`` and
+``scan_out`` take up to 870.3 ps outside against 700 ps, and ``bist_cmd``,
+``enq_*``, ``flush``, ``hold``, ``rst_n``, ``lkr_*`` up to 633.1 ps
+against 470 ps; ``lku_*`` and ``bist_fail`` of ``u_queue1`` and
+``u_queue2`` miss hold at their pins by up to 101.5 ps.
+
+What the next run takes from this: the top's tree balanced again on the
+final views, the budgets checked against the flat figures above before the
+next partition build, and the unread ports and the two slews above.

@@ -36,7 +36,7 @@ listed in [doc/verification.rst](doc/verification.rst).
 | BIST of all 36 SRAMs within 12,000 cycles, a failing macro named | 5,302 (5,352 started in traffic); `bist_stuck` names every stuck macro | bench `bist`, `bist_stuck` | met |
 | coverage 90% of lines and branches | 98.9% and 98.0% | sign-off `coverage` ([verification](doc/verification.rst)) | met |
 | mutants, 26 of 30 and 14 of 20 | `tm_queue` 28 and 20, `tm_flow` 29 and 16, top 28 and 18 | sign-off `mutants` ([verification](doc/verification.rst)) | met |
-| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,471 per queue, 3 x 1,488 flow, 1 x 1,120 top; 16 of 16 shift | chains of run 12; shift on the placed netlists of runs 8 to 10 | met on placed netlists |
+| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,471 per queue, 3 x 1,488 flow, 1 x 1,120 top; 16 of 16 shift | `scan-shift` on the final netlists, run 12 | met |
 | SLVT at most 32% of cells | 23.9% queue, 9.0% flow, 6.5% top, final databases | 12 | met |
 | clock pin slew 60 ps at TT | 16.7 ps (`tm_queue`, sign-off) | 12 | met for `tm_queue` |
 | static IR drop 1% in a partition | 0.50% (`tm_queue`, sign-off) | 12 | met for `tm_queue` |
@@ -44,9 +44,9 @@ listed in [doc/verification.rst](doc/verification.rst).
 | outline 6:1 | 760.806 by 126.630 um (6.01:1), built and placed | 10 | met when placed |
 | utilization 52% per routed partition | 49.5% (`tm_queue`, sign-off), 53.9% (`tm_flow` final) | 12 | open |
 | top channels at most 10 um | 8.64 to 9.99 um (routed top) | `check-channels`, run 12 | met |
-| flat timing across the levels, every mode at SS and FF | setup -88.2 ps, hold -12.0 ps on placed data with ideal clocks | `check-flat`, run 3 data | open |
+| flat timing across the levels, every mode at SS and FF | setup -55.5 ps, hold -27.8 ps (SS) and -20.9 ps (FF), skew 96.6 ps against 50 on the final netlists and parasitics | `check-flat`, run 12 | open |
 | `tm_flow` global route without overflow | 304 after repair (140 before) | 9, 12 | open |
-| `signoff run` of every level | `tm_queue` SIGNOFF PASS (27 checks); `tm_flow` and the top not yet | 12 | open |
+| `signoff run` of every level | `tm_queue` SIGNOFF PASS (27 checks); `tm_flow` 19 checks pass and 5 fail (structure, lvs, routing, electrical, slack) before the run ended; the top's run had not ended | 12 | open |
 
 ## Test command
 
@@ -103,21 +103,25 @@ top-level testbench with its reference model (all 12 runs pass, coverage and
 mutants above their bars at every level), constraints by mode, the flow of
 the partitions from synthesis to GDS with an ECO stage, the queue partition
 signed off (run 12, as in run 8), the scan chains within their limits and a
-shift simulation through all 16, the 6:1 outline built, and the top routed
-without a marker and meeting timing on its own extraction (run 12).
+shift simulation through all 16 on the final netlists, the 6:1 outline
+built, and the top routed without a marker, with its GDS (run 12).
 
 Open, in the order the next work takes them:
 
 - The flow partition's timing and sign-off. Run 12 repeats run 9 up to its
   detailed route (global routing leaves 304 overflows after repair), and
   after the ECO stage's full reroute the final database misses setup by
-  43.2 ps (87 endpoints, from `u_sched.close_index` into the admit and
+  43.2 ps (98 endpoints at sign-off, from `u_sched.close_index` into the admit and
   enqueue registers) and hold by 4.4 ps, with 22 router markers at the
   schedule macros. Its floorplan keeps the macros paired by group, a
   departure from review finding R8's fix that has not been reviewed again.
   Its utilization is 53.9% against 52%.
 - The top's tree, balanced again on the partitions' final views, and its
-  sign-off; flat timing and scan shift on the routed netlists. The
+  sign-off. Flat timing on the final data misses by 55.5 ps setup and
+  27.8 ps hold with 96.6 ps of skew, and the far queue copies' scan pins
+  need more than the 700 ps that the partition leaves outside (run 12).
+  The flow partition reads none of its `lku_tag` inputs and the top reads
+  no `apb_penable`, both for the RTL freeze. The
   top's own layer check finds its signal wires over the partitions' 2.16 um
   side margins, which their abstracts leave open on M1 to M5 (848 groups of
   shapes, run 12). The queue partition's final layout has no wire or strap
