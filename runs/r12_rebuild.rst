@@ -185,12 +185,17 @@ mode. The top's tree is to be balanced again on the final views.
 Sign-off runs and the project's own checks
 ------------------------------------------
 
-``signoff run signoff/tm_flow.toml -j 5 --record`` was started on the flow
-partition's final database and ``signoff run signoff/huila_tm.toml -j 4
---record`` on the top's, the top with the partitions' final views. The
-checks below had ended when this record was written; the rest of both runs
-(the flow partition's DRC, RTL and mutant checks, the top's DRC, LVS, slack
-and what follows) had not, so neither run has a verdict on record.
+``signoff run signoff/tm_flow.toml -j 5 --record`` on the flow
+partition's final database ended in 31 minutes with::
+
+    SIGNOFF FAIL tm_flow (not signed off): 22 passed; failed: structure,
+    routing, lvs, slack, electrical
+
+and wrote its figures to ``runs/signoff.csv``. ``signoff run
+signoff/huila_tm.toml -j 4 --record`` on the top's, with the partitions'
+final views, had passed 17 checks and failed six when this record was
+written, and its DRC and the checks after it had not ended, so the top has
+no verdict on record.
 
 .. list-table:: Failed sign-off checks
    :header-rows: 1
@@ -223,19 +228,26 @@ and what follows) had not, so neither run has a verdict on record.
        with: the obstructions on LVTN ...
    * - ``huila_tm`` ``electrical``
      - slew/func/SS: 35 pins over; worst ``u_queue3/test_mode`` 3.735 ns
+   * - ``huila_tm`` ``slack``
+     - output_setup/func/SS: -0.000632 ns, ``hl1_ready``; hold/func/FF:
+       -0.01363 ns, ``u_queue1/bist_fail[0]`` to ``bist_fail_q[5]``, 25 of
+       2814 endpoints miss
+   * - ``huila_tm`` ``lvs``
+     - 1 shorts: net3545 to net4274 to net4694 to net4906
 
 Of the flow partition's, ``lock``, ``design``, ``size``, ``equiv``,
 ``placement``, ``grid``, ``bench``, ``parasitics``, ``corners``,
 ``coverage``, ``power``, ``macros``, ``crossings``, ``ir``,
-``exceptions``, ``clocks``, ``constrained``, ``sdc`` and ``gatesim`` had
-passed. The flow partition's 72 unread inputs are the four ports' look-up
+``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``gatesim``, ``rtl``,
+``drc`` and ``mutants`` passed. The flow partition's 72 unread inputs are the four ports' look-up
 tags: the schedule side takes the port's virtual time from the flow's own
 last tag in its schedule word, so the tag that each queue sends, and the
 top's steering registers that carry it, serve nothing. The top ignores
 ``apb_penable``. Both are RTL changes for the freeze. The top's ``macros``
 failure comes from timing a top built on the global-route abstracts against
-the final ones. ``test_mode`` and the 10.73 ns slew at the metering macros'
-write masks have not been looked into yet.
+the final ones. ``test_mode``, the 10.73 ns slew at the metering macros'
+write masks and the top's one short, between four of its own nets, have not
+been looked into yet.
 
 The scan shift simulation on the final netlists of all three levels
 (``make scan-shift``) passes 16 of 16 chains. Flat timing on the final

@@ -46,7 +46,7 @@ listed in [doc/verification.rst](doc/verification.rst).
 | top channels at most 10 um | 8.64 to 9.99 um (routed top) | `check-channels`, run 12 | met |
 | flat timing across the levels, every mode at SS and FF | setup -55.5 ps, hold -27.8 ps (SS) and -20.9 ps (FF), skew 96.6 ps against 50 on the final netlists and parasitics | `check-flat`, run 12 | open |
 | `tm_flow` global route without overflow | 304 after repair (140 before) | 9, 12 | open |
-| `signoff run` of every level | `tm_queue` SIGNOFF PASS (27 checks); `tm_flow` 19 checks pass and 5 fail (structure, lvs, routing, electrical, slack) before the run ended; the top's run had not ended | 12 | open |
+| `signoff run` of every level | `tm_queue` SIGNOFF PASS (27 checks); `tm_flow` SIGNOFF FAIL (22 pass; structure, routing, lvs, slack, electrical fail); the top's run had 17 pass and 6 fail before its DRC, and no verdict | 12 | open |
 
 ## Test command
 
@@ -137,6 +137,6 @@ Open, in the order the next work takes them:
   partition routes to 49.5% against 52%. RTL freeze waits for the flow
   partition's timing.
 - `make signoff` has not been run from a clean checkout; `runs/signoff.csv`
-  holds the queue partition's figures from its sign-off run with `--record`.
+  holds both partitions' figures from their sign-off runs with `--record`.
 
 `signoff/pending` lists each miss with its figure.
