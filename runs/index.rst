@@ -204,7 +204,7 @@ is the standard-cell area over the core as the flow's report gives it.
    * - :doc:`r12_rebuild`
      - ``a5cb40f``, ECO result under ``6485ea8``'s rule
      - ``tm_flow``
-     - GDS
+     - GDS, SIGNOFF FAIL (5 of 27 checks)
      - -43.2
      - -1,587.5
      - -4.4
@@ -214,7 +214,8 @@ is the standard-cell area over the core as the flow's report gives it.
    * - :doc:`r12_rebuild`
      - ``a5cb40f``, partition views from global route
      - ``huila_tm``
-     - GDS; +22.2 ps and hold +3.4 ps on the global-route views
+     - GDS, sign-off run without a verdict; +22.2 ps and hold +3.4 ps on
+       the global-route views
      - -0.3 on the final views
      - -0.3
      - -13.6 on the final views
