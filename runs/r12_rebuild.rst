@@ -245,9 +245,11 @@ last tag in its schedule word, so the tag that each queue sends, and the
 top's steering registers that carry it, serve nothing. The top ignores
 ``apb_penable``. Both are RTL changes for the freeze. The top's ``macros``
 failure comes from timing a top built on the global-route abstracts against
-the final ones. ``test_mode``, the 10.73 ns slew at the metering macros'
-write masks and the top's one short, between four of its own nets, have not
-been looked into yet.
+the final ones. The top's flow holds ``test_mode`` at 0 in its own timing
+(``flow/top/constraints.tcl``), which is the likely reason why nothing
+buffered that net; this has not been confirmed. The 10.73 ns slew at the
+metering macros' write masks and the top's one short, between four of its
+own nets, have not been looked into yet.
 
 The scan shift simulation on the final netlists of all three levels
 (``make scan-shift``) passes 16 of 16 chains. Flat timing on the final
