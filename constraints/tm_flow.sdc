@@ -56,7 +56,7 @@ if {$mode eq "shift"} {
 } else {
   set budget 470
 }
-set steered_inputs [get_ports {rst_n hold flush bist_cmd* arr_valid arr_data* enq_credit* lku_valid* lku_flow* lku_tag* ret_valid* ret_flow* ret_length* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set steered_inputs [get_ports {rst_n hold flush bist_cmd* arr_valid arr_data* enq_credit* lku_valid* lku_flow* ret_valid* ret_flow* ret_length* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set steered_outputs [get_ports {bist_fail* clearing idle arr_accept vrd_* enq_valid* enq_flow* enq_tag* lku_credit* lkr_* ret_credit* cfg_done cfg_error cfg_rdata*}]
 set_input_delay {*}$outside -max $budget $steered_inputs
 set_input_delay {*}$outside -min 0 $steered_inputs

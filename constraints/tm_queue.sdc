@@ -57,7 +57,7 @@ if {$mode eq "shift"} {
   set budget 470
 }
 set steered_inputs [get_ports {rst_n hold flush bist_cmd* enq_valid enq_flow* enq_tag* lku_credit lkr_valid lkr_flow* lkr_length*}]
-set steered_outputs [get_ports {bist_fail* clearing idle enq_credit lku_valid lku_flow* lku_tag*}]
+set steered_outputs [get_ports {bist_fail* clearing idle enq_credit lku_valid lku_flow*}]
 set_input_delay {*}$outside -max $budget $steered_inputs
 set_input_delay {*}$outside -min 0 $steered_inputs
 set_output_delay {*}$outside -max $budget $steered_outputs

@@ -62,6 +62,42 @@ a margin of 2.16 um surrounds each core.
 The outline must be derived again whenever synthesis moves by more than a few
 percent.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+At RTL freeze the outlines were set again from the routed area of run 12
+(``scripts/check_utilization.tcl`` on each partition's final database), with
+the core height unchanged. The queue partition came out at 49.5% and the flow
+partition at 53.9%, so the queue partition became narrower and the flow
+partition wider.
+
+.. list-table:: Outline from the routed area of run 12
+   :header-rows: 1
+
+   * - quantity
+     - ``tm_queue``
+     - ``tm_flow``
+   * - cells, taps and macros when routed
+     - 6,157.5 um2
+     - 10,966.7 um2
+   * - core at 52%
+     - 11,841.3 um2
+     - 21,089.8 um2
+   * - core height
+     - 103.68 um
+     - 99.36 um
+   * - core width, in whole sites
+     - 114.264 um
+     - 212.220 um
+   * - outline
+     - 118.584 um by 108.0 um
+     - 220.860 um by 108.0 um
+
+With the top's present channels the block comes to about 745.5 um by
+126.6 um, 5.9 to 1. The outline counts the run's repair and hold buffers,
+which move with every build, so a routed partition lands within a point of
+52% rather than on it.
+
 Common height
 ~~~~~~~~~~~~~
 

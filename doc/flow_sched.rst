@@ -98,9 +98,9 @@ buses are flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
      - out, out, out, in
      - 4, 40, 72, 4
      - enqueues to the four queues (8 slots each)
-   * - ``lku_valid``, ``lku_flow``, ``lku_tag``, ``lku_credit``
-     - in, in, in, out
-     - 4, 40, 72, 4
+   * - ``lku_valid``, ``lku_flow``, ``lku_credit``
+     - in, in, out
+     - 4, 40, 4
      - look-ups from the queues (4 slots a port)
    * - ``lkr_valid``, ``lkr_flow``, ``lkr_length``
      - out
@@ -123,9 +123,11 @@ At most one look-up result leaves in a cycle, so the four ``lkr_flow`` and
 ``lkr_length`` fields are driven by one register for all four, and
 ``lkr_valid`` names the port.
 
-``lku_tag`` is not kept. The tag of a queued flow also stands in the tag field
-of its word, which the look-up reads, and the lane takes it from there (see
-`Tags and virtual time`_).
+A look-up carries no tag. The tag of a queued flow also stands in the tag
+field of its word, which the look-up reads, and the lane takes it from there
+(see `Tags and virtual time`_). The tag port that the queues once drove was
+removed at RTL freeze, with the top's steering registers for it, because
+sign-off's structure check found its 72 inputs unread.
 
 A return is matched in the cycle in which it stands in its input register, so
 its slot is free at once, and ``ret_credit`` is that register's valid bit.

@@ -487,8 +487,8 @@ is taken and no credit is returned.
 Look-ups and departures
 -----------------------
 
-A dequeue sends the entry on ``lku_valid``, ``lku_flow`` and ``lku_tag``
-(output registers). The partition starts with four look-up credits after reset
+A dequeue sends the entry's flow on ``lku_valid`` and ``lku_flow`` (output
+registers). The partition starts with four look-up credits after reset
 or flush, spends one for each look-up and gets one back for each
 ``lku_credit`` pulse, which goes straight into the credit count. The flow
 partition answers in look-up order with ``lkr_valid``, ``lkr_flow`` and

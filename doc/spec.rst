@@ -143,10 +143,10 @@ Queue partition ports
      - out
      - 1
      - one pulse for each enqueue slot freed (8 slots)
-   * - ``lku_valid``, ``lku_flow``, ``lku_tag``
+   * - ``lku_valid``, ``lku_flow``
      - out
-     - 1, 10, 18
-     - look-up of a dequeued flow, with its tag
+     - 1, 10
+     - look-up of a dequeued flow
    * - ``lku_credit``
      - in
      - 1
@@ -225,9 +225,9 @@ Per-port buses are flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
      - in
      - 4
      - enqueue credits from the queues
-   * - ``lku_valid``, ``lku_flow``, ``lku_tag``
+   * - ``lku_valid``, ``lku_flow``
      - in
-     - 4, 40, 72
+     - 4, 40
      - look-ups from the queues
    * - ``lku_credit``
      - out

@@ -140,7 +140,7 @@ reset, payload registers are not.
      - ``u_queue<p>``
      - ``u_flow``
      - 1
-   * - ``lku_valid``, ``lku_flow``, ``lku_tag``
+   * - ``lku_valid``, ``lku_flow``
      - ``u_queue<p>``
      - ``u_flow``
      - 1

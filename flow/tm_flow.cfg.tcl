@@ -1,5 +1,5 @@
 # outline, derived in doc/floorplan.rst
-set die_width 213.3
+set die_width 220.86
 set die_height 108.0
 set core_margin 4.32
 set macro_halo 2.0

@@ -1,5 +1,5 @@
 # outline, derived in doc/floorplan.rst
-set die_width 124.362
+set die_width 118.584
 set die_height 108.0
 set core_margin 2.16
 set macro_halo 2.0
@@ -28,7 +28,7 @@ set pin_groups [list \
   [list north [expr {$channel_2 + 2.0}] [expr {$channel_2 + $channel_single - 2.0}] \
     {clk enq_valid enq_flow* enq_tag* enq_credit}] \
   [list north [expr {$channel_3 + 2.0}] [expr {$channel_3 + $channel_pair - 2.0}] \
-    {lku_valid lku_flow* lku_tag* lku_credit lkr_valid lkr_flow* lkr_length*}] \
+    {lku_valid lku_flow* lku_credit lkr_valid lkr_flow* lkr_length*}] \
   [list south [expr {$die_width / 2 - 24.5}] [expr {$die_width / 2 + 24.5}] \
     {dep_valid dep_ready dep_flow* dep_length*}]]
 

@@ -106,18 +106,13 @@ scheme = "qualified"
 from = ["core_rdata", "core_error"]
 reason = "held by the core side while the acknowledge is high, and taken by the APB side only after its synchronized copy rises"
 
-# resets: each pin is released through its own tm_reset_sync, which test_mode bypasses
+# resets: each pin is released through its own tm_reset_sync, which test_mode bypasses.
+# Sign-off does not search the shift mode, where the bypass hands both pins to the registers.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func", "bist"]
 reason = "asserted asynchronously and released through two flops on the reset's own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes both reset pins straight to the registers, so the tester holds them while it shifts"
 
 [[allow]]
 what = "latch"

@@ -9,13 +9,9 @@ module tm_flow_sched_lookup
   input  logic                            clearing,
 
   // queue ports
-  // the tag of a look-up is also the tag field of its word, which the lane
-  // reads, so the port's tag is not kept
+  // the tag of a look-up is the tag field of its word, which the lane reads
   input  logic [3:0]                      lku_valid,
   input  logic [39:0]                     lku_flow,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [71:0]                     lku_tag,
-  // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]                      lku_credit,
   output logic [3:0]                      lkr_valid,
   output logic [39:0]                     lkr_flow,

@@ -7,11 +7,10 @@ module tm_queue_lookup #(
   input  logic        clearing,
   input  logic        hold,
   input  logic        dequeue,
-  input  logic [27:0] dequeue_entry,
+  input  logic [9:0]  dequeue_flow,
   output logic        dequeue_ok,
   output logic        lku_valid,
   output logic [9:0]  lku_flow,
-  output logic [17:0] lku_tag,
   input  logic        lku_credit,
   input  logic        lkr_valid,
   input  logic [9:0]  lkr_flow,
@@ -28,7 +27,7 @@ module tm_queue_lookup #(
 
   // look-up output register
   logic        lku_valid_q;
-  logic [27:0] lku_entry_q;
+  logic [9:0]  lku_flow_q;
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -40,13 +39,12 @@ module tm_queue_lookup #(
 
   always_ff @(posedge clk) begin
     if (dequeue) begin
-      lku_entry_q <= dequeue_entry;
+      lku_flow_q <= dequeue_flow;
     end
   end
 
   assign lku_valid = lku_valid_q;
-  assign lku_flow = lku_entry_q[9:0];
-  assign lku_tag = lku_entry_q[27:10];
+  assign lku_flow = lku_flow_q;
 
   // credits, counted as the pulse arrives. Pulses still in flight from before a flush are ignored.
   logic [CREDIT_BITS-1:0] credits_q;

@@ -146,7 +146,6 @@ module huila_tm (
   logic [3:0]  flow_enq_credit;
   logic [3:0]  flow_lku_valid;
   logic [39:0] flow_lku_flow;
-  logic [71:0] flow_lku_tag;
   logic [3:0]  flow_lku_credit;
   logic [3:0]  flow_lkr_valid;
   logic [39:0] flow_lkr_flow;
@@ -210,7 +209,6 @@ module huila_tm (
   logic        queue_enq_credit [4];
   logic        queue_lku_valid [4];
   logic [9:0]  queue_lku_flow [4];
-  logic [17:0] queue_lku_tag [4];
   logic        queue_lku_credit [4];
   logic        queue_lkr_valid [4];
   logic [9:0]  queue_lkr_flow [4];
@@ -231,10 +229,8 @@ module huila_tm (
       .flow_enq_credit  (flow_enq_credit[p]),
       .queue_lku_valid  (queue_lku_valid[p]),
       .queue_lku_flow   (queue_lku_flow[p]),
-      .queue_lku_tag    (queue_lku_tag[p]),
       .flow_lku_valid   (flow_lku_valid[p]),
       .flow_lku_flow    (flow_lku_flow[10*p +: 10]),
-      .flow_lku_tag     (flow_lku_tag[18*p +: 18]),
       .flow_lku_credit  (flow_lku_credit[p]),
       .queue_lku_credit (queue_lku_credit[p]),
       .flow_lkr_valid   (flow_lkr_valid[p]),
@@ -288,7 +284,6 @@ module huila_tm (
     .enq_credit (queue_enq_credit[0]),
     .lku_valid  (queue_lku_valid[0]),
     .lku_flow   (queue_lku_flow[0]),
-    .lku_tag    (queue_lku_tag[0]),
     .lku_credit (queue_lku_credit[0]),
     .lkr_valid  (queue_lkr_valid[0]),
     .lkr_flow   (queue_lkr_flow[0]),
@@ -318,7 +313,6 @@ module huila_tm (
     .enq_credit (queue_enq_credit[1]),
     .lku_valid  (queue_lku_valid[1]),
     .lku_flow   (queue_lku_flow[1]),
-    .lku_tag    (queue_lku_tag[1]),
     .lku_credit (queue_lku_credit[1]),
     .lkr_valid  (queue_lkr_valid[1]),
     .lkr_flow   (queue_lkr_flow[1]),
@@ -348,7 +342,6 @@ module huila_tm (
     .enq_credit (queue_enq_credit[2]),
     .lku_valid  (queue_lku_valid[2]),
     .lku_flow   (queue_lku_flow[2]),
-    .lku_tag    (queue_lku_tag[2]),
     .lku_credit (queue_lku_credit[2]),
     .lkr_valid  (queue_lkr_valid[2]),
     .lkr_flow   (queue_lkr_flow[2]),
@@ -378,7 +371,6 @@ module huila_tm (
     .enq_credit (queue_enq_credit[3]),
     .lku_valid  (queue_lku_valid[3]),
     .lku_flow   (queue_lku_flow[3]),
-    .lku_tag    (queue_lku_tag[3]),
     .lku_credit (queue_lku_credit[3]),
     .lkr_valid  (queue_lkr_valid[3]),
     .lkr_flow   (queue_lkr_flow[3]),
@@ -431,7 +423,6 @@ module huila_tm (
     .enq_credit  (flow_enq_credit),
     .lku_valid   (flow_lku_valid),
     .lku_flow    (flow_lku_flow),
-    .lku_tag     (flow_lku_tag),
     .lku_credit  (flow_lku_credit),
     .lkr_valid   (flow_lkr_valid),
     .lkr_flow    (flow_lkr_flow),

@@ -15,10 +15,8 @@ module tm_top_steer (
   // queue to flow
   input  logic        queue_lku_valid,
   input  logic [9:0]  queue_lku_flow,
-  input  logic [17:0] queue_lku_tag,
   output logic        flow_lku_valid,
   output logic [9:0]  flow_lku_flow,
-  output logic [17:0] flow_lku_tag,
   input  logic        flow_lku_credit,
   output logic        queue_lku_credit,
 
@@ -53,7 +51,6 @@ module tm_top_steer (
     queue_enq_flow <= flow_enq_flow;
     queue_enq_tag <= flow_enq_tag;
     flow_lku_flow <= queue_lku_flow;
-    flow_lku_tag <= queue_lku_tag;
     queue_lkr_flow <= flow_lkr_flow;
     queue_lkr_length <= flow_lkr_length;
   end
