@@ -5,7 +5,8 @@ The plan was reviewed twice, each time by working concrete cases through it.
 The first review gave R1 to R11, and the plan was fixed as they state. The
 second review gave S1 to S6, which are answered in the specification and the
 RTL as the table says. F1 was found later, while the departure rate was
-measured. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
+measured, and T1 is a fault of the testbench found when the APB slave's start
+moved to the access phase. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
 or the flow run that covers it. The state column gives the outcome of the
 bench at commit ``9ad9979`` (``signoff run --only lock,design,bench,coverage,mutants``)
 and of the layout runs in ``runs/``.
@@ -187,3 +188,17 @@ and of the layout runs in ``runs/``.
        flops or changes the scan split, and needs the plan reviewed again.
      - ``workload``, ``loop_rate``
      - open: 228 departures per 1,000 cycles on the lowest port
+   * - T1
+     - The weight-share check of the bench's ``order`` run counted the first
+       third of port 1's departures. The eight flows of one weight move with
+       equal tags and leave in batches of eight, so that window ended part
+       way through a batch. Starting APB transfers one cycle later moved it
+       from 75 to 31 (a pass) to 77 to 29 (a fail), with every tag still
+       following the scheduling rule.
+     - minor
+     - The check counts every departure up to the last one of weight 0,
+       while both weights are backlogged: 160 to 84 with the old APB start,
+       160 to 77 with the new one, and 160 to 156, a fail, when a trial
+       copy of the RTL gives every return the increment of weight 0.
+     - ``order``
+     - passes

@@ -395,10 +395,9 @@ APB
 
 The APB port is an AMBA 3 APB slave with a 16-bit byte address, 32-bit data,
 wait states and error responses. It has no byte strobes, so a write always
-writes the whole register. The slave recognizes a transfer by ``apb_psel`` in
-its setup phase and does not use ``apb_penable``, so the master must keep to
-the APB sequence (one setup cycle, then the access phase held until
-``apb_pready``). The slave handles one access at a time.
+writes the whole register. The slave starts a transfer in its access phase
+(``apb_psel`` and ``apb_penable`` high) and holds it there until
+``apb_pready``. It handles one access at a time.
 
 ``apb_pready`` is high for exactly one cycle, and the access completes at the
 edge that ends it. ``apb_pslverr`` is valid in that cycle, and so is
@@ -415,11 +414,11 @@ holds.
 Every access crosses into the core domain through a four-phase request and
 acknowledge with two-flop synchronizers, so the wait states depend on the
 ratio of the clocks. The figures below hold for ``apb_clk`` at 100 MHz and
-``clk`` at 850 MHz and count ``apb_clk`` cycles from the setup phase to the
-completing edge. They follow from the synchronizer stages. For a top register
-or an arrival-path table the core raises its acknowledge within seven ``clk``
-cycles of the request, inside one ``apb_clk`` period, and the acknowledge
-takes two ``apb_clk`` edges to come back.
+``clk`` at 850 MHz and count ``apb_clk`` cycles from the start of the setup
+phase to the completing edge. They follow from the synchronizer stages. For a
+top register or an arrival-path table the core raises its acknowledge within
+seven ``clk`` cycles of the request, inside one ``apb_clk`` period, and the
+acknowledge takes two ``apb_clk`` edges to come back.
 
 .. list-table::
    :header-rows: 1
@@ -427,16 +426,16 @@ takes two ``apb_clk`` edges to come back.
    * - access
      - ``apb_clk`` cycles
    * - top register or arrival-path table
-     - 5
+     - 6
    * - schedule-side register other than ``WORD_LOW`` and ``WORD_HIGH``
-     - 5 or 6, depending on the phase of the clocks
+     - 6 or 7, depending on the phase of the clocks
    * - settings window, ``WORD_LOW``, ``WORD_HIGH``
-     - 6 or more, while the flow partition waits for a free SRAM cycle
+     - 7 or more, while the flow partition waits for a free SRAM cycle
    * - any access whose setup phase directly follows the completing edge of
        the previous access
-     - 2 more, while the previous acknowledge falls
+     - 1 more, while the previous acknowledge falls
    * - any access while the APB side sees the core domain closed
-     - 2
+     - 3
 
 Register map
 ------------
@@ -1047,9 +1046,9 @@ in 128 cycles and lowers its ``clearing`` output at edge 132.
      - no departure before the first arrival has been admitted
      - unaffected
    * - APB
-     - an access is served when its setup phase ends at the third edge of
+     - an access is served when its access phase starts at the third edge of
        ``apb_clk`` after edge 135 or later, and completes with an error when
-       it ends earlier
+       it starts earlier
      - ``apb_pready`` stays low up to edge A3, and an access in progress then
        or started later is served
 

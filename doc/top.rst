@@ -276,15 +276,15 @@ high. The APB half synchronizes ``ack``, takes the answer into
 lowers ``req``. The core then lowers ``ack``, and the APB half waits for that
 before it starts the next access.
 
-A transfer starts in its setup phase and ``apb_pready`` stays low until its
-answer is back. ``req`` rises at the edge that ends the setup phase, and the
-core half raises ``ack`` for a top register within five ``clk`` cycles, well
+A transfer starts in its access phase and ``apb_pready`` stays low until its
+answer is back. ``req`` rises at the edge that ends the first cycle of the
+access phase, and the core half raises ``ack`` for a top register within five ``clk`` cycles, well
 inside one ``apb_clk`` period. The synchronized ``ack`` sets the
 ``apb_pready`` register at the third edge after ``req`` rose, and the transfer
 completes at the fourth. The APB half raises ``req`` for the next access no
 earlier than the third edge after the previous completing edge, because it
-must first see ``ack`` fall. A setup phase that starts sooner waits for that
-edge, as the table shows.
+must first see ``ack`` fall. An access phase that starts sooner waits for
+that edge, as the table shows.
 
 .. list-table:: Access to a top register, ``apb_clk`` at 10 ns, ``clk`` at 1.176 ns
    :header-rows: 1
@@ -295,15 +295,16 @@ edge, as the table shows.
        edge
    * - 0 (the access directly follows another)
      - 7
-   * - 1
+   * - 1, 2 or more, or no previous access
      - 6
-   * - 2 or more, or no previous access
-     - 5
 
-A simulation of ``tm_top_apb`` and ``tm_top_regs`` alone, with reads of
-``ID`` at several phases of ``apb_clk`` against ``clk``, gives these figures
-at every phase. A forwarded access takes that plus the flow partition's time
-from ``cfg_valid`` to ``cfg_done``.
+The bench's master leaves one idle cycle or more between accesses. Of its
+211 accesses to top registers in the twelve runs, counted in ``apb_clk``
+edges, 205 took 6 cycles, four refused while the core was closed took 3, and
+two took 7. The first row, which the bench does not exercise, follows from the
+handshake: the request still waits for the previous acknowledge to fall. A
+forwarded access takes that plus the flow partition's time from
+``cfg_valid`` to ``cfg_done``.
 
 Unlike the north and south pins, the APB inputs feed the slave's handshake
 logic and request registers without a register of their own. Their budget

@@ -2,15 +2,16 @@ source $::env(FLOW_DIR)/open.tcl
 
 read_db $out/stitch.odb
 read_flow_constraints
-estimate_parasitics -placement
 
 # A single tie cell drives every constant input after synthesis, such as the write masks of
-# the metering macros, so it is repeated beside each load.
+# the metering macros, so it is repeated beside each load. This comes ahead of the parasitics
+# estimate, which the new cells would leave out of step.
 foreach tie [list $tie_high $tie_low] {
   lassign $tie cell port
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 0.5 $library/$cell/$port
 }
+estimate_parasitics -placement
 
 # ports
 buffer_ports -inputs -outputs

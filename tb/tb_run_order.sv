@@ -22,8 +22,9 @@ module tb_run_order;
   localparam int RETURN_A_AT = 200000;
   localparam int RETURN_B_AT = 322000;
 
-  // Port 1: weights 0 and 1 (increments 93 and 187). Sixteen flows keep the
-  // port off the departure loop's limit, so the share follows the weights.
+  // Port 1: weights 0 and 1 (increments 93 and 187). With sixteen flows the
+  // light flows never wait for the departure loop, and the heavy ones only
+  // when all eight are in it at once, so the share follows the weights.
   localparam int HEAVY_FIRST = 140;
   localparam int LIGHT_FIRST = 150;
   localparam int SHARE_FLOWS = 8;
@@ -589,12 +590,20 @@ module tb_run_order;
     check_rounds(0, flows_zero);
     check_rounds(2, flows_two);
 
-    // weight 0 gets twice the departures of weight 1 while all are backlogged
-    end_of_share = huila_tm_tb.egress1.log.size() / 3;
+    // Weight 0 gets twice the departures of weight 1 while both are
+    // backlogged, up to the last departure of weight 0. The eight flows of one
+    // weight move with equal tags and leave in batches of eight, so a window
+    // of fixed length ends part way through a batch and swings by one batch.
+    end_of_share = -1;
+    foreach (huila_tm_tb.egress1.log[i]) begin
+      if (huila_tm_tb.egress1.log[i].flow >= HEAVY_FIRST && huila_tm_tb.egress1.log[i].flow < HEAVY_FIRST + SHARE_FLOWS) begin
+        end_of_share = i;
+      end
+    end
     heavy = 0;
     light = 0;
     foreach (huila_tm_tb.egress1.log[i]) begin
-      if (i < end_of_share) begin
+      if (i <= end_of_share) begin
         if (huila_tm_tb.egress1.log[i].flow >= HEAVY_FIRST && huila_tm_tb.egress1.log[i].flow < HEAVY_FIRST + SHARE_FLOWS) begin
           heavy++;
         end else if (huila_tm_tb.egress1.log[i].flow >= LIGHT_FIRST && huila_tm_tb.egress1.log[i].flow < LIGHT_FIRST + SHARE_FLOWS) begin

@@ -3,13 +3,12 @@ source $::env(FLOW_DIR)/top/constraints.tcl
 
 read_db $out/stitch.odb
 read_top_constraints
-estimate_parasitics -placement
-
 foreach tie [list $tie_high $tie_low] {
   lassign $tie cell port
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 0.5 $library/$cell/$port
 }
+estimate_parasitics -placement
 
 # test_mode is held at 0 in these constraints, and neither buffer_ports nor repair_design
 # touches a net under case analysis, so it is lifted while they run

@@ -48,11 +48,9 @@ module tm_top_apb (
   logic   pready_q;
   logic   pslverr_q;
   logic   start;
-  logic   penable_unused;
 
-  // a transfer starts in its setup phase, or in its access phase while an older handshake closes, so penable is not needed
-  assign start = apb_psel && !pready_q;
-  assign penable_unused = apb_penable;
+  // a transfer starts in its access phase, and the cycle in which it completes starts nothing
+  assign start = apb_psel && apb_penable && !pready_q;
 
   // a request in flight at a core reset is abandoned once the core is seen closed, because the core never answers a request that was up when its reset ended
   always_ff @(posedge apb_clk) begin
