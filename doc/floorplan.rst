@@ -636,7 +636,8 @@ stops the rebuild there.
    * - repair
      - ``flow/repair.tcl``
      - ``repair.odb``
-     - port buffers, slew, capacitance and fanout, setup
+     - tie cells at their loads, port buffers, slew, capacitance and
+       fanout, setup
    * - detailed placement
      - ``flow/place_detail.tcl``
      - ``placed.odb``
@@ -674,6 +675,12 @@ from ``flow/image.tcl``).
      - one partition to one stage, for example ``make tm_flow-gplace``
    * - ``make LEVEL-clean``
      - removes ``build/LEVEL``
+
+Synthesis leaves one tie cell of each kind for the whole partition, so the
+repair stage first gives every constant input a tie cell of its own beside
+it. In run 12 the single ``TIEHI`` of the flow partition drove the write
+masks of all eight metering macros and reached 10.73 ns of slew; the same
+stage on that run's database placed 512 ties.
 
 Timing before global placement has no wires and no buffers on the high-fanout
 nets, so it only shows logic depth. The figures that count are those after
@@ -993,6 +1000,18 @@ block M1 to M5, so only M6 and M7 pass over them. Global routing keeps 25% of
 every layer for the detailed router. It routes the worst 5% of the nets by
 slack first and runs in its resistance-aware mode, which gives those nets
 the upper layers, and it takes up to 30 rounds to remove overflow.
+
+Test mode pin
+~~~~~~~~~~~~~
+
+The top's flow holds ``test_mode`` at 0, as ``func`` does, because under it
+every register's reset comes straight from the reset pins, a path that only
+shift times. With the case analysis in place neither ``buffer_ports`` nor
+``repair_design`` touches the net, and in run 12 the pin drove the five
+partitions' ``test_mode`` pins and the reset bypass muxes unbuffered, with
+3.7 ns of slew at ``u_queue3``. The repair stage therefore lifts the case
+analysis while it buffers the ports and repairs slew, capacitance and
+fanout, and sets it again before timing repair.
 
 Scan ports of the far partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -479,3 +479,38 @@ sorter logic and the flow partition's in-flight table matching and
 configuration read-back are the largest contributors (see :doc:`queue`,
 :doc:`flow` and :doc:`flow_sched`). The outline is therefore set at RTL
 freeze, from the routed partitions, as the floorplan document describes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2e8432b``. The first full pass through routing
+and sign-off (run 12) called for two RTL changes, which came in with it. The
+look-up tag port, whose 72 inputs the flow partition never read, is gone
+with the top's steering registers for it, and the APB slave starts a
+transfer in its access phase and so reads ``apb_penable``. Any later change
+to the RTL needs a reason from a report, a review or a failing test, given
+in its commit and run record.
+
+The outline follows from the partitions' routed area in run 12 at 52%
+utilization, with the channels of the floorplan document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - ``tm_queue`` core at 52%
+     - 11,841.3 um2, outline 118.584 um by 108.0 um
+   * - ``tm_flow`` core at 52%
+     - 21,089.8 um2, outline 220.860 um by 108.0 um
+   * - channels
+     - 10 um west, north, south and between partitions (8.64 to 9.99 um once
+       rounded to the top's grid)
+   * - block
+     - about 745.5 um by 126.6 um, 5.9 to 1
+
+Three misses stand at the freeze and may need RTL work later, each with its
+report: the departure rate (review finding F1), the flow partition's paths
+from ``u_sched.close_index`` to the admit, enqueue and bank-select
+registers, which no run has closed, and the far queue copies' steered pins,
+which flat timing finds over their budget.
