@@ -181,3 +181,14 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.hash
 
 top-clean:
 	rm -rf $(TOP_DIR)
+
+# Feed points at the bump sites on the top's M9 straps, for the [power] sources of
+# signoff/huila_tm.toml, which holds them as this target writes them.
+$(TOP_DIR)/reports/bump_sources.toml: $(TOP_DIR)/pdn.odb flow/top/bumps.tcl
+	@mkdir -p $(TOP_DIR)/reports
+	@env ODB=$< LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/top/bumps.tcl > $(TOP_DIR)/logs/bumps.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/bumps.log; exit 1; }
+	@grep -E "^(VDD|VSS):" $(TOP_DIR)/logs/bumps.log
+
+.PHONY: top-bumps
+top-bumps: $(TOP_DIR)/reports/bump_sources.toml
