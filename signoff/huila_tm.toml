@@ -124,684 +124,564 @@ reason = "the lockup latch of chain 15, open while clk is low, between its clk a
 # pad, as flow/top/bumps.tcl writes them.
 [power]
 sources.VDD = [
-  ["M9", 13.540, 7.595],
-  ["M9", 13.540, 13.595],
-  ["M9", 13.540, 19.595],
-  ["M9", 21.540, 7.595],
-  ["M9", 21.540, 13.595],
-  ["M9", 21.540, 19.595],
-  ["M9", 13.540, 47.595],
-  ["M9", 13.540, 53.595],
-  ["M9", 13.540, 59.595],
-  ["M9", 21.540, 47.595],
-  ["M9", 21.540, 53.595],
-  ["M9", 21.540, 59.595],
-  ["M9", 13.540, 87.595],
-  ["M9", 13.540, 93.595],
-  ["M9", 13.540, 99.595],
-  ["M9", 21.540, 87.595],
-  ["M9", 21.540, 93.595],
-  ["M9", 21.540, 99.595],
-  ["M9", 53.540, 7.595],
-  ["M9", 53.540, 13.595],
-  ["M9", 53.540, 19.595],
-  ["M9", 61.540, 7.595],
-  ["M9", 61.540, 13.595],
-  ["M9", 61.540, 19.595],
-  ["M9", 53.540, 47.595],
-  ["M9", 53.540, 53.595],
-  ["M9", 53.540, 59.595],
-  ["M9", 61.540, 47.595],
-  ["M9", 61.540, 53.595],
-  ["M9", 61.540, 59.595],
-  ["M9", 53.540, 87.595],
-  ["M9", 53.540, 93.595],
-  ["M9", 53.540, 99.595],
-  ["M9", 61.540, 87.595],
-  ["M9", 61.540, 93.595],
-  ["M9", 61.540, 99.595],
-  ["M9", 93.540, 7.595],
-  ["M9", 93.540, 13.595],
-  ["M9", 93.540, 19.595],
-  ["M9", 101.540, 7.595],
-  ["M9", 101.540, 13.595],
-  ["M9", 101.540, 19.595],
-  ["M9", 93.540, 47.595],
-  ["M9", 93.540, 53.595],
-  ["M9", 93.540, 59.595],
-  ["M9", 101.540, 47.595],
-  ["M9", 101.540, 53.595],
-  ["M9", 101.540, 59.595],
-  ["M9", 93.540, 87.595],
-  ["M9", 93.540, 93.595],
-  ["M9", 93.540, 99.595],
-  ["M9", 101.540, 87.595],
-  ["M9", 101.540, 93.595],
-  ["M9", 101.540, 99.595],
-  ["M9", 133.540, 7.595],
-  ["M9", 133.540, 13.595],
-  ["M9", 133.540, 19.595],
-  ["M9", 141.540, 7.595],
-  ["M9", 141.540, 13.595],
-  ["M9", 141.540, 19.595],
-  ["M9", 133.540, 47.595],
-  ["M9", 133.540, 53.595],
-  ["M9", 133.540, 59.595],
-  ["M9", 141.540, 47.595],
-  ["M9", 141.540, 53.595],
-  ["M9", 141.540, 59.595],
-  ["M9", 133.540, 87.595],
-  ["M9", 133.540, 93.595],
-  ["M9", 133.540, 99.595],
-  ["M9", 141.540, 87.595],
-  ["M9", 141.540, 93.595],
-  ["M9", 141.540, 99.595],
-  ["M9", 173.540, 7.595],
-  ["M9", 173.540, 13.595],
-  ["M9", 173.540, 19.595],
-  ["M9", 181.540, 7.595],
-  ["M9", 181.540, 13.595],
-  ["M9", 181.540, 19.595],
-  ["M9", 173.540, 47.595],
-  ["M9", 173.540, 53.595],
-  ["M9", 173.540, 59.595],
-  ["M9", 181.540, 47.595],
-  ["M9", 181.540, 53.595],
-  ["M9", 181.540, 59.595],
-  ["M9", 173.540, 87.595],
-  ["M9", 173.540, 93.595],
-  ["M9", 173.540, 99.595],
-  ["M9", 181.540, 87.595],
-  ["M9", 181.540, 93.595],
-  ["M9", 181.540, 99.595],
-  ["M9", 213.540, 7.595],
-  ["M9", 213.540, 13.595],
-  ["M9", 213.540, 19.595],
-  ["M9", 221.540, 7.595],
-  ["M9", 221.540, 13.595],
-  ["M9", 221.540, 19.595],
-  ["M9", 213.540, 47.595],
-  ["M9", 213.540, 53.595],
-  ["M9", 213.540, 59.595],
-  ["M9", 221.540, 47.595],
-  ["M9", 221.540, 53.595],
-  ["M9", 221.540, 59.595],
-  ["M9", 213.540, 87.595],
-  ["M9", 213.540, 93.595],
-  ["M9", 213.540, 99.595],
-  ["M9", 221.540, 87.595],
-  ["M9", 221.540, 93.595],
-  ["M9", 221.540, 99.595],
-  ["M9", 253.540, 7.595],
-  ["M9", 253.540, 13.595],
-  ["M9", 253.540, 19.595],
-  ["M9", 261.540, 7.595],
-  ["M9", 261.540, 13.595],
-  ["M9", 261.540, 19.595],
-  ["M9", 253.540, 47.595],
-  ["M9", 253.540, 53.595],
-  ["M9", 253.540, 59.595],
-  ["M9", 261.540, 47.595],
-  ["M9", 261.540, 53.595],
-  ["M9", 261.540, 59.595],
-  ["M9", 253.540, 87.595],
-  ["M9", 253.540, 93.595],
-  ["M9", 253.540, 99.595],
-  ["M9", 261.540, 87.595],
-  ["M9", 261.540, 93.595],
-  ["M9", 261.540, 99.595],
-  ["M9", 293.540, 7.595],
-  ["M9", 293.540, 13.595],
-  ["M9", 293.540, 19.595],
-  ["M9", 301.540, 7.595],
-  ["M9", 301.540, 13.595],
-  ["M9", 301.540, 19.595],
-  ["M9", 293.540, 47.595],
-  ["M9", 293.540, 53.595],
-  ["M9", 293.540, 59.595],
-  ["M9", 301.540, 47.595],
-  ["M9", 301.540, 53.595],
-  ["M9", 301.540, 59.595],
-  ["M9", 293.540, 87.595],
-  ["M9", 293.540, 93.595],
-  ["M9", 293.540, 99.595],
-  ["M9", 301.540, 87.595],
-  ["M9", 301.540, 93.595],
-  ["M9", 301.540, 99.595],
-  ["M9", 333.540, 7.595],
-  ["M9", 333.540, 13.595],
-  ["M9", 333.540, 19.595],
-  ["M9", 341.540, 7.595],
-  ["M9", 341.540, 13.595],
-  ["M9", 341.540, 19.595],
-  ["M9", 333.540, 47.595],
-  ["M9", 333.540, 53.595],
-  ["M9", 333.540, 59.595],
-  ["M9", 341.540, 47.595],
-  ["M9", 341.540, 53.595],
-  ["M9", 341.540, 59.595],
-  ["M9", 333.540, 87.595],
-  ["M9", 333.540, 93.595],
-  ["M9", 333.540, 99.595],
-  ["M9", 341.540, 87.595],
-  ["M9", 341.540, 93.595],
-  ["M9", 341.540, 99.595],
-  ["M9", 373.540, 7.595],
-  ["M9", 373.540, 13.595],
-  ["M9", 373.540, 19.595],
-  ["M9", 381.540, 7.595],
-  ["M9", 381.540, 13.595],
-  ["M9", 381.540, 19.595],
-  ["M9", 373.540, 47.595],
-  ["M9", 373.540, 53.595],
-  ["M9", 373.540, 59.595],
-  ["M9", 381.540, 47.595],
-  ["M9", 381.540, 53.595],
-  ["M9", 381.540, 59.595],
-  ["M9", 373.540, 87.595],
-  ["M9", 373.540, 93.595],
-  ["M9", 373.540, 99.595],
-  ["M9", 381.540, 87.595],
-  ["M9", 381.540, 93.595],
-  ["M9", 381.540, 99.595],
-  ["M9", 413.540, 7.595],
-  ["M9", 413.540, 13.595],
-  ["M9", 413.540, 19.595],
-  ["M9", 421.540, 7.595],
-  ["M9", 421.540, 13.595],
-  ["M9", 421.540, 19.595],
-  ["M9", 413.540, 47.595],
-  ["M9", 413.540, 53.595],
-  ["M9", 413.540, 59.595],
-  ["M9", 421.540, 47.595],
-  ["M9", 421.540, 53.595],
-  ["M9", 421.540, 59.595],
-  ["M9", 413.540, 87.595],
-  ["M9", 413.540, 93.595],
-  ["M9", 413.540, 99.595],
-  ["M9", 421.540, 87.595],
-  ["M9", 421.540, 93.595],
-  ["M9", 421.540, 99.595],
-  ["M9", 453.540, 7.595],
-  ["M9", 453.540, 13.595],
-  ["M9", 453.540, 19.595],
-  ["M9", 461.540, 7.595],
-  ["M9", 461.540, 13.595],
-  ["M9", 461.540, 19.595],
-  ["M9", 453.540, 47.595],
-  ["M9", 453.540, 53.595],
-  ["M9", 453.540, 59.595],
-  ["M9", 461.540, 47.595],
-  ["M9", 461.540, 53.595],
-  ["M9", 461.540, 59.595],
-  ["M9", 453.540, 87.595],
-  ["M9", 453.540, 93.595],
-  ["M9", 453.540, 99.595],
-  ["M9", 461.540, 87.595],
-  ["M9", 461.540, 93.595],
-  ["M9", 461.540, 99.595],
-  ["M9", 493.540, 7.595],
-  ["M9", 493.540, 13.595],
-  ["M9", 493.540, 19.595],
-  ["M9", 501.540, 7.595],
-  ["M9", 501.540, 13.595],
-  ["M9", 501.540, 19.595],
-  ["M9", 493.540, 47.595],
-  ["M9", 493.540, 53.595],
-  ["M9", 493.540, 59.595],
-  ["M9", 501.540, 47.595],
-  ["M9", 501.540, 53.595],
-  ["M9", 501.540, 59.595],
-  ["M9", 493.540, 87.595],
-  ["M9", 493.540, 93.595],
-  ["M9", 493.540, 99.595],
-  ["M9", 501.540, 87.595],
-  ["M9", 501.540, 93.595],
-  ["M9", 501.540, 99.595],
-  ["M9", 533.540, 7.595],
-  ["M9", 533.540, 13.595],
-  ["M9", 533.540, 19.595],
-  ["M9", 541.540, 7.595],
-  ["M9", 541.540, 13.595],
-  ["M9", 541.540, 19.595],
-  ["M9", 533.540, 47.595],
-  ["M9", 533.540, 53.595],
-  ["M9", 533.540, 59.595],
-  ["M9", 541.540, 47.595],
-  ["M9", 541.540, 53.595],
-  ["M9", 541.540, 59.595],
-  ["M9", 533.540, 87.595],
-  ["M9", 533.540, 93.595],
-  ["M9", 533.540, 99.595],
-  ["M9", 541.540, 87.595],
-  ["M9", 541.540, 93.595],
-  ["M9", 541.540, 99.595],
-  ["M9", 573.540, 7.595],
-  ["M9", 573.540, 13.595],
-  ["M9", 573.540, 19.595],
-  ["M9", 581.540, 7.595],
-  ["M9", 581.540, 13.595],
-  ["M9", 581.540, 19.595],
-  ["M9", 573.540, 47.595],
-  ["M9", 573.540, 53.595],
-  ["M9", 573.540, 59.595],
-  ["M9", 581.540, 47.595],
-  ["M9", 581.540, 53.595],
-  ["M9", 581.540, 59.595],
-  ["M9", 573.540, 87.595],
-  ["M9", 573.540, 93.595],
-  ["M9", 573.540, 99.595],
-  ["M9", 581.540, 87.595],
-  ["M9", 581.540, 93.595],
-  ["M9", 581.540, 99.595],
-  ["M9", 613.540, 7.595],
-  ["M9", 613.540, 13.595],
-  ["M9", 613.540, 19.595],
-  ["M9", 621.540, 7.595],
-  ["M9", 621.540, 13.595],
-  ["M9", 621.540, 19.595],
-  ["M9", 613.540, 47.595],
-  ["M9", 613.540, 53.595],
-  ["M9", 613.540, 59.595],
-  ["M9", 621.540, 47.595],
-  ["M9", 621.540, 53.595],
-  ["M9", 621.540, 59.595],
-  ["M9", 613.540, 87.595],
-  ["M9", 613.540, 93.595],
-  ["M9", 613.540, 99.595],
-  ["M9", 621.540, 87.595],
-  ["M9", 621.540, 93.595],
-  ["M9", 621.540, 99.595],
-  ["M9", 653.540, 7.595],
-  ["M9", 653.540, 13.595],
-  ["M9", 653.540, 19.595],
-  ["M9", 661.540, 7.595],
-  ["M9", 661.540, 13.595],
-  ["M9", 661.540, 19.595],
-  ["M9", 653.540, 47.595],
-  ["M9", 653.540, 53.595],
-  ["M9", 653.540, 59.595],
-  ["M9", 661.540, 47.595],
-  ["M9", 661.540, 53.595],
-  ["M9", 661.540, 59.595],
-  ["M9", 653.540, 87.595],
-  ["M9", 653.540, 93.595],
-  ["M9", 653.540, 99.595],
-  ["M9", 661.540, 87.595],
-  ["M9", 661.540, 93.595],
-  ["M9", 661.540, 99.595],
-  ["M9", 693.540, 7.595],
-  ["M9", 693.540, 13.595],
-  ["M9", 693.540, 19.595],
-  ["M9", 701.540, 7.595],
-  ["M9", 701.540, 13.595],
-  ["M9", 701.540, 19.595],
-  ["M9", 693.540, 47.595],
-  ["M9", 693.540, 53.595],
-  ["M9", 693.540, 59.595],
-  ["M9", 701.540, 47.595],
-  ["M9", 701.540, 53.595],
-  ["M9", 701.540, 59.595],
-  ["M9", 693.540, 87.595],
-  ["M9", 693.540, 93.595],
-  ["M9", 693.540, 99.595],
-  ["M9", 701.540, 87.595],
-  ["M9", 701.540, 93.595],
-  ["M9", 701.540, 99.595],
-  ["M9", 733.540, 7.595],
-  ["M9", 733.540, 13.595],
-  ["M9", 733.540, 19.595],
-  ["M9", 741.540, 7.595],
-  ["M9", 741.540, 13.595],
-  ["M9", 741.540, 19.595],
-  ["M9", 733.540, 47.595],
-  ["M9", 733.540, 53.595],
-  ["M9", 733.540, 59.595],
-  ["M9", 741.540, 47.595],
-  ["M9", 741.540, 53.595],
-  ["M9", 741.540, 59.595],
-  ["M9", 733.540, 87.595],
-  ["M9", 733.540, 93.595],
-  ["M9", 733.540, 99.595],
-  ["M9", 741.540, 87.595],
-  ["M9", 741.540, 93.595],
-  ["M9", 741.540, 99.595],
-  ["M9", 773.540, 7.595],
-  ["M9", 773.540, 13.595],
-  ["M9", 773.540, 19.595],
-  ["M9", 781.540, 7.595],
-  ["M9", 781.540, 13.595],
-  ["M9", 781.540, 19.595],
-  ["M9", 773.540, 47.595],
-  ["M9", 773.540, 53.595],
-  ["M9", 773.540, 59.595],
-  ["M9", 781.540, 47.595],
-  ["M9", 781.540, 53.595],
-  ["M9", 781.540, 59.595],
-  ["M9", 773.540, 87.595],
-  ["M9", 773.540, 93.595],
-  ["M9", 773.540, 99.595],
-  ["M9", 781.540, 87.595],
-  ["M9", 781.540, 93.595],
-  ["M9", 781.540, 99.595],
-  ["M9", 813.540, 7.595],
-  ["M9", 813.540, 13.595],
-  ["M9", 813.540, 19.595],
-  ["M9", 821.540, 7.595],
-  ["M9", 821.540, 13.595],
-  ["M9", 821.540, 19.595],
-  ["M9", 813.540, 47.595],
-  ["M9", 813.540, 53.595],
-  ["M9", 813.540, 59.595],
-  ["M9", 821.540, 47.595],
-  ["M9", 821.540, 53.595],
-  ["M9", 821.540, 59.595],
-  ["M9", 813.540, 87.595],
-  ["M9", 813.540, 93.595],
-  ["M9", 813.540, 99.595],
-  ["M9", 821.540, 87.595],
-  ["M9", 821.540, 93.595],
-  ["M9", 821.540, 99.595],
-  ["M9", 853.540, 7.595],
-  ["M9", 853.540, 13.595],
-  ["M9", 853.540, 19.595],
-  ["M9", 861.540, 7.595],
-  ["M9", 861.540, 13.595],
-  ["M9", 861.540, 19.595],
-  ["M9", 853.540, 47.595],
-  ["M9", 853.540, 53.595],
-  ["M9", 853.540, 59.595],
-  ["M9", 861.540, 47.595],
-  ["M9", 861.540, 53.595],
-  ["M9", 861.540, 59.595],
-  ["M9", 853.540, 87.595],
-  ["M9", 853.540, 93.595],
-  ["M9", 853.540, 99.595],
-  ["M9", 861.540, 87.595],
-  ["M9", 861.540, 93.595],
-  ["M9", 861.540, 99.595],
-  ["M9", 893.540, 7.595],
-  ["M9", 893.540, 13.595],
-  ["M9", 893.540, 19.595],
-  ["M9", 901.540, 7.595],
-  ["M9", 901.540, 13.595],
-  ["M9", 901.540, 19.595],
-  ["M9", 893.540, 47.595],
-  ["M9", 893.540, 53.595],
-  ["M9", 893.540, 59.595],
-  ["M9", 901.540, 47.595],
-  ["M9", 901.540, 53.595],
-  ["M9", 901.540, 59.595],
-  ["M9", 893.540, 87.595],
-  ["M9", 893.540, 93.595],
-  ["M9", 893.540, 99.595],
-  ["M9", 901.540, 87.595],
-  ["M9", 901.540, 93.595],
-  ["M9", 901.540, 99.595]
+  ["M9", 5.540, 17.315],
+  ["M9", 5.540, 23.315],
+  ["M9", 5.540, 29.315],
+  ["M9", 13.540, 17.315],
+  ["M9", 13.540, 23.315],
+  ["M9", 13.540, 29.315],
+  ["M9", 5.540, 57.315],
+  ["M9", 5.540, 63.315],
+  ["M9", 5.540, 69.315],
+  ["M9", 13.540, 57.315],
+  ["M9", 13.540, 63.315],
+  ["M9", 13.540, 69.315],
+  ["M9", 5.540, 97.315],
+  ["M9", 5.540, 103.315],
+  ["M9", 5.540, 109.315],
+  ["M9", 13.540, 97.315],
+  ["M9", 13.540, 103.315],
+  ["M9", 13.540, 109.315],
+  ["M9", 45.540, 17.315],
+  ["M9", 45.540, 23.315],
+  ["M9", 45.540, 29.315],
+  ["M9", 53.540, 17.315],
+  ["M9", 53.540, 23.315],
+  ["M9", 53.540, 29.315],
+  ["M9", 45.540, 57.315],
+  ["M9", 45.540, 63.315],
+  ["M9", 45.540, 69.315],
+  ["M9", 53.540, 57.315],
+  ["M9", 53.540, 63.315],
+  ["M9", 53.540, 69.315],
+  ["M9", 45.540, 97.315],
+  ["M9", 45.540, 103.315],
+  ["M9", 45.540, 109.315],
+  ["M9", 53.540, 97.315],
+  ["M9", 53.540, 103.315],
+  ["M9", 53.540, 109.315],
+  ["M9", 85.540, 17.315],
+  ["M9", 85.540, 23.315],
+  ["M9", 85.540, 29.315],
+  ["M9", 93.540, 17.315],
+  ["M9", 93.540, 23.315],
+  ["M9", 93.540, 29.315],
+  ["M9", 85.540, 57.315],
+  ["M9", 85.540, 63.315],
+  ["M9", 85.540, 69.315],
+  ["M9", 93.540, 57.315],
+  ["M9", 93.540, 63.315],
+  ["M9", 93.540, 69.315],
+  ["M9", 85.540, 97.315],
+  ["M9", 85.540, 103.315],
+  ["M9", 85.540, 109.315],
+  ["M9", 93.540, 97.315],
+  ["M9", 93.540, 103.315],
+  ["M9", 93.540, 109.315],
+  ["M9", 125.540, 17.315],
+  ["M9", 125.540, 23.315],
+  ["M9", 125.540, 29.315],
+  ["M9", 133.540, 17.315],
+  ["M9", 133.540, 23.315],
+  ["M9", 133.540, 29.315],
+  ["M9", 125.540, 57.315],
+  ["M9", 125.540, 63.315],
+  ["M9", 125.540, 69.315],
+  ["M9", 133.540, 57.315],
+  ["M9", 133.540, 63.315],
+  ["M9", 133.540, 69.315],
+  ["M9", 125.540, 97.315],
+  ["M9", 125.540, 103.315],
+  ["M9", 125.540, 109.315],
+  ["M9", 133.540, 97.315],
+  ["M9", 133.540, 103.315],
+  ["M9", 133.540, 109.315],
+  ["M9", 165.540, 17.315],
+  ["M9", 165.540, 23.315],
+  ["M9", 165.540, 29.315],
+  ["M9", 173.540, 17.315],
+  ["M9", 173.540, 23.315],
+  ["M9", 173.540, 29.315],
+  ["M9", 165.540, 57.315],
+  ["M9", 165.540, 63.315],
+  ["M9", 165.540, 69.315],
+  ["M9", 173.540, 57.315],
+  ["M9", 173.540, 63.315],
+  ["M9", 173.540, 69.315],
+  ["M9", 165.540, 97.315],
+  ["M9", 165.540, 103.315],
+  ["M9", 165.540, 109.315],
+  ["M9", 173.540, 97.315],
+  ["M9", 173.540, 103.315],
+  ["M9", 173.540, 109.315],
+  ["M9", 205.540, 17.315],
+  ["M9", 205.540, 23.315],
+  ["M9", 205.540, 29.315],
+  ["M9", 213.540, 17.315],
+  ["M9", 213.540, 23.315],
+  ["M9", 213.540, 29.315],
+  ["M9", 205.540, 57.315],
+  ["M9", 205.540, 63.315],
+  ["M9", 205.540, 69.315],
+  ["M9", 213.540, 57.315],
+  ["M9", 213.540, 63.315],
+  ["M9", 213.540, 69.315],
+  ["M9", 205.540, 97.315],
+  ["M9", 205.540, 103.315],
+  ["M9", 205.540, 109.315],
+  ["M9", 213.540, 97.315],
+  ["M9", 213.540, 103.315],
+  ["M9", 213.540, 109.315],
+  ["M9", 245.540, 17.315],
+  ["M9", 245.540, 23.315],
+  ["M9", 245.540, 29.315],
+  ["M9", 253.540, 17.315],
+  ["M9", 253.540, 23.315],
+  ["M9", 253.540, 29.315],
+  ["M9", 245.540, 57.315],
+  ["M9", 245.540, 63.315],
+  ["M9", 245.540, 69.315],
+  ["M9", 253.540, 57.315],
+  ["M9", 253.540, 63.315],
+  ["M9", 253.540, 69.315],
+  ["M9", 245.540, 97.315],
+  ["M9", 245.540, 103.315],
+  ["M9", 245.540, 109.315],
+  ["M9", 253.540, 97.315],
+  ["M9", 253.540, 103.315],
+  ["M9", 253.540, 109.315],
+  ["M9", 285.540, 17.315],
+  ["M9", 285.540, 23.315],
+  ["M9", 285.540, 29.315],
+  ["M9", 293.540, 17.315],
+  ["M9", 293.540, 23.315],
+  ["M9", 293.540, 29.315],
+  ["M9", 285.540, 57.315],
+  ["M9", 285.540, 63.315],
+  ["M9", 285.540, 69.315],
+  ["M9", 293.540, 57.315],
+  ["M9", 293.540, 63.315],
+  ["M9", 293.540, 69.315],
+  ["M9", 285.540, 97.315],
+  ["M9", 285.540, 103.315],
+  ["M9", 285.540, 109.315],
+  ["M9", 293.540, 97.315],
+  ["M9", 293.540, 103.315],
+  ["M9", 293.540, 109.315],
+  ["M9", 325.540, 17.315],
+  ["M9", 325.540, 23.315],
+  ["M9", 325.540, 29.315],
+  ["M9", 333.540, 17.315],
+  ["M9", 333.540, 23.315],
+  ["M9", 333.540, 29.315],
+  ["M9", 325.540, 57.315],
+  ["M9", 325.540, 63.315],
+  ["M9", 325.540, 69.315],
+  ["M9", 333.540, 57.315],
+  ["M9", 333.540, 63.315],
+  ["M9", 333.540, 69.315],
+  ["M9", 325.540, 97.315],
+  ["M9", 325.540, 103.315],
+  ["M9", 325.540, 109.315],
+  ["M9", 333.540, 97.315],
+  ["M9", 333.540, 103.315],
+  ["M9", 333.540, 109.315],
+  ["M9", 365.540, 17.315],
+  ["M9", 365.540, 23.315],
+  ["M9", 365.540, 29.315],
+  ["M9", 373.540, 17.315],
+  ["M9", 373.540, 23.315],
+  ["M9", 373.540, 29.315],
+  ["M9", 365.540, 57.315],
+  ["M9", 365.540, 63.315],
+  ["M9", 365.540, 69.315],
+  ["M9", 373.540, 57.315],
+  ["M9", 373.540, 63.315],
+  ["M9", 373.540, 69.315],
+  ["M9", 365.540, 97.315],
+  ["M9", 365.540, 103.315],
+  ["M9", 365.540, 109.315],
+  ["M9", 373.540, 97.315],
+  ["M9", 373.540, 103.315],
+  ["M9", 373.540, 109.315],
+  ["M9", 405.540, 17.315],
+  ["M9", 405.540, 23.315],
+  ["M9", 405.540, 29.315],
+  ["M9", 413.540, 17.315],
+  ["M9", 413.540, 23.315],
+  ["M9", 413.540, 29.315],
+  ["M9", 405.540, 57.315],
+  ["M9", 405.540, 63.315],
+  ["M9", 405.540, 69.315],
+  ["M9", 413.540, 57.315],
+  ["M9", 413.540, 63.315],
+  ["M9", 413.540, 69.315],
+  ["M9", 405.540, 97.315],
+  ["M9", 405.540, 103.315],
+  ["M9", 405.540, 109.315],
+  ["M9", 413.540, 97.315],
+  ["M9", 413.540, 103.315],
+  ["M9", 413.540, 109.315],
+  ["M9", 445.540, 17.315],
+  ["M9", 445.540, 23.315],
+  ["M9", 445.540, 29.315],
+  ["M9", 453.540, 17.315],
+  ["M9", 453.540, 23.315],
+  ["M9", 453.540, 29.315],
+  ["M9", 445.540, 57.315],
+  ["M9", 445.540, 63.315],
+  ["M9", 445.540, 69.315],
+  ["M9", 453.540, 57.315],
+  ["M9", 453.540, 63.315],
+  ["M9", 453.540, 69.315],
+  ["M9", 445.540, 97.315],
+  ["M9", 445.540, 103.315],
+  ["M9", 445.540, 109.315],
+  ["M9", 453.540, 97.315],
+  ["M9", 453.540, 103.315],
+  ["M9", 453.540, 109.315],
+  ["M9", 485.540, 17.315],
+  ["M9", 485.540, 23.315],
+  ["M9", 485.540, 29.315],
+  ["M9", 493.540, 17.315],
+  ["M9", 493.540, 23.315],
+  ["M9", 493.540, 29.315],
+  ["M9", 485.540, 57.315],
+  ["M9", 485.540, 63.315],
+  ["M9", 485.540, 69.315],
+  ["M9", 493.540, 57.315],
+  ["M9", 493.540, 63.315],
+  ["M9", 493.540, 69.315],
+  ["M9", 485.540, 97.315],
+  ["M9", 485.540, 103.315],
+  ["M9", 485.540, 109.315],
+  ["M9", 493.540, 97.315],
+  ["M9", 493.540, 103.315],
+  ["M9", 493.540, 109.315],
+  ["M9", 525.540, 17.315],
+  ["M9", 525.540, 23.315],
+  ["M9", 525.540, 29.315],
+  ["M9", 533.540, 17.315],
+  ["M9", 533.540, 23.315],
+  ["M9", 533.540, 29.315],
+  ["M9", 525.540, 57.315],
+  ["M9", 525.540, 63.315],
+  ["M9", 525.540, 69.315],
+  ["M9", 533.540, 57.315],
+  ["M9", 533.540, 63.315],
+  ["M9", 533.540, 69.315],
+  ["M9", 525.540, 97.315],
+  ["M9", 525.540, 103.315],
+  ["M9", 525.540, 109.315],
+  ["M9", 533.540, 97.315],
+  ["M9", 533.540, 103.315],
+  ["M9", 533.540, 109.315],
+  ["M9", 565.540, 17.315],
+  ["M9", 565.540, 23.315],
+  ["M9", 565.540, 29.315],
+  ["M9", 573.540, 17.315],
+  ["M9", 573.540, 23.315],
+  ["M9", 573.540, 29.315],
+  ["M9", 565.540, 57.315],
+  ["M9", 565.540, 63.315],
+  ["M9", 565.540, 69.315],
+  ["M9", 573.540, 57.315],
+  ["M9", 573.540, 63.315],
+  ["M9", 573.540, 69.315],
+  ["M9", 565.540, 97.315],
+  ["M9", 565.540, 103.315],
+  ["M9", 565.540, 109.315],
+  ["M9", 573.540, 97.315],
+  ["M9", 573.540, 103.315],
+  ["M9", 573.540, 109.315],
+  ["M9", 605.540, 17.315],
+  ["M9", 605.540, 23.315],
+  ["M9", 605.540, 29.315],
+  ["M9", 613.540, 17.315],
+  ["M9", 613.540, 23.315],
+  ["M9", 613.540, 29.315],
+  ["M9", 605.540, 57.315],
+  ["M9", 605.540, 63.315],
+  ["M9", 605.540, 69.315],
+  ["M9", 613.540, 57.315],
+  ["M9", 613.540, 63.315],
+  ["M9", 613.540, 69.315],
+  ["M9", 605.540, 97.315],
+  ["M9", 605.540, 103.315],
+  ["M9", 605.540, 109.315],
+  ["M9", 613.540, 97.315],
+  ["M9", 613.540, 103.315],
+  ["M9", 613.540, 109.315],
+  ["M9", 645.540, 17.315],
+  ["M9", 645.540, 23.315],
+  ["M9", 645.540, 29.315],
+  ["M9", 653.540, 17.315],
+  ["M9", 653.540, 23.315],
+  ["M9", 653.540, 29.315],
+  ["M9", 645.540, 57.315],
+  ["M9", 645.540, 63.315],
+  ["M9", 645.540, 69.315],
+  ["M9", 653.540, 57.315],
+  ["M9", 653.540, 63.315],
+  ["M9", 653.540, 69.315],
+  ["M9", 645.540, 97.315],
+  ["M9", 645.540, 103.315],
+  ["M9", 645.540, 109.315],
+  ["M9", 653.540, 97.315],
+  ["M9", 653.540, 103.315],
+  ["M9", 653.540, 109.315],
+  ["M9", 685.540, 17.315],
+  ["M9", 685.540, 23.315],
+  ["M9", 685.540, 29.315],
+  ["M9", 693.540, 17.315],
+  ["M9", 693.540, 23.315],
+  ["M9", 693.540, 29.315],
+  ["M9", 685.540, 57.315],
+  ["M9", 685.540, 63.315],
+  ["M9", 685.540, 69.315],
+  ["M9", 693.540, 57.315],
+  ["M9", 693.540, 63.315],
+  ["M9", 693.540, 69.315],
+  ["M9", 685.540, 97.315],
+  ["M9", 685.540, 103.315],
+  ["M9", 685.540, 109.315],
+  ["M9", 693.540, 97.315],
+  ["M9", 693.540, 103.315],
+  ["M9", 693.540, 109.315],
+  ["M9", 725.540, 17.315],
+  ["M9", 725.540, 23.315],
+  ["M9", 725.540, 29.315],
+  ["M9", 733.540, 17.315],
+  ["M9", 733.540, 23.315],
+  ["M9", 733.540, 29.315],
+  ["M9", 725.540, 57.315],
+  ["M9", 725.540, 63.315],
+  ["M9", 725.540, 69.315],
+  ["M9", 733.540, 57.315],
+  ["M9", 733.540, 63.315],
+  ["M9", 733.540, 69.315],
+  ["M9", 725.540, 97.315],
+  ["M9", 725.540, 103.315],
+  ["M9", 725.540, 109.315],
+  ["M9", 733.540, 97.315],
+  ["M9", 733.540, 103.315],
+  ["M9", 733.540, 109.315]
 ]
 sources.VSS = [
-  ["M9", 33.540, 27.595],
-  ["M9", 33.540, 33.595],
-  ["M9", 33.540, 39.595],
-  ["M9", 41.540, 27.595],
-  ["M9", 41.540, 33.595],
-  ["M9", 41.540, 39.595],
-  ["M9", 33.540, 67.595],
-  ["M9", 33.540, 73.595],
-  ["M9", 33.540, 79.595],
-  ["M9", 41.540, 67.595],
-  ["M9", 41.540, 73.595],
-  ["M9", 41.540, 79.595],
-  ["M9", 73.540, 27.595],
-  ["M9", 73.540, 33.595],
-  ["M9", 73.540, 39.595],
-  ["M9", 81.540, 27.595],
-  ["M9", 81.540, 33.595],
-  ["M9", 81.540, 39.595],
-  ["M9", 73.540, 67.595],
-  ["M9", 73.540, 73.595],
-  ["M9", 73.540, 79.595],
-  ["M9", 81.540, 67.595],
-  ["M9", 81.540, 73.595],
-  ["M9", 81.540, 79.595],
-  ["M9", 113.540, 27.595],
-  ["M9", 113.540, 33.595],
-  ["M9", 113.540, 39.595],
-  ["M9", 121.540, 27.595],
-  ["M9", 121.540, 33.595],
-  ["M9", 121.540, 39.595],
-  ["M9", 113.540, 67.595],
-  ["M9", 113.540, 73.595],
-  ["M9", 113.540, 79.595],
-  ["M9", 121.540, 67.595],
-  ["M9", 121.540, 73.595],
-  ["M9", 121.540, 79.595],
-  ["M9", 153.540, 27.595],
-  ["M9", 153.540, 33.595],
-  ["M9", 153.540, 39.595],
-  ["M9", 161.540, 27.595],
-  ["M9", 161.540, 33.595],
-  ["M9", 161.540, 39.595],
-  ["M9", 153.540, 67.595],
-  ["M9", 153.540, 73.595],
-  ["M9", 153.540, 79.595],
-  ["M9", 161.540, 67.595],
-  ["M9", 161.540, 73.595],
-  ["M9", 161.540, 79.595],
-  ["M9", 193.540, 27.595],
-  ["M9", 193.540, 33.595],
-  ["M9", 193.540, 39.595],
-  ["M9", 201.540, 27.595],
-  ["M9", 201.540, 33.595],
-  ["M9", 201.540, 39.595],
-  ["M9", 193.540, 67.595],
-  ["M9", 193.540, 73.595],
-  ["M9", 193.540, 79.595],
-  ["M9", 201.540, 67.595],
-  ["M9", 201.540, 73.595],
-  ["M9", 201.540, 79.595],
-  ["M9", 233.540, 27.595],
-  ["M9", 233.540, 33.595],
-  ["M9", 233.540, 39.595],
-  ["M9", 241.540, 27.595],
-  ["M9", 241.540, 33.595],
-  ["M9", 241.540, 39.595],
-  ["M9", 233.540, 67.595],
-  ["M9", 233.540, 73.595],
-  ["M9", 233.540, 79.595],
-  ["M9", 241.540, 67.595],
-  ["M9", 241.540, 73.595],
-  ["M9", 241.540, 79.595],
-  ["M9", 273.540, 27.595],
-  ["M9", 273.540, 33.595],
-  ["M9", 273.540, 39.595],
-  ["M9", 281.540, 27.595],
-  ["M9", 281.540, 33.595],
-  ["M9", 281.540, 39.595],
-  ["M9", 273.540, 67.595],
-  ["M9", 273.540, 73.595],
-  ["M9", 273.540, 79.595],
-  ["M9", 281.540, 67.595],
-  ["M9", 281.540, 73.595],
-  ["M9", 281.540, 79.595],
-  ["M9", 313.540, 27.595],
-  ["M9", 313.540, 33.595],
-  ["M9", 313.540, 39.595],
-  ["M9", 321.540, 27.595],
-  ["M9", 321.540, 33.595],
-  ["M9", 321.540, 39.595],
-  ["M9", 313.540, 67.595],
-  ["M9", 313.540, 73.595],
-  ["M9", 313.540, 79.595],
-  ["M9", 321.540, 67.595],
-  ["M9", 321.540, 73.595],
-  ["M9", 321.540, 79.595],
-  ["M9", 353.540, 27.595],
-  ["M9", 353.540, 33.595],
-  ["M9", 353.540, 39.595],
-  ["M9", 361.540, 27.595],
-  ["M9", 361.540, 33.595],
-  ["M9", 361.540, 39.595],
-  ["M9", 353.540, 67.595],
-  ["M9", 353.540, 73.595],
-  ["M9", 353.540, 79.595],
-  ["M9", 361.540, 67.595],
-  ["M9", 361.540, 73.595],
-  ["M9", 361.540, 79.595],
-  ["M9", 393.540, 27.595],
-  ["M9", 393.540, 33.595],
-  ["M9", 393.540, 39.595],
-  ["M9", 401.540, 27.595],
-  ["M9", 401.540, 33.595],
-  ["M9", 401.540, 39.595],
-  ["M9", 393.540, 67.595],
-  ["M9", 393.540, 73.595],
-  ["M9", 393.540, 79.595],
-  ["M9", 401.540, 67.595],
-  ["M9", 401.540, 73.595],
-  ["M9", 401.540, 79.595],
-  ["M9", 433.540, 27.595],
-  ["M9", 433.540, 33.595],
-  ["M9", 433.540, 39.595],
-  ["M9", 441.540, 27.595],
-  ["M9", 441.540, 33.595],
-  ["M9", 441.540, 39.595],
-  ["M9", 433.540, 67.595],
-  ["M9", 433.540, 73.595],
-  ["M9", 433.540, 79.595],
-  ["M9", 441.540, 67.595],
-  ["M9", 441.540, 73.595],
-  ["M9", 441.540, 79.595],
-  ["M9", 473.540, 27.595],
-  ["M9", 473.540, 33.595],
-  ["M9", 473.540, 39.595],
-  ["M9", 481.540, 27.595],
-  ["M9", 481.540, 33.595],
-  ["M9", 481.540, 39.595],
-  ["M9", 473.540, 67.595],
-  ["M9", 473.540, 73.595],
-  ["M9", 473.540, 79.595],
-  ["M9", 481.540, 67.595],
-  ["M9", 481.540, 73.595],
-  ["M9", 481.540, 79.595],
-  ["M9", 513.540, 27.595],
-  ["M9", 513.540, 33.595],
-  ["M9", 513.540, 39.595],
-  ["M9", 521.540, 27.595],
-  ["M9", 521.540, 33.595],
-  ["M9", 521.540, 39.595],
-  ["M9", 513.540, 67.595],
-  ["M9", 513.540, 73.595],
-  ["M9", 513.540, 79.595],
-  ["M9", 521.540, 67.595],
-  ["M9", 521.540, 73.595],
-  ["M9", 521.540, 79.595],
-  ["M9", 553.540, 27.595],
-  ["M9", 553.540, 33.595],
-  ["M9", 553.540, 39.595],
-  ["M9", 561.540, 27.595],
-  ["M9", 561.540, 33.595],
-  ["M9", 561.540, 39.595],
-  ["M9", 553.540, 67.595],
-  ["M9", 553.540, 73.595],
-  ["M9", 553.540, 79.595],
-  ["M9", 561.540, 67.595],
-  ["M9", 561.540, 73.595],
-  ["M9", 561.540, 79.595],
-  ["M9", 593.540, 27.595],
-  ["M9", 593.540, 33.595],
-  ["M9", 593.540, 39.595],
-  ["M9", 601.540, 27.595],
-  ["M9", 601.540, 33.595],
-  ["M9", 601.540, 39.595],
-  ["M9", 593.540, 67.595],
-  ["M9", 593.540, 73.595],
-  ["M9", 593.540, 79.595],
-  ["M9", 601.540, 67.595],
-  ["M9", 601.540, 73.595],
-  ["M9", 601.540, 79.595],
-  ["M9", 633.540, 27.595],
-  ["M9", 633.540, 33.595],
-  ["M9", 633.540, 39.595],
-  ["M9", 641.540, 27.595],
-  ["M9", 641.540, 33.595],
-  ["M9", 641.540, 39.595],
-  ["M9", 633.540, 67.595],
-  ["M9", 633.540, 73.595],
-  ["M9", 633.540, 79.595],
-  ["M9", 641.540, 67.595],
-  ["M9", 641.540, 73.595],
-  ["M9", 641.540, 79.595],
-  ["M9", 673.540, 27.595],
-  ["M9", 673.540, 33.595],
-  ["M9", 673.540, 39.595],
-  ["M9", 681.540, 27.595],
-  ["M9", 681.540, 33.595],
-  ["M9", 681.540, 39.595],
-  ["M9", 673.540, 67.595],
-  ["M9", 673.540, 73.595],
-  ["M9", 673.540, 79.595],
-  ["M9", 681.540, 67.595],
-  ["M9", 681.540, 73.595],
-  ["M9", 681.540, 79.595],
-  ["M9", 713.540, 27.595],
-  ["M9", 713.540, 33.595],
-  ["M9", 713.540, 39.595],
-  ["M9", 721.540, 27.595],
-  ["M9", 721.540, 33.595],
-  ["M9", 721.540, 39.595],
-  ["M9", 713.540, 67.595],
-  ["M9", 713.540, 73.595],
-  ["M9", 713.540, 79.595],
-  ["M9", 721.540, 67.595],
-  ["M9", 721.540, 73.595],
-  ["M9", 721.540, 79.595],
-  ["M9", 753.540, 27.595],
-  ["M9", 753.540, 33.595],
-  ["M9", 753.540, 39.595],
-  ["M9", 761.540, 27.595],
-  ["M9", 761.540, 33.595],
-  ["M9", 761.540, 39.595],
-  ["M9", 753.540, 67.595],
-  ["M9", 753.540, 73.595],
-  ["M9", 753.540, 79.595],
-  ["M9", 761.540, 67.595],
-  ["M9", 761.540, 73.595],
-  ["M9", 761.540, 79.595],
-  ["M9", 793.540, 27.595],
-  ["M9", 793.540, 33.595],
-  ["M9", 793.540, 39.595],
-  ["M9", 801.540, 27.595],
-  ["M9", 801.540, 33.595],
-  ["M9", 801.540, 39.595],
-  ["M9", 793.540, 67.595],
-  ["M9", 793.540, 73.595],
-  ["M9", 793.540, 79.595],
-  ["M9", 801.540, 67.595],
-  ["M9", 801.540, 73.595],
-  ["M9", 801.540, 79.595],
-  ["M9", 833.540, 27.595],
-  ["M9", 833.540, 33.595],
-  ["M9", 833.540, 39.595],
-  ["M9", 841.540, 27.595],
-  ["M9", 841.540, 33.595],
-  ["M9", 841.540, 39.595],
-  ["M9", 833.540, 67.595],
-  ["M9", 833.540, 73.595],
-  ["M9", 833.540, 79.595],
-  ["M9", 841.540, 67.595],
-  ["M9", 841.540, 73.595],
-  ["M9", 841.540, 79.595],
-  ["M9", 873.540, 27.595],
-  ["M9", 873.540, 33.595],
-  ["M9", 873.540, 39.595],
-  ["M9", 881.540, 27.595],
-  ["M9", 881.540, 33.595],
-  ["M9", 881.540, 39.595],
-  ["M9", 873.540, 67.595],
-  ["M9", 873.540, 73.595],
-  ["M9", 873.540, 79.595],
-  ["M9", 881.540, 67.595],
-  ["M9", 881.540, 73.595],
-  ["M9", 881.540, 79.595]
+  ["M9", 25.540, 37.315],
+  ["M9", 25.540, 43.315],
+  ["M9", 25.540, 49.315],
+  ["M9", 33.540, 37.315],
+  ["M9", 33.540, 43.315],
+  ["M9", 33.540, 49.315],
+  ["M9", 25.540, 77.315],
+  ["M9", 25.540, 83.315],
+  ["M9", 25.540, 89.315],
+  ["M9", 33.540, 77.315],
+  ["M9", 33.540, 83.315],
+  ["M9", 33.540, 89.315],
+  ["M9", 65.540, 37.315],
+  ["M9", 65.540, 43.315],
+  ["M9", 65.540, 49.315],
+  ["M9", 73.540, 37.315],
+  ["M9", 73.540, 43.315],
+  ["M9", 73.540, 49.315],
+  ["M9", 65.540, 77.315],
+  ["M9", 65.540, 83.315],
+  ["M9", 65.540, 89.315],
+  ["M9", 73.540, 77.315],
+  ["M9", 73.540, 83.315],
+  ["M9", 73.540, 89.315],
+  ["M9", 105.540, 37.315],
+  ["M9", 105.540, 43.315],
+  ["M9", 105.540, 49.315],
+  ["M9", 113.540, 37.315],
+  ["M9", 113.540, 43.315],
+  ["M9", 113.540, 49.315],
+  ["M9", 105.540, 77.315],
+  ["M9", 105.540, 83.315],
+  ["M9", 105.540, 89.315],
+  ["M9", 113.540, 77.315],
+  ["M9", 113.540, 83.315],
+  ["M9", 113.540, 89.315],
+  ["M9", 145.540, 37.315],
+  ["M9", 145.540, 43.315],
+  ["M9", 145.540, 49.315],
+  ["M9", 153.540, 37.315],
+  ["M9", 153.540, 43.315],
+  ["M9", 153.540, 49.315],
+  ["M9", 145.540, 77.315],
+  ["M9", 145.540, 83.315],
+  ["M9", 145.540, 89.315],
+  ["M9", 153.540, 77.315],
+  ["M9", 153.540, 83.315],
+  ["M9", 153.540, 89.315],
+  ["M9", 185.540, 37.315],
+  ["M9", 185.540, 43.315],
+  ["M9", 185.540, 49.315],
+  ["M9", 193.540, 37.315],
+  ["M9", 193.540, 43.315],
+  ["M9", 193.540, 49.315],
+  ["M9", 185.540, 77.315],
+  ["M9", 185.540, 83.315],
+  ["M9", 185.540, 89.315],
+  ["M9", 193.540, 77.315],
+  ["M9", 193.540, 83.315],
+  ["M9", 193.540, 89.315],
+  ["M9", 225.540, 37.315],
+  ["M9", 225.540, 43.315],
+  ["M9", 225.540, 49.315],
+  ["M9", 233.540, 37.315],
+  ["M9", 233.540, 43.315],
+  ["M9", 233.540, 49.315],
+  ["M9", 225.540, 77.315],
+  ["M9", 225.540, 83.315],
+  ["M9", 225.540, 89.315],
+  ["M9", 233.540, 77.315],
+  ["M9", 233.540, 83.315],
+  ["M9", 233.540, 89.315],
+  ["M9", 265.540, 37.315],
+  ["M9", 265.540, 43.315],
+  ["M9", 265.540, 49.315],
+  ["M9", 273.540, 37.315],
+  ["M9", 273.540, 43.315],
+  ["M9", 273.540, 49.315],
+  ["M9", 265.540, 77.315],
+  ["M9", 265.540, 83.315],
+  ["M9", 265.540, 89.315],
+  ["M9", 273.540, 77.315],
+  ["M9", 273.540, 83.315],
+  ["M9", 273.540, 89.315],
+  ["M9", 305.540, 37.315],
+  ["M9", 305.540, 43.315],
+  ["M9", 305.540, 49.315],
+  ["M9", 313.540, 37.315],
+  ["M9", 313.540, 43.315],
+  ["M9", 313.540, 49.315],
+  ["M9", 305.540, 77.315],
+  ["M9", 305.540, 83.315],
+  ["M9", 305.540, 89.315],
+  ["M9", 313.540, 77.315],
+  ["M9", 313.540, 83.315],
+  ["M9", 313.540, 89.315],
+  ["M9", 345.540, 37.315],
+  ["M9", 345.540, 43.315],
+  ["M9", 345.540, 49.315],
+  ["M9", 353.540, 37.315],
+  ["M9", 353.540, 43.315],
+  ["M9", 353.540, 49.315],
+  ["M9", 345.540, 77.315],
+  ["M9", 345.540, 83.315],
+  ["M9", 345.540, 89.315],
+  ["M9", 353.540, 77.315],
+  ["M9", 353.540, 83.315],
+  ["M9", 353.540, 89.315],
+  ["M9", 385.540, 37.315],
+  ["M9", 385.540, 43.315],
+  ["M9", 385.540, 49.315],
+  ["M9", 393.540, 37.315],
+  ["M9", 393.540, 43.315],
+  ["M9", 393.540, 49.315],
+  ["M9", 385.540, 77.315],
+  ["M9", 385.540, 83.315],
+  ["M9", 385.540, 89.315],
+  ["M9", 393.540, 77.315],
+  ["M9", 393.540, 83.315],
+  ["M9", 393.540, 89.315],
+  ["M9", 425.540, 37.315],
+  ["M9", 425.540, 43.315],
+  ["M9", 425.540, 49.315],
+  ["M9", 433.540, 37.315],
+  ["M9", 433.540, 43.315],
+  ["M9", 433.540, 49.315],
+  ["M9", 425.540, 77.315],
+  ["M9", 425.540, 83.315],
+  ["M9", 425.540, 89.315],
+  ["M9", 433.540, 77.315],
+  ["M9", 433.540, 83.315],
+  ["M9", 433.540, 89.315],
+  ["M9", 465.540, 37.315],
+  ["M9", 465.540, 43.315],
+  ["M9", 465.540, 49.315],
+  ["M9", 473.540, 37.315],
+  ["M9", 473.540, 43.315],
+  ["M9", 473.540, 49.315],
+  ["M9", 465.540, 77.315],
+  ["M9", 465.540, 83.315],
+  ["M9", 465.540, 89.315],
+  ["M9", 473.540, 77.315],
+  ["M9", 473.540, 83.315],
+  ["M9", 473.540, 89.315],
+  ["M9", 505.540, 37.315],
+  ["M9", 505.540, 43.315],
+  ["M9", 505.540, 49.315],
+  ["M9", 513.540, 37.315],
+  ["M9", 513.540, 43.315],
+  ["M9", 513.540, 49.315],
+  ["M9", 505.540, 77.315],
+  ["M9", 505.540, 83.315],
+  ["M9", 505.540, 89.315],
+  ["M9", 513.540, 77.315],
+  ["M9", 513.540, 83.315],
+  ["M9", 513.540, 89.315],
+  ["M9", 545.540, 37.315],
+  ["M9", 545.540, 43.315],
+  ["M9", 545.540, 49.315],
+  ["M9", 553.540, 37.315],
+  ["M9", 553.540, 43.315],
+  ["M9", 553.540, 49.315],
+  ["M9", 545.540, 77.315],
+  ["M9", 545.540, 83.315],
+  ["M9", 545.540, 89.315],
+  ["M9", 553.540, 77.315],
+  ["M9", 553.540, 83.315],
+  ["M9", 553.540, 89.315],
+  ["M9", 585.540, 37.315],
+  ["M9", 585.540, 43.315],
+  ["M9", 585.540, 49.315],
+  ["M9", 593.540, 37.315],
+  ["M9", 593.540, 43.315],
+  ["M9", 593.540, 49.315],
+  ["M9", 585.540, 77.315],
+  ["M9", 585.540, 83.315],
+  ["M9", 585.540, 89.315],
+  ["M9", 593.540, 77.315],
+  ["M9", 593.540, 83.315],
+  ["M9", 593.540, 89.315],
+  ["M9", 625.540, 37.315],
+  ["M9", 625.540, 43.315],
+  ["M9", 625.540, 49.315],
+  ["M9", 633.540, 37.315],
+  ["M9", 633.540, 43.315],
+  ["M9", 633.540, 49.315],
+  ["M9", 625.540, 77.315],
+  ["M9", 625.540, 83.315],
+  ["M9", 625.540, 89.315],
+  ["M9", 633.540, 77.315],
+  ["M9", 633.540, 83.315],
+  ["M9", 633.540, 89.315],
+  ["M9", 665.540, 37.315],
+  ["M9", 665.540, 43.315],
+  ["M9", 665.540, 49.315],
+  ["M9", 673.540, 37.315],
+  ["M9", 673.540, 43.315],
+  ["M9", 673.540, 49.315],
+  ["M9", 665.540, 77.315],
+  ["M9", 665.540, 83.315],
+  ["M9", 665.540, 89.315],
+  ["M9", 673.540, 77.315],
+  ["M9", 673.540, 83.315],
+  ["M9", 673.540, 89.315],
+  ["M9", 705.540, 37.315],
+  ["M9", 705.540, 43.315],
+  ["M9", 705.540, 49.315],
+  ["M9", 713.540, 37.315],
+  ["M9", 713.540, 43.315],
+  ["M9", 713.540, 49.315],
+  ["M9", 705.540, 77.315],
+  ["M9", 705.540, 83.315],
+  ["M9", 705.540, 89.315],
+  ["M9", 713.540, 77.315],
+  ["M9", 713.540, 83.315],
+  ["M9", 713.540, 89.315]
 ]
