@@ -18,14 +18,16 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$m9_pitc
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Via arrays above M5 take the V8 pitch, because pdngen's default arrays break the spacing
-# rules of V6 and V8.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# rules of V6 and V8. A stack from an M5 strap to an M8 strap takes four rows of cuts, since
+# the full 1.6 um of the M8 strap gave M6 pads 1.536 um tall, over M6's limit of 0.64 um
+# (run 12, M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # the partitions' M5 straps are their supply pins, met by the M8 straps that cross them
 define_pdn_grid -name partitions -voltage_domains Core -macro -cells $partition_masters \
   -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 
 pdngen
 check_power_grid -net VDD
