@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/open.tcl
 # Routing session of the ECO: reads ECO_IN, blocks the boxes listed in ECO_BLOCKS (layer and
 # box in um, one a line), destroys the wires of the nets listed in ECO_NETS (or of every net
 # but the supplies, for "*"), routes in detail and writes ECO_OUT.
-if {[info exists ::env(ECO_IN)]} {
+if {[info exists ::env(ECO_IN)] && ![info exists ::env(ECO_REPAIR)]} {
   read_db $::env(ECO_IN)
   set_routing_layers -signal M2-M5 -clock M4-M5
   set block [ord::get_db_block]
@@ -54,76 +54,83 @@ if {[info exists ::env(ECO_IN)]} {
 }
 
 
-read_db $out/route.odb
-set ::clock_tree_built 1
-read_flow_constraints
+# Repair session: reads ECO_IN with parasitics extracted from its wires, repairs slew,
+# setup and hold, and writes ECO_OUT with the names of the nets to reroute in ECO_NETS.
+if {[info exists ::env(ECO_REPAIR)]} {
+  read_db $::env(ECO_IN)
+  set ::clock_tree_built 1
+  read_flow_constraints
 
-# Parasitics of the routed wires, extracted in a session of its own, since extraction drops
-# the router's patches from the database that it reads.
-set ::env(EXTRACT_ODB) $out/route.odb
-set ::env(EXTRACT_SPEF) $out/eco_before.spef
-exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
-foreach corner $corners {
-  read_spef -corner $corner $out/eco_before.spef
-}
-timing_report $reports/eco_before_timing.txt
-
-# cells as routed, to find what the repair adds, resizes or moves
-set block [ord::get_db_block]
-set routed {}
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-set_dont_use [get_lib_cells $hold_cells]
-detailed_placement
-
-# Every net of a changed cell loses its wires, so that the router connects it afresh. The
-# other wires stay as they are.
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
-    continue
+  # extraction runs in a session of its own, since it drops the router's patches from the
+  # database that it reads
+  set spef [file rootname $::env(ECO_OUT)].spef
+  exec env EXTRACT_ODB=$::env(ECO_IN) EXTRACT_SPEF=$spef \
+    openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $corners {
+    read_spef -corner $corner $spef
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+  timing_report $reports/eco_$::env(ECO_REPAIR)_before_timing.txt
+
+  # cells as routed, to find what the repair adds, resizes or moves
+  set block [ord::get_db_block]
+  set routed {}
+  foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+  set_dont_use [get_lib_cells $hold_cells]
+  detailed_placement
+
+  # Every net of a changed cell loses its wires, so that the router connects it afresh. The
+  # other wires stay as they are.
+  set touched {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
     }
   }
+  puts "eco: $changed cells added, resized or moved, [dict size $touched] nets to reroute"
+  global_route -end_incremental
+  check_placement -verbose
+  global_connect
+
+  # the repaired database keeps the routed wires and the global router's guides
+  write_db $::env(ECO_OUT)
+  set channel [open $out/eco_macros.txt w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      puts $channel [$inst getName]
+    }
+  }
+  close $channel
+  set channel [open $::env(ECO_NETS) w]
+  puts -nonewline $channel [join [dict keys $touched] "\n"]
+  close $channel
+  exit
 }
-puts "eco: $changed cells added, resized or moved, [dict size $touched] nets to reroute"
-global_route -end_incremental
-check_placement -verbose
-global_connect
 
-# The repaired database keeps the routed wires and the global router's guides. Routing runs in
-# sessions of its own, so that a router that stops leaves this database as it was.
-write_db $out/eco_repaired.odb
-set channel [open $out/eco_nets.txt w]
-puts $channel [join [dict keys $touched] "\n"]
-close $channel
-
-# One routing session; returns the first error line of its log, or nothing when it ended.
-proc eco_route {step in nets blocks passes} {
-  global out reports
-  set log $::env(LEVEL_DIR)/logs/eco_$step.log
-  file delete -force $out/eco_$step.odb
+# The stage runs each repair and each routing in a session of its own, so that a session
+# that stops leaves the databases before it as they were.
+proc eco_session {log variables} {
   set failed [catch {
-    exec env ECO_IN=$in ECO_OUT=$out/eco_$step.odb ECO_NETS=$nets ECO_BLOCKS=$blocks \
-      ECO_PASSES=$passes ECO_DRC=$reports/eco_${step}_drc.rpt \
-      openroad -no_init -exit $::env(FLOW_DIR)/eco.tcl > $log 2>@ stderr
+    exec env {*}$variables openroad -no_init -exit $::env(FLOW_DIR)/eco.tcl > $log 2>@ stderr
   }]
-  if {!$failed && [file exists $out/eco_$step.odb]} {
+  if {!$failed} {
     return ""
   }
   set channel [open $log]
@@ -135,6 +142,40 @@ proc eco_route {step in nets blocks passes} {
   return $line
 }
 
+proc eco_repair {step in} {
+  global out
+  file delete -force $out/eco_$step.odb
+  set error [eco_session $::env(LEVEL_DIR)/logs/eco_$step.log [list \
+    ECO_REPAIR=$step ECO_IN=$in ECO_OUT=$out/eco_$step.odb ECO_NETS=$out/eco_${step}_nets.txt]]
+  if {$error ne "" || ![file exists $out/eco_$step.odb]} {
+    error "eco: repair $step stopped: $error"
+  }
+  set channel [open $out/eco_${step}_nets.txt]
+  set nets [split [string trim [read $channel]] "\n"]
+  close $channel
+  return [llength [lsearch -all -inline -not $nets ""]]
+}
+
+# one routing session; returns the first error line of its log, or nothing when it ended
+proc eco_route {step in nets blocks passes} {
+  global out reports
+  file delete -force $out/eco_$step.odb
+  set error [eco_session $::env(LEVEL_DIR)/logs/eco_$step.log [list \
+    ECO_IN=$in ECO_OUT=$out/eco_$step.odb ECO_NETS=$nets ECO_BLOCKS=$blocks \
+    ECO_PASSES=$passes ECO_DRC=$reports/eco_${step}_drc.rpt]]
+  if {$error eq "" && ![file exists $out/eco_$step.odb]} {
+    set error "no database from routing step $step"
+  }
+  return $error
+}
+
+proc marker_count {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
 # Only the changed cells' nets lose their wires, where the change is small. The router then
 # routes around the kept wires, and has been seen to stop with DRT-1231 (a pin without access
 # point) on a net that it did not touch (run 9: 1,362 nets to reroute, 13,720 markers at the
@@ -142,30 +183,53 @@ proc eco_route {step in nets blocks passes} {
 # destroyed and the design is routed again along the kept guides. The first 16 passes took
 # run 9's route from 20,533 markers to 12; later passes moved no further, so the markers left
 # go to the rounds below.
+proc eco_reroute {pass repaired nets count} {
+  global out route_passes
+  set error ""
+  set step changed$pass
+  if {$count <= 500} {
+    set error [eco_route $step $repaired $nets "" $route_passes]
+    if {$error ne ""} {
+      puts "eco: routing of the changed nets stopped: $error"
+    }
+  }
+  if {$count > 500 || $error ne ""} {
+    set channel [open $out/eco_all$pass.txt w]
+    puts $channel "*"
+    close $channel
+    set step all$pass
+    set error [eco_route $step $repaired $out/eco_all$pass.txt "" $route_passes]
+    if {$error ne ""} {
+      error "eco: routing of every net stopped: $error"
+    }
+  }
+  puts "eco: pass $pass routed by step $step"
+  return $step
+}
+
+# Two passes of repair and routing. The first starts from the detailed route, whose
+# extracted timing the repair sees, but the nets that it changes have no parasitics until
+# they are routed again: run 12's flow partition was repaired to -7.2 ps and routed to
+# -43.2 ps, and run 13's queue partition left one net at 288 ps of slew. The second pass
+# repairs the routed result once more, with every wire extracted, and stands only if its
+# routing leaves no more markers than the first pass did.
 set route_passes 16
-file delete -force $out/eco.odb
-puts "eco: [dict size $touched] nets to reroute"
-set route_step changed
-set route_error ""
-if {[dict size $touched] <= 500} {
-  set route_error [eco_route changed $out/eco_repaired.odb $out/eco_nets.txt "" $route_passes]
-  if {$route_error ne ""} {
-    puts "eco: routing of the changed nets stopped: $route_error"
+set routed_odb $out/route.odb
+set drc $reports/route_drc.rpt
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set count [eco_repair repair$pass $routed_odb]
+  puts "eco: pass $pass changed $count nets"
+  if {$count == 0} {
+    break
   }
-}
-if {[dict size $touched] > 500 || $route_error ne ""} {
-  set channel [open $out/eco_all.txt w]
-  puts $channel "*"
-  close $channel
-  set route_step all
-  set route_error [eco_route all $out/eco_repaired.odb $out/eco_all.txt "" $route_passes]
-  if {$route_error ne ""} {
-    error "eco: routing of every net stopped: $route_error"
+  set step [eco_reroute $pass $out/eco_repair$pass.odb $out/eco_repair${pass}_nets.txt $count]
+  if {$pass > 1 && [marker_count $reports/eco_${step}_drc.rpt] > [marker_count $drc]} {
+    puts "eco: pass $pass left [marker_count $reports/eco_${step}_drc.rpt] markers of [marker_count $drc], its result dropped"
+    break
   }
+  set routed_odb $out/eco_$step.odb
+  set drc $reports/eco_${step}_drc.rpt
 }
-puts "eco: routed by step $route_step"
-set routed_odb $out/eco_$route_step.odb
-set drc $reports/eco_${route_step}_drc.rpt
 
 # Markers at a macro: the router has been seen to keep a wire inside a macro's obstruction,
 # over a supply bar at the pin edge, through the ECO's reroute (run 7: one short on M4). The
@@ -204,19 +268,12 @@ proc macro_markers {report} {
   return $markers
 }
 
-proc marker_count {report} {
-  set channel [open $report]
-  set count [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-
 set macro_masters {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    dict set macro_masters [$inst getName] 1
-  }
+set channel [open $out/eco_macros.txt]
+foreach name [split [string trim [read $channel]] "\n"] {
+  dict set macro_masters $name 1
 }
+close $channel
 for {set round 1} {$round <= 2} {incr round} {
   set markers [macro_markers $drc]
   if {![llength $markers]} {
