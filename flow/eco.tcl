@@ -80,6 +80,50 @@ if {[info exists ::env(ECO_REPAIR)]} {
 
   global_route -start_incremental
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+
+  # Nets that repair_design leaves over the slew limit get a buffer halfway to their loads.
+  # On extracted parasitics it inserts none itself, and run 13's queue partition kept an
+  # AOI21x1, the largest of its kind, 30 um from its flop at 288 ps.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set violators [sta::redirect_string_end]
+  set slew_nets {}
+  foreach line [split $violators "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pins [get_pins -quiet $name]
+      if {[llength $pins]} {
+        dict set slew_nets [get_full_name [get_nets -of_objects $pins]] 1
+      }
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach name [dict keys $slew_nets] {
+    set driver {}
+    set load_x 0.0
+    set load_y 0.0
+    set loads 0
+    foreach iterm [[sta::sta_to_db_net [get_nets $name]] getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } else {
+        set load_x [expr {$load_x + $x}]
+        set load_y [expr {$load_y + $y}]
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads == 0} {
+      continue
+    }
+    set x [expr {([lindex $driver 0] + $load_x / $loads) / 2.0 / $dbu}]
+    set y [expr {([lindex $driver 1] + $load_y / $loads) / 2.0 / $dbu}]
+    puts "eco: buffer on $name at $x $y"
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_[lindex $flavours 0] -net $name -location [list $x $y] \
+      -buffer_name eco_slew_$::env(ECO_REPAIR)_$index -net_name eco_slew_net_$::env(ECO_REPAIR)_$index
+    incr index
+  }
+
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
