@@ -94,15 +94,18 @@ and of the layout runs in ``runs/``.
        routing strip between each macro row and the die edge. This departs
        from the plan's fix and has not been reviewed again.
      - flow partition floorplan and global route (``runs/``)
-     - open: 140 overflows after the clock tree (runs 9 and 12; 682 in
-       run 6, 40,941 in run 2)
+     - open: 1,230 overflows after the clock tree and 218 router markers
+       at the back-to-back schedule macros of banks 3 and 4 under the pins
+       (run 13, at the wider outline; 140 and 12 in run 12, 682 in run 6,
+       40,941 in run 2)
    * - R9
      - Two scan chains could not hold the flow partition's flops.
      - serious
      - Three chains in each partition and one in the top; wrappers share
        registers across banks.
      - scan chain report of each placed partition
-     - met: chains of 1,471, 1,488 and 1,120 (run 12)
+     - met: chains of 1,465, 1,488 and 1,048, and the shift simulation
+       passes through all 16 (run 13)
    * - R10
      - One flow could not depart again before its return, so a port with
        four flows reached 0.18 departures per cycle.
@@ -119,8 +122,9 @@ and of the layout runs in ``runs/``.
        52% there.
      - utilization check of each routed partition
        (``scripts/check_utilization.tcl``)
-     - open: the queue partition routes to 49.5% and the flow partition
-       to 53.9% (run 12)
+     - met at the RTL-freeze outlines: 52.5% in the queue partition and
+       52.0% in the flow partition before its ECO stage (run 13; 49.5% and
+       53.9% in run 12)
    * - S1
      - A flow whose return comes late gets ``prev + inc`` far behind the
        virtual time, and the sorter loses an entry.

@@ -93,8 +93,8 @@ partition wider.
      - 118.584 um by 108.0 um
      - 220.860 um by 108.0 um
 
-With the top's present channels the block comes to about 745.5 um by
-126.6 um, 5.9 to 1. The outline counts the run's repair and hold buffers,
+With the top's present channels the block comes to 744.66 um by
+126.63 um, 5.9 to 1 (run 13's floorplan). The outline counts the run's repair and hold buffers,
 which move with every build, so a routed partition lands within a point of
 52% rather than on it.
 
@@ -898,23 +898,23 @@ Every channel is rounded down to that grid and never exceeds its 10 um.
      - x (um)
      - y (um)
    * - ``u_queue0``
-     - 9.936 to 162.216
-     - 8.640 to 97.200
+     - 9.936 to 128.520
+     - 8.640 to 116.640
    * - ``u_queue1``
-     - 171.936 to 324.216
-     - 8.640 to 97.200
+     - 138.240 to 256.824
+     - 8.640 to 116.640
    * - ``u_flow``
-     - 333.936 to 592.812
-     - 8.640 to 97.200
+     - 266.544 to 487.404
+     - 8.640 to 116.640
    * - ``u_queue2``
-     - 602.640 to 754.920
-     - 8.640 to 97.200
+     - 497.232 to 615.816
+     - 8.640 to 116.640
    * - ``u_queue3``
-     - 764.640 to 916.920
-     - 8.640 to 97.200
+     - 625.536 to 744.120
+     - 8.640 to 116.640
 
-The die is 917.46 um by 107.19 um (8.6 to 1). The north channel is 9.99 um
-tall and the south channel 8.64 um. Rows are cut back 1 um around every
+At the RTL-freeze outlines (run 13) the die is 744.66 um by 126.63 um (5.9
+to 1). The north channel is 9.99 um tall and the south channel 8.64 um. Rows are cut back 1 um around every
 partition, and taps stand every 25 um in the channels.
 
 .. list-table:: Block pins

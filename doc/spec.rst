@@ -507,7 +507,7 @@ utilization, with the channels of the floorplan document.
      - 10 um west, north, south and between partitions (8.64 to 9.99 um once
        rounded to the top's grid)
    * - block
-     - about 745.5 um by 126.6 um, 5.9 to 1
+     - 744.66 um by 126.63 um, 5.9 to 1 (run 13)
 
 Three misses stand at the freeze and may need RTL work later, each with its
 report: the departure rate (review finding F1), the flow partition's paths

@@ -254,9 +254,8 @@ proc eco_reroute {pass repaired nets count} {
 # Two passes of repair and routing. The first starts from the detailed route, whose
 # extracted timing the repair sees, but the nets that it changes have no parasitics until
 # they are routed again: run 12's flow partition was repaired to -7.2 ps and routed to
-# -43.2 ps, and run 13's queue partition left one net at 288 ps of slew. The second pass
-# repairs the routed result once more, with every wire extracted, and stands only if its
-# routing leaves no more markers than the first pass did.
+# -43.2 ps. The second pass repairs the routed result once more, with every wire extracted,
+# and stands only if its routing leaves no more markers than the first pass did.
 set route_passes 16
 set routed_odb $out/route.odb
 set drc $reports/route_drc.rpt

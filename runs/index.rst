@@ -214,11 +214,41 @@ is the standard-cell area over the core as the flow's report gives it.
    * - :doc:`r12_rebuild`
      - ``a5cb40f``, partition views from global route
      - ``huila_tm``
-     - GDS, sign-off run without a verdict; +22.2 ps and hold +3.4 ps on
-       the global-route views
+     - GDS, SIGNOFF FAIL (9 of 27 checks, whole run ended in run 13's
+       session); +22.2 ps and hold +3.4 ps on the global-route views
      - -0.3 on the final views
      - -0.3
      - -13.6 on the final views
+     - 0
+     - 0
+     - not taken
+   * - :doc:`r13_freeze`
+     - ``c1dbf51`` to ``a492ec7``, clean worktree
+     - ``tm_queue``
+     - GDS, SIGNOFF FAIL (electrical), then a second run without a failed check before its mutants ended
+     - +28.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,853.4 of 11,846.9 (52.5% utilization)
+   * - :doc:`r13_freeze`
+     - ``c1dbf51`` to ``2e8432b``, no ECO stage
+     - ``tm_flow``
+     - GDS, SIGNOFF FAIL (4 of 26 checks)
+     - -170.4
+     - -2,095.1
+     - +0.9
+     - 1,179
+     - 218
+     - 6,368.5 of 21,086.2 (52.0% utilization)
+   * - :doc:`r13_freeze`
+     - ``4ca958c``, queue views from final, flow views from global route
+     - ``huila_tm``
+     - GDS, sign-off with 5 checks failed before its DRC ended
+     - +24.6 on the final views
+     - 0
+     - -1.1 on the final views
      - 0
      - 0
      - not taken

@@ -1,21 +1,21 @@
 name,figure,value
 tm_flow,bench_arrivals_per_kcycle,1000
 tm_flow,bench_bist_cycles,5302
-tm_flow,bench_departures_per_kcycle,228
+tm_flow,bench_departures_per_kcycle,226
 tm_flow,bench_one_path_departures_per_kcycle,253
 tm_flow,bench_verdict_cycles,9
-tm_flow,cell_area_um2,6376.83
-tm_flow,core_area_um2,20335
-tm_flow,die_area_um2,23036.4
+tm_flow,cell_area_um2,6368.51
+tm_flow,core_area_um2,21086.2
+tm_flow,die_area_um2,23852.9
 tm_flow,excepted_endpoints,0
 tm_flow,exceptions,4
-tm_flow,hold_slack_ns,-0.004409
+tm_flow,hold_slack_ns,0.000875
 tm_flow,period_ns,1.176
-tm_flow,power_mw,112.137
-tm_flow,setup_slack_ns,-0.043216
-tm_flow,synth_cells,45737
+tm_flow,power_mw,112.133
+tm_flow,setup_slack_ns,-0.170375
+tm_flow,synth_cells,45951
 tm_flow,timed_endpoints,33066
-tm_flow,wire_length_um,489578
+tm_flow,wire_length_um,513870
 tm_queue,bench_arrivals_per_kcycle,1000
 tm_queue,bench_bist_cycles,5302
 tm_queue,bench_departures_per_kcycle,228

@@ -9,44 +9,50 @@ in the packet buffer; the block handles flow tags only. It is built as a top
 level, `huila_tm`, with four copies of the queue partition `tm_queue` and one
 flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 
-![routed top level](runs/images/r12_huila_tm_final.png)
+![routed top level](runs/images/r13_huila_tm_final.png)
 
-The design is not signed off as a whole. Run 12 rebuilt every level at
-`a5cb40f` (see [runs/](runs/index.rst)). The queue partition is signed off
-(SIGNOFF PASS, 27 checks). The flow partition has its final database and
-GDS, at -43.2 ps and hold -4.4 ps with 22 router markers. The top is routed
-without a marker and has its GDS; it meets +22.2 ps and hold +3.4 ps on the
-partitions' global-route views that its tree was balanced to, and -0.3 ps
-and hold -13.6 ps on their final views.
-The bench passes all 12 runs,
-with coverage and mutants in CI. Layout figures name their run in the table
-below; the bench figures come from `signoff run --only
-lock,design,bench,coverage,mutants` at `9ad9979` and were printed unchanged
-by every later bench run, and the coverage and mutant figures from the runs
-listed in [doc/verification.rst](doc/verification.rst).
+The design is not signed off as a whole. The RTL is frozen at `2e8432b`
+(see [doc/spec.rst](doc/spec.rst)), and run 13 rebuilt every level from a
+clean checkout of it (see [runs/](runs/index.rst)). The queue partition
+meets timing, utilization and every other target. Its first sign-off run
+failed on one net left at 288 ps of slew, which the ECO stage now buffers;
+the second run, on the repaired database, had passed 22 checks and failed
+none when these figures were taken, with its DRC, gate-level simulation,
+RTL check and mutants still running. The flow partition's global route
+left 1,179 overflows and its detailed route 218 markers around the
+schedule macros of banks 3 and 4; without its ECO stage it misses setup by
+170.4 ps. The top, built on the new abstracts, meets +24.6 ps and misses
+hold by 1.1 ps on one endpoint on the partitions' final views; its sign-off
+run had failed electrical, slack, macros, ir and lvs, and was in its DRC,
+when these figures were taken.
+The bench passes all 12 runs, with coverage and mutants in CI. Layout
+figures name their run in the table below; the bench figures come from
+`signoff run --only lock,design,bench` at `2e8432b`, and the coverage and
+mutant figures from the runs listed in
+[doc/verification.rst](doc/verification.rst).
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +28.4 ps (sign-off); `tm_flow` final -43.2 ps; top -0.3 ps on the partitions' final views | 12 | `tm_queue` met, `tm_flow` and top open |
-| hold at FF | `tm_queue` +6.0 ps (sign-off); `tm_flow` final -4.4 ps; top -13.6 ps on the partitions' final views | 12 | met for `tm_queue` |
-| 60 ps setup slack into and out of every SRAM in `func` | at least 481.5 ps (`tm_queue` final) and 365.0 ps (`tm_flow` final), `check-sram-slack` | 12 | met, estimate |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +28.8 ps (own extraction of the final database); `tm_flow` -170.4 ps (sign-off, no ECO); top +24.6 ps (final views) | 13 | `tm_queue` met, `tm_flow` and top open |
+| hold at FF | `tm_queue` +5.4 ps; `tm_flow` +0.9 ps (sign-off); top -1.1 ps on one endpoint (sign-off) | 13 | met for both partitions |
+| 60 ps setup slack into and out of every SRAM in `func` | at least 486.4 ps (`tm_queue`) and 391.1 ps (`tm_flow`), final databases, `check-sram-slack` | 13 | met, estimate |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
-| departures, 500 per 1,000 cycles on the lowest port | 228 | bench `workload` | open (review finding F1) |
+| departures, 500 per 1,000 cycles on the lowest port | 226 | bench `workload` | open (review finding F1) |
 | verdict within 10 cycles | 9 | bench `latency` | met |
 | BIST of all 36 SRAMs within 12,000 cycles, a failing macro named | 5,302 (5,352 started in traffic); `bist_stuck` names every stuck macro | bench `bist`, `bist_stuck` | met |
 | coverage 90% of lines and branches | 98.9% and 98.0% | sign-off `coverage` ([verification](doc/verification.rst)) | met |
 | mutants, 26 of 30 and 14 of 20 | `tm_queue` 28 and 20, `tm_flow` 29 and 16, top 28 and 18 | sign-off `mutants` ([verification](doc/verification.rst)) | met |
-| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,471 per queue, 3 x 1,488 flow, 1 x 1,120 top; 16 of 16 shift | `scan-shift` on the final netlists, run 12 | met |
-| SLVT at most 32% of cells | 23.9% queue, 9.0% flow, 6.5% top, final databases | 12 | met |
-| clock pin slew 60 ps at TT | 16.7 ps (`tm_queue`, sign-off) | 12 | met for `tm_queue` |
-| static IR drop 1% in a partition | 0.50% (`tm_queue`, sign-off) | 12 | met for `tm_queue` |
-| about 126,000 placed cells, 36 SRAMs | 207,028 cells (taps included), 36 SRAMs | 10 | open |
-| outline 6:1 | 760.806 by 126.630 um (6.01:1), built and placed | 10 | met when placed |
-| utilization 52% per routed partition | 49.5% (`tm_queue`, sign-off), 53.9% (`tm_flow` final) | 12 | open |
+| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue, 3 x 1,488 flow, 1 x 1,048 top; 16 of 16 shift | `scan-shift` on the final netlists, run 13 | met |
+| SLVT at most 32% of cells | 27.6% queue, 8.1% flow, final databases | 13 | met |
+| clock pin slew 60 ps at TT | within the limit (`tm_queue` sign-off `clocks`, 15 of 15) | 13 | met for `tm_queue` |
+| static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.48% (VDD) and 0.38% (VSS); top 4.88% and 11.21% at the flow partition's centre | sign-off `ir`, 13 | met for `tm_queue`, open at the top |
+| about 126,000 placed cells, 36 SRAMs | 216,791 cells (taps included: 37,617 per queue partition, 54,356 flow, 11,967 top), 36 SRAMs | 13 | open |
+| outline 6:1 | 744.66 by 126.63 um (5.9:1) at the RTL-freeze outlines | 13 | met when placed |
+| utilization 52% per routed partition | 52.5% (`tm_queue`), 52.0% (`tm_flow`, before its ECO stage) | 13 | met |
 | top channels at most 10 um | 8.64 to 9.99 um (routed top) | `check-channels`, run 12 | met |
 | flat timing across the levels, every mode at SS and FF | setup -55.5 ps, hold -27.8 ps (SS) and -20.9 ps (FF), skew 96.6 ps against 50 on the final netlists and parasitics | `check-flat`, run 12 | open |
-| `tm_flow` global route without overflow | 304 after repair (140 before) | 9, 12 | open |
-| `signoff run` of every level | `tm_queue` SIGNOFF PASS (27 checks); `tm_flow` SIGNOFF FAIL (22 pass; structure, routing, lvs, slack, electrical fail); the top's run had 17 pass and 6 fail before its DRC, and no verdict | 12 | open |
+| `tm_flow` global route without overflow | 1,179 after repair (1,230 before) | 13 | open |
+| `signoff run` of every level | run 13: `tm_queue` SIGNOFF FAIL on one net's slew, and a second run after the ECO's fix had failed nothing when last read; `tm_flow` SIGNOFF FAIL (22 pass; routing, lvs, slack, electrical fail); the top had failed electrical, slack, macros, ir and lvs before its DRC. Run 12's top: SIGNOFF FAIL (18 pass, 9 fail) | 12, 13 | open |
 
 ## Test command
 
@@ -98,45 +104,52 @@ level; only its SIGNOFF PASS counts as signed off.
 
 ## Open
 
-Closed: the specification and review table, the RTL of every level, the
-top-level testbench with its reference model (all 12 runs pass, coverage and
-mutants above their bars at every level), constraints by mode, the flow of
-the partitions from synthesis to GDS with an ECO stage, the queue partition
-signed off (run 12, as in run 8), the scan chains within their limits and a
-shift simulation through all 16 on the final netlists, the 6:1 outline
-built, and the top routed without a marker, with its GDS (run 12).
+Closed: the specification and review table, the RTL of every level, frozen
+at `2e8432b` with the outline from run 12's routed area, the top-level
+testbench with its reference model (all 12 runs pass, coverage and mutants
+above their bars at every level), constraints by mode, the flow of the
+partitions from synthesis to GDS with a two-pass ECO stage, the queue
+partition within every target at 52.5% utilization (run 13), the scan
+chains within their limits and a shift simulation through all 16 on run
+12's final netlists, and the top routed and placed from the partitions' new
+abstracts (run 13).
 
 Open, in the order the next work takes them:
 
-- The flow partition's timing and sign-off. Run 12 repeats run 9 up to its
-  detailed route (global routing leaves 304 overflows after repair), and
-  after the ECO stage's full reroute the final database misses setup by
-  43.2 ps (98 endpoints at sign-off, from `u_sched.close_index` into the admit and
-  enqueue registers) and hold by 4.4 ps, with 22 router markers at the
-  schedule macros. Its floorplan keeps the macros paired by group, a
-  departure from review finding R8's fix that has not been reviewed again.
-  Its utilization is 53.9% against 52%.
-- The top's tree, balanced again on the partitions' final views, and its
-  sign-off. Flat timing on the final data misses by 55.5 ps setup and
-  27.8 ps hold with 96.6 ps of skew, and the far queue copies' scan pins
-  need more than the 700 ps that the partition leaves outside (run 12).
-  The flow partition reads none of its `lku_tag` inputs and the top reads
-  no `apb_penable`, both for the RTL freeze. The
-  top's own layer check finds its signal wires over the partitions' 2.16 um
-  side margins, which their abstracts leave open on M1 to M5 (848 groups of
-  shapes, run 12). The queue partition's final layout has no wire or strap
-  in those margins; the flow partition's and the top's DRC on the merged
-  layout are still to be seen. The 40 um bump pitch rests
-  on an estimate that the IR analysis has not confirmed.
-- Departures: 228 per 1,000 cycles on the lowest port against 500, with all
+- The flow partition. Run 13 rebuilt it at the wider outline and left 1,179
+  global-route overflows and 218 router markers (149 shorts), nearly all
+  at and below the schedule macros of banks 3 and 4, which stand back to
+  back under the pin field; run 12 had 304 and 12 on the same floorplan
+  plan, so the pair under the pins is the weak point. Its worst paths run
+  from `u_sched.close_index` to bank 0's read enable at the far west
+  (-170.4 ps before any ECO), and from the arrival pins into
+  `u_meter.handover_flow`. The ECO stage was not run on it in run 13. Its
+  floorplan keeps the macros paired by group, a departure from review
+  finding R8's fix that has not been reviewed again.
+- The top's sign-off on run 13: static IR drop of 4.88% on VDD and 11.21% on
+  VSS at the flow partition's centre against 2% (the first IR figure of
+  the top, since run 12's feed points were stale; the stacks from M5 to M8
+  now have four rows of cuts, which the next run must weigh against the
+  drop), one short between ``VDD`` and three of its own nets at LVS, 70
+  pins over the slew limit on long channel nets with no post-route repair
+  in the top's flow, hold -1.1 ps at FF on one endpoint, and the flow
+  partition's abstract, which changed between the global-route view that
+  the top was built on and the final one. The top's own layer check finds
+  its signal wires over the partitions' 2.16 um side margins (run 12), and
+  the flow partition's final layout has wires in its south margin.
+- Flat timing and the queue partition's budgets: run 12's final data missed
+  by 55.5 ps setup and 27.8 ps hold with 96.6 ps of skew, and the far queue
+  copies' scan pins need more than the 700 ps that the partition leaves
+  outside. Flat timing has not been run on run 13's data.
+- Departures: 226 per 1,000 cycles on the lowest port against 500, with all
   four ports busy. The schedule side has one look-up lane and 12 in-flight
   entries for the four ports, and the two lanes and `2 * (12 + E)` entries
   that 0.5 a port needs do not fit the flow partition's scan budget (review
   finding F1).
-- The block places 207,028 cells against about 126,000, and the queue
-  partition routes to 49.5% against 52%. RTL freeze waits for the flow
-  partition's timing.
-- `make signoff` has not been run from a clean checkout; `runs/signoff.csv`
-  holds both partitions' figures from their sign-off runs with `--record`.
+- The block places about 207,000 cells against about 126,000.
+- `make signoff` has not run to its end from a clean checkout: run 13 took
+  every level through its stages from one, but the flow partition's ECO
+  stage was left out to give the top its views in the session, and the
+  project's own checks were not run on its data.
 
 `signoff/pending` lists each miss with its figure.
