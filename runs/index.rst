@@ -225,10 +225,10 @@ is the standard-cell area over the core as the flow's report gives it.
    * - :doc:`r13_freeze`
      - ``c1dbf51`` to ``a492ec7``, clean worktree
      - ``tm_queue``
-     - GDS, SIGNOFF FAIL (electrical), then a second run without a failed check before its mutants ended
+     - GDS, SIGNOFF FAIL (electrical), then SIGNOFF PASS (26 checks) after the ECO's slew fix
      - +28.8
      - 0
-     - +5.4
+     - +5.0 (sign-off)
      - 0
      - 0
      - 4,853.4 of 11,846.9 (52.5% utilization)

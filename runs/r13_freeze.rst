@@ -119,7 +119,9 @@ nets from 214 markers to none, and the second pass found nothing to
 change. Setup and hold came out as before (+28.8 ps, +5.4 ps), with 37,617
 standard cells.
 
-The second run (``signoff run signoff/tm_queue.toml -j 4 --record``) had passed 25 checks, electrical among them, and failed none when this record was written; its mutants had not ended.
+The second run (``signoff run signoff/tm_queue.toml -j 4 --record``, 40
+min) ended in SIGNOFF PASS with 26 checks, at +28.8 ps and hold +5.0 ps.
+Its IR check gives 0.48% on VDD and 0.38% on VSS.
 
 .. image:: images/r13_tm_queue_final.png
 

@@ -14,11 +14,9 @@ flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 The design is not signed off as a whole. The RTL is frozen at `2e8432b`
 (see [doc/spec.rst](doc/spec.rst)), and run 13 rebuilt every level from a
 clean checkout of it (see [runs/](runs/index.rst)). The queue partition
-meets timing, utilization and every other target. Its first sign-off run
-failed on one net left at 288 ps of slew, which the ECO stage now buffers;
-the second run, on the repaired database, had passed 22 checks and failed
-none when these figures were taken, with its DRC, gate-level simulation,
-RTL check and mutants still running. The flow partition's global route
+is signed off on the frozen RTL (SIGNOFF PASS, 26 checks, +28.8 ps, hold
++5.0 ps, 52.5% utilization), after its first run had failed on one net
+left at 288 ps of slew, which the ECO stage now buffers. The flow partition's global route
 left 1,179 overflows and its detailed route 218 markers around the
 schedule macros of banks 3 and 4; without its ECO stage it misses setup by
 170.4 ps. The top, built on the new abstracts, meets +24.6 ps and misses
@@ -33,8 +31,8 @@ mutant figures from the runs listed in
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +28.8 ps (own extraction of the final database); `tm_flow` -170.4 ps (sign-off, no ECO); top +24.6 ps (final views) | 13 | `tm_queue` met, `tm_flow` and top open |
-| hold at FF | `tm_queue` +5.4 ps; `tm_flow` +0.9 ps (sign-off); top -1.1 ps on one endpoint (sign-off) | 13 | met for both partitions |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +28.8 ps (sign-off); `tm_flow` -170.4 ps (sign-off, no ECO); top +24.6 ps (final views) | 13 | `tm_queue` met, `tm_flow` and top open |
+| hold at FF | `tm_queue` +5.0 ps (sign-off); `tm_flow` +0.9 ps (sign-off); top -1.1 ps on one endpoint (sign-off) | 13 | met for both partitions |
 | 60 ps setup slack into and out of every SRAM in `func` | at least 486.4 ps (`tm_queue`) and 391.1 ps (`tm_flow`), final databases, `check-sram-slack` | 13 | met, estimate |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
 | departures, 500 per 1,000 cycles on the lowest port | 226 | bench `workload` | open (review finding F1) |
@@ -52,7 +50,7 @@ mutant figures from the runs listed in
 | top channels at most 10 um | 8.64 to 9.99 um (routed top) | `check-channels`, run 12 | met |
 | flat timing across the levels, every mode at SS and FF | setup -55.5 ps, hold -27.8 ps (SS) and -20.9 ps (FF), skew 96.6 ps against 50 on the final netlists and parasitics | `check-flat`, run 12 | open |
 | `tm_flow` global route without overflow | 1,179 after repair (1,230 before) | 13 | open |
-| `signoff run` of every level | run 13: `tm_queue` SIGNOFF FAIL on one net's slew, and a second run after the ECO's fix had failed nothing when last read; `tm_flow` SIGNOFF FAIL (22 pass; routing, lvs, slack, electrical fail); the top had failed electrical, slack, macros, ir and lvs before its DRC. Run 12's top: SIGNOFF FAIL (18 pass, 9 fail) | 12, 13 | open |
+| `signoff run` of every level | run 13: `tm_queue` SIGNOFF PASS (26 checks) after the ECO's slew fix; `tm_flow` SIGNOFF FAIL (22 pass; routing, lvs, slack, electrical fail); the top had failed electrical, slack, macros, ir and lvs before its DRC. Run 12's top: SIGNOFF FAIL (18 pass, 9 fail) | 12, 13 | open |
 
 ## Test command
 
@@ -109,7 +107,7 @@ at `2e8432b` with the outline from run 12's routed area, the top-level
 testbench with its reference model (all 12 runs pass, coverage and mutants
 above their bars at every level), constraints by mode, the flow of the
 partitions from synthesis to GDS with a two-pass ECO stage, the queue
-partition within every target at 52.5% utilization (run 13), the scan
+partition signed off on the frozen RTL at 52.5% utilization (run 13), the scan
 chains within their limits and a shift simulation through all 16 on run
 12's final netlists, and the top routed and placed from the partitions' new
 abstracts (run 13).
