@@ -245,7 +245,7 @@ is the standard-cell area over the core as the flow's report gives it.
    * - :doc:`r13_freeze`
      - ``4ca958c``, queue views from final, flow views from global route
      - ``huila_tm``
-     - GDS, sign-off with 5 checks failed before its DRC ended
+     - GDS, SIGNOFF FAIL (7 of 27 checks)
      - +24.6 on the final views
      - 0
      - -1.1 on the final views

@@ -275,7 +275,12 @@ partition's ECO stage, which the run left out.
 .. image:: images/r13_huila_tm_final.png
 
 ``signoff run signoff/huila_tm.toml -j 8 --record`` on the top with both
-partitions' final views had failed five checks and passed 20 when this record was written, and its DRC had not ended.
+partitions' final views ended in SIGNOFF FAIL after 1 h 30 min, with 20
+checks passed and seven failed: macros, ir, drc, lvs, slack, electrical and
+levels (the flow partition's run failed, and the queue partition's report
+still held its first run when the top read it). Its DRC, on 195 of 975
+windows, found two M4 spacing markers (M4.S.1) at (381.76, 99.10), beside
+the flow partition's north edge, and no M6 width error.
 
 .. list-table:: The top's failed sign-off checks, run 13
    :header-rows: 1
@@ -296,6 +301,10 @@ partitions' final views had failed five checks and passed 20 when this record wa
        centre (376, 63)
    * - lvs
      - one short between ``VDD`` and three of the top's nets
+   * - drc
+     - two M4 spacings at (381.76, 99.10) in the 195 windows drawn
+   * - levels
+     - the partitions' own runs had failed when the top read them
 
 Structure and crossings pass, so the unread ``apb_penable`` and the
 unmatched reset entry of run 12 are gone, and ``test_mode`` no longer

@@ -1,4 +1,22 @@
 name,figure,value
+huila_tm,bench_arrivals_per_kcycle,1000
+huila_tm,bench_bist_cycles,5302
+huila_tm,bench_departures_per_kcycle,226
+huila_tm,bench_one_path_departures_per_kcycle,253
+huila_tm,bench_verdict_cycles,9
+huila_tm,cell_area_um2,953.561
+huila_tm,core_area_um2,93356.5
+huila_tm,die_area_um2,94296.3
+huila_tm,excepted_endpoints,544
+huila_tm,exceptions,11
+huila_tm,hold_slack_ns,-0.001082
+huila_tm,max_delays_ns,1.176
+huila_tm,period_ns,1.176
+huila_tm,power_mw,279.929
+huila_tm,setup_slack_ns,0.025653
+huila_tm,synth_cells,4292
+huila_tm,timed_endpoints,8566
+huila_tm,wire_length_um,222138
 tm_flow,bench_arrivals_per_kcycle,1000
 tm_flow,bench_bist_cycles,5302
 tm_flow,bench_departures_per_kcycle,226

@@ -21,8 +21,8 @@ left 1,179 overflows and its detailed route 218 markers around the
 schedule macros of banks 3 and 4; without its ECO stage it misses setup by
 170.4 ps. The top, built on the new abstracts, meets +24.6 ps and misses
 hold by 1.1 ps on one endpoint on the partitions' final views; its sign-off
-run had failed electrical, slack, macros, ir and lvs, and was in its DRC,
-when these figures were taken.
+run ends in SIGNOFF FAIL with 20 checks passed and macros, ir, drc (two M4
+spacing markers), lvs, slack, electrical and levels failed.
 The bench passes all 12 runs, with coverage and mutants in CI. Layout
 figures name their run in the table below; the bench figures come from
 `signoff run --only lock,design,bench` at `2e8432b`, and the coverage and
@@ -50,7 +50,7 @@ mutant figures from the runs listed in
 | top channels at most 10 um | 8.64 to 9.99 um (routed top) | `check-channels`, run 12 | met |
 | flat timing across the levels, every mode at SS and FF | setup -55.5 ps, hold -27.8 ps (SS) and -20.9 ps (FF), skew 96.6 ps against 50 on the final netlists and parasitics | `check-flat`, run 12 | open |
 | `tm_flow` global route without overflow | 1,179 after repair (1,230 before) | 13 | open |
-| `signoff run` of every level | run 13: `tm_queue` SIGNOFF PASS (26 checks) after the ECO's slew fix; `tm_flow` SIGNOFF FAIL (22 pass; routing, lvs, slack, electrical fail); the top had failed electrical, slack, macros, ir and lvs before its DRC. Run 12's top: SIGNOFF FAIL (18 pass, 9 fail) | 12, 13 | open |
+| `signoff run` of every level | run 13: `tm_queue` SIGNOFF PASS (26 checks) after the ECO's slew fix; `tm_flow` SIGNOFF FAIL (22 pass; routing, lvs, slack, electrical fail); top SIGNOFF FAIL (20 pass; macros, ir, drc, lvs, slack, electrical, levels fail). Run 12's top: SIGNOFF FAIL (18 pass, 9 fail) | 12, 13 | open |
 
 ## Test command
 
@@ -124,11 +124,12 @@ Open, in the order the next work takes them:
   `u_meter.handover_flow`. The ECO stage was not run on it in run 13. Its
   floorplan keeps the macros paired by group, a departure from review
   finding R8's fix that has not been reviewed again.
-- The top's sign-off on run 13: static IR drop of 4.88% on VDD and 11.21% on
+- The top's sign-off on run 13 (SIGNOFF FAIL, 20 checks passed): static IR drop of 4.88% on VDD and 11.21% on
   VSS at the flow partition's centre against 2% (the first IR figure of
   the top, since run 12's feed points were stale; the stacks from M5 to M8
   now have four rows of cuts, which the next run must weigh against the
-  drop), one short between ``VDD`` and three of its own nets at LVS, 70
+  drop), one short between `VDD` and three of its own nets at LVS, two M4
+  spacing markers at DRC (no M6 width error is left), 70
   pins over the slew limit on long channel nets with no post-route repair
   in the top's flow, hold -1.1 ps at FF on one endpoint, and the flow
   partition's abstract, which changed between the global-route view that
