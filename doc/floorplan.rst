@@ -335,11 +335,22 @@ metering and a schedule macro, that logic joined neighbouring channels across
 the macros between them, and global routing put those wires over the macros
 (see `Macro backs and pairing`_).
 
-All ports stand on the north edge over the two middle north channels and the
-macros between them, from 63.72 um to 149.39 um, spread evenly in the order
-``cfg_*``, ``bist_*``, ``test_mode``, ``scan_*``, ``hold``, ``flush``,
-``clearing``, ``idle``, ``enq_*``, ``lku_*``, ``rst_n``, ``clk``, ``arr_*``,
-``vrd_*``, ``lkr_*`` and ``ret_*`` (637 pins, 0.13 um apart).
+All ports stand on the north edge over the two middle north channels, in
+two groups, none over the schedule macros of banks 3 and 4 between the
+channels. The western channel takes the arrival and control side (``cfg_*``,
+``bist_*``, ``test_mode``, ``scan_*``, ``hold``, ``flush``, ``clearing``,
+``idle``, ``rst_n``, ``clk``, ``arr_*``, ``vrd_*`` and ``enq_*``), and the
+eastern one the look-ups and returns (``lku_*``, ``lkr_*`` and ``ret_*``),
+each spread evenly 1 um clear of the macros.
+
+Up to run 13 the ports stood in one group over both channels and the
+macros between them. At the wider outline of the RTL freeze that left
+1,230 overflows after the tree and 218 router markers, all at and below
+those two macros, where the nets from the pins came down over blocked M2
+and M4 and turned in the rows under them. With the two groups, a trial on
+the same netlist (run 13) left 58 overflows after the tree and 75 after
+repair, and its timing at global route came to -27.7 ps (8 endpoints)
+against -122.4 ps (226).
 
 Tracks for the buses
 ~~~~~~~~~~~~~~~~~~~~
@@ -729,8 +740,10 @@ after global routing of ``placed.odb`` with the settings of
 ``flow/route_global.tcl`` and without its repair. After the clock tree
 (``make tm_flow-grt``, run 9) the same floorplan left 704 overflows, and 140
 with the wider margin of `Rows, margins and taps`_. Moving the pins off the
-macros into two groups over the middle channels made it 7,769, since the
-port logic then sat on both sides of the schedule macros between them.
+macros into two groups over the middle channels made it 7,769 at that time,
+since the port logic then sat on both sides of the schedule macros between
+them. The split of run 13, with the arrival and control ports in one group
+and the look-ups and returns in the other, did the opposite (see above).
 
 Results
 -------

@@ -42,13 +42,17 @@ foreach {edge group} {north u_sched south u_meter} {
   lappend macro_rows $edge $items
 }
 
-# every port on the north edge over the two middle channels and the macros between them
-set pins_west [expr {$core_margin + $pair + 8.36 + 1.0}]
-set pins_east [expr {$core_margin + 3 * $pair - 8.36 - 1.0}]
-set pin_groups [list [list north $pins_west $pins_east {
-  cfg_* bist_cmd* bist_fail* test_mode scan_en scan_in* scan_out* hold flush clearing idle
-  enq_* lku_* rst_n clk arr_* vrd_* lkr_* ret_*
-}]]
+# ports over the two middle channels only, none over the macros between them
+set channel_1 [expr {$core_margin + $pair + 8.36}]
+set channel_2 [expr {$core_margin + 2 * $pair + 8.36}]
+set pin_groups [list \
+  [list north [expr {$channel_1 + 1.0}] [expr {$channel_1 + $channel - 1.0}] {
+    cfg_* bist_cmd* bist_fail* test_mode scan_en scan_in* scan_out* hold flush clearing idle
+    rst_n clk arr_* vrd_* enq_*
+  }] \
+  [list north [expr {$channel_2 + 1.0}] [expr {$channel_2 + $channel - 1.0}] {
+    lku_* lkr_* ret_*
+  }]]
 
 # power grid
 set strap_pitch 5.4

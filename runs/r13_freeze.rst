@@ -314,6 +314,41 @@ in the stacks from M5 to M8, which cut the vias between the top's M8 straps
 and the partitions' M5 straps to about a third; the next run must weigh the
 M6 width rule against that.
 
+Pin placement of the flow partition
+-----------------------------------
+
+The flow partition's markers and overflows sit where its pins stand over
+the back-to-back schedule macros of banks 3 and 4. A trial on the same
+netlist, in a worktree of its own, put the ports in two groups over the two
+middle channels only: the arrival and control ports over the western one,
+the look-ups and returns over the eastern one (``flow/tm_flow.cfg.tcl`` as
+committed after this run; ``make tm_flow-grt THREADS=8``).
+
+.. list-table:: Flow partition, pins over the macros against pins over the channels
+   :header-rows: 1
+
+   * - figure
+     - run 13, one group
+     - trial, two groups
+   * - detailed placement
+     - -2.2 ps
+     - +18.9 ps
+   * - clock tree
+     - -25.7 ps
+     - -7.7 ps
+   * - global-route overflow after the tree, after repair
+     - 1,230, 1,179
+     - 58, 75
+   * - global route after repair (setup, failing endpoints, hold)
+     - -122.4 ps, 226, +0.6 ps
+     - -27.7 ps, 8, +5.1 ps
+
+The worst paths of the trial at global route start at ``test_mode``, which
+the flow leaves free and sign-off holds at 0 in ``func``, and at
+``arr_valid``. The next build of the flow partition takes the two groups.
+
+.. image:: images/r13_tm_flow_split_pins_congestion.png
+
 Scan and the project's own checks
 ---------------------------------
 
