@@ -118,7 +118,10 @@ Open, in the order the next work takes them:
   global-route overflows and 218 router markers (149 shorts), nearly all
   at and below the schedule macros of banks 3 and 4, which stand back to
   back under the pin field; run 12 had 304 and 12 on the same floorplan
-  plan, so the pair under the pins is the weak point. Its worst paths run
+  plan, so the pair under the pins is the weak point. A trial with the
+  ports in two groups over the middle channels only left 58 overflows after
+  the tree and -27.7 ps at global route, and the flow now places them so;
+  no detailed route of it is on record yet. Its worst paths run
   from `u_sched.close_index` to bank 0's read enable at the far west
   (-170.4 ps before any ECO), and from the arrival pins into
   `u_meter.handover_flow`. The ECO stage was not run on it in run 13. Its
