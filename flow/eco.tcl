@@ -1,12 +1,26 @@
 set corners {SS FF}
 source $::env(FLOW_DIR)/open.tcl
 
+# The stage serves a partition and the top. The top reads its partitions' views at each
+# corner and its own constraints, and routes signals up to M7.
+if {[info exists partition_masters]} {
+  source $::env(FLOW_DIR)/top/constraints.tcl
+  read_partition_corners
+  set eco_signal_layers M2-M7
+  set eco_clock_layers M4-M7
+  proc eco_constraints {} { read_top_constraints }
+} else {
+  set eco_signal_layers M2-M5
+  set eco_clock_layers M4-M5
+  proc eco_constraints {} { read_flow_constraints }
+}
+
 # Routing session of the ECO: reads ECO_IN, blocks the boxes listed in ECO_BLOCKS (layer and
 # box in um, one a line), destroys the wires of the nets listed in ECO_NETS (or of every net
 # but the supplies, for "*"), routes in detail and writes ECO_OUT.
 if {[info exists ::env(ECO_IN)] && ![info exists ::env(ECO_REPAIR)]} {
   read_db $::env(ECO_IN)
-  set_routing_layers -signal M2-M5 -clock M4-M5
+  set_routing_layers -signal $eco_signal_layers -clock $eco_clock_layers
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -59,7 +73,7 @@ if {[info exists ::env(ECO_IN)] && ![info exists ::env(ECO_REPAIR)]} {
 if {[info exists ::env(ECO_REPAIR)]} {
   read_db $::env(ECO_IN)
   set ::clock_tree_built 1
-  read_flow_constraints
+  eco_constraints
 
   # extraction runs in a session of its own, since it drops the router's patches from the
   # database that it reads

@@ -19,7 +19,7 @@ PARTITION_STAGE_tm_queue ?= $(PARTITION_STAGE)
 PARTITION_STAGE_tm_flow ?= $(PARTITION_STAGE)
 ESTIMATED_STAGES := placed cts grt
 
-.PHONY: top top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-routed top-clean
+.PHONY: top top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-routed top-clean
 
 top: $(TOP_DIR)/modes.done
 top-synth: $(TOP_DIR)/synth.v
@@ -28,6 +28,7 @@ top-place: $(TOP_DIR)/modes.done
 top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 top-routed: $(TOP_DIR)/final.gds $(TOP_DIR)/final_modes.done
@@ -126,7 +127,8 @@ $(eval $(call top_stage,placed,flow/top/place_detail.tcl,$(TOP_DIR)/repair.odb))
 $(eval $(call top_stage,cts,flow/top/cts.tcl,$(TOP_DIR)/placed.odb $(TOP_FAST_VIEWS)))
 $(eval $(call top_stage,grt,flow/top/route_global.tcl,$(TOP_DIR)/cts.odb $(TOP_FAST_VIEWS)))
 $(eval $(call top_stage,route,flow/top/route_detail.tcl,$(TOP_DIR)/grt.odb $(TOP_FAST_VIEWS)))
-$(eval $(call top_stage,final,flow/top/final.tcl,$(TOP_DIR)/route.odb $(TOP_FAST_VIEWS)))
+$(eval $(call top_stage,eco,flow/eco.tcl,$(TOP_DIR)/route.odb $(TOP_FAST_VIEWS)))
+$(eval $(call top_stage,final,flow/top/final.tcl,$(TOP_DIR)/eco.odb $(TOP_FAST_VIEWS)))
 
 # timing in every mode, one session a mode: placed at SS on estimated wires, final at SS and
 # FF on the extracted parasitics with the fast views

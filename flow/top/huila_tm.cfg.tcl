@@ -21,10 +21,15 @@ set synth_period 1176
 # power: straps on M5 in the channels alone, the mesh over everything on M8 and M9
 set m5_pitch 5.4
 set m5_offset 1.35
-set strap_width 1.6
-set m8_pitch 10.8
-set m8_offset 2.7
-set m9_pitch 8.0
+# M8 straps of 0.6 um, VDD and VSS alternating every 1.35 um, so that every M5 supply pin of
+# a partition meets an M8 strap of each supply every 2.7 um with a stack of four rows of cuts
+# (a taller M6 pad breaks M6.W.2). M9 straps of 2.0 um, the widest the deck allows,
+# alternating every 3 um.
+set m8_width 0.6
+set m8_pitch 2.7
+set m8_offset 0.0
+set m9_width 2.0
+set m9_pitch 6.0
 set m9_offset 1.0
 
 # placement and repair
