@@ -128,7 +128,8 @@ $(eval $(call top_stage,cts,flow/top/cts.tcl,$(TOP_DIR)/placed.odb $(TOP_FAST_VI
 $(eval $(call top_stage,grt,flow/top/route_global.tcl,$(TOP_DIR)/cts.odb $(TOP_FAST_VIEWS)))
 $(eval $(call top_stage,route,flow/top/route_detail.tcl,$(TOP_DIR)/grt.odb $(TOP_FAST_VIEWS)))
 $(eval $(call top_stage,eco,flow/eco.tcl,$(TOP_DIR)/route.odb $(TOP_FAST_VIEWS)))
-$(eval $(call top_stage,final,flow/top/final.tcl,$(TOP_DIR)/eco.odb $(TOP_FAST_VIEWS)))
+$(eval $(call top_stage,relink,flow/top/relink.tcl,$(TOP_DIR)/eco.odb $(TOP_VIEWS)))
+$(eval $(call top_stage,final,flow/top/final.tcl,$(TOP_DIR)/relink.odb $(TOP_FAST_VIEWS)))
 
 # timing in every mode, one session a mode: placed at SS on estimated wires, final at SS and
 # FF on the extracted parasitics with the fast views

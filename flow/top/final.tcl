@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/top/constraints.tcl
 read_partition_corners
 
-read_db $out/eco.odb
+read_db $out/relink.odb
 set ::clock_tree_built 1
 read_top_constraints
 
