@@ -8,6 +8,10 @@ if {[info exists partition_masters]} {
   read_partition_corners
   set eco_signal_layers M2-M7
   set eco_clock_layers M4-M7
+  # Up to 1,000 changed nets are rerouted among the kept wires: the top's first repair in
+  # run 14 changed 883 of its 7,500 nets (138 slew fixes, and hold), and its detailed route
+  # of every net had taken 1 h 35 min.
+  set eco_reroute_limit 1000
   proc eco_constraints {} { read_top_constraints }
 } else {
   set eco_signal_layers M2-M5
@@ -237,21 +241,22 @@ proc marker_count {report} {
 # Only the changed cells' nets lose their wires, where the change is small. The router then
 # routes around the kept wires, and has been seen to stop with DRT-1231 (a pin without access
 # point) on a net that it did not touch (run 9: 1,362 nets to reroute, 13,720 markers at the
-# first pass, stopped at the third). Past 500 nets, or when that session stops, every wire is
+# first pass, stopped at the third). Past eco_reroute_limit nets (500 unless the level's
+# configuration sets it), or when that session stops, every wire is
 # destroyed and the design is routed again along the kept guides. The first 16 passes took
 # run 9's route from 20,533 markers to 12; later passes moved no further, so the markers left
 # go to the rounds below.
 proc eco_reroute {pass repaired nets count} {
-  global out route_passes
+  global out route_passes eco_reroute_limit
   set error ""
   set step changed$pass
-  if {$count <= 500} {
+  if {$count <= $eco_reroute_limit} {
     set error [eco_route $step $repaired $nets "" $route_passes]
     if {$error ne ""} {
       puts "eco: routing of the changed nets stopped: $error"
     }
   }
-  if {$count > 500 || $error ne ""} {
+  if {$count > $eco_reroute_limit || $error ne ""} {
     set channel [open $out/eco_all$pass.txt w]
     puts $channel "*"
     close $channel
@@ -271,6 +276,9 @@ proc eco_reroute {pass repaired nets count} {
 # -43.2 ps. The second pass repairs the routed result once more, with every wire extracted,
 # and stands only if its routing leaves no more markers than the first pass did.
 set route_passes 16
+if {![info exists eco_reroute_limit]} {
+  set eco_reroute_limit 500
+}
 set routed_odb $out/route.odb
 set drc $reports/route_drc.rpt
 for {set pass 1} {$pass <= 2} {incr pass} {
