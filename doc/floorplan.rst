@@ -358,7 +358,7 @@ Tracks for the buses
 M1 to M4 are blocked over every macro and M5 is not. A horizontal wire can
 pass a macro only above or below it, and a channel's buses leave it on M3 and
 M5 through its open end. Global routing holds back a quarter of every layer,
-the M5 straps take about 7% of M5, and M2 has six signal tracks in every
+the M5 straps take about 16% of M5 (7% before run 15), and M2 has six signal tracks in every
 0.27 um row (the seventh is the rail).
 
 Most of the macros' inputs come from registers that serve every bank. Traced
@@ -441,18 +441,26 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails on every row and pairs of M5 straps (VDD and
-VSS, 0.12 um wide, 0.072 um apart) every 5.4 um, which are also the
-partition's supply pins. M2 meets M5 through stacked vias at every crossing.
+VSS, 0.312 um wide, 0.072 um apart) every 5.4 um, which are also the
+partition's supply pins. M2 meets M5 through stacked vias at every crossing,
+three cuts across. Stacks the full width of the strap put M3 pads across
+every rail and took a tenth of the flow partition's M3.
 The macros' supply pins are M4 bars across the full macro width, and the M5
 straps that cross a macro connect to them through M4 to M5 vias.
 
-The pitch is set by the macros, not by the drop. A macro is 8.36 um wide, and
-at a pitch of 5.4 um at least one full pair of straps crosses every macro
-wherever it stands. A pair and its spacing take about eight of the 112 M5
-tracks in a pitch (7%). The queue partition has straps every 2.7 um, since
-its 64x64 macro in the north-west corner, with one pair of straps across its
-bars, dropped 1.08% in sign-off's analysis of run 7 against the 1% below.
-Routing used 3.9% of the queue partition's M5 there.
+The width is set by the top. Sign-off feeds each partition at the middle
+of its M5 supply pins, and with 0.12 um straps every 5.4 um (up to run 14)
+the flow partition's centre dropped 4.88% (VDD) and 11.21% (VSS) in the
+top's analysis against 2% (see Power grid and bump sites). A 0.312 um strap
+is the widest width in M5's width table under the 0.36 um of the top grid
+trial that passed. A pair and the wide-metal spacing on either side take
+about 17 of the 112 M5 tracks in a pitch (16%). Inside a partition the
+pitch is set by the macros. A macro is 8.36 um wide, and at 5.4 um at least
+one full pair crosses every macro wherever it stands. The queue partition
+has straps every 2.7 um, since its 64x64 macro in the north-west corner,
+with one pair across its bars, dropped 1.08% in sign-off's analysis of run 7
+against the 1% below. The flow partition keeps 5.4 um, because every 2.7 um
+its global route left 804 overflows against 84 (run 15).
 
 The drop inside a partition is held to 1% (6.3 mV at 0.63 V). Taking a cell
 power density of 3 W/mm2 (an allowance until the workload gives a power
@@ -1095,12 +1103,70 @@ Power grid and bump sites
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The channels carry M1 and M2 rails on every row and M5 straps every 5.4 um,
-like the partitions. Over the whole block, M8 straps (1.6 um, VDD and VSS
-alternating every 5.4 um) meet the partitions' M5 straps and the channels'
-M5 straps, and M9 straps (1.6 um, alternating every 4 um) cross the M8
+like the partitions. Over the whole block, M8 straps (0.6 um, VDD and VSS
+alternating every 1.35 um) meet the partitions' M5 straps and the channels'
+M5 straps, and M9 straps (2.0 um, alternating every 3 um) cross the M8
 straps. All vias above M5 use the V8 cut pitch of 0.114 um, because pdngen's
-default arrays break the spacing rules of V6 and V8. The M9 straps are the
-block's supply pins.
+default arrays break the spacing rules of V6 and V8. Each stack from an M5
+strap to an M8 strap holds four rows of cuts, which fill the 0.6 um strap and
+keep its M6 pads 0.51 um tall, under M6's limit of 0.64 um (M6.W.2). The M9
+straps are the block's supply pins.
+
+Runs 12 and 13 had M8 straps of 1.6 um every 5.4 um and M9 straps of 1.6 um
+every 4 um. Run 12's stacks filled the M8 straps with 13 rows of cuts and broke
+M6.W.2 809 times; run 13 cut them to four rows, and its sign-off IR analysis
+then read 4.88% (VDD) and 11.21% (VSS) at the flow partition's centre.
+Sign-off attaches each partition's current at the middle of each of its M5
+supply pins, so a partition's current reaches the top's grid through the
+single column of V5 cuts that a 0.12 um pin takes and along the pin to the
+nearest M8 strap of its supply. The M8 straps of run 13 passed the pins'
+middle with VDD and left VSS 5.4 um away. ``analyze_power_grid`` on run 13's
+top scan database, with sign-off's power figures (the flow partition 112 mW,
+each queue partition 41 mW, 280 mW in all), its layer and cut resistances and
+its feed points, gave these drops (worst point, VDD and VSS; trials of the
+grid, not sign-off results):
+
+.. list-table:: Top grid trials on run 13's top
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - run 13: 1.6 um M8 every 10.8 um a supply, four rows of cuts
+     - 4.87%
+     - 11.21%
+   * - the same, cuts filling the 1.6 um straps (breaks M6.W.2)
+     - 2.52%
+     - 9.28%
+   * - the same, VSS straps over the pins' middle in place of VDD
+     - 10.45%
+     - 6.00%
+   * - 0.6 um M8 every 2.7 um a supply, 1.6 um M9 every 8 um
+     - 4.11%
+     - 4.27%
+   * - 0.6 um M8 every 2.7 um, 2.0 um M9 every 6 um (run 14)
+     - 3.87%
+     - 3.64%
+   * - run 14's grid, the flow partition's M5 pins 0.24 um wide
+     - 2.38%
+     - 2.48%
+   * - run 14's grid, the flow partition's M5 pins 0.36 um wide
+     - 1.57%
+     - 2.01%
+   * - run 14's grid, every partition's M5 pins 0.36 um wide, the flow
+       partition's every 2.7 um
+     - 0.93%
+     - 1.43%
+   * - run 13's grid with bumps placed to give each supply three rows
+     - 5.29%
+     - 10.74%
+
+On the fourth row's grid, VSS dropped 0.53% with M5's resistance set near zero
+and the others kept, so the top's grid alone cannot bring the drop under 2%,
+and the partitions' supply pins widen to 0.312 um from run 15 (see the
+partitions' Power grid), while the flow partition keeps its pitch of 5.4 um.
+No top has yet been built on them, and the trials above did not cover this
+pair of widths and pitches.
 
 Power enters at the chip's bumps on M9. Each supply has its bumps on a
 square array of 40 um, the VSS array half a pitch off the VDD array in both
@@ -1162,14 +1228,26 @@ Stages and make targets
      - the partitions' hand-off sets
    * - ``make top``
      - the top to detailed placement, with its timing in every mode
-   * - ``make top-cts``, ``top-grt``, ``top-route``, ``top-final``
+   * - ``make top-cts``, ``top-grt``, ``top-route``, ``top-eco``,
+       ``top-final``
      - the top to that stage (``flow/top/cts.tcl``, ``route_global.tcl``,
-       ``route_detail.tcl``, ``final.tcl``)
+       ``route_detail.tcl``, ``flow/eco.tcl``, ``final.tcl``); the final
+       stage first relinks the top (``flow/top/relink.tcl``)
    * - ``make top-gds``
      - the top's GDS with the partitions' GDS merged in
    * - ``make top-routed``
      - GDS and the routed timing of every mode at SS and FF
        (``flow/top/timing.tcl``)
+
+The ECO stage is the partitions' (see `Routing`_): two passes of repair
+against the routed top's extracted parasitics and routing of the changed nets,
+with the top's constraints and its partitions' views at SS and FF. The relink
+stage writes the repaired top as DEF and reads it again with the abstracts in
+the blocks folder, so that a top whose partitions went through their ECO stage
+after it took their views carries their final abstracts. It stops when a
+partition's size or any pin differs from the abstract that the top was built
+on, since the top's placement and routing then no longer fit; tried with one
+pin of the flow partition moved by 0.216 um, it stopped and named the pin.
 
 The register files have no layout in the platform, so their cells stay empty
 in the merged GDS (``GDS_ALLOW_EMPTY``). Every stage reruns when the content

@@ -12,9 +12,12 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Stacks from the rails to the wide straps are kept to three cuts across, as under a 0.12 um
+# strap, because full-width M3 pads at every rail blocked a tenth of M3 and left 1,280
+# global-route overflows in the flow partition (run 15 trial).
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 
 # the macros' supply pins are M4 bars, reached from the M5 straps that cross them
 define_pdn_grid -name macros -voltage_domains Core -macro -cells $macro_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]

@@ -55,6 +55,11 @@ set pin_groups [list \
   }]]
 
 # power grid
+# The top feeds each partition through the middle of its M5 supply pins, and with 0.12 um
+# straps the flow partition's centre dropped 4.88% (VDD) and 11.21% (VSS) in run 13's top
+# sign-off. The straps are 0.312 um, a width that M5's width table allows. Every 2.7 um they
+# left 804 global-route overflows against 84 every 5.4 um (run 15 trials).
+set strap_width 0.312
 set strap_pitch 5.4
 set strap_offset 2.7
 

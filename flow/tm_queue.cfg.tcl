@@ -35,6 +35,8 @@ set pin_groups [list \
 # power grid
 # M5 straps at half the flow partition's pitch: at 5.4 um the 64x64 macro in the north-west
 # corner had one supply strap across its bars and dropped 1.08% (run 7). Routing used 3.9% of M5.
+# The straps are 0.312 um wide, as the flow partition's, for the top's feed (run 14).
+set strap_width 0.312
 set strap_pitch 2.7
 set strap_offset 1.35
 

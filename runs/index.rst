@@ -252,3 +252,53 @@ is the standard-cell area over the core as the flow's report gives it.
      - 0
      - 0
      - not taken
+   * - :doc:`r14_grid_eco`
+     - ``6fd422c``
+     - ``tm_flow``
+     - ECO stage, fill and timing; no sign-off (databases lost)
+     - -18.1
+     - -35.8
+     - +2.2
+     - 58, then 75 (run 13's pin trial)
+     - 10
+     - not kept (52% utilization)
+   * - :doc:`r14_grid_eco`
+     - ``af9284e`` to ``e03683b``, flow views from detailed route
+     - ``huila_tm``
+     - detailed route; ECO stage stopped when the machine was replaced
+     - -13.0
+     - not kept
+     - -24.2
+     - 121, then 94
+     - 0
+     - not taken
+   * - :doc:`r15_wide_straps`
+     - between ``e03683b`` and the run 15 commit
+     - ``tm_flow``
+     - global route, 0.312 um straps every 2.7 um
+     - -120.5
+     - not kept
+     - -19.5
+     - 580, then 804
+     - not run
+     - not taken
+   * - :doc:`r15_wide_straps`
+     - run 15 commit
+     - ``tm_flow``
+     - global route, 0.312 um straps every 5.4 um
+     - -20.0
+     - -74.6
+     - -5.4
+     - 215, then 84
+     - not run
+     - not taken
+   * - :doc:`r15_wide_straps`
+     - run 15 commit
+     - ``tm_queue``
+     - global route
+     - -6.8
+     - -12.9
+     - +9.3
+     - 0, then 0
+     - not run
+     - not taken
