@@ -273,7 +273,7 @@ is the standard-cell area over the core as the flow's report gives it.
      - 0
      - not taken
    * - :doc:`r15_wide_straps`
-     - between ``e03683b`` and the run 15 commit
+     - between ``e03683b`` and ``d202f49``
      - ``tm_flow``
      - global route, 0.312 um straps every 2.7 um
      - -120.5
@@ -283,7 +283,7 @@ is the standard-cell area over the core as the flow's report gives it.
      - not run
      - not taken
    * - :doc:`r15_wide_straps`
-     - run 15 commit
+     - ``d202f49``
      - ``tm_flow``
      - global route, 0.312 um straps every 5.4 um
      - -20.0
@@ -293,7 +293,7 @@ is the standard-cell area over the core as the flow's report gives it.
      - not run
      - not taken
    * - :doc:`r15_wide_straps`
-     - run 15 commit
+     - ``d202f49``
      - ``tm_queue``
      - global route
      - -6.8

@@ -12,17 +12,19 @@ flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 ![routed top level](runs/images/r13_huila_tm_final.png)
 
 The design is not signed off as a whole. The RTL is frozen at `2e8432b`
-(see [doc/spec.rst](doc/spec.rst)), and run 13 rebuilt every level from a
-clean checkout of it (see [runs/](runs/index.rst)). The queue partition
-is signed off on the frozen RTL (SIGNOFF PASS, 26 checks, +28.8 ps, hold
-+5.0 ps, 52.5% utilization), after its first run had failed on one net
-left at 288 ps of slew, which the ECO stage now buffers. The flow partition's global route
-left 1,179 overflows and its detailed route 218 markers around the
-schedule macros of banks 3 and 4; without its ECO stage it misses setup by
-170.4 ps. The top, built on the new abstracts, meets +24.6 ps and misses
-hold by 1.1 ps on one endpoint on the partitions' final views; its sign-off
-run ends in SIGNOFF FAIL with 20 checks passed and macros, ir, drc (two M4
-spacing markers), lvs, slack, electrical and levels failed.
+(see [doc/spec.rst](doc/spec.rst)). Run 13 rebuilt every level from a
+clean checkout of it (see [runs/](runs/index.rst)), and its queue partition
+is signed off (SIGNOFF PASS, 26 checks, +28.8 ps, hold +5.0 ps, 52.5%
+utilization). Run 14 routed the flow partition with its ports in two groups
+to 10 router markers and -18.1 ps after its ECO stage (218 markers and
+-170.4 ps in run 13), and the top with a denser grid to no marker and
+-13.0 ps before its ECO stage; neither reached sign-off, and their databases
+were lost with the machine. The top's IR drop (4.88% and 11.21% against 2%
+in run 13's sign-off) lies in the partitions' narrow M5 supply pins, so
+run 15 (`d202f49`) widens them to 0.312 um; at global route the flow
+partition then has 84 overflows and -20.0 ps, the queue partition none.
+Run 15's routes were still running when these figures were recorded, and
+no top has been built on its partitions.
 The bench passes all 12 runs, with coverage and mutants in CI. Layout
 figures name their run in the table below; the bench figures come from
 `signoff run --only lock,design,bench` at `2e8432b`, and the coverage and
@@ -31,7 +33,7 @@ mutant figures from the runs listed in
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +28.8 ps (sign-off); `tm_flow` -170.4 ps (sign-off, no ECO); top +24.6 ps (final views) | 13 | `tm_queue` met, `tm_flow` and top open |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +28.8 ps (sign-off, run 13); `tm_flow` -18.1 ps (flow's extraction after the ECO stage, run 14; -170.4 ps at run 13's sign-off); top -13.0 ps (flow's extraction before its ECO stage, run 14) | 13, 14 | `tm_queue` met, `tm_flow` and top open |
 | hold at FF | `tm_queue` +5.0 ps (sign-off); `tm_flow` +0.9 ps (sign-off); top -1.1 ps on one endpoint (sign-off) | 13 | met for both partitions |
 | 60 ps setup slack into and out of every SRAM in `func` | at least 486.4 ps (`tm_queue`) and 391.1 ps (`tm_flow`), final databases, `check-sram-slack` | 13 | met, estimate |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
@@ -43,13 +45,13 @@ mutant figures from the runs listed in
 | 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue, 3 x 1,488 flow, 1 x 1,048 top; 16 of 16 shift | `scan-shift` on the final netlists, run 13 | met |
 | SLVT at most 32% of cells | 27.6% queue, 8.1% flow, final databases | 13 | met |
 | clock pin slew 60 ps at TT | within the limit (`tm_queue` sign-off `clocks`, 15 of 15) | 13 | met for `tm_queue` |
-| static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.48% (VDD) and 0.38% (VSS); top 4.88% and 11.21% at the flow partition's centre | sign-off `ir`, 13 | met for `tm_queue`, open at the top |
+| static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.48% (VDD) and 0.38% (VSS); top 4.88% and 11.21% at the flow partition's centre; top grid trials with `analyze_power_grid` from 3.64% to 1.43% on VSS ([floorplan](doc/floorplan.rst)) | sign-off `ir`, 13; trials, 14 | met for `tm_queue` (run 13), open at the top |
 | about 126,000 placed cells, 36 SRAMs | 216,791 cells (taps included: 37,617 per queue partition, 54,356 flow, 11,967 top), 36 SRAMs | 13 | open |
 | outline 6:1 | 744.66 by 126.63 um (5.9:1) at the RTL-freeze outlines | 13 | met when placed |
 | utilization 52% per routed partition | 52.5% (`tm_queue`), 52.0% (`tm_flow`, before its ECO stage) | 13 | met |
 | top channels at most 10 um | 8.64 to 9.99 um (routed top) | `check-channels`, run 12 | met |
 | flat timing across the levels, every mode at SS and FF | setup -55.5 ps, hold -27.8 ps (SS) and -20.9 ps (FF), skew 96.6 ps against 50 on the final netlists and parasitics | `check-flat`, run 12 | open |
-| `tm_flow` global route without overflow | 1,179 after repair (1,230 before) | 13 | open |
+| `tm_flow` global route without overflow | 84 after repair (215 before) with 0.312 um straps; 75 in run 13's pin trial, 1,179 in run 13 | 15 | open |
 | `signoff run` of every level | run 13: `tm_queue` SIGNOFF PASS (26 checks) after the ECO's slew fix; `tm_flow` SIGNOFF FAIL (22 pass; routing, lvs, slack, electrical fail); top SIGNOFF FAIL (20 pass; macros, ir, drc, lvs, slack, electrical, levels fail). Run 12's top: SIGNOFF FAIL (18 pass, 9 fail) | 12, 13 | open |
 
 ## Test command
@@ -114,31 +116,30 @@ abstracts (run 13).
 
 Open, in the order the next work takes them:
 
-- The flow partition. Run 13 rebuilt it at the wider outline and left 1,179
-  global-route overflows and 218 router markers (149 shorts), nearly all
-  at and below the schedule macros of banks 3 and 4, which stand back to
-  back under the pin field; run 12 had 304 and 12 on the same floorplan
-  plan, so the pair under the pins is the weak point. A trial with the
-  ports in two groups over the middle channels only left 58 overflows after
-  the tree and -27.7 ps at global route, and the flow now places them so;
-  no detailed route of it is on record yet. Its worst paths run
-  from `u_sched.close_index` to bank 0's read enable at the far west
-  (-170.4 ps before any ECO), and from the arrival pins into
-  `u_meter.handover_flow`. The ECO stage was not run on it in run 13. Its
-  floorplan keeps the macros paired by group, a departure from review
+- Run 15 to its end. The partitions' wider M5 supply straps were chosen on
+  a top grid trial with 0.36 um pins on both partitions and the flow
+  partition's every 2.7 um (0.93% and 1.43%); that pitch left the flow
+  partition 804 global-route overflows, so it keeps 5.4 um, and the pair
+  now committed has no IR figure at the top yet. Both partitions need their
+  routes, ECO stages and sign-off, and the top its rebuild on their final
+  views, its ECO and relink stages, and sign-off.
+- The flow partition. Run 14 routed it to 2 markers and its ECO stage left
+  10 (M2 to M4 spacings and shorts at the bank macros) with -18.1 ps on
+  four endpoints from `arr_valid` into `u_meter.handover_flow` and 20 pins
+  over the slew limit. The ECO stage keeps a pass only if it adds no
+  marker, so it dropped a second pass that gained slack for one marker more.
+  Its floorplan keeps the macros paired by group, a departure from review
   finding R8's fix that has not been reviewed again.
-- The top's sign-off on run 13 (SIGNOFF FAIL, 20 checks passed): static IR drop of 4.88% on VDD and 11.21% on
-  VSS at the flow partition's centre against 2% (the first IR figure of
-  the top, since run 12's feed points were stale; the stacks from M5 to M8
-  now have four rows of cuts, which the next run must weigh against the
-  drop), one short between `VDD` and three of its own nets at LVS, two M4
-  spacing markers at DRC (no M6 width error is left), 70
-  pins over the slew limit on long channel nets with no post-route repair
-  in the top's flow, hold -1.1 ps at FF on one endpoint, and the flow
-  partition's abstract, which changed between the global-route view that
-  the top was built on and the final one. The top's own layer check finds
-  its signal wires over the partitions' 2.16 um side margins (run 12), and
-  the flow partition's final layout has wires in its south margin.
+- The top. Run 14's grid (0.6 um M8 every 2.7 um a supply, 2.0 um M9 every
+  6 um) routed without a marker but left 94 global-route overflows over
+  the flow partition's north-west corner, where its via stacks cut the M6
+  tracks. Before its ECO stage it had -13.0 ps (scan paths), hold -24.2 ps
+  on 69 endpoints and 138 pins over the slew limit. Run 13's sign-off
+  also failed LVS on one short and DRC on two M4 spacings, both traced to
+  the flow partition's own router markers near its north pins, and on the
+  partition abstract, which the relink stage now checks. The top's own
+  layer check finds its signal wires over the partitions' 2.16 um side
+  margins (run 12).
 - Flat timing and the queue partition's budgets: run 12's final data missed
   by 55.5 ps setup and 27.8 ps hold with 96.6 ps of skew, and the far queue
   copies' scan pins need more than the 700 ps that the partition leaves
@@ -148,7 +149,7 @@ Open, in the order the next work takes them:
   entries for the four ports, and the two lanes and `2 * (12 + E)` entries
   that 0.5 a port needs do not fit the flow partition's scan budget (review
   finding F1).
-- The block places about 207,000 cells against about 126,000.
+- The block places 216,791 cells, taps included, against about 126,000 (run 13).
 - `make signoff` has not run to its end from a clean checkout: run 13 took
   every level through its stages from one, but the flow partition's ECO
   stage was left out to give the top its views in the session, and the
