@@ -302,3 +302,13 @@ is the standard-cell area over the core as the flow's report gives it.
      - 0, then 0
      - not run
      - not taken
+   * - :doc:`r15_wide_straps`
+     - ``d202f49``
+     - ``tm_flow``
+     - detailed route, before the ECO stage
+     - -53.8
+     - -522.4
+     - -8.6
+     - 215, then 84
+     - 1
+     - not taken

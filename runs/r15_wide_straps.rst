@@ -85,6 +85,41 @@ and 137.017 um, 66 in the queue partition at x 60.186 um), where they would
 meet a macro's halo. The rails there are fed from the neighbouring straps.
 Each partition's sign-off IR analysis is still to be run on them.
 
+Flow partition at detailed route
+--------------------------------
+
+Detailed routing took 14 passes and 33 min on 8 threads (19,703, 3,920,
+3,322, 141, 14, 8, 8, 2, 2, then 1 in every pass after) to one marker, an
+M4 short at the schedule macro of bank 3 (``reports/route_drc.rpt``), with
+503,191 um of wire. On the flow's own extraction before the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 14
+     - run 15
+   * - markers
+     - 2
+     - 1
+   * - WNS (ps)
+     - -70.2
+     - -53.8
+   * - failing endpoints
+     - 101
+     - 47
+   * - hold at FF (ps)
+     - +5.6
+     - -8.6 (8 endpoints)
+
+The worst path is ``u_sched.close_index[1]`` to bank 7's read enable, then
+``u_sched.admit_enq_flow`` to bank 2's write sources and to ``enq_tag``. The
+ECO stage was running when this record was written.
+
+The queue partition's detailed route was stopped in its first pass, when
+the flow partition's first route was stopped (both match the same process
+name), and started again on 7 threads from its global-route database.
+
 Open
 ----
 
