@@ -312,3 +312,23 @@ is the standard-cell area over the core as the flow's report gives it.
      - 215, then 84
      - 1
      - not taken
+   * - :doc:`r15_wide_straps`
+     - ``d202f49``
+     - ``tm_flow``
+     - ECO stage, first pass
+     - -22.1
+     - -86.2
+     - -0.5
+     - 215, then 84
+     - 4
+     - not taken
+   * - :doc:`r15_wide_straps`
+     - ``d202f49``
+     - ``tm_queue``
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0, then 0
+     - 0
+     - not taken

@@ -113,12 +113,23 @@ M4 short at the schedule macro of bank 3 (``reports/route_drc.rpt``), with
      - -8.6 (8 endpoints)
 
 The worst path is ``u_sched.close_index[1]`` to bank 7's read enable, then
-``u_sched.admit_enq_flow`` to bank 2's write sources and to ``enq_tag``. The
-ECO stage was running when this record was written.
+``u_sched.admit_enq_flow`` to bank 2's write sources and to ``enq_tag``.
+
+The ECO stage's first pass changed 1,094 nets, and since more than its
+limit of 500 were changed the whole partition was routed again (16 passes,
+19,298 down to 4 markers: three spacings and one short at bank 3's
+schedule macro near (102, 70) and (102, 74)). After it the partition had
+-22.1 ps on 6 endpoints, all from ``arr_valid`` into ``u_meter``, and hold
+-0.5 ps on one. Its second pass changed 55 nets, and their routing among
+the kept wires stopped on ``DRT-1231`` (no access point on the scan-enable
+pin of ``u_sched.close_wdata_q[49]``), so the stage routed the whole
+partition again. That route was running when this record was written.
 
 The queue partition's detailed route was stopped in its first pass, when
 the flow partition's first route was stopped (both match the same process
-name), and started again on 7 threads from its global-route database.
+name), and started again on 7 threads from its global-route database. It
+took 8 passes (14,642, 2,979, 2,455, 94, 4, 3, 3, 0) and 25 min to no
+marker, with 234,323 um of wire.
 
 Open
 ----
