@@ -23,8 +23,11 @@ were lost with the machine. The top's IR drop (4.88% and 11.21% against 2%
 in run 13's sign-off) lies in the partitions' narrow M5 supply pins, so
 run 15 (`d202f49`) widens them to 0.312 um; at global route the flow
 partition then has 84 overflows and -20.0 ps, the queue partition none.
-Run 15's routes were still running when these figures were recorded, and
-no top has been built on its partitions.
+Both partitions of run 15 route (the flow partition to one marker, the
+queue partition to none), and the flow partition's first ECO pass leaves
+-22.1 ps on 6 endpoints with 4 markers (`36c836e`). Their ECO stages were
+still running when these figures were recorded, and no top has been built
+on them.
 The bench passes all 12 runs, with coverage and mutants in CI. Layout
 figures name their run in the table below; the bench figures come from
 `signoff run --only lock,design,bench` at `2e8432b`, and the coverage and
