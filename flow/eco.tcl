@@ -19,6 +19,30 @@ if {[info exists partition_masters]} {
   proc eco_constraints {} { read_flow_constraints }
 }
 
+# Pin session: prints the signal net on one pin of PIN_ODB, for PIN_INST (the instance name
+# as the router prints it) and PIN_NAME. The stage asks it when the router stops on a pin
+# without access point.
+if {[info exists ::env(PIN_ODB)]} {
+  read_db $::env(PIN_ODB)
+  set block [ord::get_db_block]
+  set inst [$block findInst $::env(PIN_INST)]
+  if {$inst eq "NULL"} {
+    # the router prints escaped names; the database holds them without the backslashes
+    set inst [$block findInst [string map {\\ ""} $::env(PIN_INST)]]
+  }
+  if {$inst eq "NULL"} {
+    puts "eco_pin_net: no instance $::env(PIN_INST)"
+    exit 1
+  }
+  set iterm [$inst findITerm $::env(PIN_NAME)]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts "eco_pin_net: no net on $::env(PIN_INST)/$::env(PIN_NAME)"
+    exit 1
+  }
+  puts "eco_pin_net: [[$iterm getNet] getName]"
+  exit
+}
+
 # Routing session of the ECO: reads ECO_IN, blocks the boxes listed in ECO_BLOCKS (layer and
 # box in um, one a line), destroys the wires of the nets listed in ECO_NETS (or of every net
 # but the supplies, for "*"), routes in detail and writes ECO_OUT.
@@ -38,7 +62,7 @@ if {[info exists ::env(ECO_IN)] && ![info exists ::env(ECO_REPAIR)]} {
     close $channel
   }
   set channel [open $::env(ECO_NETS)]
-  set names [split [string trim [read $channel]] "\n"]
+  set names [lsearch -all -inline -not [split [string trim [read $channel]] "\n"] ""]
   close $channel
   if {$names eq "*"} {
     set nets {}
@@ -238,6 +262,23 @@ proc marker_count {report} {
   return $count
 }
 
+# The net on the pin that a DRT-1231 line names ("No access point for INSTANCE/PIN"), read
+# from the repaired database, or nothing when the line is another error or names no net.
+proc access_point_net {odb error} {
+  if {![regexp {No access point for (.+)/([^/ ]+) \(} $error -> inst_name pin_name]} {
+    return ""
+  }
+  if {[catch {exec env PIN_ODB=$odb PIN_INST=$inst_name PIN_NAME=$pin_name \
+    openroad -no_init -exit $::env(FLOW_DIR)/eco.tcl 2>@ stderr} result]} {
+    puts "eco: no net found on $inst_name/$pin_name: $result"
+    return ""
+  }
+  if {![regexp -line {^eco_pin_net: (\S+)$} $result -> name]} {
+    return ""
+  }
+  return $name
+}
+
 # Only the changed cells' nets lose their wires, where the change is small. The router then
 # routes around the kept wires, and has been seen to stop with DRT-1231 (a pin without access
 # point) on a net that it did not touch (run 9: 1,362 nets to reroute, 13,720 markers at the
@@ -252,6 +293,20 @@ proc eco_reroute {pass repaired nets count} {
   set step changed$pass
   if {$count <= $eco_reroute_limit} {
     set error [eco_route $step $repaired $nets "" $route_passes]
+    # A pin without access point (DRT-1231) stops the session on a net that it did not
+    # touch. That net loses its wires too, and the changed nets are routed once more, up to
+    # three times, before every wire goes (run 15's flow partition: the scan-enable pin of a
+    # flop next to a schedule macro in its second pass).
+    set retry 0
+    while {$error ne "" && $retry < 3 && [set extra [access_point_net $repaired $error]] ne ""} {
+      incr retry
+      puts "eco: routing of the changed nets stopped on a pin without access point; $extra rerouted too"
+      set channel [open $nets a]
+      puts $channel "\n$extra"
+      close $channel
+      set step changed${pass}_$retry
+      set error [eco_route $step $repaired $nets "" $route_passes]
+    }
     if {$error ne ""} {
       puts "eco: routing of the changed nets stopped: $error"
     }
