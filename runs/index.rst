@@ -332,3 +332,13 @@ is the standard-cell area over the core as the flow's report gives it.
      - 0, then 0
      - 0
      - not taken
+   * - :doc:`r16_signoff`
+     - ``3854242``
+     - ``tm_queue``
+     - GDS, SIGNOFF PASS (27 checks)
+     - +11.1
+     - 0
+     - +6.4 (sign-off)
+     - 0, then 0
+     - 0
+     - 4,855 of 11,847 (52% utilization)
