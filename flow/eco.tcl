@@ -262,10 +262,12 @@ proc marker_count {report} {
   return $count
 }
 
-# The net on the pin that a DRT-1231 line names ("No access point for INSTANCE/PIN"), read
-# from the repaired database, or nothing when the line is another error or names no net.
+# The net on the pin that a DRT-1231 line names ("Pin INSTANCE/PIN does not have access
+# point", or "No access point for INSTANCE/PIN (MASTER)"), read from the repaired database,
+# or nothing when the line is another error or names no net.
 proc access_point_net {odb error} {
-  if {![regexp {No access point for (.+)/([^/ ]+) \(} $error -> inst_name pin_name]} {
+  if {![regexp {Pin (.+)/([^/ ]+) does not have access point} $error -> inst_name pin_name]
+    && ![regexp {No access point for (.+)/([^/ ]+) \(} $error -> inst_name pin_name]} {
     return ""
   }
   if {[catch {exec env PIN_ODB=$odb PIN_INST=$inst_name PIN_NAME=$pin_name \
