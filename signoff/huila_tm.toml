@@ -124,564 +124,753 @@ reason = "the lockup latch of chain 15, open while clk is low, between its clk a
 # pad, as flow/top/bumps.tcl writes them.
 [power]
 sources.VDD = [
-  ["M9", 5.540, 17.315],
-  ["M9", 5.540, 23.315],
-  ["M9", 5.540, 29.315],
-  ["M9", 13.540, 17.315],
-  ["M9", 13.540, 23.315],
-  ["M9", 13.540, 29.315],
-  ["M9", 5.540, 57.315],
-  ["M9", 5.540, 63.315],
-  ["M9", 5.540, 69.315],
-  ["M9", 13.540, 57.315],
-  ["M9", 13.540, 63.315],
-  ["M9", 13.540, 69.315],
-  ["M9", 5.540, 97.315],
-  ["M9", 5.540, 103.315],
-  ["M9", 5.540, 109.315],
-  ["M9", 13.540, 97.315],
-  ["M9", 13.540, 103.315],
-  ["M9", 13.540, 109.315],
-  ["M9", 45.540, 17.315],
-  ["M9", 45.540, 23.315],
-  ["M9", 45.540, 29.315],
-  ["M9", 53.540, 17.315],
-  ["M9", 53.540, 23.315],
-  ["M9", 53.540, 29.315],
-  ["M9", 45.540, 57.315],
-  ["M9", 45.540, 63.315],
-  ["M9", 45.540, 69.315],
-  ["M9", 53.540, 57.315],
-  ["M9", 53.540, 63.315],
-  ["M9", 53.540, 69.315],
-  ["M9", 45.540, 97.315],
-  ["M9", 45.540, 103.315],
-  ["M9", 45.540, 109.315],
-  ["M9", 53.540, 97.315],
-  ["M9", 53.540, 103.315],
-  ["M9", 53.540, 109.315],
-  ["M9", 85.540, 17.315],
-  ["M9", 85.540, 23.315],
-  ["M9", 85.540, 29.315],
-  ["M9", 93.540, 17.315],
-  ["M9", 93.540, 23.315],
-  ["M9", 93.540, 29.315],
-  ["M9", 85.540, 57.315],
-  ["M9", 85.540, 63.315],
-  ["M9", 85.540, 69.315],
-  ["M9", 93.540, 57.315],
-  ["M9", 93.540, 63.315],
-  ["M9", 93.540, 69.315],
-  ["M9", 85.540, 97.315],
-  ["M9", 85.540, 103.315],
-  ["M9", 85.540, 109.315],
-  ["M9", 93.540, 97.315],
-  ["M9", 93.540, 103.315],
-  ["M9", 93.540, 109.315],
-  ["M9", 125.540, 17.315],
-  ["M9", 125.540, 23.315],
-  ["M9", 125.540, 29.315],
-  ["M9", 133.540, 17.315],
-  ["M9", 133.540, 23.315],
-  ["M9", 133.540, 29.315],
-  ["M9", 125.540, 57.315],
-  ["M9", 125.540, 63.315],
-  ["M9", 125.540, 69.315],
-  ["M9", 133.540, 57.315],
-  ["M9", 133.540, 63.315],
-  ["M9", 133.540, 69.315],
-  ["M9", 125.540, 97.315],
-  ["M9", 125.540, 103.315],
-  ["M9", 125.540, 109.315],
-  ["M9", 133.540, 97.315],
-  ["M9", 133.540, 103.315],
-  ["M9", 133.540, 109.315],
-  ["M9", 165.540, 17.315],
-  ["M9", 165.540, 23.315],
-  ["M9", 165.540, 29.315],
-  ["M9", 173.540, 17.315],
-  ["M9", 173.540, 23.315],
-  ["M9", 173.540, 29.315],
-  ["M9", 165.540, 57.315],
-  ["M9", 165.540, 63.315],
-  ["M9", 165.540, 69.315],
-  ["M9", 173.540, 57.315],
-  ["M9", 173.540, 63.315],
-  ["M9", 173.540, 69.315],
-  ["M9", 165.540, 97.315],
-  ["M9", 165.540, 103.315],
-  ["M9", 165.540, 109.315],
-  ["M9", 173.540, 97.315],
-  ["M9", 173.540, 103.315],
-  ["M9", 173.540, 109.315],
-  ["M9", 205.540, 17.315],
-  ["M9", 205.540, 23.315],
-  ["M9", 205.540, 29.315],
-  ["M9", 213.540, 17.315],
-  ["M9", 213.540, 23.315],
-  ["M9", 213.540, 29.315],
-  ["M9", 205.540, 57.315],
-  ["M9", 205.540, 63.315],
-  ["M9", 205.540, 69.315],
-  ["M9", 213.540, 57.315],
-  ["M9", 213.540, 63.315],
-  ["M9", 213.540, 69.315],
-  ["M9", 205.540, 97.315],
-  ["M9", 205.540, 103.315],
-  ["M9", 205.540, 109.315],
-  ["M9", 213.540, 97.315],
-  ["M9", 213.540, 103.315],
-  ["M9", 213.540, 109.315],
-  ["M9", 245.540, 17.315],
-  ["M9", 245.540, 23.315],
-  ["M9", 245.540, 29.315],
-  ["M9", 253.540, 17.315],
-  ["M9", 253.540, 23.315],
-  ["M9", 253.540, 29.315],
-  ["M9", 245.540, 57.315],
-  ["M9", 245.540, 63.315],
-  ["M9", 245.540, 69.315],
-  ["M9", 253.540, 57.315],
-  ["M9", 253.540, 63.315],
-  ["M9", 253.540, 69.315],
-  ["M9", 245.540, 97.315],
-  ["M9", 245.540, 103.315],
-  ["M9", 245.540, 109.315],
-  ["M9", 253.540, 97.315],
-  ["M9", 253.540, 103.315],
-  ["M9", 253.540, 109.315],
-  ["M9", 285.540, 17.315],
-  ["M9", 285.540, 23.315],
-  ["M9", 285.540, 29.315],
-  ["M9", 293.540, 17.315],
-  ["M9", 293.540, 23.315],
-  ["M9", 293.540, 29.315],
-  ["M9", 285.540, 57.315],
-  ["M9", 285.540, 63.315],
-  ["M9", 285.540, 69.315],
-  ["M9", 293.540, 57.315],
-  ["M9", 293.540, 63.315],
-  ["M9", 293.540, 69.315],
-  ["M9", 285.540, 97.315],
-  ["M9", 285.540, 103.315],
-  ["M9", 285.540, 109.315],
-  ["M9", 293.540, 97.315],
-  ["M9", 293.540, 103.315],
-  ["M9", 293.540, 109.315],
-  ["M9", 325.540, 17.315],
-  ["M9", 325.540, 23.315],
-  ["M9", 325.540, 29.315],
-  ["M9", 333.540, 17.315],
-  ["M9", 333.540, 23.315],
-  ["M9", 333.540, 29.315],
-  ["M9", 325.540, 57.315],
-  ["M9", 325.540, 63.315],
-  ["M9", 325.540, 69.315],
-  ["M9", 333.540, 57.315],
-  ["M9", 333.540, 63.315],
-  ["M9", 333.540, 69.315],
-  ["M9", 325.540, 97.315],
-  ["M9", 325.540, 103.315],
-  ["M9", 325.540, 109.315],
-  ["M9", 333.540, 97.315],
-  ["M9", 333.540, 103.315],
-  ["M9", 333.540, 109.315],
-  ["M9", 365.540, 17.315],
-  ["M9", 365.540, 23.315],
-  ["M9", 365.540, 29.315],
-  ["M9", 373.540, 17.315],
-  ["M9", 373.540, 23.315],
-  ["M9", 373.540, 29.315],
-  ["M9", 365.540, 57.315],
-  ["M9", 365.540, 63.315],
-  ["M9", 365.540, 69.315],
-  ["M9", 373.540, 57.315],
-  ["M9", 373.540, 63.315],
-  ["M9", 373.540, 69.315],
-  ["M9", 365.540, 97.315],
-  ["M9", 365.540, 103.315],
-  ["M9", 365.540, 109.315],
-  ["M9", 373.540, 97.315],
-  ["M9", 373.540, 103.315],
-  ["M9", 373.540, 109.315],
-  ["M9", 405.540, 17.315],
-  ["M9", 405.540, 23.315],
-  ["M9", 405.540, 29.315],
-  ["M9", 413.540, 17.315],
-  ["M9", 413.540, 23.315],
-  ["M9", 413.540, 29.315],
-  ["M9", 405.540, 57.315],
-  ["M9", 405.540, 63.315],
-  ["M9", 405.540, 69.315],
-  ["M9", 413.540, 57.315],
-  ["M9", 413.540, 63.315],
-  ["M9", 413.540, 69.315],
-  ["M9", 405.540, 97.315],
-  ["M9", 405.540, 103.315],
-  ["M9", 405.540, 109.315],
-  ["M9", 413.540, 97.315],
-  ["M9", 413.540, 103.315],
-  ["M9", 413.540, 109.315],
-  ["M9", 445.540, 17.315],
-  ["M9", 445.540, 23.315],
-  ["M9", 445.540, 29.315],
-  ["M9", 453.540, 17.315],
-  ["M9", 453.540, 23.315],
-  ["M9", 453.540, 29.315],
-  ["M9", 445.540, 57.315],
-  ["M9", 445.540, 63.315],
-  ["M9", 445.540, 69.315],
-  ["M9", 453.540, 57.315],
-  ["M9", 453.540, 63.315],
-  ["M9", 453.540, 69.315],
-  ["M9", 445.540, 97.315],
-  ["M9", 445.540, 103.315],
-  ["M9", 445.540, 109.315],
-  ["M9", 453.540, 97.315],
-  ["M9", 453.540, 103.315],
-  ["M9", 453.540, 109.315],
-  ["M9", 485.540, 17.315],
-  ["M9", 485.540, 23.315],
-  ["M9", 485.540, 29.315],
-  ["M9", 493.540, 17.315],
-  ["M9", 493.540, 23.315],
-  ["M9", 493.540, 29.315],
-  ["M9", 485.540, 57.315],
-  ["M9", 485.540, 63.315],
-  ["M9", 485.540, 69.315],
-  ["M9", 493.540, 57.315],
-  ["M9", 493.540, 63.315],
-  ["M9", 493.540, 69.315],
-  ["M9", 485.540, 97.315],
-  ["M9", 485.540, 103.315],
-  ["M9", 485.540, 109.315],
-  ["M9", 493.540, 97.315],
-  ["M9", 493.540, 103.315],
-  ["M9", 493.540, 109.315],
-  ["M9", 525.540, 17.315],
-  ["M9", 525.540, 23.315],
-  ["M9", 525.540, 29.315],
-  ["M9", 533.540, 17.315],
-  ["M9", 533.540, 23.315],
-  ["M9", 533.540, 29.315],
-  ["M9", 525.540, 57.315],
-  ["M9", 525.540, 63.315],
-  ["M9", 525.540, 69.315],
-  ["M9", 533.540, 57.315],
-  ["M9", 533.540, 63.315],
-  ["M9", 533.540, 69.315],
-  ["M9", 525.540, 97.315],
-  ["M9", 525.540, 103.315],
-  ["M9", 525.540, 109.315],
-  ["M9", 533.540, 97.315],
-  ["M9", 533.540, 103.315],
-  ["M9", 533.540, 109.315],
-  ["M9", 565.540, 17.315],
-  ["M9", 565.540, 23.315],
-  ["M9", 565.540, 29.315],
-  ["M9", 573.540, 17.315],
-  ["M9", 573.540, 23.315],
-  ["M9", 573.540, 29.315],
-  ["M9", 565.540, 57.315],
-  ["M9", 565.540, 63.315],
-  ["M9", 565.540, 69.315],
-  ["M9", 573.540, 57.315],
-  ["M9", 573.540, 63.315],
-  ["M9", 573.540, 69.315],
-  ["M9", 565.540, 97.315],
-  ["M9", 565.540, 103.315],
-  ["M9", 565.540, 109.315],
-  ["M9", 573.540, 97.315],
-  ["M9", 573.540, 103.315],
-  ["M9", 573.540, 109.315],
-  ["M9", 605.540, 17.315],
-  ["M9", 605.540, 23.315],
-  ["M9", 605.540, 29.315],
-  ["M9", 613.540, 17.315],
-  ["M9", 613.540, 23.315],
-  ["M9", 613.540, 29.315],
-  ["M9", 605.540, 57.315],
-  ["M9", 605.540, 63.315],
-  ["M9", 605.540, 69.315],
-  ["M9", 613.540, 57.315],
-  ["M9", 613.540, 63.315],
-  ["M9", 613.540, 69.315],
-  ["M9", 605.540, 97.315],
-  ["M9", 605.540, 103.315],
-  ["M9", 605.540, 109.315],
-  ["M9", 613.540, 97.315],
-  ["M9", 613.540, 103.315],
-  ["M9", 613.540, 109.315],
-  ["M9", 645.540, 17.315],
-  ["M9", 645.540, 23.315],
-  ["M9", 645.540, 29.315],
-  ["M9", 653.540, 17.315],
-  ["M9", 653.540, 23.315],
-  ["M9", 653.540, 29.315],
-  ["M9", 645.540, 57.315],
-  ["M9", 645.540, 63.315],
-  ["M9", 645.540, 69.315],
-  ["M9", 653.540, 57.315],
-  ["M9", 653.540, 63.315],
-  ["M9", 653.540, 69.315],
-  ["M9", 645.540, 97.315],
-  ["M9", 645.540, 103.315],
-  ["M9", 645.540, 109.315],
-  ["M9", 653.540, 97.315],
-  ["M9", 653.540, 103.315],
-  ["M9", 653.540, 109.315],
-  ["M9", 685.540, 17.315],
-  ["M9", 685.540, 23.315],
-  ["M9", 685.540, 29.315],
-  ["M9", 693.540, 17.315],
-  ["M9", 693.540, 23.315],
-  ["M9", 693.540, 29.315],
-  ["M9", 685.540, 57.315],
-  ["M9", 685.540, 63.315],
-  ["M9", 685.540, 69.315],
-  ["M9", 693.540, 57.315],
-  ["M9", 693.540, 63.315],
-  ["M9", 693.540, 69.315],
-  ["M9", 685.540, 97.315],
-  ["M9", 685.540, 103.315],
-  ["M9", 685.540, 109.315],
-  ["M9", 693.540, 97.315],
-  ["M9", 693.540, 103.315],
-  ["M9", 693.540, 109.315],
-  ["M9", 725.540, 17.315],
-  ["M9", 725.540, 23.315],
-  ["M9", 725.540, 29.315],
-  ["M9", 733.540, 17.315],
-  ["M9", 733.540, 23.315],
-  ["M9", 733.540, 29.315],
-  ["M9", 725.540, 57.315],
-  ["M9", 725.540, 63.315],
-  ["M9", 725.540, 69.315],
-  ["M9", 733.540, 57.315],
-  ["M9", 733.540, 63.315],
-  ["M9", 733.540, 69.315],
-  ["M9", 725.540, 97.315],
-  ["M9", 725.540, 103.315],
-  ["M9", 725.540, 109.315],
-  ["M9", 733.540, 97.315],
-  ["M9", 733.540, 103.315],
-  ["M9", 733.540, 109.315]
+  ["M9", 4.540, 17.315],
+  ["M9", 4.540, 23.315],
+  ["M9", 4.540, 29.315],
+  ["M9", 10.540, 17.315],
+  ["M9", 10.540, 23.315],
+  ["M9", 10.540, 29.315],
+  ["M9", 16.540, 17.315],
+  ["M9", 16.540, 23.315],
+  ["M9", 16.540, 29.315],
+  ["M9", 4.540, 57.315],
+  ["M9", 4.540, 63.315],
+  ["M9", 4.540, 69.315],
+  ["M9", 10.540, 57.315],
+  ["M9", 10.540, 63.315],
+  ["M9", 10.540, 69.315],
+  ["M9", 16.540, 57.315],
+  ["M9", 16.540, 63.315],
+  ["M9", 16.540, 69.315],
+  ["M9", 4.540, 97.315],
+  ["M9", 4.540, 103.315],
+  ["M9", 4.540, 109.315],
+  ["M9", 10.540, 97.315],
+  ["M9", 10.540, 103.315],
+  ["M9", 10.540, 109.315],
+  ["M9", 16.540, 97.315],
+  ["M9", 16.540, 103.315],
+  ["M9", 16.540, 109.315],
+  ["M9", 46.540, 17.315],
+  ["M9", 46.540, 23.315],
+  ["M9", 46.540, 29.315],
+  ["M9", 52.540, 17.315],
+  ["M9", 52.540, 23.315],
+  ["M9", 52.540, 29.315],
+  ["M9", 58.540, 17.315],
+  ["M9", 58.540, 23.315],
+  ["M9", 58.540, 29.315],
+  ["M9", 46.540, 57.315],
+  ["M9", 46.540, 63.315],
+  ["M9", 46.540, 69.315],
+  ["M9", 52.540, 57.315],
+  ["M9", 52.540, 63.315],
+  ["M9", 52.540, 69.315],
+  ["M9", 58.540, 57.315],
+  ["M9", 58.540, 63.315],
+  ["M9", 58.540, 69.315],
+  ["M9", 46.540, 97.315],
+  ["M9", 46.540, 103.315],
+  ["M9", 46.540, 109.315],
+  ["M9", 52.540, 97.315],
+  ["M9", 52.540, 103.315],
+  ["M9", 52.540, 109.315],
+  ["M9", 58.540, 97.315],
+  ["M9", 58.540, 103.315],
+  ["M9", 58.540, 109.315],
+  ["M9", 88.540, 17.315],
+  ["M9", 88.540, 23.315],
+  ["M9", 88.540, 29.315],
+  ["M9", 94.540, 17.315],
+  ["M9", 94.540, 23.315],
+  ["M9", 94.540, 29.315],
+  ["M9", 88.540, 57.315],
+  ["M9", 88.540, 63.315],
+  ["M9", 88.540, 69.315],
+  ["M9", 94.540, 57.315],
+  ["M9", 94.540, 63.315],
+  ["M9", 94.540, 69.315],
+  ["M9", 88.540, 97.315],
+  ["M9", 88.540, 103.315],
+  ["M9", 88.540, 109.315],
+  ["M9", 94.540, 97.315],
+  ["M9", 94.540, 103.315],
+  ["M9", 94.540, 109.315],
+  ["M9", 124.540, 17.315],
+  ["M9", 124.540, 23.315],
+  ["M9", 124.540, 29.315],
+  ["M9", 130.540, 17.315],
+  ["M9", 130.540, 23.315],
+  ["M9", 130.540, 29.315],
+  ["M9", 136.540, 17.315],
+  ["M9", 136.540, 23.315],
+  ["M9", 136.540, 29.315],
+  ["M9", 124.540, 57.315],
+  ["M9", 124.540, 63.315],
+  ["M9", 124.540, 69.315],
+  ["M9", 130.540, 57.315],
+  ["M9", 130.540, 63.315],
+  ["M9", 130.540, 69.315],
+  ["M9", 136.540, 57.315],
+  ["M9", 136.540, 63.315],
+  ["M9", 136.540, 69.315],
+  ["M9", 124.540, 97.315],
+  ["M9", 124.540, 103.315],
+  ["M9", 124.540, 109.315],
+  ["M9", 130.540, 97.315],
+  ["M9", 130.540, 103.315],
+  ["M9", 130.540, 109.315],
+  ["M9", 136.540, 97.315],
+  ["M9", 136.540, 103.315],
+  ["M9", 136.540, 109.315],
+  ["M9", 166.540, 17.315],
+  ["M9", 166.540, 23.315],
+  ["M9", 166.540, 29.315],
+  ["M9", 172.540, 17.315],
+  ["M9", 172.540, 23.315],
+  ["M9", 172.540, 29.315],
+  ["M9", 178.540, 17.315],
+  ["M9", 178.540, 23.315],
+  ["M9", 178.540, 29.315],
+  ["M9", 166.540, 57.315],
+  ["M9", 166.540, 63.315],
+  ["M9", 166.540, 69.315],
+  ["M9", 172.540, 57.315],
+  ["M9", 172.540, 63.315],
+  ["M9", 172.540, 69.315],
+  ["M9", 178.540, 57.315],
+  ["M9", 178.540, 63.315],
+  ["M9", 178.540, 69.315],
+  ["M9", 166.540, 97.315],
+  ["M9", 166.540, 103.315],
+  ["M9", 166.540, 109.315],
+  ["M9", 172.540, 97.315],
+  ["M9", 172.540, 103.315],
+  ["M9", 172.540, 109.315],
+  ["M9", 178.540, 97.315],
+  ["M9", 178.540, 103.315],
+  ["M9", 178.540, 109.315],
+  ["M9", 208.540, 17.315],
+  ["M9", 208.540, 23.315],
+  ["M9", 208.540, 29.315],
+  ["M9", 214.540, 17.315],
+  ["M9", 214.540, 23.315],
+  ["M9", 214.540, 29.315],
+  ["M9", 208.540, 57.315],
+  ["M9", 208.540, 63.315],
+  ["M9", 208.540, 69.315],
+  ["M9", 214.540, 57.315],
+  ["M9", 214.540, 63.315],
+  ["M9", 214.540, 69.315],
+  ["M9", 208.540, 97.315],
+  ["M9", 208.540, 103.315],
+  ["M9", 208.540, 109.315],
+  ["M9", 214.540, 97.315],
+  ["M9", 214.540, 103.315],
+  ["M9", 214.540, 109.315],
+  ["M9", 244.540, 17.315],
+  ["M9", 244.540, 23.315],
+  ["M9", 244.540, 29.315],
+  ["M9", 250.540, 17.315],
+  ["M9", 250.540, 23.315],
+  ["M9", 250.540, 29.315],
+  ["M9", 256.540, 17.315],
+  ["M9", 256.540, 23.315],
+  ["M9", 256.540, 29.315],
+  ["M9", 244.540, 57.315],
+  ["M9", 244.540, 63.315],
+  ["M9", 244.540, 69.315],
+  ["M9", 250.540, 57.315],
+  ["M9", 250.540, 63.315],
+  ["M9", 250.540, 69.315],
+  ["M9", 256.540, 57.315],
+  ["M9", 256.540, 63.315],
+  ["M9", 256.540, 69.315],
+  ["M9", 244.540, 97.315],
+  ["M9", 244.540, 103.315],
+  ["M9", 244.540, 109.315],
+  ["M9", 250.540, 97.315],
+  ["M9", 250.540, 103.315],
+  ["M9", 250.540, 109.315],
+  ["M9", 256.540, 97.315],
+  ["M9", 256.540, 103.315],
+  ["M9", 256.540, 109.315],
+  ["M9", 286.540, 17.315],
+  ["M9", 286.540, 23.315],
+  ["M9", 286.540, 29.315],
+  ["M9", 292.540, 17.315],
+  ["M9", 292.540, 23.315],
+  ["M9", 292.540, 29.315],
+  ["M9", 298.540, 17.315],
+  ["M9", 298.540, 23.315],
+  ["M9", 298.540, 29.315],
+  ["M9", 286.540, 57.315],
+  ["M9", 286.540, 63.315],
+  ["M9", 286.540, 69.315],
+  ["M9", 292.540, 57.315],
+  ["M9", 292.540, 63.315],
+  ["M9", 292.540, 69.315],
+  ["M9", 298.540, 57.315],
+  ["M9", 298.540, 63.315],
+  ["M9", 298.540, 69.315],
+  ["M9", 286.540, 97.315],
+  ["M9", 286.540, 103.315],
+  ["M9", 286.540, 109.315],
+  ["M9", 292.540, 97.315],
+  ["M9", 292.540, 103.315],
+  ["M9", 292.540, 109.315],
+  ["M9", 298.540, 97.315],
+  ["M9", 298.540, 103.315],
+  ["M9", 298.540, 109.315],
+  ["M9", 328.540, 17.315],
+  ["M9", 328.540, 23.315],
+  ["M9", 328.540, 29.315],
+  ["M9", 334.540, 17.315],
+  ["M9", 334.540, 23.315],
+  ["M9", 334.540, 29.315],
+  ["M9", 328.540, 57.315],
+  ["M9", 328.540, 63.315],
+  ["M9", 328.540, 69.315],
+  ["M9", 334.540, 57.315],
+  ["M9", 334.540, 63.315],
+  ["M9", 334.540, 69.315],
+  ["M9", 328.540, 97.315],
+  ["M9", 328.540, 103.315],
+  ["M9", 328.540, 109.315],
+  ["M9", 334.540, 97.315],
+  ["M9", 334.540, 103.315],
+  ["M9", 334.540, 109.315],
+  ["M9", 364.540, 17.315],
+  ["M9", 364.540, 23.315],
+  ["M9", 364.540, 29.315],
+  ["M9", 370.540, 17.315],
+  ["M9", 370.540, 23.315],
+  ["M9", 370.540, 29.315],
+  ["M9", 376.540, 17.315],
+  ["M9", 376.540, 23.315],
+  ["M9", 376.540, 29.315],
+  ["M9", 364.540, 57.315],
+  ["M9", 364.540, 63.315],
+  ["M9", 364.540, 69.315],
+  ["M9", 370.540, 57.315],
+  ["M9", 370.540, 63.315],
+  ["M9", 370.540, 69.315],
+  ["M9", 376.540, 57.315],
+  ["M9", 376.540, 63.315],
+  ["M9", 376.540, 69.315],
+  ["M9", 364.540, 97.315],
+  ["M9", 364.540, 103.315],
+  ["M9", 364.540, 109.315],
+  ["M9", 370.540, 97.315],
+  ["M9", 370.540, 103.315],
+  ["M9", 370.540, 109.315],
+  ["M9", 376.540, 97.315],
+  ["M9", 376.540, 103.315],
+  ["M9", 376.540, 109.315],
+  ["M9", 406.540, 17.315],
+  ["M9", 406.540, 23.315],
+  ["M9", 406.540, 29.315],
+  ["M9", 412.540, 17.315],
+  ["M9", 412.540, 23.315],
+  ["M9", 412.540, 29.315],
+  ["M9", 418.540, 17.315],
+  ["M9", 418.540, 23.315],
+  ["M9", 418.540, 29.315],
+  ["M9", 406.540, 57.315],
+  ["M9", 406.540, 63.315],
+  ["M9", 406.540, 69.315],
+  ["M9", 412.540, 57.315],
+  ["M9", 412.540, 63.315],
+  ["M9", 412.540, 69.315],
+  ["M9", 418.540, 57.315],
+  ["M9", 418.540, 63.315],
+  ["M9", 418.540, 69.315],
+  ["M9", 406.540, 97.315],
+  ["M9", 406.540, 103.315],
+  ["M9", 406.540, 109.315],
+  ["M9", 412.540, 97.315],
+  ["M9", 412.540, 103.315],
+  ["M9", 412.540, 109.315],
+  ["M9", 418.540, 97.315],
+  ["M9", 418.540, 103.315],
+  ["M9", 418.540, 109.315],
+  ["M9", 448.540, 17.315],
+  ["M9", 448.540, 23.315],
+  ["M9", 448.540, 29.315],
+  ["M9", 454.540, 17.315],
+  ["M9", 454.540, 23.315],
+  ["M9", 454.540, 29.315],
+  ["M9", 448.540, 57.315],
+  ["M9", 448.540, 63.315],
+  ["M9", 448.540, 69.315],
+  ["M9", 454.540, 57.315],
+  ["M9", 454.540, 63.315],
+  ["M9", 454.540, 69.315],
+  ["M9", 448.540, 97.315],
+  ["M9", 448.540, 103.315],
+  ["M9", 448.540, 109.315],
+  ["M9", 454.540, 97.315],
+  ["M9", 454.540, 103.315],
+  ["M9", 454.540, 109.315],
+  ["M9", 484.540, 17.315],
+  ["M9", 484.540, 23.315],
+  ["M9", 484.540, 29.315],
+  ["M9", 490.540, 17.315],
+  ["M9", 490.540, 23.315],
+  ["M9", 490.540, 29.315],
+  ["M9", 496.540, 17.315],
+  ["M9", 496.540, 23.315],
+  ["M9", 496.540, 29.315],
+  ["M9", 484.540, 57.315],
+  ["M9", 484.540, 63.315],
+  ["M9", 484.540, 69.315],
+  ["M9", 490.540, 57.315],
+  ["M9", 490.540, 63.315],
+  ["M9", 490.540, 69.315],
+  ["M9", 496.540, 57.315],
+  ["M9", 496.540, 63.315],
+  ["M9", 496.540, 69.315],
+  ["M9", 484.540, 97.315],
+  ["M9", 484.540, 103.315],
+  ["M9", 484.540, 109.315],
+  ["M9", 490.540, 97.315],
+  ["M9", 490.540, 103.315],
+  ["M9", 490.540, 109.315],
+  ["M9", 496.540, 97.315],
+  ["M9", 496.540, 103.315],
+  ["M9", 496.540, 109.315],
+  ["M9", 526.540, 17.315],
+  ["M9", 526.540, 23.315],
+  ["M9", 526.540, 29.315],
+  ["M9", 532.540, 17.315],
+  ["M9", 532.540, 23.315],
+  ["M9", 532.540, 29.315],
+  ["M9", 538.540, 17.315],
+  ["M9", 538.540, 23.315],
+  ["M9", 538.540, 29.315],
+  ["M9", 526.540, 57.315],
+  ["M9", 526.540, 63.315],
+  ["M9", 526.540, 69.315],
+  ["M9", 532.540, 57.315],
+  ["M9", 532.540, 63.315],
+  ["M9", 532.540, 69.315],
+  ["M9", 538.540, 57.315],
+  ["M9", 538.540, 63.315],
+  ["M9", 538.540, 69.315],
+  ["M9", 526.540, 97.315],
+  ["M9", 526.540, 103.315],
+  ["M9", 526.540, 109.315],
+  ["M9", 532.540, 97.315],
+  ["M9", 532.540, 103.315],
+  ["M9", 532.540, 109.315],
+  ["M9", 538.540, 97.315],
+  ["M9", 538.540, 103.315],
+  ["M9", 538.540, 109.315],
+  ["M9", 568.540, 17.315],
+  ["M9", 568.540, 23.315],
+  ["M9", 568.540, 29.315],
+  ["M9", 574.540, 17.315],
+  ["M9", 574.540, 23.315],
+  ["M9", 574.540, 29.315],
+  ["M9", 568.540, 57.315],
+  ["M9", 568.540, 63.315],
+  ["M9", 568.540, 69.315],
+  ["M9", 574.540, 57.315],
+  ["M9", 574.540, 63.315],
+  ["M9", 574.540, 69.315],
+  ["M9", 568.540, 97.315],
+  ["M9", 568.540, 103.315],
+  ["M9", 568.540, 109.315],
+  ["M9", 574.540, 97.315],
+  ["M9", 574.540, 103.315],
+  ["M9", 574.540, 109.315],
+  ["M9", 604.540, 17.315],
+  ["M9", 604.540, 23.315],
+  ["M9", 604.540, 29.315],
+  ["M9", 610.540, 17.315],
+  ["M9", 610.540, 23.315],
+  ["M9", 610.540, 29.315],
+  ["M9", 616.540, 17.315],
+  ["M9", 616.540, 23.315],
+  ["M9", 616.540, 29.315],
+  ["M9", 604.540, 57.315],
+  ["M9", 604.540, 63.315],
+  ["M9", 604.540, 69.315],
+  ["M9", 610.540, 57.315],
+  ["M9", 610.540, 63.315],
+  ["M9", 610.540, 69.315],
+  ["M9", 616.540, 57.315],
+  ["M9", 616.540, 63.315],
+  ["M9", 616.540, 69.315],
+  ["M9", 604.540, 97.315],
+  ["M9", 604.540, 103.315],
+  ["M9", 604.540, 109.315],
+  ["M9", 610.540, 97.315],
+  ["M9", 610.540, 103.315],
+  ["M9", 610.540, 109.315],
+  ["M9", 616.540, 97.315],
+  ["M9", 616.540, 103.315],
+  ["M9", 616.540, 109.315],
+  ["M9", 646.540, 17.315],
+  ["M9", 646.540, 23.315],
+  ["M9", 646.540, 29.315],
+  ["M9", 652.540, 17.315],
+  ["M9", 652.540, 23.315],
+  ["M9", 652.540, 29.315],
+  ["M9", 658.540, 17.315],
+  ["M9", 658.540, 23.315],
+  ["M9", 658.540, 29.315],
+  ["M9", 646.540, 57.315],
+  ["M9", 646.540, 63.315],
+  ["M9", 646.540, 69.315],
+  ["M9", 652.540, 57.315],
+  ["M9", 652.540, 63.315],
+  ["M9", 652.540, 69.315],
+  ["M9", 658.540, 57.315],
+  ["M9", 658.540, 63.315],
+  ["M9", 658.540, 69.315],
+  ["M9", 646.540, 97.315],
+  ["M9", 646.540, 103.315],
+  ["M9", 646.540, 109.315],
+  ["M9", 652.540, 97.315],
+  ["M9", 652.540, 103.315],
+  ["M9", 652.540, 109.315],
+  ["M9", 658.540, 97.315],
+  ["M9", 658.540, 103.315],
+  ["M9", 658.540, 109.315],
+  ["M9", 688.540, 17.315],
+  ["M9", 688.540, 23.315],
+  ["M9", 688.540, 29.315],
+  ["M9", 694.540, 17.315],
+  ["M9", 694.540, 23.315],
+  ["M9", 694.540, 29.315],
+  ["M9", 688.540, 57.315],
+  ["M9", 688.540, 63.315],
+  ["M9", 688.540, 69.315],
+  ["M9", 694.540, 57.315],
+  ["M9", 694.540, 63.315],
+  ["M9", 694.540, 69.315],
+  ["M9", 688.540, 97.315],
+  ["M9", 688.540, 103.315],
+  ["M9", 688.540, 109.315],
+  ["M9", 694.540, 97.315],
+  ["M9", 694.540, 103.315],
+  ["M9", 694.540, 109.315],
+  ["M9", 724.540, 17.315],
+  ["M9", 724.540, 23.315],
+  ["M9", 724.540, 29.315],
+  ["M9", 730.540, 17.315],
+  ["M9", 730.540, 23.315],
+  ["M9", 730.540, 29.315],
+  ["M9", 736.540, 17.315],
+  ["M9", 736.540, 23.315],
+  ["M9", 736.540, 29.315],
+  ["M9", 724.540, 57.315],
+  ["M9", 724.540, 63.315],
+  ["M9", 724.540, 69.315],
+  ["M9", 730.540, 57.315],
+  ["M9", 730.540, 63.315],
+  ["M9", 730.540, 69.315],
+  ["M9", 736.540, 57.315],
+  ["M9", 736.540, 63.315],
+  ["M9", 736.540, 69.315],
+  ["M9", 724.540, 97.315],
+  ["M9", 724.540, 103.315],
+  ["M9", 724.540, 109.315],
+  ["M9", 730.540, 97.315],
+  ["M9", 730.540, 103.315],
+  ["M9", 730.540, 109.315],
+  ["M9", 736.540, 97.315],
+  ["M9", 736.540, 103.315],
+  ["M9", 736.540, 109.315]
 ]
 sources.VSS = [
   ["M9", 25.540, 37.315],
   ["M9", 25.540, 43.315],
   ["M9", 25.540, 49.315],
-  ["M9", 33.540, 37.315],
-  ["M9", 33.540, 43.315],
-  ["M9", 33.540, 49.315],
+  ["M9", 31.540, 37.315],
+  ["M9", 31.540, 43.315],
+  ["M9", 31.540, 49.315],
+  ["M9", 37.540, 37.315],
+  ["M9", 37.540, 43.315],
+  ["M9", 37.540, 49.315],
   ["M9", 25.540, 77.315],
   ["M9", 25.540, 83.315],
   ["M9", 25.540, 89.315],
-  ["M9", 33.540, 77.315],
-  ["M9", 33.540, 83.315],
-  ["M9", 33.540, 89.315],
-  ["M9", 65.540, 37.315],
-  ["M9", 65.540, 43.315],
-  ["M9", 65.540, 49.315],
+  ["M9", 31.540, 77.315],
+  ["M9", 31.540, 83.315],
+  ["M9", 31.540, 89.315],
+  ["M9", 37.540, 77.315],
+  ["M9", 37.540, 83.315],
+  ["M9", 37.540, 89.315],
+  ["M9", 67.540, 37.315],
+  ["M9", 67.540, 43.315],
+  ["M9", 67.540, 49.315],
   ["M9", 73.540, 37.315],
   ["M9", 73.540, 43.315],
   ["M9", 73.540, 49.315],
-  ["M9", 65.540, 77.315],
-  ["M9", 65.540, 83.315],
-  ["M9", 65.540, 89.315],
+  ["M9", 79.540, 37.315],
+  ["M9", 79.540, 43.315],
+  ["M9", 79.540, 49.315],
+  ["M9", 67.540, 77.315],
+  ["M9", 67.540, 83.315],
+  ["M9", 67.540, 89.315],
   ["M9", 73.540, 77.315],
   ["M9", 73.540, 83.315],
   ["M9", 73.540, 89.315],
-  ["M9", 105.540, 37.315],
-  ["M9", 105.540, 43.315],
-  ["M9", 105.540, 49.315],
-  ["M9", 113.540, 37.315],
-  ["M9", 113.540, 43.315],
-  ["M9", 113.540, 49.315],
-  ["M9", 105.540, 77.315],
-  ["M9", 105.540, 83.315],
-  ["M9", 105.540, 89.315],
-  ["M9", 113.540, 77.315],
-  ["M9", 113.540, 83.315],
-  ["M9", 113.540, 89.315],
+  ["M9", 79.540, 77.315],
+  ["M9", 79.540, 83.315],
+  ["M9", 79.540, 89.315],
+  ["M9", 109.540, 37.315],
+  ["M9", 109.540, 43.315],
+  ["M9", 109.540, 49.315],
+  ["M9", 115.540, 37.315],
+  ["M9", 115.540, 43.315],
+  ["M9", 115.540, 49.315],
+  ["M9", 109.540, 77.315],
+  ["M9", 109.540, 83.315],
+  ["M9", 109.540, 89.315],
+  ["M9", 115.540, 77.315],
+  ["M9", 115.540, 83.315],
+  ["M9", 115.540, 89.315],
   ["M9", 145.540, 37.315],
   ["M9", 145.540, 43.315],
   ["M9", 145.540, 49.315],
-  ["M9", 153.540, 37.315],
-  ["M9", 153.540, 43.315],
-  ["M9", 153.540, 49.315],
+  ["M9", 151.540, 37.315],
+  ["M9", 151.540, 43.315],
+  ["M9", 151.540, 49.315],
+  ["M9", 157.540, 37.315],
+  ["M9", 157.540, 43.315],
+  ["M9", 157.540, 49.315],
   ["M9", 145.540, 77.315],
   ["M9", 145.540, 83.315],
   ["M9", 145.540, 89.315],
-  ["M9", 153.540, 77.315],
-  ["M9", 153.540, 83.315],
-  ["M9", 153.540, 89.315],
-  ["M9", 185.540, 37.315],
-  ["M9", 185.540, 43.315],
-  ["M9", 185.540, 49.315],
+  ["M9", 151.540, 77.315],
+  ["M9", 151.540, 83.315],
+  ["M9", 151.540, 89.315],
+  ["M9", 157.540, 77.315],
+  ["M9", 157.540, 83.315],
+  ["M9", 157.540, 89.315],
+  ["M9", 187.540, 37.315],
+  ["M9", 187.540, 43.315],
+  ["M9", 187.540, 49.315],
   ["M9", 193.540, 37.315],
   ["M9", 193.540, 43.315],
   ["M9", 193.540, 49.315],
-  ["M9", 185.540, 77.315],
-  ["M9", 185.540, 83.315],
-  ["M9", 185.540, 89.315],
+  ["M9", 199.540, 37.315],
+  ["M9", 199.540, 43.315],
+  ["M9", 199.540, 49.315],
+  ["M9", 187.540, 77.315],
+  ["M9", 187.540, 83.315],
+  ["M9", 187.540, 89.315],
   ["M9", 193.540, 77.315],
   ["M9", 193.540, 83.315],
   ["M9", 193.540, 89.315],
-  ["M9", 225.540, 37.315],
-  ["M9", 225.540, 43.315],
-  ["M9", 225.540, 49.315],
-  ["M9", 233.540, 37.315],
-  ["M9", 233.540, 43.315],
-  ["M9", 233.540, 49.315],
-  ["M9", 225.540, 77.315],
-  ["M9", 225.540, 83.315],
-  ["M9", 225.540, 89.315],
-  ["M9", 233.540, 77.315],
-  ["M9", 233.540, 83.315],
-  ["M9", 233.540, 89.315],
+  ["M9", 199.540, 77.315],
+  ["M9", 199.540, 83.315],
+  ["M9", 199.540, 89.315],
+  ["M9", 229.540, 37.315],
+  ["M9", 229.540, 43.315],
+  ["M9", 229.540, 49.315],
+  ["M9", 235.540, 37.315],
+  ["M9", 235.540, 43.315],
+  ["M9", 235.540, 49.315],
+  ["M9", 229.540, 77.315],
+  ["M9", 229.540, 83.315],
+  ["M9", 229.540, 89.315],
+  ["M9", 235.540, 77.315],
+  ["M9", 235.540, 83.315],
+  ["M9", 235.540, 89.315],
   ["M9", 265.540, 37.315],
   ["M9", 265.540, 43.315],
   ["M9", 265.540, 49.315],
-  ["M9", 273.540, 37.315],
-  ["M9", 273.540, 43.315],
-  ["M9", 273.540, 49.315],
+  ["M9", 271.540, 37.315],
+  ["M9", 271.540, 43.315],
+  ["M9", 271.540, 49.315],
+  ["M9", 277.540, 37.315],
+  ["M9", 277.540, 43.315],
+  ["M9", 277.540, 49.315],
   ["M9", 265.540, 77.315],
   ["M9", 265.540, 83.315],
   ["M9", 265.540, 89.315],
-  ["M9", 273.540, 77.315],
-  ["M9", 273.540, 83.315],
-  ["M9", 273.540, 89.315],
-  ["M9", 305.540, 37.315],
-  ["M9", 305.540, 43.315],
-  ["M9", 305.540, 49.315],
+  ["M9", 271.540, 77.315],
+  ["M9", 271.540, 83.315],
+  ["M9", 271.540, 89.315],
+  ["M9", 277.540, 77.315],
+  ["M9", 277.540, 83.315],
+  ["M9", 277.540, 89.315],
+  ["M9", 307.540, 37.315],
+  ["M9", 307.540, 43.315],
+  ["M9", 307.540, 49.315],
   ["M9", 313.540, 37.315],
   ["M9", 313.540, 43.315],
   ["M9", 313.540, 49.315],
-  ["M9", 305.540, 77.315],
-  ["M9", 305.540, 83.315],
-  ["M9", 305.540, 89.315],
+  ["M9", 319.540, 37.315],
+  ["M9", 319.540, 43.315],
+  ["M9", 319.540, 49.315],
+  ["M9", 307.540, 77.315],
+  ["M9", 307.540, 83.315],
+  ["M9", 307.540, 89.315],
   ["M9", 313.540, 77.315],
   ["M9", 313.540, 83.315],
   ["M9", 313.540, 89.315],
-  ["M9", 345.540, 37.315],
-  ["M9", 345.540, 43.315],
-  ["M9", 345.540, 49.315],
-  ["M9", 353.540, 37.315],
-  ["M9", 353.540, 43.315],
-  ["M9", 353.540, 49.315],
-  ["M9", 345.540, 77.315],
-  ["M9", 345.540, 83.315],
-  ["M9", 345.540, 89.315],
-  ["M9", 353.540, 77.315],
-  ["M9", 353.540, 83.315],
-  ["M9", 353.540, 89.315],
+  ["M9", 319.540, 77.315],
+  ["M9", 319.540, 83.315],
+  ["M9", 319.540, 89.315],
+  ["M9", 349.540, 37.315],
+  ["M9", 349.540, 43.315],
+  ["M9", 349.540, 49.315],
+  ["M9", 355.540, 37.315],
+  ["M9", 355.540, 43.315],
+  ["M9", 355.540, 49.315],
+  ["M9", 349.540, 77.315],
+  ["M9", 349.540, 83.315],
+  ["M9", 349.540, 89.315],
+  ["M9", 355.540, 77.315],
+  ["M9", 355.540, 83.315],
+  ["M9", 355.540, 89.315],
   ["M9", 385.540, 37.315],
   ["M9", 385.540, 43.315],
   ["M9", 385.540, 49.315],
-  ["M9", 393.540, 37.315],
-  ["M9", 393.540, 43.315],
-  ["M9", 393.540, 49.315],
+  ["M9", 391.540, 37.315],
+  ["M9", 391.540, 43.315],
+  ["M9", 391.540, 49.315],
+  ["M9", 397.540, 37.315],
+  ["M9", 397.540, 43.315],
+  ["M9", 397.540, 49.315],
   ["M9", 385.540, 77.315],
   ["M9", 385.540, 83.315],
   ["M9", 385.540, 89.315],
-  ["M9", 393.540, 77.315],
-  ["M9", 393.540, 83.315],
-  ["M9", 393.540, 89.315],
-  ["M9", 425.540, 37.315],
-  ["M9", 425.540, 43.315],
-  ["M9", 425.540, 49.315],
+  ["M9", 391.540, 77.315],
+  ["M9", 391.540, 83.315],
+  ["M9", 391.540, 89.315],
+  ["M9", 397.540, 77.315],
+  ["M9", 397.540, 83.315],
+  ["M9", 397.540, 89.315],
+  ["M9", 427.540, 37.315],
+  ["M9", 427.540, 43.315],
+  ["M9", 427.540, 49.315],
   ["M9", 433.540, 37.315],
   ["M9", 433.540, 43.315],
   ["M9", 433.540, 49.315],
-  ["M9", 425.540, 77.315],
-  ["M9", 425.540, 83.315],
-  ["M9", 425.540, 89.315],
+  ["M9", 439.540, 37.315],
+  ["M9", 439.540, 43.315],
+  ["M9", 439.540, 49.315],
+  ["M9", 427.540, 77.315],
+  ["M9", 427.540, 83.315],
+  ["M9", 427.540, 89.315],
   ["M9", 433.540, 77.315],
   ["M9", 433.540, 83.315],
   ["M9", 433.540, 89.315],
-  ["M9", 465.540, 37.315],
-  ["M9", 465.540, 43.315],
-  ["M9", 465.540, 49.315],
-  ["M9", 473.540, 37.315],
-  ["M9", 473.540, 43.315],
-  ["M9", 473.540, 49.315],
-  ["M9", 465.540, 77.315],
-  ["M9", 465.540, 83.315],
-  ["M9", 465.540, 89.315],
-  ["M9", 473.540, 77.315],
-  ["M9", 473.540, 83.315],
-  ["M9", 473.540, 89.315],
+  ["M9", 439.540, 77.315],
+  ["M9", 439.540, 83.315],
+  ["M9", 439.540, 89.315],
+  ["M9", 469.540, 37.315],
+  ["M9", 469.540, 43.315],
+  ["M9", 469.540, 49.315],
+  ["M9", 475.540, 37.315],
+  ["M9", 475.540, 43.315],
+  ["M9", 475.540, 49.315],
+  ["M9", 469.540, 77.315],
+  ["M9", 469.540, 83.315],
+  ["M9", 469.540, 89.315],
+  ["M9", 475.540, 77.315],
+  ["M9", 475.540, 83.315],
+  ["M9", 475.540, 89.315],
   ["M9", 505.540, 37.315],
   ["M9", 505.540, 43.315],
   ["M9", 505.540, 49.315],
-  ["M9", 513.540, 37.315],
-  ["M9", 513.540, 43.315],
-  ["M9", 513.540, 49.315],
+  ["M9", 511.540, 37.315],
+  ["M9", 511.540, 43.315],
+  ["M9", 511.540, 49.315],
+  ["M9", 517.540, 37.315],
+  ["M9", 517.540, 43.315],
+  ["M9", 517.540, 49.315],
   ["M9", 505.540, 77.315],
   ["M9", 505.540, 83.315],
   ["M9", 505.540, 89.315],
-  ["M9", 513.540, 77.315],
-  ["M9", 513.540, 83.315],
-  ["M9", 513.540, 89.315],
-  ["M9", 545.540, 37.315],
-  ["M9", 545.540, 43.315],
-  ["M9", 545.540, 49.315],
+  ["M9", 511.540, 77.315],
+  ["M9", 511.540, 83.315],
+  ["M9", 511.540, 89.315],
+  ["M9", 517.540, 77.315],
+  ["M9", 517.540, 83.315],
+  ["M9", 517.540, 89.315],
+  ["M9", 547.540, 37.315],
+  ["M9", 547.540, 43.315],
+  ["M9", 547.540, 49.315],
   ["M9", 553.540, 37.315],
   ["M9", 553.540, 43.315],
   ["M9", 553.540, 49.315],
-  ["M9", 545.540, 77.315],
-  ["M9", 545.540, 83.315],
-  ["M9", 545.540, 89.315],
+  ["M9", 559.540, 37.315],
+  ["M9", 559.540, 43.315],
+  ["M9", 559.540, 49.315],
+  ["M9", 547.540, 77.315],
+  ["M9", 547.540, 83.315],
+  ["M9", 547.540, 89.315],
   ["M9", 553.540, 77.315],
   ["M9", 553.540, 83.315],
   ["M9", 553.540, 89.315],
-  ["M9", 585.540, 37.315],
-  ["M9", 585.540, 43.315],
-  ["M9", 585.540, 49.315],
-  ["M9", 593.540, 37.315],
-  ["M9", 593.540, 43.315],
-  ["M9", 593.540, 49.315],
-  ["M9", 585.540, 77.315],
-  ["M9", 585.540, 83.315],
-  ["M9", 585.540, 89.315],
-  ["M9", 593.540, 77.315],
-  ["M9", 593.540, 83.315],
-  ["M9", 593.540, 89.315],
+  ["M9", 559.540, 77.315],
+  ["M9", 559.540, 83.315],
+  ["M9", 559.540, 89.315],
+  ["M9", 589.540, 37.315],
+  ["M9", 589.540, 43.315],
+  ["M9", 589.540, 49.315],
+  ["M9", 595.540, 37.315],
+  ["M9", 595.540, 43.315],
+  ["M9", 595.540, 49.315],
+  ["M9", 589.540, 77.315],
+  ["M9", 589.540, 83.315],
+  ["M9", 589.540, 89.315],
+  ["M9", 595.540, 77.315],
+  ["M9", 595.540, 83.315],
+  ["M9", 595.540, 89.315],
   ["M9", 625.540, 37.315],
   ["M9", 625.540, 43.315],
   ["M9", 625.540, 49.315],
-  ["M9", 633.540, 37.315],
-  ["M9", 633.540, 43.315],
-  ["M9", 633.540, 49.315],
+  ["M9", 631.540, 37.315],
+  ["M9", 631.540, 43.315],
+  ["M9", 631.540, 49.315],
+  ["M9", 637.540, 37.315],
+  ["M9", 637.540, 43.315],
+  ["M9", 637.540, 49.315],
   ["M9", 625.540, 77.315],
   ["M9", 625.540, 83.315],
   ["M9", 625.540, 89.315],
-  ["M9", 633.540, 77.315],
-  ["M9", 633.540, 83.315],
-  ["M9", 633.540, 89.315],
-  ["M9", 665.540, 37.315],
-  ["M9", 665.540, 43.315],
-  ["M9", 665.540, 49.315],
+  ["M9", 631.540, 77.315],
+  ["M9", 631.540, 83.315],
+  ["M9", 631.540, 89.315],
+  ["M9", 637.540, 77.315],
+  ["M9", 637.540, 83.315],
+  ["M9", 637.540, 89.315],
+  ["M9", 667.540, 37.315],
+  ["M9", 667.540, 43.315],
+  ["M9", 667.540, 49.315],
   ["M9", 673.540, 37.315],
   ["M9", 673.540, 43.315],
   ["M9", 673.540, 49.315],
-  ["M9", 665.540, 77.315],
-  ["M9", 665.540, 83.315],
-  ["M9", 665.540, 89.315],
+  ["M9", 679.540, 37.315],
+  ["M9", 679.540, 43.315],
+  ["M9", 679.540, 49.315],
+  ["M9", 667.540, 77.315],
+  ["M9", 667.540, 83.315],
+  ["M9", 667.540, 89.315],
   ["M9", 673.540, 77.315],
   ["M9", 673.540, 83.315],
   ["M9", 673.540, 89.315],
-  ["M9", 705.540, 37.315],
-  ["M9", 705.540, 43.315],
-  ["M9", 705.540, 49.315],
-  ["M9", 713.540, 37.315],
-  ["M9", 713.540, 43.315],
-  ["M9", 713.540, 49.315],
-  ["M9", 705.540, 77.315],
-  ["M9", 705.540, 83.315],
-  ["M9", 705.540, 89.315],
-  ["M9", 713.540, 77.315],
-  ["M9", 713.540, 83.315],
-  ["M9", 713.540, 89.315]
+  ["M9", 679.540, 77.315],
+  ["M9", 679.540, 83.315],
+  ["M9", 679.540, 89.315],
+  ["M9", 709.540, 37.315],
+  ["M9", 709.540, 43.315],
+  ["M9", 709.540, 49.315],
+  ["M9", 715.540, 37.315],
+  ["M9", 715.540, 43.315],
+  ["M9", 715.540, 49.315],
+  ["M9", 709.540, 77.315],
+  ["M9", 709.540, 83.315],
+  ["M9", 709.540, 89.315],
+  ["M9", 715.540, 77.315],
+  ["M9", 715.540, 83.315],
+  ["M9", 715.540, 89.315]
 ]
