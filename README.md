@@ -12,22 +12,16 @@ flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 ![routed top level](runs/images/r13_huila_tm_final.png)
 
 The design is not signed off as a whole. The RTL is frozen at `2e8432b`
-(see [doc/spec.rst](doc/spec.rst)). Run 13 rebuilt every level from a
-clean checkout of it (see [runs/](runs/index.rst)), and its queue partition
-is signed off (SIGNOFF PASS, 26 checks, +28.8 ps, hold +5.0 ps, 52.5%
-utilization). Run 14 routed the flow partition with its ports in two groups
-to 10 router markers and -18.1 ps after its ECO stage (218 markers and
--170.4 ps in run 13), and the top with a denser grid to no marker and
--13.0 ps before its ECO stage; neither reached sign-off, and their databases
-were lost with the machine. The top's IR drop (4.88% and 11.21% against 2%
-in run 13's sign-off) lies in the partitions' narrow M5 supply pins, so
-run 15 (`d202f49`) widens them to 0.312 um; at global route the flow
-partition then has 84 overflows and -20.0 ps, the queue partition none.
-Both partitions of run 15 route (the flow partition to one marker, the
-queue partition to none), and the flow partition's first ECO pass leaves
--22.1 ps on 6 endpoints with 4 markers (`36c836e`). Their ECO stages were
-still running when these figures were recorded, and no top has been built
-on them.
+(see [doc/spec.rst](doc/spec.rst)). Run 16 (`3854242` to `bd25321`) rebuilt
+both partitions from an empty build folder with 0.312 um M5 supply straps
+(see [runs/](runs/index.rst)), and its queue partition is signed off
+(SIGNOFF PASS, 27 checks, +11.1 ps, hold +6.4 ps, IR drop 0.39%). Its flow
+partition and its top were still in their ECO stages when this was
+written. Run 15's flow partition (same floor plan and grid) routed to one
+marker and left -22.1 ps on 6 endpoints with 4 markers after the first
+pass of its ECO stage; run 14's top routed without a marker on the narrow
+straps, whose IR drop at the top (4.88% and 11.21% against 2% in run 13's
+sign-off) led to the wider ones.
 The bench passes all 12 runs, with coverage and mutants in CI. Layout
 figures name their run in the table below; the bench figures come from
 `signoff run --only lock,design,bench` at `2e8432b`, and the coverage and
@@ -36,9 +30,9 @@ mutant figures from the runs listed in
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +28.8 ps (sign-off, run 13); `tm_flow` -18.1 ps (flow's extraction after the ECO stage, run 14; -170.4 ps at run 13's sign-off); top -13.0 ps (flow's extraction before its ECO stage, run 14) | 13, 14 | `tm_queue` met, `tm_flow` and top open |
-| hold at FF | `tm_queue` +5.0 ps (sign-off); `tm_flow` +0.9 ps (sign-off); top -1.1 ps on one endpoint (sign-off) | 13 | met for both partitions |
-| 60 ps setup slack into and out of every SRAM in `func` | at least 486.4 ps (`tm_queue`) and 391.1 ps (`tm_flow`), final databases, `check-sram-slack` | 13 | met, estimate |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +11.1 ps (sign-off, run 16); `tm_flow` -18.1 ps (flow's extraction after the ECO stage, run 14; -170.4 ps at run 13's sign-off); top -13.0 ps (flow's extraction before its ECO stage, run 14) | 13, 14, 16 | `tm_queue` met, `tm_flow` and top open |
+| hold at FF | `tm_queue` +6.4 ps (sign-off, run 16); `tm_flow` +0.9 ps (sign-off, run 13); top -1.1 ps on one endpoint (sign-off, run 13) | 13, 16 | met for both partitions |
+| 60 ps setup slack into and out of every SRAM in `func` | at least 486.4 ps (`tm_queue`, run 16) and 391.1 ps (`tm_flow`, run 13), final databases, `check-sram-slack` | 13, 16 | met, estimate |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
 | departures, 500 per 1,000 cycles on the lowest port | 226 | bench `workload` | open (review finding F1) |
 | verdict within 10 cycles | 9 | bench `latency` | met |
@@ -46,16 +40,16 @@ mutant figures from the runs listed in
 | coverage 90% of lines and branches | 98.9% and 98.0% | sign-off `coverage` ([verification](doc/verification.rst)) | met |
 | mutants, 26 of 30 and 14 of 20 | `tm_queue` 28 and 20, `tm_flow` 29 and 16, top 28 and 18 | sign-off `mutants` ([verification](doc/verification.rst)) | met |
 | 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue, 3 x 1,488 flow, 1 x 1,048 top; 16 of 16 shift | `scan-shift` on the final netlists, run 13 | met |
-| SLVT at most 32% of cells | 27.6% queue, 8.1% flow, final databases | 13 | met |
+| SLVT at most 32% of cells | 27.6% queue (run 16), 8.1% flow (run 13), final databases, `check-slvt` | 13, 16 | met |
 | clock pin slew 60 ps at TT | within the limit (`tm_queue` sign-off `clocks`, 15 of 15) | 13 | met for `tm_queue` |
-| static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.48% (VDD) and 0.38% (VSS); top 4.88% and 11.21% at the flow partition's centre; top grid trials with `analyze_power_grid` from 3.64% to 1.43% on VSS ([floorplan](doc/floorplan.rst)) | sign-off `ir`, 13; trials, 14 | met for `tm_queue` (run 13), open at the top |
+| static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.39% (run 16; 0.48% in run 13); top 4.88% and 11.21% at the flow partition's centre; top grid trials with `analyze_power_grid` from 3.64% to 1.43% on VSS ([floorplan](doc/floorplan.rst)) | sign-off `ir`, 13, 16; trials, 14 | met for `tm_queue` (run 16), open at the top |
 | about 126,000 placed cells, 36 SRAMs | 216,791 cells (taps included: 37,617 per queue partition, 54,356 flow, 11,967 top), 36 SRAMs | 13 | open |
 | outline 6:1 | 744.66 by 126.63 um (5.9:1) at the RTL-freeze outlines | 13 | met when placed |
 | utilization 52% per routed partition | 52.5% (`tm_queue`), 52.0% (`tm_flow`, before its ECO stage) | 13 | met |
 | top channels at most 10 um | 8.64 to 9.99 um (routed top) | `check-channels`, run 12 | met |
 | flat timing across the levels, every mode at SS and FF | setup -55.5 ps, hold -27.8 ps (SS) and -20.9 ps (FF), skew 96.6 ps against 50 on the final netlists and parasitics | `check-flat`, run 12 | open |
 | `tm_flow` global route without overflow | 84 after repair (215 before) with 0.312 um straps; 75 in run 13's pin trial, 1,179 in run 13 | 15 | open |
-| `signoff run` of every level | run 13: `tm_queue` SIGNOFF PASS (26 checks) after the ECO's slew fix; `tm_flow` SIGNOFF FAIL (22 pass; routing, lvs, slack, electrical fail); top SIGNOFF FAIL (20 pass; macros, ir, drc, lvs, slack, electrical, levels fail). Run 12's top: SIGNOFF FAIL (18 pass, 9 fail) | 12, 13 | open |
+| `signoff run` of every level | run 16: `tm_queue` SIGNOFF PASS (27 checks). Run 13: `tm_flow` SIGNOFF FAIL (22 pass; routing, lvs, slack, electrical fail); top SIGNOFF FAIL (20 pass; macros, ir, drc, lvs, slack, electrical, levels fail). Run 12's top: SIGNOFF FAIL (18 pass, 9 fail) | 12, 13, 16 | open |
 
 ## Test command
 
