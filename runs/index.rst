@@ -342,3 +342,23 @@ is the standard-cell area over the core as the flow's report gives it.
      - 0, then 0
      - 0
      - 4,855 of 11,847 (52% utilization)
+   * - :doc:`r16_signoff`
+     - ``bd25321``
+     - ``tm_flow``
+     - GDS, SIGNOFF FAIL (routing, slack, clocks; 24 checks pass)
+     - -28.6 (sign-off; -19.9 own)
+     - -77.1 (sign-off)
+     - +6.3 (sign-off)
+     - 215, then 84
+     - 4
+     - 6,373 of 21,086 (52.0% utilization)
+   * - :doc:`r16_signoff`
+     - ``bd25321``
+     - ``huila_tm``
+     - GDS, SIGNOFF FAIL (drc, clocks; power, ir and levels stopped without the partitions' reports; 23 checks pass)
+     - +26.8 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 128, then 108
+     - 0
+     - 1,015 of 93,356

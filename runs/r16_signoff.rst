@@ -19,7 +19,27 @@ How it was run
   partition's GDS was written.
 - The top from the queue partition's final views and the flow partition's
   detail-routed views before its ECO stage: ``make top-eco
-  PARTITION_STAGE_tm_queue=final PARTITION_STAGE_tm_flow=route THREADS=4``.
+  PARTITION_STAGE_tm_queue=final PARTITION_STAGE_tm_flow=route THREADS=4``;
+  then, once the flow partition was final, its views again and the top's
+  relink, final, GDS and timing stages on them: ``make top-views
+  top-routed PARTITION_STAGE=final -o build/huila_tm/eco.odb -o
+  build/tm_queue/eco.odb THREADS=6`` (the queue partition's ECO stage had
+  run at ``3854242``, whose ECO script differs from ``bd25321`` only in the
+  wording that it reads).
+- ``signoff run`` of the flow partition (``-j 5``) and of the top (``-j 8``),
+  both with ``--record``, and the project's own checks: ``make
+  scan-shift``, ``make -k checks``, ``check-slvt`` and ``check-sram-slack``.
+
+- The flow partition's ECO stage ran first at ``3854242``. Its second pass
+  stopped on ``DRT-1231`` in the router's other wording ("Pin
+  u_sched.close_wdata_q[49]$_DFF_P_/SE does not have access point"), which
+  the new rule did not read, so the stage routed every net again; that
+  route stood at 14 markers after 14 of its 16 passes (pass 1: 4). A second
+  ``make`` on the same build folder, started by mistake for the top's bump
+  points, then began the stage again beside it (the stage's settings had
+  changed) and overwrote its log and its first pass's database. Both were
+  stopped, and the stage was run again from its first pass at ``bd25321``,
+  which reads both wordings.
 
 Both partitions repeated run 15's figures where run 15 had read them: the
 flow partition's global route left 84 overflows at -20.0 ps, and its
@@ -73,3 +93,155 @@ macro halo (run 13, with 0.12 um straps: 0.48%). The project's own checks on
 the final database: SLVT 27.6% of cells (``check-slvt``), and at least
 486.4 ps of setup slack into an SRAM and 791.6 ps out of one in ``func``
 (``check-sram-slack``, 10 of 10).
+
+.. image:: images/r16_tm_queue_final.png
+   :alt: routed queue partition, run 16
+
+Flow partition
+--------------
+
+Global route: 215 overflows, 84 after repair, -20.0 ps, hold -5.4 ps.
+Detailed route: 14 passes (19,703, 3,920, 3,322, 141, 14, 8, 8, 2, 2, then
+1) in 27 min 21 s on 8 threads, to the one marker, with 503,191 um of
+wire; -53.8 ps on 47 endpoints and hold -8.6 ps before the ECO stage.
+
+ECO stage at ``bd25321``:
+
+- Pass 1 changed 1,094 nets, more than the limit of 500, so every net was
+  routed again (16 passes, 39 min, 19,298 down to 4 markers): -22.1 ps on 6
+  endpoints, TNS -86.2 ps, hold -0.5 ps, as in run 15.
+- Pass 2 changed 55 nets. Their route stopped on ``DRT-1231`` at the
+  scan-enable pin of ``u_sched.close_wdata_q[49]``; the stage added that
+  pin's net (``net11723``) to the list and routed again (16 passes, 22 min,
+  833 down to 4 markers), where run 15 had fallen back to a whole reroute.
+  The pass stood, with 4 markers as before it.
+- Round 1 blocked the three boxes at bank 3's schedule macro and rerouted
+  their nets; it left 4 markers of 4 and was dropped.
+
+On the flow's own extraction of the final database: -19.9 ps on 3
+endpoints (TNS -43.6 ps) in ``func`` and ``bist``, +5,274.1 ps in
+``shift``, hold +6.3 ps, at least 237.5 ps into and 260.2 ps out of the
+macros.
+
+Sign-off (``signoff run signoff/tm_flow.toml -j 5``, 920 s):
+
+::
+
+    FAIL  slack        52 of 54 items passed
+        fail setup/func/SS: -0.02862 ns (at least 0), arr_valid to u_meter.handover_flow[9]$_DFF_P_/D; 5 of 10720 endpoints miss, by 0.07711 ns in all
+    FAIL  routing      5 of 8 items passed
+        fail rules/Metal_Spacing/M3: 1 ... inst:u_sched.g_bank[3].u_sram.g_words128.u_macro and net10614 at 101.973 70.081 um
+        fail rules/Metal_Spacing/M4: 2 ... VSS and net10614 at 102.002 70.068 um, ... net10541 at 102.055 74.988 um
+        fail rules/Short/M4: 1 ... inst:u_sched.g_bank[3].u_sram.g_words128.u_macro and net12916 at 102.079 75.372 um
+    FAIL  clocks       12 of 15 items passed
+        fail slew/func/TT: 101.58 ps (at most 60), u_meter.refresh_word[2]$_DFFE_PP_/CLK; 1 of 4464 pins over
+    SIGNOFF FAIL tm_flow (not signed off): 24 passed; failed: routing, slack, clocks
+
+LVS, DRC (on the windows that the deck drew), electrical and hold pass
+(run 13 failed LVS on a short at the north pins and had 218 markers). IR
+drop reads 0.98% (6.18 mV) against 1%, on the 0.312 um straps every 5.4 um.
+SLVT is 9.1% of cells (``check-slvt``).
+
+The worst path, read on the final database at SS::
+
+    470.0  702.0 ^ input external delay (clock network delay 232.0)
+    ...    20 cells: the refresh unit's port arbitration, then an OR3x1
+           chain of four (33 to 41 ps each) and the flow index
+    1351.0         data arrival time at u_meter.handover_flow[9]$_DFF_P_/D
+    209.4          clock network delay of the capture flop
+    -19.9          slack
+
+The budget of ``arr_valid`` is launched at 232.0 ps of clock latency, and
+this capture flop's clock arrives at 209.4 ps, 22.6 ps earlier. Neither
+pass of the ECO stage closed the path. Next fixes: a later clock at the ``handover_flow`` register
+(insert_buffer on its leaf net, before the repair), or a register between
+the arbitration and the flow index in the refresh unit, an RTL change that
+this report gives the reason for. The clock pin over the slew limit has
+not been traced yet. The four markers stand at the macro's pin edge, where
+run 15 left them too.
+
+.. image:: images/r16_tm_flow_final.png
+   :alt: routed flow partition, run 16
+
+Top
+---
+
+Placed from the queue partition's final views and the flow partition's
+detail-routed views: +42.7 ps and hold +16.0 ps at placement, +23.3 ps and
+hold +9.1 ps after the tree. The tree put the partitions' clock pins
+between -14.6 ps and +5.5 ps of the partitions' own insertion delays
+(``reports/cts_partition_clocks.txt``). Global route left 128 overflows,
+108 after repair (57 on M6, 40 on M4, 11 on M2), in the north channel
+over the flow partition (x 300 to 340 um, y 107 to 126 um), with -7.5 ps
+and hold -33.9 ps on 3 endpoints. Detailed route: no marker, 38 min on 4
+threads; +19.3 ps and hold -23.9 ps on 3 endpoints before the ECO stage.
+
+The ECO stage's first pass changed 403 nets and routed them among the kept
+wires (37 min, 5,404 down to 0 markers): +12.0 ps, hold -12.1 ps on one
+endpoint. Its second pass changed 19 nets (31 min, to 0 markers). The
+relink stage found every partition's size and pins as the top was built,
+and the final stage, on the flow partition's final views, read +12.1 ps
+and hold +6.7 ps in ``func`` and ``bist`` and +554.6 ps in ``shift``.
+
+Sign-off (``signoff run signoff/huila_tm.toml -j 8``, 1,661 s):
+
+::
+
+    PASS  slack        51 of 51 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  macros       11 of 11 items passed
+    FAIL  clocks       21 of 24 items passed
+        fail slew/func/TT: 76.253 ps (at most 60), g_port[3].u_south.entry_q[0][5]$_DFFE_PP_/CLK; 13 of 1053 pins over
+    FAIL  drc          3 of 4 items passed
+        fail rule/M4.W.3: 1543 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+             at (327.79, 112.18) in huila_tm, (328.10, 112.18) in huila_tm, (327.79, 108.34) in huila_tm and 1540 more; stock blocks have none
+    ERROR power, ir, levels: macro.report: there is no file build/signoff/tm_queue/report.json
+    SIGNOFF FAIL huila_tm (not signed off): 23 passed; failed: power, ir, drc, clocks, levels; open: goals
+    figures: ... setup_slack_ns=0.026806 hold_slack_ns=0.006689 timed_endpoints=8566 ...
+
+Setup (+26.8 ps), hold (+6.7 ps), LVS, routing and the slew of every
+signal pin now pass at the top; run 13's top failed all five.
+
+The M4.W.3 markers are the partitions' own M4-to-M5 vias on the register
+files' supply pins. Those pins are M4 bars 0.096 um tall, and with 0.312 um
+straps the via ``VIA45_1_5_58_58`` has an M4 pad of 0.312 by 0.096 um, an
+even multiple (4) of M4's minimum width (1,014 such vias in each queue
+partition, read from its final database). Inside a partition the pad lies
+within the macro's pin; at the top the register files' cells are empty in
+the partitions' layouts, so each pad stands alone in the merged GDS. The
+partitions' own sign-off drc passed on the windows that its deck drew.
+Not yet tried: a macro-grid via whose M4 pad is not an even multiple of
+0.024 um, which needs both partitions rebuilt from their power grids.
+
+The power, ir and levels checks read each partition's sign-off report from
+its default folder, and these runs had written theirs elsewhere, so the
+three stopped with an error; a run of those three with the partitions'
+reports in place was started after this record's figures were read.
+
+.. image:: images/r16_huila_tm_final.png
+   :alt: routed top, run 16
+
+The project's own checks
+------------------------
+
+- ``make scan-shift`` on the three final netlists: 16 of 16 chains shift
+  (3 x 1,465 flops in each queue partition, 3 x 1,488 in the flow
+  partition, 1,048 in the top).
+- ``check-flat`` (six sessions): setup -4.3 ps on one endpoint and hold
+  -7.3 ps on 7 at SS in ``func`` and ``bist``; hold -16.7 ps on 65
+  endpoints at FF in every mode; setup met at FF and in ``shift``. Clock
+  skew across the levels 119.0 ps against 50 ps (insertion at SS: the
+  top 334.4 to 406.0 ps, the queue copies 315.8 to 371.7 ps, the flow
+  partition 287.1 to 357.8 ps). The queue copies miss their one set of
+  budgets: the far copies' scan pins take up to 916.6 ps outside against
+  700 ps, ``bist_cmd``, ``flush`` and ``hold`` up to 628.7 ps against
+  470 ps, and hold at ``bist_fail`` and ``lku_flow`` down to -59.2 ps.
+  Run 12's data had missed by -55.5 ps setup and -27.8 ps hold.
+- ``check-utilization``: 52.5% (queue) and 52.0% (flow), within 52% +/- 1.
+- ``check-channels``: 16 channels, none failed.
+- ``check-layers``: fails. The top's signal wires lie on M2 to M5 over the
+  queue partitions' and the flow partition's edges where those route (880
+  groups of shapes; run 12: 848), and 41 VDD and 42 VSS M5 shapes of the
+  top lie over the flow partition's west edge from (266.4, 115.0) um.

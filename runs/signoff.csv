@@ -4,36 +4,35 @@ huila_tm,bench_bist_cycles,5302
 huila_tm,bench_departures_per_kcycle,226
 huila_tm,bench_one_path_departures_per_kcycle,253
 huila_tm,bench_verdict_cycles,9
-huila_tm,cell_area_um2,953.561
+huila_tm,cell_area_um2,1015.35
 huila_tm,core_area_um2,93356.5
 huila_tm,die_area_um2,94296.3
 huila_tm,excepted_endpoints,544
 huila_tm,exceptions,11
-huila_tm,hold_slack_ns,-0.001082
+huila_tm,hold_slack_ns,0.006689
 huila_tm,max_delays_ns,1.176
 huila_tm,period_ns,1.176
-huila_tm,power_mw,279.929
-huila_tm,setup_slack_ns,0.025653
+huila_tm,setup_slack_ns,0.026806
 huila_tm,synth_cells,4292
 huila_tm,timed_endpoints,8566
-huila_tm,wire_length_um,222138
+huila_tm,wire_length_um,235856
 tm_flow,bench_arrivals_per_kcycle,1000
 tm_flow,bench_bist_cycles,5302
 tm_flow,bench_departures_per_kcycle,226
 tm_flow,bench_one_path_departures_per_kcycle,253
 tm_flow,bench_verdict_cycles,9
-tm_flow,cell_area_um2,6368.51
+tm_flow,cell_area_um2,6373.18
 tm_flow,core_area_um2,21086.2
 tm_flow,die_area_um2,23852.9
 tm_flow,excepted_endpoints,0
 tm_flow,exceptions,4
-tm_flow,hold_slack_ns,0.000875
+tm_flow,hold_slack_ns,0.00627
 tm_flow,period_ns,1.176
-tm_flow,power_mw,112.133
-tm_flow,setup_slack_ns,-0.170375
+tm_flow,power_mw,112.071
+tm_flow,setup_slack_ns,-0.02862
 tm_flow,synth_cells,45951
 tm_flow,timed_endpoints,33066
-tm_flow,wire_length_um,513870
+tm_flow,wire_length_um,497670
 tm_queue,bench_arrivals_per_kcycle,1000
 tm_queue,bench_bist_cycles,5302
 tm_queue,bench_departures_per_kcycle,226
