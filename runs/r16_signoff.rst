@@ -140,7 +140,9 @@ Sign-off (``signoff run signoff/tm_flow.toml -j 5``, 920 s):
 LVS, DRC (on the windows that the deck drew), electrical and hold pass
 (run 13 failed LVS on a short at the north pins and had 218 markers). IR
 drop reads 0.98% (6.18 mV) against 1%, on the 0.312 um straps every 5.4 um.
-SLVT is 9.1% of cells (``check-slvt``).
+SLVT is 9.1% of cells (``check-slvt``), and setup slack into the SRAMs is
+at least 392.1 ps and out of them 362.0 ps in ``func``
+(``check-sram-slack``, 32 of 32).
 
 The worst path, read on the final database at SS::
 
@@ -217,8 +219,24 @@ Not yet tried: a macro-grid via whose M4 pad is not an even multiple of
 
 The power, ir and levels checks read each partition's sign-off report from
 its default folder, and these runs had written theirs elsewhere, so the
-three stopped with an error; a run of those three with the partitions'
-reports in place was started after this record's figures were read.
+three stopped with an error. With the two partitions' run folders linked
+into place, ``signoff run signoff/huila_tm.toml --only power,ir,levels -j
+8`` gave:
+
+::
+
+    PASS  power        4 of 4 items passed
+    FAIL  ir           1 of 2 items passed
+        fail drop/VSS: 2.0513 % (at most 2), 12.9 mV at u_flow (376.164, 62.64)
+        (drop/VDD: 1.6875 % (at most 2), 10.6 mV at u_flow (376.548, 62.64))
+    FAIL  levels       1 of 2 items passed
+        fail tm_flow: build/signoff/tm_flow/report.json says FAIL
+    figures: power_mw=280.02
+
+The top's IR drop came down from 4.88% (VDD) and 11.21% (VSS) in run 13 to
+1.69% and 2.05%, with the worst point still at the flow partition's
+centre, whose own drop is 0.98%. VSS has 36 bumps to VDD's 57 on the
+specification's array (288 feed points to 459).
 
 .. image:: images/r16_huila_tm_final.png
    :alt: routed top, run 16
