@@ -158,8 +158,12 @@ this capture flop's clock arrives at 209.4 ps, 22.6 ps earlier. Neither
 pass of the ECO stage closed the path. Next fixes: a later clock at the ``handover_flow`` register
 (insert_buffer on its leaf net, before the repair), or a register between
 the arbitration and the flow index in the refresh unit, an RTL change that
-this report gives the reason for. The clock pin over the slew limit has
-not been traced yet. The four markers stand at the macro's pin edge, where
+this report gives the reason for. The clock pin over the slew limit is
+``u_meter.refresh_word[2]`` at (56.9, 15.9) um, which the tree builder hung
+on a leaf whose buffer stands at (23.9, 10.0) um, with three other flops
+near that buffer: 19.2 fF of wire on the leaf. It is so in ``cts.odb``
+already, so the ECO stage did not cause it; a check of each leaf's span
+after the tree, moving a far sink to a nearer leaf, is the next fix. The four markers stand at the macro's pin edge, where
 run 15 left them too.
 
 .. image:: images/r16_tm_flow_final.png
