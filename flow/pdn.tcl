@@ -19,9 +19,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 # global-route overflows in the flow partition (run 15 trial).
 add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 
-# the macros' supply pins are M4 bars, reached from the M5 straps that cross them
+# The macros' supply pins are M4 bars 0.096 um tall, reached from the M5 straps that cross
+# them. Across a 0.312 um strap pdngen's own via has five cuts and an M4 pad as tall as the
+# bar, an even multiple of M4's minimum width (M4.W.3), which stands alone at the top where
+# the register files' cells are empty: 1,543 markers in run 16's top sign-off. Held to three
+# cuts, as the rail stacks are, the via's M4 pad is 0.162 by 0.024 um (pdngen trial on run
+# 16's queue partition).
 define_pdn_grid -name macros -voltage_domains Core -macro -cells $macro_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M4 M5} -max_columns 3
 
 pdngen
 check_power_grid -net VDD

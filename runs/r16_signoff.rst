@@ -218,8 +218,13 @@ partition, read from its final database). Inside a partition the pad lies
 within the macro's pin; at the top the register files' cells are empty in
 the partitions' layouts, so each pad stands alone in the merged GDS. The
 partitions' own sign-off drc passed on the windows that its deck drew.
-Not yet tried: a macro-grid via whose M4 pad is not an even multiple of
-0.024 um, which needs both partitions rebuilt from their power grids.
+A pdngen trial on the queue partition's scan database showed the cause:
+with 0.12 um straps (run 13) the via at a macro pin was ``VIA45_1_2_58_58``
+with an M4 pad of 0.104 by 0.024 um; with 0.312 um straps it is
+``VIA45_1_5_58_58``, 0.312 by 0.096 um. With the macro grid's connection
+held to three cuts (``add_pdn_connect -max_columns 3``, as the rail stacks
+are) it is ``VIA45_1_3_58_58``, 0.162 by 0.024 um. That setting is
+committed after this run, and no level has been built with it yet.
 
 The power, ir and levels checks read each partition's sign-off report from
 its default folder, and these runs had written theirs elsewhere, so the

@@ -128,8 +128,9 @@ Open, in the order the next work takes them:
   M4-to-M5 vias on the register files' supply pins, whose pads are 0.312 by
   0.096 um, an even multiple of M4's minimum width. Inside a partition the
   pad lies within the macro's pin; at the top the register files' cells are
-  empty, so the pads stand alone. A via whose pad is not an even multiple
-  needs both partitions rebuilt from their power grids.
+  empty, so the pads stand alone. The macro grid's vias are held to three
+  cuts after run 16 (pads 0.162 by 0.024 um in a pdngen trial); no level
+  has been built with that setting yet.
 - The top's IR drop on VSS: 2.05% against 2% at the flow partition's centre
   (VDD 1.69%), with 36 VSS bumps to 57 VDD bumps on the specification's
   array; the flow partition's own drop is 0.98%.
