@@ -362,3 +362,23 @@ is the standard-cell area over the core as the flow's report gives it.
      - 128, then 108
      - 0
      - 1,015 of 93,356
+   * - :doc:`r16_signoff`
+     - ``bfbba9b``
+     - ``tm_flow``
+     - global route, macro-grid vias of three cuts
+     - -61.5
+     - -141.2
+     - -13.4
+     - 114, then 88
+     - not run
+     - not taken
+   * - :doc:`r16_signoff`
+     - ``bfbba9b``
+     - ``tm_queue``
+     - global route, macro-grid vias of three cuts
+     - -6.8
+     - -12.9
+     - +9.3
+     - 0, then 0
+     - not run
+     - not taken

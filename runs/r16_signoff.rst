@@ -224,7 +224,35 @@ with an M4 pad of 0.104 by 0.024 um; with 0.312 um straps it is
 ``VIA45_1_5_58_58``, 0.312 by 0.096 um. With the macro grid's connection
 held to three cuts (``add_pdn_connect -max_columns 3``, as the rail stacks
 are) it is ``VIA45_1_3_58_58``, 0.162 by 0.024 um. That setting is
-committed after this run, and no level has been built with it yet.
+committed after this run (``bfbba9b``). Both partitions were taken from
+synthesis to global route with it in a separate build folder (``make
+tm_queue-grt tm_flow-grt BUILD=...``): placement and the tree came out the
+same as run 16's, to the picosecond, and global route differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - overflow, run 16
+     - overflow, three-cut macro vias
+     - WNS (ps), run 16
+     - WNS (ps), three-cut macro vias
+   * - ``tm_queue``
+     - 0, then 0
+     - 0, then 0
+     - -6.8
+     - -6.8
+   * - ``tm_flow``
+     - 215, then 84
+     - 114, then 88
+     - -20.0
+     - -61.5
+
+The flow partition's worst path is the same one in both
+(``u_sched.close_index[1]`` to bank 7's read enable, which run 16's
+detailed route left at -53.8 ps and its ECO stage closed). Neither
+partition has been routed with the setting, so its DRC and the top's are
+still to be seen.
 
 The power, ir and levels checks read each partition's sign-off report from
 its default folder, and these runs had written theirs elsewhere, so the
