@@ -226,8 +226,8 @@ held to three cuts (``add_pdn_connect -max_columns 3``, as the rail stacks
 are) it is ``VIA45_1_3_58_58``, 0.162 by 0.024 um. That setting is
 committed after this run (``bfbba9b``). Both partitions were taken from
 synthesis to global route with it in a separate build folder (``make
-tm_queue-grt tm_flow-grt BUILD=...``): placement and the tree came out the
-same as run 16's, to the picosecond, and global route differs:
+tm_queue-grt tm_flow-grt BUILD=...``): the timing summaries after placement and
+after the tree read the same as run 16's, and global route differs:
 
 .. list-table::
    :header-rows: 1
