@@ -83,7 +83,10 @@ content of their inputs changes.
 The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator,
 Icarus Verilog, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 Sign-off is the installed `signoff` command, configured in `signoff/` for each
-level; only its SIGNOFF PASS counts as signed off.
+level; only its SIGNOFF PASS counts as signed off. The top's power, ir and
+levels checks read each partition's report from its default folder
+(`build/signoff/LEVEL`), so the partitions are signed off there first, as
+`make signoff` does.
 
 ## Layout of the repository
 
