@@ -199,7 +199,12 @@ module tm_flow_meter_refresh (
     endcase
   end
 
-  assign next_address = address + 7'(advance && bank_q == 3'd7);
+  // The increment is taken from the register alone and selected late, because advance
+  // comes from the arrival's flow compare in the same cycle.
+  logic [6:0] address_step;
+
+  assign address_step = address + 7'd1;
+  assign next_address = (advance && bank_q == 3'd7) ? address_step : address;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
