@@ -74,7 +74,7 @@ $(eval $(call stage,$1,gplace,place_global.tcl,$(BUILD)/$1/pdn.odb,$(BUILD)/$1/g
 $(eval $(call stage,$1,stitch,stitch.tcl,$(BUILD)/$1/gplace.odb,$(BUILD)/$1/stitch.odb))
 $(eval $(call stage,$1,repair,repair.tcl,$(BUILD)/$1/stitch.odb,$(BUILD)/$1/repair.odb))
 $(eval $(call stage,$1,placed,place_detail.tcl,$(BUILD)/$1/repair.odb,$(BUILD)/$1/placed.odb))
-$(eval $(call stage,$1,cts,cts.tcl,$(BUILD)/$1/placed.odb,$(BUILD)/$1/cts.odb))
+$(eval $(call stage,$1,cts,cts.tcl,$(BUILD)/$1/placed.odb flow/clock_sinks.tcl,$(BUILD)/$1/cts.odb))
 $(eval $(call stage,$1,grt,route_global.tcl,$(BUILD)/$1/cts.odb,$(BUILD)/$1/grt.odb))
 $(eval $(call stage,$1,route,route_detail.tcl,$(BUILD)/$1/grt.odb,$(BUILD)/$1/route.odb))
 $(eval $(call stage,$1,eco,eco.tcl,$(BUILD)/$1/route.odb,$(BUILD)/$1/eco.odb))

@@ -4,6 +4,8 @@ set clock_buffers [list BUFx4_ASAP7_75t_[lindex $flavours 0] BUFx8_ASAP7_75t_[li
 set hold_cells {HB*xp67_ASAP7_75t_*}
 set hold_margin 10
 set clock_slew 60
+# um from its buffer beyond which a register's clock pin moves to a nearer buffer
+set clock_sink_distance 25
 
 # filler cells, the widest first, in every flavour, since a gap takes the flavour of its
 # neighbours

@@ -88,6 +88,9 @@ foreach iterm $macro_clock_pins {
 }
 detailed_placement
 
+source $::env(FLOW_DIR)/clock_sinks.tcl
+move_far_clock_sinks $clock_sink_distance
+
 # The specification holds clock pins to 60 ps of slew at the typical corner. The tree, with
 # the SRAMs on it, is held to that at the slow corner, which leaves room for the routed wires.
 set_max_transition -clock_path $clock_slew [get_clocks clk]

@@ -31,6 +31,9 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+source $::env(FLOW_DIR)/clock_sinks.tcl
+move_far_clock_sinks $clock_sink_distance
+
 # one driver per partition, just north of its pin, on the clock port's net
 set port_net [[$block findBTerm clk] getNet]
 set tree_roots [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
