@@ -1170,8 +1170,9 @@ pair of widths and pitches.
 
 Power enters at the chip's bumps on M9. Each supply has its bumps on a
 square array of 40 um, the VSS array half a pitch off the VDD array in both
-directions, with a VDD bump at the centre of the block, and each pad is
-16 um wide. Over this block that gives 69 VDD and 44 VSS bumps. The feed
+directions, with a VDD column at the centre of the block and the rows centred
+on its height, and each pad is 16 um wide. Over this block that gives three
+rows of each supply, 57 VDD and 54 VSS bumps. The feed
 points that sign-off takes are three points along each M9 strap of the
 bump's own supply under the pad (``flow/top/bumps.tcl``).
 
@@ -1213,8 +1214,10 @@ Scaled to 4 W/mm2:
 
 A pitch of 40 um keeps the estimate at 1.6%, and leaves about a fifth of the
 share for error in the power figure. An IR analysis of the top has not yet
-confirmed it (see `Top-level results`_). The block's VSS array has two rows of
-bumps against three for VDD, so VSS is the rail to watch in the IR analysis.
+confirmed it (see `Top-level results`_). Up to run 16 the rows started from a VDD
+bump at the block's centre, which gave VSS two rows (36 bumps) against three for
+VDD (57), and run 16's sign-off read 2.05% on VSS and 1.69% on VDD. The rows are
+centred on the block's height from run 17 on.
 
 Stages and make targets
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -124,753 +124,897 @@ reason = "the lockup latch of chain 15, open while clk is low, between its clk a
 # pad, as flow/top/bumps.tcl writes them.
 [power]
 sources.VDD = [
-  ["M9", 4.540, 17.315],
-  ["M9", 4.540, 23.315],
-  ["M9", 4.540, 29.315],
-  ["M9", 10.540, 17.315],
-  ["M9", 10.540, 23.315],
-  ["M9", 10.540, 29.315],
-  ["M9", 16.540, 17.315],
-  ["M9", 16.540, 23.315],
-  ["M9", 16.540, 29.315],
-  ["M9", 4.540, 57.315],
-  ["M9", 4.540, 63.315],
-  ["M9", 4.540, 69.315],
-  ["M9", 10.540, 57.315],
-  ["M9", 10.540, 63.315],
-  ["M9", 10.540, 69.315],
-  ["M9", 16.540, 57.315],
-  ["M9", 16.540, 63.315],
-  ["M9", 16.540, 69.315],
-  ["M9", 4.540, 97.315],
-  ["M9", 4.540, 103.315],
-  ["M9", 4.540, 109.315],
-  ["M9", 10.540, 97.315],
-  ["M9", 10.540, 103.315],
-  ["M9", 10.540, 109.315],
-  ["M9", 16.540, 97.315],
-  ["M9", 16.540, 103.315],
-  ["M9", 16.540, 109.315],
-  ["M9", 46.540, 17.315],
-  ["M9", 46.540, 23.315],
-  ["M9", 46.540, 29.315],
-  ["M9", 52.540, 17.315],
-  ["M9", 52.540, 23.315],
-  ["M9", 52.540, 29.315],
-  ["M9", 58.540, 17.315],
-  ["M9", 58.540, 23.315],
-  ["M9", 58.540, 29.315],
-  ["M9", 46.540, 57.315],
-  ["M9", 46.540, 63.315],
-  ["M9", 46.540, 69.315],
-  ["M9", 52.540, 57.315],
-  ["M9", 52.540, 63.315],
-  ["M9", 52.540, 69.315],
-  ["M9", 58.540, 57.315],
-  ["M9", 58.540, 63.315],
-  ["M9", 58.540, 69.315],
-  ["M9", 46.540, 97.315],
-  ["M9", 46.540, 103.315],
-  ["M9", 46.540, 109.315],
-  ["M9", 52.540, 97.315],
-  ["M9", 52.540, 103.315],
-  ["M9", 52.540, 109.315],
-  ["M9", 58.540, 97.315],
-  ["M9", 58.540, 103.315],
-  ["M9", 58.540, 109.315],
-  ["M9", 88.540, 17.315],
-  ["M9", 88.540, 23.315],
-  ["M9", 88.540, 29.315],
-  ["M9", 94.540, 17.315],
-  ["M9", 94.540, 23.315],
-  ["M9", 94.540, 29.315],
-  ["M9", 88.540, 57.315],
-  ["M9", 88.540, 63.315],
-  ["M9", 88.540, 69.315],
-  ["M9", 94.540, 57.315],
-  ["M9", 94.540, 63.315],
-  ["M9", 94.540, 69.315],
-  ["M9", 88.540, 97.315],
-  ["M9", 88.540, 103.315],
-  ["M9", 88.540, 109.315],
-  ["M9", 94.540, 97.315],
-  ["M9", 94.540, 103.315],
-  ["M9", 94.540, 109.315],
-  ["M9", 124.540, 17.315],
-  ["M9", 124.540, 23.315],
-  ["M9", 124.540, 29.315],
-  ["M9", 130.540, 17.315],
-  ["M9", 130.540, 23.315],
-  ["M9", 130.540, 29.315],
-  ["M9", 136.540, 17.315],
-  ["M9", 136.540, 23.315],
-  ["M9", 136.540, 29.315],
-  ["M9", 124.540, 57.315],
-  ["M9", 124.540, 63.315],
-  ["M9", 124.540, 69.315],
-  ["M9", 130.540, 57.315],
-  ["M9", 130.540, 63.315],
-  ["M9", 130.540, 69.315],
-  ["M9", 136.540, 57.315],
-  ["M9", 136.540, 63.315],
-  ["M9", 136.540, 69.315],
-  ["M9", 124.540, 97.315],
-  ["M9", 124.540, 103.315],
-  ["M9", 124.540, 109.315],
-  ["M9", 130.540, 97.315],
-  ["M9", 130.540, 103.315],
-  ["M9", 130.540, 109.315],
-  ["M9", 136.540, 97.315],
-  ["M9", 136.540, 103.315],
-  ["M9", 136.540, 109.315],
-  ["M9", 166.540, 17.315],
-  ["M9", 166.540, 23.315],
-  ["M9", 166.540, 29.315],
-  ["M9", 172.540, 17.315],
-  ["M9", 172.540, 23.315],
-  ["M9", 172.540, 29.315],
-  ["M9", 178.540, 17.315],
-  ["M9", 178.540, 23.315],
-  ["M9", 178.540, 29.315],
-  ["M9", 166.540, 57.315],
-  ["M9", 166.540, 63.315],
-  ["M9", 166.540, 69.315],
-  ["M9", 172.540, 57.315],
-  ["M9", 172.540, 63.315],
-  ["M9", 172.540, 69.315],
-  ["M9", 178.540, 57.315],
-  ["M9", 178.540, 63.315],
-  ["M9", 178.540, 69.315],
-  ["M9", 166.540, 97.315],
-  ["M9", 166.540, 103.315],
-  ["M9", 166.540, 109.315],
-  ["M9", 172.540, 97.315],
-  ["M9", 172.540, 103.315],
-  ["M9", 172.540, 109.315],
-  ["M9", 178.540, 97.315],
-  ["M9", 178.540, 103.315],
-  ["M9", 178.540, 109.315],
-  ["M9", 208.540, 17.315],
-  ["M9", 208.540, 23.315],
-  ["M9", 208.540, 29.315],
-  ["M9", 214.540, 17.315],
-  ["M9", 214.540, 23.315],
-  ["M9", 214.540, 29.315],
-  ["M9", 208.540, 57.315],
-  ["M9", 208.540, 63.315],
-  ["M9", 208.540, 69.315],
-  ["M9", 214.540, 57.315],
-  ["M9", 214.540, 63.315],
-  ["M9", 214.540, 69.315],
-  ["M9", 208.540, 97.315],
-  ["M9", 208.540, 103.315],
-  ["M9", 208.540, 109.315],
-  ["M9", 214.540, 97.315],
-  ["M9", 214.540, 103.315],
-  ["M9", 214.540, 109.315],
-  ["M9", 244.540, 17.315],
-  ["M9", 244.540, 23.315],
-  ["M9", 244.540, 29.315],
-  ["M9", 250.540, 17.315],
-  ["M9", 250.540, 23.315],
-  ["M9", 250.540, 29.315],
-  ["M9", 256.540, 17.315],
-  ["M9", 256.540, 23.315],
-  ["M9", 256.540, 29.315],
-  ["M9", 244.540, 57.315],
-  ["M9", 244.540, 63.315],
-  ["M9", 244.540, 69.315],
-  ["M9", 250.540, 57.315],
-  ["M9", 250.540, 63.315],
-  ["M9", 250.540, 69.315],
-  ["M9", 256.540, 57.315],
-  ["M9", 256.540, 63.315],
-  ["M9", 256.540, 69.315],
-  ["M9", 244.540, 97.315],
-  ["M9", 244.540, 103.315],
-  ["M9", 244.540, 109.315],
-  ["M9", 250.540, 97.315],
-  ["M9", 250.540, 103.315],
-  ["M9", 250.540, 109.315],
-  ["M9", 256.540, 97.315],
-  ["M9", 256.540, 103.315],
-  ["M9", 256.540, 109.315],
-  ["M9", 286.540, 17.315],
-  ["M9", 286.540, 23.315],
-  ["M9", 286.540, 29.315],
-  ["M9", 292.540, 17.315],
-  ["M9", 292.540, 23.315],
-  ["M9", 292.540, 29.315],
-  ["M9", 298.540, 17.315],
-  ["M9", 298.540, 23.315],
-  ["M9", 298.540, 29.315],
-  ["M9", 286.540, 57.315],
-  ["M9", 286.540, 63.315],
-  ["M9", 286.540, 69.315],
-  ["M9", 292.540, 57.315],
-  ["M9", 292.540, 63.315],
-  ["M9", 292.540, 69.315],
-  ["M9", 298.540, 57.315],
-  ["M9", 298.540, 63.315],
-  ["M9", 298.540, 69.315],
-  ["M9", 286.540, 97.315],
-  ["M9", 286.540, 103.315],
-  ["M9", 286.540, 109.315],
-  ["M9", 292.540, 97.315],
-  ["M9", 292.540, 103.315],
-  ["M9", 292.540, 109.315],
-  ["M9", 298.540, 97.315],
-  ["M9", 298.540, 103.315],
-  ["M9", 298.540, 109.315],
-  ["M9", 328.540, 17.315],
-  ["M9", 328.540, 23.315],
-  ["M9", 328.540, 29.315],
-  ["M9", 334.540, 17.315],
-  ["M9", 334.540, 23.315],
-  ["M9", 334.540, 29.315],
-  ["M9", 328.540, 57.315],
-  ["M9", 328.540, 63.315],
-  ["M9", 328.540, 69.315],
-  ["M9", 334.540, 57.315],
-  ["M9", 334.540, 63.315],
-  ["M9", 334.540, 69.315],
-  ["M9", 328.540, 97.315],
-  ["M9", 328.540, 103.315],
-  ["M9", 328.540, 109.315],
-  ["M9", 334.540, 97.315],
-  ["M9", 334.540, 103.315],
-  ["M9", 334.540, 109.315],
-  ["M9", 364.540, 17.315],
-  ["M9", 364.540, 23.315],
-  ["M9", 364.540, 29.315],
-  ["M9", 370.540, 17.315],
-  ["M9", 370.540, 23.315],
-  ["M9", 370.540, 29.315],
-  ["M9", 376.540, 17.315],
-  ["M9", 376.540, 23.315],
-  ["M9", 376.540, 29.315],
-  ["M9", 364.540, 57.315],
-  ["M9", 364.540, 63.315],
-  ["M9", 364.540, 69.315],
-  ["M9", 370.540, 57.315],
-  ["M9", 370.540, 63.315],
-  ["M9", 370.540, 69.315],
-  ["M9", 376.540, 57.315],
-  ["M9", 376.540, 63.315],
-  ["M9", 376.540, 69.315],
-  ["M9", 364.540, 97.315],
-  ["M9", 364.540, 103.315],
-  ["M9", 364.540, 109.315],
-  ["M9", 370.540, 97.315],
-  ["M9", 370.540, 103.315],
-  ["M9", 370.540, 109.315],
-  ["M9", 376.540, 97.315],
-  ["M9", 376.540, 103.315],
-  ["M9", 376.540, 109.315],
-  ["M9", 406.540, 17.315],
-  ["M9", 406.540, 23.315],
-  ["M9", 406.540, 29.315],
-  ["M9", 412.540, 17.315],
-  ["M9", 412.540, 23.315],
-  ["M9", 412.540, 29.315],
-  ["M9", 418.540, 17.315],
-  ["M9", 418.540, 23.315],
-  ["M9", 418.540, 29.315],
-  ["M9", 406.540, 57.315],
-  ["M9", 406.540, 63.315],
-  ["M9", 406.540, 69.315],
-  ["M9", 412.540, 57.315],
-  ["M9", 412.540, 63.315],
-  ["M9", 412.540, 69.315],
-  ["M9", 418.540, 57.315],
-  ["M9", 418.540, 63.315],
-  ["M9", 418.540, 69.315],
-  ["M9", 406.540, 97.315],
-  ["M9", 406.540, 103.315],
-  ["M9", 406.540, 109.315],
-  ["M9", 412.540, 97.315],
-  ["M9", 412.540, 103.315],
-  ["M9", 412.540, 109.315],
-  ["M9", 418.540, 97.315],
-  ["M9", 418.540, 103.315],
-  ["M9", 418.540, 109.315],
-  ["M9", 448.540, 17.315],
-  ["M9", 448.540, 23.315],
-  ["M9", 448.540, 29.315],
-  ["M9", 454.540, 17.315],
-  ["M9", 454.540, 23.315],
-  ["M9", 454.540, 29.315],
-  ["M9", 448.540, 57.315],
-  ["M9", 448.540, 63.315],
-  ["M9", 448.540, 69.315],
-  ["M9", 454.540, 57.315],
-  ["M9", 454.540, 63.315],
-  ["M9", 454.540, 69.315],
-  ["M9", 448.540, 97.315],
-  ["M9", 448.540, 103.315],
-  ["M9", 448.540, 109.315],
-  ["M9", 454.540, 97.315],
-  ["M9", 454.540, 103.315],
-  ["M9", 454.540, 109.315],
-  ["M9", 484.540, 17.315],
-  ["M9", 484.540, 23.315],
-  ["M9", 484.540, 29.315],
-  ["M9", 490.540, 17.315],
-  ["M9", 490.540, 23.315],
-  ["M9", 490.540, 29.315],
-  ["M9", 496.540, 17.315],
-  ["M9", 496.540, 23.315],
-  ["M9", 496.540, 29.315],
-  ["M9", 484.540, 57.315],
-  ["M9", 484.540, 63.315],
-  ["M9", 484.540, 69.315],
-  ["M9", 490.540, 57.315],
-  ["M9", 490.540, 63.315],
-  ["M9", 490.540, 69.315],
-  ["M9", 496.540, 57.315],
-  ["M9", 496.540, 63.315],
-  ["M9", 496.540, 69.315],
-  ["M9", 484.540, 97.315],
-  ["M9", 484.540, 103.315],
-  ["M9", 484.540, 109.315],
-  ["M9", 490.540, 97.315],
-  ["M9", 490.540, 103.315],
-  ["M9", 490.540, 109.315],
-  ["M9", 496.540, 97.315],
-  ["M9", 496.540, 103.315],
-  ["M9", 496.540, 109.315],
-  ["M9", 526.540, 17.315],
-  ["M9", 526.540, 23.315],
-  ["M9", 526.540, 29.315],
-  ["M9", 532.540, 17.315],
-  ["M9", 532.540, 23.315],
-  ["M9", 532.540, 29.315],
-  ["M9", 538.540, 17.315],
-  ["M9", 538.540, 23.315],
-  ["M9", 538.540, 29.315],
-  ["M9", 526.540, 57.315],
-  ["M9", 526.540, 63.315],
-  ["M9", 526.540, 69.315],
-  ["M9", 532.540, 57.315],
-  ["M9", 532.540, 63.315],
-  ["M9", 532.540, 69.315],
-  ["M9", 538.540, 57.315],
-  ["M9", 538.540, 63.315],
-  ["M9", 538.540, 69.315],
-  ["M9", 526.540, 97.315],
-  ["M9", 526.540, 103.315],
-  ["M9", 526.540, 109.315],
-  ["M9", 532.540, 97.315],
-  ["M9", 532.540, 103.315],
-  ["M9", 532.540, 109.315],
-  ["M9", 538.540, 97.315],
-  ["M9", 538.540, 103.315],
-  ["M9", 538.540, 109.315],
-  ["M9", 568.540, 17.315],
-  ["M9", 568.540, 23.315],
-  ["M9", 568.540, 29.315],
-  ["M9", 574.540, 17.315],
-  ["M9", 574.540, 23.315],
-  ["M9", 574.540, 29.315],
-  ["M9", 568.540, 57.315],
-  ["M9", 568.540, 63.315],
-  ["M9", 568.540, 69.315],
-  ["M9", 574.540, 57.315],
-  ["M9", 574.540, 63.315],
-  ["M9", 574.540, 69.315],
-  ["M9", 568.540, 97.315],
-  ["M9", 568.540, 103.315],
-  ["M9", 568.540, 109.315],
-  ["M9", 574.540, 97.315],
-  ["M9", 574.540, 103.315],
-  ["M9", 574.540, 109.315],
-  ["M9", 604.540, 17.315],
-  ["M9", 604.540, 23.315],
-  ["M9", 604.540, 29.315],
-  ["M9", 610.540, 17.315],
-  ["M9", 610.540, 23.315],
-  ["M9", 610.540, 29.315],
-  ["M9", 616.540, 17.315],
-  ["M9", 616.540, 23.315],
-  ["M9", 616.540, 29.315],
-  ["M9", 604.540, 57.315],
-  ["M9", 604.540, 63.315],
-  ["M9", 604.540, 69.315],
-  ["M9", 610.540, 57.315],
-  ["M9", 610.540, 63.315],
-  ["M9", 610.540, 69.315],
-  ["M9", 616.540, 57.315],
-  ["M9", 616.540, 63.315],
-  ["M9", 616.540, 69.315],
-  ["M9", 604.540, 97.315],
-  ["M9", 604.540, 103.315],
-  ["M9", 604.540, 109.315],
-  ["M9", 610.540, 97.315],
-  ["M9", 610.540, 103.315],
-  ["M9", 610.540, 109.315],
-  ["M9", 616.540, 97.315],
-  ["M9", 616.540, 103.315],
-  ["M9", 616.540, 109.315],
-  ["M9", 646.540, 17.315],
-  ["M9", 646.540, 23.315],
-  ["M9", 646.540, 29.315],
-  ["M9", 652.540, 17.315],
-  ["M9", 652.540, 23.315],
-  ["M9", 652.540, 29.315],
-  ["M9", 658.540, 17.315],
-  ["M9", 658.540, 23.315],
-  ["M9", 658.540, 29.315],
-  ["M9", 646.540, 57.315],
-  ["M9", 646.540, 63.315],
-  ["M9", 646.540, 69.315],
-  ["M9", 652.540, 57.315],
-  ["M9", 652.540, 63.315],
-  ["M9", 652.540, 69.315],
-  ["M9", 658.540, 57.315],
-  ["M9", 658.540, 63.315],
-  ["M9", 658.540, 69.315],
-  ["M9", 646.540, 97.315],
-  ["M9", 646.540, 103.315],
-  ["M9", 646.540, 109.315],
-  ["M9", 652.540, 97.315],
-  ["M9", 652.540, 103.315],
-  ["M9", 652.540, 109.315],
-  ["M9", 658.540, 97.315],
-  ["M9", 658.540, 103.315],
-  ["M9", 658.540, 109.315],
-  ["M9", 688.540, 17.315],
-  ["M9", 688.540, 23.315],
-  ["M9", 688.540, 29.315],
-  ["M9", 694.540, 17.315],
-  ["M9", 694.540, 23.315],
-  ["M9", 694.540, 29.315],
-  ["M9", 688.540, 57.315],
-  ["M9", 688.540, 63.315],
-  ["M9", 688.540, 69.315],
-  ["M9", 694.540, 57.315],
-  ["M9", 694.540, 63.315],
-  ["M9", 694.540, 69.315],
-  ["M9", 688.540, 97.315],
-  ["M9", 688.540, 103.315],
-  ["M9", 688.540, 109.315],
-  ["M9", 694.540, 97.315],
-  ["M9", 694.540, 103.315],
-  ["M9", 694.540, 109.315],
-  ["M9", 724.540, 17.315],
-  ["M9", 724.540, 23.315],
-  ["M9", 724.540, 29.315],
-  ["M9", 730.540, 17.315],
-  ["M9", 730.540, 23.315],
-  ["M9", 730.540, 29.315],
-  ["M9", 736.540, 17.315],
-  ["M9", 736.540, 23.315],
-  ["M9", 736.540, 29.315],
-  ["M9", 724.540, 57.315],
-  ["M9", 724.540, 63.315],
-  ["M9", 724.540, 69.315],
-  ["M9", 730.540, 57.315],
-  ["M9", 730.540, 63.315],
-  ["M9", 730.540, 69.315],
-  ["M9", 736.540, 57.315],
-  ["M9", 736.540, 63.315],
-  ["M9", 736.540, 69.315],
-  ["M9", 724.540, 97.315],
-  ["M9", 724.540, 103.315],
-  ["M9", 724.540, 109.315],
-  ["M9", 730.540, 97.315],
-  ["M9", 730.540, 103.315],
-  ["M9", 730.540, 109.315],
-  ["M9", 736.540, 97.315],
-  ["M9", 736.540, 103.315],
-  ["M9", 736.540, 109.315]
+  ["M9", 4.540, 7.315],
+  ["M9", 4.540, 13.315],
+  ["M9", 4.540, 19.315],
+  ["M9", 10.540, 7.315],
+  ["M9", 10.540, 13.315],
+  ["M9", 10.540, 19.315],
+  ["M9", 16.540, 7.315],
+  ["M9", 16.540, 13.315],
+  ["M9", 16.540, 19.315],
+  ["M9", 4.540, 47.315],
+  ["M9", 4.540, 53.315],
+  ["M9", 4.540, 59.315],
+  ["M9", 10.540, 47.315],
+  ["M9", 10.540, 53.315],
+  ["M9", 10.540, 59.315],
+  ["M9", 16.540, 47.315],
+  ["M9", 16.540, 53.315],
+  ["M9", 16.540, 59.315],
+  ["M9", 4.540, 87.315],
+  ["M9", 4.540, 93.315],
+  ["M9", 4.540, 99.315],
+  ["M9", 10.540, 87.315],
+  ["M9", 10.540, 93.315],
+  ["M9", 10.540, 99.315],
+  ["M9", 16.540, 87.315],
+  ["M9", 16.540, 93.315],
+  ["M9", 16.540, 99.315],
+  ["M9", 46.540, 7.315],
+  ["M9", 46.540, 13.315],
+  ["M9", 46.540, 19.315],
+  ["M9", 52.540, 7.315],
+  ["M9", 52.540, 13.315],
+  ["M9", 52.540, 19.315],
+  ["M9", 58.540, 7.315],
+  ["M9", 58.540, 13.315],
+  ["M9", 58.540, 19.315],
+  ["M9", 46.540, 47.315],
+  ["M9", 46.540, 53.315],
+  ["M9", 46.540, 59.315],
+  ["M9", 52.540, 47.315],
+  ["M9", 52.540, 53.315],
+  ["M9", 52.540, 59.315],
+  ["M9", 58.540, 47.315],
+  ["M9", 58.540, 53.315],
+  ["M9", 58.540, 59.315],
+  ["M9", 46.540, 87.315],
+  ["M9", 46.540, 93.315],
+  ["M9", 46.540, 99.315],
+  ["M9", 52.540, 87.315],
+  ["M9", 52.540, 93.315],
+  ["M9", 52.540, 99.315],
+  ["M9", 58.540, 87.315],
+  ["M9", 58.540, 93.315],
+  ["M9", 58.540, 99.315],
+  ["M9", 88.540, 7.315],
+  ["M9", 88.540, 13.315],
+  ["M9", 88.540, 19.315],
+  ["M9", 94.540, 7.315],
+  ["M9", 94.540, 13.315],
+  ["M9", 94.540, 19.315],
+  ["M9", 88.540, 47.315],
+  ["M9", 88.540, 53.315],
+  ["M9", 88.540, 59.315],
+  ["M9", 94.540, 47.315],
+  ["M9", 94.540, 53.315],
+  ["M9", 94.540, 59.315],
+  ["M9", 88.540, 87.315],
+  ["M9", 88.540, 93.315],
+  ["M9", 88.540, 99.315],
+  ["M9", 94.540, 87.315],
+  ["M9", 94.540, 93.315],
+  ["M9", 94.540, 99.315],
+  ["M9", 124.540, 7.315],
+  ["M9", 124.540, 13.315],
+  ["M9", 124.540, 19.315],
+  ["M9", 130.540, 7.315],
+  ["M9", 130.540, 13.315],
+  ["M9", 130.540, 19.315],
+  ["M9", 136.540, 7.315],
+  ["M9", 136.540, 13.315],
+  ["M9", 136.540, 19.315],
+  ["M9", 124.540, 47.315],
+  ["M9", 124.540, 53.315],
+  ["M9", 124.540, 59.315],
+  ["M9", 130.540, 47.315],
+  ["M9", 130.540, 53.315],
+  ["M9", 130.540, 59.315],
+  ["M9", 136.540, 47.315],
+  ["M9", 136.540, 53.315],
+  ["M9", 136.540, 59.315],
+  ["M9", 124.540, 87.315],
+  ["M9", 124.540, 93.315],
+  ["M9", 124.540, 99.315],
+  ["M9", 130.540, 87.315],
+  ["M9", 130.540, 93.315],
+  ["M9", 130.540, 99.315],
+  ["M9", 136.540, 87.315],
+  ["M9", 136.540, 93.315],
+  ["M9", 136.540, 99.315],
+  ["M9", 166.540, 7.315],
+  ["M9", 166.540, 13.315],
+  ["M9", 166.540, 19.315],
+  ["M9", 172.540, 7.315],
+  ["M9", 172.540, 13.315],
+  ["M9", 172.540, 19.315],
+  ["M9", 178.540, 7.315],
+  ["M9", 178.540, 13.315],
+  ["M9", 178.540, 19.315],
+  ["M9", 166.540, 47.315],
+  ["M9", 166.540, 53.315],
+  ["M9", 166.540, 59.315],
+  ["M9", 172.540, 47.315],
+  ["M9", 172.540, 53.315],
+  ["M9", 172.540, 59.315],
+  ["M9", 178.540, 47.315],
+  ["M9", 178.540, 53.315],
+  ["M9", 178.540, 59.315],
+  ["M9", 166.540, 87.315],
+  ["M9", 166.540, 93.315],
+  ["M9", 166.540, 99.315],
+  ["M9", 172.540, 87.315],
+  ["M9", 172.540, 93.315],
+  ["M9", 172.540, 99.315],
+  ["M9", 178.540, 87.315],
+  ["M9", 178.540, 93.315],
+  ["M9", 178.540, 99.315],
+  ["M9", 208.540, 7.315],
+  ["M9", 208.540, 13.315],
+  ["M9", 208.540, 19.315],
+  ["M9", 214.540, 7.315],
+  ["M9", 214.540, 13.315],
+  ["M9", 214.540, 19.315],
+  ["M9", 208.540, 47.315],
+  ["M9", 208.540, 53.315],
+  ["M9", 208.540, 59.315],
+  ["M9", 214.540, 47.315],
+  ["M9", 214.540, 53.315],
+  ["M9", 214.540, 59.315],
+  ["M9", 208.540, 87.315],
+  ["M9", 208.540, 93.315],
+  ["M9", 208.540, 99.315],
+  ["M9", 214.540, 87.315],
+  ["M9", 214.540, 93.315],
+  ["M9", 214.540, 99.315],
+  ["M9", 244.540, 7.315],
+  ["M9", 244.540, 13.315],
+  ["M9", 244.540, 19.315],
+  ["M9", 250.540, 7.315],
+  ["M9", 250.540, 13.315],
+  ["M9", 250.540, 19.315],
+  ["M9", 256.540, 7.315],
+  ["M9", 256.540, 13.315],
+  ["M9", 256.540, 19.315],
+  ["M9", 244.540, 47.315],
+  ["M9", 244.540, 53.315],
+  ["M9", 244.540, 59.315],
+  ["M9", 250.540, 47.315],
+  ["M9", 250.540, 53.315],
+  ["M9", 250.540, 59.315],
+  ["M9", 256.540, 47.315],
+  ["M9", 256.540, 53.315],
+  ["M9", 256.540, 59.315],
+  ["M9", 244.540, 87.315],
+  ["M9", 244.540, 93.315],
+  ["M9", 244.540, 99.315],
+  ["M9", 250.540, 87.315],
+  ["M9", 250.540, 93.315],
+  ["M9", 250.540, 99.315],
+  ["M9", 256.540, 87.315],
+  ["M9", 256.540, 93.315],
+  ["M9", 256.540, 99.315],
+  ["M9", 286.540, 7.315],
+  ["M9", 286.540, 13.315],
+  ["M9", 286.540, 19.315],
+  ["M9", 292.540, 7.315],
+  ["M9", 292.540, 13.315],
+  ["M9", 292.540, 19.315],
+  ["M9", 298.540, 7.315],
+  ["M9", 298.540, 13.315],
+  ["M9", 298.540, 19.315],
+  ["M9", 286.540, 47.315],
+  ["M9", 286.540, 53.315],
+  ["M9", 286.540, 59.315],
+  ["M9", 292.540, 47.315],
+  ["M9", 292.540, 53.315],
+  ["M9", 292.540, 59.315],
+  ["M9", 298.540, 47.315],
+  ["M9", 298.540, 53.315],
+  ["M9", 298.540, 59.315],
+  ["M9", 286.540, 87.315],
+  ["M9", 286.540, 93.315],
+  ["M9", 286.540, 99.315],
+  ["M9", 292.540, 87.315],
+  ["M9", 292.540, 93.315],
+  ["M9", 292.540, 99.315],
+  ["M9", 298.540, 87.315],
+  ["M9", 298.540, 93.315],
+  ["M9", 298.540, 99.315],
+  ["M9", 328.540, 7.315],
+  ["M9", 328.540, 13.315],
+  ["M9", 328.540, 19.315],
+  ["M9", 334.540, 7.315],
+  ["M9", 334.540, 13.315],
+  ["M9", 334.540, 19.315],
+  ["M9", 328.540, 47.315],
+  ["M9", 328.540, 53.315],
+  ["M9", 328.540, 59.315],
+  ["M9", 334.540, 47.315],
+  ["M9", 334.540, 53.315],
+  ["M9", 334.540, 59.315],
+  ["M9", 328.540, 87.315],
+  ["M9", 328.540, 93.315],
+  ["M9", 328.540, 99.315],
+  ["M9", 334.540, 87.315],
+  ["M9", 334.540, 93.315],
+  ["M9", 334.540, 99.315],
+  ["M9", 364.540, 7.315],
+  ["M9", 364.540, 13.315],
+  ["M9", 364.540, 19.315],
+  ["M9", 370.540, 7.315],
+  ["M9", 370.540, 13.315],
+  ["M9", 370.540, 19.315],
+  ["M9", 376.540, 7.315],
+  ["M9", 376.540, 13.315],
+  ["M9", 376.540, 19.315],
+  ["M9", 364.540, 47.315],
+  ["M9", 364.540, 53.315],
+  ["M9", 364.540, 59.315],
+  ["M9", 370.540, 47.315],
+  ["M9", 370.540, 53.315],
+  ["M9", 370.540, 59.315],
+  ["M9", 376.540, 47.315],
+  ["M9", 376.540, 53.315],
+  ["M9", 376.540, 59.315],
+  ["M9", 364.540, 87.315],
+  ["M9", 364.540, 93.315],
+  ["M9", 364.540, 99.315],
+  ["M9", 370.540, 87.315],
+  ["M9", 370.540, 93.315],
+  ["M9", 370.540, 99.315],
+  ["M9", 376.540, 87.315],
+  ["M9", 376.540, 93.315],
+  ["M9", 376.540, 99.315],
+  ["M9", 406.540, 7.315],
+  ["M9", 406.540, 13.315],
+  ["M9", 406.540, 19.315],
+  ["M9", 412.540, 7.315],
+  ["M9", 412.540, 13.315],
+  ["M9", 412.540, 19.315],
+  ["M9", 418.540, 7.315],
+  ["M9", 418.540, 13.315],
+  ["M9", 418.540, 19.315],
+  ["M9", 406.540, 47.315],
+  ["M9", 406.540, 53.315],
+  ["M9", 406.540, 59.315],
+  ["M9", 412.540, 47.315],
+  ["M9", 412.540, 53.315],
+  ["M9", 412.540, 59.315],
+  ["M9", 418.540, 47.315],
+  ["M9", 418.540, 53.315],
+  ["M9", 418.540, 59.315],
+  ["M9", 406.540, 87.315],
+  ["M9", 406.540, 93.315],
+  ["M9", 406.540, 99.315],
+  ["M9", 412.540, 87.315],
+  ["M9", 412.540, 93.315],
+  ["M9", 412.540, 99.315],
+  ["M9", 418.540, 87.315],
+  ["M9", 418.540, 93.315],
+  ["M9", 418.540, 99.315],
+  ["M9", 448.540, 7.315],
+  ["M9", 448.540, 13.315],
+  ["M9", 448.540, 19.315],
+  ["M9", 454.540, 7.315],
+  ["M9", 454.540, 13.315],
+  ["M9", 454.540, 19.315],
+  ["M9", 448.540, 47.315],
+  ["M9", 448.540, 53.315],
+  ["M9", 448.540, 59.315],
+  ["M9", 454.540, 47.315],
+  ["M9", 454.540, 53.315],
+  ["M9", 454.540, 59.315],
+  ["M9", 448.540, 87.315],
+  ["M9", 448.540, 93.315],
+  ["M9", 448.540, 99.315],
+  ["M9", 454.540, 87.315],
+  ["M9", 454.540, 93.315],
+  ["M9", 454.540, 99.315],
+  ["M9", 484.540, 7.315],
+  ["M9", 484.540, 13.315],
+  ["M9", 484.540, 19.315],
+  ["M9", 490.540, 7.315],
+  ["M9", 490.540, 13.315],
+  ["M9", 490.540, 19.315],
+  ["M9", 496.540, 7.315],
+  ["M9", 496.540, 13.315],
+  ["M9", 496.540, 19.315],
+  ["M9", 484.540, 47.315],
+  ["M9", 484.540, 53.315],
+  ["M9", 484.540, 59.315],
+  ["M9", 490.540, 47.315],
+  ["M9", 490.540, 53.315],
+  ["M9", 490.540, 59.315],
+  ["M9", 496.540, 47.315],
+  ["M9", 496.540, 53.315],
+  ["M9", 496.540, 59.315],
+  ["M9", 484.540, 87.315],
+  ["M9", 484.540, 93.315],
+  ["M9", 484.540, 99.315],
+  ["M9", 490.540, 87.315],
+  ["M9", 490.540, 93.315],
+  ["M9", 490.540, 99.315],
+  ["M9", 496.540, 87.315],
+  ["M9", 496.540, 93.315],
+  ["M9", 496.540, 99.315],
+  ["M9", 526.540, 7.315],
+  ["M9", 526.540, 13.315],
+  ["M9", 526.540, 19.315],
+  ["M9", 532.540, 7.315],
+  ["M9", 532.540, 13.315],
+  ["M9", 532.540, 19.315],
+  ["M9", 538.540, 7.315],
+  ["M9", 538.540, 13.315],
+  ["M9", 538.540, 19.315],
+  ["M9", 526.540, 47.315],
+  ["M9", 526.540, 53.315],
+  ["M9", 526.540, 59.315],
+  ["M9", 532.540, 47.315],
+  ["M9", 532.540, 53.315],
+  ["M9", 532.540, 59.315],
+  ["M9", 538.540, 47.315],
+  ["M9", 538.540, 53.315],
+  ["M9", 538.540, 59.315],
+  ["M9", 526.540, 87.315],
+  ["M9", 526.540, 93.315],
+  ["M9", 526.540, 99.315],
+  ["M9", 532.540, 87.315],
+  ["M9", 532.540, 93.315],
+  ["M9", 532.540, 99.315],
+  ["M9", 538.540, 87.315],
+  ["M9", 538.540, 93.315],
+  ["M9", 538.540, 99.315],
+  ["M9", 568.540, 7.315],
+  ["M9", 568.540, 13.315],
+  ["M9", 568.540, 19.315],
+  ["M9", 574.540, 7.315],
+  ["M9", 574.540, 13.315],
+  ["M9", 574.540, 19.315],
+  ["M9", 568.540, 47.315],
+  ["M9", 568.540, 53.315],
+  ["M9", 568.540, 59.315],
+  ["M9", 574.540, 47.315],
+  ["M9", 574.540, 53.315],
+  ["M9", 574.540, 59.315],
+  ["M9", 568.540, 87.315],
+  ["M9", 568.540, 93.315],
+  ["M9", 568.540, 99.315],
+  ["M9", 574.540, 87.315],
+  ["M9", 574.540, 93.315],
+  ["M9", 574.540, 99.315],
+  ["M9", 604.540, 7.315],
+  ["M9", 604.540, 13.315],
+  ["M9", 604.540, 19.315],
+  ["M9", 610.540, 7.315],
+  ["M9", 610.540, 13.315],
+  ["M9", 610.540, 19.315],
+  ["M9", 616.540, 7.315],
+  ["M9", 616.540, 13.315],
+  ["M9", 616.540, 19.315],
+  ["M9", 604.540, 47.315],
+  ["M9", 604.540, 53.315],
+  ["M9", 604.540, 59.315],
+  ["M9", 610.540, 47.315],
+  ["M9", 610.540, 53.315],
+  ["M9", 610.540, 59.315],
+  ["M9", 616.540, 47.315],
+  ["M9", 616.540, 53.315],
+  ["M9", 616.540, 59.315],
+  ["M9", 604.540, 87.315],
+  ["M9", 604.540, 93.315],
+  ["M9", 604.540, 99.315],
+  ["M9", 610.540, 87.315],
+  ["M9", 610.540, 93.315],
+  ["M9", 610.540, 99.315],
+  ["M9", 616.540, 87.315],
+  ["M9", 616.540, 93.315],
+  ["M9", 616.540, 99.315],
+  ["M9", 646.540, 7.315],
+  ["M9", 646.540, 13.315],
+  ["M9", 646.540, 19.315],
+  ["M9", 652.540, 7.315],
+  ["M9", 652.540, 13.315],
+  ["M9", 652.540, 19.315],
+  ["M9", 658.540, 7.315],
+  ["M9", 658.540, 13.315],
+  ["M9", 658.540, 19.315],
+  ["M9", 646.540, 47.315],
+  ["M9", 646.540, 53.315],
+  ["M9", 646.540, 59.315],
+  ["M9", 652.540, 47.315],
+  ["M9", 652.540, 53.315],
+  ["M9", 652.540, 59.315],
+  ["M9", 658.540, 47.315],
+  ["M9", 658.540, 53.315],
+  ["M9", 658.540, 59.315],
+  ["M9", 646.540, 87.315],
+  ["M9", 646.540, 93.315],
+  ["M9", 646.540, 99.315],
+  ["M9", 652.540, 87.315],
+  ["M9", 652.540, 93.315],
+  ["M9", 652.540, 99.315],
+  ["M9", 658.540, 87.315],
+  ["M9", 658.540, 93.315],
+  ["M9", 658.540, 99.315],
+  ["M9", 688.540, 7.315],
+  ["M9", 688.540, 13.315],
+  ["M9", 688.540, 19.315],
+  ["M9", 694.540, 7.315],
+  ["M9", 694.540, 13.315],
+  ["M9", 694.540, 19.315],
+  ["M9", 688.540, 47.315],
+  ["M9", 688.540, 53.315],
+  ["M9", 688.540, 59.315],
+  ["M9", 694.540, 47.315],
+  ["M9", 694.540, 53.315],
+  ["M9", 694.540, 59.315],
+  ["M9", 688.540, 87.315],
+  ["M9", 688.540, 93.315],
+  ["M9", 688.540, 99.315],
+  ["M9", 694.540, 87.315],
+  ["M9", 694.540, 93.315],
+  ["M9", 694.540, 99.315],
+  ["M9", 724.540, 7.315],
+  ["M9", 724.540, 13.315],
+  ["M9", 724.540, 19.315],
+  ["M9", 730.540, 7.315],
+  ["M9", 730.540, 13.315],
+  ["M9", 730.540, 19.315],
+  ["M9", 736.540, 7.315],
+  ["M9", 736.540, 13.315],
+  ["M9", 736.540, 19.315],
+  ["M9", 724.540, 47.315],
+  ["M9", 724.540, 53.315],
+  ["M9", 724.540, 59.315],
+  ["M9", 730.540, 47.315],
+  ["M9", 730.540, 53.315],
+  ["M9", 730.540, 59.315],
+  ["M9", 736.540, 47.315],
+  ["M9", 736.540, 53.315],
+  ["M9", 736.540, 59.315],
+  ["M9", 724.540, 87.315],
+  ["M9", 724.540, 93.315],
+  ["M9", 724.540, 99.315],
+  ["M9", 730.540, 87.315],
+  ["M9", 730.540, 93.315],
+  ["M9", 730.540, 99.315],
+  ["M9", 736.540, 87.315],
+  ["M9", 736.540, 93.315],
+  ["M9", 736.540, 99.315]
 ]
 sources.VSS = [
-  ["M9", 25.540, 37.315],
-  ["M9", 25.540, 43.315],
-  ["M9", 25.540, 49.315],
-  ["M9", 31.540, 37.315],
-  ["M9", 31.540, 43.315],
-  ["M9", 31.540, 49.315],
-  ["M9", 37.540, 37.315],
-  ["M9", 37.540, 43.315],
-  ["M9", 37.540, 49.315],
-  ["M9", 25.540, 77.315],
-  ["M9", 25.540, 83.315],
-  ["M9", 25.540, 89.315],
-  ["M9", 31.540, 77.315],
-  ["M9", 31.540, 83.315],
-  ["M9", 31.540, 89.315],
-  ["M9", 37.540, 77.315],
-  ["M9", 37.540, 83.315],
-  ["M9", 37.540, 89.315],
-  ["M9", 67.540, 37.315],
-  ["M9", 67.540, 43.315],
-  ["M9", 67.540, 49.315],
-  ["M9", 73.540, 37.315],
-  ["M9", 73.540, 43.315],
-  ["M9", 73.540, 49.315],
-  ["M9", 79.540, 37.315],
-  ["M9", 79.540, 43.315],
-  ["M9", 79.540, 49.315],
-  ["M9", 67.540, 77.315],
-  ["M9", 67.540, 83.315],
-  ["M9", 67.540, 89.315],
-  ["M9", 73.540, 77.315],
-  ["M9", 73.540, 83.315],
-  ["M9", 73.540, 89.315],
-  ["M9", 79.540, 77.315],
-  ["M9", 79.540, 83.315],
-  ["M9", 79.540, 89.315],
-  ["M9", 109.540, 37.315],
-  ["M9", 109.540, 43.315],
-  ["M9", 109.540, 49.315],
-  ["M9", 115.540, 37.315],
-  ["M9", 115.540, 43.315],
-  ["M9", 115.540, 49.315],
-  ["M9", 109.540, 77.315],
-  ["M9", 109.540, 83.315],
-  ["M9", 109.540, 89.315],
-  ["M9", 115.540, 77.315],
-  ["M9", 115.540, 83.315],
-  ["M9", 115.540, 89.315],
-  ["M9", 145.540, 37.315],
-  ["M9", 145.540, 43.315],
-  ["M9", 145.540, 49.315],
-  ["M9", 151.540, 37.315],
-  ["M9", 151.540, 43.315],
-  ["M9", 151.540, 49.315],
-  ["M9", 157.540, 37.315],
-  ["M9", 157.540, 43.315],
-  ["M9", 157.540, 49.315],
-  ["M9", 145.540, 77.315],
-  ["M9", 145.540, 83.315],
-  ["M9", 145.540, 89.315],
-  ["M9", 151.540, 77.315],
-  ["M9", 151.540, 83.315],
-  ["M9", 151.540, 89.315],
-  ["M9", 157.540, 77.315],
-  ["M9", 157.540, 83.315],
-  ["M9", 157.540, 89.315],
-  ["M9", 187.540, 37.315],
-  ["M9", 187.540, 43.315],
-  ["M9", 187.540, 49.315],
-  ["M9", 193.540, 37.315],
-  ["M9", 193.540, 43.315],
-  ["M9", 193.540, 49.315],
-  ["M9", 199.540, 37.315],
-  ["M9", 199.540, 43.315],
-  ["M9", 199.540, 49.315],
-  ["M9", 187.540, 77.315],
-  ["M9", 187.540, 83.315],
-  ["M9", 187.540, 89.315],
-  ["M9", 193.540, 77.315],
-  ["M9", 193.540, 83.315],
-  ["M9", 193.540, 89.315],
-  ["M9", 199.540, 77.315],
-  ["M9", 199.540, 83.315],
-  ["M9", 199.540, 89.315],
-  ["M9", 229.540, 37.315],
-  ["M9", 229.540, 43.315],
-  ["M9", 229.540, 49.315],
-  ["M9", 235.540, 37.315],
-  ["M9", 235.540, 43.315],
-  ["M9", 235.540, 49.315],
-  ["M9", 229.540, 77.315],
-  ["M9", 229.540, 83.315],
-  ["M9", 229.540, 89.315],
-  ["M9", 235.540, 77.315],
-  ["M9", 235.540, 83.315],
-  ["M9", 235.540, 89.315],
-  ["M9", 265.540, 37.315],
-  ["M9", 265.540, 43.315],
-  ["M9", 265.540, 49.315],
-  ["M9", 271.540, 37.315],
-  ["M9", 271.540, 43.315],
-  ["M9", 271.540, 49.315],
-  ["M9", 277.540, 37.315],
-  ["M9", 277.540, 43.315],
-  ["M9", 277.540, 49.315],
-  ["M9", 265.540, 77.315],
-  ["M9", 265.540, 83.315],
-  ["M9", 265.540, 89.315],
-  ["M9", 271.540, 77.315],
-  ["M9", 271.540, 83.315],
-  ["M9", 271.540, 89.315],
-  ["M9", 277.540, 77.315],
-  ["M9", 277.540, 83.315],
-  ["M9", 277.540, 89.315],
-  ["M9", 307.540, 37.315],
-  ["M9", 307.540, 43.315],
-  ["M9", 307.540, 49.315],
-  ["M9", 313.540, 37.315],
-  ["M9", 313.540, 43.315],
-  ["M9", 313.540, 49.315],
-  ["M9", 319.540, 37.315],
-  ["M9", 319.540, 43.315],
-  ["M9", 319.540, 49.315],
-  ["M9", 307.540, 77.315],
-  ["M9", 307.540, 83.315],
-  ["M9", 307.540, 89.315],
-  ["M9", 313.540, 77.315],
-  ["M9", 313.540, 83.315],
-  ["M9", 313.540, 89.315],
-  ["M9", 319.540, 77.315],
-  ["M9", 319.540, 83.315],
-  ["M9", 319.540, 89.315],
-  ["M9", 349.540, 37.315],
-  ["M9", 349.540, 43.315],
-  ["M9", 349.540, 49.315],
-  ["M9", 355.540, 37.315],
-  ["M9", 355.540, 43.315],
-  ["M9", 355.540, 49.315],
-  ["M9", 349.540, 77.315],
-  ["M9", 349.540, 83.315],
-  ["M9", 349.540, 89.315],
-  ["M9", 355.540, 77.315],
-  ["M9", 355.540, 83.315],
-  ["M9", 355.540, 89.315],
-  ["M9", 385.540, 37.315],
-  ["M9", 385.540, 43.315],
-  ["M9", 385.540, 49.315],
-  ["M9", 391.540, 37.315],
-  ["M9", 391.540, 43.315],
-  ["M9", 391.540, 49.315],
-  ["M9", 397.540, 37.315],
-  ["M9", 397.540, 43.315],
-  ["M9", 397.540, 49.315],
-  ["M9", 385.540, 77.315],
-  ["M9", 385.540, 83.315],
-  ["M9", 385.540, 89.315],
-  ["M9", 391.540, 77.315],
-  ["M9", 391.540, 83.315],
-  ["M9", 391.540, 89.315],
-  ["M9", 397.540, 77.315],
-  ["M9", 397.540, 83.315],
-  ["M9", 397.540, 89.315],
-  ["M9", 427.540, 37.315],
-  ["M9", 427.540, 43.315],
-  ["M9", 427.540, 49.315],
-  ["M9", 433.540, 37.315],
-  ["M9", 433.540, 43.315],
-  ["M9", 433.540, 49.315],
-  ["M9", 439.540, 37.315],
-  ["M9", 439.540, 43.315],
-  ["M9", 439.540, 49.315],
-  ["M9", 427.540, 77.315],
-  ["M9", 427.540, 83.315],
-  ["M9", 427.540, 89.315],
-  ["M9", 433.540, 77.315],
-  ["M9", 433.540, 83.315],
-  ["M9", 433.540, 89.315],
-  ["M9", 439.540, 77.315],
-  ["M9", 439.540, 83.315],
-  ["M9", 439.540, 89.315],
-  ["M9", 469.540, 37.315],
-  ["M9", 469.540, 43.315],
-  ["M9", 469.540, 49.315],
-  ["M9", 475.540, 37.315],
-  ["M9", 475.540, 43.315],
-  ["M9", 475.540, 49.315],
-  ["M9", 469.540, 77.315],
-  ["M9", 469.540, 83.315],
-  ["M9", 469.540, 89.315],
-  ["M9", 475.540, 77.315],
-  ["M9", 475.540, 83.315],
-  ["M9", 475.540, 89.315],
-  ["M9", 505.540, 37.315],
-  ["M9", 505.540, 43.315],
-  ["M9", 505.540, 49.315],
-  ["M9", 511.540, 37.315],
-  ["M9", 511.540, 43.315],
-  ["M9", 511.540, 49.315],
-  ["M9", 517.540, 37.315],
-  ["M9", 517.540, 43.315],
-  ["M9", 517.540, 49.315],
-  ["M9", 505.540, 77.315],
-  ["M9", 505.540, 83.315],
-  ["M9", 505.540, 89.315],
-  ["M9", 511.540, 77.315],
-  ["M9", 511.540, 83.315],
-  ["M9", 511.540, 89.315],
-  ["M9", 517.540, 77.315],
-  ["M9", 517.540, 83.315],
-  ["M9", 517.540, 89.315],
-  ["M9", 547.540, 37.315],
-  ["M9", 547.540, 43.315],
-  ["M9", 547.540, 49.315],
-  ["M9", 553.540, 37.315],
-  ["M9", 553.540, 43.315],
-  ["M9", 553.540, 49.315],
-  ["M9", 559.540, 37.315],
-  ["M9", 559.540, 43.315],
-  ["M9", 559.540, 49.315],
-  ["M9", 547.540, 77.315],
-  ["M9", 547.540, 83.315],
-  ["M9", 547.540, 89.315],
-  ["M9", 553.540, 77.315],
-  ["M9", 553.540, 83.315],
-  ["M9", 553.540, 89.315],
-  ["M9", 559.540, 77.315],
-  ["M9", 559.540, 83.315],
-  ["M9", 559.540, 89.315],
-  ["M9", 589.540, 37.315],
-  ["M9", 589.540, 43.315],
-  ["M9", 589.540, 49.315],
-  ["M9", 595.540, 37.315],
-  ["M9", 595.540, 43.315],
-  ["M9", 595.540, 49.315],
-  ["M9", 589.540, 77.315],
-  ["M9", 589.540, 83.315],
-  ["M9", 589.540, 89.315],
-  ["M9", 595.540, 77.315],
-  ["M9", 595.540, 83.315],
-  ["M9", 595.540, 89.315],
-  ["M9", 625.540, 37.315],
-  ["M9", 625.540, 43.315],
-  ["M9", 625.540, 49.315],
-  ["M9", 631.540, 37.315],
-  ["M9", 631.540, 43.315],
-  ["M9", 631.540, 49.315],
-  ["M9", 637.540, 37.315],
-  ["M9", 637.540, 43.315],
-  ["M9", 637.540, 49.315],
-  ["M9", 625.540, 77.315],
-  ["M9", 625.540, 83.315],
-  ["M9", 625.540, 89.315],
-  ["M9", 631.540, 77.315],
-  ["M9", 631.540, 83.315],
-  ["M9", 631.540, 89.315],
-  ["M9", 637.540, 77.315],
-  ["M9", 637.540, 83.315],
-  ["M9", 637.540, 89.315],
-  ["M9", 667.540, 37.315],
-  ["M9", 667.540, 43.315],
-  ["M9", 667.540, 49.315],
-  ["M9", 673.540, 37.315],
-  ["M9", 673.540, 43.315],
-  ["M9", 673.540, 49.315],
-  ["M9", 679.540, 37.315],
-  ["M9", 679.540, 43.315],
-  ["M9", 679.540, 49.315],
-  ["M9", 667.540, 77.315],
-  ["M9", 667.540, 83.315],
-  ["M9", 667.540, 89.315],
-  ["M9", 673.540, 77.315],
-  ["M9", 673.540, 83.315],
-  ["M9", 673.540, 89.315],
-  ["M9", 679.540, 77.315],
-  ["M9", 679.540, 83.315],
-  ["M9", 679.540, 89.315],
-  ["M9", 709.540, 37.315],
-  ["M9", 709.540, 43.315],
-  ["M9", 709.540, 49.315],
-  ["M9", 715.540, 37.315],
-  ["M9", 715.540, 43.315],
-  ["M9", 715.540, 49.315],
-  ["M9", 709.540, 77.315],
-  ["M9", 709.540, 83.315],
-  ["M9", 709.540, 89.315],
-  ["M9", 715.540, 77.315],
-  ["M9", 715.540, 83.315],
-  ["M9", 715.540, 89.315]
+  ["M9", 25.540, 27.315],
+  ["M9", 25.540, 33.315],
+  ["M9", 25.540, 39.315],
+  ["M9", 31.540, 27.315],
+  ["M9", 31.540, 33.315],
+  ["M9", 31.540, 39.315],
+  ["M9", 37.540, 27.315],
+  ["M9", 37.540, 33.315],
+  ["M9", 37.540, 39.315],
+  ["M9", 25.540, 67.315],
+  ["M9", 25.540, 73.315],
+  ["M9", 25.540, 79.315],
+  ["M9", 31.540, 67.315],
+  ["M9", 31.540, 73.315],
+  ["M9", 31.540, 79.315],
+  ["M9", 37.540, 67.315],
+  ["M9", 37.540, 73.315],
+  ["M9", 37.540, 79.315],
+  ["M9", 25.540, 107.315],
+  ["M9", 25.540, 113.315],
+  ["M9", 25.540, 119.315],
+  ["M9", 31.540, 107.315],
+  ["M9", 31.540, 113.315],
+  ["M9", 31.540, 119.315],
+  ["M9", 37.540, 107.315],
+  ["M9", 37.540, 113.315],
+  ["M9", 37.540, 119.315],
+  ["M9", 67.540, 27.315],
+  ["M9", 67.540, 33.315],
+  ["M9", 67.540, 39.315],
+  ["M9", 73.540, 27.315],
+  ["M9", 73.540, 33.315],
+  ["M9", 73.540, 39.315],
+  ["M9", 79.540, 27.315],
+  ["M9", 79.540, 33.315],
+  ["M9", 79.540, 39.315],
+  ["M9", 67.540, 67.315],
+  ["M9", 67.540, 73.315],
+  ["M9", 67.540, 79.315],
+  ["M9", 73.540, 67.315],
+  ["M9", 73.540, 73.315],
+  ["M9", 73.540, 79.315],
+  ["M9", 79.540, 67.315],
+  ["M9", 79.540, 73.315],
+  ["M9", 79.540, 79.315],
+  ["M9", 67.540, 107.315],
+  ["M9", 67.540, 113.315],
+  ["M9", 67.540, 119.315],
+  ["M9", 73.540, 107.315],
+  ["M9", 73.540, 113.315],
+  ["M9", 73.540, 119.315],
+  ["M9", 79.540, 107.315],
+  ["M9", 79.540, 113.315],
+  ["M9", 79.540, 119.315],
+  ["M9", 109.540, 27.315],
+  ["M9", 109.540, 33.315],
+  ["M9", 109.540, 39.315],
+  ["M9", 115.540, 27.315],
+  ["M9", 115.540, 33.315],
+  ["M9", 115.540, 39.315],
+  ["M9", 109.540, 67.315],
+  ["M9", 109.540, 73.315],
+  ["M9", 109.540, 79.315],
+  ["M9", 115.540, 67.315],
+  ["M9", 115.540, 73.315],
+  ["M9", 115.540, 79.315],
+  ["M9", 109.540, 107.315],
+  ["M9", 109.540, 113.315],
+  ["M9", 109.540, 119.315],
+  ["M9", 115.540, 107.315],
+  ["M9", 115.540, 113.315],
+  ["M9", 115.540, 119.315],
+  ["M9", 145.540, 27.315],
+  ["M9", 145.540, 33.315],
+  ["M9", 145.540, 39.315],
+  ["M9", 151.540, 27.315],
+  ["M9", 151.540, 33.315],
+  ["M9", 151.540, 39.315],
+  ["M9", 157.540, 27.315],
+  ["M9", 157.540, 33.315],
+  ["M9", 157.540, 39.315],
+  ["M9", 145.540, 67.315],
+  ["M9", 145.540, 73.315],
+  ["M9", 145.540, 79.315],
+  ["M9", 151.540, 67.315],
+  ["M9", 151.540, 73.315],
+  ["M9", 151.540, 79.315],
+  ["M9", 157.540, 67.315],
+  ["M9", 157.540, 73.315],
+  ["M9", 157.540, 79.315],
+  ["M9", 145.540, 107.315],
+  ["M9", 145.540, 113.315],
+  ["M9", 145.540, 119.315],
+  ["M9", 151.540, 107.315],
+  ["M9", 151.540, 113.315],
+  ["M9", 151.540, 119.315],
+  ["M9", 157.540, 107.315],
+  ["M9", 157.540, 113.315],
+  ["M9", 157.540, 119.315],
+  ["M9", 187.540, 27.315],
+  ["M9", 187.540, 33.315],
+  ["M9", 187.540, 39.315],
+  ["M9", 193.540, 27.315],
+  ["M9", 193.540, 33.315],
+  ["M9", 193.540, 39.315],
+  ["M9", 199.540, 27.315],
+  ["M9", 199.540, 33.315],
+  ["M9", 199.540, 39.315],
+  ["M9", 187.540, 67.315],
+  ["M9", 187.540, 73.315],
+  ["M9", 187.540, 79.315],
+  ["M9", 193.540, 67.315],
+  ["M9", 193.540, 73.315],
+  ["M9", 193.540, 79.315],
+  ["M9", 199.540, 67.315],
+  ["M9", 199.540, 73.315],
+  ["M9", 199.540, 79.315],
+  ["M9", 187.540, 107.315],
+  ["M9", 187.540, 113.315],
+  ["M9", 187.540, 119.315],
+  ["M9", 193.540, 107.315],
+  ["M9", 193.540, 113.315],
+  ["M9", 193.540, 119.315],
+  ["M9", 199.540, 107.315],
+  ["M9", 199.540, 113.315],
+  ["M9", 199.540, 119.315],
+  ["M9", 229.540, 27.315],
+  ["M9", 229.540, 33.315],
+  ["M9", 229.540, 39.315],
+  ["M9", 235.540, 27.315],
+  ["M9", 235.540, 33.315],
+  ["M9", 235.540, 39.315],
+  ["M9", 229.540, 67.315],
+  ["M9", 229.540, 73.315],
+  ["M9", 229.540, 79.315],
+  ["M9", 235.540, 67.315],
+  ["M9", 235.540, 73.315],
+  ["M9", 235.540, 79.315],
+  ["M9", 229.540, 107.315],
+  ["M9", 229.540, 113.315],
+  ["M9", 229.540, 119.315],
+  ["M9", 235.540, 107.315],
+  ["M9", 235.540, 113.315],
+  ["M9", 235.540, 119.315],
+  ["M9", 265.540, 27.315],
+  ["M9", 265.540, 33.315],
+  ["M9", 265.540, 39.315],
+  ["M9", 271.540, 27.315],
+  ["M9", 271.540, 33.315],
+  ["M9", 271.540, 39.315],
+  ["M9", 277.540, 27.315],
+  ["M9", 277.540, 33.315],
+  ["M9", 277.540, 39.315],
+  ["M9", 265.540, 67.315],
+  ["M9", 265.540, 73.315],
+  ["M9", 265.540, 79.315],
+  ["M9", 271.540, 67.315],
+  ["M9", 271.540, 73.315],
+  ["M9", 271.540, 79.315],
+  ["M9", 277.540, 67.315],
+  ["M9", 277.540, 73.315],
+  ["M9", 277.540, 79.315],
+  ["M9", 265.540, 107.315],
+  ["M9", 265.540, 113.315],
+  ["M9", 265.540, 119.315],
+  ["M9", 271.540, 107.315],
+  ["M9", 271.540, 113.315],
+  ["M9", 271.540, 119.315],
+  ["M9", 277.540, 107.315],
+  ["M9", 277.540, 113.315],
+  ["M9", 277.540, 119.315],
+  ["M9", 307.540, 27.315],
+  ["M9", 307.540, 33.315],
+  ["M9", 307.540, 39.315],
+  ["M9", 313.540, 27.315],
+  ["M9", 313.540, 33.315],
+  ["M9", 313.540, 39.315],
+  ["M9", 319.540, 27.315],
+  ["M9", 319.540, 33.315],
+  ["M9", 319.540, 39.315],
+  ["M9", 307.540, 67.315],
+  ["M9", 307.540, 73.315],
+  ["M9", 307.540, 79.315],
+  ["M9", 313.540, 67.315],
+  ["M9", 313.540, 73.315],
+  ["M9", 313.540, 79.315],
+  ["M9", 319.540, 67.315],
+  ["M9", 319.540, 73.315],
+  ["M9", 319.540, 79.315],
+  ["M9", 307.540, 107.315],
+  ["M9", 307.540, 113.315],
+  ["M9", 307.540, 119.315],
+  ["M9", 313.540, 107.315],
+  ["M9", 313.540, 113.315],
+  ["M9", 313.540, 119.315],
+  ["M9", 319.540, 107.315],
+  ["M9", 319.540, 113.315],
+  ["M9", 319.540, 119.315],
+  ["M9", 349.540, 27.315],
+  ["M9", 349.540, 33.315],
+  ["M9", 349.540, 39.315],
+  ["M9", 355.540, 27.315],
+  ["M9", 355.540, 33.315],
+  ["M9", 355.540, 39.315],
+  ["M9", 349.540, 67.315],
+  ["M9", 349.540, 73.315],
+  ["M9", 349.540, 79.315],
+  ["M9", 355.540, 67.315],
+  ["M9", 355.540, 73.315],
+  ["M9", 355.540, 79.315],
+  ["M9", 349.540, 107.315],
+  ["M9", 349.540, 113.315],
+  ["M9", 349.540, 119.315],
+  ["M9", 355.540, 107.315],
+  ["M9", 355.540, 113.315],
+  ["M9", 355.540, 119.315],
+  ["M9", 385.540, 27.315],
+  ["M9", 385.540, 33.315],
+  ["M9", 385.540, 39.315],
+  ["M9", 391.540, 27.315],
+  ["M9", 391.540, 33.315],
+  ["M9", 391.540, 39.315],
+  ["M9", 397.540, 27.315],
+  ["M9", 397.540, 33.315],
+  ["M9", 397.540, 39.315],
+  ["M9", 385.540, 67.315],
+  ["M9", 385.540, 73.315],
+  ["M9", 385.540, 79.315],
+  ["M9", 391.540, 67.315],
+  ["M9", 391.540, 73.315],
+  ["M9", 391.540, 79.315],
+  ["M9", 397.540, 67.315],
+  ["M9", 397.540, 73.315],
+  ["M9", 397.540, 79.315],
+  ["M9", 385.540, 107.315],
+  ["M9", 385.540, 113.315],
+  ["M9", 385.540, 119.315],
+  ["M9", 391.540, 107.315],
+  ["M9", 391.540, 113.315],
+  ["M9", 391.540, 119.315],
+  ["M9", 397.540, 107.315],
+  ["M9", 397.540, 113.315],
+  ["M9", 397.540, 119.315],
+  ["M9", 427.540, 27.315],
+  ["M9", 427.540, 33.315],
+  ["M9", 427.540, 39.315],
+  ["M9", 433.540, 27.315],
+  ["M9", 433.540, 33.315],
+  ["M9", 433.540, 39.315],
+  ["M9", 439.540, 27.315],
+  ["M9", 439.540, 33.315],
+  ["M9", 439.540, 39.315],
+  ["M9", 427.540, 67.315],
+  ["M9", 427.540, 73.315],
+  ["M9", 427.540, 79.315],
+  ["M9", 433.540, 67.315],
+  ["M9", 433.540, 73.315],
+  ["M9", 433.540, 79.315],
+  ["M9", 439.540, 67.315],
+  ["M9", 439.540, 73.315],
+  ["M9", 439.540, 79.315],
+  ["M9", 427.540, 107.315],
+  ["M9", 427.540, 113.315],
+  ["M9", 427.540, 119.315],
+  ["M9", 433.540, 107.315],
+  ["M9", 433.540, 113.315],
+  ["M9", 433.540, 119.315],
+  ["M9", 439.540, 107.315],
+  ["M9", 439.540, 113.315],
+  ["M9", 439.540, 119.315],
+  ["M9", 469.540, 27.315],
+  ["M9", 469.540, 33.315],
+  ["M9", 469.540, 39.315],
+  ["M9", 475.540, 27.315],
+  ["M9", 475.540, 33.315],
+  ["M9", 475.540, 39.315],
+  ["M9", 469.540, 67.315],
+  ["M9", 469.540, 73.315],
+  ["M9", 469.540, 79.315],
+  ["M9", 475.540, 67.315],
+  ["M9", 475.540, 73.315],
+  ["M9", 475.540, 79.315],
+  ["M9", 469.540, 107.315],
+  ["M9", 469.540, 113.315],
+  ["M9", 469.540, 119.315],
+  ["M9", 475.540, 107.315],
+  ["M9", 475.540, 113.315],
+  ["M9", 475.540, 119.315],
+  ["M9", 505.540, 27.315],
+  ["M9", 505.540, 33.315],
+  ["M9", 505.540, 39.315],
+  ["M9", 511.540, 27.315],
+  ["M9", 511.540, 33.315],
+  ["M9", 511.540, 39.315],
+  ["M9", 517.540, 27.315],
+  ["M9", 517.540, 33.315],
+  ["M9", 517.540, 39.315],
+  ["M9", 505.540, 67.315],
+  ["M9", 505.540, 73.315],
+  ["M9", 505.540, 79.315],
+  ["M9", 511.540, 67.315],
+  ["M9", 511.540, 73.315],
+  ["M9", 511.540, 79.315],
+  ["M9", 517.540, 67.315],
+  ["M9", 517.540, 73.315],
+  ["M9", 517.540, 79.315],
+  ["M9", 505.540, 107.315],
+  ["M9", 505.540, 113.315],
+  ["M9", 505.540, 119.315],
+  ["M9", 511.540, 107.315],
+  ["M9", 511.540, 113.315],
+  ["M9", 511.540, 119.315],
+  ["M9", 517.540, 107.315],
+  ["M9", 517.540, 113.315],
+  ["M9", 517.540, 119.315],
+  ["M9", 547.540, 27.315],
+  ["M9", 547.540, 33.315],
+  ["M9", 547.540, 39.315],
+  ["M9", 553.540, 27.315],
+  ["M9", 553.540, 33.315],
+  ["M9", 553.540, 39.315],
+  ["M9", 559.540, 27.315],
+  ["M9", 559.540, 33.315],
+  ["M9", 559.540, 39.315],
+  ["M9", 547.540, 67.315],
+  ["M9", 547.540, 73.315],
+  ["M9", 547.540, 79.315],
+  ["M9", 553.540, 67.315],
+  ["M9", 553.540, 73.315],
+  ["M9", 553.540, 79.315],
+  ["M9", 559.540, 67.315],
+  ["M9", 559.540, 73.315],
+  ["M9", 559.540, 79.315],
+  ["M9", 547.540, 107.315],
+  ["M9", 547.540, 113.315],
+  ["M9", 547.540, 119.315],
+  ["M9", 553.540, 107.315],
+  ["M9", 553.540, 113.315],
+  ["M9", 553.540, 119.315],
+  ["M9", 559.540, 107.315],
+  ["M9", 559.540, 113.315],
+  ["M9", 559.540, 119.315],
+  ["M9", 589.540, 27.315],
+  ["M9", 589.540, 33.315],
+  ["M9", 589.540, 39.315],
+  ["M9", 595.540, 27.315],
+  ["M9", 595.540, 33.315],
+  ["M9", 595.540, 39.315],
+  ["M9", 589.540, 67.315],
+  ["M9", 589.540, 73.315],
+  ["M9", 589.540, 79.315],
+  ["M9", 595.540, 67.315],
+  ["M9", 595.540, 73.315],
+  ["M9", 595.540, 79.315],
+  ["M9", 589.540, 107.315],
+  ["M9", 589.540, 113.315],
+  ["M9", 589.540, 119.315],
+  ["M9", 595.540, 107.315],
+  ["M9", 595.540, 113.315],
+  ["M9", 595.540, 119.315],
+  ["M9", 625.540, 27.315],
+  ["M9", 625.540, 33.315],
+  ["M9", 625.540, 39.315],
+  ["M9", 631.540, 27.315],
+  ["M9", 631.540, 33.315],
+  ["M9", 631.540, 39.315],
+  ["M9", 637.540, 27.315],
+  ["M9", 637.540, 33.315],
+  ["M9", 637.540, 39.315],
+  ["M9", 625.540, 67.315],
+  ["M9", 625.540, 73.315],
+  ["M9", 625.540, 79.315],
+  ["M9", 631.540, 67.315],
+  ["M9", 631.540, 73.315],
+  ["M9", 631.540, 79.315],
+  ["M9", 637.540, 67.315],
+  ["M9", 637.540, 73.315],
+  ["M9", 637.540, 79.315],
+  ["M9", 625.540, 107.315],
+  ["M9", 625.540, 113.315],
+  ["M9", 625.540, 119.315],
+  ["M9", 631.540, 107.315],
+  ["M9", 631.540, 113.315],
+  ["M9", 631.540, 119.315],
+  ["M9", 637.540, 107.315],
+  ["M9", 637.540, 113.315],
+  ["M9", 637.540, 119.315],
+  ["M9", 667.540, 27.315],
+  ["M9", 667.540, 33.315],
+  ["M9", 667.540, 39.315],
+  ["M9", 673.540, 27.315],
+  ["M9", 673.540, 33.315],
+  ["M9", 673.540, 39.315],
+  ["M9", 679.540, 27.315],
+  ["M9", 679.540, 33.315],
+  ["M9", 679.540, 39.315],
+  ["M9", 667.540, 67.315],
+  ["M9", 667.540, 73.315],
+  ["M9", 667.540, 79.315],
+  ["M9", 673.540, 67.315],
+  ["M9", 673.540, 73.315],
+  ["M9", 673.540, 79.315],
+  ["M9", 679.540, 67.315],
+  ["M9", 679.540, 73.315],
+  ["M9", 679.540, 79.315],
+  ["M9", 667.540, 107.315],
+  ["M9", 667.540, 113.315],
+  ["M9", 667.540, 119.315],
+  ["M9", 673.540, 107.315],
+  ["M9", 673.540, 113.315],
+  ["M9", 673.540, 119.315],
+  ["M9", 679.540, 107.315],
+  ["M9", 679.540, 113.315],
+  ["M9", 679.540, 119.315],
+  ["M9", 709.540, 27.315],
+  ["M9", 709.540, 33.315],
+  ["M9", 709.540, 39.315],
+  ["M9", 715.540, 27.315],
+  ["M9", 715.540, 33.315],
+  ["M9", 715.540, 39.315],
+  ["M9", 709.540, 67.315],
+  ["M9", 709.540, 73.315],
+  ["M9", 709.540, 79.315],
+  ["M9", 715.540, 67.315],
+  ["M9", 715.540, 73.315],
+  ["M9", 715.540, 79.315],
+  ["M9", 709.540, 107.315],
+  ["M9", 709.540, 113.315],
+  ["M9", 709.540, 119.315],
+  ["M9", 715.540, 107.315],
+  ["M9", 715.540, 113.315],
+  ["M9", 715.540, 119.315]
 ]

@@ -6,12 +6,14 @@ set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 
 # Bump sites of each supply on a square array, VSS half a pitch off VDD in both directions,
-# with the middle VDD site at the centre of the block. The pitch is derived in the floorplan
-# document, and each pad is 16 um wide.
+# with the middle VDD column at the centre of the block. The rows are centred on the block's
+# height, so that both supplies get the same number of rows. The pitch is derived in the
+# floorplan document, and each pad is 16 um wide.
 set bump_pitch 40.0
 set bump_pad 16.0
 set origin_x [expr {fmod($width / 2, $bump_pitch)}]
-set origin_y [expr {fmod($height / 2, $bump_pitch)}]
+set rows [expr {int(($height - $bump_pad) / ($bump_pitch / 2)) + 1}]
+set origin_y [expr {($height - ($rows - 1) * $bump_pitch / 2) / 2}]
 set sites [dict create VDD {} VSS {}]
 foreach {net offset} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
   for {set x [expr {$origin_x + $offset}]} {$x + $bump_pad / 2 <= $width} {set x [expr {$x + $bump_pitch}]} {
