@@ -97,12 +97,12 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # west edge: scan
 # The tester's 4 ns applies in shift. In the other modes the chip holds the scan ports still,
 # but the last flop of every chain still drives its scan_out, so they stay timed. The chip's
-# test logic is taken to sit at the west edge with 20% of the period, which leaves the far
-# queue copies the partition's 700 ps for the wire along the block.
+# test logic is taken to sit at the west edge with 150 ps, which leaves the far queue copies
+# the partition's 850 ps for the wire along the block.
 if {$mode eq "shift"} {
   set test_budget 4000
 } else {
-  set test_budget 235
+  set test_budget 150
 }
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]

@@ -51,48 +51,74 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # flow partition interface, through the top's steering registers
+# The outputs stay stable for 70 ps after the partition's mean clock arrival, because the
+# far copies' loads in the top are clocked up to 67 ps after it (flat timing on run 16).
 if {$mode eq "shift"} {
   set budget 4000
 } else {
   set budget 470
 }
-set steered_inputs [get_ports {rst_n hold flush bist_cmd* enq_valid enq_flow* enq_tag* lku_credit lkr_valid lkr_flow* lkr_length*}]
+set steered_inputs [get_ports {enq_valid enq_flow* enq_tag* lku_credit lkr_valid lkr_length*}]
 set steered_outputs [get_ports {bist_fail* clearing idle enq_credit lku_valid lku_flow*}]
 set_input_delay {*}$outside -max $budget $steered_inputs
 set_input_delay {*}$outside -min 0 $steered_inputs
 set_output_delay {*}$outside -max $budget $steered_outputs
-set_output_delay {*}$outside -min 0 $steered_outputs
+set_output_delay {*}$outside -min -70 $steered_outputs
+
+# The head-length return's flow reaches the far copies up to 524 ps after their mean clock
+# arrival (flat timing on run 16), and inside the partition it only selects the in-flight
+# entry, so it leaves 560 ps outside.
+if {$mode eq "shift"} {
+  set return_budget 4000
+} else {
+  set return_budget 560
+}
+set return_inputs [get_ports lkr_flow*]
+set_input_delay {*}$outside -max $return_budget $return_inputs
+set_input_delay {*}$outside -min 0 $return_inputs
+
+# BIST commands, flush, hold and reset come from the west channel and each meets a register
+# at the pin, so they leave 700 ps outside for the far copies (629 ps on run 16).
+if {$mode eq "shift"} {
+  set control_budget 4000
+} else {
+  set control_budget 700
+}
+set control_inputs [get_ports {rst_n hold flush bist_cmd*}]
+set_input_delay {*}$outside -max $control_budget $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
 
 # departure port, wired straight to the block's south pins. The top spends up to 710 ps of the
 # period outside the partition on these pins: the block's south budget of 530 ps, its port
 # buffer, the reset gate on dep_valid and the clock paths that the partition does not share
 # with the top (flat timing on the placed levels, doc/checks.rst). The partition keeps 720 ps
-# free for the outside.
+# free for the outside, and in shift 5 ns, the tester's 4 ns and the wire to the far copies.
+# dep_ready can arrive 35 ps before the mean clock arrival.
 if {$mode eq "shift"} {
-  set south 4000
+  set south 5000
 } else {
   set south 720
 }
 set departure_inputs [get_ports dep_ready]
 set departure_outputs [get_ports {dep_valid dep_flow* dep_length*}]
 set_input_delay {*}$outside -max $south $departure_inputs
-set_input_delay {*}$outside -min 0 $departure_inputs
+set_input_delay {*}$outside -min -35 $departure_inputs
 set_output_delay {*}$outside -max $south $departure_outputs
 set_output_delay {*}$outside -min 0 $departure_outputs
 
 # scan ports
 # Outside shift the scan ports are held still, but the last flop of each chain drives its
-# scan_out in every mode, so they stay timed. The far copies lie up to 500 um from the west
-# edge, so these pins leave 700 ps outside, and the top gives its own scan pins 20% of the
-# period.
+# scan_out in every mode, so they stay timed. The far copies lie up to 600 um from the west
+# edge, so these pins leave 850 ps outside, and the top gives its own scan pins 150 ps. In
+# shift they leave the tester's 4 ns and the wire, 5 ns in all.
 if {$mode eq "shift"} {
-  set test_budget 4000
+  set test_budget 5000
 } else {
-  set test_budget 700
+  set test_budget 850
 }
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set test_outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max $test_budget $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
+set_input_delay {*}$outside -min -35 $test_inputs
 set_output_delay {*}$outside -max $test_budget $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs

@@ -46,24 +46,10 @@ Queue partition budgets
 
 The four copies of the queue partition were closed against one set of port
 budgets, those of ``constraints/tm_queue.sdc``, which ``signoff/tm_queue.toml``
-states as well. ``scripts/queue_budgets.tcl`` reads that file in each mode on
-the partition's own netlist and lists every port's delays.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - ``func``, ``bist``
-     - ``shift``
-   * - ``dep_*``
-     - 530 ps (45% of the period)
-     - 4,000 ps (40%)
-   * - every other port
-     - 470 ps (40%)
-     - 4,000 ps (40%)
-   * - minimum, every port
-     - 0 ps
-     - 0 ps
+states as well, and which :doc:`floorplan` derives under Partition port
+budgets. ``scripts/queue_budgets.tcl`` reads that file in each mode on the
+partition's own netlist and lists every port's maximum and minimum delay, so
+the check follows any change of the budgets.
 
 The partition counts a port delay from the mean clock arrival at its own
 registers, so the flat session measures each copy's outside time against

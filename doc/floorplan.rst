@@ -514,12 +514,42 @@ partition, up to 710 ps in flat timing on the placed levels
 (:doc:`checks`). The partition therefore leaves 720 ps outside on
 ``dep_*``. Outside shift the scan ports are held still, but the last flop of
 each chain drives its ``scan_out`` in every mode, so they stay timed. The
-block gives its own scan pins 20% of the period (235 ps), taking the chip's
-test logic to sit at the west edge, and a queue partition's scan pins leave
-700 ps outside, enough for ``u_queue3``, whose pins lie about 500 um from that
-edge (five buffers and about 330 ps at run 11's global route). In shift mode
-every port has 4 ns. The minimum delay of every port is 0, so hold is checked as if the top's
-register changed at the mean clock arrival.
+block gives its own scan pins 150 ps, taking the chip's test logic to sit at
+the west edge, and a queue partition's scan pins leave 850 ps outside, enough
+for ``u_queue3``, whose pins lie about 600 um from that edge.
+
+Flat timing on run 16's final levels measured what the far copies need beyond
+the 470 ps (:doc:`checks`), and from run 17 the partition's budgets cover it
+with some margin. Each of these pins meets a register within a few cells
+inside, so the partition keeps at least 150 ps of setup slack on them.
+
+.. list-table:: Queue partition budgets beyond the 470 ps
+   :header-rows: 1
+
+   * - pins
+     - needed on run 16
+     - budget
+   * - ``bist_cmd``, ``flush``, ``hold``, ``rst_n``
+     - 629 ps
+     - 700 ps
+   * - ``lkr_flow``
+     - 524 ps
+     - 560 ps
+   * - ``scan_in``, ``scan_out`` (with the top's 150 ps in place of 235 ps)
+     - 832 ps
+     - 850 ps
+   * - ``scan_*`` and ``dep_*`` in ``shift``
+     - 4,682 ps
+     - 5,000 ps
+   * - outputs to the steering registers, stable after the mean clock arrival
+     - 67 ps
+     - 70 ps (``-min -70``)
+   * - ``dep_ready``, ``scan_in`` and ``test_mode``, earliest arrival
+     - 25 ps before
+     - 35 ps before (``-min -35``)
+
+Every other port has 4 ns in shift mode, and a minimum delay of 0, so hold is
+checked there as if the top's register changed at the mean clock arrival.
 
 Constraints
 -----------
@@ -544,19 +574,19 @@ port delays count from the mean clock arrival at the registers
      - 0, 0
      - 470 ps
      - 720 ps
-     - 700 ps
+     - 850 ps
    * - ``bist``
      - 1,176 ps
      - 0, 0
      - 470 ps
      - 720 ps
-     - 700 ps
+     - 850 ps
    * - ``shift``
      - 10,000 ps
      - 1, 1
      - 4,000 ps
-     - 4,000 ps
-     - 4,000 ps
+     - 5,000 ps
+     - 5,000 ps
 
 Every mode has 35 ps of setup and 8 ps of hold uncertainty, derates of 5%
 early and late on cells and nets and of 10% on the fakeregfile macros, which

@@ -21,20 +21,21 @@ sdc = ["constraints/huila_tm.sdc"]
 
 # The locked limits give the scan ports the tester's 4 ns in shift alone. In the other modes
 # the chip holds them still, but the last flop of each chain still drives its scan_out, so
-# they take 20% of the period there, as does test_mode. Clocks and resets have no budget,
+# they take 150 ps there, as does test_mode, and leave the rest of the period to the wire
+# along the block and the queue partitions' 850 ps. Clocks and resets have no budget,
 # only the pins' driver.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.235]
-output_ns = [0.0, 0.235]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.235]
+input_ns = [0.0, 0.15]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

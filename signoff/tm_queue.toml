@@ -19,10 +19,26 @@ sdc = ["constraints/tm_queue.sdc"]
 name = "shift"
 sdc = ["constraints/tm_queue.sdc"]
 
-# Port budgets of the partition, one set for all four placements. A path to or from one of
-# the top's steering registers has 40% of the period outside. The departure port, which the
-# top wires straight to its pins, has the specification's south budget with the top's port
-# buffer, reset gate and unshared clock paths on top: 720 ps outside.
+# Port budgets of the partition, one set for all four placements, as constraints/tm_queue.sdc
+# sets them. A path to or from one of the top's steering registers has 40% of the period
+# outside. The departure port, which the top wires straight to its pins, has the
+# specification's south budget with the top's port buffer, reset gate and unshared clock
+# paths on top: 720 ps outside, 5 ns in shift. The far copies' needs set the rest: 850 ps
+# (5 ns in shift) on the scan ports, 700 ps on the BIST commands, flush, hold and reset,
+# 560 ps on the head-length return's flow, and outputs to the steering registers stable for
+# 70 ps after the mean clock arrival.
+[[timing.port]]
+name = "dep_ready"
+modes = ["func", "bist"]
+input_ns = [-0.035, 0.72]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "dep_ready"
+modes = ["shift"]
+input_ns = [-0.035, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name = "dep_*"
 modes = ["func", "bist"]
@@ -31,21 +47,167 @@ output_ns = [0.0, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Outside shift the scan ports are held still but stay timed. The far copies lie up to 500 um
-# from the block's west edge, so these pins leave 700 ps outside.
+[[timing.port]]
+name = "dep_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [-0.035, 0.85]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.035, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.7]
-output_ns = [0.0, 0.7]
+input_ns = [-0.035, 0.85]
+output_ns = [0.0, 0.85]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [-0.035, 5.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func", "bist"]
+input_ns = [-0.035, 0.85]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [-0.035, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist"]
 input_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "hold"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "flush"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "bist_cmd*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lkr_flow*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "bist_fail*"
+modes = ["func", "bist"]
+output_ns = [-0.07, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "bist_fail*"
+modes = ["shift"]
+output_ns = [-0.07, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clearing"
+modes = ["func", "bist"]
+output_ns = [-0.07, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clearing"
+modes = ["shift"]
+output_ns = [-0.07, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "idle"
+modes = ["func", "bist"]
+output_ns = [-0.07, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "idle"
+modes = ["shift"]
+output_ns = [-0.07, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "enq_credit"
+modes = ["func", "bist"]
+output_ns = [-0.07, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "enq_credit"
+modes = ["shift"]
+output_ns = [-0.07, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lku_valid"
+modes = ["func", "bist"]
+output_ns = [-0.07, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lku_valid"
+modes = ["shift"]
+output_ns = [-0.07, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lku_flow*"
+modes = ["func", "bist"]
+output_ns = [-0.07, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lku_flow*"
+modes = ["shift"]
+output_ns = [-0.07, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 [[timing.port]]
 name = "*"
