@@ -121,6 +121,38 @@ if {[info exists ::env(ECO_REPAIR)]} {
   }
 
   global_route -start_incremental
+
+  # Partition clock pins balanced again on the extracted wires
+  # The tree stage balances them on estimated wires. Routed, the top's own flops came out
+  # 29 ps later on average and the partitions 16 to 53 ps before them (run 16), so flat timing
+  # missed hold on the top's port paths. A partition that is still more than 10 ps early gets
+  # delay buffers ahead of its clock driver. Their short nets stay without parasitics until
+  # they are routed, since an estimate would replace the extracted ones of every net.
+  if {[info exists partition_masters]} {
+    set delay_cell [lindex $clock_buffers 0]
+    set flops [flop_clock_arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set instance [$inst getName]
+      set added 0
+      set offset [partition_clock_offset $instance $mean]
+      puts [format "eco: %s clock offset %.1f ps as routed" $instance $offset]
+      while {$offset < -10 && $added < 6} {
+        insert_buffer \
+          -buffer_cell $delay_cell \
+          -load_pins [get_pins clock_$instance/A] \
+          -buffer_name eco_clock_delay_$instance \
+          -net_name eco_clock_delay_${instance}_net
+        incr added
+        set offset [partition_clock_offset $instance $mean]
+      }
+      puts [format "eco: %s clock offset %.1f ps after %d delay buffers" $instance $offset $added]
+    }
+  }
+
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 
   # Nets that repair_design leaves over the slew limit get a buffer halfway to their loads.
@@ -185,7 +217,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
     incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set touched [$net getName] $net
       }
     }
