@@ -491,6 +491,13 @@ transfer in its access phase and so reads ``apb_penable``. Any later change
 to the RTL needs a reason from a report, a review or a failing test, given
 in its commit and run record.
 
+One change has come in since the freeze. Run 16's sign-off of the flow
+partition missed setup by 28.6 ps from ``arr_valid`` into the refresh unit's
+address register, through the arrival's flow compare and the address
+increment's carry chain. From commit ``c4b53ab`` the refresh unit takes the
+increment from the register alone and selects it after the compare, with the
+same function (run 17).
+
 The outline follows from the partitions' routed area in run 12 at 52%
 utilization, with the channels of the floorplan document.
 
