@@ -522,6 +522,11 @@ Flat timing on run 16's final levels measured what the far copies need beyond
 the 470 ps (:doc:`checks`), and from run 17 the partition's budgets cover it
 with some margin. Each of these pins meets a register within a few cells
 inside, so the partition keeps at least 150 ps of setup slack on them.
+``scan_en`` and ``test_mode`` keep 700 ps. The flow times them in ``func``
+with their case analysis removed, so that shift paths are repaired, and
+``scan_en`` reaches every flop through its buffer tree: at 850 ps that tree
+missed by up to 92 ps on 3,769 endpoints in run 17, and the repair spent
+itself there.
 
 .. list-table:: Queue partition budgets beyond the 470 ps
    :header-rows: 1
@@ -529,7 +534,8 @@ inside, so the partition keeps at least 150 ps of setup slack on them.
    * - pins
      - needed on run 16
      - budget
-   * - ``bist_cmd``, ``flush``, ``hold``, ``rst_n``
+   * - ``bist_cmd``, ``flush``, ``hold``, ``rst_n``, and ``scan_en`` and
+       ``test_mode`` (constant in sign-off's modes)
      - 629 ps
      - 700 ps
    * - ``lkr_flow``
@@ -544,7 +550,7 @@ inside, so the partition keeps at least 150 ps of setup slack on them.
    * - outputs to the steering registers, stable after the mean clock arrival
      - 67 ps
      - 70 ps (``-min -70``)
-   * - ``dep_ready``, ``scan_in`` and ``test_mode``, earliest arrival
+   * - ``dep_ready`` and ``scan_in``, earliest arrival
      - 25 ps before
      - 35 ps before (``-min -35``)
 

@@ -24,9 +24,9 @@ sdc = ["constraints/tm_queue.sdc"]
 # outside. The departure port, which the top wires straight to its pins, has the
 # specification's south budget with the top's port buffer, reset gate and unshared clock
 # paths on top: 720 ps outside, 5 ns in shift. The far copies' needs set the rest: 850 ps
-# (5 ns in shift) on the scan ports, 700 ps on the BIST commands, flush, hold and reset,
-# 560 ps on the head-length return's flow, and outputs to the steering registers stable for
-# 70 ps after the mean clock arrival.
+# (5 ns in shift) on the chain pins, 700 ps on the BIST commands, flush, hold, reset,
+# scan_en and test_mode, 560 ps on the head-length return's flow, and outputs to the
+# steering registers stable for 70 ps after the mean clock arrival.
 [[timing.port]]
 name = "dep_ready"
 modes = ["func", "bist"]
@@ -68,9 +68,20 @@ input_ns = [-0.035, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
+name = "scan_en"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
-input_ns = [-0.035, 0.85]
 output_ns = [0.0, 0.85]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -78,7 +89,6 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [-0.035, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -86,13 +96,7 @@ load_ff = 10
 [[timing.port]]
 name = "test_mode"
 modes = ["func", "bist"]
-input_ns = [-0.035, 0.85]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = "test_mode"
-modes = ["shift"]
-input_ns = [-0.035, 5.0]
+input_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
