@@ -56,12 +56,23 @@ if {$mode eq "shift"} {
 } else {
   set budget 470
 }
-set steered_inputs [get_ports {rst_n hold flush bist_cmd* arr_valid arr_data* enq_credit* lku_valid* lku_flow* ret_valid* ret_flow* ret_length* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set steered_inputs [get_ports {rst_n hold flush bist_cmd* enq_credit* lku_valid* lku_flow* ret_valid* ret_flow* ret_length* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set steered_outputs [get_ports {bist_fail* clearing idle arr_accept vrd_* enq_valid* enq_flow* enq_tag* lku_credit* lkr_* ret_credit* cfg_done cfg_error cfg_rdata*}]
 set_input_delay {*}$outside -max $budget $steered_inputs
 set_input_delay {*}$outside -min 0 $steered_inputs
 set_output_delay {*}$outside -max $budget $steered_outputs
 set_output_delay {*}$outside -min 0 $steered_outputs
+
+# The arrival register stands in the north channel right above these pins, and its path
+# took 199 ps outside the partition on run 16's routed top, so they leave 300 ps outside.
+if {$mode eq "shift"} {
+  set arrival_budget 4000
+} else {
+  set arrival_budget 300
+}
+set arrival_inputs [get_ports {arr_valid arr_data*}]
+set_input_delay {*}$outside -max $arrival_budget $arrival_inputs
+set_input_delay {*}$outside -min 0 $arrival_inputs
 
 # scan ports
 if {$mode eq "shift"} {

@@ -554,6 +554,13 @@ itself there.
      - 25 ps before
      - 35 ps before (``-min -35``)
 
+The flow partition's arrival pins (``arr_valid``, ``arr_data``) stand right
+under the top's arrival register in the north channel, whose path took 199 ps
+outside the partition on run 16's routed top (568.9 ps at the pin against the
+partition's mean clock arrival of 370.0 ps), so from run 18 they leave 300 ps
+outside. Run 17's flow partition missed setup by 10.7 ps from ``arr_valid``
+through the refresh unit's flow compare, with the 470 ps budget.
+
 Every other port has 4 ns in shift mode, and a minimum delay of 0, so hold is
 checked there as if the top's register changed at the mean clock arrival.
 

@@ -20,7 +20,14 @@ name = "shift"
 sdc = ["constraints/tm_flow.sdc"]
 
 # port budgets of the partition: a path to or from one of the top's pin or steering
-# registers has 40% of the period outside
+# registers has 40% of the period outside, and the arrival pins, right under the top's
+# arrival register, 300 ps
+[[timing.port]]
+name = "arr_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]
