@@ -53,6 +53,7 @@ if {![llength $leaves]} {
 set dbu [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $clock_root_buffer]
 set sram_index 0
+set sram_buffer_places {}
 foreach iterm $macro_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best {}
@@ -75,13 +76,32 @@ foreach iterm $macro_clock_pins {
   } else {
     set x [expr {[$box xMax] + 2 * $dbu}]
   }
+  # A macro's two clock pins stand close together, and their buffers, stacked there by the
+  # legalizer, made the worst IR drop of runs 16 and 17 (1.07% at a row's end under the last
+  # M5 strap of a pin edge). A buffer within 3 um of another one moves 5.4 um down along the
+  # pin edge.
+  set y [expr {int($pin_y)}]
+  set crowded 1
+  while {$crowded} {
+    set crowded 0
+    foreach place $sram_buffer_places {
+      lassign $place other_x other_y
+      if {abs($other_x - $x) < $dbu && abs($other_y - $y) < 3 * $dbu} {
+        set crowded 1
+        set y [expr {$y - int(5.4 * $dbu)}]
+        break
+      }
+    }
+  }
+  lappend sram_buffer_places [list $x $y]
+
   set buffer [odb::dbInst_create $block $master clkbuf_sram_$sram_index]
   set net [odb::dbNet_create $block clknet_sram_$sram_index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation $x [expr {int($pin_y)}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "[$macro getName]/[[$iterm getMTerm] getName] on [$buffer getName], fed by [$parent getName] of [$best getName], [expr {$best_distance / $dbu}] um away"
   incr sram_index
