@@ -201,6 +201,33 @@ if {[info exists ::env(ECO_REPAIR)]} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+  # Endpoints that the hold repair leaves (RSZ-0064) get a delay cell at the pin, one a round,
+  # where the setup slack at the pin allows it. Run 18's queue partition kept three scan_in
+  # pins at -18.9 ps through both passes, with 70 ps of setup slack on the same pins.
+  set delay_index 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set names {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+      lappend names [get_full_name [get_property $path endpoint]]
+    }
+    set late_pins {}
+    foreach name $names {
+      set pin [get_pins $name]
+      if {[get_property $pin slack_max] > 30} {
+        lappend late_pins $pin
+      }
+    }
+    if {![llength $late_pins]} {
+      break
+    }
+    foreach pin $late_pins {
+      puts "eco: delay cell at [get_full_name $pin], round $round"
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_[lindex $flavours 1] -load_pins $pin \
+        -buffer_name eco_hold_$::env(ECO_REPAIR)_$delay_index -net_name eco_hold_net_$::env(ECO_REPAIR)_$delay_index
+      incr delay_index
+    }
+  }
   set_dont_use [get_lib_cells $hold_cells]
   detailed_placement
 
