@@ -19,7 +19,7 @@ signoff-tm_queue signoff-tm_flow: signoff-%: %-routed
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --record; echo $$? > $(SIGNOFF_DIR)/$*.status
 
-signoff-huila_tm: top-routed signoff-tm_queue signoff-tm_flow
+signoff-huila_tm: top-routed top-views signoff-tm_queue signoff-tm_flow
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/huila_tm.toml -j $(SIGNOFF_CORES) --record; echo $$? > $(SIGNOFF_DIR)/huila_tm.status
 
