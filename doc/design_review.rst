@@ -9,7 +9,7 @@ measured, and T1 is a fault of the testbench found when the APB slave's start
 moved to the access phase. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
 or the flow run that covers it. The state column gives the outcome of the
 bench at commit ``9ad9979`` (``signoff run --only lock,design,bench,coverage,mutants``),
-which the same command repeated at ``ddae8bc`` after the one RTL change since the
+which run 17's sign-off repeated at ``ddae8bc`` after the one RTL change since the
 freeze, and of the layout runs in ``runs/``.
 
 .. list-table::
