@@ -382,3 +382,53 @@ is the standard-cell area over the core as the flow's report gives it.
      - 0, then 0
      - not run
      - not taken
+   * - :doc:`r17_signoff`
+     - ``ddae8bc``
+     - ``tm_queue``
+     - GDS, SIGNOFF FAIL (slack; 26 checks pass)
+     - -35.9 (sign-off)
+     - -321.2 (sign-off)
+     - -13.2 (sign-off)
+     - 0, then 0
+     - 0
+     - 4,951 of 11,847 (53.3% utilization)
+   * - :doc:`r17_signoff`
+     - ``ddae8bc``
+     - ``tm_flow``
+     - GDS, SIGNOFF FAIL (ir, slack; 25 checks pass)
+     - -10.7 (sign-off; -8.3 own)
+     - -47.4 (sign-off)
+     - +5.9 (sign-off)
+     - 26, then 43
+     - 0
+     - 6,344 of 21,086 (52.0% utilization)
+   * - :doc:`r17_signoff`
+     - ``ddae8bc``
+     - ``huila_tm``
+     - GDS, SIGNOFF FAIL (slack, clocks, levels; 25 checks pass, 17 of them in a second run with the typical views)
+     - +53.7 (sign-off)
+     - 0
+     - -19.5 (sign-off)
+     - 96, then 76
+     - 0
+     - 1,004 of 93,356
+   * - :doc:`r17_signoff`
+     - ``3ee9930``
+     - ``tm_queue`` (run 18)
+     - GDS, SIGNOFF FAIL (slack, hold only)
+     - +18.6 (sign-off)
+     - 0
+     - -20.7 (sign-off)
+     - 0, then 0
+     - 0
+     - 4,856 of 11,847
+   * - :doc:`r17_signoff`
+     - ``4f1abcb``
+     - ``tm_queue`` (run 18)
+     - GDS, SIGNOFF PASS (28 checks)
+     - +32.5 (sign-off)
+     - 0
+     - +1.0 (sign-off)
+     - 0, then 0
+     - 0
+     - 4,856 of 11,847 (52.5% utilization)
