@@ -1,5 +1,6 @@
 # Register clock pins far from the buffer that drives them are moved to the nearest buffer
-# of the same tree that already drives registers, where one stands within the limit. The tree builder's clusters left a few such
+# of the same tree that already drives registers, where one stands within the limit, and
+# get a buffer of their own otherwise. The tree builder's clusters left a few such
 # pins (a flow partition leaf 39 um long, a top buffer 130 um from one of its registers), whose
 # clock slew at the routed database broke the 60 ps limit at the typical corner.
 
@@ -52,6 +53,7 @@ proc move_far_clock_sinks {limit_um} {
   }
 
   set moved 0
+  set stranded {}
   foreach driver $drivers {
     lassign $driver inst root x y
     set net [[$inst getFirstOutput] getNet]
@@ -75,7 +77,7 @@ proc move_far_clock_sinks {limit_um} {
         }
       }
       if {$best eq ""} {
-        puts [format "%s: %.1f um from %s, no buffer of its tree within the limit" [[$iterm getInst] getName] [expr {$distance / $dbu}] [$inst getName]]
+        dict lappend stranded [$inst getName] [list $iterm $pin_x $pin_y]
         continue
       }
       $iterm disconnect
@@ -85,4 +87,48 @@ proc move_far_clock_sinks {limit_um} {
     }
   }
   puts "clock sinks moved: $moved"
+
+  # Pins with no buffer of their tree within the limit (the top's APB registers along the west
+  # channel, up to 96 um from theirs in run 17) get a buffer of their own beside them, fed by
+  # their old buffer, one for each group of such pins within the limit of each other.
+  set master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
+  set added 0
+  dict for {name pins} $stranded {
+    set source [[[$block findInst $name] getFirstOutput] getNet]
+    while {[llength $pins]} {
+      lassign [lindex $pins 0] first first_x first_y
+      set group {}
+      set rest {}
+      foreach entry $pins {
+        lassign $entry iterm pin_x pin_y
+        if {abs($pin_x - $first_x) + abs($pin_y - $first_y) <= $limit} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set pins $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $group {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+      }
+      set buffer [odb::dbInst_create $block $master clkbuf_near_$added]
+      set net [odb::dbNet_create $block clknet_near_$added]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+      $buffer setPlacementStatus PLACED
+      puts [format "%s: %d pins of %s on a buffer of their own" [$buffer getName] [llength $group] $name]
+      incr added
+    }
+  }
+  puts "clock buffers added beside far pins: $added"
 }
