@@ -135,6 +135,8 @@ only the queue partition, at `3ee9930` and again at `4f1abcb`):
   flops at the final stage, against -10 to +4 ps after the tree).
 - `4f1abcb`: the ECO stage puts a delay cell on each endpoint that the
   hold repair leaves (run 18's three `scan_in` pins, the top's one).
+- `bd46187`: register clock pins with no buffer of their tree within
+  25 um get a buffer beside them (the top's 15 `apb_clk` pins over 60 ps).
 - `f034a30`: `make signoff` builds the partitions' typical views before
   the top's sign-off, which run 17 lacked (its top sign-off was run again
   for the checks that stopped on them).
@@ -145,9 +147,8 @@ Open, in the order the next work takes them:
   changes above. The queue partition's run 18 at `4f1abcb` is recorded in
   [runs/r17_signoff.rst](runs/r17_signoff.rst).
 - The top's `apb_clk` registers along the west channel lie up to 96 um from
-  their tree's buffers, and 15 of their clock pins are over 60 ps at TT.
-  The tree stage moves a far register only to a buffer within 25 um, and
-  none stands there.
+  their tree's buffers, and 15 of their clock pins are over 60 ps at TT in
+  run 17; `bd46187` is not yet built.
 - Flat timing (`check-flat`): clock skew 133.2 ps across the levels
   against 50 ps, hold -19.5 ps on one scan path at FF, and 7 queue
   boundary pins just over their budgets (`enq_tag` 571 ps, `lkr_flow`
