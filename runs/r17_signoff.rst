@@ -249,7 +249,12 @@ on this partition.
 Not run or not checked
 ----------------------
 
-- The flow partition and the top have not been built with ``3dda1ba``,
-  ``f5630c6``, ``fab327e`` or ``4f1abcb``.
+- The top has not been built with ``3dda1ba``, ``f5630c6``, ``fab327e``,
+  ``4f1abcb`` or ``bd46187``. The flow partition was started alone at
+  ``ce6a04a`` (``make tm_flow-routed THREADS=7`` in run 18's checkout); its
+  global route left 66 overflows, 96 after repair (run 17: 26 and 43), at
+  -51.1 ps and hold +7.7 ps (run 17: -177.1 ps), and the tree stage put
+  bank 4's two clock buffers apart. Its detailed route, ECO stage and
+  sign-off had not ended when this record was written.
 - The flat check was not run on run 18's queue partition.
 - The SRAM clock buffers' spacing has no IR figure for the flow partition.
