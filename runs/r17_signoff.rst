@@ -254,7 +254,13 @@ Not run or not checked
   ``ce6a04a`` (``make tm_flow-routed THREADS=7`` in run 18's checkout); its
   global route left 66 overflows, 96 after repair (run 17: 26 and 43), at
   -51.1 ps and hold +7.7 ps (run 17: -177.1 ps), and the tree stage put
-  bank 4's two clock buffers apart. Its detailed route, ECO stage and
-  sign-off had not ended when this record was written.
+  bank 4's two clock buffers apart. Detailed route: 12 passes in
+  34 min 25 s to no marker, at -98.5 ps on 78 endpoints. The ECO stage's
+  first pass changed 968 nets and routed every net again; its second pass
+  started from -32.2 ps on 16 endpoints (run 17: -14.0 ps on 29), changed
+  65 nets and left markers at two macro pin edges (M4 at (92.1, 35.6) and
+  (102.0, 74.1) um), which its rounds were rerouting when this record was
+  written. Its sign-off has not run, so the arrival budget's effect is not
+  yet known.
 - The flat check was not run on run 18's queue partition.
 - The SRAM clock buffers' spacing has no IR figure for the flow partition.
