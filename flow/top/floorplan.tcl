@@ -54,6 +54,73 @@ set channel [open $reports/partitions.txt w]
 puts $channel [join $table \n]
 close $channel
 
+# A partition's abstract covers M1 to M5 only as far as its own shapes reach, which left
+# strips of up to 4.3 um along its west and east edges to the top's wires and M5 straps (run
+# 17: 880 groups of shapes). Those strips are blocked on the same layers, unless a pin of
+# that layer lies in one.
+set partition_layers {M1 M2 M3 M4 M5}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+foreach {instance master} $partitions {
+  set inst [$block findInst $instance]
+  lassign [$inst getLocation] origin_x origin_y
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ox0 oy0 ox1 oy1
+  foreach name $partition_layers {
+    set layer [$tech findLayer $name]
+
+    # extent of the abstract's obstructions on this layer
+    set covered [list $ox0 $oy0 $ox0 $oy1]
+    set first 1
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      if {[$obstruction getTechLayer] ne $layer} continue
+      set shape [list [expr {[$obstruction xMin] + $origin_x}] [expr {[$obstruction yMin] + $origin_y}] \
+        [expr {[$obstruction xMax] + $origin_x}] [expr {[$obstruction yMax] + $origin_y}]]
+      if {$first} {
+        set covered $shape
+        set first 0
+        continue
+      }
+      lassign $covered cx0 cy0 cx1 cy1
+      lassign $shape sx0 sy0 sx1 sy1
+      set covered [list [expr {min($cx0, $sx0)}] [expr {min($cy0, $sy0)}] \
+        [expr {max($cx1, $sx1)}] [expr {max($cy1, $sy1)}]]
+    }
+
+    set pins {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach pin [$mpin getGeometry] {
+          if {[$pin getTechLayer] ne $layer} continue
+          lappend pins [list [expr {[$pin xMin] + $origin_x}] [expr {[$pin yMin] + $origin_y}] \
+            [expr {[$pin xMax] + $origin_x}] [expr {[$pin yMax] + $origin_y}]]
+        }
+      }
+    }
+
+    # west, east, south and north strips
+    lassign $covered cx0 cy0 cx1 cy1
+    foreach strip [list [list $ox0 $oy0 $cx0 $oy1] [list $cx1 $oy0 $ox1 $oy1] \
+      [list $cx0 $oy0 $cx1 $cy0] [list $cx0 $cy1 $cx1 $oy1]] {
+      lassign $strip x0 y0 x1 y1
+      if {$x1 <= $x0 || $y1 <= $y0} continue
+      set pin_inside 0
+      foreach pin $pins {
+        lassign $pin px0 py0 px1 py1
+        if {$px0 < $x1 && $x0 < $px1 && $py0 < $y1 && $y0 < $py1} {
+          set pin_inside 1
+        }
+      }
+      if {$pin_inside} {
+        puts [format "%s: %s strip %.3f %.3f %.3f %.3f holds a pin and stays open" $instance $name \
+          [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+        continue
+      }
+      odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    }
+  }
+}
+
 # pins by query: arrivals and verdicts over the flow partition, each port's south pins under
 # its own queue, APB and test on the west edge
 proc span {instance} {
