@@ -901,7 +901,10 @@ session of their own, since extraction drops the router's patches from the
 database it reads. Slew and capacitance are repaired with 10% of each limit
 kept free, then setup with a margin of 10 ps and hold with 5 ps. The nets of
 every cell that the repair added, resized or moved lose their wires, and the
-detailed router connects them again while the other wires stay.
+detailed router connects them again while the other wires stay. The repair
+and routing run again on the routed result, up to three passes in all, since
+the buffers that a pass inserts have no parasitics until their nets are routed
+(run 19).
 
 ``flow/final.tcl`` fills the rows with filler and decap cells of every
 flavour, then writes the final database, DEF and netlist (without taps
@@ -1285,7 +1288,7 @@ Stages and make targets
      - GDS and the routed timing of every mode at SS and FF
        (``flow/top/timing.tcl``)
 
-The ECO stage is the partitions' (see `Routing`_): two passes of repair
+The ECO stage is the partitions' (see `Routing`_): up to three passes of repair
 against the routed top's extracted parasitics and routing of the changed nets,
 with the top's constraints and its partitions' views at SS and FF. The relink
 stage writes the repaired top as DEF and reads it again with the abstracts in

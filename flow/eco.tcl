@@ -386,18 +386,21 @@ proc eco_reroute {pass repaired nets count} {
   return $step
 }
 
-# Two passes of repair and routing. The first starts from the detailed route, whose
+# Up to three passes of repair and routing. The first starts from the detailed route, whose
 # extracted timing the repair sees, but the nets that it changes have no parasitics until
 # they are routed again: run 12's flow partition was repaired to -7.2 ps and routed to
-# -43.2 ps. The second pass repairs the routed result once more, with every wire extracted,
-# and stands only if its routing leaves no more markers than the first pass did.
+# -43.2 ps. Each later pass repairs the routed result once more, with every wire extracted,
+# and stands only if its routing leaves no more markers than the pass before. A third pass
+# is there for the wire buffers that a pass inserts, whose nets have no parasitics until
+# routed: run 19's flow partition was repaired to +11.0 ps in its second pass and routed to
+# -43.4 ps, and a third pass on that database reached -16.0 ps.
 set route_passes 16
 if {![info exists eco_reroute_limit]} {
   set eco_reroute_limit 500
 }
 set routed_odb $out/route.odb
 set drc $reports/route_drc.rpt
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
   set count [eco_repair repair$pass $routed_odb]
   puts "eco: pass $pass changed $count nets"
   if {$count == 0} {
