@@ -95,9 +95,9 @@ freeze, and of the layout runs in ``runs/``.
        routing strip between each macro row and the die edge. This departs
        from the plan's fix and has not been reviewed again.
      - flow partition floorplan and global route (``runs/``)
-     - open: 43 overflows after global-route repair and no router marker
-       after the ECO stage (run 17, with three-cut macro-grid vias; 84 and
-       4 in run 16, 1,230 and 218 in run 13, 140 and 12 in run 12, 682 in
+     - open: 96 overflows after global-route repair and two router markers
+       at macro pin edges after the ECO stage (run 19; 43 and none in run 17,
+       with three-cut macro-grid vias; 84 and 4 in run 16, 1,230 and 218 in run 13, 140 and 12 in run 12, 682 in
        run 6, 40,941 in run 2)
    * - R9
      - Two scan chains could not hold the flow partition's flops.
@@ -106,7 +106,7 @@ freeze, and of the layout runs in ``runs/``.
        registers across banks.
      - scan chain report of each placed partition
      - met: chains of 1,465, 1,488 and 1,048, and the shift simulation
-       passes through all 16 (run 17's final netlists)
+       passes through all 16 (run 19's final netlists)
    * - R10
      - One flow could not depart again before its return, so a port with
        four flows reached 0.18 departures per cycle.
@@ -123,10 +123,10 @@ freeze, and of the layout runs in ``runs/``.
        52% there.
      - utilization check of each routed partition
        (``scripts/check_utilization.tcl``)
-     - met at the RTL-freeze outlines: 52.5% in the queue partition (run
-       18) and 52.0% in the flow partition (run 17), on their final
-       databases; run 17's queue partition read 53.3% after its repair on
-       the scan-enable tree (49.5% and 53.9% in run 12)
+     - met at the RTL-freeze outlines: 52.5% in the queue partition and
+       51.9% in the flow partition (run 19), on their final databases; run
+       17's queue partition read 53.3% after its repair on the scan-enable
+       tree (49.5% and 53.9% in run 12)
    * - S1
      - A flow whose return comes late gets ``prev + inc`` far behind the
        virtual time, and the sorter loses an entry.

@@ -432,3 +432,33 @@ is the standard-cell area over the core as the flow's report gives it.
      - 0, then 0
      - 0
      - 4,856 of 11,847 (52.5% utilization)
+   * - :doc:`r19_signoff`
+     - ``5f9a8a3``
+     - ``tm_queue``
+     - GDS, SIGNOFF PASS (27 checks)
+     - +32.5 (sign-off)
+     - 0
+     - +1.0 (sign-off)
+     - 0, then 0
+     - 0
+     - 4,856 of 11,847 (52.5% utilization)
+   * - :doc:`r19_signoff`
+     - ``5f9a8a3``
+     - ``tm_flow``
+     - GDS, SIGNOFF FAIL (slack, electrical, routing; 24 checks pass)
+     - -43.4 (sign-off and own)
+     - -161.3 (own)
+     - +5.3 (own)
+     - 66, then 96
+     - 2
+     - 6,364 of 21,086 (51.9% utilization)
+   * - :doc:`r19_signoff`
+     - ``5f9a8a3``
+     - ``huila_tm``
+     - GDS, SIGNOFF FAIL (slack, levels; 26 checks pass)
+     - +9.7 (sign-off)
+     - 0
+     - -0.3 (sign-off)
+     - 123, then 106
+     - 0
+     - 1,016 of 93,356

@@ -4,50 +4,50 @@ huila_tm,bench_bist_cycles,5302
 huila_tm,bench_departures_per_kcycle,226
 huila_tm,bench_one_path_departures_per_kcycle,253
 huila_tm,bench_verdict_cycles,9
-huila_tm,cell_area_um2,1003.57
+huila_tm,cell_area_um2,1016.42
 huila_tm,core_area_um2,93356.5
 huila_tm,die_area_um2,94296.3
 huila_tm,excepted_endpoints,544
 huila_tm,exceptions,11
-huila_tm,hold_slack_ns,-0.019511
+huila_tm,hold_slack_ns,-0.000326
 huila_tm,max_delays_ns,1.176
 huila_tm,period_ns,1.176
-huila_tm,power_mw,280.782
-huila_tm,setup_slack_ns,0.053713
+huila_tm,power_mw,279.986
+huila_tm,setup_slack_ns,0.009677
 huila_tm,synth_cells,4292
 huila_tm,timed_endpoints,8566
-huila_tm,wire_length_um,236118
+huila_tm,wire_length_um,235451
 tm_flow,bench_arrivals_per_kcycle,1000
 tm_flow,bench_bist_cycles,5302
 tm_flow,bench_departures_per_kcycle,226
 tm_flow,bench_one_path_departures_per_kcycle,253
 tm_flow,bench_verdict_cycles,9
-tm_flow,cell_area_um2,6344.15
+tm_flow,cell_area_um2,6363.94
 tm_flow,core_area_um2,21086.2
 tm_flow,die_area_um2,23852.9
 tm_flow,excepted_endpoints,0
 tm_flow,exceptions,4
-tm_flow,hold_slack_ns,0.005879
+tm_flow,hold_slack_ns,0.005288
 tm_flow,period_ns,1.176
-tm_flow,power_mw,111.971
-tm_flow,setup_slack_ns,-0.010672
+tm_flow,power_mw,111.979
+tm_flow,setup_slack_ns,-0.043409
 tm_flow,synth_cells,45470
 tm_flow,timed_endpoints,33066
-tm_flow,wire_length_um,495000
+tm_flow,wire_length_um,494158
 tm_queue,bench_arrivals_per_kcycle,1000
 tm_queue,bench_bist_cycles,5302
 tm_queue,bench_departures_per_kcycle,226
 tm_queue,bench_one_path_departures_per_kcycle,253
 tm_queue,bench_verdict_cycles,9
-tm_queue,cell_area_um2,4950.67
+tm_queue,cell_area_um2,4855.81
 tm_queue,core_area_um2,11846.9
 tm_queue,die_area_um2,12807.1
 tm_queue,excepted_endpoints,0
 tm_queue,exceptions,4
-tm_queue,hold_slack_ns,-0.013203
+tm_queue,hold_slack_ns,0.000959
 tm_queue,period_ns,1.176
-tm_queue,power_mw,41.4669
-tm_queue,setup_slack_ns,-0.035915
+tm_queue,power_mw,41.2531
+tm_queue,setup_slack_ns,0.032522
 tm_queue,synth_cells,34836
 tm_queue,timed_endpoints,28665
-tm_queue,wire_length_um,238682
+tm_queue,wire_length_um,232589

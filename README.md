@@ -9,54 +9,47 @@ in the packet buffer; the block handles flow tags only. It is built as a top
 level, `huila_tm`, with four copies of the queue partition `tm_queue` and one
 flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 
-![routed top level](runs/images/r16_huila_tm_final.png)
+![routed top level](runs/images/r19_huila_tm_final.png)
 
 The design is not signed off as a whole. The RTL was frozen at `2e8432b`
 (see [doc/spec.rst](doc/spec.rst)) and has had one change since, with its
-reason from a sign-off report (`c4b53ab`). Run 17 (`ddae8bc`, see
-[runs/](runs/index.rst)) is the first `make signoff` as one command: every
-level from an empty build folder to GDS, `signoff run` of each, and the
-project's own checks. It fixed run 16's top DRC (no M4.W.3 marker), the
-top's IR drop (1.83% VDD, 1.79% VSS against 2%), the flow partition's
-router markers and clock slew, and brought the flow partition to -10.7 ps.
-No level passes sign-off in it. The flow partition fails on setup
-(-10.7 ps from `arr_valid`) and IR drop (1.07% against 1%). The queue
-partition fails on setup (-35.9 ps) and hold (-13.2 ps), because run 17's
-budget change gave `scan_en` 850 ps and the repair spent itself on the
-scan-enable tree; with that fixed (`3ee9930`), run 18 built the queue
-partition alone to +18.6 ps, failing only hold at three `scan_in` pins
-(-20.7 ps). The top passes setup (+53.7 ps), DRC, LVS, routing and IR
-drop, and fails on one hold endpoint (-19.5 ps), 15 `apb_clk` pins over
-the clock slew limit (65.9 ps) and the partitions' levels. Run 16's queue
-partition (SIGNOFF PASS at `3854242`) remains the last signed-off
-partition. The figures below come from run 17 unless a row names another.
-The bench passes all 12 runs, with coverage and mutants in CI. The bench
-figures come from `signoff run --only lock,design,bench` at `2e8432b` and
-again in run 17's sign-off, and the coverage and mutant figures from the
-runs listed in [doc/verification.rst](doc/verification.rst).
+reason from a sign-off report (`c4b53ab`). Run 19 (`5f9a8a3`, see
+[runs/](runs/index.rst)) is the latest `make signoff`: every level from an
+empty build folder to GDS, `signoff run` of each, and the project's own
+checks. In it the queue partition passes sign-off (SIGNOFF PASS, +32.5 ps,
+hold +1.0 ps). The flow partition fails on setup (-43.4 ps on 5 endpoints,
+into `enq_tag` behind two wire buffers of the ECO stage), slew at 4 pins and
+two router markers at macro pin edges; its IR drop now passes (0.52%). The
+top passes setup, DRC, LVS, routing, clocks and IR drop (1.84%), and fails
+on one hold endpoint by 0.3 ps and on the flow partition's level. The
+figures below come from run 19 unless a row names another. The bench
+passes all 12 runs, with coverage and mutants in CI. The bench figures come
+from `signoff run --only lock,design,bench` at `2e8432b` and again in run
+19's sign-off, and the coverage and mutant figures from the runs listed in
+[doc/verification.rst](doc/verification.rst).
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` -35.9 ps (run 17), +18.6 ps (run 18), +11.1 ps (run 16, signed off); `tm_flow` -10.7 ps on 12 endpoints; top +53.7 ps (sign-off) | 17, 18 | top met, partitions open |
-| hold at FF | `tm_queue` -13.2 ps (run 17), -20.7 ps at three `scan_in` pins (run 18); `tm_flow` +5.9 ps; top -19.5 ps on one scan path (sign-off) | 17, 18 | `tm_flow` met |
-| 60 ps setup slack into and out of every SRAM in `func` | at least 485.6 ps (`tm_queue`) and 359.8 ps (`tm_flow`), final databases, `check-sram-slack` | 17 | met, estimate |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +32.5 ps; `tm_flow` -43.4 ps on 5 endpoints; top +9.7 ps (sign-off) | 19 | top and `tm_queue` met |
+| hold at FF | `tm_queue` +1.0 ps; `tm_flow` +5.3 ps; top -0.3 ps on one input path (sign-off) | 19 | partitions met |
+| 60 ps setup slack into and out of every SRAM in `func` | at least 484.1 ps (`tm_queue`) and 387.0 ps (`tm_flow`), final databases, `check-sram-slack` | 19 | met, estimate |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
 | departures, 500 per 1,000 cycles on the lowest port | 226 | bench `workload` | open (review finding F1) |
 | verdict within 10 cycles | 9 | bench `latency` | met |
 | BIST of all 36 SRAMs within 12,000 cycles, a failing macro named | 5,302 (5,352 started in traffic); `bist_stuck` names every stuck macro | bench `bist`, `bist_stuck` | met |
 | coverage 90% of lines and branches | 98.9% and 98.0% | sign-off `coverage` ([verification](doc/verification.rst)) | met |
-| mutants, 26 of 30 and 14 of 20 | `tm_queue` 28 and 20, `tm_flow` 29 and 16, top 28 and 18 | sign-off `mutants`, run 17 | met |
-| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue, 3 x 1,488 flow, 1 x 1,048 top; 16 of 16 traced and shifted | `scan-shift` on the final netlists, run 17 | met |
-| SLVT at most 32% of cells | 28.2% queue, 9.4% flow, 6.5% top, final databases, `check-slvt` | 17 | met |
-| clock pin slew 60 ps at TT | `tm_queue` 21.2 ps; `tm_flow` 37.4 ps; top 15 `apb_clk` pins over, worst 65.9 ps (sign-off `clocks`) | 17 | met for both partitions |
-| static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.40%, `tm_flow` 1.07% (VDD, at two stacked SRAM clock buffers); top 1.83% (VDD) and 1.79% (VSS) | sign-off `ir`, 17 | met for `tm_queue` and the top |
+| mutants, 26 of 30 and 14 of 20 | `tm_queue` 28 and 20, `tm_flow` 29 and 16, top 28 and 18 (run 17); run 19's sign-off `mutants` passes at every level | sign-off `mutants`, runs 17 and 19 | met |
+| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue, 3 x 1,488 flow, 1 x 1,048 top; 16 of 16 traced and shifted (23,092 scan flops) | `scan-shift` on the final netlists, run 19 | met |
+| SLVT at most 32% of cells | 27.9% queue, 9.1% flow, 6.5% top, final databases, `check-slvt` | 19 | met |
+| clock pin slew 60 ps at TT | every level passes sign-off `clocks` | 19 | met |
+| static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.40%, `tm_flow` 0.52% (VDD); top 1.84% (VDD) and 1.79% (VSS) | sign-off `ir`, 19 | met |
 | about 126,000 placed cells, 36 SRAMs | 216,791 cells (taps included: 37,617 per queue partition, 54,356 flow, 11,967 top), 36 SRAMs | 13 | open |
 | outline 6:1 | 744.66 by 126.63 um (5.9:1) at the RTL-freeze outlines | 13 | met when placed |
-| utilization 52% per routed partition | 53.3% (`tm_queue`, after run 17's repair on the scan-enable tree), 52.0% (`tm_flow`), `check-utilization` | 17 | `tm_flow` met |
-| top channels at most 10 um | 16 channels, none over 10 um (routed top) | `check-channels`, run 17 | met |
-| flat timing across the levels, every mode at SS and FF | setup -35.9 ps (inside the queue partition), hold +0.9 ps at SS and -19.5 ps on one endpoint at FF, skew 133.2 ps against 50; 7 queue pins over their budgets | `check-flat`, run 17 | open |
-| `tm_flow` global route without overflow | 43 after repair (26 before) | 17 | open |
-| `signoff run` of every level | `tm_queue` SIGNOFF FAIL (26 pass; slack); `tm_flow` SIGNOFF FAIL (25 pass; ir, slack); top SIGNOFF FAIL (slack, clocks, levels) | 17 | open |
+| utilization 52% per routed partition | 52.5% (`tm_queue`), 51.9% (`tm_flow`), `check-utilization` | 19 | met |
+| top channels at most 10 um | 16 channels, none over 10 um (routed top) | `check-channels`, run 19 | met |
+| flat timing across the levels, every mode at SS and FF | setup -43.4 ps (inside the flow partition), hold -5.1 ps at SS and -8.1 ps at FF on the top's `hl1_*` inputs, skew 90.1 ps at SS against 50; 2 queue pins over their budgets | `check-flat`, run 19 | open |
+| `tm_flow` global route without overflow | 96 after repair (66 before) | 19 | open |
+| `signoff run` of every level | `tm_queue` SIGNOFF PASS (27 checks); `tm_flow` SIGNOFF FAIL (24 pass; slack, electrical, routing); top SIGNOFF FAIL (26 pass; slack, levels) | 19 | open |
 
 ## Test command
 
@@ -115,50 +108,37 @@ Closed: the specification and review table, the RTL of every level, frozen
 at `2e8432b` with the outline from run 12's routed area and one change
 since (`c4b53ab`), the top-level testbench with its reference model (all 12
 runs pass, coverage and mutants above their bars at every level),
-constraints by mode, the flow of every level from synthesis to GDS with a
-two-pass ECO stage, `make signoff` as one command from an empty build
-folder (run 17), the queue partition signed off once (run 16), the top's
-DRC, LVS, routing, setup and IR drop, the scan chains within their limits
-with a shift simulation through all 16, and the project's own checks on
-run 17's data.
+constraints by mode, the flow of every level from synthesis to GDS with an
+ECO stage of repair passes, `make signoff` as one command from an empty
+build folder (runs 17 and 19), the queue partition signed off inside
+`make signoff` (run 19), the top's DRC, LVS, routing, clocks, setup and IR
+drop, the scan chains within their limits with a shift simulation through
+all 16, and the project's own checks for utilization, channels, layers,
+SLVT share and SRAM slack on run 19's data.
 
-Committed after run 17 and not yet built at every level (run 18 built
-only the queue partition, at `3ee9930` and again at `4f1abcb`):
-
-- `3ee9930`: `scan_en` and `test_mode` keep 700 ps in the queue partition.
-- `f5630c6`: the flow partition's arrival pins leave 300 ps outside (the
-  top's path took 199 ps), for its -10.7 ps from `arr_valid`.
-- `3dda1ba`: a macro's second clock buffer stands 5.4 um from the first,
-  for the flow partition's 1.07% VDD drop at two stacked buffers.
-- `fab327e`: the top's ECO stage balances the partitions' clock pins again
-  on the extracted wires (run 17: partitions 19 to 48 ps before the top's
-  flops at the final stage, against -10 to +4 ps after the tree).
-- `4f1abcb`: the ECO stage puts a delay cell on each endpoint that the
-  hold repair leaves (run 18's three `scan_in` pins, the top's one).
-- `bd46187`: register clock pins with no buffer of their tree within
-  25 um get a buffer beside them (the top's 15 `apb_clk` pins over 60 ps).
-- `f034a30`: `make signoff` builds the partitions' typical views before
-  the top's sign-off, which run 17 lacked (its top sign-off was run again
-  for the checks that stopped on them).
+Committed after run 19 and not yet built in a full run: the ECO stage runs
+up to three passes of repair and routing (a third pass on run 19's flow
+partition took it from -43.4 ps to -16.0 ps, with the same two markers).
 
 Open, in the order the next work takes them:
 
-- No level passes sign-off in one run: the next `make signoff` carries the
-  changes above. The queue partition's run 18 at `4f1abcb` is recorded in
-  [runs/r17_signoff.rst](runs/r17_signoff.rst).
-- The top's `apb_clk` registers along the west channel lie up to 96 um from
-  their tree's buffers, and 15 of their clock pins are over 60 ps at TT in
-  run 17; `bd46187` is not yet built.
-- Flat timing (`check-flat`): clock skew 133.2 ps across the levels
-  against 50 ps, hold -19.5 ps on one scan path at FF, and 7 queue
-  boundary pins just over their budgets (`enq_tag` 571 ps, `lkr_flow`
-  607 ps, `lku_flow` hold -75.9 ps).
-- The top's signal wires over the partitions' edges where they route, and
-  its M5 supply shapes over the flow partition's west edge (`check-layers`).
-- The flow partition's global route keeps 43 overflows after repair, over
-  the back-to-back schedule macros; its floorplan keeps the macros paired by
-  group, a departure from review finding R8's fix that has not been
-  reviewed again.
+- The flow partition fails sign-off in run 19: setup -43.4 ps on 5
+  endpoints into `enq_tag`, slew at 4 pins (270 ps against 250), and two M4
+  markers where nets that pass over a macro on M5 drop to M4 inside its pin
+  edge. The ECO stage's macro round moves such a marker one track and is
+  dropped; blocking M5 and V4 along the pin edge made 15 markers in a trial.
+- The top misses hold by 0.3 ps at one `hl1_flow[1]` input path, and its
+  sign-off's levels check fails on the flow partition.
+- Flat timing (`check-flat`): clock skew 90.1 ps at SS and 55.1 ps at FF
+  across the levels against 50 ps (run 17: 133.2 ps), hold -8.1 ps at FF on
+  the top's `hl1_*` inputs, and 2 queue boundary pins just over their
+  budgets (`bist_fail` hold -72.5 ps against -70, `lkr_flow` 560.2 ps
+  against 560).
+- Global route keeps overflows after repair: 96 in the flow partition, over
+  the back-to-back schedule macros, and 106 at the top, in the north channel
+  over the flow partition. The flow partition's floorplan keeps the macros
+  paired by group, a departure from review finding R8's fix that has not
+  been reviewed again.
 - Departures: 226 per 1,000 cycles on the lowest port against 500, with all
   four ports busy. The schedule side has one look-up lane and 12 in-flight
   entries for the four ports, and the two lanes and `2 * (12 + E)` entries
