@@ -12,6 +12,10 @@ if {[info exists partition_masters]} {
   # run 14 changed 883 of its 7,500 nets (138 slew fixes, and hold), and its detailed route
   # of every net had taken 1 h 35 min.
   set eco_reroute_limit 1000
+  # Sign-off read one hold endpoint of run 19's top at -0.3 ps (FF, an hl1_* input into a
+  # head-length register), after a repair to 5 ps and a final report whose worst hold was
+  # +9.5 ps, and flat timing read the same inputs at -8.1 ps: the top repairs hold to 15 ps.
+  set eco_hold_margin 15
   proc eco_constraints {} { read_top_constraints }
 } else {
   set eco_signal_layers M2-M5
@@ -52,12 +56,49 @@ if {[info exists ::env(ECO_IN)] && ![info exists ::env(ECO_REPAIR)]} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
+  set session_blocks {}
+  # No V4 cut and no M5 over an SRAM macro's free M4 strips, beyond its pins. Its LEF leaves
+  # M4 open for 0.1 um inside the west and east edges, where the pins sit (0.024 um deep), and
+  # the router has taken nets that pass the macro's corner down M5 on the track 36 nm inside
+  # the edge and onto M4 there, and left them as M4 spacing markers against the obstruction
+  # through every pass and round (run 19's flow partition: 2 markers). With the cut alone
+  # blocked it kept both, over the blockage. Pins are reached on M4 from outside the edge.
+  set pin_depth [expr {round(0.024 * $dbu)}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni $macro_masters} {
+      continue
+    }
+    set obstruction {}
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] eq "M4"} {
+        set obstruction $box
+      }
+    }
+    if {$obstruction eq ""} {
+      error "eco: no M4 obstruction in [$master getName]"
+    }
+    set west [$obstruction xMin]
+    set east [expr {[$master getWidth] - [$obstruction xMax]}]
+    if {[$inst getOrient] in {MY R180}} {
+      lassign [list $east $west] west east
+    }
+    set bbox [$inst getBBox]
+    foreach layer {V4 M5} {
+      set layer [$tech findLayer $layer]
+      lappend session_blocks \
+        [odb::dbObstruction_create $block $layer [expr {[$bbox xMin] + $pin_depth}] [$bbox yMin] \
+          [expr {[$bbox xMin] + $west}] [$bbox yMax]] \
+        [odb::dbObstruction_create $block $layer [expr {[$bbox xMax] - $east}] [$bbox yMin] \
+          [expr {[$bbox xMax] - $pin_depth}] [$bbox yMax]]
+    }
+  }
   if {$::env(ECO_BLOCKS) ne ""} {
     set channel [open $::env(ECO_BLOCKS)]
     foreach line [split [string trim [read $channel]] "\n"] {
       lassign $line layer x1 y1 x2 y2
       set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
-      odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+      lappend session_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
     }
     close $channel
   }
@@ -91,6 +132,10 @@ if {[info exists ::env(ECO_IN)] && ![info exists ::env(ECO_REPAIR)]} {
     -verbose 1
   check_placement -verbose
   global_connect
+  # the blockages serve this routing only, and the database goes on without them
+  foreach obstruction $session_blocks {
+    odb::dbObstruction_destroy $obstruction
+  }
   write_db $::env(ECO_OUT)
   exit
 }
@@ -386,21 +431,23 @@ proc eco_reroute {pass repaired nets count} {
   return $step
 }
 
-# Up to three passes of repair and routing. The first starts from the detailed route, whose
-# extracted timing the repair sees, but the nets that it changes have no parasitics until
-# they are routed again: run 12's flow partition was repaired to -7.2 ps and routed to
-# -43.2 ps. Each later pass repairs the routed result once more, with every wire extracted,
-# and stands only if its routing leaves no more markers than the pass before. A third pass
-# is there for the wire buffers that a pass inserts, whose nets have no parasitics until
-# routed: run 19's flow partition was repaired to +11.0 ps in its second pass and routed to
-# -43.4 ps, and a third pass on that database reached -16.0 ps.
+# Up to five passes of repair and routing, until a pass changes nothing. The first starts
+# from the detailed route, whose extracted timing the repair sees, but the nets that it
+# changes have no parasitics until they are routed again: run 12's flow partition was
+# repaired to -7.2 ps and routed to -43.2 ps. Each later pass repairs the routed result once
+# more, with every wire extracted, and stands only if its routing leaves no more markers than
+# the pass before. The later passes are there for the wire buffers that a pass inserts, whose
+# nets have no parasitics until routed: run 19's flow partition was repaired to +11.0 ps in
+# its second pass and routed to -43.4 ps; a third pass on that database routed to -16.0 ps,
+# and a fourth repaired that to +10.7 ps with one cell swapped to a faster flavour and two
+# slew buffers.
 set route_passes 16
 if {![info exists eco_reroute_limit]} {
   set eco_reroute_limit 500
 }
 set routed_odb $out/route.odb
 set drc $reports/route_drc.rpt
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 5} {incr pass} {
   set count [eco_repair repair$pass $routed_odb]
   puts "eco: pass $pass changed $count nets"
   if {$count == 0} {
