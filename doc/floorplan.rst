@@ -899,12 +899,22 @@ extracted parasitics, because the repairs before it worked on estimates and
 left misses of a few picoseconds (run 4). The parasitics are extracted in a
 session of their own, since extraction drops the router's patches from the
 database it reads. Slew and capacitance are repaired with 10% of each limit
-kept free, then setup with a margin of 10 ps and hold with 5 ps. The nets of
-every cell that the repair added, resized or moved lose their wires, and the
-detailed router connects them again while the other wires stay. The repair
-and routing run again on the routed result, up to three passes in all, since
-the buffers that a pass inserts have no parasitics until their nets are routed
-(run 19).
+kept free, then setup with a margin of 10 ps and hold with 5 ps (15 ps at
+the top, where sign-off read hold 10 ps worse than the flow's final report in
+run 19). The nets of every cell that the repair added, resized or moved lose
+their wires, and the detailed router connects them again while the other
+wires stay. The repair and routing run again on the routed result, up to five
+passes in all and until a pass changes nothing, since the buffers that a pass
+inserts have no parasitics until their nets are routed (run 19).
+
+Every routing session of the ECO stage blocks V4 and M5 over the free M4
+strip inside each register file's west and east edges, from the pins'
+depth (0.024 um) to the M4 obstruction (0.1 um). The router otherwise takes
+nets that pass a macro's corner down M5 on the track just inside the edge
+and onto M4 there, 36 nm from the obstruction, which leaves a spacing
+marker that no later pass removes (run 19's flow partition, two markers).
+Pins are reached on M4 from outside the edge and need neither layer in the
+strip. The blockages are removed before the database is written.
 
 ``flow/final.tcl`` fills the rows with filler and decap cells of every
 flavour, then writes the final database, DEF and netlist (without taps
@@ -1288,7 +1298,7 @@ Stages and make targets
      - GDS and the routed timing of every mode at SS and FF
        (``flow/top/timing.tcl``)
 
-The ECO stage is the partitions' (see `Routing`_): up to three passes of repair
+The ECO stage is the partitions' (see `Routing`_): up to five passes of repair
 against the routed top's extracted parasitics and routing of the changed nets,
 with the top's constraints and its partitions' views at SS and FF. The relink
 stage writes the repaired top as DEF and reads it again with the abstracts in
