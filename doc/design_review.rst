@@ -95,8 +95,10 @@ freeze, and of the layout runs in ``runs/``.
        routing strip between each macro row and the die edge. This departs
        from the plan's fix and has not been reviewed again.
      - flow partition floorplan and global route (``runs/``)
-     - open: 96 overflows after global-route repair and two router markers
-       at macro pin edges after the ECO stage (run 19; 43 and none in run 17,
+     - open: 96 overflows after global-route repair (runs 19 and 20); the
+       ECO stage's routing now blocks V4 and M5 over the macros' free edge
+       strips, and run 20's flow partition ends without a marker and passes
+       sign-off (run 19 kept two at macro pin edges; 43 and none in run 17,
        with three-cut macro-grid vias; 84 and 4 in run 16, 1,230 and 218 in run 13, 140 and 12 in run 12, 682 in
        run 6, 40,941 in run 2)
    * - R9

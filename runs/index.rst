@@ -462,3 +462,23 @@ is the standard-cell area over the core as the flow's report gives it.
      - 123, then 106
      - 0
      - 1,016 of 93,356
+   * - :doc:`r20_signoff`
+     - ``a3f8582``
+     - ``tm_queue``
+     - GDS, SIGNOFF PASS (27 checks)
+     - +32.5 (sign-off)
+     - 0
+     - +1.0 (sign-off)
+     - 0, then 0 (run 19's route)
+     - 0
+     - 4,856 of 11,847 (52.5% utilization)
+   * - :doc:`r20_signoff`
+     - ``a3f8582``
+     - ``tm_flow``
+     - GDS, SIGNOFF PASS (27 checks)
+     - +11.5 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 66, then 96 (run 19's route)
+     - 0
+     - 6,365 of 21,086 (51.9% utilization)

@@ -13,16 +13,17 @@ flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 
 The design is not signed off as a whole. The RTL was frozen at `2e8432b`
 (see [doc/spec.rst](doc/spec.rst)) and has had one change since, with its
-reason from a sign-off report (`c4b53ab`). Run 19 (`5f9a8a3`, see
-[runs/](runs/index.rst)) is the latest `make signoff`: every level from an
-empty build folder to GDS, `signoff run` of each, and the project's own
-checks. In it the queue partition passes sign-off (SIGNOFF PASS, +32.5 ps,
-hold +1.0 ps). The flow partition fails on setup (-43.4 ps on 5 endpoints,
-into `enq_tag` behind two wire buffers of the ECO stage), slew at 4 pins and
-two router markers at macro pin edges; its IR drop now passes (0.52%). The
-top passes setup, DRC, LVS, routing, clocks and IR drop (1.84%), and fails
-on one hold endpoint by 0.3 ps and on the flow partition's level. The
-figures below come from run 19 unless a row names another. The bench
+reason from a sign-off report (`c4b53ab`). Both partitions pass sign-off in
+run 20 (`a3f8582`, see [runs/](runs/index.rst)): the queue partition at
++32.5 ps setup and +1.0 ps hold, the flow partition at +11.5 ps and +5.4 ps
+with no routing marker. Run 20 started from run 19's build folder, so its
+partitions reran from their ECO stage and the top from its floorplan. The
+top had not finished its ECO stage when these figures were written, so the
+top's sign-off and the project's own checks stand from run 19 (`5f9a8a3`,
+the last complete `make signoff` from an empty build folder): the top passes
+setup, DRC, LVS, routing, clocks and IR drop (1.84%) there, and fails on one
+hold endpoint by 0.3 ps and on the flow partition's level. Each row below
+names its run. The bench
 passes all 12 runs, with coverage and mutants in CI. The bench figures come
 from `signoff run --only lock,design,bench` at `2e8432b` and again in run
 19's sign-off, and the coverage and mutant figures from the runs listed in
@@ -30,8 +31,8 @@ from `signoff run --only lock,design,bench` at `2e8432b` and again in run
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +32.5 ps; `tm_flow` -43.4 ps on 5 endpoints; top +9.7 ps (sign-off) | 19 | top and `tm_queue` met |
-| hold at FF | `tm_queue` +1.0 ps; `tm_flow` +5.3 ps; top -0.3 ps on one input path (sign-off) | 19 | partitions met |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +32.5 ps, `tm_flow` +11.5 ps (sign-off, run 20); top +9.7 ps (sign-off, run 19) | 20, 19 | met |
+| hold at FF | `tm_queue` +1.0 ps, `tm_flow` +5.4 ps (sign-off, run 20); top -0.3 ps on one input path (sign-off, run 19) | 20, 19 | partitions met |
 | 60 ps setup slack into and out of every SRAM in `func` | at least 484.1 ps (`tm_queue`) and 387.0 ps (`tm_flow`), final databases, `check-sram-slack` | 19 | met, estimate |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
 | departures, 500 per 1,000 cycles on the lowest port | 226 | bench `workload` | open (review finding F1) |
@@ -42,14 +43,14 @@ from `signoff run --only lock,design,bench` at `2e8432b` and again in run
 | 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue, 3 x 1,488 flow, 1 x 1,048 top; 16 of 16 traced and shifted (23,092 scan flops) | `scan-shift` on the final netlists, run 19 | met |
 | SLVT at most 32% of cells | 27.9% queue, 9.1% flow, 6.5% top, final databases, `check-slvt` | 19 | met |
 | clock pin slew 60 ps at TT | every level passes sign-off `clocks` | 19 | met |
-| static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.40%, `tm_flow` 0.52% (VDD); top 1.84% (VDD) and 1.79% (VSS) | sign-off `ir`, 19 | met |
+| static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.40%, `tm_flow` 0.52% (VDD, run 20); top 1.84% (VDD) and 1.79% (VSS, run 19) | sign-off `ir`, 20 and 19 | met |
 | about 126,000 placed cells, 36 SRAMs | 216,791 cells (taps included: 37,617 per queue partition, 54,356 flow, 11,967 top), 36 SRAMs | 13 | open |
 | outline 6:1 | 744.66 by 126.63 um (5.9:1) at the RTL-freeze outlines | 13 | met when placed |
 | utilization 52% per routed partition | 52.5% (`tm_queue`), 51.9% (`tm_flow`), `check-utilization` | 19 | met |
 | top channels at most 10 um | 16 channels, none over 10 um (routed top) | `check-channels`, run 19 | met |
 | flat timing across the levels, every mode at SS and FF | setup -43.4 ps (inside the flow partition), hold -5.1 ps at SS and -8.1 ps at FF on the top's `hl1_*` inputs, skew 90.1 ps at SS against 50; 2 queue pins over their budgets | `check-flat`, run 19 | open |
 | `tm_flow` global route without overflow | 96 after repair (66 before) | 19 | open |
-| `signoff run` of every level | `tm_queue` SIGNOFF PASS (27 checks); `tm_flow` SIGNOFF FAIL (24 pass; slack, electrical, routing); top SIGNOFF FAIL (26 pass; slack, levels) | 19 | open |
+| `signoff run` of every level | `tm_queue` and `tm_flow` SIGNOFF PASS (27 checks each, run 20); top SIGNOFF FAIL (26 pass; slack, levels; run 19) | 20, 19 | partitions met, top open |
 
 ## Test command
 
@@ -110,25 +111,18 @@ since (`c4b53ab`), the top-level testbench with its reference model (all 12
 runs pass, coverage and mutants above their bars at every level),
 constraints by mode, the flow of every level from synthesis to GDS with an
 ECO stage of repair passes, `make signoff` as one command from an empty
-build folder (runs 17 and 19), the queue partition signed off inside
-`make signoff` (run 19), the top's DRC, LVS, routing, clocks, setup and IR
+build folder (runs 17 and 19), both partitions signed off inside
+`make signoff` (run 20), the top's DRC, LVS, routing, clocks, setup and IR
 drop, the scan chains within their limits with a shift simulation through
 all 16, and the project's own checks for utilization, channels, layers,
 SLVT share and SRAM slack on run 19's data.
 
-Committed after run 19 and not yet built in a full run: the ECO stage runs
-up to three passes of repair and routing (a third pass on run 19's flow
-partition took it from -43.4 ps to -16.0 ps, with the same two markers).
-
 Open, in the order the next work takes them:
 
-- The flow partition fails sign-off in run 19: setup -43.4 ps on 5
-  endpoints into `enq_tag`, slew at 4 pins (270 ps against 250), and two M4
-  markers where nets that pass over a macro on M5 drop to M4 inside its pin
-  edge. The ECO stage's macro round moves such a marker one track and is
-  dropped; blocking M5 and V4 along the pin edge made 15 markers in a trial.
-- The top misses hold by 0.3 ps at one `hl1_flow[1]` input path, and its
-  sign-off's levels check fails on the flow partition.
+- The top of run 20, on the partitions that now pass, had not reached
+  sign-off when these figures were written. Run 19's top misses hold by
+  0.3 ps at one `hl1_flow[1]` input path, and its levels check failed on
+  that run's flow partition; the top's ECO stage now repairs hold to 15 ps.
 - Flat timing (`check-flat`): clock skew 90.1 ps at SS and 55.1 ps at FF
   across the levels against 50 ps (run 17: 133.2 ps), hold -8.1 ps at FF on
   the top's `hl1_*` inputs, and 2 queue boundary pins just over their
