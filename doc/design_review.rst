@@ -108,7 +108,7 @@ freeze, and of the layout runs in ``runs/``.
        registers across banks.
      - scan chain report of each placed partition
      - met: chains of 1,465, 1,488 and 1,048, and the shift simulation
-       passes through all 16 (run 19's final netlists)
+       passes through all 16 (runs 19 and 20, final netlists)
    * - R10
      - One flow could not depart again before its return, so a port with
        four flows reached 0.18 departures per cycle.
@@ -126,7 +126,8 @@ freeze, and of the layout runs in ``runs/``.
      - utilization check of each routed partition
        (``scripts/check_utilization.tcl``)
      - met at the RTL-freeze outlines: 52.5% in the queue partition and
-       51.9% in the flow partition (run 19), on their final databases; run
+       52.0% in the flow partition (run 20; 51.9% in run 19), on their
+       final databases; run
        17's queue partition read 53.3% after its repair on the scan-enable
        tree (49.5% and 53.9% in run 12)
    * - S1

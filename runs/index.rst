@@ -481,4 +481,14 @@ is the standard-cell area over the core as the flow's report gives it.
      - +5.4 (sign-off)
      - 66, then 96 (run 19's route)
      - 0
-     - 6,365 of 21,086 (51.9% utilization)
+     - 6,365 of 21,086 (52.0% utilization)
+   * - :doc:`r20_signoff`
+     - ``a3f8582``
+     - ``huila_tm``
+     - GDS, SIGNOFF FAIL (slack; 27 checks pass)
+     - -29.2 (sign-off, output ``dep0_valid``)
+     - -54.1 (sign-off)
+     - +0.1 (sign-off)
+     - 115, then 120
+     - 0
+     - 1,018 of 93,356

@@ -4,19 +4,19 @@ huila_tm,bench_bist_cycles,5302
 huila_tm,bench_departures_per_kcycle,226
 huila_tm,bench_one_path_departures_per_kcycle,253
 huila_tm,bench_verdict_cycles,9
-huila_tm,cell_area_um2,1016.42
+huila_tm,cell_area_um2,1018.34
 huila_tm,core_area_um2,93356.5
 huila_tm,die_area_um2,94296.3
 huila_tm,excepted_endpoints,544
 huila_tm,exceptions,11
-huila_tm,hold_slack_ns,-0.000326
+huila_tm,hold_slack_ns,0.000148
 huila_tm,max_delays_ns,1.176
 huila_tm,period_ns,1.176
-huila_tm,power_mw,279.986
-huila_tm,setup_slack_ns,0.009677
+huila_tm,power_mw,280.006
+huila_tm,setup_slack_ns,-0.029227
 huila_tm,synth_cells,4292
 huila_tm,timed_endpoints,8566
-huila_tm,wire_length_um,235451
+huila_tm,wire_length_um,237098
 tm_flow,bench_arrivals_per_kcycle,1000
 tm_flow,bench_bist_cycles,5302
 tm_flow,bench_departures_per_kcycle,226
