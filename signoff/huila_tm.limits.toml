@@ -140,3 +140,13 @@ max = 10
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+# one departure per two cycles on a port even when successive minimums share one heap path
+[[goal]]
+figure = "bench_one_path_departures_per_kcycle"
+min = 500
+
+# outline at RTL freeze: each partition at 52% routed utilization, channels within 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 94300

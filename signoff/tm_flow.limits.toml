@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze, 52% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23855
