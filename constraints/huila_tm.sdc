@@ -57,8 +57,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set apb_outside [at_mean_arrival apb_clk]
+# The flow's sessions with several corners open rank the registers at SS alone, as sign-off's
+# session of that corner does (flow_budget_reference, defined by the flow).
+if {[llength [info commands flow_budget_reference]]} {
+  set core_outside [flow_budget_reference clk]
+  set apb_outside [flow_budget_reference apb_clk]
+} else {
+  set core_outside [at_mean_arrival clk]
+  set apb_outside [at_mean_arrival apb_clk]
+}
 
 # north edge: packet buffer
 if {$mode eq "shift"} {

@@ -48,7 +48,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The flow's sessions with several corners open rank the registers at SS alone, as sign-off's
+# session of that corner does (flow_budget_reference, defined by the flow).
+if {[llength [info commands flow_budget_reference]]} {
+  set outside [flow_budget_reference clk]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # flow partition interface, through the top's steering registers
 # The outputs stay stable for 70 ps after the partition's mean clock arrival, because the

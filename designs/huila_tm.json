@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/tm_sync2.sv",
     "rtl/common/tm_reset_sync.sv",
+    "rtl/common/tm_reset_stage.sv",
     "rtl/common/tm_sram.sv",
     "rtl/common/tm_sram_group.sv",
     "rtl/common/tm_sram_lane.sv",

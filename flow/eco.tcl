@@ -145,14 +145,15 @@ if {[info exists ::env(ECO_IN)] && ![info exists ::env(ECO_REPAIR)]} {
 # setup and hold, and writes ECO_OUT with the names of the nets to reroute in ECO_NETS.
 if {[info exists ::env(ECO_REPAIR)]} {
   read_db $::env(ECO_IN)
-  set ::clock_tree_built 1
-  eco_constraints
 
   # extraction runs in a session of its own, since it drops the router's patches from the
   # database that it reads
   set spef [file rootname $::env(ECO_OUT)].spef
   exec env EXTRACT_ODB=$::env(ECO_IN) EXTRACT_SPEF=$spef \
     openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+  set ::clock_tree_built 1
+  set budget_spef $spef
+  eco_constraints
   foreach corner $corners {
     read_spef -corner $corner $spef
   }

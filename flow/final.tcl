@@ -2,8 +2,6 @@ set corners {SS FF}
 source $::env(FLOW_DIR)/open.tcl
 
 read_db $out/eco.odb
-set ::clock_tree_built 1
-read_flow_constraints
 
 # fill after routing: the filler and decap cells have no pins, only the rails
 filler_placement $filler_masters
@@ -25,6 +23,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {SS TT FF} {
   write_spef $out/final_$corner.spef
 }
+set ::clock_tree_built 1
+set budget_spef $out/final_SS.spef
+read_flow_constraints
 foreach corner $corners {
   read_spef -corner $corner $out/final_$corner.spef
 }

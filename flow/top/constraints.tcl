@@ -5,6 +5,7 @@
 proc read_top_constraints {} {
   global level
   set ::env(SIGNOFF_MODE) func
+  annotate_for_budgets
   read_sdc $::env(CONSTRAINTS_DIR)/$level.sdc
   unset_case_analysis [get_ports scan_en]
   source $::platform/setRC.tcl

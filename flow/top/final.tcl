@@ -4,8 +4,6 @@ source $::env(FLOW_DIR)/top/constraints.tcl
 read_partition_corners
 
 read_db $out/relink.odb
-set ::clock_tree_built 1
-read_top_constraints
 
 # fill after routing: the filler and decap cells have no pins, only the rails
 filler_placement $filler_masters
@@ -27,6 +25,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {SS TT FF} {
   write_spef $out/final_$corner.spef
 }
+set ::clock_tree_built 1
+set budget_spef $out/final_SS.spef
+read_top_constraints
 foreach corner $corners {
   read_spef -corner $corner $out/final_$corner.spef
 }

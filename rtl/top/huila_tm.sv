@@ -244,6 +244,7 @@ module huila_tm (
     tm_top_south u_south (
       .clk             (clk),
       .rst_n           (core_rst_n),
+      .test_mode       (test_mode),
       .flush           (bist_flush),
       .open            (returns_open),
       .hl_valid        (hl_valid[p]),

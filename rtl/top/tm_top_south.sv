@@ -1,6 +1,7 @@
 module tm_top_south (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        flush,
   input  logic        open,
 
@@ -34,8 +35,19 @@ module tm_top_south (
   // departure pin register
   logic departure_q;
 
+  // Reset gate of the pins, from a stage beside them. The core reset reaches this port
+  // through its whole buffer tree, which left no time for the output budget.
+  logic pin_rst_n;
+
+  tm_reset_stage u_pin_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (pin_rst_n)
+  );
+
   // cut the queue's offer as soon as the top is in reset, because the queue sees its reset up to three edges late
-  assign dep_valid = queue_dep_valid && rst_n;
+  assign dep_valid = queue_dep_valid && pin_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,7 +127,7 @@ module tm_top_south (
   end
 
   // no return is taken in the first cycle of an asynchronous reset
-  assign hl_ready = ready_q && rst_n;
+  assign hl_ready = ready_q && pin_rst_n;
   assign empty = held_q == 2'd0 && !taken_q;
   assign taken = taken_q;
 
