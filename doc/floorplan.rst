@@ -571,7 +571,20 @@ Constraints
 ``constraints/huila_tm.sdc`` each serve the three modes, which they tell
 apart by the variable ``SIGNOFF_MODE``. Times are in ps and loads in fF. The
 port delays count from the mean clock arrival at the registers
-(``at_mean_arrival`` of sign-off's ``sdc.tcl``).
+(``at_mean_arrival`` of sign-off's ``sdc.tcl``), which takes as reference the
+register whose clock arrives nearest the mean, chosen once, when the file is
+read.
+
+Sign-off chooses that register on its own extraction in a session of one
+corner. The flow's sessions from the tree on have SS and FF open, and until
+run 20 read the constraints before any parasitics. The flow then timed the
+top's ``dep0_valid`` against another register and read +10.5 ps where
+sign-off read -29.2 ps. From commit ``b6722f7`` a flow session annotates the
+wires before it reads the constraints (the stage's extraction in the ECO
+and final stages, an estimate from placement before them), and
+``flow_budget_reference`` (``flow/open.tcl``) ranks the registers at SS alone
+wherever several corners are open. Sign-off never defines that procedure, so
+the constraints fall back to ``at_mean_arrival`` there.
 
 .. list-table::
    :header-rows: 1

@@ -491,12 +491,18 @@ transfer in its access phase and so reads ``apb_penable``. Any later change
 to the RTL needs a reason from a report, a review or a failing test, given
 in its commit and run record.
 
-One change has come in since the freeze. Run 16's sign-off of the flow
+Two changes have come in since the freeze. Run 16's sign-off of the flow
 partition missed setup by 28.6 ps from ``arr_valid`` into the refresh unit's
 address register, through the arrival's flow compare and the address
 increment's carry chain. From commit ``c4b53ab`` the refresh unit takes the
 increment from the register alone and selects it after the compare, with the
 same function (run 17).
+
+From commit ``b6722f7`` the reset gate of each south port's ``dep<p>_valid``
+and ``hl<p>_ready`` comes from a reset stage beside the port, because run 20's
+sign-off of the top missed output setup by 29.2 ps from the core reset
+synchronizer through its buffer tree to ``dep0_valid`` (see the top
+document's Resets).
 
 The outline follows from the partitions' routed area in run 12 at 52%
 utilization, with the channels of the floorplan document.

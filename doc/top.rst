@@ -229,7 +229,14 @@ straight through, so the tester controls the resets during scan.
 ``arr_ready``, ``vrd_valid``, every ``hl<p>_ready``, every ``dep<p>_valid``
 and ``apb_pready`` are gated by their domain's synchronized reset, so each
 falls at once when its reset is asserted and no port accepts or offers a
-transfer while the logic behind it is in reset. A queue partition takes the core
+transfer while the logic behind it is in reset. Each south port takes its gate
+from a ``tm_reset_stage`` of its own beside its pins, a flop cleared
+asynchronously by the synchronized core reset and released one edge after
+it. The gate then runs from a register to the pins, where the synchronized
+reset itself arrives through the buffer tree of every core register (run 20:
+612 ps, and 29.2 ps short of the south budget at ``dep0_valid``). The later
+release changes nothing at the pins, because ``hl<p>_ready`` and
+``dep<p>_valid`` stay low until the SRAM clear has ended. A queue partition takes the core
 reset through two more registers (the top's partition reset register and its
 own input register), and the gate on ``dep<p>_valid`` covers that delay (see
 `South channel`_).
@@ -608,5 +615,6 @@ stitches the chains.
      - the top's own chain of 1,120 flops, the core domain's 1,029 first,
        then the APB slave's 91 behind a lockup latch
 
-The four flops of the reset synchronizers have an asynchronous reset and stay
-out of the chain.
+The four flops of the reset synchronizers and the four south reset stages have
+an asynchronous reset and stay out of the chain. Under ``test_mode`` each
+stage passes its input straight through, as the synchronizers do.
