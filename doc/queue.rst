@@ -264,17 +264,9 @@ after A read the level-``L`` pair, so B must follow A by two cycles. Between
 P6 and S7, and between any two SRAM stages, it comes three cycles later, so B
 must follow by four cycles whenever it shares A's path into the SRAM levels.
 
-Reading both candidate child pairs one level ahead does not shorten this. It
-brings A's own data in earlier, but the value that B needs is produced by A's
-compare at the next level, and that compare cannot start before A's own read
-of the next level returns. A chain of replaces along one path therefore runs
-at one every four cycles. One every two cycles would need each SRAM stage to
-run in one cycle. That is possible only for an operation that follows its
-predecessor's path, taking that predecessor's words from flops instead of
-reading them. A first operation on a path still needs three cycles a level,
-so this would need a second, variable-timing path through the SRAM levels
-with a held word at each level, at least 300 flops more than the partition's
-budget allows.
+A chain of replaces along one path therefore runs at one every four cycles.
+Reading ahead does not shorten this within the present SRAM organisation, as
+`Replaces along one path`_ derives.
 
 An insert A writes the chosen child in the same stage that reads its pair, so
 any operation can follow an insert by one cycle, apart from the root rule
@@ -402,9 +394,9 @@ When the returning flow's tag is later than the heap root, which is always the
 case with equal weights, a departure costs one replace, and once the sorter's
 entries are used up the port cannot depart faster than one every two cycles.
 Every pair of replaces that shares a path into the SRAM levels takes two
-cycles more. Returns that are earlier than the root go straight into the
-sorter and cost nothing in the heap, which gives headroom with unequal
-weights.
+cycles more (see `Replaces along one path`_). Returns that are earlier than
+the root go straight into the sorter and cost nothing in the heap, which gives
+headroom with unequal weights.
 
 The figures below were measured with ``SORTER_ENTRIES`` = 16, a model of the
 flow partition's look-up lane one cycle slower than the one below (a credit
@@ -472,8 +464,127 @@ units per flow, "equal" 800.
 
 Filling the queue with 1,024 new flows at one enqueue per cycle takes 1,043
 cycles. The specification's 500 departures per 1,000 cycles is therefore met
-while a port's backlog stays within about 40 flows or its weights differ, and
-missed by up to 8 % with equal weights and a backlog of hundreds of flows.
+while a port's backlog stays within about 40 flows or its weights differ. It
+is missed by up to 8 % with equal weights and a backlog of hundreds of flows,
+and by half when successive minimums come down one path (253 per 1,000
+cycles in the testbench's one-path run).
+
+Replaces along one path
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When successive minimums come down one path, every replace shares the path of
+the replace before it, and the port departs one entry every four cycles. With
+the present SRAM organisation (the two candidate words of a level always in
+one macro, registered macro inputs and read data, one compare and select per
+cycle) no change within the register budget brings such a chain to one replace
+every two cycles. The argument is given in full, so that a proposed remedy can
+be checked against it.
+
+Let replace B follow replace A, and let ``c_A(L)`` be the cycle of A's compare
+at level ``L``, the one that reads the level-``L`` pair. Where B's level-``L``
+pair holds A's hole, B must compare the entry that A's level-``L+1`` compare
+moves into that hole. One compare and select takes the whole cycle (18 levels
+of logic, see `Size and timing`_), so B can use A's result from the next cycle
+on:
+
+    ``c_B(L) >= c_A(L+1) + 1``.
+
+B can compare in the same cycle as A only by comparing its own entries with
+every candidate of A's compare (A's level-``L+1`` pair and A's entry), seven
+compares in place of three, and only if A's candidates are final in that
+cycle. They are
+final only if the replace ahead of A kept the first rule at level ``L+1``, so
+the same-cycle case cannot serve two successive levels.
+
+Replaces enter at most every two cycles (the root rule). To keep that spacing
+along a shared path, ``c_B(L) = c_A(L) + 2`` at every level that B shares.
+With the first rule at every level, each replace must make its compares at
+successive levels in successive cycles, ``c(L+1) = c(L) + 1``, from level 6
+into level 7 and through the SRAM levels. Using the same-cycle case at every
+other level relaxes this to one and two cycles a level in turn. The flop
+levels take one cycle a level. The SRAM levels take three, because the address
+of the word that a compare needs is fixed only by the compare above it, and a
+read returns three cycles after its request (the wrapper's input register, the
+macro and the read-data register). So today B follows A by four cycles.
+
+A word that must be in hand three cycles after its request is still one of
+several candidates when it is requested. With one cycle a level it is one of
+four, requested in the cycle of the level-``L-3`` compare. With one and two
+cycles in turn it is one of two, requested in the cycle of the level-``L-2``
+compare, and both must be requested in that cycle. In this organisation the
+two candidate words of a level (the child pairs of the two nodes of one pair)
+lie in one macro, which reads one word a cycle, so the alternating schedule is
+not possible. With one cycle a level, each replace has two reads of a macro
+for four candidates, at one replace every two cycles.
+
+Reading both candidate pairs one level ahead, in the cycle of the
+level-``L-1`` compare and the next one, brings an operation's own
+level-``L+1`` word in three or four cycles after that compare. That is two
+cycles a level, and the first rule then puts B three cycles behind A, one
+replace every three cycles (333 per 1,000 cycles) on a shared path.
+
+One cycle a level needs most words from somewhere other than a read. A replace
+whose level-``L-1`` node is that of the replace ahead of it can take that
+replace's level-``L`` word, held in a register with the earlier replace's
+write laid over it, and needs no read. This holds down to the level at which
+the two paths part. If B chooses at level ``M`` the sibling of A's level-``M``
+node, B's word at level ``M+1`` is the sibling's child pair, which A can read
+as its second candidate. B's word at level ``M+2`` is one of the sibling's two
+grandchild pairs, chosen by B's level-``M+1`` compare. For
+``c_B(M+2) = c_B(M+1) + 1`` it must be requested in cycle ``c_B(M) - 1``,
+before B's level-``M`` compare has chosen the sibling, and no replace of the
+chain has entered the sibling's subtree. A parting at level 5 or 6 meets the
+same case at level 7 or 8. With held words and both candidates read, B
+therefore loses at least one cycle at every parting at levels 5 to 8, and at a
+parting above level 5 it loses one unless its reads happen to pick the right
+one of four level-7 words. Since the first rule leaves a chain no slack, every
+later replace of the chain loses the same cycles.
+
+The testbench's one-path run places 1,008 entries so that every left subtree
+precedes its right neighbour and drains them as replaces. Its 991 measured
+departure pairs follow replaces whose paths part as below. The counts come
+from the insert and replace rules of this document applied to that order,
+and they agree with the counts that the testbench prints (929 pairs share
+the level-7 pair, 488 the level-10 pair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level at which the two paths part
+     - departure pairs
+   * - 10
+     - 473
+   * - 9
+     - 252
+   * - 8
+     - 126
+   * - 7
+     - 63
+   * - 6
+     - 32
+   * - 5
+     - 16
+   * - 2 to 4
+     - 14
+   * - none (same level-10 pair)
+     - 15
+
+At least 237 pairs therefore lose a cycle. Every departure needs a replace
+behind it, apart from the at most 16 entries that the sorter holds at the
+start, so the 991 pairs span at least ``2 (991 - 16) + 237 = 2,187`` cycles,
+and held words with both candidates read give at most 453 departures per
+1,000 cycles on this order. The true figure is lower, because a parting at
+level 7 or above also meets new words at the third level below it.
+
+Losing nothing at a parting would need, for every level of the current path,
+the sibling's child pair and both its grandchild pairs read before the
+parting and kept up to date with every write: ten words of 64 bits for
+siblings at levels 6 to 9 alone, about 720 flops with their addresses, and
+more for the third level below each parting. The register budget leaves 205
+flops. Without held words, the alternating schedule needs the two candidate
+words of every SRAM level in different macros, which this organisation does
+not have. The specification's one departure per two cycles is therefore not
+met on orders whose successive minimums share a path into the SRAM levels.
 
 Enqueue buffer
 --------------
@@ -590,40 +701,60 @@ after synthesis.
 Size and timing
 ---------------
 
-``SORTER_ENTRIES`` is 16. Each entry costs 28 flops, and at 16 entries the
-partition already has 4,404 flops against its budget of 4,600, so 24 entries
-would not fit, and the cell count is well above the planned 24,000 at the
-smallest accepted size.
+``SORTER_ENTRIES`` is 16. The partition has 4,395 flops after synthesis,
+which are stitched into three chains of 1,465 after placement. The
+specification's register budget of 4,600 flops leaves 205 for flops that
+timing repair clones and for any change to the design. Each sorter entry costs
+28 flops, so 24 entries would not fit, and the cell count is well above the
+planned 24,000 at the smallest accepted size.
 
 .. list-table::
    :header-rows: 1
 
-   * - part
+   * - unit
+     - contents
      - flops
-   * - flop heap (62 nodes with counts, root, heap count), stages P2 to P6,
-       interlock
-     - 2,329
-   * - SRAM stages (twelve positions, forwarding, clear)
-     - 575
+   * - flop heap
+     - 62 nodes with counts (1,736 entry and 362 count flops), root, heap
+       count, stages P2 to P6, interlock
+     - 2,303
+   * - SRAM stages
+     - twelve positions, last write of each level, clear
+     - 605
    * - five ``tm_sram`` wrappers
+     - input registers, read-data registers, BIST compare
      - 555
    * - sorter
+     - 16 entries, count
      - 453
+   * - look-ups
+     - output registers, credits, departure FIFO of eight slots
+     - 238
    * - enqueue buffer
+     - eight slots, count, credit
      - 229
-   * - look-ups, departure FIFO
-     - 250
    * - input registers
-     - 13
-   * - total after synthesis
-     - 4,404
+     - ``rst_n``, ``flush``, ``hold`` and the ``bist_cmd`` bits that
+       synthesis keeps
+     - 12
+   * - total
+     -
+     - 4,395
 
-The figures come from ``yosys`` (``read_slang``, ``synth``, ``dfflibmap`` and
-``abc`` with the ASAP7 SS libraries, LVT first). The synthesized partition has
-33,531 cells and 5,252 um^2, of which the five macros are 1,311 um^2, so the
-planned outline for 24,000 cells is too small. ``abc`` was run with its
-``map`` command, since its ``&nf`` mapper stops with a fault on these libraries
-when the inverter and buffer library is read first.
+The counts come from the flow's synthesis script (``read_slang``,
+``synth -flatten``, ``dfflibmap`` and ``abc`` with the ASAP7 SS libraries,
+LVT first), which names every flop after its register, so each flop is
+counted in the unit that holds its register. Three stage-node flops of the
+flop heap are left unnamed and are counted there. Synthesized with its
+modules kept, the partition has 4,664 flops. Flattening removes constant and
+duplicated flops across module boundaries, most of them in the wrappers (806
+with modules kept), and the flattened count is the one that the chains hold.
+
+The synthesized partition has 34,836 standard cells and 5,557 um^2, of which
+the five macros are 1,284 um^2, so the planned outline for 24,000 cells is too
+small. ``abc`` was run with its ``map`` command, since its ``&nf`` mapper
+stops with a fault on these libraries when the inverter and buffer library is
+read first.
 
 In a placement estimate (OpenROAD global placement in a 170 by 130 um outline,
 then ``repair_design`` and ``repair_timing`` with a 60 ps setup margin, SS,
