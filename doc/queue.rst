@@ -492,9 +492,8 @@ on:
 B can compare in the same cycle as A only by comparing its own entries with
 every candidate of A's compare (A's level-``L+1`` pair and A's entry), seven
 compares in place of three, and only if A's candidates are final in that
-cycle. They are
-final only if the replace ahead of A kept the first rule at level ``L+1``, so
-the same-cycle case cannot serve two successive levels.
+cycle. They are final only if the replace ahead of A kept the first rule at
+level ``L+1``, so the same-cycle case cannot serve two successive levels.
 
 Replaces enter at most every two cycles (the root rule). To keep that spacing
 along a shared path, ``c_B(L) = c_A(L) + 2`` at every level that B shares.
@@ -519,9 +518,12 @@ for four candidates, at one replace every two cycles.
 
 Reading both candidate pairs one level ahead, in the cycle of the
 level-``L-1`` compare and the next one, brings an operation's own
-level-``L+1`` word in three or four cycles after that compare. That is two
-cycles a level, and the first rule then puts B three cycles behind A, one
-replace every three cycles (333 per 1,000 cycles) on a shared path.
+level-``L+1`` word in three or four cycles after that compare. Within the SRAM
+levels that is two cycles a level. From level 6 to level 7 it is still three,
+because the flop levels take one cycle a level and the level-7 candidates are
+known only from the level-5 compare on. Where two paths share the level-5
+node, B therefore still follows A by four cycles, so on its own this gains
+nothing on a path shared that far.
 
 One cycle a level needs most words from somewhere other than a read. A replace
 whose level-``L-1`` node is that of the replace ahead of it can take that
@@ -535,10 +537,10 @@ grandchild pairs, chosen by B's level-``M+1`` compare. For
 before B's level-``M`` compare has chosen the sibling, and no replace of the
 chain has entered the sibling's subtree. A parting at level 5 or 6 meets the
 same case at level 7 or 8. With held words and both candidates read, B
-therefore loses at least one cycle at every parting at levels 5 to 8, and at a
-parting above level 5 it loses one unless its reads happen to pick the right
-one of four level-7 words. Since the first rule leaves a chain no slack, every
-later replace of the chain loses the same cycles.
+therefore comes at least one cycle late at every parting at levels 5 to 8, and
+at a parting above level 5 unless its reads happen to pick the right one of
+four level-7 words. The first rule passes the delay on to the replaces behind
+B, unless one of them is already waiting on another.
 
 The testbench's one-path run places 1,008 entries so that every left subtree
 precedes its right neighbour and drains them as replaces. Its 991 measured
@@ -569,22 +571,42 @@ the level-7 pair, 488 the level-10 pair).
    * - none (same level-10 pair)
      - 15
 
-At least 237 pairs therefore lose a cycle. Every departure needs a replace
-behind it, apart from the at most 16 entries that the sorter holds at the
-start, so the 991 pairs span at least ``2 (991 - 16) + 237 = 2,187`` cycles,
-and held words with both candidates read give at most 453 departures per
-1,000 cycles on this order. The true figure is lower, because a parting at
-level 7 or above also meets new words at the third level below it.
+For one departure every two cycles on this order the chain may lose at most
+about 32 cycles over the 991 pairs, since every departure needs a replace
+behind it apart from the at most 16 entries that the sorter holds at the
+start (``2 (991 - 16) + 32 = 1,982``). A cycle model that applies the rules
+of this section to the paths of this order, reads the left candidate first
+and counts no port conflicts gives these upper bounds. The present rules give
+254, against the 253 that the testbench measures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scheme
+     - departures per 1,000 cycles
+   * - three cycles a level (the present design)
+     - 254
+   * - both candidates read one level ahead
+     - 289
+   * - words held for the next replace, both candidates read one level ahead
+     - 463
+   * - one and two cycles a level in turn, both candidates read in one cycle
+       two levels ahead, the same-cycle case at levels 6 and 8
+     - 500
 
 Losing nothing at a parting would need, for every level of the current path,
 the sibling's child pair and both its grandchild pairs read before the
 parting and kept up to date with every write: ten words of 64 bits for
 siblings at levels 6 to 9 alone, about 720 flops with their addresses, and
 more for the third level below each parting. The register budget leaves 205
-flops. Without held words, the alternating schedule needs the two candidate
-words of every SRAM level in different macros, which this organisation does
-not have. The specification's one departure per two cycles is therefore not
-met on orders whose successive minimums share a path into the SRAM levels.
+flops. The last row needs the two candidate words of every SRAM level in
+different macros, which this organisation does not have, and it leaves two
+faults open that the model does not see. Inserts would need two reads a level
+each, eight a cycle at one insert a cycle against five read ports, and at
+levels 7 and 9 the replace four cycles ahead writes its hole in the cycle in
+which B requests that word. The specification's one departure per two cycles
+is therefore not met on orders whose successive minimums share a path into
+the SRAM levels.
 
 Enqueue buffer
 --------------
