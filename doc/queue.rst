@@ -519,11 +519,12 @@ for four candidates, at one replace every two cycles.
 Reading both candidate pairs one level ahead, in the cycle of the
 level-``L-1`` compare and the next one, brings an operation's own
 level-``L+1`` word in three or four cycles after that compare. Within the SRAM
-levels that is two cycles a level. From level 6 to level 7 it is still three,
-because the flop levels take one cycle a level and the level-7 candidates are
-known only from the level-5 compare on. Where two paths share the level-5
-node, B therefore still follows A by four cycles, so on its own this gains
-nothing on a path shared that far.
+levels that is two cycles a level. From level 6 to level 7 it is three
+whenever the needed candidate is the second one read, because the flop levels
+take one cycle a level and the level-7 candidates are known only from the
+level-5 compare on. Where two paths share the level-5 node, B then still
+follows A by four cycles, so on its own this gains little on a path shared
+that far.
 
 One cycle a level needs most words from somewhere other than a read. A replace
 whose level-``L-1`` node is that of the replace ahead of it can take that
@@ -574,10 +575,11 @@ the level-7 pair, 488 the level-10 pair).
 For one departure every two cycles on this order the chain may lose at most
 about 32 cycles over the 991 pairs, since every departure needs a replace
 behind it apart from the at most 16 entries that the sorter holds at the
-start (``2 (991 - 16) + 32 = 1,982``). A cycle model that applies the rules
-of this section to the paths of this order, reads the left candidate first
-and counts no port conflicts gives these upper bounds. The present rules give
-254, against the 253 that the testbench measures.
+start (``2 (991 - 16) + 32 = 1,982``). A cycle model (not kept in the
+repository) that applies the rules of this section to the paths of this
+order, reads the left candidate first and counts no port conflicts gives the
+upper bounds below. For the present rules it gives 254, against the 253 that
+the testbench measures.
 
 .. list-table::
    :header-rows: 1
