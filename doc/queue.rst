@@ -602,11 +602,13 @@ parting and kept up to date with every write: ten words of 64 bits for
 siblings at levels 6 to 9 alone, about 720 flops with their addresses, and
 more for the third level below each parting. The register budget leaves 205
 flops. The last row needs the two candidate words of every SRAM level in
-different macros, which this organisation does not have, and it leaves two
-faults open that the model does not see. Inserts would need two reads a level
-each, eight a cycle at one insert a cycle against five read ports, and at
-levels 7 and 9 the replace four cycles ahead writes its hole in the cycle in
-which B requests that word. The specification's one departure per two cycles
+different macros, which this organisation does not have. The five macros keep
+every pair of candidates apart only if levels 9 and 10 share three macros, so
+that their reads can meet, and the scheme leaves two more faults that the
+model does not see. Inserts would need two reads a level each, eight a cycle
+at one insert a cycle against five read ports, and at levels 7 and 9 the
+replace four cycles ahead writes its hole in the cycle in which B requests
+that word. The specification's one departure per two cycles
 is therefore not met on orders whose successive minimums share a path into
 the SRAM levels.
 
