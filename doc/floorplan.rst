@@ -255,11 +255,12 @@ back faces another macro or the core edge. The arrival pipeline, the
 configuration tables and the rest of both sides lie in the band and the
 channels.
 
-The four north channels are equal, 35.48 um wide. The back-to-back macros of
+The four north channels are 35.48 um wide, the eastern one 35.67 um. The back-to-back macros of
 the south row stand under north channels, which leaves the band and one open
 row beside every column of macros (see `Tracks for the buses`_). The outer
-south channel in the west is 14 um wide, the two middle ones are centred
-under the two middle north channels, and the east one takes the rest. A
+south channel in the west is 14 um wide, the south row's back-to-back pairs of banks 3 and 4
+and of banks 5 and 6 stand under the two middle north channels, and the east
+channel takes the rest. A
 35.48 um channel has 31.48 um of rows beside the macros' halos, about
 1,060 um2, and five hold buffers (``HB1xp67``, 0.058 um2) at each of a
 pair's inputs in use take about 50 um2 of it.
@@ -369,8 +370,8 @@ inputs from 145 common flops (the admit and close lanes' words, masks and
 addresses, and the fill registers) and ten of each bank's own. Both macros
 of a pair take the common nets, so a metering pair brings in 158 nets and a
 schedule pair 165, and each pair's two macros give 128 read-data bits. About
-300 pin nets therefore pass the open end of a channel, against 1,254 usable
-tracks on M3 and M5 in a 35.48 um channel and 494 in the 14 um one.
+300 pin nets therefore pass the open end of a channel, against 1,205 usable
+tracks on M3 and M5 in a 35.48 um channel and 475 in the 14 um one.
 
 .. list-table:: Nets and tracks at the narrowest crossings
    :header-rows: 1
@@ -380,12 +381,12 @@ tracks on M3 and M5 in a 35.48 um channel and 494 in the 14 um one.
      - usable
      - nets
    * - open end of a 35.48 um channel, M3 and M5
-     - 985 and 687
-     - 1,254
+     - 985 and 621
+     - 1,205
      - about 300 pin nets
    * - open end of the 14 um channel, M3 and M5
-     - 388 and 270
-     - 494
+     - 388 and 245
+     - 475
      - about 290 pin nets
    * - band and one open row, 70.08 um, M2 and M4
      - 1,557 and 1,460
@@ -394,7 +395,8 @@ tracks on M3 and M5 in a 35.48 um channel and 494 in the 14 um one.
    * - band alone, 36.48 um, M2 and M4
      - 810 and 760
      - 1,178
-     - none; no column of macros stands in both rows
+     - none; apart from the outer macros at the core edges, no column of
+       macros stands in both rows
 
 The placed counts come from ``crossing_report`` in ``flow/report.tcl``
 (``build/tm_flow/reports/placed_crossings.txt``), which counts for every column

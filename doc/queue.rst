@@ -372,8 +372,9 @@ either the enqueue itself, or, when it is later than the heap root, the root,
 with the enqueue replacing it in the heap. A departure whose flow comes back
 therefore costs at most one heap operation, and a burst of new flows costs
 one insert each. The low mark is small so that the refills owed while
-departed flows are away (about 11 at one departure every two cycles and a
-22-cycle loop through the flow partition and the egress) do not turn into
+departed flows are away (about 10 at one departure every two cycles and a
+19-cycle loop through the flow partition and an egress that answers in the
+next cycle) do not turn into
 deletes.
 
 Capacity
@@ -457,17 +458,15 @@ units per flow, "equal" 800.
      - 1,024
      - 458
      - deletes, some sharing a path
-   * - replaces all along one path
-     - 1,024
-     - 255
-     - every replace four cycles after the previous one
 
 Filling the queue with 1,024 new flows at one enqueue per cycle takes 1,043
 cycles. The specification's 500 departures per 1,000 cycles is therefore met
 while a port's backlog stays within about 40 flows or its weights differ. It
 is missed by up to 8 % with equal weights and a backlog of hundreds of flows,
-and by half when successive minimums come down one path (253 per 1,000
-cycles in the testbench's one-path run).
+and by half when successive minimums come down one path. That case does not
+fill the window above: the testbench's one-path run drains 1,008 entries in
+about 4,000 cycles and measures 253 departures per 1,000 cycles over its 991
+departure pairs (see `Replaces along one path`_).
 
 Replaces along one path
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -602,9 +601,10 @@ parting and kept up to date with every write: ten words of 64 bits for
 siblings at levels 6 to 9 alone, about 720 flops with their addresses, and
 more for the third level below each parting. The register budget leaves 205
 flops. The last row needs the two candidate words of every SRAM level in
-different macros, which this organisation does not have. The five macros keep
-every pair of candidates apart only if levels 9 and 10 share three macros, so
-that their reads can meet, and the scheme leaves two more faults that the
+different macros, which this organisation does not have. Split that way,
+the eight halves of levels 7 to 10 fit the five macros only if levels 7 and 8
+share the two 64-word macros and levels 9 and 10 the three 128-word macros,
+so that their reads can meet, and the scheme leaves two more faults that the
 model does not see. Inserts would need two reads a level each, eight a cycle
 at one insert a cycle against five read ports, and at levels 7 and 9 the
 replace four cycles ahead writes its hole in the cycle in which B requests
@@ -686,12 +686,12 @@ of the top on each way, a look-up runs as follows.
      - 5
    * - a dequeue spends that credit again
      - 6
-   * - flow partition's result register
-     - 7
+   * - flow partition's ``lkr`` output register (L3)
+     - 6
    * - top's steering register, ``lkr_valid`` at the partition's input
-     - 8
+     - 7
    * - ``dep_valid``
-     - 9
+     - 8
 
 A dequeue is allowed only when the FIFO has a slot for every look-up
 outstanding and for the new one. At one departure every two cycles about five
