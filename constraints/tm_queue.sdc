@@ -116,15 +116,19 @@ set_output_delay {*}$outside -min 0 $departure_outputs
 # Outside shift the scan ports are held still, but the last flop of each chain drives its
 # scan_out in every mode, so they stay timed. The far copies lie up to 600 um from the west
 # edge, so the chain pins leave 850 ps outside, and the top gives its own scan pins 150 ps. In
-# shift they leave the tester's 4 ns and the wire, 5 ns in all.
+# shift they leave the tester's 4 ns and the wire, 5 ns in all. The chain outputs meet the pin
+# one buffer after their last flop, so they leave 910 ps, since u_queue3/scan_out took 866.6 ps
+# outside in flat timing on run 20.
 # scan_en and test_mode keep 700 ps (4 ns in shift). The flow times them in func with their
 # case analysis removed, where scan_en reaches every flop through its buffer tree, and at
 # 850 ps that tree missed by up to 92 ps on 3,769 endpoints in run 17.
 if {$mode eq "shift"} {
   set chain_budget 5000
+  set chain_output_budget 5000
   set control_budget 4000
 } else {
   set chain_budget 850
+  set chain_output_budget 910
   set control_budget 700
 }
 set chain_inputs [get_ports scan_in*]
@@ -132,7 +136,7 @@ set chain_outputs [get_ports scan_out*]
 set test_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -max $chain_budget $chain_inputs
 set_input_delay {*}$outside -min -35 $chain_inputs
-set_output_delay {*}$outside -max $chain_budget $chain_outputs
+set_output_delay {*}$outside -max $chain_output_budget $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 set_input_delay {*}$outside -max $control_budget $test_controls
 set_input_delay {*}$outside -min 0 $test_controls

@@ -520,6 +520,14 @@ block gives its own scan pins 150 ps, taking the chip's test logic to sit at
 the west edge, and a queue partition's scan pins leave 850 ps outside, enough
 for ``u_queue3``, whose pins lie about 600 um from that edge.
 
+That held for ``scan_in`` but not for ``scan_out``: flat timing on run 20's
+final levels found ``u_queue3/scan_out`` taking 866.6 ps outside. Inside the
+partition each chain ends on a flop whose output reaches the pin through one
+buffer, about 160 ps from its clock pin at SS, and run 21's queue partition
+kept 83.5 to 133.1 ps of setup slack on the three ``scan_out`` pins at 850 ps.
+From run 22 the outputs leave 910 ps outside, which keeps about 25 ps of that
+slack inside and 43 ps over the far copy's need.
+
 Flat timing on run 16's final levels measured what the far copies need beyond
 the 470 ps (:doc:`checks`), and from run 17 the partition's budgets cover it
 with some margin. Each of these pins meets a register within a few cells
@@ -543,9 +551,12 @@ itself there.
    * - ``lkr_flow``
      - 524 ps
      - 560 ps
-   * - ``scan_in``, ``scan_out`` (with the top's 150 ps in place of 235 ps)
+   * - ``scan_in`` (with the top's 150 ps in place of 235 ps)
      - 832 ps
      - 850 ps
+   * - ``scan_out`` (with the top's 150 ps), from run 22
+     - 866.6 ps on run 20
+     - 910 ps
    * - ``scan_*`` and ``dep_*`` in ``shift``
      - 4,682 ps
      - 5,000 ps

@@ -24,9 +24,9 @@ sdc = ["constraints/tm_queue.sdc"]
 # outside. The departure port, which the top wires straight to its pins, has the
 # specification's south budget with the top's port buffer, reset gate and unshared clock
 # paths on top: 720 ps outside, 5 ns in shift. The far copies' needs set the rest: 850 ps
-# (5 ns in shift) on the chain pins, 700 ps on the BIST commands, flush, hold, reset,
-# scan_en and test_mode, 560 ps on the head-length return's flow, and outputs to the
-# steering registers stable for 70 ps after the mean clock arrival.
+# on the chain inputs and 910 ps on the chain outputs (5 ns in shift), 700 ps on the BIST
+# commands, flush, hold, reset, scan_en and test_mode, 560 ps on the head-length return's
+# flow, and outputs to the steering registers stable for 70 ps after the mean clock arrival.
 [[timing.port]]
 name = "dep_ready"
 modes = ["func", "bist"]
@@ -82,7 +82,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
-output_ns = [0.0, 0.85]
+output_ns = [0.0, 0.91]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
