@@ -1086,9 +1086,16 @@ pin capacitance. With the 2.3 pF of a placed partition's ideal clock net,
 the register tree came out 12 ns long with 699 delay buffers.
 
 The partitions are then balanced to the top's flops. The offset of a
-partition is the clock arrival at its pin, plus the insertion delay that its
-view gives, less the mean arrival at the top's flops of ``clk``
-(``reports/cts_partition_clocks.txt``). While any partition is more than
+partition is the clock arrival at its pin, plus its mean insertion delay, less
+the mean arrival at the top's flops of ``clk``
+(``reports/cts_partition_clocks.txt``). Every arrival is taken midway between
+its early and late arrival at SS, as sign-off's mean arrival takes it. The
+mean insertion delay is the partition's own mean arrival at its registers,
+which its view session writes beside each view (``<partition>_<corner>_clock.txt``).
+Up to run 21 the top took the view's ``max_clock_tree_path`` instead, the
+latest register with the late derate: 191.8 ps in run 21's queue partition at
+SS against a mean of 154.9 ps, so every partition was balanced about 37 ps
+early. While any partition is more than
 20 ps later than the flops, a delay buffer is added ahead of the register
 tree's root. Each partition that is then more than 20 ps earlier gets delay
 buffers ahead of its own driver. The tree builder ignores

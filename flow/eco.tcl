@@ -186,14 +186,20 @@ if {[info exists ::env(ECO_REPAIR)]} {
       set added 0
       set offset [partition_clock_offset $instance $mean]
       puts [format "eco: %s clock offset %.1f ps as routed" $instance $offset]
-      while {$offset < -10 && $added < 6} {
+      # A buffer that would leave the partition further after the flops than it now is
+      # before them is not added: run 20's flow partition went from -40.1 to +10.3 ps with
+      # two, and flat timing then found its registers 16 ps after the top's.
+      set step 0
+      while {$offset < -10 && $added < 6 && $offset + $step < -$offset} {
         insert_buffer \
           -buffer_cell $delay_cell \
           -load_pins [get_pins clock_$instance/A] \
           -buffer_name eco_clock_delay_$instance \
           -net_name eco_clock_delay_${instance}_net
         incr added
+        set previous $offset
         set offset [partition_clock_offset $instance $mean]
+        set step [expr {$offset - $previous}]
       }
       puts [format "eco: %s clock offset %.1f ps after %d delay buffers" $instance $offset $added]
     }

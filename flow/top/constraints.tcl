@@ -27,23 +27,33 @@ proc read_partition_corners {} {
   }
 }
 
-# insertion delay inside a partition, from the clock tree path of its view's clock pin
+# mean insertion delay at a partition's registers, as its view session measured it
 proc partition_latency {master corner} {
-  set channel [open $::env(BLOCKS_DIR)/$master/${master}_$corner.lib]
-  set text [read $channel]
+  set channel [open $::env(BLOCKS_DIR)/$master/${master}_${corner}_clock.txt]
+  set latency [string trim [read $channel]]
   close $channel
-  if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> latency]} {
-    error "no clock tree path on the clock pin of $master at $corner"
+  if {![string is double -strict $latency]} {
+    error "no mean insertion delay for $master at $corner"
   }
   return $latency
 }
 
-# clock arrivals at the top's own flops of clk, at the slow corner
+# Clock arrival in ps at a pin, midway between its early and late arrival as in sign-off's
+# mean, at SS (with several corners open, the pin's early arrival is the fast corner's).
+proc clock_pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise 1]
+  set corners [dict get $times clk]
+  set corner [expr {[dict exists $corners SS] ? "SS" : [lindex [dict keys $corners] 0]}]
+  return [expr {[dict get $corners $corner] * 1e12}]
+}
+
+# clock arrivals at the top's own flops of clk
 proc flop_clock_arrivals {} {
   set arrivals {}
   foreach pin [all_registers -clock clk -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] ni $::partition_masters} {
-      lappend arrivals [get_property $pin arrival_max_rise]
+      lappend arrivals [clock_pin_arrival $pin]
     }
   }
   return [lsort -real $arrivals]
@@ -52,7 +62,7 @@ proc flop_clock_arrivals {} {
 # clock arrival at a partition's pin plus its own insertion delay, less the flops' mean
 proc partition_clock_offset {instance mean} {
   set master [get_property [get_cells $instance] ref_name]
-  set arrival [get_property [get_pins $instance/clk] arrival_max_rise]
+  set arrival [clock_pin_arrival [get_pins $instance/clk]]
   return [expr {$arrival + [partition_latency $master SS] - $mean}]
 }
 
@@ -69,7 +79,7 @@ proc partition_clock_report {file} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     puts $channel [format "%-10s %-9s %8.1f %8.1f %8.1f" $name $master \
-      [get_property [get_pins $name/clk] arrival_max_rise] [partition_latency $master SS] \
+      [clock_pin_arrival [get_pins $name/clk]] [partition_latency $master SS] \
       [partition_clock_offset $name $mean]]
   }
   close $channel

@@ -51,6 +51,13 @@ if {$stage eq "placed"} {
 }
 report_clock_latency > $work/${partition}_${corner}_latency.txt
 
+# Mean insertion delay at the registers, as sign-off's mean arrival takes it, which the top
+# balances to. The view's max_clock_tree_path is the latest register, 14 ps after the mean in
+# run 21's queue partition at SS.
+set channel [open $handoff/${partition}_${corner}_clock.txt w]
+puts $channel [format "%.2f" [mean_clock_arrival clk]]
+close $channel
+
 # abstract and netlist once, from the slow session
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $handoff/$partition.lef
