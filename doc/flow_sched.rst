@@ -4,17 +4,20 @@ Flow partition, schedule side
 The schedule side ``tm_flow_sched`` keeps one 64-bit schedule word for each of
 the 1,024 flows and turns admits, look-ups and head-length returns into finish
 tags for the four queue partitions. Each port runs self-clocked fair queueing.
-The word is read once for a departure, at its look-up, and the fields that the
-return needs are carried in a table of flops until the return writes the word
-back. Admits to a flow in that table change the table instead of the macro.
+A departure reads its flow's word at its look-up, and its head-length return
+reads the word again, so that only the flow number and the state that the
+races between admits and returns need are held in flops while the flow is in
+flight. Every other field stays in the word, which admits keep up to date
+during the flight.
 
-The words stand in eight ``fakeregfile_128x64`` macros, one per bank. Three
-lanes work on them side by side, each taking at most one operation per cycle:
-the admit lane, the look-up lane and the return lane. A sweeper and the
-register window use ports that the lanes leave free. Each macro has a wrapper
-``tm_sram_lane`` that holds only its own read request and write selects, and
-the data of a read or a write is held once, in the lane that uses it (see
-`Macros and lanes`_).
+The words stand in eight ``fakeregfile_128x64`` macros, one per bank. Each
+port has its own look-up lane, in-flight ring and return queue, so four
+look-ups can issue in one cycle. Returns of all ports share a return pipeline
+of three slots, which forms the next tags. The admit lane takes one admit per
+cycle. A sweeper and the register window use read ports that the others leave
+free. Each macro has a wrapper ``tm_sram_lane`` that holds only its own read
+request and write selects, and the data of a write is held once, in the
+registers of its writer (see `Macros and lanes`_).
 
 .. list-table::
    :header-rows: 1
@@ -22,19 +25,18 @@ the data of a read or a write is held once, in the lane that uses it (see
    * - module
      - contents
    * - ``tm_flow_sched``
-     - macros, read and write ports, writer registers, bist expected word,
-       virtual times, enqueue outputs and credits, class-decrement queue,
-       post-reset clear, ``idle``, ``adm_room``, and in the same file the
-       package ``tm_flow_sched_pkg`` (word layout, bank map, tag and increment
+     - macros, read arbitration, admit writer and port writers, bist expected
+       word, enqueue outputs and credits, class corrections, post-reset
+       clear, valve, ``idle``, and in the same file the package
+       ``tm_flow_sched_pkg`` (word layout, bank map, tag and increment
        arithmetic)
    * - ``tm_flow_sched_admit``
      - admit lane and what it knows of the words of its admits
-   * - ``tm_flow_sched_lookup``
-     - look-up slots, look-up lane, look-up results
-   * - ``tm_flow_sched_table``
-     - in-flight table, return matching, stale marking
+   * - ``tm_flow_sched_port``
+     - one port: look-up slots and lane, ``V[p]``, in-flight ring, return
+       input register and return queue, look-up results and class decrement
    * - ``tm_flow_sched_return``
-     - return lane, next tag
+     - return pipeline of three slots, next tag
    * - ``tm_flow_sched_sweep``
      - enqueues that waited for a credit
    * - ``tm_flow_sched_regs``
@@ -88,8 +90,9 @@ buses are flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
      - admits may be sent (see `Rates and back-pressure`_)
    * - ``cls_dec_valid``, ``cls_dec_class``
      - out
-     - 1, 4
-     - lower the depth of a class by one
+     - 5, 20
+     - lower the depth of a class by one, on each of five lanes (lane p for
+       the look-ups of port p, lane 4 for the admit lane's corrections)
    * - ``cls_inc_valid``, ``cls_inc_class``
      - out
      - 1, 4
@@ -105,7 +108,8 @@ buses are flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
    * - ``lkr_valid``, ``lkr_flow``, ``lkr_length``
      - out
      - 4, 40, 64
-     - look-up results, in look-up order per port
+     - look-up results, in look-up order per port, each port from its own
+       registers
    * - ``ret_valid``, ``ret_flow``, ``ret_length``, ``ret_credit``
      - in, in, in, out
      - 4, 40, 64, 4
@@ -119,18 +123,21 @@ buses are flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
      - 1, 1, 32
      - completion of that access
 
-At most one look-up result leaves in a cycle, so the four ``lkr_flow`` and
-``lkr_length`` fields are driven by one register for all four, and
-``lkr_valid`` names the port.
+The ports of ``tm_flow`` are unchanged. Only the class-decrement channel
+between the schedule side and the arrival path is widened to five lanes, and
+the arrival path applies all of them in the same cycle (see `Class
+depths`_).
 
 A look-up carries no tag. The tag of a queued flow also stands in the tag
 field of its word, which the look-up reads, and the lane takes it from there
-(see `Tags and virtual time`_). The tag port that the queues once drove was
-removed at RTL freeze, with the top's steering registers for it, because
-sign-off's structure check found its 72 inputs unread.
+(see `Tags and virtual time`_).
 
-A return is matched in the cycle in which it stands in its input register, so
-its slot is free at once, and ``ret_credit`` is that register's valid bit.
+A return's slot is the length it leaves in its port's return queue. Its
+credit is sent when the return pipeline has read that length (R2), when the
+return is closed without a read (see `Idle closes`_) or when it is dropped as
+stray. Every return therefore gives back exactly one credit, pulsed three
+cycles after it stands in its input register when it is read at once (see
+`Returns`_).
 
 Schedule word
 -------------
@@ -158,7 +165,9 @@ Schedule word
      - class of the backlogged flow
    * - 43:28
      - ``head``
-     - length of the flow's head packet in bytes
+     - length of the flow's head packet in bytes (while the flow is in
+       flight, the first length admitted during the flight once one is
+       recorded, and until then the length of the packet that departed)
    * - 61:44
      - ``tag``
      - finish tag of the head packet, or its increment while ``owed`` is set
@@ -169,11 +178,11 @@ Schedule word
      - spare
      - written as 0
 
-A flow in flight keeps ``state`` 1 in the macro. The in-flight table marks
-it, and the register window reports it separately. The weight field fits only
-because the deficit is kept in units of 16 bytes. An admit's deficit ``d`` in
-bytes is stored as ``d >> 4``, so up to 15 bytes of a deficit are never
-charged. A zero word is an idle flow with weight 0.
+A flow in flight keeps ``state`` 1 in the macro. Its ring entry marks it, and
+the register window reports it separately. The weight field fits only because
+the deficit is kept in units of 16 bytes. An admit's deficit ``d`` in bytes is
+stored as ``d >> 4``, so up to 15 bytes of a deficit are never charged. A
+zero word is an idle flow with weight 0.
 
 Writes are masked by field, and every partial write touches only fields whose
 whole content the writer knows.
@@ -185,20 +194,24 @@ whole content the writer knows.
      - fields written
    * - admit of an idle flow, clear, bist
      - whole word
-   * - admit of a queued flow
+   * - admit of a queued flow, also in flight
      - ``weight``, ``deficit``
-   * - weight update of a flow that is not in flight
+   * - admit recording the first length of a flow in flight
+     - ``weight``, ``deficit``, ``head``
+   * - weight update of a queued flow, also in flight
      - ``weight``
-   * - return close, flow stays backlogged
-     - ``weight``, ``deficit``, ``state``, ``head``, ``tag``
-   * - return close, flow goes idle
-     - ``weight``, ``deficit`` (0), ``state``, ``head`` (0)
+   * - return close (the flow stays backlogged)
+     - ``state``, ``head``, ``tag``, and ``deficit`` (0) unless a passed
+       packet of the flow was admitted since the return's read
+   * - idle close (the flow goes idle)
+     - ``state``, ``head`` (0), ``deficit`` (0)
    * - owed enqueue
      - ``owed``, ``tag``
 
 Port and class are written only when a flow becomes backlogged, and the tag
 is left alone when a flow goes idle, so it is still the tag of its last
-departure.
+departure. The closes never write the weight, because every admit writes its
+own weight into the word, also while the flow is in flight.
 
 A flow maps to bank ``flow[2:0] ^ flow[5:3] ^ flow[8:6] ^ {2'b00, flow[9]}``
 and word address ``flow[9:3]``. For fixed upper bits the bank is a
@@ -213,8 +226,7 @@ write select register for each writer, all in its ``tm_sram_lane``. The
 address, data and mask of a write are held once for all macros, in the
 registers of the writer, and each macro pin is driven from a register through
 one and-or level. The read word is registered by its reader after the bank
-multiplexer, so there is one read data register for each reader and none for
-each macro.
+multiplexer, so there is no read data register for each macro.
 
 .. list-table::
    :header-rows: 1
@@ -223,14 +235,25 @@ each macro.
      - registers
      - drives
    * - admit lane
-     - address, data, two field groups
+     - address, data, three field groups (deficit, head, rest)
      - decisions of the admit lane
-   * - return lane
-     - address, data, three field groups
-     - closes, and the sweeper's owed enqueues, which take precedence
+   * - port writer p (four)
+     - head, state bit and five field groups, with the port's enqueue
+       output registers ``enq_flow[p]`` and ``enq_tag[p]`` as address and
+       tag
+     - return closes and idle closes of port p, and the sweeper's owed
+       enqueues on port p, which take precedence
    * - fill
      - ``fill_q``, pattern pair, ``clear_address_q``
      - the post-reset clear and the bist writes, to all eight macros at once
+
+A close or an owed enqueue of port p loads ``enq_flow[p]`` with its flow and,
+when it enqueues, ``enq_tag[p]`` with its tag, in the cycle of its decision.
+The macro is written in the next cycle from those registers. An idle close
+loads ``enq_flow[p]`` without raising ``enq_valid[p]``. The admit lane, the
+sweeper and the closes never load one port's enqueue registers in the same
+cycle (see `Return pipeline`_), so the registers hold the writer's address
+and tag through its write.
 
 .. list-table::
    :header-rows: 1
@@ -240,9 +263,10 @@ each macro.
    * - admit lane
      - what the admit knows of its word in A3 (state, class, port, deficit,
        weight)
-   * - look-up lane
-     - the allocated in-flight entry (tag, class, weight, deficit) and the
-       look-up result (head)
+   * - look-up lane of port p
+     - the look-up result (head), the class decrement, and ``V[p]``
+   * - return pipeline slot
+     - charge, weight, tag and next head (R3)
    * - sweeper
      - ``owed``, port and increment
    * - register window
@@ -257,6 +281,24 @@ every write decided up to t-1. A write decided in t and a read requested in
 t meet at the macro in the same cycle, and the read word is undefined, so
 the lanes never let that happen on one word (see `Order of operations on one
 flow`_). Each bank takes at most one read and one write a cycle.
+
+Read arbitration. Every bank grants its read port in each cycle to the first
+of these requests that names it.
+
+1. The admit in A0, whenever its read is possible (see `Admit lane`_). The
+   others give way to a possible read, since the read is decided late in
+   the cycle.
+2. Returns to be read (R0), one from each port at most, in a port order that
+   rotates by one every cycle. Only the first three ports in that order that
+   have such a return ask, so that at most three are granted, and a fourth
+   waits for a later cycle.
+3. Look-ups (L0), one from each port at most, in the same rotating order.
+4. The sweeper (S0).
+5. The register window.
+
+A request that is not granted stays where it is and asks again in the next
+cycle. When a port's return and its look-up name one bank, the return is
+granted and the look-up waits.
 
 Under ``test_mode`` every reader takes the admit lane's write data register
 instead of the macro output, so the logic on both sides of the macros is
@@ -290,6 +332,7 @@ state alone can give one (seen at 2 ns in a run with random initial values).
 instance path contains TEXT. Backslashes and spaces are removed from both
 before the compare, because a gate-level netlist escapes instance names.
 
+
 Tags and virtual time
 ---------------------
 
@@ -304,17 +347,20 @@ than b, otherwise a. The increment of a packet of ``L`` bytes is
 with ``D`` the deficit in 16-byte units and ``W`` the weight field, so
 weight 15 gives one tag unit per byte and a larger weight is a smaller share.
 
-Each port p has a virtual time ``V[p]``, cleared by reset and flush. When a
-look-up of tag t is decided, ``V[p] = later_of(V[p], t)``. Taking the later
-value keeps ``V[p]`` from moving back. A look-up is decided several cycles
-after the queue dequeued it, and an enqueue sent in between can carry a tag
-earlier than the dequeued one. The queue then dequeues that tag next, and
-without the rule ``V[p]`` would step back by up to 2^16.
+Each port p has a virtual time ``V[p]``, cleared by reset and flush and kept
+in the port's own unit. When a look-up of tag t is decided (L2),
+``V[p] = later_of(V[p], t)``. Taking the later value keeps ``V[p]`` from
+moving back. A look-up is decided several cycles after the queue dequeued it,
+and an enqueue sent in between can carry a tag earlier than the dequeued one.
+The queue then dequeues that tag next, and without the rule ``V[p]`` would
+step back by up to 2^16. Only the look-up lane of port p moves ``V[p]``, at
+most once a cycle.
 
 The tag t of a look-up is the ``tag`` field of its word. Every enqueue writes
 its tag into that field before the enqueue can reach the queue (new backlog
-in A3, close in R3, owed enqueue in S3), and no write changes the field while
-the flow is queued, so it equals the tag that the queue dequeued.
+in A3, close in R4, owed enqueue in S3), and no write changes the field while
+the flow is queued or in flight, so it equals the tag that the queue
+dequeued. The return reads the same field again as ``prev``.
 
 .. list-table::
    :header-rows: 1
@@ -327,17 +373,33 @@ the flow is queued, so it equals the tag that the queue dequeued.
    * - return close, entry stale
      - ``V[p]``
    * - return close, entry not stale
-     - ``later_of(prev + inc(L, D, W), V[p])`` with ``prev`` the look-up's
-       tag, ``L`` the next head length, ``D`` and ``W`` as taken by the
-       return lane (see `Return lane`_)
+     - ``later_of(prev + inc(L, D, W), V[p])`` with ``prev`` the word's
+       tag, ``L`` the next head length, ``D`` and ``W`` as the return's read
+       found them (see `Return pipeline`_)
    * - owed enqueue sent
      - ``V[p] + inc`` with the increment stored in the word
 
 ``V[p]`` is the register value in the cycle of the decision, so a look-up
-decided in the same cycle is not yet included. An in-flight entry of port p
-becomes stale when ``(V[p] - prev) mod 2^18 >= 2^16`` after an update of
-``V[p]``, and stays stale. The check runs in the cycle after each update, on
-the entries of that port whose look-up is decided.
+decided in the same cycle is not yet included.
+
+Stale entries. Each ring entry counts the crossings of ``V[p]`` since its own
+look-up was decided, saturating at 2. A crossing is an update of ``V[p]``
+that changes ``V[p][17:16]``. The entries whose look-up is still in L1 or L2
+do not count, and neither does the update made by the entry's own look-up.
+At the close, with ``V`` the register value and ``prev`` the tag read by the
+return, the entry is stale when its count is 2 or
+``(V - prev) mod 2^18 >= 2^16``.
+
+This gives exactly the outcome of marking an entry once ``V - prev`` reaches
+2^16 at any update, because ``V`` never moves back and so ``V - prev`` is
+largest at the close. At the look-up's decision ``V_d = later_of(V, prev)``
+is at least ``prev`` and less than ``prev + 2^16`` (step 4 below). Every
+update moves ``V`` by less than 2^16 (step 3), so after c crossings
+``V - V_d`` lies between ``(c - 1) * 2^16`` and ``(c + 1) * 2^16``. With a
+count below 2, ``V - prev < 3 * 2^16 < 2^18``, the modular difference is the
+true one and the compare is exact. With a count of 2, ``V - V_d > 2^16``,
+and the entry is stale in either rule. Two bits an entry replace the 18-bit
+copy of ``prev`` that exact marking at every update would need.
 
 Window invariant
 ~~~~~~~~~~~~~~~~
@@ -351,13 +413,10 @@ with ``V`` unwrapped as it moves forward.
 1. Every tag is formed in ``[V, V + 2^16)``. For a new flow and an owed
    enqueue this holds because ``inc < 2^16``. A stale entry takes ``V``. For
    an entry that is not stale, ``prev`` was at most ``V`` when the entry was
-   decided (the look-up itself moved ``V`` to ``later_of(V, prev)``), ``V``
-   moves by less than 2^16 at each update (step 3), and the entry would have
-   been marked once ``V - prev`` reached 2^16, so ``0 <= V - prev < 2^16``.
-   Then ``prev + inc - V`` lies in ``(-2^16, 2^16)``, its modular sign is
-   right, and ``later_of`` gives a value in ``[V, V + 2^16)``. Stale marking
-   lags ``V`` by one cycle, and in that cycle ``2^16 <= V - prev < 2^17``
-   while ``inc < 2^16``, so ``later_of`` gives ``V``, as a stale entry would.
+   decided (the look-up itself moved ``V`` to ``later_of(V, prev)``), and
+   ``V - prev < 2^16`` at the close, because the entry would be stale
+   otherwise. Then ``prev + inc - V`` lies in ``(-2^16, 2^16)``, its modular
+   sign is right, and ``later_of`` gives a value in ``[V, V + 2^16)``.
 2. ``V`` never decreases, so a tag formed at ``V' <= V`` is below
    ``V' + 2^16 <= V + 2^16``. This is the upper bound.
 3. ``V`` changes only to a live tag t that is later than it, so it moves by
@@ -370,9 +429,7 @@ with ``V`` unwrapped as it moves forward.
    queue dequeues its earliest tag, so ``t* <= x``. In both cases
    ``x > V - 2^16``.
 
-Stale marking is exact because ``V - prev`` grows by less than 2^16 per
-update, so it is seen between 2^16 and 2^17 before the modular difference
-could wrap. The invariant holds for any delay of a return.
+The invariant holds for any delay of a return.
 
 Admit lane
 ----------
@@ -387,40 +444,35 @@ every one of them without waiting. Stage A0 is the cycle in which
    * - stage
      - work
    * - A0
-     - match against the in-flight table and the lane, read request unless
-       the read is left out (see below), ``L + 16 * D`` and ``W + 1``
+     - read request unless the read is left out (see below), ``L + 16 * D``
+       and ``W + 1``
    * - A1
      - SRAM read, the two halves of the product
    * - A2
      - word at the macro output, increment
    * - A3
-     - decision, write registers, enqueue output register, in-flight table
-       update, class corrections, ``V[p] + inc``
+     - decision, match against the in-flight rings, write registers,
+       enqueue output register, recorded mark, class corrections,
+       ``V[p] + inc``
    * - A4
      - write at the macro, ``enq_valid`` at the output
 
 The read in A0 misses every decision and close made from A0 on. Each admit in
-A0 to A2 therefore watches the decisions (A3) and closes (R3) of its flow and
-keeps the newest one as its view of the word, a close counting as later than
-a decision of the same cycle. In A2 the word at the macro output becomes the
-view unless an event is already kept. In A3 the flow's state is taken from
-the first of these that applies:
+A0 to A2 therefore watches the decisions (A3) and the closes (R4 and idle
+closes) of its flow. A decision is a full view of the word and replaces what
+the admit kept. A close changes only ``state`` and, when it writes it,
+``deficit``, so it is applied to what the admit keeps, or to the word read
+in A2 if the admit keeps nothing yet. A close counts as later than a
+decision of the same cycle. The state of the flow in A3 is the admit's view
+built this way.
 
-1. the in-flight table, if it holds the flow in A3,
-2. the admit's view of the word.
-
-The read is left out when the flow is in the table in A0, when an older admit
-of the flow is in A1 to A3, or when the last cycle's decision on a word was on
-the flow. That decision is kept for one cycle for this purpose. Leaving the
-read out merges a run of admits of one flow, up to four cycles apart, into
-one read. It also keeps the read away from the write of an admit of the flow
-decided in the same cycle, which reaches the macro together with the read.
-
-An entry whose look-up has not yet read the word (L1 or L2) has no class. An
-admit that finds its flow in such an entry takes the class from its own view
-of the word, which always exists because the look-up issued after the admit's
-read. A decision in the table is also passed to younger admits of the flow for
-the same reason.
+The read is left out when an older admit of the flow is in A1 to A3, or when
+the last cycle's decision on a word was on the flow. That decision is kept
+for one cycle for this purpose. Leaving the read out merges a run of admits
+of one flow, up to four cycles apart, into one read. It also keeps the read
+away from the write of an admit of the flow decided in the same cycle, which
+reaches the macro together with the read. A flow in flight is read like any
+other, since its word holds every field that the admit needs.
 
 .. list-table::
    :header-rows: 1
@@ -433,35 +485,40 @@ the same reason.
        state queued, the admit's port, class, weight and head length,
        deficit 0, and an enqueue (or the owed mark)
      - weight written if it changed
-   * - queued
+   * - queued, not in flight
      - weight and deficit written if either changed, and the mismatch check
      - weight written if it changed
-   * - in flight
-     - table entry updated (weight, deficit, first length recorded), and the
-       mismatch check
-     - weight of the entry replaced
+   * - queued and in flight, no length recorded
+     - weight, deficit and head (the admit's length) written, the entry
+       marked recorded, and the mismatch check
+     - weight written if it changed
+   * - queued and in flight, a length recorded
+     - as for a queued flow
+     - weight written if it changed
 
-A queued-flow write is also left out when the next admit, in A2, is a passed
+A flow is in flight in A3 when a valid entry of any port's ring holds it. A
+queued-flow write is also left out when the next admit, in A2, is a passed
 packet of the same flow. That admit then writes its own values even if they
-equal the ones it knows, because the macro has not seen them.
+equal the ones it knows, because the macro has not seen them. A recording
+write is never left out, because the next admit of the flow does not record.
 
-Mismatch check. A passed packet of a queued or in-flight flow whose class or
-port differs from the stored one counts one mismatch. The packet is scheduled
-under the stored port and class. When the class differs, the lane also sends
-``cls_dec`` of the admit's class and ``cls_inc`` of the stored class, because
-the arrival path counted the packet under its own class.
+Mismatch check. A passed packet of a queued flow whose class or port differs
+from the stored one counts one mismatch. The packet is scheduled under the
+stored port and class. When the class differs, the lane also sends
+``cls_dec`` of the admit's class on lane 4 and ``cls_inc`` of the stored
+class, because the arrival path counted the packet under its own class.
 
 Enqueues. The admit lane has the first claim on every port's enqueue
 register. An admit of an idle flow enqueues when its port has a credit.
 Otherwise it writes the word with ``owed`` set and the increment in the tag
 field, and the sweeper sends it later.
 
-Look-up lane
-------------
+Look-up lanes
+-------------
 
 Each port's look-ups enter a shift queue of four entries, which are the
-port's four slots. The lane issues at most one look-up per cycle over the
-four ports.
+port's four slots. Each port has its own look-up lane, which issues at most
+one look-up per cycle, in slot order.
 
 .. list-table::
    :header-rows: 1
@@ -469,38 +526,38 @@ four ports.
    * - stage
      - work
    * - L0
-     - port chosen, entry leaves its slot, ``lku_credit`` registered, in-flight
-       entry allocated with flow and port, read request
+     - head of the slots granted a read, leaves its slot, ``lku_credit``
+       registered, ring entry allocated with the flow
    * - L1
-     - SRAM read, the word's bank registered for the macro output
+     - SRAM read
    * - L2
-     - word at the macro output into the entry (tag, class, weight and
-       deficit) and its head into the result register
+     - decision from the word at the macro output: ``V[p]`` updated from its
+       tag, crossings counted, the head into the result register, the class
+       into the port's decrement register
    * - L3
-     - decision: ``V[p]`` updated from the entry's tag, class decrement
-       queued, ``lkr_valid`` at the output
+     - ``lkr_valid`` at the output, ``cls_dec`` on lane p
 
-In L0 the lane chooses, in round-robin order, a port whose head look-up does
-not meet a possible read of the admit lane on the same bank (an admit in A0
-that matches no admit in A1 to A3 and not the last decision), provided that
-the in-flight table has an entry free, the class-decrement queue holds at most
-two entries and the clear is not running. The chosen look-up is held for a
-cycle if the admit in A3 writes its word. The admit's write to a queued word
-depends only on its A3 registers (a weight or deficit that changed and is not
-left to the next admit), so the hold does not wait for the admit's decision.
+The head of the slots asks for a read when the ring entry at the allocation
+point is free and the clear is not running. It waits a cycle if the admit in
+A3 writes its word, which would meet the read. Since the word is queued, that
+write is known from the admit's A3 registers alone (a weight or deficit that
+changed and is not left to the next admit), so the hold does not wait for the
+admit's decision.
 
-From the end of L0 the flow is in flight, and admits decided from L1 on update
-the entry. Weight and deficit that such an admit wrote in L1 or L2 are kept
-when the word arrives in L2. An admit decided in L0 writes the macro before
-the read (or holds the look-up), and the read returns its values.
+From the end of L0 the flow is in flight. The look-up's read reaches the
+macro at the end of L1, before any write that an admit decided from L1 on,
+so the result carries the head of the departing packet even when such an
+admit records a new head in the word.
 
-In-flight table
+In-flight rings
 ---------------
 
-The table has ``INFLIGHT_ENTRIES`` entries (12), used by all four ports. An
-entry is allocated when its look-up issues (L0) and freed when the return lane
-closes it (R3). A flow is in at most one entry, since it cannot depart again
-before its return is closed and its new tag is enqueued.
+Each port has a ring of ``RING_ENTRIES`` entries (7), 28 in all. An entry is
+allocated when its look-up issues (L0), in ring order, and freed by its close
+(R4 or an idle close). Closes of one port may come out of ring order, so
+each entry has a valid bit, and L0 waits while the entry at the allocation
+point is still valid. A flow is in at most one entry, since it cannot depart
+again before its return is closed and its new tag is enqueued.
 
 .. list-table::
    :header-rows: 1
@@ -511,53 +568,53 @@ before its return is closed and its new tag is enqueued.
    * - ``valid``
      - 1
      - entry in use
-   * - ``port``, ``flow``
-     - 2, 10
-     - the look-up's port and flow, from L0
-   * - ``prev``
-     - 18
-     - the look-up's tag, from L2
-   * - ``stale``
+   * - ``flow``
+     - 10
+     - the look-up's flow, from L0
+   * - ``recorded``
      - 1
-     - set by stale marking
-   * - ``class``
-     - 4
-     - stored class of the flow, from L2
-   * - ``weight``
-     - 8
-     - newest weight
-   * - ``deficit``
-     - 12
-     - newest deficit not yet charged
-   * - ``length``
-     - 16
-     - next head length, 0 while it is not known
-   * - ``returned``
-     - 1
-     - the head-length return has come back and the return lane has not
-       taken the entry
+     - a passed packet was admitted during the flight and its length stands
+       in the word's head field
+   * - ``crossings``
+     - 2
+     - crossings of ``V[p]`` since the look-up's decision, saturating at 2
 
-A passed-packet admit of the flow sets ``length`` to its own length if
-``length`` is 0. A return with a length ``L > 0`` sets ``length = L`` in any
-case. A zero return leaves it. Both may happen in one cycle with the same
-result in either order. So the next head is the returned length when it is
-not zero, and otherwise the first length admitted while the flow was in
-flight. A packet of length 0 is never recorded (see `Integration rules`_).
+Each ring has three pointers in ring order: allocation (next L0), match (the
+oldest entry whose return has not come back) and issue (the oldest entry
+whose return has come back but has been neither read nor closed).
 
 Returns
 -------
 
-Returns come back in departure order on each port, and are matched by port
-and flow against the entries that have not yet returned and are not in the
-return lane. A return that matches no entry is dropped and counted in
-``STRAY``. Every return, matched or not, is taken in the cycle after
-``ret_valid``, and ``ret_credit`` pulses in that cycle.
+Returns come back in departure order on each port, which is look-up order, so
+a return is matched against one entry only, the one at the port's match
+point. It matches when that entry's look-up has issued, its return has not
+yet come back and its flow is the return's flow. A return that does not
+match is dropped, counted in ``STRAY`` and its credit is sent at once. A
+matched return moves the match point on.
 
-Return lane
------------
+Each port has an input register for the return's valid and flow and a return
+queue of four lengths, one for each of the port's four slots. The length is
+written into the queue position after the last matched return at the edge
+at which the return enters the input register, and it is kept only if the
+return matches in the next cycle. A position is freed when the return
+pipeline reads the length (R2) or when the return is closed without a read.
+Since every return holds a credit until its position is freed, a return
+never finds the queue full.
 
-The lane takes one returned entry per cycle, the lowest-numbered one, and
-clears its ``returned`` bit while it holds it.
+A port's credit pulses are sent one per cycle from a small count of credits
+owed, because a stray and a read length of one port can free two slots in
+one cycle.
+
+Return pipeline
+---------------
+
+The return pipeline has three slots and five stages, and all slots advance
+together. Each cycle, R0 takes the oldest return of each port that has come
+back and is neither read nor closed (at the port's issue point), from its
+queue or from its input register in the cycle in which it matches, and asks
+for a read of its word. At most three returns are granted, at most one of a
+port, and each takes a slot.
 
 .. list-table::
    :header-rows: 1
@@ -565,38 +622,87 @@ clears its ``returned`` bit while it holds it.
    * - stage
      - work
    * - R0
-     - entry taken, ``length`` plus ``16 * deficit`` and ``weight + 1``, and
-       the entry's deficit cleared if ``length`` is not 0
+     - return chosen and granted a read, the entry's ``recorded`` bit taken
    * - R1
-     - the two halves of the product
+     - SRAM read
    * - R2
-     - increment, ``prev + inc``
+     - next head, charge, weight and ``prev`` from the word at the macro
+       output, the length out of the return queue and its credit owed
    * - R3
+     - increment ``inc(L, D, W)``, formed from the charge and the weight
+       in one cycle
+   * - R4
      - close: next tag, word written, enqueue, entry freed
 
-The increment uses the length, deficit and weight as they stood at the start
-of R0. The deficit charged in R0 is cleared in the entry, so what remains is a
-deficit admitted from R0 on, which waits for the next increment. An admit
-decided in R0 to R3 changes the entry as usual. The close writes the newest
-weight and the entry's deficit.
+A return is asked for in R0 only if its length is not zero or its entry was
+marked recorded before this cycle. The other returns close without a read
+(see `Idle closes`_). R0 also waits while the admit in A3 names the flow,
+whatever that admit decides, so that no write of the word meets the read and
+no packet of the flow is decided in the same cycle as the choice.
+
+In R2 the next head is the returned length when it is not zero, and otherwise
+the word's head field, which holds the first length recorded during the
+flight. The charge is that head plus ``16 * deficit`` of the word, and the
+weight is the word's weight. Every admit decided before R0 has written the
+word by then. An admit decided from R0 on does not change the increment, as
+the table below shows.
 
 .. list-table::
    :header-rows: 1
 
-   * - entry at R3
+   * - admit of the flow decided from R0 to R4
      - outcome
-   * - length known in R0
-     - word with state queued, head ``length`` and the next tag, and an
-       enqueue on the entry's port
-   * - length not known in R0 and not now
-     - word with state idle and head 0, and no enqueue
-   * - length not known in R0 but known now
-     - close abandoned, entry marked returned again and taken again later
+   * - weight update
+     - weight written to the word, used by the next increment
+   * - passed packet, returned length not zero
+     - weight and deficit written as for a queued flow. The close leaves
+       the deficit, which waits for the next increment, and the packet
+       stays behind the returned head.
+   * - passed packet, returned length zero
+     - A length was recorded before R0, so the packet is not the first.
+       The close leaves the deficit as in the row above.
 
-R3 waits while the admit lane writes the same bank in this cycle or the
-sweeper has an owed word in S3, and for a backlogged outcome while the admit
-lane enqueues on the port or the port has fewer than two credits. R0 to R2
-wait with it. One credit is kept for the admit lane, which cannot wait.
+Each slot keeps a mark of a passed packet of its flow decided in A3 from R0
+to R4, and a close with the mark set leaves the word's deficit. Otherwise it
+writes the deficit as 0, since the increment charged it. When the admit's
+deficit equals the one it knows, it skips its write, and the word then still
+holds the deficit that the admit carried.
+
+The close in R4 writes ``state`` queued, ``head`` and the next tag (see `Tags
+and virtual time`_), frees the entry and enqueues the flow on its port. A
+slot waits in R4 while
+
+* the admit lane writes the same bank in this cycle,
+* the sweeper sends an owed enqueue on the same port or writes the same bank,
+* the admit lane enqueues on the port, or
+* the port has fewer than two enqueue credits. One credit is kept for the
+  admit lane, which cannot wait.
+
+When one slot waits, the whole pipeline holds and R0 grants nothing. Two
+slots never wait for each other, because the slots in one stage read
+different banks in the same cycle and name different ports.
+
+Idle closes
+-----------
+
+A zero return whose entry was not marked recorded makes the flow idle without
+a read. When it stands at its port's issue point and no return of the port
+is in R1 or R2, so that its length is the oldest in the queue, it closes in
+that cycle unless
+
+* the admit in A3 names the flow,
+* the admit lane writes the same bank or enqueues on the port,
+* the sweeper sends on the port or writes the same bank, or
+* a slot in R4 closes on the same port or the same bank.
+
+The close writes ``state`` idle, ``head`` 0 and ``deficit`` 0 through the
+port writer, frees the entry and the return's queue position and owes its
+credit. An admit of the flow decided before this cycle has marked the entry
+recorded, and the return is read instead. An admit decided in this cycle
+holds the close for a cycle, after which the entry is marked if the admit
+was a passed packet. An admit decided later finds the flow idle and starts a
+new busy period. So no close has to be given up because a length was recorded
+after the return's read.
 
 Owed enqueues
 -------------
@@ -607,16 +713,16 @@ sets an overflow mark, and then the sweeper also reads the words in flow
 order (flow i in its bank and address), from where it last stopped, until no
 word is owed.
 
-The sweeper handles one word at a time. It reads (S0) when neither the admit
-lane nor a waiting look-up may use the bank and no write of the word can be
-presented. The word is registered at the macro output in S2 and used in S3.
-An owed word is sent in S3 when its port has at least two credits, the admit
-lane neither enqueues on the port nor writes the bank and no admit in A0
-names the flow. The send writes ``owed`` clear and the tag ``V[p] + inc``
-through the return lane's write registers, and sends the enqueue. The return
-lane gives way to it. Otherwise the sweeper reads the same word again. A
-listed word that is not owed (the scan sent it) leaves the list, and a
-scanned one moves the scan to the next flow.
+The sweeper handles one word at a time. It reads (S0) when no other reader
+takes the bank and no write of the word can be presented. The word is
+registered at the macro output in S2 and used in S3. An owed word is sent in
+S3 when its port has at least two credits, the admit lane neither enqueues on
+the port nor writes the bank and no admit in A0 names the flow. The send
+writes ``owed`` clear and the tag ``V[p] + inc`` through port p's writer, and
+sends the enqueue. The closes of that port and bank give way to it. Otherwise
+the sweeper reads the same word again. A listed word that is not owed (the
+scan sent it) leaves the list, and a scanned one moves the scan to the next
+flow.
 
 Owed words appear when a port needs more enqueues than its queue takes, for
 example eleven new flows at one per cycle on a port that also departs at one
@@ -630,9 +736,9 @@ Order of operations on one flow
 -------------------------------
 
 Each operation takes effect at one point, and operations on a flow take effect
-in the order of those points. In one cycle the order is: admit (A3), return
-close (R3), look-up decision (L3). Return arrivals and admits in one cycle
-give the same result in either order.
+in the order of those points. In one cycle the order is: admit (A3), close
+(R4 or idle close), look-up decision (L2). Return arrivals and admits in one
+cycle give the same result in either order.
 
 .. list-table::
    :header-rows: 1
@@ -644,14 +750,16 @@ give the same result in either order.
      - A3, three cycles after ``adm_valid``
      - written at the end of A4
    * - look-up
-     - flow in flight from the end of L0, word in the entry from the end of
-       L2, ``V[p]`` from the end of L3
+     - flow in flight from the end of L0, ``V[p]`` from the end of L2
      - no write
    * - return arrival
      - the cycle after ``ret_valid``
      - no write
+   * - return read
+     - R0
+     - no write
    * - return close
-     - R3
+     - R4, or the cycle of an idle close
      - written at the end of the next cycle
    * - owed enqueue
      - S3
@@ -666,44 +774,46 @@ give the same result in either order.
      - each decides in turn from what it saw, with one read for the run
    * - admit decided in L0 of the flow's look-up, writing the word
      - look-up held for a cycle, then reads the written word
-   * - admit decided in L1 to L3 of the flow's look-up
-     - in-flight update, its weight and deficit kept over the word read
-   * - admit in R0 to R3 of the flow's close
-     - in-flight update, and a first recorded length after a zero return
-       abandons the close
+   * - admit decided from L1 on, before the return
+     - the word is written as for a queued flow, and the first passed
+       packet also writes its length into the head field and marks the
+       entry
+   * - admit decided in the cycle in which the return would be read or
+       idle-closed
+     - the read or the close waits a cycle
+   * - admit decided from R0 to R4
+     - as in the table of `Return pipeline`_, with the increment read in
+       R2
    * - admit in A0 to A2 while the flow's close is decided
-     - decided from the close as the admit saw it
+     - the close's state and deficit are applied to the admit's view
    * - passed packet during the flight, return not zero
      - the return's length is the next head, the packet stays behind it
    * - passed packet during the flight, zero return
      - the first admitted length is the next head
    * - zero return, no admit during the flight
-     - flow idle
+     - idle close, flow idle
    * - return with no matching entry
      - dropped, counted in ``STRAY``, credit returned
    * - two reads or two writes of one bank in one cycle
-     - reads go to the admit lane, the look-up lane, the sweeper and the
-       register window in this order, writes to the admit lane, then the
-       sweeper, then the return lane
+     - Reads follow the order of `Macros and lanes`_. Writes go to the
+       admit lane, then the sweeper, then closes in R4, then idle closes.
    * - admit of an idle flow, port without a credit
      - owed, sent by the sweeper
-   * - weight update of an in-flight flow
-     - entry weight replaced, written by the close
+   * - weight update of a flow in flight
+     - written to the word, used by the next increment
 
 A passed packet decided no later than L0 of its flow's look-up is in the
 packet buffer by the cycle after its verdict, at least eight cycles before the
 egress sees the departure, so the return reflects it. A packet decided from L1
-on is recorded in the entry, and the return may or may not reflect it.
+on is recorded, and the return may or may not reflect it.
 
 Departure loop
 --------------
 
 A flow cannot depart again before its return is closed and its new tag is in
-the sorter. The count below follows the RTL of the three levels and was
-checked against a trace of the top-level testbench (``+test=loop_rate``,
-one flow on port 0). Cycle 0 is the dequeue, and the egress drives
-``hl_valid`` E cycles after the cycle in which it accepts the departure
-(E = 1 when it returns in the next cycle).
+the sorter. The count below follows the RTL of the three levels. Cycle 0 is
+the dequeue, and the egress drives ``hl_valid`` E cycles after the cycle in
+which it accepts the departure (E = 1 when it returns in the next cycle).
 
 .. list-table::
    :header-rows: 1
@@ -722,13 +832,13 @@ one flow on port 0). Cycle 0 is the dequeue, and the egress drives
      - steering register, look-up enters its slot
    * - 3
      - flow
-     - L0, entry allocated, read request
+     - L0, ring entry allocated, read request
    * - 4
      - flow
      - L1, macro read
    * - 5
      - flow
-     - L2, word into the entry and the result register
+     - L2, decision, result register
    * - 6
      - flow
      - L3, ``lkr`` at the output
@@ -743,13 +853,13 @@ one flow on port 0). Cycle 0 is the dequeue, and the egress drives
      - ``hl_valid`` at the pins, taken by the south register
    * - 9 + E
      - top
-     - ``ret_valid`` at the flow partition
+     - ``ret_valid`` at the flow partition, length into the return queue
    * - 10 + E
      - flow
-     - return registered and matched
+     - return in its input register, matched, R0 read request
    * - 11 + E to 14 + E
      - flow
-     - R0 to R3, entry freed at the end of R3
+     - R1 to R4, entry freed at the end of R4
    * - 15 + E
      - flow
      - ``enq`` output register
@@ -763,15 +873,18 @@ one flow on port 0). Cycle 0 is the dequeue, and the egress drives
      - queue
      - in the sorter, may be dequeued
 
-The loop is 18 + E cycles, 19 for E = 1. The trace gave 19 cycles between
-dequeues of the flow at E = 1, and the same run finds departures of one flow
-at least 19 cycles apart at E = 1 and 24 at E = 6. A look-up holds its table
-entry from L0 to R3, for 12 + E cycles. A port departs one flow every two
-cycles only with at least ``ceil((18 + E) / 2)`` backlogged flows, 10 for
-E = 1. With n backlogged flows and nothing else in the way a port reaches
-``min(0.5, n / (18 + E))`` departures per cycle. For E = 1 that is 0.053
-with one flow, 0.21 with four and 0.42 with eight, and the run measured
-0.053, 0.211 and 0.421.
+The loop is 18 + E cycles, 19 for E = 1, as in the design with one look-up
+lane, because the return's read in R0 to R2 takes the cycles in which the
+entry's fields used to be selected and the product formed. A port departs one
+flow every two cycles only with at least ``ceil((18 + E) / 2)`` backlogged
+flows, 10 for E = 1. With n backlogged flows and nothing else in the way a
+port reaches ``min(0.5, n / (18 + E))`` departures per cycle, for E = 1 0.053
+with one flow, 0.21 with four and 0.42 with eight.
+
+A ring entry is allocated at the end of cycle 3 and freed at the end of
+cycle 14 + E, and the L0 of cycle 15 + E can take it again, so one entry
+carries one departure every 12 + E cycles. Every cycle in which the return
+waits in its queue or the return pipeline holds adds one cycle to that.
 
 Rates and back-pressure
 -----------------------
@@ -782,119 +895,106 @@ Rates and back-pressure
    * - limit
      - value
      - cause
-   * - look-ups, all ports together
-     - 1 per cycle
-     - one look-up lane, one ``cls_dec`` lane
    * - look-ups, one port
      - 0.67 per cycle
-     - four slots over a slot round trip of about 6 cycles
-   * - departures, all ports together
-     - ``min(1, 12 / (12 + E))`` per cycle
-     - in-flight table of 12 entries, each held for 12 + E cycles
-   * - returns
-     - 1 per cycle
-     - one return lane
+     - four slots over a slot round trip of about 6 cycles (the lane itself
+       issues one per cycle)
+   * - look-ups, all ports together
+     - 4 per cycle
+     - one look-up lane for each port
+   * - departures, one port
+     - ``min(0.5, n / (18 + E), 7 / (12 + E))`` per cycle
+     - the queue, the departure loop with n backlogged flows, the port's
+       ring of 7 entries
+   * - returns, one port
+     - 1 per cycle in R0, 0.8 per cycle over time
+     - four queue positions, each freed in R2 and taken again 5 cycles after
+       it was last taken
+   * - returns, all ports together
+     - 3 per cycle
+     - three slots in the return pipeline
+   * - class decrements
+     - 5 per cycle
+     - one lane for each port's look-ups and one for the admit lane
    * - admits
      - 1 per cycle, never waits
      - admit lane
 
-A look-up whose bank meets a possible admit read gives way to another port's
-look-up, so the lane loses a cycle to admit reads only when every waiting
-look-up meets one. With arrivals at one per cycle the lane then issues in
-nearly every cycle, and from E = 1 on the table sets the rate of the four
-ports together (0.92 per cycle at E = 1). Any one port departs at one per two
-cycles. Four ports of minimum frames need 0.70 departures per cycle, which
-the table carries up to E = 5. Serving four ports at 0.5 each would need a
-second ``cls_dec`` lane to the arrival path, a second look-up lane and return
-lane, and ``2 * (12 + E)`` in-flight entries.
+The ring size follows from the table. A port departs one flow every two
+cycles only if ``7 / (12 + E) >= 0.5``, that is for E of at most 2, so every
+port departs one flow per two cycles at the same time for an egress that
+returns within two cycles of taking a departure. For a slower egress each
+port departs ``7 / (12 + E)`` per cycle (0.47 at E = 3, 0.39 at E = 6). At
+E = 1 the ring has 7 entries against the 6.5 that the rate needs, so the
+return of each departure may wait one cycle in its queue or in a held
+pipeline before the rate falls. Each entry costs 14 flops, so an eighth entry
+on every port (E up to 4) would cost 56, which the flow partition's register
+budget does not have (see `Size and timing`_).
 
-The table has 12 entries to keep the partition within its flop budget of
-4,600. The partition's synthesis in :doc:`floorplan` has 4,464 flops with 12
-entries, and each further entry costs 73, so 14 entries (4,610 flops) would
-exceed the budget, while 13 (4,537) would fit it and give one departure per
-cycle at E = 1.
+Four ports at one departure per two cycles give two look-ups and two returns
+per cycle. The look-up lanes can issue four a cycle and the return pipeline
+three, so both keep up when some of their requests lose a bank to the admit
+lane or to each other. A request that loses waits in its slot or its queue
+and issues in a later cycle. The return pipeline carries two returns per
+cycle as long as it holds in at most a third of the cycles. It holds when a
+closing slot meets the admit lane's write on its bank (at most one admit
+write per cycle, so about one chance in eight for each slot), an enqueue of
+the admit lane on its port, a sweeper send, or a port with fewer than two
+enqueue credits.
 
-The table below was measured at one arrival per cycle, spread over 11
-backlogged flows a port (flows ``16p`` to ``16p + 10``, 64 to 70 bytes,
-weight 15), in 2,000-cycle windows, by a testbench of ``tm_flow_sched`` alone
-with models of the queues, the egress and the packet buffer (kept outside the
-repository, run with ``+test=all +seed=1`` and ``+egress=E``). The queue model
-takes one dequeue per cycle, so one port can exceed 0.5. The bench's egress
-model answers one cycle later than the E of the departure loop above, so its
-combined rates follow ``12 / (13 + E)``. The left column of each pair is the
-same RTL built with 14 entries, the right column this design.
+Two ports departing flows of one bank in the same cycle. Their look-ups (or
+their returns) meet at the bank, which grants one and leaves the other for
+the next cycle in which the bank is free. A port needs one look-up and one
+return every two cycles and its lane can issue one of each every cycle, so
+the port that lost catches up from its slots or its queue. The rate does not
+fall while the bank's own load stays below one read per cycle.
 
-.. list-table:: Departures in 2,000 cycles, 14 entries / 12 entries
-   :header-rows: 1
+Bank load. A packet costs its flow's bank at most three reads (its admit, its
+look-up, its return) and two writes (an admit that writes and its close). An
+admit within a few cycles of an older admit of its flow costs no read, and an
+admit that changes neither deficit nor weight of a queued flow and records no
+length costs no write. Each macro serves one read and one write per cycle, so
+one bank carries at least a third of a packet per cycle when every packet
+costs the most, and half a packet when the admits of the bank's flows are
+merged. With arrivals at one per cycle spread over flows whose numbers are
+consecutive from a multiple of 8, four ports at one departure per two cycles
+load each bank with about 5/8 of a read and 5/8 of a write per cycle.
 
-   * - traffic
-     - E = 1
-     - E = 3
-     - E = 5
-     - E = 8
-   * - one port, 11 flows
-     - 1,091 / 1,091
-     - 999 / 999
-     - 908 / 908
-     - 800 / 800
-   * - one port, 4 flows
-     - 400 / 400
-     - 362 / 362
-     - 332 / 332
-     - 296 / 296
-   * - two ports, 11 flows each, both ports
-     - 2,000 / 1,714
-     - 1,748 / 1,500
-     - 1,556 / 1,333
-     - 1,329 / 1,141
-   * - four ports, 11 flows each, all ports
-     - 1,995 / 1,714
-     - 1,749 / 1,500
-     - 1,556 / 1,333
-     - 1,333 / 1,142
-   * - four busy flows in bank 0, each flow
-     - 100 / 100
-     - 84 / 84
-     - 83 / 83
-     - 71 / 71
+All backlogged flows of one port in one bank. The port's look-ups and returns
+share the bank's read port with the admits of those flows. When arrivals of
+that port come to distinct flows at one per four cycles, the bank serves
+0.25 admit reads, and the port departs ``min(0.5, 0.75 / 2)``, that is 0.375
+per cycle, since a departure costs two of the remaining reads. When arrivals
+come faster, the valve below holds them, and the port and its arrivals settle
+at a third of a packet per cycle each. The design with one look-up lane
+reached half a packet here, because the return did not read. The flow
+numbering keeps this case rare: eight consecutive flows never share a bank.
 
-One port alone is not held back by the table. Two or four busy ports lose up
-to 14 % against 14 entries, as ``12 / (13 + E)`` against ``14 / (13 + E)``
-predicts. In every run the four busy flows of bank 0 took all 2,000 arrivals
-with ``adm_room`` high throughout.
+If admits keep a bank busy, its look-ups and returns wait. A counter counts the
+cycles in which a look-up or return that asked for a read was refused only
+because of the admit lane's possible read or its A3 hold, or in which a slot
+in R4 or an idle close waited only for the admit lane's write or enqueue. A
+cycle without such a wait clears it. When it reaches 8, ``adm_room`` falls
+until it is cleared again. Arrivals then pause and the bank serves the
+waiting operations. ``adm_room`` is also low during the clear. The arrival
+path may send up to 12 admits after it sees ``adm_room`` low, and the lane
+takes them all.
 
-Bank load. A packet costs its flow's bank at most two reads (its admit, its
-look-up) and two writes (its admit, its close). An admit of an in-flight flow
-costs nothing, an admit within a few cycles of an older admit of its flow
-costs no read, and an admit that changes neither deficit nor weight of a
-queued flow costs no write. Each macro serves one read and one write per
-cycle, so one bank carries at least 0.5 packets per cycle even when every
-packet costs the most. The admit lane needs at most one read and one write
-per cycle and takes them first. Look-ups, closes, the sweeper and the
-register window take the ports that are left.
-
-If admits keep a bank busy, its look-ups and closes wait. A counter counts the
-cycles in which a waiting look-up could not issue only because of admit reads,
-the A3 write of its word or the class-decrement queue, or R3 waited for the
-admit lane's write to its bank. A cycle without such a wait clears it. When it
-reaches 8, ``adm_room`` falls until it is cleared again. Arrivals then pause
-and the bank serves the waiting operations. ``adm_room`` is also low during
-the clear. The arrival path may send up to 12 admits after it sees
-``adm_room`` low, and the lane takes them all.
-
-The stated rates hold when the flows that carry the traffic are spread so
-that no bank carries more than half of the packets over a few tens of cycles.
-Consecutive flow numbers from a multiple of 8 cover all banks equally.
+Arrivals come at one per cycle at most, so four ports together receive at
+most one packet per cycle. Two departures per cycle in all are therefore a
+rate at which the ports drain a backlog, and a measurement of it needs a
+backlog of at least the departures that it counts less the packets admitted
+in the same time.
 
 Class depths
 ------------
 
-A look-up decision queues ``cls_dec`` of the stored class. A class correction
-of the admit lane queues ``cls_dec`` of the admit's class and sends
-``cls_inc`` of the stored class directly. The class-decrement queue has eight
-entries and sends one decrement per cycle. Look-ups issue only while it holds
-at most two entries, taken one cycle ahead from its count and this cycle's
-pushes and pop, so it never overflows.
+A look-up decision of port p sends ``cls_dec`` of the stored class on lane p
+in the next cycle (L3). A class correction of the admit lane sends ``cls_dec``
+of the admit's class on lane 4 and ``cls_inc`` of the stored class. The
+arrival path applies every lane in the cycle it arrives, so a class can fall
+by up to five and rise by up to two (its own admit and ``cls_inc``) in one
+cycle, and no decrement waits. The depth saturates at 0 and 4,095 as before.
 
 Registers
 ---------
@@ -928,7 +1028,7 @@ after the return is taken or the admit decided.
    * - 0x0818
      - ``OCCUPANCY``
      - RO
-     - [4:0] in-flight entries in use, [26:16] owed words
+     - [4:0] ring entries in use (all ports), [26:16] owed words
    * - 0x0820
      - ``WORD_SELECT``
      - RW
@@ -944,51 +1044,56 @@ after the return is taken or the admit decided.
    * - 0x082C
      - ``WORD_STATE``
      - RO
-     - [0] the selected flow is in the in-flight table
+     - [0] the selected flow is in a ring
 
-A read of ``WORD_LOW`` or ``WORD_HIGH`` reads the macro in a cycle in which
-no lane, the sweeper or a waiting look-up may use the bank's read port and no
-write of the word can be presented. It completes three cycles later and
-returns the word with every write decided before its read. The two halves
-come from separate reads, so they match only while the flow is idle. Other
-accesses complete in the cycle after they are taken.
+A read of ``WORD_LOW`` or ``WORD_HIGH`` asks for the bank's read port last
+(see `Macros and lanes`_), and only in a cycle in which no write of the word
+can be presented. It completes three cycles later and returns the word with
+every write decided before its read. The two halves come from separate
+reads, so they match only while the flow is idle. While the flow is in
+flight the head field holds the first length recorded during the flight, or
+the departed packet's length when none is recorded. Other accesses complete
+in the cycle after they are taken.
 
 Reset, flush and clear
 ----------------------
 
-Reset and ``flush`` empty the look-up slots, the lanes and the in-flight
-table, clear ``V``, the owed count and the class-decrement queue, and set
-every enqueue credit count to 8. Then all eight macros are written with zero
-words in parallel through the fill registers, one address per cycle, for 128
-cycles, with ``clearing`` high and ``adm_room`` low. Look-ups that arrive
-during the clear wait in their slots, and returns are matched as usual
-(against an empty table after reset). A register access in progress completes
-across a flush.
+Reset and ``flush`` empty the look-up slots, the lanes, the rings, the return
+input registers and queues, the return pipeline and the credits owed to the
+top, clear ``V`` and the owed count, and set every enqueue credit count to 8.
+The top sets its return credit counts to 4 on the same reset or flush. Then
+all eight macros are written with zero words in parallel through the fill
+registers, one address per cycle, for 128 cycles, with ``clearing`` high and
+``adm_room`` low. Look-ups that arrive during the clear wait in their slots,
+and returns are matched as usual (against empty rings after reset). A
+register access in progress completes across a flush.
 
 Owed returns. The top keeps ``hl<p>_ready`` high during a BIST drain until
-the schedule side is idle, so every return owed for a look-up comes back
-before the march and the flush. A core reset does not wait. After it the
-egress pipelines and the packet buffer must discard every return owed for a
-departure sent before the reset, and every packet linked before it. A return
-that still arrives is counted in ``STRAY`` and dropped.
+the schedule side is idle, so every return owed for a look-up comes back and
+closes before the march and the flush. A core reset does not wait. After it
+the egress pipelines and the packet buffer must discard every return owed for
+a departure sent before the reset, and every packet linked before it. A
+return that still arrives is counted in ``STRAY`` and dropped.
 
 Idle
 ----
 
-``idle`` is high when the look-up slots and all lanes are empty, the
-in-flight table is empty, no return stands in its input register, no word is
-owed, the class-decrement queue is empty, no register access is in progress
-and the clear is not running. The top waits for it before a BIST march.
+``idle`` is high when the look-up slots, the lanes and the return pipeline
+are empty, every ring entry is free, no return stands in an input register or
+a return queue, no credit is owed to the top, no word is owed, no register
+access is in progress and the clear is not running. The top waits for it
+before a BIST march.
 
 Integration rules
 -----------------
 
 * The arrival path must drop an arrival of length 0 (verdict drop) and never
   admit it. A head length of 0 in a return means that the flow has no further
-  packet, and a length of 0 in the in-flight table means that no next head is
-  known, so a passed packet of length 0 would either never be scheduled
+  packet, so a passed packet of length 0 would either never be scheduled
   (behind another packet of its flow) or depart with length 0 (as the head of
   an idle flow).
+* The arrival path applies the five class-decrement lanes and ``cls_inc`` in
+  the cycle they arrive.
 * The queue partition takes one enqueue per cycle from its buffer while it is
   not clearing, so that credits come back within about seven cycles.
   Otherwise admits of new flows become owed and wait for the sweeper.
@@ -1016,79 +1121,88 @@ RTL copies an element of a two-dimensional packed array into a variable of
 its own before it selects bits of it, and tests one-hot vectors with
 ``at_most_one`` rather than ``$onehot0``, because Icarus Verilog 13 rejects a
 select after a variable index and evaluates ``$onehot0`` of such an element
-or of a concatenation wrongly. The four-state check (``tests/xcheck/run.sh``)
-elaborates these files and passes.
+or of a concatenation wrongly.
 
 Size and timing
 ---------------
 
-The counts below come from a synthesis of ``tm_flow_sched`` alone by the
-steps of ``flow/synth.tcl`` (``read_slang``, ``synth -booth``, ``dfflibmap``,
-``abc`` with ``flow/abc.script`` at 1,176 ps) on the SS libraries of all three
-flavours, with ``INFLIGHT_ENTRIES`` 12 as ``tm_flow`` builds it and, for
-comparison, 14. Flops are grouped by register name in the netlist, with the
-virtual times counted in the admit lane.
+The flow partition must fit its three scan chains of at most 1,600 flops, and
+keeps about 100 of the 4,800 for flops that timing repair may clone, so its
+budget is 4,700. The counts below come from a synthesis of ``tm_flow`` by the
+steps of ``flow/synth.tcl`` (``read_slang``, ``synth -flatten -booth``,
+``dfflibmap``, ``abc`` with ``flow/abc.script`` at 1,176 ps) on the SS
+libraries of all three flavours, with flops grouped by register name in the
+netlist. The left column is the design with one look-up lane, one return lane
+and 12 in-flight entries, which had 4,464 flops. The right column is the
+budget of this design, from its register widths.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - flops, 14 entries
-     - flops, 12 entries
-   * - macro registers: per macro request and write selects and fail bit,
-       writer registers, bist expected word, fill and clear
-     - 240
-     - 240
-   * - in-flight table, 73 bits an entry
-     - 1,022
+     - one lane, measured
+     - four lanes, budget
+   * - configuration tables (profiles, WRED parameters, class depths and
+       averages)
+     - 1,104
+     - 1,104
+   * - register bus and settings window
+     - 160
+     - 160
+   * - arrival path, with its macro group's registers
+     - 905
+     - 905
+   * - schedule macro registers: request, write selects and fail bit of each
+       macro, admit writer, port writers, bist expected word, fill and clear
+     - 246
+     - 288
+   * - in-flight table of 12 entries of 73 bits (left), rings of 28 entries
+       of 14 bits and their pointers (right)
      - 876
-   * - look-up slots, lane and results
+     - 440
+   * - look-up slots, lanes and results
      - 228
-     - 228
-   * - admit lane, its view of the words, virtual times
-     - 423
-     - 423
-   * - return lane and return inputs
+     - 316
+   * - admit lane, its view of the words
+     - 412
+     - 349
+   * - return lane and return inputs (left), return inputs, queues and the
+       return pipeline (right)
      - 209
-     - 209
-   * - enqueue outputs and credits, counters, class-decrement queue, valve
-       and ``idle``
-     - 226
-     - 226
+     - 763
+   * - ``V``, enqueue outputs and credits, class corrections, counters,
+       valve and ``idle``
+     - 230
+     - 276
    * - sweeper and its list, registers
-     - 127
-     - 127
+     - 93
+     - 93
    * - total
-     - 2,475
-     - 2,329
-   * - cells, including the eight macros
-     - 24,984
-     - 23,608
+     - 4,464
+     - 4,694
 
-The assertion flops (``checking_q``) do not appear, since synthesis ignores
-the assertions that load them. The wrappers hold no data registers of their
-own, because the write data is held once in each writer and the read word is
-registered by its reader, and the look-up slots hold only the flow, because
-the tag comes from the word.
+The arrival path's own part is unchanged. The virtual times (72 flops) are
+counted in the admit lane on the left and with the enqueue outputs on the
+right. Three parts of the budget carry most of the change. The rings hold
+14 bits an entry against 73 in the table, because the tag, class, weight,
+deficit and next length stay in the word or the return queue. The return
+side grows by 554. The three pipeline slots take about 137 each (the word's
+charge, weight, tag and next head in R3, the increment, tag and next head in
+R4), and each port's return queue holds 64 bits of lengths. The look-up results take 26
+flops on each port instead of one register for all. The assertion flops
+(``checking_q``) do not appear, since synthesis ignores the assertions that
+load them.
 
-The cell count is still above half of the partition's budget of about
-20,000. The table (about 8,100 cells at 14 entries when synthesized as its
-own top, mostly return matching over the entries and four ports and the entry
-updates) and the return lane (about 5,200 at 14 entries, mostly its selection
-of entry fields and the product) hold most of them, and each macro's pins and
-compare take about 300.
+The SRAM wrappers of the flow partition hold no bit-wise write mask. The
+metering group writes whole words, and ``tm_sram_lane`` forms each writer's
+mask from its field-group registers by one and-or level.
 
-Timing was taken with OpenSTA on the 14-entry netlist after
-``repair_design`` had buffered its fan-out, with an ideal clock, 35 ps of
-uncertainty and no wires. The worst register-to-register path had 88 ps of
-slack at 1.176 ns. Paths out of the macros, with the macro's clock-to-output
-derated by 10 %, kept at least 518 ps of slack, and paths into the macros at
-least 746 ps, because every macro pin is one and-or level after a register
-and every read word goes through the bank multiplexer into a register. The
-paths with the most logic are the look-up choice in L0 with the allocation of
-its entry, the admit decision in A3, the close in R3 with its enqueue and
-write, and the product halves in A1 and R1. The 12-entry netlist of this
-round, whose logic differs only in the table size, was not timed again on its
-own. The placed flow partition, with 12 entries, is timed in
-:doc:`floorplan`. All these figures are estimates, since the macro timing is
-abstract.
+Timing. The paths that this design adds or lengthens are the product in R3,
+formed in one cycle from the charge and the weight, the read arbitration in
+which the returns' match and the banks of the returns and look-ups of all
+ports meet before the macro request registers, and the look-up decision in
+L2, which updates ``V[p]`` from the macro output through the bank
+multiplexer. They are not yet timed. Paths out of the macros kept at least
+518 ps of slack in the design with one lane, and the L2 decision adds an
+18-bit compare to one of them. All figures rest on the abstract macro
+timing and are estimates.

@@ -336,16 +336,19 @@ again until the return is back, and a BIST run waits for every owed return.
 A return is taken at an edge at which ``hl<p>_valid`` and ``hl<p>_ready`` are
 both high. ``hl<p>_ready`` comes from a register in front of a two-entry
 buffer and does not depend on ``hl<p>_valid``. It stays high while the flow
-partition keeps up, so a port can take one return at every edge. A return
-that is not taken may be withdrawn or changed. ``hl<p>_ready`` is low in
+partition keeps up. The flow partition holds four returns of each port and
+frees each of them once it has read the return's length, four cycles after
+taking it, so a port can take about six returns at consecutive edges and
+four in every five edges after that. A return that is not taken may be
+withdrawn or changed. ``hl<p>_ready`` is low in
 reset and in the SRAM clear that follows it, and during a BIST run from the
 end of its drain until the run ends.
 
 Returns are checked in two places. The top counts, for each port, the
 departures whose returns are still owed. A return taken while its port owes
 none is counted in ``STRAY_RETURNS``. The flow partition matches each return
-by port and flow against the departures in flight and drops a return that
-matches none, counting it in ``STRAY``. A return that names the wrong flow
+against the oldest departure of its port whose return is still owed, by
+flow, and drops a return that does not match, counting it in ``STRAY``. A return that names the wrong flow
 therefore leaves the departed flow in flight, and that flow does not depart
 again until a matching return is taken.
 
@@ -361,7 +364,8 @@ inside the block are counted in :doc:`flow_sched` ("Departure loop").
    * - return registered and matched in the flow partition
      - r + 2
    * - return closed, next tag formed
-     - r + 6
+     - r + 6 (r + 2 for a zero return with no packet admitted during the
+       flight)
    * - next departure of the same flow offered on ``dep<p>_valid``
      - r + 18
 
@@ -375,20 +379,21 @@ inside the block are counted in :doc:`flow_sched` ("Departure loop").
    * - departures of one port
      - four per look-up credit round trip of six cycles, and one per
        cycle in short bursts from the departure FIFO
-   * - departures of all ports together
-     - the lower of one per cycle and ``INFLIGHT_ENTRIES / (12 + E)`` per
-       cycle, with ``INFLIGHT_ENTRIES`` the size of the flow partition's
-       in-flight table (12 entries)
+   * - departures of each port, all ports busy
+     - the lower of one per two cycles and ``7 / (12 + E)`` per cycle, from
+       the flow partition's in-flight ring of 7 entries for each port
    * - departures of one flow
      - one per ``18 + E`` cycles
+   * - head-length returns, one port
+     - about six at consecutive edges, then four in every five edges
    * - head-length returns, all ports together
-     - one per cycle
+     - three per cycle
 
 One port reaches one departure per two cycles only with at least
-``ceil((18 + E) / 2)`` backlogged flows. With four busy ports the single
-look-up lane of the flow partition gives each port one departure per four
-cycles. This covers four ports of minimum frames (0.70 departures per cycle in
-all) up to E = 5, but not four ports at one departure per two cycles each.
+``ceil((18 + E) / 2)`` backlogged flows. All four ports depart one flow per
+two cycles each at the same time when E is at most 2. Arrivals come at one
+per cycle, so the four ports together depart more than one packet per cycle
+only while they drain a backlog.
 
 APB
 ---
@@ -771,7 +776,7 @@ Schedule-side registers
    * - 0x0818
      - ``OCCUPANCY``
      - 4:0
-     - departures in flight (in-flight table entries in use)
+     - departures in flight (in-flight ring entries in use, all ports)
      - RO, live
      - 0
    * -
@@ -864,7 +869,9 @@ transfer is taken at the pins, the points that matter at the ports are these.
    * - admit of an arrival taken at edge n, when it passes
      - edge n + 11
    * - head-length return taken at edge r
-     - matched at edge r + 2, closed at edge r + 6 or later
+     - matched at edge r + 2, closed at edge r + 6 or later (at edge r + 2
+       or later for a zero return with no packet admitted during the
+       flight)
    * - settings access
      - when its operation enters the arrival pipeline, in the first cycle
        without an arrival
@@ -885,20 +892,21 @@ a look-up. The outcomes below follow from these points.
      - The return was read before the packet could be linked, so it does not
        include it. A non-zero return gives the next head, and the packet
        stays behind it in the packet buffer. After a zero return the close
-       normally takes effect first (edge r + 6 against n + 11), the flow
+       normally takes effect first (edge r + 2 against n + 11), the flow
        becomes idle and the admit starts a new busy period on the packet's
        own port and class. If the close is delayed past the admit, the admit
        is recorded as in the next row and the flow stays on its old port and
        class. Either way the packet departs exactly once.
    * - admit of a flow between its look-up and its return (the flow is in
        flight)
-     - No new enqueue. The weight and deficit of the departure in flight are
-       updated, and the first admitted length is recorded. The packet is
+     - No new enqueue. The weight and deficit are written to the flow's
+       schedule word, where the return finds them, and the first admitted
+       length is recorded in the word's head field. The packet is
        checked against the flow's port and class as for a backlogged flow.
    * - zero return, a length recorded during the flight
      - The first recorded length becomes the next head and the flow stays
-       backlogged with a chained tag. An admit that arrives while the close
-       is under way is recorded and gives the same result.
+       backlogged with a chained tag. An admit that meets the close in the
+       same cycle delays the close by a cycle and gives the same result.
    * - zero return, no admit during the flight
      - The flow becomes idle. Its next passed packet starts a new busy period
        on that packet's port and class.

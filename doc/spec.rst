@@ -33,7 +33,7 @@ Levels and instances
    * - ``tm_flow``
      - ``u_flow``, in the centre
      - arrival path (policer, shaper, WRED), schedule side (banks,
-       in-flight table, tags, virtual times), configuration tables
+       in-flight rings, tags, virtual times), configuration tables
      - sixteen ``fakeregfile_128x64``
    * - ``huila_tm``
      - top
@@ -203,7 +203,7 @@ Per-port buses are flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
      - out
      - 1
      - SRAM clear running; nothing in the arrival pipeline, no admit pending
-       and the in-flight table empty
+       and every in-flight ring empty
    * - ``arr_valid``, ``arr_data``
      - in
      - 1, 32
@@ -393,9 +393,10 @@ all to ``bist_cmd`` and ``bist_fail``.
 Register budgets
 ----------------
 
-Each chain holds at most 1,600 flops, so the queue and flow partitions are
-designed to at most 4,600 flops each and the top to at most 1,500, which leaves
-room for flops that timing repair may clone.
+Each chain holds at most 1,600 flops, so the queue partition is designed to at
+most 4,600 flops, the flow partition to at most 4,700 and the top to at most
+1,500, which leaves room for flops that timing repair may clone. The flow
+partition's budget is derived by unit in :doc:`flow_sched`.
 
 Power
 -----
@@ -416,17 +417,15 @@ arrivals belong to one flow (see :doc:`flow`). A port departs at most one flow
 per two cycles. The queue partition issues a heap replace at most every two
 cycles, and replaces that share a path into the SRAM levels at most every four
 (see :doc:`queue`), so a port with a large backlog of flows of equal weight
-departs at 0.46 to 0.48 per cycle. The schedule side has one look-up lane for
-all four ports, so four busy ports share one look-up per cycle, 0.25
-departures per cycle each, and 12 in-flight entries limit all ports together
-to ``12 / (12 + E)`` per cycle for an egress that returns E cycles after it
-takes a departure (see :doc:`flow_sched`). With an egress that returns within
-5 cycles that covers the 0.70 departures per cycle in all that four ports of
-minimum frames need, but not the specification's one departure per two cycles
-on every port at once. This shortfall is open. A second look-up and return
-lane and a replace path that takes two entries per heap extraction are the
-known remedies, and both cost flops that the scan budget does not have at
-present.
+departs at 0.46 to 0.48 per cycle. The schedule side has a look-up lane and an
+in-flight ring of 7 entries for each port and a return pipeline of three slots
+for all ports, so every port departs one flow per two cycles at the same time
+for an egress that returns within two cycles of taking a departure (E of at
+most 2), and ``7 / (12 + E)`` per cycle for a slower one (see
+:doc:`flow_sched`). Since arrivals come at one per cycle, four ports at one
+departure per two cycles drain a backlog, and a measurement of that rate needs
+a backlog that covers the departures it counts beyond the packets admitted
+meanwhile.
 
 A flow cannot depart again before its head-length return has come back and its
 next tag is enqueued. The loop is counted in :doc:`flow_sched`, which states
