@@ -133,11 +133,10 @@ field of its word, which the look-up reads, and the lane takes it from there
 (see `Tags and virtual time`_).
 
 A return's slot is the length it leaves in its port's return queue. Its
-credit is sent when the return pipeline has read that length (R2), when the
-return is closed without a read (see `Idle closes`_) or when it is dropped as
-stray. Every return therefore gives back exactly one credit, pulsed three
-cycles after it stands in its input register when it is read at once (see
-`Returns`_).
+credit is sent when the return closes (R4, or without a read, see `Idle
+closes`_) or when it is dropped as stray. Every return therefore gives back
+exactly one credit, pulsed five cycles after it stands in its input register
+when it is read at once and closes (see `Returns`_).
 
 Schedule word
 -------------
@@ -266,7 +265,7 @@ and tag through its write.
    * - look-up lane of port p
      - the look-up result (head), the class decrement, and ``V[p]``
    * - return pipeline slot
-     - charge, weight, tag and next head (R3)
+     - charge, weight and tag (R3)
    * - sweeper
      - ``owed``, port and increment
    * - register window
@@ -289,9 +288,11 @@ of these requests that names it.
    others give way to a possible read, since the read is decided late in
    the cycle.
 2. Returns to be read (R0), one from each port at most, in a port order that
-   rotates by one every cycle. Only the first three ports in that order that
-   have such a return ask, so that at most three are granted, and a fourth
-   waits for a later cycle.
+   rotates by one every cycle. A return asks only while its port has at
+   least two enqueue credits more than it has returns in the pipeline, so
+   that its close seldom lacks one. Only the first three ports in that order
+   that have such a return ask, so that at most three are granted, and a
+   fourth waits for a later cycle.
 3. Look-ups (L0), one from each port at most, in the same rotating order.
 4. The sweeper (S0).
 5. The register window.
@@ -552,12 +553,14 @@ admit records a new head in the word.
 In-flight rings
 ---------------
 
-Each port has a ring of ``RING_ENTRIES`` entries (7), 28 in all. An entry is
+Each port has a ring of ``RING_ENTRIES`` entries (9), 36 in all. An entry is
 allocated when its look-up issues (L0), in ring order, and freed by its close
-(R4 or an idle close). Closes of one port may come out of ring order, so
-each entry has a valid bit, and L0 waits while the entry at the allocation
-point is still valid. A flow is in at most one entry, since it cannot depart
-again before its return is closed and its new tag is enqueued.
+(R4 or an idle close). A port's returns close in ring order, because the
+return pipeline takes them in order and a close that fails is read again
+together with every younger return of its port (see `Return pipeline`_). The
+ring is therefore a first-in first-out queue, and L0 waits while it is full.
+A flow is in at most one entry, since it cannot depart again before its
+return is closed and its new tag is enqueued.
 
 .. list-table::
    :header-rows: 1
@@ -565,9 +568,6 @@ again before its return is closed and its new tag is enqueued.
    * - field
      - width
      - meaning
-   * - ``valid``
-     - 1
-     - entry in use
    * - ``flow``
      - 10
      - the look-up's flow, from L0
@@ -575,13 +575,19 @@ again before its return is closed and its new tag is enqueued.
      - 1
      - a passed packet was admitted during the flight and its length stands
        in the word's head field
+   * - ``fresh``
+     - 1
+     - a passed packet of the flow was decided in A3 since the return's
+       last read (R0), set by the admit and cleared by the read
    * - ``crossings``
      - 2
      - crossings of ``V[p]`` since the look-up's decision, saturating at 2
 
-Each ring has three pointers in ring order: allocation (next L0), match (the
-oldest entry whose return has not come back) and issue (the oldest entry
-whose return has come back but has been neither read nor closed).
+Each ring keeps the index of its oldest entry and three counts: entries in
+use, returns matched and not yet closed, and returns in the pipeline. The
+allocation point, the match point and the issue point are the oldest entry
+plus these counts. The look-up lane's entries in L1 and L2 are the newest
+one or two, so the lane holds only valid bits.
 
 Returns
 -------
@@ -598,20 +604,21 @@ queue of four lengths, one for each of the port's four slots. The length is
 written into the queue position after the last matched return at the edge
 at which the return enters the input register, and it is kept only if the
 return matches in the next cycle. A position is freed when the return
-pipeline reads the length (R2) or when the return is closed without a read.
-Since every return holds a credit until its position is freed, a return
-never finds the queue full.
+closes, so a close that fails still finds its length. Since every return
+holds a credit until its position is freed, a return never finds the queue
+full.
 
 A port's credit pulses are sent one per cycle from a small count of credits
-owed, because a stray and a read length of one port can free two slots in
-one cycle.
+owed, because a stray and a close of one port can free two slots in one
+cycle.
 
 Return pipeline
 ---------------
 
-The return pipeline has three slots and five stages, and all slots advance
-together. Each cycle, R0 takes the oldest return of each port that has come
-back and is neither read nor closed (at the port's issue point), from its
+The return pipeline has three slots and five stages, and every slot moves on
+one stage per cycle, because a read in R0 returns its word in R2 whatever
+happens elsewhere. Each cycle, R0 takes the oldest return of each port that
+is neither in the pipeline nor closed (at the port's issue point), from its
 queue or from its input register in the cycle in which it matches, and asks
 for a read of its word. At most three returns are granted, at most one of a
 port, and each takes a slot.
@@ -622,23 +629,24 @@ port, and each takes a slot.
    * - stage
      - work
    * - R0
-     - return chosen and granted a read, the entry's ``recorded`` bit taken
+     - return chosen and granted a read, the entry's ``fresh`` bit cleared
    * - R1
      - SRAM read
    * - R2
      - next head, charge, weight and ``prev`` from the word at the macro
-       output, the length out of the return queue and its credit owed
+       output and the return's length in the queue
    * - R3
      - increment ``inc(L, D, W)``, formed from the charge and the weight
        in one cycle
    * - R4
-     - close: next tag, word written, enqueue, entry freed
+     - close: next tag, word written, enqueue, entry and queue position
+       freed, credit owed
 
 A return is asked for in R0 only if its length is not zero or its entry was
 marked recorded before this cycle. The other returns close without a read
 (see `Idle closes`_). R0 also waits while the admit in A3 names the flow,
 whatever that admit decides, so that no write of the word meets the read and
-no packet of the flow is decided in the same cycle as the choice.
+no packet of the flow is decided in the same cycle as the read.
 
 In R2 the next head is the returned length when it is not zero, and otherwise
 the word's head field, which holds the first length recorded during the
@@ -662,38 +670,45 @@ the table below shows.
      - A length was recorded before R0, so the packet is not the first.
        The close leaves the deficit as in the row above.
 
-Each slot keeps a mark of a passed packet of its flow decided in A3 from R0
-to R4, and a close with the mark set leaves the word's deficit. Otherwise it
-writes the deficit as 0, since the increment charged it. When the admit's
+A close whose entry is marked ``fresh`` leaves the word's deficit. Otherwise
+it writes the deficit as 0, since the increment charged it. When the admit's
 deficit equals the one it knows, it skips its write, and the word then still
 holds the deficit that the admit carried.
 
-The close in R4 writes ``state`` queued, ``head`` and the next tag (see `Tags
-and virtual time`_), frees the entry and enqueues the flow on its port. A
-slot waits in R4 while
+The close in R4 writes ``state`` queued and the next tag (see `Tags and
+virtual time`_), and ``head`` when the returned length is not zero (the word
+already holds a recorded head). It frees the entry and the queue position,
+owes the credit and enqueues the flow on its port. A slot fails in R4 when
 
+* the admit in A3 names the flow, or the admit in A0 may read its word,
+  which would meet the close's write,
 * the admit lane writes the same bank in this cycle,
-* the sweeper sends an owed enqueue on the same port or writes the same bank,
 * the admit lane enqueues on the port, or
 * the port has fewer than two enqueue credits. One credit is kept for the
   admit lane, which cannot wait.
 
-When one slot waits, the whole pipeline holds and R0 grants nothing. Two
-slots never wait for each other, because the slots in one stage read
-different banks in the same cycle and name different ports.
+A slot that fails writes nothing. It and every younger return of its port in
+R1 to R3, and one granted in R0 in the same cycle, leave the pipeline, and
+the port's issue point falls back to its oldest return, which is read again
+from R0. Its length is still in the queue and its entry in the ring, so the
+port's returns close in order and only that port loses time, about five
+cycles a failure. Two slots in R4 never meet, because the slots of one stage
+read different banks in the same cycle and name different ports.
 
 Idle closes
 -----------
 
 A zero return whose entry was not marked recorded makes the flow idle without
 a read. When it stands at its port's issue point and no return of the port
-is in R1 or R2, so that its length is the oldest in the queue, it closes in
+is in the pipeline, so that it is the port's oldest return, it closes in
 that cycle unless
 
-* the admit in A3 names the flow,
+* the admit in A3 names the flow, or the admit in A0 may read its word,
 * the admit lane writes the same bank or enqueues on the port,
 * the sweeper sends on the port or writes the same bank, or
-* a slot in R4 closes on the same port or the same bank.
+* a slot in R4 closes on the same bank.
+
+One idle close is taken a cycle, in the rotating port order.
 
 The close writes ``state`` idle, ``head`` 0 and ``deficit`` 0 through the
 port writer, frees the entry and the return's queue position and owes its
@@ -719,8 +734,9 @@ registered at the macro output in S2 and used in S3. An owed word is sent in
 S3 when its port has at least two credits, the admit lane neither enqueues on
 the port nor writes the bank and no admit in A0 names the flow. The send
 writes ``owed`` clear and the tag ``V[p] + inc`` through port p's writer, and
-sends the enqueue. The closes of that port and bank give way to it. Otherwise
-the sweeper reads the same word again. A listed word that is not owed (the
+sends the enqueue. It gives way to a close in R4 on its port or bank, and an
+idle close gives way to it. Otherwise the sweeper reads the same word
+again. A listed word that is not owed (the
 scan sent it) leaves the list, and a scanned one moves the scan to the next
 flow.
 
@@ -780,7 +796,10 @@ cycle give the same result in either order.
        entry
    * - admit decided in the cycle in which the return would be read or
        idle-closed
-     - the read or the close waits a cycle
+     - the read or the idle close waits a cycle
+   * - admit decided, or admit in A0 that may read the word, in the cycle
+       of the close in R4
+     - the close fails and the return is read again
    * - admit decided from R0 to R4
      - as in the table of `Return pipeline`_, with the increment read in
        R2
@@ -796,7 +815,7 @@ cycle give the same result in either order.
      - dropped, counted in ``STRAY``, credit returned
    * - two reads or two writes of one bank in one cycle
      - Reads follow the order of `Macros and lanes`_. Writes go to the
-       admit lane, then the sweeper, then closes in R4, then idle closes.
+       admit lane, then closes in R4, then the sweeper, then idle closes.
    * - admit of an idle flow, port without a credit
      - owed, sent by the sweeper
    * - weight update of a flow in flight
@@ -859,7 +878,7 @@ which it accepts the departure (E = 1 when it returns in the next cycle).
      - return in its input register, matched, R0 read request
    * - 11 + E to 14 + E
      - flow
-     - R1 to R4, entry freed at the end of R4
+     - R1 to R4, entry and queue position freed at the end of R4
    * - 15 + E
      - flow
      - ``enq`` output register
@@ -884,7 +903,8 @@ with one flow, 0.21 with four and 0.42 with eight.
 A ring entry is allocated at the end of cycle 3 and freed at the end of
 cycle 14 + E, and the L0 of cycle 15 + E can take it again, so one entry
 carries one departure every 12 + E cycles. Every cycle in which the return
-waits in its queue or the return pipeline holds adds one cycle to that.
+waits in its queue adds one cycle to that, and a failed close adds about
+five.
 
 Rates and back-pressure
 -----------------------
@@ -903,12 +923,12 @@ Rates and back-pressure
      - 4 per cycle
      - one look-up lane for each port
    * - departures, one port
-     - ``min(0.5, n / (18 + E), 7 / (12 + E))`` per cycle
+     - ``min(0.5, n / (18 + E), 9 / (12 + E))`` per cycle
      - the queue, the departure loop with n backlogged flows, the port's
-       ring of 7 entries
+       ring of 9 entries
    * - returns, one port
-     - 1 per cycle in R0, 0.8 per cycle over time
-     - four queue positions, each freed in R2 and taken again 5 cycles after
+     - 1 per cycle in R0, 0.57 per cycle over time
+     - four queue positions, each freed in R4 and taken again 7 cycles after
        it was last taken
    * - returns, all ports together
      - 3 per cycle
@@ -921,26 +941,28 @@ Rates and back-pressure
      - admit lane
 
 The ring size follows from the table. A port departs one flow every two
-cycles only if ``7 / (12 + E) >= 0.5``, that is for E of at most 2, so every
+cycles only if ``9 / (12 + E) >= 0.5``, that is for E of at most 6, so every
 port departs one flow per two cycles at the same time for an egress that
-returns within two cycles of taking a departure. For a slower egress each
-port departs ``7 / (12 + E)`` per cycle (0.47 at E = 3, 0.39 at E = 6). At
-E = 1 the ring has 7 entries against the 6.5 that the rate needs, so the
-return of each departure may wait one cycle in its queue or in a held
-pipeline before the rate falls. Each entry costs 14 flops, so an eighth entry
-on every port (E up to 4) would cost 56, which the flow partition's register
-budget does not have (see `Size and timing`_).
+returns within six cycles of taking a departure. For a slower egress each
+port departs ``9 / (12 + E)`` per cycle (0.45 at E = 8). At E = 1 the ring
+has 9 entries against the 6.5 that the rate needs, so the returns may wait
+five cycles in all, one failed close, in each 18 cycles before the rate
+falls. An egress that holds a port's returns keeps at most 9 of its
+departures outstanding, and further look-ups of the port wait in their
+slots. Each entry costs 14 flops, and the ninth entry on every port uses
+56 of the flow partition's register budget (see `Size and timing`_).
 
 Four ports at one departure per two cycles give two look-ups and two returns
 per cycle. The look-up lanes can issue four a cycle and the return pipeline
 three, so both keep up when some of their requests lose a bank to the admit
 lane or to each other. A request that loses waits in its slot or its queue
-and issues in a later cycle. The return pipeline carries two returns per
-cycle as long as it holds in at most a third of the cycles. It holds when a
-closing slot meets the admit lane's write on its bank (at most one admit
-write per cycle, so about one chance in eight for each slot), an enqueue of
-the admit lane on its port, a sweeper send, or a port with fewer than two
-enqueue credits.
+and issues in a later cycle. A failed close takes its slot for five cycles
+and the younger returns of its port with it, so the pipeline carries two
+returns per cycle as long as fewer than about a fifth of the closes fail. A
+close fails mostly when it meets the admit lane's write on its bank (at most
+one admit write per cycle, so about one chance in eight) or an admit of its
+own flow, and the enqueue-credit gate in R0 keeps failures for want of a
+credit rare.
 
 Two ports departing flows of one bank in the same cycle. Their look-ups (or
 their returns) meet at the bank, which grants one and leaves the other for
@@ -970,12 +992,14 @@ at a third of a packet per cycle each. The design with one look-up lane
 reached half a packet here, because the return did not read. The flow
 numbering keeps this case rare: eight consecutive flows never share a bank.
 
-If admits keep a bank busy, its look-ups and returns wait. A counter counts the
-cycles in which a look-up or return that asked for a read was refused only
-because of the admit lane's possible read or its A3 hold, or in which a slot
-in R4 or an idle close waited only for the admit lane's write or enqueue. A
-cycle without such a wait clears it. When it reaches 8, ``adm_room`` falls
-until it is cleared again. Arrivals then pause and the bank serves the
+If admits keep a bank busy, its look-ups and returns wait. A counter follows
+one port at a time and counts the cycles in a row in which that port's
+look-up, return or idle close was held back only by the admit lane (its
+possible read, its A3 hold, its write or its enqueue). A cycle in which the
+port is not held back starts the count again, at 1 on the first port that
+is held back, or at 0. A close that fails is read again a few cycles later
+and is not counted. When the count reaches 8, ``adm_room`` falls until the
+count falls below 8 again. Arrivals then pause and the bank serves the
 waiting operations. ``adm_room`` is also low during the clear. The arrival
 path may send up to 12 admits after it sees ``adm_room`` low, and the lane
 takes them all.
@@ -1028,7 +1052,7 @@ after the return is taken or the admit decided.
    * - 0x0818
      - ``OCCUPANCY``
      - RO
-     - [4:0] ring entries in use (all ports), [26:16] owed words
+     - [5:0] ring entries in use (all ports), [26:16] owed words
    * - 0x0820
      - ``WORD_SELECT``
      - RW
@@ -1133,15 +1157,15 @@ steps of ``flow/synth.tcl`` (``read_slang``, ``synth -flatten -booth``,
 ``dfflibmap``, ``abc`` with ``flow/abc.script`` at 1,176 ps) on the SS
 libraries of all three flavours, with flops grouped by register name in the
 netlist. The left column is the design with one look-up lane, one return lane
-and 12 in-flight entries, which had 4,464 flops. The right column is the
-budget of this design, from its register widths.
+and 12 in-flight entries. The right column is this design with rings of 9
+entries.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - one lane, measured
-     - four lanes, budget
+     - one lane
+     - four lanes
    * - configuration tables (profiles, WRED parameters, class depths and
        averages)
      - 1,104
@@ -1155,43 +1179,48 @@ budget of this design, from its register widths.
    * - schedule macro registers: request, write selects and fail bit of each
        macro, admit writer, port writers, bist expected word, fill and clear
      - 246
-     - 288
-   * - in-flight table of 12 entries of 73 bits (left), rings of 28 entries
-       of 14 bits and their pointers (right)
+     - 294
+   * - in-flight table of 12 entries of 73 bits (left), rings of 36 entries
+       of 14 bits with their pointers and counts (right)
      - 876
-     - 440
+     - 560
    * - look-up slots, lanes and results
      - 228
-     - 316
-   * - admit lane, its view of the words
+     - 288
+   * - admit lane, its view of the words (and the virtual times on the left)
      - 412
-     - 349
-   * - return lane and return inputs (left), return inputs, queues and the
-       return pipeline (right)
+     - 346
+   * - return lane and return inputs (left), return inputs and queues
+       (right)
      - 209
-     - 763
+     - 324
+   * - return pipeline (right)
+     - 0
+     - 287
    * - ``V``, enqueue outputs and credits, class corrections, counters,
        valve and ``idle``
      - 230
-     - 276
+     - 279
    * - sweeper and its list, registers
      - 93
      - 93
+   * - one flop that synthesis leaves without a name
+     - 1
+     - 1
    * - total
      - 4,464
-     - 4,694
+     - 4,641
 
-The arrival path's own part is unchanged. The virtual times (72 flops) are
-counted in the admit lane on the left and with the enqueue outputs on the
-right. Three parts of the budget carry most of the change. The rings hold
-14 bits an entry against 73 in the table, because the tag, class, weight,
-deficit and next length stay in the word or the return queue. The return
-side grows by 554. The three pipeline slots take about 137 each (the word's
-charge, weight, tag and next head in R3, the increment, tag and next head in
-R4), and each port's return queue holds 64 bits of lengths. The look-up results take 26
-flops on each port instead of one register for all. The assertion flops
-(``checking_q``) do not appear, since synthesis ignores the assertions that
-load them.
+The arrival path's own part is unchanged. The rings hold 14 bits an entry
+against 73 in the table, because the tag, class, weight, deficit and next
+length stay in the word or the return queue. The return side grows by 402,
+of which the three pipeline slots take about 95 each (the word's charge,
+weight and tag in R3, the increment and tag in R4) and each port's return
+queue holds 64 bits of lengths. The look-up results take 26 flops on each
+port instead of one register for all. A ring of 7 entries would save 112
+flops and a ring of 8 entries 56, at the rates that `Rates and
+back-pressure`_ gives for them. The assertion flops (``checking_q``) do not
+appear, since synthesis ignores the assertions that load them.
 
 The SRAM wrappers of the flow partition hold no bit-wise write mask. The
 metering group writes whole words, and ``tm_sram_lane`` forms each writer's

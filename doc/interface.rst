@@ -337,9 +337,8 @@ A return is taken at an edge at which ``hl<p>_valid`` and ``hl<p>_ready`` are
 both high. ``hl<p>_ready`` comes from a register in front of a two-entry
 buffer and does not depend on ``hl<p>_valid``. It stays high while the flow
 partition keeps up. The flow partition holds four returns of each port and
-frees each of them once it has read the return's length, four cycles after
-taking it, so a port can take about six returns at consecutive edges and
-four in every five edges after that. A return that is not taken may be
+frees each of them once it has closed the return, so a port can take about
+six returns at consecutive edges and four in every seven edges after that. A return that is not taken may be
 withdrawn or changed. ``hl<p>_ready`` is low in
 reset and in the SRAM clear that follows it, and during a BIST run from the
 end of its drain until the run ends.
@@ -380,18 +379,18 @@ inside the block are counted in :doc:`flow_sched` ("Departure loop").
      - four per look-up credit round trip of six cycles, and one per
        cycle in short bursts from the departure FIFO
    * - departures of each port, all ports busy
-     - the lower of one per two cycles and ``7 / (12 + E)`` per cycle, from
-       the flow partition's in-flight ring of 7 entries for each port
+     - the lower of one per two cycles and ``9 / (12 + E)`` per cycle, from
+       the flow partition's in-flight ring of 9 entries for each port
    * - departures of one flow
      - one per ``18 + E`` cycles
    * - head-length returns, one port
-     - about six at consecutive edges, then four in every five edges
+     - about six at consecutive edges, then four in every seven edges
    * - head-length returns, all ports together
      - three per cycle
 
 One port reaches one departure per two cycles only with at least
 ``ceil((18 + E) / 2)`` backlogged flows. All four ports depart one flow per
-two cycles each at the same time when E is at most 2. Arrivals come at one
+two cycles each at the same time when E is at most 6. Arrivals come at one
 per cycle, so the four ports together depart more than one packet per cycle
 only while they drain a backlog.
 
@@ -775,7 +774,7 @@ Schedule-side registers
      - 0
    * - 0x0818
      - ``OCCUPANCY``
-     - 4:0
+     - 5:0
      - departures in flight (in-flight ring entries in use, all ports)
      - RO, live
      - 0
