@@ -587,7 +587,8 @@ Each ring keeps the index of its oldest entry and three counts: entries in
 use, returns matched and not yet closed, and returns in the pipeline. The
 allocation point, the match point and the issue point are the oldest entry
 plus these counts. The look-up lane's entries in L1 and L2 are the newest
-one or two, so the lane holds only valid bits.
+one or two, so the lane holds only valid bits and the bank of each read,
+which selects the macro output early in L2.
 
 Returns
 -------
@@ -1186,7 +1187,7 @@ entries.
      - 560
    * - look-up slots, lanes and results
      - 228
-     - 288
+     - 312
    * - admit lane, its view of the words (and the virtual times on the left)
      - 412
      - 346
@@ -1209,7 +1210,7 @@ entries.
      - 1
    * - total
      - 4,464
-     - 4,641
+     - 4,665
 
 The arrival path's own part is unchanged. The rings hold 14 bits an entry
 against 73 in the table, because the tag, class, weight, deficit and next
