@@ -13,11 +13,10 @@
     "rtl/flow/tm_flow_sched.sv",
     "rtl/flow/tm_flow_sched_admit.sv",
     "rtl/flow/tm_flow_sched_fifo.sv",
-    "rtl/flow/tm_flow_sched_lookup.sv",
+    "rtl/flow/tm_flow_sched_port.sv",
     "rtl/flow/tm_flow_sched_regs.sv",
     "rtl/flow/tm_flow_sched_return.sv",
     "rtl/flow/tm_flow_sched_sweep.sv",
-    "rtl/flow/tm_flow_sched_table.sv",
     "rtl/flow/tm_flow.sv"
   ],
   "inc": [],

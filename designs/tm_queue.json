@@ -43,11 +43,10 @@
       "rtl/flow/tm_flow_sched.sv",
       "rtl/flow/tm_flow_sched_admit.sv",
       "rtl/flow/tm_flow_sched_fifo.sv",
-      "rtl/flow/tm_flow_sched_lookup.sv",
+      "rtl/flow/tm_flow_sched_port.sv",
       "rtl/flow/tm_flow_sched_regs.sv",
       "rtl/flow/tm_flow_sched_return.sv",
       "rtl/flow/tm_flow_sched_sweep.sv",
-      "rtl/flow/tm_flow_sched_table.sv",
       "rtl/flow/tm_flow.sv",
       "rtl/top/tm_top_apb.sv",
       "rtl/top/tm_top_bist.sv",

@@ -467,6 +467,12 @@ in A2 if the admit keeps nothing yet. A close counts as later than a
 decision of the same cycle. The state of the flow in A3 is the admit's view
 built this way.
 
+No close of a flow is decided while the admit in A0 may read the flow's word
+or an admit of the flow stands in A3 (see `Return pipeline`_ and `Idle
+closes`_). A close decided in an admit's A0 therefore meets only an admit
+whose read is left out, and a decision kept for one cycle (below) never
+misses a close of its own cycle.
+
 The read is left out when an older admit of the flow is in A1 to A3, or when
 the last cycle's decision on a word was on the flow. That decision is kept
 for one cycle for this purpose. Leaving the read out merges a run of admits
@@ -598,7 +604,9 @@ a return is matched against one entry only, the one at the port's match
 point. It matches when that entry's look-up has issued, its return has not
 yet come back and its flow is the return's flow. A return that does not
 match is dropped, counted in ``STRAY`` and its credit is sent at once. A
-matched return moves the match point on.
+matched return moves the match point on. A return that names another flow
+than the one at the match point therefore leaves that entry, and every later
+return of the port, waiting until a return of the entry's flow comes.
 
 Each port has an input register for the return's valid and flow and a return
 queue of four lengths, one for each of the port's four slots. The length is
@@ -709,7 +717,8 @@ that cycle unless
 * the sweeper sends on the port or writes the same bank, or
 * a slot in R4 closes on the same bank.
 
-One idle close is taken a cycle, in the rotating port order.
+One idle close is taken a cycle, in the rotating port order, so two idle
+closes never meet on one bank.
 
 The close writes ``state`` idle, ``head`` 0 and ``deficit`` 0 through the
 port writer, frees the entry and the return's queue position and owes its
@@ -926,7 +935,7 @@ Rates and back-pressure
    * - departures, one port
      - ``min(0.5, n / (18 + E), 9 / (12 + E))`` per cycle
      - the queue, the departure loop with n backlogged flows, the port's
-       ring of 9 entries
+       ring of 9 entries, before waits (measured rates below)
    * - returns, one port
      - 1 per cycle in R0, 0.57 per cycle over time
      - four queue positions, each freed in R4 and taken again 7 cycles after
@@ -941,36 +950,71 @@ Rates and back-pressure
      - 1 per cycle, never waits
      - admit lane
 
-The ring size follows from the table. A port departs one flow every two
-cycles only if ``9 / (12 + E) >= 0.5``, that is for E of at most 6, so every
-port departs one flow per two cycles at the same time for an egress that
-returns within six cycles of taking a departure. For a slower egress each
-port departs ``9 / (12 + E)`` per cycle (0.45 at E = 8). At E = 1 the ring
-has 9 entries against the 6.5 that the rate needs, so the returns may wait
-five cycles in all, one failed close, in each 18 cycles before the rate
-falls. An egress that holds a port's returns keeps at most 9 of its
+The ring size follows from the table. A port can depart one flow every two
+cycles only if ``9 / (12 + E) >= 0.5``, that is for E of at most 6. For a
+slower egress each port departs at most ``9 / (12 + E)`` per cycle (0.45 at
+E = 8). An egress that holds a port's returns keeps at most 9 of its
 departures outstanding, and further look-ups of the port wait in their
-slots. Each entry costs 14 flops, and the ninth entry on every port uses
-56 of the flow partition's register budget (see `Size and timing`_).
+slots. Each entry costs 14 flops, and the ninth entry on every port uses 56
+of the flow partition's register budget (see `Size and timing`_).
 
-Four ports at one departure per two cycles give two look-ups and two returns
-per cycle. The look-up lanes can issue four a cycle and the return pipeline
-three, so both keep up when some of their requests lose a bank to the admit
-lane or to each other. A request that loses waits in its slot or its queue
-and issues in a later cycle. A failed close takes its slot for five cycles
-and the younger returns of its port with it, so the pipeline carries two
-returns per cycle as long as fewer than about a fifth of the closes fail. A
-close fails mostly when it meets the admit lane's write on its bank (at most
-one admit write per cycle, so about one chance in eight) or an admit of its
-own flow, and the enqueue-credit gate in R0 keeps failures for want of a
-credit rare.
+The ring bound counts no waits. A look-up or a return that loses its bank
+waits in its slot or its queue, and a failed close takes its slot for five
+cycles and the younger returns of its port with it. Either lengthens the
+turn of a ring entry, and since a ring frees its entries in order, every
+later entry of the port waits as well. The lanes are not short of issue
+slots (four look-ups and three returns a cycle against two of each), but
+each port issues its look-ups and returns in order, so a request that waits
+for its bank holds up the port's younger ones. A port at one departure per
+two cycles has ``6 - E`` cycles of slack in each 18 cycles for all its
+waits, so the rate falls first at a large E.
 
-Two ports departing flows of one bank in the same cycle. Their look-ups (or
-their returns) meet at the bank, which grants one and leaves the other for
-the next cycle in which the bank is free. A port needs one look-up and one
-return every two cycles and its lane can issue one of each every cycle, so
-the port that lost catches up from its slots or its queue. The rate does not
-fall while the bank's own load stays below one read per cycle.
+Arrivals add the admit lane's read, which every bank grants first, and its
+writes, on whose bank a close in R4 fails. The table gives the departures
+per cycle of each of four ports (the mean of the four), measured in a
+simulation of the whole block with the testbench's arrival source and egress
+over 1,000 cycles, each port with 16 backlogged flows of consecutive numbers
+and the arrivals spread over the same flows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - E
+     - no arrivals
+     - arrivals, one per four cycles
+     - one per two cycles
+     - one per cycle
+   * - 1
+     - 0.57
+     - 0.50
+     - 0.43
+     - 0.37
+   * - 2
+     - 0.51
+     - 0.49
+     - 0.44
+     - 0.37
+   * - 4
+     - 0.50
+     - 0.47
+     - 0.42
+     - 0.37
+   * - 6
+     - 0.45
+     - 0.44
+     - 0.40
+     - 0.36
+
+Without arrivals every port therefore departs one flow per two cycles at the
+same time for E of at most 4 (at E = 1 a little more, as the queue
+partitions allow). With arrivals at one per cycle each port departs 0.35 to
+0.40 per cycle for any E up to 6, 1.42 to 1.48 per cycle for the four ports,
+which still drains a backlog. In that case, at E = 1, the look-ups of the
+four ports lose their bank to the admit lane's read 0.70 times a cycle and
+the returns 0.49 times, and 84 of 1,564 closes in 1,000 cycles fail, 73 of
+them on the admit lane's write to their bank and 11 on the admit's possible
+read of their word. The enqueue-credit gate in R0 keeps failures for want of
+a credit rare.
 
 Bank load. A packet costs its flow's bank at most three reads (its admit, its
 look-up, its return) and two writes (an admit that writes and its close). An
@@ -981,7 +1025,9 @@ one bank carries at least a third of a packet per cycle when every packet
 costs the most, and half a packet when the admits of the bank's flows are
 merged. With arrivals at one per cycle spread over flows whose numbers are
 consecutive from a multiple of 8, four ports at one departure per two cycles
-load each bank with about 5/8 of a read and 5/8 of a write per cycle.
+load each bank with about 5/8 of a read (an admit, two look-ups and two
+returns over eight banks) and 3/8 of a write (an admit and two closes) per
+cycle.
 
 All backlogged flows of one port in one bank. The port's look-ups and returns
 share the bank's read port with the admits of those flows. When arrivals of
@@ -1095,10 +1141,21 @@ register access in progress completes across a flush.
 
 Owed returns. The top keeps ``hl<p>_ready`` high during a BIST drain until
 the schedule side is idle, so every return owed for a look-up comes back and
-closes before the march and the flush. A core reset does not wait. After it
-the egress pipelines and the packet buffer must discard every return owed for
-a departure sent before the reset, and every packet linked before it. A
-return that still arrives is counted in ``STRAY`` and dropped.
+closes before the march and the flush. The drain is bounded. From 4,096
+cycles after the start of the run the top goes on to the march without
+waiting for ``idle``, and the flush after the march empties the rings. This
+covers an egress that never returns a departure and a return that names the
+wrong flow, which is dropped as stray and leaves the departed flow's entry
+waiting for good (see `Returns`_).
+
+A core reset does not wait. After it the egress pipelines and the packet
+buffer must discard every return owed for a departure sent before the reset,
+and every packet linked before it. A return that still arrives is dropped and
+counted in ``STRAY`` while its port's ring holds no entry of its flow at the
+match point. If the flow has departed again on the same port since the reset,
+the old return matches that departure's entry, its length becomes the flow's
+next head, and the return that answers the new departure is the one counted
+in ``STRAY``.
 
 Idle
 ----
@@ -1107,7 +1164,8 @@ Idle
 are empty, every ring entry is free, no return stands in an input register or
 a return queue, no credit is owed to the top, no word is owed, no register
 access is in progress and the clear is not running. The top waits for it
-before a BIST march.
+before a BIST march, but for no longer than the bound of the drain (see
+`Reset, flush and clear`_).
 
 Integration rules
 -----------------
@@ -1175,34 +1233,45 @@ entries.
      - 160
      - 160
    * - arrival path, with its macro group's registers
-     - 905
-     - 905
+     - 904
+     - 904
    * - schedule macro registers: request, write selects and fail bit of each
-       macro, admit writer, port writers, bist expected word, fill and clear
-     - 246
-     - 294
-   * - in-flight table of 12 entries of 73 bits (left), rings of 36 entries
-       of 14 bits with their pointers and counts (right)
-     - 876
-     - 560
-   * - look-up slots, lanes and results
-     - 228
-     - 312
-   * - admit lane, its view of the words (and the virtual times on the left)
-     - 412
-     - 346
-   * - return lane and return inputs (left), return inputs and queues
+       macro, the admit lane's writer, the close writer (left) or the
+       port writers (right), bist expected word, fill and clear
+     - 254
+     - 318
+   * - in-flight table of 12 entries of 73 bits with its close index (left),
+       rings of 36 entries of 14 bits with their pointers and counts
        (right)
-     - 209
+     - 881
+     - 560
+   * - look-up slots, lanes and results, with the class-decrement queue on the
+       left
+     - 268
+     - 312
+   * - admit lane and its view of the words
+     - 332
+     - 322
+   * - return inputs (left), return inputs, return queues and credits owed
+       (right)
+     - 108
      - 324
-   * - return pipeline (right)
-     - 0
+   * - return lane (left), return pipeline (right)
+     - 96
      - 287
-   * - ``V``, enqueue outputs and credits, class corrections, counters,
-       valve and ``idle``
-     - 230
-     - 279
-   * - sweeper and its list, registers
+   * - ``V``
+     - 72
+     - 72
+   * - enqueue outputs and credits
+     - 136
+     - 136
+   * - class-correction outputs (``cls_dec``, ``cls_inc``)
+     - 10
+     - 25
+   * - counters, valve, ``idle`` and ``clearing``
+     - 45
+     - 47
+   * - sweeper and its list, register window
      - 93
      - 93
    * - one flop that synthesis leaves without a name
@@ -1212,16 +1281,24 @@ entries.
      - 4,464
      - 4,665
 
-The arrival path's own part is unchanged. The rings hold 14 bits an entry
-against 73 in the table, because the tag, class, weight, deficit and next
-length stay in the word or the return queue. The return side grows by 402,
-of which the three pipeline slots take about 95 each (the word's charge,
-weight and tag in R3, the increment and tag in R4) and each port's return
-queue holds 64 bits of lengths. The look-up results take 26 flops on each
-port instead of one register for all. A ring of 7 entries would save 112
-flops and a ring of 8 entries 56, at the rates that `Rates and
-back-pressure`_ gives for them. The assertion flops (``checking_q``) do not
-appear, since synthesis ignores the assertions that load them.
+Both columns group the flops by the same register names, so a register that
+moved between modules stays in its row (``V`` was in the admit lane on the
+left). The rings hold 14 bits an entry against 73 in the table, because the
+tag, class, weight, deficit and next length stay in the word or the return
+queue, which saves 321. The return side grows by 407, of which each port's
+return queue holds 64 bits of lengths and the three pipeline slots take
+about 95 each (the word's charge, weight and tag in R3, the increment and tag
+in R4). The look-up results take 26 flops on each port instead of one
+register for all, and the class of each port's result goes to its own
+decrement lane, which replaces the queue of decrements (28 flops) of the
+design with one lane. The macro registers grow by 64 with the write selects
+of five writers on each macro and the port writers' head and field groups.
+A ring of 7 entries would save 112 flops and a ring of 8 entries 56, with
+the bound of `Rates and back-pressure`_ falling to ``7 / (12 + E)`` or
+``8 / (12 + E)``. The assertion flops
+(``checking_q``) do not appear, since synthesis ignores the assertions that
+load them. The total leaves 35 flops of the budget of 4,700 and is 1,555 per
+scan chain.
 
 The SRAM wrappers of the flow partition hold no bit-wise write mask. The
 metering group writes whole words, and ``tm_sram_lane`` forms each writer's
@@ -1234,5 +1311,7 @@ ports meet before the macro request registers, and the look-up decision in
 L2, which updates ``V[p]`` from the macro output through the bank
 multiplexer. They are not yet timed. Paths out of the macros kept at least
 518 ps of slack in the design with one lane, and the L2 decision adds an
-18-bit compare to one of them. All figures rest on the abstract macro
-timing and are estimates.
+18-bit compare to one of them. The register window's grant compares its
+flow with the return flow of each port that asks for an idle close, after
+the ring's read multiplexer, on its way to the macro request registers. All
+figures rest on the abstract macro timing and are estimates.

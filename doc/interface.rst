@@ -331,7 +331,8 @@ there is none. The egress reads the length no earlier than the cycle in which
 it takes the departure and offers the return no earlier than the cycle after.
 A return answering a departure taken at edge d is therefore taken at edge d + E
 with E of at least 1. There is no upper limit on E, but the flow cannot depart
-again until the return is back, and a BIST run waits for every owed return.
+again until the return is back, and a BIST run waits for every owed return
+for up to 4,096 cycles from its start (see `BIST run in traffic`_).
 
 A return is taken at an edge at which ``hl<p>_valid`` and ``hl<p>_ready`` are
 both high. ``hl<p>_ready`` comes from a register in front of a two-entry
@@ -347,9 +348,11 @@ Returns are checked in two places. The top counts, for each port, the
 departures whose returns are still owed. A return taken while its port owes
 none is counted in ``STRAY_RETURNS``. The flow partition matches each return
 against the oldest departure of its port whose return is still owed, by
-flow, and drops a return that does not match, counting it in ``STRAY``. A return that names the wrong flow
-therefore leaves the departed flow in flight, and that flow does not depart
-again until a matching return is taken.
+flow, and drops a return that does not match, counting it in ``STRAY``. A
+return that names the wrong flow therefore leaves the departed flow in
+flight, together with every later departure of its port, until a matching
+return is taken. Only a BIST run, whose drain is bounded, or a reset clears
+that state.
 
 The timing of one flow's departure loop at the ports is as follows, for a
 departure taken at edge d and its return taken at edge r = d + E. The cycles
@@ -379,8 +382,9 @@ inside the block are counted in :doc:`flow_sched` ("Departure loop").
      - four per look-up credit round trip of six cycles, and one per
        cycle in short bursts from the departure FIFO
    * - departures of each port, all ports busy
-     - the lower of one per two cycles and ``9 / (12 + E)`` per cycle, from
-       the flow partition's in-flight ring of 9 entries for each port
+     - at most the lower of one per two cycles and ``9 / (12 + E)`` per
+       cycle, from the flow partition's in-flight ring of 9 entries for each
+       port, and about 0.36 per cycle while arrivals come at one per cycle
    * - departures of one flow
      - one per ``18 + E`` cycles
    * - head-length returns, one port
@@ -389,10 +393,14 @@ inside the block are counted in :doc:`flow_sched` ("Departure loop").
      - three per cycle
 
 One port reaches one departure per two cycles only with at least
-``ceil((18 + E) / 2)`` backlogged flows. All four ports depart one flow per
-two cycles each at the same time when E is at most 6. Arrivals come at one
-per cycle, so the four ports together depart more than one packet per cycle
-only while they drain a backlog.
+``ceil((18 + E) / 2)`` backlogged flows. Without arrivals all four ports
+depart one flow per two cycles each at the same time when E is at most 4
+(0.45 at E = 6). Arrivals take read and write cycles of the schedule macros
+from the departures, and at one arrival per cycle each of four busy ports
+departs about 0.36 per cycle, 1.4 in all, for any E up to 6 (see
+:doc:`flow_sched`, "Rates and back-pressure"). Arrivals come at one per
+cycle, so the four ports together depart more than one packet per cycle only
+while they drain a backlog.
 
 APB
 ---
@@ -956,7 +964,8 @@ a look-up. The outcomes below follow from these points.
        would be taken as that flow's return, which is why it must be
        discarded.
    * - return owed from before a BIST run
-     - None can be, because the run takes every owed return before its
+     - None can be while the egress returns within the drain's bound of
+       4,096 cycles, because the run takes every owed return before its
        march. A return offered after the run is dropped as above.
 
 BIST run in traffic
@@ -979,8 +988,9 @@ the write completes on APB.
      - The queues dequeue no new entry from cycle s + 10, but departures
        already dequeued are still offered and must be taken by the egress.
        ``hl<p>_ready`` stays high, and the run waits until every return owed
-       for a departure has been taken. Stray returns are taken and counted
-       during the drain as at other times and do not extend it.
+       for a departure has been taken, or until 4,096 cycles after s if that
+       is later than the end of the drain. Stray returns are taken and
+       counted during the drain as at other times and do not extend it.
    * - march
      - Every ``hl<p>_ready`` is low and no departure is offered. The
        scheduling state and the SRAM contents are overwritten.

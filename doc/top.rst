@@ -478,11 +478,13 @@ tables. The top's registers keep their values. A run goes through these steps.
    flow partition refuses arrivals but still takes returns, and
    ``hl<p>_ready`` stays high. The controller waits at least 9 cycles and
    until every partition reports idle and no port owes a head-length return,
-   so every return owed by the egress is back.
+   so every return owed by the egress is back. From cycle 4,096 of the run
+   (``BIST_CYCLES`` at 4,096) it stops waiting for them.
 #. Every ``hl<p>_ready`` falls. The controller waits at least 9 cycles and
    until the block is still idle, nothing is owed and the north pin register
    and the south buffers are empty, sending the ``clear`` command all the
-   while.
+   while. From cycle 4,096 of the run it waits only for the empty pin
+   register and buffers.
 #. The march runs for 5,120 cycles, one command per cycle.
 #. The controller sends empty commands with ``en`` set for 25 cycles and then
    takes the 36 fail bits into ``BIST_FAIL0`` and ``BIST_FAIL1``.
@@ -495,6 +497,13 @@ the drain depends only on the owed counts and the partitions' ``idle``, and
 neither changes for a stray, so an egress that keeps offering strays cannot
 hold the run. The empty south buffers are required only in step 3, when
 ``hl<p>_ready`` is low and no stray can enter them.
+
+The bound of 4,096 cycles covers an egress that never returns a departure,
+and a return that names the wrong flow, which the flow partition drops as
+stray while the departed flow stays in flight (see :doc:`flow_sched`). The
+march then runs with departures still in flight, and the flush after it
+empties the partitions. A return that arrives after the run is dropped as
+stray.
 
 The march is March C- at the core clock, over word addresses 0 to 127 for
 each of the four backgrounds of the command (solid, checkerboard, column
@@ -546,7 +555,11 @@ service, that cycle included. With the fixed waits it comes to
 
 The drain time depends on the egress, which must take the departures and send
 the returns. The clear time is the partitions' SRAM clear of about 128
-cycles. The limit of 12,000 cycles leaves 6,813 cycles for both.
+cycles. The limit of 12,000 cycles leaves 6,813 cycles for both. The drain
+ends by cycle 4,096 of the run at the latest, so a run lasts at most about
+4,096 + 9 + 5,120 + 25 + 17 + 128, that is 9,395 cycles, with the clear time
+at 128. In simulation, a run whose egress held one port's returns for good
+took 9,384 cycles.
 
 The fail bits are captured 25 cycles after the last command. Besides the
 partitions' own registers, the path from the controller's command register

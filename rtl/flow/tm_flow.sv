@@ -62,8 +62,8 @@ module tm_flow (
   logic [7:0]  adm_weight;
   logic [15:0] adm_deficit;
   logic        adm_room;
-  logic        cls_dec_valid;
-  logic [3:0]  cls_dec_class;
+  logic [4:0]  cls_dec_valid;
+  logic [19:0] cls_dec_class;
   logic        cls_inc_valid;
   logic [3:0]  cls_inc_class;
 

@@ -28,8 +28,8 @@ module tm_flow_meter (
   output logic [7:0]        adm_weight,
   output logic [15:0]       adm_deficit,
   input  logic              adm_room,
-  input  logic              cls_dec_valid,
-  input  logic [3:0]        cls_dec_class,
+  input  logic [4:0]        cls_dec_valid,
+  input  logic [19:0]       cls_dec_class,
   input  logic              cls_inc_valid,
   input  logic [3:0]        cls_inc_class,
 

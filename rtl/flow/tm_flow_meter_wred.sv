@@ -6,8 +6,9 @@ module tm_flow_meter_wred (
 
   input  logic              admit_valid,
   input  logic [3:0]        admit_class,
-  input  logic              cls_dec_valid,
-  input  logic [3:0]        cls_dec_class,
+  // five decrement lanes, lane l in cls_dec_class[4l+3:4l]
+  input  logic [4:0]        cls_dec_valid,
+  input  logic [19:0]       cls_dec_class,
   input  logic              cls_inc_valid,
   input  logic [3:0]        cls_inc_class,
   input  logic [15:0][2:0]  average_weight,
@@ -27,11 +28,14 @@ module tm_flow_meter_wred (
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
       logic [1:0]  up;
-      logic        down;
+      logic [2:0]  down;
       logic [13:0] next;
       up = 2'(admit_valid && admit_class == 4'(c)) + 2'(cls_inc_valid && cls_inc_class == 4'(c));
-      down = cls_dec_valid && cls_dec_class == 4'(c);
-      next = {2'd0, depth_q[c]} + {12'd0, up} - {13'd0, down};
+      down = '0;
+      for (int l = 0; l < 5; l++) begin
+        down = down + 3'(cls_dec_valid[l] && cls_dec_class[4 * l +: 4] == 4'(c));
+      end
+      next = {2'd0, depth_q[c]} + {12'd0, up} - {11'd0, down};
       if (!rst_n || flush) begin
         depth_q[c] <= '0;
       end else if (next[13]) begin

@@ -44,11 +44,19 @@ package tm_flow_sched_pkg;
     logic        deferred;
   } known_t;
 
-  // a decision or close that changed a word
+  // a decision that changed a word
   typedef struct packed {
     logic [9:0] flow;
     known_t     state;
   } event_t;
+
+  // a close changes only the state and, when it writes it, the deficit
+  typedef struct packed {
+    logic       valid;
+    logic [9:0] flow;
+    logic       queued;
+    logic       zero;
+  } patch_t;
 
   // these functions read only some bits of their arguments
   // verilator lint_off UNUSEDSIGNAL
@@ -135,10 +143,12 @@ package tm_flow_sched_pkg;
     return (value[22:16] != 7'd0) ? 16'hFFFF : value[15:0];
   endfunction
 
-  function automatic logic overflows(input halves_t value);
-    logic [22:0] sum;
-    sum = scaled(value);
-    return sum[22:16] != 7'd0;
+  // the whole product in one cycle, (charge * factor) >> 4, which equals
+  // scaled(halves(charge, factor))
+  function automatic logic [22:0] product(input logic [16:0] charged, input logic [8:0] factor);
+    logic [25:0] full;
+    full = 26'(charged) * 26'(factor);
+    return 23'(full >> 4);
   endfunction
 
   // verilator lint_on UNUSEDSIGNAL
@@ -164,7 +174,7 @@ endpackage
 module tm_flow_sched
   import tm_flow_sched_pkg::*;
 #(
-  parameter int INFLIGHT_ENTRIES = 12
+  parameter int RING_ENTRIES = 9
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -185,8 +195,8 @@ module tm_flow_sched
   input  logic [7:0]  adm_weight,
   input  logic [15:0] adm_deficit,
   output logic        adm_room,
-  output logic        cls_dec_valid,
-  output logic [3:0]  cls_dec_class,
+  output logic [4:0]  cls_dec_valid,
+  output logic [19:0] cls_dec_class,
   output logic        cls_inc_valid,
   output logic [3:0]  cls_inc_class,
 
@@ -218,8 +228,8 @@ module tm_flow_sched
   output logic [31:0] scfg_rdata
 );
 
-  localparam int ENTRIES = INFLIGHT_ENTRIES;
-  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int ENTRIES = RING_ENTRIES;
+  localparam int RING = 4 * ENTRIES;
 
   logic restart;
 
@@ -306,36 +316,19 @@ module tm_flow_sched
     bist_expect_q <= {bist_expect_q[0], background(bist_kind, bist_addr[0], bist_invert)};
   end
 
-  // input registers of returns and enqueue credits
-  // a return is matched in the cycle in which it stands in its register, so
-  // its slot is free again at once
-  logic [3:0]       return_valid_q;
-  logic [3:0][9:0]  return_flow_q;
-  logic [3:0][15:0] return_length_q;
-  logic [3:0]       enq_credit_q;
+  // enqueue credit inputs
+  logic [3:0] enq_credit_q;
 
   always_ff @(posedge clk) begin
     if (restart) begin
-      return_valid_q <= '0;
       enq_credit_q <= '0;
     end else begin
-      return_valid_q <= ret_valid;
       enq_credit_q <= enq_credit;
     end
   end
 
-  always_ff @(posedge clk) begin
-    return_flow_q <= ret_flow;
-    return_length_q <= ret_length;
-  end
-
-  assign ret_credit = return_valid_q;
-
-  // virtual times
-  logic [3:0][17:0] vtime_q;
-
   // enqueue credits, eight slots a queue
-  // the return lane and the sweeper leave the last credit to the admit lane,
+  // the closes and the sweeper leave the last credit to the admit lane,
   // which cannot wait
   logic [3:0][3:0] credits_q;
   logic [3:0]      credit_ready;
@@ -358,344 +351,333 @@ module tm_flow_sched
     return bypass ? bypass_value : word_t'(words[bank]);
   endfunction
 
-  // in-flight table
-  logic [ENTRIES-1:0]        entry_valid;
-  logic [ENTRIES-1:0][9:0]   entry_flow;
-  logic [ENTRIES-1:0][1:0]   entry_port;
-  logic [ENTRIES-1:0][17:0]  entry_prev;
-  logic [ENTRIES-1:0]        entry_stale;
-  logic [ENTRIES-1:0][3:0]   entry_class;
-  logic [ENTRIES-1:0]        entry_returned;
-  logic [ENTRIES-1:0][15:0]  entry_length;
-  logic [ENTRIES-1:0][11:0]  entry_deficit;
-  logic [ENTRIES-1:0][7:0]   entry_weight;
-  logic [INDEX_BITS-1:0]     free_index;
-  logic                      table_full;
-  logic [2:0]                stray_count;
+  // ports
+  logic [3:0][17:0]            vtime;
+  logic [3:0]                  lookup_request;
+  logic [3:0]                  lookup_held;
+  logic [3:0][2:0]             lookup_bank;
+  logic [3:0][6:0]             lookup_address;
+  logic [3:0]                  lookup_grant;
+  logic [3:0][2:0]             lookup_data_bank;
+  logic [3:0][3:0]             dec_class;
+  logic [3:0]                  port_stray;
+  logic [3:0]                  return_request;
+  logic [3:0]                  return_held;
+  logic [3:0]                  idle_request;
+  logic [3:0][9:0]             return_flow;
+  logic [3:0][2:0]             return_bank;
+  logic [3:0]                  return_grant;
+  logic [3:0]                  idle_close;
+  logic [3:0][2:0]             in_lane;
+  logic [3:0]                  return_ask;
+  logic [3:0][3:0][15:0]       lengths;
+  logic [3:0][9:0]             oldest_flow;
+  logic [3:0][1:0]             oldest_crossings;
+  logic [3:0]                  oldest_fresh;
+  logic [3:0]                  close_valid;
+  logic [3:0]                  close_failed;
+  logic [3:0]                  port_busy;
+  logic [RING-1:0]             ring_valid;
+  logic [RING-1:0][9:0]        ring_flow;
+  logic [RING-1:0]             ring_recorded;
 
   // admit lane
-  logic               update_valid;
-  logic [ENTRIES-1:0] update_select;
-  logic               update_kind;
-  logic [15:0]        update_length;
-  logic [11:0]        update_deficit;
-  logic [7:0]         update_weight;
-  logic               admit_pending_valid;
-  logic [9:0]         admit_pending_flow;
-  logic               admit_queued_write;
-  event_t             close_event;
-  logic [2:0]         admit_data_bank;
-  word_t              admit_data_word;
-  logic               admit_read_valid;
-  logic               admit_read_possible;
-  logic [9:0]         admit_read_flow;
-  logic               admit_write_valid;
-  logic [9:0]         admit_write_flow;
-  word_t              admit_write_word;
-  logic               admit_write_deficit;
-  logic               admit_write_rest;
-  logic               admit_enq_valid;
-  logic [1:0]         admit_enq_port;
-  logic [9:0]         admit_enq_flow;
-  logic [17:0]        admit_enq_tag;
-  logic               admit_owed;
-  logic               admit_mismatch;
-  logic               admit_dec_valid;
-  logic [3:0]         admit_dec_class;
-  logic               admit_inc_valid;
-  logic [3:0]         admit_inc_class;
-  logic               admit_busy;
-  logic [ENTRIES-1:0] unloaded;
+  logic            admit_pending_valid;
+  logic [9:0]      admit_pending_flow;
+  logic            admit_pending_write;
+  logic [RING-1:0] admit_hit;
+  logic            admit_packet;
+  logic            admit_record;
+  patch_t [3:0]    closes;
+  logic [2:0]      admit_data_bank;
+  word_t           admit_data_word;
+  logic            admit_read_valid;
+  logic            admit_read_possible;
+  logic [9:0]      admit_read_flow;
+  logic            admit_write_valid;
+  logic [9:0]      admit_write_flow;
+  word_t           admit_write_word;
+  logic            admit_write_deficit;
+  logic            admit_write_head;
+  logic            admit_write_rest;
+  logic            admit_enq_valid;
+  logic [1:0]      admit_enq_port;
+  logic [9:0]      admit_enq_flow;
+  logic [17:0]     admit_enq_tag;
+  logic            admit_owed;
+  logic            admit_mismatch;
+  logic            admit_dec_valid;
+  logic [3:0]      admit_dec_class;
+  logic            admit_inc_valid;
+  logic [3:0]      admit_inc_class;
+  logic            admit_busy;
 
   assign admit_data_word = read_word(bank_rdata, admit_data_bank, test_mode, bypass_word);
 
   tm_flow_sched_admit #(
-    .ENTRIES (ENTRIES)
+    .RING (RING)
   ) u_admit (
-    .clk            (clk),
-    .restart        (restart),
-    .adm_valid      (adm_valid),
-    .adm_kind       (adm_kind),
-    .adm_flow       (adm_flow),
-    .adm_length     (adm_length),
-    .adm_class      (adm_class),
-    .adm_port       (adm_port),
-    .adm_weight     (adm_weight),
-    .adm_deficit    (adm_deficit),
-    .entry_valid    (entry_valid),
-    .entry_flow     (entry_flow),
-    .entry_port     (entry_port),
-    .entry_class    (entry_class),
-    .entry_loaded   (~unloaded),
-    .update_valid   (update_valid),
-    .update_select  (update_select),
-    .update_kind    (update_kind),
-    .update_length  (update_length),
-    .update_deficit (update_deficit),
-    .update_weight  (update_weight),
-    .pending_valid  (admit_pending_valid),
-    .pending_flow   (admit_pending_flow),
-    .pending_write  (admit_queued_write),
-    .close_event    (close_event),
-    .data_bank      (admit_data_bank),
-    .data_word      (admit_data_word),
-    .vtime          (vtime_q),
-    .credit_ready   (credit_ready),
-    .read_valid     (admit_read_valid),
-    .read_possible  (admit_read_possible),
-    .read_flow      (admit_read_flow),
-    .write_valid    (admit_write_valid),
-    .write_flow     (admit_write_flow),
-    .write_word     (admit_write_word),
-    .write_deficit  (admit_write_deficit),
-    .write_rest     (admit_write_rest),
-    .enq_valid      (admit_enq_valid),
-    .enq_port       (admit_enq_port),
-    .enq_flow       (admit_enq_flow),
-    .enq_tag        (admit_enq_tag),
-    .owed           (admit_owed),
-    .mismatch       (admit_mismatch),
-    .dec_valid      (admit_dec_valid),
-    .dec_class      (admit_dec_class),
-    .inc_valid      (admit_inc_valid),
-    .inc_class      (admit_inc_class),
-    .busy           (admit_busy)
+    .clk           (clk),
+    .restart       (restart),
+    .adm_valid     (adm_valid),
+    .adm_kind      (adm_kind),
+    .adm_flow      (adm_flow),
+    .adm_length    (adm_length),
+    .adm_class     (adm_class),
+    .adm_port      (adm_port),
+    .adm_weight    (adm_weight),
+    .adm_deficit   (adm_deficit),
+    .ring_valid    (ring_valid),
+    .ring_flow     (ring_flow),
+    .ring_recorded (ring_recorded),
+    .hit           (admit_hit),
+    .hit_packet    (admit_packet),
+    .hit_record    (admit_record),
+    .pending_valid (admit_pending_valid),
+    .pending_flow  (admit_pending_flow),
+    .pending_write (admit_pending_write),
+    .closes        (closes),
+    .data_bank     (admit_data_bank),
+    .data_word     (admit_data_word),
+    .vtime         (vtime),
+    .credit_ready  (credit_ready),
+    .read_valid    (admit_read_valid),
+    .read_possible (admit_read_possible),
+    .read_flow     (admit_read_flow),
+    .write_valid   (admit_write_valid),
+    .write_flow    (admit_write_flow),
+    .write_word    (admit_write_word),
+    .write_deficit (admit_write_deficit),
+    .write_head    (admit_write_head),
+    .write_rest    (admit_write_rest),
+    .enq_valid     (admit_enq_valid),
+    .enq_port      (admit_enq_port),
+    .enq_flow      (admit_enq_flow),
+    .enq_tag       (admit_enq_tag),
+    .owed          (admit_owed),
+    .mismatch      (admit_mismatch),
+    .dec_valid     (admit_dec_valid),
+    .dec_class     (admit_dec_class),
+    .inc_valid     (admit_inc_valid),
+    .inc_class     (admit_inc_class),
+    .busy          (admit_busy)
   );
 
-  // look-up lane
-  logic [3:0]            dec_count;
-  logic                  dec_held_q;
-  logic                  lookup_issue;
-  logic [1:0]            lookup_port;
-  logic [9:0]            lookup_flow;
-  logic [2:0]            lookup_data_bank;
-  word_t                 lookup_data_word;
-  logic                  load_valid;
-  logic [INDEX_BITS-1:0] load_index;
-  logic                  load_keep_weight;
-  logic                  load_keep_deficit;
-  logic                  decide_valid;
-  logic [1:0]            decide_port;
-  logic [17:0]           decide_vtime;
-  logic [3:0]            decide_class;
-  logic [7:0]            head_banks;
-  logic                  lookup_blocked;
-  logic                  lookup_busy;
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    logic [ENTRIES-1:0]      entry_valid;
+    logic [ENTRIES-1:0][9:0] entry_flow;
+    logic [ENTRIES-1:0]      entry_recorded;
+    word_t                   lookup_word;
 
-  assign lookup_data_word = read_word(bank_rdata, lookup_data_bank, test_mode, bypass_word);
+    assign lookup_word = read_word(bank_rdata, lookup_data_bank[p], test_mode, bypass_word);
 
-  tm_flow_sched_lookup #(
-    .ENTRIES (ENTRIES)
-  ) u_lookup (
-    .clk                 (clk),
-    .restart             (restart),
-    .clearing            (clearing_q),
-    .lku_valid           (lku_valid),
-    .lku_flow            (lku_flow),
-    .lku_credit          (lku_credit),
-    .lkr_valid           (lkr_valid),
-    .lkr_flow            (lkr_flow),
-    .lkr_length          (lkr_length),
-    .admit_read_possible (admit_read_possible),
-    .admit_read_flow     (admit_read_flow),
-    .admit_write_valid   (admit_write_valid),
-    .admit_write_flow    (admit_write_flow),
-    .admit_queued_write  (admit_queued_write),
-    .dec_held            (dec_held_q),
-    .table_full          (table_full),
-    .free_index          (free_index),
-    .entry_flow          (entry_flow),
-    .entry_port          (entry_port),
-    .entry_prev          (entry_prev),
-    .entry_class         (entry_class),
-    .update_valid        (update_valid),
-    .update_select       (update_select),
-    .update_kind         (update_kind),
-    .issue               (lookup_issue),
-    .issue_port          (lookup_port),
-    .issue_flow          (lookup_flow),
-    .unloaded            (unloaded),
-    .data_bank           (lookup_data_bank),
-    .data_word           (lookup_data_word),
-    .vtime               (vtime_q),
-    .load_valid          (load_valid),
-    .load_index          (load_index),
-    .load_keep_weight    (load_keep_weight),
-    .load_keep_deficit   (load_keep_deficit),
-    .decide_valid        (decide_valid),
-    .decide_port         (decide_port),
-    .decide_vtime        (decide_vtime),
-    .decide_class        (decide_class),
-    .head_banks          (head_banks),
-    .blocked_by_admit    (lookup_blocked),
-    .busy                (lookup_busy)
-  );
+    tm_flow_sched_port #(
+      .ENTRIES (ENTRIES)
+    ) u_port (
+      .clk                 (clk),
+      .restart             (restart),
+      .clearing            (clearing_q),
+      .lku_valid           (lku_valid[p]),
+      .lku_flow            (lku_flow[10 * p +: 10]),
+      .lku_credit          (lku_credit[p]),
+      .lkr_valid           (lkr_valid[p]),
+      .lkr_flow            (lkr_flow[10 * p +: 10]),
+      .lkr_length          (lkr_length[16 * p +: 16]),
+      .dec_class           (dec_class[p]),
+      .admit_valid         (admit_pending_valid),
+      .admit_flow          (admit_pending_flow),
+      .admit_pending_write (admit_pending_write),
+      .admit_hit           (admit_hit[ENTRIES * p +: ENTRIES]),
+      .admit_packet        (admit_packet),
+      .admit_record        (admit_record),
+      .lookup_request      (lookup_request[p]),
+      .lookup_bank         (lookup_bank[p]),
+      .lookup_address      (lookup_address[p]),
+      .lookup_grant        (lookup_grant[p]),
+      .lookup_held         (lookup_held[p]),
+      .lookup_data_bank    (lookup_data_bank[p]),
+      .lookup_data_word    (lookup_word),
+      .vtime               (vtime[p]),
+      .ret_valid           (ret_valid[p]),
+      .ret_flow            (ret_flow[10 * p +: 10]),
+      .ret_length          (ret_length[16 * p +: 16]),
+      .ret_credit          (ret_credit[p]),
+      .stray               (port_stray[p]),
+      .return_request      (return_request[p]),
+      .return_held         (return_held[p]),
+      .idle_request        (idle_request[p]),
+      .return_flow         (return_flow[p]),
+      .return_bank         (return_bank[p]),
+      .return_grant        (return_grant[p]),
+      .idle_close          (idle_close[p]),
+      .in_lane             (in_lane[p]),
+      .lengths             (lengths[p]),
+      .oldest_flow         (oldest_flow[p]),
+      .oldest_crossings    (oldest_crossings[p]),
+      .oldest_fresh        (oldest_fresh[p]),
+      .close_valid         (close_valid[p]),
+      .close_failed        (close_failed[p]),
+      .entry_valid         (entry_valid),
+      .entry_flow          (entry_flow),
+      .entry_recorded      (entry_recorded),
+      .busy                (port_busy[p])
+    );
 
-  // the table marks stale entries in the cycle after V moves
-  logic       moved_valid_q;
-  logic [1:0] moved_port_q;
+    assign ring_valid[ENTRIES * p +: ENTRIES] = entry_valid;
+    assign ring_flow[ENTRIES * p +: ENTRIES] = entry_flow;
+    assign ring_recorded[ENTRIES * p +: ENTRIES] = entry_recorded;
+  end
+
+  // read arbitration
+  // the admit's possible read goes first, then the returns of the first three
+  // ports in a rotating order that have one, then the look-ups in the same
+  // order, then the sweeper and the window
+  logic [1:0] rotation_q;
+  logic [7:0] admit_banks;
+  logic [7:0] return_banks;
+  logic [7:0] lookup_banks;
+  logic [3:0] return_lost;
+  logic [3:0] lookup_lost;
 
   always_ff @(posedge clk) begin
     if (restart) begin
-      vtime_q <= '0;
-      moved_valid_q <= 1'b0;
+      rotation_q <= '0;
     end else begin
-      if (decide_valid) begin
-        vtime_q[decide_port] <= decide_vtime;
-      end
-      moved_valid_q <= decide_valid;
+      rotation_q <= rotation_q + 2'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    moved_port_q <= decide_port;
+  assign admit_banks = bank_select(admit_read_possible, admit_read_flow);
+
+  // a return is read only while its port has an enqueue credit for it and
+  // for every return of the port already in the pipeline, beside the one
+  // kept for the admit lane, so that a close seldom fails for want of one
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      return_ask[p] = return_request[p] && {1'b0, credits_q[p]} >= 5'd2 + 5'(in_lane[p]);
+    end
   end
 
-  // return lane
-  logic                  take_valid;
-  logic [INDEX_BITS-1:0] take_index;
-  logic                  release_valid;
-  logic [ENTRIES-1:0]    lane_entries;
-  logic                  close_valid;
-  logic [INDEX_BITS-1:0] close_index;
-  logic                  close_write_valid;
-  logic [9:0]            close_write_flow;
-  word_t                 close_write_word;
-  logic                  close_write_queued;
-  logic                  close_enq_valid;
-  logic [1:0]            close_enq_port;
-  logic [9:0]            close_enq_flow;
-  logic [17:0]           close_enq_tag;
-  logic                  close_pending_valid;
-  logic [9:0]            close_pending_flow;
-  logic                  close_blocked;
-  logic                  return_busy;
-  logic                  sweep_pending;
+  always_comb begin
+    int asking;
+    asking = 0;
+    return_banks = '0;
+    lookup_banks = '0;
+    return_grant = '0;
+    lookup_grant = '0;
+    return_lost = '0;
+    lookup_lost = '0;
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0] p;
+      p = rotation_q + 2'(k);
+      if (return_ask[p] && asking < 3) begin
+        asking = asking + 1;
+        if (!admit_banks[return_bank[p]] && !return_banks[return_bank[p]]) begin
+          return_grant[p] = 1'b1;
+          return_banks[return_bank[p]] = 1'b1;
+        end else begin
+          return_lost[p] = admit_banks[return_bank[p]];
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0] p;
+      p = rotation_q + 2'(k);
+      if (lookup_request[p]) begin
+        if (!admit_banks[lookup_bank[p]] && !return_banks[lookup_bank[p]] && !lookup_banks[lookup_bank[p]]) begin
+          lookup_grant[p] = 1'b1;
+          lookup_banks[lookup_bank[p]] = 1'b1;
+        end else begin
+          lookup_lost[p] = admit_banks[lookup_bank[p]];
+        end
+      end
+    end
+  end
 
-  tm_flow_sched_return #(
-    .ENTRIES (ENTRIES)
-  ) u_return (
-    .clk               (clk),
-    .restart           (restart),
-    .entry_valid       (entry_valid),
-    .entry_flow        (entry_flow),
-    .entry_port        (entry_port),
-    .entry_prev        (entry_prev),
-    .entry_stale       (entry_stale),
-    .entry_class       (entry_class),
-    .entry_returned    (entry_returned),
-    .entry_length      (entry_length),
-    .entry_deficit     (entry_deficit),
-    .entry_weight      (entry_weight),
-    .admit_valid       (update_valid),
-    .admit_kind        (update_kind),
-    .admit_flow        (admit_pending_flow),
-    .admit_length      (update_length),
-    .admit_deficit     (update_deficit),
-    .admit_weight      (update_weight),
-    .take_valid        (take_valid),
-    .take_index        (take_index),
-    .release_valid     (release_valid),
-    .close_valid       (close_valid),
-    .close_index       (close_index),
-    .lane              (lane_entries),
-    .vtime             (vtime_q),
-    .admit_write_valid (admit_write_valid),
-    .admit_write_flow  (admit_write_flow),
-    .admit_enq_valid   (admit_enq_valid),
-    .admit_enq_port    (admit_enq_port),
-    .credit_spare      (credit_spare),
-    .sweep_pending     (sweep_pending),
-    .write_valid       (close_write_valid),
-    .write_flow        (close_write_flow),
-    .write_word        (close_write_word),
-    .write_queued      (close_write_queued),
-    .enq_valid         (close_enq_valid),
-    .enq_port          (close_enq_port),
-    .enq_flow          (close_enq_flow),
-    .enq_tag           (close_enq_tag),
-    .close_event       (close_event),
-    .pending_valid     (close_pending_valid),
-    .pending_flow      (close_pending_flow),
-    .blocked_by_admit  (close_blocked),
-    .busy              (return_busy)
-  );
+  // return pipeline
+  logic [3:0][17:0] close_tag;
+  logic [3:0][15:0] close_head;
+  logic [3:0]      close_head_write;
+  logic [3:0]      close_deficit_write;
+  logic [7:0]      close_banks;
+  logic [3:0]      close_pending;
+  logic            return_busy;
 
-  tm_flow_sched_table #(
-    .ENTRIES (ENTRIES)
-  ) u_table (
-    .clk               (clk),
-    .restart           (restart),
-    .alloc_valid       (lookup_issue),
-    .alloc_flow        (lookup_flow),
-    .alloc_port        (lookup_port),
-    .free_index        (free_index),
-    .full              (table_full),
-    .load_valid        (load_valid),
-    .load_index        (load_index),
-    .load_keep_weight  (load_keep_weight),
-    .load_keep_deficit (load_keep_deficit),
-    .load_word         (lookup_data_word),
-    .unloaded          (unloaded),
-    .moved_valid       (moved_valid_q),
-    .moved_port        (moved_port_q),
-    .vtime             (vtime_q),
-    .update_valid      (update_valid),
-    .update_select     (update_select),
-    .update_kind       (update_kind),
-    .update_length     (update_length),
-    .update_deficit    (update_deficit),
-    .update_weight     (update_weight),
-    .return_valid      (return_valid_q),
-    .return_flow       (return_flow_q),
-    .return_length     (return_length_q),
-    .stray_count       (stray_count),
-    .take_valid        (take_valid),
-    .take_index        (take_index),
-    .release_valid     (release_valid),
-    .close_valid       (close_valid),
-    .close_index       (close_index),
-    .lane              (lane_entries),
-    .entry_valid       (entry_valid),
-    .entry_flow        (entry_flow),
-    .entry_port        (entry_port),
-    .entry_prev        (entry_prev),
-    .entry_stale       (entry_stale),
-    .entry_class       (entry_class),
-    .entry_returned    (entry_returned),
-    .entry_length      (entry_length),
-    .entry_deficit     (entry_deficit),
-    .entry_weight      (entry_weight)
+  tm_flow_sched_return u_return (
+    .clk                 (clk),
+    .restart             (restart),
+    .grant               (return_grant),
+    .grant_bank          (return_bank),
+    .lengths             (lengths),
+    .oldest_flow         (oldest_flow),
+    .oldest_crossings    (oldest_crossings),
+    .oldest_fresh        (oldest_fresh),
+    .vtime               (vtime),
+    .bank_rdata          (bank_rdata),
+    .bypass              (test_mode),
+    .bypass_word         (bypass_word),
+    .admit_read_possible (admit_read_possible),
+    .admit_read_flow     (admit_read_flow),
+    .admit_pending_valid (admit_pending_valid),
+    .admit_pending_flow  (admit_pending_flow),
+    .admit_write_valid   (admit_write_valid),
+    .admit_write_flow    (admit_write_flow),
+    .admit_enq_valid     (admit_enq_valid),
+    .admit_enq_port      (admit_enq_port),
+    .credit_spare        (credit_spare),
+    .close_valid         (close_valid),
+    .close_failed        (close_failed),
+    .close_tag           (close_tag),
+    .close_head          (close_head),
+    .close_head_write    (close_head_write),
+    .close_deficit_write (close_deficit_write),
+    .close_banks         (close_banks),
+    .pending_valid       (close_pending),
+    .busy                (return_busy)
   );
 
   // owed enqueues
-  // the sweeper reads after the lanes and the waiting look-ups, and writes
-  // through the return lane's registers, which give way to it
-  logic [7:0]  admit_read_banks;
-  logic        sweep_read_valid;
-  logic [9:0]  sweep_read_flow;
-  logic [2:0]  sweep_data_bank;
-  word_t       sweep_data_word;
-  logic        sweep_send;
-  logic [9:0]  sweep_flow;
-  logic [1:0]  sweep_port;
-  logic [17:0] sweep_tag;
-  logic [10:0] owed_count;
-  logic        sweep_busy;
+  // the sweeper reads after every other reader, and sends through the port
+  // writer after the closes of its port and bank
+  logic [7:0]       sweep_read_banks;
+  logic [3:0]       write_pending;
+  logic [3:0][9:0]  write_pending_flow;
+  logic             sweep_read_valid;
+  logic [9:0]       sweep_read_flow;
+  logic [2:0]       sweep_data_bank;
+  word_t            sweep_data_word;
+  logic             sweep_pending;
+  logic             sweep_send;
+  logic [9:0]       sweep_flow;
+  logic [1:0]       sweep_port;
+  logic [17:0]      sweep_tag;
+  logic [10:0]      owed_count;
+  logic             sweep_busy;
 
-  assign admit_read_banks = bank_select(admit_read_possible, admit_read_flow);
+  assign sweep_read_banks = admit_banks | return_banks | lookup_banks;
   assign sweep_data_word = read_word(bank_rdata, sweep_data_bank, test_mode, bypass_word);
+
+  // the writes that a port may present in this cycle, a close in R4 or an
+  // idle close, both of the port's oldest entry
+  // every port that asks for an idle close counts, because the one that is
+  // taken is chosen late in the rotating order
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      write_pending[p] = close_pending[p] || idle_request[p];
+      write_pending_flow[p] = oldest_flow[p];
+    end
+  end
 
   tm_flow_sched_sweep u_sweep (
     .clk                 (clk),
     .restart             (restart),
     .owed_add            (admit_owed),
     .owed_flow           (admit_write_flow),
-    .read_banks          (admit_read_banks | head_banks),
+    .read_banks          (sweep_read_banks),
     .admit_pending_valid (admit_pending_valid),
     .admit_pending_flow  (admit_pending_flow),
-    .close_pending_valid (close_pending_valid),
-    .close_pending_flow  (close_pending_flow),
+    .close_pending_valid (write_pending),
+    .close_pending_flow  (write_pending_flow),
     .admit_valid         (adm_valid),
     .admit_flow          (adm_flow),
     .admit_write_valid   (admit_write_valid),
@@ -703,7 +685,9 @@ module tm_flow_sched
     .admit_enq_valid     (admit_enq_valid),
     .admit_enq_port      (admit_enq_port),
     .credit_spare        (credit_spare),
-    .vtime               (vtime_q),
+    .close_ports         (close_valid),
+    .close_banks         (close_banks),
+    .vtime               (vtime),
     .data_bank           (sweep_data_bank),
     .data_word           (sweep_data_word),
     .read_valid          (sweep_read_valid),
@@ -717,9 +701,56 @@ module tm_flow_sched
     .busy                (sweep_busy)
   );
 
-  logic [7:0] sweep_read_banks;
+  logic [7:0] sweep_reads;
+  logic [7:0] sweep_writes;
+  logic [3:0] sweep_sends;
 
-  assign sweep_read_banks = bank_select(sweep_read_valid, sweep_read_flow);
+  assign sweep_reads = bank_select(sweep_read_valid, sweep_read_flow);
+  assign sweep_writes = bank_select(sweep_send, sweep_flow);
+  assign sweep_sends = port_select(sweep_send, sweep_port);
+
+  // idle closes, one a cycle, after the admit lane, the closes in R4 and the
+  // sweeper
+  logic [7:0] admit_write_banks;
+  logic [3:0] admit_enq_ports;
+  logic [3:0] idle_blocked;
+
+  assign admit_write_banks = bank_select(admit_write_valid, admit_write_flow);
+  assign admit_enq_ports = port_select(admit_enq_valid, admit_enq_port);
+
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    idle_close = '0;
+    idle_blocked = '0;
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0] p;
+      logic [2:0] bank;
+      p = rotation_q + 2'(k);
+      bank = bank_of(return_flow[p]);
+      if (idle_request[p] && !taken) begin
+        if (admit_write_banks[bank] || admit_enq_ports[p]
+            || (admit_read_possible && admit_read_flow == return_flow[p])) begin
+          idle_blocked[p] = 1'b1;
+        end else if (!sweep_sends[p] && !sweep_writes[bank] && !close_banks[bank]) begin
+          idle_close[p] = 1'b1;
+          taken = 1'b1;
+        end
+      end
+    end
+  end
+
+  // closes as the admit lane's views see them
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      patch_t change;
+      change.valid = close_valid[p] || idle_close[p];
+      change.flow = oldest_flow[p];
+      change.queued = close_valid[p];
+      change.zero = !close_valid[p] || close_deficit_write[p];
+      closes[p] = change;
+    end
+  end
 
   // registers and the word window, which reads last
   logic [15:0] stray_q;
@@ -727,20 +758,26 @@ module tm_flow_sched
   logic        window_valid;
   logic [9:0]  window_flow;
   logic        window_grant;
+  logic        window_written;
   logic [63:0] window_word;
   logic        regs_busy;
 
+  always_comb begin
+    window_written = admit_pending_valid && admit_pending_flow == window_flow;
+    for (int p = 0; p < 4; p++) begin
+      window_written = window_written || (write_pending[p] && write_pending_flow[p] == window_flow);
+    end
+    window_written = window_written || (sweep_pending && sweep_flow == window_flow);
+  end
+
   assign window_grant = window_valid && !clearing_q
-                     && !admit_read_banks[bank_of(window_flow)]
-                     && !head_banks[bank_of(window_flow)]
                      && !sweep_read_banks[bank_of(window_flow)]
-                     && !(admit_pending_valid && admit_pending_flow == window_flow)
-                     && !(close_pending_valid && close_pending_flow == window_flow)
-                     && !(sweep_pending && sweep_flow == window_flow);
+                     && !sweep_reads[bank_of(window_flow)]
+                     && !window_written;
   assign window_word = read_word(bank_rdata, bank_of(window_flow), test_mode, bypass_word);
 
   tm_flow_sched_regs #(
-    .ENTRIES (ENTRIES)
+    .ENTRIES (RING)
   ) u_regs (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -751,12 +788,12 @@ module tm_flow_sched
     .scfg_done    (scfg_done),
     .scfg_error   (scfg_error),
     .scfg_rdata   (scfg_rdata),
-    .vtime        (vtime_q),
+    .vtime        (vtime),
     .stray        (stray_q),
     .mismatch     (mismatch_q),
     .owed_count   (owed_count),
-    .entry_valid  (entry_valid),
-    .entry_flow   (entry_flow),
+    .entry_valid  (ring_valid),
+    .entry_flow   (ring_flow),
     .window_valid (window_valid),
     .window_flow  (window_flow),
     .window_grant (window_grant),
@@ -769,92 +806,117 @@ module tm_flow_sched
   // meets a bank
   // the requests of a bank are gathered in a variable of their own, because
   // some simulators take no further select after a variable index
-  logic [7:0]      bank_ren;
-  logic [7:0][6:0] bank_raddr;
-  logic [7:0][3:0] readers;
-  logic [7:0]      admit_reads;
-  logic [7:0]      lookup_reads;
-  logic [7:0]      window_reads;
-  logic [3:0]      bank_readers;
+  logic [7:0]       bank_ren;
+  logic [7:0][6:0]  bank_raddr;
+  logic [7:0][10:0] readers;
+  logic [7:0]       admit_reads;
+  logic [7:0]       window_reads;
+  logic [10:0]      bank_readers;
 
   assign admit_reads = bank_select(admit_read_valid, admit_read_flow);
-  assign lookup_reads = bank_select(lookup_issue, lookup_flow);
   assign window_reads = bank_select(window_grant, window_flow);
 
   always_comb begin
     bank_readers = '0;
     for (int k = 0; k < 8; k++) begin
-      bank_readers = {window_reads[k], sweep_read_banks[k], lookup_reads[k], admit_reads[k]};
+      logic [6:0] address;
+      bank_readers[0] = admit_reads[k];
+      bank_readers[9] = sweep_reads[k];
+      bank_readers[10] = window_reads[k];
+      address = ({7{admit_reads[k]}} & address_of(admit_read_flow))
+              | ({7{sweep_reads[k]}} & address_of(sweep_read_flow))
+              | ({7{window_reads[k]}} & address_of(window_flow));
+      for (int p = 0; p < 4; p++) begin
+        bank_readers[1 + p] = return_grant[p] && return_bank[p] == 3'(k);
+        bank_readers[5 + p] = lookup_grant[p] && lookup_bank[p] == 3'(k);
+        address = address | ({7{bank_readers[1 + p]}} & address_of(return_flow[p]))
+                          | ({7{bank_readers[5 + p]}} & lookup_address[p]);
+      end
       readers[k] = bank_readers;
-      bank_ren[k] = |bank_readers && !clearing_q;
-      bank_raddr[k] = ({7{bank_readers[0]}} & address_of(admit_read_flow))
-                    | ({7{bank_readers[1]}} & address_of(lookup_flow))
-                    | ({7{bank_readers[2]}} & address_of(sweep_read_flow))
-                    | ({7{bank_readers[3]}} & address_of(window_flow));
+      bank_ren[k] = |bank_readers && !clearing_q && !restart;
+      bank_raddr[k] = address;
     end
   end
 
-  // writer registers of the admit lane and of the return lane, which the
-  // sweeper also uses
-  logic [6:0]  admit_waddr_q;
-  word_t       admit_wdata_q;
-  logic        admit_deficit_q;
-  logic        admit_rest_q;
-  logic [6:0]  close_waddr_q;
-  word_t       close_wdata_q;
-  logic        close_main_q;
-  logic        close_tag_q;
-  logic        close_owed_q;
-  word_t       sweep_word;
-
-  always_comb begin
-    sweep_word = '0;
-    sweep_word.tag = sweep_tag;
-  end
+  // writer registers of the admit lane and of the four ports
+  // a port writer takes its address and tag from the port's enqueue output
+  // registers, which the close or the owed enqueue loads in the same cycle
+  logic [6:0]      admit_waddr_q;
+  word_t           admit_wdata_q;
+  logic            admit_deficit_q;
+  logic            admit_head_q;
+  logic            admit_rest_q;
+  logic [3:0][15:0] port_head_q;
+  logic [3:0]      port_queued_q;
+  logic [3:0]      port_deficit_q;
+  logic [3:0]      port_head_mask_q;
+  logic [3:0]      port_state_q;
+  logic [3:0]      port_tag_q;
+  logic [3:0]      port_owed_q;
+  logic [3:0][9:0] enq_flow_q;
+  logic [3:0][17:0] enq_tag_q;
 
   always_ff @(posedge clk) begin
     admit_waddr_q <= address_of(admit_write_flow);
     admit_wdata_q <= admit_write_word;
     admit_deficit_q <= admit_write_deficit;
+    admit_head_q <= admit_write_head;
     admit_rest_q <= admit_write_rest;
-    if (sweep_send) begin
-      close_waddr_q <= address_of(sweep_flow);
-      close_wdata_q <= sweep_word;
-      close_main_q <= 1'b0;
-      close_tag_q <= 1'b1;
-      close_owed_q <= 1'b1;
-    end else begin
-      close_waddr_q <= address_of(close_write_flow);
-      close_wdata_q <= close_write_word;
-      close_main_q <= 1'b1;
-      close_tag_q <= close_write_queued;
-      close_owed_q <= 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (sweep_sends[p]) begin
+        port_head_q[p] <= '0;
+        port_queued_q[p] <= 1'b0;
+        port_deficit_q[p] <= 1'b0;
+        port_head_mask_q[p] <= 1'b0;
+        port_state_q[p] <= 1'b0;
+        port_tag_q[p] <= 1'b1;
+        port_owed_q[p] <= 1'b1;
+      end else begin
+        port_head_q[p] <= close_valid[p] ? close_head[p] : 16'd0;
+        port_queued_q[p] <= close_valid[p];
+        port_deficit_q[p] <= !close_valid[p] || close_deficit_write[p];
+        port_head_mask_q[p] <= !close_valid[p] || close_head_write[p];
+        port_state_q[p] <= 1'b1;
+        port_tag_q[p] <= close_valid[p];
+        port_owed_q[p] <= 1'b0;
+      end
     end
   end
 
   assign bypass_word = admit_wdata_q;
 
-  logic [1:0][6:0]  lane_waddr;
-  logic [1:0][63:0] lane_wdata;
-  logic [1:0][63:0] lane_wmask;
-  logic [7:0][1:0]  writers;
-  logic [7:0]       admit_writes;
-  logic [7:0]       close_writes;
+  logic [4:0][6:0]  lane_waddr;
+  logic [4:0][63:0] lane_wdata;
+  logic [4:0][63:0] lane_wmask;
+  logic [7:0][4:0]  writers;
 
-  assign lane_waddr = {close_waddr_q, admit_waddr_q};
-  assign lane_wdata = {close_wdata_q, admit_wdata_q};
-  assign lane_wmask[0] = field_mask(1'b1, admit_deficit_q, admit_rest_q, admit_rest_q, admit_rest_q,
-                                    admit_rest_q, admit_rest_q);
-  assign lane_wmask[1] = field_mask(close_main_q, close_main_q, close_main_q, 1'b0, close_main_q,
-                                    close_tag_q, close_owed_q);
-
-  assign admit_writes = bank_select(admit_write_valid, admit_write_flow);
-  assign close_writes = bank_select(close_write_valid, close_write_flow)
-                      | bank_select(sweep_send, sweep_flow);
+  always_comb begin
+    lane_waddr[0] = admit_waddr_q;
+    lane_wdata[0] = admit_wdata_q;
+    lane_wmask[0] = field_mask(1'b1, admit_deficit_q || admit_rest_q, admit_rest_q, admit_rest_q,
+                               admit_head_q || admit_rest_q, admit_rest_q, admit_rest_q);
+    for (int p = 0; p < 4; p++) begin
+      word_t word;
+      word = '0;
+      word.state = {1'b0, port_queued_q[p]};
+      word.head = port_head_q[p];
+      word.tag = enq_tag_q[p];
+      lane_waddr[1 + p] = address_of(enq_flow_q[p]);
+      lane_wdata[1 + p] = word;
+      lane_wmask[1 + p] = field_mask(1'b0, port_deficit_q[p], port_state_q[p], 1'b0, port_head_mask_q[p],
+                                     port_tag_q[p], port_owed_q[p]);
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      writers[k] = {close_writes[k], admit_writes[k]};
+      logic [4:0] bank_writers;
+      bank_writers[0] = admit_write_banks[k];
+      for (int p = 0; p < 4; p++) begin
+        bank_writers[1 + p] = ((close_valid[p] || idle_close[p]) && bank_of(oldest_flow[p]) == 3'(k))
+                           || (sweep_sends[p] && sweep_writes[k]);
+      end
+      writers[k] = bank_writers;
     end
   end
 
@@ -872,7 +934,6 @@ module tm_flow_sched
 
   always_ff @(posedge clk) begin
     if (checking_q && !restart) begin
-      assert (!(close_write_valid && sweep_send));
       for (int k = 0; k < 8; k++) begin
         assert (at_most_one(32'(readers[k])));
         assert (at_most_one(32'(writers[k])));
@@ -883,7 +944,7 @@ module tm_flow_sched
   for (genvar k = 0; k < 8; k++) begin : g_bank
     tm_sram_lane #(
       .WORDS   (128),
-      .WRITERS (2)
+      .WRITERS (5)
     ) u_sram (
       .clk           (clk),
       .rst_n         (rst_n),
@@ -906,24 +967,19 @@ module tm_flow_sched
   end
 
   // enqueue output registers
-  // the admit lane, the sweeper and the return lane never meet on a port
-  logic [3:0]       enq_valid_q;
-  logic [3:0][9:0]  enq_flow_q;
-  logic [3:0][17:0] enq_tag_q;
-  logic [3:0]       sent;
-  logic [3:0][2:0]  senders;
-  logic [3:0]       admit_sends;
-  logic [3:0]       sweep_sends;
-  logic [3:0]       close_sends;
+  // the admit lane, the sweeper, the closes and the idle closes never meet
+  // on a port
+  logic [3:0]      enq_valid_q;
+  logic [3:0]      sent;
+  logic [3:0][3:0] senders;
+  logic [3:0]      admit_sends;
 
-  assign admit_sends = port_select(admit_enq_valid, admit_enq_port);
-  assign sweep_sends = port_select(sweep_send, sweep_port);
-  assign close_sends = port_select(close_enq_valid, close_enq_port);
-  assign sent = admit_sends | sweep_sends | close_sends;
+  assign admit_sends = admit_enq_ports;
+  assign sent = admit_sends | sweep_sends | close_valid;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      senders[p] = {close_sends[p], sweep_sends[p], admit_sends[p]};
+      senders[p] = {idle_close[p], close_valid[p], sweep_sends[p], admit_sends[p]};
     end
   end
 
@@ -947,9 +1003,9 @@ module tm_flow_sched
       end else if (sweep_sends[p]) begin
         enq_flow_q[p] <= sweep_flow;
         enq_tag_q[p] <= sweep_tag;
-      end else begin
-        enq_flow_q[p] <= close_enq_flow;
-        enq_tag_q[p] <= close_enq_tag;
+      end else if (close_valid[p] || idle_close[p]) begin
+        enq_flow_q[p] <= oldest_flow[p];
+        enq_tag_q[p] <= close_tag[p];
       end
     end
   end
@@ -967,55 +1023,29 @@ module tm_flow_sched
     end
   end
 
-  // class depth corrections
-  logic [3:0] dec_head;
-  logic       dec_empty;
-  logic       cls_dec_valid_q;
-  logic [3:0] cls_dec_class_q;
+  // class depth corrections, one lane for each port and one for the admit lane
+  logic       admit_dec_valid_q;
+  logic [3:0] admit_dec_class_q;
   logic       cls_inc_valid_q;
   logic [3:0] cls_inc_class_q;
 
-  tm_flow_sched_fifo #(
-    .WIDTH (4),
-    .DEPTH (8)
-  ) u_decrements (
-    .clk              (clk),
-    .restart          (restart),
-    .push             (decide_valid),
-    .push_data        (decide_class),
-    .push_second      (admit_dec_valid),
-    .push_second_data (admit_dec_class),
-    .pop              (!dec_empty),
-    .head             (dec_head),
-    .empty            (dec_empty),
-    .count            (dec_count)
-  );
-
-  // look-ups issue only while the queue holds at most two, so it never
-  // overflows, and the count is taken one cycle ahead
-  logic [4:0] dec_next;
-
-  assign dec_next = 5'(dec_count) + 5'(decide_valid) + 5'(admit_dec_valid) - 5'(!dec_empty);
-
   always_ff @(posedge clk) begin
     if (restart) begin
-      cls_dec_valid_q <= 1'b0;
+      admit_dec_valid_q <= 1'b0;
       cls_inc_valid_q <= 1'b0;
-      dec_held_q <= 1'b0;
     end else begin
-      cls_dec_valid_q <= !dec_empty;
+      admit_dec_valid_q <= admit_dec_valid;
       cls_inc_valid_q <= admit_inc_valid;
-      dec_held_q <= dec_next > 5'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    cls_dec_class_q <= dec_head;
+    admit_dec_class_q <= admit_dec_class;
     cls_inc_class_q <= admit_inc_class;
   end
 
-  assign cls_dec_valid = cls_dec_valid_q;
-  assign cls_dec_class = cls_dec_class_q;
+  assign cls_dec_valid = {admit_dec_valid_q, lkr_valid};
+  assign cls_dec_class = {admit_dec_class_q, dec_class[3], dec_class[2], dec_class[1], dec_class[0]};
   assign cls_inc_valid = cls_inc_valid_q;
   assign cls_inc_class = cls_inc_class_q;
 
@@ -1025,7 +1055,9 @@ module tm_flow_sched
   logic [16:0] mismatch_sum;
   logic [2:0]  stray_seen_q;
   logic        mismatch_seen_q;
+  logic [2:0]  stray_count;
 
+  assign stray_count = 3'(port_stray[0]) + 3'(port_stray[1]) + 3'(port_stray[2]) + 3'(port_stray[3]);
   assign stray_sum = {1'b0, stray_q} + 17'(stray_seen_q);
   assign mismatch_sum = {1'b0, mismatch_q} + 17'(mismatch_seen_q);
 
@@ -1043,26 +1075,46 @@ module tm_flow_sched
     end
   end
 
-  // admits pause after eight cycles in a row in which they held back a
-  // look-up or a close
+  // admits pause after eight cycles in a row in which they held back the
+  // look-up, return or idle close of one port
+  // a close that fails is read again a few cycles later, so it is not
+  // counted in a row
   logic [3:0] interference_q;
+  logic [1:0] victim_q;
   logic       room_q;
   logic       idle_q;
+  logic [3:0] interfered;
+  logic [1:0] first_victim;
+
+  assign interfered = lookup_lost | lookup_held | return_lost | return_held | idle_blocked;
+
+  always_comb begin
+    first_victim = '0;
+    for (int p = 3; p >= 0; p--) begin
+      if (interfered[p]) begin
+        first_victim = 2'(p);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (restart) begin
       interference_q <= '0;
+      victim_q <= '0;
       room_q <= 1'b0;
       idle_q <= 1'b0;
     end else begin
-      if (lookup_blocked || close_blocked) begin
+      if (interfered[victim_q]) begin
         interference_q <= (interference_q == 4'd15) ? 4'd15 : interference_q + 4'd1;
+      end else if (|interfered) begin
+        interference_q <= 4'd1;
+        victim_q <= first_victim;
       end else begin
         interference_q <= '0;
       end
       room_q <= !clearing_q && interference_q < 4'd8;
-      idle_q <= !clearing_q && !admit_busy && !lookup_busy && !return_busy && !sweep_busy
-             && !(|entry_valid) && !(|return_valid_q) && dec_empty && !regs_busy;
+      idle_q <= !clearing_q && !admit_busy && !(|port_busy) && !return_busy && !sweep_busy
+             && !regs_busy && !admit_dec_valid_q;
     end
   end
 

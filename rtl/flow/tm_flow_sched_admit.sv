@@ -1,7 +1,7 @@
 module tm_flow_sched_admit
   import tm_flow_sched_pkg::*;
 #(
-  parameter int ENTRIES = 12
+  parameter int RING = 36
 ) (
   input  logic                      clk,
   input  logic                      restart,
@@ -19,27 +19,21 @@ module tm_flow_sched_admit
   input  logic [15:0]               adm_deficit,
   // verilator lint_on UNUSEDSIGNAL
 
-  // in-flight table, whose entries are loaded once their look-up has read
-  // the word
-  input  logic [ENTRIES-1:0]        entry_valid,
-  input  logic [ENTRIES-1:0][9:0]   entry_flow,
-  input  logic [ENTRIES-1:0][1:0]   entry_port,
-  input  logic [ENTRIES-1:0][3:0]   entry_class,
-  input  logic [ENTRIES-1:0]        entry_loaded,
-  output logic                      update_valid,
-  output logic [ENTRIES-1:0]        update_select,
-  output logic                      update_kind,
-  output logic [15:0]               update_length,
-  output logic [11:0]               update_deficit,
-  output logic [7:0]                update_weight,
+  // in-flight rings of the four ports, entry i of port p at 9p + i
+  input  logic [RING-1:0]           ring_valid,
+  input  logic [RING-1:0][9:0]      ring_flow,
+  input  logic [RING-1:0]           ring_recorded,
+  output logic [RING-1:0]           hit,
+  output logic                      hit_packet,
+  output logic                      hit_record,
 
   // the admit in A3, for the lanes that meet it on a flow, word or bank
   output logic                      pending_valid,
   output logic [9:0]                pending_flow,
   output logic                      pending_write,
 
-  // close of the return lane in this cycle
-  input  event_t                    close_event,
+  // closes in this cycle, at most one for each port
+  input  patch_t [3:0]              closes,
 
   // read word of the bank read in A0, two cycles later, of which the lane
   // uses the fields up to the class
@@ -61,6 +55,7 @@ module tm_flow_sched_admit
   output logic [9:0]                write_flow,
   output word_t                     write_word,
   output logic                      write_deficit,
+  output logic                      write_head,
   output logic                      write_rest,
 
   // results
@@ -87,29 +82,46 @@ module tm_flow_sched_admit
   known_t known1_q;
   known_t known2_q;
   known_t known3_q;
+  patch_t patch1_q;
+  patch_t patch2_q;
   event_t record_q;
   event_t decided;
-  logic   from_table;
-  logic   from_word;
 
   function automatic logic hits(input event_t change, input logic [9:0] flow);
     return change.state.valid && change.flow == flow;
   endfunction
 
-  // A0
-  admit_t      a0;
-  logic        a0_in_table;
-  logic        lane_admit;
-  logic [16:0] a0_charge;
-
-  always_comb begin
-    a0_in_table = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (entry_valid[i] && entry_flow[i] == adm_flow) begin
-        a0_in_table = 1'b1;
+  // the close of the flow in this cycle, if any
+  function automatic patch_t close_of(input patch_t [3:0] changes, input logic [9:0] flow);
+    patch_t found;
+    found = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (changes[p].valid && changes[p].flow == flow) begin
+        found = changes[p];
       end
     end
-  end
+    return found;
+  endfunction
+
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic known_t apply(input known_t view, input patch_t change);
+    known_t result;
+    result = view;
+    if (change.valid) begin
+      result.queued = change.queued;
+      result.deferred = 1'b0;
+      if (change.zero) begin
+        result.deficit = 12'd0;
+      end
+    end
+    return result;
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  // A0
+  admit_t      a0;
+  logic        lane_admit;
+  logic [16:0] a0_charge;
 
   // an older admit of the flow in the lane, or decided in the last cycle,
   // tells the admit what the word holds, so the read is left out. This also
@@ -129,7 +141,7 @@ module tm_flow_sched_admit
     a0.port = adm_port;
     a0.weight = adm_weight;
     a0.deficit = adm_deficit[15:4];
-    a0.read = adm_valid && !a0_in_table && !lane_admit;
+    a0.read = adm_valid && !lane_admit;
   end
 
   assign a0_charge = charge(adm_length, adm_deficit[15:4]);
@@ -137,31 +149,46 @@ module tm_flow_sched_admit
   assign read_possible = adm_valid && !lane_admit;
   assign read_flow = adm_flow;
 
-  // A0 to A2 keep the newest close or decision that their read missed, and a
-  // close counts as later than a decision of the same cycle
+  // A0 to A2 keep the newest decision that their read missed, a full view of
+  // the word, and apply to it the closes that follow. A close that comes
+  // before any view is kept as a patch of the word read in A2. A close counts
+  // as later than a decision of the same cycle.
   known_t known1_next;
   known_t known2_next;
   known_t known3_next;
+  patch_t patch1_next;
+  patch_t patch2_next;
   known_t read_known;
+  patch_t close0;
+  patch_t close1;
+  patch_t close2;
+
+  assign close0 = close_of(closes, adm_flow);
+  assign close1 = close_of(closes, a1_q.flow);
+  assign close2 = close_of(closes, a2_q.flow);
 
   always_comb begin
-    if (hits(close_event, adm_flow)) begin
-      known1_next = close_event.state;
-    end else if (hits(decided, adm_flow)) begin
-      known1_next = decided.state;
-    end else if (hits(record_q, adm_flow)) begin
-      known1_next = record_q.state;
-      known1_next.deferred = 1'b0;
-    end else begin
-      known1_next = '0;
-    end
+    known_t base;
 
-    if (hits(close_event, a1_q.flow)) begin
-      known2_next = close_event.state;
-    end else if (hits(decided, a1_q.flow)) begin
-      known2_next = decided.state;
+    base = '0;
+    if (hits(decided, adm_flow)) begin
+      base = decided.state;
+    end else if (hits(record_q, adm_flow)) begin
+      base = record_q.state;
+      base.deferred = 1'b0;
+    end
+    known1_next = apply(base, close0);
+    patch1_next = base.valid ? '0 : close0;
+
+    if (hits(decided, a1_q.flow)) begin
+      known2_next = apply(decided.state, close1);
+      patch2_next = '0;
+    end else if (known1_q.valid) begin
+      known2_next = apply(known1_q, close1);
+      patch2_next = '0;
     end else begin
-      known2_next = known1_q;
+      known2_next = '0;
+      patch2_next = close1.valid ? close1 : patch1_q;
     end
 
     read_known.valid = a2_q.read;
@@ -172,14 +199,12 @@ module tm_flow_sched_admit
     read_known.weight = data_word.weight;
     read_known.deferred = 1'b0;
 
-    if (hits(close_event, a2_q.flow)) begin
-      known3_next = close_event.state;
-    end else if (hits(decided, a2_q.flow)) begin
-      known3_next = decided.state;
+    if (hits(decided, a2_q.flow)) begin
+      known3_next = apply(decided.state, close2);
     end else if (known2_q.valid) begin
-      known3_next = known2_q;
+      known3_next = apply(known2_q, close2);
     end else begin
-      known3_next = read_known;
+      known3_next = apply(apply(read_known, patch2_q), close2);
     end
   end
 
@@ -190,6 +215,7 @@ module tm_flow_sched_admit
   logic [8:0]  factor_q;
   halves_t     halves_q;
   logic [15:0] increment_q;
+  logic        new_flow;
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -201,7 +227,7 @@ module tm_flow_sched_admit
       a1_q.valid <= a0.valid;
       a2_q.valid <= a1_q.valid;
       a3_q.valid <= a2_q.valid;
-      record_q.state.valid <= from_word;
+      record_q.state.valid <= a3_q.valid;
     end
   end
 
@@ -212,6 +238,8 @@ module tm_flow_sched_admit
     known1_q <= known1_next;
     known2_q <= known2_next;
     known3_q <= known3_next;
+    patch1_q <= patch1_next;
+    patch2_q <= patch2_next;
     record_q.flow <= decided.flow;
     record_q.state[$bits(known_t)-2:0] <= decided.state[$bits(known_t)-2:0];
     charge_q <= a0_charge;
@@ -220,33 +248,23 @@ module tm_flow_sched_admit
     increment_q <= saturate(scaled(halves_q));
   end
 
-  // A3 state of the flow, from the in-flight table first
-  logic [ENTRIES-1:0] table_match;
-  logic               in_table;
-  logic [3:0]         table_class;
-  logic [1:0]         table_port;
-  logic               table_loaded;
+  // A3 flows in flight
+  logic in_flight;
+  logic recorded;
 
   always_comb begin
-    table_class = '0;
-    table_port = '0;
-    table_loaded = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      table_match[i] = entry_valid[i] && entry_flow[i] == a3_q.flow;
-      if (table_match[i]) begin
-        table_class = table_class | entry_class[i];
-        table_port = table_port | entry_port[i];
-        table_loaded = table_loaded | entry_loaded[i];
-      end
+    recorded = 1'b0;
+    for (int i = 0; i < RING; i++) begin
+      hit[i] = a3_q.valid && ring_valid[i] && ring_flow[i] == a3_q.flow;
+      recorded = recorded | (hit[i] && ring_recorded[i]);
     end
-    in_table = |table_match;
+    in_flight = |hit;
   end
 
   // A3 decision
-  logic        new_flow;
   logic        queued_update;
   logic        weight_update;
-  logic        checked;
+  logic        record;
   logic [3:0]  stored_class;
   logic [1:0]  stored_port;
   logic        class_differs;
@@ -256,26 +274,24 @@ module tm_flow_sched_admit
   logic        changed;
   logic [17:0] new_tag;
 
-  assign from_table = a3_q.valid && in_table;
-  assign from_word = a3_q.valid && !in_table;
-  assign new_flow = from_word && !a3_q.kind && !known3_q.queued;
-  assign queued_update = from_word && !a3_q.kind && known3_q.queued;
-  assign weight_update = from_word && a3_q.kind;
-  assign checked = (from_table || queued_update) && !a3_q.kind;
+  assign new_flow = a3_q.valid && !a3_q.kind && !known3_q.queued;
+  assign queued_update = a3_q.valid && !a3_q.kind && known3_q.queued;
+  assign weight_update = a3_q.valid && a3_q.kind;
+  assign record = queued_update && in_flight && !recorded;
 
-  // an entry whose look-up has not yet read the word has no class, and the
-  // admit's own view of the word stands in for it
-  assign stored_class = (in_table && table_loaded) ? table_class : known3_q.class_id;
-  assign stored_port = in_table ? table_port : known3_q.port;
-  assign class_differs = checked && a3_q.class_id != stored_class;
-  assign port_differs = checked && a3_q.port != stored_port;
+  assign stored_class = known3_q.class_id;
+  assign stored_port = known3_q.port;
+  assign class_differs = queued_update && a3_q.class_id != stored_class;
+  assign port_differs = queued_update && a3_q.port != stored_port;
   assign credit = credit_ready[a3_q.port];
   assign new_tag = vtime[a3_q.port] + {2'b00, increment_q};
 
   // the next admit writes newer values of the same fields one cycle later,
   // and a write of unchanged values is left out. The next admit then knows
-  // values that the macro has not seen, so it writes them.
-  assign skip_write = a2_q.valid && !a2_q.kind && a2_q.flow == a3_q.flow;
+  // values that the macro has not seen, so it writes them. A write that
+  // records a length is never left out, because the next admit does not
+  // record.
+  assign skip_write = a2_q.valid && !a2_q.kind && a2_q.flow == a3_q.flow && !record;
   assign changed = a3_q.weight != known3_q.weight
                 || (!a3_q.kind && a3_q.deficit != known3_q.deficit)
                 || known3_q.deferred;
@@ -292,12 +308,14 @@ module tm_flow_sched_admit
       write_word.state = QUEUED;
     end else begin
       write_word.deficit = a3_q.deficit;
+      write_word.head = a3_q.length;
     end
   end
 
-  assign write_valid = new_flow || ((queued_update && !skip_write) || weight_update) && changed;
+  assign write_valid = new_flow || record || ((queued_update && !skip_write) || weight_update) && changed;
   assign write_flow = a3_q.flow;
   assign write_deficit = new_flow || queued_update;
+  assign write_head = record;
   assign write_rest = new_flow;
 
   assign enq_valid = new_flow && credit;
@@ -312,12 +330,8 @@ module tm_flow_sched_admit
   assign inc_valid = class_differs;
   assign inc_class = stored_class;
 
-  assign update_valid = from_table;
-  assign update_select = table_match;
-  assign update_kind = a3_q.kind;
-  assign update_length = a3_q.length;
-  assign update_deficit = a3_q.deficit;
-  assign update_weight = a3_q.weight;
+  assign hit_packet = queued_update;
+  assign hit_record = record;
 
   assign pending_valid = a3_q.valid;
   assign pending_flow = a3_q.flow;
@@ -326,16 +340,14 @@ module tm_flow_sched_admit
   // flight, as a flow waiting for a look-up is. It comes from registers
   // alone, ahead of the decision.
   assign pending_write = a3_q.valid
-                      && ((changed && (a3_q.kind || !skip_write)) || (!a3_q.kind && !known3_q.queued));
+                      && ((changed && (a3_q.kind || !(a2_q.valid && !a2_q.kind && a2_q.flow == a3_q.flow)))
+                          || (!a3_q.kind && !known3_q.queued));
 
   // what the word holds after this decision
-  // a decision in the table also tells younger admits of the flow its class
-  // and port, because the entry may not have them yet, but only decisions on
-  // the word merge reads
   always_comb begin
     decided.flow = a3_q.flow;
     decided.state.valid = a3_q.valid;
-    decided.state.queued = (a3_q.kind && !in_table) ? known3_q.queued : 1'b1;
+    decided.state.queued = a3_q.kind ? known3_q.queued : 1'b1;
     decided.state.class_id = new_flow ? a3_q.class_id : stored_class;
     decided.state.port = new_flow ? a3_q.port : stored_port;
     if (new_flow) begin
@@ -362,12 +374,13 @@ module tm_flow_sched_admit
     end
   end
 
-  // a skipped read is always covered by the table or by a later event
+  // a skipped read is always covered by a later event, and a flow in flight
+  // is queued
   always_ff @(posedge clk) begin
     if (checking_q && !restart && a3_q.valid) begin
-      assert (in_table || known3_q.valid);
-      assert (!in_table || table_loaded || known3_q.valid);
-      assert (at_most_one(32'(table_match)));
+      assert (known3_q.valid);
+      assert (at_most_one(32'(hit)));
+      assert (!in_flight || known3_q.queued);
     end
   end
 

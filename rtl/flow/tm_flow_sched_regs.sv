@@ -1,6 +1,6 @@
 module tm_flow_sched_regs
 #(
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = 36
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -55,7 +55,7 @@ module tm_flow_sched_regs
 
   // decode of the accesses that complete in the next cycle
   logic        in_flight;
-  logic [4:0]  used;
+  logic [5:0]  used;
   logic [31:0] value;
   logic        error;
 
@@ -66,7 +66,7 @@ module tm_flow_sched_regs
       if (entry_valid[i] && entry_flow[i] == select_q) begin
         in_flight = 1'b1;
       end
-      used = used + 5'(entry_valid[i]);
+      used = used + 6'(entry_valid[i]);
     end
 
     value = 32'd0;
@@ -85,7 +85,7 @@ module tm_flow_sched_regs
         error = scfg_write;
       end
       OCCUPANCY: begin
-        value = {5'd0, owed_count, 11'd0, used};
+        value = {5'd0, owed_count, 10'd0, used};
         error = scfg_write;
       end
       WORD_SELECT: begin

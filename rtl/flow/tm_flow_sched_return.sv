@@ -1,229 +1,226 @@
 module tm_flow_sched_return
   import tm_flow_sched_pkg::*;
 #(
-  parameter int ENTRIES = 12,
-  localparam int INDEX_BITS = $clog2(ENTRIES)
+  localparam int SLOTS = 3
 ) (
-  input  logic                      clk,
-  input  logic                      restart,
+  input  logic                  clk,
+  input  logic                  restart,
 
-  // in-flight table
-  input  logic [ENTRIES-1:0]        entry_valid,
-  input  logic [ENTRIES-1:0][9:0]   entry_flow,
-  input  logic [ENTRIES-1:0][1:0]   entry_port,
-  input  logic [ENTRIES-1:0][17:0]  entry_prev,
-  input  logic [ENTRIES-1:0]        entry_stale,
-  input  logic [ENTRIES-1:0][3:0]   entry_class,
-  input  logic [ENTRIES-1:0]        entry_returned,
-  input  logic [ENTRIES-1:0][15:0]  entry_length,
-  input  logic [ENTRIES-1:0][11:0]  entry_deficit,
-  input  logic [ENTRIES-1:0][7:0]   entry_weight,
+  // returns granted a read in R0, at most three and one a port
+  input  logic [3:0]            grant,
+  input  logic [3:0][2:0]       grant_bank,
 
-  // the admit lane's decision in A3
-  input  logic                      admit_valid,
-  input  logic                      admit_kind,
-  input  logic [9:0]                admit_flow,
-  input  logic [15:0]               admit_length,
-  input  logic [11:0]               admit_deficit,
-  input  logic [7:0]                admit_weight,
+  // ports: queued lengths from the oldest on, the oldest entry
+  input  logic [3:0][3:0][15:0] lengths,
+  input  logic [3:0][9:0]       oldest_flow,
+  input  logic [3:0][1:0]       oldest_crossings,
+  input  logic [3:0]            oldest_fresh,
+  input  logic [3:0][17:0]      vtime,
 
-  output logic                      take_valid,
-  output logic [INDEX_BITS-1:0]     take_index,
-  output logic                      release_valid,
-  output logic                      close_valid,
-  output logic [INDEX_BITS-1:0]     close_index,
-  output logic [ENTRIES-1:0]        lane,
+  // words at the macro outputs
+  input  logic [7:0][63:0]      bank_rdata,
+  input  logic                  bypass,
+  input  word_t                 bypass_word,
 
-  input  logic [3:0][17:0]          vtime,
+  // what a close may not meet in this cycle
+  // an admit of the flow in A3 would decide in the same cycle as the close,
+  // and a read of the word in A0 would meet the close's write
+  input  logic                  admit_read_possible,
+  input  logic [9:0]            admit_read_flow,
+  input  logic                  admit_pending_valid,
+  input  logic [9:0]            admit_pending_flow,
+  input  logic                  admit_write_valid,
+  input  logic [9:0]            admit_write_flow,
+  input  logic                  admit_enq_valid,
+  input  logic [1:0]            admit_enq_port,
+  input  logic [3:0]            credit_spare,
 
-  // what the admit lane takes in this cycle
-  input  logic                      admit_write_valid,
-  input  logic [9:0]                admit_write_flow,
-  input  logic                      admit_enq_valid,
-  input  logic [1:0]                admit_enq_port,
-  input  logic [3:0]                credit_spare,
+  // closes in R4, and closes that failed, whose port reads again
+  output logic [3:0]            close_valid,
+  output logic [3:0]            close_failed,
+  output logic [3:0][17:0]      close_tag,
+  output logic [3:0][15:0]      close_head,
+  output logic [3:0]            close_head_write,
+  output logic [3:0]            close_deficit_write,
+  output logic [7:0]            close_banks,
 
-  // the sweeper may send in this cycle, through the same write registers
-  input  logic                      sweep_pending,
+  // every flow in R4, for the readers that keep away from its write
+  output logic [3:0]            pending_valid,
 
-  // macro write and enqueue of the close
-  output logic                      write_valid,
-  output logic [9:0]                write_flow,
-  output word_t                     write_word,
-  output logic                      write_queued,
-  output logic                      enq_valid,
-  output logic [1:0]                enq_port,
-  output logic [9:0]                enq_flow,
-  output logic [17:0]               enq_tag,
-
-  // what the close leaves in the word, for admits that read it before
-  output event_t                    close_event,
-
-  // the close in R3, for the sweeper's reads and the window
-  output logic                      pending_valid,
-  output logic [9:0]                pending_flow,
-
-  output logic                      blocked_by_admit,
-  output logic                      busy
+  output logic                  busy
 );
 
-  logic                  r1_valid_q;
-  logic [INDEX_BITS-1:0] r1_index_q;
-  logic                  r1_idle_q;
-  logic [16:0]           r1_charge_q;
-  logic [8:0]            r1_factor_q;
-  logic                  r2_valid_q;
-  logic [INDEX_BITS-1:0] r2_index_q;
-  logic                  r2_idle_q;
-  halves_t               r2_halves_q;
-  logic                  r3_valid_q;
-  logic [INDEX_BITS-1:0] r3_index_q;
-  logic                  r3_idle_q;
-  logic [17:0]           r3_candidate_q;
-  logic                  advance;
+  // slots in each stage, with the port and the bank of the read
+  logic [SLOTS-1:0]       r1_valid_q;
+  logic [SLOTS-1:0][1:0]  r1_port_q;
+  logic [SLOTS-1:0][2:0]  r1_bank_q;
+  logic [SLOTS-1:0]       r2_valid_q;
+  logic [SLOTS-1:0][1:0]  r2_port_q;
+  logic [SLOTS-1:0][2:0]  r2_bank_q;
+  logic [SLOTS-1:0]       r3_valid_q;
+  logic [SLOTS-1:0][1:0]  r3_port_q;
+  logic [SLOTS-1:0][16:0] r3_charge_q;
+  logic [SLOTS-1:0][7:0]  r3_weight_q;
+  logic [SLOTS-1:0][17:0] r3_prev_q;
+  logic [SLOTS-1:0]       r4_valid_q;
+  logic [SLOTS-1:0][1:0]  r4_port_q;
+  logic [SLOTS-1:0][15:0] r4_increment_q;
+  logic [SLOTS-1:0][17:0] r4_prev_q;
 
-  // R0 takes the lowest returned entry, and entries in the lane are not
-  // marked returned
-  logic                  candidate;
-  logic [INDEX_BITS-1:0] candidate_index;
+  // R0 gives the granted ports the slots in port order
+  logic [SLOTS-1:0]       r0_valid;
+  logic [SLOTS-1:0][1:0]  r0_port;
+  logic [SLOTS-1:0][2:0]  r0_bank;
 
   always_comb begin
-    lane = '0;
-    if (r1_valid_q) begin
-      lane[r1_index_q] = 1'b1;
-    end
-    if (r2_valid_q) begin
-      lane[r2_index_q] = 1'b1;
-    end
-    if (r3_valid_q) begin
-      lane[r3_index_q] = 1'b1;
-    end
-
-    candidate = 1'b0;
-    candidate_index = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (entry_valid[i] && entry_returned[i]) begin
-        candidate = 1'b1;
-        candidate_index = INDEX_BITS'(i);
+    int taken;
+    taken = 0;
+    r0_valid = '0;
+    r0_port = '0;
+    r0_bank = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (grant[p] && taken < SLOTS) begin
+        r0_valid[taken] = 1'b1;
+        r0_port[taken] = 2'(p);
+        r0_bank[taken] = grant_bank[p];
+        taken = taken + 1;
       end
     end
   end
 
-  assign take_valid = advance && candidate;
-  assign take_index = candidate_index;
+  // R4 close
+  // a slot that cannot close fails, and every younger return of its port is
+  // cancelled with it, so that the port's returns close in order
+  logic [SLOTS-1:0]      ready;
+  logic [SLOTS-1:0][9:0] flow;
+  logic [SLOTS-1:0][2:0] bank;
+  logic [3:0]            failed;
 
+  always_comb begin
+    failed = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      flow[s] = oldest_flow[r4_port_q[s]];
+      bank[s] = bank_of(flow[s]);
+      ready[s] = !(admit_pending_valid && admit_pending_flow == flow[s])
+              && !(admit_read_possible && admit_read_flow == flow[s])
+              && !(admit_write_valid && bank_of(admit_write_flow) == bank[s])
+              && !(admit_enq_valid && admit_enq_port == r4_port_q[s])
+              && credit_spare[r4_port_q[s]];
+      if (r4_valid_q[s] && !ready[s]) begin
+        failed[r4_port_q[s]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    close_valid = '0;
+    close_tag = '0;
+    close_head = '0;
+    close_head_write = '0;
+    close_deficit_write = '0;
+    close_banks = '0;
+    pending_valid = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [1:0]  port;
+      logic [17:0] now;
+      logic [17:0] prev;
+      logic [17:0] next_tag;
+      logic        stale;
+      logic [15:0] head;
+      // verilator lint_off UNUSEDSIGNAL
+      logic [3:0][15:0] queued;
+      // verilator lint_on UNUSEDSIGNAL
+      port = r4_port_q[s];
+      now = vtime[port];
+      prev = r4_prev_q[s];
+      queued = lengths[port];
+      head = queued[0];
+      stale = oldest_crossings[port] == 2'd2 || stale_distance(now, prev);
+      next_tag = stale ? now : later_of(prev + {2'b00, r4_increment_q[s]}, now);
+      if (r4_valid_q[s]) begin
+        pending_valid[port] = 1'b1;
+        if (ready[s]) begin
+          close_valid[port] = 1'b1;
+          close_tag[port] = next_tag;
+          close_head[port] = head;
+          close_head_write[port] = head != 16'd0;
+          close_deficit_write[port] = !oldest_fresh[port];
+          close_banks[bank[s]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign close_failed = failed;
+
+  // R2 takes the word at the macro output
+  // the next head is the returned length unless it is zero, and then the
+  // length recorded in the word. Older returns of the port stand in R3 and
+  // R4, and the slot's length follows theirs in the port's queue.
+  logic [SLOTS-1:0]       r2_keep;
+  logic [SLOTS-1:0][16:0] r2_charge;
+  logic [SLOTS-1:0][7:0]  r2_weight;
+  logic [SLOTS-1:0][17:0] r2_prev;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      // verilator lint_off UNUSEDSIGNAL
+      word_t       word;
+      // verilator lint_on UNUSEDSIGNAL
+      logic [1:0]  older;
+      logic [15:0] returned;
+      logic [15:0] next_head;
+      logic [3:0][15:0] queued;
+      word = bypass ? bypass_word : word_t'(bank_rdata[r2_bank_q[s]]);
+      older = '0;
+      for (int t = 0; t < SLOTS; t++) begin
+        older = older + 2'(r3_valid_q[t] && r3_port_q[t] == r2_port_q[s])
+                      + 2'(r4_valid_q[t] && r4_port_q[t] == r2_port_q[s]);
+      end
+      queued = lengths[r2_port_q[s]];
+      returned = queued[older];
+      next_head = (returned != 16'd0) ? returned : word.head;
+      r2_keep[s] = r2_valid_q[s] && !failed[r2_port_q[s]];
+      r2_charge[s] = charge(next_head, word.deficit);
+      r2_weight[s] = word.weight;
+      r2_prev[s] = word.tag;
+    end
+  end
+
+  // stages advance in every cycle
   always_ff @(posedge clk) begin
     if (restart) begin
-      r1_valid_q <= 1'b0;
-      r2_valid_q <= 1'b0;
-      r3_valid_q <= 1'b0;
-    end else if (advance) begin
-      r1_valid_q <= candidate;
-      r2_valid_q <= r1_valid_q;
-      r3_valid_q <= r2_valid_q;
+      r1_valid_q <= '0;
+      r2_valid_q <= '0;
+      r3_valid_q <= '0;
+      r4_valid_q <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        r1_valid_q[s] <= r0_valid[s] && !failed[r0_port[s]];
+        r2_valid_q[s] <= r1_valid_q[s] && !failed[r1_port_q[s]];
+        r3_valid_q[s] <= r2_keep[s];
+        r4_valid_q[s] <= r3_valid_q[s] && !failed[r3_port_q[s]];
+      end
     end
   end
-
-  // R1 product halves, R2 previous tag plus increment
-  // the sum without saturation and the overflow test run side by side
-  logic [17:0] prev;
-  logic [17:0] unsaturated;
-  logic [17:0] next_tag;
-
-  assign prev = entry_prev[r2_index_q];
-  assign unsaturated = prev + 18'(r2_halves_q.low[21:4]) + {r2_halves_q.high[16:0], 1'b0};
-  assign next_tag = overflows(r2_halves_q) ? prev + 18'hFFFF : unsaturated;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      r1_index_q <= candidate_index;
-      r1_idle_q <= entry_length[candidate_index] == 16'd0;
-      r1_charge_q <= charge(entry_length[candidate_index], entry_deficit[candidate_index]);
-      r1_factor_q <= factor_of(entry_weight[candidate_index]);
-      r2_index_q <= r1_index_q;
-      r2_idle_q <= r1_idle_q;
-      r2_halves_q <= halves(r1_charge_q, r1_factor_q);
-      r3_index_q <= r2_index_q;
-      r3_idle_q <= r2_idle_q;
-      r3_candidate_q <= next_tag;
+    r1_port_q <= r0_port;
+    r1_bank_q <= r0_bank;
+    r2_port_q <= r1_port_q;
+    r2_bank_q <= r1_bank_q;
+    r3_port_q <= r2_port_q;
+    r3_charge_q <= r2_charge;
+    r3_weight_q <= r2_weight;
+    r3_prev_q <= r2_prev;
+    r4_port_q <= r3_port_q;
+    r4_prev_q <= r3_prev_q;
+    for (int s = 0; s < SLOTS; s++) begin
+      r4_increment_q[s] <= saturate(product(r3_charge_q[s], factor_of(r3_weight_q[s])));
     end
   end
 
-  // R3 close
-  // an admit of the flow decided in the same cycle counts as earlier, so its
-  // weight, deficit and first length are taken in here
-  logic [9:0]  flow;
-  logic [1:0]  port;
-  logic [17:0] vtime_port;
-  logic [17:0] tag;
-  logic        hit;
-  logic        packet;
-  logic        known;
-  logic        abandon;
-  logic        bank_taken;
-  logic        port_taken;
-  logic        ready;
-  logic        close;
-  logic [7:0]  weight;
-  logic [11:0] deficit;
-
-  assign flow = entry_flow[r3_index_q];
-  assign port = entry_port[r3_index_q];
-  assign vtime_port = vtime[port];
-  assign tag = entry_stale[r3_index_q] ? vtime_port : later_of(r3_candidate_q, vtime_port);
-  assign hit = admit_valid && admit_flow == flow;
-  assign packet = hit && !admit_kind;
-  assign known = entry_length[r3_index_q] != 16'd0 || (packet && admit_length != 16'd0);
-  assign weight = hit ? admit_weight : entry_weight[r3_index_q];
-  assign deficit = packet ? admit_deficit : entry_deficit[r3_index_q];
-
-  // a length recorded after R0 turns an idle outcome into a backlogged one,
-  // and the sweeper's send goes first because it uses the same write registers
-  assign abandon = r3_valid_q && r3_idle_q && known;
-  assign bank_taken = admit_write_valid && bank_of(admit_write_flow) == bank_of(flow);
-  assign port_taken = !r3_idle_q && ((admit_enq_valid && admit_enq_port == port) || !credit_spare[port]);
-  assign ready = !bank_taken && !sweep_pending && !port_taken;
-  assign close = r3_valid_q && !abandon && ready;
-  assign advance = !r3_valid_q || abandon || ready;
-
-  always_comb begin
-    write_word = '0;
-    write_word.weight = weight;
-    if (!r3_idle_q) begin
-      write_word.state = QUEUED;
-      write_word.tag = tag;
-      write_word.head = entry_length[r3_index_q];
-      write_word.deficit = deficit;
-    end
-  end
-
-  assign write_valid = close;
-  assign write_flow = flow;
-  assign write_queued = !r3_idle_q;
-  assign enq_valid = close && !r3_idle_q;
-  assign enq_port = port;
-  assign enq_flow = flow;
-  assign enq_tag = tag;
-
-  assign release_valid = abandon;
-  assign close_valid = close;
-  assign close_index = r3_index_q;
-  assign blocked_by_admit = r3_valid_q && !abandon && bank_taken;
-  assign pending_valid = r3_valid_q;
-  assign pending_flow = flow;
-
-  always_comb begin
-    close_event.flow = flow;
-    close_event.state.valid = close;
-    close_event.state.queued = !r3_idle_q;
-    close_event.state.class_id = entry_class[r3_index_q];
-    close_event.state.port = port;
-    close_event.state.deficit = write_word.deficit;
-    close_event.state.weight = weight;
-    close_event.state.deferred = 1'b0;
-  end
-
-  assign busy = r1_valid_q || r2_valid_q || r3_valid_q;
+  assign busy = |r1_valid_q || |r2_valid_q || |r3_valid_q || |r4_valid_q;
 
   // checks start at the first reset
   // verilator lint_off PROCASSINIT
@@ -236,9 +233,15 @@ module tm_flow_sched_return
     end
   end
 
+  // the slots of one stage name different ports and banks
   always_ff @(posedge clk) begin
-    if (checking_q && !restart && r3_valid_q) begin
-      assert (entry_valid[r3_index_q] && !entry_returned[r3_index_q]);
+    if (checking_q && !restart) begin
+      assert (32'($countones(grant)) <= SLOTS);
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int t = s + 1; t < SLOTS; t++) begin
+          assert (!(r4_valid_q[s] && r4_valid_q[t] && (r4_port_q[s] == r4_port_q[t] || bank[s] == bank[t])));
+        end
+      end
     end
   end
 

@@ -14,8 +14,8 @@ module tm_flow_sched_sweep
   // writes that may be presented in this cycle
   input  logic               admit_pending_valid,
   input  logic [9:0]         admit_pending_flow,
-  input  logic               close_pending_valid,
-  input  logic [9:0]         close_pending_flow,
+  input  logic [3:0]         close_pending_valid,
+  input  logic [3:0][9:0]    close_pending_flow,
 
   // what the admit lane takes in this cycle
   input  logic               admit_valid,
@@ -25,6 +25,10 @@ module tm_flow_sched_sweep
   input  logic               admit_enq_valid,
   input  logic [1:0]         admit_enq_port,
   input  logic [3:0]         credit_spare,
+
+  // closes of this cycle, which go first
+  input  logic [3:0]         close_ports,
+  input  logic [7:0]         close_banks,
 
   input  logic [3:0][17:0]   vtime,
 
@@ -98,10 +102,18 @@ module tm_flow_sched_sweep
   logic       skip;
 
   assign target = listed ? list_q[list_read_q] : pointer_q;
+  logic       written;
+
+  always_comb begin
+    written = admit_pending_valid && admit_pending_flow == target;
+    for (int p = 0; p < 4; p++) begin
+      written = written || (close_pending_valid[p] && close_pending_flow[p] == target);
+    end
+  end
+
   assign issue = (listed || overflow_q) && stage_q == 3'b000
               && !read_banks[bank_of(target)]
-              && !(admit_pending_valid && admit_pending_flow == target)
-              && !(close_pending_valid && close_pending_flow == target);
+              && !written;
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -128,7 +140,9 @@ module tm_flow_sched_sweep
   assign free = !(admit_write_valid && bank_of(admit_write_flow) == bank_of(target_q))
              && !(admit_valid && admit_flow == target_q)
              && !(admit_enq_valid && admit_enq_port == port_q)
-             && credit_spare[port_q];
+             && credit_spare[port_q]
+             && !close_ports[port_q]
+             && !close_banks[bank_of(target_q)];
   assign send = pending && free;
   assign skip = stage_q[3] && !owed_q;
 

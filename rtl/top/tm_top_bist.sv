@@ -51,6 +51,14 @@ module tm_top_bist (
   assign drained = &idle && settled;
   assign quiet = drained && channels_empty;
 
+  // drain bound
+  // a return that never comes, or one that names the wrong flow, leaves a
+  // departure in flight for good. From 4,096 cycles after the start the run
+  // goes on without it, and the flush after the march empties the partitions.
+  logic late;
+
+  assign late = cycles[15:12] != 4'd0;
+
   // march position
   logic [1:0] background_q;
   logic [2:0] element_q;
@@ -94,13 +102,13 @@ module tm_top_bist (
           end
         end
         DRAIN: begin
-          if (waited && drained) begin
+          if (waited && (drained || late)) begin
             wait_q <= 5'd8;
             state_q <= STOP_RETURNS;
           end
         end
         STOP_RETURNS: begin
-          if (waited && quiet) begin
+          if (waited && (quiet || (late && channels_empty))) begin
             state_q <= MARCH;
           end
         end
