@@ -1,14 +1,15 @@
 module tb_run_loop_rate;
 
   // A flow departs again 18 + E cycles after its departure, for an egress
-  // that returns E cycles after it takes the departure, and a port with n
-  // backlogged flows departs min(0.5, n / (18 + E)) times a cycle. All ports
-  // together depart at most min(1, 12 / (12 + E)) times a cycle, the rate of
-  // the 12 in-flight entries, each held for 12 + E cycles. Rates are held to
-  // the bench's own tolerance of 10 %, the spacing exactly.
+  // that returns E cycles after it takes the departure. Each port has its own
+  // look-up lane and in-flight ring of 9 entries, each entry held for 12 + E
+  // cycles, so a port with n backlogged flows departs
+  // min(0.5, n / (18 + E), 9 / (12 + E)) times a cycle whatever the other
+  // ports do. Rates are held to the bench's own tolerance of 10 %, the
+  // spacing exactly.
   localparam int LOOP_BASE = 18;
-  localparam int INFLIGHT_ENTRIES = 12;
-  localparam int INFLIGHT_BASE = 12;
+  localparam int RING_ENTRIES = 9;
+  localparam int RING_BASE = 12;
   localparam int TOLERANCE_PERCENT = 10;
   localparam int LOOPS = 20;
   localparam int FLOW_FIRST = 600;
@@ -26,15 +27,13 @@ module tb_run_loop_rate;
     endcase
   endfunction
 
-  // equal ports share the in-flight table's rate
-  function automatic real port_rate(input int ports, input int flows, input int egress_cycles);
+  function automatic real port_rate(input int flows, input int egress_cycles);
     real rate;
-    real table_rate;
+    real ring_rate;
     rate = real'(flows) / real'(LOOP_BASE + egress_cycles);
     rate = rate < 0.5 ? rate : 0.5;
-    table_rate = real'(INFLIGHT_ENTRIES) / real'(INFLIGHT_BASE + egress_cycles);
-    table_rate = (table_rate < 1.0 ? table_rate : 1.0) / real'(ports);
-    return rate < table_rate ? rate : table_rate;
+    ring_rate = real'(RING_ENTRIES) / real'(RING_BASE + egress_cycles);
+    return rate < ring_rate ? rate : ring_rate;
   endfunction
 
   function automatic void check_rate(input string what, input longint measured, input longint cycles, input real expected);
@@ -96,7 +95,7 @@ module tb_run_loop_rate;
     end
     huila_tm_tb.common.cycles(LOOPS * loop);
     for (int p = 0; p < ports; p++) begin
-      check_rate($sformatf("%0d flows on port %0d of %0d, egress E = %0d", count, p, ports, egress_cycles), departures_of(p) - counted[p], LOOPS * loop, port_rate(ports, count, egress_cycles));
+      check_rate($sformatf("%0d flows on port %0d of %0d, egress E = %0d", count, p, ports, egress_cycles), departures_of(p) - counted[p], LOOPS * loop, port_rate(count, egress_cycles));
     end
     huila_tm_tb.common.wait_drained(20000);
     check_spacing(loop);
@@ -110,8 +109,10 @@ module tb_run_loop_rate;
 
     huila_tm_tb.common.power_up();
 
-    // below the port's limit, at the limit (ceil(19 / 2) flows), on two and
-    // four ports that the in-flight table limits, and with a slower egress
+    // below the port's limit, at the limit (ceil(19 / 2) flows) on one, two
+    // and four ports, a slower egress, the last E at which the ring still
+    // gives 0.5, and an egress so slow that the ring limits one port and
+    // all four to 9 / 24
     busy_ports(1, 1, 1);
     busy_ports(1, 4, 1);
     busy_ports(1, 8, 1);
@@ -119,7 +120,9 @@ module tb_run_loop_rate;
     busy_ports(2, 10, 1);
     busy_ports(4, 10, 1);
     busy_ports(1, 4, 6);
-    busy_ports(2, 12, 6);
+    busy_ports(4, 12, 6);
+    busy_ports(1, 16, 12);
+    busy_ports(4, 16, 12);
 
     // Four busy flows in one bank, one a port, arrivals every cycle spread
     // over them: arrivals stay at one a cycle and each port departs at the
@@ -143,7 +146,7 @@ module tb_run_loop_rate;
       huila_tm_tb.fail($sformatf("four busy flows in one bank take %0d arrivals in %0d cycles", huila_tm_tb.source.window_accepted, window));
     end
     for (int p = 0; p < 4; p++) begin
-      check_rate($sformatf("flow %0d in bank 0 on port %0d", same_bank[p], p), departures_of(p) - counted[p], window, port_rate(4, 1, 1));
+      check_rate($sformatf("flow %0d in bank 0 on port %0d", same_bank[p], p), departures_of(p) - counted[p], window, port_rate(1, 1));
     end
     huila_tm_tb.common.wait_drained(40000);
   endtask
