@@ -8,6 +8,7 @@ module tb_arrival_source (
   typedef struct {
     logic [31:0] data;
     int          gap;
+    longint      not_before;
   } arrival_t;
 
   arrival_t    pending[$];
@@ -17,6 +18,7 @@ module tb_arrival_source (
   int          idle_left;
   logic        enable;
   longint      accepted;
+  longint      last_accepted_at;
   longint      ready_low_cycles;
 
   // rate window, counted in cycles with the source presenting
@@ -32,6 +34,7 @@ module tb_arrival_source (
     idle_left = 0;
     enable = 1'b1;
     accepted = 0;
+    last_accepted_at = -1;
     ready_low_cycles = 0;
     window_first = -1;
     window_last = -1;
@@ -52,6 +55,16 @@ module tb_arrival_source (
     arrival_t item;
     item.data = pack(flow, length, class_id, port);
     item.gap = gap;
+    item.not_before = -1;
+    pending.push_back(item);
+  endfunction
+
+  // taken no earlier than the edge after the given cycle
+  function automatic void send_at(input int flow, input int length, input int class_id, input int port, input longint at);
+    arrival_t item;
+    item.data = pack(flow, length, class_id, port);
+    item.gap = 0;
+    item.not_before = at;
     pending.push_back(item);
   endfunction
 
@@ -75,6 +88,7 @@ module tb_arrival_source (
     if (presenting && arr_ready) begin
       huila_tm_tb.model.arrival(current.data);
       accepted++;
+      last_accepted_at = huila_tm_tb.cycle;
       if (huila_tm_tb.cycle >= window_first && huila_tm_tb.cycle < window_last) begin
         window_accepted++;
       end
@@ -88,11 +102,11 @@ module tb_arrival_source (
         waiting = 1'b1;
         idle_left = pending[0].gap;
       end
-      if (idle_left == 0) begin
+      if (idle_left == 0 && huila_tm_tb.cycle >= pending[0].not_before) begin
         current = pending.pop_front();
         presenting = 1'b1;
         waiting = 1'b0;
-      end else begin
+      end else if (idle_left > 0) begin
         idle_left--;
       end
     end

@@ -232,6 +232,27 @@ module tb_common;
     endcase
   endfunction
 
+  function automatic int owed_on(input int port);
+    case (port)
+      0: return huila_tm_tb.egress0.owed_count();
+      1: return huila_tm_tb.egress1.owed_count();
+      2: return huila_tm_tb.egress2.owed_count();
+      default: return huila_tm_tb.egress3.owed_count();
+    endcase
+  endfunction
+
+  // two packets of a flow, the first one departed with its return held
+  task automatic depart_holding_return(input int port, input int flow, input int first_length, input int second_length);
+    huila_tm_tb.return_latency[port] = 0;
+    huila_tm_tb.snapshot_at_return[port] = 1'b0;
+    huila_tm_tb.hold_returns[port] = 1'b1;
+    huila_tm_tb.source.send(flow, first_length, 0, port, 0);
+    huila_tm_tb.source.send(flow, second_length, 0, port, 0);
+    while (owed_on(port) == 0) begin
+      @(posedge huila_tm_tb.clk);
+    end
+  endtask
+
   function automatic int owed_returns();
     return huila_tm_tb.egress0.owed_count() + huila_tm_tb.egress1.owed_count() + huila_tm_tb.egress2.owed_count() + huila_tm_tb.egress3.owed_count();
   endfunction

@@ -36,6 +36,8 @@ module tb_egress #(
   longint      returns;
   longint      window_departures;
   longint      stray_taken_at;
+  longint      last_return_at;
+  logic        present_on_arrival;
   int          ready_phase;
   logic        waiting;
   logic [9:0]  waiting_flow;
@@ -52,6 +54,8 @@ module tb_egress #(
     returns = 0;
     window_departures = 0;
     stray_taken_at = -1;
+    last_return_at = -1;
+    present_on_arrival = 1'b0;
     ready_phase = 0;
     waiting = 1'b0;
     waiting_flow = '0;
@@ -78,6 +82,17 @@ module tb_egress #(
     end else begin
       owed.push_back(item);
     end
+  endfunction
+
+  // the oldest owed return names another flow, and no right one follows
+  function automatic void misname_oldest(input int flow);
+    owed[0].flow = flow;
+    owed[0].stray = 1'b1;
+  endfunction
+
+  // the oldest owed return is offered no earlier than the given cycle
+  function automatic void delay_oldest(input longint due);
+    owed[0].due = due;
   endfunction
 
   function automatic int owed_count();
@@ -131,11 +146,15 @@ module tb_egress #(
         stray_taken_at = now;
       end
       returns++;
+      last_return_at = now;
       presenting = 1'b0;
     end
 
     // next return, in departure order
-    if (!presenting && owed.size() > 0 && owed[0].due <= now && !huila_tm_tb.hold_returns[PORT]) begin
+    // with present_on_arrival, at the edge that takes the next arrival
+    if (!presenting && owed.size() > 0 && owed[0].due <= now && !huila_tm_tb.hold_returns[PORT] &&
+        (!present_on_arrival || (huila_tm_tb.arr_valid && huila_tm_tb.arr_ready))) begin
+      present_on_arrival = 1'b0;
       current = owed.pop_front();
       if (!current.known) begin
         current.length = int'(huila_tm_tb.buffer.head(current.flow));

@@ -24,6 +24,10 @@ module tb_run_core_reset;
   localparam int TIME_FLOW = 1000;
   localparam logic [17:0] INSERT_TIME = 18'h30000;
 
+  // a return owed from before a reset that names the first flow to depart
+  // again on port 0 after it
+  localparam int LATE_FLOW = 300;
+
   logic [31:0] value;
   logic        checking;
   logic        interrupted_error;
@@ -107,6 +111,24 @@ module tb_run_core_reset;
     $display("core reset in heap inserts: %0d arrivals taken after it", huila_tm_tb.source.accepted - huila_tm_tb.common.accepted_at_reset);
   endtask
 
+  // The stale return is offered right after the flow's first new departure,
+  // ahead of that departure's own return, with the length that the own
+  // return carries. One of the two is counted in STRAY and the other closes
+  // the departure. The top owes one return on the port, so the second one
+  // taken is counted in STRAY_RETURNS.
+  task automatic late_return();
+    int length;
+    huila_tm_tb.common.core_reset_pulse(RESET_CYCLES);
+    huila_tm_tb.common.depart_holding_return(0, LATE_FLOW, 500, 600);
+    length = int'(huila_tm_tb.buffer.head(LATE_FLOW));
+    huila_tm_tb.egress0.inject_stray(LATE_FLOW, length, 1'b1);
+    huila_tm_tb.hold_returns[0] = 1'b0;
+    huila_tm_tb.common.wait_drained(3000);
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.STRAY, 32'h1, 32'hffff);
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.STRAY_RETURNS, 32'h1, 32'hffff);
+    $display("late return of flow %0d after a core reset, length %0d, taken ahead of its own", LATE_FLOW, length);
+  endtask
+
   task automatic run();
     longint accepted_before;
     logic   served;
@@ -179,6 +201,7 @@ module tb_run_core_reset;
       huila_tm_tb.fail($sformatf("ARRIVALS reads %0d, %0d taken since the reset", value, huila_tm_tb.source.accepted - accepted_before));
     end
     reset_in_inserts();
+    late_return();
   endtask
 
 endmodule

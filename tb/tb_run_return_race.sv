@@ -4,6 +4,32 @@ module tb_run_return_race;
   localparam int SPACING = 64;
   localparam int FIRST_FLOW = 200;
   localparam int WRONG_FLOW = 700;
+  localparam int MISNAMED_FLOW = 720;
+  localparam int BIST_LIMIT = 12000;
+
+  // Directed cases on ports 0 to 2, each with only its own flow in the block.
+  // A return is taken CLOSE_LATENCY + 1 cycles after its departure, and an
+  // arrival taken at edge n is admitted (A3) at edge n + 11 and read (A0) at
+  // n + 8, while a return taken at edge r is closed at r + 6 after a read,
+  // or at r + 2 without one.
+  localparam int CLOSE_LATENCY = 12;
+  localparam int CLOSE_FIRST = 400;
+  localparam int RACE_CLASS = 7;
+  localparam int READ_AT_CLOSE = -2;
+  localparam int READ_AT_IDLE_CLOSE = -6;
+
+  // flows 3 and 10 share bank 3, on ports 0 and 1
+  localparam int BANK_FLOW_A = 3;
+  localparam int BANK_FLOW_B = 10;
+
+  // Port 2: a shaped flow whose every packet carries its own length as
+  // deficit, and a settings write that repeats its weight.
+  localparam int KEPT_FLOW = 450;
+  localparam int KEPT_PROFILE = 1;
+  localparam int KEPT_WEIGHT = 15;
+  localparam int KEPT_LENGTH = 320;
+  localparam int KEPT_TRIALS = 40;
+  localparam int NEXT_OFFER = 12;
 
   int          schedule [longint][$];
 
@@ -99,6 +125,14 @@ module tb_run_return_race;
     huila_tm_tb.apb.read_expect(huila_tm_tb.settings.STRAY_RETURNS, 32'h0, 32'hffff);
     huila_tm_tb.common.wait_drained(10000);
     wrong_flow();
+
+    // closes that meet an admit of their flow
+    close_meets_read(1'b0, -8, 2, READ_AT_CLOSE, CLOSE_FIRST);
+    close_meets_read(1'b1, -9, -3, READ_AT_IDLE_CLOSE, CLOSE_FIRST + 20);
+    idle_closes_on_one_bank();
+    kept_decision();
+    close_checks();
+    misnamed_return_in_drain();
   endtask
 
   // A return naming the wrong flow matches no departure in flight, so the
@@ -117,6 +151,289 @@ module tb_run_return_race;
     huila_tm_tb.common.wait_drained(1000);
     huila_tm_tb.apb.read_expect(huila_tm_tb.settings.STRAY, 32'h1, 32'hffff);
     huila_tm_tb.apb.read_expect(huila_tm_tb.settings.STRAY_RETURNS, 32'h1, 32'hffff);
+  endtask
+
+  function automatic string listing(input int values[$]);
+    string text;
+    text = "";
+    foreach (values[i]) begin
+      text = {text, i == 0 ? "" : " ", $sformatf("%0d", values[i])};
+    end
+    return text;
+  endfunction
+
+  // The later packet lands at a return edge r plus each offset in turn. With
+  // two packets queued the return is not zero and closes after its read,
+  // with one it is zero and closes without a read. At offset -2 the admit's
+  // read in A0 meets the read close of its flow, at -6 the idle close. The
+  // register-file models flag a read and a write of one word on one edge,
+  // and a view of a word read so would name a wrong class or port.
+  task automatic close_meets_read(input logic zero_return, input int first_offset, input int last_offset, input int target, input int first_flow);
+    int offsets[$];
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      int     flow;
+      longint departures_before;
+      longint returns_before;
+      longint accepted_before;
+      longint returned_at;
+      longint gap;
+      flow = first_flow + offset - first_offset;
+      huila_tm_tb.return_latency[0] = CLOSE_LATENCY;
+      huila_tm_tb.snapshot_at_return[0] = 1'b0;
+      departures_before = huila_tm_tb.egress0.departures;
+      returns_before = huila_tm_tb.egress0.returns;
+      huila_tm_tb.source.send(flow, 100, RACE_CLASS, 0, 0);
+      if (!zero_return) begin
+        huila_tm_tb.source.send(flow, 200, RACE_CLASS, 0, 0);
+      end
+      while (huila_tm_tb.egress0.departures == departures_before) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      accepted_before = huila_tm_tb.source.accepted;
+      gap = huila_tm_tb.cycle + CLOSE_LATENCY + 1 + offset - (huila_tm_tb.cycle + 2);
+      huila_tm_tb.source.send(flow, 300, RACE_CLASS, 0, gap < 0 ? 0 : int'(gap));
+      while (huila_tm_tb.egress0.returns == returns_before) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      returned_at = huila_tm_tb.egress0.last_return_at;
+      while (huila_tm_tb.source.accepted == accepted_before) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      offsets.push_back(int'(huila_tm_tb.source.last_accepted_at - returned_at));
+      huila_tm_tb.common.wait_drained(2000);
+    end
+    $display("%s return, later packets at these offsets from the return: %s", zero_return ? "zero" : "non-zero", listing(offsets));
+    if (offsets.find_first_index(x) with (x == target) .size() == 0) begin
+      huila_tm_tb.fail($sformatf("no later packet landed %0d cycles from the return", target));
+    end
+  endtask
+
+  // no mismatch, no stray beyond the wrong flow's, every class depth back at 0
+  task automatic close_checks();
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.MISMATCH, 32'h0, 32'hffff);
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.STRAY, 32'h1, 32'hffff);
+    for (int c = 0; c < 16; c++) begin
+      huila_tm_tb.apb.read_expect(huila_tm_tb.settings.CLASS_STATE + 16'(4 * c), 32'h0, 32'h0000_0fff);
+    end
+  endtask
+
+  // Zero returns of two flows of one bank on two ports, taken in the same
+  // cycle and one cycle apart, so that both idle closes are due together.
+  // Both flows must be idle and out of the rings, and depart again.
+  task automatic idle_closes_on_one_bank();
+    int apart[$];
+    for (int skew = -1; skew <= 1; skew++) begin
+      longint returns_before [2];
+      longint returned_at [2];
+      logic [31:0] value;
+      for (int p = 0; p < 2; p++) begin
+        huila_tm_tb.return_latency[p] = 0;
+        huila_tm_tb.snapshot_at_return[p] = 1'b0;
+        huila_tm_tb.hold_returns[p] = 1'b1;
+      end
+      returns_before[0] = huila_tm_tb.egress0.returns;
+      returns_before[1] = huila_tm_tb.egress1.returns;
+      huila_tm_tb.source.send(BANK_FLOW_A, 100, RACE_CLASS, 0, 0);
+      huila_tm_tb.source.send(BANK_FLOW_B, 100, RACE_CLASS, 1, 0);
+      while (huila_tm_tb.egress0.owed_count() == 0 || huila_tm_tb.egress1.owed_count() == 0) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      huila_tm_tb.common.cycles(10);
+      huila_tm_tb.egress0.delay_oldest(huila_tm_tb.cycle + 4 + (skew < 0 ? -skew : 0));
+      huila_tm_tb.egress1.delay_oldest(huila_tm_tb.cycle + 4 + (skew > 0 ? skew : 0));
+      huila_tm_tb.hold_returns[0] = 1'b0;
+      huila_tm_tb.hold_returns[1] = 1'b0;
+      while (huila_tm_tb.egress0.returns == returns_before[0] || huila_tm_tb.egress1.returns == returns_before[1]) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      apart.push_back(int'(huila_tm_tb.egress1.last_return_at - huila_tm_tb.egress0.last_return_at));
+      huila_tm_tb.common.cycles(30);
+      for (int i = 0; i < 2; i++) begin
+        int flow;
+        flow = i == 0 ? BANK_FLOW_A : BANK_FLOW_B;
+        huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(flow));
+        huila_tm_tb.apb.read_ok(huila_tm_tb.settings.WORD_LOW, value);
+        if (value[21:20] != 2'd0) begin
+          huila_tm_tb.fail($sformatf("flow %0d has state %0d after its zero return, expected idle", flow, value[21:20]));
+        end
+        huila_tm_tb.apb.read_expect(huila_tm_tb.settings.WORD_STATE, 32'h0, 32'h1);
+      end
+      huila_tm_tb.source.send(BANK_FLOW_A, 200, RACE_CLASS, 0, 0);
+      huila_tm_tb.source.send(BANK_FLOW_B, 200, RACE_CLASS, 1, 0);
+      huila_tm_tb.common.wait_drained(2000);
+    end
+    $display("zero returns of flows %0d and %0d taken these cycles apart: %s", BANK_FLOW_A, BANK_FLOW_B, listing(apart));
+    if (apart.find_first_index(x) with (x == 0) .size() == 0) begin
+      huila_tm_tb.fail("the zero returns of one bank were never taken in the same cycle");
+    end
+  endtask
+
+  // A settings write that repeats the flow's weight becomes an admit X that
+  // writes nothing. Each trial moves the next passed packet Y of the flow one
+  // cycle further from the write's start, and the return of the departure
+  // ahead of Y is taken one cycle after Y, so that its close falls in the
+  // cycle before Y's read. In the trial whose write takes the slot just
+  // ahead of Y, X is decided in that same cycle. Y carries the deficit that
+  // the word already holds. A close charges the word's deficit and clears
+  // it, and Y's deficit is charged only by a close whose read (R0, four
+  // cycles ahead of the close) comes after Y is admitted (A3). Once the close
+  // has been made, the word therefore holds Y's deficit if Y was admitted
+  // after that read and 0 if before. The close's cycle follows from the next
+  // departure of the flow, offered 12 cycles after it, and trials within a
+  // cycle of the read are not judged.
+  task automatic kept_decision();
+    logic [31:0] value;
+    logic [31:0] settings_word;
+    int          judged;
+    int          at_close;
+    int          held_back;
+    huila_tm_tb.settings.shaper(KEPT_PROFILE, 0, 0, 0);
+    huila_tm_tb.settings.flow(KEPT_FLOW, 0, KEPT_PROFILE, KEPT_WEIGHT);
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(KEPT_FLOW));
+    settings_word = huila_tm_tb.settings.settings_word(0, KEPT_PROFILE, KEPT_WEIGHT);
+    huila_tm_tb.return_latency[2] = 0;
+    huila_tm_tb.snapshot_at_return[2] = 1'b0;
+    judged = 0;
+    at_close = 0;
+    held_back = 0;
+    for (int trial = 0; trial < KEPT_TRIALS; trial++) begin
+      longint started;
+      longint planned;
+      longint accepted_before;
+      longint returns_before;
+      longint admitted_at;
+      longint returned_at;
+      longint offered_at;
+      longint read_at;
+      int     expected;
+      logic   written;
+
+      // first packet offered, second one queued behind it
+      huila_tm_tb.ready_mode[2] = 3;
+      huila_tm_tb.hold_returns[2] = 1'b1;
+      huila_tm_tb.source.send(KEPT_FLOW, KEPT_LENGTH, RACE_CLASS, 2, 0);
+      huila_tm_tb.source.send(KEPT_FLOW, KEPT_LENGTH, RACE_CLASS, 2, 0);
+      huila_tm_tb.common.wait_verdicts(200);
+      while (!huila_tm_tb.dep_valid[2]) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      huila_tm_tb.ready_mode[2] = 0;
+      while (huila_tm_tb.egress2.owed_count() == 0) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      huila_tm_tb.ready_mode[2] = 3;
+      huila_tm_tb.common.cycles(4);
+
+      // the write, Y, and the return one cycle after Y
+      written = 1'b0;
+      started = huila_tm_tb.apb.setup_cycle;
+      fork
+        begin
+          huila_tm_tb.apb.write_ok(huila_tm_tb.settings.FLOW_SETTINGS, settings_word);
+          written = 1'b1;
+        end
+      join_none
+      while (huila_tm_tb.apb.setup_cycle == started) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      started = huila_tm_tb.apb.setup_cycle;
+      planned = started + 3 + trial;
+      accepted_before = huila_tm_tb.source.accepted;
+      returns_before = huila_tm_tb.egress2.returns;
+      huila_tm_tb.source.send_at(KEPT_FLOW, KEPT_LENGTH, RACE_CLASS, 2, planned);
+      huila_tm_tb.egress2.present_on_arrival = 1'b1;
+      huila_tm_tb.hold_returns[2] = 1'b0;
+      while (huila_tm_tb.source.accepted == accepted_before || huila_tm_tb.egress2.returns == returns_before) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      admitted_at = huila_tm_tb.source.last_accepted_at + 11;
+      returned_at = huila_tm_tb.egress2.last_return_at;
+      if (returned_at - (admitted_at - 11) == 1) begin
+        at_close++;
+      end
+      if (admitted_at - 11 > planned + 1) begin
+        held_back++;
+      end
+
+      // next departure offered, then the word
+      while (!huila_tm_tb.dep_valid[2] && huila_tm_tb.cycle - returned_at < 400) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      offered_at = huila_tm_tb.cycle;
+      wait (written);
+      huila_tm_tb.model.settings_written(KEPT_FLOW, 0, KEPT_PROFILE);
+      huila_tm_tb.apb.read_ok(huila_tm_tb.settings.WORD_LOW, value);
+      read_at = offered_at - NEXT_OFFER - 4;
+      expected = admitted_at > read_at ? (KEPT_LENGTH >> 4) : 0;
+      if (!huila_tm_tb.dep_valid[2]) begin
+        huila_tm_tb.fail($sformatf("kept decision, trial %0d: the flow was not offered again within 400 cycles of its return", trial));
+      end else if (admitted_at - read_at >= -1 && admitted_at - read_at <= 1) begin
+        $display("kept decision, trial %0d: Y admitted %0d cycles from the close's read, deficit field %0d, not judged", trial, admitted_at - read_at, value[19:8]);
+      end else begin
+        judged++;
+        if (value[19:8] != 12'(expected)) begin
+          huila_tm_tb.fail($sformatf("kept decision, trial %0d: Y admitted %0d cycles from the close's read (return at %0d, Y taken at %0d, write started at %0d), deficit field %0d, expected %0d",
+                                     trial, admitted_at - read_at, returned_at, admitted_at - 11, started, value[19:8], expected));
+        end
+      end
+      huila_tm_tb.ready_mode[2] = 0;
+      huila_tm_tb.common.wait_drained(2000);
+    end
+    $display("kept decision: %0d trials with the return one cycle after Y, %0d with Y held back a cycle by the write, %0d judged", at_close, held_back, judged);
+    if (at_close < KEPT_TRIALS) begin
+      huila_tm_tb.fail($sformatf("only %0d of %0d trials took the return one cycle after Y", at_close, KEPT_TRIALS));
+    end
+    huila_tm_tb.settings.flow(KEPT_FLOW, 0, 0, 0);
+  endtask
+
+  // Port 3 owes the return of a departure when a BIST run starts, and
+  // offers it in the drain naming another flow. The top takes it as the
+  // owed return, and the flow partition counts it in STRAY and keeps the
+  // departure in flight. The run must still end within BIST_LIMIT cycles.
+  // A run that has not ended by then is cut short by a core reset.
+  task automatic misnamed_return_in_drain();
+    logic [31:0] stray_before;
+    logic [31:0] value;
+    longint      started;
+    logic        done;
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.STRAY, stray_before);
+    huila_tm_tb.common.depart_holding_return(3, MISNAMED_FLOW, 300, 400);
+    huila_tm_tb.egress3.misname_oldest(MISNAMED_FLOW + 1);
+    huila_tm_tb.common.wait_verdicts(200);
+    started = huila_tm_tb.cycle;
+    fork
+      begin
+        huila_tm_tb.common.cycles(200);
+        huila_tm_tb.hold_returns[3] = 1'b0;
+      end
+    join_none
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.BIST_START, 32'h1);
+    done = 1'b0;
+    while (!done && huila_tm_tb.cycle - started <= BIST_LIMIT) begin
+      huila_tm_tb.common.apb_cycles(50);
+      huila_tm_tb.apb.read_ok(huila_tm_tb.settings.STATUS, value);
+      done = !value[1] && value[3];
+    end
+    if (!done) begin
+      huila_tm_tb.fail($sformatf("BIST still running %0d cycles after its start, with a return naming flow %0d for a departure of flow %0d taken in its drain (%0d returns owed by the egress)",
+                                 huila_tm_tb.cycle - started, MISNAMED_FLOW + 1, MISNAMED_FLOW, huila_tm_tb.common.owed_returns()));
+      huila_tm_tb.common.core_reset_pulse(40);
+      huila_tm_tb.common.wait_ready(2000);
+      huila_tm_tb.common.apb_cycles(4);
+    end else begin
+      huila_tm_tb.apb.read_ok(huila_tm_tb.settings.BIST_CYCLES, value);
+      $display("BIST with a misnamed return in its drain took %0d cycles", value[15:0]);
+      if (value[15:0] > BIST_LIMIT) begin
+        huila_tm_tb.fail($sformatf("BIST took %0d cycles with a misnamed return in its drain, over the limit of %0d", value[15:0], BIST_LIMIT));
+      end
+      huila_tm_tb.apb.read_expect(huila_tm_tb.settings.STRAY, stray_before + 32'h1, 32'hffff);
+      huila_tm_tb.common.forget_scheduling(huila_tm_tb.cycle, 1'b0);
+      huila_tm_tb.common.calibrate_stamp();
+    end
+
+    // traffic goes on
+    traffic(400);
+    huila_tm_tb.common.wait_drained(10000);
   endtask
 
 endmodule
