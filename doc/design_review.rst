@@ -157,7 +157,7 @@ freeze, and of the layout runs in ``runs/``.
      - BIST keeps ``hl<p>_ready`` up until every owed return is in. A
        return that matches no in-flight entry is dropped and counted. The
        egress pipelines must discard owed returns at a core reset.
-     - ``return_race``, ``bist``
+     - ``return_race``, ``bist``, ``resets``
      - passes
    * - S4
      - A per-flow setting written during traffic is overwritten by an
@@ -196,7 +196,9 @@ freeze, and of the layout runs in ``runs/``.
        every port at once. A remedy moves state out of the flow partition's
        flops or changes the scan split, and needs the plan reviewed again.
      - ``workload``, ``loop_rate``
-     - open: 228 departures per 1,000 cycles on the lowest port
+     - open: 227 departures per 1,000 cycles on the lowest port, over a
+       window in which every port drains a backlog; ``loop_rate`` judges
+       each port against its own ring of 9 entries and fails
    * - T1
      - The weight-share check of the bench's ``order`` run counted the first
        third of port 1's departures. The eight flows of one weight move with
