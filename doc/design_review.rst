@@ -6,7 +6,11 @@ The first review gave R1 to R11, and the plan was fixed as they state. The
 second review gave S1 to S6, which are answered in the specification and the
 RTL as the table says. F1 was found later, while the departure rate was
 measured, and T1 is a fault of the testbench found when the APB slave's start
-moved to the access phase. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
+moved to the access phase. The schedule side was then changed for F1, and a
+third review, of that change, of the one-path derivation for S2 and of the
+flow partition's macro arrangement, gave V1 to V14. Its rows give the state
+on the changed RTL at the commit that brought it in, from ``signoff run --only
+lock,design,bench`` there. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
 or the flow run that covers it. The state column gives the outcome of the
 bench at commit ``9ad9979`` (``signoff run --only lock,design,bench,coverage,mutants``),
 which run 17's sign-off repeated at ``ddae8bc`` after the one RTL change since the
@@ -149,7 +153,9 @@ freeze, and of the layout runs in ``runs/``.
      - ``fill_drain``: a heap of 1,024 flows built so that successive
        minimums come down one path, drained as replaces
      - order holds; 253 departures per 1,000 cycles on that path against
-       the specification's 500, so open
+       the specification's 500, so open. Three remedies are worked through
+       in :doc:`queue` (Replaces along one path): none reaches 500 within
+       the register budget and the five macros
    * - S3
      - A return owed from before a BIST run or core reset is accepted
        afterwards as a new one.
@@ -190,15 +196,16 @@ freeze, and of the layout runs in ``runs/``.
        (about 2,500 flops at E = 5). The flow partition's three chains hold
        4,800 flops and the partition has 4,464 with 12 entries.
      - serious
-     - None yet. With one look-up lane and 12 entries the four ports share
-       ``min(1, 12 / (12 + E))`` departures a cycle, which covers the 0.70
-       that four ports of minimum frames need up to E = 5, but not 0.5 on
-       every port at once. A remedy moves state out of the flow partition's
-       flops or changes the scan split, and needs the plan reviewed again.
+     - Each port has its own look-up lane, an in-flight ring of 9 entries of
+       14 bits and a return queue, and the return reads the schedule word
+       again instead of carrying it (:doc:`flow_sched`), 4,665 flops in all.
+       Without arrivals every port departs one flow per two cycles up to
+       E = 4. With arrivals each port's in-order look-ups and returns wait
+       on the admit lane's bank, see V4.
      - ``workload``, ``loop_rate``
-     - open: 227 departures per 1,000 cycles on the lowest port, over a
-       window in which every port drains a backlog; ``loop_rate`` judges
-       each port against its own ring of 9 entries and fails
+     - open: 389 departures per 1,000 cycles on the lowest port with a
+       backlog and one arrival per cycle (226 before the change);
+       ``loop_rate`` passes
    * - T1
      - The weight-share check of the bench's ``order`` run counted the first
        third of port 1's departures. The eight flows of one weight move with
@@ -213,3 +220,120 @@ freeze, and of the layout runs in ``runs/``.
        copy of the RTL gives every return the increment of weight 0.
      - ``order``
      - passes
+   * - V1
+     - An admit reads its word in A0 in the cycle in which a close of the
+       same flow decides its write, so the admit reads an undefined word.
+     - serious
+     - A close (R4 or idle) waits while the admit lane may read its flow
+       in that cycle; stated under Admit lane.
+     - ``return_race`` (a packet at every offset from -9 to +2 cycles of
+       a return)
+     - passes
+   * - V2
+     - Two idle closes of different ports on one bank in one cycle reach
+       one write port, and the lost one strands its flow.
+     - serious
+     - One idle close is taken a cycle, and it also waits on R4 closes,
+       the sweeper and the admit write on its bank. The register window
+       and the sweeper now check every asking port.
+     - ``return_race`` (flows 3 and 10, same cycle and one apart)
+     - passes
+   * - V3
+     - A hold of the return pipeline loses the read word of the slots in
+       R1 and R2.
+     - serious
+     - The pipeline no longer holds: a failed close cancels its port's
+       younger returns, which are read again.
+     - ``return_race``, ``workload``
+     - passes
+   * - V4
+     - Four ports at one departure per two cycles are not reached with
+       bank conflicts and arrivals, since a look-up or return that loses
+       its bank is never caught up.
+     - serious
+     - None within this change. The rate is stated with its waits
+       (:doc:`flow_sched`, Rates and back-pressure): about 0.37 a port at
+       one arrival per cycle, 0.5 at one per four cycles.
+     - ``workload``, ``loop_rate``
+     - open, see F1
+   * - V5
+     - An admit that keeps the previous cycle's decision misses a close
+       decided in that cycle, so a weight write that changes nothing can
+       drop the next deficit.
+     - serious
+     - A close waits while the admit in A3 names its flow, so the kept
+       decision never meets a close decided beside it.
+     - ``return_race`` (40 trials of a repeated weight beside a close)
+     - passes
+   * - V6
+     - The bank-load write figure was 5/8 of a write per bank.
+     - minor
+     - Corrected to 3/8 (an admit and two closes over eight banks).
+     - none (a stated figure)
+     - corrected
+   * - V7
+     - The flop table did not add up against the measured 4,464.
+     - minor
+     - Both netlists recounted with one rule: 4,464 before and 4,665
+       after.
+     - flow synthesis
+     - corrected
+   * - V8
+     - A late return after a core reset was said to be counted as stray,
+       but it matches when it names the flow of the port's first new
+       departure.
+     - minor
+     - Stated as it happens: the stale return is taken as that flow's and
+       the real one is counted in ``STRAY``.
+     - ``resets``
+     - passes
+   * - V9
+     - A BIST drain has no bound: a return that names the wrong flow
+       leaves a departure in flight and the drain never ends.
+     - minor
+     - From cycle 4,096 of a run the drain and the return stop no longer
+       wait for ``idle`` (``tm_top_bist``).
+     - ``return_race`` (BIST with a misnamed return owed)
+     - passes
+   * - V10
+     - The one-path run was described with 1,024 flows and 255 in a
+       6,000-cycle window, but drains 1,008 entries in about 4,000
+       cycles.
+     - minor
+     - The case left the rates table for its own run's figure (253 over
+       991 pairs).
+     - ``fill_drain``
+     - corrected
+   * - V11
+     - The sibling-word argument named only levels 9 and 10 as sharing
+       macros.
+     - minor
+     - Levels 7 and 8 must share the two 64-word macros as well; the
+       conclusion stands.
+     - none (an argument)
+     - corrected
+   * - V12
+     - The queue document put ``dep_valid`` one cycle later than the
+       departure loop, and used a 22-cycle loop.
+     - minor
+     - Aligned with the departure loop: ``lkr`` at 6, ``dep_valid`` at 8,
+       19 cycles at E = 1.
+     - ``loop_rate``
+     - corrected
+   * - V13
+     - Floorplan text: the north channels are not all 35.48 um, the outer
+       macros stand in both rows, the south pairs were placed wrongly in
+       words, and the M5 tracks used the old strap share.
+     - minor
+     - Corrected (1,205 and 475 usable tracks at the channel ends).
+     - ``build/tm_flow/reports/macros.txt``
+     - corrected
+   * - V14
+     - The floorplan's net counts come from the one-lane design: about
+       426 nets leave a schedule channel and about 66% of the central
+       crossing is used.
+     - minor
+     - None yet. The crossing report of the changed netlist and its
+       global route decide whether the arrangement still fits.
+     - ``crossing_report``, global route of the changed partition
+     - open
