@@ -492,7 +492,7 @@ transfer in its access phase and so reads ``apb_penable``. Any later change
 to the RTL needs a reason from a report, a review or a failing test, given
 in its commit and run record.
 
-Two changes have come in since the freeze. Run 16's sign-off of the flow
+Three changes have come in since the freeze. Run 16's sign-off of the flow
 partition missed setup by 28.6 ps from ``arr_valid`` into the refresh unit's
 address register, through the arrival's flow compare and the address
 increment's carry chain. From commit ``c4b53ab`` the refresh unit takes the
@@ -504,6 +504,16 @@ and ``hl<p>_ready`` comes from a reset stage beside the port, because run 20's
 sign-off of the top missed output setup by 29.2 ps from the core reset
 synchronizer through its buffer tree to ``dep0_valid`` (see the top
 document's Resets).
+
+The flow partition's schedule side was then redesigned, because the bench's
+departure goal failed at 226 per 1,000 cycles against 500 (review finding
+F1). Each port has its own look-up lane, in-flight ring and return queue, and
+the return reads the schedule word again (:doc:`flow_sched`). The change was
+reviewed once more (V1 to V14 in :doc:`design_review`), and the BIST
+controller's drain was bounded for V9. It raises the figure to 389 per 1,000
+cycles and the flow partition's flops from 4,464 to 4,665. Its placement
+(run 22) misses setup by 315.9 ps from the rings' read pointers into the
+macros' read requests, so its timing is not closed.
 
 The outline follows from the partitions' routed area in run 12 at 52%
 utilization, with the channels of the floorplan document.
