@@ -14,6 +14,7 @@ module fakeregfile_64x64 (
   logic [63:0] read_word;
   logic        stuck;
   logic        armed;
+  logic        reset_seen;
   int unsigned quiet_edges;
   logic        collision;
   string       stuck_name;
@@ -54,16 +55,28 @@ module fakeregfile_64x64 (
     end
   end
 
-  // The collision check is armed once both enables have been low at eight
-  // edges in a row, as they are while the wrapper is in reset. A model cannot
-  // see the reset, and registers start random or unknown in gate-level and
-  // four-state simulation, so a single quiet edge may still come from the
-  // random state before the reset has acted.
+  // The collision check is armed from the first edge after the bench's core reset
+  // is released, by which time the wrapper has held both enables low. A model cannot
+  // see the reset, and registers start random in gate-level and four-state
+  // simulation, so the bench names its reset in FAKEREGFILE_RESET. Without it, as
+  // when the RTL is elaborated alone, the check is armed once both enables have been
+  // low at eight edges in a row, which a read enable stuck high never allows.
   initial begin
     armed = 1'b0;
+    reset_seen = 1'b0;
     quiet_edges = 0;
   end
 
+`ifdef FAKEREGFILE_RESET
+  always @(posedge rclk) begin
+    if (`FAKEREGFILE_RESET === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && `FAKEREGFILE_RESET === 1'b1) begin
+      armed <= 1'b1;
+    end
+  end
+`else
   always @(posedge rclk) begin
     if (ren_in !== 1'b0 || wen_in !== 1'b0) begin
       quiet_edges <= 0;
@@ -74,6 +87,7 @@ module fakeregfile_64x64 (
       armed <= 1'b1;
     end
   end
+`endif
 
   always @(posedge wclk) begin
     if (wen_in) begin
