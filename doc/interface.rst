@@ -737,6 +737,14 @@ changes nothing that an arrival can observe. The per-flow settings of every
 flow return to their reset values at every SRAM clear, after a BIST run as
 well as after a reset.
 
+While a congested schedule bank holds admits back (``arr_ready`` low, see
+`Arrivals and verdicts`_), the timing of a ``FLOW_SETTINGS`` write is free.
+The write may wait until admits are taken again or take effect while they
+are held, so neither the cycle in which it takes effect nor the cycle in
+which its access completes is specified there. Its order against the flow's
+arrivals and admits follows the rules for a write of ``FLOW_SETTINGS`` in
+`Requests that meet`_ as at any other time.
+
 Schedule-side registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 

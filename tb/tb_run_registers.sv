@@ -10,6 +10,12 @@ module tb_run_registers;
   localparam int WINDOW_PORT = 1;
   localparam int WINDOW_TRIALS = 24;
 
+  // Settings writes while a congested bank holds admits back. The written
+  // flow and the flows that congest the bank all map to bank 0.
+  localparam int CONGESTED_FLOW = 36;
+  localparam int CONGESTED_TRIALS = 8;
+  localparam int CONGESTION_CYCLES = 8;
+
   typedef struct {
     logic [15:0] address;
     logic [31:0] value;
@@ -18,6 +24,25 @@ module tb_run_registers;
 
   logic [31:0] value;
   register_t   resets[$];
+
+  // arr_ready low runs at the pins while the source offers arrivals
+  int     low_run;
+  longint congestion_first[$];
+  longint congestion_last[$];
+
+  always @(posedge huila_tm_tb.clk) begin
+    if (huila_tm_tb.monitors_on && !huila_tm_tb.arr_ready && huila_tm_tb.source.outstanding() > 0) begin
+      low_run++;
+      if (low_run == CONGESTION_CYCLES) begin
+        congestion_first.push_back(huila_tm_tb.cycle - CONGESTION_CYCLES + 1);
+        congestion_last.push_back(huila_tm_tb.cycle);
+      end else if (low_run > CONGESTION_CYCLES) begin
+        congestion_last[$] = huila_tm_tb.cycle;
+      end
+    end else begin
+      low_run = 0;
+    end
+  end
 
   function automatic void expect_reset(input logic [15:0] address, input logic [31:0] reset_value, input logic [31:0] mask);
     register_t item;
@@ -320,6 +345,96 @@ module tb_run_registers;
     huila_tm_tb.common.wait_drained(3000);
   endtask
 
+  // The specification leaves a settings write's timing free while admits are
+  // held back, so each trial judges only the order of the new settings
+  // against the flow's own arrivals, and the weight that the schedule side
+  // keeps. Idle flows of bank 0 arrive in every cycle but one in four, which
+  // carries the written flow, so that admits keep the bank's look-ups waiting.
+  task automatic congested_write();
+    int     others[$];
+    int     policer;
+    int     switched;
+    int     flips;
+    int     overlapped;
+    logic   now_new;
+    longint setup_at;
+    longint completed_at;
+
+    // flows below 512 of bank 0, clear of the flows that window_race expects idle
+    for (int f = 0; f < 512; f++) begin
+      if (((f & 7) ^ ((f >> 3) & 7) ^ ((f >> 6) & 7)) == 0 && f != CONGESTED_FLOW) begin
+        others.push_back(f);
+      end
+    end
+    huila_tm_tb.settings.policer(2, 0, 0, 2, 0);
+    huila_tm_tb.settings.flow(CONGESTED_FLOW, 0, 0, 15);
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.FLOW_SELECT, 32'(CONGESTED_FLOW));
+    congestion_first.delete();
+    congestion_last.delete();
+    policer = 0;
+    overlapped = 0;
+
+    for (int k = 0; k < CONGESTED_TRIALS; k++) begin
+      huila_tm_tb.model.trace_log.delete();
+      huila_tm_tb.model.unchecked[CONGESTED_FLOW] = 1'b1;
+      huila_tm_tb.model.traced[CONGESTED_FLOW] = 1'b1;
+      for (int i = 0; i < 240; i++) begin
+        if (i % 4 == 0) begin
+          huila_tm_tb.source.send(CONGESTED_FLOW, 64, 0, 0, 0);
+        end else begin
+          huila_tm_tb.source.send(others[(60 * k + i) % others.size()], 64, 0, i % 4, 0);
+        end
+      end
+      huila_tm_tb.common.cycles(60 + 5 * k);
+      policer = 2 - policer;
+      huila_tm_tb.apb.write_ok(huila_tm_tb.settings.FLOW_SETTINGS, huila_tm_tb.settings.settings_word(policer, 0, 40 + k));
+      setup_at = huila_tm_tb.apb.setup_cycle;
+      completed_at = huila_tm_tb.apb.completed_cycle;
+      huila_tm_tb.common.wait_verdicts(3000);
+      huila_tm_tb.model.settings_written(CONGESTED_FLOW, policer, 0);
+      huila_tm_tb.model.unchecked[CONGESTED_FLOW] = 1'b0;
+      huila_tm_tb.model.traced[CONGESTED_FLOW] = 1'b0;
+
+      // profile 2 turns every packet red and profile 0 keeps them green
+      switched = -1;
+      flips = 0;
+      foreach (huila_tm_tb.model.trace_log[i]) begin
+        now_new = (huila_tm_tb.model.trace_log[i].color == 2) == (policer == 2);
+        if (now_new && switched < 0) begin
+          switched = i;
+        end
+        if (i > 0 && (huila_tm_tb.model.trace_log[i].color == 2) != (huila_tm_tb.model.trace_log[i-1].color == 2)) begin
+          flips++;
+        end
+        if (now_new && huila_tm_tb.model.trace_log[i].seen_at < setup_at) begin
+          huila_tm_tb.fail($sformatf("congested bank: arrival with its verdict in cycle %0d, before the settings write began in cycle %0d, used the new settings", huila_tm_tb.model.trace_log[i].seen_at, setup_at));
+        end
+        if (!now_new && huila_tm_tb.model.trace_log[i].accepted_at > completed_at) begin
+          huila_tm_tb.fail($sformatf("congested bank: arrival taken in cycle %0d, after the settings write completed in cycle %0d, used the old settings", huila_tm_tb.model.trace_log[i].accepted_at, completed_at));
+        end
+      end
+      if (switched <= 0 || flips != 1) begin
+        huila_tm_tb.fail($sformatf("congested bank: settings write %0d switched at arrival %0d with %0d changes of color", k, switched, flips));
+      end
+      foreach (congestion_first[i]) begin
+        if (congestion_first[i] < completed_at && congestion_last[i] > setup_at) begin
+          overlapped++;
+          break;
+        end
+      end
+      huila_tm_tb.common.wait_drained(6000);
+      huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(CONGESTED_FLOW));
+      huila_tm_tb.apb.read_expect(huila_tm_tb.settings.WORD_LOW, 32'(40 + k), 32'h0000_00ff);
+      huila_tm_tb.apb.write_ok(huila_tm_tb.settings.FLOW_SELECT, 32'(CONGESTED_FLOW));
+    end
+    $display("congested bank: %0d runs of arr_ready low for %0d cycles or more, %0d of %0d settings writes met one",
+             congestion_first.size(), CONGESTION_CYCLES, overlapped, CONGESTED_TRIALS);
+    if (overlapped < CONGESTED_TRIALS / 2) begin
+      huila_tm_tb.fail($sformatf("only %0d settings writes met a congested bank, so the run misses its case", overlapped));
+    end
+    huila_tm_tb.settings.flow(CONGESTED_FLOW, 0, 0, 0);
+  endtask
+
   task automatic run();
     huila_tm_tb.common.power_up();
     reset_values();
@@ -329,6 +444,7 @@ module tb_run_registers;
     counters();
     settings_window();
     race();
+    congested_write();
     window_race();
   endtask
 
