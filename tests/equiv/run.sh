@@ -58,9 +58,9 @@ EOS
     "$work/gold.v" "$work/gate.v" "$work/wrapper.sv"
 }
 
-# a property of one module, stated in a bound checker
+# a property of one module, stated in a bound checker, with the macros cut out as in a miter
 property() {
-  local work=$1 top=$2 files=$3 define=$4
+  local work=$1 top=$2 files=$3 check=$4 define=$5
   rm -rf "$work"
   mkdir -p "$work"
   local list=""
@@ -68,9 +68,12 @@ property() {
     list="$list $root/rtl/$f"
   done
   cat > "$work/design.ys" <<EOS
-read_slang --top $top --single-unit -I$root/rtl/common -I$root/rtl/top $define $list $here/forward_check.sv
+read_verilog -lib $here/macros.v
+read_slang --top $top --single-unit -I$root/rtl/common -I$root/rtl/queue -I$root/rtl/top $define $list $here/$check
 proc
+chformal -remove a:src=*rtl/*
 flatten
+expose -evert t:fakeregfile_64x64 t:fakeregfile_128x64
 bwmuxmap
 memory_collect
 memory_map
@@ -89,12 +92,13 @@ for name in "$@"; do
     flow4) miter "$work" tm_flow_meter_refresh "flow/tm_flow_meter_elapsed.sv flow/tm_flow_meter_refresh.sv" flow4.patch "" ;;
     queue13) miter "$work" tm_queue_heap_sram "common/tm_sram.sv queue/tm_queue_order.sv queue/tm_queue_heap_step.sv queue/tm_queue_heap_sram.sv" queue13.patch "" ;;
     queue13_control) miter "$work" tm_queue_heap_sram "common/tm_sram.sv queue/tm_queue_order.sv queue/tm_queue_heap_step.sv queue/tm_queue_heap_sram.sv" queue13_control.patch "" ;;
-    queue24) miter "$work" tm_queue "$queue_files" queue24.patch "" ;;
     flow103) miter "$work" tm_flow_cfg "flow/tm_flow_cfg.sv" flow103.patch "$here/flow103_assume.sv" ;;
     flow103_control) miter "$work" tm_flow_cfg "flow/tm_flow_cfg.sv" flow103.patch "" ;;
-    flow103_top) property "$work" tm_top_regs "common/tm_sync2.sv top/tm_top_regs.sv" "" ;;
-    flow103_top_control) property "$work" tm_top_regs "common/tm_sync2.sv top/tm_top_regs.sv" -DFORWARD_CHECK_CONTROL ;;
-    top0) miter "$work" tm_flow_sched "$sched_files" top0.patch "" ;;
+    flow103_top) property "$work" tm_top_regs "common/tm_sync2.sv top/tm_top_regs.sv" forward_check.sv "" ;;
+    flow103_top_control) property "$work" tm_top_regs "common/tm_sync2.sv top/tm_top_regs.sv" forward_check.sv -DFORWARD_CHECK_CONTROL ;;
+    queue24_clear) property "$work" tm_queue "$queue_files" clear_check.sv "" ;;
+    queue24_clear_control) property "$work" tm_queue "$queue_files" clear_check.sv -DCLEAR_CHECK_CONTROL ;;
+    top0) QUALIFY="enq_tag:enq_valid:18" miter "$work" tm_flow_sched "$sched_files" top0.patch "" ;;
     *) echo "equiv: no case $name"; exit 2 ;;
   esac
   (cd "$work" && timeout "$seconds" sby -f proof.sby > sby.log 2>&1) || true

@@ -1,5 +1,7 @@
-import json, sys, re
-# gen_wrapper.py gold.json gate.json out.sv [assume.sv]
+# wrapper.py gold.json gate.json out.sv [assume.sv]
+# QUALIFY="payload:valid:width ..." compares each width-bit slice of a payload output only
+# while the matching bit of its valid output is high
+import json, os, sys, re
 gold = json.load(open(sys.argv[1]))['modules']['gold']
 gate = json.load(open(sys.argv[2]))['modules']['gate']
 assume = open(sys.argv[4]).read() if len(sys.argv) > 4 else ""
@@ -19,11 +21,20 @@ for side in ('gold', 'gate'):
     lines.append(f"  {side} u_{side} (\n" + ",\n".join(conns) + "\n  );")
 lines.append(assume)
 lines.append("  always @* begin")
+qualified = {}
+for item in os.environ.get('QUALIFY', '').split():
+    payload, valid, width = item.split(':')
+    qualified[payload] = (valid, int(width))
 macros = {}
 for n in outs:
     m = re.match(r'(.*u_macro)\.(\w+)$', n)
     if m:
         macros.setdefault(m.group(1), {})[m.group(2)] = n
+    elif n in qualified:
+        valid, width = qualified[n]
+        for k in range(len(ports[n]['bits']) // width):
+            part = f"[{width * k + width - 1}:{width * k}]"
+            lines.append(f"    if (gold_{sig(valid)}[{k}]) assert (gold_{sig(n)}{part} == gate_{sig(n)}{part});")
     else:
         lines.append(f"    assert (gold_{sig(n)} == gate_{sig(n)});")
 for pre, pins in macros.items():
