@@ -95,10 +95,7 @@
       "+test=loop_rate",
       "+test=refill_wrap"
     ],
-    "timescale": "1ns/1ps",
-    "defines": [
-      "FAKEREGFILE_RESET=huila_tm_tb.rst_n"
-    ]
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/tb_verdict_model.sv",

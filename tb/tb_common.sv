@@ -61,6 +61,7 @@ module tb_common;
     #(huila_tm_tb.period_ns / 4.0);
     huila_tm_tb.apb_rst_n = 1'b1;
     huila_tm_tb.rst_n = 1'b1;
+    fakeregfile_reset::released = 1'b1;
     reset_released_at = huila_tm_tb.cycle;
     accepted_at_reset = huila_tm_tb.source.accepted;
     huila_tm_tb.settings.reset_tables();

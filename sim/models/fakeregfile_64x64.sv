@@ -1,3 +1,11 @@
+`ifndef FAKEREGFILE_RESET_PACKAGE
+`define FAKEREGFILE_RESET_PACKAGE
+// set by a testbench at the release of its core reset
+package fakeregfile_reset;
+  bit released = 1'b0;
+endpackage
+`endif
+
 module fakeregfile_64x64 (
   output logic [63:0] rdata_out,
   input  logic [5:0]  raddr_in,
@@ -14,7 +22,6 @@ module fakeregfile_64x64 (
   logic [63:0] read_word;
   logic        stuck;
   logic        armed;
-  logic        reset_seen;
   int unsigned quiet_edges;
   logic        collision;
   string       stuck_name;
@@ -55,39 +62,27 @@ module fakeregfile_64x64 (
     end
   end
 
-  // The collision check is armed from the first edge after the bench's core reset
+  // The collision check is armed at the first edge after the bench's core reset
   // is released, by which time the wrapper has held both enables low. A model cannot
-  // see the reset, and registers start random in gate-level and four-state
-  // simulation, so the bench names its reset in FAKEREGFILE_RESET. Without it, as
-  // when the RTL is elaborated alone, the check is armed once both enables have been
-  // low at eight edges in a row, which a read enable stuck high never allows.
+  // see the reset, and registers start random or unknown in gate-level and
+  // four-state simulation, so the bench sets fakeregfile_reset::released at the
+  // release. A bench that does not is covered only once both enables have been low
+  // at eight edges in a row, which a read enable stuck high never allows.
   initial begin
     armed = 1'b0;
-    reset_seen = 1'b0;
     quiet_edges = 0;
   end
 
-`ifdef FAKEREGFILE_RESET
-  always @(posedge rclk) begin
-    if (`FAKEREGFILE_RESET === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-    if (reset_seen && `FAKEREGFILE_RESET === 1'b1) begin
-      armed <= 1'b1;
-    end
-  end
-`else
   always @(posedge rclk) begin
     if (ren_in !== 1'b0 || wen_in !== 1'b0) begin
       quiet_edges <= 0;
     end else if (quiet_edges < 8) begin
       quiet_edges <= quiet_edges + 1;
     end
-    if (quiet_edges == 7 && ren_in === 1'b0 && wen_in === 1'b0) begin
+    if (fakeregfile_reset::released || (quiet_edges == 7 && ren_in === 1'b0 && wen_in === 1'b0)) begin
       armed <= 1'b1;
     end
   end
-`endif
 
   always @(posedge wclk) begin
     if (wen_in) begin

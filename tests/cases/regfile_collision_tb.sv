@@ -31,7 +31,8 @@ module regfile_collision_tb;
 
   // The read enable is high from the start, through the reset, as a read
   // register stuck at one would hold it. The good case then writes another
-  // address, the bad case the address under read.
+  // address, the bad case the address under read. +unannounced leaves the
+  // release unannounced to the model, as a bench that does not set it.
   initial begin
     if (!$value$plusargs("case=%s", kind)) begin
       kind = "bad";
@@ -44,6 +45,9 @@ module regfile_collision_tb;
     wdata = 64'h0123_4567_89ab_cdef;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    if (!$test$plusargs("unannounced")) begin
+      fakeregfile_reset::released = 1'b1;
+    end
     repeat (2) @(negedge clk);
     wen = 1'b1;
     waddr = kind == "bad" ? 7'd5 : 7'd6;
