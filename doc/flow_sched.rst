@@ -279,12 +279,19 @@ for the macros in every simulation of the block and carry the LEF's pin
 names. A read of an address that is written on the same edge returns the old
 word inverted in place of the macro's undefined word, so that a design which
 relies on either the old or the new word fails its tests. The model also
-reports the collision as an error, but only after it has seen both enables
-low at eight clock edges in a row, as they are while the wrapper is in reset.
-A model cannot see the reset, and registers start random or unknown in
-gate-level and four-state simulation, so collisions before the reset has
-acted are not reported. A single quiet edge is not enough, because the random
-state alone can give one (seen at 2 ns in a run with random initial values).
+reports the collision as an error from the first edge after the testbench's
+core reset is released. A model cannot see the reset, and registers start
+random or unknown in gate-level and four-state simulation, so the testbench
+sets the variable ``released`` of the package ``fakeregfile_reset``, which the
+model files declare, when it releases the reset. By then the wrapper has held
+both enables low for the whole reset, so a read enable that never falls, such
+as a read register stuck at one, is still checked. A model also arms once both
+enables have been low at eight edges in a row, which covers a testbench that
+does not set the variable (``tests/xcheck``), but a read enable stuck high
+never allows it there. ``make case-regfile-collision`` shows the check
+failing on a read enable held high through reset that meets a write of its
+address, passing the same case without the collision, and missing the
+collision when the release is not announced.
 
 ``+sram_stuck=TEXT`` sets bit 5 of every read word in each model whose
 instance path contains TEXT. Backslashes and spaces are removed from both

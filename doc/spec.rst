@@ -307,7 +307,10 @@ Under ``test_mode`` the read data register takes the write data register's
 content instead of the macro's output, so the logic on both sides of every
 macro is tested by scan. The behavioural models ``fakeregfile_64x64`` and
 ``fakeregfile_128x64`` carry the LEF's pin names and are used only in
-simulation.
+simulation. A model fails an assertion when a read and a write of one
+address meet at one edge, from the first edge after the testbench's core
+reset is released, which the testbench announces through the package
+``fakeregfile_reset`` (see :doc:`flow_sched`).
 
 Two variants share registers where only a fixed set of accesses can occur in
 a cycle, as the scan budget requires. ``tm_sram_group`` (the eight metering

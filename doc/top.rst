@@ -583,7 +583,8 @@ second rising edge after the pin rises, and passes the pin through under
 
 The behavioural models ``fakeregfile_64x64`` and ``fakeregfile_128x64`` in
 ``sim/models`` carry the LEF's pin names. A read and a write of one address at
-one edge return the old word and fail an assertion. For a fault test, the
+one edge return the old word inverted and fail an assertion once the
+testbench's core reset has been released. For a fault test, the
 plusarg ``+sram_stuck=<text>`` makes every model whose instance path contains
 the text return bit 5 of every read word as 1 (for example
 ``+sram_stuck=u_queue2`` or a longer path naming one macro).
