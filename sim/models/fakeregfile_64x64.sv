@@ -1,3 +1,11 @@
+`ifndef FAKEREGFILE_RESET_PACKAGE
+`define FAKEREGFILE_RESET_PACKAGE
+// set by a testbench at the release of its core reset
+package fakeregfile_reset;
+  bit released = 1'b0;
+endpackage
+`endif
+
 module fakeregfile_64x64 (
   output logic [63:0] rdata_out,
   input  logic [5:0]  raddr_in,
@@ -54,11 +62,12 @@ module fakeregfile_64x64 (
     end
   end
 
-  // The collision check is armed once both enables have been low at eight
-  // edges in a row, as they are while the wrapper is in reset. A model cannot
+  // The collision check is armed at the first edge after the bench's core reset
+  // is released, by which time the wrapper has held both enables low. A model cannot
   // see the reset, and registers start random or unknown in gate-level and
-  // four-state simulation, so a single quiet edge may still come from the
-  // random state before the reset has acted.
+  // four-state simulation, so the bench sets fakeregfile_reset::released at the
+  // release. A bench that does not is covered only once both enables have been low
+  // at eight edges in a row, which a read enable stuck high never allows.
   initial begin
     armed = 1'b0;
     quiet_edges = 0;
@@ -70,7 +79,7 @@ module fakeregfile_64x64 (
     end else if (quiet_edges < 8) begin
       quiet_edges <= quiet_edges + 1;
     end
-    if (quiet_edges == 7 && ren_in === 1'b0 && wen_in === 1'b0) begin
+    if (fakeregfile_reset::released || (quiet_edges == 7 && ren_in === 1'b0 && wen_in === 1'b0)) begin
       armed <= 1'b1;
     end
   end
