@@ -525,7 +525,7 @@ final levels found ``u_queue3/scan_out`` taking 866.6 ps outside. Inside the
 partition each chain ends on a flop whose output reaches the pin through one
 buffer, about 160 ps from its clock pin at SS, and run 21's queue partition
 kept 83.5 to 133.1 ps of setup slack on the three ``scan_out`` pins at 850 ps.
-From run 22 the outputs leave 910 ps outside, which keeps about 25 ps of that
+From commit ``119a870`` the outputs leave 910 ps outside, which keeps about 25 ps of that
 slack inside and 43 ps over the far copy's need.
 
 Flat timing on run 16's final levels measured what the far copies need beyond
@@ -554,7 +554,7 @@ itself there.
    * - ``scan_in`` (with the top's 150 ps in place of 235 ps)
      - 832 ps
      - 850 ps
-   * - ``scan_out`` (with the top's 150 ps), from run 22
+   * - ``scan_out`` (with the top's 150 ps), from commit ``119a870``
      - 866.6 ps on run 20
      - 910 ps
    * - ``scan_*`` and ``dep_*`` in ``shift``

@@ -492,3 +492,33 @@ is the standard-cell area over the core as the flow's report gives it.
      - 115, then 120
      - 0
      - 1,018 of 93,356
+   * - :doc:`r21_signoff`
+     - ``b6722f7``
+     - ``tm_queue``
+     - GDS, SIGNOFF PASS (28 checks)
+     - +21.8 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0, then 0
+     - 0
+     - 4,861 of 11,847
+   * - :doc:`r21_signoff`
+     - ``b6722f7``
+     - ``tm_flow``
+     - ECO stage, marker rounds (not finished when recorded)
+     - +9.4 (flow's extraction, before the fourth repair)
+     - 0
+     - +5.3 (flow's extraction)
+     - 63, then 96
+     - 11 after the third pass
+     - not measured
+   * - :doc:`r22_schedule_change`
+     - ``1015318``
+     - ``tm_flow``
+     - global route, before its repair
+     - -450.8
+     - -659,380.6
+     - -33.9
+     - 11,517
+     - not run
+     - 12,358 after placement (59% of the core)

@@ -39,15 +39,15 @@ tm_queue,bench_bist_cycles,5302
 tm_queue,bench_departures_per_kcycle,226
 tm_queue,bench_one_path_departures_per_kcycle,253
 tm_queue,bench_verdict_cycles,9
-tm_queue,cell_area_um2,4855.81
+tm_queue,cell_area_um2,4861.31
 tm_queue,core_area_um2,11846.9
 tm_queue,die_area_um2,12807.1
 tm_queue,excepted_endpoints,0
 tm_queue,exceptions,4
-tm_queue,hold_slack_ns,0.000959
+tm_queue,hold_slack_ns,0.00504
 tm_queue,period_ns,1.176
-tm_queue,power_mw,41.2531
-tm_queue,setup_slack_ns,0.032522
+tm_queue,power_mw,41.2726
+tm_queue,setup_slack_ns,0.021781
 tm_queue,synth_cells,34836
 tm_queue,timed_endpoints,28665
-tm_queue,wire_length_um,232589
+tm_queue,wire_length_um,232816
