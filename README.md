@@ -11,34 +11,33 @@ flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 
 ![routed top level](runs/images/r20_huila_tm_final.png)
 
-The design is not signed off as a whole. The RTL was frozen at `2e8432b`
-(see [doc/spec.rst](doc/spec.rst)) and has had one change since, with its
-reason from a sign-off report (`c4b53ab`). Both partitions pass sign-off in
-run 20 (`a3f8582`, see [runs/](runs/index.rst)): the queue partition at
-+32.5 ps setup and +1.0 ps hold, the flow partition at +11.5 ps and +5.4 ps
-with no routing marker. The top fails only on slack: two outputs from the
-core reset synchronizer miss setup by 29.2 ps, while hold (+0.1 ps at FF),
-DRC, LVS, routing, clocks, IR drop (1.84%) and the levels check pass. Run 20
-started from a copy of run 19's build folder, so its partitions reran from
-their ECO stage and the top from its floorplan; run 19 (`5f9a8a3`) is the
-last `make signoff` from an empty build folder. The figures below come from
-run 20 unless a row names another. The bench
-passes all 12 runs, with coverage and mutants in CI. The bench figures come
-from `signoff run --only lock,design,bench` at `2e8432b` and again in run
-19's sign-off, and the coverage and mutant figures from the runs listed in
-[doc/verification.rst](doc/verification.rst).
+The design is not signed off. At this commit the flow partition's schedule
+side has been redesigned for the departure rate (a look-up lane, in-flight
+ring and return queue for each port; see [doc/flow_sched.rst](doc/flow_sched.rst)
+and review rows V1 to V14 in [doc/design_review.rst](doc/design_review.rst)).
+The bench passes 11 of its 12 runs on it, with departures up from 226 to 389
+per 1,000 cycles; the `registers` run's congested-bank settings case fails
+and is listed in `signoff/pending`. That partition has been built only to
+global route (run 22 at `1015318`), where it misses setup by 450.8 ps and
+leaves 11,517 overflows, so it is not routed. The layout figures below
+therefore come from the earlier schedule side: run 21 (`b6722f7`, a new
+machine, from an empty build folder) signs off the queue partition at
++21.8 ps, and run 20 (`a3f8582`) is the last run with the flow partition and
+the top routed and signed off (flow partition SIGNOFF PASS; top SIGNOFF FAIL
+on two reset outputs at -29.2 ps, changed since by `b6722f7` and not yet
+built at the top). Each row names its run; the runs are in [runs/](runs/index.rst).
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +32.5 ps, `tm_flow` +11.5 ps; top -29.2 ps at output `dep0_valid` (sign-off) | 20 | partitions met |
-| hold at FF | `tm_queue` +1.0 ps, `tm_flow` +5.4 ps, top +0.1 ps (sign-off) | 20 | met |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +21.8 ps (run 21); `tm_flow` +11.5 ps and top -29.2 ps at output `dep0_valid` (run 20, sign-off); changed `tm_flow` -450.8 ps at global route (run 22) | 20, 21, 22 | open |
+| hold at FF | `tm_queue` +5.0 ps (run 21), `tm_flow` +5.4 ps, top +0.1 ps (run 20, sign-off) | 20, 21 | met on the earlier schedule side |
 | 60 ps setup slack into and out of every SRAM in `func` | at least 484.1 ps (`tm_queue`) and 387.0 ps (`tm_flow`), final databases, `check-sram-slack` | 20 | met, estimate |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
-| departures, 500 per 1,000 cycles on the lowest port | 226 | bench `workload` | open (review finding F1) |
+| departures, 500 per 1,000 cycles on the lowest port | 389 with every port draining a backlog (226 on the earlier schedule side) | bench `workload` at `1015318` | open (review findings F1, V4) |
 | verdict within 10 cycles | 9 | bench `latency` | met |
 | BIST of all 36 SRAMs within 12,000 cycles, a failing macro named | 5,302 (5,352 started in traffic); `bist_stuck` names every stuck macro | bench `bist`, `bist_stuck` | met |
-| coverage 90% of lines and branches | 98.9% and 98.0% | sign-off `coverage` ([verification](doc/verification.rst)) | met |
-| mutants, 26 of 30 and 14 of 20 | `tm_queue` 28 and 20, `tm_flow` 29 and 16, top 28 and 18 (run 17); the sign-off `mutants` check passes at every level in runs 19 and 20 | sign-off `mutants`, runs 17, 19 and 20 | met |
+| coverage 90% of lines and branches | passes at `1015318` (99.3% and 98.5% at `076e492`) | sign-off `coverage` ([verification](doc/verification.rst)) | met |
+| mutants, 26 of 30 and 14 of 20 | top and `tm_queue` pass at `1015318`; `tm_flow` 25 of 30 on the changed schedule side | sign-off `mutants` ([verification](doc/verification.rst)) | open at `tm_flow` |
 | 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue, 3 x 1,488 flow, 1 x 1,048 top; 16 of 16 traced and shifted (23,092 scan flops) | `scan-shift` on the final netlists, run 20 | met |
 | SLVT at most 32% of cells | 27.9% queue, 9.1% flow, 6.3% top, final databases, `check-slvt` | 20 | met |
 | clock pin slew 60 ps at TT | every level passes sign-off `clocks` | 20 | met |
@@ -49,7 +48,7 @@ from `signoff run --only lock,design,bench` at `2e8432b` and again in run
 | top channels at most 10 um | 16 channels, none over 10 um (routed top) | `check-channels`, run 20 | met |
 | flat timing across the levels, every mode at SS and FF | setup -46.5 ps (top's port 1 into the flow partition) and -30.0 ps (reset outputs); hold +12.1 ps at SS, +4.5 ps at FF; skew 81.3 ps at SS and 78.0 ps at FF against 50; `u_queue3/scan_out` 866.6 ps against 850 | `check-flat`, run 20 | open |
 | `tm_flow` global route without overflow | 96 after repair (66 before), run 19's route | 19, 20 | open |
-| `signoff run` of every level | `tm_queue` and `tm_flow` SIGNOFF PASS (27 checks each); top SIGNOFF FAIL (27 pass; slack) | 20 | partitions met, top open |
+| `signoff run` of every level | `tm_queue` SIGNOFF PASS (28 checks, run 21); `tm_flow` SIGNOFF PASS (run 20, earlier schedule side); top SIGNOFF FAIL (27 pass; slack, run 20) | 20, 21 | open |
 
 ## Test command
 
@@ -104,38 +103,38 @@ levels checks read each partition's report from its default folder
 
 ## Open
 
-Closed: the specification and review table, the RTL of every level, frozen
-at `2e8432b` with the outline from run 12's routed area and one change
-since (`c4b53ab`), the top-level testbench with its reference model (all 12
-runs pass, coverage and mutants above their bars at every level),
-constraints by mode, the flow of every level from synthesis to GDS with an
-ECO stage of repair passes, `make signoff` as one command from an empty
-build folder (runs 17 and 19), both partitions signed off inside
-`make signoff` (run 20), the top's DRC, LVS, routing, clocks, setup and IR
-drop, hold and levels, the scan chains within their limits with a shift
-simulation through all 16, and the project's own checks for utilization,
-channels, layers, SLVT share and SRAM slack on run 20's data.
+Closed: the specification and review tables (three reviews), the top-level
+testbench with its reference model (coverage above its bar; mutants above
+their bars at the top and the queue partition), constraints by mode, the
+flow of every level from synthesis to GDS with an ECO stage of repair
+passes, `make signoff` as one command from an empty build folder (runs 17,
+19 and 21), the queue partition signed off inside `make signoff` (run 21),
+and on the earlier schedule side the flow partition signed off and the
+top's DRC, LVS, routing, clocks, IR drop, hold and levels (run 20).
 
 Open, in the order the next work takes them:
 
-- The top misses setup by 29.2 ps at `dep0_valid` and `hl0_ready`, from
-  the core reset synchronizer through the reset's buffer tree; the flow's
-  own report read these outputs at +10.5 ps, so its output budget on this
-  path differs from sign-off's.
-- Flat timing (`check-flat`): the top's port 1 into the flow partition
-  misses by 46.5 ps, since the ECO stage's clock delay put the flow
-  partition's flops 16 ps after the top's; clock skew 81.3 ps at SS and
-  78.0 ps at FF against 50; `u_queue3/scan_out` 866.6 ps against 850.
-- Global route keeps overflows after repair: 96 in the flow partition, over
-  the back-to-back schedule macros, and 120 at the top, in the north channel
-  over the flow partition. The flow partition's floorplan keeps the macros
-  paired by group, a departure from review finding R8's fix that has not
-  been reviewed again.
-- Departures: 226 per 1,000 cycles on the lowest port against 500, with all
-  four ports busy. The schedule side has one look-up lane and 12 in-flight
-  entries for the four ports, and the two lanes and `2 * (12 + E)` entries
-  that 0.5 a port needs do not fit the flow partition's scan budget (review
-  finding F1).
+- The changed flow partition: its read arbitration takes each port's ring
+  entry by pointer through the bank select in one cycle (-315.9 ps at
+  placement), it places at 59% where the outline was sized for 52% routed,
+  and its global route leaves 11,517 overflows (run 22). Its mutant check
+  catches 25 of 30 against 26.
+- Departures: 389 per 1,000 cycles against 500, since each port's look-ups
+  and returns issue in order and wait on the admit lane's bank (V4); the
+  one-path rate stays at 253, and the queue document shows why no remedy
+  within the register budget reaches 500.
+- The `registers` run's congested-bank settings case fails on the changed
+  schedule side.
+- The top: the reset-stage change (`b6722f7`), the budget reference change
+  and the clock balance on the partitions' mean insertion delay (`b1249cb`)
+  have not been built at the top yet; flat timing on run 20 missed by
+  46.5 ps into the flow partition and 30.0 ps at the reset outputs, with
+  81.3 ps of clock skew against 50 ps.
+- Global route: 96 overflows after repair in run 21's flow partition, at
+  the corners of the channel mouths beside the central macros, where the
+  ECO's reroutes also leave markers; 120 at run 20's top.
 - The block places 216,791 cells, taps included, against about 126,000 (run 13).
+- The hand-off views, pin orders, chain list and release 1.0 wait for a
+  signed-off build.
 
 `signoff/pending` lists each miss with its figure.
