@@ -3,11 +3,10 @@ module tb_packet_buffer;
   localparam int FLOWS = 1024;
 
   // A flow's port and class are those of the packet that made it backlogged.
-  // Near the cycle where a flow went idle, the block may still have counted
-  // a new packet into the old busy period, so the old port stays acceptable
-  // for a few cycles.
-  localparam int AMBIGUOUS_CYCLES = 24;
-
+  // A zero return's close has no latest cycle, so the first packet after it
+  // may still join the old busy period and depart on the old port. The old
+  // port stays acceptable for that packet until its departure or a drain,
+  // after which every close has been taken.
   int unsigned lengths[FLOWS][$];
   longint      linked_at[FLOWS][$];
   int          classes[FLOWS][$];
@@ -16,7 +15,7 @@ module tb_packet_buffer;
   int          alternate_port[FLOWS];
   int          class_of[FLOWS];
   int          in_flight[FLOWS];
-  longint      idle_since[FLOWS];
+  logic        close_open[FLOWS];
 
   longint      admitted;
   longint      departed;
@@ -50,7 +49,7 @@ module tb_packet_buffer;
       alternate_port[f] = -1;
       class_of[f] = 0;
       in_flight[f] = 0;
-      idle_since[f] = -1000;
+      close_open[f] = 1'b0;
       departures_of_flow[f] = 0;
     end
     for (int c = 0; c < 16; c++) begin
@@ -111,9 +110,10 @@ module tb_packet_buffer;
     admitted++;
     if (!busy[flow]) begin
       alternate_port[flow] = -1;
-      if (now - idle_since[flow] <= AMBIGUOUS_CYCLES && port_of[flow] != port) begin
+      if (close_open[flow] && port_of[flow] != port) begin
         alternate_port[flow] = port_of[flow];
       end
+      close_open[flow] = 1'b0;
       busy[flow] = 1'b1;
       port_of[flow] = port;
       class_of[flow] = class_id;
@@ -152,6 +152,7 @@ module tb_packet_buffer;
     if (port != port_of[flow]) begin
       if (port == alternate_port[flow]) begin
         port_of[flow] = port;
+        port_mismatches++;
       end else begin
         huila_tm_tb.fail($sformatf("flow %0d departs on port %0d, expected port %0d", flow, port, port_of[flow]));
       end
@@ -175,7 +176,7 @@ module tb_packet_buffer;
     end
     if (in_flight[flow] == 0 && lengths[flow].size() == 0) begin
       busy[flow] = 1'b0;
-      idle_since[flow] = huila_tm_tb.cycle;
+      close_open[flow] = 1'b1;
     end
     recount(flow);
   endfunction
@@ -185,6 +186,7 @@ module tb_packet_buffer;
     int stranded;
     stranded = 0;
     for (int f = 0; f < FLOWS; f++) begin
+      close_open[f] = 1'b0;
       if (lengths[f].size() > 0 || in_flight[f] > 0) begin
         if (stranded < 8) begin
           huila_tm_tb.fail($sformatf("flow %0d still holds %0d packets (%0d in flight) after the drain", f, lengths[f].size(), in_flight[f]));

@@ -385,7 +385,13 @@ module tb_run_registers;
           huila_tm_tb.source.send(others[(60 * k + i) % others.size()], 64, 0, i % 4, 0);
         end
       end
-      huila_tm_tb.common.cycles(60 + 5 * k);
+      huila_tm_tb.common.cycles(40 + 5 * k);
+
+      // The bank holds admits back in short runs whose place the valve
+      // decides, so the write starts once arr_ready falls, to meet one.
+      for (int t = 0; t < 80 && (huila_tm_tb.arr_ready || huila_tm_tb.source.outstanding() == 0); t++) begin
+        @(posedge huila_tm_tb.clk);
+      end
       policer = 2 - policer;
       huila_tm_tb.apb.write_ok(huila_tm_tb.settings.FLOW_SETTINGS, huila_tm_tb.settings.settings_word(policer, 0, 40 + k));
       setup_at = huila_tm_tb.apb.setup_cycle;
