@@ -11,8 +11,12 @@ module tb_run_latency;
   localparam int IDLE_FLOW = 8;
   localparam int IDLE_CLASS = 6;
 
-  // one stream of a fresh flow for each phase of the WRED rotation
+  // One stream of a fresh flow for each phase of the WRED rotation. Even
+  // phases use class 9 and odd ones class 11, so that the two classes
+  // together meet every offset from their sample once, and each stream's
+  // drops follow its own class's average while the other's stays 0.
   localparam int ROTATION_CLASS = 9;
+  localparam int ROTATION_OTHER_CLASS = 11;
   localparam int ROTATION_FLOW = 700;
   localparam int ROTATION_STREAM = 28;
 
@@ -23,6 +27,12 @@ module tb_run_latency;
 
   // one flow a class, with class c holding c + 1 packets
   localparam int AVERAGE_FLOW = 800;
+
+  // Class depths lowered by each port's look-ups: one flow a class waits
+  // on a stopped port, and one packet of every class departs on the port
+  // under test, which must leave every depth as it was.
+  localparam int LANE_FLOW = 200;
+  localparam int LANE_HELD = 2;
 
   // Class 4 drops every yellow packet above a depth of 0, while its
   // neighbours keep the slope of 0. Green packets are never dropped.
@@ -124,6 +134,73 @@ module tb_run_latency;
     rotation_phase();
     long_packets();
     own_averages();
+    class_lanes();
+  endtask
+
+  task automatic read_depths(output int depths [16]);
+    logic [31:0] value;
+    for (int c = 0; c < 16; c++) begin
+      huila_tm_tb.apb.read_ok(huila_tm_tb.settings.CLASS_STATE + 16'(4 * c), value);
+      depths[c] = int'(value[11:0]);
+    end
+  endtask
+
+  // A stopped port looks up at most the head of each of its flows, so the
+  // held depths settle at 1 or 2 and no longer move.
+  task automatic class_lanes();
+    int held_depths [16];
+    int depths [16];
+    for (int p = 0; p < 4; p++) begin
+      int held_port;
+      int held_flow;
+      int passing_flow;
+      logic departed;
+      held_port = (p + 1) % 4;
+      held_flow = LANE_FLOW + 32 * p;
+      passing_flow = held_flow + 16;
+      huila_tm_tb.ready_mode[held_port] = 3;
+      for (int c = 0; c < 16; c++) begin
+        for (int i = 0; i < LANE_HELD; i++) begin
+          huila_tm_tb.source.send(held_flow + c, 64, c, held_port, 0);
+        end
+      end
+      huila_tm_tb.common.wait_verdicts(500);
+      huila_tm_tb.common.cycles(100);
+      read_depths(held_depths);
+      for (int c = 0; c < 16; c++) begin
+        if (held_depths[c] < 1) begin
+          huila_tm_tb.fail($sformatf("class %0d depth %0d with %0d packets waiting on stopped port %0d", c, held_depths[c], LANE_HELD, held_port));
+        end
+        huila_tm_tb.source.send(passing_flow + c, 64, c, p, 0);
+      end
+      huila_tm_tb.common.wait_verdicts(500);
+      departed = 1'b0;
+      for (int t = 0; t < 2000 && !departed; t++) begin
+        huila_tm_tb.common.cycles(1);
+        departed = huila_tm_tb.common.owed_on(p) == 0;
+        for (int c = 0; c < 16; c++) begin
+          departed &= huila_tm_tb.buffer.departures_of_flow[passing_flow + c] == 1;
+        end
+      end
+      if (!departed) begin
+        huila_tm_tb.fail($sformatf("16 packets on port %0d did not depart while port %0d was stopped", p, held_port));
+      end
+      huila_tm_tb.common.cycles(40);
+      read_depths(depths);
+      for (int c = 0; c < 16; c++) begin
+        if (depths[c] != held_depths[c]) begin
+          huila_tm_tb.fail($sformatf("class %0d depth %0d after one packet of each class departed on port %0d, %0d before", c, depths[c], p, held_depths[c]));
+        end
+      end
+      huila_tm_tb.ready_mode[held_port] = 0;
+      huila_tm_tb.common.wait_drained(3000);
+    end
+    read_depths(depths);
+    for (int c = 0; c < 16; c++) begin
+      if (depths[c] != 0) begin
+        huila_tm_tb.fail($sformatf("class %0d depth %0d after the drain", c, depths[c]));
+      end
+    end
   endtask
 
   task automatic long_packets();
@@ -206,13 +283,17 @@ module tb_run_latency;
     int wrong;
     int passes [16];
     huila_tm_tb.settings.wred(ROTATION_CLASS, 0, 0, 12, 12, 0);
+    huila_tm_tb.settings.wred(ROTATION_OTHER_CLASS, 0, 0, 12, 12, 0);
     wrong = 0;
     for (int k = 0; k < 16; k++) begin
       int     flow;
+      int     class_id;
       longint sample;
       logic   expected;
       flow = ROTATION_FLOW + k;
+      class_id = k % 2 == 0 ? ROTATION_CLASS : ROTATION_OTHER_CLASS;
       huila_tm_tb.apb.read_expect(huila_tm_tb.settings.CLASS_STATE + 16'(4 * ROTATION_CLASS), 32'h0, 32'h0fff_0fff);
+      huila_tm_tb.apb.read_expect(huila_tm_tb.settings.CLASS_STATE + 16'(4 * ROTATION_OTHER_CLASS), 32'h0, 32'h0fff_0fff);
       huila_tm_tb.settings.hold_departures(1'b1);
       huila_tm_tb.common.cycles(40);
       while (huila_tm_tb.model.rotation(huila_tm_tb.cycle) != k) begin
@@ -221,13 +302,13 @@ module tb_run_latency;
       huila_tm_tb.model.trace_log.delete();
       huila_tm_tb.model.traced[flow] = 1'b1;
       for (int i = 0; i < ROTATION_STREAM; i++) begin
-        huila_tm_tb.source.send(flow, 64, ROTATION_CLASS, 3, 0);
+        huila_tm_tb.source.send(flow, 64, class_id, 3, 0);
       end
       huila_tm_tb.common.wait_verdicts(300);
       huila_tm_tb.model.traced[flow] = 1'b0;
 
       sample = huila_tm_tb.model.trace_log[0].accepted_at + huila_tm_tb.model.VERDICT_CYCLE_ADMIT;
-      while (huila_tm_tb.model.rotation(sample) != ROTATION_CLASS) begin
+      while (huila_tm_tb.model.rotation(sample) != class_id) begin
         sample++;
       end
       passes[k] = 0;
@@ -236,7 +317,7 @@ module tb_run_latency;
         if (huila_tm_tb.model.trace_log[i].drop != expected) begin
           wrong++;
           if (wrong <= 4) begin
-            huila_tm_tb.fail($sformatf("class %0d sampled in cycle %0d: arrival of cycle %0d drop %0b, expected %0b", ROTATION_CLASS, sample,
+            huila_tm_tb.fail($sformatf("class %0d sampled in cycle %0d: arrival of cycle %0d drop %0b, expected %0b", class_id, sample,
                                        huila_tm_tb.model.trace_log[i].accepted_at, huila_tm_tb.model.trace_log[i].drop, expected));
           end
         end
@@ -247,6 +328,7 @@ module tb_run_latency;
       huila_tm_tb.common.wait_drained(2000);
     end
     huila_tm_tb.settings.wred(ROTATION_CLASS, 255, 255, 0, 0, 0);
+    huila_tm_tb.settings.wred(ROTATION_OTHER_CLASS, 255, 255, 0, 0, 0);
     $display("rotation: 16 phases, passes %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d, %0d verdicts off",
              passes[0], passes[1], passes[2], passes[3], passes[4], passes[5], passes[6], passes[7],
              passes[8], passes[9], passes[10], passes[11], passes[12], passes[13], passes[14], passes[15], wrong);
