@@ -253,6 +253,15 @@ module tb_common;
     end
   endtask
 
+  function automatic void inject_stray(input int port, input int flow, input int length);
+    case (port)
+      0: huila_tm_tb.egress0.inject_stray(flow, length, 1'b0);
+      1: huila_tm_tb.egress1.inject_stray(flow, length, 1'b0);
+      2: huila_tm_tb.egress2.inject_stray(flow, length, 1'b0);
+      default: huila_tm_tb.egress3.inject_stray(flow, length, 1'b0);
+    endcase
+  endfunction
+
   function automatic int owed_returns();
     return huila_tm_tb.egress0.owed_count() + huila_tm_tb.egress1.owed_count() + huila_tm_tb.egress2.owed_count() + huila_tm_tb.egress3.owed_count();
   endfunction

@@ -10,6 +10,14 @@ module tb_run_registers;
   localparam int WINDOW_PORT = 1;
   localparam int WINDOW_TRIALS = 24;
 
+  // Stray returns on an empty ring, three in a row on one port, each
+  // trial one cycle later against a STATUS read. The flow partition is not
+  // idle while a return stands in its input register, so some trial must
+  // read IDLE bit 12 low.
+  localparam int STRAY_FLOW = 1000;
+  localparam int STRAY_BURST = 3;
+  localparam int STRAY_TRIALS = 40;
+
   typedef struct {
     logic [15:0] address;
     logic [31:0] value;
@@ -320,6 +328,47 @@ module tb_run_registers;
     huila_tm_tb.common.wait_drained(3000);
   endtask
 
+  task automatic stray_idle();
+    logic [31:0] strays_before;
+    logic [31:0] strays_after;
+    int          busy_reads;
+    int          injected;
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.STRAY, strays_before);
+    injected = 0;
+    for (int p = 0; p < 4; p++) begin
+      busy_reads = 0;
+      for (int k = 0; k < STRAY_TRIALS; k++) begin
+        fork
+          huila_tm_tb.apb.read_ok(huila_tm_tb.settings.STATUS, value);
+          begin
+            @(posedge huila_tm_tb.apb_psel);
+            huila_tm_tb.common.cycles(k);
+            for (int i = 0; i < STRAY_BURST; i++) begin
+              huila_tm_tb.common.inject_stray(p, STRAY_FLOW + p, 64);
+            end
+          end
+        join
+        injected += STRAY_BURST;
+        while (huila_tm_tb.common.owed_on(p) != 0) begin
+          huila_tm_tb.common.cycles(1);
+        end
+        huila_tm_tb.common.cycles(12);
+        if (value[11:8] != 4'hf) begin
+          huila_tm_tb.fail($sformatf("STATUS reads IDLE 0x%02h with strays on port %0d, the queues are idle", value[12:8], p));
+        end
+        busy_reads += value[12] ? 0 : 1;
+      end
+      $display("strays on port %0d: %0d of %0d STATUS reads show the flow partition busy", p, busy_reads, STRAY_TRIALS);
+      if (busy_reads == 0) begin
+        huila_tm_tb.fail($sformatf("strays on port %0d never lowered the flow partition's IDLE bit", p));
+      end
+    end
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.STRAY, strays_after);
+    if (strays_after[15:0] != 16'(strays_before[15:0] + 16'(injected))) begin
+      huila_tm_tb.fail($sformatf("STRAY went from %0d to %0d over %0d stray returns", strays_before[15:0], strays_after[15:0], injected));
+    end
+  endtask
+
   task automatic run();
     huila_tm_tb.common.power_up();
     reset_values();
@@ -330,6 +379,7 @@ module tb_run_registers;
     settings_window();
     race();
     window_race();
+    stray_idle();
   endtask
 
 endmodule
