@@ -6,9 +6,126 @@ two hardened partitions inside it. ``tm_queue`` is placed four times, as
 ``u_queue0`` to ``u_queue3``, and ``tm_flow`` once, as ``u_flow``. The
 block sits between the packet buffer on its north edge and the four egress
 pipelines of its ports on its south edge, and its APB and test ports are on
-the west edge. Its ports, protocols and registers are specified in
-:doc:`interface`. This document lists what the chip must provide and what it
-receives.
+the west edge. Its ports, protocols, registers, scan protocol and memory BIST
+are specified in :doc:`interface`. This document lists what the chip
+receives and what it must provide.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the hand-off into ``build/handoff/``, one folder for
+each level, from the final databases of a finished build (``make signoff``).
+It builds no flow stage itself. The make variable ``HANDOFF_FROM`` names the
+build folder it reads (by default ``build``), and each file is written again
+whenever the content of its sources changes. The target ends with
+``scripts/check_handoff.py``, whose report is ``build/handoff/check.txt``
+(see `Hand-off check`_). ``<corner>`` is ``SS``, ``TT`` or ``FF`` and
+``<mode>`` is ``func``, ``bist`` or ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/handoff/``
+     - content
+     - source
+   * - ``<partition>/<partition>.gds``
+     - layout of ``tm_queue`` or ``tm_flow``
+     - copy of ``build/<partition>/final.gds``, the final stage's DEF
+       streamed by KLayout with the cells' layouts
+   * - ``<partition>/<partition>.lef``
+     - abstract, every occupied layer blocked
+     - copy of the top's view, ``build/huila_tm/blocks/<partition>/``
+       (``make top-views``, ``flow/top/views.tcl`` on ``final.odb``)
+   * - ``<partition>/<partition>_<corner>.lib``
+     - timing model of one corner
+     - copy of the top's view, written in a session with that corner alone
+       from the partition's ``func`` constraints less ``set_driving_cell``
+   * - ``<partition>/<partition>.v``
+     - routed netlist with the scan chains, without taps, fill and decap
+     - copy of ``build/<partition>/final.v`` (``flow/final.tcl``)
+   * - ``<partition>/<partition>_<corner>.spef``
+     - parasitics
+     - copy of ``build/<partition>/final_<corner>.spef``; the platform has one
+       set of extraction rules, so the three files are the same
+   * - ``<partition>/<partition>_<mode>.sdc``
+     - constraints of one mode as plain SDC
+     - ``flow/handoff_sdc.tcl``: the level's own constraints read in that
+       mode on its final database and parasitics at SS, written by
+       ``write_sdc``
+   * - ``huila_tm/huila_tm.gds``
+     - layout of the block with both partitions' layouts merged in, so the
+       file stands alone
+     - copy of ``build/huila_tm/final.gds``, the top's DEF streamed with the
+       cells' layouts and the partitions' GDS
+   * - ``huila_tm/huila_tm.lef``
+     - abstract of the block, every occupied layer blocked
+     - ``flow/top/handoff_views.tcl`` on ``build/huila_tm/final.odb``, in the
+       SS session
+   * - ``huila_tm/huila_tm_<corner>.lib``
+     - timing model of the block at one corner, its area the outline
+     - ``flow/top/handoff_views.tcl``, a session with that corner alone (the
+       partitions' views of that corner included) and the block's ``func``
+       constraints less ``set_driving_cell``
+   * - ``huila_tm/huila_tm_<corner>_clocks.txt``
+     - mean clock arrival of ``clk`` and ``apb_clk`` at the block's
+       registers, from which every port delay counts
+     - the same session
+   * - ``huila_tm/huila_tm.v``
+     - hierarchical netlist: the top's module and both partitions' modules
+     - ``build/huila_tm/final.v``, ``build/tm_queue/final.v`` and
+       ``build/tm_flow/final.v`` in one file
+   * - ``huila_tm/huila_tm_<corner>.spef``
+     - parasitics of the top's own nets; each partition's are in its folder
+     - copy of ``build/huila_tm/final_<corner>.spef``
+   * - ``huila_tm/huila_tm_<mode>.sdc``
+     - constraints of one mode as plain SDC
+     - ``flow/handoff_sdc.tcl``, as for the partitions, with the partitions'
+       slow views
+
+A timing model is written from a session with one corner only, because a
+session with several corners gives every view the slow clock-to-output and
+hides hold misses. The constraints are read without ``set_driving_cell``,
+which ``write_timing_model`` would otherwise count into every arc. The clocks
+are propagated, so every arc includes the insertion delay of the level's own
+tree, and the arcs carry no derate. The written SDC files count times in ps
+and capacitance in fF, the libraries' units. Their port delays keep the
+reference register that sign-off's ``at_mean_arrival`` chose, so they need
+neither ``SIGNOFF_MODE`` nor sign-off's own files. The register files'
+abstracts and typical Liberty models come from the platform
+(``lef/fakeregfile_*.lef`` and ``lib/NLDM/fakeregfile_*.lib``) and are needed
+only to read a partition's netlist flat. They have no layout, so their cells
+are empty in every GDS.
+
+Hand-off check
+~~~~~~~~~~~~~~
+
+``scripts/check_handoff.py`` fails the target when a view does not show what
+it claims.
+
+* In ``huila_tm.gds`` each partition's cell, and every cell below it, holds
+  the same shapes on every layer and the same instances as in that
+  partition's own ``<partition>.gds``. The top's sign-off judged the merged
+  file, and each partition's sign-off the partition's own. The cell
+  ``huila_tm`` places as many copies of each partition as the netlist does.
+* Each level's LEF and its three Liberty views have the same pins, with the
+  same directions. The block's Liberty area equals its LEF outline. A
+  partition's views give the area of its cells, which is reported and not
+  compared.
+* The block's slow model keeps every north, south and APB port within its
+  budget. With T the clock's period, U the 35 ps of setup uncertainty, B the
+  time outside the block and M the mean clock arrival at SS from
+  ``huila_tm_SS_clocks.txt``, an input's setup arc plus M, and an output's
+  clock-to-output arc (at 10 fF plus the pin's own capacitance) less M, must
+  each be at most T - U - B: 671 ps on the north edge, 611 ps on the south
+  edge and 5,965 ps on APB. This is the inside share that
+  :doc:`floorplan` (Partition port budgets) derives for a 470 ps budget. The
+  arcs carry no derate, so the check is looser than sign-off's own timing by
+  the constraints' 5%. The ``func`` SDC must give every one of these ports
+  exactly its budget B.
+
+``make handoff-case`` shows the check failing: it removes ``hl2_length[7]``
+from a copy of the block's LEF (``tests/cases/lef_pin_removed.py``), and the
+check must fail on that pin.
 
 Clocks
 ------
@@ -19,56 +136,237 @@ Clocks
    * - clock
      - functional and BIST
      - scan shift
-     - notes
+     - pin
    * - ``clk``
      - 850 MHz (1.176 ns)
-     - 100 MHz
-     - drives the core domain and all 36 SRAMs, pin on the north edge over
-       ``u_flow``
+     - 100 MHz (10 ns)
+     - north edge, over ``u_flow``; drives the core domain and all 36 SRAMs
    * - ``apb_clk``
      - 100 MHz, asynchronous to ``clk``
      - 100 MHz
-     - drives only the APB half of the register crossing, pin on the west
-       edge
+     - west edge; drives only the APB half of the register crossing
 
-The block balances its own tree from ``clk`` to the partitions' clock pins,
-so the chip sees one clock pin and the insertion delay in the block's Liberty
-view. No clock is generated or divided inside the block.
+The block balances its own tree from ``clk`` to its own registers and to the
+partitions' clock pins, so the chip sees one clock pin of each clock and the
+insertion delay in the block's Liberty views (``min_clock_tree_path`` and
+``max_clock_tree_path`` of the pin). Every port budget counts from the mean
+arrival of the port's clock at the block's registers, which
+``huila_tm_<corner>_clocks.txt`` gives. No clock is generated or divided
+inside the block. The insertion delays of the hand-off build are gap G1 of
+`Figures to fill from the build`_.
 
-In shift mode the tester must pulse ``clk`` and ``apb_clk`` from one shift
-clock. Chain 15 passes from ``clk`` flops to ``apb_clk`` flops through a
-lockup latch that is open while ``clk`` is low, which tolerates a skew of up
-to half a shift period between the two clocks. For capture, the two domains
-must be pulsed one at a time, because the paths through the APB crossing are
-not timed between them.
+Port budgets
+------------
+
+Each budget is the time left outside the level on a port, counted from the
+mean clock arrival at the level's registers, as the maximum input or output
+delay of its constraints. The minimum delay is 0 unless the table gives
+another. ``bist`` has the constraints of ``func``. The block's budgets are
+the specification's; the partitions' are derived in :doc:`floorplan`
+(Partition port budgets), whose figures the last column gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - ``func``, ``bist``
+     - ``shift``
+     - in the constraints
+     - derivation
+   * - ``huila_tm``
+     - north: ``arr_valid``, ``arr_data`` in, ``arr_ready``, ``vrd_*`` out
+     - 470 ps
+     - 4,000 ps
+     - ``north``
+     - the specification's north budget
+   * - ``huila_tm``
+     - south: ``dep<p>_ready``, ``hl<p>_valid``, ``hl<p>_flow``,
+       ``hl<p>_length`` in, ``dep<p>_valid``, ``dep<p>_flow``,
+       ``dep<p>_length``, ``hl<p>_ready`` out
+     - 530 ps
+     - 4,000 ps
+     - ``south``
+     - the specification's south budget
+   * - ``huila_tm``
+     - APB: ``apb_p*``, against ``apb_clk``
+     - 4,000 ps
+     - 4,000 ps
+     - ``apb_inputs``, ``apb_outputs``
+     - the specification's
+   * - ``huila_tm``
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+       (``scan_out[15]`` against ``apb_clk``)
+     - 150 ps
+     - 4,000 ps
+     - ``test_budget``
+     - the tester's 4 ns in shift; 150 ps otherwise, taking the chip's test
+       logic to sit at the west edge
+   * - ``huila_tm``
+     - ``rst_n``, ``apb_rst_n``
+     - at most 1,176 ps
+     - at most 1,176 ps
+     - ``set_max_delay``
+     - see `Timing exceptions`_
+   * - ``tm_queue``
+     - to and from the top's steering registers: ``enq_*``, ``lku_credit``,
+       ``lkr_valid``, ``lkr_length`` in, ``bist_fail``, ``clearing``,
+       ``idle``, ``enq_credit``, ``lku_*`` out (outputs at least -70 ps)
+     - 470 ps
+     - 4,000 ps
+     - ``budget``
+     - 308 ps outside at SS, budget 40% of the period; outputs stable for
+       the far copies' loads (67 ps on run 16)
+   * - ``tm_queue``
+     - ``lkr_flow``
+     - 560 ps
+     - 4,000 ps
+     - ``return_budget``
+     - 524 ps needed by the far copies on run 16
+   * - ``tm_queue``
+     - ``rst_n``, ``hold``, ``flush``, ``bist_cmd``
+     - 700 ps
+     - 4,000 ps
+     - ``control_budget``
+     - 629 ps needed by the far copies on run 16
+   * - ``tm_queue``
+     - ``dep_ready`` in (at least -35 ps), ``dep_valid``, ``dep_flow``,
+       ``dep_length`` out
+     - 720 ps
+     - 5,000 ps
+     - ``south``
+     - the block's 530 ps with the top's port buffer, reset gate and
+       unshared clock path, up to 710 ps in flat timing
+   * - ``tm_queue``
+     - ``scan_in`` (at least -35 ps), ``scan_out``
+     - 850 ps
+     - 5,000 ps
+     - ``chain_budget``
+     - 832 ps needed by ``u_queue3``, 600 um from the west edge, with the
+       top's 150 ps; 4,682 ps in shift
+   * - ``tm_queue``
+     - ``test_mode``, ``scan_en``
+     - 700 ps
+     - 4,000 ps
+     - ``control_budget``
+     - timed in the flow with their case analysis lifted; at 850 ps the
+       ``scan_en`` tree missed on run 17
+   * - ``tm_flow``
+     - to and from the top's pin and steering registers: ``rst_n``,
+       ``hold``, ``flush``, ``bist_cmd``, ``enq_credit``, ``lku_*``,
+       ``ret_*``, ``cfg_*`` in, ``bist_fail``, ``clearing``, ``idle``,
+       ``arr_accept``, ``vrd_*``, ``enq_*``, ``lku_credit``, ``lkr_*``,
+       ``ret_credit``, ``cfg_done``, ``cfg_error``, ``cfg_rdata`` out
+     - 470 ps
+     - 4,000 ps
+     - ``budget``
+     - 308 ps outside at SS, budget 40% of the period
+   * - ``tm_flow``
+     - ``arr_valid``, ``arr_data``
+     - 300 ps
+     - 4,000 ps
+     - ``arrival_budget``
+     - the top's arrival register stands right above the pins (199 ps on
+       run 16's routed top)
+   * - ``tm_flow``
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 470 ps
+     - 4,000 ps
+     - ``test_budget``
+     - the partition ports' budget
+
+Every level has 35 ps of setup and 8 ps of hold uncertainty on each clock,
+derates of 5% early and late on cells and nets and of 10% on the register
+files, a maximum transition of 250 ps, a maximum capacitance of 60 fF and a
+maximum fanout of 32. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and
+outputs carry 10 fF.
+
+Timing exceptions
+-----------------
+
+The partitions have no exception beyond the case analysis of their modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - exception
+     - reason
+   * - every level
+     - ``func``, ``bist``: ``test_mode`` and ``scan_en`` held at 0
+     - the macros, reset synchronizers and functional flop inputs are in use
+   * - every level
+     - ``shift``: ``test_mode`` and ``scan_en`` held at 1, ``clk`` at 10 ns
+     - the chains shift, every wrapper drives its read data from the bypass
+       register, and at the top the reset synchronizers are bypassed
+   * - ``huila_tm``
+     - ``shift``: ``rst_n`` and ``apb_rst_n`` held at 1
+     - the tester holds both resets inactive while it shifts, and
+       ``test_mode`` passes them straight to the gates on the ready and
+       valid pins
+   * - ``huila_tm``
+     - ``set_max_delay 1176 -ignore_clock_latency`` from ``rst_n`` and
+       ``apb_rst_n``, no hold check from them
+     - each reset is asserted asynchronously and released through a reset
+       synchronizer (or taken straight by the flops under ``test_mode``), so
+       the pins are bounded by one core period rather than timed against a
+       clock
+   * - ``huila_tm``
+     - ``set_max_delay 1176 -ignore_clock_latency`` from ``apb_clk`` to
+       ``clk`` and back, no hold check between them
+     - the request and acknowledge of the APB crossing each pass two flops of
+       ``tm_sync2``, and address, data and read data are held while their
+       qualifier is high, so the held word settles within one core period,
+       before its synchronized qualifier arrives
+   * - ``huila_tm``
+     - ``scan_out[15]`` timed against ``apb_clk``
+     - the top's chain ends on its APB-domain flops, which shift on
+       ``apb_clk``
 
 Resets
 ------
+
+Each reset may be asserted alone, at any time and in any order with the
+other, and must be held low for at least two rising edges of its own clock
+with the clock running. Each is asserted asynchronously and released through
+two flops on its own clock, and ``test_mode`` bypasses both synchronizers.
+The first transfers after a release are given in "Resets" of
+:doc:`interface`.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
-     - domain
-     - assertion
-     - release
-   * - ``rst_n``
-     - core (``clk``)
-     - low, asynchronous
-     - synchronized inside the block by two flops on ``clk``
-   * - ``apb_rst_n``
-     - APB (``apb_clk``)
-     - low, asynchronous
-     - synchronized inside the block by two flops on ``apb_clk``
-
-Each reset may be asserted alone, at any time and in any order with the
-other, and must be held low for at least two rising edges of its own clock
-with the clock running. Under ``test_mode`` the synchronizers pass the reset
-pins straight through, so the tester controls both resets directly. After
-``rst_n`` is released the block clears its SRAMs and opens its ports by
-itself, as "Resets" in :doc:`interface` states. The profile tables, WRED
-tables and per-flow settings are then at their reset values, and software
-writes them before traffic that needs other values.
+     - the block
+     - the packet buffer and the egress pipelines
+   * - ``rst_n`` alone
+     - ``arr_ready``, ``vrd_valid``, every ``dep<p>_valid`` and every
+       ``hl<p>_ready`` fall as soon as ``rst_n`` is low, so no transfer is
+       taken in reset. Every core register and partition returns to reset,
+       and the SRAMs are cleared after the release. Arrivals taken but not
+       answered get no verdict, and queued flows, departures in flight,
+       per-flow settings, tables and counters are lost. APB accesses
+       complete with an error until the clear has ended.
+     - The packet buffer must discard every packet linked to the block's
+       flows and every packet whose verdict was outstanding, since none of
+       them will depart. Each egress pipeline must discard every head-length
+       return still owed for a departure it took before ``rst_n`` fell: the
+       block no longer expects it. A stale return that is still offered is
+       taken once ``hl<p>_ready`` rises and dropped as a stray, unless its
+       flow has departed again on that port since the reset, in which case
+       it is taken as that departure's return with a wrong head length. The
+       chip's reset control must therefore reset or flush the block's share
+       of the packet buffer and the egress pipelines together with
+       ``rst_n``. Software then writes the profile tables, WRED tables and
+       per-flow settings before traffic that needs other than reset values.
+   * - ``apb_rst_n`` alone
+     - The APB half of the crossing returns to idle and an access in
+       progress is abandoned without completing. Whether an interrupted
+       write took effect is not defined. ``apb_pready`` stays low up to
+       the third ``apb_clk`` edge after the release. Traffic, a BIST run and
+       every core register are unaffected.
+     - Nothing. Software repeats an interrupted access, and reads back a
+       write that must have taken effect.
 
 Packet buffer and egress pipelines
 ----------------------------------
@@ -94,226 +392,132 @@ The rates in :doc:`interface` assume that an egress pipeline returns a head
 length in the cycle after it takes the departure. A later return costs the
 port throughput but not correctness.
 
-Reset of the block's core. When the block's ``rst_n`` is asserted, every
-departure taken before it, up to the third edge after ``rst_n`` falls, is
-forgotten by the block. The egress pipelines must discard every return owed
-for those departures, and the packet buffer must discard every packet linked
-to the block's flows and every packet whose verdict was still outstanding,
-since none of them will depart. The chip's reset control must therefore
-reset or flush the block's share of the packet buffer and the egress
-pipelines together with ``rst_n``. A stale return that reaches the block after
-the reset can be taken as the return of a new departure of the same flow and
-give it a wrong head length.
-
-BIST run. A BIST run returns every owed head length before its march, so no
-return is owed afterwards. It discards the backlog of every flow, however, so
-passed packets that have not departed never will. The run also clears the
-per-flow settings. The following sequence avoids the loss.
+A BIST run returns every owed head length before its march, so no return is
+owed afterwards. It discards the backlog of every flow, however, so passed
+packets that have not departed never will, and it clears the per-flow
+settings. The following sequence avoids the loss.
 
 #. Set ``CONTROL.STOP_ARRIVALS``.
 #. Wait until the backlog has drained, which is when every ``CLASS_STATE``
    depth is 0, ``OCCUPANCY`` shows no departure in flight and
    ``STATUS.IDLE`` is 0x1F.
-#. Write 1 to ``BIST_START`` and read ``STATUS`` until ``BIST_DONE`` is set.
-#. Read ``BIST_FAIL0`` and ``BIST_FAIL1``.
+#. Start the run and read its result as "Memory BIST" of :doc:`interface`
+   describes.
 #. Write the per-flow settings again and clear ``CONTROL.STOP_ARRIVALS``.
 
 When a run is started without the drain, the packet buffer must discard the
 packets of the block's flows that are still linked when the run ends.
 
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Its supply pins are the M9
+straps of the top's mesh, 2.0 um wide and vertical, VDD and VSS alternating
+every 3 um over the whole block. Below them M8 straps of 0.6 um alternate
+every 1.35 um, the channels carry M5 straps and M1 and M2 rails, and each
+partition brings its supplies out on its own M5 straps.
+
+Power enters at the chip's bumps on M9. Each supply has its bumps on a square
+array of 40 um with 16 um pads, the VSS array half a pitch off the VDD array
+in both directions, with a VDD column at the centre of the block and the rows
+centred on its height. Over the block that gives three rows of each supply,
+57 VDD and 54 VSS bumps. Sign-off's IR analysis feeds the block at these
+sites (three points along each M9 strap of the bump's own supply under its
+pad, ``flow/top/bumps.tcl``), so the chip's bumps must stand there.
+
+The static drop limit of 3% on each rail is split into 1% inside each
+partition and 2% in the top, because their drops add. The drops of the
+hand-off build are gap G2. The last full sign-off (run 20) read 0.40% in
+``tm_queue`` and 0.52% in ``tm_flow`` (VDD), and 1.84% (VDD) and 1.79% (VSS)
+in the top. The block's power at each corner is gap G3.
+
+Layers and keep-outs
+--------------------
+
+The partitions route signals on M1 to M5, and the top routes signals on M2
+to M7 and the clock on M4 to M7, with only M6 and M7 over the partitions.
+The supply mesh on M8 and M9 covers the whole block. The block therefore
+occupies every routing layer from M1 to M9, and its abstract blocks each of
+them over the whole outline, so the chip routes nothing over the block and
+places its own M9 supply only as the bump sites above require. The pins
+stand on the die edge: the north and south pins on M5, the west pins on M4,
+and none on the east edge. The chip reaches each pin from outside the
+outline on the pin's layer. Inside the outline the block's rows stop 0.54 um
+from the die edge. The flow sets no keep-out outside the outline.
+
 Pin order
 ---------
 
-The north and south pins are on M5, the west pins on M4, each pin at least two
-tracks from the next. Positions come from the block's LEF. Bits of a bus on the
-north and south edges stand in ascending order from west to east.
+The pin plan of :doc:`floorplan` (Block pins) places ``arr_*``, ``vrd_*``,
+``clk`` and ``rst_n`` on the north edge over ``u_flow``, the 56 pins of port
+p (``dep<p>_*`` and ``hl<p>_*``) on the south edge under ``u_queue<p>``, and
+``apb_*``, ``scan_*`` and ``test_mode`` on the west edge. Within each group
+the pin placer chooses the order, at least two tracks apart. :doc:`pin_order`
+gives each north and south pin's layer, position and order from the top's
+database, written by ``make pin-order`` (``scripts/pin_order.tcl``), which
+fails when a pin leaves its edge, layer or partition or stands closer than
+two tracks to its neighbour.
 
-North edge. All north pins stand over ``u_flow``, west to east in this order:
+Scan and memory BIST
+--------------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - order
-     - pins
-   * - 1
-     - ``arr_valid``, ``arr_ready``
-   * - 2
-     - ``arr_data[0]`` to ``arr_data[31]``
-   * - 3
-     - ``clk``, ``rst_n``
-   * - 4
-     - ``vrd_valid``, ``vrd_drop``
-   * - 5
-     - ``vrd_color[0]``, ``vrd_color[1]``
-   * - 6
-     - ``vrd_flow[0]`` to ``vrd_flow[9]``
-
-South edge. The ports stand in order from west to east, port 0 westmost, and
-the 56 pins of port p stand under ``u_queue<p>`` in this order:
-
-.. list-table::
-   :header-rows: 1
-
-   * - order
-     - pins
-   * - 1
-     - ``dep<p>_valid``, ``dep<p>_ready``
-   * - 2
-     - ``dep<p>_flow[0]`` to ``dep<p>_flow[9]``
-   * - 3
-     - ``dep<p>_length[0]`` to ``dep<p>_length[15]``
-   * - 4
-     - ``hl<p>_valid``, ``hl<p>_ready``
-   * - 5
-     - ``hl<p>_flow[0]`` to ``hl<p>_flow[9]``
-   * - 6
-     - ``hl<p>_length[0]`` to ``hl<p>_length[15]``
-
-West edge. The APB ports, ``apb_clk``, ``apb_rst_n``, ``test_mode``,
-``scan_en``, ``scan_in`` and ``scan_out`` are on the west edge in the order
-that the layout gives them.
-
-Test ports
-----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - use
-   * - ``test_mode``
-     - High for scan shift and capture, low in functional and BIST
-       operation. It passes the reset pins straight to the core and APB
-       logic, and makes every SRAM wrapper load its read-data register from
-       its write-data register instead of the macro, so the logic on both
-       sides of each macro is tested by scan.
-   * - ``scan_en``
-     - High to shift, low to capture, low in functional and BIST operation.
-   * - ``scan_in``, ``scan_out``
-     - 16 chains, listed below.
-
-Every flop is replaced after synthesis by an ASAP7 ``SDFH`` scan flop, whose
-inverted output feeds the next flop of the chain. The ATPG tool reads the
-inversions from the netlist. The four flops of the two reset synchronizers
-have an asynchronous reset and stay out of the chains. The macros themselves
-are covered by the memory BIST, not by scan.
-
-.. list-table::
-   :header-rows: 1
-
-   * - chain
-     - ports
-     - level
-     - clocks
-     - flops
-   * - 0 to 2
-     - ``scan_in[2:0]``, ``scan_out[2:0]``
-     - ``u_queue0``
-     - ``clk``
-     - from the layout
-   * - 3 to 5
-     - ``scan_in[5:3]``, ``scan_out[5:3]``
-     - ``u_queue1``
-     - ``clk``
-     - from the layout
-   * - 6 to 8
-     - ``scan_in[8:6]``, ``scan_out[8:6]``
-     - ``u_queue2``
-     - ``clk``
-     - from the layout
-   * - 9 to 11
-     - ``scan_in[11:9]``, ``scan_out[11:9]``
-     - ``u_queue3``
-     - ``clk``
-     - from the layout
-   * - 12 to 14
-     - ``scan_in[14:12]``, ``scan_out[14:12]``
-     - ``u_flow``
-     - ``clk``
-     - from the layout
-   * - 15
-     - ``scan_in[15]``, ``scan_out[15]``
-     - top
-     - ``clk``, then ``apb_clk`` behind the lockup latch
-     - from the layout
-
-No chain holds more than 1,600 flops or crosses a partition boundary. The
-lengths are written by the stitch stage of each level into
-``build/<level>/reports/scan_chains.txt`` and are to be copied here from the
-signed-off layout.
-
-Memory BIST
------------
+The block has 16 scan chains, three in each partition and one in the top,
+with the ports of the specification's "Scan chains at the top". Their
+lengths, shift clocks and lockup latch are listed in :doc:`scan_chains`,
+written by ``make scan-chains`` (``scripts/scan_chains.tcl``) from each
+level's stitch database. The shift and capture protocol is "Scan test" of
+:doc:`interface`. No chain holds more than 1,600 flops or crosses a
+partition boundary.
 
 The memory BIST is run over APB at the core clock, with ``test_mode`` low.
-It takes the block out of service as :doc:`interface` describes. Software
-writes 1 to ``BIST_START``, reads ``STATUS`` until ``BIST_DONE`` is set and
-then reads ``BIST_FAIL0`` (fail bits 31 to 0) and ``BIST_FAIL1`` (fail bits
-35 to 32). ``STATUS.BIST_FAILED`` is set when any fail bit is. A set fail bit
-names one macro, as the table gives. The register addresses and fields are
-in the register map of :doc:`interface`.
+Its registers, the sequence that starts a run and reads its result, the
+numbering of all 36 macros and what a run does to traffic are given in
+"Memory BIST" of :doc:`interface`.
+
+Register-file model
+-------------------
+
+The register files (``fakeregfile_64x64`` and ``fakeregfile_128x64``) have a
+typical Liberty view only, which every corner reads, with twice the cells'
+derate (10%). Every figure that passes through a macro is therefore an
+estimate:
+
+* the setup and hold slack of every SRAM path at SS and FF, including the
+  60 ps of setup slack into and out of every SRAM that the specification
+  asks for in ``func``, and the hold margin of the macros' inputs at FF;
+* the partitions' slow and fast Liberty views, and through them the block's,
+  wherever an arc passes a macro;
+* the BIST's timing at speed, since every march command is a macro access;
+* the power and IR drop, which read the register files' own Liberty power
+  (the specification counts 1.5 mW for each SRAM).
+
+The register files have no layout in the platform, so their cells are empty
+in every GDS and are not covered by DRC or LVS.
+
+Figures to fill from the build
+------------------------------
+
+These figures come from the build that the hand-off is made from and are not
+yet measured on it.
 
 .. list-table::
    :header-rows: 1
 
-   * - fail bit
-     - macro
-     - instance path in the RTL
-   * - 5p (0, 5, 10, 15)
-     - ``fakeregfile_64x64``, heap level 7 of port p
-     - ``u_queue<p>.u_heap.u_sram.g_macro[0].u_sram.g_words64.u_macro``
-   * - 5p + 1 (1, 6, 11, 16)
-     - ``fakeregfile_64x64``, heap level 8 of port p
-     - ``u_queue<p>.u_heap.u_sram.g_macro[1].u_sram.g_words64.u_macro``
-   * - 5p + 2 (2, 7, 12, 17)
-     - ``fakeregfile_128x64``, heap level 9 of port p
-     - ``u_queue<p>.u_heap.u_sram.g_macro[2].u_sram.g_words128.u_macro``
-   * - 5p + 3 (3, 8, 13, 18)
-     - ``fakeregfile_128x64``, heap level 10 of port p, words 0 to 127
-     - ``u_queue<p>.u_heap.u_sram.g_macro[3].u_sram.g_words128.u_macro``
-   * - 5p + 4 (4, 9, 14, 19)
-     - ``fakeregfile_128x64``, heap level 10 of port p, words 128 to 255
-     - ``u_queue<p>.u_heap.u_sram.g_macro[4].u_sram.g_words128.u_macro``
-   * - 20 + b (20 to 27)
-     - ``fakeregfile_128x64``, metering bank b
-     - ``u_flow.u_meter.u_banks.g_macro[b].g_words128.u_macro``
-   * - 28 + b (28 to 35)
-     - ``fakeregfile_128x64``, schedule bank b
-     - ``u_flow.u_sched.g_bank[b].u_sram.g_words128.u_macro``
-
-A fail bit is sticky for one run. Each run clears all 36 before its march, and
-the result of a run stays in ``BIST_FAIL0`` and ``BIST_FAIL1`` until the next
-run ends or the core is reset.
-
-Hand-off views
---------------
-
-The views of each partition are written into one folder,
-``build/huila_tm/blocks/<level>/``, by ``make top-views``. Each Liberty model
-is written in a session with that corner alone, from the partition's
-constraints without ``set_driving_cell``. ``<corner>`` is ``SS``, ``TT`` or
-``FF``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file in ``build/huila_tm/blocks/<level>/``
-   * - LEF abstract
-     - ``<level>.lef``
-   * - Liberty timing model
-     - ``<level>_<corner>.lib``
-   * - netlist after scan insertion and routing
-     - ``<level>.v``
-   * - constraints for the modes ``func``, ``bist`` and ``shift``
-     - ``<level>.sdc``
-   * - parasitics, routed partitions only
-     - ``<level>_<corner>.spef``
-   * - GDS, routed partitions only
-     - ``<level>.gds``
-
-``PARTITION_STAGE=final`` (the default) takes them from the routed database
-and its extracted parasitics, ``PARTITION_STAGE=placed`` from the placed
-database with estimated wires and ideal clocks, which gives estimates only.
-Only the queue partition has been routed so far. The top's own GDS is
-``build/huila_tm/final.gds``, which its detailed routing has not yet reached.
+   * - gap
+     - figure
+     - where it comes from
+   * - G1
+     - insertion delay of ``clk`` and ``apb_clk`` at SS, TT and FF
+     - ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin
+       in ``huila_tm_<corner>.lib``, and the mean arrival in
+       ``huila_tm_<corner>_clocks.txt``
+   * - G2
+     - static IR drop of each level, VDD and VSS
+     - sign-off's ``ir`` check of each level
+   * - G3
+     - power of the block at SS, TT and FF
+     - sign-off's ``power`` check of the top
+   * - G4
+     - worst margin of the north, south and APB ports in the block's slow
+       model
+     - ``build/handoff/check.txt``

@@ -952,8 +952,149 @@ a look-up. The outcomes below follow from these points.
      - None can be, because the run takes every owed return before its
        march. A return offered after the run is dropped as above.
 
+Memory BIST
+-----------
+
+The memory BIST tests all 36 SRAMs in parallel at the core clock, with March
+C- over four backgrounds as :doc:`top` describes. It is started and read over
+APB with ``test_mode`` low, and a run takes the block out of service until it
+ends. The top-level testbench measures 5,302 cycles from the start write to
+the return to service on an idle block (``BIST_CYCLES``, bench run ``bist``),
+against the specification's 12,000.
+
+BIST registers
+~~~~~~~~~~~~~~
+
+These are the top registers that a run uses. A write to a read-only register
+completes with ``apb_pslverr`` high and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits
+     - field
+     - access
+     - reset
+   * - 0x0004
+     - ``STATUS``
+     - 1
+     - ``BIST_BUSY``, a run is in progress, from the start write to the
+       return to service
+     - RO, live
+     - 0
+   * -
+     -
+     - 2
+     - ``DRAINING``, the run waits for the drain and the quiet block
+     - RO, live
+     - 0
+   * -
+     -
+     - 3
+     - ``BIST_DONE``, cleared when a run starts and set when it ends
+     - RO
+     - 0
+   * -
+     -
+     - 4
+     - ``BIST_FAILED``, any bit of ``BIST_FAIL0`` or ``BIST_FAIL1`` is set
+     - RO
+     - 0
+   * - 0x0008
+     - ``CONTROL``
+     - 0
+     - ``STOP_ARRIVALS``, hold ``arr_ready`` low, for the drain before a run
+     - RW
+     - 0
+   * - 0x0010
+     - ``BIST_START``
+     - 0
+     - a write with bit 0 set starts a run, and is ignored while one is
+       running; a write with bit 0 clear has no effect; reads return
+       ``BIST_BUSY``
+     - RW
+     - 0
+   * - 0x0014
+     - ``BIST_CYCLES``
+     - 15:0
+     - cycles of the current or last run, 1 in the cycle of the start
+       write, saturating at 0xFFFF
+     - RO
+     - 0
+   * - 0x0018
+     - ``BIST_FAIL0``
+     - 31:0
+     - fail bits 31 to 0 of the last run
+     - RO
+     - 0
+   * - 0x001C
+     - ``BIST_FAIL1``
+     - 3:0
+     - fail bits 35 to 32 of the last run
+     - RO
+     - 0
+
+The fail bits are taken from the wrappers once the march has ended, so
+``BIST_FAIL0`` and ``BIST_FAIL1`` keep the previous run's result until then
+and the new one until the next run's march ends or the core is reset. Each
+wrapper clears its sticky fail bit before the march.
+
+Starting a run and reading the result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. Write 0x0000_0001 to ``BIST_START`` (0x0010). The run has started in the
+   core when the write completes, so ``BIST_DONE`` already reads 0.
+#. Read ``STATUS`` (0x0004) until ``BIST_DONE`` (bit 3) is 1.
+#. Read ``BIST_FAIL0`` (0x0018) and ``BIST_FAIL1`` (0x001C). A set bit k
+   names macro k of the table below. ``STATUS.BIST_FAILED`` is the OR of
+   all 36 bits.
+#. Read ``BIST_CYCLES`` (0x0014) for the run's length if it is wanted.
+
+During the run the top registers can be read and written, and every access
+to 0x0100 to 0x0FFF completes with an error. To keep the backlog, software
+drains the block before the start, as `BIST run in traffic`_ describes.
+
+SRAM numbering
+~~~~~~~~~~~~~~
+
+Bit k of the result is bit k mod 32 of ``BIST_FAIL0`` for k up to 31 and of
+``BIST_FAIL1`` from 32 on. The instance paths are those of the RTL, and the
+netlists keep them as the name of the macro inside its partition, for
+example ``u_queue2/u_heap.u_sram.g_macro[3].u_sram.g_words128.u_macro``.
+Port p runs from 0 to 3 and bank b from 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - macro
+     - instance path in the RTL
+   * - 5p (0, 5, 10, 15)
+     - ``fakeregfile_64x64``, heap level 7 of port p
+     - ``u_queue<p>.u_heap.u_sram.g_macro[0].u_sram.g_words64.u_macro``
+   * - 5p + 1 (1, 6, 11, 16)
+     - ``fakeregfile_64x64``, heap level 8 of port p
+     - ``u_queue<p>.u_heap.u_sram.g_macro[1].u_sram.g_words64.u_macro``
+   * - 5p + 2 (2, 7, 12, 17)
+     - ``fakeregfile_128x64``, heap level 9 of port p
+     - ``u_queue<p>.u_heap.u_sram.g_macro[2].u_sram.g_words128.u_macro``
+   * - 5p + 3 (3, 8, 13, 18)
+     - ``fakeregfile_128x64``, heap level 10 of port p, words 0 to 127
+     - ``u_queue<p>.u_heap.u_sram.g_macro[3].u_sram.g_words128.u_macro``
+   * - 5p + 4 (4, 9, 14, 19)
+     - ``fakeregfile_128x64``, heap level 10 of port p, words 128 to 255
+     - ``u_queue<p>.u_heap.u_sram.g_macro[4].u_sram.g_words128.u_macro``
+   * - 20 + b (20 to 27)
+     - ``fakeregfile_128x64``, metering bank b
+     - ``u_flow.u_meter.u_banks.g_macro[b].g_words128.u_macro``
+   * - 28 + b (28 to 35)
+     - ``fakeregfile_128x64``, schedule bank b
+     - ``u_flow.u_sched.g_bank[b].u_sram.g_words128.u_macro``
+
 BIST run in traffic
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 A write of 1 to ``BIST_START`` takes the block out of service, tests all 36
 SRAMs and puts the block back in service with all scheduling state discarded.
@@ -1057,3 +1198,66 @@ lowers its ``clearing`` output, so the first return is taken at the fifth.
 After a reset ``arr_ready`` rises at the same edge. After a BIST run it rises
 three edges later, because the flow partition's ``hold`` is released only
 when the run ends, and the first arrival is taken at the eighth edge.
+
+Scan test
+---------
+
+The block has 16 scan chains, each between one ``scan_in`` and one
+``scan_out`` port. Every flop is an ASAP7 ``SDFH`` scan flop except the four
+flops of the two reset synchronizers, which keep their asynchronous reset and
+stay out of the chains. The chains, their lengths and clocks and the one
+lockup latch are listed in :doc:`scan_chains`. The SRAMs are tested by the
+memory BIST, not by scan.
+
+.. list-table:: Pins during a scan test
+   :header-rows: 1
+
+   * - pin
+     - shift
+     - capture
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``rst_n``, ``apb_rst_n``
+     - 1
+     - 1, or a reset that the pattern applies
+   * - ``clk``
+     - one pulse for every bit, period at least 10 ns
+     - one pulse, with ``apb_clk`` low
+   * - ``apb_clk``
+     - one pulse for every bit, with ``clk``
+     - one pulse, with ``clk`` low
+
+``test_mode`` stays high for the whole test. It passes ``rst_n`` and
+``apb_rst_n`` straight to the registers, bypassing the synchronizers, and
+makes every SRAM wrapper load its read-data register from its write-data
+register, so the logic on both sides of each macro is tested by scan. Both
+resets must be held high while the chains shift, because under ``test_mode``
+they also gate ``arr_ready``, ``vrd_valid``, every ``dep<p>_valid`` and
+``hl<p>_ready``, and the shift mode's constraints hold them at 1.
+
+A shift is one rising edge of ``clk`` and one of ``apb_clk`` for every bit,
+at a period of at least 10 ns, the shift mode's. Each ``scan_in`` is sampled
+at that edge and may change from the edge up to 4 ns after it, and each
+``scan_out`` is valid from 4 ns before the next edge until that edge. These
+times count from the clock's mean arrival at the block's registers, as the
+constraints do, which lies one insertion delay after the edge at the pin
+(see :doc:`integration`). Chain 15
+passes from its ``clk`` flops to its ``apb_clk`` flops through a latch that
+is open while ``clk`` is low, so the rising edge of ``apb_clk`` may come up
+to half a shift period before or after that of ``clk`` (with ``clk`` at a
+50% duty cycle). The number of shifts for a pattern is the length of the
+longest chain. Every scan flop passes its inverted output on, so flop i of a
+chain, counted from 1 at ``scan_in``, holds the shifted bit inverted i times,
+and a chain of odd length delivers its bits at ``scan_out`` inverted.
+
+A capture lowers ``scan_en`` and pulses ``clk`` or ``apb_clk``, one at a time,
+because the paths through the APB crossing are bounded by one core period
+and not timed between the two clocks. The capture pulse comes at the shift
+period. No mode of sign-off times the capture state (``test_mode`` high and
+``scan_en`` low), so capture at speed is not covered. The layout flow times
+those paths only at the functional period, with ``test_mode`` and ``scan_en``
+free in the partitions and ``scan_en`` free at the top.

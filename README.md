@@ -72,6 +72,8 @@ level.
 | `make scan-shift` | the scan shift simulation through all 16 chains of the final netlists |
 | `make checks` | flat timing, utilization, layers and channels (`doc/checks.rst`); `make checks-cases` shows each failing on its case |
 | `make signoff` | every level to GDS, `signoff run` of each and the project's own checks, with the figures in `runs/signoff.csv` |
+| `make handoff` | the hand-off to chip integration in `build/handoff/` from a finished build's final databases, with its check (`doc/integration.rst`); `make handoff-case` shows the check failing on its cases |
+| `make pin-order`, `make scan-chains` | `doc/pin_order.rst` from the top's final database and `doc/scan_chains.rst` from each level's stitch database |
 
 `THREADS` sets the thread count of every OpenROAD run. Stages rerun when the
 content of their inputs changes.
@@ -98,7 +100,7 @@ levels checks read each partition's report from its default folder
 | `flow/` | Yosys and OpenROAD scripts, one a stage; `flow/top/` assembles the top |
 | `Makefile`, `mk/` | the targets above, CI and the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations and design files of the three levels |
-| `scripts/` | the project's own checks (floorplan, utilization, layers, channels, SLVT share, SRAM slack, flat timing) |
+| `scripts/` | the project's own checks (floorplan, utilization, layers, channels, SLVT share, SRAM slack, flat timing, hand-off) and the generators of the pin order and scan chain tables |
 | `doc/` | specification, interface, partitions, floorplan, design review, the project's own checks |
 | `runs/` | the table of runs and their records |
 
