@@ -58,7 +58,8 @@ whenever the content of its sources changes. The target ends with
      - copy of ``build/huila_tm/final.gds``, the top's DEF streamed with the
        cells' layouts and the partitions' GDS
    * - ``huila_tm/huila_tm.lef``
-     - abstract of the block, every occupied layer blocked
+     - abstract of the block, every layer from M1 to M9 blocked over the
+       whole outline
      - ``flow/top/handoff_views.tcl`` on ``build/huila_tm/final.odb``, in the
        SS session
    * - ``huila_tm/huila_tm_<corner>.lib``
@@ -108,9 +109,9 @@ it claims.
   file, and each partition's sign-off the partition's own. The cell
   ``huila_tm`` places as many copies of each partition as the netlist does.
 * Each level's LEF and its three Liberty views have the same pins, with the
-  same directions. The block's Liberty area equals its LEF outline. A
-  partition's views give the area of its cells, which is reported and not
-  compared.
+  same directions. The block's Liberty area equals its LEF outline, and its
+  LEF blocks M1 to M9 over the whole outline. A partition's views give the
+  area of its cells, which is reported and not compared.
 * The block's slow model keeps every north, south and APB port within its
   budget. With T the clock's period, U the 35 ps of setup uncertainty, B the
   time outside the block and M the mean clock arrival at SS from
@@ -119,9 +120,13 @@ it claims.
   each be at most T - U - B: 671 ps on the north edge, 611 ps on the south
   edge and 5,965 ps on APB. This is the inside share that
   :doc:`floorplan` (Partition port budgets) derives for a 470 ps budget. The
-  arcs carry no derate, so the check is looser than sign-off's own timing by
-  the constraints' 5%. The ``func`` SDC must give every one of these ports
-  exactly its budget B.
+  arcs carry no derate, and sign-off's own timing counts from the reference
+  register's late clock arrival, not the mean, so the two differ. On the
+  queue partition's tree database of run 21, with wires estimated, the
+  rule's margins came out 42 and 51 ps larger than the timing report's slack
+  on two inputs and 26 and 28 ps smaller on two outputs, with the reference
+  register clocked 24 ps after the mean. The ``func`` SDC must give every one
+  of these ports exactly its budget B.
 
 ``make handoff-case`` shows the check failing: it removes ``hl2_length[7]``
 from a copy of the block's LEF (``tests/cases/lef_pin_removed.py``), and the
@@ -439,7 +444,13 @@ to M7 and the clock on M4 to M7, with only M6 and M7 over the partitions.
 The supply mesh on M8 and M9 covers the whole block. The block therefore
 occupies every routing layer from M1 to M9, and its abstract blocks each of
 them over the whole outline, so the chip routes nothing over the block and
-places its own M9 supply only as the bump sites above require. The pins
+places its own M9 supply only as the bump sites above require.
+``write_abstract_lef`` ends each obstruction at the block's last shape, which
+left the 0.54 um core margin along the east edge open on the placed top, so
+the hand-off widens every obstruction to the outline. The partitions'
+abstracts are the ones the top was built on and block their layers only as
+far as their own shapes reach, up to 4.3 um short of their west and east
+edges, strips that the top's floorplan blocks. The pins
 stand on the die edge: the north and south pins on M5, the west pins on M4,
 and none on the east edge. The chip reaches each pin from outside the
 outline on the pin's layer. Inside the outline the block's rows stop 0.54 um

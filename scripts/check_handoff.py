@@ -25,6 +25,7 @@ PERIODS = {"clk": 1176.0, "apb_clk": 10000.0}
 SETUP_UNCERTAINTY = 35.0
 # the load that the constraints put on every output, fF, to which the pin's own is added
 OUTPUT_LOAD = 10.0
+BLOCK_LAYERS = ["M%d" % number for number in range(1, 10)]
 # the LEF's size and the Liberty area are both rounded to 0.001
 AREA_TOLERANCE = 0.01
 
@@ -181,12 +182,22 @@ def parse_lef(path):
     size = None
     pins = {}
     pin = None
+    obstructions = {}
+    layer = None
     with open(path) as stream:
         for line in stream:
             words = line.replace(";", " ").split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] == "OBS":
+                layer = ""
+            elif layer is not None and words[0] == "LAYER":
+                layer = words[1]
+            elif layer and words[0] == "RECT":
+                obstructions.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
+            elif layer is not None and words[0] == "END":
+                layer = None
+            elif words[0] == "MACRO":
                 macro = words[1]
             elif words[0] == "SIZE" and pin is None and macro:
                 size = (float(words[1]), float(words[3]))
@@ -199,20 +210,25 @@ def parse_lef(path):
                 pins[pin]["use"] = words[1]
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
-    return macro, size, pins
+    return macro, size, pins, obstructions
 
 
 # checks
 
 def check_views(level, directory):
     lef_name = level + ".lef"
-    macro, size, lef_pins = parse_lef(handoff_file(directory, level, lef_name))
+    macro, size, lef_pins, obstructions = parse_lef(handoff_file(directory, level, lef_name))
     if macro != level:
         fail("%s: %s holds macro %s" % (level, lef_name, macro))
     if size is None:
         fail("%s: %s has no SIZE" % (level, lef_name))
         return
     footprint = size[0] * size[1]
+    # the block occupies every routing layer over its whole outline
+    if level == "huila_tm":
+        for layer in BLOCK_LAYERS:
+            if (0.0, 0.0) + size not in obstructions.get(layer, []):
+                fail("%s: %s does not block %s over the whole outline" % (level, lef_name, layer))
     pin_sets = {}
     for corner in CORNERS:
         lib_name = "%s_%s.lib" % (level, corner)

@@ -55,6 +55,23 @@ foreach clock {clk apb_clk} {
 close $channel
 report_clock_latency > $work/huila_tm_${corner}_latency.txt
 
+# The abstract's obstructions end at the block's last shape, which left the core margin along
+# the east edge, where no pin stands, open on every layer (0.54 um on the placed top). Each
+# obstruction is widened to the whole outline, since the block occupies every layer over it.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $handoff/huila_tm.lef
+  set width [format %.3f [expr {double([$die dx]) / $dbu}]]
+  set height [format %.3f [expr {double([$die dy]) / $dbu}]]
+  set channel [open $handoff/huila_tm.lef]
+  set text [read $channel]
+  close $channel
+  set start [string first "\n  OBS\n" $text]
+  if {$start < 0} {
+    error "no obstructions in the abstract of huila_tm"
+  }
+  set obstructions [string range $text $start end]
+  regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $obstructions "RECT 0 0 $width $height ;" obstructions
+  set channel [open $handoff/huila_tm.lef w]
+  puts -nonewline $channel "[string range $text 0 [expr {$start - 1}]]$obstructions"
+  close $channel
 }
