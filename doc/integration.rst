@@ -532,3 +532,9 @@ yet measured on it.
      - worst margin of the north, south and APB ports in the block's slow
        model
      - ``build/handoff/check.txt``
+   * - G5
+     - pin order and scan chains of the hand-off build's top
+     - ``make pin-order`` and ``make scan-chains`` on it; the tables in
+       :doc:`pin_order` and :doc:`scan_chains` come from a build of the same
+       flow whose top was built on the partitions' placed views, and whose
+       partition chains equal those of run 21
