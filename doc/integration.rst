@@ -17,7 +17,8 @@ Hand-off files
 each level, from the final databases of a finished build (``make signoff``).
 It builds no flow stage itself. The make variable ``HANDOFF_FROM`` names the
 build folder it reads (by default ``build``), and each file is written again
-whenever the content of its sources changes. The target ends with
+whenever the content of its sources changes. The constraints are read from
+the checkout, so the target runs in the checkout that made the build. The target ends with
 ``scripts/check_handoff.py``, whose report is ``build/handoff/check.txt``
 (see `Hand-off check`_). ``<corner>`` is ``SS``, ``TT`` or ``FF`` and
 ``<mode>`` is ``func``, ``bist`` or ``shift``.
@@ -243,12 +244,19 @@ the specification's; the partitions' are derived in :doc:`floorplan`
      - the block's 530 ps with the top's port buffer, reset gate and
        unshared clock path, up to 710 ps in flat timing
    * - ``tm_queue``
-     - ``scan_in`` (at least -35 ps), ``scan_out``
+     - ``scan_in`` (at least -35 ps)
      - 850 ps
      - 5,000 ps
      - ``chain_budget``
      - 832 ps needed by ``u_queue3``, 600 um from the west edge, with the
        top's 150 ps; 4,682 ps in shift
+   * - ``tm_queue``
+     - ``scan_out``
+     - 910 ps
+     - 5,000 ps
+     - ``chain_output_budget``
+     - 866.6 ps taken by ``u_queue3`` in flat timing on run 20, with the
+       top's 150 ps
    * - ``tm_queue``
      - ``test_mode``, ``scan_en``
      - 700 ps
