@@ -234,7 +234,7 @@ their valid signal.
      - scan chain outputs
      - not reset
 
-The scan ports are described in :doc:`integration`.
+The scan ports are described in `Scan test`_.
 
 Arrivals and verdicts
 ---------------------
@@ -587,8 +587,8 @@ Top registers
      - WC
      - 0
 
-Fail bit k of ``BIST_FAIL0`` and ``BIST_FAIL1`` names one macro, as the BIST
-table of :doc:`integration` lists. The BIST run itself is described in
+Fail bit k of ``BIST_FAIL0`` and ``BIST_FAIL1`` names one macro, as
+`Memory BIST`_ lists. The BIST run itself is described in
 `BIST run in traffic`_.
 
 Arrival-path registers

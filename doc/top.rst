@@ -626,7 +626,7 @@ stitches the chains.
    * - ``scan_in[14:12]``, ``scan_out[14:12]``
      - the three chains of ``u_flow``
    * - ``scan_in[15]``, ``scan_out[15]``
-     - the top's own chain of 1,120 flops, the core domain's 1,029 first,
+     - the top's own chain of 1,048 flops, the core domain's 957 first,
        then the APB slave's 91 behind a lockup latch
 
 The four flops of the reset synchronizers and the four south reset stages have
