@@ -15,9 +15,8 @@ The design is not signed off. At this commit the flow partition's schedule
 side has been redesigned for the departure rate (a look-up lane, in-flight
 ring and return queue for each port; see [doc/flow_sched.rst](doc/flow_sched.rst)
 and review rows V1 to V14 in [doc/design_review.rst](doc/design_review.rst)).
-The bench passes 11 of its 12 runs on it, with departures up from 226 to 389
-per 1,000 cycles; the `registers` run's congested-bank settings case fails
-and is listed in `signoff/pending`. That partition has been built only to
+The bench passes all 12 runs on it, with departures up from 226 to 389
+per 1,000 cycles. That partition has been built only to
 global route (run 22 at `1015318`), where it misses setup by 450.8 ps and
 leaves 11,517 overflows, so it is not routed. The layout figures below
 therefore come from the earlier schedule side: run 21 (`b6722f7`, a new
@@ -37,7 +36,7 @@ built at the top). Each row names its run; the runs are in [runs/](runs/index.rs
 | verdict within 10 cycles | 9 | bench `latency` | met |
 | BIST of all 36 SRAMs within 12,000 cycles, a failing macro named | 5,302 (5,352 started in traffic); `bist_stuck` names every stuck macro | bench `bist`, `bist_stuck` | met |
 | coverage 90% of lines and branches | passes at `1015318` (99.3% and 98.5% at `076e492`) | sign-off `coverage` ([verification](doc/verification.rst)) | met |
-| mutants, 26 of 30 and 14 of 20 | top and `tm_queue` pass at `1015318`; `tm_flow` 25 of 30 on the changed schedule side | sign-off `mutants` ([verification](doc/verification.rst)) | open at `tm_flow` |
+| mutants, 26 of 30 and 14 of 20 | `tm_flow` 28 of 30 and 16 of 20 on the changed schedule side; top passes (28 and 15 at `1015318`) | sign-off `mutants` ([verification](doc/verification.rst)) | met |
 | 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue, 3 x 1,488 flow, 1 x 1,048 top; 16 of 16 traced and shifted (23,092 scan flops) | `scan-shift` on the final netlists, run 20 | met |
 | SLVT at most 32% of cells | 27.9% queue, 9.1% flow, 6.3% top, final databases, `check-slvt` | 20 | met |
 | clock pin slew 60 ps at TT | every level passes sign-off `clocks` | 20 | met |
@@ -119,14 +118,11 @@ Open, in the order the next work takes them:
 - The changed flow partition: its read arbitration takes each port's ring
   entry by pointer through the bank select in one cycle (-315.9 ps at
   placement), it places at 59% where the outline was sized for 52% routed,
-  and its global route leaves 11,517 overflows (run 22). Its mutant check
-  catches 25 of 30 against 26.
+  and its global route leaves 11,517 overflows (run 22).
 - Departures: 389 per 1,000 cycles against 500, since each port's look-ups
   and returns issue in order and wait on the admit lane's bank (V4); the
   one-path rate stays at 253, and the queue document shows why no remedy
   within the register budget reaches 500.
-- The `registers` run's congested-bank settings case fails on the changed
-  schedule side.
 - The top: the reset-stage change (`b6722f7`), the budget reference change
   and the clock balance on the partitions' mean insertion delay (`b1249cb`)
   have not been built at the top yet; flat timing on run 20 missed by
