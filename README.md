@@ -35,7 +35,7 @@ built at the top). Each row names its run; the runs are in [runs/](runs/index.rs
 | departures, 500 per 1,000 cycles on the lowest port | 389 with every port draining a backlog (226 on the earlier schedule side) | bench `workload` at `1015318` | open (review findings F1, V4) |
 | verdict within 10 cycles | 9 | bench `latency` | met |
 | BIST of all 36 SRAMs within 12,000 cycles, a failing macro named | 5,302 (5,352 started in traffic); `bist_stuck` names every stuck macro | bench `bist`, `bist_stuck` | met |
-| coverage 90% of lines and branches | passes at `1015318` (99.3% and 98.5% at `076e492`) | sign-off `coverage` ([verification](doc/verification.rst)) | met |
+| coverage 90% of lines and branches | 98.9% and 97.6% on the changed schedule side (top bench) | sign-off `coverage` ([verification](doc/verification.rst)) | met |
 | mutants, 26 of 30 and 14 of 20 | `tm_flow` 28 of 30 and 16 of 20 on the changed schedule side; top passes (28 and 15 at `1015318`) | sign-off `mutants` ([verification](doc/verification.rst)) | met |
 | 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue, 3 x 1,488 flow, 1 x 1,048 top; 16 of 16 traced and shifted (23,092 scan flops) | `scan-shift` on the final netlists, run 20 | met |
 | SLVT at most 32% of cells | 27.9% queue, 9.1% flow, 6.3% top, final databases, `check-slvt` | 20 | met |
