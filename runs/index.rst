@@ -505,13 +505,13 @@ is the standard-cell area over the core as the flow's report gives it.
    * - :doc:`r21_signoff`
      - ``b6722f7``
      - ``tm_flow``
-     - ECO stage, marker rounds (not finished when recorded)
-     - +9.4 (flow's extraction, before the fourth repair)
+     - GDS, SIGNOFF FAIL (routing, lvs, clocks; 25 checks pass)
+     - +11.9 (sign-off)
      - 0
-     - +5.3 (flow's extraction)
+     - +5.3 (sign-off)
      - 63, then 96
-     - 11 after the third pass
-     - not measured
+     - 4 rule markers and 1 short (sign-off)
+     - 6,351 of 21,086
    * - :doc:`r22_schedule_change`
      - ``1015318``
      - ``tm_flow``

@@ -14,10 +14,10 @@ How it was run
 
 ``make -j3 signoff THREADS=6`` in a checkout of its own, started at 22:15.
 Synthesis to global route of both partitions took about 11 minutes, the
-queue partition reached SIGNOFF PASS at 00:11, and the flow partition was
-still in its ECO stage when this record was written, so the top had not
-started. Its figures, the top's and the project's own checks belong to a
-later record.
+queue partition reached SIGNOFF PASS at 00:11, and the flow partition's
+sign-off ended at 03:20 with SIGNOFF FAIL. The top was at its clock tree
+when this record was written, so its figures and the project's own checks
+belong to a later record.
 
 Queue partition
 ---------------
@@ -80,9 +80,34 @@ nets and routed all of them again (-115.9 ps before that repair, +5.6 ps
 after). Its second and third passes changed 37 and 6 nets, and their
 reroutes left 14 and 11 markers at the west pin edge of bank 3's schedule
 macro (x = 101.97 to 102.23 um), the corner that global routing also found
-full. The stage was in its marker rounds at 02:20.
+full. Two marker rounds, each blocking the marker's box and rerouting its
+nets, left 10 and then 7.
 
-The cause is in the floorplan, not the router: both channels' buses are
-turned at the corners nearest the pins. Nothing was changed for it in this
-run. The flow partition's RTL has since changed (run 22), so the fix is to
-be judged on that partition's floorplan.
+At about 02:53 a process kill meant for another build stopped the make in
+the flow partition's final stage. ``make -j3 signoff THREADS=6`` was started
+again on the same build folder, and since the stages hash their inputs'
+content, it went on from the flow partition's final stage. Sign-off of the
+flow partition:
+
+::
+
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 1 shorts: net9755 to net9937
+    FAIL  routing      4 of 10 items passed
+            fail rules/Lef58EolKeepOut/M4: VSS and _39381_ at 102.005 70.080 um
+            fail rules/Metal_Spacing/M2: inst:u_sched.g_bank[3].u_sram.g_words128.u_macro and u_sched.g_bank[3].u_sram.macro_rdata[24] at 101.975 70.155 um
+    FAIL  clocks       12 of 15 items passed
+            fail slew/func/TT: 60.191 ps (at most 60), u_meter.refresh_load_word[50]$_DFFE_PP_/CLK; 2 of 4464 pins over
+    setup_slack_ns=0.011853 hold_slack_ns=0.005321
+
+25 checks pass, setup +11.9 ps and hold +5.3 ps among them. The short and
+the routing markers are the ECO's marker rounds at that corner (net9755 was
+rerouted in the second round), and the clock slew is 0.2 ps over on two
+pins of one leaf. Run 20 had passed with the same floorplan after five ECO
+passes on run 19's route. The cause is in the floorplan, not the router:
+both channels' buses are turned at the corners nearest the pins. Nothing
+was changed for it in this run, and the flow partition's RTL has since
+changed (run 22), so the fix is to be judged on that partition's floorplan.
+
+.. image:: images/r21_tm_flow_final.png
+   :alt: routed flow partition, run 21

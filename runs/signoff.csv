@@ -22,18 +22,18 @@ tm_flow,bench_bist_cycles,5302
 tm_flow,bench_departures_per_kcycle,226
 tm_flow,bench_one_path_departures_per_kcycle,253
 tm_flow,bench_verdict_cycles,9
-tm_flow,cell_area_um2,6364.58
+tm_flow,cell_area_um2,6351.31
 tm_flow,core_area_um2,21086.2
 tm_flow,die_area_um2,23852.9
 tm_flow,excepted_endpoints,0
 tm_flow,exceptions,4
-tm_flow,hold_slack_ns,0.005381
+tm_flow,hold_slack_ns,0.005321
 tm_flow,period_ns,1.176
-tm_flow,power_mw,111.982
-tm_flow,setup_slack_ns,0.011517
+tm_flow,power_mw,111.989
+tm_flow,setup_slack_ns,0.011853
 tm_flow,synth_cells,45470
 tm_flow,timed_endpoints,33066
-tm_flow,wire_length_um,494281
+tm_flow,wire_length_um,493415
 tm_queue,bench_arrivals_per_kcycle,1000
 tm_queue,bench_bist_cycles,5302
 tm_queue,bench_departures_per_kcycle,226
