@@ -130,7 +130,9 @@ Open, in the order the next work takes them:
   81.3 ps of clock skew against 50 ps.
 - Global route: 96 overflows after repair in run 21's flow partition, at
   the corners of the channel mouths beside the central macros, where the
-  ECO's reroutes also leave markers; 120 at run 20's top.
+  ECO's reroutes also leave markers, so run 21's flow partition failed
+  sign-off there (4 markers, 1 short, and 0.2 ps of clock slew on two pins);
+  120 at run 20's top.
 - The block places 216,791 cells, taps included, against about 126,000 (run 13).
 - The hand-off views, pin orders, chain list and release 1.0 wait for a
   signed-off build.
