@@ -29,6 +29,11 @@ foreach master $partition_masters {
 read_slang --top $level --ignore-assertions {*}$blackbox_args {*}$::env(RTL)
 hierarchy -check -top $level
 
+# The south ports' reset stages are equal registers, and synthesis merged them into one flop
+# that drove all four ports' pins (run 21: port 0's stage on hl3_ready, 35.2 ps at the tree).
+# Each stays beside its own port.
+yosys setattr -set keep 1 {c:*u_pin_reset.stage_q}
+
 synth -flatten -top $level -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 splitnets
