@@ -15,8 +15,8 @@ How it was run
 ``make -j3 signoff THREADS=6`` in a checkout of its own, started at 22:15.
 Synthesis to global route of both partitions took about 11 minutes, the
 queue partition reached SIGNOFF PASS at 00:11, and the flow partition's
-sign-off ended at 03:20 with SIGNOFF FAIL. The top was at its clock tree
-when this record was written, so its figures and the project's own checks
+sign-off ended at 03:20 with SIGNOFF FAIL. The top had passed its clock tree
+when this record was written, so its sign-off and the project's own checks
 belong to a later record.
 
 Queue partition
@@ -108,6 +108,25 @@ passes on run 19's route. The cause is in the floorplan, not the router:
 both channels' buses are turned at the corners nearest the pins. Nothing
 was changed for it in this run, and the flow partition's RTL has since
 changed (run 22), so the fix is to be judged on that partition's floorplan.
+
+Top, to the clock tree
+----------------------
+
+The top reached its clock tree at 03:20. With the reset stages, the south
+outputs keep +35.2 ps at the tree (``hl3_ready``) where run 20's reset tree
+path had missed sign-off, but synthesis had merged the four equal stages into
+one, port 0's, which drives every port's pins from the west. Commit
+``a5f1be0`` keeps them apart. The tree balanced the partitions on their
+views' latest register (191.8 ps inside a queue partition), which the clock
+balance of ``b1249cb`` replaces with the mean insertion delay (154.9 ps):
+
+::
+
+    top flops    961  min   372.7  mean   400.1  max   486.5 ps
+    instance   master         pin   inside   offset
+    u_flow     tm_flow      160.1    241.7      1.7
+    u_queue0   tm_queue     206.7    191.8     -1.6
+    u_queue3   tm_queue     188.8    191.8    -19.5
 
 .. image:: images/r21_tm_flow_final.png
    :alt: routed flow partition, run 21
