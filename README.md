@@ -123,7 +123,7 @@ Open, in the order the next work takes them:
   and returns issue in order and wait on the admit lane's bank (V4); the
   one-path rate stays at 253, and the queue document shows why no remedy
   within the register budget reaches 500.
-- The top: the reset-stage change (`b6722f7`), the budget reference change
+- The top: the reset-stage change (`b6722f7`, with the four stages kept apart from `a5f1be0`), the budget reference change
   and the clock balance on the partitions' mean insertion delay (`b1249cb`)
   have not been built at the top yet; flat timing on run 20 missed by
   46.5 ps into the flow partition and 30.0 ps at the reset outputs, with
