@@ -173,6 +173,7 @@ module tm_top_regs (
   logic [31:0] departures_q;
   logic [31:0] returns_q;
   logic [15:0] strays_q;
+  logic [16:0] stray_sum;
   logic [5:0]  word;
   logic        write_access;
 
@@ -270,11 +271,13 @@ module tm_top_regs (
     end
   end
 
+  assign stray_sum = {1'b0, strays_q} + 17'(stray_returns);
+
   always_ff @(posedge clk) begin
     if (!rst_n || (write_access && word == 6'h0B)) begin
       strays_q <= '0;
-    end else if (strays_q <= 16'hFFFF - 16'(stray_returns)) begin
-      strays_q <= strays_q + 16'(stray_returns);
+    end else begin
+      strays_q <= stray_sum[16] ? 16'hFFFF : stray_sum[15:0];
     end
   end
 
