@@ -231,7 +231,9 @@ A 16-bit cycle counter is cleared by reset and by ``flush`` and counts every
 cycle. Its bits [15:8] are the stamp ``t`` (unit 256 cycles, 301 ns). An
 operation's stamp is ``t`` in its cycle 4, and every operation writes its
 stamp into ``T``. The clear address and the WRED rotation are low bits of the
-same counter.
+same counter. The counter is 0 in the first cycle of the SRAM clear, so it
+holds 128 in the cycle that begins at the edge at which clearing falls. After
+a core reset it holds n mod 2^16 in cycle 4 of an arrival taken at edge n.
 
 Each profile has a rate ``R`` and an exponent ``X`` (0 to 6). The elapsed time
 of a profile is counted in units of 2^X stamps:

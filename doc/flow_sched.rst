@@ -1069,7 +1069,10 @@ Class depths
 
 A look-up decision of port p sends ``cls_dec`` of the stored class on lane p
 in the next cycle (L3). A class correction of the admit lane sends ``cls_dec``
-of the admit's class on lane 4 and ``cls_inc`` of the stored class. The
+of the admit's class on lane 4 and ``cls_inc`` of the stored class. A look-up
+lowers its class from cycle 7 of the departure loop, the cycle before its
+departure can first be offered. A mismatch moves one packet from the
+arrival's class to the stored one from cycle 13 of the arrival. The
 arrival path applies every lane in the cycle it arrives, so a class can fall
 by up to five and rise by up to two (its own admit and ``cls_inc``) in one
 cycle, and no decrement waits. The depth saturates at 0 and 4,095 as before.
@@ -1185,8 +1188,9 @@ Integration rules
 * The arrival path applies the five class-decrement lanes and ``cls_inc`` in
   the cycle they arrive.
 * The queue partition takes one enqueue per cycle from its buffer while it is
-  not clearing, so that credits come back within about seven cycles.
-  Otherwise admits of new flows become owed and wait for the sweeper.
+  not clearing, except that while it dequeues, an enqueue later than its heap
+  root waits for a heap replace, at most one every two cycles. New flows that
+  come faster become owed and wait for the sweeper.
 * The egress pipeline reads the next head length from the packet buffer no
   earlier than the cycle in which it accepts the departure.
 * The packet buffer links a passed packet to its flow by the cycle after its

@@ -152,6 +152,9 @@ Clocks
      - 100 MHz
      - west edge; drives only the APB half of the register crossing
 
+``apb_clk`` may stop between APB accesses once both resets have been
+released.
+
 The block balances its own tree from ``clk`` to its own registers and to the
 partitions' clock pins, so the chip sees one clock pin of each clock and the
 insertion delay in the block's Liberty views (``min_clock_tree_path`` and

@@ -382,7 +382,7 @@ inside the block are counted in :doc:`flow_sched` ("Departure loop").
      - four per look-up credit round trip of six cycles, and one per
        cycle in short bursts from the departure FIFO
    * - departures of each port, all ports busy
-     - at most the lower of one per two cycles and ``9 / (12 + E)`` per
+     - at most the lower of four per seven cycles and ``9 / (12 + E)`` per
        cycle, from the flow partition's in-flight ring of 9 entries for each
        port, and about 0.36 per cycle while arrivals come at one per cycle
    * - departures of one flow
@@ -974,7 +974,8 @@ a look-up. The outcomes below follow from these points.
    * - return owed from before a BIST run
      - None can be while the egress returns within the drain's bound of
        4,096 cycles, because the run takes every owed return before its
-       march. A return offered after the run is dropped as above.
+       march. A run leaves the owed counts as they are, so a late return
+       settles its port's count and is counted in ``STRAY`` alone.
 
 Memory BIST
 -----------
@@ -1138,8 +1139,9 @@ the write completes on APB.
        already dequeued are still offered and must be taken by the egress.
        ``hl<p>_ready`` stays high, and the run waits until every return owed
        for a departure has been taken, or until 4,096 cycles after s if that
-       is later than the end of the drain. Stray returns are taken and
-       counted during the drain as at other times and do not extend it.
+       is later than the end of the drain. Strays offered in every cycle
+       keep the flow partition busy and can hold the drain up to its bound
+       of 4,096 cycles.
    * - march
      - Every ``hl<p>_ready`` is low and no departure is offered. The
        scheduling state and the SRAM contents are overwritten.
@@ -1212,9 +1214,9 @@ in 128 cycles and lowers its ``clearing`` output at edge 132.
      - no departure before the first arrival has been admitted
      - unaffected
    * - APB
-     - an access is served when its access phase starts at the third edge of
-       ``apb_clk`` after edge 135 or later, and completes with an error when
-       it starts earlier
+     - an access is served when ``apb_psel`` and ``apb_penable`` are first
+       sampled high at the third edge of ``apb_clk`` after edge 135 or later,
+       and completes with an error when they are sampled earlier
      - ``apb_pready`` stays low up to edge A3, and an access in progress then
        or started later is served
 

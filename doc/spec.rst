@@ -416,8 +416,8 @@ Rates
 -----
 
 An arrival is taken in every cycle, without a bubble, also when successive
-arrivals belong to one flow (see :doc:`flow`). A port departs at most one flow
-per two cycles. The queue partition issues a heap replace at most every two
+arrivals belong to one flow (see :doc:`flow`). A port departs at most four flows
+per seven cycles, the rate of its look-up credits. The queue partition issues a heap replace at most every two
 cycles, and replaces that share a path into the SRAM levels at most every four
 (see :doc:`queue`), so a port with a large backlog of flows of equal weight
 departs at 0.46 to 0.48 per cycle. The schedule side has a look-up lane and an

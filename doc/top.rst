@@ -499,18 +499,18 @@ tables. The top's registers keep their values. A run goes through these steps.
    four. The controller waits at least 17 cycles and until no partition is
    clearing, then releases ``hold``, sets ``BIST_DONE`` and reopens the ports.
 
-Stray returns are taken and counted in step 2 as at any other time. The end of
-the drain depends only on the owed counts and the partitions' ``idle``, and
-neither changes for a stray, so an egress that keeps offering strays cannot
-hold the run. The empty south buffers are required only in step 3, when
-``hl<p>_ready`` is low and no stray can enter them.
+Stray returns are taken and counted in step 2 as at any other time. Strays
+offered in every cycle keep the flow partition busy and can hold the drain up
+to its bound of 4,096 cycles. The empty south buffers are required only in
+step 3, when ``hl<p>_ready`` is low and no stray can enter them.
 
 The bound of 4,096 cycles covers an egress that never returns a departure,
 and a return that names the wrong flow, which the flow partition drops as
 stray while the departed flow stays in flight (see :doc:`flow_sched`). The
 march then runs with departures still in flight, and the flush after it
 empties the partitions. A return that arrives after the run is dropped as
-stray.
+stray. A run leaves the owed counts as they are, so a late return settles its
+port's count and is counted in ``STRAY`` alone.
 
 The march is March C- at the core clock, over word addresses 0 to 127 for
 each of the four backgrounds of the command (solid, checkerboard, column

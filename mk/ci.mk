@@ -54,5 +54,8 @@ check-floorplan: $(CHECK_ODB)
 check-slvt: $(CHECK_ODB)
 	env LEVEL=$(CHECK_LEVEL) ODB=$< $(OPENROAD) scripts/check_slvt.tcl
 
+# a routed level is timed with its extracted parasitics at SS, which its final stage writes
+CHECK_SPEF := $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(CHECK_LEVEL)/final_SS.spef)
+
 check-sram-slack: $(CHECK_ODB)
-	env LEVEL=$(CHECK_LEVEL) ODB=$< $(OPENROAD) scripts/check_sram_slack.tcl
+	env LEVEL=$(CHECK_LEVEL) ODB=$< $(if $(CHECK_SPEF),SPEF=$(CHECK_SPEF)) $(OPENROAD) scripts/check_sram_slack.tcl
