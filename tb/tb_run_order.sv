@@ -38,6 +38,13 @@ module tb_run_order;
   localparam int SHAPED = 94;
   localparam int SHAPED_NEXT = 86;
 
+  // Port 0 at the end: a flow whose shaper profile has neither refill nor
+  // burst, so that every passed packet's deficit is its whole length.
+  localparam int SUMMED = 7;
+  localparam int SUMMED_PROFILE = 1;
+  localparam int SUMMED_WEIGHT = 15;
+  int summed_lengths [4] = '{160, 480, 320, 64};
+
   // Port 3 again: a flow whose return is held while eight new flows of
   // weight 127 (increment 12,000) move V by 96,000, so its in-flight entry
   // turns stale and its next tag is V.
@@ -298,6 +305,71 @@ module tb_run_order;
       huila_tm_tb.fail($sformatf("shaped flow: deficit field %0d, expected %0d for a %0d-byte deficit", value[19:8], deficit >> 4, deficit));
     end
     huila_tm_tb.settings.hold_departures(1'b0);
+  endtask
+
+  // Departures held, so the flow stays queued. The first packet starts the
+  // busy period and charges its deficit in its own tag, and every later one
+  // adds its deficit to the word's uncharged deficit.
+  task automatic deficit_sum();
+    int uncharged;
+    int deficit;
+    uncharged = 0;
+    huila_tm_tb.settings.shaper(SUMMED_PROFILE, 0, 0, 0);
+    huila_tm_tb.settings.flow(SUMMED, 0, SUMMED_PROFILE, SUMMED_WEIGHT);
+    huila_tm_tb.settings.hold_departures(1'b1);
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(SUMMED));
+    foreach (summed_lengths[k]) begin
+      huila_tm_tb.source.send(SUMMED, summed_lengths[k], 0, 0, 0);
+      huila_tm_tb.common.wait_verdicts(200);
+      deficit = huila_tm_tb.model.last_deficit[SUMMED];
+      if (deficit != summed_lengths[k]) begin
+        huila_tm_tb.fail($sformatf("summed deficits: a %0d-byte packet with an empty shaper left a %0d-byte deficit", summed_lengths[k], deficit));
+      end
+      if (k > 0) begin
+        uncharged += deficit >> 4;
+      end
+      huila_tm_tb.common.cycles(30);
+      huila_tm_tb.apb.read_ok(huila_tm_tb.settings.WORD_LOW, value);
+      $display("summed deficits: packet %0d of %0d bytes, deficit field %0d, expected %0d", k, summed_lengths[k], value[19:8], uncharged);
+      if (value[19:8] != 12'(uncharged) || value[21:20] != 2'd1) begin
+        huila_tm_tb.fail($sformatf("summed deficits: after packet %0d (%0d bytes) the word's deficit field reads %0d in state %0d, expected %0d in state 1",
+                                   k, summed_lengths[k], value[19:8], value[21:20], uncharged));
+      end
+    end
+    huila_tm_tb.settings.hold_departures(1'b0);
+    huila_tm_tb.common.wait_drained(3000);
+  endtask
+
+  // Four 160-byte packets of the same flow, released together. At weight 15
+  // an increment is exactly the bytes charged, so whichever close charges a
+  // deficit, V ends one increment of length plus deficit per packet on.
+  task automatic deficit_charge();
+    logic [17:0] virtual_time;
+    logic [17:0] expected;
+    int          charged;
+    huila_tm_tb.return_latency[0] = 0;
+    huila_tm_tb.ready_mode[0] = 0;
+    huila_tm_tb.settings.hold_departures(1'b1);
+    huila_tm_tb.common.cycles(40);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME, value);
+    virtual_time = value[17:0];
+    charged = 0;
+    for (int k = 0; k < 4; k++) begin
+      huila_tm_tb.source.send(SUMMED, 160, 0, 0, 0);
+      huila_tm_tb.common.wait_verdicts(200);
+      charged += increment(160, huila_tm_tb.model.last_deficit[SUMMED], SUMMED_WEIGHT);
+    end
+    huila_tm_tb.common.cycles(30);
+    huila_tm_tb.settings.hold_departures(1'b0);
+    huila_tm_tb.common.wait_drained(3000);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME, value);
+    expected = virtual_time + 18'(charged);
+    $display("charged deficits: V of port 0 moved from %0d to %0d, %0d expected", virtual_time, value[17:0], expected);
+    if (value[17:0] != expected) begin
+      huila_tm_tb.fail($sformatf("charged deficits: four 160-byte packets with 160-byte deficits moved V of port 0 by %0d, expected %0d",
+                                 18'(value[17:0] - virtual_time), charged));
+    end
+    huila_tm_tb.settings.flow(SUMMED, 0, 0, 0);
   endtask
 
   task automatic late_return();
@@ -616,6 +688,9 @@ module tb_run_order;
       huila_tm_tb.fail($sformatf("weights 0 and 1 share port 1 as %0d to %0d, not about 2 to 1", heavy, light));
     end
     ahead_of_head();
+
+    deficit_sum();
+    deficit_charge();
   endtask
 
 endmodule
