@@ -24,6 +24,10 @@ module tb_run_registers;
   localparam int STRAY_BURST = 3;
   localparam int STRAY_TRIALS = 40;
 
+  // Strays on all four ports at once, with no departure owed, until the
+  // top's counter has passed its ceiling.
+  localparam int SATURATION_STRAYS = 16500;
+
   typedef struct {
     logic [15:0] address;
     logic [31:0] value;
@@ -490,6 +494,44 @@ module tb_run_registers;
     end
   endtask
 
+  // Four ports count strays in most cycles, so the counter meets its
+  // ceiling with more than one stray in the cycle that crosses it.
+  task automatic stray_saturation();
+    logic [31:0] strays_before;
+    longint      start;
+    longint      total;
+    longint      expected;
+    if (huila_tm_tb.common.owed_returns() != 0 || huila_tm_tb.buffer.held() != 0) begin
+      huila_tm_tb.fail("stray saturation: a return is still owed, so the run misses its case");
+    end
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.STRAY, strays_before);
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.STRAY_RETURNS, 32'h0);
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.RETURNS, 32'h0);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < SATURATION_STRAYS; i++) begin
+        huila_tm_tb.common.inject_stray(p, STRAY_FLOW + p, 64);
+      end
+    end
+    start = huila_tm_tb.cycle;
+    while (huila_tm_tb.common.owed_returns() != 0) begin
+      @(posedge huila_tm_tb.clk);
+      if (huila_tm_tb.cycle - start > 2 * SATURATION_STRAYS) begin
+        huila_tm_tb.fail($sformatf("stray saturation: %0d strays still offered after %0d cycles", huila_tm_tb.common.owed_returns(), 2 * SATURATION_STRAYS));
+        break;
+      end
+    end
+    huila_tm_tb.common.cycles(12);
+    total = 4 * SATURATION_STRAYS;
+    $display("stray saturation: %0d strays on four ports in %0d cycles", total, huila_tm_tb.cycle - start);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.STRAY_RETURNS, value);
+    if (value != 32'd65535) begin
+      huila_tm_tb.fail($sformatf("STRAY_RETURNS reads %0d after %0d strays, expected the ceiling 65535", value, total));
+    end
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.RETURNS, 32'(total), 32'hffff_ffff);
+    expected = longint'(strays_before[15:0]) + total;
+    huila_tm_tb.apb.read_expect(huila_tm_tb.settings.STRAY, 32'(expected > 65535 ? 65535 : expected), 32'hffff_ffff);
+  endtask
+
   task automatic run();
     huila_tm_tb.common.power_up();
     reset_values();
@@ -502,6 +544,7 @@ module tb_run_registers;
     congested_write();
     window_race();
     stray_idle();
+    stray_saturation();
   endtask
 
 endmodule
