@@ -288,7 +288,7 @@ module huila_tm_tb;
     longint limit;
     string  test;
     limit = 100000;
-    if ($value$plusargs("test=%s", test) && (test == "refill_wrap" || test == "registers")) begin
+    if ($value$plusargs("test=%s", test) && (test == "refill_wrap" || test == "registers" || test == "loop_rate")) begin
       limit = 160000;
     end
     #(period_ns * limit);

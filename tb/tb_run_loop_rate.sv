@@ -18,6 +18,152 @@ module tb_run_loop_rate;
   // flows 0, 9, 18 and 27 all map to bank 0
   int same_bank [4] = '{0, 9, 18, 27};
 
+  // one flow's own stream against its departures
+  localparam int STREAM_FLOW = 17;
+  localparam int STREAM_PORT = 1;
+  localparam int STREAM_LENGTH = 8;
+  localparam int STREAM_CYCLES = 2000;
+
+  // every backlogged flow of port 0 in one bank
+  localparam int BANK = 3;
+  localparam int BANK_FLOWS = 24;
+  localparam int BANK_PACKETS = 40;
+  localparam int SETTLE_CYCLES = 300;
+  localparam int MEASURE_CYCLES = 2000;
+
+  int bank_flows [BANK_FLOWS];
+
+  // stream monitor, from the first arrival taken
+  logic   watching;
+  logic   started;
+  longint first_taken_at;
+  int     taken;
+  int     refused;
+
+  initial begin
+    watching = 1'b0;
+    started = 1'b0;
+    first_taken_at = -1;
+    taken = 0;
+    refused = 0;
+  end
+
+  always @(posedge huila_tm_tb.clk) begin
+    if (watching && huila_tm_tb.arr_valid) begin
+      if (huila_tm_tb.arr_ready && !started) begin
+        started = 1'b1;
+        first_taken_at = huila_tm_tb.cycle;
+      end
+      if (started && huila_tm_tb.cycle - first_taken_at < STREAM_CYCLES) begin
+        if (huila_tm_tb.arr_ready) begin
+          taken++;
+        end else begin
+          refused++;
+        end
+      end
+    end
+  end
+
+  function automatic int bank_of(input int flow);
+    return (flow & 7) ^ ((flow >> 3) & 7) ^ ((flow >> 6) & 7) ^ ((flow >> 9) & 1);
+  endfunction
+
+  // flow[8:6] = i >> 3, flow[5:3] = i mod 8, and flow[2:0] chosen to land in the bank
+  function automatic void pick_bank_flows();
+    for (int i = 0; i < BANK_FLOWS; i++) begin
+      bank_flows[i] = ((i >> 3) << 6) | ((i % 8) << 3) | (BANK ^ (i % 8) ^ (i >> 3));
+      if (bank_of(bank_flows[i]) != BANK) begin
+        huila_tm_tb.fail($sformatf("flow %0d lies in bank %0d, not %0d", bank_flows[i], bank_of(bank_flows[i]), BANK));
+      end
+    end
+  endfunction
+
+  // Arrivals of one flow at every edge, while the flow departs and its
+  // returns come back one cycle after each departure. Every one must be
+  // taken at the edge that offers it.
+  task automatic one_flow_stream();
+    longint start;
+    huila_tm_tb.return_latency[STREAM_PORT] = 0;
+    huila_tm_tb.ready_mode[STREAM_PORT] = 0;
+    taken = 0;
+    refused = 0;
+    started = 1'b0;
+    watching = 1'b1;
+    huila_tm_tb.common.log_start(STREAM_PORT);
+    for (int i = 0; i < STREAM_CYCLES; i++) begin
+      huila_tm_tb.source.send(STREAM_FLOW, STREAM_LENGTH, 0, STREAM_PORT, 0);
+    end
+    start = huila_tm_tb.cycle;
+    while (!started || huila_tm_tb.cycle - first_taken_at < STREAM_CYCLES) begin
+      @(posedge huila_tm_tb.clk);
+      if (huila_tm_tb.cycle - start > 4 * STREAM_CYCLES) begin
+        huila_tm_tb.fail("one-flow stream: no arrival taken");
+        break;
+      end
+    end
+    watching = 1'b0;
+    huila_tm_tb.figure("stream_arrivals_per_kcycle", longint'(taken) * 1000 / STREAM_CYCLES);
+    if (taken != STREAM_CYCLES || refused != 0) begin
+      huila_tm_tb.fail($sformatf("one-flow stream: flow %0d had %0d arrivals taken and arr_ready low in %0d cycles of %0d, expected one a cycle",
+                                 STREAM_FLOW, taken, refused, STREAM_CYCLES));
+    end
+    // one flow alone departs once a loop of 19 cycles
+    huila_tm_tb.common.wait_drained(20 * STREAM_CYCLES + 5000);
+    $display("one-flow stream: flow %0d departed %0d times, the last in cycle %0d",
+             STREAM_FLOW, huila_tm_tb.egress1.log.size(), huila_tm_tb.egress1.log.size() > 0 ? huila_tm_tb.egress1.log[$].at : -1);
+    huila_tm_tb.egress1.record = 1'b0;
+  endtask
+
+  // Each flow of the bank gets a backlog with departures held. Then the
+  // port departs at E = 1 while arrivals of 64 to 256 bytes come to random
+  // flows of the bank, one every gap + 1 cycles, and the departures of the
+  // port are counted over MEASURE_CYCLES after SETTLE_CYCLES.
+  task automatic one_bank(input int gap, input int share_num, input int share_den, input string name);
+    longint start;
+    longint departed;
+    longint counted;
+    int     offered;
+    int     busy;
+    huila_tm_tb.return_latency[0] = 0;
+    huila_tm_tb.ready_mode[0] = 0;
+    huila_tm_tb.settings.hold_departures(1'b1);
+    for (int k = 0; k < BANK_PACKETS; k++) begin
+      for (int i = 0; i < BANK_FLOWS; i++) begin
+        huila_tm_tb.source.send(bank_flows[i], $urandom_range(256, 64), 0, 0, 0);
+      end
+    end
+    huila_tm_tb.common.wait_verdicts(BANK_FLOWS * BANK_PACKETS + 500);
+    huila_tm_tb.common.cycles(40);
+
+    offered = (SETTLE_CYCLES + MEASURE_CYCLES) / (gap + 1) + 100;
+    huila_tm_tb.settings.hold_departures(1'b0);
+    for (int i = 0; i < offered; i++) begin
+      huila_tm_tb.source.send(bank_flows[$urandom_range(BANK_FLOWS - 1)], $urandom_range(256, 64), 0, 0, gap);
+    end
+    start = huila_tm_tb.cycle;
+    huila_tm_tb.window_first = start + SETTLE_CYCLES;
+    huila_tm_tb.window_last = start + SETTLE_CYCLES + MEASURE_CYCLES;
+    huila_tm_tb.source.open_window(start + SETTLE_CYCLES, start + SETTLE_CYCLES + MEASURE_CYCLES);
+    departed = huila_tm_tb.egress0.window_departures;
+    huila_tm_tb.common.cycles(SETTLE_CYCLES + MEASURE_CYCLES + 2);
+    counted = huila_tm_tb.egress0.window_departures - departed;
+    busy = huila_tm_tb.buffer.busy_flows_on(0);
+
+    $display("%0d flows of port 0 in bank %0d, one arrival in %0d cycles: %0d departures and %0d arrivals in %0d cycles, %0d flows still backlogged",
+             BANK_FLOWS, BANK, gap + 1, counted, huila_tm_tb.source.window_accepted, MEASURE_CYCLES, busy);
+    huila_tm_tb.figure(name, counted * 1000 / MEASURE_CYCLES);
+    if (busy < BANK_FLOWS) begin
+      huila_tm_tb.fail($sformatf("one bank: only %0d of %0d flows still backlogged, so the run misses its case", busy, BANK_FLOWS));
+    end
+    if (counted * share_den < longint'(MEASURE_CYCLES) * share_num) begin
+      huila_tm_tb.fail($sformatf("one bank, one arrival in %0d cycles: port 0 departs %0d in %0d cycles (%0.3f a cycle), below the share of %0d/%0d",
+                                 gap + 1, counted, MEASURE_CYCLES, real'(counted) / real'(MEASURE_CYCLES), share_num, share_den));
+    end
+    huila_tm_tb.window_first = -1;
+    huila_tm_tb.window_last = -1;
+    huila_tm_tb.common.wait_drained(40000);
+  endtask
+
   function automatic longint departures_of(input int port);
     case (port)
       0: return huila_tm_tb.egress0.departures;
@@ -149,6 +295,19 @@ module tb_run_loop_rate;
       check_rate($sformatf("flow %0d in bank 0 on port %0d", same_bank[p], p), departures_of(p) - counted[p], window, port_rate(1, 1));
     end
     huila_tm_tb.common.wait_drained(40000);
+
+    // The admit valve must let one flow's own stream through at one a
+    // cycle. A port whose backlogged flows all lie in one bank gets a third
+    // of the bank's reads when arrivals come faster than the valve lets
+    // through, and min(0.5, 0.75 / 2) at one arrival in four cycles. Each
+    // case starts from a reset, because flow 17 also lies in bank 3.
+    huila_tm_tb.common.power_up();
+    one_flow_stream();
+    pick_bank_flows();
+    huila_tm_tb.common.power_up();
+    one_bank(0, 1, 3, "bank_departures_per_kcycle");
+    huila_tm_tb.common.power_up();
+    one_bank(3, 3, 8, "bank_quarter_departures_per_kcycle");
   endtask
 
 endmodule
