@@ -16,10 +16,11 @@ side has been redesigned for the departure rate (a look-up lane, in-flight
 ring and return queue for each port; see [doc/flow_sched.rst](doc/flow_sched.rst)
 and review rows V1 to V14 in [doc/design_review.rst](doc/design_review.rst)).
 The bench passed all 12 runs on it, with departures up from 226 to 389
-per 1,000 cycles. Since then the order, registers and loop_rate runs check
-three rules that this RTL breaks (shaper deficits that add up, the ceiling of
-`STRAY_RETURNS`, and the admit valve), and those three runs fail (see Failing
-checks in [doc/verification.rst](doc/verification.rst)). That partition has been built only to
+per 1,000 cycles. Since then the order and loop_rate runs check two rules
+that this RTL breaks (shaper deficits that add up, and the admit valve), and
+those two runs fail (see Failing checks in
+[doc/verification.rst](doc/verification.rst)); the registers run's check of
+the `STRAY_RETURNS` ceiling passes since the counter clamps. That partition has been built only to
 global route (run 22 at `1015318`), where it misses setup by 450.8 ps and
 leaves 11,517 overflows, so it is not routed. The layout figures below
 therefore come from the earlier schedule side: run 21 (`b6722f7`, a new
@@ -136,12 +137,11 @@ Open, in the order the next work takes them:
   ECO's reroutes also leave markers, so run 21's flow partition failed
   sign-off there (4 markers, 1 short, and 0.2 ps of clock slew on two pins);
   120 at run 20's top.
-- The schedule side breaks three rules that the bench now checks: each admit
+- The schedule side breaks two rules that the bench now checks: each admit
   replaces a queued flow's deficit instead of adding to it (V moves 960
-  where 1,280 is due), the admit valve takes 1,248 of 2,000 arrivals of one
-  flow's stream and leaves a port whose flows share a bank 0.131 departures
-  a cycle against a third, and `STRAY_RETURNS` stops at 65,532 when several
-  ports count strays in one cycle.
+  where 1,280 is due), and the admit valve takes 1,248 of 2,000 arrivals of
+  one flow's stream and leaves a port whose flows share a bank 0.131
+  departures a cycle against a third.
 - The block places 216,791 cells, taps included, against about 126,000 (run 13).
 - The hand-off views, pin orders, chain list and release 1.0 wait for a
   signed-off build.
