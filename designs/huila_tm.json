@@ -87,6 +87,7 @@
       "tb/tb_run_return_race.sv",
       "tb/tb_run_loop_rate.sv",
       "tb/tb_run_refill_wrap.sv",
+      "tb/tb_run_rates.sv",
       "tb/huila_tm_tb.sv"
     ],
     "inc": [],

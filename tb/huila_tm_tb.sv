@@ -291,6 +291,9 @@ module huila_tm_tb;
     if ($value$plusargs("test=%s", test) && test == "refill_wrap") begin
       limit = 160000;
     end
+    if ($value$plusargs("test=%s", test) && test == "rates") begin
+      limit = 400000;
+    end
     #(period_ns * limit);
     fail($sformatf("watchdog expired after %0d cycles", limit));
     finish();
@@ -309,6 +312,7 @@ module huila_tm_tb;
   tb_run_return_race run_return_race ();
   tb_run_loop_rate run_loop_rate ();
   tb_run_refill_wrap run_refill_wrap ();
+  tb_run_rates run_rates ();
 
   initial begin
     string test;
@@ -331,6 +335,7 @@ module huila_tm_tb;
       "return_race": run_return_race.run();
       "loop_rate": run_loop_rate.run();
       "refill_wrap": run_refill_wrap.run();
+      "rates": run_rates.run();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish();

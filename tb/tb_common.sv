@@ -233,6 +233,15 @@ module tb_common;
     endcase
   endfunction
 
+  function automatic longint window_departures(input int port);
+    case (port)
+      0: return huila_tm_tb.egress0.window_departures;
+      1: return huila_tm_tb.egress1.window_departures;
+      2: return huila_tm_tb.egress2.window_departures;
+      default: return huila_tm_tb.egress3.window_departures;
+    endcase
+  endfunction
+
   function automatic int owed_on(input int port);
     case (port)
       0: return huila_tm_tb.egress0.owed_count();
