@@ -31,7 +31,7 @@ are held at 0. The units are these:
 ``fail`` prints ``BENCH FAIL at cycle N`` with its reason and ends the run at
 the 20th failure, ``finish`` prints ``BENCH PASS`` when there was none, and
 ``figure`` prints ``FIGURE name value``. A watchdog fails the run after
-100,000 core cycles (160,000 in refill_wrap).
+100,000 core cycles (160,000 in refill_wrap, 400,000 in rates).
 
 The verdict model (``tb_verdict_model.sv``) refills each arrival's buckets up
 to the stamp of its cycle 4 (256 cycles a stamp) and charges
@@ -70,11 +70,35 @@ core clock period. ``+zero_length`` gives the latency run packets of length
 0. ``+sram_stuck=TEXT`` makes every register-file model whose instance path
 contains ``TEXT`` read bit 5 stuck at one, and ``+stuck_mask=HEX``,
 ``+stuck_bit=N`` or ``+stuck_all`` gives the fail bits that bist_stuck
-expects.
+expects. The rates run measures the cell that ``+rates_table=ports`` or
+``+rates_table=queue`` and the following plusargs select (see `Rate
+tables`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - plusarg
+     - when absent
+     - meaning
+   * - ``+rates_e=E``
+     - 1
+     - egress return delay, the head length offered E cycles after the
+       departure is taken
+   * - ``+rates_gap=G``
+     - 0
+     - one arrival every G cycles after the release (ports table), 0 for
+       none
+   * - ``+rates_flows=N``
+     - 16, or 40 in the queue table
+     - backlogged flows of each port (ports table) or of port 0
+   * - ``+rates_increment=KIND``
+     - ``equal``
+     - ``equal`` or ``random`` increments (queue table)
 
 The bench sections of ``designs/huila_tm.json``, ``designs/tm_queue.json``
 and ``designs/tm_flow.json`` name the same top, twelve plusargs entries and
-40 s for all runs. They test ``dut``, ``dut.u_queue0`` (with all four
+40 s for all runs, and the rates run is not among those entries. They test ``dut``, ``dut.u_queue0`` (with all four
 copies) and ``dut.u_flow`` in turn, and a partition's section lists the
 rest of the RTL ahead of the bench. For each level, the sign-off tool runs
 every entry with ``+period_ns=1.176`` appended, and a run passes when its
@@ -198,6 +222,115 @@ Runs
        and color as the model says, and 32 flows read ``FLOW_POLICER`` as
        the model refills them.
      -
+   * - rates
+     - One cell of a rate table (see `Rate tables`_). Every flow stays
+       backlogged through the window, no packet drops, the words read after
+       the build hold the tag V + inc, and each port's departures lie
+       between the floor and the specification's bound.
+     - ``port_departures_per_kcycle`` (mean of four ports) or
+       ``queue_departures_per_kcycle``
+
+Rate tables
+-----------
+
+The rates run measures one cell of the departure-rate tables in the Rates
+and back-pressure section of :doc:`flow_sched` and the Rates section of
+:doc:`queue`. Its workload is fixed by the run, and the plusargs select only
+the cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - item
+     - ports table
+     - queue table
+   * - flows
+     - 16 a port, flows 16p to 16p + 15 on port p
+     - N flows, 0 to N - 1, on port 0
+   * - packets
+     - 64 bytes at weight 199, an increment of 800, class ``flow mod 16``
+     - as the ports table for equal increments. Random increments lie
+       between 50 and 5,000 (a fixed hash of the flow number), each from the
+       shortest length that some weight turns into it exactly.
+   * - backlog
+     - built with ``HOLD_DEPARTURES`` set, each flow's packets spread evenly
+       over the build, then released
+     - as the ports table
+   * - starting tags
+     - every flow admitted from idle at V = 0, so its tag is V + inc
+     - as the ports table
+   * - arrivals after the release
+     - one every G cycles, the same packets round the same 64 flows
+     - none
+   * - egress
+     - always ready, return E cycles after the departure
+     - as the ports table, E = 1 unless ``+rates_e`` is given
+   * - warm-up and window
+     - 500 and 1,000 cycles
+     - 2,000 and 6,000 cycles
+
+Each flow holds its share of 2/3 departures a cycle over warm-up, window and
+100 cycles, with a margin of 25% and four packets. The share is SCFQ's, in
+proportion to ``1 / inc`` and capped at one departure per 18 + E cycles. The
+run reads the schedule words of up to 64 flows, spread over all of them,
+after the build. Each must hold the flow's weight and head length, no
+deficit and no owed enqueue, and the tag V + inc. The packets are short
+enough that no flow exceeds the shaper's 16 bytes a cycle at its reset
+values. The following limits of a port's departures in a window of W cycles
+apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - limit
+     - departures in W cycles
+   * - look-up credits, four of them, each spent again at least six cycles
+       after its dequeue
+     - at most ``4 * ceil(W / 6) + 12``
+   * - in-flight ring, nine entries, one departure per 12 + E cycles each
+     - at most ``9 * ceil(W / (12 + E))``
+   * - departure loop, one departure per 18 + E cycles for each of n flows
+     - at most ``n * ceil(W / (18 + E))``
+   * - heap, one replace or delete per two cycles, with equal increments
+       and 38 flows or more
+     - at most ``ceil(W / 2) + 28``
+   * - floor, without arrivals
+     - at least 90% of ``W * min(0.5, n / (18 + E), 9 / (12 + E))``
+   * - floor, with arrivals
+     - at least 70% of the same, and four ports together depart more often
+       than arrivals are taken
+
+The 12 counts the departure FIFO's eight slots and the four look-ups owed
+at the start of the window, and the heap's 28 adds the sorter's 16 entries.
+With equal increments a returning flow is never earlier than the heap root.
+At most 21 flows are out of the queue (four look-up credits, nine ring
+entries and eight enqueue credits), so with 38 flows or more the heap never
+empties and every sorter entry after the start comes from a replace or a
+delete. With 16 flows a port all entries fit in the sorter, so the heap's
+0.5 is no limit of the ports table. The floor without arrivals is the
+tolerance of loop_rate. Arrivals take bank slots from look-ups and returns,
+and the floor of 70% still leaves each port above the 0.25 a cycle that
+arrivals at one a cycle bring it.
+
+``make rates`` builds the bench once in ``build/rates/obj`` and runs
+``scripts/rate_tables.sh``, which runs the 22 cells four at a time
+(``RATE_JOBS`` sets the number) and prints both tables as list-tables, each
+after its workload sentence, and a table of the random increments. The
+output replaces the two documents' tables. A cell whose run fails is marked
+``(fails)``, the script lists it with its first failure and exits with
+status 1. Verilator builds the bench with the C++ unoptimised in about a
+minute, against about twelve minutes with its default optimisation on a
+loaded machine. The 22 cells then take about a minute, of which the
+1,000-flow cell takes 30 s, mostly for its 1,000 ``FLOW_SETTINGS`` writes.
+
+Each check of the run was seen to fail on a copy of the bench with a bad
+input, which is not kept: departures counted twice (the credit limit at
+E = 1 and the heap's limit with 70 flows), an egress ready one cycle in
+eight (the floor in all 22 cells, which the script marked as failing),
+backlogs halved (flow 48 runs dry in the window) and weights one below the
+run's (the starting words, with tag 796 for 800).
 
 Figures
 -------
