@@ -141,10 +141,15 @@ flavour, taps, fill and decap aside, and fails above the specification's 32%
 SLVT. ``scripts/check_sram_slack.tcl`` times one level in ``func`` at SS and
 fails when the worst setup slack into or out of any SRAM is under the
 specification's 60 ps. Given ``SPEF``, it reads the level's extracted
-parasitics with the clocks propagated, and otherwise it estimates the wires
-from placement with ideal clocks. Both run on one level's database, through
-``make check-slvt`` and ``make check-sram-slack`` with ``CHECK_LEVEL`` and
-``CHECK_STAGE``, or straight from ``openroad`` as shown under `Results`_.
+parasitics and fails unless every clock is propagated. Without it, it
+estimates the wires from placement with ideal clocks, and it fails on a
+database that has routed wires, so a routed level cannot be judged on
+estimates. Both run on one level's database, through ``make check-slvt``
+and ``make check-sram-slack`` with ``CHECK_LEVEL`` and ``CHECK_STAGE``, or
+straight from ``openroad`` as shown under `Results`_. With
+``CHECK_STAGE=final`` the target passes the level's SS parasitics from its
+final stage, and ``make signoff`` runs it so on both partitions, the only
+levels with SRAMs.
 
 Running the checks
 ------------------
@@ -251,8 +256,10 @@ check fails with the expected message.
      - ``SLVT share``
    * - ``case-sram-slack``
      - SRAM slack
-     - ``tests/cases/sram_moved.tcl`` moves an SRAM 400 um away
-     - ``ps into``
+     - ``tests/cases/sram_moved.tcl`` moves an SRAM 400 um away on the
+       placed queue partition, and the routed queue partition is then
+       timed without its parasitics
+     - ``ps into``, ``no parasitics given``
 
 The three flat cases edit the design in the session, after the constraints
 are read (``CASE``), by lengthening one net with ``set_assigned_delay``. The

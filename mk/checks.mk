@@ -149,8 +149,12 @@ case-slvt:
 	! env LEVEL=tm_queue ODB=$(CASES_DIR)/slvt_swap.odb $(OPENROAD) scripts/check_slvt.tcl > $(CASES_DIR)/slvt.log 2>&1
 	grep '^FAIL tm_queue: SLVT share' $(CASES_DIR)/slvt.log
 
+# A macro moved away from its logic on the placed database must miss the margin, and the
+# routed database must not be timed without its parasitics.
 case-sram-slack:
 	@mkdir -p $(CASES_DIR)
-	env ODB=$(call CHECKS_ODB,tm_queue) OUT=$(CASES_DIR)/sram_moved.odb $(OPENROAD) tests/cases/sram_moved.tcl > $(CASES_DIR)/sram_moved.log 2>&1
+	env ODB=$(CHECKS_LAYOUT_FROM)/tm_queue/placed.odb OUT=$(CASES_DIR)/sram_moved.odb $(OPENROAD) tests/cases/sram_moved.tcl > $(CASES_DIR)/sram_moved.log 2>&1
 	! env LEVEL=tm_queue ODB=$(CASES_DIR)/sram_moved.odb $(OPENROAD) scripts/check_sram_slack.tcl > $(CASES_DIR)/sram_slack.log 2>&1
 	grep '^FAIL tm_queue: .* ps into' $(CASES_DIR)/sram_slack.log
+	! env LEVEL=tm_queue ODB=$(call CHECKS_ODB,tm_queue) $(OPENROAD) scripts/check_sram_slack.tcl > $(CASES_DIR)/sram_slack_unextracted.log 2>&1
+	grep '^FAIL tm_queue: .* routed nets and no parasitics given' $(CASES_DIR)/sram_slack_unextracted.log

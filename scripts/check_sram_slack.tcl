@@ -8,13 +8,33 @@ foreach lib [concat [cell_libs SS] $macro_libs] {
 
 # Functional mode at the slow corner. A routed level is timed with its extracted parasitics
 # and its tree, a placed one with wires estimated from placement and ideal clocks.
+set routed_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
 set ::env(SIGNOFF_MODE) func
 if {[info exists ::env(SPEF)]} {
+  if {![file exists $::env(SPEF)]} {
+    puts "FAIL $level: no parasitics in $::env(SPEF)"
+    exit 1
+  }
   set ::clock_tree_built 1
   read_spef $::env(SPEF)
   read_sdc constraints/$level.sdc
   # again after the port loads that the constraints set
   read_spef $::env(SPEF)
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} {
+      puts "FAIL $level: clock [get_name $clock] is not propagated"
+      exit 1
+    }
+  }
+  puts "$level: $routed_nets routed nets, parasitics from $::env(SPEF), propagated clocks"
+} elseif {$routed_nets > 0} {
+  puts "FAIL $level: $routed_nets routed nets and no parasitics given"
+  exit 1
 } else {
   read_sdc constraints/$level.sdc
   source $platform/setRC.tcl
