@@ -173,10 +173,11 @@ module tm_sram_group #(
   logic        check;
 
   assign expected = {32{expected_q}};
-  assign check = check_pipe[1] && !test_mode;
+  assign check = check_pipe[1];
 
   // macros
   logic [MACROS-1:0][63:0] macro_rdata;
+  logic [MACROS-1:0][63:0] read_word;
   logic [MACROS-1:0]       fail_q;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
@@ -219,31 +220,43 @@ module tm_sram_group #(
       );
     end
 
+    // observation of the pins
+    // under test_mode the fail bit takes the fold of every pin, because the
+    // macro output is not known to the scan patterns
+    logic observe;
+
+    assign observe = macro_ren ^ macro_wen ^ (^macro_raddr) ^ (^macro_waddr) ^ (^macro_wdata);
+
     // the compare takes the macro output itself, so that no macro needs a read register of its own
     logic mismatch;
 
     assign mismatch = |(macro_rdata[m] ^ expected);
 
     always_ff @(posedge clk) begin
-      if (!rst_n || bist_clear) begin
+      if (test_mode) begin
+        fail_q[m] <= observe;
+      end else if (!rst_n || bist_clear) begin
         fail_q[m] <= 1'b0;
       end else if (check && mismatch) begin
         fail_q[m] <= 1'b1;
+      end
+    end
+
+    // read word with the test bypass
+    always_comb begin
+      for (int i = 0; i < 64; i++) begin
+        read_word[m][i] = test_mode ? wdata_reg[i] ^ fail_q[m] : macro_rdata[m][i];
       end
     end
   end
 
   assign bist_fail = fail_q;
 
-  // access read data, with the test bypass from the write data register
+  // access read data
   logic [63:0] rdata_reg;
 
   always_ff @(posedge clk) begin
-    if (test_mode) begin
-      rdata_reg <= wdata_reg;
-    end else begin
-      rdata_reg <= macro_rdata[read_select_q];
-    end
+    rdata_reg <= read_word[read_select_q];
   end
 
   assign rdata = rdata_reg;
@@ -256,8 +269,8 @@ module tm_sram_group #(
       update_word_reg <= background(bist_kind, bist_addr[0], bist_invert);
     end else if (update_load) begin
       update_word_reg <= update_data;
-    end else if (update_return_q && !test_mode) begin
-      update_word_reg <= macro_rdata[update_select_q];
+    end else if (update_return_q) begin
+      update_word_reg <= read_word[update_select_q];
     end
   end
 

@@ -23,7 +23,9 @@ module tm_sram_lane #(
   input  logic [6:0]                     fill_waddr,
   input  logic [63:0]                    fill_wdata,
 
-  // macro output, registered by its readers after their bank multiplexer
+  // read word, registered by the readers after their bank multiplexer
+  // under test_mode it is the bypass word with the observe bits laid over it
+  input  logic [63:0]                    bypass_word,
   output logic [63:0]                    rdata,
 
   // bist
@@ -131,20 +133,43 @@ module tm_sram_lane #(
     );
   end
 
-  assign rdata = macro_rdata;
+  // observation of the macro inputs, in two folds
+  // The pins of one mask field share a net, and an even count of them would
+  // cancel in a plain parity, so each mask pin is gated by a bit of the bypass
+  // word before the fold. The gate bit is taken half a word away, because a
+  // writer may hold the bits of a field constant in its own word. Two data
+  // pins can share a net as well, and the data halves keep them apart.
+  logic [1:0] observe;
+  logic       observe_q;
+  logic       fail_q;
+
+  assign observe[0] = ren_q ^ (^raddr_q) ^ macro_wen ^ (^macro_waddr) ^ (^macro_wdata[31:0]);
+  assign observe[1] = (^macro_wdata[63:32]) ^ (^(macro_wmask & {bypass_word[31:0], bypass_word[63:32]}));
+
+  always_ff @(posedge clk) begin
+    observe_q <= observe[0];
+  end
+
+  // read word with the test bypass
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      rdata[i] = test_mode ? bypass_word[i] ^ ((i % 2 == 1) ? fail_q : observe_q) : macro_rdata[i];
+    end
+  end
 
   // sticky compare of this macro's own word
-  // under test_mode the macro output is not known to the scan patterns, so
-  // the bit holds
+  // under test_mode the fail bit takes the second fold instead, because the
+  // macro output is not known to the scan patterns
   logic mismatch;
-  logic fail_q;
 
   assign mismatch = |(macro_rdata ^ bist_expected);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || bist_clear) begin
+    if (test_mode) begin
+      fail_q <= observe[1];
+    end else if (!rst_n || bist_clear) begin
       fail_q <= 1'b0;
-    end else if (bist_check && mismatch && !test_mode) begin
+    end else if (bist_check && mismatch) begin
       fail_q <= 1'b1;
     end
   end

@@ -341,14 +341,11 @@ module tm_flow_sched
     end
   end
 
-  // read words at the macro outputs
-  // under test_mode every reader takes the admit lane's write register instead
+  // read words at the macro outputs, each behind its own test bypass
   logic [7:0][63:0] bank_rdata;
-  word_t            bypass_word;
 
-  function automatic word_t read_word(input logic [7:0][63:0] words, input logic [2:0] bank,
-                                      input logic bypass, input word_t bypass_value);
-    return bypass ? bypass_value : word_t'(words[bank]);
+  function automatic word_t read_word(input logic [7:0][63:0] words, input logic [2:0] bank);
+    return word_t'(words[bank]);
   endfunction
 
   // ports
@@ -412,7 +409,7 @@ module tm_flow_sched
   logic [3:0]      admit_inc_class;
   logic            admit_busy;
 
-  assign admit_data_word = read_word(bank_rdata, admit_data_bank, test_mode, bypass_word);
+  assign admit_data_word = read_word(bank_rdata, admit_data_bank);
 
   tm_flow_sched_admit #(
     .RING (RING)
@@ -469,7 +466,7 @@ module tm_flow_sched
     logic [ENTRIES-1:0]      entry_recorded;
     word_t                   lookup_word;
 
-    assign lookup_word = read_word(bank_rdata, lookup_data_bank[p], test_mode, bypass_word);
+    assign lookup_word = read_word(bank_rdata, lookup_data_bank[p]);
 
     tm_flow_sched_port #(
       .ENTRIES (ENTRIES)
@@ -614,8 +611,6 @@ module tm_flow_sched
     .oldest_fresh        (oldest_fresh),
     .vtime               (vtime),
     .bank_rdata          (bank_rdata),
-    .bypass              (test_mode),
-    .bypass_word         (bypass_word),
     .admit_read_possible (admit_read_possible),
     .admit_read_flow     (admit_read_flow),
     .admit_pending_valid (admit_pending_valid),
@@ -655,7 +650,7 @@ module tm_flow_sched
   logic             sweep_busy;
 
   assign sweep_read_banks = admit_banks | return_banks | lookup_banks;
-  assign sweep_data_word = read_word(bank_rdata, sweep_data_bank, test_mode, bypass_word);
+  assign sweep_data_word = read_word(bank_rdata, sweep_data_bank);
 
   // the writes that a port may present in this cycle, a close in R4 or an
   // idle close, both of the port's oldest entry
@@ -774,7 +769,7 @@ module tm_flow_sched
                      && !sweep_read_banks[bank_of(window_flow)]
                      && !sweep_reads[bank_of(window_flow)]
                      && !window_written;
-  assign window_word = read_word(bank_rdata, bank_of(window_flow), test_mode, bypass_word);
+  assign window_word = read_word(bank_rdata, bank_of(window_flow));
 
   tm_flow_sched_regs #(
     .ENTRIES (RING)
@@ -883,8 +878,6 @@ module tm_flow_sched
     end
   end
 
-  assign bypass_word = admit_wdata_q;
-
   logic [4:0][6:0]  lane_waddr;
   logic [4:0][63:0] lane_wdata;
   logic [4:0][63:0] lane_wmask;
@@ -958,6 +951,7 @@ module tm_flow_sched
       .fill          (fill_q),
       .fill_waddr    (clear_address_q),
       .fill_wdata    ({32{fill_pattern_q}}),
+      .bypass_word   (admit_wdata_q),
       .rdata         (bank_rdata[k]),
       .bist_cmd      (bist_cmd),
       .bist_check    (bist_check_q[1]),

@@ -19,8 +19,6 @@ module tm_flow_sched_return
 
   // words at the macro outputs
   input  logic [7:0][63:0]      bank_rdata,
-  input  logic                  bypass,
-  input  word_t                 bypass_word,
 
   // what a close may not meet in this cycle
   // an admit of the flow in A3 would decide in the same cycle as the close,
@@ -171,7 +169,7 @@ module tm_flow_sched_return
       logic [15:0] returned;
       logic [15:0] next_head;
       logic [3:0][15:0] queued;
-      word = bypass ? bypass_word : word_t'(bank_rdata[r2_bank_q[s]]);
+      word = word_t'(bank_rdata[r2_bank_q[s]]);
       older = '0;
       for (int t = 0; t < SLOTS; t++) begin
         older = older + 2'(r3_valid_q[t] && r3_port_q[t] == r2_port_q[s])
