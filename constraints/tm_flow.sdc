@@ -18,7 +18,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # test controls
 if {$mode eq "shift"} {
-  # shift mode: the chains shift and every wrapper drives its read data from the bypass register
+  # shift mode: the chains shift and every macro's read word comes from its test bypass
   set_case_analysis 1 [get_ports test_mode]
   # shift mode: every flop takes its scan input
   set_case_analysis 1 [get_ports scan_en]

@@ -610,16 +610,42 @@ every two bits, so the two low bits of the word register, taken one cycle
 after the command, give the whole expected word. A fail bit is set two cycles
 after its read command, one cycle earlier than in ``tm_sram``.
 
-Under ``test_mode`` the access read data register takes the write data
-register, and the word register never takes a macro output. Scan therefore
-covers both channels' registers but not the logic between them and the
-macros. The march covers the update side of the pin multiplexers and the
-compare. The access side of the pin multiplexers and the bank multiplexer of
-the access read data are covered by neither.
+Under ``test_mode`` each macro's fail bit takes the parity of the macro's 80
+input pins (read and write enables, both addresses and the write data) in
+place of its compare, and the macro's read word is replaced, ahead of both
+bank multiplexers, by the write data register XOR that fail bit. The mask
+pins are tied high and carry no logic. Synthesis maps the parities apart
+from the rest of the partition, so that each takes the pin nets themselves
+(see :doc:`flow_sched`, "Macros and lanes").
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic around a metering macro
+     - scan
+     - BIST
+   * - both legs of every pin multiplexer, the enables' OR
+     - observed through the macro's fail bit
+     - update leg only
+   * - channel registers
+     - yes
+     - update channel
+   * - bank multiplexers of the access read data and of the word register
+     - controlled through the bypass
+     - no
+   * - compare and fail bit
+     - no (the fail bit captures the parity)
+     - yes
+   * - macro
+     - no
+     - yes
+
+The observation takes no flop of its own, and each pin carries one extra
+load, a gate of its macro's parity.
 
 Every macro input comes from a channel register through one multiplexer, and
-every macro output reaches a register through the bank multiplexer or the
-compare. The margins of these paths are in `Flop and cell counts`_.
+every macro output reaches a register through the test bypass and the bank
+multiplexer, or through the compare. The margins of these paths are in `Flop and cell counts`_.
 
 Flop and cell counts
 ~~~~~~~~~~~~~~~~~~~~

@@ -44,7 +44,8 @@ registers of its writer (see `Macros and lanes`_).
    * - ``tm_flow_sched_fifo``
      - small first-in first-out queue of flops, head first
    * - ``tm_sram_lane`` (``rtl/common``)
-     - one macro with its read request, write selects and bist compare
+     - one macro with its read request, write selects, bist compare, test
+       observation of its pins and test bypass of its read word
 
 Ports
 -----
@@ -301,18 +302,66 @@ A request that is not granted stays where it is and asks again in the next
 cycle. When a port's return and its look-up name one bank, the return is
 granted and the look-up waits.
 
-Under ``test_mode`` every reader takes the admit lane's write data register
-instead of the macro output, so the logic on both sides of the macros is
-tested by scan.
+Test observation and bypass. Every input pin of a macro (read enable and
+address, write enable, address, data and mask, 144 pins) is folded by parity
+into one of two scan flops of its ``tm_sram_lane``, and under ``test_mode``
+the macro's read word is replaced ahead of every bank multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - under ``test_mode`` it captures the parity of
+     - it drives, under ``test_mode``
+   * - ``observe_q``
+     - read enable and address, write enable and address, write data bits
+       31 to 0 (48 pins)
+     - the even bits of the read word, each XOR the bit of the admit lane's
+       write data register
+   * - ``fail_q``
+     - write data bits 63 to 32, and every mask pin ANDed with the bit of
+       the admit lane's write data register 32 places away (96 pins)
+     - the odd bits of the read word, in the same way
+
+``observe_q`` is a flop of its own and captures in every cycle. ``fail_q``
+is the BIST fail bit, which takes the second fold in place of its compare
+under ``test_mode``, so the observation adds one flop to each macro. A
+stuck-at fault on any leg of the and-or level (fill or one of the five
+writers), on the write selects, on the read request or on the gate that
+drives a pin changes exactly the pins it drives, and a scan pattern can make
+that an odd count in one fold. The pins of one mask field are one net after
+synthesis, and the data pins of bits 21 and 63 share a net, which the fill
+alone drives, so a plain parity would cancel them. The mask pins are
+therefore ANDed with scan-loaded bits before the fold, and the two data
+pins lie in different folds. Synthesis keeps no flop of its own for bits
+20, 21 and 63 of the admit lane's write data register, so the AND takes the
+bit 32 places away, which is a flop for every field.
+
+Synthesis maps the folds as a module of their own and flattens it afterwards
+(``flow/synth.tcl``), so that each fold takes its inputs from the pin nets.
+In a trial synthesis that mapped them with the rest, the fold of
+``raddr_q`` took the flops' inverted outputs ahead of the inverters that
+drive the pins, and 112 pin nets of the schedule macros reached no observe
+flop. Each pin carries one extra load, a
+gate of the fold, and the folds are not on any functional path.
+
+The bypass gives the readers a word that scan controls in all 64 bits and
+that differs from bank to bank through the two observe bits, so the bank
+multiplexer of every reader (admit lane, look-up lanes, return slots,
+sweeper, register window) and the logic after it are tested by scan. In
+functional operation the bypass adds one multiplexer level between the macro
+output and the bank multiplexers.
 
 Memory BIST follows the command bus of the specification. While ``en`` is
 set, each macro's request register takes the bist read, the write selects
 are cleared and the bist write goes through the fill registers to all eight
 macros. The expected word is a pair of bits (odd bits, even bits) delayed by
 the two cycles from the command to the macro output, common to the eight
-macros. Each ``tm_sram_lane`` compares its own macro's output with it and
-keeps its own sticky fail bit, so a failing macro is named. A compare
-under ``test_mode`` does not set the bit.
+macros. Each ``tm_sram_lane`` compares its own macro's output, ahead of the
+bypass, with it and keeps its own sticky fail bit, so a failing macro is
+named. The march therefore covers the macros, the fill leg of the and-or
+level, the read request registers and the compare. The writer legs, the
+bypass and the bank multiplexers are left to scan.
 
 Behavioural macro models
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1242,11 +1291,12 @@ entries.
    * - arrival path, with its macro group's registers
      - 904
      - 904
-   * - schedule macro registers: request, write selects and fail bit of each
-       macro, the admit lane's writer, the close writer (left) or the
-       port writers (right), bist expected word, fill and clear
+   * - schedule macro registers: request, write selects, fail bit and
+       (right) observe flop of each macro, the admit lane's writer, the
+       close writer (left) or the port writers (right), bist expected word,
+       fill and clear
      - 254
-     - 318
+     - 326
    * - in-flight table of 12 entries of 73 bits with its close index (left),
        rings of 36 entries of 14 bits with their pointers and counts
        (right)
@@ -1286,7 +1336,7 @@ entries.
      - 1
    * - total
      - 4,464
-     - 4,665
+     - 4,673
 
 Both columns group the flops by the same register names, so a register that
 moved between modules stays in its row (``V`` was in the admit lane on the
@@ -1299,13 +1349,14 @@ in R4). The look-up results take 26 flops on each port instead of one
 register for all, and the class of each port's result goes to its own
 decrement lane, which replaces the queue of decrements (28 flops) of the
 design with one lane. The macro registers grow by 64 with the write selects
-of five writers on each macro and the port writers' head and field groups.
+of five writers on each macro and the port writers' head and field groups,
+and by 8 with the observe flop of each macro (see `Macros and lanes`_).
 A ring of 7 entries would save 112 flops and a ring of 8 entries 56, with
 the bound of `Rates and back-pressure`_ falling to ``7 / (12 + E)`` or
 ``8 / (12 + E)``. The assertion flops
 (``checking_q``) do not appear, since synthesis ignores the assertions that
-load them. The total leaves 35 flops of the budget of 4,700 and is 1,555 per
-scan chain.
+load them. The total leaves 27 flops of the budget of 4,700 and is at most
+1,558 per scan chain.
 
 The SRAM wrappers of the flow partition hold no bit-wise write mask. The
 metering group writes whole words, and ``tm_sram_lane`` forms each writer's

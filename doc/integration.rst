@@ -310,8 +310,9 @@ The partitions have no exception beyond the case analysis of their modes.
      - the macros, reset synchronizers and functional flop inputs are in use
    * - every level
      - ``shift``: ``test_mode`` and ``scan_en`` held at 1, ``clk`` at 10 ns
-     - the chains shift, every wrapper drives its read data from the bypass
-       register, and at the top the reset synchronizers are bypassed
+     - the chains shift, every SRAM wrapper is in its test state (its
+       macros' read words bypassed), and at the top the reset synchronizers
+       are bypassed
    * - ``huila_tm``
      - ``shift``: ``rst_n`` and ``apb_rst_n`` held at 1
      - the tester holds both resets inactive while it shifts, and
@@ -488,10 +489,22 @@ level's stitch database. The shift and capture protocol is "Scan test" of
 :doc:`interface`. No chain holds more than 1,600 flops or crosses a
 partition boundary.
 
+Scan covers the logic around all 36 SRAMs but not the SRAMs. In every
+wrapper, each macro input pin reaches a scan flop in capture with
+``test_mode`` high (directly from an input register in the queue
+partitions, through a parity fold in the flow partition), and each macro's
+read word is replaced by a word from scan flops ahead of any bank
+multiplexer. A pattern set must therefore treat the macros as black boxes
+whose outputs are not used. The table "SRAM wrappers under test_mode" of
+:doc:`interface` gives the wrappers' test states.
+
 The memory BIST is run over APB at the core clock, with ``test_mode`` low.
-Its registers, the sequence that starts a run and reads its result, the
-numbering of all 36 macros and what a run does to traffic are given in
-"Memory BIST" of :doc:`interface`.
+It tests the macros and the paths by which it reaches them, and leaves the
+functional legs of the macro inputs, the test bypasses and the bank
+multiplexers to scan. Its registers, the sequence that starts a run and
+reads its result, the numbering of all 36 macros, its coverage around them
+and what a run does to traffic are given in "Memory BIST" of
+:doc:`interface`.
 
 Register-file model
 -------------------

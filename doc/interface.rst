@@ -986,6 +986,30 @@ ends. The top-level testbench measures 5,302 cycles from the start write to
 the return to service on an idle block (``BIST_CYCLES``, bench run ``bist``),
 against the specification's 12,000.
 
+Each wrapper compares its own macro's output, ahead of any bank multiplexer
+or test bypass, so a run names the failing macro. Around the macros a run
+covers only the path by which the BIST reaches them, and scan covers the
+rest (see `Scan test`_).
+
+.. list-table:: Logic around the macros covered by a BIST run
+   :header-rows: 1
+
+   * - wrapper
+     - covered
+     - not covered
+   * - ``tm_sram``
+     - the BIST side of the input registers' multiplexers, the read data
+       register, the compare
+     - the functional side of the input multiplexers
+   * - ``tm_sram_lane``
+     - the read request registers, the fill leg of the write pins' and-or,
+       the compare
+     - the five writers' legs, the test bypass, the bank multiplexers
+   * - ``tm_sram_group``
+     - the update channel's registers and pin multiplexer legs, the compare
+     - the access channel's pin multiplexer legs, the test bypass, both bank
+       multiplexers
+
 BIST registers
 ~~~~~~~~~~~~~~
 
@@ -1231,8 +1255,8 @@ The block has 16 scan chains, each between one ``scan_in`` and one
 ``scan_out`` port. Every flop is an ASAP7 ``SDFH`` scan flop except the four
 flops of the two reset synchronizers, which keep their asynchronous reset and
 stay out of the chains. The chains, their lengths and clocks and the one
-lockup latch are listed in :doc:`scan_chains`. The SRAMs are tested by the
-memory BIST, not by scan.
+lockup latch are listed in :doc:`scan_chains`. The SRAMs themselves are
+tested by the memory BIST, not by scan.
 
 .. list-table:: Pins during a scan test
    :header-rows: 1
@@ -1258,11 +1282,36 @@ memory BIST, not by scan.
 
 ``test_mode`` stays high for the whole test. It passes ``rst_n`` and
 ``apb_rst_n`` straight to the registers, bypassing the synchronizers, and
-makes every SRAM wrapper load its read-data register from its write-data
-register, so the logic on both sides of each macro is tested by scan. Both
-resets must be held high while the chains shift, because under ``test_mode``
-they also gate ``arr_ready``, ``vrd_valid``, every ``dep<p>_valid`` and
-``hl<p>_ready``, and the shift mode's constraints hold them at 1.
+puts every SRAM wrapper in its test state. Both resets must be held high
+while the chains shift, because under ``test_mode`` they also gate
+``arr_ready``, ``vrd_valid``, every ``dep<p>_valid`` and ``hl<p>_ready``, and
+the shift mode's constraints hold them at 1.
+
+In the test state the logic around every macro is tested by scan, and the
+macro's own output is never captured.
+
+.. list-table:: SRAM wrappers under ``test_mode``
+   :header-rows: 1
+
+   * - wrapper (macros)
+     - macro input pins
+     - macro read word
+   * - ``tm_sram``, queue partitions (20)
+     - driven straight by the wrapper's input registers, scan flops
+     - the read data register takes the write data register
+   * - ``tm_sram_lane``, schedule banks (8)
+     - folded by parity into the wrapper's ``observe_q`` and its BIST fail
+       bit, the mask pins each gated by a scan-loaded bit
+     - replaced at the macro output, ahead of the readers' bank
+       multiplexers, by the admit lane's write data register XOR the two
+       observe bits
+   * - ``tm_sram_group``, metering banks (8)
+     - folded by parity into the macro's BIST fail bit
+     - replaced at the macro output, ahead of both bank multiplexers, by the
+       access write data register XOR the fail bit
+
+A BIST fail bit of the flow partition therefore holds a parity after a scan
+test, not a BIST result.
 
 A shift is one rising edge of ``clk`` and one of ``apb_clk`` for every bit,
 at a period of at least 10 ns, the shift mode's. Each ``scan_in`` is sampled

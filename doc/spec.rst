@@ -304,8 +304,9 @@ agree.
      - sticky compare failure
 
 Under ``test_mode`` the read data register takes the write data register's
-content instead of the macro's output, so the logic on both sides of every
-macro is tested by scan. The behavioural models ``fakeregfile_64x64`` and
+content instead of the macro's output. Every macro pin is driven straight by
+an input register, whose input logic scan observes, so the logic on both
+sides of each ``tm_sram`` macro is tested by scan. The behavioural models ``fakeregfile_64x64`` and
 ``fakeregfile_128x64`` carry the LEF's pin names and are used only in
 simulation. A model fails an assertion when a read and a write of one
 address meet at one edge, from the first edge after the testbench's core
@@ -323,7 +324,12 @@ write selects and fail bit, while the lanes of the schedule side hold the
 write data and the read data after the bank multiplexer. Both are described
 in :doc:`flow` and :doc:`flow_sched`. Every macro input comes from a register
 through at most one multiplexer level, and every macro output reaches a
-register.
+register. Because the variants' pins are driven through logic, each folds its
+macro's input pins by parity into scan flops under ``test_mode`` (the fail
+bit, and in ``tm_sram_lane`` one observe flop more), and replaces the macro's
+read word at the macro output, ahead of the bank multiplexers, by a word from
+scan flops. The logic around each of the 36 macros is therefore tested by
+scan.
 
 Memory BIST command
 -------------------
@@ -514,7 +520,8 @@ F1). Each port has its own look-up lane, in-flight ring and return queue, and
 the return reads the schedule word again (:doc:`flow_sched`). The change was
 reviewed once more (V1 to V14 in :doc:`design_review`), and the BIST
 controller's drain was bounded for V9. It raises the figure to 389 per 1,000
-cycles and the flow partition's flops from 4,464 to 4,665. Its placement
+cycles and the flow partition's flops from 4,464 to 4,665, and the scan
+observation of the schedule macros' pins adds 8 more, to 4,673. Its placement
 (run 22) misses setup by 315.9 ps from the rings' read pointers into the
 macros' read requests, so its timing is not closed.
 
