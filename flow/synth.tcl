@@ -35,15 +35,18 @@ yosys rename -wire t:*DFF*
 dfflibmap -liberty [lindex $libs 0] {*}$dont_use_args
 opt
 
-# The observe folds of the macro input pins are mapped as a module of their own. The mapper
-# would otherwise take a fold's inputs from ahead of the pins (a flop's QN in place of the
-# inverter after it), so that a fault on the gate that drives a pin escaped the fold.
-# A fold is what the pins drive ahead of the flops, less whatever drives a pin.
-set stops DFFHQNx1_ASAP7_75t_[lindex $flavours 0],fakeregfile_64x64,fakeregfile_128x64
-yosys select -set pins t:fakeregfile_* %ci1:+\[raddr_in,ren_in,waddr_in,wdata_in,wmask_in,wen_in\] t:fakeregfile_* %d
-yosys select -set pin_cone @pins %ci*:-$stops
-yosys select -set fold @pins %co*:-$stops @pin_cone %d t:* %i
-yosys submod -name observe_fold @fold
+# The flow partition's observe folds of the macro input pins are mapped as a module of their
+# own. The mapper would otherwise take a fold's inputs from ahead of the pins (a flop's QN in
+# place of the inverter after it), so that a fault on the gate that drives a pin escaped the
+# fold. A fold is what the pins drive ahead of the flops, less whatever drives a pin. The
+# queue partition's pins come straight from flops, and its netlist stays as it was.
+if {$level eq "tm_flow"} {
+  set stops DFFHQNx1_ASAP7_75t_[lindex $flavours 0],fakeregfile_64x64,fakeregfile_128x64
+  yosys select -set pins t:fakeregfile_* %ci1:+\[raddr_in,ren_in,waddr_in,wdata_in,wmask_in,wen_in\] t:fakeregfile_* %d
+  yosys select -set pin_cone @pins %ci*:-$stops
+  yosys select -set fold @pins %co*:-$stops @pin_cone %d t:* %i
+  yosys submod -name observe_fold @fold
+}
 
 # logic
 setundef -zero
