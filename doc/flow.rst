@@ -641,7 +641,9 @@ from the rest of the partition, so that each takes the pin nets themselves
      - yes
 
 The observation takes no flop of its own, and each pin carries one extra
-load, a gate of its macro's parity.
+load, a gate of its macro's parity. A synthesis of ``tm_flow`` shows every
+pin net of the eight metering macros, other than the tied mask pins,
+reaching its macro's fail bit.
 
 Every macro input comes from a channel register through one multiplexer, and
 every macro output reaches a register through the test bypass and the bank

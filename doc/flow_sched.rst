@@ -346,11 +346,17 @@ flop. Each pin carries one extra load, a
 gate of the fold, and the folds are not on any functional path.
 
 The bypass gives the readers a word that scan controls in all 64 bits and
-that differs from bank to bank through the two observe bits, so the bank
-multiplexer of every reader (admit lane, look-up lanes, return slots,
-sweeper, register window) and the logic after it are tested by scan. In
-functional operation the bypass adds one multiplexer level between the macro
-output and the bank multiplexers.
+that differs from bank to bank through the two observe bits, so scan
+patterns reach the bank multiplexer of every reader (admit lane, look-up
+lanes, return slots, sweeper, register window) and the logic after it. In
+functional operation the bypass adds one multiplexer level (an ``AO21`` in
+synthesis) between the macro output and the bank multiplexers.
+
+A synthesis of ``tm_flow`` shows every pin net of the eight schedule macros
+reaching the flop of its fold. No fault proof or pattern count of this logic
+is in the repository, and the slack into and out of the macros has not been
+measured since the change, because the schedule side is not yet placed with
+it.
 
 Memory BIST follows the command bus of the specification. While ``en`` is
 set, each macro's request register takes the bist read, the write selects
