@@ -99,3 +99,22 @@ scan-shift-bad: $(SCAN_DIR)/$(SCAN_STAGE)_cut/shift.status
 
 scan-clean:
 	rm -rf $(SCAN_DIR)
+
+# Single stuck-at faults around the flow partition's macros, each judged in one capture cycle under
+# full scan. SCAN_FAULTS_RTL points the check at another copy of the RTL.
+SCAN_FAULTS_RTL ?= rtl
+SCAN_FAULTS_DIR ?= $(BUILD)/scan_faults
+SCAN_FAULTS_FILES = $(sort $(wildcard $(SCAN_FAULTS_RTL)/common/*.sv)) $(sort $(wildcard $(SCAN_FAULTS_RTL)/flow/*.sv))
+
+.PHONY: scan-faults
+
+scan-faults:
+	@test -f $(SCAN_FAULTS_RTL)/flow/tm_flow.sv || { echo "FAIL scan faults: no $(SCAN_FAULTS_RTL)/flow/tm_flow.sv"; exit 1; }
+	@mkdir -p $(SCAN_FAULTS_DIR)
+	@start=$$(date +%s); \
+	  env TOP=tm_flow OUT_DIR=$(SCAN_FAULTS_DIR) RTL="$(SCAN_FAULTS_FILES)" \
+	    yosys -q -l $(SCAN_FAULTS_DIR)/netlist.log -c tests/dft/netlist.tcl > /dev/null \
+	    || { tail -n 20 $(SCAN_FAULTS_DIR)/netlist.log; exit 1; }; \
+	  echo "scan faults: netlist from $(SCAN_FAULTS_RTL) in $$(( $$(date +%s) - start )) s"
+	python3 tests/dft/scan_faults.py $(SCAN_FAULTS_DIR)/netlist.json --work $(SCAN_FAULTS_DIR)/work \
+	  --report $(SCAN_FAULTS_DIR)/report.txt
