@@ -106,7 +106,7 @@ SCAN_FAULTS_RTL ?= rtl
 SCAN_FAULTS_DIR ?= $(BUILD)/scan_faults
 SCAN_FAULTS_FILES = $(sort $(wildcard $(SCAN_FAULTS_RTL)/common/*.sv)) $(sort $(wildcard $(SCAN_FAULTS_RTL)/flow/*.sv))
 
-.PHONY: scan-faults
+.PHONY: scan-faults scan-faults-gates
 
 scan-faults:
 	@test -f $(SCAN_FAULTS_RTL)/flow/tm_flow.sv || { echo "FAIL scan faults: no $(SCAN_FAULTS_RTL)/flow/tm_flow.sv"; exit 1; }
@@ -118,3 +118,16 @@ scan-faults:
 	  echo "scan faults: netlist from $(SCAN_FAULTS_RTL) in $$(( $$(date +%s) - start )) s"
 	python3 tests/dft/scan_faults.py $(SCAN_FAULTS_DIR)/netlist.json --work $(SCAN_FAULTS_DIR)/work \
 	  --report $(SCAN_FAULTS_DIR)/report.txt
+
+# The pin nets and controls on the flow's own netlist of the partition (make tm_flow-synth). The
+# writer legs and multiplexer leaves are RTL structures, which the mapped netlist does not keep.
+SCAN_FAULTS_NETLIST ?= $(BUILD)/tm_flow/synth.v
+
+scan-faults-gates:
+	@test -f $(SCAN_FAULTS_NETLIST) || { echo "FAIL scan faults: no $(SCAN_FAULTS_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_FAULTS_DIR)/gates
+	@env TOP=tm_flow OUT_DIR=$(SCAN_FAULTS_DIR)/gates NETLIST=$(SCAN_FAULTS_NETLIST) \
+	  yosys -q -l $(SCAN_FAULTS_DIR)/gates/netlist.log -c tests/dft/gates.tcl > /dev/null \
+	  || { tail -n 20 $(SCAN_FAULTS_DIR)/gates/netlist.log; exit 1; }
+	python3 tests/dft/scan_faults.py $(SCAN_FAULTS_DIR)/gates/netlist.json --gates \
+	  --work $(SCAN_FAULTS_DIR)/gates/work --report $(SCAN_FAULTS_DIR)/gates/report.txt

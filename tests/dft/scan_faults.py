@@ -8,6 +8,7 @@ import subprocess
 import sys
 import time
 from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
 
 FLOP = "$_DFF_P_"
 GATES = {
@@ -85,7 +86,7 @@ class Netlist:
                         self.loads[bit].append((name, pin))
             self.cells[name] = (kind, pins)
             if not kind.startswith("$"):
-                self.macros[name] = kind
+                self.macros[name] = cell["port_directions"]
 
         self.inputs = {}
         self.outputs = set()
@@ -125,7 +126,10 @@ class Netlist:
     def output(self, name):
         return self.cells[name][1]["Y"][0]
 
+    # a mapped netlist splits its nets into bits of their own
     def bit(self, name, index):
+        if name not in self.names and f"{name}[{index}]" in self.names:
+            name, index = f"{name}[{index}]", 0
         if name not in self.names:
             raise SiteError(f"no net {name}")
         bits = self.names[name]["bits"]
@@ -133,12 +137,17 @@ class Netlist:
             raise SiteError(f"no bit {index} of {name}")
         return bits[index]
 
+    # a mapped netlist names the flop instance after the register, and no net after its output
     def register(self, name, index):
-        bit = self.bit(name, index)
-        cell = self.driver.get(bit, (None, None))[0]
-        if cell is None or self.cells[cell][0] != FLOP:
-            raise SiteError(f"{name}[{index}] is not a register output")
-        return cell
+        if name in self.names:
+            cell = self.driver.get(self.bit(name, index), (None, None))[0]
+            if cell is not None and self.cells[cell][0] == FLOP:
+                return cell
+        mark = f"\\{name}[{index}]$"
+        cells = [cell for cell in self.flops if mark in cell]
+        if len(cells) != 1:
+            raise SiteError(f"{name}[{index}] is no register output, and {len(cells)} flops carry its name")
+        return cells[0]
 
     def input_bit(self, name, index):
         for bit, port in self.inputs.items():
@@ -187,6 +196,9 @@ class Netlist:
     def observer(self, bit):
         for cell, pin in self.loads[bit]:
             if self.cells[cell][0] == FLOP and pin == "D":
+                instance = re.search(r"\\(\S+?)\$_", cell)
+                if instance:
+                    return "captured by " + instance.group(1)
                 return "captured by " + self.label(self.pin(cell, "Q"))
         return "at output " + self.label(bit)
 
@@ -414,17 +426,37 @@ def faults():
            lambda net: (*port_leg(net, "u_meter.cycle2_length", 3, "arr_data", 9), 0))
     yield ("control", "input gate of admit_wdata_q[17], stuck-at-1",
            lambda net: (*register_input(net, "u_sched.admit_wdata_q", 17), 1))
-    yield ("control", "input gate of metering wdata_reg[40], stuck-at-0",
-           lambda net: (*register_input(net, "u_meter.u_banks.wdata_reg", 40), 0))
+    yield ("control", "input gate of metering update_ren_q[2], stuck-at-0",
+           lambda net: (*register_input(net, "u_meter.u_banks.update_ren_q", 2), 0))
+
+
+# Every net on a macro input pin, stuck at either value at its driver. A net that drives several
+# pins of the macro is one fault, and a pin tied to a constant has no logic to test.
+def pin_nets(net):
+    for macro in sorted(net.macros):
+        short = re.sub(r"(\.u_sram)?\.g_words\d+\.u_macro$", "", macro)
+        directions = net.macros[macro]
+        seen = set()
+        for pin in sorted(directions):
+            if directions[pin] != "input" or pin in ("rclk", "wclk"):
+                continue
+            for index, bit in enumerate(net.cells[macro][1][pin]):
+                if isinstance(bit, str) or bit in seen:
+                    continue
+                seen.add(bit)
+                for value in (0, 1):
+                    yield short, f"{short} {pin}[{index}], stuck-at-{value}", (bit, None, value)
 
 
 # a miter of the good logic and the faulted copy of the fault's fanout, in one capture cycle
 class Miter:
     def __init__(self, net, fault, fixed):
-        cell, pin, value = fault
+        site, pin, value = fault
         self.net = net
-        cone, observed = net.fanout(net.output(cell))
-        cone.add(cell)
+        start = site if pin is None else net.output(site)
+        cone, observed = net.fanout(start)
+        if pin is not None:
+            cone.add(site)
         self.observed = sorted(observed)
         self.gates = []
         self.inputs = []
@@ -434,6 +466,7 @@ class Miter:
 
         good = net.fanin(self.observed)
         faulty = cone & good
+        stuck = start if pin in (None, "Y") else None
 
         def good_name(bit):
             if isinstance(bit, str):
@@ -443,6 +476,8 @@ class Miter:
             return f"n{bit}"
 
         def faulty_name(bit):
+            if bit == stuck:
+                return f"c{value}"
             if not isinstance(bit, str) and net.driver.get(bit, (None,))[0] in faulty:
                 return f"f{bit}"
             return good_name(bit)
@@ -452,14 +487,11 @@ class Miter:
             kind, pins = net.cells[gate]
             self.gates.append((good_name(pins["Y"][0]), kind, [good_name(pins[p][0]) for p in GATES[kind]]))
         for gate in order:
-            if gate not in faulty:
-                continue
             kind, pins = net.cells[gate]
-            operands = [faulty_name(pins[p][0]) for p in GATES[kind]]
-            if gate == cell and pin == "Y":
-                self.gates.append((faulty_name(pins["Y"][0]), "const", [f"c{value}"]))
+            if gate not in faulty or pins["Y"][0] == stuck:
                 continue
-            if gate == cell:
+            operands = [faulty_name(pins[p][0]) for p in GATES[kind]]
+            if gate == site and pin is not None:
                 operands[GATES[kind].index(pin)] = f"c{value}"
             self.gates.append((faulty_name(pins["Y"][0]), kind, operands))
 
@@ -515,9 +547,6 @@ class Miter:
             for name, value in self.constants.items():
                 blif.write(f".names {name}\n" + ("1\n" if value else ""))
             for output, kind, operands in self.gates:
-                if kind == "const":
-                    blif.write(f".names {operands[0]} {output}\n1 1\n")
-                    continue
                 blif.write(f".names {' '.join(operands)} {output}\n")
                 for cube in COVERS[kind]:
                     blif.write(f"{cube} 1\n")
@@ -535,10 +564,7 @@ class Miter:
         for name in self.inputs:
             values[name] = pattern.get(name, 0)
         for output, kind, operands in self.gates:
-            if kind == "const":
-                values[output] = values[operands[0]]
-            else:
-                values[output] = FUNCTIONS[kind](*(values[name] for name in operands))
+            values[output] = FUNCTIONS[kind](*(values[name] for name in operands))
         return [good for good, faulty in self.pairs if values[good] != values[faulty]]
 
 
@@ -572,6 +598,27 @@ def solve(miter, work, seconds):
     return "detected", miter.net.observer(int(name[1:]))
 
 
+def judge(net, fault, fixed, work, seconds):
+    os.makedirs(work, exist_ok=True)
+    miter = Miter(net, fault, fixed)
+    if not miter.observed:
+        return "undetected", "no register or output in its fanout"
+    result, detail = solve(miter, work, seconds)
+    count = len(miter.observed)
+    return result, detail + f", {len(miter.gates)} gates, {count} observed bit{'s' if count > 1 else ''}"
+
+
+def site_text(net, cell, pin):
+    if pin is None:
+        return "net " + net.label(cell)
+    where = "output" if pin == "Y" else "input " + pin
+    text = f"{where} of a {net.cells[cell][0]}, net {net.label(net.pin(cell, pin))}"
+    pins = net.macro_pins(net.output(cell))
+    if pins:
+        text += f", ahead of {pins} macro pin{'s' if pins > 1 else ''}"
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -579,6 +626,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--seconds", type=int, default=300)
+    parser.add_argument("--gates", action="store_true",
+                        help="a mapped netlist, which keeps no writer legs or multiplexer leaves to find")
+    parser.add_argument("--workers", type=int, default=int(os.environ.get("THREADS", "4")))
     arguments = parser.parse_args()
 
     start = time.time()
@@ -594,24 +644,16 @@ def main():
              f"{len(net.macros)} macros, test_mode 1, scan_en 0"]
     print(lines[0], flush=True)
 
+    # named sites
     results = []
     for number, (kind, description, locate) in enumerate(faults()):
+        if arguments.gates and kind == "target":
+            continue
         work = os.path.join(arguments.work, f"fault{number:02d}")
-        os.makedirs(work, exist_ok=True)
         try:
             cell, pin, value = locate(net)
-            where = "output" if pin == "Y" else "input " + pin
-            site = f"{where} of a {net.cells[cell][0]}, net {net.label(net.pin(cell, pin))}"
-            miter = Miter(net, (cell, pin, value), fixed)
-            pins = net.macro_pins(net.output(cell))
-            if pins:
-                site += f", ahead of {pins} macro pin{'s' if pins > 1 else ''}"
-            if not miter.observed:
-                result, detail = "undetected", "no register or output in its fanout"
-            else:
-                result, detail = solve(miter, work, arguments.seconds)
-                count = len(miter.observed)
-                detail += f", {len(miter.gates)} gates, {count} observed bit{'s' if count > 1 else ''}"
+            site = site_text(net, cell, pin)
+            result, detail = judge(net, (cell, pin, value), fixed, work, arguments.seconds)
         except SiteError as error:
             site = "-"
             result, detail = "not found", str(error)
@@ -620,12 +662,35 @@ def main():
         print(line, flush=True)
         lines.append(line)
 
-    targets = [result for kind, result in results if kind == "target"]
-    controls = [result for kind, result in results if kind == "control"]
+    # pin nets, in parallel, with one line each in the report and the misses printed
+    pins = list(pin_nets(net))
+    with ThreadPoolExecutor(max_workers=arguments.workers) as pool:
+        verdicts = list(pool.map(
+            lambda job: judge(net, job[1][2], fixed, os.path.join(arguments.work, f"pin{job[0]:04d}"),
+                              arguments.seconds),
+            enumerate(pins)))
+    totals = defaultdict(lambda: [0, 0])
+    for (macro, description, fault), (result, detail) in zip(pins, verdicts):
+        results.append(("pin", result))
+        totals[macro][0] += result == "detected"
+        totals[macro][1] += 1
+        line = f"{'pin':8} {result.upper():11} {description}: {detail}"
+        lines.append(line)
+        if result != "detected":
+            print(line)
+    for macro, (detected, count) in totals.items():
+        line = f"pins     {macro}: {detected} of {count} pin-net faults detected"
+        print(line)
+        lines.append(line)
+
+    counts = []
+    for group, name in (("target", "target faults"), ("pin", "pin-net faults"), ("control", "controls")):
+        verdicts = [result for kind, result in results if kind == group]
+        if verdicts:
+            counts.append(f"{verdicts.count('detected')} of {len(verdicts)} {name}")
     passed = all(result == "detected" for _, result in results)
-    summary = (f"scan faults: {targets.count('detected')} of {len(targets)} target faults detected, "
-               f"{controls.count('detected')} of {len(controls)} controls detected, "
-               f"{time.time() - start:.0f} s: {'PASS' if passed else 'FAIL'}")
+    summary = (f"scan faults: {', '.join(counts)} detected, {time.time() - start:.0f} s: "
+               f"{'PASS' if passed else 'FAIL'}")
     print(summary)
     lines.append(summary)
     with open(arguments.report, "w") as report:
