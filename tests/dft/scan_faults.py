@@ -4,6 +4,7 @@ import argparse
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -598,12 +599,15 @@ def solve(miter, work, seconds):
     return "detected", miter.net.observer(int(name[1:]))
 
 
-def judge(net, fault, fixed, work, seconds):
-    os.makedirs(work, exist_ok=True)
+# the miter and log of a detected pin net are dropped, as there are thousands of them
+def judge(net, fault, fixed, work, seconds, keep=True):
     miter = Miter(net, fault, fixed)
     if not miter.observed:
         return "undetected", "no register or output in its fanout"
+    os.makedirs(work, exist_ok=True)
     result, detail = solve(miter, work, seconds)
+    if result == "detected" and not keep:
+        shutil.rmtree(work)
     count = len(miter.observed)
     return result, detail + f", {len(miter.gates)} gates, {count} observed bit{'s' if count > 1 else ''}"
 
@@ -632,6 +636,7 @@ def main():
     arguments = parser.parse_args()
 
     start = time.time()
+    shutil.rmtree(arguments.work, ignore_errors=True)
     fixed = {"test_mode": 1, "scan_en": 0}
     try:
         net = Netlist(arguments.netlist, arguments.top)
@@ -667,7 +672,7 @@ def main():
     with ThreadPoolExecutor(max_workers=arguments.workers) as pool:
         verdicts = list(pool.map(
             lambda job: judge(net, job[1][2], fixed, os.path.join(arguments.work, f"pin{job[0]:04d}"),
-                              arguments.seconds),
+                              arguments.seconds, keep=False),
             enumerate(pins)))
     totals = defaultdict(lambda: [0, 0])
     for (macro, description, fault), (result, detail) in zip(pins, verdicts):
