@@ -834,3 +834,189 @@ risen 20,000 cycles after the reset. ``make xcheck`` runs it, and so do
 ``make case-xcheck`` removes the reset of the south unit's held-return count
 in a copy of the RTL (``build/xcheck/case``), and the check must then fail
 with ``hl_ready`` unknown on every port.
+
+Scan faults around the macros
+-----------------------------
+
+The specification's targets require the SRAM inputs to be observed and the
+outputs bypassed, so that scan tests the logic around each macro.
+``make scan-faults`` judges this for the flow partition's 16 macros, eight
+schedule banks (``tm_sram_lane``) and eight metering banks
+(``tm_sram_group``), by single stuck-at faults.
+
+Yosys reads ``rtl/common`` and ``rtl/flow`` with ``tm_flow`` as the top and
+maps them to generic gates without ABC (``tests/dft/netlist.tcl``), so every
+and-or and multiplexer of the RTL keeps gates of its own. The macros are
+black boxes. Under full scan a register can be loaded with any value and its
+input is captured and shifted out, so ``tests/dft/scan_faults.py`` cuts every
+register into a free input at its output and an observed point at its input.
+Macro outputs are free as well, and macro inputs observe nothing. With
+``test_mode`` at 1 and ``scan_en`` at 0, a fault is detected when some
+register state and input values make a register input or a partition output
+differ between the good and the faulty netlist in one capture cycle.
+
+For each fault the script builds a miter of the logic behind the observed
+bits that the fault reaches and a faulted copy of its fanout, and ABC's
+``iprove`` answers it. The pattern that ABC returns is simulated again on
+both copies before the fault counts as detected. A fault whose fanout reaches
+no register and no output is undetected without a proof. The check passes
+when every fault is detected. A site that cannot be found exactly once fails
+it.
+
+ABC is used because it merges the two copies' equal logic before it solves.
+Yosys's own ``sat`` on a miter of the two whole netlists gives the same
+verdicts for the arrival control and the admit lane's leaf, but its proof of
+the leaf takes 5 minutes, against a fraction of a second in ABC.
+
+Fault sites
+~~~~~~~~~~~
+
+The named sites are found from the macro pins and the registers named in the
+RTL, so that they are found again when the logic around the macros changes.
+A writer leg is the input of the pin's or-tree through which the writer's
+term (the AND of ``wsel_q`` and the writer's bit) enters, or ``wsel_q``
+itself on ``wen_in``. An access leg is the gate input, ahead of the pin, that
+the access register drives. A leaf of a bank multiplexer is the first
+multiplexer at which one bank's word meets another bank's, and the reader is
+told by the register on its select (the window reader by the register that it
+reaches). A bypass on the macro output does not move the leaf.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - group
+     - sites
+     - faults
+   * - schedule writer legs
+     - each bank's ``wdata_in``, ``waddr_in`` and ``wen_in`` leg of one
+       writer (admit lane on banks 0 and 4, port 0 on 1, port 1 on 2 and 6,
+       port 2 on 5, port 3 on 3 and 7), stuck-at-0, 1 and 0, and port 2's
+       legs of bank 5's ``wmask_in[17]`` and ``wdata_in[45]``
+     - 26
+   * - metering access legs
+     - one pin multiplexer or enable of each bank (``wdata_in``, ``waddr_in``,
+       ``raddr_in``, ``ren_in``, ``wen_in``), both values
+     - 8
+   * - bank multiplexer leaves
+     - schedule readers admit lane, port 2 look-up, sweeper, return slot 0
+       and window, and the metering access and update reads
+     - 7
+   * - pin nets
+     - every net on a macro input pin, at its driver, stuck-at-0 and 1. A
+       net on several pins of one macro counts once, and a pin tied to a
+       constant is left out.
+     - 2,656
+   * - controls
+     - the ``arr_data[9]`` leg of ``cycle2_length[3]``, the input gates of
+       ``admit_wdata_q[17]`` and of the metering ``update_ren_q[2]``
+     - 3
+
+A port writer drives the deficit field as zero, so port 2 has no leg on
+bank 5's ``wdata_in[17]`` and its legs on ``wmask_in[17]`` and
+``wdata_in[45]`` are judged instead. The mask bits of one field have equal
+logic and share one or-tree in the netlist, so the ``wmask_in[17]`` leg
+drives the 12 deficit pins ``wmask_in[8]`` to ``wmask_in[19]``. Observing
+the pins through one XOR of all of them would cancel that fault.
+
+``make scan-faults-gates`` judges the pin nets and the controls on the
+flow's own netlist of the partition (``build/tm_flow/synth.v`` from ``make
+tm_flow-synth``), read with the functions of the ASAP7 cells
+(``tests/dft/gates.tcl``). The writer legs and multiplexer leaves are RTL
+structures, which the mapped netlist does not keep, so they are not looked
+for there.
+
+Result
+~~~~~~
+
+On ``4fec9ad`` both checks fail. ``make scan-faults`` takes 29 s (26 s for
+the netlist) and ``make scan-faults-gates`` 30 s. A netlist in which the pins
+reach registers takes about 100 s for either, because every pin-net fault
+then needs a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - group
+     - detected
+     - reason for the misses
+   * - schedule writer legs
+     - 0 of 26
+     - no register or output in the fanout
+   * - metering access legs
+     - 0 of 8
+     - no register or output in the fanout
+   * - bank multiplexer leaves
+     - 0 of 7
+     - redundant with ``test_mode`` at 1, proved, since the bypass replaces
+       the multiplexer's output
+   * - pin nets
+     - 0 of 2,656
+     - no register or output in the fanout, in the RTL and in the mapped
+       netlist
+   * - controls
+     - 3 of 3
+     -
+
+::
+
+  target   UNDETECTED  schedule bank 5, port 2 leg of wmask_in[17], stuck-at-0
+                       site: input B of a $_OR_, net and(u_sched.g_bank[5].u_sram.wsel_q[3], u_sched.port_deficit_q[2]), ahead of 12 macro pins
+                       no register or output in its fanout
+  target   UNDETECTED  schedule admit lane bank multiplexer, bank 1 leg of bit 9, stuck-at-0
+                       site: input B of a $_MUX_, net u_sched.bank_rdata[73]
+                       redundant in test mode, proved, 6230 gates, 1 observed bit
+  control  DETECTED    arrival length leg arr_data[9] of cycle2_length[3], stuck-at-0
+                       site: input B of a $_MUX_, net arr_data[9]
+                       captured by u_meter.cycle2_op[9], 66 gates, 1 observed bit
+  pins     u_sched.g_bank[5]: 0 of 172 pin-net faults detected
+  scan faults: 0 of 41 target faults, 0 of 2656 pin-net faults, 3 of 3 controls detected, 3 s: FAIL
+
+Other copies of the RTL show that the checks can pass and what they reject.
+The trial copies were made for the checks only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - RTL
+     - ``scan-faults`` (targets, pin nets, controls)
+     - ``scan-faults-gates`` (pin nets, controls)
+   * - ``4fec9ad``
+     - 0 of 41, 0 of 2,656, 3 of 3, fail
+     - 0 of 2,656, 3 of 3, fail
+   * - trial, a bypass on each macro output and every pin captured in a
+       register
+     - 41 of 41, 2,656 of 2,656, 3 of 3, pass
+     - not run
+   * - trial, as above with the write pins folded into one XOR bit
+     - 40 of 41, 2,560 of 2,656, 3 of 3, fail
+     - not run
+   * - ``1957197``, the pins folded by parity into scan flops and each read
+       word bypassed at the macro output
+     - 41 of 41, 2,656 of 2,656, 3 of 3, pass (101 s)
+     - 2,656 of 2,656, 3 of 3, pass (100 s)
+   * - ``1957197`` synthesized with the synthesis script of ``4fec9ad``
+     - same RTL as above
+     - 2,456 of 2,656, 3 of 3, fail
+
+The single XOR bit misses the ``wmask_in[17]`` leg and 12 pin-net faults of
+each schedule bank (six shared mask nets at both values), because nets that
+drive an even number of pins cancel in the fold. The mapped netlist of
+``1957197`` without its own synthesis script misses 100 pin nets of the
+schedule banks at both values, among them every ``raddr_in`` pin. Each such
+pin is driven by an inverter after the ``raddr_q`` flop, and the fold takes
+the flop's ``QN`` itself, so a fault on the inverter escapes the fold. The RTL
+check cannot see this, which is why the mapped netlist is judged as well.
+
+The check judges single stuck-at faults in one capture cycle only, so it
+does not judge transition faults, the path through a macro from a write to a
+read, or BIST.
+
+``make scan-faults SCAN_FAULTS_RTL=DIR`` judges another copy of the RTL,
+``SCAN_FAULTS_NETLIST`` names another netlist for ``scan-faults-gates``, and
+``SCAN_FAULTS_DIR`` moves the results from ``build/scan_faults``. The report
+is ``report.txt`` there, with a line for every pin-net fault. The miter and
+ABC log of each named fault, and of each pin net that reaches a register but
+is not detected, are in ``work``.
