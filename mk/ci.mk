@@ -3,10 +3,10 @@ CI_QUEUE := $(BUILD)/tm_queue/stitch.odb
 CI_FLOW := $(BUILD)/tm_flow/synth.v
 CI_TOP := $(BUILD)/huila_tm/synth.v
 
-.PHONY: ci ci-bench ci-xcheck ci-queue ci-early ci-floorplan ci-floorplan-bad check-floorplan check-slvt check-sram-slack
+.PHONY: ci ci-bench ci-xcheck ci-scan-faults ci-queue ci-early ci-floorplan ci-floorplan-bad check-floorplan check-slvt check-sram-slack
 
-ci: ci-bench ci-xcheck ci-queue ci-early ci-floorplan ci-floorplan-bad
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-bench ci-xcheck ci-scan-faults ci-queue ci-early ci-floorplan ci-floorplan-bad
+	@echo "ci: 7 passed, 0 failed"
 
 # the top's bench on the RTL, its coverage and its mutants
 ci-bench:
@@ -14,6 +14,9 @@ ci-bench:
 
 # no control output unknown after reset, and the check failing on its case
 ci-xcheck: xcheck case-xcheck
+
+# stuck-at faults around the flow partition's macros, judged under full scan
+ci-scan-faults: scan-faults
 
 # The queue partition through global placement and chain stitching, with its macros legal
 # and every supply pin on the grid. Constraints that match nothing and unconstrained

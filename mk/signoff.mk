@@ -27,7 +27,7 @@ signoff-huila_tm: top-routed top-views signoff-tm_queue signoff-tm_flow
 signoff-own: routed top-routed
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=0; \
-	$(MAKE) -k scan-shift checks xcheck || failed=1; \
+	$(MAKE) -k scan-shift checks xcheck scan-faults scan-faults-gates || failed=1; \
 	for level in tm_queue tm_flow huila_tm; do \
 	  $(MAKE) check-slvt CHECK_LEVEL=$$level CHECK_STAGE=final || failed=1; \
 	done; \
