@@ -179,9 +179,12 @@ Schedule word
 
 A flow in flight keeps ``state`` 1 in the macro. Its ring entry marks it, and
 the register window reports it separately. The weight field fits only because
-the deficit is kept in units of 16 bytes. An admit's deficit ``d`` in bytes is
-stored as ``d >> 4``, so up to 15 bytes of a deficit are never charged. A
-zero word is an idle flow with weight 0.
+the deficit is kept in units of 16 bytes. An admit's deficit ``d`` in bytes
+counts as ``d >> 4``, so up to 15 bytes of a deficit are never charged. Every
+passed packet of a backlogged flow adds its deficit to the field, and the
+next return close charges the whole field in its increment and clears it
+(see `Admit lane`_ and `Return pipeline`_). A zero word is an idle flow with
+weight 0.
 
 Writes are masked by field, and every partial write touches only fields whose
 whole content the writer knows.
@@ -200,8 +203,7 @@ whole content the writer knows.
    * - weight update of a queued flow, also in flight
      - ``weight``
    * - return close (the flow stays backlogged)
-     - ``state``, ``head``, ``tag``, and ``deficit`` (0) unless a passed
-       packet of the flow was admitted since the return's read
+     - ``state``, ``head``, ``tag``, ``deficit`` (0)
    * - idle close (the flow goes idle)
      - ``state``, ``head`` (0), ``deficit`` (0)
    * - owed enqueue
@@ -468,11 +470,12 @@ every one of them without waiting. Stage A0 is the cycle in which
 The read in A0 misses every decision and close made from A0 on. Each admit in
 A0 to A2 therefore watches the decisions (A3) and the closes (R4 and idle
 closes) of its flow. A decision is a full view of the word and replaces what
-the admit kept. A close changes only ``state`` and, when it writes it,
-``deficit``, so it is applied to what the admit keeps, or to the word read
-in A2 if the admit keeps nothing yet. A close counts as later than a
-decision of the same cycle. The state of the flow in A3 is the admit's view
-built this way.
+the admit kept. A close changes only ``state`` and clears the deficit that
+stands in the macro, so it is applied to what the admit keeps, or to the
+word read in A2 if the admit keeps nothing yet. The view then keeps only the
+part of its deficit that a deferred write (below) has not yet brought to the
+macro. A close counts as later than a decision of the same cycle. The state
+of the flow in A3 is the admit's view built this way.
 
 No close of a flow is decided while the admit in A0 may read the flow's word
 or an admit of the flow stands in A3 (see `Return pipeline`_ and `Idle
@@ -500,21 +503,29 @@ other, since its word holds every field that the admit needs.
        deficit 0, and an enqueue (or the owed mark)
      - weight written if it changed
    * - queued, not in flight
-     - weight and deficit written if either changed, and the mismatch check
+     - deficit added to the word's, weight and deficit written if the
+       deficit is not zero or the weight changed, and the mismatch check
      - weight written if it changed
    * - queued and in flight, no length recorded
-     - weight, deficit and head (the admit's length) written, the entry
-       marked recorded, and the mismatch check
+     - deficit added, weight, deficit and head (the admit's length)
+       written, the entry marked recorded, and the mismatch check
      - weight written if it changed
    * - queued and in flight, a length recorded
      - as for a queued flow
      - weight written if it changed
 
-A flow is in flight in A3 when a valid entry of any port's ring holds it. A
-queued-flow write is also left out when the next admit, in A2, is a passed
-packet of the same flow. That admit then writes its own values even if they
-equal the ones it knows, because the macro has not seen them. A recording
-write is never left out, because the next admit of the flow does not record.
+A flow is in flight in A3 when a valid entry of any port's ring holds it. The
+deficit is added to the one the admit knows and saturates (see the
+interface's "Schedule word"), and a deficit of 0 leaves it as it is.
+
+Deferred writes. A queued-flow write is left out when the next admit, in A2,
+is a passed packet of the same flow. That admit then writes the sum and
+weight that it knows even if its own deficit is 0 and its weight unchanged,
+because the macro has not seen them. A run of admits of one flow at one per
+cycle therefore writes once, at its end. Each view keeps the part of its
+deficit that is not yet in the macro, at most 255 units, and a write that
+would leave more is not left out. A recording write is never left out,
+because the next admit of the flow does not record.
 
 Mismatch check. A passed packet of a queued flow whose class or port differs
 from the stored one counts one mismatch. The packet is scheduled under the
@@ -554,9 +565,9 @@ one look-up per cycle, in slot order.
 The head of the slots asks for a read when the ring entry at the allocation
 point is free and the clear is not running. It waits a cycle if the admit in
 A3 writes its word, which would meet the read. Since the word is queued, that
-write is known from the admit's A3 registers alone (a weight or deficit that
-changed and is not left to the next admit), so the hold does not wait for the
-admit's decision.
+write is known from the admit's A3 registers alone (a weight that changed or
+a deficit added, and not left to the next admit), so the hold does not wait
+for the admit's decision.
 
 From the end of L0 the flow is in flight. The look-up's read reaches the
 macro at the end of L1, before any write that an admit decided from L1 on,
@@ -590,8 +601,9 @@ return is closed and its new tag is enqueued.
        in the word's head field
    * - ``fresh``
      - 1
-     - a passed packet of the flow was decided in A3 since the return's
-       last read (R0), set by the admit and cleared by the read
+     - an admit of the flow wrote a changed deficit into the word since the
+       return's last read (R0), set by the admit's decision in A3 and
+       cleared by the read
    * - ``crossings``
      - 2
      - crossings of ``V[p]`` since the look-up's decision, saturating at 2
@@ -668,8 +680,14 @@ In R2 the next head is the returned length when it is not zero, and otherwise
 the word's head field, which holds the first length recorded during the
 flight. The charge is that head plus ``16 * deficit`` of the word, and the
 weight is the word's weight. Every admit decided before R0 has written the
-word by then. An admit decided from R0 on does not change the increment, as
-the table below shows.
+word by then, or has deferred its write (see `Admit lane`_).
+
+The close clears the deficit in the word, which its increment has charged,
+and leaves the deficit admitted after its read. A deficit whose write was
+deferred past the read is not in the macro, so the admit lane's views keep
+it and the next write of the flow brings it there. A write of a changed
+deficit from R0 on would be cleared by the close, so the close must not meet
+one.
 
 .. list-table::
    :header-rows: 1
@@ -678,24 +696,20 @@ the table below shows.
      - outcome
    * - weight update
      - weight written to the word, used by the next increment
-   * - passed packet, returned length not zero
-     - weight and deficit written as for a queued flow. The close leaves
-       the deficit, which waits for the next increment, and the packet
-       stays behind the returned head.
-   * - passed packet, returned length zero
-     - A length was recorded before R0, so the packet is not the first.
-       The close leaves the deficit as in the row above.
+   * - passed packet without a deficit, or one whose write is deferred
+     - nothing changes for the close, and the packet stays behind the
+       returned head (or behind the recorded one after a zero return)
+   * - passed packet that writes a changed deficit
+     - The entry is marked ``fresh``. The close fails, and the read again
+       in R0 finds the sum.
 
-A close whose entry is marked ``fresh`` leaves the word's deficit. Otherwise
-it writes the deficit as 0, since the increment charged it. When the admit's
-deficit equals the one it knows, it skips its write, and the word then still
-holds the deficit that the admit carried.
+The close in R4 writes ``state`` queued, the next tag (see `Tags and virtual
+time`_) and ``deficit`` 0, and ``head`` when the returned length is not zero
+(the word already holds a recorded head). It frees the entry and the queue
+position, owes the credit and enqueues the flow on its port. A slot fails in
+R4 when
 
-The close in R4 writes ``state`` queued and the next tag (see `Tags and
-virtual time`_), and ``head`` when the returned length is not zero (the word
-already holds a recorded head). It frees the entry and the queue position,
-owes the credit and enqueues the flow on its port. A slot fails in R4 when
-
+* its entry is marked ``fresh``,
 * the admit in A3 names the flow, or the admit in A0 may read its word,
   which would meet the close's write,
 * the admit lane writes the same bank in this cycle,
@@ -710,6 +724,12 @@ from R0. Its length is still in the queue and its entry in the ring, so the
 port's returns close in order and only that port loses time, about five
 cycles a failure. Two slots in R4 never meet, because the slots of one stage
 read different banks in the same cycle and name different ports.
+
+A flow whose written deficit changes within every window of four cycles
+after its return's read fails its close each time. This happens when
+passed packets of a flow over its shaper rate come every two to five
+cycles, since each of them writes, and its port's returns then wait behind
+it.
 
 Idle closes
 -----------
@@ -814,14 +834,14 @@ cycle give the same result in either order.
    * - admit decided in the cycle in which the return would be read or
        idle-closed
      - the read or the idle close waits a cycle
-   * - admit decided, or admit in A0 that may read the word, in the cycle
-       of the close in R4
+   * - admit decided in the cycle of the close in R4, admit from R0 on
+       writing a changed deficit, or admit in A0 that may read the word
      - the close fails and the return is read again
    * - admit decided from R0 to R4
      - as in the table of `Return pipeline`_, with the increment read in
        R2
    * - admit in A0 to A2 while the flow's close is decided
-     - the close's state and deficit are applied to the admit's view
+     - the close's state and its clear are applied to the admit's view
    * - passed packet during the flight, return not zero
      - the return's length is the next head, the packet stays behind it
    * - passed packet during the flight, zero return
@@ -1026,11 +1046,11 @@ a credit rare.
 Bank load. A packet costs its flow's bank at most three reads (its admit, its
 look-up, its return) and two writes (an admit that writes and its close). An
 admit within a few cycles of an older admit of its flow costs no read, and an
-admit that changes neither deficit nor weight of a queued flow and records no
-length costs no write. Each macro serves one read and one write per cycle, so
-one bank carries at least a third of a packet per cycle when every packet
-costs the most, and half a packet when the admits of the bank's flows are
-merged. With arrivals at one per cycle spread over flows whose numbers are
+admit of a queued flow that adds no deficit, changes no weight and records no
+length costs no write, nor does one whose write is deferred. Each macro
+serves one read and one write per cycle, so one bank carries at least a third
+of a packet per cycle when every packet costs the most, and half a packet
+when the admits of the bank's flows are merged. With arrivals at one per cycle spread over flows whose numbers are
 consecutive from a multiple of 8, four ports at one departure per two cycles
 load each bank with about 5/8 of a read (an admit, two look-ups and two
 returns over eight banks) and 3/8 of a write (an admit and two closes) per
@@ -1246,7 +1266,7 @@ entries.
        macro, the admit lane's writer, the close writer (left) or the
        port writers (right), bist expected word, fill and clear
      - 254
-     - 318
+     - 314
    * - in-flight table of 12 entries of 73 bits with its close index (left),
        rings of 36 entries of 14 bits with their pointers and counts
        (right)
@@ -1258,7 +1278,7 @@ entries.
      - 312
    * - admit lane and its view of the words
      - 332
-     - 322
+     - 344
    * - return inputs (left), return inputs, return queues and credits owed
        (right)
      - 108
@@ -1286,7 +1306,7 @@ entries.
      - 1
    * - total
      - 4,464
-     - 4,665
+     - 4,683
 
 Both columns group the flops by the same register names, so a register that
 moved between modules stays in its row (``V`` was in the admit lane on the
@@ -1298,13 +1318,15 @@ about 95 each (the word's charge, weight and tag in R3, the increment and tag
 in R4). The look-up results take 26 flops on each port instead of one
 register for all, and the class of each port's result goes to its own
 decrement lane, which replaces the queue of decrements (28 flops) of the
-design with one lane. The macro registers grow by 64 with the write selects
+design with one lane. The macro registers grow by 60 with the write selects
 of five writers on each macro and the port writers' head and field groups.
+The admit lane's views hold 8 bits each for the deficit not yet written
+(see `Admit lane`_).
 A ring of 7 entries would save 112 flops and a ring of 8 entries 56, with
 the bound of `Rates and back-pressure`_ falling to ``7 / (12 + E)`` or
 ``8 / (12 + E)``. The assertion flops
 (``checking_q``) do not appear, since synthesis ignores the assertions that
-load them. The total leaves 35 flops of the budget of 4,700 and is 1,555 per
+load them. The total leaves 17 flops of the budget of 4,700 and is 1,561 per
 scan chain.
 
 The SRAM wrappers of the flow partition hold no bit-wise write mask. The

@@ -827,8 +827,9 @@ Schedule-side registers
 
 ``STRAY`` and ``MISMATCH`` are cleared only by a core reset. A read of
 ``WORD_LOW`` or ``WORD_HIGH`` waits for a free read cycle of the flow's bank
-and returns the word with every write made before it. The two halves come from
-separate reads, so they agree only while the flow is idle.
+and returns the word with every write made before it. Arrivals of one flow at
+consecutive edges write the word once at the end of their run. The two halves
+come from separate reads, so they agree only while the flow is idle.
 
 .. list-table:: Schedule word
    :header-rows: 1
@@ -841,7 +842,9 @@ separate reads, so they agree only while the flow is idle.
      - weight
    * -
      - 19:8
-     - shaper deficit not yet charged, in units of 16 bytes
+     - shaper deficit not yet charged, in units of 16 bytes, the sum of the
+       deficits of the flow's passed packets since the last close that
+       charged it, saturating at 4,095
    * -
      - 21:20
      - state, 0 idle, 1 backlogged (also while in flight)
@@ -914,14 +917,15 @@ a look-up. The outcomes below follow from these points.
        class. Either way the packet departs exactly once.
    * - admit of a flow between its look-up and its return (the flow is in
        flight)
-     - No new enqueue. The weight and deficit are written to the flow's
-       schedule word, where the return finds them, and the first admitted
-       length is recorded in the word's head field. The packet is
-       checked against the flow's port and class as for a backlogged flow.
+     - No new enqueue. The weight is written to the flow's schedule word and
+       the deficit added to the one there, where the return finds them, and
+       the first admitted length is recorded in the word's head field. The
+       packet is checked against the flow's port and class as for a
+       backlogged flow.
    * - zero return, a length recorded during the flight
      - The first recorded length becomes the next head and the flow stays
-       backlogged with a chained tag. An admit that meets the close in the
-       same cycle delays the close by a cycle and gives the same result.
+       backlogged with a chained tag. An admit that meets the close may
+       delay it and gives the same result.
    * - zero return, no admit during the flight
      - The flow becomes idle. Its next passed packet starts a new busy period
        on that packet's port and class.

@@ -33,13 +33,15 @@ package tm_flow_sched_pkg;
   } admit_t;
 
   // what an admit in the lane knows of its flow's word, from its own read or
-  // from a later decision or close
+  // from a later decision or close. While a write is deferred, the macro's
+  // deficit lags the known one by the part still unwritten.
   typedef struct packed {
     logic        valid;
     logic        queued;
     logic [3:0]  class_id;
     logic [1:0]  port;
     logic [11:0] deficit;
+    logic [7:0]  unwritten;
     logic [7:0]  weight;
     logic        deferred;
   } known_t;
@@ -50,12 +52,11 @@ package tm_flow_sched_pkg;
     known_t     state;
   } event_t;
 
-  // a close changes only the state and, when it writes it, the deficit
+  // a close changes only the state and clears the deficit
   typedef struct packed {
     logic       valid;
     logic [9:0] flow;
     logic       queued;
-    logic       zero;
   } patch_t;
 
   // these functions read only some bits of their arguments
@@ -387,6 +388,7 @@ module tm_flow_sched
   logic            admit_pending_write;
   logic [RING-1:0] admit_hit;
   logic            admit_packet;
+  logic            admit_deficit;
   logic            admit_record;
   patch_t [3:0]    closes;
   logic [2:0]      admit_data_bank;
@@ -432,6 +434,7 @@ module tm_flow_sched
     .ring_recorded (ring_recorded),
     .hit           (admit_hit),
     .hit_packet    (admit_packet),
+    .hit_deficit   (admit_deficit),
     .hit_record    (admit_record),
     .pending_valid (admit_pending_valid),
     .pending_flow  (admit_pending_flow),
@@ -489,6 +492,7 @@ module tm_flow_sched
       .admit_pending_write (admit_pending_write),
       .admit_hit           (admit_hit[ENTRIES * p +: ENTRIES]),
       .admit_packet        (admit_packet),
+      .admit_deficit       (admit_deficit),
       .admit_record        (admit_record),
       .lookup_request      (lookup_request[p]),
       .lookup_bank         (lookup_bank[p]),
@@ -598,7 +602,6 @@ module tm_flow_sched
   logic [3:0][17:0] close_tag;
   logic [3:0][15:0] close_head;
   logic [3:0]      close_head_write;
-  logic [3:0]      close_deficit_write;
   logic [7:0]      close_banks;
   logic [3:0]      close_pending;
   logic            return_busy;
@@ -630,7 +633,6 @@ module tm_flow_sched
     .close_tag           (close_tag),
     .close_head          (close_head),
     .close_head_write    (close_head_write),
-    .close_deficit_write (close_deficit_write),
     .close_banks         (close_banks),
     .pending_valid       (close_pending),
     .busy                (return_busy)
@@ -747,7 +749,6 @@ module tm_flow_sched
       change.valid = close_valid[p] || idle_close[p];
       change.flow = oldest_flow[p];
       change.queued = close_valid[p];
-      change.zero = !close_valid[p] || close_deficit_write[p];
       closes[p] = change;
     end
   end
@@ -848,7 +849,6 @@ module tm_flow_sched
   logic            admit_rest_q;
   logic [3:0][15:0] port_head_q;
   logic [3:0]      port_queued_q;
-  logic [3:0]      port_deficit_q;
   logic [3:0]      port_head_mask_q;
   logic [3:0]      port_state_q;
   logic [3:0]      port_tag_q;
@@ -866,7 +866,6 @@ module tm_flow_sched
       if (sweep_sends[p]) begin
         port_head_q[p] <= '0;
         port_queued_q[p] <= 1'b0;
-        port_deficit_q[p] <= 1'b0;
         port_head_mask_q[p] <= 1'b0;
         port_state_q[p] <= 1'b0;
         port_tag_q[p] <= 1'b1;
@@ -874,7 +873,6 @@ module tm_flow_sched
       end else begin
         port_head_q[p] <= close_valid[p] ? close_head[p] : 16'd0;
         port_queued_q[p] <= close_valid[p];
-        port_deficit_q[p] <= !close_valid[p] || close_deficit_write[p];
         port_head_mask_q[p] <= !close_valid[p] || close_head_write[p];
         port_state_q[p] <= 1'b1;
         port_tag_q[p] <= close_valid[p];
@@ -903,7 +901,8 @@ module tm_flow_sched
       word.tag = enq_tag_q[p];
       lane_waddr[1 + p] = address_of(enq_flow_q[p]);
       lane_wdata[1 + p] = word;
-      lane_wmask[1 + p] = field_mask(1'b0, port_deficit_q[p], port_state_q[p], 1'b0, port_head_mask_q[p],
+      // every close writes the state and clears the deficit
+      lane_wmask[1 + p] = field_mask(1'b0, port_state_q[p], port_state_q[p], 1'b0, port_head_mask_q[p],
                                      port_tag_q[p], port_owed_q[p]);
     end
   end
@@ -1125,6 +1124,16 @@ module tm_flow_sched
   always_ff @(posedge clk) begin
     if (checking_q && !restart) begin
       assert (!(clearing_q && adm_valid));
+    end
+  end
+
+  // a return's read never meets the admit lane's write of its word, which
+  // the port foresees from the admit's registers
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart) begin
+      for (int p = 0; p < 4; p++) begin
+        assert (!(return_grant[p] && admit_write_valid && admit_write_flow == return_flow[p]));
+      end
     end
   end
 

@@ -25,6 +25,7 @@ module tm_flow_sched_admit
   input  logic [RING-1:0]           ring_recorded,
   output logic [RING-1:0]           hit,
   output logic                      hit_packet,
+  output logic                      hit_deficit,
   output logic                      hit_record,
 
   // the admit in A3, for the lanes that meet it on a flow, word or bank
@@ -103,16 +104,16 @@ module tm_flow_sched_admit
     return found;
   endfunction
 
+  // A close clears the deficit in the macro, which its read found there, so
+  // what is left is the part that a deferred write has not yet brought to the
+  // macro. A deferred write stays deferred.
   // verilator lint_off UNUSEDSIGNAL
   function automatic known_t apply(input known_t view, input patch_t change);
     known_t result;
     result = view;
     if (change.valid) begin
       result.queued = change.queued;
-      result.deferred = 1'b0;
-      if (change.zero) begin
-        result.deficit = 12'd0;
-      end
+      result.deficit = {4'd0, view.unwritten};
     end
     return result;
   endfunction
@@ -176,6 +177,7 @@ module tm_flow_sched_admit
     end else if (hits(record_q, adm_flow)) begin
       base = record_q.state;
       base.deferred = 1'b0;
+      base.unwritten = 8'd0;
     end
     known1_next = apply(base, close0);
     patch1_next = base.valid ? '0 : close0;
@@ -196,6 +198,7 @@ module tm_flow_sched_admit
     read_known.class_id = data_word.class_id;
     read_known.port = data_word.port;
     read_known.deficit = data_word.deficit;
+    read_known.unwritten = 8'd0;
     read_known.weight = data_word.weight;
     read_known.deferred = 1'b0;
 
@@ -271,7 +274,13 @@ module tm_flow_sched_admit
   logic        port_differs;
   logic        credit;
   logic        skip_write;
+  logic        follows;
+  logic        fits;
   logic        changed;
+  logic        adds;
+  logic [12:0] sum;
+  logic [11:0] summed;
+  logic [7:0]  grown;
   logic [17:0] new_tag;
 
   assign new_flow = a3_q.valid && !a3_q.kind && !known3_q.queued;
@@ -290,11 +299,17 @@ module tm_flow_sched_admit
   // and a write of unchanged values is left out. The next admit then knows
   // values that the macro has not seen, so it writes them. A write that
   // records a length is never left out, because the next admit does not
-  // record.
-  assign skip_write = a2_q.valid && !a2_q.kind && a2_q.flow == a3_q.flow && !record;
-  assign changed = a3_q.weight != known3_q.weight
-                || (!a3_q.kind && a3_q.deficit != known3_q.deficit)
-                || known3_q.deferred;
+  // record, and neither is one whose unwritten deficit would pass 255 units.
+  assign follows = a2_q.valid && !a2_q.kind && a2_q.flow == a3_q.flow;
+  assign fits = a3_q.deficit[11:8] == 4'd0 && {1'b0, known3_q.unwritten} + {1'b0, a3_q.deficit[7:0]} < 9'd256;
+  assign skip_write = follows && fits && !record;
+  assign changed = a3_q.weight != known3_q.weight || adds || known3_q.deferred;
+
+  // a passed packet adds its deficit to the word's, saturating at 4,095 units
+  assign adds = !a3_q.kind && a3_q.deficit != 12'd0;
+  assign sum = {1'b0, known3_q.deficit} + {1'b0, a3_q.deficit};
+  assign summed = sum[12] ? 12'hFFF : sum[11:0];
+  assign grown = known3_q.unwritten + (sum[12] ? ~known3_q.deficit[7:0] : a3_q.deficit[7:0]);
 
   always_comb begin
     write_word = '0;
@@ -307,7 +322,7 @@ module tm_flow_sched_admit
       write_word.port = a3_q.port;
       write_word.state = QUEUED;
     end else begin
-      write_word.deficit = a3_q.deficit;
+      write_word.deficit = summed;
       write_word.head = a3_q.length;
     end
   end
@@ -331,6 +346,7 @@ module tm_flow_sched_admit
   assign inc_class = stored_class;
 
   assign hit_packet = queued_update;
+  assign hit_deficit = queued_update && write_valid && (adds || known3_q.deferred);
   assign hit_record = record;
 
   assign pending_valid = a3_q.valid;
@@ -340,7 +356,7 @@ module tm_flow_sched_admit
   // flight, as a flow waiting for a look-up is. It comes from registers
   // alone, ahead of the decision.
   assign pending_write = a3_q.valid
-                      && ((changed && (a3_q.kind || !(a2_q.valid && !a2_q.kind && a2_q.flow == a3_q.flow)))
+                      && ((changed && (a3_q.kind || !(follows && fits)))
                           || (!a3_q.kind && !known3_q.queued));
 
   // what the word holds after this decision
@@ -355,10 +371,11 @@ module tm_flow_sched_admit
     end else if (a3_q.kind) begin
       decided.state.deficit = known3_q.deficit;
     end else begin
-      decided.state.deficit = a3_q.deficit;
+      decided.state.deficit = summed;
     end
     decided.state.weight = a3_q.weight;
     decided.state.deferred = queued_update && skip_write && changed;
+    decided.state.unwritten = decided.state.deferred ? grown : 8'd0;
   end
 
   assign busy = adm_valid || a1_q.valid || a2_q.valid || a3_q.valid;
@@ -381,6 +398,14 @@ module tm_flow_sched_admit
       assert (known3_q.valid);
       assert (at_most_one(32'(hit)));
       assert (!in_flight || known3_q.queued);
+    end
+  end
+
+  // the look-ups and returns hold for a write of a queued word by the early
+  // signals, and a flow in flight also writes when it records
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart && a3_q.valid && known3_q.queued) begin
+      assert (write_valid == (pending_write || record));
     end
   end
 

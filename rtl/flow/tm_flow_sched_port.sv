@@ -24,6 +24,7 @@ module tm_flow_sched_port
   input  logic                          admit_pending_write,
   input  logic [ENTRIES-1:0]            admit_hit,
   input  logic                          admit_packet,
+  input  logic                          admit_deficit,
   input  logic                          admit_record,
 
   // look-up read request in L0
@@ -344,8 +345,8 @@ module tm_flow_sched_port
         if (admit_hit[i] && admit_record) begin
           recorded_q[i] <= 1'b1;
         end
-        // a passed packet decided in the cycle of the read counts as later
-        if (admit_hit[i] && admit_packet) begin
+        // a deficit added in the cycle of the read counts as later
+        if (admit_hit[i] && admit_deficit) begin
           fresh_q[i] <= 1'b1;
         end else if (return_request && return_grant && issue_index == INDEX_BITS'(i)) begin
           fresh_q[i] <= 1'b0;

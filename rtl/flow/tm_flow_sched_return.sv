@@ -41,7 +41,6 @@ module tm_flow_sched_return
   output logic [3:0][17:0]      close_tag,
   output logic [3:0][15:0]      close_head,
   output logic [3:0]            close_head_write,
-  output logic [3:0]            close_deficit_write,
   output logic [7:0]            close_banks,
 
   // every flow in R4, for the readers that keep away from its write
@@ -91,6 +90,9 @@ module tm_flow_sched_return
   // R4 close
   // a slot that cannot close fails, and every younger return of its port is
   // cancelled with it, so that the port's returns close in order
+  // The close clears the deficit that its read found in the macro. A deficit
+  // written since the read (fresh) is not in the increment, so the slot fails
+  // and reads the word again.
   logic [SLOTS-1:0]      ready;
   logic [SLOTS-1:0][9:0] flow;
   logic [SLOTS-1:0][2:0] bank;
@@ -101,7 +103,8 @@ module tm_flow_sched_return
     for (int s = 0; s < SLOTS; s++) begin
       flow[s] = oldest_flow[r4_port_q[s]];
       bank[s] = bank_of(flow[s]);
-      ready[s] = !(admit_pending_valid && admit_pending_flow == flow[s])
+      ready[s] = !oldest_fresh[r4_port_q[s]]
+              && !(admit_pending_valid && admit_pending_flow == flow[s])
               && !(admit_read_possible && admit_read_flow == flow[s])
               && !(admit_write_valid && bank_of(admit_write_flow) == bank[s])
               && !(admit_enq_valid && admit_enq_port == r4_port_q[s])
@@ -117,7 +120,6 @@ module tm_flow_sched_return
     close_tag = '0;
     close_head = '0;
     close_head_write = '0;
-    close_deficit_write = '0;
     close_banks = '0;
     pending_valid = '0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -144,7 +146,6 @@ module tm_flow_sched_return
           close_tag[port] = next_tag;
           close_head[port] = head;
           close_head_write[port] = head != 16'd0;
-          close_deficit_write[port] = !oldest_fresh[port];
           close_banks[bank[s]] = 1'b1;
         end
       end
