@@ -474,14 +474,15 @@ the admit kept. A close changes only ``state`` and clears the deficit that
 stands in the macro, so it is applied to what the admit keeps, or to the
 word read in A2 if the admit keeps nothing yet. The view then keeps only the
 part of its deficit that a deferred write (below) has not yet brought to the
-macro. A close counts as later than a decision of the same cycle. The state
-of the flow in A3 is the admit's view built this way.
+macro. A close counts as later than a decision of the same cycle, also in
+the decision that is kept for one cycle. The state of the flow in A3 is the
+admit's view built this way.
 
-No close of a flow is decided while the admit in A0 may read the flow's word
-or an admit of the flow stands in A3 (see `Return pipeline`_ and `Idle
-closes`_). A close decided in an admit's A0 therefore meets only an admit
-whose read is left out, and a decision kept for one cycle (below) never
-misses a close of its own cycle.
+No close of a flow is decided while the admit in A0 may read the flow's
+word. A return close is also not decided while the admit of the flow in A3
+writes the word, and an idle close not while any admit of the flow stands in
+A3 (see `Return pipeline`_ and `Idle closes`_). A close decided in an
+admit's A0 therefore meets only an admit whose read is left out.
 
 The read is left out when an older admit of the flow is in A1 to A3, or when
 the last cycle's decision on a word was on the flow. That decision is kept
@@ -518,13 +519,14 @@ A flow is in flight in A3 when a valid entry of any port's ring holds it. The
 deficit is added to the one the admit knows and saturates (see the
 interface's "Schedule word"), and a deficit of 0 leaves it as it is.
 
-Deferred writes. A queued-flow write is left out when the next admit, in A2,
-is a passed packet of the same flow. That admit then writes the sum and
-weight that it knows even if its own deficit is 0 and its weight unchanged,
-because the macro has not seen them. A run of admits of one flow at one per
-cycle therefore writes once, at its end. Each view keeps the part of its
-deficit that is not yet in the macro, at most 255 units, and a write that
-would leave more is not left out. A recording write is never left out,
+Deferred writes. A queued-flow write is left out when the next admit of the
+flow is a passed packet in A2, or in A1 while the admit in A2 belongs to
+another flow. That admit then writes the sum and weight that it knows even
+if its own deficit is 0 and its weight unchanged, because the macro has not
+seen them. Runs of admits of one flow at one per cycle, and two flows in
+turn, therefore write once, at the end of the run. Each view keeps the part
+of its deficit that is not yet in the macro, at most 255 units, and a write
+that would leave more is not left out. A recording write is never left out,
 because the next admit of the flow does not record.
 
 Mismatch check. A passed packet of a queued flow whose class or port differs
@@ -672,9 +674,12 @@ port, and each takes a slot.
 
 A return is asked for in R0 only if its length is not zero or its entry was
 marked recorded before this cycle. The other returns close without a read
-(see `Idle closes`_). R0 also waits while the admit in A3 names the flow,
-whatever that admit decides, so that no write of the word meets the read and
-no packet of the flow is decided in the same cycle as the read.
+(see `Idle closes`_). R0 waits a cycle while the admit of the flow in A3
+writes the word, which would meet the read at the macro. That write is known
+from the admit's registers as for a look-up, and in addition a passed packet
+writes when the entry is not marked recorded. An admit of the flow in A3
+that writes nothing leaves R0 alone, so a return is read beside a stream of
+its own flow's admits, whose writes are deferred to the end of the run.
 
 In R2 the next head is the returned length when it is not zero, and otherwise
 the word's head field, which holds the first length recorded during the
@@ -710,8 +715,7 @@ position, owes the credit and enqueues the flow on its port. A slot fails in
 R4 when
 
 * its entry is marked ``fresh``,
-* the admit in A3 names the flow, or the admit in A0 may read its word,
-  which would meet the close's write,
+* the admit in A0 may read its word, which would meet the close's write,
 * the admit lane writes the same bank in this cycle,
 * the admit lane enqueues on the port, or
 * the port has fewer than two enqueue credits. One credit is kept for the
@@ -727,9 +731,10 @@ read different banks in the same cycle and name different ports.
 
 A flow whose written deficit changes within every window of four cycles
 after its return's read fails its close each time. This happens when
-passed packets of a flow over its shaper rate come every two to five
-cycles, since each of them writes, and its port's returns then wait behind
-it.
+passed packets of a flow over its shaper rate come every three to five
+cycles, since each of them writes. Its port's returns then wait behind it,
+and the valve (see `Rates and back-pressure`_) pauses the admits until the
+close is done.
 
 Idle closes
 -----------
@@ -831,17 +836,23 @@ cycle give the same result in either order.
      - the word is written as for a queued flow, and the first passed
        packet also writes its length into the head field and marks the
        entry
-   * - admit decided in the cycle in which the return would be read or
+   * - admit decided in the cycle in which the return would be read, and
+       writing the word
+     - the read waits a cycle
+   * - admit decided in the cycle in which the return would be
        idle-closed
-     - the read or the idle close waits a cycle
-   * - admit decided in the cycle of the close in R4, admit from R0 on
-       writing a changed deficit, or admit in A0 that may read the word
+     - the idle close waits a cycle
+   * - admit decided in the cycle of the close in R4 and writing the word,
+       admit from R0 on writing a changed deficit, or admit in A0 that may
+       read the word
      - the close fails and the return is read again
    * - admit decided from R0 to R4
      - as in the table of `Return pipeline`_, with the increment read in
        R2
-   * - admit in A0 to A2 while the flow's close is decided
-     - the close's state and its clear are applied to the admit's view
+   * - admit in A0 to A2 while the flow's close is decided, or decided in
+       the cycle of the close
+     - the close's state and its clear are applied to the admit's view and
+       to the decision kept for one cycle
    * - passed packet during the flight, return not zero
      - the return's length is the next head, the packet stays behind it
    * - passed packet during the flight, zero return
@@ -1059,24 +1070,49 @@ cycle.
 All backlogged flows of one port in one bank. The port's look-ups and returns
 share the bank's read port with the admits of those flows. When arrivals of
 that port come to distinct flows at one per four cycles, the bank serves
-0.25 admit reads, and the port departs ``min(0.5, 0.75 / 2)``, that is 0.375
-per cycle, since a departure costs two of the remaining reads. When arrivals
-come faster, the valve below holds them, and the port and its arrivals settle
-at a third of a packet per cycle each. The design with one look-up lane
-reached half a packet here, because the return did not read. The flow
-numbering keeps this case rare: eight consecutive flows never share a bank.
+0.25 admit reads, and the port departs at most ``min(0.5, 0.75 / 2)``, that
+is 0.375 per cycle, since a departure costs two of the remaining reads. When
+arrivals come faster, the valve below holds them back, so that the port
+departs at least a third of a packet per cycle, and its arrivals take the
+rest of the bank. The design with one look-up lane reached half a packet
+here, because the return did not read. The flow numbering keeps this case
+rare: eight consecutive flows never share a bank.
 
-If admits keep a bank busy, its look-ups and returns wait. A counter follows
-one port at a time and counts the cycles in a row in which that port's
-look-up, return or idle close was held back only by the admit lane (its
-possible read, its A3 hold, its write or its enqueue). A cycle in which the
-port is not held back starts the count again, at 1 on the first port that
-is held back, or at 0. A close that fails is read again a few cycles later
-and is not counted. When the count reaches 8, ``adm_room`` falls until the
-count falls below 8 again. Arrivals then pause and the bank serves the
-waiting operations. ``adm_room`` is also low during the clear. The arrival
-path may send up to 12 admits after it sees ``adm_room`` low, and the lane
-takes them all.
+.. list-table::
+   :header-rows: 1
+
+   * - 24 flows of port 0 in bank 3, E = 1, over 2,000 cycles
+     - departures per cycle
+     - arrivals taken per cycle
+   * - arrivals offered at every edge
+     - 0.357
+     - 0.293
+   * - the same, every packet with a shaper deficit
+     - 0.342
+     - 0.293
+   * - arrivals offered at one per four cycles
+     - 0.356
+     - 0.250
+
+Valve. If admits keep a bank busy, its look-ups and returns wait. A counter
+follows one port at a time. It rises by one in each cycle in which the admit
+lane holds back that port's look-up, return or idle close (its possible
+read, its write in A3 or later, or its enqueue), and in each cycle in which
+the port's oldest return waits to be read again after its close failed twice
+in a row on a fresh entry. It falls by two, down to 0, in any other cycle,
+and from 0 it follows the lowest-numbered port that is held back. Other
+failed closes, and a single failure on a fresh entry, are read again a few
+cycles later and are not counted. When the count reaches 8, ``adm_room``
+falls for 56 cycles and the count starts again from 0. The arrival path may
+send up to 12 admits after it sees ``adm_room`` low, and the lane takes them
+all, so the bank then serves only the waiting operations for about 44
+cycles. ``adm_room`` is also low during the clear.
+
+A stream of one flow's arrivals holds nothing back, since its reads are
+merged and its writes deferred, so the valve stays open and the stream is
+taken at one per cycle while the flow departs, with or without a deficit on
+its packets. With arrivals spread over the flows of all ports the count
+seldom passes a few cycles, because a port's requests go to changing banks.
 
 Arrivals come at one per cycle at most, so four ports together receive at
 most one packet per cycle. Two departures per cycle in all are therefore a
@@ -1297,7 +1333,7 @@ entries.
      - 25
    * - counters, valve, ``idle`` and ``clearing``
      - 45
-     - 47
+     - 61
    * - sweeper and its list, register window
      - 93
      - 93
@@ -1306,7 +1342,7 @@ entries.
      - 1
    * - total
      - 4,464
-     - 4,683
+     - 4,697
 
 Both columns group the flops by the same register names, so a register that
 moved between modules stays in its row (``V`` was in the admit lane on the
@@ -1321,13 +1357,14 @@ decrement lane, which replaces the queue of decrements (28 flops) of the
 design with one lane. The macro registers grow by 60 with the write selects
 of five writers on each macro and the port writers' head and field groups.
 The admit lane's views hold 8 bits each for the deficit not yet written
-(see `Admit lane`_).
+(see `Admit lane`_), and the valve holds its pause count and two bits a
+port for closes that failed on a fresh entry.
 A ring of 7 entries would save 112 flops and a ring of 8 entries 56, with
 the bound of `Rates and back-pressure`_ falling to ``7 / (12 + E)`` or
 ``8 / (12 + E)``. The assertion flops
 (``checking_q``) do not appear, since synthesis ignores the assertions that
-load them. The total leaves 17 flops of the budget of 4,700 and is 1,561 per
-scan chain.
+load them. The total leaves 3 flops of the budget of 4,700 and is about
+1,566 per scan chain.
 
 The SRAM wrappers of the flow partition hold no bit-wise write mask. The
 metering group writes whole words, and ``tm_sram_lane`` forms each writer's

@@ -265,8 +265,8 @@ that is not taken may be withdrawn or changed. ``arr_ready`` is low in reset
 and in the SRAM clear that follows it, during a BIST run and while
 ``CONTROL.STOP_ARRIVALS`` is set. In service it also falls for a few cycles at
 a time, while the flow partition inserts a settings access or a refresh of its
-own into the arrival pipeline, or while a congested schedule bank holds
-admits back.
+own into the arrival pipeline, and for 56 cycles at a time while a congested
+schedule bank holds admits back.
 
 An arrival taken at edge n gets its verdict in cycle n + 9. ``vrd_valid`` is
 high for that one cycle and is sampled at edge n + 9. The latency is fixed,
@@ -828,8 +828,9 @@ Schedule-side registers
 ``STRAY`` and ``MISMATCH`` are cleared only by a core reset. A read of
 ``WORD_LOW`` or ``WORD_HIGH`` waits for a free read cycle of the flow's bank
 and returns the word with every write made before it. Arrivals of one flow at
-consecutive edges write the word once at the end of their run. The two halves
-come from separate reads, so they agree only while the flow is idle.
+consecutive edges, or of two flows in turn, write the word once at the end of
+their run. The two halves come from separate reads, so they agree only while
+the flow is idle.
 
 .. list-table:: Schedule word
    :header-rows: 1

@@ -603,6 +603,7 @@ module tm_flow_sched
   logic [3:0][15:0] close_head;
   logic [3:0]      close_head_write;
   logic [7:0]      close_banks;
+  logic [3:0]      deficit_failed;
   logic [3:0]      close_pending;
   logic            return_busy;
 
@@ -621,8 +622,6 @@ module tm_flow_sched
     .bypass_word         (bypass_word),
     .admit_read_possible (admit_read_possible),
     .admit_read_flow     (admit_read_flow),
-    .admit_pending_valid (admit_pending_valid),
-    .admit_pending_flow  (admit_pending_flow),
     .admit_write_valid   (admit_write_valid),
     .admit_write_flow    (admit_write_flow),
     .admit_enq_valid     (admit_enq_valid),
@@ -634,6 +633,7 @@ module tm_flow_sched
     .close_head          (close_head),
     .close_head_write    (close_head_write),
     .close_banks         (close_banks),
+    .deficit_failed      (deficit_failed),
     .pending_valid       (close_pending),
     .busy                (return_busy)
   );
@@ -1074,18 +1074,27 @@ module tm_flow_sched
     end
   end
 
-  // admits pause after eight cycles in a row in which they held back the
-  // look-up, return or idle close of one port
-  // a close that fails is read again a few cycles later, so it is not
-  // counted in a row
+  // admit valve
+  // A counter follows one port. It rises in each cycle in which the admit
+  // lane holds back that port's look-up, return or idle close, or in which
+  // the port's oldest return waits after its close failed twice on a fresh
+  // entry, and falls by two in any other cycle. At 8 the admits pause for
+  // PAUSE cycles, longer than the 12 that the arrival path may still send.
+  localparam int PAUSE = 56;
+
   logic [3:0] interference_q;
   logic [1:0] victim_q;
+  logic [5:0] pause_q;
+  logic [5:0] pause_next;
+  logic [3:0] failed_once_q;
+  logic [3:0] retry_q;
   logic       room_q;
   logic       idle_q;
   logic [3:0] interfered;
   logic [1:0] first_victim;
+  logic       trigger;
 
-  assign interfered = lookup_lost | lookup_held | return_lost | return_held | idle_blocked;
+  assign interfered = lookup_lost | lookup_held | return_lost | return_held | idle_blocked | retry_q;
 
   always_comb begin
     first_victim = '0;
@@ -1096,22 +1105,42 @@ module tm_flow_sched
     end
   end
 
+  assign trigger = pause_q == '0 && interference_q == 4'd7 && interfered[victim_q];
+  assign pause_next = trigger ? 6'(PAUSE) : (pause_q != '0) ? pause_q - 6'd1 : '0;
+
   always_ff @(posedge clk) begin
     if (restart) begin
       interference_q <= '0;
       victim_q <= '0;
+      pause_q <= '0;
+      failed_once_q <= '0;
+      retry_q <= '0;
       room_q <= 1'b0;
       idle_q <= 1'b0;
     end else begin
-      if (interfered[victim_q]) begin
-        interference_q <= (interference_q == 4'd15) ? 4'd15 : interference_q + 4'd1;
-      end else if (|interfered) begin
-        interference_q <= 4'd1;
-        victim_q <= first_victim;
-      end else begin
+      if (pause_q != '0 || trigger) begin
         interference_q <= '0;
+      end else if (interference_q == '0) begin
+        if (|interfered) begin
+          interference_q <= 4'd1;
+          victim_q <= first_victim;
+        end
+      end else if (interfered[victim_q]) begin
+        interference_q <= interference_q + 4'd1;
+      end else begin
+        interference_q <= (interference_q < 4'd2) ? 4'd0 : interference_q - 4'd2;
       end
-      room_q <= !clearing_q && interference_q < 4'd8;
+      pause_q <= pause_next;
+      for (int p = 0; p < 4; p++) begin
+        if (close_valid[p] || idle_close[p]) begin
+          failed_once_q[p] <= 1'b0;
+          retry_q[p] <= 1'b0;
+        end else if (deficit_failed[p]) begin
+          failed_once_q[p] <= 1'b1;
+          retry_q[p] <= failed_once_q[p];
+        end
+      end
+      room_q <= !clearing_q && pause_next == '0;
       idle_q <= !clearing_q && !admit_busy && !(|port_busy) && !return_busy && !sweep_busy
              && !regs_busy && !admit_dec_valid_q;
     end

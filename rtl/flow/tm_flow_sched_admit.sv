@@ -87,6 +87,9 @@ module tm_flow_sched_admit
   patch_t patch2_q;
   event_t record_q;
   event_t decided;
+  // verilator lint_off UNUSEDSIGNAL
+  known_t recorded_state;
+  // verilator lint_on UNUSEDSIGNAL
 
   function automatic logic hits(input event_t change, input logic [9:0] flow);
     return change.state.valid && change.flow == flow;
@@ -244,7 +247,7 @@ module tm_flow_sched_admit
     patch1_q <= patch1_next;
     patch2_q <= patch2_next;
     record_q.flow <= decided.flow;
-    record_q.state[$bits(known_t)-2:0] <= decided.state[$bits(known_t)-2:0];
+    record_q.state[$bits(known_t)-2:0] <= recorded_state[$bits(known_t)-2:0];
     charge_q <= a0_charge;
     factor_q <= factor_of(adm_weight);
     halves_q <= halves(charge_q, factor_q);
@@ -295,12 +298,15 @@ module tm_flow_sched_admit
   assign credit = credit_ready[a3_q.port];
   assign new_tag = vtime[a3_q.port] + {2'b00, increment_q};
 
-  // the next admit writes newer values of the same fields one cycle later,
-  // and a write of unchanged values is left out. The next admit then knows
-  // values that the macro has not seen, so it writes them. A write that
-  // records a length is never left out, because the next admit does not
-  // record, and neither is one whose unwritten deficit would pass 255 units.
-  assign follows = a2_q.valid && !a2_q.kind && a2_q.flow == a3_q.flow;
+  // The next admit of the flow writes newer values of the same fields one or
+  // two cycles later, and a write of unchanged values is left out. The next
+  // admit then knows values that the macro has not seen, so it writes them. A
+  // write that records a length is never left out, because the next admit
+  // does not record, and neither is one whose unwritten deficit would pass
+  // 255 units. A weight update in between would not carry the deficit, so the
+  // admit in A1 follows only when the one in A2 is of another flow.
+  assign follows = (a2_q.valid && !a2_q.kind && a2_q.flow == a3_q.flow)
+                || (!(a2_q.valid && a2_q.flow == a3_q.flow) && a1_q.valid && !a1_q.kind && a1_q.flow == a3_q.flow);
   assign fits = a3_q.deficit[11:8] == 4'd0 && {1'b0, known3_q.unwritten} + {1'b0, a3_q.deficit[7:0]} < 9'd256;
   assign skip_write = follows && fits && !record;
   assign changed = a3_q.weight != known3_q.weight || adds || known3_q.deferred;
@@ -377,6 +383,10 @@ module tm_flow_sched_admit
     decided.state.deferred = queued_update && skip_write && changed;
     decided.state.unwritten = decided.state.deferred ? grown : 8'd0;
   end
+
+  // a close decided in the same cycle counts as later than the decision, also
+  // for the admit in A0 that takes the decision as its view one cycle later
+  assign recorded_state = apply(decided.state, close_of(closes, decided.flow));
 
   assign busy = adm_valid || a1_q.valid || a2_q.valid || a3_q.valid;
 

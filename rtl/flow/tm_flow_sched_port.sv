@@ -285,7 +285,13 @@ module tm_flow_sched_port
   assign candidate_length = lengths[issued_q[1:0]];
   assign return_flow = flow_q[issue_index];
   assign return_bank = bank_of(return_flow);
-  assign return_held = candidate && admit_valid && admit_flow == return_flow;
+  // The admit in A3 holds the read only when it writes the word, which would
+  // meet the read at the macro, and it holds an idle close whatever it does.
+  // Its registers tell whether it writes a queued word, and a flow in flight
+  // also takes the first length recorded in the flight.
+  assign return_held = candidate && admit_valid && admit_flow == return_flow
+                    && (admit_pending_write
+                        || (!recorded_q[issue_index] && (admit_packet || candidate_length == 16'd0)));
   assign return_request = candidate && !return_held && !clearing
                        && (candidate_length != 16'd0 || recorded_q[issue_index]);
   assign idle_request = candidate && !return_held && !clearing && issued_q == 3'd0

@@ -23,12 +23,9 @@ module tm_flow_sched_return
   input  word_t                 bypass_word,
 
   // what a close may not meet in this cycle
-  // an admit of the flow in A3 would decide in the same cycle as the close,
-  // and a read of the word in A0 would meet the close's write
+  // a read of the word in A0 would meet the close's write
   input  logic                  admit_read_possible,
   input  logic [9:0]            admit_read_flow,
-  input  logic                  admit_pending_valid,
-  input  logic [9:0]            admit_pending_flow,
   input  logic                  admit_write_valid,
   input  logic [9:0]            admit_write_flow,
   input  logic                  admit_enq_valid,
@@ -42,6 +39,9 @@ module tm_flow_sched_return
   output logic [3:0][15:0]      close_head,
   output logic [3:0]            close_head_write,
   output logic [7:0]            close_banks,
+
+  // closes that failed on a deficit admitted since their read
+  output logic [3:0]            deficit_failed,
 
   // every flow in R4, for the readers that keep away from its write
   output logic [3:0]            pending_valid,
@@ -94,23 +94,28 @@ module tm_flow_sched_return
   // written since the read (fresh) is not in the increment, so the slot fails
   // and reads the word again.
   logic [SLOTS-1:0]      ready;
+  logic [SLOTS-1:0]      charged;
   logic [SLOTS-1:0][9:0] flow;
   logic [SLOTS-1:0][2:0] bank;
   logic [3:0]            failed;
 
   always_comb begin
     failed = '0;
+    deficit_failed = '0;
     for (int s = 0; s < SLOTS; s++) begin
       flow[s] = oldest_flow[r4_port_q[s]];
       bank[s] = bank_of(flow[s]);
-      ready[s] = !oldest_fresh[r4_port_q[s]]
-              && !(admit_pending_valid && admit_pending_flow == flow[s])
+      charged[s] = !oldest_fresh[r4_port_q[s]];
+      ready[s] = charged[s]
               && !(admit_read_possible && admit_read_flow == flow[s])
               && !(admit_write_valid && bank_of(admit_write_flow) == bank[s])
               && !(admit_enq_valid && admit_enq_port == r4_port_q[s])
               && credit_spare[r4_port_q[s]];
       if (r4_valid_q[s] && !ready[s]) begin
         failed[r4_port_q[s]] = 1'b1;
+      end
+      if (r4_valid_q[s] && !charged[s]) begin
+        deficit_failed[r4_port_q[s]] = 1'b1;
       end
     end
   end
