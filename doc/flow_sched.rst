@@ -525,9 +525,12 @@ another flow. That admit then writes the sum and weight that it knows even
 if its own deficit is 0 and its weight unchanged, because the macro has not
 seen them. Runs of admits of one flow at one per cycle, and two flows in
 turn, therefore write once, at the end of the run. Each view keeps the part
-of its deficit that is not yet in the macro, at most 255 units, and a write
-that would leave more is not left out. A recording write is never left out,
-because the next admit of the flow does not record.
+of its deficit that is not yet in the macro, in 8 bits, so a write is left
+out only while that part and the admit's own deficit are both below 128
+units. A recording write is never left out, because the next admit of the
+flow does not record. The port marks an entry ``fresh`` from the admit's
+registers and the entry's own recorded bit, since a deferred write is
+written after all when the entry takes a length.
 
 Mismatch check. A passed packet of a queued flow whose class or port differs
 from the stored one counts one mismatch. The packet is scheduled under the

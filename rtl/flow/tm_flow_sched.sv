@@ -389,6 +389,7 @@ module tm_flow_sched
   logic [RING-1:0] admit_hit;
   logic            admit_packet;
   logic            admit_deficit;
+  logic            admit_deferred;
   logic            admit_record;
   patch_t [3:0]    closes;
   logic [2:0]      admit_data_bank;
@@ -435,6 +436,7 @@ module tm_flow_sched
     .hit           (admit_hit),
     .hit_packet    (admit_packet),
     .hit_deficit   (admit_deficit),
+    .hit_deferred  (admit_deferred),
     .hit_record    (admit_record),
     .pending_valid (admit_pending_valid),
     .pending_flow  (admit_pending_flow),
@@ -493,6 +495,7 @@ module tm_flow_sched
       .admit_hit           (admit_hit[ENTRIES * p +: ENTRIES]),
       .admit_packet        (admit_packet),
       .admit_deficit       (admit_deficit),
+      .admit_deferred      (admit_deferred),
       .admit_record        (admit_record),
       .lookup_request      (lookup_request[p]),
       .lookup_bank         (lookup_bank[p]),

@@ -26,6 +26,7 @@ module tm_flow_sched_admit
   output logic [RING-1:0]           hit,
   output logic                      hit_packet,
   output logic                      hit_deficit,
+  output logic                      hit_deferred,
   output logic                      hit_record,
 
   // the admit in A3, for the lanes that meet it on a flow, word or bank
@@ -302,12 +303,12 @@ module tm_flow_sched_admit
   // two cycles later, and a write of unchanged values is left out. The next
   // admit then knows values that the macro has not seen, so it writes them. A
   // write that records a length is never left out, because the next admit
-  // does not record, and neither is one whose unwritten deficit would pass
+  // does not record, and neither is one whose unwritten deficit could pass
   // 255 units. A weight update in between would not carry the deficit, so the
   // admit in A1 follows only when the one in A2 is of another flow.
   assign follows = (a2_q.valid && !a2_q.kind && a2_q.flow == a3_q.flow)
                 || (!(a2_q.valid && a2_q.flow == a3_q.flow) && a1_q.valid && !a1_q.kind && a1_q.flow == a3_q.flow);
-  assign fits = a3_q.deficit[11:8] == 4'd0 && {1'b0, known3_q.unwritten} + {1'b0, a3_q.deficit[7:0]} < 9'd256;
+  assign fits = a3_q.deficit[11:7] == 5'd0 && !known3_q.unwritten[7];
   assign skip_write = follows && fits && !record;
   assign changed = a3_q.weight != known3_q.weight || adds || known3_q.deferred;
 
@@ -352,7 +353,12 @@ module tm_flow_sched_admit
   assign inc_class = stored_class;
 
   assign hit_packet = queued_update;
-  assign hit_deficit = queued_update && write_valid && (adds || known3_q.deferred);
+  // The deficit of the word changes when the admit adds one or writes one
+  // left to it. The write is deferred unless the entry that it hits takes a
+  // length, which the port knows from its own recorded bit, so the ring's
+  // fresh mark comes from registers alone.
+  assign hit_deficit = queued_update && (adds || known3_q.deferred);
+  assign hit_deferred = follows && fits;
   assign hit_record = record;
 
   assign pending_valid = a3_q.valid;

@@ -25,6 +25,7 @@ module tm_flow_sched_port
   input  logic [ENTRIES-1:0]            admit_hit,
   input  logic                          admit_packet,
   input  logic                          admit_deficit,
+  input  logic                          admit_deferred,
   input  logic                          admit_record,
 
   // look-up read request in L0
@@ -351,8 +352,8 @@ module tm_flow_sched_port
         if (admit_hit[i] && admit_record) begin
           recorded_q[i] <= 1'b1;
         end
-        // a deficit added in the cycle of the read counts as later
-        if (admit_hit[i] && admit_deficit) begin
+        // a deficit written in the cycle of the read counts as later
+        if (admit_hit[i] && admit_deficit && (!admit_deferred || !recorded_q[i])) begin
           fresh_q[i] <= 1'b1;
         end else if (return_request && return_grant && issue_index == INDEX_BITS'(i)) begin
           fresh_q[i] <= 1'b0;
