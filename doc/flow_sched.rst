@@ -1064,11 +1064,11 @@ admit of a queued flow that adds no deficit, changes no weight and records no
 length costs no write, nor does one whose write is deferred. Each macro
 serves one read and one write per cycle, so one bank carries at least a third
 of a packet per cycle when every packet costs the most, and half a packet
-when the admits of the bank's flows are merged. With arrivals at one per cycle spread over flows whose numbers are
-consecutive from a multiple of 8, four ports at one departure per two cycles
-load each bank with about 5/8 of a read (an admit, two look-ups and two
-returns over eight banks) and 3/8 of a write (an admit and two closes) per
-cycle.
+when the admits of the bank's flows are merged. With arrivals at one per
+cycle spread over flows whose numbers are consecutive from a multiple of 8,
+four ports at one departure per two cycles load each bank with about 5/8 of a
+read (an admit, two look-ups and two returns over eight banks) and 3/8 of a
+write (an admit and two closes) per cycle.
 
 All backlogged flows of one port in one bank. The port's look-ups and returns
 share the bank's read port with the admits of those flows. When arrivals of
@@ -1114,8 +1114,9 @@ cycles. ``adm_room`` is also low during the clear.
 A stream of one flow's arrivals holds nothing back, since its reads are
 merged and its writes deferred, so the valve stays open and the stream is
 taken at one per cycle while the flow departs, with or without a deficit on
-its packets. With arrivals spread over the flows of all ports the count
-seldom passes a few cycles, because a port's requests go to changing banks.
+its packets. In the testbench's workload run, whose arrivals spread over the
+flows of all ports, the valve never closes, because a port's requests go to
+changing banks.
 
 Arrivals come at one per cycle at most, so four ports together receive at
 most one packet per cycle. Two departures per cycle in all are therefore a
