@@ -180,9 +180,12 @@ Schedule word
 
 A flow in flight keeps ``state`` 1 in the macro. Its ring entry marks it, and
 the register window reports it separately. The weight field fits only because
-the deficit is kept in units of 16 bytes. An admit's deficit ``d`` in bytes is
-stored as ``d >> 4``, so up to 15 bytes of a deficit are never charged. A
-zero word is an idle flow with weight 0.
+the deficit is kept in units of 16 bytes. An admit's deficit ``d`` in bytes
+counts as ``d >> 4``, so up to 15 bytes of a deficit are never charged. Every
+passed packet of a backlogged flow adds its deficit to the field, and the
+next return close charges the whole field in its increment and clears it
+(see `Admit lane`_ and `Return pipeline`_). A zero word is an idle flow with
+weight 0.
 
 Writes are masked by field, and every partial write touches only fields whose
 whole content the writer knows.
@@ -201,8 +204,7 @@ whole content the writer knows.
    * - weight update of a queued flow, also in flight
      - ``weight``
    * - return close (the flow stays backlogged)
-     - ``state``, ``head``, ``tag``, and ``deficit`` (0) unless a passed
-       packet of the flow was admitted since the return's read
+     - ``state``, ``head``, ``tag``, ``deficit`` (0)
    * - idle close (the flow goes idle)
      - ``state``, ``head`` (0), ``deficit`` (0)
    * - owed enqueue
@@ -523,17 +525,19 @@ every one of them without waiting. Stage A0 is the cycle in which
 The read in A0 misses every decision and close made from A0 on. Each admit in
 A0 to A2 therefore watches the decisions (A3) and the closes (R4 and idle
 closes) of its flow. A decision is a full view of the word and replaces what
-the admit kept. A close changes only ``state`` and, when it writes it,
-``deficit``, so it is applied to what the admit keeps, or to the word read
-in A2 if the admit keeps nothing yet. A close counts as later than a
-decision of the same cycle. The state of the flow in A3 is the admit's view
-built this way.
+the admit kept. A close changes only ``state`` and clears the deficit that
+stands in the macro, so it is applied to what the admit keeps, or to the
+word read in A2 if the admit keeps nothing yet. The view then keeps only the
+part of its deficit that a deferred write (below) has not yet brought to the
+macro. A close counts as later than a decision of the same cycle, also in
+the decision that is kept for one cycle. The state of the flow in A3 is the
+admit's view built this way.
 
-No close of a flow is decided while the admit in A0 may read the flow's word
-or an admit of the flow stands in A3 (see `Return pipeline`_ and `Idle
-closes`_). A close decided in an admit's A0 therefore meets only an admit
-whose read is left out, and a decision kept for one cycle (below) never
-misses a close of its own cycle.
+No close of a flow is decided while the admit in A0 may read the flow's
+word. A return close is also not decided while the admit of the flow in A3
+writes the word, and an idle close not while any admit of the flow stands in
+A3 (see `Return pipeline`_ and `Idle closes`_). A close decided in an
+admit's A0 therefore meets only an admit whose read is left out.
 
 The read is left out when an older admit of the flow is in A1 to A3, or when
 the last cycle's decision on a word was on the flow. That decision is kept
@@ -555,21 +559,33 @@ other, since its word holds every field that the admit needs.
        deficit 0, and an enqueue (or the owed mark)
      - weight written if it changed
    * - queued, not in flight
-     - weight and deficit written if either changed, and the mismatch check
+     - deficit added to the word's, weight and deficit written if the
+       deficit is not zero or the weight changed, and the mismatch check
      - weight written if it changed
    * - queued and in flight, no length recorded
-     - weight, deficit and head (the admit's length) written, the entry
-       marked recorded, and the mismatch check
+     - deficit added, weight, deficit and head (the admit's length)
+       written, the entry marked recorded, and the mismatch check
      - weight written if it changed
    * - queued and in flight, a length recorded
      - as for a queued flow
      - weight written if it changed
 
-A flow is in flight in A3 when a valid entry of any port's ring holds it. A
-queued-flow write is also left out when the next admit, in A2, is a passed
-packet of the same flow. That admit then writes its own values even if they
-equal the ones it knows, because the macro has not seen them. A recording
-write is never left out, because the next admit of the flow does not record.
+A flow is in flight in A3 when a valid entry of any port's ring holds it. The
+deficit is added to the one the admit knows and saturates (see the
+interface's "Schedule word"), and a deficit of 0 leaves it as it is.
+
+Deferred writes. A queued-flow write is left out when the next admit of the
+flow is a passed packet in A2, or in A1 while the admit in A2 belongs to
+another flow. That admit then writes the sum and weight that it knows even
+if its own deficit is 0 and its weight unchanged, because the macro has not
+seen them. Runs of admits of one flow at one per cycle, and two flows in
+turn, therefore write once, at the end of the run. Each view keeps the part
+of its deficit that is not yet in the macro, in 8 bits, so a write is left
+out only while that part and the admit's own deficit are both below 128
+units. A recording write is never left out, because the next admit of the
+flow does not record. The port marks an entry ``fresh`` from the admit's
+registers and the entry's own recorded bit, since a deferred write is
+written after all when the entry takes a length.
 
 Mismatch check. A passed packet of a queued flow whose class or port differs
 from the stored one counts one mismatch. The packet is scheduled under the
@@ -609,9 +625,9 @@ one look-up per cycle, in slot order.
 The head of the slots asks for a read when the ring entry at the allocation
 point is free and the clear is not running. It waits a cycle if the admit in
 A3 writes its word, which would meet the read. Since the word is queued, that
-write is known from the admit's A3 registers alone (a weight or deficit that
-changed and is not left to the next admit), so the hold does not wait for the
-admit's decision.
+write is known from the admit's A3 registers alone (a weight that changed or
+a deficit added, and not left to the next admit), so the hold does not wait
+for the admit's decision.
 
 From the end of L0 the flow is in flight. The look-up's read reaches the
 macro at the end of L1, before any write that an admit decided from L1 on,
@@ -645,8 +661,9 @@ return is closed and its new tag is enqueued.
        in the word's head field
    * - ``fresh``
      - 1
-     - a passed packet of the flow was decided in A3 since the return's
-       last read (R0), set by the admit and cleared by the read
+     - an admit of the flow wrote a changed deficit into the word since the
+       return's last read (R0), set by the admit's decision in A3 and
+       cleared by the read
    * - ``crossings``
      - 2
      - crossings of ``V[p]`` since the look-up's decision, saturating at 2
@@ -715,16 +732,25 @@ port, and each takes a slot.
 
 A return is asked for in R0 only if its length is not zero or its entry was
 marked recorded before this cycle. The other returns close without a read
-(see `Idle closes`_). R0 also waits while the admit in A3 names the flow,
-whatever that admit decides, so that no write of the word meets the read and
-no packet of the flow is decided in the same cycle as the read.
+(see `Idle closes`_). R0 waits a cycle while the admit of the flow in A3
+writes the word, which would meet the read at the macro. That write is known
+from the admit's registers as for a look-up, and in addition a passed packet
+writes when the entry is not marked recorded. An admit of the flow in A3
+that writes nothing leaves R0 alone, so a return is read beside a stream of
+its own flow's admits, whose writes are deferred to the end of the run.
 
 In R2 the next head is the returned length when it is not zero, and otherwise
 the word's head field, which holds the first length recorded during the
 flight. The charge is that head plus ``16 * deficit`` of the word, and the
 weight is the word's weight. Every admit decided before R0 has written the
-word by then. An admit decided from R0 on does not change the increment, as
-the table below shows.
+word by then, or has deferred its write (see `Admit lane`_).
+
+The close clears the deficit in the word, which its increment has charged,
+and leaves the deficit admitted after its read. A deficit whose write was
+deferred past the read is not in the macro, so the admit lane's views keep
+it and the next write of the flow brings it there. A write of a changed
+deficit from R0 on would be cleared by the close, so the close must not meet
+one.
 
 .. list-table::
    :header-rows: 1
@@ -733,26 +759,21 @@ the table below shows.
      - outcome
    * - weight update
      - weight written to the word, used by the next increment
-   * - passed packet, returned length not zero
-     - weight and deficit written as for a queued flow. The close leaves
-       the deficit, which waits for the next increment, and the packet
-       stays behind the returned head.
-   * - passed packet, returned length zero
-     - A length was recorded before R0, so the packet is not the first.
-       The close leaves the deficit as in the row above.
+   * - passed packet without a deficit, or one whose write is deferred
+     - nothing changes for the close, and the packet stays behind the
+       returned head (or behind the recorded one after a zero return)
+   * - passed packet that writes a changed deficit
+     - The entry is marked ``fresh``. The close fails, and the read again
+       in R0 finds the sum.
 
-A close whose entry is marked ``fresh`` leaves the word's deficit. Otherwise
-it writes the deficit as 0, since the increment charged it. When the admit's
-deficit equals the one it knows, it skips its write, and the word then still
-holds the deficit that the admit carried.
+The close in R4 writes ``state`` queued, the next tag (see `Tags and virtual
+time`_) and ``deficit`` 0, and ``head`` when the returned length is not zero
+(the word already holds a recorded head). It frees the entry and the queue
+position, owes the credit and enqueues the flow on its port. A slot fails in
+R4 when
 
-The close in R4 writes ``state`` queued and the next tag (see `Tags and
-virtual time`_), and ``head`` when the returned length is not zero (the word
-already holds a recorded head). It frees the entry and the queue position,
-owes the credit and enqueues the flow on its port. A slot fails in R4 when
-
-* the admit in A3 names the flow, or the admit in A0 may read its word,
-  which would meet the close's write,
+* its entry is marked ``fresh``,
+* the admit in A0 may read its word, which would meet the close's write,
 * the admit lane writes the same bank in this cycle,
 * the admit lane enqueues on the port, or
 * the port has fewer than two enqueue credits. One credit is kept for the
@@ -765,6 +786,13 @@ from R0. Its length is still in the queue and its entry in the ring, so the
 port's returns close in order and only that port loses time, about five
 cycles a failure. Two slots in R4 never meet, because the slots of one stage
 read different banks in the same cycle and name different ports.
+
+A flow whose written deficit changes within every window of four cycles
+after its return's read fails its close each time. This happens when
+passed packets of a flow over its shaper rate come every three to five
+cycles, since each of them writes. Its port's returns then wait behind it,
+and the valve (see `Rates and back-pressure`_) pauses the admits until the
+close is done.
 
 Idle closes
 -----------
@@ -866,17 +894,23 @@ cycle give the same result in either order.
      - the word is written as for a queued flow, and the first passed
        packet also writes its length into the head field and marks the
        entry
-   * - admit decided in the cycle in which the return would be read or
+   * - admit decided in the cycle in which the return would be read, and
+       writing the word
+     - the read waits a cycle
+   * - admit decided in the cycle in which the return would be
        idle-closed
-     - the read or the idle close waits a cycle
-   * - admit decided, or admit in A0 that may read the word, in the cycle
-       of the close in R4
+     - the idle close waits a cycle
+   * - admit decided in the cycle of the close in R4 and writing the word,
+       admit from R0 on writing a changed deficit, or admit in A0 that may
+       read the word
      - the close fails and the return is read again
    * - admit decided from R0 to R4
      - as in the table of `Return pipeline`_, with the increment read in
        R2
-   * - admit in A0 to A2 while the flow's close is decided
-     - the close's state and deficit are applied to the admit's view
+   * - admit in A0 to A2 while the flow's close is decided, or decided in
+       the cycle of the close
+     - the close's state and its clear are applied to the admit's view and
+       to the decision kept for one cycle
    * - passed packet during the flight, return not zero
      - the return's length is the next head, the packet stays behind it
    * - passed packet during the flight, zero return
@@ -1081,37 +1115,63 @@ a credit rare.
 Bank load. A packet costs its flow's bank at most three reads (its admit, its
 look-up, its return) and two writes (an admit that writes and its close). An
 admit within a few cycles of an older admit of its flow costs no read, and an
-admit that changes neither deficit nor weight of a queued flow and records no
-length costs no write. Each macro serves one read and one write per cycle, so
-one bank carries at least a third of a packet per cycle when every packet
-costs the most, and half a packet when the admits of the bank's flows are
-merged. With arrivals at one per cycle spread over flows whose numbers are
-consecutive from a multiple of 8, four ports at one departure per two cycles
-load each bank with about 5/8 of a read (an admit, two look-ups and two
-returns over eight banks) and 3/8 of a write (an admit and two closes) per
-cycle.
+admit of a queued flow that adds no deficit, changes no weight and records no
+length costs no write, nor does one whose write is deferred. Each macro
+serves one read and one write per cycle, so one bank carries at least a third
+of a packet per cycle when every packet costs the most, and half a packet
+when the admits of the bank's flows are merged. With arrivals at one per
+cycle spread over flows whose numbers are consecutive from a multiple of 8,
+four ports at one departure per two cycles load each bank with about 5/8 of a
+read (an admit, two look-ups and two returns over eight banks) and 3/8 of a
+write (an admit and two closes) per cycle.
 
 All backlogged flows of one port in one bank. The port's look-ups and returns
 share the bank's read port with the admits of those flows. When arrivals of
 that port come to distinct flows at one per four cycles, the bank serves
-0.25 admit reads, and the port departs ``min(0.5, 0.75 / 2)``, that is 0.375
-per cycle, since a departure costs two of the remaining reads. When arrivals
-come faster, the valve below holds them, and the port and its arrivals settle
-at a third of a packet per cycle each. The design with one look-up lane
-reached half a packet here, because the return did not read. The flow
-numbering keeps this case rare: eight consecutive flows never share a bank.
+0.25 admit reads, and the port departs at most ``min(0.5, 0.75 / 2)``, that
+is 0.375 per cycle, since a departure costs two of the remaining reads. When
+arrivals come faster, the valve below holds them back, so that the port
+departs at least a third of a packet per cycle, and its arrivals take the
+rest of the bank. The design with one look-up lane reached half a packet
+here, because the return did not read. The flow numbering keeps this case
+rare: eight consecutive flows never share a bank.
 
-If admits keep a bank busy, its look-ups and returns wait. A counter follows
-one port at a time and counts the cycles in a row in which that port's
-look-up, return or idle close was held back only by the admit lane (its
-possible read, its A3 hold, its write or its enqueue). A cycle in which the
-port is not held back starts the count again, at 1 on the first port that
-is held back, or at 0. A close that fails is read again a few cycles later
-and is not counted. When the count reaches 8, ``adm_room`` falls until the
-count falls below 8 again. Arrivals then pause and the bank serves the
-waiting operations. ``adm_room`` is also low during the clear. The arrival
-path may send up to 12 admits after it sees ``adm_room`` low, and the lane
-takes them all.
+.. list-table::
+   :header-rows: 1
+
+   * - 24 flows of port 0 in bank 3, E = 1, over 2,000 cycles
+     - departures per cycle
+     - arrivals taken per cycle
+   * - arrivals offered at every edge
+     - 0.357
+     - 0.293
+   * - the same, every packet with a shaper deficit
+     - 0.342
+     - 0.293
+   * - arrivals offered at one per four cycles
+     - 0.356
+     - 0.250
+
+Valve. If admits keep a bank busy, its look-ups and returns wait. A counter
+follows one port at a time. It rises by one in each cycle in which the admit
+lane holds back that port's look-up, return or idle close (its possible
+read, its write in A3 or later, or its enqueue), and in each cycle in which
+the port's oldest return waits to be read again after its close failed twice
+in a row on a fresh entry. It falls by two, down to 0, in any other cycle,
+and from 0 it follows the lowest-numbered port that is held back. Other
+failed closes, and a single failure on a fresh entry, are read again a few
+cycles later and are not counted. When the count reaches 8, ``adm_room``
+falls for 56 cycles and the count starts again from 0. The arrival path may
+send up to 12 admits after it sees ``adm_room`` low, and the lane takes them
+all, so the bank then serves only the waiting operations for about 44
+cycles. ``adm_room`` is also low during the clear.
+
+A stream of one flow's arrivals holds nothing back, since its reads are
+merged and its writes deferred, so the valve stays open and the stream is
+taken at one per cycle while the flow departs, with or without a deficit on
+its packets. In the testbench's workload run, whose arrivals spread over the
+flows of all ports, the valve never closes, because a port's requests go to
+changing banks.
 
 Arrivals come at one per cycle at most, so four ports together receive at
 most one packet per cycle. Two departures per cycle in all are therefore a
@@ -1306,7 +1366,7 @@ entries.
        close writer (left) or the port writers (right), bist expected word,
        fill and clear
      - 254
-     - 326
+     - 322
    * - in-flight table of 12 entries of 73 bits with its close index (left),
        rings of 36 entries of 14 bits with their pointers and counts
        (right)
@@ -1318,7 +1378,7 @@ entries.
      - 312
    * - admit lane and its view of the words
      - 332
-     - 322
+     - 344
    * - return inputs (left), return inputs, return queues and credits owed
        (right)
      - 108
@@ -1337,7 +1397,7 @@ entries.
      - 25
    * - counters, valve, ``idle`` and ``clearing``
      - 45
-     - 47
+     - 61
    * - sweeper and its list, register window
      - 93
      - 93
@@ -1346,7 +1406,7 @@ entries.
      - 1
    * - total
      - 4,464
-     - 4,673
+     - 4,705
 
 Both columns group the flops by the same register names, so a register that
 moved between modules stays in its row (``V`` was in the admit lane on the
@@ -1358,15 +1418,18 @@ about 95 each (the word's charge, weight and tag in R3, the increment and tag
 in R4). The look-up results take 26 flops on each port instead of one
 register for all, and the class of each port's result goes to its own
 decrement lane, which replaces the queue of decrements (28 flops) of the
-design with one lane. The macro registers grow by 64 with the write selects
+design with one lane. The macro registers grow by 60 with the write selects
 of five writers on each macro and the port writers' head and field groups,
 and by 8 with the observe flop of each macro (see `Macros and lanes`_).
+The admit lane's views hold 8 bits each for the deficit not yet written
+(see `Admit lane`_), and the valve holds its pause count and two bits a
+port for closes that failed on a fresh entry.
 A ring of 7 entries would save 112 flops and a ring of 8 entries 56, with
 the bound of `Rates and back-pressure`_ falling to ``7 / (12 + E)`` or
 ``8 / (12 + E)``. The assertion flops
 (``checking_q``) do not appear, since synthesis ignores the assertions that
-load them. The total leaves 27 flops of the budget of 4,700 and is at most
-1,558 per scan chain.
+load them. The total is 5 flops over the budget of 4,700 and is about
+1,569 per scan chain.
 
 The SRAM wrappers of the flow partition hold no bit-wise write mask. The
 metering group writes whole words, and ``tm_sram_lane`` forms each writer's

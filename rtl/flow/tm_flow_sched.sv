@@ -33,13 +33,15 @@ package tm_flow_sched_pkg;
   } admit_t;
 
   // what an admit in the lane knows of its flow's word, from its own read or
-  // from a later decision or close
+  // from a later decision or close. While a write is deferred, the macro's
+  // deficit lags the known one by the part still unwritten.
   typedef struct packed {
     logic        valid;
     logic        queued;
     logic [3:0]  class_id;
     logic [1:0]  port;
     logic [11:0] deficit;
+    logic [7:0]  unwritten;
     logic [7:0]  weight;
     logic        deferred;
   } known_t;
@@ -50,12 +52,11 @@ package tm_flow_sched_pkg;
     known_t     state;
   } event_t;
 
-  // a close changes only the state and, when it writes it, the deficit
+  // a close changes only the state and clears the deficit
   typedef struct packed {
     logic       valid;
     logic [9:0] flow;
     logic       queued;
-    logic       zero;
   } patch_t;
 
   // these functions read only some bits of their arguments
@@ -384,6 +385,8 @@ module tm_flow_sched
   logic            admit_pending_write;
   logic [RING-1:0] admit_hit;
   logic            admit_packet;
+  logic            admit_deficit;
+  logic            admit_deferred;
   logic            admit_record;
   patch_t [3:0]    closes;
   logic [2:0]      admit_data_bank;
@@ -429,6 +432,8 @@ module tm_flow_sched
     .ring_recorded (ring_recorded),
     .hit           (admit_hit),
     .hit_packet    (admit_packet),
+    .hit_deficit   (admit_deficit),
+    .hit_deferred  (admit_deferred),
     .hit_record    (admit_record),
     .pending_valid (admit_pending_valid),
     .pending_flow  (admit_pending_flow),
@@ -486,6 +491,8 @@ module tm_flow_sched
       .admit_pending_write (admit_pending_write),
       .admit_hit           (admit_hit[ENTRIES * p +: ENTRIES]),
       .admit_packet        (admit_packet),
+      .admit_deficit       (admit_deficit),
+      .admit_deferred      (admit_deferred),
       .admit_record        (admit_record),
       .lookup_request      (lookup_request[p]),
       .lookup_bank         (lookup_bank[p]),
@@ -595,8 +602,8 @@ module tm_flow_sched
   logic [3:0][17:0] close_tag;
   logic [3:0][15:0] close_head;
   logic [3:0]      close_head_write;
-  logic [3:0]      close_deficit_write;
   logic [7:0]      close_banks;
+  logic [3:0]      deficit_failed;
   logic [3:0]      close_pending;
   logic            return_busy;
 
@@ -613,8 +620,6 @@ module tm_flow_sched
     .bank_rdata          (bank_rdata),
     .admit_read_possible (admit_read_possible),
     .admit_read_flow     (admit_read_flow),
-    .admit_pending_valid (admit_pending_valid),
-    .admit_pending_flow  (admit_pending_flow),
     .admit_write_valid   (admit_write_valid),
     .admit_write_flow    (admit_write_flow),
     .admit_enq_valid     (admit_enq_valid),
@@ -625,8 +630,8 @@ module tm_flow_sched
     .close_tag           (close_tag),
     .close_head          (close_head),
     .close_head_write    (close_head_write),
-    .close_deficit_write (close_deficit_write),
     .close_banks         (close_banks),
+    .deficit_failed      (deficit_failed),
     .pending_valid       (close_pending),
     .busy                (return_busy)
   );
@@ -742,7 +747,6 @@ module tm_flow_sched
       change.valid = close_valid[p] || idle_close[p];
       change.flow = oldest_flow[p];
       change.queued = close_valid[p];
-      change.zero = !close_valid[p] || close_deficit_write[p];
       closes[p] = change;
     end
   end
@@ -843,7 +847,6 @@ module tm_flow_sched
   logic            admit_rest_q;
   logic [3:0][15:0] port_head_q;
   logic [3:0]      port_queued_q;
-  logic [3:0]      port_deficit_q;
   logic [3:0]      port_head_mask_q;
   logic [3:0]      port_state_q;
   logic [3:0]      port_tag_q;
@@ -861,7 +864,6 @@ module tm_flow_sched
       if (sweep_sends[p]) begin
         port_head_q[p] <= '0;
         port_queued_q[p] <= 1'b0;
-        port_deficit_q[p] <= 1'b0;
         port_head_mask_q[p] <= 1'b0;
         port_state_q[p] <= 1'b0;
         port_tag_q[p] <= 1'b1;
@@ -869,7 +871,6 @@ module tm_flow_sched
       end else begin
         port_head_q[p] <= close_valid[p] ? close_head[p] : 16'd0;
         port_queued_q[p] <= close_valid[p];
-        port_deficit_q[p] <= !close_valid[p] || close_deficit_write[p];
         port_head_mask_q[p] <= !close_valid[p] || close_head_write[p];
         port_state_q[p] <= 1'b1;
         port_tag_q[p] <= close_valid[p];
@@ -896,7 +897,8 @@ module tm_flow_sched
       word.tag = enq_tag_q[p];
       lane_waddr[1 + p] = address_of(enq_flow_q[p]);
       lane_wdata[1 + p] = word;
-      lane_wmask[1 + p] = field_mask(1'b0, port_deficit_q[p], port_state_q[p], 1'b0, port_head_mask_q[p],
+      // every close writes the state and clears the deficit
+      lane_wmask[1 + p] = field_mask(1'b0, port_state_q[p], port_state_q[p], 1'b0, port_head_mask_q[p],
                                      port_tag_q[p], port_owed_q[p]);
     end
   end
@@ -1069,18 +1071,27 @@ module tm_flow_sched
     end
   end
 
-  // admits pause after eight cycles in a row in which they held back the
-  // look-up, return or idle close of one port
-  // a close that fails is read again a few cycles later, so it is not
-  // counted in a row
+  // admit valve
+  // A counter follows one port. It rises in each cycle in which the admit
+  // lane holds back that port's look-up, return or idle close, or in which
+  // the port's oldest return waits after its close failed twice on a fresh
+  // entry, and falls by two in any other cycle. At 8 the admits pause for
+  // PAUSE cycles, longer than the 12 that the arrival path may still send.
+  localparam int PAUSE = 56;
+
   logic [3:0] interference_q;
   logic [1:0] victim_q;
+  logic [5:0] pause_q;
+  logic [5:0] pause_next;
+  logic [3:0] failed_once_q;
+  logic [3:0] retry_q;
   logic       room_q;
   logic       idle_q;
   logic [3:0] interfered;
   logic [1:0] first_victim;
+  logic       trigger;
 
-  assign interfered = lookup_lost | lookup_held | return_lost | return_held | idle_blocked;
+  assign interfered = lookup_lost | lookup_held | return_lost | return_held | idle_blocked | retry_q;
 
   always_comb begin
     first_victim = '0;
@@ -1091,22 +1102,42 @@ module tm_flow_sched
     end
   end
 
+  assign trigger = pause_q == '0 && interference_q == 4'd7 && interfered[victim_q];
+  assign pause_next = trigger ? 6'(PAUSE) : (pause_q != '0) ? pause_q - 6'd1 : '0;
+
   always_ff @(posedge clk) begin
     if (restart) begin
       interference_q <= '0;
       victim_q <= '0;
+      pause_q <= '0;
+      failed_once_q <= '0;
+      retry_q <= '0;
       room_q <= 1'b0;
       idle_q <= 1'b0;
     end else begin
-      if (interfered[victim_q]) begin
-        interference_q <= (interference_q == 4'd15) ? 4'd15 : interference_q + 4'd1;
-      end else if (|interfered) begin
-        interference_q <= 4'd1;
-        victim_q <= first_victim;
-      end else begin
+      if (pause_q != '0 || trigger) begin
         interference_q <= '0;
+      end else if (interference_q == '0) begin
+        if (|interfered) begin
+          interference_q <= 4'd1;
+          victim_q <= first_victim;
+        end
+      end else if (interfered[victim_q]) begin
+        interference_q <= interference_q + 4'd1;
+      end else begin
+        interference_q <= (interference_q < 4'd2) ? 4'd0 : interference_q - 4'd2;
       end
-      room_q <= !clearing_q && interference_q < 4'd8;
+      pause_q <= pause_next;
+      for (int p = 0; p < 4; p++) begin
+        if (close_valid[p] || idle_close[p]) begin
+          failed_once_q[p] <= 1'b0;
+          retry_q[p] <= 1'b0;
+        end else if (deficit_failed[p]) begin
+          failed_once_q[p] <= 1'b1;
+          retry_q[p] <= failed_once_q[p];
+        end
+      end
+      room_q <= !clearing_q && pause_next == '0;
       idle_q <= !clearing_q && !admit_busy && !(|port_busy) && !return_busy && !sweep_busy
              && !regs_busy && !admit_dec_valid_q;
     end
@@ -1119,6 +1150,16 @@ module tm_flow_sched
   always_ff @(posedge clk) begin
     if (checking_q && !restart) begin
       assert (!(clearing_q && adm_valid));
+    end
+  end
+
+  // a return's read never meets the admit lane's write of its word, which
+  // the port foresees from the admit's registers
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart) begin
+      for (int p = 0; p < 4; p++) begin
+        assert (!(return_grant[p] && admit_write_valid && admit_write_flow == return_flow[p]));
+      end
     end
   end
 

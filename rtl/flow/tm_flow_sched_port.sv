@@ -24,6 +24,8 @@ module tm_flow_sched_port
   input  logic                          admit_pending_write,
   input  logic [ENTRIES-1:0]            admit_hit,
   input  logic                          admit_packet,
+  input  logic                          admit_deficit,
+  input  logic                          admit_deferred,
   input  logic                          admit_record,
 
   // look-up read request in L0
@@ -284,7 +286,13 @@ module tm_flow_sched_port
   assign candidate_length = lengths[issued_q[1:0]];
   assign return_flow = flow_q[issue_index];
   assign return_bank = bank_of(return_flow);
-  assign return_held = candidate && admit_valid && admit_flow == return_flow;
+  // The admit in A3 holds the read only when it writes the word, which would
+  // meet the read at the macro, and it holds an idle close whatever it does.
+  // Its registers tell whether it writes a queued word, and a flow in flight
+  // also takes the first length recorded in the flight.
+  assign return_held = candidate && admit_valid && admit_flow == return_flow
+                    && (admit_pending_write
+                        || (!recorded_q[issue_index] && (admit_packet || candidate_length == 16'd0)));
   assign return_request = candidate && !return_held && !clearing
                        && (candidate_length != 16'd0 || recorded_q[issue_index]);
   assign idle_request = candidate && !return_held && !clearing && issued_q == 3'd0
@@ -344,8 +352,8 @@ module tm_flow_sched_port
         if (admit_hit[i] && admit_record) begin
           recorded_q[i] <= 1'b1;
         end
-        // a passed packet decided in the cycle of the read counts as later
-        if (admit_hit[i] && admit_packet) begin
+        // a deficit written in the cycle of the read counts as later
+        if (admit_hit[i] && admit_deficit && (!admit_deferred || !recorded_q[i])) begin
           fresh_q[i] <= 1'b1;
         end else if (return_request && return_grant && issue_index == INDEX_BITS'(i)) begin
           fresh_q[i] <= 1'b0;

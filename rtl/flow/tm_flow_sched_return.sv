@@ -21,12 +21,9 @@ module tm_flow_sched_return
   input  logic [7:0][63:0]      bank_rdata,
 
   // what a close may not meet in this cycle
-  // an admit of the flow in A3 would decide in the same cycle as the close,
-  // and a read of the word in A0 would meet the close's write
+  // a read of the word in A0 would meet the close's write
   input  logic                  admit_read_possible,
   input  logic [9:0]            admit_read_flow,
-  input  logic                  admit_pending_valid,
-  input  logic [9:0]            admit_pending_flow,
   input  logic                  admit_write_valid,
   input  logic [9:0]            admit_write_flow,
   input  logic                  admit_enq_valid,
@@ -39,8 +36,10 @@ module tm_flow_sched_return
   output logic [3:0][17:0]      close_tag,
   output logic [3:0][15:0]      close_head,
   output logic [3:0]            close_head_write,
-  output logic [3:0]            close_deficit_write,
   output logic [7:0]            close_banks,
+
+  // closes that failed on a deficit admitted since their read
+  output logic [3:0]            deficit_failed,
 
   // every flow in R4, for the readers that keep away from its write
   output logic [3:0]            pending_valid,
@@ -89,23 +88,32 @@ module tm_flow_sched_return
   // R4 close
   // a slot that cannot close fails, and every younger return of its port is
   // cancelled with it, so that the port's returns close in order
+  // The close clears the deficit that its read found in the macro. A deficit
+  // written since the read (fresh) is not in the increment, so the slot fails
+  // and reads the word again.
   logic [SLOTS-1:0]      ready;
+  logic [SLOTS-1:0]      charged;
   logic [SLOTS-1:0][9:0] flow;
   logic [SLOTS-1:0][2:0] bank;
   logic [3:0]            failed;
 
   always_comb begin
     failed = '0;
+    deficit_failed = '0;
     for (int s = 0; s < SLOTS; s++) begin
       flow[s] = oldest_flow[r4_port_q[s]];
       bank[s] = bank_of(flow[s]);
-      ready[s] = !(admit_pending_valid && admit_pending_flow == flow[s])
+      charged[s] = !oldest_fresh[r4_port_q[s]];
+      ready[s] = charged[s]
               && !(admit_read_possible && admit_read_flow == flow[s])
               && !(admit_write_valid && bank_of(admit_write_flow) == bank[s])
               && !(admit_enq_valid && admit_enq_port == r4_port_q[s])
               && credit_spare[r4_port_q[s]];
       if (r4_valid_q[s] && !ready[s]) begin
         failed[r4_port_q[s]] = 1'b1;
+      end
+      if (r4_valid_q[s] && !charged[s]) begin
+        deficit_failed[r4_port_q[s]] = 1'b1;
       end
     end
   end
@@ -115,7 +123,6 @@ module tm_flow_sched_return
     close_tag = '0;
     close_head = '0;
     close_head_write = '0;
-    close_deficit_write = '0;
     close_banks = '0;
     pending_valid = '0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -142,7 +149,6 @@ module tm_flow_sched_return
           close_tag[port] = next_tag;
           close_head[port] = head;
           close_head_write[port] = head != 16'd0;
-          close_deficit_write[port] = !oldest_fresh[port];
           close_banks[bank[s]] = 1'b1;
         end
       end
