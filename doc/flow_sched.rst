@@ -1128,8 +1128,8 @@ write (an admit and two closes) per cycle.
 All backlogged flows of one port in one bank. The port's look-ups and returns
 share the bank's read port with the admits of those flows. When arrivals of
 that port come to distinct flows at one per four cycles, the bank serves
-0.25 admit reads, and the port departs at most ``min(0.5, 0.75 / 2)``, that
-is 0.375 per cycle, since a departure costs two of the remaining reads. When
+0.25 admit reads, and the port departs ``min(0.5, 0.75 / 2)``, that is
+0.375 per cycle, since a departure costs two of the remaining reads. When
 arrivals come faster, the valve below holds them back, so that the port
 departs at least a third of a packet per cycle, and its arrivals take the
 rest of the bank. The design with one look-up lane reached half a packet
@@ -1151,6 +1151,11 @@ rare: eight consecutive flows never share a bank.
    * - arrivals offered at one per four cycles
      - 0.356
      - 0.250
+
+At one arrival in four cycles the port therefore departs 0.356 against the
+0.375 above. The valve does not close at that rate, and the shortfall comes
+from the port's look-ups and returns, which issue in order and wait for the
+bank behind the admits' reads.
 
 Valve. If admits keep a bank busy, its look-ups and returns wait. A counter
 follows one port at a time. It rises by one in each cycle in which the admit

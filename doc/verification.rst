@@ -405,22 +405,19 @@ specification before its RTL came in, and failed on the earlier schedule
 side: four busy ports departed 0.23 a cycle each at E = 1 against 0.5, and a
 BIST drain never ended after a return that named the wrong flow (V9). Both
 pass on the changed RTL.
-The order, registers and loop_rate runs also passed on the changed RTL until
-the cases in `Failing checks`_ were added to them, and every other run passes.
+Every run passes except loop_rate, whose one case in `Failing checks`_
+fails.
 
 Failing checks
 --------------
 
-Six checks in three runs test rules that the RTL of commit ``c98bb68`` breaks.
-They stay in their runs as listed misses, and each failing run has a row of its
-own in ``signoff/pending`` at every level. The registers run passes since the
-counter clamps (commit ``851c0d6``). The mutant check needs every run to pass
-without a mutant, so it cannot be judged until the RTL meets these rules. The
-figures below come from ``signoff run signoff/huila_tm.toml -j 4 --only
-lock,design,bench``, in which the other nine runs pass. The one-bank cases
-draw their arrivals from ``$urandom``, and a plain ``verilator --binary
---timing`` build of the same bench draws others and gives 244 and 716
-departures there.
+One check fails on the RTL and stays in its run as a listed miss, with a row
+in ``signoff/pending`` at every level. The mutant check needs every run to
+pass without a mutant, so it cannot be judged until it passes. The figure
+comes from ``signoff run signoff/huila_tm.toml -j 4 --only lock,design,bench``,
+in which the other eleven runs pass. The one-bank cases draw their arrivals
+from ``$urandom``, so a plain ``verilator --binary --timing`` build of the
+same bench draws others and gives slightly different counts.
 
 .. list-table::
    :header-rows: 1
@@ -430,53 +427,16 @@ departures there.
      - rule
      - output
      - expected
-   * - order, ``deficit_sum``
-     - :doc:`flow`, Shaper and admit: the deficit goes with the admit and is
-       added to the length when the increment is formed. The schedule
-       word's ``deficit`` holds what is not yet charged.
-     - 0, 30, 20, 4
-     - 0, 30, 50, 54
-   * - order, ``deficit_charge``
-     - as above
-     - ``VTIME[0]`` + 960
-     - ``VTIME[0]`` + 1,280
-   * - registers, ``stray_saturation``
-     - :doc:`interface`, Top registers: ``STRAY_RETURNS`` saturates
-     - 65,532
-     - 65,535
-   * - loop_rate, ``one_flow_stream``
-     - :doc:`spec`, Rates: an arrival is taken in every cycle, also when
-       successive arrivals belong to one flow
-     - 1,248 taken, ``arr_ready`` low in 752 of 2,000 cycles
-     - 2,000 taken
-   * - loop_rate, ``one_bank``, one arrival a cycle
-     - :doc:`flow_sched`, Rates and back-pressure, Bank load: the port and
-       its arrivals settle at a third of a packet a cycle each
-     - 261 departures in 2,000 cycles (0.131), 1,668 arrivals
-     - at least 667
    * - loop_rate, ``one_bank``, one arrival in four cycles
-     - as above, ``min(0.5, 0.75 / 2)``
-     - 691 departures (0.345), 500 arrivals
+     - :doc:`flow_sched`, Rates and back-pressure, Bank load:
+       ``min(0.5, 0.75 / 2)``
+     - 697 departures in 2,000 cycles (0.348)
      - at least 750
-
-The runs end with these lines, and with ``BENCH FAIL: 3 errors``, ``BENCH
-FAIL: 1 errors`` and ``BENCH FAIL: 3 errors``.
 
 .. code-block:: text
 
-   run order
-   BENCH FAIL at cycle 20022: summed deficits: after packet 2 (320 bytes) the word's deficit field reads 20 in state 1, expected 50 in state 1
-   BENCH FAIL at cycle 20124: summed deficits: after packet 3 (64 bytes) the word's deficit field reads 4 in state 1, expected 54 in state 1
-   BENCH FAIL at cycle 20693: charged deficits: four 160-byte packets with 160-byte deficits moved V of port 0 by 960, expected 1280
-   run registers
-   BENCH FAIL at cycle 73236: STRAY_RETURNS reads 65532 after 66000 strays, expected the ceiling 65535
    run loop_rate
-   FIGURE stream_arrivals_per_kcycle 624
-   BENCH FAIL at cycle 19701: one-flow stream: flow 17 had 1248 arrivals taken and arr_ready low in 752 cycles of 2000, expected one a cycle
-   FIGURE bank_departures_per_kcycle 130
-   BENCH FAIL at cycle 61132: one bank, one arrival in 1 cycles: port 0 departs 261 in 2000 cycles (0.131 a cycle), below the share of 1/3
-   FIGURE bank_quarter_departures_per_kcycle 345
-   BENCH FAIL at cycle 71591: one bank, one arrival in 4 cycles: port 0 departs 691 in 2000 cycles (0.345 a cycle), below the share of 3/8
+   BENCH FAIL at cycle 69950: one bank, one arrival in 4 cycles: port 0 departs 697 in 2000 cycles (0.348 a cycle), below the share of 3/8
 
 Two of the checks were also run against copies of the RTL outside the
 repository. With the top's stray counter clamped to 0xFFFF, the registers run
