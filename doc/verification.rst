@@ -31,8 +31,8 @@ are held at 0. The units are these:
 ``fail`` prints ``BENCH FAIL at cycle N`` with its reason and ends the run at
 the 20th failure, ``finish`` prints ``BENCH PASS`` when there was none, and
 ``figure`` prints ``FIGURE name value``. A watchdog fails the run after
-100,000 core cycles (160,000 in loop_rate, registers and refill_wrap,
-400,000 in rates).
+100,000 core cycles (160,000 in registers and refill_wrap, 240,000 in
+loop_rate, 400,000 in rates).
 
 The verdict model (``tb_verdict_model.sv``) refills each arrival's buckets up
 to the stamp of its cycle 4 (256 cycles a stamp) and charges
@@ -247,8 +247,19 @@ Runs
        rules of :doc:`flow_sched` state, a third of a packet a cycle with an
        arrival at every edge and 0.375 with one arrival in four cycles.
        Every one of the 24 flows must still be backlogged at the end.
+       Last, in ``shaped_spacing``, flows 40 and 41 of port 2 (weight 15)
+       use a shaper profile with neither refill nor burst, so every passed
+       packet carries its whole length as a deficit. Packets of 64 to 256
+       bytes come to the two flows in turn, each flow's every 3, 4 or 5
+       cycles, and zero-length arrivals of flow 1000, which drop and admit
+       nothing, fill the other edges, so an arrival is offered at every edge.
+       The egress takes every departure at E = 1. Each spacing starts from a
+       reset, and over 2,000 cycles after the first 300 every offered
+       arrival must be taken at its edge, no packet of the two flows may
+       drop, and each flow must depart.
      - ``stream_arrivals_per_kcycle``, ``bank_departures_per_kcycle`` and
-       ``bank_quarter_departures_per_kcycle`` (port 0's departures)
+       ``bank_quarter_departures_per_kcycle`` (port 0's departures),
+       ``shaped3_arrivals_per_kcycle`` to ``shaped5_arrivals_per_kcycle``
    * - refill_wrap
      - Flows idle for 257 stamps, past the wrap of the refill time, read full
        and color as the model says, and 32 flows read ``FLOW_POLICER`` as
@@ -411,72 +422,108 @@ the cases in `Failing checks`_ were added to them, and every other run passes.
 Failing checks
 --------------
 
-Six checks in three runs test rules that the RTL of commit ``c98bb68`` breaks.
-They stay in their runs as listed misses, and each failing run has a row of its
-own in ``signoff/pending`` at every level. The registers run passes since the
-counter clamps (commit ``851c0d6``). The mutant check needs every run to pass
-without a mutant, so it cannot be judged until the RTL meets these rules. The
-figures below come from ``signoff run signoff/huila_tm.toml -j 4 --only
-lock,design,bench``, in which the other nine runs pass. The one-bank cases
-draw their arrivals from ``$urandom``, and a plain ``verilator --binary
---timing`` build of the same bench draws others and gives 244 and 716
-departures there.
+Two cases of the loop_rate run test rules that the RTL of commit
+``d96c162`` breaks, ``one_bank`` at one arrival in four cycles and
+``shaped_spacing`` at every spacing. They stay in the run as listed misses,
+and the run has a row of its own in ``signoff/pending`` at every level. The
+mutant check needs every run to pass without a mutant, so it cannot be
+judged until the RTL meets these rules. The figures below come from
+``signoff run signoff/huila_tm.toml -j 4 --only lock,design,bench``, in
+which the other eleven runs pass. The RTL of commit ``c98bb68`` also failed
+the order run's deficit cases, ``stray_saturation`` and two more valve
+cases, and the table keeps its outputs. The one-bank cases draw their
+arrivals from ``$urandom``, and a plain ``verilator --binary --timing`` build
+of the same bench draws others and gives 715 and 711 departures there on
+``d96c162``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 20 20
+   :widths: 16 30 18 18 18
 
    * - run, case
      - rule
-     - output
+     - ``c98bb68``
+     - ``d96c162``
      - expected
    * - order, ``deficit_sum``
      - :doc:`flow`, Shaper and admit: the deficit goes with the admit and is
        added to the length when the increment is formed. The schedule
        word's ``deficit`` holds what is not yet charged.
      - 0, 30, 20, 4
+     - passes
      - 0, 30, 50, 54
    * - order, ``deficit_charge``
      - as above
      - ``VTIME[0]`` + 960
+     - passes
      - ``VTIME[0]`` + 1,280
    * - registers, ``stray_saturation``
      - :doc:`interface`, Top registers: ``STRAY_RETURNS`` saturates
      - 65,532
+     - passes
      - 65,535
    * - loop_rate, ``one_flow_stream``
      - :doc:`spec`, Rates: an arrival is taken in every cycle, also when
        successive arrivals belong to one flow
      - 1,248 taken, ``arr_ready`` low in 752 of 2,000 cycles
+     - passes
      - 2,000 taken
    * - loop_rate, ``one_bank``, one arrival a cycle
      - :doc:`flow_sched`, Rates and back-pressure, Bank load: the port and
        its arrivals settle at a third of a packet a cycle each
      - 261 departures in 2,000 cycles (0.131), 1,668 arrivals
+     - passes, 718 departures (0.359), 581 arrivals
      - at least 667
    * - loop_rate, ``one_bank``, one arrival in four cycles
      - as above, ``min(0.5, 0.75 / 2)``
      - 691 departures (0.345), 500 arrivals
+     - 697 departures (0.348), 500 arrivals
      - at least 750
+   * - loop_rate, ``shaped_spacing``, spacing 3
+     - :doc:`spec`, Rates, as for ``one_flow_stream``
+     - not run
+     - 782 taken, ``arr_ready`` low in 1,218 of 2,000 cycles, 65
+       departures of each flow
+     - 2,000 taken
+   * - loop_rate, ``shaped_spacing``, spacing 4
+     - as above
+     - not run
+     - 750 taken, ``arr_ready`` low in 1,250 cycles, 66 departures of
+       each flow
+     - 2,000 taken
+   * - loop_rate, ``shaped_spacing``, spacing 5
+     - as above, and :doc:`flow_sched`, Return pipeline: the valve pauses
+       the admits until a close that fails on its flow's deficit writes is
+       done
+     - not run
+     - 2,000 taken, no departure of either flow, port 2 idle for 2,274
+       cycles
+     - 2,000 taken, each flow departs
 
-The runs end with these lines, and with ``BENCH FAIL: 3 errors``, ``BENCH
-FAIL: 1 errors`` and ``BENCH FAIL: 3 errors``.
+The loop_rate run ends with these lines and ``BENCH FAIL: 5 errors``.
 
 .. code-block:: text
 
-   run order
-   BENCH FAIL at cycle 20022: summed deficits: after packet 2 (320 bytes) the word's deficit field reads 20 in state 1, expected 50 in state 1
-   BENCH FAIL at cycle 20124: summed deficits: after packet 3 (64 bytes) the word's deficit field reads 4 in state 1, expected 54 in state 1
-   BENCH FAIL at cycle 20693: charged deficits: four 160-byte packets with 160-byte deficits moved V of port 0 by 960, expected 1280
-   run registers
-   BENCH FAIL at cycle 73236: STRAY_RETURNS reads 65532 after 66000 strays, expected the ceiling 65535
-   run loop_rate
-   FIGURE stream_arrivals_per_kcycle 624
-   BENCH FAIL at cycle 19701: one-flow stream: flow 17 had 1248 arrivals taken and arr_ready low in 752 cycles of 2000, expected one a cycle
-   FIGURE bank_departures_per_kcycle 130
-   BENCH FAIL at cycle 61132: one bank, one arrival in 1 cycles: port 0 departs 261 in 2000 cycles (0.131 a cycle), below the share of 1/3
-   FIGURE bank_quarter_departures_per_kcycle 345
-   BENCH FAIL at cycle 71591: one bank, one arrival in 4 cycles: port 0 departs 691 in 2000 cycles (0.345 a cycle), below the share of 3/8
+   FIGURE bank_quarter_departures_per_kcycle 348
+   BENCH FAIL at cycle 69950: one bank, one arrival in 4 cycles: port 0 departs 697 in 2000 cycles (0.348 a cycle), below the share of 3/8
+   FIGURE shaped3_arrivals_per_kcycle 391
+   BENCH FAIL at cycle 74684: shaped spacing 3: 782 arrivals taken and arr_ready low in 1218 cycles of 2000 from cycle 72682, the first refusal in cycle 72708, expected one a cycle
+   FIGURE shaped4_arrivals_per_kcycle 375
+   BENCH FAIL at cycle 81963: shaped spacing 4: 750 arrivals taken and arr_ready low in 1250 cycles of 2000 from cycle 79961, the first refusal in cycle 79978, expected one a cycle
+   FIGURE shaped5_arrivals_per_kcycle 1000
+   BENCH FAIL at cycle 87609: shaped spacing 5: backlogged flow 40 did not depart in the window, port 2 idle for 2274 cycles
+   BENCH FAIL at cycle 87609: shaped spacing 5: backlogged flow 41 did not depart in the window, port 2 idle for 2274 cycles
+
+At spacings 3 and 4 the valve closes, and each flow departs at about 62% of
+the loop's rate (105 in 2,000 cycles at E = 1). At
+spacing 5 the valve stays open, so every arrival is taken, but every close
+of the two flows fails on a fresh entry, and the port departs nothing after
+the first cycles of the case until the arrivals stop and the backlog drains.
+The case's own guards were seen to fail on a copy of the bench with bad
+inputs, which is not kept: a one-cycle hole in the offers at spacing 4 gave
+``no arrival offered at 1 edges of the window``, and a policer profile with
+a 2,000-unit committed burst and no refill at spacing 5 gave ``818 shaped
+packets dropped`` and a last packet without a deficit.
 
 Two of the checks were also run against copies of the RTL outside the
 repository. With the top's stray counter clamped to 0xFFFF, the registers run

@@ -288,8 +288,11 @@ module huila_tm_tb;
     longint limit;
     string  test;
     limit = 100000;
-    if ($value$plusargs("test=%s", test) && (test == "refill_wrap" || test == "registers" || test == "loop_rate")) begin
+    if ($value$plusargs("test=%s", test) && (test == "refill_wrap" || test == "registers")) begin
       limit = 160000;
+    end
+    if ($value$plusargs("test=%s", test) && test == "loop_rate") begin
+      limit = 240000;
     end
     if ($value$plusargs("test=%s", test) && test == "rates") begin
       limit = 400000;

@@ -33,6 +33,17 @@ module tb_run_loop_rate;
 
   int bank_flows [BANK_FLOWS];
 
+  // two flows of port 2 (egress2) over their shaper rate, in turn with
+  // zero-length arrivals that drop and admit nothing
+  localparam int SHAPED_PORT = 2;
+  localparam int SHAPED_PROFILE = 2;
+  localparam int SHAPED_WEIGHT = 15;
+  localparam int FILLER_FLOW = 1000;
+  localparam int FILLER_PORT = 3;
+  localparam int SHAPED_WARM_CYCLES = 300;
+  localparam int SHAPED_CYCLES = 2000;
+  int shaped_flows [2] = '{40, 41};
+
   // stream monitor, from the first arrival taken
   logic   watching;
   logic   started;
@@ -60,6 +71,34 @@ module tb_run_loop_rate;
         end else begin
           refused++;
         end
+      end
+    end
+  end
+
+  // arrival monitor over the shaped window
+  longint shaped_first;
+  longint shaped_last;
+  int     shaped_taken;
+  int     shaped_refused;
+  int     shaped_idle;
+  longint shaped_first_refused;
+
+  initial begin
+    shaped_first = -1;
+    shaped_last = -1;
+  end
+
+  always @(posedge huila_tm_tb.clk) begin
+    if (shaped_first >= 0 && huila_tm_tb.cycle >= shaped_first && huila_tm_tb.cycle < shaped_last) begin
+      if (!huila_tm_tb.arr_valid) begin
+        shaped_idle++;
+      end else if (huila_tm_tb.arr_ready) begin
+        shaped_taken++;
+      end else begin
+        if (shaped_refused == 0) begin
+          shaped_first_refused = huila_tm_tb.cycle;
+        end
+        shaped_refused++;
       end
     end
   end
@@ -161,6 +200,98 @@ module tb_run_loop_rate;
     end
     huila_tm_tb.window_first = -1;
     huila_tm_tb.window_last = -1;
+    huila_tm_tb.common.wait_drained(40000);
+  endtask
+
+  // Every passed packet of the two flows carries its whole length as a
+  // shaper deficit, and each flow's packets come spacing cycles apart. An
+  // arrival is offered at every edge and must be taken there, while the
+  // port departs both flows at E = 1.
+  task automatic shaped_spacing(input int spacing, input string name);
+    longint start;
+    longint previous;
+    longint longest;
+    int     flow_departures [2];
+    longint drops;
+    longint zero_drops;
+    int     offered;
+    int     flow;
+    huila_tm_tb.return_latency[SHAPED_PORT] = 0;
+    huila_tm_tb.ready_mode[SHAPED_PORT] = 0;
+    huila_tm_tb.settings.shaper(SHAPED_PROFILE, 0, 0, 0);
+    foreach (shaped_flows[k]) begin
+      huila_tm_tb.settings.flow(shaped_flows[k], 0, SHAPED_PROFILE, SHAPED_WEIGHT);
+    end
+    huila_tm_tb.common.cycles(40);
+    huila_tm_tb.common.log_start(SHAPED_PORT);
+    drops = huila_tm_tb.model.drops;
+    zero_drops = huila_tm_tb.model.zero_length_drops;
+
+    offered = SHAPED_WARM_CYCLES + SHAPED_CYCLES + 100;
+    for (int i = 0; i < offered; i++) begin
+      if (i % spacing < 2) begin
+        flow = shaped_flows[i % spacing];
+        huila_tm_tb.source.send(flow, 64 + (i * 67) % 193, 0, SHAPED_PORT, 0);
+      end else begin
+        huila_tm_tb.source.send(FILLER_FLOW, 0, 0, FILLER_PORT, 0);
+      end
+    end
+    start = huila_tm_tb.cycle;
+    shaped_taken = 0;
+    shaped_refused = 0;
+    shaped_idle = 0;
+    shaped_first_refused = -1;
+    shaped_first = start + SHAPED_WARM_CYCLES;
+    shaped_last = start + SHAPED_WARM_CYCLES + SHAPED_CYCLES;
+    huila_tm_tb.common.cycles(SHAPED_WARM_CYCLES + SHAPED_CYCLES + 2);
+    huila_tm_tb.source.discard();
+
+    // each flow's departures in the window, and the longest wait of the port
+    flow_departures = '{0, 0};
+    previous = start;
+    longest = 0;
+    foreach (huila_tm_tb.egress2.log[i]) begin
+      if (huila_tm_tb.egress2.log[i].at >= shaped_first && huila_tm_tb.egress2.log[i].at < shaped_last) begin
+        foreach (shaped_flows[k]) begin
+          flow_departures[k] += huila_tm_tb.egress2.log[i].flow == shaped_flows[k] ? 1 : 0;
+        end
+      end
+      if (huila_tm_tb.egress2.log[i].at < shaped_last && huila_tm_tb.egress2.log[i].at - previous > longest) begin
+        longest = huila_tm_tb.egress2.log[i].at - previous;
+      end
+      previous = huila_tm_tb.egress2.log[i].at;
+    end
+    if (previous < shaped_last && shaped_last - previous > longest) begin
+      longest = shaped_last - previous;
+    end
+    huila_tm_tb.egress2.record = 1'b0;
+    shaped_first = -1;
+
+    $display("shaped flows %0d and %0d on port %0d, spacing %0d: %0d arrivals taken, arr_ready low at %0d and no arrival at %0d edges of %0d; %0d and %0d departures, the port idle for up to %0d cycles; deficits %0d and %0d bytes",
+             shaped_flows[0], shaped_flows[1], SHAPED_PORT, spacing, shaped_taken, shaped_refused, shaped_idle, SHAPED_CYCLES,
+             flow_departures[0], flow_departures[1], longest,
+             huila_tm_tb.model.last_deficit[shaped_flows[0]], huila_tm_tb.model.last_deficit[shaped_flows[1]]);
+    huila_tm_tb.figure(name, longint'(shaped_taken) * 1000 / SHAPED_CYCLES);
+    if (shaped_idle != 0) begin
+      huila_tm_tb.fail($sformatf("shaped spacing %0d: no arrival offered at %0d edges of the window", spacing, shaped_idle));
+    end
+    if (huila_tm_tb.model.last_deficit[shaped_flows[0]] == 0 || huila_tm_tb.model.last_deficit[shaped_flows[1]] == 0) begin
+      huila_tm_tb.fail($sformatf("shaped spacing %0d: a shaped flow's last packet had no deficit", spacing));
+    end
+    if (huila_tm_tb.model.drops - drops != huila_tm_tb.model.zero_length_drops - zero_drops) begin
+      huila_tm_tb.fail($sformatf("shaped spacing %0d: %0d shaped packets dropped", spacing,
+                                 (huila_tm_tb.model.drops - drops) - (huila_tm_tb.model.zero_length_drops - zero_drops)));
+    end
+    foreach (shaped_flows[k]) begin
+      if (flow_departures[k] == 0) begin
+        huila_tm_tb.fail($sformatf("shaped spacing %0d: backlogged flow %0d did not depart in the window, port %0d idle for %0d cycles",
+                                   spacing, shaped_flows[k], SHAPED_PORT, longest));
+      end
+    end
+    if (shaped_taken != SHAPED_CYCLES || shaped_refused != 0) begin
+      huila_tm_tb.fail($sformatf("shaped spacing %0d: %0d arrivals taken and arr_ready low in %0d cycles of %0d from cycle %0d, the first refusal in cycle %0d, expected one a cycle",
+                                 spacing, shaped_taken, shaped_refused, SHAPED_CYCLES, start + SHAPED_WARM_CYCLES, shaped_first_refused));
+    end
     huila_tm_tb.common.wait_drained(40000);
   endtask
 
@@ -308,6 +439,12 @@ module tb_run_loop_rate;
     one_bank(0, 1, 3, "bank_departures_per_kcycle");
     huila_tm_tb.common.power_up();
     one_bank(3, 3, 8, "bank_quarter_departures_per_kcycle");
+
+    // shaped flows whose packets come three to five cycles apart
+    for (int spacing = 3; spacing <= 5; spacing++) begin
+      huila_tm_tb.common.power_up();
+      shaped_spacing(spacing, $sformatf("shaped%0d_arrivals_per_kcycle", spacing));
+    end
   endtask
 
 endmodule

@@ -137,11 +137,11 @@ Open, in the order the next work takes them:
   ECO's reroutes also leave markers, so run 21's flow partition failed
   sign-off there (4 markers, 1 short, and 0.2 ps of clock slew on two pins);
   120 at run 20's top.
-- The schedule side breaks two rules that the bench now checks: each admit
-  replaces a queued flow's deficit instead of adding to it (V moves 960
-  where 1,280 is due), and the admit valve takes 1,248 of 2,000 arrivals of
-  one flow's stream and leaves a port whose flows share a bank 0.131
-  departures a cycle against a third.
+- The schedule side's admit valve breaks two rules that the bench checks: a
+  port whose flows share a bank departs 0.348 a cycle at one arrival in four
+  cycles against 0.375, and two flows over their shaper rate with packets 3
+  or 4 cycles apart get 782 and 750 of 2,000 arrivals taken, while at 5
+  cycles apart every arrival is taken and the two flows stop departing.
 - The block places 216,791 cells, taps included, against about 126,000 (run 13).
 - The hand-off views, pin orders, chain list and release 1.0 wait for a
   signed-off build.
