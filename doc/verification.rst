@@ -1044,6 +1044,10 @@ The trial copies were made for the checks only.
        word bypassed at the macro output
      - 41 of 41, 2,656 of 2,656, 3 of 3, pass (101 s)
      - 2,656 of 2,656, 3 of 3, pass (100 s)
+   * - ``80510f5``, the same RTL, with the folds mapped apart in the flow
+       partition only
+     - 41 of 41, 2,656 of 2,656, 3 of 3, pass (93 s)
+     - 2,656 of 2,656, 3 of 3, pass (102 s)
    * - ``1957197`` synthesized with the synthesis script of ``4fec9ad``
      - same RTL as above
      - 2,456 of 2,656, 3 of 3, fail
