@@ -522,3 +522,13 @@ is the standard-cell area over the core as the flow's report gives it.
      - 11,517
      - not run
      - 12,358 after placement (59% of the core)
+   * - :doc:`r23_queue_signoff`
+     - ``c98bb68`` (signed off at ``b94f9f2``)
+     - ``tm_queue``
+     - GDS, SIGNOFF FAIL (gatesim, from the bench's loop_rate misses; every layout and timing check passes)
+     - +21.3 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,865 of 11,847
