@@ -372,6 +372,7 @@ module tm_flow_sched
   logic [3:0]                  return_ask;
   logic [3:0][3:0][15:0]       lengths;
   logic [3:0][9:0]             oldest_flow;
+  logic [3:0][2:0]             oldest_bank;
   logic [3:0][1:0]             oldest_crossings;
   logic [3:0]                  oldest_fresh;
   logic [3:0]                  close_valid;
@@ -513,6 +514,7 @@ module tm_flow_sched
       .in_lane             (in_lane[p]),
       .lengths             (lengths[p]),
       .oldest_flow         (oldest_flow[p]),
+      .oldest_bank         (oldest_bank[p]),
       .oldest_crossings    (oldest_crossings[p]),
       .oldest_fresh        (oldest_fresh[p]),
       .close_valid         (close_valid[p]),
@@ -727,7 +729,7 @@ module tm_flow_sched
       logic [1:0] p;
       logic [2:0] bank;
       p = rotation_q + 2'(k);
-      bank = bank_of(return_flow[p]);
+      bank = return_bank[p];
       if (idle_request[p] && !taken) begin
         if (admit_write_banks[bank] || admit_enq_ports[p]
             || (admit_read_possible && admit_read_flow == return_flow[p])) begin
@@ -913,7 +915,7 @@ module tm_flow_sched
       logic [4:0] bank_writers;
       bank_writers[0] = admit_write_banks[k];
       for (int p = 0; p < 4; p++) begin
-        bank_writers[1 + p] = ((close_valid[p] || idle_close[p]) && bank_of(oldest_flow[p]) == 3'(k))
+        bank_writers[1 + p] = ((close_valid[p] || idle_close[p]) && oldest_bank[p] == 3'(k))
                            || (sweep_sends[p] && sweep_writes[k]);
       end
       writers[k] = bank_writers;

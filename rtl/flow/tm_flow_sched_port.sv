@@ -63,6 +63,7 @@ module tm_flow_sched_port
   // close or its failure
   output logic [3:0][15:0]              lengths,
   output logic [9:0]                    oldest_flow,
+  output logic [2:0]                    oldest_bank,
   output logic [1:0]                    oldest_crossings,
   output logic                          oldest_fresh,
   input  logic                          close_valid,
@@ -125,26 +126,13 @@ module tm_flow_sched_port
   logic [COUNT_BITS-1:0]   used_q;
   logic [2:0]              matched_q;
   logic [2:0]              issued_q;
+  logic [ENTRIES-1:0]      valid_q;
   logic [INDEX_BITS-1:0]   allocate_index;
-  logic [INDEX_BITS-1:0]   match_index;
-  logic [INDEX_BITS-1:0]   issue_index;
   logic                    full;
 
   assign allocate_index = step(oldest_q, used_q);
-  assign match_index = step(oldest_q, COUNT_BITS'(matched_q));
-  assign issue_index = step(oldest_q, COUNT_BITS'(issued_q));
   assign full = used_q == COUNT_BITS'(ENTRIES);
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      logic [INDEX_BITS-1:0] distance;
-      distance = INDEX_BITS'(i) - oldest_q;
-      if (INDEX_BITS'(i) < oldest_q) begin
-        distance = distance + INDEX_BITS'(ENTRIES);
-      end
-      entry_valid[i] = {1'b0, distance} < (INDEX_BITS + 1)'(used_q);
-    end
-  end
+  assign entry_valid = valid_q;
 
   // L0
   // the admit's write of the head flow would meet the read, and since the word
@@ -247,9 +235,11 @@ module tm_flow_sched_port
   logic            awaited;
   logic            match;
   logic [1:0]      write_position;
+  logic [3:0]      nonzero_q;
+  logic [9:0]      match_flow_q;
 
   assign awaited = used_q != COUNT_BITS'(matched_q);
-  assign match = input_valid_q && awaited && flow_q[match_index] == input_flow_q;
+  assign match = input_valid_q && awaited && match_flow_q == input_flow_q;
   assign stray = input_valid_q && !match;
   assign write_position = queue_head_q + matched_q[1:0] + 2'(match);
 
@@ -265,6 +255,7 @@ module tm_flow_sched_port
     input_flow_q <= ret_flow;
     if (ret_valid) begin
       queue_q[write_position] <= ret_length;
+      nonzero_q[write_position] <= ret_length != 16'd0;
     end
   end
 
@@ -276,19 +267,22 @@ module tm_flow_sched_port
 
   // the oldest return that is neither in the pipeline nor closed, also in
   // the cycle in which it matches
-  logic            candidate;
-  logic [15:0]     candidate_length;
-  logic            closes;
+  logic                  candidate;
+  logic                  closes;
+  logic [INDEX_BITS-1:0] issue_index_q;
+  logic [9:0]            issue_flow_q;
+  logic [2:0]            issue_bank_q;
+  logic                  issue_recorded_q;
+  logic                  issue_nonzero_q;
 
   assign candidate = issued_q != matched_q || match;
-  assign candidate_length = lengths[issued_q[1:0]];
-  assign return_flow = flow_q[issue_index];
-  assign return_bank = bank_of(return_flow);
+  assign return_flow = issue_flow_q;
+  assign return_bank = issue_bank_q;
   assign return_held = candidate && admit_valid && admit_flow == return_flow;
   assign return_request = candidate && !return_held && !clearing
-                       && (candidate_length != 16'd0 || recorded_q[issue_index]);
+                       && (issue_nonzero_q || issue_recorded_q);
   assign idle_request = candidate && !return_held && !clearing && issued_q == 3'd0
-                     && candidate_length == 16'd0 && !recorded_q[issue_index];
+                     && !issue_nonzero_q && !issue_recorded_q;
   assign closes = close_valid || idle_close;
   assign in_lane = issued_q;
 
@@ -347,7 +341,7 @@ module tm_flow_sched_port
         // a passed packet decided in the cycle of the read counts as later
         if (admit_hit[i] && admit_packet) begin
           fresh_q[i] <= 1'b1;
-        end else if (return_request && return_grant && issue_index == INDEX_BITS'(i)) begin
+        end else if (return_request && return_grant && issue_index_q == INDEX_BITS'(i)) begin
           fresh_q[i] <= 1'b0;
         end
         if (crossing && entry_valid[i] && !deciding[i] && crossings_q[i] != 2'd2) begin
@@ -357,7 +351,151 @@ module tm_flow_sched_port
     end
   end
 
-  assign oldest_flow = flow_q[oldest_q];
+  // look-ahead registers
+  // the read arbitration, the idle closes and the closes start from copies of
+  // the entries at the issue, match and oldest positions. Each copy loads the
+  // entry that its position holds in the next cycle, after this cycle's
+  // allocation, so that it always equals the entry read through the pointers.
+  // The positions move by at most one, except that a failed close takes the
+  // issue position back to the oldest entry.
+  logic [INDEX_BITS-1:0] match_index_q;
+  logic [9:0]            oldest_flow_q;
+  logic [2:0]            oldest_bank_q;
+  logic                  advance;
+  logic [INDEX_BITS-1:0] issue_ahead;
+  logic [INDEX_BITS-1:0] match_ahead;
+  logic [INDEX_BITS-1:0] oldest_index_next;
+  logic [INDEX_BITS-1:0] issue_index_next;
+  logic [INDEX_BITS-1:0] match_index_next;
+  logic [9:0]            oldest_flow_next;
+  logic                  oldest_recorded_next;
+  logic [9:0]            issue_flow_next;
+  logic                  issue_recorded_next;
+  logic [9:0]            match_flow_next;
+  logic [3:0]            nonzero_next;
+  logic [1:0]            slot;
+  logic [1:0]            slot_next;
+
+  // a granted return and an idle close never meet, since one needs a length
+  // or a recorded bit and the other neither
+  assign advance = (return_request && return_grant) || (idle_close && !close_valid);
+  assign issue_ahead = step(issue_index_q, COUNT_BITS'(1));
+  assign match_ahead = step(match_index_q, COUNT_BITS'(1));
+  assign slot = queue_head_q + issued_q[1:0];
+
+  always_comb begin
+    logic [9:0] first_flow;
+    logic [9:0] oldest_flow_now;
+    logic [9:0] oldest_flow_ahead;
+    logic [9:0] issue_flow_now;
+    logic [9:0] issue_flow_ahead;
+    logic [9:0] match_flow_now;
+    logic [9:0] match_flow_ahead;
+    logic       first_recorded;
+    logic       oldest_recorded_now;
+    logic       oldest_recorded_ahead;
+    logic       issue_recorded_now;
+    logic       issue_recorded_ahead;
+
+    // entries after this cycle's allocation
+    first_flow = (issue && allocate_index == '0) ? head : flow_q[0];
+    oldest_flow_now = (issue && allocate_index == oldest_q) ? head : oldest_flow_q;
+    oldest_flow_ahead = (issue && allocate_index == oldest_next) ? head : flow_q[oldest_next];
+    issue_flow_now = (issue && allocate_index == issue_index_q) ? head : issue_flow_q;
+    issue_flow_ahead = (issue && allocate_index == issue_ahead) ? head : flow_q[issue_ahead];
+    match_flow_now = (issue && allocate_index == match_index_q) ? head : match_flow_q;
+    match_flow_ahead = (issue && allocate_index == match_ahead) ? head : flow_q[match_ahead];
+
+    // recorded bits after this cycle's allocation and admit
+    first_recorded = !(issue && allocate_index == '0)
+                  && (recorded_q[0] || (admit_hit[0] && admit_record));
+    oldest_recorded_now = !(issue && allocate_index == oldest_q)
+                       && (recorded_q[oldest_q] || (admit_hit[oldest_q] && admit_record));
+    oldest_recorded_ahead = !(issue && allocate_index == oldest_next)
+                         && (recorded_q[oldest_next] || (admit_hit[oldest_next] && admit_record));
+    issue_recorded_now = !(issue && allocate_index == issue_index_q)
+                      && (issue_recorded_q || (admit_hit[issue_index_q] && admit_record));
+    issue_recorded_ahead = !(issue && allocate_index == issue_ahead)
+                        && (recorded_q[issue_ahead] || (admit_hit[issue_ahead] && admit_record));
+
+    // positions and entries in the next cycle
+    if (restart) begin
+      oldest_index_next = '0;
+      oldest_flow_next = first_flow;
+      oldest_recorded_next = first_recorded;
+    end else if (closes) begin
+      oldest_index_next = oldest_next;
+      oldest_flow_next = oldest_flow_ahead;
+      oldest_recorded_next = oldest_recorded_ahead;
+    end else begin
+      oldest_index_next = oldest_q;
+      oldest_flow_next = oldest_flow_now;
+      oldest_recorded_next = oldest_recorded_now;
+    end
+
+    if (restart || close_failed) begin
+      issue_index_next = oldest_index_next;
+      issue_flow_next = oldest_flow_next;
+      issue_recorded_next = oldest_recorded_next;
+    end else if (advance) begin
+      issue_index_next = issue_ahead;
+      issue_flow_next = issue_flow_ahead;
+      issue_recorded_next = issue_recorded_ahead;
+    end else begin
+      issue_index_next = issue_index_q;
+      issue_flow_next = issue_flow_now;
+      issue_recorded_next = issue_recorded_now;
+    end
+
+    if (restart) begin
+      match_index_next = '0;
+      match_flow_next = first_flow;
+    end else if (match) begin
+      match_index_next = match_ahead;
+      match_flow_next = match_flow_ahead;
+    end else begin
+      match_index_next = match_index_q;
+      match_flow_next = match_flow_now;
+    end
+
+    // lengths after this cycle's return, and the return position among them
+    for (int k = 0; k < 4; k++) begin
+      nonzero_next[k] = (ret_valid && write_position == 2'(k)) ? ret_length != 16'd0 : nonzero_q[k];
+    end
+    if (restart) begin
+      slot_next = '0;
+    end else if (close_failed) begin
+      slot_next = queue_head_q + 2'(closes);
+    end else begin
+      slot_next = slot + 2'(advance);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_index_q <= issue_index_next;
+    issue_flow_q <= issue_flow_next;
+    issue_bank_q <= bank_of(issue_flow_next);
+    issue_recorded_q <= issue_recorded_next;
+    issue_nonzero_q <= nonzero_next[slot_next];
+    match_index_q <= match_index_next;
+    match_flow_q <= match_flow_next;
+    oldest_flow_q <= oldest_flow_next;
+    oldest_bank_q <= bank_of(oldest_flow_next);
+  end
+
+  // valid entries
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (restart || (closes && oldest_q == INDEX_BITS'(i))) begin
+        valid_q[i] <= 1'b0;
+      end else if (issue && allocate_index == INDEX_BITS'(i)) begin
+        valid_q[i] <= 1'b1;
+      end
+    end
+  end
+
+  assign oldest_flow = oldest_flow_q;
+  assign oldest_bank = oldest_bank_q;
   assign oldest_crossings = crossings_q[oldest_q];
   assign oldest_fresh = fresh_q[oldest_q];
   assign entry_flow = flow_q;
@@ -403,6 +541,31 @@ module tm_flow_sched_port
       assert (at_most_one(32'(admit_hit)));
       if (l2_valid_q) begin
         assert (lookup_data_word.state == QUEUED && !lookup_data_word.owed);
+      end
+    end
+  end
+
+  // the look-ahead registers against the entries that the pointers select
+  // flows and lengths are compared by case equality, because they start
+  // unknown in four-state simulation
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart) begin
+      assert (issue_index_q == step(oldest_q, COUNT_BITS'(issued_q)));
+      assert (match_index_q == step(oldest_q, COUNT_BITS'(matched_q)));
+      assert (issue_flow_q === flow_q[step(oldest_q, COUNT_BITS'(issued_q))]);
+      assert (issue_bank_q === bank_of(flow_q[step(oldest_q, COUNT_BITS'(issued_q))]));
+      assert (issue_recorded_q === recorded_q[step(oldest_q, COUNT_BITS'(issued_q))]);
+      assert (issue_nonzero_q === (lengths[issued_q[1:0]] != 16'd0));
+      assert (match_flow_q === flow_q[step(oldest_q, COUNT_BITS'(matched_q))]);
+      assert (oldest_flow_q === flow_q[oldest_q]);
+      assert (oldest_bank_q === bank_of(flow_q[oldest_q]));
+      for (int i = 0; i < ENTRIES; i++) begin
+        logic [INDEX_BITS-1:0] distance;
+        distance = INDEX_BITS'(i) - oldest_q;
+        if (INDEX_BITS'(i) < oldest_q) begin
+          distance = distance + INDEX_BITS'(ENTRIES);
+        end
+        assert (valid_q[i] == ({1'b0, distance} < (INDEX_BITS + 1)'(used_q)));
       end
     end
   end
