@@ -237,9 +237,10 @@ module tm_flow_sched_port
   logic [1:0]      write_position;
   logic [3:0]      nonzero_q;
   logic [9:0]      match_flow_q;
+  logic            match_equal_q;
 
   assign awaited = used_q != COUNT_BITS'(matched_q);
-  assign match = input_valid_q && awaited && match_flow_q == input_flow_q;
+  assign match = input_valid_q && awaited && match_equal_q;
   assign stray = input_valid_q && !match;
   assign write_position = queue_head_q + matched_q[1:0] + 2'(match);
 
@@ -354,10 +355,11 @@ module tm_flow_sched_port
   // look-ahead registers
   // the read arbitration, the idle closes and the closes start from copies of
   // the entries at the issue, match and oldest positions. Each copy loads the
-  // entry that its position holds in the next cycle, after this cycle's
-  // allocation, so that it always equals the entry read through the pointers.
-  // The positions move by at most one, except that a failed close takes the
-  // issue position back to the oldest entry.
+  // entry that its position holds in the next cycle, so that it always equals
+  // the entry read through the pointers. The positions move by at most one,
+  // except that a failed close takes the issue position back to the oldest
+  // entry. This cycle's allocation is applied last, because the look-up grant
+  // comes last.
   logic [INDEX_BITS-1:0] match_index_q;
   logic [9:0]            oldest_flow_q;
   logic [2:0]            oldest_bank_q;
@@ -368,10 +370,10 @@ module tm_flow_sched_port
   logic [INDEX_BITS-1:0] issue_index_next;
   logic [INDEX_BITS-1:0] match_index_next;
   logic [9:0]            oldest_flow_next;
-  logic                  oldest_recorded_next;
   logic [9:0]            issue_flow_next;
   logic                  issue_recorded_next;
   logic [9:0]            match_flow_next;
+  logic                  match_equal_next;
   logic [3:0]            nonzero_next;
   logic [1:0]            slot;
   logic [1:0]            slot_next;
@@ -384,78 +386,88 @@ module tm_flow_sched_port
   assign slot = queue_head_q + issued_q[1:0];
 
   always_comb begin
-    logic [9:0] first_flow;
-    logic [9:0] oldest_flow_now;
-    logic [9:0] oldest_flow_ahead;
-    logic [9:0] issue_flow_now;
-    logic [9:0] issue_flow_ahead;
-    logic [9:0] match_flow_now;
-    logic [9:0] match_flow_ahead;
     logic       first_recorded;
-    logic       oldest_recorded_now;
-    logic       oldest_recorded_ahead;
-    logic       issue_recorded_now;
-    logic       issue_recorded_ahead;
+    logic       oldest_recorded;
+    logic       oldest_ahead_recorded;
+    logic       issue_recorded;
+    logic       issue_ahead_recorded;
+    logic [9:0] oldest_flow_kept;
+    logic [9:0] issue_flow_kept;
+    logic [9:0] match_flow_kept;
+    logic       oldest_recorded_kept;
+    logic       issue_recorded_kept;
+    logic       match_equal_kept;
 
-    // entries after this cycle's allocation
-    first_flow = (issue && allocate_index == '0) ? head : flow_q[0];
-    oldest_flow_now = (issue && allocate_index == oldest_q) ? head : oldest_flow_q;
-    oldest_flow_ahead = (issue && allocate_index == oldest_next) ? head : flow_q[oldest_next];
-    issue_flow_now = (issue && allocate_index == issue_index_q) ? head : issue_flow_q;
-    issue_flow_ahead = (issue && allocate_index == issue_ahead) ? head : flow_q[issue_ahead];
-    match_flow_now = (issue && allocate_index == match_index_q) ? head : match_flow_q;
-    match_flow_ahead = (issue && allocate_index == match_ahead) ? head : flow_q[match_ahead];
+    // recorded bits after this cycle's admit
+    first_recorded = recorded_q[0] || (admit_hit[0] && admit_record);
+    oldest_recorded = recorded_q[oldest_q] || (admit_hit[oldest_q] && admit_record);
+    oldest_ahead_recorded = recorded_q[oldest_next] || (admit_hit[oldest_next] && admit_record);
+    issue_recorded = issue_recorded_q || (admit_hit[issue_index_q] && admit_record);
+    issue_ahead_recorded = recorded_q[issue_ahead] || (admit_hit[issue_ahead] && admit_record);
 
-    // recorded bits after this cycle's allocation and admit
-    first_recorded = !(issue && allocate_index == '0)
-                  && (recorded_q[0] || (admit_hit[0] && admit_record));
-    oldest_recorded_now = !(issue && allocate_index == oldest_q)
-                       && (recorded_q[oldest_q] || (admit_hit[oldest_q] && admit_record));
-    oldest_recorded_ahead = !(issue && allocate_index == oldest_next)
-                         && (recorded_q[oldest_next] || (admit_hit[oldest_next] && admit_record));
-    issue_recorded_now = !(issue && allocate_index == issue_index_q)
-                      && (issue_recorded_q || (admit_hit[issue_index_q] && admit_record));
-    issue_recorded_ahead = !(issue && allocate_index == issue_ahead)
-                        && (recorded_q[issue_ahead] || (admit_hit[issue_ahead] && admit_record));
-
-    // positions and entries in the next cycle
+    // positions in the next cycle, and their entries unless allocated now
     if (restart) begin
       oldest_index_next = '0;
-      oldest_flow_next = first_flow;
-      oldest_recorded_next = first_recorded;
+      oldest_flow_kept = flow_q[0];
+      oldest_recorded_kept = first_recorded;
     end else if (closes) begin
       oldest_index_next = oldest_next;
-      oldest_flow_next = oldest_flow_ahead;
-      oldest_recorded_next = oldest_recorded_ahead;
+      oldest_flow_kept = flow_q[oldest_next];
+      oldest_recorded_kept = oldest_ahead_recorded;
     end else begin
       oldest_index_next = oldest_q;
-      oldest_flow_next = oldest_flow_now;
-      oldest_recorded_next = oldest_recorded_now;
+      oldest_flow_kept = oldest_flow_q;
+      oldest_recorded_kept = oldest_recorded;
     end
 
     if (restart || close_failed) begin
       issue_index_next = oldest_index_next;
-      issue_flow_next = oldest_flow_next;
-      issue_recorded_next = oldest_recorded_next;
+      issue_flow_kept = oldest_flow_kept;
+      issue_recorded_kept = oldest_recorded_kept;
     end else if (advance) begin
       issue_index_next = issue_ahead;
-      issue_flow_next = issue_flow_ahead;
-      issue_recorded_next = issue_recorded_ahead;
+      issue_flow_kept = flow_q[issue_ahead];
+      issue_recorded_kept = issue_ahead_recorded;
     end else begin
       issue_index_next = issue_index_q;
-      issue_flow_next = issue_flow_now;
-      issue_recorded_next = issue_recorded_now;
+      issue_flow_kept = issue_flow_q;
+      issue_recorded_kept = issue_recorded;
     end
 
+    // the return's flow is compared here, in the cycle before the match
     if (restart) begin
       match_index_next = '0;
-      match_flow_next = first_flow;
+      match_flow_kept = flow_q[0];
+      match_equal_kept = flow_q[0] == ret_flow;
     end else if (match) begin
       match_index_next = match_ahead;
-      match_flow_next = match_flow_ahead;
+      match_flow_kept = flow_q[match_ahead];
+      match_equal_kept = flow_q[match_ahead] == ret_flow;
     end else begin
       match_index_next = match_index_q;
-      match_flow_next = match_flow_now;
+      match_flow_kept = match_flow_q;
+      match_equal_kept = match_flow_q == ret_flow;
+    end
+
+    // this cycle's allocation
+    if (issue && allocate_index == oldest_index_next) begin
+      oldest_flow_next = head;
+    end else begin
+      oldest_flow_next = oldest_flow_kept;
+    end
+    if (issue && allocate_index == issue_index_next) begin
+      issue_flow_next = head;
+      issue_recorded_next = 1'b0;
+    end else begin
+      issue_flow_next = issue_flow_kept;
+      issue_recorded_next = issue_recorded_kept;
+    end
+    if (issue && allocate_index == match_index_next) begin
+      match_flow_next = head;
+      match_equal_next = head == ret_flow;
+    end else begin
+      match_flow_next = match_flow_kept;
+      match_equal_next = match_equal_kept;
     end
 
     // lengths after this cycle's return, and the return position among them
@@ -479,6 +491,7 @@ module tm_flow_sched_port
     issue_nonzero_q <= nonzero_next[slot_next];
     match_index_q <= match_index_next;
     match_flow_q <= match_flow_next;
+    match_equal_q <= match_equal_next;
     oldest_flow_q <= oldest_flow_next;
     oldest_bank_q <= bank_of(oldest_flow_next);
   end
@@ -557,6 +570,7 @@ module tm_flow_sched_port
       assert (issue_recorded_q === recorded_q[step(oldest_q, COUNT_BITS'(issued_q))]);
       assert (issue_nonzero_q === (lengths[issued_q[1:0]] != 16'd0));
       assert (match_flow_q === flow_q[step(oldest_q, COUNT_BITS'(matched_q))]);
+      assert (match_equal_q === (match_flow_q == input_flow_q));
       assert (oldest_flow_q === flow_q[oldest_q]);
       assert (oldest_bank_q === bank_of(flow_q[oldest_q]));
       for (int i = 0; i < ENTRIES; i++) begin
