@@ -469,8 +469,12 @@ module tm_flow_sched
     logic [ENTRIES-1:0][9:0] entry_flow;
     logic [ENTRIES-1:0]      entry_recorded;
     word_t                   lookup_word;
+    // verilator lint_off UNUSEDSIGNAL
+    word_t                   lookup_macro_word;
+    // verilator lint_on UNUSEDSIGNAL
 
     assign lookup_word = read_word(bank_rdata, lookup_data_bank[p], test_mode, bypass_word);
+    assign lookup_macro_word = word_t'(bank_rdata[lookup_data_bank[p]]);
 
     tm_flow_sched_port #(
       .ENTRIES (ENTRIES)
@@ -498,6 +502,9 @@ module tm_flow_sched
       .lookup_held         (lookup_held[p]),
       .lookup_data_bank    (lookup_data_bank[p]),
       .lookup_data_word    (lookup_word),
+      .lookup_macro_tag    (lookup_macro_word.tag),
+      .lookup_bypass_tag   (bypass_word.tag),
+      .bypass              (test_mode),
       .vtime               (vtime[p]),
       .ret_valid           (ret_valid[p]),
       .ret_flow            (ret_flow[10 * p +: 10]),

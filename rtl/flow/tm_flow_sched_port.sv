@@ -38,6 +38,9 @@ module tm_flow_sched_port
   // verilator lint_off UNUSEDSIGNAL
   input  word_t                         lookup_data_word,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic [17:0]                   lookup_macro_tag,
+  input  logic [17:0]                   lookup_bypass_tag,
+  input  logic                          bypass,
 
   output logic [17:0]                   vtime,
 
@@ -183,12 +186,23 @@ module tm_flow_sched_port
   assign lookup_data_bank = l2_bank_q;
 
   // L2 decision from the macro output
+  // the decision is taken on the macro's tag and on the bypass register's,
+  // and test_mode selects one of them last, because it comes late in the
+  // cycle when the test controls are timed free
   logic [17:0] vtime_q;
   logic [17:0] vtime_next;
+  logic [17:0] macro_vtime;
+  logic [17:0] bypass_vtime;
+  logic        macro_crossing;
+  logic        bypass_crossing;
   logic        crossing;
 
-  assign vtime_next = later_of(vtime_q, lookup_data_word.tag);
-  assign crossing = l2_valid_q && vtime_next[17:16] != vtime_q[17:16];
+  assign macro_vtime = later_of(vtime_q, lookup_macro_tag);
+  assign bypass_vtime = later_of(vtime_q, lookup_bypass_tag);
+  assign macro_crossing = macro_vtime[17:16] != vtime_q[17:16];
+  assign bypass_crossing = bypass_vtime[17:16] != vtime_q[17:16];
+  assign vtime_next = bypass ? bypass_vtime : macro_vtime;
+  assign crossing = l2_valid_q && (bypass ? bypass_crossing : macro_crossing);
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -554,6 +568,7 @@ module tm_flow_sched_port
       assert (at_most_one(32'(admit_hit)));
       if (l2_valid_q) begin
         assert (lookup_data_word.state == QUEUED && !lookup_data_word.owed);
+        assert (lookup_data_word.tag == (bypass ? lookup_bypass_tag : lookup_macro_tag));
       end
     end
   end
