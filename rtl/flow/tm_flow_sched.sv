@@ -567,38 +567,55 @@ module tm_flow_sched
     end
   end
 
+  // Among the requests for one bank the first in the rotating order wins,
+  // since the admit's read, and for the look-ups the returns, block a bank
+  // for all of them alike. Each grant is therefore formed from the requests
+  // and the bank compares directly, without a chain through the ports.
+  logic [3:0]      return_asked;
+  logic [3:0][3:0] earlier_port;
+
   always_comb begin
-    int asking;
-    asking = 0;
-    return_banks = '0;
-    lookup_banks = '0;
-    return_grant = '0;
-    lookup_grant = '0;
-    return_lost = '0;
-    lookup_lost = '0;
-    for (int k = 0; k < 4; k++) begin
-      logic [1:0] p;
-      p = rotation_q + 2'(k);
-      if (return_ask[p] && asking < 3) begin
-        asking = asking + 1;
-        if (!admit_banks[return_bank[p]] && !return_banks[return_bank[p]]) begin
-          return_grant[p] = 1'b1;
-          return_banks[return_bank[p]] = 1'b1;
-        end else begin
-          return_lost[p] = admit_banks[return_bank[p]];
-        end
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        earlier_port[p][q] = 2'(q) - rotation_q < 2'(p) - rotation_q;
       end
     end
-    for (int k = 0; k < 4; k++) begin
-      logic [1:0] p;
-      p = rotation_q + 2'(k);
-      if (lookup_request[p]) begin
-        if (!admit_banks[lookup_bank[p]] && !return_banks[lookup_bank[p]] && !lookup_banks[lookup_bank[p]]) begin
-          lookup_grant[p] = 1'b1;
-          lookup_banks[lookup_bank[p]] = 1'b1;
-        end else begin
-          lookup_lost[p] = admit_banks[lookup_bank[p]];
-        end
+  end
+
+  // the last port in the order asks only when one of the others does not
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      return_asked[p] = return_ask[p]
+                     && !(2'(p) - rotation_q == 2'd3 && (return_ask | (4'b0001 << p)) == 4'b1111);
+    end
+  end
+
+  always_comb begin
+    return_banks = '0;
+    lookup_banks = '0;
+    for (int p = 0; p < 4; p++) begin
+      logic taken;
+      taken = admit_banks[return_bank[p]];
+      for (int q = 0; q < 4; q++) begin
+        taken = taken || (earlier_port[p][q] && return_asked[q] && return_bank[q] == return_bank[p]);
+      end
+      return_grant[p] = return_asked[p] && !taken;
+      return_lost[p] = return_asked[p] && admit_banks[return_bank[p]];
+      if (return_grant[p]) begin
+        return_banks[return_bank[p]] = 1'b1;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      logic taken;
+      taken = admit_banks[lookup_bank[p]];
+      for (int q = 0; q < 4; q++) begin
+        taken = taken || (return_grant[q] && return_bank[q] == lookup_bank[p])
+                      || (earlier_port[p][q] && lookup_request[q] && lookup_bank[q] == lookup_bank[p]);
+      end
+      lookup_grant[p] = lookup_request[p] && !taken;
+      lookup_lost[p] = lookup_request[p] && admit_banks[lookup_bank[p]];
+      if (lookup_grant[p]) begin
+        lookup_banks[lookup_bank[p]] = 1'b1;
       end
     end
   end
@@ -947,6 +964,44 @@ module tm_flow_sched
         assert (at_most_one(32'(readers[k])));
         assert (at_most_one(32'(writers[k])));
       end
+    end
+  end
+
+  // the grants against the arbitration in the rotating order, slot by slot
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart) begin
+      int         asking;
+      logic [7:0] granted_returns;
+      logic [7:0] granted_lookups;
+      logic [3:0] return_expected;
+      logic [3:0] lookup_expected;
+      asking = 0;
+      granted_returns = '0;
+      granted_lookups = '0;
+      return_expected = '0;
+      lookup_expected = '0;
+      for (int k = 0; k < 4; k++) begin
+        logic [1:0] p;
+        p = rotation_q + 2'(k);
+        if (return_ask[p] && asking < 3) begin
+          asking = asking + 1;
+          if (!admit_banks[return_bank[p]] && !granted_returns[return_bank[p]]) begin
+            return_expected[p] = 1'b1;
+            granted_returns[return_bank[p]] = 1'b1;
+          end
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        logic [1:0] p;
+        p = rotation_q + 2'(k);
+        if (lookup_request[p] && !admit_banks[lookup_bank[p]] && !granted_returns[lookup_bank[p]]
+            && !granted_lookups[lookup_bank[p]]) begin
+          lookup_expected[p] = 1'b1;
+          granted_lookups[lookup_bank[p]] = 1'b1;
+        end
+      end
+      assert (return_grant == return_expected);
+      assert (lookup_grant == lookup_expected);
     end
   end
 
