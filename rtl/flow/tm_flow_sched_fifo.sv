@@ -19,13 +19,21 @@ module tm_flow_sched_fifo #(
   logic [DEPTH-1:0][WIDTH-1:0] entry_q;
   logic [DEPTH-1:0][WIDTH-1:0] shifted;
   logic [COUNT_BITS-1:0]       count_q;
-  logic [COUNT_BITS-1:0]       first;
+  logic [DEPTH-1:0]            first;
+  logic [DEPTH-1:0]            second;
   logic [1:0]                  pushes;
   logic [WIDTH-1:0]            first_data;
 
+  // the pop comes late, so it selects between positions decoded from the count
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      first[i] = pop ? COUNT_BITS'(i + 1) == count_q : COUNT_BITS'(i) == count_q;
+      second[i] = pop ? COUNT_BITS'(i) == count_q : COUNT_BITS'(i) == count_q + 1'b1;
+    end
+  end
+
   assign pushes = {1'b0, push} + {1'b0, push_second};
   assign first_data = push ? push_data : push_second_data;
-  assign first = count_q - COUNT_BITS'(pop);
   assign shifted = entry_q >> WIDTH;
 
   always_ff @(posedge clk) begin
@@ -38,9 +46,9 @@ module tm_flow_sched_fifo #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (pushes != 2'd0 && COUNT_BITS'(i) == first) begin
+      if (pushes != 2'd0 && first[i]) begin
         entry_q[i] <= first_data;
-      end else if (pushes == 2'd2 && COUNT_BITS'(i) == first + 1'b1) begin
+      end else if (pushes == 2'd2 && second[i]) begin
         entry_q[i] <= push_second_data;
       end else if (pop) begin
         entry_q[i] <= shifted[i];

@@ -384,7 +384,9 @@ module tm_flow_sched_port
   logic [INDEX_BITS-1:0] issue_index_next;
   logic [INDEX_BITS-1:0] match_index_next;
   logic [9:0]            oldest_flow_next;
+  logic [2:0]            oldest_bank_next;
   logic [9:0]            issue_flow_next;
+  logic [2:0]            issue_bank_next;
   logic                  issue_recorded_next;
   logic [9:0]            match_flow_next;
   logic                  match_equal_next;
@@ -411,6 +413,9 @@ module tm_flow_sched_port
     logic       oldest_recorded_kept;
     logic       issue_recorded_kept;
     logic       match_equal_kept;
+    logic       oldest_allocated;
+    logic       issue_allocated;
+    logic       match_allocated;
 
     // recorded bits after this cycle's admit
     first_recorded = recorded_q[0] || (admit_hit[0] && admit_record);
@@ -420,32 +425,40 @@ module tm_flow_sched_port
     issue_ahead_recorded = recorded_q[issue_ahead] || (admit_hit[issue_ahead] && admit_record);
 
     // positions in the next cycle, and their entries unless allocated now
+    // positions in the next cycle, their entries unless allocated now, and
+    // whether the allocation meets them
     if (restart) begin
       oldest_index_next = '0;
       oldest_flow_kept = flow_q[0];
       oldest_recorded_kept = first_recorded;
+      oldest_allocated = allocate_index == '0;
     end else if (closes) begin
       oldest_index_next = oldest_next;
       oldest_flow_kept = flow_q[oldest_next];
       oldest_recorded_kept = oldest_ahead_recorded;
+      oldest_allocated = allocate_index == oldest_next;
     end else begin
       oldest_index_next = oldest_q;
       oldest_flow_kept = oldest_flow_q;
       oldest_recorded_kept = oldest_recorded;
+      oldest_allocated = allocate_index == oldest_q;
     end
 
     if (restart || close_failed) begin
       issue_index_next = oldest_index_next;
       issue_flow_kept = oldest_flow_kept;
       issue_recorded_kept = oldest_recorded_kept;
+      issue_allocated = oldest_allocated;
     end else if (advance) begin
       issue_index_next = issue_ahead;
       issue_flow_kept = flow_q[issue_ahead];
       issue_recorded_kept = issue_ahead_recorded;
+      issue_allocated = allocate_index == issue_ahead;
     end else begin
       issue_index_next = issue_index_q;
       issue_flow_kept = issue_flow_q;
       issue_recorded_kept = issue_recorded;
+      issue_allocated = allocate_index == issue_index_q;
     end
 
     // the return's flow is compared here, in the cycle before the match
@@ -453,30 +466,37 @@ module tm_flow_sched_port
       match_index_next = '0;
       match_flow_kept = flow_q[0];
       match_equal_kept = flow_q[0] == ret_flow;
+      match_allocated = allocate_index == '0;
     end else if (match) begin
       match_index_next = match_ahead;
       match_flow_kept = flow_q[match_ahead];
       match_equal_kept = flow_q[match_ahead] == ret_flow;
+      match_allocated = allocate_index == match_ahead;
     end else begin
       match_index_next = match_index_q;
       match_flow_kept = match_flow_q;
       match_equal_kept = match_flow_q == ret_flow;
+      match_allocated = allocate_index == match_index_q;
     end
 
     // this cycle's allocation
-    if (issue && allocate_index == oldest_index_next) begin
+    if (issue && oldest_allocated) begin
       oldest_flow_next = head;
+      oldest_bank_next = lookup_bank;
     end else begin
       oldest_flow_next = oldest_flow_kept;
+      oldest_bank_next = bank_of(oldest_flow_kept);
     end
-    if (issue && allocate_index == issue_index_next) begin
+    if (issue && issue_allocated) begin
       issue_flow_next = head;
+      issue_bank_next = lookup_bank;
       issue_recorded_next = 1'b0;
     end else begin
       issue_flow_next = issue_flow_kept;
+      issue_bank_next = bank_of(issue_flow_kept);
       issue_recorded_next = issue_recorded_kept;
     end
-    if (issue && allocate_index == match_index_next) begin
+    if (issue && match_allocated) begin
       match_flow_next = head;
       match_equal_next = head == ret_flow;
     end else begin
@@ -500,14 +520,14 @@ module tm_flow_sched_port
   always_ff @(posedge clk) begin
     issue_index_q <= issue_index_next;
     issue_flow_q <= issue_flow_next;
-    issue_bank_q <= bank_of(issue_flow_next);
+    issue_bank_q <= issue_bank_next;
     issue_recorded_q <= issue_recorded_next;
     issue_nonzero_q <= nonzero_next[slot_next];
     match_index_q <= match_index_next;
     match_flow_q <= match_flow_next;
     match_equal_q <= match_equal_next;
     oldest_flow_q <= oldest_flow_next;
-    oldest_bank_q <= bank_of(oldest_flow_next);
+    oldest_bank_q <= oldest_bank_next;
   end
 
   // valid entries
