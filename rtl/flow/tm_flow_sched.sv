@@ -744,25 +744,26 @@ module tm_flow_sched
   assign admit_write_banks = bank_select(admit_write_valid, admit_write_flow);
   assign admit_enq_ports = port_select(admit_enq_valid, admit_enq_port);
 
+  // the first port in the rotating order that can close takes the cycle, as
+  // the read grants are formed
+  logic [3:0] idle_held;
+  logic [3:0] idle_ready;
+
   always_comb begin
-    logic taken;
-    taken = 1'b0;
-    idle_close = '0;
-    idle_blocked = '0;
-    for (int k = 0; k < 4; k++) begin
-      logic [1:0] p;
-      logic [2:0] bank;
-      p = rotation_q + 2'(k);
-      bank = return_bank[p];
-      if (idle_request[p] && !taken) begin
-        if (admit_write_banks[bank] || admit_enq_ports[p]
-            || (admit_read_possible && admit_read_flow == return_flow[p])) begin
-          idle_blocked[p] = 1'b1;
-        end else if (!sweep_sends[p] && !sweep_writes[bank] && !close_banks[bank]) begin
-          idle_close[p] = 1'b1;
-          taken = 1'b1;
-        end
+    for (int p = 0; p < 4; p++) begin
+      idle_held[p] = admit_write_banks[return_bank[p]] || admit_enq_ports[p]
+                  || (admit_read_possible && admit_read_flow == return_flow[p]);
+      idle_ready[p] = idle_request[p] && !idle_held[p] && !sweep_sends[p]
+                   && !sweep_writes[return_bank[p]] && !close_banks[return_bank[p]];
+    end
+    for (int p = 0; p < 4; p++) begin
+      logic taken;
+      taken = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        taken = taken || (earlier_port[p][q] && idle_ready[q]);
       end
+      idle_close[p] = idle_ready[p] && !taken;
+      idle_blocked[p] = idle_request[p] && idle_held[p] && !taken;
     end
   end
 
@@ -967,7 +968,8 @@ module tm_flow_sched
     end
   end
 
-  // the grants against the arbitration in the rotating order, slot by slot
+  // the grants and idle closes against their choice in the rotating order,
+  // slot by slot
   always_ff @(posedge clk) begin
     if (checking_q && !restart) begin
       int         asking;
@@ -975,11 +977,17 @@ module tm_flow_sched
       logic [7:0] granted_lookups;
       logic [3:0] return_expected;
       logic [3:0] lookup_expected;
+      logic       idle_taken;
+      logic [3:0] close_expected;
+      logic [3:0] blocked_expected;
       asking = 0;
       granted_returns = '0;
       granted_lookups = '0;
       return_expected = '0;
       lookup_expected = '0;
+      idle_taken = 1'b0;
+      close_expected = '0;
+      blocked_expected = '0;
       for (int k = 0; k < 4; k++) begin
         logic [1:0] p;
         p = rotation_q + 2'(k);
@@ -1000,8 +1008,25 @@ module tm_flow_sched
           granted_lookups[lookup_bank[p]] = 1'b1;
         end
       end
+      for (int k = 0; k < 4; k++) begin
+        logic [1:0] p;
+        logic [2:0] bank;
+        p = rotation_q + 2'(k);
+        bank = return_bank[p];
+        if (idle_request[p] && !idle_taken) begin
+          if (admit_write_banks[bank] || admit_enq_ports[p]
+              || (admit_read_possible && admit_read_flow == return_flow[p])) begin
+            blocked_expected[p] = 1'b1;
+          end else if (!sweep_sends[p] && !sweep_writes[bank] && !close_banks[bank]) begin
+            close_expected[p] = 1'b1;
+            idle_taken = 1'b1;
+          end
+        end
+      end
       assert (return_grant == return_expected);
       assert (lookup_grant == lookup_expected);
+      assert (idle_close == close_expected);
+      assert (idle_blocked == blocked_expected);
     end
   end
 
