@@ -370,6 +370,7 @@ module tm_flow_sched
   logic [3:0]                  return_ask;
   logic [3:0][3:0][15:0]       lengths;
   logic [3:0][9:0]             oldest_flow;
+  logic [3:0][2:0]             oldest_bank;
   logic [3:0][1:0]             oldest_crossings;
   logic [3:0]                  oldest_fresh;
   logic [3:0]                  close_valid;
@@ -517,6 +518,7 @@ module tm_flow_sched
       .in_lane             (in_lane[p]),
       .lengths             (lengths[p]),
       .oldest_flow         (oldest_flow[p]),
+      .oldest_bank         (oldest_bank[p]),
       .oldest_crossings    (oldest_crossings[p]),
       .oldest_fresh        (oldest_fresh[p]),
       .close_valid         (close_valid[p]),
@@ -562,38 +564,55 @@ module tm_flow_sched
     end
   end
 
+  // Among the requests for one bank the first in the rotating order wins,
+  // since the admit's read, and for the look-ups the returns, block a bank
+  // for all of them alike. Each grant is therefore formed from the requests
+  // and the bank compares directly, without a chain through the ports.
+  logic [3:0]      return_asked;
+  logic [3:0][3:0] earlier_port;
+
   always_comb begin
-    int asking;
-    asking = 0;
-    return_banks = '0;
-    lookup_banks = '0;
-    return_grant = '0;
-    lookup_grant = '0;
-    return_lost = '0;
-    lookup_lost = '0;
-    for (int k = 0; k < 4; k++) begin
-      logic [1:0] p;
-      p = rotation_q + 2'(k);
-      if (return_ask[p] && asking < 3) begin
-        asking = asking + 1;
-        if (!admit_banks[return_bank[p]] && !return_banks[return_bank[p]]) begin
-          return_grant[p] = 1'b1;
-          return_banks[return_bank[p]] = 1'b1;
-        end else begin
-          return_lost[p] = admit_banks[return_bank[p]];
-        end
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        earlier_port[p][q] = 2'(q) - rotation_q < 2'(p) - rotation_q;
       end
     end
-    for (int k = 0; k < 4; k++) begin
-      logic [1:0] p;
-      p = rotation_q + 2'(k);
-      if (lookup_request[p]) begin
-        if (!admit_banks[lookup_bank[p]] && !return_banks[lookup_bank[p]] && !lookup_banks[lookup_bank[p]]) begin
-          lookup_grant[p] = 1'b1;
-          lookup_banks[lookup_bank[p]] = 1'b1;
-        end else begin
-          lookup_lost[p] = admit_banks[lookup_bank[p]];
-        end
+  end
+
+  // the last port in the order asks only when one of the others does not
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      return_asked[p] = return_ask[p]
+                     && !(2'(p) - rotation_q == 2'd3 && (return_ask | (4'b0001 << p)) == 4'b1111);
+    end
+  end
+
+  always_comb begin
+    return_banks = '0;
+    lookup_banks = '0;
+    for (int p = 0; p < 4; p++) begin
+      logic taken;
+      taken = admit_banks[return_bank[p]];
+      for (int q = 0; q < 4; q++) begin
+        taken = taken || (earlier_port[p][q] && return_asked[q] && return_bank[q] == return_bank[p]);
+      end
+      return_grant[p] = return_asked[p] && !taken;
+      return_lost[p] = return_asked[p] && admit_banks[return_bank[p]];
+      if (return_grant[p]) begin
+        return_banks[return_bank[p]] = 1'b1;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      logic taken;
+      taken = admit_banks[lookup_bank[p]];
+      for (int q = 0; q < 4; q++) begin
+        taken = taken || (return_grant[q] && return_bank[q] == lookup_bank[p])
+                      || (earlier_port[p][q] && lookup_request[q] && lookup_bank[q] == lookup_bank[p]);
+      end
+      lookup_grant[p] = lookup_request[p] && !taken;
+      lookup_lost[p] = lookup_request[p] && admit_banks[lookup_bank[p]];
+      if (lookup_grant[p]) begin
+        lookup_banks[lookup_bank[p]] = 1'b1;
       end
     end
   end
@@ -718,25 +737,26 @@ module tm_flow_sched
   assign admit_write_banks = bank_select(admit_write_valid, admit_write_flow);
   assign admit_enq_ports = port_select(admit_enq_valid, admit_enq_port);
 
+  // the first port in the rotating order that can close takes the cycle, as
+  // the read grants are formed
+  logic [3:0] idle_held;
+  logic [3:0] idle_ready;
+
   always_comb begin
-    logic taken;
-    taken = 1'b0;
-    idle_close = '0;
-    idle_blocked = '0;
-    for (int k = 0; k < 4; k++) begin
-      logic [1:0] p;
-      logic [2:0] bank;
-      p = rotation_q + 2'(k);
-      bank = bank_of(return_flow[p]);
-      if (idle_request[p] && !taken) begin
-        if (admit_write_banks[bank] || admit_enq_ports[p]
-            || (admit_read_possible && admit_read_flow == return_flow[p])) begin
-          idle_blocked[p] = 1'b1;
-        end else if (!sweep_sends[p] && !sweep_writes[bank] && !close_banks[bank]) begin
-          idle_close[p] = 1'b1;
-          taken = 1'b1;
-        end
+    for (int p = 0; p < 4; p++) begin
+      idle_held[p] = admit_write_banks[return_bank[p]] || admit_enq_ports[p]
+                  || (admit_read_possible && admit_read_flow == return_flow[p]);
+      idle_ready[p] = idle_request[p] && !idle_held[p] && !sweep_sends[p]
+                   && !sweep_writes[return_bank[p]] && !close_banks[return_bank[p]];
+    end
+    for (int p = 0; p < 4; p++) begin
+      logic taken;
+      taken = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        taken = taken || (earlier_port[p][q] && idle_ready[q]);
       end
+      idle_close[p] = idle_ready[p] && !taken;
+      idle_blocked[p] = idle_request[p] && idle_held[p] && !taken;
     end
   end
 
@@ -908,7 +928,7 @@ module tm_flow_sched
       logic [4:0] bank_writers;
       bank_writers[0] = admit_write_banks[k];
       for (int p = 0; p < 4; p++) begin
-        bank_writers[1 + p] = ((close_valid[p] || idle_close[p]) && bank_of(oldest_flow[p]) == 3'(k))
+        bank_writers[1 + p] = ((close_valid[p] || idle_close[p]) && oldest_bank[p] == 3'(k))
                            || (sweep_sends[p] && sweep_writes[k]);
       end
       writers[k] = bank_writers;
@@ -933,6 +953,68 @@ module tm_flow_sched
         assert (at_most_one(32'(readers[k])));
         assert (at_most_one(32'(writers[k])));
       end
+    end
+  end
+
+  // the grants and idle closes against their choice in the rotating order,
+  // slot by slot
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart) begin
+      int         asking;
+      logic [7:0] granted_returns;
+      logic [7:0] granted_lookups;
+      logic [3:0] return_expected;
+      logic [3:0] lookup_expected;
+      logic       idle_taken;
+      logic [3:0] close_expected;
+      logic [3:0] blocked_expected;
+      asking = 0;
+      granted_returns = '0;
+      granted_lookups = '0;
+      return_expected = '0;
+      lookup_expected = '0;
+      idle_taken = 1'b0;
+      close_expected = '0;
+      blocked_expected = '0;
+      for (int k = 0; k < 4; k++) begin
+        logic [1:0] p;
+        p = rotation_q + 2'(k);
+        if (return_ask[p] && asking < 3) begin
+          asking = asking + 1;
+          if (!admit_banks[return_bank[p]] && !granted_returns[return_bank[p]]) begin
+            return_expected[p] = 1'b1;
+            granted_returns[return_bank[p]] = 1'b1;
+          end
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        logic [1:0] p;
+        p = rotation_q + 2'(k);
+        if (lookup_request[p] && !admit_banks[lookup_bank[p]] && !granted_returns[lookup_bank[p]]
+            && !granted_lookups[lookup_bank[p]]) begin
+          lookup_expected[p] = 1'b1;
+          granted_lookups[lookup_bank[p]] = 1'b1;
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        logic [1:0] p;
+        logic [2:0] bank;
+        p = rotation_q + 2'(k);
+        bank = return_bank[p];
+        if (idle_request[p] && !idle_taken) begin
+          if (admit_write_banks[bank] || admit_enq_ports[p]
+              || (admit_read_possible && admit_read_flow == return_flow[p])) begin
+            blocked_expected[p] = 1'b1;
+          end else if (!sweep_sends[p] && !sweep_writes[bank] && !close_banks[bank]) begin
+            close_expected[p] = 1'b1;
+            idle_taken = 1'b1;
+          end
+        end
+      end
+      assert (return_grant == return_expected);
+      assert (lookup_grant == lookup_expected);
+      assert (idle_close == close_expected);
+      assert (idle_blocked == blocked_expected);
     end
   end
 
