@@ -82,6 +82,10 @@ proc read_flow_constraints {} {
   annotate_for_budgets
   read_sdc $::env(CONSTRAINTS_DIR)/$level.sdc
   unset_case_analysis [get_ports {test_mode scan_en}]
+  # test_mode is static in every mode, so it is timed from the clock edge here,
+  # which keeps hold repair on the logic it selects without letting the port
+  # budget drive setup repair of the test bypass
+  set_input_delay 0 -clock clk [get_ports test_mode]
   source $::platform/setRC.tcl
   set_dont_use [get_lib_cells $::dont_use]
 }
