@@ -1066,11 +1066,18 @@ two cycles has ``6 - E`` cycles of slack in each 18 cycles for all its
 waits, so the rate falls first at a large E.
 
 Arrivals add the admit lane's read, which every bank grants first, and its
-writes, on whose bank a close in R4 fails. The table gives the departures
-per cycle of each of four ports (the mean of the four), measured in a
-simulation of the whole block with the testbench's arrival source and egress
-over 1,000 cycles, each port with 16 backlogged flows of consecutive numbers
-and the arrivals spread over the same flows.
+writes, on whose bank a close in R4 fails. The table below is the output of
+``make rates`` (see :doc:`verification`).
+
+Departures per cycle of each of four ports (the mean of the four), from
+``+test=rates +rates_table=ports +rates_e=E +rates_gap=G``. Each port p has
+16 flows of consecutive numbers (16p to 16p + 15), all with 64-byte packets
+at weight 199, an increment of 800. The flows are admitted from idle with
+``HOLD_DEPARTURES`` set, so that each starts at tag V + 800 with V = 0, and
+each holds 71 to 88 packets when the hold is released. Arrivals of the same
+packets then come one per G cycles round the same 64 flows. The egress is
+always ready and returns each head length E cycles after it takes the
+departure. The window is 1,000 cycles after 500 cycles of warm-up.
 
 .. list-table::
    :header-rows: 1
@@ -1081,36 +1088,32 @@ and the arrivals spread over the same flows.
      - one per two cycles
      - one per cycle
    * - 1
-     - 0.57
-     - 0.50
-     - 0.43
-     - 0.37
+     - 0.571
+     - 0.496
+     - 0.465
+     - 0.406
    * - 2
-     - 0.51
-     - 0.49
-     - 0.44
-     - 0.37
+     - 0.571
+     - 0.495
+     - 0.472
+     - 0.400
    * - 4
-     - 0.50
-     - 0.47
-     - 0.42
-     - 0.37
+     - 0.500
+     - 0.472
+     - 0.447
+     - 0.392
    * - 6
-     - 0.45
-     - 0.44
-     - 0.40
-     - 0.36
+     - 0.458
+     - 0.437
+     - 0.426
+     - 0.374
 
 Without arrivals every port therefore departs one flow per two cycles at the
-same time for E of at most 4 (at E = 1 a little more, as the queue
-partitions allow). With arrivals at one per cycle each port departs 0.35 to
-0.40 per cycle for any E up to 6, 1.42 to 1.48 per cycle for the four ports,
-which still drains a backlog. In that case, at E = 1, the look-ups of the
-four ports lose their bank to the admit lane's read 0.70 times a cycle and
-the returns 0.49 times, and 84 of 1,564 closes in 1,000 cycles fail, 73 of
-them on the admit lane's write to their bank and 11 on the admit's possible
-read of their word. The enqueue-credit gate in R0 keeps failures for want of
-a credit rare.
+same time for E of at most 4 (at E = 1 and 2 a little more, four per seven
+cycles, as the look-up credits allow). With arrivals at one per cycle each
+port departs 0.37 to 0.41 per cycle for any E up to 6, 1.50 to 1.62 per cycle
+for the four ports, which still drains a backlog. The enqueue-credit gate in
+R0 keeps closes that fail for want of a credit rare.
 
 Bank load. A packet costs its flow's bank at most three reads (its admit, its
 look-up, its return) and two writes (an admit that writes and its close). An

@@ -379,12 +379,12 @@ inside the block are counted in :doc:`flow_sched` ("Departure loop").
    * - arrivals
      - one per cycle
    * - departures of one port
-     - four per look-up credit round trip of six cycles, and one per
+     - four per look-up credit round trip of seven cycles, and one per
        cycle in short bursts from the departure FIFO
    * - departures of each port, all ports busy
      - at most the lower of four per seven cycles and ``9 / (12 + E)`` per
        cycle, from the flow partition's in-flight ring of 9 entries for each
-       port, and about 0.36 per cycle while arrivals come at one per cycle
+       port, and about 0.40 per cycle while arrivals come at one per cycle
    * - departures of one flow
      - one per ``18 + E`` cycles
    * - head-length returns, one port
@@ -397,7 +397,7 @@ One port reaches one departure per two cycles only with at least
 depart one flow per two cycles each at the same time when E is at most 4
 (0.45 at E = 6). Arrivals take read and write cycles of the schedule macros
 from the departures, and at one arrival per cycle each of four busy ports
-departs about 0.36 per cycle, 1.4 in all, for any E up to 6 (see
+departs 0.37 to 0.41 per cycle, 1.5 to 1.6 in all, for any E up to 6 (see
 :doc:`flow_sched`, "Rates and back-pressure"). Arrivals come at one per
 cycle, so the four ports together depart more than one packet per cycle only
 while they drain a backlog.

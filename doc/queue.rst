@@ -399,45 +399,106 @@ cycles more (see `Replaces along one path`_). Returns that are earlier than
 the root go straight into the sorter and cost nothing in the heap, which gives
 headroom with unequal weights.
 
-The figures below were measured with ``SORTER_ENTRIES`` = 16, a model of the
-flow partition's look-up lane one cycle slower than the one below (a credit
-spent again seven cycles after its dequeue, ``dep_valid`` ten cycles after
-it), 12 cycles from a departure
-to the flow's returned enqueue, ``dep_ready`` high, and a window of 6,000
-cycles after 3,000 cycles of warm-up. "Random" increments are 50 to 5,000 tag
-units per flow, "equal" 800.
+The tables below are the output of ``make rates`` (see :doc:`verification`).
+
+Departures per 1,000 cycles of port 0, from ``+test=rates +rates_table=queue
++rates_flows=N +rates_increment=equal`` (or ``random``), with
+``SORTER_ENTRIES`` = 16, E = 1, the egress always ready and no arrivals after
+the build. The flows are 0 to N - 1, admitted from idle with
+``HOLD_DEPARTURES`` set, so that each starts at tag V + inc with V = 0. Equal
+increments are 800, from 64-byte packets at weight 199. Random increments lie
+between 50 and 5,000, each from the shortest length that some weight turns
+into it exactly, as listed below. Every flow holds enough packets to stay
+backlogged through the window, 6,000 cycles after 2,000 cycles of warm-up.
+The bound is the specification's over the window.
 
 .. list-table::
    :header-rows: 1
 
-   * - traffic
+   * - increments
      - flows
      - departures per 1,000 cycles
-     - what limits it
-   * - random increments
+     - bound
+   * - random
      - 12
-     - 480
-     - flows per return loop
-   * - equal increments
-     - 24
      - 571
-     - four look-up credits per seven cycles
-   * - equal increments
+     - 632.0 (departure loop)
+   * - equal
+     - 24
+     - 500
+     - 668.7 (look-up credits)
+   * - equal
      - 40
      - 500
-     - one replace every two cycles
-   * - equal increments
+     - 504.7 (heap, one replace per two cycles)
+   * - equal
      - 70
-     - 484
-     - replaces sharing a path into the SRAM levels
-   * - equal increments
+     - 500
+     - 504.7 (heap, one replace per two cycles)
+   * - equal
      - 300
-     - 464
-     - as above
-   * - equal increments
+     - 500
+     - 504.7 (heap, one replace per two cycles)
+   * - equal
      - 1,000
-     - 477
-     - as above
+     - 500
+     - 504.7 (heap, one replace per two cycles)
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow
+     - length (bytes)
+     - weight
+     - increment
+   * - 0
+     - 112
+     - 225
+     - 1,582
+   * - 1
+     - 44
+     - 241
+     - 665
+   * - 2
+     - 188
+     - 244
+     - 2,878
+   * - 3
+     - 210
+     - 249
+     - 3,281
+   * - 4
+     - 273
+     - 187
+     - 3,207
+   * - 5
+     - 290
+     - 245
+     - 4,458
+   * - 6
+     - 218
+     - 255
+     - 3,488
+   * - 7
+     - 12
+     - 242
+     - 182
+   * - 8
+     - 9
+     - 232
+     - 131
+   * - 9
+     - 96
+     - 236
+     - 1,422
+   * - 10
+     - 314
+     - 223
+     - 4,396
+   * - 11
+     - 282
+     - 246
+     - 4,353
    * - random increments
      - 120
      - 541

@@ -422,17 +422,17 @@ Rates
 -----
 
 An arrival is taken in every cycle, without a bubble, also when successive
-arrivals belong to one flow (see :doc:`flow`). A port departs at most four flows
-per seven cycles, the rate of its look-up credits. The queue partition issues a heap replace at most every two
-cycles, and replaces that share a path into the SRAM levels at most every four
-(see :doc:`queue`), so a port with a large backlog of flows of equal weight
-departs at 0.46 to 0.48 per cycle. The schedule side has a look-up lane and an
-in-flight ring of 9 entries for each port and a return pipeline of three slots
+arrivals belong to one flow (see :doc:`flow`). A port departs at most four
+flows per seven cycles, the rate of its look-up credits. The queue partition
+issues a heap replace at most every two cycles, and replaces that share a path
+into the SRAM levels at most every four (see :doc:`queue`). A port with a large
+backlog of flows of equal weight departs 0.50 per cycle (see :doc:`queue`,
+Rates). The schedule side has a look-up lane and an in-flight ring of 9 entries for each port and a return pipeline of three slots
 for all ports. Without arrivals every port departs one flow per two cycles
 at the same time for an egress that returns within four cycles of taking a
 departure (E of at most 4), and at most ``9 / (12 + E)`` per cycle for a
 slower one. Arrivals share the schedule macros with the departures, and at
-one arrival per cycle each of four busy ports departs about 0.36 per cycle
+one arrival per cycle each of four busy ports departs about 0.40 per cycle
 (see :doc:`flow_sched`). Since arrivals come at one per cycle, four ports at one
 departure per two cycles drain a backlog, and a measurement of that rate needs
 a backlog that covers the departures it counts beyond the packets admitted

@@ -166,9 +166,27 @@ module tb_run_rates;
   endfunction
 
   // Every flow's packets spread evenly over the build, so each flow takes
-  // its bytes at an even rate.
-  function automatic void send_backlog();
+  // its bytes at an even rate. Gaps stretch the build so that no flow passes
+  // 12 of the shaper's 16 bytes a cycle, since a deficit would enter its tag.
+  function automatic int send_backlog();
     longint order [$];
+    longint packets;
+    longint most_bytes;
+    int     gap;
+    packets = 0;
+    most_bytes = 0;
+    foreach (flows[i]) begin
+      longint bytes;
+      bytes = longint'(packets_of[flows[i]]) * longint'(length_of[flows[i]]);
+      packets += longint'(packets_of[flows[i]]);
+      if (bytes > most_bytes) begin
+        most_bytes = bytes;
+      end
+    end
+    gap = int'(((most_bytes + 11) / 12 + packets - 1) / packets) - 1;
+    if (gap < 0) begin
+      gap = 0;
+    end
     foreach (flows[i]) begin
       int flow;
       flow = flows[i];
@@ -182,8 +200,9 @@ module tb_run_rates;
     foreach (order[i]) begin
       int flow;
       flow = int'(order[i] & 1023);
-      huila_tm_tb.source.send(flow, length_of[flow], flow % 16, port_of[flow], 0);
+      huila_tm_tb.source.send(flow, length_of[flow], flow % 16, port_of[flow], gap);
     end
+    return gap;
   endfunction
 
   // Held back, every flow was admitted from idle at the port's V, so its
@@ -255,6 +274,7 @@ module tb_run_rates;
     logic [31:0] value;
     logic [17:0] virtual_time [4];
     longint      started;
+    int          gap;
     int          total;
 
     for (int p = 0; p < 4; p++) begin
@@ -272,9 +292,9 @@ module tb_run_rates;
       huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * p), value);
       virtual_time[p] = value[17:0];
     end
-    send_backlog();
+    gap = send_backlog();
     total = huila_tm_tb.source.outstanding();
-    huila_tm_tb.common.wait_verdicts(2 * total + 1000);
+    huila_tm_tb.common.wait_verdicts((gap + 2) * total + 1000);
     huila_tm_tb.common.cycles(40);
     for (int p = 0; p < ports; p++) begin
       huila_tm_tb.apb.read_expect(huila_tm_tb.settings.VTIME + 16'(4 * p), 32'(virtual_time[p]), 32'h3ffff);
