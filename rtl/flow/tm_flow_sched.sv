@@ -52,11 +52,13 @@ package tm_flow_sched_pkg;
     known_t     state;
   } event_t;
 
-  // a close changes only the state and clears the deficit
+  // a close changes only the state and leaves the deficit written since its
+  // read
   typedef struct packed {
-    logic       valid;
-    logic [9:0] flow;
-    logic       queued;
+    logic        valid;
+    logic [9:0]  flow;
+    logic        queued;
+    logic [11:0] deficit;
   } patch_t;
 
   // these functions read only some bits of their arguments
@@ -371,7 +373,6 @@ module tm_flow_sched
   logic [3:0][3:0][15:0]       lengths;
   logic [3:0][9:0]             oldest_flow;
   logic [3:0][1:0]             oldest_crossings;
-  logic [3:0]                  oldest_fresh;
   logic [3:0]                  close_valid;
   logic [3:0]                  close_failed;
   logic [3:0]                  port_busy;
@@ -385,8 +386,8 @@ module tm_flow_sched
   logic            admit_pending_write;
   logic [RING-1:0] admit_hit;
   logic            admit_packet;
-  logic            admit_deficit;
-  logic            admit_deferred;
+  logic            admit_added_valid;
+  logic [11:0]     admit_added_deficit;
   logic            admit_record;
   patch_t [3:0]    closes;
   logic [2:0]      admit_data_bank;
@@ -432,12 +433,12 @@ module tm_flow_sched
     .ring_recorded (ring_recorded),
     .hit           (admit_hit),
     .hit_packet    (admit_packet),
-    .hit_deficit   (admit_deficit),
-    .hit_deferred  (admit_deferred),
     .hit_record    (admit_record),
     .pending_valid (admit_pending_valid),
     .pending_flow  (admit_pending_flow),
     .pending_write (admit_pending_write),
+    .added_valid   (admit_added_valid),
+    .added_deficit (admit_added_deficit),
     .closes        (closes),
     .data_bank     (admit_data_bank),
     .data_word     (admit_data_word),
@@ -491,8 +492,6 @@ module tm_flow_sched
       .admit_pending_write (admit_pending_write),
       .admit_hit           (admit_hit[ENTRIES * p +: ENTRIES]),
       .admit_packet        (admit_packet),
-      .admit_deficit       (admit_deficit),
-      .admit_deferred      (admit_deferred),
       .admit_record        (admit_record),
       .lookup_request      (lookup_request[p]),
       .lookup_bank         (lookup_bank[p]),
@@ -518,7 +517,6 @@ module tm_flow_sched
       .lengths             (lengths[p]),
       .oldest_flow         (oldest_flow[p]),
       .oldest_crossings    (oldest_crossings[p]),
-      .oldest_fresh        (oldest_fresh[p]),
       .close_valid         (close_valid[p]),
       .close_failed        (close_failed[p]),
       .entry_valid         (entry_valid),
@@ -553,12 +551,32 @@ module tm_flow_sched
 
   assign admit_banks = bank_select(admit_read_possible, admit_read_flow);
 
+  // A port reads its returns again one cycle after a failed close, and one
+  // cycle later after every second failure. Admits of the flow that come at
+  // the period of the retry would otherwise meet every one of its closes.
+  logic [3:0] slip_q;
+  logic [3:0] retry_wait_q;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      slip_q <= '0;
+      retry_wait_q <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        retry_wait_q[p] <= close_failed[p] && slip_q[p];
+        if (close_failed[p]) begin
+          slip_q[p] <= !slip_q[p];
+        end
+      end
+    end
+  end
+
   // a return is read only while its port has an enqueue credit for it and
   // for every return of the port already in the pipeline, beside the one
   // kept for the admit lane, so that a close seldom fails for want of one
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      return_ask[p] = return_request[p] && {1'b0, credits_q[p]} >= 5'd2 + 5'(in_lane[p]);
+      return_ask[p] = return_request[p] && !retry_wait_q[p] && {1'b0, credits_q[p]} >= 5'd2 + 5'(in_lane[p]);
     end
   end
 
@@ -602,8 +620,8 @@ module tm_flow_sched
   logic [3:0][17:0] close_tag;
   logic [3:0][15:0] close_head;
   logic [3:0]      close_head_write;
+  logic [3:0][11:0] close_deficit;
   logic [7:0]      close_banks;
-  logic [3:0]      deficit_failed;
   logic [3:0]      close_pending;
   logic            return_busy;
 
@@ -615,9 +633,11 @@ module tm_flow_sched
     .lengths             (lengths),
     .oldest_flow         (oldest_flow),
     .oldest_crossings    (oldest_crossings),
-    .oldest_fresh        (oldest_fresh),
     .vtime               (vtime),
     .bank_rdata          (bank_rdata),
+    .added_valid         (admit_added_valid),
+    .added_flow          (admit_pending_flow),
+    .added_deficit       (admit_added_deficit),
     .admit_read_possible (admit_read_possible),
     .admit_read_flow     (admit_read_flow),
     .admit_write_valid   (admit_write_valid),
@@ -630,8 +650,8 @@ module tm_flow_sched
     .close_tag           (close_tag),
     .close_head          (close_head),
     .close_head_write    (close_head_write),
+    .close_deficit       (close_deficit),
     .close_banks         (close_banks),
-    .deficit_failed      (deficit_failed),
     .pending_valid       (close_pending),
     .busy                (return_busy)
   );
@@ -747,6 +767,7 @@ module tm_flow_sched
       change.valid = close_valid[p] || idle_close[p];
       change.flow = oldest_flow[p];
       change.queued = close_valid[p];
+      change.deficit = close_deficit[p];
       closes[p] = change;
     end
   end
@@ -846,6 +867,7 @@ module tm_flow_sched
   logic            admit_head_q;
   logic            admit_rest_q;
   logic [3:0][15:0] port_head_q;
+  logic [3:0][11:0] port_deficit_q;
   logic [3:0]      port_queued_q;
   logic [3:0]      port_head_mask_q;
   logic [3:0]      port_state_q;
@@ -863,6 +885,7 @@ module tm_flow_sched
     for (int p = 0; p < 4; p++) begin
       if (sweep_sends[p]) begin
         port_head_q[p] <= '0;
+        port_deficit_q[p] <= '0;
         port_queued_q[p] <= 1'b0;
         port_head_mask_q[p] <= 1'b0;
         port_state_q[p] <= 1'b0;
@@ -870,6 +893,7 @@ module tm_flow_sched
         port_owed_q[p] <= 1'b1;
       end else begin
         port_head_q[p] <= close_valid[p] ? close_head[p] : 16'd0;
+        port_deficit_q[p] <= close_deficit[p];
         port_queued_q[p] <= close_valid[p];
         port_head_mask_q[p] <= !close_valid[p] || close_head_write[p];
         port_state_q[p] <= 1'b1;
@@ -894,10 +918,11 @@ module tm_flow_sched
       word = '0;
       word.state = {1'b0, port_queued_q[p]};
       word.head = port_head_q[p];
+      word.deficit = port_deficit_q[p];
       word.tag = enq_tag_q[p];
       lane_waddr[1 + p] = address_of(enq_flow_q[p]);
       lane_wdata[1 + p] = word;
-      // every close writes the state and clears the deficit
+      // every close writes the state and the deficit left since its read
       lane_wmask[1 + p] = field_mask(1'b0, port_state_q[p], port_state_q[p], 1'b0, port_head_mask_q[p],
                                      port_tag_q[p], port_owed_q[p]);
     end
@@ -1073,25 +1098,22 @@ module tm_flow_sched
 
   // admit valve
   // A counter follows one port. It rises in each cycle in which the admit
-  // lane holds back that port's look-up, return or idle close, or in which
-  // the port's oldest return waits after its close failed twice on a fresh
-  // entry, and falls by two in any other cycle. At 8 the admits pause for
-  // PAUSE cycles, longer than the 12 that the arrival path may still send.
+  // lane holds back that port's look-up, return or idle close, and falls by
+  // two in any other cycle. At 8 the admits pause for PAUSE cycles, longer
+  // than the 12 that the arrival path may still send.
   localparam int PAUSE = 56;
 
   logic [3:0] interference_q;
   logic [1:0] victim_q;
   logic [5:0] pause_q;
   logic [5:0] pause_next;
-  logic [3:0] failed_once_q;
-  logic [3:0] retry_q;
   logic       room_q;
   logic       idle_q;
   logic [3:0] interfered;
   logic [1:0] first_victim;
   logic       trigger;
 
-  assign interfered = lookup_lost | lookup_held | return_lost | return_held | idle_blocked | retry_q;
+  assign interfered = lookup_lost | lookup_held | return_lost | return_held | idle_blocked;
 
   always_comb begin
     first_victim = '0;
@@ -1110,8 +1132,6 @@ module tm_flow_sched
       interference_q <= '0;
       victim_q <= '0;
       pause_q <= '0;
-      failed_once_q <= '0;
-      retry_q <= '0;
       room_q <= 1'b0;
       idle_q <= 1'b0;
     end else begin
@@ -1128,15 +1148,6 @@ module tm_flow_sched
         interference_q <= (interference_q < 4'd2) ? 4'd0 : interference_q - 4'd2;
       end
       pause_q <= pause_next;
-      for (int p = 0; p < 4; p++) begin
-        if (close_valid[p] || idle_close[p]) begin
-          failed_once_q[p] <= 1'b0;
-          retry_q[p] <= 1'b0;
-        end else if (deficit_failed[p]) begin
-          failed_once_q[p] <= 1'b1;
-          retry_q[p] <= failed_once_q[p];
-        end
-      end
       room_q <= !clearing_q && pause_next == '0;
       idle_q <= !clearing_q && !admit_busy && !(|port_busy) && !return_busy && !sweep_busy
              && !regs_busy && !admit_dec_valid_q;

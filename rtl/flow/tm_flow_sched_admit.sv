@@ -25,14 +25,16 @@ module tm_flow_sched_admit
   input  logic [RING-1:0]           ring_recorded,
   output logic [RING-1:0]           hit,
   output logic                      hit_packet,
-  output logic                      hit_deficit,
-  output logic                      hit_deferred,
   output logic                      hit_record,
 
   // the admit in A3, for the lanes that meet it on a flow, word or bank
   output logic                      pending_valid,
   output logic [9:0]                pending_flow,
   output logic                      pending_write,
+
+  // what the admit's write adds to the deficit in the macro
+  output logic                      added_valid,
+  output logic [11:0]               added_deficit,
 
   // closes in this cycle, at most one for each port
   input  patch_t [3:0]              closes,
@@ -108,16 +110,16 @@ module tm_flow_sched_admit
     return found;
   endfunction
 
-  // A close clears the deficit in the macro, which its read found there, so
-  // what is left is the part that a deferred write has not yet brought to the
-  // macro. A deferred write stays deferred.
+  // A close leaves in the macro the deficit written since its read, and the
+  // part that a deferred write has not yet brought there stays on top of it.
+  // A deferred write stays deferred.
   // verilator lint_off UNUSEDSIGNAL
   function automatic known_t apply(input known_t view, input patch_t change);
     known_t result;
     result = view;
     if (change.valid) begin
       result.queued = change.queued;
-      result.deficit = {4'd0, view.unwritten};
+      result.deficit = change.deficit + {4'd0, view.unwritten};
     end
     return result;
   endfunction
@@ -185,6 +187,9 @@ module tm_flow_sched_admit
     end
     known1_next = apply(base, close0);
     patch1_next = base.valid ? '0 : close0;
+    // a close decided in A0 meets only an admit whose read is left out, which
+    // a later decision overrides, so the deficit of the patch is not kept
+    patch1_next.deficit = '0;
 
     if (hits(decided, a1_q.flow)) begin
       known2_next = apply(decided.state, close1);
@@ -353,13 +358,12 @@ module tm_flow_sched_admit
   assign inc_class = stored_class;
 
   assign hit_packet = queued_update;
-  // The deficit of the word changes when the admit adds one or writes one
-  // left to it. The write is deferred unless the entry that it hits takes a
-  // length, which the port knows from its own recorded bit, so the ring's
-  // fresh mark comes from registers alone.
-  assign hit_deficit = queued_update && (adds || known3_q.deferred);
-  assign hit_deferred = follows && fits;
   assign hit_record = record;
+
+  // the macro held the known deficit less the unwritten part, and the write
+  // brings it to the sum
+  assign added_deficit = summed - known3_q.deficit + {4'd0, known3_q.unwritten};
+  assign added_valid = queued_update && write_valid && added_deficit != 12'd0;
 
   assign pending_valid = a3_q.valid;
   assign pending_flow = a3_q.flow;
@@ -414,6 +418,15 @@ module tm_flow_sched_admit
       assert (known3_q.valid);
       assert (at_most_one(32'(hit)));
       assert (!in_flight || known3_q.queued);
+    end
+  end
+
+  // the macro never holds less than nothing, and a close never leaves more
+  // deficit than the lane knows
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart && a3_q.valid) begin
+      assert (known3_q.deficit >= {4'd0, known3_q.unwritten});
+      assert (recorded_state.deficit <= decided.state.deficit);
     end
   end
 

@@ -24,8 +24,6 @@ module tm_flow_sched_port
   input  logic                          admit_pending_write,
   input  logic [ENTRIES-1:0]            admit_hit,
   input  logic                          admit_packet,
-  input  logic                          admit_deficit,
-  input  logic                          admit_deferred,
   input  logic                          admit_record,
 
   // look-up read request in L0
@@ -66,7 +64,6 @@ module tm_flow_sched_port
   output logic [3:0][15:0]              lengths,
   output logic [9:0]                    oldest_flow,
   output logic [1:0]                    oldest_crossings,
-  output logic                          oldest_fresh,
   input  logic                          close_valid,
   input  logic                          close_failed,
 
@@ -121,7 +118,6 @@ module tm_flow_sched_port
   // entries stand in look-up order from the oldest, and close in that order
   logic [ENTRIES-1:0][9:0] flow_q;
   logic [ENTRIES-1:0]      recorded_q;
-  logic [ENTRIES-1:0]      fresh_q;
   logic [ENTRIES-1:0][1:0] crossings_q;
   logic [INDEX_BITS-1:0]   oldest_q;
   logic [COUNT_BITS-1:0]   used_q;
@@ -346,17 +342,10 @@ module tm_flow_sched_port
       if (issue && allocate_index == INDEX_BITS'(i)) begin
         flow_q[i] <= head;
         recorded_q[i] <= 1'b0;
-        fresh_q[i] <= 1'b0;
         crossings_q[i] <= 2'd0;
       end else begin
         if (admit_hit[i] && admit_record) begin
           recorded_q[i] <= 1'b1;
-        end
-        // a deficit written in the cycle of the read counts as later
-        if (admit_hit[i] && admit_deficit && (!admit_deferred || !recorded_q[i])) begin
-          fresh_q[i] <= 1'b1;
-        end else if (return_request && return_grant && issue_index == INDEX_BITS'(i)) begin
-          fresh_q[i] <= 1'b0;
         end
         if (crossing && entry_valid[i] && !deciding[i] && crossings_q[i] != 2'd2) begin
           crossings_q[i] <= crossings_q[i] + 2'd1;
@@ -367,7 +356,6 @@ module tm_flow_sched_port
 
   assign oldest_flow = flow_q[oldest_q];
   assign oldest_crossings = crossings_q[oldest_q];
-  assign oldest_fresh = fresh_q[oldest_q];
   assign entry_flow = flow_q;
   assign entry_recorded = recorded_q;
 

@@ -14,11 +14,15 @@ module tm_flow_sched_return
   input  logic [3:0][3:0][15:0] lengths,
   input  logic [3:0][9:0]       oldest_flow,
   input  logic [3:0][1:0]       oldest_crossings,
-  input  logic [3:0]            oldest_fresh,
   input  logic [3:0][17:0]      vtime,
 
   // words at the macro outputs
   input  logic [7:0][63:0]      bank_rdata,
+
+  // deficits that the admit lane's write adds to a word in the macro
+  input  logic                  added_valid,
+  input  logic [9:0]            added_flow,
+  input  logic [11:0]           added_deficit,
 
   // what a close may not meet in this cycle
   // a read of the word in A0 would meet the close's write
@@ -36,10 +40,8 @@ module tm_flow_sched_return
   output logic [3:0][17:0]      close_tag,
   output logic [3:0][15:0]      close_head,
   output logic [3:0]            close_head_write,
+  output logic [3:0][11:0]      close_deficit,
   output logic [7:0]            close_banks,
-
-  // closes that failed on a deficit admitted since their read
-  output logic [3:0]            deficit_failed,
 
   // every flow in R4, for the readers that keep away from its write
   output logic [3:0]            pending_valid,
@@ -85,35 +87,53 @@ module tm_flow_sched_return
     end
   end
 
+  // deficits added in the last three cycles
+  // A close in R4 read its word four cycles before, and no admit of its flow
+  // writes in the cycle of the read, so the additions of its flow kept here
+  // are exactly the ones that its increment did not charge.
+  logic [2:0]       added_valid_q;
+  logic [2:0][9:0]  added_flow_q;
+  logic [2:0][11:0] added_deficit_q;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      added_valid_q <= '0;
+    end else begin
+      added_valid_q <= {added_valid_q[1:0], added_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    added_flow_q <= {added_flow_q[1:0], added_flow};
+    added_deficit_q <= {added_deficit_q[1:0], added_deficit};
+  end
+
   // R4 close
   // a slot that cannot close fails, and every younger return of its port is
   // cancelled with it, so that the port's returns close in order
-  // The close clears the deficit that its read found in the macro. A deficit
-  // written since the read (fresh) is not in the increment, so the slot fails
-  // and reads the word again.
-  logic [SLOTS-1:0]      ready;
-  logic [SLOTS-1:0]      charged;
-  logic [SLOTS-1:0][9:0] flow;
-  logic [SLOTS-1:0][2:0] bank;
-  logic [3:0]            failed;
+  logic [SLOTS-1:0]       ready;
+  logic [SLOTS-1:0][9:0]  flow;
+  logic [SLOTS-1:0][2:0]  bank;
+  logic [SLOTS-1:0][12:0] after;
+  logic [3:0]             failed;
 
   always_comb begin
     failed = '0;
-    deficit_failed = '0;
     for (int s = 0; s < SLOTS; s++) begin
       flow[s] = oldest_flow[r4_port_q[s]];
       bank[s] = bank_of(flow[s]);
-      charged[s] = !oldest_fresh[r4_port_q[s]];
-      ready[s] = charged[s]
-              && !(admit_read_possible && admit_read_flow == flow[s])
+      after[s] = '0;
+      for (int k = 0; k < 3; k++) begin
+        if (added_valid_q[k] && added_flow_q[k] == flow[s]) begin
+          after[s] = after[s] + {1'b0, added_deficit_q[k]};
+        end
+      end
+      ready[s] = !(admit_read_possible && admit_read_flow == flow[s])
               && !(admit_write_valid && bank_of(admit_write_flow) == bank[s])
               && !(admit_enq_valid && admit_enq_port == r4_port_q[s])
               && credit_spare[r4_port_q[s]];
       if (r4_valid_q[s] && !ready[s]) begin
         failed[r4_port_q[s]] = 1'b1;
-      end
-      if (r4_valid_q[s] && !charged[s]) begin
-        deficit_failed[r4_port_q[s]] = 1'b1;
       end
     end
   end
@@ -123,6 +143,7 @@ module tm_flow_sched_return
     close_tag = '0;
     close_head = '0;
     close_head_write = '0;
+    close_deficit = '0;
     close_banks = '0;
     pending_valid = '0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -149,6 +170,7 @@ module tm_flow_sched_return
           close_tag[port] = next_tag;
           close_head[port] = head;
           close_head_write[port] = head != 16'd0;
+          close_deficit[port] = after[s][11:0];
           close_banks[bank[s]] = 1'b1;
         end
       end
@@ -237,11 +259,13 @@ module tm_flow_sched_return
     end
   end
 
-  // the slots of one stage name different ports and banks
+  // the slots of one stage name different ports and banks, and the deficit
+  // that a close leaves is at most what the word can hold
   always_ff @(posedge clk) begin
     if (checking_q && !restart) begin
       assert (32'($countones(grant)) <= SLOTS);
       for (int s = 0; s < SLOTS; s++) begin
+        assert (!(r4_valid_q[s] && after[s][12]));
         for (int t = s + 1; t < SLOTS; t++) begin
           assert (!(r4_valid_q[s] && r4_valid_q[t] && (r4_port_q[s] == r4_port_q[t] || bank[s] == bank[t])));
         end
