@@ -114,20 +114,24 @@ module tm_flow_sched_return
   logic [SLOTS-1:0]       ready;
   logic [SLOTS-1:0][9:0]  flow;
   logic [SLOTS-1:0][2:0]  bank;
-  logic [SLOTS-1:0][12:0] after;
+  logic [SLOTS-1:0][11:0] after;
+  logic [SLOTS-1:0]       overflow;
   logic [3:0]             failed;
 
   always_comb begin
     failed = '0;
     for (int s = 0; s < SLOTS; s++) begin
+      logic [12:0] left;
       flow[s] = oldest_flow[r4_port_q[s]];
       bank[s] = bank_of(flow[s]);
-      after[s] = '0;
+      left = '0;
       for (int k = 0; k < 3; k++) begin
         if (added_valid_q[k] && added_flow_q[k] == flow[s]) begin
-          after[s] = after[s] + {1'b0, added_deficit_q[k]};
+          left = left + {1'b0, added_deficit_q[k]};
         end
       end
+      after[s] = left[11:0];
+      overflow[s] = left[12];
       ready[s] = !(admit_read_possible && admit_read_flow == flow[s])
               && !(admit_write_valid && bank_of(admit_write_flow) == bank[s])
               && !(admit_enq_valid && admit_enq_port == r4_port_q[s])
@@ -170,7 +174,7 @@ module tm_flow_sched_return
           close_tag[port] = next_tag;
           close_head[port] = head;
           close_head_write[port] = head != 16'd0;
-          close_deficit[port] = after[s][11:0];
+          close_deficit[port] = after[s];
           close_banks[bank[s]] = 1'b1;
         end
       end
@@ -265,7 +269,7 @@ module tm_flow_sched_return
     if (checking_q && !restart) begin
       assert (32'($countones(grant)) <= SLOTS);
       for (int s = 0; s < SLOTS; s++) begin
-        assert (!(r4_valid_q[s] && after[s][12]));
+        assert (!(r4_valid_q[s] && overflow[s]));
         for (int t = s + 1; t < SLOTS; t++) begin
           assert (!(r4_valid_q[s] && r4_valid_q[t] && (r4_port_q[s] == r4_port_q[t] || bank[s] == bank[t])));
         end
