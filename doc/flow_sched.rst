@@ -182,9 +182,10 @@ A flow in flight keeps ``state`` 1 in the macro. Its ring entry marks it, and
 the register window reports it separately. The weight field fits only because
 the deficit is kept in units of 16 bytes. An admit's deficit ``d`` in bytes
 counts as ``d >> 4``, so up to 15 bytes of a deficit are never charged. Every
-passed packet of a backlogged flow adds its deficit to the field, and the
-next return close charges the whole field in its increment and clears it
-(see `Admit lane`_ and `Return pipeline`_). A zero word is an idle flow with
+passed packet of a backlogged flow adds its deficit to the field. A return
+charges in its increment the field that its read finds, and its close
+leaves in the field exactly what was added after the read (see `Admit
+lane`_ and `Return pipeline`_). A zero word is an idle flow with
 weight 0.
 
 Writes are masked by field, and every partial write touches only fields whose
@@ -204,7 +205,7 @@ whole content the writer knows.
    * - weight update of a queued flow, also in flight
      - ``weight``
    * - return close (the flow stays backlogged)
-     - ``state``, ``head``, ``tag``, ``deficit`` (0)
+     - ``state``, ``head``, ``tag``, ``deficit`` (added since the read)
    * - idle close (the flow goes idle)
      - ``state``, ``head`` (0), ``deficit`` (0)
    * - owed enqueue
@@ -240,7 +241,7 @@ multiplexer, so there is no read data register for each macro.
      - address, data, three field groups (deficit, head, rest)
      - decisions of the admit lane
    * - port writer p (four)
-     - head, state bit and five field groups, with the port's enqueue
+     - head, deficit, state bit and five field groups, with the port's enqueue
        output registers ``enq_flow[p]`` and ``enq_tag[p]`` as address and
        tag
      - return closes and idle closes of port p, and the sweeper's owed
@@ -525,11 +526,11 @@ every one of them without waiting. Stage A0 is the cycle in which
 The read in A0 misses every decision and close made from A0 on. Each admit in
 A0 to A2 therefore watches the decisions (A3) and the closes (R4 and idle
 closes) of its flow. A decision is a full view of the word and replaces what
-the admit kept. A close changes only ``state`` and clears the deficit that
-stands in the macro, so it is applied to what the admit keeps, or to the
-word read in A2 if the admit keeps nothing yet. The view then keeps only the
-part of its deficit that a deferred write (below) has not yet brought to the
-macro. A close counts as later than a decision of the same cycle, also in
+the admit kept. A close changes only ``state`` and leaves in the macro the
+deficit added since its read, so it is applied to what the admit keeps, or
+to the word read in A2 if the admit keeps nothing yet. The view's deficit
+is then that amount plus the part that a deferred write (below) has not yet
+brought to the macro. A close counts as later than a decision of the same cycle, also in
 the decision that is kept for one cycle. The state of the flow in A3 is the
 admit's view built this way.
 
@@ -583,9 +584,11 @@ turn, therefore write once, at the end of the run. Each view keeps the part
 of its deficit that is not yet in the macro, in 8 bits, so a write is left
 out only while that part and the admit's own deficit are both below 128
 units. A recording write is never left out, because the next admit of the
-flow does not record. The port marks an entry ``fresh`` from the admit's
-registers and the entry's own recorded bit, since a deferred write is
-written after all when the entry takes a length.
+flow does not record.
+
+Added deficit. Every write of a queued word reports to the return pipeline
+how much it adds to the deficit in the macro, that is the written sum less
+the view's deficit without its unwritten part.
 
 Mismatch check. A passed packet of a queued flow whose class or port differs
 from the stored one counts one mismatch. The packet is scheduled under the
@@ -659,11 +662,6 @@ return is closed and its new tag is enqueued.
      - 1
      - a passed packet was admitted during the flight and its length stands
        in the word's head field
-   * - ``fresh``
-     - 1
-     - an admit of the flow wrote a changed deficit into the word since the
-       return's last read (R0), set by the admit's decision in A3 and
-       cleared by the read
    * - ``crossings``
      - 2
      - crossings of ``V[p]`` since the look-up's decision, saturating at 2
@@ -717,7 +715,7 @@ port, and each takes a slot.
    * - stage
      - work
    * - R0
-     - return chosen and granted a read, the entry's ``fresh`` bit cleared
+     - return chosen and granted a read
    * - R1
      - SRAM read
    * - R2
@@ -745,12 +743,15 @@ flight. The charge is that head plus ``16 * deficit`` of the word, and the
 weight is the word's weight. Every admit decided before R0 has written the
 word by then, or has deferred its write (see `Admit lane`_).
 
-The close clears the deficit in the word, which its increment has charged,
-and leaves the deficit admitted after its read. A deficit whose write was
-deferred past the read is not in the macro, so the admit lane's views keep
-it and the next write of the flow brings it there. A write of a changed
-deficit from R0 on would be cleared by the close, so the close must not meet
-one.
+The close writes into the word the deficit added after its read, so the
+part that its increment charged goes and every later addition stays. The
+pipeline keeps the additions that the admit lane reported in the last three
+cycles (R1 to R3 of the closing slot) with their flows, and the close writes
+the sum of its own flow's additions. No admit of the flow writes in R0, and
+a write in R4 fails the close (below), so that sum is exactly the
+difference. It always fits 12 bits. A deficit whose write was deferred past
+the read is not in the macro, so the admit lane's views keep it and the
+next write of the flow brings it there.
 
 .. list-table::
    :header-rows: 1
@@ -759,20 +760,17 @@ one.
      - outcome
    * - weight update
      - weight written to the word, used by the next increment
-   * - passed packet without a deficit, or one whose write is deferred
-     - nothing changes for the close, and the packet stays behind the
-       returned head (or behind the recorded one after a zero return)
-   * - passed packet that writes a changed deficit
-     - The entry is marked ``fresh``. The close fails, and the read again
-       in R0 finds the sum.
+   * - passed packet
+     - its addition to the deficit stays in the word for the next close,
+       and the packet stays behind the returned head (or behind the
+       recorded one after a zero return)
 
 The close in R4 writes ``state`` queued, the next tag (see `Tags and virtual
-time`_) and ``deficit`` 0, and ``head`` when the returned length is not zero
+time`_) and ``deficit``, and ``head`` when the returned length is not zero
 (the word already holds a recorded head). It frees the entry and the queue
 position, owes the credit and enqueues the flow on its port. A slot fails in
 R4 when
 
-* its entry is marked ``fresh``,
 * the admit in A0 may read its word, which would meet the close's write,
 * the admit lane writes the same bank in this cycle,
 * the admit lane enqueues on the port, or
@@ -787,12 +785,10 @@ port's returns close in order and only that port loses time, about five
 cycles a failure. Two slots in R4 never meet, because the slots of one stage
 read different banks in the same cycle and name different ports.
 
-A flow whose written deficit changes within every window of four cycles
-after its return's read fails its close each time. This happens when
-passed packets of a flow over its shaper rate come every three to five
-cycles, since each of them writes. Its port's returns then wait behind it,
-and the valve (see `Rates and back-pressure`_) pauses the admits until the
-close is done.
+After every second failure of a port, its returns wait one more cycle before
+they are read again. Admits of the flow that write its bank every five
+cycles, the period of a retry, would otherwise meet every one of its closes
+(flows over their shaper rate with a packet every five cycles).
 
 Idle closes
 -----------
@@ -901,8 +897,7 @@ cycle give the same result in either order.
        idle-closed
      - the idle close waits a cycle
    * - admit decided in the cycle of the close in R4 and writing the word,
-       admit from R0 on writing a changed deficit, or admit in A0 that may
-       read the word
+       or admit in A0 that may read the word
      - the close fails and the return is read again
    * - admit decided from R0 to R4
      - as in the table of `Return pipeline`_, with the increment read in
@@ -1051,7 +1046,7 @@ cycles only if ``9 / (12 + E) >= 0.5``, that is for E of at most 6. For a
 slower egress each port departs at most ``9 / (12 + E)`` per cycle (0.45 at
 E = 8). An egress that holds a port's returns keeps at most 9 of its
 departures outstanding, and further look-ups of the port wait in their
-slots. Each entry costs 14 flops, and the ninth entry on every port uses 56
+slots. Each entry costs 13 flops, and the ninth entry on every port uses 52
 of the flow partition's register budget (see `Size and timing`_).
 
 The ring bound counts no waits. A look-up or a return that loses its bank
@@ -1160,12 +1155,10 @@ bank behind the admits' reads.
 Valve. If admits keep a bank busy, its look-ups and returns wait. A counter
 follows one port at a time. It rises by one in each cycle in which the admit
 lane holds back that port's look-up, return or idle close (its possible
-read, its write in A3 or later, or its enqueue), and in each cycle in which
-the port's oldest return waits to be read again after its close failed twice
-in a row on a fresh entry. It falls by two, down to 0, in any other cycle,
-and from 0 it follows the lowest-numbered port that is held back. Other
-failed closes, and a single failure on a fresh entry, are read again a few
-cycles later and are not counted. When the count reaches 8, ``adm_room``
+read, its write in A3 or later, or its enqueue). It falls by two, down to 0,
+in any other cycle, and from 0 it follows the lowest-numbered port that is
+held back. Failed closes are read again a few cycles later and are not
+counted. When the count reaches 8, ``adm_room``
 falls for 56 cycles and the count starts again from 0. The arrival path may
 send up to 12 admits after it sees ``adm_room`` low, and the lane takes them
 all, so the bank then serves only the waiting operations for about 44
@@ -1371,26 +1364,26 @@ entries.
        close writer (left) or the port writers (right), bist expected word,
        fill and clear
      - 254
-     - 322
+     - 370
    * - in-flight table of 12 entries of 73 bits with its close index (left),
-       rings of 36 entries of 14 bits with their pointers and counts
+       rings of 36 entries of 13 bits with their pointers and counts
        (right)
      - 881
-     - 560
+     - 524
    * - look-up slots, lanes and results, with the class-decrement queue on the
        left
      - 268
      - 312
    * - admit lane and its view of the words
      - 332
-     - 344
+     - 356
    * - return inputs (left), return inputs, return queues and credits owed
        (right)
      - 108
      - 324
    * - return lane (left), return pipeline (right)
      - 96
-     - 287
+     - 346
    * - ``V``
      - 72
      - 72
@@ -1411,30 +1404,34 @@ entries.
      - 1
    * - total
      - 4,464
-     - 4,705
+     - 4,788
 
 Both columns group the flops by the same register names, so a register that
 moved between modules stays in its row (``V`` was in the admit lane on the
-left). The rings hold 14 bits an entry against 73 in the table, because the
+left). The rings hold 13 bits an entry against 73 in the table, because the
 tag, class, weight, deficit and next length stay in the word or the return
-queue, which saves 321. The return side grows by 407, of which each port's
-return queue holds 64 bits of lengths and the three pipeline slots take
-about 95 each (the word's charge, weight and tag in R3, the increment and tag
-in R4). The look-up results take 26 flops on each port instead of one
+queue, which saves 357. The return side grows by 466, of which each port's
+return queue holds 64 bits of lengths, the three pipeline slots take about
+95 each (the word's charge, weight and tag in R3, the increment and tag in
+R4) and the additions of the last three cycles 59. The look-up results take 26 flops on each port instead of one
 register for all, and the class of each port's result goes to its own
 decrement lane, which replaces the queue of decrements (28 flops) of the
 design with one lane. The macro registers grow by 60 with the write selects
 of five writers on each macro and the port writers' head and field groups,
-and by 8 with the observe flop of each macro (see `Macros and lanes`_).
+by 8 with the observe flop of each macro (see `Macros and lanes`_), and by
+48 with the port writers' deficit registers.
 The admit lane's views hold 8 bits each for the deficit not yet written
-(see `Admit lane`_), and the valve holds its pause count and two bits a
-port for closes that failed on a fresh entry.
-A ring of 7 entries would save 112 flops and a ring of 8 entries 56, with
+(see `Admit lane`_), and the valve holds its pause count. Beside those registers, the deficit left
+by a close takes the 59 flops of the additions (the newest shares its flow
+with the decision kept for one cycle) and 12 for the patch of a close that
+an admit's read misses, and the waits after failed closes take 8. The ring entries no
+longer keep a mark of deficits written since the read, which saves 36.
+A ring of 7 entries would save 104 flops and a ring of 8 entries 52, with
 the bound of `Rates and back-pressure`_ falling to ``7 / (12 + E)`` or
 ``8 / (12 + E)``. The assertion flops
 (``checking_q``) do not appear, since synthesis ignores the assertions that
-load them. The total is 5 flops over the budget of 4,700 and is about
-1,569 per scan chain.
+load them. The total is 88 flops over the budget of 4,700, 12 below the
+4,800 of the three scan chains, and 1,596 per scan chain.
 
 The SRAM wrappers of the flow partition hold no bit-wise write mask. The
 metering group writes whole words, and ``tm_sram_lane`` forms each writer's
@@ -1449,5 +1446,9 @@ multiplexer. They are not yet timed. Paths out of the macros kept at least
 518 ps of slack in the design with one lane, and the L2 decision adds an
 18-bit compare to one of them. The register window's grant compares its
 flow with the return flow of each port that asks for an idle close, after
-the ring's read multiplexer, on its way to the macro request registers. All
-figures rest on the abstract macro timing and are estimates.
+the ring's read multiplexer, on its way to the macro request registers. The
+deficit that a close leaves is formed from the port's oldest flow, after the
+ring's read multiplexer, by three 10-bit compares and a sum of three 12-bit
+additions, and goes to the port writer's deficit register and, through one
+more 12-bit addition, to the admit lane's views. All figures rest on the
+abstract macro timing and are estimates.

@@ -844,8 +844,8 @@ the flow is idle.
    * -
      - 19:8
      - shaper deficit not yet charged, in units of 16 bytes, the sum of the
-       deficits of the flow's passed packets since the last close that
-       charged it, saturating at 4,095
+       deficits of the flow's passed packets that no closed return has
+       charged, saturating at 4,095
    * -
      - 21:20
      - state, 0 idle, 1 backlogged (also while in flight)

@@ -422,12 +422,14 @@ the cases in `Failing checks`_ were added to them, and every other run passes.
 Failing checks
 --------------
 
-Two cases of the loop_rate run test rules that the RTL of commit
-``d96c162`` breaks, ``one_bank`` at one arrival in four cycles and
-``shaped_spacing`` at every spacing. They stay in the run as listed misses,
-and the run has a row of its own in ``signoff/pending`` at every level. The
+One case of the loop_rate run tests a rule that the RTL of commit
+``ba32fb5`` breaks, ``one_bank`` at one arrival in four cycles. It stays in
+the run as a listed miss, and the run has a row of its own in
+``signoff/pending`` at every level. ``shaped_spacing`` failed at every
+spacing on ``d96c162`` and passes from ``ba32fb5``, since a close leaves
+the deficit added after its read and no longer fails on it. The
 mutant check needs every run to pass without a mutant, so it cannot be
-judged until the RTL meets these rules. The figures below come from
+judged until the RTL meets this rule. The figures below come from
 ``signoff run signoff/huila_tm.toml -j 4 --only lock,design,bench``, in
 which the other eleven runs pass. The RTL of commit ``c98bb68`` also failed
 the order run's deficit cases, ``stray_saturation`` and two more valve
@@ -438,12 +440,13 @@ of the same bench draws others and gives 715 and 711 departures there on
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 18 18 18
+   :widths: 14 26 15 15 15 15
 
    * - run, case
      - rule
      - ``c98bb68``
      - ``d96c162``
+     - ``ba32fb5``
      - expected
    * - order, ``deficit_sum``
      - :doc:`flow`, Shaper and admit: the deficit goes with the admit and is
@@ -451,15 +454,18 @@ of the same bench draws others and gives 715 and 711 departures there on
        word's ``deficit`` holds what is not yet charged.
      - 0, 30, 20, 4
      - passes
+     - passes
      - 0, 30, 50, 54
    * - order, ``deficit_charge``
      - as above
      - ``VTIME[0]`` + 960
      - passes
+     - passes
      - ``VTIME[0]`` + 1,280
    * - registers, ``stray_saturation``
      - :doc:`interface`, Top registers: ``STRAY_RETURNS`` saturates
      - 65,532
+     - passes
      - passes
      - 65,535
    * - loop_rate, ``one_flow_stream``
@@ -467,40 +473,46 @@ of the same bench draws others and gives 715 and 711 departures there on
        successive arrivals belong to one flow
      - 1,248 taken, ``arr_ready`` low in 752 of 2,000 cycles
      - passes
+     - passes
      - 2,000 taken
    * - loop_rate, ``one_bank``, one arrival a cycle
      - :doc:`flow_sched`, Rates and back-pressure, Bank load: the port and
        its arrivals settle at a third of a packet a cycle each
      - 261 departures in 2,000 cycles (0.131), 1,668 arrivals
      - passes, 718 departures (0.359), 581 arrivals
+     - passes
      - at least 667
    * - loop_rate, ``one_bank``, one arrival in four cycles
      - as above, ``min(0.5, 0.75 / 2)``
      - 691 departures (0.345), 500 arrivals
      - 697 departures (0.348), 500 arrivals
+     - 705 departures (0.352), 500 arrivals
      - at least 750
    * - loop_rate, ``shaped_spacing``, spacing 3
      - :doc:`spec`, Rates, as for ``one_flow_stream``
      - not run
      - 782 taken, ``arr_ready`` low in 1,218 of 2,000 cycles, 65
        departures of each flow
+     - passes, 2,000 taken, 95 departures of each flow
      - 2,000 taken
    * - loop_rate, ``shaped_spacing``, spacing 4
      - as above
      - not run
      - 750 taken, ``arr_ready`` low in 1,250 cycles, 66 departures of
        each flow
+     - passes, 2,000 taken, 100 departures of each flow
      - 2,000 taken
    * - loop_rate, ``shaped_spacing``, spacing 5
-     - as above, and :doc:`flow_sched`, Return pipeline: the valve pauses
-       the admits until a close that fails on its flow's deficit writes is
-       done
+     - as above, and each flow departs
      - not run
      - 2,000 taken, no departure of either flow, port 2 idle for 2,274
        cycles
+     - passes, 2,000 taken, 100 departures of each flow
      - 2,000 taken, each flow departs
 
-The loop_rate run ends with these lines and ``BENCH FAIL: 5 errors``.
+On ``d96c162`` the loop_rate run ended with these lines and ``BENCH FAIL: 5
+errors``. On ``ba32fb5`` only the one-bank line remains, with 705
+departures (0.352), and the run ends with ``BENCH FAIL: 1 errors``.
 
 .. code-block:: text
 
@@ -514,7 +526,7 @@ The loop_rate run ends with these lines and ``BENCH FAIL: 5 errors``.
    BENCH FAIL at cycle 87609: shaped spacing 5: backlogged flow 40 did not depart in the window, port 2 idle for 2274 cycles
    BENCH FAIL at cycle 87609: shaped spacing 5: backlogged flow 41 did not depart in the window, port 2 idle for 2274 cycles
 
-At spacings 3 and 4 the valve closes, and each flow departs at about 62% of
+On ``d96c162``, at spacings 3 and 4 the valve closes, and each flow departs at about 62% of
 the loop's rate (105 in 2,000 cycles at E = 1). At
 spacing 5 the valve stays open, so every arrival is taken, but every close
 of the two flows fails on a fresh entry, and the port departs nothing after

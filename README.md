@@ -16,9 +16,10 @@ side has been redesigned for the departure rate (a look-up lane, in-flight
 ring and return queue for each port; see [doc/flow_sched.rst](doc/flow_sched.rst)
 and review rows V1 to V14 in [doc/design_review.rst](doc/design_review.rst)).
 The bench passed all 12 runs on it, with departures up from 226 to 389
-per 1,000 cycles. Since then the order and loop_rate runs check two rules
-that this RTL breaks (shaper deficits that add up, and the admit valve), and
-those two runs fail (see Failing checks in
+per 1,000 cycles. Since then the order and loop_rate runs check shaper
+deficits that add up, arrivals of shaped flows at every edge and the admit
+valve. The order run and the shaped cases pass, and loop_rate still fails
+on one congested bank at one arrival in four cycles (see Failing checks in
 [doc/verification.rst](doc/verification.rst)); the registers run's check of
 the `STRAY_RETURNS` ceiling passes since the counter clamps. That partition has been built only to
 global route (run 22 at `1015318`), where it misses setup by 450.8 ps and
