@@ -486,7 +486,7 @@ of the same bench draws others and gives 715 and 711 departures there on
      - as above, ``min(0.5, 0.75 / 2)``
      - 691 departures (0.345), 500 arrivals
      - 697 departures (0.348), 500 arrivals
-     - 705 departures (0.352), 500 arrivals
+     - 697 and 705 departures (0.348, 0.352) in two runs, 500 arrivals
      - at least 750
    * - loop_rate, ``shaped_spacing``, spacing 3
      - :doc:`spec`, Rates, as for ``one_flow_stream``
@@ -511,8 +511,9 @@ of the same bench draws others and gives 715 and 711 departures there on
      - 2,000 taken, each flow departs
 
 On ``d96c162`` the loop_rate run ended with these lines and ``BENCH FAIL: 5
-errors``. On ``ba32fb5`` only the one-bank line remains, with 705
-departures (0.352), and the run ends with ``BENCH FAIL: 1 errors``.
+errors``. On ``ba32fb5`` only the one-bank line remains, with 697 departures (0.348)
+in one sign-off run and 705 (0.352) in another, since the run's draws from
+``$urandom`` differ, and the run ends with ``BENCH FAIL: 1 errors``.
 
 .. code-block:: text
 
