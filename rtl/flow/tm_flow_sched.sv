@@ -587,12 +587,14 @@ module tm_flow_sched
   // for all of them alike. Each grant is therefore formed from the requests
   // and the bank compares directly, without a chain through the ports.
   logic [3:0]      return_asked;
-  logic [3:0][3:0] earlier_port;
+  // flat, since some simulators take no variable select of a packed array's
+  // element
+  logic [15:0]     earlier_port;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int q = 0; q < 4; q++) begin
-        earlier_port[p][q] = 2'(q) - rotation_q < 2'(p) - rotation_q;
+        earlier_port[4 * p + q] = 2'(q) - rotation_q < 2'(p) - rotation_q;
       end
     end
   end
@@ -612,7 +614,7 @@ module tm_flow_sched
       logic taken;
       taken = admit_banks[return_bank[p]];
       for (int q = 0; q < 4; q++) begin
-        taken = taken || (earlier_port[p][q] && return_asked[q] && return_bank[q] == return_bank[p]);
+        taken = taken || (earlier_port[4 * p + q] && return_asked[q] && return_bank[q] == return_bank[p]);
       end
       return_grant[p] = return_asked[p] && !taken;
       return_lost[p] = return_asked[p] && admit_banks[return_bank[p]];
@@ -625,7 +627,7 @@ module tm_flow_sched
       taken = admit_banks[lookup_bank[p]];
       for (int q = 0; q < 4; q++) begin
         taken = taken || (return_grant[q] && return_bank[q] == lookup_bank[p])
-                      || (earlier_port[p][q] && lookup_request[q] && lookup_bank[q] == lookup_bank[p]);
+                      || (earlier_port[4 * p + q] && lookup_request[q] && lookup_bank[q] == lookup_bank[p]);
       end
       lookup_grant[p] = lookup_request[p] && !taken;
       lookup_lost[p] = lookup_request[p] && admit_banks[lookup_bank[p]];
@@ -773,7 +775,7 @@ module tm_flow_sched
       logic taken;
       taken = 1'b0;
       for (int q = 0; q < 4; q++) begin
-        taken = taken || (earlier_port[p][q] && idle_ready[q]);
+        taken = taken || (earlier_port[4 * p + q] && idle_ready[q]);
       end
       idle_close[p] = idle_ready[p] && !taken;
       idle_blocked[p] = idle_request[p] && idle_held[p] && !taken;
