@@ -1405,9 +1405,13 @@ entries.
    * - one flop that synthesis leaves without a name
      - 1
      - 1
+   * - look-ahead copies of each port ring's entries at its issue, match
+       and oldest positions, with their valid bits
+     - 0
+     - 200
    * - total
      - 4,464
-     - 4,788
+     - 4,988
 
 Both columns group the flops by the same register names, so a register that
 moved between modules stays in its row (``V`` was in the admit lane on the
@@ -1429,12 +1433,16 @@ by a close takes the 59 flops of the additions (the newest shares its flow
 with the decision kept for one cycle) and 12 for the patch of a close that
 an admit's read misses, and the waits after failed closes take 8. The ring entries no
 longer keep a mark of deficits written since the read, which saves 36.
-A ring of 7 entries would save 104 flops and a ring of 8 entries 52, with
+A ring of 7 entries would save 104 flops and a ring of 8 entries 52 (more
+with their look-ahead copies), with
 the bound of `Rates and back-pressure`_ falling to ``7 / (12 + E)`` or
 ``8 / (12 + E)``. The assertion flops
 (``checking_q``) do not appear, since synthesis ignores the assertions that
-load them. The total is 88 flops over the budget of 4,700, 12 below the
-4,800 of the three scan chains, and 1,596 per scan chain.
+load them. The total is 288 flops over the budget of 4,700 and 188 over the
+4,800 of the three scan chains, which would need 1,663 flops each, so the
+partition does not meet the scan plan at this size (see ``signoff/pending``).
+The look-ahead copies are counted from the difference of two syntheses, one
+before and one after them.
 
 The SRAM wrappers of the flow partition hold no bit-wise write mask. The
 metering group writes whole words, and ``tm_sram_lane`` forms each writer's
