@@ -8,7 +8,10 @@ RTL as the table says. F1 was found later, while the departure rate was
 measured, and T1 is a fault of the testbench found when the APB slave's start
 moved to the access phase. The schedule side was then changed for F1, and a
 third review, of that change, of the one-path derivation for S2 and of the
-flow partition's macro arrangement, gave V1 to V14. Its rows give the state
+flow partition's macro arrangement, gave V1 to V14. A fourth review, of the
+shaper-deficit close, the return beside its own flow's admits and the admit
+valve, gave W1 to W7 on the specification alone; none is fixed yet, and none
+has its own bench case yet. Its rows give the state
 on the changed RTL at the commit that brought it in, from ``signoff run --only
 lock,design,bench`` there. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
 or the flow run that covers it. The state column gives the outcome of the
@@ -336,4 +339,75 @@ freeze, and of the layout runs in ``runs/``.
      - None yet. The crossing report of the changed netlist and its
        global route decide whether the arrangement still fits.
      - ``crossing_report``, global route of the changed partition
+     - open
+   * - W1
+     - Four over-rate flows of one bank take arrivals at every edge in turn.
+       No admit reads the bank, every admit writes it, and a return of
+       another flow of that bank fails its close in R4 at every try. Failed
+       closes are not counted by the valve, so it stays open, the port's
+       ring fills and the port stops departing while arrivals last.
+     - serious
+     - None yet. Count every failed close in the valve, or give a close
+       that has failed twice the bank's write port and hold the admit's
+       write in a forwarding register.
+     - none yet
+     - open
+   * - W2
+     - 24 flows of port 0 in one bank, arrivals at every second edge to
+       distinct flows. The admit's read holds the port back in half the
+       cycles, and the count, up by one and down by two, never reaches 8, so
+       the port departs at most 0.25 a cycle against the floor of a third
+       (one arrival at two edges in three gives 1/6).
+     - serious
+     - None yet. Up by two and down by one trips the valve above a third
+       of the cycles held back, which leaves the port two thirds of the
+       reads.
+     - none yet (``loop_rate`` ``one_bank`` covers only one arrival per
+       cycle and one in four)
+     - open
+   * - W3
+     - One over-rate flow with arrivals at gaps of 5, 6, 5, 6 edges meets
+       every retry of its own close with an admit write, also with the
+       extra wait after every second failure, and never closes.
+     - serious
+     - None yet. As W1, a bound on failed closes.
+     - none yet (``shaped_spacing`` covers gaps of 3, 4 and 5 only)
+     - open
+   * - W4
+     - A word at or near 4,095 units: an admit during the return's flight
+       reports the clipped addition, so the close leaves less than the
+       deficit admitted since its read (0 instead of 100 at 4,095).
+     - minor
+     - None yet. Report the unclipped addition, sum in 14 bits and let the
+       close write the saturated sum.
+     - none yet
+     - open
+   * - W5
+     - One flow with arrivals at every edge and a deficit of 128 units or
+       more on every packet: each admit writes, the return waits in R0, the
+       valve closes and the stream is taken at about 0.31 a cycle.
+     - serious
+     - None yet. Forward the A3 write into the return's read, or state the
+       stream rate as holding for deficits below 128 units only.
+     - none yet (``one_flow_stream`` uses 8-byte packets without a deficit)
+     - open
+   * - W6
+     - The specification does not state which fields a close and an admit
+       write. If writes were whole words, an admit's write after a close
+       would restore the old tag and head, and a close would undo a weight
+       written during its flight.
+     - minor
+     - The macros take a write mask by field group (``tm_sram_lane``); the
+       Return pipeline and Admit lane sections are to state the fields each
+       write covers.
+     - none yet
+     - open
+   * - W7
+     - The sweeper's write of an owed flow is not among the writes that an
+       admit in A0 to A2 takes into its view, and its bank priority against
+       admits and closes is not stated in the reviewed sections.
+     - minor
+     - None yet. State it in the Admit lane section, or add the sweeper's
+       write to the admit's events if it is missing in the RTL.
+     - none yet
      - open

@@ -132,6 +132,12 @@ Open, in the order the next work takes them:
   of 1,600. The port rings' look-ahead registers took 200, the close's
   deficit bookkeeping 83 and the macros' observe flops 8. A ring of 8
   entries would save 56 and one of 7 entries 112, at a lower rate bound.
+- The review of the changed schedule side (W1 to W7 in
+  [doc/design_review.rst](doc/design_review.rst)) shows on the
+  specification ways for a close never to land while the valve stays open
+  (W1, W3), a valve that misses the congested bank's floor at one arrival
+  every second edge (W2), and a one-flow stream with large deficits taken at
+  about 0.31 a cycle (W5). None is fixed, and none has a bench case yet.
 - loop_rate's one-bank case at one arrival in four cycles: 0.352 departures
   a cycle against 0.375, since each port's look-ups and returns issue in
   order behind the admits' reads of the bank (V4). While it fails, coverage
