@@ -415,137 +415,46 @@ gives their causes.
 specification before its RTL came in, and failed on the earlier schedule
 side: four busy ports departed 0.23 a cycle each at E = 1 against 0.5, and a
 BIST drain never ended after a return that named the wrong flow (V9). Both
-pass on the changed RTL.
-The order, registers and loop_rate runs also passed on the changed RTL until
-the cases in `Failing checks`_ were added to them, and every other run passes.
+pass on the changed RTL, except the one case of loop_rate in
+`Failing checks`_.
 
 Failing checks
 --------------
 
-One case of the loop_rate run tests a rule that the RTL of commit
-``ba32fb5`` breaks, ``one_bank`` at one arrival in four cycles. It stays in
-the run as a listed miss, and the run has a row of its own in
-``signoff/pending`` at every level. ``shaped_spacing`` failed at every
-spacing on ``d96c162`` and passes from ``ba32fb5``, since a close leaves
-the deficit added after its read and no longer fails on it. The
-mutant check needs every run to pass without a mutant, so it cannot be
-judged until the RTL meets this rule. The figures below come from
-``signoff run signoff/huila_tm.toml -j 4 --only lock,design,bench``, in
-which the other eleven runs pass. The RTL of commit ``c98bb68`` also failed
-the order run's deficit cases, ``stray_saturation`` and two more valve
-cases, and the table keeps its outputs. The one-bank cases draw their
-arrivals from ``$urandom``, and a plain ``verilator --binary --timing`` build
-of the same bench draws others and gives 715 and 711 departures there on
-``d96c162``.
+One case fails on the RTL and stays in its run as a listed miss, with a row
+in ``signoff/pending`` at every level. The coverage, mutant and netlist
+checks need every run to pass, so they cannot be judged until it does. The
+figure comes from ``signoff run signoff/huila_tm.toml -j 4 --only
+lock,design,bench`` at ``90af5f3``, in which the other eleven runs pass. The
+case draws its arrivals from ``$urandom``, so a plain ``verilator --binary
+--timing`` build of the same bench draws others and gives a slightly
+different count (697 to 711 in the builds made so far).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 15 15 15 15
+   :widths: 22 38 20 20
 
    * - run, case
      - rule
-     - ``c98bb68``
-     - ``d96c162``
-     - ``ba32fb5``
+     - output
      - expected
-   * - order, ``deficit_sum``
-     - :doc:`flow`, Shaper and admit: the deficit goes with the admit and is
-       added to the length when the increment is formed. The schedule
-       word's ``deficit`` holds what is not yet charged.
-     - 0, 30, 20, 4
-     - passes
-     - passes
-     - 0, 30, 50, 54
-   * - order, ``deficit_charge``
-     - as above
-     - ``VTIME[0]`` + 960
-     - passes
-     - passes
-     - ``VTIME[0]`` + 1,280
-   * - registers, ``stray_saturation``
-     - :doc:`interface`, Top registers: ``STRAY_RETURNS`` saturates
-     - 65,532
-     - passes
-     - passes
-     - 65,535
-   * - loop_rate, ``one_flow_stream``
-     - :doc:`spec`, Rates: an arrival is taken in every cycle, also when
-       successive arrivals belong to one flow
-     - 1,248 taken, ``arr_ready`` low in 752 of 2,000 cycles
-     - passes
-     - passes
-     - 2,000 taken
-   * - loop_rate, ``one_bank``, one arrival a cycle
-     - :doc:`flow_sched`, Rates and back-pressure, Bank load: the port and
-       its arrivals settle at a third of a packet a cycle each
-     - 261 departures in 2,000 cycles (0.131), 1,668 arrivals
-     - passes, 718 departures (0.359), 581 arrivals
-     - passes
-     - at least 667
    * - loop_rate, ``one_bank``, one arrival in four cycles
-     - as above, ``min(0.5, 0.75 / 2)``
-     - 691 departures (0.345), 500 arrivals
-     - 697 departures (0.348), 500 arrivals
-     - 697 and 705 departures (0.348, 0.352) in two runs, 500 arrivals
+     - :doc:`flow_sched`, Rates and back-pressure, Bank load:
+       ``min(0.5, 0.75 / 2)``
+     - 705 departures in 2,000 cycles (0.352), 500 arrivals
      - at least 750
-   * - loop_rate, ``shaped_spacing``, spacing 3
-     - :doc:`spec`, Rates, as for ``one_flow_stream``
-     - not run
-     - 782 taken, ``arr_ready`` low in 1,218 of 2,000 cycles, 65
-       departures of each flow
-     - passes, 2,000 taken, 95 departures of each flow
-     - 2,000 taken
-   * - loop_rate, ``shaped_spacing``, spacing 4
-     - as above
-     - not run
-     - 750 taken, ``arr_ready`` low in 1,250 cycles, 66 departures of
-       each flow
-     - passes, 2,000 taken, 100 departures of each flow
-     - 2,000 taken
-   * - loop_rate, ``shaped_spacing``, spacing 5
-     - as above, and each flow departs
-     - not run
-     - 2,000 taken, no departure of either flow, port 2 idle for 2,274
-       cycles
-     - passes, 2,000 taken, 100 departures of each flow
-     - 2,000 taken, each flow departs
-
-On ``d96c162`` the loop_rate run ended with these lines and ``BENCH FAIL: 5
-errors``. On ``ba32fb5`` only the one-bank line remains, with 697 departures (0.348)
-in one sign-off run and 705 (0.352) in another, since the run's draws from
-``$urandom`` differ, and the run ends with ``BENCH FAIL: 1 errors``.
 
 .. code-block:: text
 
-   FIGURE bank_quarter_departures_per_kcycle 348
-   BENCH FAIL at cycle 69950: one bank, one arrival in 4 cycles: port 0 departs 697 in 2000 cycles (0.348 a cycle), below the share of 3/8
-   FIGURE shaped3_arrivals_per_kcycle 391
-   BENCH FAIL at cycle 74684: shaped spacing 3: 782 arrivals taken and arr_ready low in 1218 cycles of 2000 from cycle 72682, the first refusal in cycle 72708, expected one a cycle
-   FIGURE shaped4_arrivals_per_kcycle 375
-   BENCH FAIL at cycle 81963: shaped spacing 4: 750 arrivals taken and arr_ready low in 1250 cycles of 2000 from cycle 79961, the first refusal in cycle 79978, expected one a cycle
-   FIGURE shaped5_arrivals_per_kcycle 1000
-   BENCH FAIL at cycle 87609: shaped spacing 5: backlogged flow 40 did not depart in the window, port 2 idle for 2274 cycles
-   BENCH FAIL at cycle 87609: shaped spacing 5: backlogged flow 41 did not depart in the window, port 2 idle for 2274 cycles
+   run loop_rate
+   BENCH FAIL at cycle 69967: one bank, one arrival in 4 cycles: port 0 departs 705 in 2000 cycles (0.352 a cycle), below the share of 3/8
 
-On ``d96c162``, at spacings 3 and 4 the valve closes, and each flow departs at about 62% of
-the loop's rate (105 in 2,000 cycles at E = 1). At
-spacing 5 the valve stays open, so every arrival is taken, but every close
-of the two flows fails on a fresh entry, and the port departs nothing after
-the first cycles of the case until the arrivals stop and the backlog drains.
-The case's own guards were seen to fail on a copy of the bench with bad
-inputs, which is not kept: a one-cycle hole in the offers at spacing 4 gave
-``no arrival offered at 1 edges of the window``, and a policer profile with
-a 2,000-unit committed burst and no refill at spacing 5 gave ``818 shaped
-packets dropped`` and a last packet without a deficit.
-
-Two of the checks were also run against copies of the RTL outside the
-repository. With the top's stray counter clamped to 0xFFFF, the registers run
-passes, and ``stray_saturation`` sees 66,000 strays taken in 16,513 cycles.
-With each admit of a queued flow adding its deficit to the word's, saturating
-at 4,095 units, the order run passes and ``deficit_charge`` sees V move by
-1,280. That second copy changes only the admit lane, so it is no full repair
-of the closes. The valve cases have no such control, because the valve's
-repair is not a small change.
+The cases added for the shaper deficits, the stray ceiling and the valve
+(``deficit_sum``, ``deficit_charge``, ``stray_saturation``,
+``one_flow_stream``, ``one_bank`` at one arrival a cycle and
+``shaped_spacing``) pass. Each failed on the RTL before its repair, as the
+commit messages that added them and the repairs record. The design review's
+W1 to W7 have no bench case yet.
 
 Coverage
 --------
