@@ -532,3 +532,13 @@ is the standard-cell area over the core as the flow's report gives it.
      - 0
      - 0 (sign-off)
      - 4,865 of 11,847
+   * - :doc:`r24_flow_changes`
+     - ``360d4d8``
+     - ``tm_flow``
+     - global route, before its repair
+     - -645.8
+     - -488,256.3
+     - -32.0
+     - 20,704
+     - not run
+     - 8,577 of 21,086 after placement (62.0% with the macros)

@@ -33,9 +33,9 @@ runs are in [runs/](runs/index.rst).
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +21.3 ps (run 23, sign-off); `tm_flow` -34.0 ps after placement and RUN24GRT at global route before repair (run 24); earlier schedule side: `tm_flow` +11.5 ps, top -29.2 ps at `dep0_valid` (run 20, sign-off) | 20, 23, 24 | open |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +21.3 ps (run 23, sign-off); `tm_flow` -133.6 ps after placement and -645.8 ps at global route before repair (run 24); earlier schedule side: `tm_flow` +11.5 ps, top -29.2 ps at `dep0_valid` (run 20, sign-off) | 20, 23, 24 | open |
 | hold at FF | `tm_queue` +2.9 ps (run 23, sign-off); earlier schedule side `tm_flow` +5.4 ps, top +0.1 ps (run 20) | 20, 23 | met where built |
-| 60 ps setup slack into and out of every SRAM in `func` | `tm_queue` 477.6 ps into and 783.5 ps out of its macros, routed, extracted parasitics and propagated clocks (run 23); `tm_flow` -42.4 ps out of its macros after the tree (run 24, estimated wires) | 23, 24 | open (estimate: typical-only macro views) |
+| 60 ps setup slack into and out of every SRAM in `func` | `tm_queue` 477.6 ps into and 783.5 ps out of its macros, routed, extracted parasitics and propagated clocks (run 23); `tm_flow` -52.6 ps out of its macros after the tree (run 24, estimated wires) | 23, 24 | open (estimate: typical-only macro views) |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
 | departures, 500 per 1,000 cycles on the lowest port | 391 with every port draining a backlog | bench `workload` at `90af5f3` | open (review findings F1, V4) |
 | verdict within 10 cycles | 9 | bench `latency` | met |
@@ -50,10 +50,10 @@ runs are in [runs/](runs/index.rst).
 | static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.40%, `tm_flow` 0.52% (VDD); top 1.84% (VDD) and 1.79% (VSS) | sign-off `ir`, 20 | met |
 | about 126,000 placed cells, 36 SRAMs | 216,791 cells (taps included: 37,617 per queue partition, 54,356 flow, 11,967 top), 36 SRAMs | 13 | open |
 | outline 6:1 | 744.66 by 126.63 um (5.9:1) at the RTL-freeze outlines | 13 | met when placed |
-| utilization 52% per routed partition | 52.6% (`tm_queue`, run 23); `tm_flow` 60.4% after placement in the RTL-freeze outline (run 24) | 23, 24 | open |
+| utilization 52% per routed partition | 52.6% (`tm_queue`, run 23); `tm_flow` 62.0% after placement in the RTL-freeze outline (run 24) | 23, 24 | open |
 | top channels at most 10 um | 16 channels, none over 10 um (routed top) | `check-channels`, run 20 | met |
 | flat timing across the levels, every mode at SS and FF | setup -46.5 ps (top's port 1 into the flow partition) and -30.0 ps (reset outputs); hold +12.1 ps at SS, +4.5 ps at FF; skew 81.3 ps at SS and 78.0 ps at FF against 50; `u_queue3/scan_out` 866.6 ps against 850 | `check-flat`, run 20 | open |
-| `tm_flow` global route without overflow | RUN24OVF before repair (run 24), over the schedule macros' row | 24 | open |
+| `tm_flow` global route without overflow | 20,704 before repair (run 24), over the schedule macros' row | 24 | open |
 | `signoff run` of every level | `tm_queue` FAIL on gatesim only, from loop_rate's miss, every layout and timing check passing (run 23; OPEN with the netlist rows added since); `tm_flow` and top not built at this commit (run 20: flow SIGNOFF PASS, top FAIL on slack) | 20, 23 | open |
 
 ## Test command
@@ -123,8 +123,8 @@ and the top's DRC, LVS, routing, clocks, IR drop, hold and levels (run 20).
 Open, in the order the next work takes them:
 
 - The flow partition does not fit its outline. With all of this commit's
-  changes it places at PLACEDUTIL in the RTL-freeze outline against 52%
-  routed, and its global route leaves RUN24OVF overflows over the row of
+  changes it places at 62.0% in the RTL-freeze outline against 52%
+  routed, and its global route leaves 20,704 overflows over the row of
   schedule macros, where the long wires of the worst paths run (run 24).
   Its outline, macro rows and channels are to be derived again; the locked
   `die_area_um2` goal then moves, and is listed as pending once it does.
