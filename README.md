@@ -14,7 +14,8 @@ flow partition `tm_flow`, 36 SRAMs, memory BIST and scan.
 The design is not signed off. At this commit the RTL has the repairs of the
 shaper deficit (each admit adds its deficit and a close leaves what was
 admitted since its read), the admit valve (a flow's own stream is taken at one
-per cycle and a port whose flows share one bank gets a third of it), the
+per cycle, and a port whose flows share one bank departs 0.36 a cycle
+under arrivals at every edge, against a third), the
 `STRAY_RETURNS` ceiling, and scan access around the flow partition's 16 SRAMs
 (parity folds of every input pin, a bypass at each macro output; `make
 scan-faults`). `make signoff` now judges SRAM slack on the routed levels'
@@ -22,7 +23,7 @@ extracted parasitics and runs the four-state check, as `make ci` does. The
 bench passes every run but one case of loop_rate (one congested bank at one
 arrival in four cycles, 0.352 departures a cycle against 0.375).
 
-Only the queue partition has been built from this session's sources (run 23:
+Only the queue partition has been built from the current sources (run 23:
 its RTL is unchanged since `c98bb68`). Every layout and timing check of its
 sign-off passes, and its verdict is open on the bench's loop_rate miss alone.
 The flow partition with all changes has been judged to global route only
