@@ -1017,9 +1017,10 @@ Rates and back-pressure
      - value
      - cause
    * - look-ups, one port
-     - 0.67 per cycle
-     - four slots over a slot round trip of about 6 cycles (the lane itself
-       issues one per cycle)
+     - 0.571 per cycle
+     - four slots over a credit round trip of 7 cycles, in which each
+       look-up waits a cycle in its slot for a ring entry or its bank (the
+       lane itself issues one per cycle)
    * - look-ups, all ports together
      - 4 per cycle
      - one look-up lane for each port

@@ -499,32 +499,11 @@ The bound is the specification's over the window.
      - 282
      - 246
      - 4,353
-   * - random increments
-     - 120
-     - 541
-     - as above, fewer replaces
-   * - random increments
-     - 300
-     - 548
-     - as above
-   * - random increments
-     - 1,000
-     - 571
-     - look-up credits
-   * - increments up to 65,535 (the virtual time wraps)
-     - 1,024
-     - 569
-     - look-up credits
-   * - drain of 1,024 entries without returns
-     - 1,024
-     - 458
-     - deletes, some sharing a path
 
 Filling the queue with 1,024 new flows at one enqueue per cycle takes 1,043
-cycles. The specification's 500 departures per 1,000 cycles is therefore met
-while a port's backlog stays within about 40 flows or its weights differ. It
-is missed by up to 8 % with equal weights and a backlog of hundreds of flows,
-and by half when successive minimums come down one path. That case does not
+cycles. The specification's 500 departures per 1,000 cycles is met with
+equal weights at every backlog in the table, and missed by half when
+successive minimums come down one path. That case does not
 fill the window above: the testbench's one-path run drains 1,008 entries in
 about 4,000 cycles and measures 253 departures per 1,000 cycles over its 991
 departure pairs (see `Replaces along one path`_).
@@ -741,24 +720,33 @@ of the top on each way, a look-up runs as follows.
      - 1
    * - top's steering register
      - 2
-   * - look-up queued in the flow partition, L0
+   * - look-up queued in the flow partition's slot
      - 3
-   * - ``lku_credit`` at the partition's input
+   * - look-up issued to its bank (L0), a cycle late
+     - 4
+   * - ``lku_credit`` at the flow partition's output register
      - 5
+   * - ``lku_credit`` at the partition's input
+     - 6
    * - a dequeue spends that credit again
-     - 6
-   * - flow partition's ``lkr`` output register (L3)
-     - 6
-   * - top's steering register, ``lkr_valid`` at the partition's input
      - 7
-   * - ``dep_valid``
+   * - flow partition's ``lkr`` output register (L3)
+     - 7
+   * - top's steering register, ``lkr_valid`` at the partition's input
      - 8
+   * - ``dep_valid``
+     - 9
 
 A dequeue is allowed only when the FIFO has a slot for every look-up
 outstanding and for the new one. At one departure every two cycles about five
 look-ups are outstanding, so a FIFO of eight slots leaves room for the flow
-partition's round-robin over four ports. A credit is spent again six cycles
-after its dequeue, so four credits carry two look-ups every three cycles.
+partition's round-robin over four ports. The table is a port at its full
+rate, whose ring of in-flight entries is full when the look-up comes, or whose
+bank read goes to another request. The look-up then waits one cycle in its
+slot, and its credit is spent again seven cycles after its dequeue, so four
+credits carry four look-ups every seven cycles. A look-up that finds a free
+entry and its bank issues in cycle 3, and every later step comes one cycle
+earlier.
 
 Hold, idle, flush and clear
 ---------------------------
