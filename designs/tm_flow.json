@@ -87,7 +87,7 @@
       "+test=latency +zero_length",
       "+test=bist",
       "+test=bist_stuck +sram_stuck=g_words128 +stuck_mask=ffffe739c",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=registers",
       "+test=order",
       "+test=fill_drain",

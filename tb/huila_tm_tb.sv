@@ -292,7 +292,7 @@ module huila_tm_tb;
       limit = 160000;
     end
     if ($value$plusargs("test=%s", test) && test == "loop_rate") begin
-      limit = 240000;
+      limit = 320000;
     end
     if ($value$plusargs("test=%s", test) && test == "rates") begin
       limit = 400000;

@@ -44,7 +44,35 @@ module tb_run_loop_rate;
   localparam int SHAPED_CYCLES = 2000;
   int shaped_flows [2] = '{40, 41};
 
+  // Port 0's flows of bank 3 at E = 1: eight with a held backlog, deep enough
+  // that each stays backlogged at one departure a loop through the window,
+  // and four over their shaper rate that are offered arrivals in turn at
+  // every edge.
+  localparam int TURN_PROFILE = 1;
+  localparam int TURN_WEIGHT = 15;
+  localparam int TURN_PACKETS = 128;
+  int turn_held [8] = '{3, 10, 17, 24, 39, 46, 53, 60};
+  int turn_flows [4] = '{66, 75, 80, 89};
+
+  // one flow of port 1 over its shaper rate, its arrivals 5 and 6 edges apart
+  localparam int GAPS_FLOW = 21;
+  localparam int GAPS_PORT = 1;
+
+  // Idle flows of port 0, a new one at every edge. The refresh hands a flow
+  // over to the arrival path at most once in a visit of 28 cycles, which
+  // leaves 0.964 of the slots, so 0.95 a cycle is the floor.
+  localparam int NEW_CYCLES = 3000;
+  localparam int NEW_FLOOR_PERCENT = 95;
+
+  // Flow 17's stream of 2,048-byte packets, each with its whole length as a
+  // deficit. The stream itself needs no hand-over of the refresh, and the
+  // allowance covers one that is already waiting when it starts.
+  localparam int LARGE_ARRIVALS = 120;
+  localparam int LARGE_LENGTH = 2048;
+  localparam int LARGE_ALLOWANCE = 4;
+
   // stream monitor, from the first arrival taken
+  int     watch_cycles;
   logic   watching;
   logic   started;
   longint first_taken_at;
@@ -52,6 +80,7 @@ module tb_run_loop_rate;
   int     refused;
 
   initial begin
+    watch_cycles = STREAM_CYCLES;
     watching = 1'b0;
     started = 1'b0;
     first_taken_at = -1;
@@ -65,7 +94,7 @@ module tb_run_loop_rate;
         started = 1'b1;
         first_taken_at = huila_tm_tb.cycle;
       end
-      if (started && huila_tm_tb.cycle - first_taken_at < STREAM_CYCLES) begin
+      if (started && huila_tm_tb.cycle - first_taken_at < watch_cycles) begin
         if (huila_tm_tb.arr_ready) begin
           taken++;
         end else begin
@@ -124,6 +153,7 @@ module tb_run_loop_rate;
     longint start;
     huila_tm_tb.return_latency[STREAM_PORT] = 0;
     huila_tm_tb.ready_mode[STREAM_PORT] = 0;
+    watch_cycles = STREAM_CYCLES;
     taken = 0;
     refused = 0;
     started = 1'b0;
@@ -295,6 +325,212 @@ module tb_run_loop_rate;
     huila_tm_tb.common.wait_drained(40000);
   endtask
 
+  // The held flows get a backlog with departures held, and the four others
+  // use a shaper profile with neither refill nor burst, so every packet they
+  // pass writes its deficit into the word. After the release every edge
+  // offers an arrival to the four in turn, and the port must depart at least
+  // a third of a packet a cycle over the window.
+  task automatic shaped_turns();
+    longint start;
+    longint departed;
+    longint counted;
+    int     errors;
+    int     busy;
+    errors = huila_tm_tb.errors;
+    foreach (turn_held[i]) begin
+      if (bank_of(turn_held[i]) != BANK) begin
+        huila_tm_tb.fail($sformatf("flow %0d lies in bank %0d, not %0d", turn_held[i], bank_of(turn_held[i]), BANK));
+      end
+    end
+    foreach (turn_flows[i]) begin
+      if (bank_of(turn_flows[i]) != BANK) begin
+        huila_tm_tb.fail($sformatf("flow %0d lies in bank %0d, not %0d", turn_flows[i], bank_of(turn_flows[i]), BANK));
+      end
+    end
+    huila_tm_tb.return_latency[0] = 0;
+    huila_tm_tb.ready_mode[0] = 0;
+    huila_tm_tb.settings.shaper(TURN_PROFILE, 0, 0, 0);
+    foreach (turn_flows[i]) begin
+      huila_tm_tb.settings.flow(turn_flows[i], 0, TURN_PROFILE, TURN_WEIGHT);
+    end
+    huila_tm_tb.settings.hold_departures(1'b1);
+    for (int k = 0; k < TURN_PACKETS; k++) begin
+      foreach (turn_held[i]) begin
+        huila_tm_tb.source.send(turn_held[i], 64, 0, 0, 0);
+      end
+    end
+    huila_tm_tb.common.wait_verdicts(8 * TURN_PACKETS + 500);
+    huila_tm_tb.common.cycles(40);
+
+    huila_tm_tb.settings.hold_departures(1'b0);
+    for (int i = 0; i < SETTLE_CYCLES + MEASURE_CYCLES + 100; i++) begin
+      huila_tm_tb.source.send(turn_flows[i % 4], 64, 0, 0, 0);
+    end
+    start = huila_tm_tb.cycle;
+    huila_tm_tb.window_first = start + SETTLE_CYCLES;
+    huila_tm_tb.window_last = start + SETTLE_CYCLES + MEASURE_CYCLES;
+    huila_tm_tb.source.open_window(start + SETTLE_CYCLES, start + SETTLE_CYCLES + MEASURE_CYCLES);
+    departed = huila_tm_tb.egress0.window_departures;
+    huila_tm_tb.common.cycles(SETTLE_CYCLES + MEASURE_CYCLES + 2);
+    huila_tm_tb.source.discard();
+    counted = huila_tm_tb.egress0.window_departures - departed;
+    busy = 0;
+    foreach (turn_held[i]) begin
+      busy += huila_tm_tb.buffer.backlog(turn_held[i]) > 0 ? 1 : 0;
+    end
+
+    $display("flows %0d to %0d in turn over their shaper rate, %0d held flows of bank %0d on port 0: %0d departures and %0d arrivals in %0d cycles, %0d held flows still backlogged",
+             turn_flows[0], turn_flows[3], 8, BANK, counted, huila_tm_tb.source.window_accepted, MEASURE_CYCLES, busy);
+    huila_tm_tb.figure("turns_departures_per_kcycle", counted * 1000 / MEASURE_CYCLES);
+    if (busy < 8) begin
+      huila_tm_tb.fail($sformatf("shaped turns: only %0d of 8 held flows still backlogged, so the run misses its case", busy));
+    end
+    if (counted * 3 < longint'(MEASURE_CYCLES)) begin
+      huila_tm_tb.fail($sformatf("shaped turns: port 0 departs %0d in %0d cycles (%0.3f a cycle) with every backlogged flow in bank %0d, below a third",
+                                 counted, MEASURE_CYCLES, real'(counted) / real'(MEASURE_CYCLES), BANK));
+    end
+    huila_tm_tb.window_first = -1;
+    huila_tm_tb.window_last = -1;
+
+    // a port that no longer departs would only add drain failures, and the
+    // next case starts from a reset
+    if (huila_tm_tb.errors == errors) begin
+      huila_tm_tb.common.wait_drained(40000);
+    end
+  endtask
+
+  // One flow over its shaper rate, whose every passed packet writes its
+  // deficit, with arrivals 5 and 6 edges apart in turn. The flow stays
+  // backlogged, so it must depart at the loop's rate within the bench's
+  // tolerance over the window.
+  task automatic shaped_gaps(input int first_gap, input int second_gap, input int egress_cycles);
+    longint start;
+    int     counted;
+    int     errors;
+    int     backlog;
+    errors = huila_tm_tb.errors;
+    huila_tm_tb.return_latency[GAPS_PORT] = egress_cycles - 1;
+    huila_tm_tb.ready_mode[GAPS_PORT] = 0;
+    huila_tm_tb.settings.shaper(TURN_PROFILE, 0, 0, 0);
+    huila_tm_tb.settings.flow(GAPS_FLOW, 0, TURN_PROFILE, TURN_WEIGHT);
+    huila_tm_tb.common.cycles(40);
+    huila_tm_tb.common.log_start(GAPS_PORT);
+    for (int i = 0; i < 2 * (SETTLE_CYCLES + MEASURE_CYCLES) / (first_gap + second_gap) + 4; i++) begin
+      huila_tm_tb.source.send(GAPS_FLOW, 64, 0, GAPS_PORT, (i % 2 == 0 ? first_gap : second_gap) - 1);
+    end
+    start = huila_tm_tb.cycle;
+    huila_tm_tb.common.cycles(SETTLE_CYCLES + MEASURE_CYCLES + 2);
+    huila_tm_tb.source.discard();
+    backlog = huila_tm_tb.buffer.backlog(GAPS_FLOW);
+
+    counted = 0;
+    foreach (huila_tm_tb.egress1.log[i]) begin
+      if (huila_tm_tb.egress1.log[i].at >= start + SETTLE_CYCLES && huila_tm_tb.egress1.log[i].at < start + SETTLE_CYCLES + MEASURE_CYCLES) begin
+        counted++;
+      end
+    end
+    huila_tm_tb.egress1.record = 1'b0;
+    $display("flow %0d over its shaper rate, arrivals %0d and %0d edges apart, E = %0d: %0d departures in %0d cycles, %0d expected, %0d packets backlogged at the end",
+             GAPS_FLOW, first_gap, second_gap, egress_cycles, counted, MEASURE_CYCLES, MEASURE_CYCLES / (LOOP_BASE + egress_cycles), backlog);
+    huila_tm_tb.figure($sformatf("gaps_e%0d_departures_per_kcycle", egress_cycles), longint'(counted) * 1000 / MEASURE_CYCLES);
+    if (backlog == 0) begin
+      huila_tm_tb.fail($sformatf("shaped gaps: flow %0d ran dry, so the run misses its case", GAPS_FLOW));
+    end
+    if (counted * (LOOP_BASE + egress_cycles) * 100 < MEASURE_CYCLES * (100 - TOLERANCE_PERCENT)) begin
+      huila_tm_tb.fail($sformatf("shaped gaps, arrivals %0d and %0d edges apart, E = %0d: backlogged flow %0d departs %0d times in %0d cycles, the loop gives %0d",
+                                 first_gap, second_gap, egress_cycles, GAPS_FLOW, counted, MEASURE_CYCLES, MEASURE_CYCLES / (LOOP_BASE + egress_cycles)));
+    end
+    if (huila_tm_tb.errors == errors) begin
+      huila_tm_tb.common.wait_drained(2 * (LOOP_BASE + egress_cycles) * backlog + 2000);
+    end
+  endtask
+
+  // An arrival for port 0 at every edge, each to the next flow in number
+  // order, which lies in the next bank, at E = 1. No bank is congested, so
+  // the stream must be taken at one a cycle but for the refresh's slots.
+  task automatic new_flows();
+    longint start;
+    int     errors;
+    errors = huila_tm_tb.errors;
+    huila_tm_tb.return_latency[0] = 0;
+    huila_tm_tb.ready_mode[0] = 0;
+    watch_cycles = NEW_CYCLES;
+    taken = 0;
+    refused = 0;
+    started = 1'b0;
+    watching = 1'b1;
+    for (int i = 0; i < NEW_CYCLES + 100; i++) begin
+      huila_tm_tb.source.send(i % 1024, 64, 0, 0, 0);
+    end
+    start = huila_tm_tb.cycle;
+    while (!started || huila_tm_tb.cycle - first_taken_at < NEW_CYCLES) begin
+      @(posedge huila_tm_tb.clk);
+      if (huila_tm_tb.cycle - start > 4 * NEW_CYCLES) begin
+        huila_tm_tb.fail("new flows: no arrival taken");
+        break;
+      end
+    end
+    watching = 1'b0;
+    huila_tm_tb.source.discard();
+    $display("new flows on port 0: %0d arrivals taken and arr_ready low in %0d cycles of %0d", taken, refused, NEW_CYCLES);
+    huila_tm_tb.figure("new_arrivals_per_kcycle", longint'(taken) * 1000 / NEW_CYCLES);
+    if (taken * 100 < NEW_CYCLES * NEW_FLOOR_PERCENT) begin
+      huila_tm_tb.fail($sformatf("new flows: %0d arrivals taken and arr_ready low in %0d cycles of %0d, below %0d%% with no bank congested",
+                                 taken, refused, NEW_CYCLES, NEW_FLOOR_PERCENT));
+    end
+    if (huila_tm_tb.errors == errors) begin
+      huila_tm_tb.common.wait_drained(40000);
+    end
+  endtask
+
+  // Flow 17's stream of large packets, each passed with its whole length as
+  // a deficit, offered at every edge while the flow departs at E = 1.
+  task automatic large_deficit_stream();
+    longint start;
+    longint accepted;
+    longint drops;
+    longint length;
+    huila_tm_tb.return_latency[STREAM_PORT] = 0;
+    huila_tm_tb.ready_mode[STREAM_PORT] = 0;
+    huila_tm_tb.settings.shaper(TURN_PROFILE, 0, 0, 0);
+    huila_tm_tb.settings.flow(STREAM_FLOW, 0, TURN_PROFILE, TURN_WEIGHT);
+    huila_tm_tb.common.cycles(40);
+    drops = huila_tm_tb.model.drops;
+    accepted = huila_tm_tb.source.accepted;
+    watch_cycles = 1 << 30;
+    taken = 0;
+    refused = 0;
+    started = 1'b0;
+    watching = 1'b1;
+    for (int i = 0; i < LARGE_ARRIVALS; i++) begin
+      huila_tm_tb.source.send(STREAM_FLOW, LARGE_LENGTH, 0, STREAM_PORT, 0);
+    end
+    start = huila_tm_tb.cycle;
+    while (huila_tm_tb.source.accepted - accepted < LARGE_ARRIVALS) begin
+      @(posedge huila_tm_tb.clk);
+      if (huila_tm_tb.cycle - start > 40 * LARGE_ARRIVALS) begin
+        huila_tm_tb.fail($sformatf("large deficits: %0d of %0d arrivals taken in %0d cycles", huila_tm_tb.source.accepted - accepted, LARGE_ARRIVALS, 40 * LARGE_ARRIVALS));
+        break;
+      end
+    end
+    watching = 1'b0;
+    length = huila_tm_tb.source.last_accepted_at - first_taken_at + 1;
+    huila_tm_tb.common.wait_verdicts(200);
+
+    $display("large deficits: flow %0d's %0d arrivals of %0d bytes taken in %0d cycles, arr_ready low in %0d, last deficit %0d bytes",
+             STREAM_FLOW, LARGE_ARRIVALS, LARGE_LENGTH, length, refused, huila_tm_tb.model.last_deficit[STREAM_FLOW]);
+    huila_tm_tb.figure("large_stream_cycles", length);
+    if (huila_tm_tb.model.drops != drops || huila_tm_tb.model.last_deficit[STREAM_FLOW] != LARGE_LENGTH) begin
+      huila_tm_tb.fail($sformatf("large deficits: %0d packets dropped and the last deficit is %0d bytes, so the run misses its case",
+                                 huila_tm_tb.model.drops - drops, huila_tm_tb.model.last_deficit[STREAM_FLOW]));
+    end
+    if (length > LARGE_ARRIVALS + LARGE_ALLOWANCE) begin
+      huila_tm_tb.fail($sformatf("large deficits: flow %0d's stream of %0d arrivals took %0d cycles, with arr_ready low in %0d, expected at most %0d",
+                                 STREAM_FLOW, LARGE_ARRIVALS, length, refused, LARGE_ARRIVALS + LARGE_ALLOWANCE));
+    end
+    huila_tm_tb.common.wait_drained(40 * LARGE_ARRIVALS + 5000);
+  endtask
+
   function automatic longint departures_of(input int port);
     case (port)
       0: return huila_tm_tb.egress0.departures;
@@ -445,6 +681,25 @@ module tb_run_loop_rate;
       huila_tm_tb.common.power_up();
       shaped_spacing(spacing, $sformatf("shaped%0d_arrivals_per_kcycle", spacing));
     end
+
+    // the congested bank at one arrival in two and in three cycles
+    huila_tm_tb.common.power_up();
+    one_bank(1, 1, 3, "bank_half_departures_per_kcycle");
+    huila_tm_tb.common.power_up();
+    one_bank(2, 1, 3, "bank_third_departures_per_kcycle");
+
+    // closes of flows over their shaper rate, and the valve on streams that
+    // congest no bank
+    huila_tm_tb.common.power_up();
+    shaped_turns();
+    huila_tm_tb.common.power_up();
+    shaped_gaps(5, 6, 1);
+    huila_tm_tb.common.power_up();
+    shaped_gaps(6, 5, 2);
+    huila_tm_tb.common.power_up();
+    new_flows();
+    huila_tm_tb.common.power_up();
+    large_deficit_stream();
   endtask
 
 endmodule

@@ -45,6 +45,20 @@ module tb_run_order;
   localparam int SUMMED_WEIGHT = 15;
   int summed_lengths [4] = '{160, 480, 320, 64};
 
+  // Port 1 at the end: a new flow of weight 0 on the same profile at E = 16.
+  // A 65,535-byte second packet saturates the deficit field at 4,095 units,
+  // and a 1,600-byte third one adds 100 units after the first return's read.
+  // An arrival taken at edge n is admitted at edge n + 11.
+  localparam int CLIPPED_FLOW = 400;
+  localparam int CLIPPED_PORT = 1;
+  localparam int CLIPPED_WEIGHT = 0;
+  localparam int CLIPPED_DELAY = 16;
+  localparam int CLIPPED_FIRST_LENGTH = 64;
+  localparam int SATURATING_LENGTH = 65535;
+  localparam int CLIPPED_LENGTH = 1600;
+  localparam int ADMIT_EDGES = 11;
+  int clipped_offsets [4] = '{3, 4, 5, 9};
+
   // Port 3 again: a flow whose return is held while eight new flows of
   // weight 127 (increment 12,000) move V by 96,000, so its in-flight entry
   // turns stale and its next tag is V.
@@ -372,6 +386,99 @@ module tb_run_order;
     huila_tm_tb.settings.flow(SUMMED, 0, 0, 0);
   endtask
 
+  // Three packets of a new flow of weight 0 on the empty shaper, at E = 16.
+  // The second one's deficit is in the field when the first return reads
+  // it, and the third lands the given number of edges after that return is
+  // taken, behind its read. The close must leave the third one's deficit for
+  // the next close, so the field reads it while the second return is held,
+  // and V moves by the three increments once the flow has drained.
+  task automatic clipped_trial(input int flow, input int offset, input int second_length, input int third_length);
+    logic [17:0] virtual_time;
+    logic [17:0] moved;
+    longint      start;
+    longint      departed_at;
+    longint      returned_at;
+    longint      returns;
+    int          field;
+    int          charged;
+    int          left;
+    int          expected;
+    huila_tm_tb.settings.flow(flow, 0, SUMMED_PROFILE, CLIPPED_WEIGHT);
+    huila_tm_tb.return_latency[CLIPPED_PORT] = CLIPPED_DELAY - 1;
+    huila_tm_tb.ready_mode[CLIPPED_PORT] = 0;
+    huila_tm_tb.common.cycles(40);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * CLIPPED_PORT), value);
+    virtual_time = value[17:0];
+    huila_tm_tb.common.log_start(CLIPPED_PORT);
+    returns = huila_tm_tb.egress1.returns;
+
+    // the first departure sets the edge at which the third packet lands
+    huila_tm_tb.source.send(flow, CLIPPED_FIRST_LENGTH, 0, CLIPPED_PORT, 0);
+    huila_tm_tb.source.send(flow, second_length, 0, CLIPPED_PORT, 0);
+    start = huila_tm_tb.cycle;
+    while (huila_tm_tb.egress1.log.size() == 0) begin
+      @(posedge huila_tm_tb.clk);
+      if (huila_tm_tb.cycle - start > 500) begin
+        huila_tm_tb.fail($sformatf("clipped deficit: flow %0d did not depart", flow));
+        return;
+      end
+    end
+    departed_at = huila_tm_tb.egress1.log[0].at;
+    huila_tm_tb.source.send_at(flow, third_length, 0, CLIPPED_PORT, departed_at + CLIPPED_DELAY + offset - ADMIT_EDGES - 1);
+    while (huila_tm_tb.egress1.returns == returns) begin
+      @(posedge huila_tm_tb.clk);
+      if (huila_tm_tb.cycle - start > 500) begin
+        huila_tm_tb.fail($sformatf("clipped deficit: no return of flow %0d taken", flow));
+        return;
+      end
+    end
+    huila_tm_tb.hold_returns[CLIPPED_PORT] = 1'b1;
+    returned_at = huila_tm_tb.egress1.last_return_at;
+    huila_tm_tb.common.wait_verdicts(200);
+    if (returned_at != departed_at + CLIPPED_DELAY || huila_tm_tb.source.last_accepted_at + ADMIT_EDGES != returned_at + offset ||
+        huila_tm_tb.model.last_deficit[flow] != third_length) begin
+      huila_tm_tb.fail($sformatf("clipped deficit: departure at %0d, return at %0d, third packet taken at %0d with a %0d-byte deficit, so the run misses its case",
+                                 departed_at, returned_at, huila_tm_tb.source.last_accepted_at, huila_tm_tb.model.last_deficit[flow]));
+    end
+
+    // the second packet departs and its return waits
+    while (huila_tm_tb.egress1.log.size() < 2) begin
+      @(posedge huila_tm_tb.clk);
+      if (huila_tm_tb.cycle - start > 1000) begin
+        huila_tm_tb.fail($sformatf("clipped deficit: the second packet of flow %0d did not depart", flow));
+        break;
+      end
+    end
+    huila_tm_tb.common.cycles(30);
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(flow));
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.WORD_LOW, value);
+    field = int'(value[19:8]);
+    huila_tm_tb.hold_returns[CLIPPED_PORT] = 1'b0;
+    huila_tm_tb.common.wait_drained(3000);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * CLIPPED_PORT), value);
+    moved = value[17:0] - virtual_time;
+
+    charged = (second_length >> 4) > 4095 ? 4095 : second_length >> 4;
+    left = third_length >> 4;
+    expected = increment(CLIPPED_FIRST_LENGTH, CLIPPED_FIRST_LENGTH, CLIPPED_WEIGHT) + increment(second_length, 16 * charged, CLIPPED_WEIGHT) +
+               increment(third_length, 16 * left, CLIPPED_WEIGHT);
+    $display("clipped deficit: packets of %0d, %0d and %0d bytes, the third admitted %0d edges after the first return: field %0d (expected %0d), V moved %0d (expected %0d)",
+             CLIPPED_FIRST_LENGTH, second_length, third_length, offset, field, left, moved, expected);
+    if (field != left || int'(moved) != expected) begin
+      huila_tm_tb.fail($sformatf("clipped deficit, %0d-byte second packet, third admitted at r + %0d: the first close leaves %0d units in the field and V moves by %0d, expected %0d units and %0d",
+                                 second_length, offset, field, moved, left, expected));
+    end
+  endtask
+
+  task automatic clipped_deficit();
+    huila_tm_tb.settings.shaper(SUMMED_PROFILE, 0, 0, 0);
+    foreach (clipped_offsets[i]) begin
+      clipped_trial(CLIPPED_FLOW + i, clipped_offsets[i], SATURATING_LENGTH, CLIPPED_LENGTH);
+      clipped_trial(CLIPPED_FLOW + 4 + i, clipped_offsets[i], 160, 320);
+    end
+    huila_tm_tb.return_latency[CLIPPED_PORT] = 0;
+  endtask
+
   task automatic late_return();
     logic [17:0] virtual_time;
     logic [17:0] tag;
@@ -691,6 +798,7 @@ module tb_run_order;
 
     deficit_sum();
     deficit_charge();
+    clipped_deficit();
   endtask
 
 endmodule
