@@ -10,8 +10,8 @@ moved to the access phase. The schedule side was then changed for F1, and a
 third review, of that change, of the one-path derivation for S2 and of the
 flow partition's macro arrangement, gave V1 to V14. A fourth review, of the
 shaper-deficit close, the return beside its own flow's admits and the admit
-valve, gave W1 to W7 on the specification alone; none is fixed yet, and none
-has its own bench case yet. Its rows give the state
+valve, gave W1 to W7 on the specification alone. None is fixed yet, and W1
+to W5 have bench cases, which fail on the RTL. Its rows give the state
 on the changed RTL at the commit that brought it in, from ``signoff run --only
 lock,design,bench`` there. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
 or the flow run that covers it. The state column gives the outcome of the
@@ -350,7 +350,7 @@ freeze, and of the layout runs in ``runs/``.
      - None yet. Count every failed close in the valve, or give a close
        that has failed twice the bank's write port and hold the admit's
        write in a forwarding register.
-     - none yet
+     - ``loop_rate``, ``shaped_turns``
      - open
    * - W2
      - 24 flows of port 0 in one bank, arrivals at every second edge to
@@ -362,8 +362,8 @@ freeze, and of the layout runs in ``runs/``.
      - None yet. Up by two and down by one trips the valve above a third
        of the cycles held back, which leaves the port two thirds of the
        reads.
-     - none yet (``loop_rate`` ``one_bank`` covers only one arrival per
-       cycle and one in four)
+     - ``loop_rate``, ``one_bank`` at one arrival in two and in three
+       cycles
      - open
    * - W3
      - One over-rate flow with arrivals at gaps of 5, 6, 5, 6 edges meets
@@ -371,7 +371,7 @@ freeze, and of the layout runs in ``runs/``.
        extra wait after every second failure, and never closes.
      - serious
      - None yet. As W1, a bound on failed closes.
-     - none yet (``shaped_spacing`` covers gaps of 3, 4 and 5 only)
+     - ``loop_rate``, ``shaped_gaps``
      - open
    * - W4
      - A word at or near 4,095 units: an admit during the return's flight
@@ -380,7 +380,7 @@ freeze, and of the layout runs in ``runs/``.
      - minor
      - None yet. Report the unclipped addition, sum in 14 bits and let the
        close write the saturated sum.
-     - none yet
+     - ``order``, ``clipped_deficit``
      - open
    * - W5
      - One flow with arrivals at every edge and a deficit of 128 units or
@@ -389,7 +389,7 @@ freeze, and of the layout runs in ``runs/``.
      - serious
      - None yet. Forward the A3 write into the return's read, or state the
        stream rate as holding for deficits below 128 units only.
-     - none yet (``one_flow_stream`` uses 8-byte packets without a deficit)
+     - ``loop_rate``, ``large_deficit_stream``
      - open
    * - W6
      - The specification does not state which fields a close and an admit

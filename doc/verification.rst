@@ -31,7 +31,7 @@ are held at 0. The units are these:
 ``fail`` prints ``BENCH FAIL at cycle N`` with its reason and ends the run at
 the 20th failure, ``finish`` prints ``BENCH PASS`` when there was none, and
 ``figure`` prints ``FIGURE name value``. A watchdog fails the run after
-100,000 core cycles (160,000 in registers and refill_wrap, 240,000 in
+100,000 core cycles (160,000 in registers and refill_wrap, 320,000 in
 loop_rate, 400,000 in rates).
 
 The verdict model (``tb_verdict_model.sv``) refills each arrival's buckets up
@@ -160,7 +160,12 @@ Runs
        equal ``ffffe739c``, which names each of them and no 64-word macro.
      -
    * - resets
-     - A core reset in traffic with a read in progress, a second one while
+     - The entry adds ``+verilator+rand+reset+2``, so every flop, memory and
+       bench variable starts at a random value drawn from the seed that
+       the sign-off tool passes ahead of the entry (``+verilator+seed+1``),
+       and no assertion may fail after the power-up reset,
+       which the run holds for 4 ``apb_clk`` and 8 ``clk`` edges before any
+       traffic. Then a core reset in traffic with a read in progress, a second one while
        port 2's heap inserts every cycle, then APB resets that cut three
        accesses. No port takes a transfer before edge 137 after the release,
        APB is refused before the third ``apb_clk`` edge after edge 135, and
@@ -204,6 +209,17 @@ Runs
        160 bytes, released at E = 1, must move ``VTIME[0]`` by exactly
        1,280. At weight 15 an increment equals the bytes charged, so each
        packet adds its length and its deficit whichever close charges it.
+       In ``clipped_deficit`` a new flow of port 1 at weight 0 on the same
+       profile, with an egress that returns 16 cycles after each departure,
+       gets packets of 64, 65,535 and 1,600 bytes. The second one fills the
+       deficit field to its ceiling of 4,095 units before the first return
+       reads it, and the third is admitted 3, 4, 5 or 9 edges after that
+       return is taken, which is after the read. With the second return
+       held, ``WORD_LOW`` must read the third packet's 100 units, and once
+       the flow has drained ``VTIME[1]`` must have moved by the three
+       increments, 8 + 8,190 + 200 = 8,398. The same offsets with packets of
+       64, 160 and 320 bytes, which stay below the ceiling, must read 20
+       units and move V by 68.
      -
    * - fill_drain
      - All 1,024 flows on one port in turn, tied tags, all ports at once, a
@@ -257,9 +273,37 @@ Runs
        reset, and over 2,000 cycles after the first 300 every offered
        arrival must be taken at its edge, no packet of the two flows may
        drop, and each flow must depart.
-     - ``stream_arrivals_per_kcycle``, ``bank_departures_per_kcycle`` and
-       ``bank_quarter_departures_per_kcycle`` (port 0's departures),
-       ``shaped3_arrivals_per_kcycle`` to ``shaped5_arrivals_per_kcycle``
+       Five more cases follow, each from a reset. ``one_bank`` runs again at
+       one arrival in two and in three cycles, where the floor is a third.
+       In ``shaped_turns`` flows 3, 10, 17, 24, 39, 46, 53 and 60 of port 0
+       get 128 packets of 64 bytes each with departures held, enough to
+       stay backlogged at one departure a loop through the window, and flows
+       66, 75, 80 and 89 (weight 15) use a shaper profile with neither refill
+       nor burst. All twelve lie in bank 3. After the release at E = 1 the
+       four shaped flows are offered a 64-byte arrival in turn at every
+       edge, and over 2,000 cycles after the first 300 the port must depart
+       at least a third of a packet a cycle. In ``shaped_gaps`` flow 21 of
+       port 1 (weight 15, the same profile) gets 64-byte arrivals 5 and 6
+       edges apart in turn at E = 1, then 6 and 5 at E = 2, and over the same
+       window it must stay backlogged and depart at least 90% of
+       ``2000 / (18 + E)`` times. In ``new_flows`` an arrival for port 0 is
+       offered at every edge to flows 0, 1, 2 and so on at E = 1, and at
+       least 95% of the 3,000 edges from the first one taken must take one.
+       The refresh hands a flow over to the arrival path at most once in a
+       visit of 28 cycles (see :doc:`flow`), which leaves 0.964. In
+       ``large_deficit_stream`` flow 17 (weight 15, the same profile) is
+       offered 120 arrivals of 2,048 bytes at every edge, each passed with
+       its whole length as a deficit, and all must be taken within 124
+       cycles of the first, four slots for hand-overs of the refresh.
+     - ``stream_arrivals_per_kcycle``, ``bank_departures_per_kcycle``,
+       ``bank_quarter_departures_per_kcycle``,
+       ``bank_half_departures_per_kcycle``,
+       ``bank_third_departures_per_kcycle`` and
+       ``turns_departures_per_kcycle`` (port 0's departures),
+       ``shaped3_arrivals_per_kcycle`` to ``shaped5_arrivals_per_kcycle``,
+       ``gaps_e1_departures_per_kcycle`` and
+       ``gaps_e2_departures_per_kcycle`` (flow 21),
+       ``new_arrivals_per_kcycle``, ``large_stream_cycles``
    * - refill_wrap
      - Flows idle for 257 stamps, past the wrap of the refill time, read full
        and color as the model says, and 32 flows read ``FLOW_POLICER`` as
@@ -421,14 +465,20 @@ pass on the changed RTL, except the one case of loop_rate in
 Failing checks
 --------------
 
-One case fails on the RTL and stays in its run as a listed miss, with a row
-in ``signoff/pending`` at every level. The coverage, mutant and netlist
-checks need every run to pass, so they cannot be judged until it does. The
-figure comes from ``signoff run signoff/huila_tm.toml -j 4 --only
-lock,design,bench`` at ``90af5f3``, in which the other eleven runs pass. The
-case draws its arrivals from ``$urandom``, so a plain ``verilator --binary
---timing`` build of the same bench draws others and gives a slightly
-different count (697 to 711 in the builds made so far).
+Ten cases in three runs fail on the RTL and stay in their runs as listed
+misses, each run with a row in ``signoff/pending`` at every level. The
+coverage, mutant and netlist checks need every run to pass, so they cannot be
+judged until these do. The figures come from ``signoff run
+signoff/huila_tm.toml -j 2 --only lock,design,bench`` at ``00841cb``,
+whose RTL is that of ``f3bb9e6``, in which the other nine runs pass, and the control of
+``clipped_deficit`` (160 and 320 bytes) passes at every offset. The twelve
+runs then take 22.5 s together, of which loop_rate takes 8.4 s and the
+resets run, which stops at 49 ns, almost none (0.45 s when it runs to its
+end). The ``one_bank`` cases draw
+their arrivals from ``$urandom``, so a plain ``verilator --binary --timing``
+build of the same bench draws others and gives slightly different counts
+(697 to 711 at one arrival in four cycles, 471 at one in two and 657 at one
+in three in the builds made so far).
 
 .. list-table::
    :header-rows: 1
@@ -438,23 +488,80 @@ different count (697 to 711 in the builds made so far).
      - rule
      - output
      - expected
+   * - resets, random start
+     - :doc:`flow_sched`, Simulation: every assertion holds after the first
+       reset, from registers that start at any value
+     - the assertion on ``issue_nonzero_q`` (``tm_flow_sched_port.sv``
+       line 587) fails on port 0 at 49 ns, three cycles after the release
+     - no failed assertion
    * - loop_rate, ``one_bank``, one arrival in four cycles
      - :doc:`flow_sched`, Rates and back-pressure, Bank load:
        ``min(0.5, 0.75 / 2)``
      - 705 departures in 2,000 cycles (0.352), 500 arrivals
      - at least 750
+   * - loop_rate, ``one_bank``, one arrival in two cycles
+     - Bank load, at least a third when arrivals come faster than one in
+       four cycles (design review W2)
+     - 485 departures (0.242), 1,000 arrivals
+     - at least 667
+   * - loop_rate, ``one_bank``, one arrival in three cycles
+     - as above
+     - 659 departures (0.330), 667 arrivals
+     - at least 667
+   * - loop_rate, ``shaped_turns``
+     - as above, with the arrivals over their shaper rate (W1)
+     - no departure in 2,000 cycles, 2,000 arrivals taken
+     - at least 667
+   * - loop_rate, ``shaped_gaps``, E = 1
+     - :doc:`interface`, Rates: a backlogged flow departs once per
+       ``18 + E`` cycles (W3)
+     - no departure of flow 21 in 2,000 cycles, 414 packets waiting
+     - at least 95
+   * - loop_rate, ``shaped_gaps``, E = 2
+     - as above
+     - no departure, 414 packets waiting
+     - at least 90
+   * - loop_rate, ``new_flows``
+     - :doc:`interface`, Arrivals and verdicts, and :doc:`spec`, Rates: an
+       arrival taken in every cycle but for inserted operations and a
+       congested bank
+     - 1,208 arrivals in 3,000 cycles, ``arr_ready`` low in 1,792
+     - at least 2,850
+   * - loop_rate, ``large_deficit_stream``
+     - :doc:`flow_sched`, Rates and back-pressure: a flow's stream is taken
+       at one per cycle with or without a deficit (W5)
+     - 120 arrivals in 344 cycles, ``arr_ready`` low in 224
+     - at most 124 cycles
+   * - order, ``clipped_deficit``, third packet admitted at r + 3, 4, 5
+       and 9
+     - :doc:`interface`, Schedule word, and :doc:`flow_sched`, Schedule
+       word: the close leaves exactly what was added after its read (W4)
+     - 0 units left in the field, V moved by 8,298, at every offset
+     - 100 units, 8,398
 
 .. code-block:: text
 
+   run resets
+   [49000] %Error: tm_flow_sched_port.sv:587: Assertion failed in huila_tm_tb.dut.u_flow.u_sched.g_port[0].u_port: 'assert' failed.
    run loop_rate
-   BENCH FAIL at cycle 69967: one bank, one arrival in 4 cycles: port 0 departs 705 in 2000 cycles (0.352 a cycle), below the share of 3/8
+   BENCH FAIL at cycle 125920: shaped turns: port 0 departs 0 in 2000 cycles (0.000 a cycle) with every backlogged flow in bank 3, below a third
+   BENCH FAIL at cycle 128647: shaped gaps, arrivals 5 and 6 edges apart, E = 1: backlogged flow 21 departs 0 times in 2000 cycles, the loop gives 105
+   BENCH FAIL at cycle 134587: new flows: 1208 arrivals taken and arr_ready low in 1792 cycles of 3000, below 95% with no bank congested
+   BENCH FAIL at cycle 135364: large deficits: flow 17's stream of 120 arrivals took 344 cycles, with arr_ready low in 224, expected at most 124
+   run order
+   BENCH FAIL at cycle 21127: clipped deficit, 65535-byte second packet, third admitted at r + 3: the first close leaves 0 units in the field and V moves by 8298, expected 100 units and 8398
 
-The cases added for the shaper deficits, the stray ceiling and the valve
-(``deficit_sum``, ``deficit_charge``, ``stray_saturation``,
+A case whose port or flow stops departing skips its drain, because the next
+case starts from a reset and the drain would only add failures. The resets
+run ends at the first failed assertion, so its later checks run only with
+``+verilator+noassert``, and they pass there from random starts.
+
+The cases added before these for the shaper deficits, the stray ceiling and
+the valve (``deficit_sum``, ``deficit_charge``, ``stray_saturation``,
 ``one_flow_stream``, ``one_bank`` at one arrival a cycle and
 ``shaped_spacing``) pass. Each failed on the RTL before its repair, as the
 commit messages that added them and the repairs record. The design review's
-W1 to W7 have no bench case yet.
+W6 and W7 have no bench case.
 
 Coverage
 --------
