@@ -184,9 +184,9 @@ the deficit is kept in units of 16 bytes. An admit's deficit ``d`` in bytes
 counts as ``d >> 4``, so up to 15 bytes of a deficit are never charged. Every
 passed packet of a backlogged flow adds its deficit to the field. A return
 charges in its increment the field that its read finds, and its close
-leaves in the field exactly what was added after the read (see `Admit
-lane`_ and `Return pipeline`_). A zero word is an idle flow with
-weight 0.
+leaves in the field exactly what was added after the read, saturating at
+4,095 units only in the field (see `Admit lane`_ and `Return pipeline`_). A
+zero word is an idle flow with weight 0.
 
 Writes are masked by field, and every partial write touches only fields whose
 whole content the writer knows.
@@ -587,8 +587,11 @@ units. A recording write is never left out, because the next admit of the
 flow does not record.
 
 Added deficit. Every write of a queued word reports to the return pipeline
-how much it adds to the deficit in the macro, that is the written sum less
-the view's deficit without its unwritten part.
+what it adds to the deficit in the macro, that is the admit's own deficit
+and the view's unwritten part, whole, up to 4,095 units. Where the field
+saturates, the write adds less to the field than it reports, and the close
+still leaves every unit admitted after its read. A view's deficit after a
+close is the close's deficit and the unwritten part, up to 4,095.
 
 Mismatch check. A passed packet of a queued flow whose class or port differs
 from the stored one counts one mismatch. The packet is scheduled under the
@@ -749,7 +752,7 @@ pipeline keeps the additions that the admit lane reported in the last three
 cycles (R1 to R3 of the closing slot) with their flows, and the close writes
 the sum of its own flow's additions. No admit of the flow writes in R0, and
 a write in R4 fails the close (below), so that sum is exactly the
-difference. It always fits 12 bits. A deficit whose write was deferred past
+difference. It saturates at 4,095 units. A deficit whose write was deferred past
 the read is not in the macro, so the admit lane's views keep it and the
 next write of the flow brings it there.
 
@@ -1460,6 +1463,7 @@ flow with the return flow of each port that asks for an idle close, after
 the ring's read multiplexer, on its way to the macro request registers. The
 deficit that a close leaves is formed from the port's oldest flow, after the
 ring's read multiplexer, by three 10-bit compares and a sum of three 12-bit
-additions, and goes to the port writer's deficit register and, through one
-more 12-bit addition, to the admit lane's views. All figures rest on the
+additions that saturates at 4,095, and goes to the port writer's deficit
+register and, through one more saturating addition, to the admit lane's
+views. All figures rest on the
 abstract macro timing and are estimates.

@@ -146,6 +146,11 @@ package tm_flow_sched_pkg;
     return (value[22:16] != 7'd0) ? 16'hFFFF : value[15:0];
   endfunction
 
+  // deficit field sum, saturating at 4,095 units
+  function automatic logic [11:0] deficit_sum(input logic [13:0] value);
+    return (value[13:12] != 2'd0) ? 12'hFFF : value[11:0];
+  endfunction
+
   // the whole product in one cycle, (charge * factor) >> 4, which equals
   // scaled(halves(charge, factor))
   function automatic logic [22:0] product(input logic [16:0] charged, input logic [8:0] factor);

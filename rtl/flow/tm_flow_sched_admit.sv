@@ -119,7 +119,7 @@ module tm_flow_sched_admit
     result = view;
     if (change.valid) begin
       result.queued = change.queued;
-      result.deficit = change.deficit + {4'd0, view.unwritten};
+      result.deficit = deficit_sum({2'd0, change.deficit} + 14'(view.unwritten));
     end
     return result;
   endfunction
@@ -321,7 +321,7 @@ module tm_flow_sched_admit
   assign adds = !a3_q.kind && a3_q.deficit != 12'd0;
   assign sum = {1'b0, known3_q.deficit} + {1'b0, a3_q.deficit};
   assign summed = sum[12] ? 12'hFFF : sum[11:0];
-  assign grown = known3_q.unwritten + (sum[12] ? ~known3_q.deficit[7:0] : a3_q.deficit[7:0]);
+  assign grown = known3_q.unwritten + a3_q.deficit[7:0];
 
   always_comb begin
     write_word = '0;
@@ -360,9 +360,10 @@ module tm_flow_sched_admit
   assign hit_packet = queued_update;
   assign hit_record = record;
 
-  // the macro held the known deficit less the unwritten part, and the write
-  // brings it to the sum
-  assign added_deficit = summed - known3_q.deficit + {4'd0, known3_q.unwritten};
+  // the write brings to the macro the admit's own deficit and the unwritten
+  // part, both whole, so that a close leaves them even where the field
+  // saturates
+  assign added_deficit = deficit_sum({2'd0, a3_q.deficit} + 14'(known3_q.unwritten));
   assign added_valid = queued_update && write_valid && added_deficit != 12'd0;
 
   assign pending_valid = a3_q.valid;

@@ -115,23 +115,21 @@ module tm_flow_sched_return
   logic [SLOTS-1:0][9:0]  flow;
   logic [SLOTS-1:0][2:0]  bank;
   logic [SLOTS-1:0][11:0] after;
-  logic [SLOTS-1:0]       overflow;
   logic [3:0]             failed;
 
   always_comb begin
     failed = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      logic [12:0] left;
+      logic [13:0] left;
       flow[s] = oldest_flow[r4_port_q[s]];
       bank[s] = bank_of(flow[s]);
       left = '0;
       for (int k = 0; k < 3; k++) begin
         if (added_valid_q[k] && added_flow_q[k] == flow[s]) begin
-          left = left + {1'b0, added_deficit_q[k]};
+          left = left + {2'd0, added_deficit_q[k]};
         end
       end
-      after[s] = left[11:0];
-      overflow[s] = left[12];
+      after[s] = deficit_sum(left);
       ready[s] = !(admit_read_possible && admit_read_flow == flow[s])
               && !(admit_write_valid && bank_of(admit_write_flow) == bank[s])
               && !(admit_enq_valid && admit_enq_port == r4_port_q[s])
@@ -263,13 +261,11 @@ module tm_flow_sched_return
     end
   end
 
-  // the slots of one stage name different ports and banks, and the deficit
-  // that a close leaves is at most what the word can hold
+  // the slots of one stage name different ports and banks
   always_ff @(posedge clk) begin
     if (checking_q && !restart) begin
       assert (32'($countones(grant)) <= SLOTS);
       for (int s = 0; s < SLOTS; s++) begin
-        assert (!(r4_valid_q[s] && overflow[s]));
         for (int t = s + 1; t < SLOTS; t++) begin
           assert (!(r4_valid_q[s] && r4_valid_q[t] && (r4_port_q[s] == r4_port_q[t] || bank[s] == bank[t])));
         end
