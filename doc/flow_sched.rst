@@ -582,9 +582,10 @@ if its own deficit is 0 and its weight unchanged, because the macro has not
 seen them. Runs of admits of one flow at one per cycle, and two flows in
 turn, therefore write once, at the end of the run. Each view keeps the part
 of its deficit that is not yet in the macro, in 8 bits, so a write is left
-out only while that part and the admit's own deficit are both below 128
-units. A recording write is never left out, because the next admit of the
-flow does not record.
+out only while that part and the admit's own deficit add up to less than 256
+units. A stream of one flow whose packets carry 128 to 255 units each
+therefore writes at every second admit. A recording write is never left
+out, because the next admit of the flow does not record.
 
 Added deficit. Every write of a queued word reports to the return pipeline
 what it adds to the deficit in the macro, that is the admit's own deficit

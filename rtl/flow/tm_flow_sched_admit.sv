@@ -289,6 +289,7 @@ module tm_flow_sched_admit
   logic        adds;
   logic [12:0] sum;
   logic [11:0] summed;
+  logic [12:0] deferred_sum;
   logic [7:0]  grown;
   logic [17:0] new_tag;
 
@@ -308,12 +309,13 @@ module tm_flow_sched_admit
   // two cycles later, and a write of unchanged values is left out. The next
   // admit then knows values that the macro has not seen, so it writes them. A
   // write that records a length is never left out, because the next admit
-  // does not record, and neither is one whose unwritten deficit could pass
-  // 255 units. A weight update in between would not carry the deficit, so the
+  // does not record, and neither is one after which the unwritten deficit
+  // would pass 255 units. A weight update in between would not carry the deficit, so the
   // admit in A1 follows only when the one in A2 is of another flow.
   assign follows = (a2_q.valid && !a2_q.kind && a2_q.flow == a3_q.flow)
                 || (!(a2_q.valid && a2_q.flow == a3_q.flow) && a1_q.valid && !a1_q.kind && a1_q.flow == a3_q.flow);
-  assign fits = a3_q.deficit[11:7] == 5'd0 && !known3_q.unwritten[7];
+  assign deferred_sum = {1'b0, a3_q.deficit} + 13'(known3_q.unwritten);
+  assign fits = deferred_sum[12:8] == 5'd0;
   assign skip_write = follows && fits && !record;
   assign changed = a3_q.weight != known3_q.weight || adds || known3_q.deferred;
 
@@ -321,7 +323,7 @@ module tm_flow_sched_admit
   assign adds = !a3_q.kind && a3_q.deficit != 12'd0;
   assign sum = {1'b0, known3_q.deficit} + {1'b0, a3_q.deficit};
   assign summed = sum[12] ? 12'hFFF : sum[11:0];
-  assign grown = known3_q.unwritten + a3_q.deficit[7:0];
+  assign grown = deferred_sum[7:0];
 
   always_comb begin
     write_word = '0;
