@@ -53,8 +53,11 @@ Ports
 ``tm_flow`` connects the look-up, return and enqueue ports straight to its
 own ports. The schedule side registers every one of them itself (look-ups
 into their slots, returns and enqueue credits into input registers) and
-drives every output from a register, so ``tm_flow`` adds no stage. The admit
-channel and ``scfg_*`` must come from registers of the arrival path. Per-port
+drives every output from a register, so ``tm_flow`` adds no stage. The only
+logic after the registers is the choice of ``enq_flow[p]`` and ``enq_tag[p]``
+between the port's enqueue registers and the admit lane's write registers
+(see `Macros and lanes`_). The admit channel and ``scfg_*`` must come from
+registers of the arrival path. Per-port
 buses are flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
 
 .. list-table::
@@ -253,10 +256,13 @@ multiplexer, so there is no read data register for each macro.
 A close or an owed enqueue of port p loads ``enq_flow[p]`` with its flow and,
 when it enqueues, ``enq_tag[p]`` with its tag, in the cycle of its decision.
 The macro is written in the next cycle from those registers. An idle close
-loads ``enq_flow[p]`` without raising ``enq_valid[p]``. The admit lane, the
-sweeper and the closes never load one port's enqueue registers in the same
-cycle (see `Return pipeline`_), so the registers hold the writer's address
-and tag through its write.
+loads ``enq_flow[p]`` without raising ``enq_valid[p]``. The sweeper and the
+closes never load one port's enqueue registers in the same cycle (see
+`Return pipeline`_), so the registers hold the writer's address and tag
+through its write. An enqueue of the admit lane is sent from the admit
+lane's write registers, which hold the new flow's address, tag and port, and
+three more flops for the low bits of its flow. It leaves the port's enqueue
+registers alone, so an idle close can take them in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +607,7 @@ stored port and class. When the class differs, the lane also sends
 class, because the arrival path counted the packet under its own class.
 
 Enqueues. The admit lane has the first claim on every port's enqueue
-register. An admit of an idle flow enqueues when its port has a credit.
+output. An admit of an idle flow enqueues when its port has a credit.
 Otherwise it writes the word with ``owed`` set and the increment in the tag
 field, and the sweeper sends it later.
 
@@ -789,10 +795,14 @@ port's returns close in order and only that port loses time, about five
 cycles a failure. Two slots in R4 never meet, because the slots of one stage
 read different banks in the same cycle and name different ports.
 
-After every second failure of a port, its returns wait one more cycle before
-they are read again. Admits of the flow that write its bank every five
-cycles, the period of a retry, would otherwise meet every one of its closes
-(flows over their shaper rate with a packet every five cycles).
+Retries. A port reads its returns again in the cycle after a failure
+caused by the admit lane, and in the second cycle after the next two
+failures, in turn, until the port closes. A retry at a fixed distance would
+meet every close of a flow whose own admits come at that period (flows over
+their shaper rate, whose every packet writes the word), and the changing
+distance lets such a close land within a few retries. Closes that fail for
+another flow's admits are bounded by the valve (see `Rates and
+back-pressure`_).
 
 Idle closes
 -----------
@@ -803,7 +813,7 @@ is in the pipeline, so that it is the port's oldest return, it closes in
 that cycle unless
 
 * the admit in A3 names the flow, or the admit in A0 may read its word,
-* the admit lane writes the same bank or enqueues on the port,
+* the admit lane writes the same bank,
 * the sweeper sends on the port or writes the same bank, or
 * a slot in R4 closes on the same bank.
 
@@ -1132,51 +1142,72 @@ share the bank's read port with the admits of those flows. When arrivals of
 that port come to distinct flows at one per four cycles, the bank serves
 0.25 admit reads, and the port departs ``min(0.5, 0.75 / 2)``, that is
 0.375 per cycle, since a departure costs two of the remaining reads. When
-arrivals come faster, the valve below holds them back, so that the port
-departs at least a third of a packet per cycle, and its arrivals take the
-rest of the bank. The design with one look-up lane reached half a packet
+arrivals come faster, the valve below lets one admit through in four
+cycles, so that the port departs at least that much, and its arrivals take
+the rest of the bank. The design with one look-up lane reached half a packet
 here, because the return did not read. The flow numbering keeps this case
 rare: eight consecutive flows never share a bank.
 
 .. list-table::
    :header-rows: 1
 
-   * - 24 flows of port 0 in bank 3, E = 1, over 2,000 cycles
+   * - 24 flows of port 0 in bank 3, E = 1, arrivals of 64 to 256 bytes to
+       random ones of them, over 2,000 cycles
      - departures per cycle
      - arrivals taken per cycle
    * - arrivals offered at every edge
-     - 0.357
-     - 0.293
-   * - the same, every packet with a shaper deficit
-     - 0.342
-     - 0.293
-   * - arrivals offered at one per four cycles
-     - 0.356
+     - 0.375
+     - 0.255
+   * - one per two cycles
+     - 0.377
+     - 0.250
+   * - one per three cycles
+     - 0.378
+     - 0.250
+   * - one per four cycles
+     - 0.379
      - 0.250
 
-At one arrival in four cycles the port therefore departs 0.356 against the
-0.375 above. The valve does not close at that rate, and the shortfall comes
-from the port's look-ups and returns, which issue in order and wait for the
-bank behind the admits' reads.
+Valve. If admits keep a bank busy, its look-ups and returns wait, and its
+closes fail. A count of 4 bits follows one port at a time. It rises by 4 in
+each cycle in which an admit of another flow holds back that port's look-up
+or return (by its possible read) or its idle close (by its write) or fails
+its close in R4, by 9 when such an admit fails a close of the port that has
+failed before, and falls by 1 in any other cycle, saturating at 15 and 0. From 0 it follows the
+lowest-numbered port that is held back. The count therefore climbs while
+the admits take more than a fifth of the port's cycles. When it reaches 15
+the valve throttles: ``adm_room`` is high in one cycle of four, at a fixed
+phase of the rotating port order, until the count is back at 0. The arrival
+path sends an admit only in a cycle after ``adm_room`` was high, so from
+about 12 cycles on the admits come at most once in four cycles, at a fixed
+phase. While it throttles, a return is not read in a cycle in which an admit
+stands in A3, because the next admit would reach A3 together with its close.
+If the followed port's close still fails for another flow's admit while the
+valve throttles, ``adm_room`` stays low until that port closes or the count
+is back at 0. ``adm_room`` is also low during the clear.
 
-Valve. If admits keep a bank busy, its look-ups and returns wait. A counter
-follows one port at a time. It rises by one in each cycle in which the admit
-lane holds back that port's look-up, return or idle close (its possible
-read, its write in A3 or later, or its enqueue). It falls by two, down to 0,
-in any other cycle, and from 0 it follows the lowest-numbered port that is
-held back. Failed closes are read again a few cycles later and are not
-counted. When the count reaches 8, ``adm_room``
-falls for 56 cycles and the count starts again from 0. The arrival path may
-send up to 12 admits after it sees ``adm_room`` low, and the lane takes them
-all, so the bank then serves only the waiting operations for about 44
-cycles. ``adm_room`` is also low during the clear.
+The valve bounds every close. A close that fails again for other flows'
+admits adds 9 to the count for every retry of five or six cycles, so the
+valve throttles after a few failures, and a close that fails after that
+stops the admits until it lands. A close that fails for its own flow's
+admits is left to the retries (see `Return pipeline`_), so the valve never
+holds back a stream of one flow: its reads are merged, its writes deferred
+or at every second admit, and the stream is taken at one per cycle while the
+flow departs, with or without a deficit on its packets (a stream of
+2,048-byte packets at one per cycle, 128 units each, is taken at 120 in 120
+cycles). Arrivals to new flows that spread over the banks hold back only a
+port's requests that meet their bank, and are taken at one per cycle. In
+the testbench's workload run, whose arrivals spread over the flows of all
+ports, a port's requests go to changing banks, and the valve throttles only
+in short spells when several admits in a row meet one port's bank (986
+arrivals taken per 1,000 cycles at one offered per cycle).
 
-A stream of one flow's arrivals holds nothing back, since its reads are
-merged and its writes deferred, so the valve stays open and the stream is
-taken at one per cycle while the flow departs, with or without a deficit on
-its packets. In the testbench's workload run, whose arrivals spread over the
-flows of all ports, the valve never closes, because a port's requests go to
-changing banks.
+With fewer backlogged flows the departure loop limits the port below these
+figures, since every wait for the bank lengthens each flow's loop. Port 0
+with 8 flows of bank 3 that have packets waiting and 4 more that are over
+their shaper rate, whose arrivals come at every edge, departs 0.20 per cycle
+at E = 1, short of the third that "Bank load" states for a port whose flows
+keep its look-ups busy.
 
 Arrivals come at one per cycle at most, so four ports together receive at
 most one packet per cycle. Two departures per cycle in all are therefore a
@@ -1383,7 +1414,7 @@ entries.
      - 312
    * - admit lane and its view of the words
      - 332
-     - 356
+     - 353
    * - return inputs (left), return inputs, return queues and credits owed
        (right)
      - 108
@@ -1396,7 +1427,7 @@ entries.
      - 72
    * - enqueue outputs and credits
      - 136
-     - 136
+     - 139
    * - class-correction outputs (``cls_dec``, ``cls_inc``)
      - 10
      - 25
@@ -1432,10 +1463,13 @@ of five writers on each macro and the port writers' head and field groups,
 by 8 with the observe flop of each macro (see `Macros and lanes`_), and by
 48 with the port writers' deficit registers.
 The admit lane's views hold 8 bits each for the deficit not yet written
-(see `Admit lane`_), and the valve holds its pause count. Beside those registers, the deficit left
+(see `Admit lane`_), and the valve holds its count, its port and its
+throttle and stop bits (9). Beside those registers, the deficit left
 by a close takes the 59 flops of the additions (the newest shares its flow
 with the decision kept for one cycle) and 12 for the patch of a close that
-an admit's read misses, and the waits after failed closes take 8. The ring entries no
+an admit's read misses, and the retry counts and waits after failed closes
+take 12. The enqueue outputs hold 3 flops for the low bits of an admit's
+flow, whose enqueue leaves from the admit lane's write registers. The ring entries no
 longer keep a mark of deficits written since the read, which saves 36.
 A ring of 7 entries would save 104 flops and a ring of 8 entries 52 (more
 with their look-ahead copies), with
@@ -1466,5 +1500,7 @@ deficit that a close leaves is formed from the port's oldest flow, after the
 ring's read multiplexer, by three 10-bit compares and a sum of three 12-bit
 additions that saturates at 4,095, and goes to the port writer's deficit
 register and, through one more saturating addition, to the admit lane's
-views. All figures rest on the
+views. The valve's count and the retry counts are loaded from the close's
+failure, and the enqueue outputs pass one multiplexer level after their
+registers. All figures rest on the
 abstract macro timing and are estimates.

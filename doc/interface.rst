@@ -265,8 +265,14 @@ that is not taken may be withdrawn or changed. ``arr_ready`` is low in reset
 and in the SRAM clear that follows it, during a BIST run and while
 ``CONTROL.STOP_ARRIVALS`` is set. In service it also falls for a few cycles at
 a time, while the flow partition inserts a settings access or a refresh of its
-own into the arrival pipeline, and for 56 cycles at a time while a congested
-schedule bank holds admits back.
+own into the arrival pipeline, and while a congested schedule bank holds
+admits back. A bank is congested when arrivals of other flows take more than
+about a fifth of the cycles in which a port's departures need that bank.
+``arr_ready`` is then high in one cycle of four until the congestion has
+passed, and low throughout while a head-length return of that port still
+cannot be closed, which lasts a few tens of cycles at most. Arrivals to
+flows that spread over the banks, and the arrivals of one flow at every
+edge, whatever their shaper deficits, never congest a bank.
 
 An arrival taken at edge n gets its verdict in cycle n + 9. ``vrd_valid`` is
 high for that one cycle and is sampled at edge n + 9. The latency is fixed,

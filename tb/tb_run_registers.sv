@@ -11,10 +11,13 @@ module tb_run_registers;
   localparam int WINDOW_TRIALS = 24;
 
   // Settings writes while a congested bank holds admits back. The written
-  // flow and the flows that congest the bank all map to bank 0.
+  // flow and the flows that congest the bank all map to bank 0. The valve
+  // then lets one arrival through in four cycles, so three cycles of
+  // arr_ready low in a row mark it, where a settings access or refresh
+  // takes one.
   localparam int CONGESTED_FLOW = 36;
   localparam int CONGESTED_TRIALS = 8;
-  localparam int CONGESTION_CYCLES = 8;
+  localparam int CONGESTION_CYCLES = 3;
 
   // Stray returns on an empty ring, three in a row on one port, each
   // trial one cycle later against a STATUS read. The flow partition is not

@@ -359,7 +359,11 @@ module tm_flow_sched
   // ports
   logic [3:0][17:0]            vtime;
   logic [3:0]                  lookup_request;
+  // a port's holds for its flow's own admit, which the valve leaves out
+  // verilator lint_off UNUSEDSIGNAL
   logic [3:0]                  lookup_held;
+  logic [3:0]                  return_held;
+  // verilator lint_on UNUSEDSIGNAL
   logic [3:0][2:0]             lookup_bank;
   logic [3:0][6:0]             lookup_address;
   logic [3:0]                  lookup_grant;
@@ -367,7 +371,6 @@ module tm_flow_sched
   logic [3:0][3:0]             dec_class;
   logic [3:0]                  port_stray;
   logic [3:0]                  return_request;
-  logic [3:0]                  return_held;
   logic [3:0]                  idle_request;
   logic [3:0][9:0]             return_flow;
   logic [3:0][2:0]             return_bank;
@@ -409,8 +412,6 @@ module tm_flow_sched
   logic            admit_write_rest;
   logic            admit_enq_valid;
   logic [1:0]      admit_enq_port;
-  logic [9:0]      admit_enq_flow;
-  logic [17:0]     admit_enq_tag;
   logic            admit_owed;
   logic            admit_mismatch;
   logic            admit_dec_valid;
@@ -461,8 +462,6 @@ module tm_flow_sched
     .write_rest    (admit_write_rest),
     .enq_valid     (admit_enq_valid),
     .enq_port      (admit_enq_port),
-    .enq_flow      (admit_enq_flow),
-    .enq_tag       (admit_enq_tag),
     .owed          (admit_owed),
     .mismatch      (admit_mismatch),
     .dec_valid     (admit_dec_valid),
@@ -558,21 +557,31 @@ module tm_flow_sched
 
   assign admit_banks = bank_select(admit_read_possible, admit_read_flow);
 
-  // A port reads its returns again one cycle after a failed close, and one
-  // cycle later after every second failure. Admits of the flow that come at
-  // the period of the retry would otherwise meet every one of its closes.
-  logic [3:0] slip_q;
-  logic [3:0] retry_wait_q;
+  // retries after a close that the admit lane failed
+  // A port reads its returns again one cycle after a failed close, and two
+  // cycles after the next two failures, in turn until it closes. Admits of
+  // a flow at the period of a fixed retry would otherwise meet every one of
+  // its closes.
+  logic [3:0][1:0] misses_q;
+  logic [3:0]      retry_wait_q;
+  logic [3:0]      idle_blocked;
+  logic [3:0]      failed_by_admit;
+  logic            throttle_q;
+  logic [3:0]      retry_turn;
+
+  assign failed_by_admit = close_failed & credit_spare;
 
   always_ff @(posedge clk) begin
     if (restart) begin
-      slip_q <= '0;
+      misses_q <= '0;
       retry_wait_q <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        retry_wait_q[p] <= close_failed[p] && slip_q[p];
-        if (close_failed[p]) begin
-          slip_q[p] <= !slip_q[p];
+        retry_wait_q[p] <= failed_by_admit[p] && misses_q[p] != 2'd0;
+        if (close_valid[p] || idle_close[p]) begin
+          misses_q[p] <= '0;
+        end else if (failed_by_admit[p]) begin
+          misses_q[p] <= (misses_q[p] == 2'd2) ? 2'd0 : misses_q[p] + 2'd1;
         end
       end
     end
@@ -581,9 +590,13 @@ module tm_flow_sched
   // a return is read only while its port has an enqueue credit for it and
   // for every return of the port already in the pipeline, beside the one
   // kept for the admit lane, so that a close seldom fails for want of one
+  // While the valve lets admits through once in four cycles, a return is not
+  // read beside an admit in A3, since the next admit would reach A3 together
+  // with the close.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      return_ask[p] = return_request[p] && !retry_wait_q[p] && {1'b0, credits_q[p]} >= 5'd2 + 5'(in_lane[p]);
+      retry_turn[p] = !retry_wait_q[p] && !(throttle_q && admit_pending_valid);
+      return_ask[p] = return_request[p] && retry_turn[p] && {1'b0, credits_q[p]} >= 5'd2 + 5'(in_lane[p]);
     end
   end
 
@@ -759,7 +772,6 @@ module tm_flow_sched
   // sweeper
   logic [7:0] admit_write_banks;
   logic [3:0] admit_enq_ports;
-  logic [3:0] idle_blocked;
 
   assign admit_write_banks = bank_select(admit_write_valid, admit_write_flow);
   assign admit_enq_ports = port_select(admit_enq_valid, admit_enq_port);
@@ -771,7 +783,7 @@ module tm_flow_sched
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      idle_held[p] = admit_write_banks[return_bank[p]] || admit_enq_ports[p]
+      idle_held[p] = admit_write_banks[return_bank[p]]
                   || (admit_read_possible && admit_read_flow == return_flow[p]);
       idle_ready[p] = idle_request[p] && !idle_held[p] && !sweep_sends[p]
                    && !sweep_writes[return_bank[p]] && !close_banks[return_bank[p]];
@@ -1034,7 +1046,7 @@ module tm_flow_sched
         p = rotation_q + 2'(k);
         bank = return_bank[p];
         if (idle_request[p] && !idle_taken) begin
-          if (admit_write_banks[bank] || admit_enq_ports[p]
+          if (admit_write_banks[bank]
               || (admit_read_possible && admit_read_flow == return_flow[p])) begin
             blocked_expected[p] = 1'b1;
           end else if (!sweep_sends[p] && !sweep_writes[bank] && !close_banks[bank]) begin
@@ -1077,11 +1089,13 @@ module tm_flow_sched
   end
 
   // enqueue output registers
-  // the admit lane, the sweeper, the closes and the idle closes never meet
-  // on a port
+  // the admit lane, the sweeper and the closes never send on one port in the
+  // same cycle, and an idle close loads the port's registers only beside an
+  // admit's enqueue, which leaves them alone
   logic [3:0]      enq_valid_q;
   logic [3:0]      sent;
-  logic [3:0][3:0] senders;
+  logic [3:0][2:0] senders;
+  logic [3:0][2:0] writers_of_port;
   logic [3:0]      admit_sends;
 
   assign admit_sends = admit_enq_ports;
@@ -1089,7 +1103,8 @@ module tm_flow_sched
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      senders[p] = {idle_close[p], close_valid[p], sweep_sends[p], admit_sends[p]};
+      senders[p] = {close_valid[p], sweep_sends[p], admit_sends[p]};
+      writers_of_port[p] = {idle_close[p], close_valid[p], sweep_sends[p]};
     end
   end
 
@@ -1107,10 +1122,7 @@ module tm_flow_sched
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (admit_sends[p]) begin
-        enq_flow_q[p] <= admit_enq_flow;
-        enq_tag_q[p] <= admit_enq_tag;
-      end else if (sweep_sends[p]) begin
+      if (sweep_sends[p]) begin
         enq_flow_q[p] <= sweep_flow;
         enq_tag_q[p] <= sweep_tag;
       end else if (close_valid[p] || idle_close[p]) begin
@@ -1120,15 +1132,44 @@ module tm_flow_sched
     end
   end
 
+  // an admit's enqueue leaves from the admit lane's write registers, whose
+  // address, tag and port are those of the new flow's word
+  logic [2:0] admit_low_q;
+  logic [3:0] admit_sent;
+
+  always_ff @(posedge clk) begin
+    admit_low_q <= admit_write_flow[2:0];
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      admit_sent[p] = admit_rest_q && !admit_wdata_q.owed && admit_wdata_q.port == 2'(p);
+    end
+  end
+
   assign enq_valid = enq_valid_q;
-  assign enq_flow = enq_flow_q;
-  assign enq_tag = enq_tag_q;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      enq_flow[10 * p +: 10] = admit_sent[p] ? {admit_waddr_q, admit_low_q} : enq_flow_q[p];
+      enq_tag[18 * p +: 18] = admit_sent[p] ? admit_wdata_q.tag : enq_tag_q[p];
+    end
+  end
+
+  // the admit's enqueues one cycle late, for the check below
+  logic [3:0] admit_sent_q;
+
+  always_ff @(posedge clk) begin
+    admit_sent_q <= admit_sends;
+  end
 
   always_ff @(posedge clk) begin
     if (checking_q && !restart) begin
       for (int p = 0; p < 4; p++) begin
         assert (at_most_one(32'(senders[p])));
+        assert (at_most_one(32'(writers_of_port[p])));
         assert (!sent[p] || credits_q[p] != 4'd0);
+        assert (!enq_valid_q[p] || admit_sent[p] == admit_sent_q[p]);
       end
     end
   end
@@ -1186,58 +1227,82 @@ module tm_flow_sched
   end
 
   // admit valve
-  // A counter follows one port. It rises in each cycle in which the admit
-  // lane holds back that port's look-up, return or idle close, and falls by
-  // two in any other cycle. At 8 the admits pause for PAUSE cycles, longer
-  // than the 12 that the arrival path may still send.
-  localparam int PAUSE = 56;
-
-  logic [3:0] interference_q;
+  // A count follows one port. It rises by 4 in each cycle in which an admit
+  // of another flow holds back that port's look-up, return or idle close or
+  // fails its close in R4, by 9 when it fails a close that has failed
+  // before, and falls by 1 in any other cycle, so it climbs while admits
+  // take more than a fifth of the port's cycles. From the time it reaches 15
+  // until it is back at 0, admits are taken in one cycle of four, and a
+  // close of the port that still fails for another flow's admit stops them
+  // until the port closes. A flow's own admits are left to the retries
+  // above, so that a stream of one flow is never held back.
+  logic [3:0] strain_q;
+  logic       stop_q;
+  logic       stop_next;
+  logic [3:0] other_failed;
+  logic [3:0] strain_next;
   logic [1:0] victim_q;
-  logic [5:0] pause_q;
-  logic [5:0] pause_next;
+  logic [1:0] followed;
+  logic       throttle_next;
   logic       room_q;
   logic       idle_q;
   logic [3:0] interfered;
   logic [1:0] first_victim;
-  logic       trigger;
 
-  assign interfered = lookup_lost | lookup_held | return_lost | return_held | idle_blocked;
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic own_close;
+      own_close = (admit_read_possible && admit_read_flow == oldest_flow[p])
+               || (admit_write_valid && admit_write_flow == oldest_flow[p]);
+      other_failed[p] = failed_by_admit[p] && !own_close;
+      interfered[p] = (lookup_lost[p] && address_of(admit_read_flow) != lookup_address[p])
+                   || (return_lost[p] && admit_read_flow != return_flow[p])
+                   || (idle_blocked[p] && admit_write_banks[return_bank[p]] && admit_write_flow != return_flow[p]);
+    end
+  end
 
   always_comb begin
     first_victim = '0;
     for (int p = 3; p >= 0; p--) begin
-      if (interfered[p]) begin
+      if (interfered[p] || other_failed[p]) begin
         first_victim = 2'(p);
       end
     end
   end
 
-  assign trigger = pause_q == '0 && interference_q == 4'd7 && interfered[victim_q];
-  assign pause_next = trigger ? 6'(PAUSE) : (pause_q != '0) ? pause_q - 6'd1 : '0;
+  always_comb begin
+    logic [4:0] raised;
+    followed = (strain_q == '0) ? first_victim : victim_q;
+    if (other_failed[followed] && misses_q[followed] != 2'd0) begin
+      raised = {1'b0, strain_q} + 5'd9;
+    end else if (interfered[followed] || other_failed[followed]) begin
+      raised = {1'b0, strain_q} + 5'd4;
+    end else begin
+      raised = {1'b0, strain_q} - 5'(strain_q != '0);
+    end
+    strain_next = raised[4] ? 4'd15 : raised[3:0];
+    throttle_next = (strain_next == 4'd15) || (throttle_q && strain_next != '0);
+    if (close_valid[victim_q] || strain_next == '0) begin
+      stop_next = 1'b0;
+    end else begin
+      stop_next = stop_q || (throttle_q && other_failed[victim_q]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (restart) begin
-      interference_q <= '0;
+      strain_q <= '0;
+      stop_q <= 1'b0;
       victim_q <= '0;
-      pause_q <= '0;
+      throttle_q <= 1'b0;
       room_q <= 1'b0;
       idle_q <= 1'b0;
     end else begin
-      if (pause_q != '0 || trigger) begin
-        interference_q <= '0;
-      end else if (interference_q == '0) begin
-        if (|interfered) begin
-          interference_q <= 4'd1;
-          victim_q <= first_victim;
-        end
-      end else if (interfered[victim_q]) begin
-        interference_q <= interference_q + 4'd1;
-      end else begin
-        interference_q <= (interference_q < 4'd2) ? 4'd0 : interference_q - 4'd2;
-      end
-      pause_q <= pause_next;
-      room_q <= !clearing_q && pause_next == '0;
+      strain_q <= strain_next;
+      stop_q <= stop_next;
+      victim_q <= followed;
+      throttle_q <= throttle_next;
+      room_q <= !clearing_q && !stop_next && (!throttle_next || rotation_q == 2'd3);
       idle_q <= !clearing_q && !admit_busy && !(|port_busy) && !return_busy && !sweep_busy
              && !regs_busy && !admit_dec_valid_q;
     end

@@ -65,8 +65,6 @@ module tm_flow_sched_admit
   // results
   output logic                      enq_valid,
   output logic [1:0]                enq_port,
-  output logic [9:0]                enq_flow,
-  output logic [17:0]               enq_tag,
   output logic                      owed,
   output logic                      mismatch,
   output logic                      dec_valid,
@@ -349,8 +347,6 @@ module tm_flow_sched_admit
 
   assign enq_valid = new_flow && credit;
   assign enq_port = a3_q.port;
-  assign enq_flow = a3_q.flow;
-  assign enq_tag = new_tag;
   assign owed = new_flow && !credit;
 
   assign mismatch = class_differs || port_differs;
