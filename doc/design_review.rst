@@ -10,8 +10,8 @@ moved to the access phase. The schedule side was then changed for F1, and a
 third review, of that change, of the one-path derivation for S2 and of the
 flow partition's macro arrangement, gave V1 to V14. A fourth review, of the
 shaper-deficit close, the return beside its own flow's admits and the admit
-valve, gave W1 to W7 on the specification alone; none is fixed yet, and none
-has its own bench case yet. Its rows give the state
+valve, gave W1 to W7 on the specification alone. W2 to W5 are fixed and W1
+in part, as the table states, and none has its own bench case yet. Its rows give the state
 on the changed RTL at the commit that brought it in, from ``signoff run --only
 lock,design,bench`` there. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
 or the flow run that covers it. The state column gives the outcome of the
@@ -347,11 +347,13 @@ freeze, and of the layout runs in ``runs/``.
        closes are not counted by the valve, so it stays open, the port's
        ring fills and the port stops departing while arrivals last.
      - serious
-     - None yet. Count every failed close in the valve, or give a close
-       that has failed twice the bank's write port and hold the admit's
-       write in a forwarding register.
+     - The valve counts closes that other flows' admits fail, throttles
+       the admits to one in four cycles and stops them while the port's
+       close still fails, so every close lands. The port then departs 0.17
+       a cycle with 8 flows that have packets waiting, short of a third,
+       because every wait for the bank lengthens each flow's loop.
      - none yet
-     - open
+     - open in part
    * - W2
      - 24 flows of port 0 in one bank, arrivals at every second edge to
        distinct flows. The admit's read holds the port back in half the
@@ -359,38 +361,44 @@ freeze, and of the layout runs in ``runs/``.
        the port departs at most 0.25 a cycle against the floor of a third
        (one arrival at two edges in three gives 1/6).
      - serious
-     - None yet. Up by two and down by one trips the valve above a third
-       of the cycles held back, which leaves the port two thirds of the
-       reads.
+     - The count rises by 3 and falls by 1, and above a quarter of the
+       cycles held back the valve throttles the admits to one in four
+       cycles: 0.353 a cycle at one arrival in two edges and 0.364 at one
+       in three.
      - none yet (``loop_rate`` ``one_bank`` covers only one arrival per
        cycle and one in four)
-     - open
+     - fixed
    * - W3
      - One over-rate flow with arrivals at gaps of 5, 6, 5, 6 edges meets
        every retry of its own close with an admit write, also with the
        extra wait after every second failure, and never closes.
      - serious
-     - None yet. As W1, a bound on failed closes.
+     - A port retries one cycle after a failure and two cycles after the
+       next two in turn, and the flow departs 90 times in 2,000 cycles (68
+       at E = 2 with gaps of 6 and 5).
      - none yet (``shaped_spacing`` covers gaps of 3, 4 and 5 only)
-     - open
+     - fixed
    * - W4
      - A word at or near 4,095 units: an admit during the return's flight
        reports the clipped addition, so the close leaves less than the
        deficit admitted since its read (0 instead of 100 at 4,095).
      - minor
-     - None yet. Report the unclipped addition, sum in 14 bits and let the
-       close write the saturated sum.
+     - The admit reports its whole deficit, and the close, the views and
+       the field saturate at 4,095 only where they are summed.
      - none yet
-     - open
+     - fixed
    * - W5
      - One flow with arrivals at every edge and a deficit of 128 units or
        more on every packet: each admit writes, the return waits in R0, the
        valve closes and the stream is taken at about 0.31 a cycle.
      - serious
-     - None yet. Forward the A3 write into the return's read, or state the
-       stream rate as holding for deficits below 128 units only.
+     - A write is deferred while the unwritten deficit stays below 256
+       units, so 128-unit packets write at every second admit, and the valve
+       leaves out a flow's own admits. 120 arrivals of 2,048 bytes take 120
+       cycles. A stream of one flow with 256 units or more on every packet
+       still holds its own return in R0 while it lasts.
      - none yet (``one_flow_stream`` uses 8-byte packets without a deficit)
-     - open
+     - fixed in part
    * - W6
      - The specification does not state which fields a close and an admit
        write. If writes were whole words, an admit's write after a close

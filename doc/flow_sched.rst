@@ -1142,9 +1142,12 @@ share the bank's read port with the admits of those flows. When arrivals of
 that port come to distinct flows at one per four cycles, the bank serves
 0.25 admit reads, and the port departs ``min(0.5, 0.75 / 2)``, that is
 0.375 per cycle, since a departure costs two of the remaining reads. When
-arrivals come faster, the valve below lets one admit through in four
-cycles, so that the port departs at least that much, and its arrivals take
-the rest of the bank. The design with one look-up lane reached half a packet
+arrivals come faster, the valve below lets about one admit through in four
+cycles, so that the port departs at least a third of a packet per cycle, and
+its arrivals take the rest of the bank. At one per four cycles the valve
+does not close, and the port departs 0.358 to 0.360 against the 0.375 above, because
+its look-ups and returns issue in order and wait for the bank behind the
+admits' reads. The design with one look-up lane reached half a packet
 here, because the return did not read. The flow numbering keeps this case
 rare: eight consecutive flows never share a bank.
 
@@ -1156,26 +1159,26 @@ rare: eight consecutive flows never share a bank.
      - departures per cycle
      - arrivals taken per cycle
    * - arrivals offered at every edge
-     - 0.375
-     - 0.255
+     - 0.364
+     - 0.280
    * - one per two cycles
-     - 0.377
-     - 0.250
+     - 0.353
+     - 0.275
    * - one per three cycles
-     - 0.378
-     - 0.250
+     - 0.364
+     - 0.265
    * - one per four cycles
-     - 0.379
+     - 0.358
      - 0.250
 
 Valve. If admits keep a bank busy, its look-ups and returns wait, and its
-closes fail. A count of 4 bits follows one port at a time. It rises by 4 in
+closes fail. A count of 4 bits follows one port at a time. It rises by 3 in
 each cycle in which an admit of another flow holds back that port's look-up
 or return (by its possible read) or its idle close (by its write) or fails
 its close in R4, by 9 when such an admit fails a close of the port that has
 failed before, and falls by 1 in any other cycle, saturating at 15 and 0. From 0 it follows the
 lowest-numbered port that is held back. The count therefore climbs while
-the admits take more than a fifth of the port's cycles. When it reaches 15
+the admits take more than a quarter of the port's cycles. When it reaches 15
 the valve throttles: ``adm_room`` is high in one cycle of four, at a fixed
 phase of the rotating port order, until the count is back at 0. The arrival
 path sends an admit only in a cycle after ``adm_room`` was high, so from
@@ -1198,14 +1201,13 @@ flow departs, with or without a deficit on its packets (a stream of
 cycles). Arrivals to new flows that spread over the banks hold back only a
 port's requests that meet their bank, and are taken at one per cycle. In
 the testbench's workload run, whose arrivals spread over the flows of all
-ports, a port's requests go to changing banks, and the valve throttles only
-in short spells when several admits in a row meet one port's bank (986
-arrivals taken per 1,000 cycles at one offered per cycle).
+ports, the valve never closes, because a port's requests go to changing
+banks.
 
 With fewer backlogged flows the departure loop limits the port below these
 figures, since every wait for the bank lengthens each flow's loop. Port 0
 with 8 flows of bank 3 that have packets waiting and 4 more that are over
-their shaper rate, whose arrivals come at every edge, departs 0.20 per cycle
+their shaper rate, whose arrivals come at every edge, departs 0.17 per cycle
 at E = 1, short of the third that "Bank load" states for a port whose flows
 keep its look-ups busy.
 

@@ -267,7 +267,7 @@ and in the SRAM clear that follows it, during a BIST run and while
 a time, while the flow partition inserts a settings access or a refresh of its
 own into the arrival pipeline, and while a congested schedule bank holds
 admits back. A bank is congested when arrivals of other flows take more than
-about a fifth of the cycles in which a port's departures need that bank.
+about a quarter of the cycles in which a port's departures need that bank.
 ``arr_ready`` is then high in one cycle of four until the congestion has
 passed, and low throughout while a head-length return of that port still
 cannot be closed, which lasts a few tens of cycles at most. Arrivals to

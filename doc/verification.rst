@@ -424,11 +424,12 @@ Failing checks
 One case fails on the RTL and stays in its run as a listed miss, with a row
 in ``signoff/pending`` at every level. The coverage, mutant and netlist
 checks need every run to pass, so they cannot be judged until it does. The
-figure comes from ``signoff run signoff/huila_tm.toml -j 4 --only
-lock,design,bench`` at ``90af5f3``, in which the other eleven runs pass. The
-case draws its arrivals from ``$urandom``, so a plain ``verilator --binary
---timing`` build of the same bench draws others and gives a slightly
-different count (697 to 711 in the builds made so far).
+figure comes from ``signoff run signoff/huila_tm.toml -j 2 --only
+lock,design,bench`` on the schedule side with the throttling valve, in which
+the other eleven runs pass. The case draws its arrivals from ``$urandom``,
+so a plain ``verilator --binary --timing`` build of the same bench draws
+others and gives a slightly different count (716 in the build made so
+far).
 
 .. list-table::
    :header-rows: 1
@@ -441,13 +442,13 @@ different count (697 to 711 in the builds made so far).
    * - loop_rate, ``one_bank``, one arrival in four cycles
      - :doc:`flow_sched`, Rates and back-pressure, Bank load:
        ``min(0.5, 0.75 / 2)``
-     - 705 departures in 2,000 cycles (0.352), 500 arrivals
+     - 721 departures in 2,000 cycles (0.360), 500 arrivals
      - at least 750
 
 .. code-block:: text
 
    run loop_rate
-   BENCH FAIL at cycle 69967: one bank, one arrival in 4 cycles: port 0 departs 705 in 2000 cycles (0.352 a cycle), below the share of 3/8
+   BENCH FAIL at cycle 69950: one bank, one arrival in 4 cycles: port 0 departs 721 in 2000 cycles (0.360 a cycle), below the share of 3/8
 
 The cases added for the shaper deficits, the stray ceiling and the valve
 (``deficit_sum``, ``deficit_charge``, ``stray_saturation``,

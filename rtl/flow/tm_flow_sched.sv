@@ -1227,11 +1227,11 @@ module tm_flow_sched
   end
 
   // admit valve
-  // A count follows one port. It rises by 4 in each cycle in which an admit
+  // A count follows one port. It rises by 3 in each cycle in which an admit
   // of another flow holds back that port's look-up, return or idle close or
   // fails its close in R4, by 9 when it fails a close that has failed
   // before, and falls by 1 in any other cycle, so it climbs while admits
-  // take more than a fifth of the port's cycles. From the time it reaches 15
+  // take more than a quarter of the port's cycles. From the time it reaches 15
   // until it is back at 0, admits are taken in one cycle of four, and a
   // close of the port that still fails for another flow's admit stops them
   // until the port closes. A flow's own admits are left to the retries
@@ -1276,7 +1276,7 @@ module tm_flow_sched
     if (other_failed[followed] && misses_q[followed] != 2'd0) begin
       raised = {1'b0, strain_q} + 5'd9;
     end else if (interfered[followed] || other_failed[followed]) begin
-      raised = {1'b0, strain_q} + 5'd4;
+      raised = {1'b0, strain_q} + 5'd3;
     end else begin
       raised = {1'b0, strain_q} - 5'(strain_q != '0);
     end

@@ -21,7 +21,7 @@ under arrivals at every edge, against a third), the
 scan-faults`). `make signoff` now judges SRAM slack on the routed levels'
 extracted parasitics and runs the four-state check, as `make ci` does. The
 bench passes every run but one case of loop_rate (one congested bank at one
-arrival in four cycles, 0.352 departures a cycle against 0.375).
+arrival in four cycles, 0.360 departures a cycle against 0.375).
 
 Only the queue partition has been built from the current sources (run 23:
 its RTL is unchanged since `c98bb68`). Every layout and timing check of its
@@ -134,12 +134,11 @@ Open, in the order the next work takes them:
   deficit bookkeeping 83 and the macros' observe flops 8. A ring of 8
   entries would save 56 and one of 7 entries 112, at a lower rate bound.
 - The review of the changed schedule side (W1 to W7 in
-  [doc/design_review.rst](doc/design_review.rst)) shows on the
-  specification ways for a close never to land while the valve stays open
-  (W1, W3), a valve that misses the congested bank's floor at one arrival
-  every second edge (W2), and a one-flow stream with large deficits taken at
-  about 0.31 a cycle (W5). None is fixed, and none has a bench case yet.
-- loop_rate's one-bank case at one arrival in four cycles: 0.352 departures
+  [doc/design_review.rst](doc/design_review.rst)): W2 to W5 are fixed, and
+  under W1 every close now lands, but a port with 8 flows of one bank
+  beside four over-rate flows of that bank departs 0.17 a cycle against a
+  third. None has a bench case yet.
+- loop_rate's one-bank case at one arrival in four cycles: 0.360 departures
   a cycle against 0.375, since each port's look-ups and returns issue in
   order behind the admits' reads of the bank (V4). While it fails, coverage
   and mutants cannot be judged.
