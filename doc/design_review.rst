@@ -10,8 +10,8 @@ moved to the access phase. The schedule side was then changed for F1, and a
 third review, of that change, of the one-path derivation for S2 and of the
 flow partition's macro arrangement, gave V1 to V14. A fourth review, of the
 shaper-deficit close, the return beside its own flow's admits and the admit
-valve, gave W1 to W7 on the specification alone. None is fixed yet, and W1
-to W5 have bench cases, which fail on the RTL. Its rows give the state
+valve, gave W1 to W7 on the specification alone. W2, W4 and W5 are fixed,
+W1 and W3 in part, as the table states, and W1 to W5 have bench cases. Its rows give the state
 on the changed RTL at the commit that brought it in, from ``signoff run --only
 lock,design,bench`` there. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
 or the flow run that covers it. The state column gives the outcome of the
@@ -347,11 +347,11 @@ freeze, and of the layout runs in ``runs/``.
        closes are not counted by the valve, so it stays open, the port's
        ring fills and the port stops departing while arrivals last.
      - serious
-     - None yet. Count every failed close in the valve, or give a close
-       that has failed twice the bank's write port and hold the admit's
-       write in a forwarding register.
+     - The valve counts closes that other flows' admits fail, throttles
+       the admits to one in four cycles and stops them while the port's
+       close still fails, so every close lands.
      - ``loop_rate``, ``shaped_turns``
-     - open
+     - fixed in part
    * - W2
      - 24 flows of port 0 in one bank, arrivals at every second edge to
        distinct flows. The admit's read holds the port back in half the
@@ -359,38 +359,41 @@ freeze, and of the layout runs in ``runs/``.
        the port departs at most 0.25 a cycle against the floor of a third
        (one arrival at two edges in three gives 1/6).
      - serious
-     - None yet. Up by two and down by one trips the valve above a third
-       of the cycles held back, which leaves the port two thirds of the
-       reads.
+     - The count rises by 3 and falls by 1, and above a quarter of the
+       cycles held back the valve throttles the admits to one in four
+       cycles.
      - ``loop_rate``, ``one_bank`` at one arrival in two and in three
        cycles
-     - open
+     - fixed
    * - W3
      - One over-rate flow with arrivals at gaps of 5, 6, 5, 6 edges meets
        every retry of its own close with an admit write, also with the
        extra wait after every second failure, and never closes.
      - serious
-     - None yet. As W1, a bound on failed closes.
+     - A port retries one cycle after a failure and two cycles after the
+       next two in turn.
      - ``loop_rate``, ``shaped_gaps``
-     - open
+     - open in part
    * - W4
      - A word at or near 4,095 units: an admit during the return's flight
        reports the clipped addition, so the close leaves less than the
        deficit admitted since its read (0 instead of 100 at 4,095).
      - minor
-     - None yet. Report the unclipped addition, sum in 14 bits and let the
-       close write the saturated sum.
+     - The admit reports its whole deficit, and the close, the views and
+       the field saturate at 4,095 only where they are summed.
      - ``order``, ``clipped_deficit``
-     - open
+     - fixed
    * - W5
      - One flow with arrivals at every edge and a deficit of 128 units or
        more on every packet: each admit writes, the return waits in R0, the
        valve closes and the stream is taken at about 0.31 a cycle.
      - serious
-     - None yet. Forward the A3 write into the return's read, or state the
-       stream rate as holding for deficits below 128 units only.
+     - A write is deferred while the unwritten deficit stays below 256
+       units, so 128-unit packets write at every second admit, and the valve
+       leaves out a flow's own admits. A stream of one flow with 256 units or
+       more on every packet still holds its own return in R0 while it lasts.
      - ``loop_rate``, ``large_deficit_stream``
-     - open
+     - fixed in part
    * - W6
      - The specification does not state which fields a close and an admit
        write. If writes were whole words, an admit's write after a close

@@ -497,7 +497,7 @@ in three in the builds made so far).
    * - loop_rate, ``one_bank``, one arrival in four cycles
      - :doc:`flow_sched`, Rates and back-pressure, Bank load:
        ``min(0.5, 0.75 / 2)``
-     - 705 departures in 2,000 cycles (0.352), 500 arrivals
+     - 721 departures in 2,000 cycles (0.360), 500 arrivals
      - at least 750
    * - loop_rate, ``one_bank``, one arrival in two cycles
      - Bank load, at least a third when arrivals come faster than one in
