@@ -1322,6 +1322,14 @@ at 0 in simulation and is set by the reset, because registers start random or
 unknown in gate-level and four-state simulation. Synthesis reads the RTL with
 ``--ignore-assertions``, so the flop has no load and is removed.
 
+Registers without a reset (ring entries, return lengths and the look-ahead
+registers loaded from them) are checked only while they hold a look-up or a
+return. A ring position holds one while its count of entries in use exceeds
+its distance from the oldest entry, and a return length while a return waits
+at its position. Outside those times the two sides of a check start at
+different random values in a two-state simulation, and case equality would
+pass them only in a four-state one.
+
 The one-hot selects of a bank or a port are formed by compares
 (``bank_select`` and ``port_select``) rather than by shifts, so that an
 unknown flow or port gives a known zero while its valid is low. A shift by an

@@ -574,21 +574,31 @@ module tm_flow_sched_port
     end
   end
 
-  // the look-ahead registers against the entries that the pointers select
-  // flows and lengths are compared by case equality, because they start
-  // unknown in four-state simulation
+  // the look-ahead registers against the entries that the pointers select,
+  // only where the position holds a look-up or a return, because entries and
+  // lengths are not reset
   always_ff @(posedge clk) begin
     if (checking_q && !restart) begin
       assert (issue_index_q == step(oldest_q, COUNT_BITS'(issued_q)));
       assert (match_index_q == step(oldest_q, COUNT_BITS'(matched_q)));
-      assert (issue_flow_q === flow_q[step(oldest_q, COUNT_BITS'(issued_q))]);
-      assert (issue_bank_q === bank_of(flow_q[step(oldest_q, COUNT_BITS'(issued_q))]));
-      assert (issue_recorded_q === recorded_q[step(oldest_q, COUNT_BITS'(issued_q))]);
-      assert (issue_nonzero_q === (lengths[issued_q[1:0]] != 16'd0));
-      assert (match_flow_q === flow_q[step(oldest_q, COUNT_BITS'(matched_q))]);
-      assert (match_equal_q === (match_flow_q == input_flow_q));
-      assert (oldest_flow_q === flow_q[oldest_q]);
-      assert (oldest_bank_q === bank_of(flow_q[oldest_q]));
+      if (COUNT_BITS'(issued_q) < used_q) begin
+        assert (issue_flow_q == flow_q[step(oldest_q, COUNT_BITS'(issued_q))]);
+        assert (issue_bank_q == bank_of(flow_q[step(oldest_q, COUNT_BITS'(issued_q))]));
+        assert (issue_recorded_q == recorded_q[step(oldest_q, COUNT_BITS'(issued_q))]);
+      end
+      if (candidate) begin
+        assert (issue_nonzero_q == (lengths[issued_q[1:0]] != 16'd0));
+      end
+      if (awaited) begin
+        assert (match_flow_q == flow_q[step(oldest_q, COUNT_BITS'(matched_q))]);
+      end
+      if (input_valid_q && awaited) begin
+        assert (match_equal_q == (match_flow_q == input_flow_q));
+      end
+      if (used_q != '0) begin
+        assert (oldest_flow_q == flow_q[oldest_q]);
+        assert (oldest_bank_q == bank_of(flow_q[oldest_q]));
+      end
       for (int i = 0; i < ENTRIES; i++) begin
         logic [INDEX_BITS-1:0] distance;
         distance = INDEX_BITS'(i) - oldest_q;
