@@ -53,9 +53,11 @@ Ports
 ``tm_flow`` connects the look-up, return and enqueue ports straight to its
 own ports. The schedule side registers every one of them itself (look-ups
 into their slots, returns and enqueue credits into input registers) and
-drives every output from a register, so ``tm_flow`` adds no stage. The admit
-channel and ``scfg_*`` must come from registers of the arrival path. Per-port
-buses are flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
+drives every output from a register, so ``tm_flow`` adds no stage. Only
+``lkr_flow`` passes a multiplexer after its registers, which selects the
+result's ring entry. The admit channel and ``scfg_*`` inputs must come from
+registers of the arrival path. Per-port buses are flat
+vectors, port p in bits ``[w*p+w-1 : w*p]``.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +112,7 @@ buses are flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
      - out
      - 4, 40, 64
      - look-up results, in look-up order per port, each port from its own
-       registers
+       registers (the flow from its ring)
    * - ``ret_valid``, ``ret_flow``, ``ret_length``, ``ret_credit``
      - in, in, in, out
      - 4, 40, 64, 4
@@ -464,8 +466,13 @@ update moves ``V`` by less than 2^16 (step 3), so after c crossings
 ``V - V_d`` lies between ``(c - 1) * 2^16`` and ``(c + 1) * 2^16``. With a
 count below 2, ``V - prev < 3 * 2^16 < 2^18``, the modular difference is the
 true one and the compare is exact. With a count of 2, ``V - V_d > 2^16``,
-and the entry is stale in either rule. Two bits an entry replace the 18-bit
-copy of ``prev`` that exact marking at every update would need.
+and the entry is stale in either rule. The look-ups decide in ring order, so
+the counts never rise from the oldest entry to the newest, and the ring holds
+them as two counts of entries from the oldest, those with at least one
+crossing and those with two. A crossing sets the first to the number of
+entries past L2 and the second to the first, and a close lowers both by one.
+They replace the 18-bit copy of ``prev`` that exact marking at every update
+would need.
 
 Window invariant
 ~~~~~~~~~~~~~~~~
@@ -662,16 +669,51 @@ return is closed and its new tag is enqueued.
      - 1
      - a passed packet was admitted during the flight and its length stands
        in the word's head field
-   * - ``crossings``
-     - 2
-     - crossings of ``V[p]`` since the look-up's decision, saturating at 2
 
-Each ring keeps the index of its oldest entry and three counts: entries in
-use, returns matched and not yet closed, and returns in the pipeline. The
-allocation point, the match point and the issue point are the oldest entry
-plus these counts. The look-up lane's entries in L1 and L2 are the newest
-one or two, so the lane holds only valid bits and the bank of each read,
-which selects the macro output early in L2.
+The oldest entry stands at position 0, and every close moves the other
+entries down by one position, so an entry's position is its distance from
+the oldest. Each ring keeps three counts: entries in use, returns matched
+and not yet closed, and returns in the pipeline. These counts are the
+allocation point, the match point and the issue point, and an entry is valid
+while its position is below the count in use. The look-up lane's entries in
+L1 and L2 are the newest one or two, so the lane holds only valid bits and
+the bank of the read in L2, which selects the macro output early in L2. The
+look-up result in L3 takes its flow from the newest entry past L2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - width
+     - meaning
+   * - ``used_q``, ``matched_q``, ``issued_q``
+     - 4, 3, 3
+     - entries in use, returns matched and not closed, returns in the
+       pipeline
+   * - ``once_q``, ``twice_q``
+     - 4, 4
+     - entries from the oldest with at least one and with two crossings
+       (see `Tags and virtual time`_)
+   * - ``issue_address_q``, ``issue_bank_q``
+     - 7, 3
+     - the flow at the issue point, as word address and bank
+   * - ``issue_recorded_q``, ``issue_nonzero_q``
+     - 1, 1
+     - its recorded mark, and whether its return's length is not zero
+   * - ``match_equal_q``
+     - 1
+     - the flow at the match point equals the return in the input register
+
+The last three rows are look-ahead registers. The read arbitration and the
+idle closes take the issue point's flow, bank, mark and length from them
+without a multiplexer, and each is loaded in the cycle before with what its
+point will hold, also across a close, a failed close (which takes the issue
+point back to 0) and the look-up allocated in the same cycle. The low three
+bits of the issue point's flow follow from its address and bank (see
+`Schedule word`_), because only the compare with the admit lane's flow uses
+them. The match compares the flow at the next match point with the return
+as it enters the input register. The oldest entry's flow and bank, which the
+closes use, come straight from position 0.
 
 Returns
 -------
@@ -690,13 +732,15 @@ queue of four lengths, one for each of the port's four slots. The length is
 written into the queue position after the last matched return at the edge
 at which the return enters the input register, and it is kept only if the
 return matches in the next cycle. A position is freed when the return
-closes, so a close that fails still finds its length. Since every return
-holds a credit until its position is freed, a return never finds the queue
-full.
+closes, so a close that fails still finds its length. The oldest return's
+length stands at position 0, and a close moves the others down as in the
+ring. Since every return holds a credit until its position is freed, a
+return never finds the queue full.
 
-A port's credit pulses are sent one per cycle from a small count of credits
-owed, because a stray and a close of one port can free two slots in one
-cycle.
+A port's credit pulses are sent one per cycle from a count of credits owed,
+because a stray and a close of one port can free two slots in one cycle.
+The port holds at most four credits, so the count stays below 4 after each
+pulse and takes two bits.
 
 Return pipeline
 ---------------
@@ -1046,8 +1090,11 @@ cycles only if ``9 / (12 + E) >= 0.5``, that is for E of at most 6. For a
 slower egress each port departs at most ``9 / (12 + E)`` per cycle (0.45 at
 E = 8). An egress that holds a port's returns keeps at most 9 of its
 departures outstanding, and further look-ups of the port wait in their
-slots. Each entry costs 13 flops, and the ninth entry on every port uses 52
-of the flow partition's register budget (see `Size and timing`_).
+slots. Each entry costs 11 flops, and the ninth entry on every port uses 44
+of the flow partition's register budget (see `Size and timing`_). A ring of 8
+entries would lower the bound to ``8 / (12 + E)``, and the rates run of the
+table below then gives 0.50 a port at E = 2 and 0.45 at E = 4 without
+arrivals.
 
 The ring bound counts no waits. A look-up or a return that loses its bank
 waits in its slot or its queue, and a failed close takes its slot for five
@@ -1324,9 +1371,8 @@ unknown in gate-level and four-state simulation. Synthesis reads the RTL with
 
 Registers without a reset (ring entries, return lengths and the look-ahead
 registers loaded from them) are checked only while they hold a look-up or a
-return. A ring position holds one while its count of entries in use exceeds
-its distance from the oldest entry, and a return length while a return waits
-at its position. Outside those times the two sides of a check start at
+return. A ring position holds one while it is below the count of entries in
+use, and a return length while a return waits at its position. Outside those times the two sides of a check start at
 different random values in a two-state simulation, and case equality would
 pass them only in a four-state one.
 
@@ -1377,21 +1423,20 @@ entries.
      - 254
      - 370
    * - in-flight table of 12 entries of 73 bits with its close index (left),
-       rings of 36 entries of 13 bits with their pointers and counts
-       (right)
+       rings of 36 entries of 11 bits with their counts (right)
      - 881
-     - 524
+     - 468
    * - look-up slots, lanes and results, with the class-decrement queue on the
        left
      - 268
-     - 312
+     - 260
    * - admit lane and its view of the words
      - 332
      - 356
-   * - return inputs (left), return inputs, return queues and credits owed
-       (right)
+   * - return inputs (left), return inputs, return queues, credits owed and
+       the match and length look-ahead bits (right)
      - 108
-     - 324
+     - 280
    * - return lane (left), return pipeline (right)
      - 96
      - 346
@@ -1413,23 +1458,24 @@ entries.
    * - one flop that synthesis leaves without a name
      - 1
      - 1
-   * - look-ahead copies of each port ring's entries at its issue, match
-       and oldest positions, with their valid bits
+   * - look-ahead copy of each port ring's entry at its issue point
      - 0
-     - 200
+     - 44
    * - total
      - 4,464
-     - 4,988
+     - 4,680
 
 Both columns group the flops by the same register names, so a register that
 moved between modules stays in its row (``V`` was in the admit lane on the
-left). The rings hold 13 bits an entry against 73 in the table, because the
+left). The rings hold 11 bits an entry against 73 in the table, because the
 tag, class, weight, deficit and next length stay in the word or the return
-queue, which saves 357. The return side grows by 466, of which each port's
+queue and the crossings are two counts a ring (see `Tags and virtual
+time`_), which saves 413. The return side grows by 422, of which each port's
 return queue holds 64 bits of lengths, the three pipeline slots take about
 95 each (the word's charge, weight and tag in R3, the increment and tag in
-R4) and the additions of the last three cycles 59. The look-up results take 26 flops on each port instead of one
-register for all, and the class of each port's result goes to its own
+R4) and the additions of the last three cycles 59. The look-up results take
+16 flops on each port instead of one register for all, since the flow comes
+from the ring, and the class of each port's result goes to its own
 decrement lane, which replaces the queue of decrements (28 flops) of the
 design with one lane. The macro registers grow by 60 with the write selects
 of five writers on each macro and the port writers' head and field groups,
@@ -1441,16 +1487,16 @@ by a close takes the 59 flops of the additions (the newest shares its flow
 with the decision kept for one cycle) and 12 for the patch of a close that
 an admit's read misses, and the waits after failed closes take 8. The ring entries no
 longer keep a mark of deficits written since the read, which saves 36.
-A ring of 7 entries would save 104 flops and a ring of 8 entries 52 (more
-with their look-ahead copies), with
-the bound of `Rates and back-pressure`_ falling to ``7 / (12 + E)`` or
-``8 / (12 + E)``. The assertion flops
-(``checking_q``) do not appear, since synthesis ignores the assertions that
-load them. The total is 288 flops over the budget of 4,700 and 188 over the
-4,800 of the three scan chains, which would need 1,663 flops each, so the
-partition does not meet the scan plan at this size (see ``signoff/pending``).
-The look-ahead copies are counted from the difference of two syntheses, one
-before and one after them.
+Because a close moves the ring's entries (see `In-flight rings`_), only the
+issue point needs a copy of its entry, and the copy holds 10 bits, the word
+address and the bank. The oldest entry is the register at position 0, the
+match point keeps one bit, and entry valid bits follow from the counts. A
+ring of 7 entries would save 88 flops and a ring of 8 entries 44, with the
+bound of `Rates and back-pressure`_ falling to ``7 / (12 + E)`` or
+``8 / (12 + E)``.
+The assertion flops (``checking_q``) do not appear, since synthesis ignores
+the assertions that load them. The total is 20 flops below the budget of
+4,700, and the three scan chains take at most 1,560 flops each.
 
 The SRAM wrappers of the flow partition hold no bit-wise write mask. The
 metering group writes whole words, and ``tm_sram_lane`` forms each writer's
@@ -1464,10 +1510,26 @@ L2, which updates ``V[p]`` from the macro output through the bank
 multiplexer. They are not yet timed. Paths out of the macros kept at least
 518 ps of slack in the design with one lane, and the L2 decision adds an
 18-bit compare to one of them. The register window's grant compares its
-flow with the return flow of each port that asks for an idle close, after
-the ring's read multiplexer, on its way to the macro request registers. The
-deficit that a close leaves is formed from the port's oldest flow, after the
-ring's read multiplexer, by three 10-bit compares and a sum of three 12-bit
-additions, and goes to the port writer's deficit register and, through one
-more 12-bit addition, to the admit lane's views. All figures rest on the
-abstract macro timing and are estimates.
+flow with the return flow of each port that asks for an idle close, on its
+way to the macro request registers. The deficit that a close leaves is
+formed from the port's oldest flow by three 10-bit compares and a sum of
+three 12-bit additions, and goes to the port writer's deficit register and,
+through one more 12-bit addition, to the admit lane's views. All figures
+rest on the abstract macro timing and are estimates.
+
+Ring paths. The read arbitration, the idle closes and the return's hold
+start from registers of the port (the issue point's bank, address, mark and
+length bit), and the oldest flow and bank, the crossing state and the
+lengths that the closes and R2 read come from registers with no multiplexer
+by a ring pointer. The worst paths of the design before the look-ahead
+registers started at the ring's oldest pointer, went through the pointer's
+addition and the entry multiplexer and ended at the macro request registers
+(run 22). The low three bits of the issue point's flow pass two XOR levels,
+which reach only the flow compares, beside the match and count logic of
+``candidate`` that the same paths also wait for. The look-ahead registers
+take their next values through a six-way multiplexer by the counts, ahead of
+the late selects (grant, close, failed close, look-up grant), and every
+entry of a port takes the close's move, so a close drives about 150 flops of
+its port through its buffer tree. ``lkr_flow`` leaves the partition through
+a nine-way multiplexer by the count of decided entries, inside the 706 ps
+that the port budget of 470 ps leaves of the period.

@@ -2,7 +2,6 @@ module tm_flow_sched_port
   import tm_flow_sched_pkg::*;
 #(
   parameter int ENTRIES = 9,
-  localparam int INDEX_BITS = $clog2(ENTRIES),
   localparam int COUNT_BITS = $clog2(ENTRIES + 1)
 ) (
   input  logic                          clk,
@@ -76,18 +75,6 @@ module tm_flow_sched_port
   output logic                          busy
 );
 
-  localparam logic [INDEX_BITS-1:0] LAST = INDEX_BITS'(ENTRIES - 1);
-
-  function automatic logic [INDEX_BITS-1:0] step(input logic [INDEX_BITS-1:0] index,
-                                                 input logic [COUNT_BITS-1:0] distance);
-    logic [INDEX_BITS:0] sum;
-    sum = {1'b0, index} + (INDEX_BITS + 1)'(distance);
-    if (sum > {1'b0, LAST}) begin
-      sum = sum - (INDEX_BITS + 1)'(ENTRIES);
-    end
-    return sum[INDEX_BITS-1:0];
-  endfunction
-
   // four slots
   logic [9:0] head;
   logic       empty;
@@ -116,21 +103,23 @@ module tm_flow_sched_port
   // verilator lint_on UNUSEDSIGNAL
 
   // ring
-  // entries stand in look-up order from the oldest, and close in that order
+  // entries stand in look-up order with the oldest at position 0, and each
+  // close moves the others down by one, so the counts alone give the
+  // allocation, match and issue points
   logic [ENTRIES-1:0][9:0] flow_q;
   logic [ENTRIES-1:0]      recorded_q;
-  logic [ENTRIES-1:0][1:0] crossings_q;
-  logic [INDEX_BITS-1:0]   oldest_q;
   logic [COUNT_BITS-1:0]   used_q;
   logic [2:0]              matched_q;
   logic [2:0]              issued_q;
-  logic [ENTRIES-1:0]      valid_q;
-  logic [INDEX_BITS-1:0]   allocate_index;
   logic                    full;
 
-  assign allocate_index = step(oldest_q, used_q);
   assign full = used_q == COUNT_BITS'(ENTRIES);
-  assign entry_valid = valid_q;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_valid[i] = used_q > COUNT_BITS'(i);
+    end
+  end
 
   // L0
   // the admit's write of the head flow would meet the read, and since the word
@@ -148,18 +137,17 @@ module tm_flow_sched_port
 
   // L1 and L2
   // their entries are the newest in the ring, so the lane keeps only valid
-  // bits and the bank, which selects the macro output early in L2
+  // bits and the bank of L2, which selects the macro output early in L2
   logic                  l1_valid_q;
   logic                  l2_valid_q;
-  logic [2:0]            l1_bank_q;
   logic [2:0]            l2_bank_q;
-  logic [INDEX_BITS-1:0] newest_index;
-  logic [INDEX_BITS-1:0] l1_index;
-  logic [INDEX_BITS-1:0] l2_index;
+  logic [COUNT_BITS-1:0] l1_position;
+  logic [COUNT_BITS-1:0] decided;
+  logic [9:0]            l1_flow;
 
-  assign newest_index = (allocate_index == '0) ? LAST : allocate_index - INDEX_BITS'(1);
-  assign l1_index = newest_index;
-  assign l2_index = !l1_valid_q ? newest_index : (newest_index == '0) ? LAST : newest_index - INDEX_BITS'(1);
+  assign l1_position = used_q - COUNT_BITS'(1);
+  assign decided = used_q - COUNT_BITS'(l1_valid_q) - COUNT_BITS'(l2_valid_q);
+  assign l1_flow = flow_q[l1_position];
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -174,8 +162,7 @@ module tm_flow_sched_port
   end
 
   always_ff @(posedge clk) begin
-    l1_bank_q <= lookup_bank;
-    l2_bank_q <= l1_bank_q;
+    l2_bank_q <= bank_of(l1_flow);
   end
 
   assign lookup_data_bank = l2_bank_q;
@@ -199,8 +186,9 @@ module tm_flow_sched_port
   assign vtime = vtime_q;
 
   // results, one register for each port
+  // the flow comes from the ring, where the result's entry is the newest
+  // decided one
   logic        result_valid_q;
-  logic [9:0]  result_flow_q;
   logic [15:0] result_length_q;
   logic [3:0]  result_class_q;
 
@@ -213,34 +201,32 @@ module tm_flow_sched_port
   end
 
   always_ff @(posedge clk) begin
-    result_flow_q <= flow_q[l2_index];
     result_length_q <= lookup_data_word.head;
     result_class_q <= lookup_data_word.class_id;
   end
 
   assign lkr_valid = result_valid_q;
-  assign lkr_flow = result_flow_q;
+  assign lkr_flow = flow_q[decided - COUNT_BITS'(1)];
   assign lkr_length = result_length_q;
   assign dec_class = result_class_q;
 
   // returns
   // the length goes straight into the queue position after the last matched
-  // return, and stays there only if the return matches in the next cycle
-  logic            input_valid_q;
-  logic [9:0]      input_flow_q;
+  // return, and stays there only if the return matches in the next cycle.
+  // The oldest return's length stands at position 0, and each close moves the
+  // others down by one, as in the ring.
+  logic             input_valid_q;
+  logic [9:0]       input_flow_q;
   logic [3:0][15:0] queue_q;
-  logic [1:0]      queue_head_q;
-  logic            awaited;
-  logic            match;
-  logic [1:0]      write_position;
-  logic [3:0]      nonzero_q;
-  logic [9:0]      match_flow_q;
-  logic            match_equal_q;
+  logic             awaited;
+  logic             match;
+  logic [2:0]       write_position;
+  logic             match_equal_q;
 
   assign awaited = used_q != COUNT_BITS'(matched_q);
   assign match = input_valid_q && awaited && match_equal_q;
   assign stray = input_valid_q && !match;
-  assign write_position = queue_head_q + matched_q[1:0] + 2'(match);
+  assign write_position = matched_q + 3'(match);
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -252,30 +238,24 @@ module tm_flow_sched_port
 
   always_ff @(posedge clk) begin
     input_flow_q <= ret_flow;
-    if (ret_valid) begin
-      queue_q[write_position] <= ret_length;
-      nonzero_q[write_position] <= ret_length != 16'd0;
-    end
   end
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      lengths[k] = queue_q[queue_head_q + 2'(k)];
-    end
-  end
+  assign lengths = queue_q;
 
   // the oldest return that is neither in the pipeline nor closed, also in
   // the cycle in which it matches
   logic                  candidate;
   logic                  closes;
-  logic [INDEX_BITS-1:0] issue_index_q;
-  logic [9:0]            issue_flow_q;
+  logic [9:3]            issue_address_q;
   logic [2:0]            issue_bank_q;
   logic                  issue_recorded_q;
   logic                  issue_nonzero_q;
 
   assign candidate = issued_q != matched_q || match;
-  assign return_flow = issue_flow_q;
+  // the copy keeps the flow as its address and bank, from which the low bits
+  // follow, because the bank is needed early and the low bits only compared
+  assign return_flow = {issue_address_q,
+                        issue_bank_q ^ issue_address_q[5:3] ^ issue_address_q[8:6] ^ {2'b00, issue_address_q[9]}};
   assign return_bank = issue_bank_q;
   // The admit in A3 holds the read only when it writes the word, which would
   // meet the read at the macro, and it holds an idle close whatever it does.
@@ -292,24 +272,14 @@ module tm_flow_sched_port
   assign in_lane = issued_q;
 
   // ring state
-  logic [INDEX_BITS-1:0] oldest_next;
-
-  assign oldest_next = step(oldest_q, COUNT_BITS'(1));
-
   always_ff @(posedge clk) begin
     if (restart) begin
-      oldest_q <= '0;
       used_q <= '0;
       matched_q <= '0;
       issued_q <= '0;
-      queue_head_q <= '0;
     end else begin
       used_q <= used_q + COUNT_BITS'(issue) - COUNT_BITS'(closes);
       matched_q <= matched_q + 3'(match) - 3'(closes);
-      if (closes) begin
-        oldest_q <= oldest_next;
-        queue_head_q <= queue_head_q + 2'd1;
-      end
       if (close_failed) begin
         issued_q <= '0;
       end else begin
@@ -318,230 +288,166 @@ module tm_flow_sched_port
     end
   end
 
-  // crossings count from the update after each entry's own decision, so the
-  // entries whose look-up is in L1 or L2 are left out
-  logic [ENTRIES-1:0] deciding;
+  // return queue
+  // the return's length also lands after the close's move
+  logic [3:0][15:0] moved_length;
 
   always_comb begin
-    deciding = '0;
-    if (l1_valid_q) begin
-      deciding[l1_index] = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      moved_length[k] = queue_q[k + 1];
     end
-    if (l2_valid_q) begin
-      deciding[l2_index] = 1'b1;
+    moved_length[3] = queue_q[3];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (ret_valid && write_position == 3'(k) + 3'(closes)) begin
+        queue_q[k] <= ret_length;
+      end else if (closes) begin
+        queue_q[k] <= moved_length[k];
+      end
     end
+  end
+
+  // entries
+  // the allocation lands after the close's move, one position lower
+  logic [ENTRIES-1:0]      allocated;
+  logic [ENTRIES-1:0]      recorded;
+  logic [ENTRIES-1:0][9:0] moved_flow;
+  logic [ENTRIES-1:0]      moved_recorded;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      allocated[i] = issue && used_q == COUNT_BITS'(i) + COUNT_BITS'(closes);
+      recorded[i] = recorded_q[i] || (admit_hit[i] && admit_record);
+    end
+    for (int i = 0; i < ENTRIES - 1; i++) begin
+      moved_flow[i] = flow_q[i + 1];
+      moved_recorded[i] = recorded[i + 1];
+    end
+    moved_flow[ENTRIES-1] = flow_q[ENTRIES-1];
+    moved_recorded[ENTRIES-1] = recorded[ENTRIES-1];
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (issue && allocate_index == INDEX_BITS'(i)) begin
+      if (allocated[i]) begin
         flow_q[i] <= head;
         recorded_q[i] <= 1'b0;
-        crossings_q[i] <= 2'd0;
+      end else if (closes) begin
+        flow_q[i] <= moved_flow[i];
+        recorded_q[i] <= moved_recorded[i];
       end else begin
-        if (admit_hit[i] && admit_record) begin
-          recorded_q[i] <= 1'b1;
-        end
-        if (crossing && entry_valid[i] && !deciding[i] && crossings_q[i] != 2'd2) begin
-          crossings_q[i] <= crossings_q[i] + 2'd1;
-        end
+        recorded_q[i] <= recorded[i];
       end
+    end
+  end
+
+  // crossings
+  // entries decide in ring order, so their counts fall from the oldest to the
+  // newest, and the ring keeps only how many entries from the oldest have seen
+  // one crossing and how many two. The entries in L1 and L2 are the newest.
+  logic [COUNT_BITS-1:0] once_q;
+  logic [COUNT_BITS-1:0] twice_q;
+  logic [COUNT_BITS-1:0] once_next;
+  logic [COUNT_BITS-1:0] twice_next;
+
+  always_comb begin
+    once_next = crossing ? decided : once_q;
+    twice_next = crossing ? once_q : twice_q;
+    if (closes) begin
+      once_next = once_next - COUNT_BITS'(once_next != '0);
+      twice_next = twice_next - COUNT_BITS'(twice_next != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      once_q <= '0;
+      twice_q <= '0;
+    end else begin
+      once_q <= once_next;
+      twice_q <= twice_next;
     end
   end
 
   // look-ahead registers
-  // the read arbitration, the idle closes and the closes start from copies of
-  // the entries at the issue, match and oldest positions. Each copy loads the
-  // entry that its position holds in the next cycle, so that it always equals
-  // the entry read through the pointers. The positions move by at most one,
-  // except that a failed close takes the issue position back to the oldest
-  // entry. This cycle's allocation is applied last, because the look-up grant
-  // comes last.
-  logic [INDEX_BITS-1:0] match_index_q;
-  logic [9:0]            oldest_flow_q;
-  logic [2:0]            oldest_bank_q;
+  // the read arbitration and the idle closes start from copies of the entry
+  // at the issue point, and the match from the compare of the entry at the
+  // match point with the arriving return. Each loads what its point holds in
+  // the next cycle, given in this cycle's positions, because a close moves the
+  // entries as it moves the points. A failed close takes the issue point back
+  // to the oldest entry. This cycle's allocation is applied last, because the
+  // look-up grant comes last.
   logic                  advance;
-  logic [INDEX_BITS-1:0] issue_ahead;
-  logic [INDEX_BITS-1:0] match_ahead;
-  logic [INDEX_BITS-1:0] oldest_index_next;
-  logic [INDEX_BITS-1:0] issue_index_next;
-  logic [INDEX_BITS-1:0] match_index_next;
-  logic [9:0]            oldest_flow_next;
-  logic [2:0]            oldest_bank_next;
-  logic [9:0]            issue_flow_next;
+  logic [COUNT_BITS-1:0] issue_position;
+  logic [COUNT_BITS-1:0] match_position;
+  logic [9:0]            issue_flow_kept;
+  logic [9:3]            issue_address_next;
   logic [2:0]            issue_bank_next;
   logic                  issue_recorded_next;
-  logic [9:0]            match_flow_next;
   logic                  match_equal_next;
-  logic [3:0]            nonzero_next;
-  logic [1:0]            slot;
-  logic [1:0]            slot_next;
+  logic [4:0]            nonzero;
 
   // a granted return and an idle close never meet, since one needs a length
   // or a recorded bit and the other neither
   assign advance = (return_request && return_grant) || (idle_close && !close_valid);
-  assign issue_ahead = step(issue_index_q, COUNT_BITS'(1));
-  assign match_ahead = step(match_index_q, COUNT_BITS'(1));
-  assign slot = queue_head_q + issued_q[1:0];
+  assign issue_position = close_failed ? '0 : COUNT_BITS'(issued_q) + COUNT_BITS'(advance);
+  assign match_position = COUNT_BITS'(matched_q) + COUNT_BITS'(match);
+  assign issue_flow_kept = flow_q[issue_position];
 
   always_comb begin
-    logic       first_recorded;
-    logic       oldest_recorded;
-    logic       oldest_ahead_recorded;
-    logic       issue_recorded;
-    logic       issue_ahead_recorded;
-    logic [9:0] oldest_flow_kept;
-    logic [9:0] issue_flow_kept;
-    logic [9:0] match_flow_kept;
-    logic       oldest_recorded_kept;
-    logic       issue_recorded_kept;
-    logic       match_equal_kept;
-    logic       oldest_allocated;
-    logic       issue_allocated;
-    logic       match_allocated;
-
-    // recorded bits after this cycle's admit
-    first_recorded = recorded_q[0] || (admit_hit[0] && admit_record);
-    oldest_recorded = recorded_q[oldest_q] || (admit_hit[oldest_q] && admit_record);
-    oldest_ahead_recorded = recorded_q[oldest_next] || (admit_hit[oldest_next] && admit_record);
-    issue_recorded = issue_recorded_q || (admit_hit[issue_index_q] && admit_record);
-    issue_ahead_recorded = recorded_q[issue_ahead] || (admit_hit[issue_ahead] && admit_record);
-
-    // positions in the next cycle, and their entries unless allocated now
-    // positions in the next cycle, their entries unless allocated now, and
-    // whether the allocation meets them
-    if (restart) begin
-      oldest_index_next = '0;
-      oldest_flow_kept = flow_q[0];
-      oldest_recorded_kept = first_recorded;
-      oldest_allocated = allocate_index == '0;
-    end else if (closes) begin
-      oldest_index_next = oldest_next;
-      oldest_flow_kept = flow_q[oldest_next];
-      oldest_recorded_kept = oldest_ahead_recorded;
-      oldest_allocated = allocate_index == oldest_next;
-    end else begin
-      oldest_index_next = oldest_q;
-      oldest_flow_kept = oldest_flow_q;
-      oldest_recorded_kept = oldest_recorded;
-      oldest_allocated = allocate_index == oldest_q;
-    end
-
-    if (restart || close_failed) begin
-      issue_index_next = oldest_index_next;
-      issue_flow_kept = oldest_flow_kept;
-      issue_recorded_kept = oldest_recorded_kept;
-      issue_allocated = oldest_allocated;
-    end else if (advance) begin
-      issue_index_next = issue_ahead;
-      issue_flow_kept = flow_q[issue_ahead];
-      issue_recorded_kept = issue_ahead_recorded;
-      issue_allocated = allocate_index == issue_ahead;
-    end else begin
-      issue_index_next = issue_index_q;
-      issue_flow_kept = issue_flow_q;
-      issue_recorded_kept = issue_recorded;
-      issue_allocated = allocate_index == issue_index_q;
-    end
-
-    // the return's flow is compared here, in the cycle before the match
-    if (restart) begin
-      match_index_next = '0;
-      match_flow_kept = flow_q[0];
-      match_equal_kept = flow_q[0] == ret_flow;
-      match_allocated = allocate_index == '0;
-    end else if (match) begin
-      match_index_next = match_ahead;
-      match_flow_kept = flow_q[match_ahead];
-      match_equal_kept = flow_q[match_ahead] == ret_flow;
-      match_allocated = allocate_index == match_ahead;
-    end else begin
-      match_index_next = match_index_q;
-      match_flow_kept = match_flow_q;
-      match_equal_kept = match_flow_q == ret_flow;
-      match_allocated = allocate_index == match_index_q;
-    end
-
-    // this cycle's allocation
-    if (issue && oldest_allocated) begin
-      oldest_flow_next = head;
-      oldest_bank_next = lookup_bank;
-    end else begin
-      oldest_flow_next = oldest_flow_kept;
-      oldest_bank_next = bank_of(oldest_flow_kept);
-    end
-    if (issue && issue_allocated) begin
-      issue_flow_next = head;
+    if (issue && used_q == issue_position) begin
+      issue_address_next = head[9:3];
       issue_bank_next = lookup_bank;
       issue_recorded_next = 1'b0;
     end else begin
-      issue_flow_next = issue_flow_kept;
+      issue_address_next = issue_flow_kept[9:3];
       issue_bank_next = bank_of(issue_flow_kept);
-      issue_recorded_next = issue_recorded_kept;
+      issue_recorded_next = recorded[issue_position];
     end
-    if (issue && match_allocated) begin
-      match_flow_next = head;
+
+    // the return's flow is compared here, in the cycle before the match
+    if (issue && used_q == match_position) begin
       match_equal_next = head == ret_flow;
     end else begin
-      match_flow_next = match_flow_kept;
-      match_equal_next = match_equal_kept;
+      match_equal_next = flow_q[match_position] == ret_flow;
     end
 
-    // lengths after this cycle's return, and the return position among them
+    // lengths after this cycle's return
     for (int k = 0; k < 4; k++) begin
-      nonzero_next[k] = (ret_valid && write_position == 2'(k)) ? ret_length != 16'd0 : nonzero_q[k];
+      nonzero[k] = (ret_valid && write_position == 3'(k)) ? ret_length != 16'd0 : queue_q[k] != 16'd0;
     end
-    if (restart) begin
-      slot_next = '0;
-    end else if (close_failed) begin
-      slot_next = queue_head_q + 2'(closes);
-    end else begin
-      slot_next = slot + 2'(advance);
-    end
+    nonzero[4] = ret_valid && write_position == 3'd4 && ret_length != 16'd0;
   end
 
   always_ff @(posedge clk) begin
-    issue_index_q <= issue_index_next;
-    issue_flow_q <= issue_flow_next;
+    issue_address_q <= issue_address_next;
     issue_bank_q <= issue_bank_next;
     issue_recorded_q <= issue_recorded_next;
-    issue_nonzero_q <= nonzero_next[slot_next];
-    match_index_q <= match_index_next;
-    match_flow_q <= match_flow_next;
+    issue_nonzero_q <= nonzero[3'(issue_position)];
     match_equal_q <= match_equal_next;
-    oldest_flow_q <= oldest_flow_next;
-    oldest_bank_q <= oldest_bank_next;
   end
 
-  // valid entries
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (restart || (closes && oldest_q == INDEX_BITS'(i))) begin
-        valid_q[i] <= 1'b0;
-      end else if (issue && allocate_index == INDEX_BITS'(i)) begin
-        valid_q[i] <= 1'b1;
-      end
-    end
-  end
-
-  assign oldest_flow = oldest_flow_q;
-  assign oldest_bank = oldest_bank_q;
-  assign oldest_crossings = crossings_q[oldest_q];
+  assign oldest_flow = flow_q[0];
+  assign oldest_bank = bank_of(flow_q[0]);
+  assign oldest_crossings = (twice_q != '0) ? 2'd2 : (once_q != '0) ? 2'd1 : 2'd0;
   assign entry_flow = flow_q;
   assign entry_recorded = recorded_q;
 
   // credits, one pulse a cycle
-  logic [2:0] owed_q;
+  // the port holds at most four credits, so at most three wait after a pulse
+  logic [1:0] owed_q;
   logic [2:0] owed_sum;
 
-  assign owed_sum = owed_q + 3'(closes) + 3'(stray);
+  assign owed_sum = 3'(owed_q) + 3'(closes) + 3'(stray);
 
   always_ff @(posedge clk) begin
     if (restart) begin
       owed_q <= '0;
       ret_credit <= 1'b0;
     end else begin
-      owed_q <= owed_sum - 3'(owed_sum != 3'd0);
+      owed_q <= 2'(owed_sum - 3'(owed_sum != 3'd0));
       ret_credit <= owed_sum != 3'd0;
     end
   end
@@ -574,39 +480,26 @@ module tm_flow_sched_port
     end
   end
 
-  // the look-ahead registers against the entries that the pointers select,
-  // only where the position holds a look-up or a return, because entries and
-  // lengths are not reset
+  // the look-ahead registers against the entries at their points, only
+  // where the point holds a look-up or a return, because entries and lengths
+  // are not reset
   always_ff @(posedge clk) begin
     if (checking_q && !restart) begin
-      assert (issue_index_q == step(oldest_q, COUNT_BITS'(issued_q)));
-      assert (match_index_q == step(oldest_q, COUNT_BITS'(matched_q)));
       if (COUNT_BITS'(issued_q) < used_q) begin
-        assert (issue_flow_q == flow_q[step(oldest_q, COUNT_BITS'(issued_q))]);
-        assert (issue_bank_q == bank_of(flow_q[step(oldest_q, COUNT_BITS'(issued_q))]));
-        assert (issue_recorded_q == recorded_q[step(oldest_q, COUNT_BITS'(issued_q))]);
+        assert (return_flow == flow_q[issued_q]);
+        assert (issue_bank_q == bank_of(flow_q[issued_q]));
+        assert (issue_recorded_q == recorded_q[COUNT_BITS'(issued_q)]);
       end
       if (candidate) begin
         assert (issue_nonzero_q == (lengths[issued_q[1:0]] != 16'd0));
       end
-      if (awaited) begin
-        assert (match_flow_q == flow_q[step(oldest_q, COUNT_BITS'(matched_q))]);
-      end
       if (input_valid_q && awaited) begin
-        assert (match_equal_q == (match_flow_q == input_flow_q));
+        assert (match_equal_q == (flow_q[matched_q] == input_flow_q));
       end
-      if (used_q != '0) begin
-        assert (oldest_flow_q == flow_q[oldest_q]);
-        assert (oldest_bank_q == bank_of(flow_q[oldest_q]));
-      end
-      for (int i = 0; i < ENTRIES; i++) begin
-        logic [INDEX_BITS-1:0] distance;
-        distance = INDEX_BITS'(i) - oldest_q;
-        if (INDEX_BITS'(i) < oldest_q) begin
-          distance = distance + INDEX_BITS'(ENTRIES);
-        end
-        assert (valid_q[i] == ({1'b0, distance} < (INDEX_BITS + 1)'(used_q)));
-      end
+      assert (!(close_failed && closes));
+      assert (owed_sum <= 3'd4);
+      assert (twice_q <= once_q);
+      assert (once_q <= decided);
     end
   end
 
