@@ -53,11 +53,13 @@ Ports
 ``tm_flow`` connects the look-up, return and enqueue ports straight to its
 own ports. The schedule side registers every one of them itself (look-ups
 into their slots, returns and enqueue credits into input registers) and
-drives every output from a register, so ``tm_flow`` adds no stage. Only
-``lkr_flow`` passes a multiplexer after its registers, which selects the
-result's ring entry. The admit channel and ``scfg_*`` inputs must come from
-registers of the arrival path. Per-port buses are flat
-vectors, port p in bits ``[w*p+w-1 : w*p]``.
+drives every output from a register, so ``tm_flow`` adds no stage. Two
+outputs pass one multiplexer after their registers: ``lkr_flow``, which
+selects the result's ring entry, and the register window's completion
+``scfg_done``, ``scfg_error`` and ``scfg_rdata``, which the arrival path's
+data register takes in the same cycle. The admit channel and ``scfg_*``
+inputs must come from registers of the arrival path. Per-port buses are
+flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +277,7 @@ and tag through its write.
    * - sweeper
      - ``owed``, port and increment
    * - register window
-     - ``scfg_rdata``
+     - the arrival path's data register, through ``scfg_rdata``
 
 A read requested in cycle t is registered in the macro's request register at
 the end of t, read by the macro at the end of t+1, and registered by its
@@ -1291,13 +1293,14 @@ after the return is taken or the admit decided.
      - [0] the selected flow is in a ring
 
 A read of ``WORD_LOW`` or ``WORD_HIGH`` asks for the bank's read port last
-(see `Macros and lanes`_), and only in a cycle in which no write of the word
-can be presented. It completes three cycles later and returns the word with
-every write decided before its read. The two halves come from separate
-reads, so they match only while the flow is idle. While the flow is in
-flight the head field holds the first length recorded during the flight, or
-the departed packet's length when none is recorded. Other accesses complete
-in the cycle after they are taken.
+(see `Macros and lanes`_), from the second cycle after it is taken, and only
+in a cycle in which no write of the word can be presented. It completes two
+cycles after its read is granted, with the word at the macro output, and
+returns the word with every write decided before its read. The two halves
+come from separate reads, so they match only while the flow is idle. While
+the flow is in flight the head field holds the first length recorded during
+the flight, or the departed packet's length when none is recorded. Other
+accesses complete in the cycle after they are taken.
 
 Reset, flush and clear
 ----------------------
@@ -1454,7 +1457,7 @@ entries.
      - 61
    * - sweeper and its list, register window
      - 93
-     - 93
+     - 61
    * - one flop that synthesis leaves without a name
      - 1
      - 1
@@ -1463,7 +1466,7 @@ entries.
      - 44
    * - total
      - 4,464
-     - 4,680
+     - 4,648
 
 Both columns group the flops by the same register names, so a register that
 moved between modules stays in its row (``V`` was in the admit lane on the
@@ -1490,13 +1493,14 @@ longer keep a mark of deficits written since the read, which saves 36.
 Because a close moves the ring's entries (see `In-flight rings`_), only the
 issue point needs a copy of its entry, and the copy holds 10 bits, the word
 address and the bank. The oldest entry is the register at position 0, the
-match point keeps one bit, and entry valid bits follow from the counts. A
-ring of 7 entries would save 88 flops and a ring of 8 entries 44, with the
-bound of `Rates and back-pressure`_ falling to ``7 / (12 + E)`` or
-``8 / (12 + E)``.
+match point keeps one bit, and entry valid bits follow from the counts. The
+register window hands its reply to the arrival path's data register in the
+cycle of its completion and keeps no reply register of its own. A ring of 7
+entries would save 88 flops and a ring of 8 entries 44, with the bound of
+`Rates and back-pressure`_ falling to ``7 / (12 + E)`` or ``8 / (12 + E)``.
 The assertion flops (``checking_q``) do not appear, since synthesis ignores
-the assertions that load them. The total is 20 flops below the budget of
-4,700, and the three scan chains take at most 1,560 flops each.
+the assertions that load them. The total is 52 flops below the budget of
+4,700, and the three scan chains take at most 1,550 flops each.
 
 The SRAM wrappers of the flow partition hold no bit-wise write mask. The
 metering group writes whole words, and ``tm_sram_lane`` forms each writer's
@@ -1532,4 +1536,6 @@ the late selects (grant, close, failed close, look-up grant), and every
 entry of a port takes the close's move, so a close drives about 150 flops of
 its port through its buffer tree. ``lkr_flow`` leaves the partition through
 a nine-way multiplexer by the count of decided entries, inside the 706 ps
-that the port budget of 470 ps leaves of the period.
+that the port budget of 470 ps leaves of the period. The register window's
+reply reaches the arrival path's data register from the macro output through
+the bank multiplexer and three levels, fewer than the L2 decision.

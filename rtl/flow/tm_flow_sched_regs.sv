@@ -40,17 +40,16 @@ module tm_flow_sched_regs
   localparam logic [10:0] WORD_HIGH = 11'h028;
   localparam logic [10:0] WORD_STATE = 11'h02C;
 
-  logic        done_q;
-  logic        error_q;
-  logic [31:0] rdata_q;
   logic [9:0]  select_q;
+  logic        taken_q;
+  logic        asking_q;
   logic        window_q;
   logic        high_q;
   logic [2:1]  wait_q;
   logic        accept;
   logic        window_access;
 
-  assign accept = scfg_valid && !done_q && !window_q && wait_q == 2'b00;
+  assign accept = scfg_valid && !taken_q && !asking_q && !window_q && wait_q == 2'b00;
   assign window_access = !scfg_write && (scfg_addr == WORD_LOW || scfg_addr == WORD_HIGH);
 
   // decode of the accesses that complete in the next cycle
@@ -113,14 +112,19 @@ module tm_flow_sched_regs
   end
 
   // an access in progress completes across a flush
+  // A window read asks for its read one cycle after it is taken, so that it
+  // completes when the word stands at the macro output, as late as the other
+  // accesses complete after theirs.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_q <= 1'b0;
+      taken_q <= 1'b0;
+      asking_q <= 1'b0;
       window_q <= 1'b0;
       wait_q <= '0;
     end else begin
-      done_q <= (accept && !window_access) || wait_q[2];
-      if (accept && window_access) begin
+      taken_q <= accept && !window_access;
+      asking_q <= accept && window_access;
+      if (asking_q) begin
         window_q <= 1'b1;
       end else if (window_grant) begin
         window_q <= 1'b0;
@@ -130,23 +134,25 @@ module tm_flow_sched_regs
   end
 
   always_ff @(posedge clk) begin
-    if (accept && !window_access) begin
-      error_q <= error;
-      rdata_q <= error ? 32'd0 : value;
-    end else if (wait_q[2]) begin
-      error_q <= 1'b0;
-      rdata_q <= high_q ? window_word[63:32] : window_word[31:0];
-    end
     if (accept) begin
       high_q <= scfg_addr == WORD_HIGH;
     end
   end
 
+  // the reply goes straight to the arrival path's data register, which takes
+  // it with scfg_done, and the access's address is held until then
+  always_comb begin
+    scfg_done = taken_q || wait_q[2];
+    scfg_error = taken_q && error;
+    if (wait_q[2]) begin
+      scfg_rdata = high_q ? window_word[63:32] : window_word[31:0];
+    end else begin
+      scfg_rdata = error ? 32'd0 : value;
+    end
+  end
+
   assign window_valid = window_q;
   assign window_flow = select_q;
-  assign scfg_done = done_q;
-  assign scfg_error = error_q;
-  assign scfg_rdata = rdata_q;
-  assign busy = scfg_valid || window_q || wait_q != 2'b00 || done_q;
+  assign busy = scfg_valid || taken_q || asking_q || window_q || wait_q != 2'b00;
 
 endmodule

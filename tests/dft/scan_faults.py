@@ -383,7 +383,7 @@ READS = [
     ("port 2 lookup", SCHEDULE_MACRO, 5, 50, r"^u_sched\.g_port\[2\]\.u_port\.l2_bank_q\[0\]$", None, 1),
     ("sweeper", SCHEDULE_MACRO, 3, 47, r"^u_sched\.u_sweep\.data_bank\[0\]$", None, 0),
     ("return slot 0", SCHEDULE_MACRO, 6, 30, r"^u_sched\.u_return\.r2_bank_q\[0\]$", None, 1),
-    ("window", SCHEDULE_MACRO, 0, 60, None, r"^u_sched\.u_regs\.rdata_q\[", 0),
+    ("window", SCHEDULE_MACRO, 0, 60, None, r"^u_cfg\.data_q\[", 0),
     ("access read", METER_MACRO, 2, 33, r"^u_meter\.u_banks\.read_select_q\[0\]$", None, 1),
     ("update read", METER_MACRO, 7, 0, r"^u_meter\.u_banks\.update_select_q\[0\]$", None, 0),
 ]
