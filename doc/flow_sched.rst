@@ -696,9 +696,9 @@ look-up result in L3 takes its flow from the newest entry past L2.
      - 4, 4
      - entries from the oldest with at least one and with two crossings
        (see `Tags and virtual time`_)
-   * - ``issue_address_q``, ``issue_bank_q``
-     - 7, 3
-     - the flow at the issue point, as word address and bank
+   * - ``issue_flow_q``
+     - 10
+     - the flow at the issue point
    * - ``issue_recorded_q``, ``issue_nonzero_q``
      - 1, 1
      - its recorded mark, and whether its return's length is not zero
@@ -710,10 +710,10 @@ The last three rows are look-ahead registers. The read arbitration and the
 idle closes take the issue point's flow, bank, mark and length from them
 without a multiplexer, and each is loaded in the cycle before with what its
 point will hold, also across a close, a failed close (which takes the issue
-point back to 0) and the look-up allocated in the same cycle. The low three
-bits of the issue point's flow follow from its address and bank (see
-`Schedule word`_), because only the compare with the admit lane's flow uses
-them. The match compares the flow at the next match point with the return
+point back to 0) and the look-up allocated in the same cycle. The issue
+point's bank is formed from the copied flow by the bank map (see `Schedule
+word`_), because the arbitration's bank lookups wait less than the compare
+of the flow with the admit lane's. The match compares the flow at the next match point with the return
 as it enters the input register. The oldest entry's flow and bank, which the
 closes use, come straight from position 0.
 
@@ -1491,8 +1491,8 @@ with the decision kept for one cycle) and 12 for the patch of a close that
 an admit's read misses, and the waits after failed closes take 8. The ring entries no
 longer keep a mark of deficits written since the read, which saves 36.
 Because a close moves the ring's entries (see `In-flight rings`_), only the
-issue point needs a copy of its entry, and the copy holds 10 bits, the word
-address and the bank. The oldest entry is the register at position 0, the
+issue point needs a copy of its entry, and the copy holds the flow alone,
+10 bits. The oldest entry is the register at position 0, the
 match point keeps one bit, and entry valid bits follow from the counts. The
 register window hands its reply to the arrival path's data register in the
 cycle of its completion and keeps no reply register of its own. A ring of 7
@@ -1522,20 +1522,23 @@ through one more 12-bit addition, to the admit lane's views. All figures
 rest on the abstract macro timing and are estimates.
 
 Ring paths. The read arbitration, the idle closes and the return's hold
-start from registers of the port (the issue point's bank, address, mark and
-length bit), and the oldest flow and bank, the crossing state and the
+start from registers of the port (the issue point's flow, mark and length
+bit), and the oldest flow and bank, the crossing state and the
 lengths that the closes and R2 read come from registers with no multiplexer
 by a ring pointer. The worst paths of the design before the look-ahead
 registers started at the ring's oldest pointer, went through the pointer's
 addition and the entry multiplexer and ended at the macro request registers
-(run 22). The low three bits of the issue point's flow pass two XOR levels,
-which reach only the flow compares, beside the match and count logic of
-``candidate`` that the same paths also wait for. The look-ahead registers
+(run 22). The issue point's bank passes two XOR levels after the copy, on
+the arbitration's bank lookups, which had about 70 ps more slack than the
+flow compare after placement in run 24. The look-ahead registers
 take their next values through a six-way multiplexer by the counts, ahead of
 the late selects (grant, close, failed close, look-up grant), and every
 entry of a port takes the close's move, so a close drives about 150 flops of
 its port through its buffer tree. ``lkr_flow`` leaves the partition through
 a nine-way multiplexer by the count of decided entries, inside the 706 ps
-that the port budget of 470 ps leaves of the period. The register window's
-reply reaches the arrival path's data register from the macro output through
-the bank multiplexer and three levels, fewer than the L2 decision.
+that the port budget of 470 ps leaves of the period. The crossing, which
+comes from the macro output in L2, and the close select the crossing counts
+among values formed ahead of them. The register window's reply reaches the
+arrival path's data register from the macro output through the bank
+multiplexer and three levels, fewer than the L2 decision, and its count of
+entries in use is a tree of pairwise sums of the 36 valid bits.

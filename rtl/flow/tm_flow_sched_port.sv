@@ -246,17 +246,15 @@ module tm_flow_sched_port
   // the cycle in which it matches
   logic                  candidate;
   logic                  closes;
-  logic [9:3]            issue_address_q;
-  logic [2:0]            issue_bank_q;
+  logic [9:0]            issue_flow_q;
   logic                  issue_recorded_q;
   logic                  issue_nonzero_q;
 
   assign candidate = issued_q != matched_q || match;
-  // the copy keeps the flow as its address and bank, from which the low bits
-  // follow, because the bank is needed early and the low bits only compared
-  assign return_flow = {issue_address_q,
-                        issue_bank_q ^ issue_address_q[5:3] ^ issue_address_q[8:6] ^ {2'b00, issue_address_q[9]}};
-  assign return_bank = issue_bank_q;
+  // the bank follows from the copy, because the flow compare of the admit
+  // in A3 is later than the bank's use in the arbitration
+  assign return_flow = issue_flow_q;
+  assign return_bank = bank_of(issue_flow_q);
   // The admit in A3 holds the read only when it writes the word, which would
   // meet the read at the macro, and it holds an idle close whatever it does.
   // Its registers tell whether it writes a queued word, and a flow in flight
@@ -347,17 +345,27 @@ module tm_flow_sched_port
   // entries decide in ring order, so their counts fall from the oldest to the
   // newest, and the ring keeps only how many entries from the oldest have seen
   // one crossing and how many two. The entries in L1 and L2 are the newest.
+  // The crossing comes late from the macro output and the close late from
+  // the return pipeline, so both select among values formed ahead of them.
   logic [COUNT_BITS-1:0] once_q;
   logic [COUNT_BITS-1:0] twice_q;
   logic [COUNT_BITS-1:0] once_next;
   logic [COUNT_BITS-1:0] twice_next;
+  logic [COUNT_BITS-1:0] decided_less;
+  logic [COUNT_BITS-1:0] once_less;
+  logic [COUNT_BITS-1:0] twice_less;
+
+  assign decided_less = decided - COUNT_BITS'(decided != '0);
+  assign once_less = once_q - COUNT_BITS'(once_q != '0);
+  assign twice_less = twice_q - COUNT_BITS'(twice_q != '0);
 
   always_comb begin
-    once_next = crossing ? decided : once_q;
-    twice_next = crossing ? once_q : twice_q;
-    if (closes) begin
-      once_next = once_next - COUNT_BITS'(once_next != '0);
-      twice_next = twice_next - COUNT_BITS'(twice_next != '0);
+    if (crossing) begin
+      once_next = closes ? decided_less : decided;
+      twice_next = closes ? once_less : once_q;
+    end else begin
+      once_next = closes ? once_less : once_q;
+      twice_next = closes ? twice_less : twice_q;
     end
   end
 
@@ -383,8 +391,7 @@ module tm_flow_sched_port
   logic [COUNT_BITS-1:0] issue_position;
   logic [COUNT_BITS-1:0] match_position;
   logic [9:0]            issue_flow_kept;
-  logic [9:3]            issue_address_next;
-  logic [2:0]            issue_bank_next;
+  logic [9:0]            issue_flow_next;
   logic                  issue_recorded_next;
   logic                  match_equal_next;
   logic [4:0]            nonzero;
@@ -398,12 +405,10 @@ module tm_flow_sched_port
 
   always_comb begin
     if (issue && used_q == issue_position) begin
-      issue_address_next = head[9:3];
-      issue_bank_next = lookup_bank;
+      issue_flow_next = head;
       issue_recorded_next = 1'b0;
     end else begin
-      issue_address_next = issue_flow_kept[9:3];
-      issue_bank_next = bank_of(issue_flow_kept);
+      issue_flow_next = issue_flow_kept;
       issue_recorded_next = recorded[issue_position];
     end
 
@@ -422,8 +427,7 @@ module tm_flow_sched_port
   end
 
   always_ff @(posedge clk) begin
-    issue_address_q <= issue_address_next;
-    issue_bank_q <= issue_bank_next;
+    issue_flow_q <= issue_flow_next;
     issue_recorded_q <= issue_recorded_next;
     issue_nonzero_q <= nonzero[3'(issue_position)];
     match_equal_q <= match_equal_next;
@@ -486,8 +490,7 @@ module tm_flow_sched_port
   always_ff @(posedge clk) begin
     if (checking_q && !restart) begin
       if (COUNT_BITS'(issued_q) < used_q) begin
-        assert (return_flow == flow_q[issued_q]);
-        assert (issue_bank_q == bank_of(flow_q[issued_q]));
+        assert (issue_flow_q == flow_q[issued_q]);
         assert (issue_recorded_q == recorded_q[COUNT_BITS'(issued_q)]);
       end
       if (candidate) begin

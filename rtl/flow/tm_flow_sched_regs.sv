@@ -58,15 +58,37 @@ module tm_flow_sched_regs
   logic [31:0] value;
   logic        error;
 
+  // the entries in use are summed in pairs, because the sum goes to the
+  // arrival path's data register in the cycle of the reply
+  localparam int LEVELS = $clog2(ENTRIES);
+
+  logic [5:0] sums [LEVELS+1][ENTRIES];
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      sums[0][k] = 6'(entry_valid[k]);
+    end
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (2 * k + 1 < ENTRIES) begin
+          sums[l + 1][k] = sums[l][2 * k] + sums[l][2 * k + 1];
+        end else if (2 * k < ENTRIES) begin
+          sums[l + 1][k] = sums[l][2 * k];
+        end else begin
+          sums[l + 1][k] = '0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     in_flight = 1'b0;
-    used = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (entry_valid[i] && entry_flow[i] == select_q) begin
         in_flight = 1'b1;
       end
-      used = used + 6'(entry_valid[i]);
     end
+    used = sums[LEVELS][0];
 
     value = 32'd0;
     error = 1'b0;
