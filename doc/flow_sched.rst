@@ -1523,9 +1523,9 @@ rest on the abstract macro timing and are estimates.
 
 Ring paths. The read arbitration, the idle closes and the return's hold
 start from registers of the port (the issue point's flow, mark and length
-bit), and the oldest flow and bank, the crossing state and the
-lengths that the closes and R2 read come from registers with no multiplexer
-by a ring pointer. The worst paths of the design before the look-ahead
+bit), and the oldest flow, the crossing state and the lengths that the
+closes and R2 read come from registers with no multiplexer by a ring pointer
+(the oldest bank two XOR levels after the oldest flow). The worst paths of the design before the look-ahead
 registers started at the ring's oldest pointer, went through the pointer's
 addition and the entry multiplexer and ended at the macro request registers
 (run 22). The issue point's bank passes two XOR levels after the copy, on
@@ -1535,10 +1535,12 @@ take their next values through a six-way multiplexer by the counts, ahead of
 the late selects (grant, close, failed close, look-up grant), and every
 entry of a port takes the close's move, so a close drives about 150 flops of
 its port through its buffer tree. ``lkr_flow`` leaves the partition through
-a nine-way multiplexer by the count of decided entries, inside the 706 ps
-that the port budget of 470 ps leaves of the period. The crossing, which
+a nine-way and-or multiplexer whose selects compare the count in use with
+constants, within the 706 ps that the port budget of 470 ps leaves of the
+period. The crossing, which
 comes from the macro output in L2, and the close select the crossing counts
 among values formed ahead of them. The register window's reply reaches the
 arrival path's data register from the macro output through the bank
-multiplexer and three levels, fewer than the L2 decision, and its count of
-entries in use is a tree of pairwise sums of the 36 valid bits.
+multiplexer and three levels, fewer than the L2 decision. Its count of
+entries in use adds the four rings' counts, each encoded from where the
+ring's valid bits end, since they fill from the first entry.

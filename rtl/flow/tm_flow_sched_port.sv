@@ -186,8 +186,9 @@ module tm_flow_sched_port
   assign vtime = vtime_q;
 
   // results, one register for each port
-  // the flow comes from the ring, where the result's entry is the newest
-  // decided one
+  // The flow comes from the ring, where the result's entry is the newest
+  // decided one. Its select compares the count in use with constants, so the
+  // partition output sees no subtraction.
   logic        result_valid_q;
   logic [15:0] result_length_q;
   logic [3:0]  result_class_q;
@@ -206,7 +207,21 @@ module tm_flow_sched_port
   end
 
   assign lkr_valid = result_valid_q;
-  assign lkr_flow = flow_q[decided - COUNT_BITS'(1)];
+  logic [ENTRIES-1:0] result_entry;
+
+  always_comb begin
+    lkr_flow = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (l1_valid_q && l2_valid_q) begin
+        result_entry[i] = used_q == COUNT_BITS'(i + 3);
+      end else if (l1_valid_q || l2_valid_q) begin
+        result_entry[i] = used_q == COUNT_BITS'(i + 2);
+      end else begin
+        result_entry[i] = used_q == COUNT_BITS'(i + 1);
+      end
+      lkr_flow = lkr_flow | ({10{result_entry[i]}} & flow_q[i]);
+    end
+  end
   assign lkr_length = result_length_q;
   assign dec_class = result_class_q;
 

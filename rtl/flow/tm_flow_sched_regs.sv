@@ -58,24 +58,20 @@ module tm_flow_sched_regs
   logic [31:0] value;
   logic        error;
 
-  // the entries in use are summed in pairs, because the sum goes to the
-  // arrival path's data register in the cycle of the reply
-  localparam int LEVELS = $clog2(ENTRIES);
+  // The entries in use go to the arrival path's data register in the cycle
+  // of the reply. The valid bits of each port's ring fill from its first
+  // entry, so each ring's count is encoded from where they end, and the four
+  // counts are added.
+  localparam int RING_ENTRIES = ENTRIES / 4;
 
-  logic [5:0] sums [LEVELS+1][ENTRIES];
+  logic [3:0][5:0] ring_used;
 
   always_comb begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      sums[0][k] = 6'(entry_valid[k]);
-    end
-    for (int l = 0; l < LEVELS; l++) begin
-      for (int k = 0; k < ENTRIES; k++) begin
-        if (2 * k + 1 < ENTRIES) begin
-          sums[l + 1][k] = sums[l][2 * k] + sums[l][2 * k + 1];
-        end else if (2 * k < ENTRIES) begin
-          sums[l + 1][k] = sums[l][2 * k];
-        end else begin
-          sums[l + 1][k] = '0;
+    for (int p = 0; p < 4; p++) begin
+      ring_used[p] = '0;
+      for (int i = 0; i < RING_ENTRIES; i++) begin
+        if (entry_valid[RING_ENTRIES * p + i]) begin
+          ring_used[p] = 6'(i + 1);
         end
       end
     end
@@ -88,7 +84,7 @@ module tm_flow_sched_regs
         in_flight = 1'b1;
       end
     end
-    used = sums[LEVELS][0];
+    used = (ring_used[0] + ring_used[1]) + (ring_used[2] + ring_used[3]);
 
     value = 32'd0;
     error = 1'b0;
