@@ -1530,17 +1530,39 @@ registers started at the ring's oldest pointer, went through the pointer's
 addition and the entry multiplexer and ended at the macro request registers
 (run 22). The issue point's bank passes two XOR levels after the copy, on
 the arbitration's bank lookups, which had about 70 ps more slack than the
-flow compare after placement in run 24. The look-ahead registers
-take their next values through a six-way multiplexer by the counts, ahead of
-the late selects (grant, close, failed close, look-up grant), and every
-entry of a port takes the close's move, so a close drives about 150 flops of
-its port through its buffer tree. ``lkr_flow`` leaves the partition through
-a nine-way and-or multiplexer whose selects compare the count in use with
-constants, within the 706 ps that the port budget of 470 ps leaves of the
-period. The crossing, which
-comes from the macro output in L2, and the close select the crossing counts
-among values formed ahead of them. The register window's reply reaches the
+flow compare after placement in run 24. The look-ahead registers take their
+next values through a six-way multiplexer by the counts, ahead of the late
+selects (grant, close, failed close, look-up grant), and every entry of a
+port takes the close's move, so a close drives about 150 flops of its port
+through its buffer tree. ``lkr_flow`` leaves the partition through a
+nine-way and-or multiplexer whose selects compare the count in use with
+constants, against the 706 ps that the port budget of 470 ps leaves of the
+period. The crossing, which comes from the macro output in L2, and the close
+select the crossing counts among values formed ahead of them. The register window's reply reaches the
 arrival path's data register from the macro output through the bank
 multiplexer and three levels, fewer than the L2 decision. Its count of
 entries in use adds the four rings' counts, each encoded from where the
 ring's valid bits end, since they fill from the first entry.
+
+A placement of this design by the stages of ``make tm_flow-placed`` in the
+RTL-freeze outline (60% utilization, chains of 1,549, 1,549 and 1,550 flops)
+ends at -128.6 ps with 1,370 failing endpoints, on the close's path into the
+admit lane's views. The ring's arbitration paths keep at least 14.5 ps of
+slack (from ``matched_q``) and 30.7 ps from the issue point's copy. Four
+groups of the ring's paths fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - slack
+   * - macro output through the L2 decision's crossing to ``once_q`` and
+       ``twice_q``
+     - -94.8 ps
+   * - the close to the entries and lengths that it moves (on the close's
+       path)
+     - -96.1 ps
+   * - the close to the issue point's copy
+     - -98.7 ps
+   * - ring count and entries to ``lkr_flow`` at the output
+     - -58.6 ps
