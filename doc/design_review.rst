@@ -10,8 +10,8 @@ moved to the access phase. The schedule side was then changed for F1, and a
 third review, of that change, of the one-path derivation for S2 and of the
 flow partition's macro arrangement, gave V1 to V14. A fourth review, of the
 shaper-deficit close, the return beside its own flow's admits and the admit
-valve, gave W1 to W7 on the specification alone. W2, W4 and W5 are fixed,
-W1 and W3 in part, as the table states, and W1 to W5 have bench cases. Its rows give the state
+valve, gave W1 to W7 on the specification alone. W1 to W5 are fixed, as
+the table states, and have bench cases. Its rows give the state
 on the changed RTL at the commit that brought it in, from ``signoff run --only
 lock,design,bench`` there. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
 or the flow run that covers it. The state column gives the outcome of the
@@ -349,9 +349,11 @@ freeze, and of the layout runs in ``runs/``.
      - serious
      - The valve counts closes that other flows' admits fail, throttles
        the admits to one in four cycles and stops them while the port's
-       close still fails, so every close lands.
+       close still fails, so every close lands, and a close carries the
+       write of its own flow's admit. With 128 packets on each held flow
+       the port departs 0.359 a cycle.
      - ``loop_rate``, ``shaped_turns``
-     - fixed in part
+     - fixed
    * - W2
      - 24 flows of port 0 in one bank, arrivals at every second edge to
        distinct flows. The admit's read holds the port back in half the
@@ -370,10 +372,13 @@ freeze, and of the layout runs in ``runs/``.
        every retry of its own close with an admit write, also with the
        extra wait after every second failure, and never closes.
      - serious
-     - A port retries one cycle after a failure and two cycles after the
-       next two in turn.
+     - A close carries the write of its own flow's admit that keeps the
+       weight, and a return is not read while an arrival of its flow four
+       cycles ahead would read the word in the cycle of the close, so the
+       close lands at its first attempt. Flow 21 departs 101 and 91 times
+       in 2,000 cycles at E = 1 and 2.
      - ``loop_rate``, ``shaped_gaps``
-     - open in part
+     - fixed
    * - W4
      - A word at or near 4,095 units: an admit during the return's flight
        reports the clipped addition, so the close leaves less than the
@@ -389,11 +394,13 @@ freeze, and of the layout runs in ``runs/``.
        valve closes and the stream is taken at about 0.31 a cycle.
      - serious
      - A write is deferred while the unwritten deficit stays below 256
-       units, so 128-unit packets write at every second admit, and the valve
-       leaves out a flow's own admits. A stream of one flow with 256 units or
-       more on every packet still holds its own return in R0 while it lasts.
+       units, so 128-unit packets write at every second admit. The valve
+       counts a return's waits for its own flow only from the fourth in a
+       row, so a stream with 256 units or more on every packet, which holds
+       its own return in R0 at every write, is throttled after a few
+       cycles.
      - ``loop_rate``, ``large_deficit_stream``
-     - fixed in part
+     - fixed
    * - W6
      - The specification does not state which fields a close and an admit
        write. If writes were whole words, an admit's write after a close

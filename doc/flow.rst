@@ -931,6 +931,11 @@ following signals inside the partition.
      - arrival path
      - 8, 16
      - as in the admit table
+   * - ``adm_ahead_valid``, ``adm_ahead_flow``
+     - arrival path
+     - 1, 10
+     - the arrival or settings operation in cycle 4, which is the admit four
+       cycles later if it is passed
    * - ``adm_room``
      - schedule side
      - 1

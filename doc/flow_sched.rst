@@ -88,6 +88,11 @@ buses are flat vectors, port p in bits ``[w*p+w-1 : w*p]``.
      - in
      - 4, 2, 8, 16
      - admit channel, continued
+   * - ``adm_ahead_valid``, ``adm_ahead_flow``
+     - in
+     - 1, 10
+     - an arrival or settings write of the flow that reaches the admit
+       channel four cycles later if it is passed (see `Return pipeline`_)
    * - ``adm_room``
      - out
      - 1
@@ -541,10 +546,12 @@ the decision that is kept for one cycle. The state of the flow in A3 is the
 admit's view built this way.
 
 No close of a flow is decided while the admit in A0 may read the flow's
-word. A return close is also not decided while the admit of the flow in A3
-writes the word, and an idle close not while any admit of the flow stands in
-A3 (see `Return pipeline`_ and `Idle closes`_). A close decided in an
-admit's A0 therefore meets only an admit whose read is left out.
+word. A return close carries the write of an admit of the flow in A3 that
+keeps the weight, and is not decided beside one that writes a new weight
+(see `Return pipeline`_).
+An idle close is not decided while any admit of the flow stands in A3 (see
+`Return pipeline`_ and `Idle closes`_). A close decided in an admit's A0
+therefore meets only an admit whose read is left out.
 
 The read is left out when an older admit of the flow is in A1 to A3, or when
 the last cycle's decision on a word was on the flow. That decision is kept
@@ -591,7 +598,9 @@ of its deficit that is not yet in the macro, in 8 bits, so a write is left
 out only while that part and the admit's own deficit add up to less than 256
 units. A stream of one flow whose packets carry 128 to 255 units each
 therefore writes at every second admit. A recording write is never left
-out, because the next admit of the flow does not record.
+out, because the next admit of the flow does not record, and neither is a
+write that changes the weight, so that the weight in every view is the
+macro's or that of a write already decided.
 
 Added deficit. Every write of a queued word reports to the return pipeline
 what it adds to the deficit in the macro, that is the admit's own deficit
@@ -747,6 +756,15 @@ writes when the entry is not marked recorded. An admit of the flow in A3
 that writes nothing leaves R0 alone, so a return is read beside a stream of
 its own flow's admits, whose writes are deferred to the end of the run.
 
+R0 also waits while an admit of the flow may read the word four cycles
+later, in the cycle of the close. The arrival path never stalls, so the
+operation in its cycle 4 (``adm_ahead_valid`` and ``adm_ahead_flow``, an
+arrival or a settings write) is the admit in A0 four cycles later if it is
+passed. Its read is left out when an admit of the flow stands in A0 now,
+because that admit's decision is then kept in the cycle of the close, and
+R0 goes ahead in that case. A close therefore never meets a read of its
+word.
+
 In R2 the next head is the returned length when it is not zero, and otherwise
 the word's head field, which holds the first length recorded during the
 flight. The charge is that head plus ``16 * deficit`` of the word, and the
@@ -758,8 +776,8 @@ part that its increment charged goes and every later addition stays. The
 pipeline keeps the additions that the admit lane reported in the last three
 cycles (R1 to R3 of the closing slot) with their flows, and the close writes
 the sum of its own flow's additions. No admit of the flow writes in R0, and
-a write in R4 fails the close (below), so that sum is exactly the
-difference. It saturates at 4,095 units. A deficit whose write was deferred past
+a write of the flow in R4 is carried by the close (below), so that sum is
+exactly the difference. It saturates at 4,095 units. A deficit whose write was deferred past
 the read is not in the macro, so the admit lane's views keep it and the
 next write of the flow brings it there.
 
@@ -778,11 +796,20 @@ next write of the flow brings it there.
 The close in R4 writes ``state`` queued, the next tag (see `Tags and virtual
 time`_) and ``deficit``, and ``head`` when the returned length is not zero
 (the word already holds a recorded head). It frees the entry and the queue
-position, owes the credit and enqueues the flow on its port. A slot fails in
-R4 when
+position, owes the credit and enqueues the flow on its port.
 
-* the admit in A0 may read its word, which would meet the close's write,
-* the admit lane writes the same bank in this cycle,
+When the admit in A3 is a passed packet of the same flow that keeps the
+weight, the close carries its write. The close adds the admit's reported
+deficit to the sum above, and the admit lane's write select stays low, so
+the macro sees one write. A recorded length needs no write, because an
+admit records only beside a return whose length is not zero, and the close
+writes that length as the head. Whether the admit adds a deficit is taken
+from its registers, ahead of its decision, so a write that is made only
+because it records, and would otherwise have been deferred, is not carried.
+A slot fails in R4 when
+
+* the admit lane writes the same bank in this cycle, unless the close
+  carries that write,
 * the admit lane enqueues on the port, or
 * the port has fewer than two enqueue credits. One credit is kept for the
   admit lane, which cannot wait.
@@ -795,14 +822,22 @@ port's returns close in order and only that port loses time, about five
 cycles a failure. Two slots in R4 never meet, because the slots of one stage
 read different banks in the same cycle and name different ports.
 
-Retries. A port reads its returns again in the cycle after a failure
-caused by the admit lane, and in the second cycle after the next two
-failures, in turn, until the port closes. A retry at a fixed distance would
-meet every close of a flow whose own admits come at that period (flows over
-their shaper rate, whose every packet writes the word), and the changing
-distance lets such a close land within a few retries. Closes that fail for
-another flow's admits are bounded by the valve (see `Rates and
-back-pressure`_).
+A port reads its returns again from the cycle after a failure. A close
+fails for its own flow's admits only beside an admit that writes a new
+weight, once for each write of the flow's settings, or that records a
+length with the flow's next admit one or two cycles behind, once in a
+flight at most. It otherwise lands at its first attempt unless another
+flow's admit writes the bank or the port lacks credits. Its read waits for
+its own flow's admits at most five cycles in a row: four while the first
+arrivals of a run are on their way and one for the run's read. Later
+admits of the run read nothing and write at every second admit at most,
+unless every packet carries 256 units or more. A close that meets only its
+own flow's admits therefore lands at most five cycles after its earliest
+R4 (R4 of the departure loop), and about five more for each failure above.
+The valve counts the waits from the fourth in a row on, so a run whose
+every admit writes is throttled after about eight cycles of waiting (see
+`Rates and back-pressure`_). Closes that fail for another flow's admits are
+bounded by the valve as well.
 
 Idle closes
 -----------
@@ -910,9 +945,17 @@ cycle give the same result in either order.
    * - admit decided in the cycle in which the return would be
        idle-closed
      - the idle close waits a cycle
-   * - admit decided in the cycle of the close in R4 and writing the word,
-       or admit in A0 that may read the word
+   * - admit decided in the cycle of the close in R4 and writing the word
+       with the weight unchanged
+     - the close carries the write and adds the admit's deficit
+   * - admit decided in the cycle of the close in R4 and writing a new
+       weight, or recording a length in a write that would otherwise be
+       deferred
      - the close fails and the return is read again
+   * - arrival of the flow four cycles before A0 while the return would
+       be read, and no admit of the flow in A0
+     - the read waits a cycle, so no admit reads the word in the cycle of
+       the close
    * - admit decided from R0 to R4
      - as in the table of `Return pipeline`_, with the increment read in
        R2
@@ -1146,7 +1189,7 @@ that port come to distinct flows at one per four cycles, the bank serves
 arrivals come faster, the valve below lets about one admit through in four
 cycles, so that the port departs at least a third of a packet per cycle, and
 its arrivals take the rest of the bank. At one per four cycles the valve
-does not close, and the port departs 0.358 to 0.360 against the 0.375 above, because
+does not close, and the port departs 0.360 against the 0.375 above, because
 its look-ups and returns issue in order and wait for the bank behind the
 admits' reads. The design with one look-up lane reached half a packet
 here, because the return did not read. The flow numbering keeps this case
@@ -1160,24 +1203,27 @@ rare: eight consecutive flows never share a bank.
      - departures per cycle
      - arrivals taken per cycle
    * - arrivals offered at every edge
-     - 0.364
-     - 0.280
-   * - one per two cycles
-     - 0.353
-     - 0.275
-   * - one per three cycles
-     - 0.364
-     - 0.265
-   * - one per four cycles
      - 0.358
+     - 0.293
+   * - one per two cycles
+     - 0.367
+     - 0.271
+   * - one per three cycles
+     - 0.369
+     - 0.261
+   * - one per four cycles
+     - 0.360
      - 0.250
 
 Valve. If admits keep a bank busy, its look-ups and returns wait, and its
 closes fail. A count of 4 bits follows one port at a time. It rises by 3 in
 each cycle in which an admit of another flow holds back that port's look-up
 or return (by its possible read) or its idle close (by its write) or fails
-its close in R4, by 9 when such an admit fails a close of the port that has
-failed before, and falls by 1 in any other cycle, saturating at 15 and 0. From 0 it follows the
+its close in R4, or in which the port's return has waited for its own
+flow's arrivals for more than three cycles in a row (see `Return
+pipeline`_). It rises by 9 when another flow's admit fails a close of the
+port that has failed before, and falls by 1 in any other cycle, saturating
+at 15 and 0. From 0 it follows the
 lowest-numbered port that is held back. The count therefore climbs while
 the admits take more than a quarter of the port's cycles. When it reaches 15
 the valve throttles: ``adm_room`` is high in one cycle of four, at a fixed
@@ -1191,15 +1237,17 @@ valve throttles, ``adm_room`` stays low until that port closes or the count
 is back at 0. ``adm_room`` is also low during the clear.
 
 The valve bounds every close. A close that fails again for other flows'
-admits adds 9 to the count for every retry of five or six cycles, so the
-valve throttles after a few failures, and a close that fails after that
-stops the admits until it lands. A close that fails for its own flow's
-admits is left to the retries (see `Return pipeline`_), so the valve never
-holds back a stream of one flow: its reads are merged, its writes deferred
-or at every second admit, and the stream is taken at one per cycle while the
-flow departs, with or without a deficit on its packets (a stream of
-2,048-byte packets at one per cycle, 128 units each, is taken at 120 in 120
-cycles). Arrivals to new flows that spread over the banks hold back only a
+admits adds 9 to the count for every retry of five cycles, so the valve
+throttles after a few failures, and a close that fails after that stops the
+admits until it lands. A close fails for its own flow's admits only on a new
+weight or a recorded length (see `Return pipeline`_), and its read
+waits for them more than three cycles in a row only while they are dropped
+in a row or each carry 256 units or more. The valve then throttles them
+after a few cycles. It therefore holds back no other stream of one flow:
+its reads are merged, its writes deferred or at every second admit, and the
+stream is taken at one per cycle while the flow departs, with or without a
+deficit on its packets (a stream of 2,048-byte packets at one per cycle,
+128 units each, is taken at 120 in 120 cycles). Arrivals to new flows that spread over the banks hold back only a
 port's requests that meet their bank, and are taken at one per cycle. In
 the testbench's workload run, whose arrivals spread over the flows of all
 ports, the valve never closes, because a port's requests go to changing
@@ -1208,9 +1256,13 @@ banks.
 With fewer backlogged flows the departure loop limits the port below these
 figures, since every wait for the bank lengthens each flow's loop. Port 0
 with 8 flows of bank 3 that have packets waiting and 4 more that are over
-their shaper rate, whose arrivals come at every edge, departs 0.17 per cycle
-at E = 1, short of the third that "Bank load" states for a port whose flows
-keep its look-ups busy.
+their shaper rate, whose arrivals come at every edge, departs 0.359 per
+cycle at E = 1. One flow over its shaper rate whose arrivals come 5 and 6
+edges apart in turn departs once per 19.8 cycles at E = 1 against its loop
+of 19, and once per 22 cycles at E = 2 with gaps of 6 and 5 against 20,
+because its own admits hold its look-up and its return's read for a cycle
+or two in each loop. At E = 2 the loop of 22 cycles is twice the period of
+the arrivals, so every loop meets them at the same phase.
 
 Arrivals come at one per cycle at most, so four ports together receive at
 most one packet per cycle. Two departures per cycle in all are therefore a
@@ -1470,8 +1522,9 @@ The admit lane's views hold 8 bits each for the deficit not yet written
 throttle and stop bits (9). Beside those registers, the deficit left
 by a close takes the 59 flops of the additions (the newest shares its flow
 with the decision kept for one cycle) and 12 for the patch of a close that
-an admit's read misses, and the retry counts and waits after failed closes
-take 12. The enqueue outputs hold 3 flops for the low bits of an admit's
+an admit's read misses. Each port keeps a mark of a close failed by an
+admit and a count of its return's waits for its own flow (3 flops a port,
+12). The enqueue outputs hold 3 flops for the low bits of an admit's
 flow, whose enqueue leaves from the admit lane's write registers. The ring entries no
 longer keep a mark of deficits written since the read, which saves 36.
 A ring of 7 entries would save 104 flops and a ring of 8 entries 52 (more
@@ -1500,10 +1553,14 @@ multiplexer. They are not yet timed. Paths out of the macros kept at least
 flow with the return flow of each port that asks for an idle close, after
 the ring's read multiplexer, on its way to the macro request registers. The
 deficit that a close leaves is formed from the port's oldest flow, after the
-ring's read multiplexer, by three 10-bit compares and a sum of three 12-bit
+ring's read multiplexer, by four 10-bit compares and a sum of four 12-bit
 additions that saturates at 4,095, and goes to the port writer's deficit
 register and, through one more saturating addition, to the admit lane's
-views. The valve's count and the retry counts are loaded from the close's
-failure, and the enqueue outputs pass one multiplexer level after their
-registers. All figures rest on the
+views. The fourth addition is the admit's in A3, which a carried write
+brings, and its condition comes from the admit lane's registers. The
+close's success does not depend on the admit's possible read. The valve's count and
+the failure marks are loaded from the close's failure, and the enqueue
+outputs pass one multiplexer level after their registers. The look-ahead
+of the arrival path compares a flow from a register of the metering
+pipeline with each port's return flow before the read grants. All figures rest on the
 abstract macro timing and are estimates.

@@ -267,12 +267,20 @@ and in the SRAM clear that follows it, during a BIST run and while
 a time, while the flow partition inserts a settings access or a refresh of its
 own into the arrival pipeline, and while a congested schedule bank holds
 admits back. A bank is congested when arrivals of other flows take more than
-about a quarter of the cycles in which a port's departures need that bank.
+about a quarter of the cycles in which a port's departures need that bank,
+or when a flow's own arrivals keep its head-length return from being read
+for more than three cycles in a row, which only arrivals that are dropped
+in a row or that each carry a deficit of 4,096 bytes or more do.
 ``arr_ready`` is then high in one cycle of four until the congestion has
 passed, and low throughout while a head-length return of that port still
 cannot be closed, which lasts a few tens of cycles at most. Arrivals to
 flows that spread over the banks, and the arrivals of one flow at every
-edge, whatever their shaper deficits, never congest a bank.
+edge with deficits below 4,096 bytes, never congest a bank. A return that
+meets only its own flow's arrivals is closed at its first attempt, by edge
+r + 11 for a return taken at edge r. An arrival in between that writes a
+new weight for the flow, or that is the flow's first packet admitted
+since its departure and has another packet of the flow one or two edges
+behind it, can cost the return five more cycles.
 
 An arrival taken at edge n gets its verdict in cycle n + 9. ``vrd_valid`` is
 high for that one cycle and is sampled at edge n + 9. The latency is fixed,

@@ -465,20 +465,16 @@ pass on the changed RTL, except the one case of loop_rate in
 Failing checks
 --------------
 
-Ten cases in three runs fail on the RTL and stay in their runs as listed
+Two cases in two runs fail on the RTL and stay in their runs as listed
 misses, each run with a row in ``signoff/pending`` at every level. The
 coverage, mutant and netlist checks need every run to pass, so they cannot be
 judged until these do. The figures come from ``signoff run
-signoff/huila_tm.toml -j 2 --only lock,design,bench`` at ``00841cb``,
-whose RTL is that of ``f3bb9e6``, in which the other nine runs pass, and the control of
-``clipped_deficit`` (160 and 320 bytes) passes at every offset. The twelve
-runs then take 22.5 s together, of which loop_rate takes 8.4 s and the
-resets run, which stops at 49 ns, almost none (0.45 s when it runs to its
-end). The ``one_bank`` cases draw
-their arrivals from ``$urandom``, so a plain ``verilator --binary --timing``
-build of the same bench draws others and gives slightly different counts
-(697 to 711 at one arrival in four cycles, 471 at one in two and 657 at one
-in three in the builds made so far).
+signoff/huila_tm.toml -j 2 --only lock,design,bench``, in which the other
+ten runs pass and the bench takes 103 s with its build. The ``one_bank``
+cases draw their arrivals from ``$urandom``, so a plain ``verilator --binary
+--timing`` build of the same bench (``make rates-bench``) draws others and
+gives slightly different counts (732 departures at one arrival in four
+cycles).
 
 .. list-table::
    :header-rows: 1
@@ -499,69 +495,30 @@ in three in the builds made so far).
        ``min(0.5, 0.75 / 2)``
      - 721 departures in 2,000 cycles (0.360), 500 arrivals
      - at least 750
-   * - loop_rate, ``one_bank``, one arrival in two cycles
-     - Bank load, at least a third when arrivals come faster than one in
-       four cycles (design review W2)
-     - 485 departures (0.242), 1,000 arrivals
-     - at least 667
-   * - loop_rate, ``one_bank``, one arrival in three cycles
-     - as above
-     - 659 departures (0.330), 667 arrivals
-     - at least 667
-   * - loop_rate, ``shaped_turns``
-     - as above, with the arrivals over their shaper rate (W1)
-     - no departure in 2,000 cycles, 2,000 arrivals taken
-     - at least 667
-   * - loop_rate, ``shaped_gaps``, E = 1
-     - :doc:`interface`, Rates: a backlogged flow departs once per
-       ``18 + E`` cycles (W3)
-     - no departure of flow 21 in 2,000 cycles, 414 packets waiting
-     - at least 95
-   * - loop_rate, ``shaped_gaps``, E = 2
-     - as above
-     - no departure, 414 packets waiting
-     - at least 90
-   * - loop_rate, ``new_flows``
-     - :doc:`interface`, Arrivals and verdicts, and :doc:`spec`, Rates: an
-       arrival taken in every cycle but for inserted operations and a
-       congested bank
-     - 1,208 arrivals in 3,000 cycles, ``arr_ready`` low in 1,792
-     - at least 2,850
-   * - loop_rate, ``large_deficit_stream``
-     - :doc:`flow_sched`, Rates and back-pressure: a flow's stream is taken
-       at one per cycle with or without a deficit (W5)
-     - 120 arrivals in 344 cycles, ``arr_ready`` low in 224
-     - at most 124 cycles
-   * - order, ``clipped_deficit``, third packet admitted at r + 3, 4, 5
-       and 9
-     - :doc:`interface`, Schedule word, and :doc:`flow_sched`, Schedule
-       word: the close leaves exactly what was added after its read (W4)
-     - 0 units left in the field, V moved by 8,298, at every offset
-     - 100 units, 8,398
 
 .. code-block:: text
 
-   run resets
-   [49000] %Error: tm_flow_sched_port.sv:587: Assertion failed in huila_tm_tb.dut.u_flow.u_sched.g_port[0].u_port: 'assert' failed.
+   run resets,verilator+rand+reset+2
+   %Error: tm_flow_sched_port.sv:587: Assertion failed in huila_tm_tb.dut.u_flow.u_sched.g_port[0].u_port: 'assert' failed.
    run loop_rate
-   BENCH FAIL at cycle 125920: shaped turns: port 0 departs 0 in 2000 cycles (0.000 a cycle) with every backlogged flow in bank 3, below a third
-   BENCH FAIL at cycle 128647: shaped gaps, arrivals 5 and 6 edges apart, E = 1: backlogged flow 21 departs 0 times in 2000 cycles, the loop gives 105
-   BENCH FAIL at cycle 134587: new flows: 1208 arrivals taken and arr_ready low in 1792 cycles of 3000, below 95% with no bank congested
-   BENCH FAIL at cycle 135364: large deficits: flow 17's stream of 120 arrivals took 344 cycles, with arr_ready low in 224, expected at most 124
-   run order
-   BENCH FAIL at cycle 21127: clipped deficit, 65535-byte second packet, third admitted at r + 3: the first close leaves 0 units in the field and V moves by 8298, expected 100 units and 8398
+   BENCH FAIL at cycle 69933: one bank, one arrival in 4 cycles: port 0 departs 721 in 2000 cycles (0.360 a cycle), below the share of 3/8
 
-A case whose port or flow stops departing skips its drain, because the next
-case starts from a reset and the drain would only add failures. The resets
-run ends at the first failed assertion, so its later checks run only with
-``+verilator+noassert``, and they pass there from random starts.
+The resets run ends at the first failed assertion, so its later checks run
+only with ``+verilator+noassert``, and they pass there from random starts.
+The ``one_bank`` case at one arrival in four cycles falls short because each
+port's look-ups and returns go out in order behind the admits' reads of the
+bank.
 
-The cases added before these for the shaper deficits, the stray ceiling and
-the valve (``deficit_sum``, ``deficit_charge``, ``stray_saturation``,
-``one_flow_stream``, ``one_bank`` at one arrival a cycle and
-``shaped_spacing``) pass. Each failed on the RTL before its repair, as the
-commit messages that added them and the repairs record. The design review's
-W6 and W7 have no bench case.
+The other cases of loop_rate pass with these figures: ``one_bank`` departs
+0.358, 0.367 and 0.369 a cycle at one arrival in one, two and three cycles
+against a third, ``shaped_turns`` 0.359 against a third, ``shaped_gaps``
+101 and 91 departures of flow 21 in 2,000 cycles at E = 1 and 2 against 95
+and 90, ``new_flows`` takes 3,000 arrivals in 3,000 cycles,
+``large_deficit_stream`` 120 arrivals in 120 cycles and ``one_flow_stream``
+and ``shaped_spacing`` every arrival. The order run passes, with
+``clipped_deficit``. Each of these cases failed on the RTL before its
+repair, as the commit messages that added them and the repairs record. The
+design review's W6 and W7 have no bench case.
 
 Coverage
 --------

@@ -62,6 +62,8 @@ module tm_flow (
   logic [7:0]  adm_weight;
   logic [15:0] adm_deficit;
   logic        adm_room;
+  logic        adm_ahead_valid;
+  logic [9:0]  adm_ahead_flow;
   logic [4:0]  cls_dec_valid;
   logic [19:0] cls_dec_class;
   logic        cls_inc_valid;
@@ -167,6 +169,8 @@ module tm_flow (
     .adm_port         (adm_port),
     .adm_weight       (adm_weight),
     .adm_deficit      (adm_deficit),
+    .adm_ahead_valid  (adm_ahead_valid),
+    .adm_ahead_flow   (adm_ahead_flow),
     .adm_room         (adm_room),
     .cls_dec_valid    (cls_dec_valid),
     .cls_dec_class    (cls_dec_class),
@@ -214,6 +218,8 @@ module tm_flow (
     .adm_port      (adm_port),
     .adm_weight    (adm_weight),
     .adm_deficit   (adm_deficit),
+    .adm_ahead_valid (adm_ahead_valid),
+    .adm_ahead_flow  (adm_ahead_flow),
     .adm_room      (adm_room),
     .cls_dec_valid (cls_dec_valid),
     .cls_dec_class (cls_dec_class),

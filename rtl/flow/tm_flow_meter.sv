@@ -27,6 +27,8 @@ module tm_flow_meter (
   output logic [1:0]        adm_port,
   output logic [7:0]        adm_weight,
   output logic [15:0]       adm_deficit,
+  output logic              adm_ahead_valid,
+  output logic [9:0]        adm_ahead_flow,
   input  logic              adm_room,
   input  logic [4:0]        cls_dec_valid,
   input  logic [19:0]       cls_dec_class,
@@ -635,6 +637,11 @@ module tm_flow_meter (
 
   // the weight of the state of cycle 8
   assign adm_weight = history_state[0].settings.weight;
+
+  // the operation that may reach the schedule side as an admit four cycles
+  // later, since the pipeline never stalls
+  assign adm_ahead_valid = cycle4_valid && (cycle4_op.kind == ARRIVAL || cycle4_op.kind == SETTINGS);
+  assign adm_ahead_flow = cycle4_op.flow;
 
   assign window_busy = window_kind(cycle2_valid, cycle2_kind)
                     || window_kind(cycle3_valid, cycle3_op.kind)

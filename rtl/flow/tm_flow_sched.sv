@@ -202,6 +202,8 @@ module tm_flow_sched
   input  logic [1:0]  adm_port,
   input  logic [7:0]  adm_weight,
   input  logic [15:0] adm_deficit,
+  input  logic        adm_ahead_valid,
+  input  logic [9:0]  adm_ahead_flow,
   output logic        adm_room,
   output logic [4:0]  cls_dec_valid,
   output logic [19:0] cls_dec_class,
@@ -359,11 +361,12 @@ module tm_flow_sched
   // ports
   logic [3:0][17:0]            vtime;
   logic [3:0]                  lookup_request;
-  // a port's holds for its flow's own admit, which the valve leaves out
+  // a port's look-up holds for its flow's own admit, which the valve leaves
+  // out
   // verilator lint_off UNUSEDSIGNAL
   logic [3:0]                  lookup_held;
-  logic [3:0]                  return_held;
   // verilator lint_on UNUSEDSIGNAL
+  logic [3:0]                  return_held;
   logic [3:0][2:0]             lookup_bank;
   logic [3:0][6:0]             lookup_address;
   logic [3:0]                  lookup_grant;
@@ -410,6 +413,9 @@ module tm_flow_sched
   logic            admit_write_deficit;
   logic            admit_write_head;
   logic            admit_write_rest;
+  logic            admit_write_merge;
+  logic            admit_merge_adds;
+  logic            admit_merged;
   logic            admit_enq_valid;
   logic [1:0]      admit_enq_port;
   logic            admit_owed;
@@ -460,6 +466,8 @@ module tm_flow_sched
     .write_deficit (admit_write_deficit),
     .write_head    (admit_write_head),
     .write_rest    (admit_write_rest),
+    .write_merge   (admit_write_merge),
+    .merge_adds    (admit_merge_adds),
     .enq_valid     (admit_enq_valid),
     .enq_port      (admit_enq_port),
     .owed          (admit_owed),
@@ -557,31 +565,23 @@ module tm_flow_sched
 
   assign admit_banks = bank_select(admit_read_possible, admit_read_flow);
 
-  // retries after a close that the admit lane failed
-  // A port reads its returns again one cycle after a failed close, and two
-  // cycles after the next two failures, in turn until it closes. Admits of
-  // a flow at the period of a fixed retry would otherwise meet every one of
-  // its closes.
-  logic [3:0][1:0] misses_q;
-  logic [3:0]      retry_wait_q;
-  logic [3:0]      idle_blocked;
-  logic [3:0]      failed_by_admit;
-  logic            throttle_q;
-  logic [3:0]      retry_turn;
+  // closes failed by the admit lane since the port's last close
+  logic [3:0] missed_q;
+  logic [3:0] idle_blocked;
+  logic [3:0] failed_by_admit;
+  logic       throttle_q;
 
   assign failed_by_admit = close_failed & credit_spare;
 
   always_ff @(posedge clk) begin
     if (restart) begin
-      misses_q <= '0;
-      retry_wait_q <= '0;
+      missed_q <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        retry_wait_q[p] <= failed_by_admit[p] && misses_q[p] != 2'd0;
         if (close_valid[p] || idle_close[p]) begin
-          misses_q[p] <= '0;
+          missed_q[p] <= 1'b0;
         end else if (failed_by_admit[p]) begin
-          misses_q[p] <= (misses_q[p] == 2'd2) ? 2'd0 : misses_q[p] + 2'd1;
+          missed_q[p] <= 1'b1;
         end
       end
     end
@@ -593,10 +593,17 @@ module tm_flow_sched
   // While the valve lets admits through once in four cycles, a return is not
   // read beside an admit in A3, since the next admit would reach A3 together
   // with the close.
+  // A return is also not read while an arrival of its flow four cycles
+  // ahead may read the word in the cycle of the close. The admit of the flow
+  // in A0, if any, leaves that read out.
+  logic [3:0] ahead_held;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      retry_turn[p] = !retry_wait_q[p] && !(throttle_q && admit_pending_valid);
-      return_ask[p] = return_request[p] && retry_turn[p] && {1'b0, credits_q[p]} >= 5'd2 + 5'(in_lane[p]);
+      ahead_held[p] = adm_ahead_valid && adm_ahead_flow == return_flow[p]
+                   && !(adm_valid && adm_flow == return_flow[p]);
+      return_ask[p] = return_request[p] && !(throttle_q && admit_pending_valid) && !ahead_held[p]
+                   && {1'b0, credits_q[p]} >= 5'd2 + 5'(in_lane[p]);
     end
   end
 
@@ -677,13 +684,14 @@ module tm_flow_sched
     .added_valid         (admit_added_valid),
     .added_flow          (admit_pending_flow),
     .added_deficit       (admit_added_deficit),
-    .admit_read_possible (admit_read_possible),
-    .admit_read_flow     (admit_read_flow),
     .admit_write_valid   (admit_write_valid),
     .admit_write_flow    (admit_write_flow),
+    .admit_write_merge   (admit_write_merge),
+    .admit_merge_adds    (admit_merge_adds),
     .admit_enq_valid     (admit_enq_valid),
     .admit_enq_port      (admit_enq_port),
     .credit_spare        (credit_spare),
+    .merged              (admit_merged),
     .close_valid         (close_valid),
     .close_failed        (close_failed),
     .close_tag           (close_tag),
@@ -970,7 +978,7 @@ module tm_flow_sched
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       logic [4:0] bank_writers;
-      bank_writers[0] = admit_write_banks[k];
+      bank_writers[0] = admit_write_banks[k] && !admit_merged;
       for (int p = 0; p < 4; p++) begin
         bank_writers[1 + p] = ((close_valid[p] || idle_close[p]) && oldest_bank[p] == 3'(k))
                            || (sweep_sends[p] && sweep_writes[k]);
@@ -1229,13 +1237,13 @@ module tm_flow_sched
   // admit valve
   // A count follows one port. It rises by 3 in each cycle in which an admit
   // of another flow holds back that port's look-up, return or idle close or
-  // fails its close in R4, by 9 when it fails a close that has failed
-  // before, and falls by 1 in any other cycle, so it climbs while admits
-  // take more than a quarter of the port's cycles. From the time it reaches 15
-  // until it is back at 0, admits are taken in one cycle of four, and a
-  // close of the port that still fails for another flow's admit stops them
-  // until the port closes. A flow's own admits are left to the retries
-  // above, so that a stream of one flow is never held back.
+  // fails its close in R4, or in which the return has waited for its own
+  // flow's arrivals for more than three cycles in a row, by 9 when another
+  // flow's admit fails a close that has failed before, and falls by 1 in
+  // any other cycle, so it climbs while admits take more than a quarter of
+  // the port's cycles. From the time it reaches 15 until it is back at 0,
+  // admits are taken in one cycle of four, and a close of the port that
+  // still fails for another flow's admit stops them until the port closes.
   logic [3:0] strain_q;
   logic       stop_q;
   logic       stop_next;
@@ -1249,15 +1257,43 @@ module tm_flow_sched
   logic [3:0] interfered;
   logic [1:0] first_victim;
 
+  // waits of a return for its own flow, counted from the fourth in a row
+  // A run of the flow's arrivals holds the return back for up to four cycles
+  // while it is on its way. Longer waits come from arrivals that are dropped
+  // or that each write the word, and would otherwise last as long as they
+  // do.
+  logic [3:0]      own_wait;
+  logic [3:0][1:0] own_run_q;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      own_wait[p] = return_held[p] || (return_request[p] && ahead_held[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      own_run_q <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (!own_wait[p]) begin
+          own_run_q[p] <= '0;
+        end else if (own_run_q[p] != 2'd3) begin
+          own_run_q[p] <= own_run_q[p] + 2'd1;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       logic own_close;
-      own_close = (admit_read_possible && admit_read_flow == oldest_flow[p])
-               || (admit_write_valid && admit_write_flow == oldest_flow[p]);
+      own_close = admit_write_valid && admit_write_flow == oldest_flow[p];
       other_failed[p] = failed_by_admit[p] && !own_close;
       interfered[p] = (lookup_lost[p] && address_of(admit_read_flow) != lookup_address[p])
                    || (return_lost[p] && admit_read_flow != return_flow[p])
-                   || (idle_blocked[p] && admit_write_banks[return_bank[p]] && admit_write_flow != return_flow[p]);
+                   || (idle_blocked[p] && admit_write_banks[return_bank[p]] && admit_write_flow != return_flow[p])
+                   || (own_wait[p] && own_run_q[p] == 2'd3);
     end
   end
 
@@ -1273,7 +1309,7 @@ module tm_flow_sched
   always_comb begin
     logic [4:0] raised;
     followed = (strain_q == '0) ? first_victim : victim_q;
-    if (other_failed[followed] && misses_q[followed] != 2'd0) begin
+    if (other_failed[followed] && missed_q[followed]) begin
       raised = {1'b0, strain_q} + 5'd9;
     end else if (interfered[followed] || other_failed[followed]) begin
       raised = {1'b0, strain_q} + 5'd3;
@@ -1319,11 +1355,14 @@ module tm_flow_sched
   end
 
   // a return's read never meets the admit lane's write of its word, which
-  // the port foresees from the admit's registers
+  // the port foresees from the admit's registers, and its close never meets
+  // a read of the word by an admit, which the port foresees from the arrival
+  // four cycles ahead
   always_ff @(posedge clk) begin
     if (checking_q && !restart) begin
       for (int p = 0; p < 4; p++) begin
         assert (!(return_grant[p] && admit_write_valid && admit_write_flow == return_flow[p]));
+        assert (!(close_pending[p] && admit_read_possible && admit_read_flow == oldest_flow[p]));
       end
     end
   end

@@ -61,6 +61,8 @@ module tm_flow_sched_admit
   output logic                      write_deficit,
   output logic                      write_head,
   output logic                      write_rest,
+  output logic                      write_merge,
+  output logic                      merge_adds,
 
   // results
   output logic                      enq_valid,
@@ -283,6 +285,7 @@ module tm_flow_sched_admit
   logic        skip_write;
   logic        follows;
   logic        fits;
+  logic        same_weight;
   logic        changed;
   logic        adds;
   logic [12:0] sum;
@@ -308,14 +311,16 @@ module tm_flow_sched_admit
   // admit then knows values that the macro has not seen, so it writes them. A
   // write that records a length is never left out, because the next admit
   // does not record, and neither is one after which the unwritten deficit
-  // would pass 255 units. A weight update in between would not carry the deficit, so the
-  // admit in A1 follows only when the one in A2 is of another flow.
+  // would pass 255 units or one that changes the weight. A weight update in
+  // between would not carry the deficit, so the admit in A1 follows only when
+  // the one in A2 is of another flow.
   assign follows = (a2_q.valid && !a2_q.kind && a2_q.flow == a3_q.flow)
                 || (!(a2_q.valid && a2_q.flow == a3_q.flow) && a1_q.valid && !a1_q.kind && a1_q.flow == a3_q.flow);
   assign deferred_sum = {1'b0, a3_q.deficit} + 13'(known3_q.unwritten);
   assign fits = deferred_sum[12:8] == 5'd0;
-  assign skip_write = follows && fits && !record;
-  assign changed = a3_q.weight != known3_q.weight || adds || known3_q.deferred;
+  assign same_weight = a3_q.weight == known3_q.weight;
+  assign skip_write = follows && fits && same_weight && !record;
+  assign changed = !same_weight || adds || known3_q.deferred;
 
   // a passed packet adds its deficit to the word's, saturating at 4,095 units
   assign adds = !a3_q.kind && a3_q.deficit != 12'd0;
@@ -345,6 +350,16 @@ module tm_flow_sched_admit
   assign write_head = record;
   assign write_rest = new_flow;
 
+  // A write of a queued flow that keeps the weight changes the deficit, and
+  // the head if it records, which a close of the flow in the same cycle can
+  // carry, since that close writes the returned length as the head. Deferred
+  // writes never hold a weight, so the view's weight is the macro's. Whether
+  // the carried write adds to the deficit comes from the registers alone,
+  // so a recording write that would otherwise have been deferred is not
+  // carried.
+  assign write_merge = queued_update && same_weight && !(record && follows && fits);
+  assign merge_adds = queued_update && same_weight && !(follows && fits);
+
   assign enq_valid = new_flow && credit;
   assign enq_port = a3_q.port;
   assign owed = new_flow && !credit;
@@ -371,7 +386,7 @@ module tm_flow_sched_admit
   // flight, as a flow waiting for a look-up is. It comes from registers
   // alone, ahead of the decision.
   assign pending_write = a3_q.valid
-                      && ((changed && (a3_q.kind || !(follows && fits)))
+                      && ((changed && (a3_q.kind || !(follows && fits && same_weight)))
                           || (!a3_q.kind && !known3_q.queued));
 
   // what the word holds after this decision

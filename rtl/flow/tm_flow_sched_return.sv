@@ -25,11 +25,10 @@ module tm_flow_sched_return
   input  logic [11:0]           added_deficit,
 
   // what a close may not meet in this cycle
-  // a read of the word in A0 would meet the close's write
-  input  logic                  admit_read_possible,
-  input  logic [9:0]            admit_read_flow,
   input  logic                  admit_write_valid,
   input  logic [9:0]            admit_write_flow,
+  input  logic                  admit_write_merge,
+  input  logic                  admit_merge_adds,
   input  logic                  admit_enq_valid,
   input  logic [1:0]            admit_enq_port,
   input  logic [3:0]            credit_spare,
@@ -42,6 +41,9 @@ module tm_flow_sched_return
   output logic [3:0]            close_head_write,
   output logic [3:0][11:0]      close_deficit,
   output logic [7:0]            close_banks,
+
+  // the admit's write carried by a close of its flow
+  output logic                  merged,
 
   // every flow in R4, for the readers that keep away from its write
   output logic [3:0]            pending_valid,
@@ -111,7 +113,11 @@ module tm_flow_sched_return
   // R4 close
   // a slot that cannot close fails, and every younger return of its port is
   // cancelled with it, so that the port's returns close in order
+  // An admit of the slot's flow that keeps the weight gives its write to the
+  // close, which adds the admit's deficit. The close writes the head, since
+  // an admit records only beside a return whose length is not zero.
   logic [SLOTS-1:0]       ready;
+  logic [SLOTS-1:0]       carries;
   logic [SLOTS-1:0][9:0]  flow;
   logic [SLOTS-1:0][2:0]  bank;
   logic [SLOTS-1:0][11:0] after;
@@ -129,9 +135,12 @@ module tm_flow_sched_return
           left = left + {2'd0, added_deficit_q[k]};
         end
       end
+      carries[s] = admit_write_merge && admit_write_flow == flow[s];
+      if (admit_merge_adds && admit_write_flow == flow[s]) begin
+        left = left + {2'd0, added_deficit};
+      end
       after[s] = deficit_sum(left);
-      ready[s] = !(admit_read_possible && admit_read_flow == flow[s])
-              && !(admit_write_valid && bank_of(admit_write_flow) == bank[s])
+      ready[s] = !(admit_write_valid && bank_of(admit_write_flow) == bank[s] && !carries[s])
               && !(admit_enq_valid && admit_enq_port == r4_port_q[s])
               && credit_spare[r4_port_q[s]];
       if (r4_valid_q[s] && !ready[s]) begin
@@ -180,6 +189,13 @@ module tm_flow_sched_return
   end
 
   assign close_failed = failed;
+
+  always_comb begin
+    merged = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      merged = merged || (r4_valid_q[s] && ready[s] && carries[s]);
+    end
+  end
 
   // R2 takes the word at the macro output
   // the next head is the returned length unless it is zero, and then the

@@ -134,10 +134,8 @@ Open, in the order the next work takes them:
   deficit bookkeeping 83 and the macros' observe flops 8. A ring of 8
   entries would save 56 and one of 7 entries 112, at a lower rate bound.
 - The review of the changed schedule side (W1 to W7 in
-  [doc/design_review.rst](doc/design_review.rst)): W2 to W5 are fixed, and
-  under W1 every close now lands, but a port with 8 flows of one bank
-  beside four over-rate flows of that bank departs 0.17 a cycle against a
-  third. None has a bench case yet.
+  [doc/design_review.rst](doc/design_review.rst)): W1 to W5 are fixed and
+  have bench cases in loop_rate and order, and W6 and W7 are open.
 - loop_rate's one-bank case at one arrival in four cycles: 0.360 departures
   a cycle against 0.375, since each port's look-ups and returns issue in
   order behind the admits' reads of the bank (V4). While it fails, coverage
