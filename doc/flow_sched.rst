@@ -1142,29 +1142,29 @@ departure. The window is 1,000 cycles after 500 cycles of warm-up.
      - one per cycle
    * - 1
      - 0.571
-     - 0.496
-     - 0.465
-     - 0.406
+     - 0.512
+     - 0.488
+     - 0.426
    * - 2
      - 0.571
-     - 0.495
-     - 0.472
-     - 0.400
+     - 0.502
+     - 0.478
+     - 0.419
    * - 4
      - 0.500
      - 0.472
-     - 0.447
-     - 0.392
+     - 0.460
+     - 0.412
    * - 6
      - 0.458
-     - 0.437
-     - 0.426
-     - 0.374
+     - 0.438
+     - 0.434
+     - 0.396
 
 Without arrivals every port therefore departs one flow per two cycles at the
 same time for E of at most 4 (at E = 1 and 2 a little more, four per seven
 cycles, as the look-up credits allow). With arrivals at one per cycle each
-port departs 0.37 to 0.41 per cycle for any E up to 6, 1.50 to 1.62 per cycle
+port departs 0.40 to 0.43 per cycle for any E up to 6, 1.58 to 1.70 per cycle
 for the four ports, which still drains a backlog. The enqueue-credit gate in
 R0 keeps closes that fail for want of a credit rare.
 

@@ -411,7 +411,7 @@ One port reaches one departure per two cycles only with at least
 depart one flow per two cycles each at the same time when E is at most 4
 (0.45 at E = 6). Arrivals take read and write cycles of the schedule macros
 from the departures, and at one arrival per cycle each of four busy ports
-departs 0.37 to 0.41 per cycle, 1.5 to 1.6 in all, for any E up to 6 (see
+departs 0.40 to 0.43 per cycle, 1.6 to 1.7 in all, for any E up to 6 (see
 :doc:`flow_sched`, "Rates and back-pressure"). Arrivals come at one per
 cycle, so the four ports together depart more than one packet per cycle only
 while they drain a backlog.
