@@ -16,129 +16,111 @@ Outlines
 The core is sized so that cells, taps and macros fill 52% of it once the
 partition is routed. The synthesized standard-cell area is first raised by
 the scan flops (an ``SDFHx1`` is 0.0729 um2 larger than the ``DFFHQNx1`` it
-replaces), and then by a growth allowance of 16% for the clock tree, hold
-buffers and timing repair, the middle of the 8 to 24% that ASAP7 blocks of
-this size have shown between the scan netlist and routing. Taps and macros
-are added at their drawn size. Both cores are 384 rows (103.68 um) tall, and
-a margin of 2.16 um surrounds each core.
+replaces), and then by a growth allowance for the repair buffers of
+placement, the clock tree, hold buffers and the repair after global routing.
+ASAP7 blocks of this size have grown by 8 to 24% from the scan netlist to
+routing, the more the further setup was missed. Taps and macros are added at
+their drawn size. The core height is fixed (see `Common height`_), so the
+width follows from the area. The outline must be derived again whenever
+synthesis moves by more than a few percent.
 
-.. list-table:: Outline derivation (``make synth floorplan``)
+The queue partition's outline was set from its routed area in run 12
+(``scripts/check_utilization.tcl`` on the final database), which came out at
+49.5% in an earlier, wider outline.
+
+.. list-table:: Queue partition outline from the routed area of run 12
    :header-rows: 1
 
    * - quantity
      - ``tm_queue``
-     - ``tm_flow``
-   * - standard cells after synthesis
-     - 32,315 cells, 4,080.1 um2
-     - 45,635 cells, 5,412.9 um2
-   * - flops, each 0.0729 um2 larger as a scan flop
-     - 4,404 (+321.1 um2)
-     - 4,464 (+325.4 um2)
-   * - growth allowance, 16%
-     - +704.2 um2
-     - +918.1 um2
-   * - standard cells when routed
-     - 5,105.4 um2
-     - 6,656.4 um2
-   * - taps (0.0292 um2 each)
-     - 1,909 (55.7 um2)
-     - 3,964 (115.6 um2)
-   * - macros
-     - 1,310.8 um2
-     - 4,494.3 um2
-   * - core at 52%
-     - 12,445.9 um2
-     - 21,666.1 um2
-   * - core width at 103.68 um, in whole sites
-     - 120.042 um
-     - 208.980 um
-   * - outline
-     - 124.362 um by 108.0 um
-     - 213.300 um by 108.0 um
-   * - utilization expected when routed
-     - 52.0%
-     - 52.0%
-
-The outline must be derived again whenever synthesis moves by more than a few
-percent.
-
-Outline at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~
-
-At RTL freeze the outlines were set again from the routed area of run 12
-(``scripts/check_utilization.tcl`` on each partition's final database), with
-the core height unchanged. The queue partition came out at 49.5% and the flow
-partition at 53.9%, so the queue partition became narrower and the flow
-partition wider.
-
-.. list-table:: Outline from the routed area of run 12
-   :header-rows: 1
-
-   * - quantity
-     - ``tm_queue``
-     - ``tm_flow``
    * - cells, taps and macros when routed
      - 6,157.5 um2
-     - 10,966.7 um2
    * - core at 52%
      - 11,841.3 um2
-     - 21,089.8 um2
    * - core height
      - 103.68 um
-     - 99.36 um
    * - core width, in whole sites
      - 114.264 um
-     - 212.220 um
    * - outline
      - 118.584 um by 108.0 um
-     - 220.860 um by 108.0 um
 
-With the top's present channels the block comes to 744.66 um by
-126.63 um, 5.9 to 1 (run 13's floorplan). The outline counts the run's repair and hold buffers,
-which move with every build, so a routed partition lands within a point of
-52% rather than on it.
+The flow partition's outline is derived from its synthesized netlist with a
+growth allowance of 24%, the top of the range, because the netlist misses
+setup by over 200 ps after placement. Placement alone adds 12.4% to this
+netlist (8,347.8 um2 of standard cells against 7,424.5 um2), and the tree,
+the hold buffers and the repair after global routing add the rest (see
+`Flow partition results`_).
+
+.. list-table:: Flow partition outline (``build/tm_flow/reports/scan_cells.txt``)
+   :header-rows: 1
+
+   * - quantity
+     - ``tm_flow``
+   * - standard cells after synthesis
+     - 60,230 cells, 7,083.8 um2
+   * - flops, each 0.0729 um2 larger as a scan flop
+     - 4,673 (+340.7 um2)
+   * - growth allowance, 24%
+     - +1,781.9 um2
+   * - standard cells when routed
+     - 9,206.4 um2
+   * - taps (0.0292 um2 each)
+     - 3,449 (100.6 um2)
+   * - macros
+     - 4,494.3 um2
+   * - core at 52%
+     - 26,553.6 um2
+   * - core height
+     - 99.36 um
+   * - core width, in whole sites
+     - 267.246 um
+   * - outline
+     - 275.886 um by 108.0 um
+
+The netlist has 4,673 flops, against the 4,988 of run 24's synthesis, and the
+RTL in progress removes about 300 flops from the latter and changes some
+logic, which brings it close to this netlist. Three hundred scan flops with
+their enables take about 110 um2, half a point of utilization, so a change
+of that size in either direction stays within the point by which a routed
+partition lands from 52% anyway, since its repair and hold buffers move with
+every build.
 
 Common height
 ~~~~~~~~~~~~~
 
 The block's aspect ratio is set by the partitions' common height, because each
-core's area is fixed by the table above and a taller core makes both
+core's area is fixed by the tables above and a taller core makes both
 partitions narrower. The top stands the partitions in one row with channels of
 10 um to the west, north and south and between neighbours, each rounded down
 to the top's grid (0.432 um across, 2.16 um for the partitions' lower edge,
 which puts them 8.64 um above the die edge), and a margin of 0.54 um on the
-east. The block is therefore about 50.3 um wider than the five partitions
-together and 18.64 um taller than one of them. The core height moves in steps
-of eight rows (see `Rows, margins and taps`_).
+east. The block is therefore about 50 um wider than the five partitions
+together and 18.63 um taller than one of them. The height moves in steps
+of eight rows (see `Rows, margins and taps`_), and the queue partition's core
+is 4.32 um shorter than the partition, the flow partition's 8.64 um.
 
-.. list-table:: Block outline against the core height
+.. list-table:: Block outline against the partition height (the top's floorplan arithmetic)
    :header-rows: 1
 
-   * - core rows
-     - core height
+   * - partition height
      - ``tm_queue``, ``tm_flow`` width
      - block
      - aspect
-   * - 376
-     - 101.52 um
-     - 126.954 um, 217.782 um
-     - 775.9 um by 124.5 um
-     - 6.23
-   * - 384
-     - 103.68 um
-     - 124.362 um, 213.300 um
-     - 760.8 um by 126.6 um
-     - 6.01
-   * - 392
-     - 105.84 um
-     - 121.932 um, 209.034 um
-     - 746.7 um by 128.8 um
-     - 5.80
+   * - 105.84 um
+     - 121.014 um, 281.826 um
+     - 815.8 um by 124.5 um
+     - 6.55
+   * - 108.0 um
+     - 118.584 um, 275.886 um
+     - 799.5 um by 126.6 um
+     - 6.31
+   * - 110.16 um
+     - 116.208 um, 270.216 um
+     - 785.1 um by 128.8 um
+     - 6.10
 
-Both partitions are 108.0 um tall, the queue partition with 384 rows. The
-flow partition keeps the width of the 384-row line but has 368 rows, since
-its wider margin takes 4.32 um of core height and width (run 9), so its core area is
-6% below the table's. The figures rest on the top's present channel
+Both partitions are 108.0 um tall, the queue partition with 384 rows and the
+flow partition with 368. The figures rest on the top's present channel
 settings, and the top's floorplan derives its own outline from the
 partitions' abstracts.
 
@@ -242,202 +224,264 @@ edge.
 Flow partition
 --------------
 
-The macros stand in two rows whose pin channels open onto a band 36.48 um
-tall that runs the length of the partition. The eight schedule macros stand
-in the north row, flush with the north core edge, under the pins that mostly
-serve the schedule side (460 of the 637 pins). The eight metering macros
-stand in the south row, flush with the south edge. In each row banks 0 to 7
-run from west to east, and banks 2k (MY, pins east) and 2k+1 (R0, pins west)
-face each other across a channel that holds both wrappers and the select
-logic between them. Neighbouring pairs stand back to back, and the outer
-macros are flush with the west and east core edges, so that every macro's
-back faces another macro or the core edge. The arrival pipeline, the
-configuration tables and the rest of both sides lie in the band and the
-channels.
+The macros stand in two rows whose pin channels open onto a band 32.16 um
+tall that runs the length of the partition. Each group of macros takes one
+half: the eight metering macros stand in the west half and the eight
+schedule macros in the east half, banks 0 to 3 of each group in the north
+row, flush with the north core edge, and banks 4 to 7 in the south row,
+flush with the south edge. In each row the macros at even positions (MY,
+pins east) and odd positions (R0, pins west) face each other across a
+channel that holds both wrappers and the select logic between them, so every
+channel holds two banks of one group. Neighbouring pairs stand back to back,
+and the outer macros are flush with the west and east core edges, so that
+every macro's back faces another macro or the core edge. The back-to-back
+macros of the south row stand under the middle of north channels, so no
+column of macros other than the outer ones spans both rows, and the band
+with one open row passes every column. The arrival pipeline, the
+configuration tables and the central logic of each side lie in the band and
+the channels of its own half.
 
-The four north channels are 35.48 um wide, the eastern one 35.67 um. The back-to-back macros of
-the south row stand under north channels, which leaves the band and one open
-row beside every column of macros (see `Tracks for the buses`_). The outer
-south channel in the west is 14 um wide, the south row's back-to-back pairs of banks 3 and 4
-and of banks 5 and 6 stand under the two middle north channels, and the east
-channel takes the rest. A
-35.48 um channel has 31.48 um of rows beside the macros' halos, about
-1,060 um2, and five hold buffers (``HB1xp67``, 0.058 um2) at each of a
-pair's inputs in use take about 50 um2 of it.
+The north channels are 50.06 um wide, the eastern one 50.19 um. In the south
+row the channel of metering banks 4 and 5 is 14 um wide, the back-to-back
+pairs stand under the middle of the two inner north channels, and the
+eastern channel takes the rest. A 50 um channel has 46 um of rows beside the
+macros' halos, about 1,500 um2, and five hold buffers (``HB1xp67``,
+0.058 um2) at each of a pair's inputs in use take about 50 um2 of it.
 
 .. list-table:: Macro positions (``build/tm_flow/reports/macros.txt``)
    :header-rows: 1
 
-   * - bank
-     - schedule macro, north, x (um)
-     - metering macro, south, x (um)
+   * - position
+     - north row, x (um)
+     - south row, x (um)
      - orientation, pins
    * - 0
-     - 2.160
-     - 2.160
+     - metering bank 0, 4.320
+     - metering bank 4, 4.320
      - MY, east
    * - 1
-     - 45.998
-     - 24.516
+     - metering bank 1, 62.738
+     - metering bank 5, 26.676
      - R0, west
    * - 2
-     - 54.358
-     - 32.876
+     - metering bank 2, 71.098
+     - metering bank 6, 35.036
      - MY, east
    * - 3
-     - 98.196
-     - 72.090
+     - metering bank 3, 129.516
+     - metering bank 7, 96.120
      - R0, west
    * - 4
-     - 106.556
-     - 80.450
+     - schedule bank 0, 137.876
+     - schedule bank 4, 104.480
      - MY, east
    * - 5
-     - 150.394
-     - 124.308
+     - schedule bank 1, 196.294
+     - schedule bank 5, 162.918
      - R0, west
    * - 6
-     - 158.754
-     - 132.668
+     - schedule bank 2, 204.654
+     - schedule bank 6, 171.278
      - MY, east
    * - 7
-     - 202.780
-     - 202.780
+     - schedule bank 3, 263.206
+     - schedule bank 7, 263.206
      - R0, west
 
 .. list-table:: Channels between facing macros
    :header-rows: 1
 
    * - row
-     - banks 0 and 1
-     - banks 2 and 3
-     - banks 4 and 5
-     - banks 6 and 7
-   * - north, schedule
-     - 35.48 um
-     - 35.48 um
-     - 35.48 um
-     - 35.67 um
-   * - south, metering
-     - 14.00 um
-     - 30.85 um
-     - 35.50 um
-     - 61.75 um
+     - positions 0 and 1
+     - positions 2 and 3
+     - positions 4 and 5
+     - positions 6 and 7
+   * - north
+     - 50.06 um, metering
+     - 50.06 um, metering
+     - 50.06 um, schedule
+     - 50.19 um, schedule
+   * - south
+     - 14.00 um, metering
+     - 52.72 um, metering
+     - 50.08 um, schedule
+     - 83.57 um, schedule
 
-The fix for finding R8 of the design review paired each bank's metering and
-schedule macros across one channel, in two columns at each side. Run 2 built
-that layout 88.56 um tall and was left with 40,941 global-routing overflows,
-nearly all on M2 and M4 in the 17.04 um strips through which the outer
-columns' buses had to cross the inner columns. Pairs of one group replace the
-bank pairs because the logic that joins banks lies within a group: the
-metering macros' read data meet in two 8:1 selects, and the schedule macros'
-in four (the admit, lookup, sweep and window words). Where a channel held a
-metering and a schedule macro, that logic joined neighbouring channels across
-the macros between them, and global routing put those wires over the macros
-(see `Macro backs and pairing`_).
+Pairs of one group share a channel because the logic that joins banks lies
+within a group: the metering macros' read data meet in two 8:1 selects, and
+the schedule macros' in four (the admit, lookup, sweep and window words).
+Where a channel held a metering and a schedule macro (run 2), that logic
+joined neighbouring channels across the macros between them.
 
-All ports stand on the north edge over the two middle north channels, in
-two groups, none over the schedule macros of banks 3 and 4 between the
-channels. The western channel takes the arrival and control side (``cfg_*``,
-``bist_*``, ``test_mode``, ``scan_*``, ``hold``, ``flush``, ``clearing``,
-``idle``, ``rst_n``, ``clk``, ``arr_*``, ``vrd_*`` and ``enq_*``), and the
-eastern one the look-ups and returns (``lku_*``, ``lkr_*`` and ``ret_*``),
-each spread evenly 1 um clear of the macros.
-
-Up to run 13 the ports stood in one group over both channels and the
-macros between them. At the wider outline of the RTL freeze that left
-1,230 overflows after the tree and 218 router markers, all at and below
-those two macros, where the nets from the pins came down over blocked M2
-and M4 and turned in the rows under them. With the two groups, a trial on
-the same netlist (run 13) left 58 overflows after the tree and 75 after
-repair, and its timing at global route came to -27.7 ps (8 endpoints)
-against -122.4 ps (226).
+All ports stand on the north edge over the two inner north channels, in two
+groups, none over the back-to-back macros between them, each spread evenly
+1 um clear of the macros. The metering channel of banks 2 and 3 takes the
+arrival and control side (``cfg_*``, ``bist_*``, ``test_mode``, ``scan_*``,
+``hold``, ``flush``, ``clearing``, ``idle``, ``rst_n``, ``clk``, ``arr_*`` and
+``vrd_*``) from 80.46 to 128.52 um, and the schedule channel of banks 0 and 1
+the schedule's ports (``enq_*``, ``lku_*``, ``lkr_*`` and ``ret_*``) from
+147.24 to 195.29 um. Ports that stood over macros put their logic on both
+sides of them, and the nets from the pins then came down over blocked M2 and
+M4 (run 13).
 
 Tracks for the buses
 ~~~~~~~~~~~~~~~~~~~~
 
 M1 to M4 are blocked over every macro and M5 is not. A horizontal wire can
-pass a macro only above or below it, and a channel's buses leave it on M3 and
-M5 through its open end. Global routing holds back a quarter of every layer,
-the M5 straps take about 16% of M5 (7% before run 15), and M2 has six signal tracks in every
-0.27 um row (the seventh is the rail).
+pass a column of macros only in the band, in the open row of the other macro
+row, or in the 4.32 um margins above and below the core, and a channel's
+buses leave it on M3 and M5 through its open end. Global routing holds back a
+quarter of every layer, and the M5 straps take about 16% of M5.
 
-Most of the macros' inputs come from registers that serve every bank. Traced
-back to flops in the synthesized netlist, the metering macros' inputs come
-from 150 flops common to all banks (the refresh and window words and the
-address registers) and four of each bank's own, and the schedule macros'
-inputs from 145 common flops (the admit and close lanes' words, masks and
-addresses, and the fill registers) and ten of each bank's own. Both macros
-of a pair take the common nets, so a metering pair brings in 158 nets and a
-schedule pair 165, and each pair's two macros give 128 read-data bits. About
-300 pin nets therefore pass the open end of a channel, against 1,205 usable
-tracks on M3 and M5 in a 35.48 um channel and 475 in the 14 um one.
+Every net with pins on both sides of a column must cross it on M2 or M4.
+``crossing_report`` in ``flow/report.tcl``
+(``build/tm_flow/reports/placed_crossings.txt``) counts them for every column
+of macros. Most of the macros' inputs come from registers that serve every
+bank of a group (150 common flops on the metering side, 145 on the schedule
+side), and each pair's two macros give 128 read-data bits to the group's
+selects. The schedule side's read arbitration and admit lane reach every
+schedule bank and every port's ring.
 
-.. list-table:: Nets and tracks at the narrowest crossings
+With both groups spread over the full width in one row each, the cross-bank
+logic of both sides met at the middle of the partition. At the outline
+above, about 2,000 nets crossed every x between 120 and 190 um, and the
+columns there carried up to 1,560 nets each. Global routing of the placed
+partition then put 10,033 of its 12,361 overflows on macros, on the four
+columns nearest the middle. The columns at which the halves meet now carry
+only the traffic between the two sides and the ports, and the busiest
+columns are the schedule half's own.
+
+.. list-table:: Nets across the columns of macros after placement, and global-route overflow on and beside each column before the tree
    :header-rows: 1
 
-   * - crossing
-     - tracks
-     - usable
+   * - column
+     - x (um)
      - nets
-   * - open end of a 35.48 um channel, M3 and M5
-     - 985 and 621
-     - 1,205
-     - about 300 pin nets
-   * - open end of the 14 um channel, M3 and M5
-     - 388 and 245
-     - 475
-     - about 290 pin nets
-   * - band and one open row, 70.08 um, M2 and M4
-     - 1,557 and 1,460
-     - 2,263
-     - 553 to 1,051 (placed)
-   * - band alone, 36.48 um, M2 and M4
-     - 810 and 760
-     - 1,178
-     - none; apart from the outer macros at the core edges, no column of
-       macros stands in both rows
+     - overflow
+   * - north, metering banks 1 and 2
+     - 62.74 to 79.46
+     - 847, 744
+     - 3
+   * - south, metering banks 5 and 6
+     - 26.68 to 43.40
+     - 590, 648
+     - 1
+   * - south, metering bank 7 and schedule bank 4
+     - 96.12 to 112.84
+     - 423, 448
+     - 0
+   * - north, metering bank 3 and schedule bank 0
+     - 129.52 to 146.24
+     - 715, 667
+     - 1
+   * - south, schedule banks 5 and 6
+     - 162.92 to 179.64
+     - 1,063, 976
+     - 708
+   * - north, schedule banks 1 and 2
+     - 196.29 to 213.01
+     - 1,126, 1,123
+     - 803
 
-The placed counts come from ``crossing_report`` in ``flow/report.tcl``
-(``build/tm_flow/reports/placed_crossings.txt``), which counts for every column
-of macros the nets with pins on both sides of it. The busiest crossing, at
-the back-to-back schedule macros of banks 3 and 4 under the middle of the
-pins, uses 46% of the usable tracks before the cells' own wiring on M2.
+A column with one macro row open passes 65.76 um of core plus the two
+margins. Up to about 900 nets it routes without overflow, and at 1,000 to
+1,150 it overflows on the macros, so the schedule half's two inner columns
+are the ones left to relieve (see `Flow partition results`_).
 
 Macro backs and pairing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The placer sees no cost in a wire across a macro, so logic that belongs to a
 channel can stand on the far side of a macro, and global routing then puts
-horizontal wires over the macro, where M2 and M4 have no track. Three things
+horizontal wires over the macro, where M2 and M4 have no track. Four things
 in the floorplan cause this, and the present layout removes each of them.
 
 A macro whose back faces open rows draws its wrapper behind it. In the
 layout of run 5, with bank pairs at the ends of each row and an open middle,
 the drivers of 67 of the 80 driven inputs of bank 3's metering macro stood
-behind it, and 10,317 of its 12,717 overflows lay over macros. In the
-present layout every back faces another macro or the core edge.
+behind it. In the present layout every back faces another macro or the core
+edge.
 
 Back-to-back macros in both rows at one x leave only the band for the buses
-that cross them. With the four channels of each row equal and the rows
-aligned, 1,310 nets crossed the middle column against 1,178 usable tracks,
-and 13,980 overflows were left. The south row is therefore offset, so that
-every column of macros has the height of one open row beside the band.
+that cross them, so the south row is offset and every column has the height
+of one open row beside the band.
 
-Bank pairs put the select logic that joins two banks of one group into two
-channels, on either side of a pair of back-to-back macros. With the rows
-offset but still in bank pairs, the schedule macros' read data and their
-select (``OA211``, ``OA222``) between banks 5 and 6, and the write data of
-the macros of banks 1 and 2, still crossed the back-to-back macros near the
-middle, and 12,623 overflows were left. Pairs of one group cut the wire
-demand by 11% and the overflow to 682 (see `Global routing`_).
+Pairs of macros from two groups put the select logic that joins the banks of
+one group into channels on either side of a column, so each channel holds
+two banks of one group.
+
+A group spread over the whole width puts its cross-bank logic across every
+column, and two such groups add up at the middle. Each group takes one half,
+so its wires cross only its own half's columns.
 
 Placement regions, blockages and moving the wrappers after placement were
 tried on the layout of run 5 and set aside. Regions let the wrappers fill the
-channels (19,222 overflows), moved wrappers left 600 to 1,200 leaving nets in
-every channel (34,384), hard blockages raised the wire demand by a third
-(49,985), and with soft blockages timing repair put repeaters of passing nets
-into two channels, where global routing stopped with ``GRT-0229``.
+channels, moved wrappers left 600 to 1,200 leaving nets in every channel,
+hard blockages raised the wire demand by a third, and with soft blockages
+timing repair put repeaters of passing nets into two channels, where global
+routing stopped with ``GRT-0229``.
+
+Flow partition results
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the netlist with 4,673 flops, placed with
+``make tm_flow-placed`` and routed globally before the tree in a session of
+its own with the settings of ``flow/route_global.tcl`` (signals on M2 to M5,
+25% of every layer held back, ten rounds). Setup is at SS with ideal clocks,
+on wires estimated from placement, and after global routing on the routes'
+estimated parasitics, before any repair. The first line is the present
+floorplan, and the others are the alternatives that it was chosen over.
+
+.. list-table:: Flow partition floorplans on one netlist
+   :header-rows: 1
+
+   * - floorplan
+     - utilization placed
+     - setup placed
+     - overflow before repair (M2, M3, M4, M5)
+     - setup at global route
+   * - groups in halves, 275.886 um
+     - 48.7%
+     - -264.2 ps, -316.2 ns
+     - 1,518 (147, 187, 1,163, 21)
+     - -564.0 ps
+   * - groups in rows, 275.886 um
+     - 49.0%
+     - -237.8 ps, -273.4 ns
+     - 12,361 (3,929, 873, 7,359, 200)
+     - -842.1 ps
+   * - groups in rows, 264.870 um (16% growth)
+     - 51.0%
+     - -262.3 ps, -339.1 ns
+     - not routed
+     - not routed
+   * - groups in halves, 270.054 um (20% growth)
+     - 50.1%
+     - -219.6 ps, -290.1 ns
+     - 2,618 (393, 242, 1,949, 34)
+     - -566.7 ps
+   * - groups in halves, schedule channels 10 um wider than the metering ones
+     - 49.0%
+     - -242.8 ps, -348.2 ns
+     - 2,193 (1,690, 231, 218, 54)
+     - -721.9 ps
+
+Moving the schedule half's columns toward the middle by widening its
+channels raised the nets across them (1,131 to 1,175 against 976 to 1,126),
+so the halves share the width equally. The narrower outline placed at 50.1%,
+which leaves too little for the tree and the repairs, and overflowed more.
+
+The worst paths after placement run from a port ring's read pointer
+(``u_sched.g_port[*].u_port.oldest_q``) through the read arbitration into the
+admit lane's known-flow registers (``u_admit.known1_q`` to ``known3_q``),
+another port's ring and the banks' read requests. They lie
+within the schedule half, and no floorplan brings them under about -220 ps
+after placement. Into the macros the slack is +161.4 ps, and out of them
+-250.6 ps.
+
+The tree, its hold repair and the flow's own global route after it have not
+yet been run on the present floorplan, so the growth allowance and the
+overflow after the tree are not yet measured.
 
 Power grid
 ----------
@@ -785,7 +829,7 @@ flow itself global routing follows the clock tree (see `Routing`_). It stops aft
 reroute and reports the overflow that is left, with a congestion map
 (``reports/grt_congestion.png``).
 
-.. list-table:: Global routing after placement (``build/LEVEL/logs/grt.log``)
+.. list-table:: Global routing after placement, before the tree
    :header-rows: 1
 
    * - layer
@@ -793,39 +837,27 @@ reroute and reports the overflow that is left, with a congestion map
      - ``tm_flow`` usage, overflow
    * - M2
      - 45.5%, 0
-     - 53.8%, 115
+     - 53.5%, 147
    * - M3
      - 41.9%, 0
-     - 54.0%, 102
+     - 49.7%, 187
    * - M4
      - 11.3%, 0
-     - 36.5%, 431
+     - 33.5%, 1,163
    * - M5
      - 3.6%, 0
-     - 18.6%, 34
+     - 15.8%, 21
 
 The queue partition routes without overflow. The flow partition is left with
-682 overflows, against 12,717 in run 5 and 40,941 in run 2. Of them, 471 are
-horizontal wires over macros, nearly all over the back-to-back schedule macros
-of banks 3 and 4 (98.2 to 114.9 um), and most of the rest lie at the open ends
-of the two channels beside them. The 66 nets that cross those macros join
-logic in the two middle north channels under the pins, and are driven by flops
-(31) and by the ports' input buffers (17). The pins above the two macros put
-port logic on both sides of them. The map is
-``build/tm_flow/reports/grt_congestion.png``, written by ``flow/image.tcl``
-after global routing of ``placed.odb`` with the settings of
-``flow/route_global.tcl`` and without its repair. After the clock tree
-(``make tm_flow-grt``, run 9) the same floorplan left 704 overflows, and 140
-with the wider margin of `Rows, margins and taps`_. Moving the pins off the
-macros into two groups over the middle channels made it 7,769 at that time,
-since the port logic then sat on both sides of the schedule macros between
-them. The split of run 13, with the arrival and control ports in one group
-and the look-ups and returns in the other, did the opposite (see above).
+1,518 overflows, all on and beside the schedule half's two inner columns of
+macros (see `Tracks for the buses`_). Its figures come from the placed
+database of the present outline, routed in a session of its own with the
+settings of ``flow/route_global.tcl`` and without its repair.
 
 Results
 -------
 
-The figures below come from ``make grt place`` on the RTL of this round,
+The queue partition's figures below come from ``make grt place``,
 read from ``build/LEVEL/reports/`` and ``build/LEVEL/logs/grt.log``. Timing
 is at SS with the scan flops in, 5% derates (10% on the macros) and 35 ps of
 uncertainty, on wires estimated from placement and with ideal clocks, since no
@@ -837,52 +869,37 @@ view.
 
    * - figure
      - ``tm_queue``
-     - ``tm_flow``
    * - outline
      - 124.362 um by 108.0 um
-     - 213.300 um by 108.0 um
    * - cells after synthesis (flops)
      - 32,315 (4,404)
-     - 45,635 (4,464)
    * - cells when placed, taps included
      - 33,911
-     - 52,420
    * - cell area when placed, taps included
      - 4,489.6 um2
-     - 6,173.2 um2
    * - utilization when placed
      - 46.6%
-     - 49.2%
    * - SLVT share of the placed cells, taps included
      - 19.9%
-     - 8.0%
    * - worst and total setup slack, ``func`` and ``bist``
      - +66.2 ps, 0
-     - +16.4 ps, 0
    * - worst and total setup slack, ``shift``
      - +5,430.4 ps, 0
-     - +5,312.1 ps, 0
    * - worst slack into and out of an SRAM, ``func``
      - 618.8 ps, 822.3 ps
-     - 323.1 ps, 362.2 ps
    * - global-routing overflow
      - 0
-     - 12,717
 
-Both partitions meet the target of this round (no worse than -59 ps, 5% of
-the period) and the 60 ps on every SRAM path.
+The queue partition meets the target (no worse than -59 ps, 5% of the
+period) and the 60 ps on every SRAM path. The flow partition's figures are
+in `Flow partition results`_.
 
 Not yet done or not yet checked:
 
-- The flow partition's global routing after placement leaves 682 overflows,
-  nearly all over and beside the schedule macros of banks 3 and 4 under the
-  pins (see `Global routing`_).
 - No clock tree is built, so hold is not analysed, no hold buffer stands at
   the SRAM inputs, and the port budgets rest on the 50 ps skew allowance.
 - The drop estimate of the power grid is not yet checked by an IR analysis.
-- The block outline of 760.8 um by 126.6 um (6.01 to 1) follows from the
-  partitions' outlines and the top's channel settings. The top has not yet
-  been placed with the new partitions.
+- The top has not yet been placed with the present partitions.
 
 Clock tree
 ----------
@@ -994,7 +1011,7 @@ Each partition stands on a grid of 0.432 um in x and 2.16 um in y, so that
 its M4 and M5 pins fall on the top's tracks and its rows on the top's rows.
 Every channel is rounded down to that grid and never exceeds its 10 um.
 
-.. list-table:: Partitions (``build/huila_tm/reports/partitions.txt``)
+.. list-table:: Partitions (the top's floorplan arithmetic on the present outlines)
    :header-rows: 1
 
    * - instance
@@ -1007,17 +1024,18 @@ Every channel is rounded down to that grid and never exceeds its 10 um.
      - 138.240 to 256.824
      - 8.640 to 116.640
    * - ``u_flow``
-     - 266.544 to 487.404
+     - 266.544 to 542.430
      - 8.640 to 116.640
    * - ``u_queue2``
-     - 497.232 to 615.816
+     - 552.096 to 670.680
      - 8.640 to 116.640
    * - ``u_queue3``
-     - 625.536 to 744.120
+     - 680.400 to 798.984
      - 8.640 to 116.640
 
-At the RTL-freeze outlines (run 13) the die is 744.66 um by 126.63 um (5.9
-to 1). The north channel is 9.99 um tall and the south channel 8.64 um. Rows are cut back 1 um around every
+The die is 799.524 um by 126.63 um (6.3 to 1, 101,244 um2), and every
+channel between partitions is 9.67 to 9.72 um wide. The north channel is
+9.99 um tall and the south channel 8.64 um. Rows are cut back 1 um around every
 partition, and taps stand every 25 um in the channels.
 
 .. list-table:: Block pins

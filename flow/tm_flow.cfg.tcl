@@ -1,13 +1,14 @@
 # outline, derived in doc/floorplan.rst
-set die_width 220.86
+set die_width 275.886
 set die_height 108.0
 set core_margin 4.32
 set macro_halo 2.0
 
-# Schedule macros in the north row under the pins, metering macros in the south row, banks 0
-# to 7 from west to east. Banks 2k (pins east) and 2k+1 (pins west) face a shared channel, and
-# pairs stand back to back, so no macro has open rows behind it. The south row's back-to-back
-# macros stand under north channels, so that no column of macros spans both rows.
+# Metering macros in the west half, schedule macros in the east half, banks 0 to 3 of each
+# group in the north row and banks 4 to 7 in the south row. Positions 2k (pins east) and 2k+1
+# (pins west) of a row face a shared channel, and pairs stand back to back, so no macro has
+# open rows behind it. The south row's back-to-back macros stand under north channels, so that
+# no column of macros spans both rows.
 set pair_count 4
 set channel [expr {floor(($die_width - 2 * $core_margin - 2 * $pair_count * 8.36) / $pair_count / 0.054) * 0.054}]
 set pair [expr {2 * 8.36 + $channel}]
@@ -27,31 +28,36 @@ foreach back $south_backs {
 }
 
 set macro_rows {}
-foreach {edge group} {north u_sched south u_meter} {
+foreach {edge groups} {north {u_meter 0 u_sched 0} south {u_meter 4 u_sched 4}} {
   set items {}
-  foreach bank {0 1 2 3 4 5 6 7} {
-    set pattern "$group.*\\\[$bank\\\].*"
-    if {$bank % 2 == 0} {
-      lappend items [list $pattern MY 0]
-    } elseif {$bank == 7} {
-      lappend items [list $pattern R0 east]
-    } else {
-      lappend items [list $pattern R0 [lindex $gaps($edge) [expr {$bank / 2}]]]
+  set position 0
+  foreach {group first} $groups {
+    for {set bank $first} {$bank < $first + 4} {incr bank} {
+      set pattern "$group.*\\\[$bank\\\].*"
+      if {$position % 2 == 0} {
+        lappend items [list $pattern MY 0]
+      } elseif {$position == 7} {
+        lappend items [list $pattern R0 east]
+      } else {
+        lappend items [list $pattern R0 [lindex $gaps($edge) [expr {$position / 2}]]]
+      }
+      incr position
     }
   }
   lappend macro_rows $edge $items
 }
 
-# ports over the two middle channels only, none over the macros between them
+# ports over the two middle channels only, none over the macros between them: the arrival
+# and control side over a metering channel, the schedule's ports over a schedule channel
 set channel_1 [expr {$core_margin + $pair + 8.36}]
 set channel_2 [expr {$core_margin + 2 * $pair + 8.36}]
 set pin_groups [list \
   [list north [expr {$channel_1 + 1.0}] [expr {$channel_1 + $channel - 1.0}] {
     cfg_* bist_cmd* bist_fail* test_mode scan_en scan_in* scan_out* hold flush clearing idle
-    rst_n clk arr_* vrd_* enq_*
+    rst_n clk arr_* vrd_*
   }] \
   [list north [expr {$channel_2 + 1.0}] [expr {$channel_2 + $channel - 1.0}] {
-    lku_* lkr_* ret_*
+    enq_* lku_* lkr_* ret_*
   }]]
 
 # power grid
