@@ -46,8 +46,8 @@ The queue partition's outline was set from its routed area in run 12
 
 The flow partition's outline is derived from its synthesized netlist with a
 growth allowance of 24%, the top of the range, because the netlist misses
-setup by over 200 ps after placement. Placement alone adds 12.4% to this
-netlist (8,347.8 um2 of standard cells against 7,424.5 um2), and the tree,
+setup by over 200 ps after placement. Placement alone adds 13.3% to this
+netlist (8,409.8 um2 of standard cells against 7,424.5 um2), and the tree,
 the hold buffers and the repair after global routing add the rest (see
 `Flow partition results`_).
 
@@ -65,7 +65,7 @@ the hold buffers and the repair after global routing add the rest (see
    * - standard cells when routed
      - 9,206.4 um2
    * - taps (0.0292 um2 each)
-     - 3,449 (100.6 um2)
+     - 3,450 (100.6 um2)
    * - macros
      - 4,494.3 um2
    * - core at 52%
@@ -242,9 +242,13 @@ configuration tables and the central logic of each side lie in the band and
 the channels of its own half.
 
 The north channels are 50.06 um wide, the eastern one 50.19 um. In the south
-row the channel of metering banks 4 and 5 is 14 um wide, the back-to-back
-pairs stand under the middle of the two inner north channels, and the
-eastern channel takes the rest. A 50 um channel has 46 um of rows beside the
+row the channel of metering banks 4 and 5 is 14 um wide, the pair of
+metering bank 7 and schedule bank 4 stands under the middle of the western
+inner north channel, and schedule banks 5 and 6 stand under the middle of
+the eastern north channel. The schedule channel of banks 6 and 7 is
+therefore 16.82 um wide, and that of banks 4 and 5 takes the rest. The
+schedule's ports and central logic lie around the middle schedule channel
+of the north row, and a south column under it carried about 1,000 nets. A 50 um channel has 46 um of rows beside the
 macros' halos, about 1,500 um2, and five hold buffers (``HB1xp67``,
 0.058 um2) at each of a pair's inputs in use take about 50 um2 of it.
 
@@ -277,11 +281,11 @@ macros' halos, about 1,500 um2, and five hold buffers (``HB1xp67``,
      - MY, east
    * - 5
      - schedule bank 1, 196.294
-     - schedule bank 5, 162.918
+     - schedule bank 5, 229.662
      - R0, west
    * - 6
      - schedule bank 2, 204.654
-     - schedule bank 6, 171.278
+     - schedule bank 6, 238.022
      - MY, east
    * - 7
      - schedule bank 3, 263.206
@@ -304,8 +308,8 @@ macros' halos, about 1,500 um2, and five hold buffers (``HB1xp67``,
    * - south
      - 14.00 um, metering
      - 52.72 um, metering
-     - 50.08 um, schedule
-     - 83.57 um, schedule
+     - 116.82 um, schedule
+     - 16.82 um, schedule
 
 Pairs of one group share a channel because the logic that joins banks lies
 within a group: the metering macros' read data meet in two 8:1 selects, and
@@ -349,7 +353,7 @@ columns there carried up to 1,560 nets each. Global routing of the placed
 partition then put 10,033 of its 12,361 overflows on macros, on the four
 columns nearest the middle. The columns at which the halves meet now carry
 only the traffic between the two sides and the ports, and the busiest
-columns are the schedule half's own.
+columns are the schedule half's own, kept away from its ports.
 
 .. list-table:: Nets across the columns of macros after placement, and global-route overflow on and beside each column before the tree
    :header-rows: 1
@@ -358,35 +362,35 @@ columns are the schedule half's own.
      - x (um)
      - nets
      - overflow
-   * - north, metering banks 1 and 2
-     - 62.74 to 79.46
-     - 847, 744
-     - 3
    * - south, metering banks 5 and 6
      - 26.68 to 43.40
-     - 590, 648
-     - 1
+     - 603, 687
+     - 0
+   * - north, metering banks 1 and 2
+     - 62.74 to 79.46
+     - 798, 675
+     - 0
    * - south, metering bank 7 and schedule bank 4
      - 96.12 to 112.84
-     - 423, 448
+     - 468, 577
      - 0
    * - north, metering bank 3 and schedule bank 0
      - 129.52 to 146.24
-     - 715, 667
-     - 1
-   * - south, schedule banks 5 and 6
-     - 162.92 to 179.64
-     - 1,063, 976
-     - 708
+     - 619, 690
+     - 0
    * - north, schedule banks 1 and 2
      - 196.29 to 213.01
-     - 1,126, 1,123
-     - 803
+     - 855, 880
+     - 5
+   * - south, schedule banks 5 and 6
+     - 229.66 to 246.38
+     - 932, 854
+     - 5
 
 A column with one macro row open passes 65.76 um of core plus the two
-margins. Up to about 900 nets it routes without overflow, and at 1,000 to
-1,150 it overflows on the macros, so the schedule half's two inner columns
-are the ones left to relieve (see `Flow partition results`_).
+margins. Up to about 930 nets it routes without overflow, and at 1,000 to
+1,150 it overflowed on the macros. The ten overflows left stand at the band
+corners of the two schedule columns, where the traffic of two channels turns.
 
 Macro backs and pairing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,6 +445,11 @@ floorplan, and the others are the alternatives that it was chosen over.
      - overflow before repair (M2, M3, M4, M5)
      - setup at global route
    * - groups in halves, 275.886 um
+     - 49.0%
+     - -216.4 ps, -267.5 ns
+     - 10 (0, 8, 2, 0)
+     - -487.0 ps
+   * - the same, schedule banks 5 and 6 under the middle north channel
      - 48.7%
      - -264.2 ps, -316.2 ns
      - 1,518 (147, 187, 1,163, 21)
@@ -466,9 +475,11 @@ floorplan, and the others are the alternatives that it was chosen over.
      - 2,193 (1,690, 231, 218, 54)
      - -721.9 ps
 
-Moving the schedule half's columns toward the middle by widening its
-channels raised the nets across them (1,131 to 1,175 against 976 to 1,126),
-so the halves share the width equally. The narrower outline placed at 50.1%,
+With the south schedule pair under the middle north channel, its column and
+the north schedule column carried 976 to 1,126 nets and took 1,511 of the
+overflows. Moving the schedule half's columns toward the middle by widening
+its channels raised those counts to 1,131 to 1,175, so the halves share the
+width equally. The narrower outline placed at 50.1%,
 which leaves too little for the tree and the repairs, and overflowed more.
 
 The worst paths after placement run from a port ring's read pointer
@@ -476,12 +487,17 @@ The worst paths after placement run from a port ring's read pointer
 admit lane's known-flow registers (``u_admit.known1_q`` to ``known3_q``),
 another port's ring and the banks' read requests. They lie
 within the schedule half, and no floorplan brings them under about -220 ps
-after placement. Into the macros the slack is +161.4 ps, and out of them
--250.6 ps.
+after placement. Into the macros the slack is +289.8 ps, and out of them
+-159.9 ps. Letting the placer judge congestion by global routing
+(``-routability_use_grt``) stopped it with a floating-point exception in its
+second timing-driven pass.
 
-The tree, its hold repair and the flow's own global route after it have not
-yet been run on the present floorplan, so the growth allowance and the
-overflow after the tree are not yet measured.
+With the south schedule pair under the middle north channel, the tree and
+its repairs took the partition to 8,702.6 um2 of cells and taps (49.7%), so
+the standard cells grew 15.9% over the scan netlist before global routing.
+The setup repair of the tree stage took over 40 minutes there. The tree, its
+hold repair and the flow's own global route have not yet been run on the
+present floorplan.
 
 Power grid
 ----------
@@ -837,19 +853,19 @@ reroute and reports the overflow that is left, with a congestion map
      - ``tm_flow`` usage, overflow
    * - M2
      - 45.5%, 0
-     - 53.5%, 147
+     - 51.2%, 0
    * - M3
      - 41.9%, 0
-     - 49.7%, 187
+     - 46.6%, 8
    * - M4
      - 11.3%, 0
-     - 33.5%, 1,163
+     - 35.1%, 2
    * - M5
      - 3.6%, 0
-     - 15.8%, 21
+     - 15.0%, 0
 
 The queue partition routes without overflow. The flow partition is left with
-1,518 overflows, all on and beside the schedule half's two inner columns of
+10 overflows, at the band corners of the schedule half's two columns of
 macros (see `Tracks for the buses`_). Its figures come from the placed
 database of the present outline, routed in a session of its own with the
 settings of ``flow/route_global.tcl`` and without its repair.

@@ -14,7 +14,10 @@ set channel [expr {floor(($die_width - 2 * $core_margin - 2 * $pair_count * 8.36
 set pair [expr {2 * 8.36 + $channel}]
 set outer_channel 14.0
 set south_backs [list [expr {$core_margin + 8.36 + $outer_channel}]]
-foreach north_channel {1 2} {
+# The schedule half's south pair stands under the eastern north channel, away from the
+# schedule's ports and central logic, which the middle north channel holds. Under the middle
+# one its column carried about 1,000 nets and overflowed.
+foreach north_channel {1 3} {
   lappend south_backs [expr {$core_margin + $north_channel * $pair + $channel / 2}]
 }
 

@@ -51,10 +51,10 @@ runs are in [runs/](runs/index.rst).
 | static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.40%, `tm_flow` 0.52% (VDD); top 1.84% (VDD) and 1.79% (VSS) | sign-off `ir`, 20 | met |
 | about 126,000 placed cells, 36 SRAMs | 216,791 cells (taps included: 37,617 per queue partition, 54,356 flow, 11,967 top), 36 SRAMs | 13 | open |
 | outline 6:1 | 799.52 by 126.63 um (6.3:1) by the top's floorplan arithmetic with the flow partition's present outline; 744.66 by 126.63 um (5.9:1) at the RTL-freeze outlines | 13 | open |
-| utilization 52% per routed partition | 52.6% (`tm_queue`, run 23); `tm_flow` 48.7% after placement in its present outline (275.886 by 108.0 um), sized with 24% growth for 52% routed | 23, [floorplan](doc/floorplan.rst) | open |
+| utilization 52% per routed partition | 52.6% (`tm_queue`, run 23); `tm_flow` 49.0% after placement in its present outline (275.886 by 108.0 um), sized with 24% growth for 52% routed | 23, [floorplan](doc/floorplan.rst) | open |
 | top channels at most 10 um | 16 channels, none over 10 um (routed top) | `check-channels`, run 20 | met |
 | flat timing across the levels, every mode at SS and FF | setup -46.5 ps (top's port 1 into the flow partition) and -30.0 ps (reset outputs); hold +12.1 ps at SS, +4.5 ps at FF; skew 81.3 ps at SS and 78.0 ps at FF against 50; `u_queue3/scan_out` 866.6 ps against 850 | `check-flat`, run 20 | open |
-| `tm_flow` global route without overflow | 1,518 on the placed partition before the tree, on the schedule half's two inner columns of macros (12,361 with the groups in rows) | [floorplan](doc/floorplan.rst) | open |
+| `tm_flow` global route without overflow | 10 on the placed partition before the tree, at the band corners of the schedule half's two columns of macros (12,361 with the groups in rows); not yet run after the tree | [floorplan](doc/floorplan.rst) | open |
 | `signoff run` of every level | `tm_queue` FAIL on gatesim only, from loop_rate's miss, every layout and timing check passing (run 23; OPEN with the netlist rows added since); `tm_flow` and top not built at this commit (run 20: flow SIGNOFF PASS, top FAIL on slack) | 20, 23 | open |
 
 ## Test command
@@ -123,13 +123,14 @@ and the top's DRC, LVS, routing, clocks, IR drop, hold and levels (run 20).
 
 Open, in the order the next work takes them:
 
-- The flow partition's global route. Its outline is derived again
+- The flow partition after the tree. Its outline is derived again
   (275.886 by 108.0 um for 52% routed) and its macros stand in two
   halves, metering west and schedule east, which takes the placed
-  partition's global route from 12,361 overflows to 1,518. The rest lie on
-  the schedule half's two inner columns of macros, which about 1,100 nets
-  cross. The locked `die_area_um2` goals are listed as pending at the new
-  outline, and the top has not been placed on it.
+  partition's global route from 12,361 overflows to 10, with setup at
+  -216.4 ps after placement from the read arbitration. The tree and the
+  global route after it are still to be run on it. The locked
+  `die_area_um2` goals are listed as pending at the new outline, and the
+  top has not been placed on it.
 - The flow partition's flops: 4,988 against 4,800 for its three chains
   of 1,600. The port rings' look-ahead registers took 200, the close's
   deficit bookkeeping 83 and the macros' observe flops 8. A ring of 8
