@@ -486,8 +486,8 @@ The worst paths after placement run from a port ring's read pointer
 (``u_sched.g_port[*].u_port.oldest_q``) through the read arbitration into the
 admit lane's known-flow registers (``u_admit.known1_q`` to ``known3_q``),
 another port's ring and the banks' read requests. They lie
-within the schedule half, and no floorplan brings them under about -220 ps
-after placement. Into the macros the slack is +289.8 ps, and out of them
+within the schedule half, and none of these floorplans brings them under
+-216 ps after placement. Into the macros the slack is +289.8 ps, and out of them
 -159.9 ps. Letting the placer judge congestion by global routing
 (``-routability_use_grt``) stopped it with a floating-point exception in its
 second timing-driven pass.
@@ -495,8 +495,10 @@ second timing-driven pass.
 With the south schedule pair under the middle north channel, the tree and
 its repairs took the partition to 8,702.6 um2 of cells and taps (49.7%), so
 the standard cells grew 15.9% over the scan netlist before global routing.
-The setup repair of the tree stage took over 40 minutes there. The tree, its
-hold repair and the flow's own global route have not yet been run on the
+The setup repair of the tree stage took over 40 minutes there. The flow's
+own global route after the tree then left 1,923 overflows before repair
+(M2 402, M3 174, M4 1,312, M5 35) against 1,518 before the tree, and setup
+read -689.8 ps. The tree and its global route have not yet been run on the
 present floorplan.
 
 Power grid
