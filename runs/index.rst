@@ -542,3 +542,13 @@ is the standard-cell area over the core as the flow's report gives it.
      - 20,704
      - not run
      - 8,577 of 21,086 after placement (62.0% with the macros)
+   * - :doc:`r25_queue_rebuild`
+     - ``f3bb9e6`` (signed off at ``b711d02``)
+     - ``tm_queue``
+     - GDS, SIGNOFF OPEN (bench, coverage, mutants, gatesim, from loop_rate's one listed miss; every layout and timing check passes)
+     - +11.6 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,854 of 11,847

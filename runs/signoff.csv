@@ -36,18 +36,18 @@ tm_flow,timed_endpoints,33066
 tm_flow,wire_length_um,493415
 tm_queue,bench_arrivals_per_kcycle,1000
 tm_queue,bench_bist_cycles,5302
-tm_queue,bench_departures_per_kcycle,389
+tm_queue,bench_departures_per_kcycle,391
 tm_queue,bench_one_path_departures_per_kcycle,253
 tm_queue,bench_verdict_cycles,9
-tm_queue,cell_area_um2,4864.86
+tm_queue,cell_area_um2,4854.4
 tm_queue,core_area_um2,11846.9
 tm_queue,die_area_um2,12807.1
 tm_queue,excepted_endpoints,0
 tm_queue,exceptions,4
-tm_queue,hold_slack_ns,0.002868
+tm_queue,hold_slack_ns,0.006667
 tm_queue,period_ns,1.176
-tm_queue,power_mw,40.991
-tm_queue,setup_slack_ns,0.021348
+tm_queue,power_mw,40.9226
+tm_queue,setup_slack_ns,0.01158
 tm_queue,synth_cells,34836
 tm_queue,timed_endpoints,28665
-tm_queue,wire_length_um,232793
+tm_queue,wire_length_um,232577
