@@ -363,9 +363,11 @@ freeze, and of the layout runs in ``runs/``.
      - serious
      - The count rises by 3 and falls by 1, and above a quarter of the
        cycles held back the valve throttles the admits to one in four
-       cycles.
-     - ``loop_rate``, ``one_bank`` at one arrival in two and in three
-       cycles
+       cycles. A return leaves its read to its port's look-up of the same
+       bank before an admit's read of that bank, so that the admit's write
+       does not fail its close. The port departs 0.358, 0.360, 0.370 and
+       0.379 a cycle at one arrival in one, two, three and four cycles.
+     - ``loop_rate``, ``one_bank`` at one arrival in one to four cycles
      - fixed
    * - W3
      - One over-rate flow with arrivals at gaps of 5, 6, 5, 6 edges meets

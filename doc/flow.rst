@@ -936,6 +936,10 @@ following signals inside the partition.
      - 1, 10
      - the arrival or settings operation in cycle 4, which is the admit four
        cycles later if it is passed
+   * - ``adm_next_valid``, ``adm_next_flow``
+     - arrival path
+     - 1, 10
+     - the admit of the next cycle, from the registers of cycle 7
    * - ``adm_room``
      - schedule side
      - 1

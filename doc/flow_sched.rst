@@ -96,6 +96,10 @@ bits ``[w*p+w-1 : w*p]``.
      - 1, 10
      - an arrival or settings write of the flow that reaches the admit
        channel four cycles later if it is passed (see `Return pipeline`_)
+   * - ``adm_next_valid``, ``adm_next_flow``
+     - in
+     - 1, 10
+     - the admit of the next cycle (see `Macros and lanes`_)
    * - ``adm_room``
      - out
      - 1
@@ -317,7 +321,17 @@ of these requests that names it.
 
 A request that is not granted stays where it is and asks again in the next
 cycle. When a port's return and its look-up name one bank, the return is
-granted and the look-up waits.
+granted and the look-up waits, except before an admit's read of that bank.
+
+A return read in cycle t closes in t + 4, the cycle in which the admit that
+stands in A0 at t + 1 decides, and a write of that admit to the bank would
+fail the close (see `Return pipeline`_). The arrival path therefore hands
+over the admit of the next cycle (``adm_next_valid``, ``adm_next_flow``),
+and when it names the bank of a port's return while the port's look-up asks
+for the same bank, the return does not ask and the look-up takes the read.
+The bank loses no read by it. The return keeps its turn when the admit in A1
+names the bank as well, because admits in every second cycle leave the port
+no other free read, and its look-ups would then fill the ring.
 
 Test observation and bypass. Every input pin of a macro (read enable and
 address, write enable, address, data and mask, 144 pins) is folded by parity
@@ -1190,29 +1204,29 @@ departure. The window is 1,000 cycles after 500 cycles of warm-up.
      - one per cycle
    * - 1
      - 0.571
-     - 0.512
-     - 0.488
-     - 0.426
+     - 0.507
+     - 0.486
+     - 0.430
    * - 2
      - 0.571
-     - 0.502
-     - 0.478
-     - 0.419
+     - 0.501
+     - 0.488
+     - 0.424
    * - 4
      - 0.500
-     - 0.472
-     - 0.460
-     - 0.412
+     - 0.481
+     - 0.453
+     - 0.424
    * - 6
      - 0.458
-     - 0.438
-     - 0.434
-     - 0.396
+     - 0.440
+     - 0.439
+     - 0.397
 
 Without arrivals every port therefore departs one flow per two cycles at the
 same time for E of at most 4 (at E = 1 and 2 a little more, four per seven
 cycles, as the look-up credits allow). With arrivals at one per cycle each
-port departs 0.40 to 0.43 per cycle for any E up to 6, 1.58 to 1.70 per cycle
+port departs 0.40 to 0.43 per cycle for any E up to 6, 1.59 to 1.72 per cycle
 for the four ports, which still drains a backlog. The enqueue-credit gate in
 R0 keeps closes that fail for want of a credit rare.
 
@@ -1233,15 +1247,21 @@ All backlogged flows of one port in one bank. The port's look-ups and returns
 share the bank's read port with the admits of those flows. When arrivals of
 that port come to distinct flows at one per four cycles, the bank serves
 0.25 admit reads, and the port departs ``min(0.5, 0.75 / 2)``, that is
-0.375 per cycle, since a departure costs two of the remaining reads. When
-arrivals come faster, the valve below lets about one admit through in four
-cycles, so that the port departs at least a third of a packet per cycle, and
-its arrivals take the rest of the bank. At one per four cycles the valve
-does not close, and the port departs 0.360 against the 0.375 above, because
-its look-ups and returns issue in order and wait for the bank behind the
-admits' reads. The design with one look-up lane reached half a packet
-here, because the return did not read. The flow numbering keeps this case
-rare: eight consecutive flows never share a bank.
+0.375 per cycle, since a departure costs two of the remaining reads. The
+figure is a ceiling, which the port reaches only if the bank is read in
+every cycle and no read is repeated. Arrivals to random flows of 24 merge
+the reads of about one admit in 24 (two arrivals in a row to one flow),
+which raises the ceiling to about 0.380. A failed close repeats its own read
+and those of the port's younger returns in R1 to R3, so a return gives its
+read to the look-up before an admit's read of the bank (see `Macros and
+lanes`_). The port then departs 0.379 a cycle, with 477 admit reads, four
+failed closes and eight repeated reads in 2,000 cycles and a read in every
+cycle. When arrivals come faster, the valve below lets about one admit
+through in four cycles, so that the port departs at least a third of a
+packet per cycle, and its arrivals take the rest of the bank. The design
+with one look-up lane reached half a packet here, because the return did
+not read. The flow numbering keeps this case rare: eight consecutive flows
+never share a bank.
 
 .. list-table::
    :header-rows: 1
@@ -1252,15 +1272,15 @@ rare: eight consecutive flows never share a bank.
      - arrivals taken per cycle
    * - arrivals offered at every edge
      - 0.358
-     - 0.293
+     - 0.292
    * - one per two cycles
-     - 0.367
-     - 0.271
-   * - one per three cycles
-     - 0.369
-     - 0.261
-   * - one per four cycles
      - 0.360
+     - 0.281
+   * - one per three cycles
+     - 0.370
+     - 0.264
+   * - one per four cycles
+     - 0.379
      - 0.250
 
 Valve. If admits keep a bank busy, its look-ups and returns wait, and its
@@ -1618,8 +1638,10 @@ close's success does not depend on the admit's possible read. The valve's count 
 the failure marks are loaded from the close's failure, and the enqueue
 outputs pass one multiplexer level after their registers. The look-ahead
 of the arrival path compares a flow from a register of the metering
-pipeline with each port's return flow before the read grants. All figures rest on the
-abstract macro timing and are estimates.
+pipeline with each port's return flow before the read grants, and the bank
+of the next cycle's admit, also from registers of the metering pipeline, and
+that of the admit in A1 are compared with each port's return bank beside
+it. All figures rest on the abstract macro timing and are estimates.
 
 Ring paths. The read arbitration, the idle closes and the return's hold
 start from registers of the port (the issue point's flow, mark and length

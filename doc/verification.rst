@@ -459,66 +459,32 @@ gives their causes.
 specification before its RTL came in, and failed on the earlier schedule
 side: four busy ports departed 0.23 a cycle each at E = 1 against 0.5, and a
 BIST drain never ended after a return that named the wrong flow (V9). Both
-pass on the changed RTL, except the one case of loop_rate in
-`Failing checks`_.
+pass on the changed RTL.
 
 Failing checks
 --------------
 
-Two cases in two runs fail on the RTL and stay in their runs as listed
-misses, each run with a row in ``signoff/pending`` at every level. The
-coverage, mutant and netlist checks need every run to pass, so they cannot be
-judged until these do. The figures come from ``signoff run
-signoff/huila_tm.toml -j 2 --only lock,design,bench``, in which the other
-ten runs pass and the bench takes 103 s with its build. The ``one_bank``
-cases draw their arrivals from ``$urandom``, so a plain ``verilator --binary
---timing`` build of the same bench (``make rates-bench``) draws others and
-gives slightly different counts (732 departures at one arrival in four
-cycles).
+No run fails on the RTL. ``signoff run signoff/huila_tm.toml -j 2 --only
+lock,design,bench`` passes all twelve runs, and the bench takes 98 s with
+its build. The ``one_bank`` cases draw their arrivals from ``$urandom``, so
+a plain ``verilator --binary --timing`` build of the same bench (``make
+rates-bench``) draws others and gives slightly different counts (759
+departures at one arrival in four cycles).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 38 20 20
-
-   * - run, case
-     - rule
-     - output
-     - expected
-   * - resets, random start
-     - :doc:`flow_sched`, Simulation: every assertion holds after the first
-       reset, from registers that start at any value
-     - the assertion on ``issue_nonzero_q`` (``tm_flow_sched_port.sv``
-       line 587) fails on port 0 at 49 ns, three cycles after the release
-     - no failed assertion
-   * - loop_rate, ``one_bank``, one arrival in four cycles
-     - :doc:`flow_sched`, Rates and back-pressure, Bank load:
-       ``min(0.5, 0.75 / 2)``
-     - 721 departures in 2,000 cycles (0.360), 500 arrivals
-     - at least 750
-
-.. code-block:: text
-
-   run resets,verilator+rand+reset+2
-   %Error: tm_flow_sched_port.sv:587: Assertion failed in huila_tm_tb.dut.u_flow.u_sched.g_port[0].u_port: 'assert' failed.
-   run loop_rate
-   BENCH FAIL at cycle 69933: one bank, one arrival in 4 cycles: port 0 departs 721 in 2000 cycles (0.360 a cycle), below the share of 3/8
-
-The resets run ends at the first failed assertion, so its later checks run
-only with ``+verilator+noassert``, and they pass there from random starts.
-The ``one_bank`` case at one arrival in four cycles falls short because each
-port's look-ups and returns go out in order behind the admits' reads of the
-bank.
-
-The other cases of loop_rate pass with these figures: ``one_bank`` departs
-0.358, 0.367 and 0.369 a cycle at one arrival in one, two and three cycles
-against a third, ``shaped_turns`` 0.359 against a third, ``shaped_gaps``
-101 and 91 departures of flow 21 in 2,000 cycles at E = 1 and 2 against 95
-and 90, ``new_flows`` takes 3,000 arrivals in 3,000 cycles,
-``large_deficit_stream`` 120 arrivals in 120 cycles and ``one_flow_stream``
-and ``shaped_spacing`` every arrival. The order run passes, with
-``clipped_deficit``. Each of these cases failed on the RTL before its
-repair, as the commit messages that added them and the repairs record. The
-design review's W6 and W7 have no bench case.
+The cases of loop_rate pass with these figures: ``one_bank`` departs 0.358,
+0.360 and 0.370 a cycle at one arrival in one, two and three cycles against
+a third, and 0.379 (757 in 2,000 cycles, 500 arrivals) at one arrival in
+four cycles against 0.375, ``shaped_turns`` 0.359 against a third,
+``shaped_gaps`` 101 and 91 departures of flow 21 in 2,000 cycles at E = 1
+and 2 against 95 and 90, ``new_flows`` takes 3,000 arrivals in 3,000
+cycles, ``large_deficit_stream`` 120 arrivals in 120 cycles and
+``one_flow_stream`` and ``shaped_spacing`` every arrival. The order run
+passes with ``clipped_deficit``, and the resets run passes from its random
+start. Each of these cases failed on the RTL before its repair, as the
+commit messages that added them and the repairs record. The design review's
+W6 and W7 have no bench case. Coverage, mutants and the netlist
+simulations have not been judged on this RTL, and their rows in
+``signoff/pending`` say so.
 
 Coverage
 --------

@@ -64,6 +64,8 @@ module tm_flow (
   logic        adm_room;
   logic        adm_ahead_valid;
   logic [9:0]  adm_ahead_flow;
+  logic        adm_next_valid;
+  logic [9:0]  adm_next_flow;
   logic [4:0]  cls_dec_valid;
   logic [19:0] cls_dec_class;
   logic        cls_inc_valid;
@@ -171,6 +173,8 @@ module tm_flow (
     .adm_deficit      (adm_deficit),
     .adm_ahead_valid  (adm_ahead_valid),
     .adm_ahead_flow   (adm_ahead_flow),
+    .adm_next_valid   (adm_next_valid),
+    .adm_next_flow    (adm_next_flow),
     .adm_room         (adm_room),
     .cls_dec_valid    (cls_dec_valid),
     .cls_dec_class    (cls_dec_class),
@@ -220,6 +224,8 @@ module tm_flow (
     .adm_deficit   (adm_deficit),
     .adm_ahead_valid (adm_ahead_valid),
     .adm_ahead_flow  (adm_ahead_flow),
+    .adm_next_valid  (adm_next_valid),
+    .adm_next_flow   (adm_next_flow),
     .adm_room      (adm_room),
     .cls_dec_valid (cls_dec_valid),
     .cls_dec_class (cls_dec_class),

@@ -29,6 +29,8 @@ module tm_flow_meter (
   output logic [15:0]       adm_deficit,
   output logic              adm_ahead_valid,
   output logic [9:0]        adm_ahead_flow,
+  output logic              adm_next_valid,
+  output logic [9:0]        adm_next_flow,
   input  logic              adm_room,
   input  logic [4:0]        cls_dec_valid,
   input  logic [19:0]       cls_dec_class,
@@ -642,6 +644,10 @@ module tm_flow_meter (
   // later, since the pipeline never stalls
   assign adm_ahead_valid = cycle4_valid && (cycle4_op.kind == ARRIVAL || cycle4_op.kind == SETTINGS);
   assign adm_ahead_flow = cycle4_op.flow;
+
+  // the admit of the next cycle
+  assign adm_next_valid = cycle7_valid && (cycle7_passed || cycle7_kind == SETTINGS);
+  assign adm_next_flow = cycle7_flow;
 
   assign window_busy = window_kind(cycle2_valid, cycle2_kind)
                     || window_kind(cycle3_valid, cycle3_op.kind)

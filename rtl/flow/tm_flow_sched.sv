@@ -204,6 +204,8 @@ module tm_flow_sched
   input  logic [15:0] adm_deficit,
   input  logic        adm_ahead_valid,
   input  logic [9:0]  adm_ahead_flow,
+  input  logic        adm_next_valid,
+  input  logic [9:0]  adm_next_flow,
   output logic        adm_room,
   output logic [4:0]  cls_dec_valid,
   output logic [19:0] cls_dec_class,
@@ -407,6 +409,8 @@ module tm_flow_sched
   logic            admit_read_valid;
   logic            admit_read_possible;
   logic [9:0]      admit_read_flow;
+  logic            admit_last_valid;
+  logic [9:0]      admit_last_flow;
   logic            admit_write_valid;
   logic [9:0]      admit_write_flow;
   word_t           admit_write_word;
@@ -460,6 +464,8 @@ module tm_flow_sched
     .read_valid    (admit_read_valid),
     .read_possible (admit_read_possible),
     .read_flow     (admit_read_flow),
+    .last_valid    (admit_last_valid),
+    .last_flow     (admit_last_flow),
     .write_valid   (admit_write_valid),
     .write_flow    (admit_write_flow),
     .write_word    (admit_write_word),
@@ -596,13 +602,23 @@ module tm_flow_sched
   // A return is also not read while an arrival of its flow four cycles
   // ahead may read the word in the cycle of the close. The admit of the flow
   // in A0, if any, leaves that read out.
+  // A return leaves the read to its port's look-up of the same bank when the
+  // next cycle's admit names that bank, because the admit's write in A3
+  // would fail the close. It keeps the read when the last cycle's admit
+  // named the bank too, since with admits in every second cycle no other
+  // read is free and the look-ups would fill the ring.
   logic [3:0] ahead_held;
+  logic [3:0] next_held;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       ahead_held[p] = adm_ahead_valid && adm_ahead_flow == return_flow[p]
                    && !(adm_valid && adm_flow == return_flow[p]);
+      next_held[p] = adm_next_valid && bank_of(adm_next_flow) == return_bank[p]
+                  && !(admit_last_valid && bank_of(admit_last_flow) == return_bank[p])
+                  && lookup_request[p] && lookup_bank[p] == return_bank[p];
       return_ask[p] = return_request[p] && !(throttle_q && admit_pending_valid) && !ahead_held[p]
+                   && !next_held[p]
                    && {1'b0, credits_q[p]} >= 5'd2 + 5'(in_lane[p]);
     end
   end

@@ -55,6 +55,8 @@ module tm_flow_sched_admit
   output logic                      read_valid,
   output logic                      read_possible,
   output logic [9:0]                read_flow,
+  output logic                      last_valid,
+  output logic [9:0]                last_flow,
   output logic                      write_valid,
   output logic [9:0]                write_flow,
   output word_t                     write_word,
@@ -155,6 +157,10 @@ module tm_flow_sched_admit
   assign read_valid = a0.read;
   assign read_possible = adm_valid && !lane_admit;
   assign read_flow = adm_flow;
+
+  // the admit in A1, which stood in A0 in the last cycle
+  assign last_valid = a1_q.valid;
+  assign last_flow = a1_q.flow;
 
   // A0 to A2 keep the newest decision that their read missed, a full view of
   // the word, and apply to it the closes that follow. A close that comes

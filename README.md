@@ -20,12 +20,11 @@ under arrivals at every edge, against a third), the
 (parity folds of every input pin, a bypass at each macro output; `make
 scan-faults`). `make signoff` now judges SRAM slack on the routed levels'
 extracted parasitics and runs the four-state check, as `make ci` does. The
-bench passes every run but one case of loop_rate (one congested bank at one
-arrival in four cycles, 0.360 departures a cycle against 0.375).
+bench passes every run.
 
 Only the queue partition has been built from the current sources (run 23:
 its RTL is unchanged since `c98bb68`). Every layout and timing check of its
-sign-off passes, and its verdict is open on the bench's loop_rate miss alone.
+sign-off passes.
 The flow partition with all changes has been judged to global route only
 (run 24, see the table), and the top has not been built since run 21. The
 layout figures of the flow partition and the top therefore still come from
@@ -38,13 +37,13 @@ runs are in [runs/](runs/index.rst).
 | hold at FF | `tm_queue` +2.9 ps (run 23, sign-off); earlier schedule side `tm_flow` +5.4 ps, top +0.1 ps (run 20) | 20, 23 | met where built |
 | 60 ps setup slack into and out of every SRAM in `func` | `tm_queue` 477.6 ps into and 783.5 ps out of its macros, routed, extracted parasitics and propagated clocks (run 23); `tm_flow` -52.6 ps out of its macros after the tree (run 24, estimated wires) | 23, 24 | open (estimate: typical-only macro views) |
 | arrivals, 1,000 per 1,000 cycles | 1,000 | bench `workload` | met |
-| departures, 500 per 1,000 cycles on the lowest port | 391 with every port draining a backlog | bench `workload` at `90af5f3` | open (review findings F1, V4) |
+| departures, 500 per 1,000 cycles on the lowest port | 398 with every port draining a backlog | bench `workload` | open (review findings F1, V4) |
 | verdict within 10 cycles | 9 | bench `latency` | met |
 | BIST of all 36 SRAMs within 12,000 cycles, a failing macro named | 5,302 (5,352 started in traffic); `bist_stuck` names every stuck macro | bench `bist`, `bist_stuck` | met |
 | SRAM inputs observed and outputs bypassed in scan | 41 of 41 target faults and 2,656 of 2,656 pin-net faults around the flow partition's macros detected in one capture cycle, on the RTL and on the synthesized netlist | `make scan-faults`, `scan-faults-gates` at `90af5f3` | met |
 | no control output unknown after reset (four-state) | passes | `make xcheck` at `90af5f3` | met |
-| coverage 90% of lines and branches | not judged while loop_rate fails; 98.9% and 97.6% at `1015318` | sign-off `coverage` ([verification](doc/verification.rst)) | open (pending) |
-| mutants, 26 of 30 and 14 of 20 | not judged while loop_rate fails; `tm_flow` 28 of 30 and 16 of 20, top 28 and 15 at `1015318` | sign-off `mutants` ([verification](doc/verification.rst)) | open (pending) |
+| coverage 90% of lines and branches | not judged at this commit; 98.9% and 97.6% at `1015318` | sign-off `coverage` ([verification](doc/verification.rst)) | open (pending) |
+| mutants, 26 of 30 and 14 of 20 | not judged at this commit; `tm_flow` 28 of 30 and 16 of 20, top 28 and 15 at `1015318` | sign-off `mutants` ([verification](doc/verification.rst)) | open (pending) |
 | 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue, 3 x 1,488 flow, 1 x 1,048 top, all shifted (run 20); the flow partition now synthesizes to 4,648 flops and a placement at this commit stitches 1,549, 1,549 and 1,550 (not shifted) | `scan-shift`, run 20; synthesis of the flow partition at this commit | open |
 | SLVT at most 32% of cells | 27.9% queue, 9.1% flow, 6.3% top, final databases, `check-slvt` | 20 | met |
 | clock pin slew 60 ps at TT | every level passes sign-off `clocks` | 20 | met |
@@ -140,11 +139,7 @@ Open, in the order the next work takes them:
 - The review of the changed schedule side (W1 to W7 in
   [doc/design_review.rst](doc/design_review.rst)): W1 to W5 are fixed and
   have bench cases in loop_rate and order, and W6 and W7 are open.
-- loop_rate's one-bank case at one arrival in four cycles: 0.360 departures
-  a cycle against 0.375, since each port's look-ups and returns issue in
-  order behind the admits' reads of the bank (V4). While it fails, coverage
-  and mutants cannot be judged.
-- Departures: 391 per 1,000 cycles against 500 (F1, V4); the one-path rate
+- Departures: 398 per 1,000 cycles against 500 (F1, V4); the one-path rate
   stays at 253, and the queue document shows why no remedy within the
   register budget reaches 500.
 - The top: not built since run 21; flat timing on run 20 missed by 46.5 ps
