@@ -483,6 +483,11 @@ the counts never rise from the oldest entry to the newest, and the ring holds
 them as two counts of entries from the oldest, those with at least one
 crossing and those with two. A crossing sets the first to the number of
 entries past L2 and the second to the first, and a close lowers both by one.
+The crossing comes late from the macro output, so it is registered and
+reaches the counts one cycle later. In that cycle the counts are formed from
+the registered crossing, the first being the entries past L2 less the one
+that was in L2, whatever closed in between, and a close in the same cycle
+sees them.
 They replace the 18-bit copy of ``prev`` that exact marking at every update
 would need.
 
@@ -592,7 +597,12 @@ other, since its word holds every field that the admit needs.
      - as for a queued flow
      - weight written if it changed
 
-A flow is in flight in A3 when a valid entry of any port's ring holds it. The
+A flow is in flight in A3 when a valid entry of any port's ring holds it.
+Each ring answers this in A2 for the next cycle, from its valid entries less
+the oldest if it closes and the head of its slots if that is allocated, and
+also says whether the entry is marked recorded. The lane registers both
+answers, so the decision in A3 does not wait for the compares with the 36
+entries, which only mark the entry that records. The
 deficit is added to the one the admit knows and saturates (see the
 interface's "Schedule word"), and a deficit of 0 leaves it as it is.
 
@@ -714,6 +724,9 @@ look-up result in L3 takes its flow from the newest entry past L2.
      - 4, 4
      - entries from the oldest with at least one and with two crossings
        (see `Tags and virtual time`_)
+   * - ``crossing_q``
+     - 1
+     - a crossing in the last cycle, not yet in the counts
    * - ``issue_flow_q``
      - 10
      - the flow at the issue point
@@ -818,9 +831,15 @@ word by then, or has deferred its write (see `Admit lane`_).
 
 The close writes into the word the deficit added after its read, so the
 part that its increment charged goes and every later addition stays. The
-pipeline keeps the additions that the admit lane reported in the last three
-cycles (R1 to R3 of the closing slot) with their flows, and the close writes
-the sum of its own flow's additions. No admit of the flow writes in R0, and
+pipeline keeps the additions that the admit lane reported in the last two
+cycles with their flows. In R3 each slot adds the ones of the flow that it
+will close, together with the admit's report in that cycle, so that the sum
+covers R1 to R3 when the slot reaches R4. That flow is the port's second
+entry when an older return of the port stands in R4, because the slot goes
+on only if that return closes and moves the ring, and the oldest otherwise.
+R3 also compares that flow and its bank with the admit in A2, which is the
+admit in A3 that the close meets, and R4 takes the sum and the compares from
+registers. The close writes the sum. No admit of the flow writes in R0, and
 a write of the flow in R4 is carried by the close (below), so that sum is
 exactly the difference. It saturates at 4,095 units. A deficit whose write was deferred past
 the read is not in the macro, so the admit lane's views keep it and the
@@ -1517,21 +1536,21 @@ entries.
    * - in-flight table of 12 entries of 73 bits with its close index (left),
        rings of 36 entries of 11 bits with their counts (right)
      - 881
-     - 468
+     - 472
    * - look-up slots, lanes and results, with the class-decrement queue on the
        left
      - 268
      - 260
    * - admit lane and its view of the words
      - 332
-     - 353
+     - 355
    * - return inputs (left), return inputs, return queues, credits owed and
        the match and length look-ahead bits (right)
      - 108
      - 280
    * - return lane (left), return pipeline (right)
      - 96
-     - 346
+     - 365
    * - ``V``
      - 72
      - 72
@@ -1555,17 +1574,18 @@ entries.
      - 44
    * - total
      - 4,464
-     - 4,648
+     - 4,673
 
 Both columns group the flops by the same register names, so a register that
 moved between modules stays in its row (``V`` was in the admit lane on the
 left). The rings hold 11 bits an entry against 73 in the table, because the
 tag, class, weight, deficit and next length stay in the word or the return
 queue and the crossings are two counts a ring (see `Tags and virtual
-time`_), which saves 413. The return side grows by 422, of which each port's
+time`_), which saves 413. The return side grows by 441, of which each port's
 return queue holds 64 bits of lengths, the three pipeline slots take about
 95 each (the word's charge, weight and tag in R3, the increment and tag in
-R4) and the additions of the last three cycles 59. The look-up results take
+R4), the additions of the last two cycles 36 and the sums and compares that
+R3 forms for each slot's close 42. The look-up results take
 16 flops on each port instead of one register for all, since the flow comes
 from the ring, and the class of each port's result goes to its own
 decrement lane, which replaces the queue of decrements (28 flops) of the
@@ -1574,10 +1594,12 @@ of five writers on each macro and the port writers' head and field groups,
 by 8 with the observe flop of each macro (see `Macros and lanes`_), and by
 48 with the port writers' deficit registers.
 The admit lane's views hold 8 bits each for the deficit not yet written
-(see `Admit lane`_), and the valve holds its count, its port and its
+(see `Admit lane`_) and the lane keeps the rings' two answers for A3, and
+the valve holds its count, its port and its
 throttle and stop bits (9). Beside those registers, the deficit left
-by a close takes the 59 flops of the additions (the newest shares its flow
-with the decision kept for one cycle) and 12 for the patch of a close that
+by a close takes the 36 flops of the additions (the newer shares its flow
+with the decision kept for one cycle), the 42 of the sums and compares for
+R4, and 12 for the patch of a close that
 an admit's read misses. Each port keeps a mark of a close failed by an
 admit and a count of its return's waits for its own flow (3 flops a port,
 12). The enqueue outputs hold 3 flops for the low bits of an admit's
@@ -1585,15 +1607,16 @@ flow, whose enqueue leaves from the admit lane's write registers. The ring entri
 longer keep a mark of deficits written since the read, which saves 36.
 Because a close moves the ring's entries (see `In-flight rings`_), only the
 issue point needs a copy of its entry, and the copy holds the flow alone,
-10 bits. The oldest entry is the register at position 0, the
+10 bits, and each ring keeps the crossing of the last cycle (4 flops in
+all). The oldest entry is the register at position 0, the
 match point keeps one bit, and entry valid bits follow from the counts. The
 register window hands its reply to the arrival path's data register in the
 cycle of its completion and keeps no reply register of its own. A ring of 7
 entries would save 88 flops and a ring of 8 entries 44, with the bound of
 `Rates and back-pressure`_ falling to ``7 / (12 + E)`` or ``8 / (12 + E)``.
 The assertion flops (``checking_q``) do not appear, since synthesis ignores
-the assertions that load them. The total is 52 flops below the budget of
-4,700, and the three scan chains take at most 1,550 flops each.
+the assertions that load them. The total is 27 flops below the budget of
+4,700, and the three scan chains take at most 1,558 flops each.
 
 The SRAM wrappers of the flow partition hold no bit-wise write mask. The
 metering group writes whole words, and ``tm_sram_lane`` forms each writer's
@@ -1609,12 +1632,14 @@ multiplexer. They are not yet timed. Paths out of the macros kept at least
 18-bit compare to one of them. The register window's grant compares its
 flow with the return flow of each port that asks for an idle close, on its
 way to the macro request registers. The deficit that a close leaves is
-formed from the port's oldest flow by four 10-bit compares and a sum of four 12-bit
-additions that saturates at 4,095, and goes to the port writer's deficit
-register and, through one more saturating addition, to the admit lane's
-views. The fourth addition is the admit's in A3, which a carried write
-brings, and its condition comes from the admit lane's registers. The
-close's success does not depend on the admit's possible read. The valve's count and
+summed in R3 and registered, and R4 adds only the admit's report in A3,
+whose condition comes from the admit lane's registers and from R3's compare
+of the flows. The result goes to the port writer's deficit register and,
+through one more saturating addition, to the admit lane's views, which
+select it by the flow alone and take the close's success last. The
+close's success waits for the admit's write, which takes whether the flow
+is in flight and recorded from registers loaded in A2, and does not depend
+on the admit's possible read. The valve's count and
 the failure marks are loaded from the close's failure, and the enqueue
 outputs pass one multiplexer level after their registers. The look-ahead
 of the arrival path compares a flow from a register of the metering
@@ -1637,32 +1662,44 @@ port takes the close's move, so a close drives about 150 flops of its port
 through its buffer tree. ``lkr_flow`` leaves the partition through a
 nine-way and-or multiplexer whose selects compare the count in use with
 constants, against the 706 ps that the port budget of 470 ps leaves of the
-period. The crossing, which comes from the macro output in L2, and the close
-select the crossing counts among values formed ahead of them. The register window's reply reaches the
+period. The crossing, which comes from the macro output in L2, loads one
+register a port, and the close selects the crossing counts among values
+formed ahead of it. The register window's reply reaches the
 arrival path's data register from the macro output through the bank
 multiplexer and three levels, fewer than the L2 decision. Its count of
 entries in use adds the four rings' counts, each encoded from where the
 ring's valid bits end, since they fill from the first entry.
 
 A placement of this design by the stages of ``make tm_flow-placed`` in the
-RTL-freeze outline (60% utilization, chains of 1,549, 1,549 and 1,550 flops)
-ends at -128.6 ps with 1,370 failing endpoints, on the close's path into the
-admit lane's views. The ring's arbitration paths keep at least 14.5 ps of
-slack (from ``matched_q``) and 30.7 ps from the issue point's copy. Four
-groups of the ring's paths fail:
+wider outline of 275.886 by 108.0 um, with the metering macros in the west
+half, the schedule macros in the east half and banks 0 to 3 of each group in
+the north row (48% utilization, chains of 1,557, 1,558 and 1,558 flops), ends
+with 18.8 ps of worst slack and no failing endpoint. The closest paths run
+from the slots' ports in R4 to the close's tag in the enqueue output
+registers and to the charge in R3. The groups of the schedule side that are
+longest keep this slack:
 
 .. list-table::
    :header-rows: 1
 
    * - paths
      - slack
-   * - macro output through the L2 decision's crossing to ``once_q`` and
-       ``twice_q``
-     - -94.8 ps
-   * - the close to the entries and lengths that it moves (on the close's
-       path)
-     - -96.1 ps
+   * - paths into the admit lane's views (``known1_q`` to ``known3_q``,
+       ``record_q``)
+     - 24.7 ps
+   * - R3's sums and compares for R4 (``r4_added_q``)
+     - 20.9 ps
+   * - macro output through the L2 decision's crossing to ``crossing_q``
+     - 54.7 ps
+   * - the close to ``once_q`` and ``twice_q``
+     - 30.2 ps
+   * - the close to the entries and lengths that it moves
+     - 26.4 ps
    * - the close to the issue point's copy
-     - -98.7 ps
+     - 22.7 ps
+   * - R4's close tag to the enqueue output registers
+     - 18.8 ps
+   * - the close to the valve
+     - 22.7 ps
    * - ring count and entries to ``lkr_flow`` at the output
-     - -58.6 ps
+     - 24.6 ps

@@ -383,6 +383,7 @@ module tm_flow_sched
   logic [3:0]                  return_ask;
   logic [3:0][3:0][15:0]       lengths;
   logic [3:0][9:0]             oldest_flow;
+  logic [3:0][9:0]             second_flow;
   logic [3:0][2:0]             oldest_bank;
   logic [3:0][1:0]             oldest_crossings;
   logic [3:0]                  close_valid;
@@ -396,6 +397,9 @@ module tm_flow_sched
   logic            admit_pending_valid;
   logic [9:0]      admit_pending_flow;
   logic            admit_pending_write;
+  logic [9:0]      admit_next_flow;
+  logic [3:0]      port_next_in_flight;
+  logic [3:0]      port_next_recorded;
   logic [RING-1:0] admit_hit;
   logic            admit_packet;
   logic            admit_added_valid;
@@ -450,6 +454,9 @@ module tm_flow_sched
     .pending_valid (admit_pending_valid),
     .pending_flow  (admit_pending_flow),
     .pending_write (admit_pending_write),
+    .next_flow     (admit_next_flow),
+    .next_in_flight (|port_next_in_flight),
+    .next_recorded (|port_next_recorded),
     .added_valid   (admit_added_valid),
     .added_deficit (admit_added_deficit),
     .closes        (closes),
@@ -506,6 +513,9 @@ module tm_flow_sched
       .admit_hit           (admit_hit[ENTRIES * p +: ENTRIES]),
       .admit_packet        (admit_packet),
       .admit_record        (admit_record),
+      .admit_next_flow     (admit_next_flow),
+      .next_in_flight      (port_next_in_flight[p]),
+      .next_recorded       (port_next_recorded[p]),
       .lookup_request      (lookup_request[p]),
       .lookup_bank         (lookup_bank[p]),
       .lookup_address      (lookup_address[p]),
@@ -542,6 +552,7 @@ module tm_flow_sched
     assign ring_valid[ENTRIES * p +: ENTRIES] = entry_valid;
     assign ring_flow[ENTRIES * p +: ENTRIES] = entry_flow;
     assign ring_recorded[ENTRIES * p +: ENTRIES] = entry_recorded;
+    assign second_flow[p] = entry_flow[1];
   end
 
   // read arbitration
@@ -678,6 +689,7 @@ module tm_flow_sched
     .grant_bank          (return_bank),
     .lengths             (lengths),
     .oldest_flow         (oldest_flow),
+    .second_flow         (second_flow),
     .oldest_crossings    (oldest_crossings),
     .vtime               (vtime),
     .bank_rdata          (bank_rdata),
@@ -688,6 +700,7 @@ module tm_flow_sched
     .admit_write_flow    (admit_write_flow),
     .admit_write_merge   (admit_write_merge),
     .admit_merge_adds    (admit_merge_adds),
+    .admit_next_flow     (admit_next_flow),
     .admit_enq_valid     (admit_enq_valid),
     .admit_enq_port      (admit_enq_port),
     .credit_spare        (credit_spare),

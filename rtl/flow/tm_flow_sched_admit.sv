@@ -27,10 +27,14 @@ module tm_flow_sched_admit
   output logic                      hit_packet,
   output logic                      hit_record,
 
-  // the admit in A3, for the lanes that meet it on a flow, word or bank
+  // the admit in A3, for the lanes that meet it on a flow, word or bank, and
+  // the flow of the one in A2
   output logic                      pending_valid,
   output logic [9:0]                pending_flow,
   output logic                      pending_write,
+  output logic [9:0]                next_flow,
+  input  logic                      next_in_flight,
+  input  logic                      next_recorded,
 
   // what the admit's write adds to the deficit in the macro
   output logic                      added_valid,
@@ -99,12 +103,19 @@ module tm_flow_sched_admit
   endfunction
 
   // the close of the flow in this cycle, if any
+  // The deficit is selected by the flow alone, ahead of the late close, since
+  // only the port whose oldest entry holds the flow can close it.
   function automatic patch_t close_of(input patch_t [3:0] changes, input logic [9:0] flow);
     patch_t found;
     found = '0;
     for (int p = 0; p < 4; p++) begin
       if (changes[p].valid && changes[p].flow == flow) begin
-        found = changes[p];
+        found.valid = 1'b1;
+        found.flow = changes[p].flow;
+        found.queued = changes[p].queued;
+      end
+      if (changes[p].flow == flow) begin
+        found.deficit = found.deficit | changes[p].deficit;
       end
     end
     return found;
@@ -261,17 +272,27 @@ module tm_flow_sched_admit
   end
 
   // A3 flows in flight
+  // The rings tell in A2 whether they will hold the flow in A3 and whether
+  // a length was recorded for it, so the decision does not wait for the
+  // compares with every entry, which only mark the entry that records.
   logic in_flight;
   logic recorded;
+  logic in_flight_q;
+  logic recorded_q;
+
+  always_ff @(posedge clk) begin
+    in_flight_q <= next_in_flight;
+    recorded_q <= next_recorded;
+  end
 
   always_comb begin
-    recorded = 1'b0;
     for (int i = 0; i < RING; i++) begin
       hit[i] = a3_q.valid && ring_valid[i] && ring_flow[i] == a3_q.flow;
-      recorded = recorded | (hit[i] && ring_recorded[i]);
     end
-    in_flight = |hit;
   end
+
+  assign in_flight = a3_q.valid && in_flight_q;
+  assign recorded = recorded_q;
 
   // A3 decision
   logic        queued_update;
@@ -381,6 +402,7 @@ module tm_flow_sched_admit
 
   assign pending_valid = a3_q.valid;
   assign pending_flow = a3_q.flow;
+  assign next_flow = a2_q.flow;
 
   // whether the admit writes the word if its flow is queued and not in
   // flight, as a flow waiting for a look-up is. It comes from registers
@@ -432,6 +454,14 @@ module tm_flow_sched_admit
       assert (known3_q.valid);
       assert (at_most_one(32'(hit)));
       assert (!in_flight || known3_q.queued);
+    end
+  end
+
+  // the rings' look-ahead against the entries
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart && a3_q.valid) begin
+      assert (in_flight == |hit);
+      assert (!in_flight || recorded == |(hit & ring_recorded));
     end
   end
 

@@ -24,6 +24,11 @@ module tm_flow_sched_port
   input  logic [ENTRIES-1:0]            admit_hit,
   input  logic                          admit_packet,
   input  logic                          admit_record,
+  // the flow of the admit in A2, and whether the ring holds it in the next
+  // cycle and has recorded a length for it
+  input  logic [9:0]                    admit_next_flow,
+  output logic                          next_in_flight,
+  output logic                          next_recorded,
 
   // look-up read request in L0
   output logic                          lookup_request,
@@ -342,6 +347,21 @@ module tm_flow_sched_port
     moved_recorded[ENTRIES-1] = recorded[ENTRIES-1];
   end
 
+  // the ring's flows in the next cycle are this cycle's less the oldest if
+  // it closes, and the head if it is allocated, which has recorded nothing
+  logic [ENTRIES-1:0] next_match;
+  logic [ENTRIES-1:0] next_kept;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      next_match[i] = entry_valid[i] && flow_q[i] == admit_next_flow;
+      next_kept[i] = next_match[i] && (i != 0 || !closes);
+    end
+  end
+
+  assign next_in_flight = |next_kept || (issue && head == admit_next_flow);
+  assign next_recorded = |(next_kept & recorded);
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (allocated[i]) begin
@@ -360,37 +380,31 @@ module tm_flow_sched_port
   // entries decide in ring order, so their counts fall from the oldest to the
   // newest, and the ring keeps only how many entries from the oldest have seen
   // one crossing and how many two. The entries in L1 and L2 are the newest.
-  // The crossing comes late from the macro output and the close late from
-  // the return pipeline, so both select among values formed ahead of them.
+  // The crossing comes late from the macro output, so it is registered and
+  // applied to the counts in the next cycle. The entries that were decided
+  // then are all but the newest decided one now, whatever closed.
+  logic                  crossing_q;
   logic [COUNT_BITS-1:0] once_q;
   logic [COUNT_BITS-1:0] twice_q;
-  logic [COUNT_BITS-1:0] once_next;
-  logic [COUNT_BITS-1:0] twice_next;
-  logic [COUNT_BITS-1:0] decided_less;
+  logic [COUNT_BITS-1:0] once_now;
+  logic [COUNT_BITS-1:0] twice_now;
   logic [COUNT_BITS-1:0] once_less;
   logic [COUNT_BITS-1:0] twice_less;
 
-  assign decided_less = decided - COUNT_BITS'(decided != '0);
-  assign once_less = once_q - COUNT_BITS'(once_q != '0);
-  assign twice_less = twice_q - COUNT_BITS'(twice_q != '0);
-
-  always_comb begin
-    if (crossing) begin
-      once_next = closes ? decided_less : decided;
-      twice_next = closes ? once_less : once_q;
-    end else begin
-      once_next = closes ? once_less : once_q;
-      twice_next = closes ? twice_less : twice_q;
-    end
-  end
+  assign once_now = crossing_q ? decided - COUNT_BITS'(1) : once_q;
+  assign twice_now = crossing_q ? once_q : twice_q;
+  assign once_less = once_now - COUNT_BITS'(once_now != '0);
+  assign twice_less = twice_now - COUNT_BITS'(twice_now != '0);
 
   always_ff @(posedge clk) begin
     if (restart) begin
+      crossing_q <= 1'b0;
       once_q <= '0;
       twice_q <= '0;
     end else begin
-      once_q <= once_next;
-      twice_q <= twice_next;
+      crossing_q <= crossing;
+      once_q <= closes ? once_less : once_now;
+      twice_q <= closes ? twice_less : twice_now;
     end
   end
 
@@ -450,7 +464,7 @@ module tm_flow_sched_port
 
   assign oldest_flow = flow_q[0];
   assign oldest_bank = bank_of(flow_q[0]);
-  assign oldest_crossings = (twice_q != '0) ? 2'd2 : (once_q != '0) ? 2'd1 : 2'd0;
+  assign oldest_crossings = (twice_now != '0) ? 2'd2 : (once_now != '0) ? 2'd1 : 2'd0;
   assign entry_flow = flow_q;
   assign entry_recorded = recorded_q;
 
@@ -516,8 +530,9 @@ module tm_flow_sched_port
       end
       assert (!(close_failed && closes));
       assert (owed_sum <= 3'd4);
-      assert (twice_q <= once_q);
-      assert (once_q <= decided);
+      assert (twice_now <= once_now);
+      assert (once_now <= decided);
+      assert (!crossing_q || decided != '0);
     end
   end
 

@@ -13,6 +13,7 @@ module tm_flow_sched_return
   // ports: queued lengths from the oldest on, the oldest entry
   input  logic [3:0][3:0][15:0] lengths,
   input  logic [3:0][9:0]       oldest_flow,
+  input  logic [3:0][9:0]       second_flow,
   input  logic [3:0][1:0]       oldest_crossings,
   input  logic [3:0][17:0]      vtime,
 
@@ -29,6 +30,7 @@ module tm_flow_sched_return
   input  logic [9:0]            admit_write_flow,
   input  logic                  admit_write_merge,
   input  logic                  admit_merge_adds,
+  input  logic [9:0]            admit_next_flow,
   input  logic                  admit_enq_valid,
   input  logic [1:0]            admit_enq_port,
   input  logic [3:0]            credit_spare,
@@ -91,23 +93,81 @@ module tm_flow_sched_return
 
   // deficits added in the last three cycles
   // A close in R4 read its word four cycles before, and no admit of its flow
-  // writes in the cycle of the read, so the additions of its flow kept here
-  // are exactly the ones that its increment did not charge.
-  logic [2:0]       added_valid_q;
-  logic [2:0][9:0]  added_flow_q;
-  logic [2:0][11:0] added_deficit_q;
+  // writes in the cycle of the read, so the additions of its flow in the
+  // three cycles before R4 are exactly the ones that its increment did not
+  // charge. Their sum is formed in R3 from the two kept here and the
+  // admit's report of that cycle.
+  logic [1:0]       added_valid_q;
+  logic [1:0][9:0]  added_flow_q;
+  logic [1:0][11:0] added_deficit_q;
 
   always_ff @(posedge clk) begin
     if (restart) begin
       added_valid_q <= '0;
     end else begin
-      added_valid_q <= {added_valid_q[1:0], added_valid};
+      added_valid_q <= {added_valid_q[0], added_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    added_flow_q <= {added_flow_q[1:0], added_flow};
-    added_deficit_q <= {added_deficit_q[1:0], added_deficit};
+    added_flow_q <= {added_flow_q[0], added_flow};
+    added_deficit_q <= {added_deficit_q[0], added_deficit};
+  end
+
+  // R3 close look-ahead
+  // A slot in R3 reaches R4 only if the port's return in R4, if any, closes
+  // and moves the ring, so its flow in R4 is the port's second entry when an
+  // older return of the port stands in R4 and its oldest otherwise. Both are
+  // compared with the additions, and that choice selects the results.
+  logic [SLOTS-1:0][9:0]  r3_flow;
+  logic [SLOTS-1:0][11:0] r3_added;
+  logic [SLOTS-1:0][11:0] r4_added_q;
+  logic [SLOTS-1:0]       r4_next_flow_q;
+  logic [SLOTS-1:0]       r4_next_bank_q;
+  logic [3:0][2:0]        oldest_added;
+  logic [3:0][2:0]        second_added;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      oldest_added[p] = {added_valid_q[1] && added_flow_q[1] == oldest_flow[p],
+                         added_valid_q[0] && added_flow_q[0] == oldest_flow[p],
+                         added_valid && added_flow == oldest_flow[p]};
+      second_added[p] = {added_valid_q[1] && added_flow_q[1] == second_flow[p],
+                         added_valid_q[0] && added_flow_q[0] == second_flow[p],
+                         added_valid && added_flow == second_flow[p]};
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic        behind;
+      logic [2:0]  found;
+      logic [13:0] total;
+      behind = 1'b0;
+      for (int t = 0; t < SLOTS; t++) begin
+        behind = behind || (r4_valid_q[t] && r4_port_q[t] == r3_port_q[s]);
+      end
+      r3_flow[s] = behind ? second_flow[r3_port_q[s]] : oldest_flow[r3_port_q[s]];
+      found = behind ? second_added[r3_port_q[s]] : oldest_added[r3_port_q[s]];
+      total = '0;
+      if (found[0]) begin
+        total = total + {2'd0, added_deficit};
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (found[k + 1]) begin
+          total = total + {2'd0, added_deficit_q[k]};
+        end
+      end
+      r3_added[s] = deficit_sum(total);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      r4_added_q[s] <= r3_added[s];
+      r4_next_flow_q[s] <= admit_next_flow == r3_flow[s];
+      r4_next_bank_q[s] <= bank_of(admit_next_flow) == bank_of(r3_flow[s]);
+    end
   end
 
   // R4 close
@@ -129,18 +189,13 @@ module tm_flow_sched_return
       logic [13:0] left;
       flow[s] = oldest_flow[r4_port_q[s]];
       bank[s] = bank_of(flow[s]);
-      left = '0;
-      for (int k = 0; k < 3; k++) begin
-        if (added_valid_q[k] && added_flow_q[k] == flow[s]) begin
-          left = left + {2'd0, added_deficit_q[k]};
-        end
-      end
-      carries[s] = admit_write_merge && admit_write_flow == flow[s];
-      if (admit_merge_adds && admit_write_flow == flow[s]) begin
+      left = {2'd0, r4_added_q[s]};
+      carries[s] = admit_write_merge && r4_next_flow_q[s];
+      if (admit_merge_adds && r4_next_flow_q[s]) begin
         left = left + {2'd0, added_deficit};
       end
       after[s] = deficit_sum(left);
-      ready[s] = !(admit_write_valid && bank_of(admit_write_flow) == bank[s] && !carries[s])
+      ready[s] = !(admit_write_valid && r4_next_bank_q[s] && !carries[s])
               && !(admit_enq_valid && admit_enq_port == r4_port_q[s])
               && credit_spare[r4_port_q[s]];
       if (r4_valid_q[s] && !ready[s]) begin
@@ -174,14 +229,16 @@ module tm_flow_sched_return
       head = queued[0];
       stale = oldest_crossings[port] == 2'd2 || stale_distance(now, prev);
       next_tag = stale ? now : later_of(prev + {2'b00, r4_increment_q[s]}, now);
+      // the deficit leaves ahead of the close's late ready, and a port
+      // writer takes it only when its port closes
       if (r4_valid_q[s]) begin
         pending_valid[port] = 1'b1;
+        close_deficit[port] = after[s];
         if (ready[s]) begin
           close_valid[port] = 1'b1;
           close_tag[port] = next_tag;
           close_head[port] = head;
           close_head_write[port] = head != 16'd0;
-          close_deficit[port] = after[s];
           close_banks[bank[s]] = 1'b1;
         end
       end
@@ -274,6 +331,25 @@ module tm_flow_sched_return
   always_ff @(posedge clk) begin
     if (restart) begin
       checking_q <= 1'b1;
+    end
+  end
+
+  // the look-ahead of R3 against the slot's flow in R4
+  // r4_flow_q loads only these checks, so synthesis leaves it out
+  logic [SLOTS-1:0][9:0] r4_flow_q;
+
+  always_ff @(posedge clk) begin
+    r4_flow_q <= r3_flow;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (r4_valid_q[s]) begin
+          assert (r4_flow_q[s] == flow[s]);
+          assert (r4_next_flow_q[s] == (admit_write_flow == flow[s]));
+        end
+      end
     end
   end
 

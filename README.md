@@ -45,7 +45,7 @@ runs are in [runs/](runs/index.rst).
 | no control output unknown after reset (four-state) | passes | `make xcheck` at `90af5f3` | met |
 | coverage 90% of lines and branches | not judged while loop_rate fails; 98.9% and 97.6% at `1015318` | sign-off `coverage` ([verification](doc/verification.rst)) | open (pending) |
 | mutants, 26 of 30 and 14 of 20 | not judged while loop_rate fails; `tm_flow` 28 of 30 and 16 of 20, top 28 and 15 at `1015318` | sign-off `mutants` ([verification](doc/verification.rst)) | open (pending) |
-| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue, 3 x 1,488 flow, 1 x 1,048 top, all shifted (run 20); the flow partition now synthesizes to 4,648 flops and a placement at this commit stitches 1,549, 1,549 and 1,550 (not shifted) | `scan-shift`, run 20; synthesis of the flow partition at this commit | open |
+| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue, 3 x 1,488 flow, 1 x 1,048 top, all shifted (run 20); the flow partition now synthesizes to 4,673 flops and a placement at this commit stitches 1,557, 1,558 and 1,558 (not shifted) | `scan-shift`, run 20; synthesis of the flow partition at this commit | open |
 | SLVT at most 32% of cells | 27.9% queue, 9.1% flow, 6.3% top, final databases, `check-slvt` | 20 | met |
 | clock pin slew 60 ps at TT | every level passes sign-off `clocks` | 20 | met |
 | static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.40%, `tm_flow` 0.52% (VDD); top 1.84% (VDD) and 1.79% (VSS) | sign-off `ir`, 20 | met |
@@ -129,14 +129,14 @@ Open, in the order the next work takes them:
   schedule macros, where the long wires of the worst paths run (run 24).
   Its outline, macro rows and channels are to be derived again; the locked
   `die_area_um2` goal then moves, and is listed as pending once it does.
-- The flow partition's flops: 4,648 against the budget of 4,700 and the
+- The flow partition's flops: 4,673 against the budget of 4,700 and the
   4,800 of its three chains. The port rings move their entries at each
   close, so only the issue point keeps a look-ahead copy (44 flops), and
   the register window's reply goes straight to the arrival path's data
-  register. A placement in the RTL-freeze outline stitches chains of 1,549,
-  1,549 and 1,550 and ends at -128.6 ps; the ring's crossing counts, its
-  entries moved by the close and `lkr_flow` at the output fail by up to
-  96 ps (flow_sched, "Size and timing").
+  register. A placement in a wider outline of 275.886 by 108.0 um, which
+  is not yet the partition's configuration, stitches chains of 1,557,
+  1,558 and 1,558 and ends with 18.8 ps of worst slack and no failing
+  endpoint (flow_sched, "Size and timing").
 - The review of the changed schedule side (W1 to W7 in
   [doc/design_review.rst](doc/design_review.rst)): W1 to W5 are fixed and
   have bench cases in loop_rate and order, and W6 and W7 are open.
