@@ -134,10 +134,10 @@ Open, in the order the next work takes them:
   4,800 of its three chains. The port rings move their entries at each
   close, so only the issue point keeps a look-ahead copy (44 flops), and
   the register window's reply goes straight to the arrival path's data
-  register. A placement in the RTL-freeze outline stitches chains of 1,549,
-  1,549 and 1,550 and ends at -128.6 ps; the ring's crossing counts, its
-  entries moved by the close and `lkr_flow` at the output fail by up to
-  96 ps (flow_sched, "Size and timing").
+  register. A placement in a wider outline of 275.886 by 108.0 um, which
+  is not yet the partition's configuration, stitches chains of 1,557,
+  1,558 and 1,558 and ends with 18.8 ps of worst slack and no failing
+  endpoint (flow_sched, "Size and timing").
 - The review of the changed schedule side (W1 to W7 in
   [doc/design_review.rst](doc/design_review.rst)): W1 to W5 are fixed and
   have bench cases in loop_rate and order, and W6 and W7 are open.
