@@ -503,6 +503,11 @@ lines) and 97.6% (897 of 919 branches), and ``signoff/tm_flow.toml`` 98.7%
 the ``test_mode`` selects, the clamp of exponent 7 and saturating counters
 that no run fills.
 
+At ``0c83d5b``, with every schedule-side repair and its bench cases, the
+command gives 99.3% of the lines (2,478 of 2,495) and 98.5% of the branches
+(971 of 986) at the top, 99.3% and 98.3% for ``signoff/tm_flow.toml`` and
+99.1% and 99.1% for ``signoff/tm_queue.toml``.
+
 Mutants
 -------
 
@@ -548,6 +553,15 @@ lock,design,bench,mutants`` draws anew on the changed RTL and catches 28 of
 30 and 15 of 20, so it passes. Its survivors (top 15, 25, 94, 98, 100, 104
 and 106) are not yet argued, and the top rows below belong to the earlier
 draw.
+
+At ``0c83d5b`` the draws catch 27 of 30 and 16 of 20 at the top, 27 of 30
+and 19 of 20 for ``tm_flow`` and 28 of 30 and 20 of 20 for ``tm_queue``, so
+every level passes. The top's survivors of this draw are top 14
+(``tm_queue_order.sv:14``), 25 and 106 (``tm_queue_heap_check.sv:28``), 30
+(``tm_flow_sched_admit.sv:119``, a bit of the flow in A1 inverted in the
+compare of the close's deficit), 99 (``tm_flow_sched.sv:932``), 101
+(``tm_sram.sv:156``) and 108 (``tm_queue_heap.sv:264``), and none has a
+new check yet.
 
 .. list-table::
    :header-rows: 1

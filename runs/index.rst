@@ -552,3 +552,13 @@ is the standard-cell area over the core as the flow's report gives it.
      - 0
      - 0 (sign-off)
      - 4,854 of 11,847
+   * - :doc:`r26_flow_all_repairs`
+     - ``0c83d5b``
+     - ``tm_flow``
+     - global route, after its repair
+     - -227.6
+     - -35,283.9
+     - +6.7
+     - 706, then 853
+     - not run
+     - 8,634 of 26,554 at global route (49% with the macros)
