@@ -542,6 +542,11 @@ judged, and each now has a check that fails on it.
        left out of ``busy``
      - registers, ``stray_idle``. Strays on port 0 no longer lower
        ``IDLE`` bit 12, which 3 of the 40 reads show low on every port.
+   * - top 30, ``tm_flow_sched_admit.sv:119``, bit 2 of the flow in A1
+       inverted in the compare that selects the close's deficit
+     - order, ``clipped_trial`` with a fourth packet, on every port. The
+       fourth stands in A1 at the first close, and on port 2 its write
+       drops the third one's 20 units, so the field reads 30, not 50.
 
 Each check was first run against a copy of the RTL with the one-line
 change made by hand (flow 29 changed in all four ports) and failed there,
@@ -560,8 +565,16 @@ every level passes. The top's survivors of this draw are top 14
 (``tm_queue_order.sv:14``), 25 and 106 (``tm_queue_heap_check.sv:28``), 30
 (``tm_flow_sched_admit.sv:119``, a bit of the flow in A1 inverted in the
 compare of the close's deficit), 99 (``tm_flow_sched.sv:932``), 101
-(``tm_sram.sv:156``) and 108 (``tm_queue_heap.sv:264``), and none has a
-new check yet.
+(``tm_sram.sv:156``) and 108 (``tm_queue_heap.sv:264``). Top 30 is caught
+by the order run (row above). Top 14, 101 and 108 make the same changes as
+top 16, 100 and 107 of the earlier draw, and the arguments given for those
+below apply to them. Top 25 and 106 drop the interlock that keeps an insert
+three cycles behind a sift-down out of the heap, and no run arranges that
+meeting. Top 99 lets a bank read in the cycle of the BIST's one-cycle flush
+(the read register is reset by ``rst_n`` itself). After the drain a reader
+is seldom active there, one case being a register window read granted in
+exactly that cycle, and no run arranges one. With the order run's check, the top's
+draw at ``4ac9914`` catches 28 of 30 and 16 of 20.
 
 .. list-table::
    :header-rows: 1

@@ -233,6 +233,33 @@ module tb_common;
     endcase
   endfunction
 
+  function automatic longint log_at(input int port, input int index);
+    case (port)
+      0: return huila_tm_tb.egress0.log[index].at;
+      1: return huila_tm_tb.egress1.log[index].at;
+      2: return huila_tm_tb.egress2.log[index].at;
+      default: return huila_tm_tb.egress3.log[index].at;
+    endcase
+  endfunction
+
+  function automatic longint returns_on(input int port);
+    case (port)
+      0: return huila_tm_tb.egress0.returns;
+      1: return huila_tm_tb.egress1.returns;
+      2: return huila_tm_tb.egress2.returns;
+      default: return huila_tm_tb.egress3.returns;
+    endcase
+  endfunction
+
+  function automatic longint last_return_on(input int port);
+    case (port)
+      0: return huila_tm_tb.egress0.last_return_at;
+      1: return huila_tm_tb.egress1.last_return_at;
+      2: return huila_tm_tb.egress2.last_return_at;
+      default: return huila_tm_tb.egress3.last_return_at;
+    endcase
+  endfunction
+
   function automatic longint window_departures(input int port);
     case (port)
       0: return huila_tm_tb.egress0.window_departures;

@@ -376,15 +376,6 @@ module tb_run_fill_drain;
 
   tb_heap_model heap ();
 
-  function automatic longint log_at(input int port, input int index);
-    case (port)
-      0: return huila_tm_tb.egress0.log[index].at;
-      1: return huila_tm_tb.egress1.log[index].at;
-      2: return huila_tm_tb.egress2.log[index].at;
-      default: return huila_tm_tb.egress3.log[index].at;
-    endcase
-  endfunction
-
   task automatic one_path(input int port);
     int          position [PATH_HEAP];
     int          flow_of [PATH_HEAP];
@@ -548,10 +539,10 @@ module tb_run_fill_drain;
     // the stretch is timed as a whole.
     spaced = 0;
     for (int i = STRETCH_FIRST + 1; i <= STRETCH_LAST; i++) begin
-      spaced += log_at(port, i) - log_at(port, i - 1) >= 4 ? 1 : 0;
+      spaced += huila_tm_tb.common.log_at(port, i) - huila_tm_tb.common.log_at(port, i - 1) >= 4 ? 1 : 0;
     end
-    first_at = log_at(port, STRETCH_FIRST);
-    last_at = log_at(port, STRETCH_LAST);
+    first_at = huila_tm_tb.common.log_at(port, STRETCH_FIRST);
+    last_at = huila_tm_tb.common.log_at(port, STRETCH_LAST);
     rate = longint'(pairs) * 1000 / (last_at - first_at);
     $display("one path: block %0d departure pairs in %0d cycles, %0d of them four cycles or more apart", pairs, last_at - first_at, spaced);
     huila_tm_tb.figure("one_path_departures_per_kcycle", rate);

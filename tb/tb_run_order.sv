@@ -58,6 +58,9 @@ module tb_run_order;
   localparam int CLIPPED_LENGTH = 1600;
   localparam int ADMIT_EDGES = 11;
   int clipped_offsets [4] = '{3, 4, 5, 9};
+  localparam int CARRIED_FLOW = 410;
+  localparam int CARRIED_THIRD = 5;
+  localparam int CARRIED_OFFSET = 9;
 
   // Port 3 again: a flow whose return is held while eight new flows of
   // weight 127 (increment 12,000) move V by 96,000, so its in-flight entry
@@ -391,58 +394,68 @@ module tb_run_order;
   // it, and the third lands the given number of edges after that return is
   // taken, behind its read. The close must leave the third one's deficit for
   // the next close, so the field reads it while the second return is held,
-  // and V moves by the three increments once the flow has drained.
-  task automatic clipped_trial(input int flow, input int offset, input int second_length, input int third_length);
+  // and V moves by the increments once the flow has drained.
+  // A fourth packet, where given, is admitted at r + 9 and so stands in A1
+  // at the close. Its view must take the close's deficit, or its write drops
+  // the third one's deficit from the field.
+  task automatic clipped_trial(input int port, input int flow, input int offset, input int second_length, input int third_length,
+                               input int fourth_length);
     logic [17:0] virtual_time;
     logic [17:0] moved;
     longint      start;
     longint      departed_at;
     longint      returned_at;
     longint      returns;
+    int          last_offset;
     int          field;
     int          charged;
     int          left;
     int          expected;
     huila_tm_tb.settings.flow(flow, 0, SUMMED_PROFILE, CLIPPED_WEIGHT);
-    huila_tm_tb.return_latency[CLIPPED_PORT] = CLIPPED_DELAY - 1;
-    huila_tm_tb.ready_mode[CLIPPED_PORT] = 0;
+    huila_tm_tb.return_latency[port] = CLIPPED_DELAY - 1;
+    huila_tm_tb.ready_mode[port] = 0;
     huila_tm_tb.common.cycles(40);
-    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * CLIPPED_PORT), value);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * port), value);
     virtual_time = value[17:0];
-    huila_tm_tb.common.log_start(CLIPPED_PORT);
-    returns = huila_tm_tb.egress1.returns;
+    huila_tm_tb.common.log_start(port);
+    returns = huila_tm_tb.common.returns_on(port);
 
-    // the first departure sets the edge at which the third packet lands
-    huila_tm_tb.source.send(flow, CLIPPED_FIRST_LENGTH, 0, CLIPPED_PORT, 0);
-    huila_tm_tb.source.send(flow, second_length, 0, CLIPPED_PORT, 0);
+    // the first departure sets the edges at which the later packets land
+    huila_tm_tb.source.send(flow, CLIPPED_FIRST_LENGTH, 0, port, 0);
+    huila_tm_tb.source.send(flow, second_length, 0, port, 0);
     start = huila_tm_tb.cycle;
-    while (huila_tm_tb.egress1.log.size() == 0) begin
+    while (huila_tm_tb.common.log_size(port) == 0) begin
       @(posedge huila_tm_tb.clk);
       if (huila_tm_tb.cycle - start > 500) begin
         huila_tm_tb.fail($sformatf("clipped deficit: flow %0d did not depart", flow));
         return;
       end
     end
-    departed_at = huila_tm_tb.egress1.log[0].at;
-    huila_tm_tb.source.send_at(flow, third_length, 0, CLIPPED_PORT, departed_at + CLIPPED_DELAY + offset - ADMIT_EDGES - 1);
-    while (huila_tm_tb.egress1.returns == returns) begin
+    departed_at = huila_tm_tb.common.log_at(port, 0);
+    huila_tm_tb.source.send_at(flow, third_length, 0, port, departed_at + CLIPPED_DELAY + offset - ADMIT_EDGES - 1);
+    last_offset = offset;
+    if (fourth_length != 0) begin
+      huila_tm_tb.source.send_at(flow, fourth_length, 0, port, departed_at + CLIPPED_DELAY + CARRIED_OFFSET - ADMIT_EDGES - 1);
+      last_offset = CARRIED_OFFSET;
+    end
+    while (huila_tm_tb.common.returns_on(port) == returns) begin
       @(posedge huila_tm_tb.clk);
       if (huila_tm_tb.cycle - start > 500) begin
         huila_tm_tb.fail($sformatf("clipped deficit: no return of flow %0d taken", flow));
         return;
       end
     end
-    huila_tm_tb.hold_returns[CLIPPED_PORT] = 1'b1;
-    returned_at = huila_tm_tb.egress1.last_return_at;
+    huila_tm_tb.hold_returns[port] = 1'b1;
+    returned_at = huila_tm_tb.common.last_return_on(port);
     huila_tm_tb.common.wait_verdicts(200);
-    if (returned_at != departed_at + CLIPPED_DELAY || huila_tm_tb.source.last_accepted_at + ADMIT_EDGES != returned_at + offset ||
-        huila_tm_tb.model.last_deficit[flow] != third_length) begin
-      huila_tm_tb.fail($sformatf("clipped deficit: departure at %0d, return at %0d, third packet taken at %0d with a %0d-byte deficit, so the run misses its case",
+    if (returned_at != departed_at + CLIPPED_DELAY || huila_tm_tb.source.last_accepted_at + ADMIT_EDGES != returned_at + last_offset ||
+        huila_tm_tb.model.last_deficit[flow] != (fourth_length != 0 ? fourth_length : third_length)) begin
+      huila_tm_tb.fail($sformatf("clipped deficit: departure at %0d, return at %0d, last packet taken at %0d with a %0d-byte deficit, so the run misses its case",
                                  departed_at, returned_at, huila_tm_tb.source.last_accepted_at, huila_tm_tb.model.last_deficit[flow]));
     end
 
     // the second packet departs and its return waits
-    while (huila_tm_tb.egress1.log.size() < 2) begin
+    while (huila_tm_tb.common.log_size(port) < 2) begin
       @(posedge huila_tm_tb.clk);
       if (huila_tm_tb.cycle - start > 1000) begin
         huila_tm_tb.fail($sformatf("clipped deficit: the second packet of flow %0d did not depart", flow));
@@ -453,30 +466,39 @@ module tb_run_order;
     huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(flow));
     huila_tm_tb.apb.read_ok(huila_tm_tb.settings.WORD_LOW, value);
     field = int'(value[19:8]);
-    huila_tm_tb.hold_returns[CLIPPED_PORT] = 1'b0;
+    huila_tm_tb.hold_returns[port] = 1'b0;
     huila_tm_tb.common.wait_drained(3000);
-    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * CLIPPED_PORT), value);
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * port), value);
     moved = value[17:0] - virtual_time;
 
     charged = (second_length >> 4) > 4095 ? 4095 : second_length >> 4;
-    left = third_length >> 4;
+    left = (third_length >> 4) + (fourth_length >> 4);
     expected = increment(CLIPPED_FIRST_LENGTH, CLIPPED_FIRST_LENGTH, CLIPPED_WEIGHT) + increment(second_length, 16 * charged, CLIPPED_WEIGHT) +
                increment(third_length, 16 * left, CLIPPED_WEIGHT);
-    $display("clipped deficit: packets of %0d, %0d and %0d bytes, the third admitted %0d edges after the first return: field %0d (expected %0d), V moved %0d (expected %0d)",
-             CLIPPED_FIRST_LENGTH, second_length, third_length, offset, field, left, moved, expected);
+    if (fourth_length != 0) begin
+      expected += increment(fourth_length, 0, CLIPPED_WEIGHT);
+    end
+    $display("clipped deficit: port %0d, packets of %0d, %0d, %0d and %0d bytes, the third admitted %0d edges after the first return: field %0d (expected %0d), V moved %0d (expected %0d)",
+             port, CLIPPED_FIRST_LENGTH, second_length, third_length, fourth_length, offset, field, left, moved, expected);
     if (field != left || int'(moved) != expected) begin
-      huila_tm_tb.fail($sformatf("clipped deficit, %0d-byte second packet, third admitted at r + %0d: the first close leaves %0d units in the field and V moves by %0d, expected %0d units and %0d",
-                                 second_length, offset, field, moved, left, expected));
+      huila_tm_tb.fail($sformatf("clipped deficit, port %0d, %0d-byte second packet, third admitted at r + %0d, %0d-byte fourth: the first close leaves %0d units in the field and V moves by %0d, expected %0d units and %0d",
+                                 port, second_length, offset, fourth_length, field, moved, left, expected));
     end
   endtask
 
   task automatic clipped_deficit();
     huila_tm_tb.settings.shaper(SUMMED_PROFILE, 0, 0, 0);
     foreach (clipped_offsets[i]) begin
-      clipped_trial(CLIPPED_FLOW + i, clipped_offsets[i], SATURATING_LENGTH, CLIPPED_LENGTH);
-      clipped_trial(CLIPPED_FLOW + 4 + i, clipped_offsets[i], 160, 320);
+      clipped_trial(CLIPPED_PORT, CLIPPED_FLOW + i, clipped_offsets[i], SATURATING_LENGTH, CLIPPED_LENGTH, 0);
+      clipped_trial(CLIPPED_PORT, CLIPPED_FLOW + 4 + i, clipped_offsets[i], 160, 320, 0);
     end
     huila_tm_tb.return_latency[CLIPPED_PORT] = 0;
+
+    // the close's deficit reaches the admit in A1 on every port
+    for (int p = 0; p < 4; p++) begin
+      clipped_trial(p, CARRIED_FLOW + p, CARRIED_THIRD, 160, 320, 480);
+      huila_tm_tb.return_latency[p] = 0;
+    end
   endtask
 
   task automatic late_return();
