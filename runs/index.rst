@@ -543,9 +543,9 @@ is the standard-cell area over the core as the flow's report gives it.
      - not run
      - 8,577 of 21,086 after placement (62.0% with the macros)
    * - :doc:`r25_queue_rebuild`
-     - ``f3bb9e6`` (signed off at ``b711d02``)
+     - ``f3bb9e6`` (signed off at ``b711d02`` and ``40a0c81``)
      - ``tm_queue``
-     - GDS, SIGNOFF OPEN (bench, coverage, mutants, gatesim, from loop_rate's one listed miss; every layout and timing check passes)
+     - GDS, SIGNOFF OPEN at ``b711d02`` (loop_rate's one listed miss), SIGNOFF PASS at ``40a0c81``
      - +11.6 (sign-off)
      - 0
      - +6.7 (sign-off)

@@ -76,3 +76,15 @@ RTL and on both netlists alike and has its pending rows::
    :alt: routed queue partition, run 25
 
 Not run: the flow partition and the top on this build.
+
+Sign-off at ``40a0c81``
+-----------------------
+
+Once every bench case passed on the repaired schedule side, ``make
+signoff-tm_queue SIGNOFF_CORES=6`` was run again on the same database at
+``40a0c81`` (02:29). Its layout, timing and power figures are those above,
+and the function checks now pass too: the bench (15 of 15, through the top's
+testbench), coverage (99.1% of lines, 99.1% of branches), mutants (28 of 30
+and 20 of 20) and the netlist simulations of every run::
+
+    SIGNOFF PASS tm_queue: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

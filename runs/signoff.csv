@@ -35,9 +35,22 @@ tm_flow,synth_cells,45470
 tm_flow,timed_endpoints,33066
 tm_flow,wire_length_um,493415
 tm_queue,bench_arrivals_per_kcycle,1000
+tm_queue,bench_bank_departures_per_kcycle,357
+tm_queue,bench_bank_half_departures_per_kcycle,359
+tm_queue,bench_bank_quarter_departures_per_kcycle,378
+tm_queue,bench_bank_third_departures_per_kcycle,370
 tm_queue,bench_bist_cycles,5302
-tm_queue,bench_departures_per_kcycle,391
+tm_queue,bench_departures_per_kcycle,398
+tm_queue,bench_gaps_e1_departures_per_kcycle,50
+tm_queue,bench_gaps_e2_departures_per_kcycle,45
+tm_queue,bench_large_stream_cycles,120
+tm_queue,bench_new_arrivals_per_kcycle,1000
 tm_queue,bench_one_path_departures_per_kcycle,253
+tm_queue,bench_shaped3_arrivals_per_kcycle,1000
+tm_queue,bench_shaped4_arrivals_per_kcycle,1000
+tm_queue,bench_shaped5_arrivals_per_kcycle,1000
+tm_queue,bench_stream_arrivals_per_kcycle,1000
+tm_queue,bench_turns_departures_per_kcycle,359
 tm_queue,bench_verdict_cycles,9
 tm_queue,cell_area_um2,4854.4
 tm_queue,core_area_um2,11846.9
@@ -46,7 +59,7 @@ tm_queue,excepted_endpoints,0
 tm_queue,exceptions,4
 tm_queue,hold_slack_ns,0.006667
 tm_queue,period_ns,1.176
-tm_queue,power_mw,40.9226
+tm_queue,power_mw,40.9647
 tm_queue,setup_slack_ns,0.01158
 tm_queue,synth_cells,34836
 tm_queue,timed_endpoints,28665

@@ -22,15 +22,15 @@ the `STRAY_RETURNS` ceiling and scan access around the flow partition's 16
 SRAMs. Every bench run passes, also from a random start of every flop, and
 coverage and mutants pass at every level.
 
-The queue partition is built from the current sources and every layout and
-timing check of its sign-off passes (run 25; its verdict was OPEN only on
-the bench case that the next commits fixed). The flow partition with every
+The queue partition is built from the current sources and signed off:
+SIGNOFF PASS at `40a0c81` (run 25). The flow partition with every
 repair reaches global route in its new outline and is not routed: it meets
 timing after the tree, but its global route overflows over one column of
 schedule macros (run 26). The top has not been built since run 21, so its
 layout figures come from the earlier schedule side, run 20 (`a3f8582`).
 Each row names its run; the runs are in [runs/](runs/index.rst). The text and
-the table describe commit `4ac9914` and the runs it names.
+the table describe commit `4ac9914` and the runs it names, and the queue
+partition's sign-off at `40a0c81`.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
@@ -44,7 +44,7 @@ the table describe commit `4ac9914` and the runs it names.
 | SRAM inputs observed and outputs bypassed in scan | 41 of 41 target faults and 2,656 of 2,656 pin-net faults around the flow partition's macros detected in one capture cycle | `make scan-faults` at `0c83d5b` | met |
 | no control output unknown after reset (four-state) | passes | `make xcheck` at `0c83d5b` | met |
 | coverage 90% of lines and branches | 99.3% and 98.5% (top), 99.3% and 98.3% (`tm_flow`), 99.1% and 99.1% (`tm_queue`) | sign-off `coverage` at `0c83d5b` ([verification](doc/verification.rst)) | met |
-| mutants, 26 of 30 and 14 of 20 | 27 and 16 (top), 27 and 19 (`tm_flow`), 28 and 20 (`tm_queue`) | sign-off `mutants` at `0c83d5b` | met |
+| mutants, 26 of 30 and 14 of 20 | 28 and 16 (top, with the order run's check of top 30), 27 and 19 (`tm_flow`), 28 and 20 (`tm_queue`) | sign-off `mutants` at `0c83d5b`, top again with the new check | met |
 | 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue, 1 x 1,048 top, all shifted (run 20); the flow partition stitches 1,557, 1,558 and 1,558 (run 26, not shifted) | `scan-shift`, runs 20, 26 | open |
 | SLVT at most 32% of cells | 27.5% queue (run 25), 9.1% flow, 6.3% top (run 20), final databases, `check-slvt` | 20, 25 | met |
 | clock pin slew 60 ps at TT | every level passes sign-off `clocks` | 20 | met |
@@ -55,7 +55,7 @@ the table describe commit `4ac9914` and the runs it names.
 | top channels at most 10 um | 16 channels, none over 10 um (routed top) | `check-channels`, run 20 | met |
 | flat timing across the levels, every mode at SS and FF | setup -46.5 ps (top's port 1 into the flow partition) and -30.0 ps (reset outputs); hold +12.1 ps at SS, +4.5 ps at FF; skew 81.3 ps at SS and 78.0 ps at FF against 50; `u_queue3/scan_out` 866.6 ps against 850 | `check-flat`, run 20 | open |
 | `tm_flow` global route without overflow | 853 after repair (706 before), on top of the north row's back-to-back pair of schedule banks 1 and 2 | 26 | open |
-| `signoff run` of every level | `tm_queue` OPEN on the bench case fixed since, every layout and timing check passing (run 25); `tm_flow` and top not built at this commit (run 20: flow SIGNOFF PASS, top FAIL on slack) | 20, 25 | open |
+| `signoff run` of every level | `tm_queue` SIGNOFF PASS at `40a0c81` (run 25); `tm_flow` and top not built at this commit (run 20: flow SIGNOFF PASS, top FAIL on slack) | 20, 25 | open |
 
 ## Test command
 
@@ -117,8 +117,8 @@ fourth fixed, each with its bench case), the top-level testbench with its
 reference model, coverage and mutants at every level, constraints by mode,
 the flow of every level from synthesis to GDS with an ECO stage of repair
 passes, `make signoff` as one command from an empty build folder (runs 17,
-19 and 21), the queue partition's layout and timing checks (run 25), the
-flow partition's flops within its three scan chains (run 26), the
+19 and 21), the
+flow partition's flops within its three scan chains (run 26), the queue partition signed off (run 25), the
 four-state check and the scan fault check around the flow partition's
 macros in `make ci` and `make signoff`, and on the earlier schedule side the
 flow partition signed off and the top's DRC, LVS, routing, clocks, IR drop,
