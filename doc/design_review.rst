@@ -11,7 +11,9 @@ third review, of that change, of the one-path derivation for S2 and of the
 flow partition's macro arrangement, gave V1 to V14. A fourth review, of the
 shaper-deficit close, the return beside its own flow's admits and the admit
 valve, gave W1 to W7 on the specification alone. W1 to W5 are fixed, as
-the table states, and have bench cases. Its rows give the state
+the table states, and have bench cases. W6 and W7 needed no change of the
+RTL and are stated in the description of the schedule side, and the close's
+hazard of W6 still lacks a bench case. Its rows give the state
 on the changed RTL at the commit that brought it in, from ``signoff run --only
 lock,design,bench`` there. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
 or the flow run that covers it. The state column gives the outcome of the
@@ -409,17 +411,26 @@ freeze, and of the layout runs in ``runs/``.
        would restore the old tag and head, and a close would undo a weight
        written during its flight.
      - minor
-     - The macros take a write mask by field group (``tm_sram_lane``); the
-       Return pipeline and Admit lane sections are to state the fields each
-       write covers.
-     - none yet
-     - open
+     - Writes are masked by field group (``tm_sram_lane``), and each covers
+       only fields whose value its writer knows. An admit's write of a
+       queued word covers the weight, the deficit and a recorded head, and
+       a close never covers the weight. The section Schedule word of
+       "Flow partition, schedule side" gives the fields of every write and
+       what two writes of one flow in a row leave.
+     - ``order`` (``clipped_deficit``, third packet in A1 at the close)
+       for the admit's write. A close that wrote back the weight its read
+       found passes every run, so the close's hazard has no case.
+     - open (close and weight)
    * - W7
      - The sweeper's write of an owed flow is not among the writes that an
        admit in A0 to A2 takes into its view, and its bank priority against
        admits and closes is not stated in the reviewed sections.
      - minor
-     - None yet. State it in the Admit lane section, or add the sweeper's
-       write to the admit's events if it is missing in the RTL.
-     - none yet
-     - open
+     - No change is needed. The send writes only the tag and the owed bit,
+       which no view holds and no write of a queued word covers, and an
+       owed word is queued. It waits while an admit of the flow is in A0,
+       and at a bank it writes after the admit lane and the closes in R4
+       and before the idle closes. The sections Admit lane and Owed
+       enqueues of "Flow partition, schedule side" state both.
+     - none, no run sends an owed word beside an admit of its flow
+     - stated

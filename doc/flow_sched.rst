@@ -203,33 +203,148 @@ leaves in the field exactly what was added after the read, saturating at
 4,095 units only in the field (see `Admit lane`_ and `Return pipeline`_). A
 zero word is an idle flow with weight 0.
 
-Writes are masked by field, and every partial write touches only fields whose
-whole content the writer knows.
+Writes are masked by field group. ``tm_sram_lane`` forms each writer's mask
+from the writer's group registers (see `Macros and lanes`_), and a field that
+a write leaves out keeps its value in the macro. The admit lane always writes
+``weight`` and has three groups: deficit (``deficit``), head (``head``) and
+rest (the whole word). A port writer never writes ``weight``, ``port`` or
+``class`` and has four groups: state (``state`` and ``deficit``), head, tag
+(``tag``) and owed (``owed`` and the spare bit). The fill registers write the
+whole word. Every write covers only fields whose value its writer knows when
+it decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 8 10 7 8 11 11 9
+
+   * - write
+     - groups
+     - ``weight``
+     - ``deficit``
+     - ``state``
+     - ``port``, ``class``
+     - ``head``
+     - ``tag``
+     - ``owed``, spare
+   * - passed packet of an idle flow (admit lane)
+     - rest
+     - admit's
+     - 0
+     - queued
+     - admit's
+     - admit's length
+     - ``V[p] + inc``, or ``inc`` when owed
+     - owed when the port has no credit, spare 0
+   * - passed packet of a queued flow, also in flight (admit lane)
+     - deficit
+     - admit's
+     - view's sum
+     - kept
+     - kept
+     - kept
+     - kept
+     - kept
+   * - passed packet that records the first length of a flow in flight
+       (admit lane)
+     - deficit, head
+     - admit's
+     - view's sum
+     - kept
+     - kept
+     - admit's length
+     - kept
+     - kept
+   * - weight update from a ``FLOW_SETTINGS`` write, in any state (admit
+       lane)
+     - none
+     - new weight
+     - kept
+     - kept
+     - kept
+     - kept
+     - kept
+     - kept
+   * - return close in R4, also one that carries an admit's write (port
+       writer)
+     - state, tag, and head unless the returned length is 0
+     - kept
+     - added since the read
+     - queued
+     - kept
+     - returned length, or kept (the recorded one) when it is 0
+     - next tag
+     - kept
+   * - idle close (port writer)
+     - state, head
+     - kept
+     - 0
+     - idle
+     - kept
+     - 0
+     - kept
+     - kept
+   * - owed enqueue (sweeper, through the port writer)
+     - tag, owed
+     - kept
+     - kept
+     - kept
+     - kept
+     - kept
+     - ``V[p] + inc``
+     - 0
+   * - clear, BIST (fill)
+     - whole word
+     - 0 or pattern
+     - 0 or pattern
+     - 0 or pattern
+     - 0 or pattern
+     - 0 or pattern
+     - 0 or pattern
+     - 0 or pattern
+
+The register window (``WORD_LOW``, ``WORD_HIGH``) only reads. A weight
+update writes only when the weight changes, and a passed packet of a queued
+flow only when it adds a deficit, changes the weight, records or brings a
+deferred deficit (see `Admit lane`_). Port and class are written only when a
+flow becomes backlogged, and the tag is left alone when a flow goes idle, so
+it is still the tag of its last departure.
+
+Two writes of one flow in a row therefore leave each field to the later of
+the two writes that cover it, and no write puts back a value older than its
+decision.
 
 .. list-table::
    :header-rows: 1
 
-   * - writer
-     - fields written
-   * - admit of an idle flow, clear, bist
-     - whole word
-   * - admit of a queued flow, also in flight
-     - ``weight``, ``deficit``
-   * - admit recording the first length of a flow in flight
-     - ``weight``, ``deficit``, ``head``
-   * - weight update of a queued flow, also in flight
-     - ``weight``
-   * - return close (the flow stays backlogged)
-     - ``state``, ``head``, ``tag``, ``deficit`` (added since the read)
-   * - idle close (the flow goes idle)
-     - ``state``, ``head`` (0), ``deficit`` (0)
+   * - first write
+     - later write
+     - word after both
+   * - return close
+     - admit's write of the queued flow, read before the close (in A0 to
+       A2 at the close)
+     - the close's ``state``, ``tag`` and ``head``, the admit's weight, and
+       as deficit the view's sum, which took the close's deficit (see
+       `Admit lane`_)
+   * - weight update decided after the return's read and before its
+       close
+     - return close
+     - the new weight, which the close does not write. The close's
+       increment used the weight its read found, and the next increment
+       uses the new one.
+   * - admit's write of a passed packet after the return's read
+     - return close
+     - the admit's weight, and as deficit what was added after the read
+       (see `Return pipeline`_)
+   * - idle close
+     - admit of the flow
+     - the admit's whole word, since its view shows the flow idle
+   * - owed admit
+     - owed enqueue
+     - the admit's word with the send's ``tag`` and ``owed`` clear
    * - owed enqueue
-     - ``owed``, ``tag``
-
-Port and class are written only when a flow becomes backlogged, and the tag
-is left alone when a flow goes idle, so it is still the tag of its last
-departure. The closes never write the weight, because every admit writes its
-own weight into the word, also while the flow is in flight.
+     - admit's write of the queued flow, read before the send
+     - the send's ``tag`` and ``owed`` clear, the admit's weight and
+       deficit
 
 A flow maps to bank ``flow[2:0] ^ flow[5:3] ^ flow[8:6] ^ {2'b00, flow[9]}``
 and word address ``flow[9:3]``. For fixed upper bits the bank is a
@@ -256,7 +371,7 @@ multiplexer, so there is no read data register for each macro.
      - address, data, three field groups (deficit, head, rest)
      - decisions of the admit lane
    * - port writer p (four)
-     - head, deficit, state bit and five field groups, with the port's enqueue
+     - head, deficit, state bit and four field groups, with the port's enqueue
        output registers ``enq_flow[p]`` and ``enq_tag[p]`` as address and
        tag
      - return closes and idle closes of port p, and the sweeper's owed
@@ -580,6 +695,17 @@ An idle close is not decided while any admit of the flow stands in A3 (see
 `Return pipeline`_ and `Idle closes`_). A close decided in an admit's A0
 therefore meets only an admit whose read is left out.
 
+The views take in no owed enqueue of the sweeper, and need none. An owed
+word is queued, so every admit of its flow decides and writes as for a
+queued flow, and the send writes only ``tag`` and ``owed``, which no view
+holds and no write of a queued word covers. A send and an admit's write of
+one flow therefore keep each other's fields in either order (see `Schedule
+word`_). The sweeper does not send while the admit in A0 names the flow, so
+its write never meets that admit's read, and at a bank it writes only when
+the admit lane neither writes the bank nor enqueues on the sweeper's port
+and no close in R4 is made on that port or bank. It reads after the admit
+lane, the returns and the look-ups (see `Owed enqueues`_).
+
 The read is left out when an older admit of the flow is in A1 to A3, or when
 the last cycle's decision on a word was on the flow. That decision is kept
 for one cycle for this purpose. Leaving the read out merges a run of admits
@@ -595,21 +721,22 @@ other, since its word holds every field that the admit needs.
      - ``adm_kind`` 0 (passed packet)
      - ``adm_kind`` 1 (weight update)
    * - idle
-     - new tag ``V[p] + inc`` on the admit's port, whole word written with
-       state queued, the admit's port, class, weight and head length,
-       deficit 0, and an enqueue (or the owed mark)
+     - new tag ``V[p] + inc`` on the admit's port, whole word written, and
+       an enqueue (or the owed mark)
      - weight written if it changed
    * - queued, not in flight
-     - deficit added to the word's, weight and deficit written if the
-       deficit is not zero or the weight changed, and the mismatch check
+     - deficit added to the word's, written if the deficit is not zero or
+       the weight changed, and the mismatch check
      - weight written if it changed
    * - queued and in flight, no length recorded
-     - deficit added, weight, deficit and head (the admit's length)
-       written, the entry marked recorded, and the mismatch check
+     - deficit added, written with the admit's length as head, the entry
+       marked recorded, and the mismatch check
      - weight written if it changed
    * - queued and in flight, a length recorded
      - as for a queued flow
      - weight written if it changed
+
+The fields that each of these writes covers are given in `Schedule word`_.
 
 A flow is in flight in A3 when a valid entry of any port's ring holds it.
 Each ring answers this in A2 for the next cycle, from its valid entries less
@@ -865,16 +992,18 @@ next write of the flow brings it there.
    * - admit of the flow decided from R0 to R4
      - outcome
    * - weight update
-     - weight written to the word, used by the next increment
+     - weight written to the word, kept by the close and used by the next
+       increment
    * - passed packet
      - its addition to the deficit stays in the word for the next close,
        and the packet stays behind the returned head (or behind the
        recorded one after a zero return)
 
-The close in R4 writes ``state`` queued, the next tag (see `Tags and virtual
-time`_) and ``deficit``, and ``head`` when the returned length is not zero
-(the word already holds a recorded head). It frees the entry and the queue
-position, owes the credit and enqueues the flow on its port.
+The close in R4 writes the word through its port's writer as `Schedule
+word`_ gives, with the next tag (see `Tags and virtual time`_), and never
+the weight, which a settings write may have changed since the read. It frees
+the entry and the queue position, owes the credit and enqueues the flow on
+its port.
 
 When the admit in A3 is a passed packet of the same flow that keeps the
 weight, the close carries its write. The close adds the admit's reported
@@ -933,8 +1062,8 @@ that cycle unless
 One idle close is taken a cycle, in the rotating port order, so two idle
 closes never meet on one bank.
 
-The close writes ``state`` idle, ``head`` 0 and ``deficit`` 0 through the
-port writer, frees the entry and the return's queue position and owes its
+The close makes the word idle through the port writer (see `Schedule
+word`_), frees the entry and the return's queue position and owes its
 credit. An admit of the flow decided before this cycle has marked the entry
 recorded, and the return is read instead. An admit decided in this cycle
 holds the close for a cycle, after which the entry is marked if the admit
@@ -956,9 +1085,11 @@ takes the bank and no write of the word can be presented. The word is
 registered at the macro output in S2 and used in S3. An owed word is sent in
 S3 when its port has at least two credits, the admit lane neither enqueues on
 the port nor writes the bank and no admit in A0 names the flow. The send
-writes ``owed`` clear and the tag ``V[p] + inc`` through port p's writer, and
-sends the enqueue. It gives way to a close in R4 on its port or bank, and an
-idle close gives way to it. Otherwise the sweeper reads the same word
+writes ``tag`` and ``owed`` through port p's writer (see `Schedule word`_)
+and sends the enqueue. It gives way to a close in R4 on its port or bank, and
+an idle close gives way to it, so at a bank the sweeper writes after the
+admit lane and the closes in R4 and before the idle closes, and it reads
+after every reader but the register window. A word that is not sent is read
 again. A listed word that is not owed (the
 scan sent it) leaves the list, and a scanned one moves the scan to the next
 flow.
