@@ -12,8 +12,8 @@ flow partition's macro arrangement, gave V1 to V14. A fourth review, of the
 shaper-deficit close, the return beside its own flow's admits and the admit
 valve, gave W1 to W7 on the specification alone. W1 to W5 are fixed, as
 the table states, and have bench cases. W6 and W7 needed no change of the
-RTL and are stated in the description of the schedule side, and the close's
-hazard of W6 still lacks a bench case. Its rows give the state
+RTL and are stated in the description of the schedule side, and W6 has
+bench cases. Its rows give the state
 on the changed RTL at the commit that brought it in, from ``signoff run --only
 lock,design,bench`` there. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
 or the flow run that covers it. The state column gives the outcome of the
@@ -417,10 +417,9 @@ freeze, and of the layout runs in ``runs/``.
        a close never covers the weight. The section Schedule word of
        "Flow partition, schedule side" gives the fields of every write and
        what two writes of one flow in a row leave.
-     - ``order`` (``clipped_deficit``, third packet in A1 at the close)
-       for the admit's write. A close that wrote back the weight its read
-       found passes every run, so the close's hazard has no case.
-     - open (close and weight)
+     - ``order`` (``clipped_deficit``, third packet in A1 at the close),
+       ``return_race`` (``weight_in_flight``)
+     - fixed
    * - W7
      - The sweeper's write of an owed flow is not among the writes that an
        admit in A0 to A2 takes into its view, and its bank priority against

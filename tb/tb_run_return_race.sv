@@ -31,6 +31,15 @@ module tb_run_return_race;
   localparam int KEPT_TRIALS = 40;
   localparam int NEXT_OFFER = 12;
 
+  // Port 1: a flow whose weight changes between 15 and 63 while a return of
+  // it is in flight, with 320-byte packets (increments 320 and 1,280).
+  localparam int WEIGHED_FLOW = 600;
+  localparam int WEIGHED_PORT = 1;
+  localparam int WEIGHED_LENGTH = 320;
+  localparam int WEIGHED_FIRST = 20;
+  localparam int WEIGHED_TRIALS = 24;
+  int weighed [2] = '{15, 63};
+
   int          schedule [longint][$];
 
   // one arrival a cycle; a taken cycle moves the arrival to the next free one
@@ -131,6 +140,7 @@ module tb_run_return_race;
     close_meets_read(1'b1, -9, -3, READ_AT_IDLE_CLOSE, CLOSE_FIRST + 20);
     idle_closes_on_one_bank();
     kept_decision();
+    weight_in_flight();
     close_checks();
     misnamed_return_in_drain();
   endtask
@@ -385,6 +395,104 @@ module tb_run_return_race;
     end
     huila_tm_tb.settings.flow(KEPT_FLOW, 0, 0, 0);
   endtask
+
+  // A settings write of a new weight X while a return of the flow waits.
+  // Each trial releases the return one cycle later against the write's
+  // start, so that the close's read moves from ahead of X's decision to
+  // behind it, and the tag that the close forms shows which weight the read
+  // found. The trials next to that change have X decided between the read
+  // and the close, and the close must not put back the weight it read. No
+  // passed packet of the flow follows X, so no admit writes the weight
+  // again.
+  task automatic weight_in_flight();
+    logic [31:0] value;
+    logic [17:0] first_tag;
+    int          deficit;
+    int          old_weight;
+    int          new_weight;
+    int          read_before;
+    int          read_after;
+    int          found [$];
+    read_before = 0;
+    read_after = 0;
+    huila_tm_tb.settings.flow(WEIGHED_FLOW, 0, 0, weighed[0]);
+    huila_tm_tb.apb.write_ok(huila_tm_tb.settings.WORD_SELECT, 32'(WEIGHED_FLOW));
+    for (int trial = 0; trial < WEIGHED_TRIALS; trial++) begin
+      longint started;
+      longint returns_before;
+      logic   written;
+      int     moved;
+      old_weight = weighed[trial % 2];
+      new_weight = weighed[1 - trial % 2];
+
+      // one departure in flight, its return held, a second packet queued
+      huila_tm_tb.common.depart_holding_return(WEIGHED_PORT, WEIGHED_FLOW, WEIGHED_LENGTH, WEIGHED_LENGTH);
+      huila_tm_tb.common.cycles(30);
+      huila_tm_tb.apb.read_ok(huila_tm_tb.settings.WORD_LOW, value);
+      deficit = int'(value[19:8]);
+      if (value[7:0] != 8'(old_weight)) begin
+        huila_tm_tb.fail($sformatf("weight in flight, trial %0d: the word holds weight %0d before the write, expected %0d", trial, value[7:0], old_weight));
+      end
+      huila_tm_tb.apb.read_ok(huila_tm_tb.settings.WORD_HIGH, value);
+      first_tag = value[29:12];
+
+      // the write, and the return released behind its start
+      written = 1'b0;
+      started = huila_tm_tb.apb.setup_cycle;
+      fork
+        begin
+          huila_tm_tb.apb.write_ok(huila_tm_tb.settings.FLOW_SETTINGS, huila_tm_tb.settings.settings_word(0, 0, new_weight));
+          written = 1'b1;
+        end
+      join_none
+      while (huila_tm_tb.apb.setup_cycle == started) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      started = huila_tm_tb.apb.setup_cycle;
+      returns_before = huila_tm_tb.common.returns_on(WEIGHED_PORT);
+      while (huila_tm_tb.cycle < started + WEIGHED_FIRST + trial) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      huila_tm_tb.hold_returns[WEIGHED_PORT] = 1'b0;
+      while (huila_tm_tb.common.returns_on(WEIGHED_PORT) == returns_before) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      huila_tm_tb.hold_returns[WEIGHED_PORT] = 1'b1;
+      wait (written);
+      huila_tm_tb.model.settings_written(WEIGHED_FLOW, 0, 0);
+      huila_tm_tb.common.cycles(40);
+
+      // the second packet's tag and the weight after the close
+      huila_tm_tb.apb.read_ok(huila_tm_tb.settings.WORD_HIGH, value);
+      moved = int'(18'(value[29:12] - first_tag));
+      huila_tm_tb.apb.read_ok(huila_tm_tb.settings.WORD_LOW, value);
+      if (moved == increment_of(WEIGHED_LENGTH, deficit, old_weight)) begin
+        read_before++;
+        found.push_back(0);
+      end else if (moved == increment_of(WEIGHED_LENGTH, deficit, new_weight)) begin
+        read_after++;
+        found.push_back(1);
+      end else begin
+        huila_tm_tb.fail($sformatf("weight in flight, trial %0d: the close moved the tag by %0d, neither weight %0d nor %0d gives that", trial, moved, old_weight, new_weight));
+      end
+      if (value[7:0] != 8'(new_weight)) begin
+        huila_tm_tb.fail($sformatf("weight in flight, trial %0d: the word holds weight %0d after the close, the write set %0d (the close's read found weight %0d)",
+                                   trial, value[7:0], new_weight, moved == increment_of(WEIGHED_LENGTH, deficit, old_weight) ? old_weight : new_weight));
+      end
+      huila_tm_tb.hold_returns[WEIGHED_PORT] = 1'b0;
+      huila_tm_tb.common.wait_drained(2000);
+    end
+    $display("weight in flight: the close's read found the old weight in %0d trials and the new one in %0d (%s)", read_before, read_after, listing(found));
+    if (read_before == 0 || read_after == 0) begin
+      huila_tm_tb.fail("the close's read never passed the weight's write, so the run misses its case");
+    end
+  endtask
+
+  function automatic int increment_of(input int length, input int deficit, input int weight);
+    int value_scaled;
+    value_scaled = ((length + 16 * deficit) * (weight + 1)) >> 4;
+    return value_scaled > 65535 ? 65535 : value_scaled;
+  endfunction
 
   // Port 3 owes the return of a departure when a BIST run starts, and
   // offers it in the drain naming another flow. The top takes it as the
