@@ -112,7 +112,7 @@ levels checks read each partition's report from its default folder
 
 ## Open
 
-Closed: the specification and review tables (four reviews; W1 to W5 of the
+Closed: the specification and review tables (four reviews; W1 to W6 of the
 fourth fixed, each with its bench case), the top-level testbench with its
 reference model, coverage and mutants at every level, constraints by mode,
 the flow of every level from synthesis to GDS with an ECO stage of repair
@@ -140,8 +140,8 @@ Open, in the order the next work takes them:
 - Departures: 398 per 1,000 cycles against 500 (F1, V4); the one-path rate
   stays at 253, and the queue document shows why no remedy within the
   register budget reaches 500.
-- The design review's W6 and W7 (rules not stated) and the mutants that
-  survive (verification document).
+- The design review's W7 has no bench case, and some mutants survive
+  (verification document).
 - The block places about 70,600 cells in the flow partition and 35,900 in
   each queue partition, taps included, against about 126,000 in all.
 - The hand-off views, pin orders, chain list and release 1.0 wait for a
