@@ -71,6 +71,39 @@ module tb_run_loop_rate;
   localparam int LARGE_LENGTH = 2048;
   localparam int LARGE_ALLOWANCE = 4;
 
+  // Arrivals spread over the banks, from a reset at E = 1 on every port.
+  // Successive arrivals never share a metering bank (flow[2:0]), so the
+  // refresh never waits four cycles for a port and hands no flow over to
+  // the arrival path. Every edge must then take its arrival, and a settings
+  // read costs exactly one slot.
+  localparam int SPREAD_ROUNDS = 64;
+  localparam int SPREAD_WARM_CYCLES = 200;
+  localparam int SPREAD_CYCLES = 4000;
+  localparam int FLOWS_SETTLE_CYCLES = 20;
+  localparam int FLOWS_CYCLES = 3000;
+  localparam int FLOWS_SHORT_CYCLES = 1000;
+  localparam int SETTINGS_READS = 23;
+  localparam int SETTINGS_FLOW = 700;
+  localparam int SETTINGS_WEIGHT = 9;
+  int spread_seeds [6] = '{1, 2, 3, 4, 5, 6};
+
+  // Flow 17 backlogged by 60 green packets of 64 bytes, then dropped at
+  // every edge, red on a profile with no refill and a committed burst of
+  // the 60 packets' 960 units, or by WRED
+  localparam int DROP_PROFILE = 1;
+  localparam int DROP_BURST = 960;
+  localparam int DROP_PACKETS = 60;
+  localparam int DROP_CYCLES = 800;
+
+  // Port 0 stopped with 64 packets of every class, flow 600 + c in class c.
+  // With MIN 1 and SLOPE 6 an average of 56 to 64 drops 5/8 to 3/4 of the
+  // arrivals of a class.
+  localparam int DEEP_FLOW_FIRST = 600;
+  localparam int DEEP_PACKETS = 64;
+  localparam int DEEP_MIN = 1;
+  localparam int DEEP_SLOPE = 6;
+  localparam int DEEP_CYCLES = 1000;
+
   // stream monitor, from the first arrival taken
   int     watch_cycles;
   logic   watching;
@@ -104,33 +137,78 @@ module tb_run_loop_rate;
     end
   end
 
-  // arrival monitor over the shaped window
-  longint shaped_first;
-  longint shaped_last;
-  int     shaped_taken;
-  int     shaped_refused;
-  int     shaped_idle;
-  longint shaped_first_refused;
+  // arrivals over a window of edges, with the edges that refused one or
+  // offered none
+  typedef struct {
+    longint at;
+    logic   idle;
+  } missed_t;
+
+  longint  offered_first;
+  longint  offered_last;
+  missed_t missed [$];
 
   initial begin
-    shaped_first = -1;
-    shaped_last = -1;
+    offered_first = -1;
+    offered_last = -1;
   end
 
   always @(posedge huila_tm_tb.clk) begin
-    if (shaped_first >= 0 && huila_tm_tb.cycle >= shaped_first && huila_tm_tb.cycle < shaped_last) begin
-      if (!huila_tm_tb.arr_valid) begin
-        shaped_idle++;
-      end else if (huila_tm_tb.arr_ready) begin
-        shaped_taken++;
-      end else begin
-        if (shaped_refused == 0) begin
-          shaped_first_refused = huila_tm_tb.cycle;
-        end
-        shaped_refused++;
-      end
+    if (offered_first >= 0 && huila_tm_tb.cycle >= offered_first && huila_tm_tb.cycle < offered_last &&
+        !(huila_tm_tb.arr_valid && huila_tm_tb.arr_ready)) begin
+      missed.push_back('{huila_tm_tb.cycle, !huila_tm_tb.arr_valid});
     end
   end
+
+  function automatic void offer_window(input longint first, input longint last);
+    missed.delete();
+    offered_first = first;
+    offered_last = last;
+  endfunction
+
+  function automatic int missed_in(input logic idle, input longint first, input longint last);
+    int count;
+    count = 0;
+    foreach (missed[i]) begin
+      count += missed[i].idle == idle && missed[i].at >= first && missed[i].at < last ? 1 : 0;
+    end
+    return count;
+  endfunction
+
+  function automatic longint first_refused_in(input longint first, input longint last);
+    foreach (missed[i]) begin
+      if (!missed[i].idle && missed[i].at >= first && missed[i].at < last) begin
+        return missed[i].at;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Flow 17 (64 bytes, port 1) offered at every edge, with its departures
+  // logged, over a window after a short settle
+  task automatic offer_stream(input int window, input logic random_class, output longint first, output int backlog);
+    huila_tm_tb.common.log_start(STREAM_PORT);
+    for (int k = 0; k < FLOWS_SETTLE_CYCLES + window + 100; k++) begin
+      huila_tm_tb.source.send(STREAM_FLOW, 64, random_class ? $urandom_range(15) : 0, STREAM_PORT, 0);
+    end
+    first = huila_tm_tb.cycle + FLOWS_SETTLE_CYCLES;
+    offer_window(first, first + window);
+    huila_tm_tb.common.cycles(FLOWS_SETTLE_CYCLES + window + 2);
+    huila_tm_tb.source.discard();
+    offered_first = -1;
+    backlog = huila_tm_tb.buffer.backlog(STREAM_FLOW);
+    huila_tm_tb.common.wait_verdicts(200);
+  endtask
+
+  // departures of the stream's port in a window
+  function automatic int stream_departures(input longint first, input longint last);
+    int count;
+    count = 0;
+    foreach (huila_tm_tb.egress1.log[i]) begin
+      count += huila_tm_tb.egress1.log[i].at >= first && huila_tm_tb.egress1.log[i].at < last ? 1 : 0;
+    end
+    return count;
+  endfunction
 
   function automatic int bank_of(input int flow);
     return (flow & 7) ^ ((flow >> 3) & 7) ^ ((flow >> 6) & 7) ^ ((flow >> 9) & 1);
@@ -239,6 +317,12 @@ module tb_run_loop_rate;
   // port departs both flows at E = 1.
   task automatic shaped_spacing(input int spacing, input string name);
     longint start;
+    longint shaped_first;
+    longint shaped_last;
+    int     shaped_taken;
+    int     shaped_refused;
+    int     shaped_idle;
+    longint shaped_first_refused;
     longint previous;
     longint longest;
     int     flow_departures [2];
@@ -267,14 +351,16 @@ module tb_run_loop_rate;
       end
     end
     start = huila_tm_tb.cycle;
-    shaped_taken = 0;
-    shaped_refused = 0;
-    shaped_idle = 0;
-    shaped_first_refused = -1;
     shaped_first = start + SHAPED_WARM_CYCLES;
     shaped_last = start + SHAPED_WARM_CYCLES + SHAPED_CYCLES;
+    offer_window(shaped_first, shaped_last);
     huila_tm_tb.common.cycles(SHAPED_WARM_CYCLES + SHAPED_CYCLES + 2);
     huila_tm_tb.source.discard();
+    offered_first = -1;
+    shaped_refused = missed_in(1'b0, shaped_first, shaped_last);
+    shaped_idle = missed_in(1'b1, shaped_first, shaped_last);
+    shaped_taken = SHAPED_CYCLES - shaped_refused - shaped_idle;
+    shaped_first_refused = first_refused_in(shaped_first, shaped_last);
 
     // each flow's departures in the window, and the longest wait of the port
     flow_departures = '{0, 0};
@@ -295,7 +381,6 @@ module tb_run_loop_rate;
       longest = shaped_last - previous;
     end
     huila_tm_tb.egress2.record = 1'b0;
-    shaped_first = -1;
 
     $display("shaped flows %0d and %0d on port %0d, spacing %0d: %0d arrivals taken, arr_ready low at %0d and no arrival at %0d edges of %0d; %0d and %0d departures, the port idle for up to %0d cycles; deficits %0d and %0d bytes",
              shaped_flows[0], shaped_flows[1], SHAPED_PORT, spacing, shaped_taken, shaped_refused, shaped_idle, SHAPED_CYCLES,
@@ -531,6 +616,274 @@ module tb_run_loop_rate;
     huila_tm_tb.common.wait_drained(40 * LARGE_ARRIVALS + 5000);
   endtask
 
+  // every port ready, each return offered one cycle after its departure
+  function automatic void prompt_egress();
+    for (int p = 0; p < 4; p++) begin
+      huila_tm_tb.return_latency[p] = 0;
+      huila_tm_tb.ready_mode[p] = 0;
+    end
+  endfunction
+
+  // Every edge of the window offers an arrival, and at most allowed of them
+  // are refused, the slots of the window's settings reads.
+  function automatic void judge_offered(input string what, input longint first, input int count, input int allowed, input string name);
+    int refused;
+    int idle;
+    int taken;
+    refused = missed_in(1'b0, first, first + count);
+    idle = missed_in(1'b1, first, first + count);
+    taken = count - refused - idle;
+    $display("%s: %0d arrivals taken in %0d cycles from cycle %0d, arr_ready low in %0d (the first in cycle %0d), %0d refusals allowed",
+             what, taken, count, first, refused, first_refused_in(first, first + count), allowed);
+    huila_tm_tb.figure(name, longint'(taken) * 1000 / count);
+    if (idle != 0) begin
+      huila_tm_tb.fail($sformatf("%s: no arrival offered at %0d edges of the window, so the run misses its case", what, idle));
+    end
+    if (refused > allowed) begin
+      huila_tm_tb.fail($sformatf("%s: %0d arrivals taken and arr_ready low in %0d cycles of %0d from cycle %0d, expected one a cycle with at most %0d refusals",
+                                 what, taken, refused, count, first, allowed));
+    end
+  endfunction
+
+  // a random flow below count outside the previous flow's metering bank
+  function automatic int spread_flow(input int count, input int previous);
+    int flow;
+    do begin
+      flow = $urandom_range(count - 1);
+    end while (previous >= 0 && flow % 8 == previous % 8);
+    return flow;
+  endfunction
+
+  // Flows 16p + i of port p in class p, 64 packets each of 64 to 512 bytes
+  // with departures held. After the release every edge offers an arrival to
+  // a random port p and flow 16p + random(16) while all four ports drain.
+  task automatic spread_ports(input int seed);
+    longint start;
+    longint first;
+    longint drops;
+    longint counted [4];
+    int     previous;
+    int     port;
+    int     flow;
+    int     errors;
+    errors = huila_tm_tb.errors;
+    void'($urandom(seed));
+    prompt_egress();
+    drops = huila_tm_tb.model.drops;
+    huila_tm_tb.settings.hold_departures(1'b1);
+    for (int k = 0; k < SPREAD_ROUNDS; k++) begin
+      for (int i = 0; i < 16; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          huila_tm_tb.source.send(16 * p + i, $urandom_range(512, 64), p, p, 0);
+        end
+      end
+    end
+    huila_tm_tb.common.wait_verdicts(64 * SPREAD_ROUNDS + 1000);
+    huila_tm_tb.settings.hold_departures(1'b0);
+
+    previous = -1;
+    for (int k = 0; k < SPREAD_WARM_CYCLES + SPREAD_CYCLES + 100; k++) begin
+      do begin
+        port = $urandom_range(3);
+        flow = 16 * port + $urandom_range(15);
+      end while (previous >= 0 && flow % 8 == previous % 8);
+      huila_tm_tb.source.send(flow, $urandom_range(512, 64), port, port, 0);
+      previous = flow;
+    end
+    start = huila_tm_tb.cycle;
+    first = start + SPREAD_WARM_CYCLES;
+    offer_window(first, first + SPREAD_CYCLES);
+    huila_tm_tb.window_first = first;
+    huila_tm_tb.window_last = first + SPREAD_CYCLES;
+    for (int p = 0; p < 4; p++) begin
+      counted[p] = huila_tm_tb.common.window_departures(p);
+    end
+    huila_tm_tb.common.cycles(SPREAD_WARM_CYCLES + SPREAD_CYCLES + 2);
+    huila_tm_tb.source.discard();
+    offered_first = -1;
+    for (int p = 0; p < 4; p++) begin
+      counted[p] = huila_tm_tb.common.window_departures(p) - counted[p];
+    end
+    huila_tm_tb.window_first = -1;
+    huila_tm_tb.window_last = -1;
+
+    $display("spread ports, seed %0d: departures by port %0d %0d %0d %0d in %0d cycles, %0d packets still held",
+             seed, counted[0], counted[1], counted[2], counted[3], SPREAD_CYCLES, huila_tm_tb.buffer.held());
+    judge_offered($sformatf("spread ports, seed %0d", seed), first, SPREAD_CYCLES, 0, $sformatf("spread_seed%0d_arrivals_per_kcycle", seed));
+    huila_tm_tb.common.wait_verdicts(200);
+    if (huila_tm_tb.model.drops != drops) begin
+      huila_tm_tb.fail($sformatf("spread ports, seed %0d: %0d packets dropped, so the run misses its case", seed, huila_tm_tb.model.drops - drops));
+    end
+    if (huila_tm_tb.errors == errors) begin
+      huila_tm_tb.common.wait_drained(40000);
+    end
+  endtask
+
+  // Random flows below count at every edge, port = flow mod 4, a random
+  // class, at E = 1. With reads a second window of the same length follows,
+  // in which FLOW_SETTINGS of another flow is read SETTINGS_READS times.
+  task automatic spread_flows(input int count, input int shortest, input int longest, input int window, input logic reads);
+    longint start;
+    longint first;
+    longint drops;
+    longint due;
+    int     windows;
+    int     previous;
+    int     flow;
+    int     errors;
+    errors = huila_tm_tb.errors;
+    prompt_egress();
+    if (reads) begin
+      huila_tm_tb.settings.flow(SETTINGS_FLOW, 0, 0, SETTINGS_WEIGHT);
+    end
+    drops = huila_tm_tb.model.drops;
+    windows = reads ? 2 : 1;
+    previous = -1;
+    for (int k = 0; k < FLOWS_SETTLE_CYCLES + windows * window + 100; k++) begin
+      flow = spread_flow(count, previous);
+      huila_tm_tb.source.send(flow, $urandom_range(longest, shortest), $urandom_range(15), flow % 4, 0);
+      previous = flow;
+    end
+    start = huila_tm_tb.cycle;
+    first = start + FLOWS_SETTLE_CYCLES;
+    offer_window(first, first + windows * window);
+    if (reads) begin
+      for (int r = 0; r < SETTINGS_READS; r++) begin
+        due = first + window + 40 + longint'(r) * (window - 200) / SETTINGS_READS;
+        while (huila_tm_tb.cycle < due) begin
+          @(posedge huila_tm_tb.clk);
+        end
+        huila_tm_tb.apb.read_expect(huila_tm_tb.settings.FLOW_SETTINGS, huila_tm_tb.settings.settings_word(0, 0, SETTINGS_WEIGHT), 32'hffff_ffff);
+      end
+      if (huila_tm_tb.apb.completed_cycle >= first + 2 * window) begin
+        huila_tm_tb.fail($sformatf("spread flows: the last settings read ended in cycle %0d, after the window", huila_tm_tb.apb.completed_cycle));
+      end
+    end
+    while (huila_tm_tb.cycle < first + windows * window + 2) begin
+      @(posedge huila_tm_tb.clk);
+    end
+    huila_tm_tb.source.discard();
+    offered_first = -1;
+
+    judge_offered($sformatf("%0d flows spread at random, %0d to %0d bytes", count, shortest, longest), first, window, 0,
+                  $sformatf("spread%0d_arrivals_per_kcycle", count));
+    if (reads) begin
+      judge_offered($sformatf("%0d flows spread at random with %0d settings reads", count, SETTINGS_READS), first + window, window, SETTINGS_READS,
+                    $sformatf("spread%0d_reads_arrivals_per_kcycle", count));
+    end
+    huila_tm_tb.common.wait_verdicts(200);
+    if (huila_tm_tb.model.drops != drops) begin
+      huila_tm_tb.fail($sformatf("spread flows: %0d packets dropped, so the run misses its case", huila_tm_tb.model.drops - drops));
+    end
+    if (huila_tm_tb.errors == errors) begin
+      huila_tm_tb.common.wait_drained(40000);
+    end
+  endtask
+
+  // Flow 17 of port 1 (weight 15) gets 60 green packets with departures
+  // held. After the release at E = 1 it is offered an arrival at every edge,
+  // each of them dropped, red or by WRED, and it must depart at its loop's
+  // rate within the bench's tolerance while every arrival is taken.
+  task automatic dropped_stream(input logic by_wred);
+    string  what;
+    longint first;
+    longint drops;
+    longint accepted;
+    int     counted;
+    int     backlog;
+    what = by_wred ? "dropped by WRED" : "dropped red";
+    prompt_egress();
+    if (by_wred) begin
+      huila_tm_tb.settings.flow(STREAM_FLOW, 0, 0, TURN_WEIGHT);
+    end else begin
+      huila_tm_tb.settings.policer(DROP_PROFILE, 0, 0, DROP_BURST, 0);
+      huila_tm_tb.settings.flow(STREAM_FLOW, DROP_PROFILE, 0, TURN_WEIGHT);
+    end
+    drops = huila_tm_tb.model.drops;
+    huila_tm_tb.settings.hold_departures(1'b1);
+    for (int k = 0; k < DROP_PACKETS; k++) begin
+      huila_tm_tb.source.send(STREAM_FLOW, 64, 0, STREAM_PORT, 0);
+    end
+    huila_tm_tb.common.wait_verdicts(DROP_PACKETS + 500);
+    huila_tm_tb.common.cycles(40);
+    if (huila_tm_tb.model.drops != drops) begin
+      huila_tm_tb.fail($sformatf("%s: %0d of the first %0d packets dropped, so the run misses its case", what, huila_tm_tb.model.drops - drops, DROP_PACKETS));
+    end
+
+    // class 0 holds the 60 packets, and a floor of 0 with the largest slope
+    // drops every arrival while its average is above 0
+    if (by_wred) begin
+      huila_tm_tb.settings.wred(0, 0, 0, 15, 15, 0);
+    end
+    drops = huila_tm_tb.model.drops;
+    accepted = huila_tm_tb.source.accepted;
+    huila_tm_tb.settings.hold_departures(1'b0);
+    offer_stream(DROP_CYCLES, 1'b0, first, backlog);
+    counted = stream_departures(first, first + DROP_CYCLES);
+    huila_tm_tb.egress1.record = 1'b0;
+    $display("flow %0d %s at every edge, E = 1: %0d departures in %0d cycles, %0d expected, %0d of %0d arrivals dropped, %0d packets backlogged at the end",
+             STREAM_FLOW, what, counted, DROP_CYCLES, DROP_CYCLES / (LOOP_BASE + 1), huila_tm_tb.model.drops - drops,
+             huila_tm_tb.source.accepted - accepted, backlog);
+    judge_offered($sformatf("flow %0d %s", STREAM_FLOW, what), first, DROP_CYCLES, 0,
+                  by_wred ? "dropped_wred_arrivals_per_kcycle" : "dropped_red_arrivals_per_kcycle");
+    huila_tm_tb.figure(by_wred ? "dropped_wred_departures_per_kcycle" : "dropped_red_departures_per_kcycle", longint'(counted) * 1000 / DROP_CYCLES);
+    if (huila_tm_tb.model.drops - drops != huila_tm_tb.source.accepted - accepted || backlog == 0) begin
+      huila_tm_tb.fail($sformatf("%s: %0d of %0d arrivals passed and %0d packets backlogged at the end, so the run misses its case",
+                                 what, (huila_tm_tb.source.accepted - accepted) - (huila_tm_tb.model.drops - drops),
+                                 huila_tm_tb.source.accepted - accepted, backlog));
+    end
+    if (counted * (LOOP_BASE + 1) * 100 < DROP_CYCLES * (100 - TOLERANCE_PERCENT)) begin
+      huila_tm_tb.fail($sformatf("%s: backlogged flow %0d departs %0d times in %0d cycles, the loop gives %0d",
+                                 what, STREAM_FLOW, counted, DROP_CYCLES, DROP_CYCLES / (LOOP_BASE + 1)));
+    end
+    huila_tm_tb.common.wait_drained(2 * (LOOP_BASE + 1) * backlog + 2000);
+  endtask
+
+  // Every class deep on a stopped port 0, then flow 17 of port 1 offered an
+  // arrival at every edge with a random class at E = 1. WRED drops most of
+  // them, and the ones passed keep the flow backlogged.
+  task automatic dropped_classes();
+    longint first;
+    longint drops;
+    longint accepted;
+    longint dropped;
+    int     counted;
+    int     backlog;
+    int     errors;
+    errors = huila_tm_tb.errors;
+    huila_tm_tb.ready_mode[0] = 3;
+    huila_tm_tb.return_latency[STREAM_PORT] = 0;
+    huila_tm_tb.ready_mode[STREAM_PORT] = 0;
+    for (int k = 0; k < DEEP_PACKETS; k++) begin
+      for (int c = 0; c < 16; c++) begin
+        huila_tm_tb.source.send(DEEP_FLOW_FIRST + c, 64, c, 0, 0);
+      end
+    end
+    huila_tm_tb.common.wait_verdicts(16 * DEEP_PACKETS + 500);
+    huila_tm_tb.common.cycles(40);
+    for (int c = 0; c < 16; c++) begin
+      huila_tm_tb.settings.wred(c, DEEP_MIN, DEEP_MIN, DEEP_SLOPE, DEEP_SLOPE, 0);
+    end
+
+    drops = huila_tm_tb.model.drops;
+    accepted = huila_tm_tb.source.accepted;
+    offer_stream(DEEP_CYCLES, 1'b1, first, backlog);
+    dropped = huila_tm_tb.model.drops - drops;
+    counted = stream_departures(first, first + DEEP_CYCLES);
+    huila_tm_tb.egress1.record = 1'b0;
+    $display("flow %0d at every edge, random classes, every class deep: %0d of %0d arrivals dropped, %0d departures in %0d cycles, %0d packets backlogged at the end",
+             STREAM_FLOW, dropped, huila_tm_tb.source.accepted - accepted, counted, DEEP_CYCLES, backlog);
+    judge_offered($sformatf("flow %0d with random classes, every class deep", STREAM_FLOW), first, DEEP_CYCLES, 0, "dropped_classes_arrivals_per_kcycle");
+    if (2 * dropped < huila_tm_tb.source.accepted - accepted || backlog == 0) begin
+      huila_tm_tb.fail($sformatf("random classes: %0d of %0d arrivals dropped and %0d packets backlogged at the end, so the run misses its case",
+                                 dropped, huila_tm_tb.source.accepted - accepted, backlog));
+    end
+    if (huila_tm_tb.errors == errors) begin
+      huila_tm_tb.ready_mode[0] = 0;
+      huila_tm_tb.common.wait_drained(2 * (LOOP_BASE + 1) * backlog + 4000);
+    end
+  endtask
+
   function automatic longint departures_of(input int port);
     case (port)
       0: return huila_tm_tb.egress0.departures;
@@ -700,6 +1053,25 @@ module tb_run_loop_rate;
     new_flows();
     huila_tm_tb.common.power_up();
     large_deficit_stream();
+
+    // the valve on arrivals spread over the banks, and on a backlogged flow
+    // whose arrivals are all dropped
+    foreach (spread_seeds[i]) begin
+      huila_tm_tb.common.power_up();
+      spread_ports(spread_seeds[i]);
+    end
+    huila_tm_tb.common.power_up();
+    spread_flows(512, 64, 64, FLOWS_CYCLES, 1'b1);
+    for (int count = 64; count <= 256; count += 64) begin
+      huila_tm_tb.common.power_up();
+      spread_flows(count, 64, 256, FLOWS_SHORT_CYCLES, 1'b0);
+    end
+    huila_tm_tb.common.power_up();
+    dropped_stream(1'b0);
+    huila_tm_tb.common.power_up();
+    dropped_stream(1'b1);
+    huila_tm_tb.common.power_up();
+    dropped_classes();
   endtask
 
 endmodule
