@@ -12,7 +12,7 @@ flow partition's macro arrangement, gave V1 to V14. A fourth review, of the
 shaper-deficit close, the return beside its own flow's admits and the admit
 valve, gave W1 to W7 on the specification alone. W1 to W5 are fixed, as
 the table states, and have bench cases. W6 and W7 needed no change of the
-RTL and are stated in the description of the schedule side, and W6 has
+RTL and are stated in the description of the schedule side, and both have
 bench cases. Its rows give the state
 on the changed RTL at the commit that brought it in, from ``signoff run --only
 lock,design,bench`` there. Each row names the testbench run (``+test=NAME`` of ``huila_tm_tb``)
@@ -431,5 +431,6 @@ freeze, and of the layout runs in ``runs/``.
        and at a bank it writes after the admit lane and the closes in R4
        and before the idle closes. The sections Admit lane and Owed
        enqueues of "Flow partition, schedule side" state both.
-     - none, no run sends an owed word beside an admit of its flow
-     - stated
+     - ``return_race``, ``owed_send_meets_admit`` (sends of owed words
+       on an idle port, 8 with the admit of the flow in A1 and 8 in A2)
+     - passes

@@ -224,10 +224,20 @@ Runs
      -
    * - fill_drain
      - All 1,024 flows on one port in turn, tied tags, all ports at once, a
-       deep backlog, owed enqueues, random traffic, a slow egress, and the
+       deep backlog, owed enqueues, random traffic, a slow egress, heaps
+       that take inserts deep in their SRAM levels during replaces, and the
        one-path heap case. Late admits leave in tag order, an egress taking
        one departure every two cycles gets 495 in 1,000 cycles, and V moves
-       at most 94 a departure in owed runs.
+       at most 94 a departure in owed runs. In ``deep_inserts`` every port
+       drains 120 flows of three packets while 130 new flows arrive for it,
+       so lone inserts follow the replaces into the SRAM levels. In
+       ``held_inserts`` port 0 holds 150 flows of three packets, and 80
+       times its egress runs for 20 to 26 cycles and stops, after which 16
+       new flows of 1,500 bytes come 2 and 4 cycles apart. The queue takes
+       them by replaces until the sorter is full and by inserts after it, so
+       an insert held behind a sift-down of its own level-5 node can stand
+       three cycles behind another sift-down when it may enter (twice in
+       the run). In both cases every packet must depart once.
      - ``one_path_departures_per_kcycle``
    * - return_race
      - 45 trials a port land later packets of a flow before its look-up, in
@@ -242,9 +252,29 @@ Runs
        settings write that repeats a weight lands next to a passed packet
        whose flow closes in the cycle before its read, and the word must
        keep that packet's deficit unless a close read it. No mismatch, and
-       every class depth returns to 0. Last, a BIST run starts while port 3
+       every class depth returns to 0. Then a BIST run starts while port 3
        owes a return that it then offers naming another flow, and must end
-       within 12,000 cycles with the return counted in ``STRAY``.
+       within 12,000 cycles with the return counted in ``STRAY``. Last, in
+       ``owed_send_meets_admit`` from a reset, the sweeper sends owed words
+       while an admit of the same flow is in flight. Every flow uses a
+       shaper profile with neither refill nor burst, so every admit of a
+       queued word writes its deficit. While port 2 drains 150 flows of one
+       packet, 76 new flows (400 + 8i, 2,000 bytes) arrive at one a cycle.
+       Their tags are later than the heap's root, so the queue takes them by
+       replaces, one in two cycles, and about half of them become owed. The
+       scan of owed words reaches them after the backlog has gone and sends
+       them in flow order, four cycles a word, on the idle port, where a
+       departure follows its send by the same time as it follows an admit's
+       enqueue in A3. The bench measures K, from the arrival taken to the
+       departure, on a new flow, predicts each send from the one before,
+       and places an 80-byte packet of the next owed flow so that its admit
+       stands in A1, A2, A0 or A3 at the send, or arrives a cycle after it.
+       The stage at the send is then (departure - arrival) - (K - 3). Each
+       flow must depart once for each packet, no send may come while the
+       admit in A0 names its flow, V of port 2 must move by exactly the
+       increments of these departures (250 for a first packet and 10 for a
+       second, whose deficit is charged at the return), and at least one
+       send must meet an admit of its flow in A1 to A3.
      -
    * - loop_rate
      - Ten cases of 1 to 16 flows on 1, 2 or 4 ports at E = 1, 6 and 12,
@@ -519,6 +549,15 @@ The same command on ``signoff/tm_flow.toml`` gives the same loop_rate log,
 and ``signoff/tm_queue.toml`` was not run. A ``make rates-bench`` build run
 with ``+verilator+seed+1`` gives the same figures for these cases.
 
+With the return_race and fill_drain cases added since (W7 and the heap's
+interlock), ``signoff run signoff/huila_tm.toml -j 3 --only
+lock,design,bench,mutants`` on the RTL of ``acb40ae`` gives the same bench
+result and the same first loop_rate failure. The bench takes 113 s with its
+build and 18.7 s of simulation, of which fill_drain takes 2.4 s and 74,000
+of its 100,000 watchdog cycles. The mutant check stops with an error,
+because it requires every run to pass with no mutant on, and loop_rate does
+not. ``signoff/tm_flow.toml`` and ``signoff/tm_queue.toml`` were not run.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 40 30
@@ -581,10 +620,30 @@ cycles, ``large_deficit_stream`` 120 arrivals in 120 cycles and
 ``one_flow_stream`` and ``shaped_spacing`` every arrival. The order run
 passes with ``clipped_deficit``, and the resets run passes from its random
 start. Each of these cases failed on the RTL before its repair, as the
-commit messages that added them and the repairs record. The design review's
-W6 and W7 have no bench case. Coverage, mutants and the netlist
+commit messages that added them and the repairs record. Coverage, mutants and the netlist
 simulations have not been judged on this RTL, and their rows in
 ``signoff/pending`` say so.
+
+The design review's W7 has its bench case, ``owed_send_meets_admit`` in
+return_race, which passes on the RTL of ``acb40ae`` in the sign-off run
+above, with the same figures in a ``make rates-bench`` build. K is 23
+cycles, the scan sends 31 of the 76 new flows after the backlog has gone, and
+30 of them get a later packet. Of those sends, 8 meet the admit of their
+flow in A1 and 8 in A2, so the collision occurs 16 times, and V of port 2
+moves by 8,050, the sum of the increments. The stages measured are 1, 2, 4,
+1, 2, 4, -1 and 4 in turn. A send planned for A0 waits for the admit and
+reads the word again, and a send planned for A3 would read the word in the
+admit's A0 and gives way to its read, so both are sent four cycles after
+the admit's read (stage 4). No send meets an admit in A3 for that reason,
+and a send in the A3 of an admit that writes its bank waits as well. A
+scratch copy of the RTL that printed every send with the stages of its
+flow's admits gave the same 16 sends in A1 and A2 and the same stages, so
+the stage that the bench derives from the departure is the true one. As a
+control, a trial copy of the RTL whose send also writes the state group,
+with the flow queued and the deficit at 0, fails the case. V then moves
+7,995 against 8,050, because each of the 11 sends that follow an admit's
+decision (stage 4) clears that admit's 5 units. The trial copies were made
+for the checks only.
 
 Coverage
 --------
@@ -668,13 +727,54 @@ compare of the close's deficit), 99 (``tm_flow_sched.sv:932``), 101
 (``tm_sram.sv:156``) and 108 (``tm_queue_heap.sv:264``). Top 30 is caught
 by the order run (row above). Top 14, 101 and 108 make the same changes as
 top 16, 100 and 107 of the earlier draw, and the arguments given for those
-below apply to them. Top 25 and 106 drop the interlock that keeps an insert
-three cycles behind a sift-down out of the heap, and no run arranges that
-meeting. Top 99 lets a bank read in the cycle of the BIST's one-cycle flush
-(the read register is reset by ``rst_n`` itself). After the drain a reader
-is seldom active there, one case being a register window read granted in
-exactly that cycle, and no run arranges one. With the order run's check, the top's
+below apply to them. With the order run's check, the top's
 draw at ``4ac9914`` catches 28 of 30 and 16 of 20.
+
+Top 25 and 106 drop the interlock term that keeps an insert from entering
+the SRAM levels three cycles behind a sift-down, 25 in ``u_queue0``'s check
+of an operation held in P6 and 106 in ``u_queue1``'s check of one moving
+into P6 on the left. The insert then writes its child in the same level
+and cycle as the sift-down writes its hole, the hole's write wins, and an
+entry is lost. fill_drain now catches both. ``deep_inserts`` brings lone
+inserts behind replaces into the SRAM levels of every queue, and
+``held_inserts`` brings port 0 an insert that is held behind a sift-down
+of its own level-5 node while another sift-down stands three cycles ahead
+(twice in the run, counted in a scratch copy of the RTL). Each mutant's
+change was made to its own instance alone in a scratch copy of the RTL,
+with the RTL's assertions removed, as in the mutated netlist. With 106,
+fill_drain fails in ``deep_inserts`` (``flow 125 departs again before its
+head-length return``, and four packets never depart), with 25 it fails in
+``held_inserts`` (``port 0 departs flow 0 (length 0), which has no
+packet``, and two flows are stranded), and the unchanged copy passes. The
+tool's own check does not run on this bench, since loop_rate fails with no
+mutant on. On a copy of the project whose bench leaves out the loop_rate
+entry, ``signoff run signoff/huila_tm.toml -j 3 --only design,mutants``
+catches both in fill_drain, 25 at cycle 49,783 and 106 at cycle 49,759,
+each with a departure of flow 1023 of length 0 that has no packet (the
+tool's random start and seed move the failure into ``deep_inserts``). That
+copy catches 28 of 30 and 17 of 20, with survivors 4, 14, 99, 101 and 108.
+Top 4 (``tm_flow_meter.sv:336``) is caught by loop_rate alone, as in the
+draw before the valve's cases.
+
+Top 99 (``tm_flow_sched.sv:932``, ``!restart`` stuck at 1 in
+``bank_ren``) lets a read requested in a restart cycle reach a schedule
+macro. It is taken as equivalent at the pins, without a proof. In a core
+reset the macro's read register in ``tm_sram_lane`` is reset by ``rst_n``
+itself, so only the BIST's one-cycle flush is left, and no reader asks
+there. The flush comes after the drain, the march and 24 collect cycles.
+Arrivals are closed and forwarded accesses refused from the start of the
+run, the queues hold their look-ups, and returns are closed from the end of
+the drain. A drain that ends waits for the partition's idle, which covers
+the admit lane, every port's look-ups and returns, the return pipeline,
+the sweeper and the register window, and nothing can start a read after
+it. A drain cut short at 4,096 cycles leaves departures whose returns never
+come. A read still owed then is granted within a cycle on the idle banks,
+long before the flush, and the sweeper, the only reader that asks again
+and again, stops once no word is owed. An owed word is sent once its port
+has two credits, and the queues give credits back under a hold, because a
+hold stops only their look-ups. Even a read in the flush cycle would change
+no pin, because the flush clears every reader, so the word read is never
+used, and the clear then writes every word.
 
 .. list-table::
    :header-rows: 1

@@ -255,6 +255,100 @@ module tb_run_fill_drain;
     $display("mixed traffic: %0d arrivals over %0d flows", MIXED_ARRIVALS, MIXED_FLOWS);
   endtask
 
+  // Every port drains a heap deep into its SRAM levels by replaces, one
+  // every two cycles, while new flows arrive for it. Their enqueues add
+  // inserts, which walk into the SRAM levels close behind the sift-downs.
+  // An insert that entered three cycles behind a sift-down would write the
+  // same level in one cycle and lose an entry, so every packet must still
+  // depart once.
+  localparam int INSERT_BACKLOG = 120;
+  localparam int INSERT_PACKETS = 3;
+  localparam int INSERT_NEW = 130;
+
+  task automatic deep_inserts();
+    longint departed_before;
+    longint departed;
+    int     expected;
+    departed_before = 0;
+    for (int p = 0; p < 4; p++) begin
+      departed_before += departures_of(p);
+      huila_tm_tb.ready_mode[p] = 3;
+      huila_tm_tb.return_latency[p] = 0;
+    end
+    for (int k = 0; k < INSERT_BACKLOG * INSERT_PACKETS * 4; k++) begin
+      int flow;
+      flow = (k * 613) % (INSERT_BACKLOG * 4);
+      huila_tm_tb.source.send(flow, 320 + 16 * (flow % 5), 0, flow % 4, 0);
+    end
+    huila_tm_tb.common.wait_verdicts(INSERT_BACKLOG * INSERT_PACKETS * 4 + 2000);
+    huila_tm_tb.common.cycles(100);
+    for (int p = 0; p < 4; p++) begin
+      huila_tm_tb.ready_mode[p] = 0;
+    end
+    for (int k = 0; k < INSERT_NEW * 4; k++) begin
+      int flow;
+      flow = INSERT_BACKLOG * 4 + k;
+      huila_tm_tb.source.send(flow, 64 + 16 * (k % 23), 0, flow % 4, k % 3);
+    end
+    huila_tm_tb.common.wait_drained(INSERT_BACKLOG * INSERT_PACKETS * 4 + 6000);
+    departed = -departed_before;
+    for (int p = 0; p < 4; p++) begin
+      departed += departures_of(p);
+    end
+    expected = INSERT_BACKLOG * INSERT_PACKETS * 4 + INSERT_NEW * 4;
+    if (departed != longint'(expected)) begin
+      huila_tm_tb.fail($sformatf("deep heaps with inserts: %0d departures for %0d packets", departed, expected));
+    end
+    $display("deep heaps with inserts: %0d backlogged flows a port, %0d new flows a port, %0d departures", INSERT_BACKLOG, INSERT_NEW, departed);
+  endtask
+
+  // Port 0 holds a deep heap while its egress runs for a few cycles and
+  // stops, so the sorter is left with room for a few entries. New flows of
+  // 1,500 bytes then come 2 and 4 cycles apart, later than the heap's root,
+  // so the queue takes them by replaces until the sorter is full and by
+  // inserts after it. Now and then an insert held behind a sift-down of its
+  // own level-5 node would enter the SRAM levels three cycles behind another
+  // sift-down, which the interlock must stop, since both would write one
+  // level in the same cycle. Every packet must depart once.
+  localparam int HELD_BACKLOG = 150;
+  localparam int HELD_PACKETS = 3;
+  localparam int HELD_NEW = 16;
+  localparam int HELD_ROUNDS = 80;
+
+  task automatic held_inserts(input int port);
+    longint departed_before;
+    int     packets;
+    departed_before = departures_of(port);
+    huila_tm_tb.ready_mode[port] = 3;
+    huila_tm_tb.return_latency[port] = 1;
+    packets = 0;
+    for (int k = 0; k < HELD_BACKLOG * HELD_PACKETS; k++) begin
+      huila_tm_tb.source.send((k * 613) % HELD_BACKLOG, 64, 0, port, 0);
+      packets++;
+    end
+    huila_tm_tb.common.wait_verdicts(3000);
+    huila_tm_tb.common.cycles(50);
+    for (int r = 0; r < HELD_ROUNDS; r++) begin
+      huila_tm_tb.ready_mode[port] = 0;
+      huila_tm_tb.common.cycles(20 + r % 7);
+      huila_tm_tb.ready_mode[port] = 3;
+      huila_tm_tb.common.cycles(40);
+      for (int k = 0; k < HELD_NEW; k++) begin
+        huila_tm_tb.source.send(HELD_BACKLOG + HELD_NEW * r + k, 1500, 0, port, ((k + r) % 3 == 0) ? 1 : 3);
+        packets++;
+      end
+      huila_tm_tb.common.wait_verdicts(500);
+      huila_tm_tb.common.cycles(30);
+    end
+    huila_tm_tb.ready_mode[port] = 0;
+    huila_tm_tb.common.wait_drained(6000);
+    if (departures_of(port) - departed_before != longint'(packets)) begin
+      huila_tm_tb.fail($sformatf("held inserts: %0d departures for %0d packets", departures_of(port) - departed_before, packets));
+    end
+    $display("held inserts: port %0d, %0d rounds of %0d new flows over %0d backlogged flows, %0d departures", port, HELD_ROUNDS, HELD_NEW,
+             HELD_BACKLOG, departures_of(port) - departed_before);
+  endtask
+
   function automatic longint departures_of(input int port);
     case (port)
       0: return huila_tm_tb.egress0.departures;
@@ -564,6 +658,8 @@ module tb_run_fill_drain;
       owed(p);
     end
     mixed();
+    deep_inserts();
+    held_inserts(0);
     one_path(PATH_PORT);
   endtask
 

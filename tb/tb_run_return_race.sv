@@ -40,6 +40,24 @@ module tb_run_return_race;
   localparam int WEIGHED_TRIALS = 24;
   int weighed [2] = '{15, 63};
 
+  // Port 2 after a reset, every flow on a shaper profile with neither refill
+  // nor burst. New flows whose first packet is later than the heap's root
+  // arrive at one a cycle while the port drains a backlog of one packet a
+  // flow, whose zero returns need no enqueue credit. The queue then takes
+  // each new flow by a replace, at most one in two cycles, and about half of
+  // them become owed. The scan of owed words reaches the first of them only
+  // after the backlog has gone, and then sends them in flow order, four
+  // cycles a word, on an idle port.
+  localparam int OWED_PORT = 2;
+  localparam int OWED_BACKLOG_FIRST = 100;
+  localparam int OWED_BACKLOG = 150;
+  localparam int OWED_FIRST = 400;
+  localparam int OWED_STEP = 8;
+  localparam int OWED_TARGETS = 76;
+  localparam int OWED_LENGTH = 2000;
+  localparam int OWED_SECOND = 80;
+  localparam int OWED_PLAN [8] = '{1, 2, 0, 1, 2, 3, -1, 4};
+
   int          schedule [longint][$];
 
   // one arrival a cycle; a taken cycle moves the arrival to the next free one
@@ -143,6 +161,7 @@ module tb_run_return_race;
     weight_in_flight();
     close_checks();
     misnamed_return_in_drain();
+    owed_send_meets_admit();
   endtask
 
   // A return naming the wrong flow matches no departure in flight, so the
@@ -542,6 +561,195 @@ module tb_run_return_race;
     // traffic goes on
     traffic(400);
     huila_tm_tb.common.wait_drained(10000);
+  endtask
+
+  // The sweeper sends an owed word in S3 and writes only its tag and owed
+  // bit, so an admit of the same flow in A1 to A3 must neither lose its
+  // deficit nor bring back the owed tag, and the flow departs once for each
+  // packet. On the idle port the send's departure comes a fixed time after
+  // the send, the same time as after an admit's enqueue in A3, so the stage
+  // of the later packet's admit at the send is
+  // (departure - arrival) - (K - 3), with K measured on a new flow.
+  function automatic int owed_increment(input int length);
+    return increment_of(length, length >> 4, 0);
+  endfunction
+
+  task automatic owed_send_meets_admit();
+    longint      lag;
+    logic [31:0] value;
+    logic [17:0] time_before;
+    longint      second_at [int];
+    int          departures_of [int];
+    int          stages [$];
+    int          met [4];
+    int          planned;
+    int          seen;
+    int          counted;
+    int          expected_moved;
+    int          moved;
+    longint      last_departure;
+    logic        quiet;
+
+    huila_tm_tb.common.power_up();
+    huila_tm_tb.settings.shaper(0, 0, 0, 0);
+    huila_tm_tb.return_latency[OWED_PORT] = 0;
+    huila_tm_tb.snapshot_at_return[OWED_PORT] = 1'b0;
+    huila_tm_tb.ready_mode[OWED_PORT] = 0;
+    huila_tm_tb.common.log_start(OWED_PORT);
+
+    // K, on the idle port
+    huila_tm_tb.source.send_at(OWED_FIRST - 1, OWED_SECOND, 0, OWED_PORT, huila_tm_tb.cycle + 2);
+    while (huila_tm_tb.common.log_size(OWED_PORT) == 0) begin
+      huila_tm_tb.common.cycles(1);
+    end
+    lag = huila_tm_tb.common.log_at(OWED_PORT, 0) - huila_tm_tb.source.last_accepted_at;
+    huila_tm_tb.common.wait_drained(500);
+
+    // backlog, then the new flows while it drains
+    huila_tm_tb.ready_mode[OWED_PORT] = 3;
+    for (int k = 0; k < OWED_BACKLOG; k++) begin
+      huila_tm_tb.source.send(OWED_BACKLOG_FIRST + k, 64, 0, OWED_PORT, 0);
+    end
+    huila_tm_tb.common.wait_verdicts(OWED_BACKLOG + 500);
+    huila_tm_tb.common.log_start(OWED_PORT);
+    huila_tm_tb.ready_mode[OWED_PORT] = 0;
+    huila_tm_tb.common.cycles(60);
+    for (int i = 0; i < OWED_TARGETS; i++) begin
+      huila_tm_tb.source.send(OWED_FIRST + OWED_STEP * i, OWED_LENGTH, 0, OWED_PORT, 0);
+      departures_of[OWED_FIRST + OWED_STEP * i] = 0;
+    end
+    huila_tm_tb.common.wait_verdicts(500);
+
+    // Base of V once the backlog has gone and nothing has departed for 60
+    // cycles. The read is repeated when a departure comes near it, since V
+    // may then have moved during the read.
+    seen = 0;
+    quiet = 1'b0;
+    while (!quiet) begin
+      int logged;
+      last_departure = huila_tm_tb.cycle;
+      while (huila_tm_tb.cycle - last_departure < 60) begin
+        huila_tm_tb.common.cycles(1);
+        while (seen < huila_tm_tb.common.log_size(OWED_PORT)) begin
+          int flow;
+          flow = huila_tm_tb.common.log_flow(OWED_PORT, seen);
+          if (departures_of.exists(flow)) begin
+            departures_of[flow]++;
+          end
+          last_departure = huila_tm_tb.common.log_at(OWED_PORT, seen);
+          seen++;
+        end
+        for (int f = OWED_BACKLOG_FIRST; f < OWED_BACKLOG_FIRST + OWED_BACKLOG; f++) begin
+          if (huila_tm_tb.buffer.backlog(f) != 0) begin
+            last_departure = huila_tm_tb.cycle;
+          end
+        end
+      end
+      logged = huila_tm_tb.common.log_size(OWED_PORT);
+      huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * OWED_PORT), value);
+      huila_tm_tb.common.cycles(10);
+      quiet = huila_tm_tb.common.log_size(OWED_PORT) == logged;
+    end
+    time_before = value[17:0];
+    counted = seen;
+
+    // each first departure of an owed flow places the later packet of the
+    // next one in the scan, sent (flow distance) * 4 cycles later
+    planned = 0;
+    expected_moved = 0;
+    forever begin
+      int     flow;
+      int     next;
+      longint at;
+      longint limit;
+      next = -1;
+      foreach (departures_of[f]) begin
+        if (departures_of[f] == 0 && next < 0) begin
+          next = f;
+        end
+      end
+      if (next < 0) begin
+        break;
+      end
+      limit = huila_tm_tb.cycle + 5000;
+      while (seen == huila_tm_tb.common.log_size(OWED_PORT) && huila_tm_tb.cycle < limit) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      if (seen == huila_tm_tb.common.log_size(OWED_PORT)) begin
+        huila_tm_tb.fail($sformatf("owed sends: flow %0d was not sent within 5,000 cycles", next));
+        break;
+      end
+      flow = huila_tm_tb.common.log_flow(OWED_PORT, seen);
+      at = huila_tm_tb.common.log_at(OWED_PORT, seen);
+      seen++;
+      if (!departures_of.exists(flow) || departures_of[flow] != 0) begin
+        continue;
+      end
+      departures_of[flow] = 1;
+      if (second_at.exists(flow)) begin
+        int stage;
+        stage = int'(at - second_at[flow] - (lag - 3));
+        stages.push_back(stage);
+        if (stage >= 1 && stage <= 3) begin
+          met[stage]++;
+        end
+        if (stage == 0) begin
+          huila_tm_tb.fail($sformatf("owed sends: flow %0d sent while the admit of its later packet stood in A0", flow));
+        end
+      end
+      next = -1;
+      foreach (departures_of[f]) begin
+        if (departures_of[f] == 0 && f > flow && next < 0) begin
+          next = f;
+        end
+      end
+      if (next >= 0) begin
+        longint arrival;
+        arrival = at + 4 * (next - flow) - (lag - 3) - OWED_PLAN[planned % 8];
+        if (arrival > huila_tm_tb.cycle + 1) begin
+          huila_tm_tb.source.send_at(next, OWED_SECOND, 0, OWED_PORT, arrival - 1);
+          planned++;
+          while (huila_tm_tb.source.outstanding() != 0) begin
+            huila_tm_tb.common.cycles(1);
+          end
+          second_at[next] = huila_tm_tb.source.last_accepted_at;
+        end
+      end
+    end
+    huila_tm_tb.common.wait_drained(6000);
+
+    // every flow departed once for each packet, and V moved by the
+    // increments of the departures after its base
+    foreach (departures_of[f]) begin
+      departures_of[f] = 0;
+    end
+    for (int i = 0; i < huila_tm_tb.common.log_size(OWED_PORT); i++) begin
+      int flow;
+      flow = huila_tm_tb.common.log_flow(OWED_PORT, i);
+      if (departures_of.exists(flow)) begin
+        departures_of[flow]++;
+        if (i >= counted) begin
+          expected_moved += owed_increment(departures_of[flow] == 1 ? OWED_LENGTH : OWED_SECOND);
+        end
+      end
+    end
+    foreach (departures_of[f]) begin
+      int packets;
+      packets = second_at.exists(f) ? 2 : 1;
+      if (departures_of[f] != packets) begin
+        huila_tm_tb.fail($sformatf("owed sends: flow %0d departs %0d times for %0d packets", f, departures_of[f], packets));
+      end
+    end
+    huila_tm_tb.apb.read_ok(huila_tm_tb.settings.VTIME + 16'(4 * OWED_PORT), value);
+    moved = int'(18'(value[17:0] - time_before));
+    if (moved != expected_moved) begin
+      huila_tm_tb.fail($sformatf("owed sends: V of port %0d moved %0d over the sends, their increments add up to %0d", OWED_PORT, moved, expected_moved));
+    end
+    $display("owed sends: K %0d, %0d of %0d new flows sent after the backlog, %0d later packets placed, admit stage at the send %s, A1 %0d, A2 %0d, A3 %0d, V moved %0d",
+             lag, huila_tm_tb.common.log_size(OWED_PORT) - counted - second_at.size(), OWED_TARGETS, second_at.size(), listing(stages), met[1], met[2], met[3], moved);
+    if (met[1] + met[2] + met[3] == 0) begin
+      huila_tm_tb.fail("owed sends: no send met an admit of its flow in A1 to A3, so the run misses its case");
+    end
   endtask
 
 endmodule

@@ -146,8 +146,8 @@ Open, in the order the next work takes them:
 - Departures: 398 per 1,000 cycles against 500 (F1, V4); the one-path rate
   stays at 253, and the queue document shows why no remedy within the
   register budget reaches 500.
-- The design review's W7 has no bench case, and some mutants survive
-  (verification document).
+- Some mutants survive, argued in the verification document without a
+  proof.
 - The block places about 70,600 cells in the flow partition and 35,900 in
   each queue partition, taps included, against about 126,000 in all.
 - The hand-off views, pin orders, chain list and release 1.0 wait for a
