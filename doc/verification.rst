@@ -556,7 +556,10 @@ result and the same first loop_rate failure. The bench takes 113 s with its
 build and 18.7 s of simulation, of which fill_drain takes 2.4 s and 74,000
 of its 100,000 watchdog cycles. The mutant check stops with an error,
 because it requires every run to pass with no mutant on, and loop_rate does
-not. ``signoff/tm_flow.toml`` and ``signoff/tm_queue.toml`` were not run.
+not. ``signoff run -j 2 --only lock,design,bench`` on ``signoff/tm_flow.toml``
+and ``signoff/tm_queue.toml`` passes 14 of 15 bench items at each level, with
+the same loop_rate failure and the same figures of the new cases. Their
+mutant checks were not run, and they need loop_rate to pass as well.
 
 .. list-table::
    :header-rows: 1
