@@ -66,6 +66,7 @@ module tm_flow (
   logic [9:0]  adm_ahead_flow;
   logic        adm_next_valid;
   logic [9:0]  adm_next_flow;
+  logic        adm_next_dropped;
   logic [4:0]  cls_dec_valid;
   logic [19:0] cls_dec_class;
   logic        cls_inc_valid;
@@ -175,6 +176,7 @@ module tm_flow (
     .adm_ahead_flow   (adm_ahead_flow),
     .adm_next_valid   (adm_next_valid),
     .adm_next_flow    (adm_next_flow),
+    .adm_next_dropped (adm_next_dropped),
     .adm_room         (adm_room),
     .cls_dec_valid    (cls_dec_valid),
     .cls_dec_class    (cls_dec_class),
@@ -226,6 +228,7 @@ module tm_flow (
     .adm_ahead_flow  (adm_ahead_flow),
     .adm_next_valid  (adm_next_valid),
     .adm_next_flow   (adm_next_flow),
+    .adm_next_dropped (adm_next_dropped),
     .adm_room      (adm_room),
     .cls_dec_valid (cls_dec_valid),
     .cls_dec_class (cls_dec_class),

@@ -31,6 +31,7 @@ module tm_flow_meter (
   output logic [9:0]        adm_ahead_flow,
   output logic              adm_next_valid,
   output logic [9:0]        adm_next_flow,
+  output logic              adm_next_dropped,
   input  logic              adm_room,
   input  logic [4:0]        cls_dec_valid,
   input  logic [19:0]       cls_dec_class,
@@ -648,6 +649,7 @@ module tm_flow_meter (
   // the admit of the next cycle
   assign adm_next_valid = cycle7_valid && (cycle7_passed || cycle7_kind == SETTINGS);
   assign adm_next_flow = cycle7_flow;
+  assign adm_next_dropped = cycle7_valid && cycle7_arrival && !cycle7_passed;
 
   assign window_busy = window_kind(cycle2_valid, cycle2_kind)
                     || window_kind(cycle3_valid, cycle3_op.kind)

@@ -206,6 +206,7 @@ module tm_flow_sched
   input  logic [9:0]  adm_ahead_flow,
   input  logic        adm_next_valid,
   input  logic [9:0]  adm_next_flow,
+  input  logic        adm_next_dropped,
   output logic        adm_room,
   output logic [4:0]  cls_dec_valid,
   output logic [19:0] cls_dec_class,
@@ -390,6 +391,7 @@ module tm_flow_sched
   logic [3:0][1:0]             oldest_crossings;
   logic [3:0]                  close_valid;
   logic [3:0]                  close_failed;
+  logic [3:0]                  close_own_read;
   logic [3:0]                  port_busy;
   logic [RING-1:0]             ring_valid;
   logic [RING-1:0][9:0]        ring_flow;
@@ -402,6 +404,7 @@ module tm_flow_sched
   logic [9:0]      admit_next_flow;
   logic [3:0]      port_next_in_flight;
   logic [3:0]      port_next_recorded;
+  logic            admit_arriving_read;
   logic [RING-1:0] admit_hit;
   logic            admit_packet;
   logic            admit_added_valid;
@@ -461,6 +464,9 @@ module tm_flow_sched
     .next_flow     (admit_next_flow),
     .next_in_flight (|port_next_in_flight),
     .next_recorded (|port_next_recorded),
+    .arriving_valid (adm_next_valid),
+    .arriving_flow (adm_next_flow),
+    .arriving_read (admit_arriving_read),
     .added_valid   (admit_added_valid),
     .added_deficit (admit_added_deficit),
     .closes        (closes),
@@ -612,7 +618,9 @@ module tm_flow_sched
   // with the close.
   // A return is also not read while an arrival of its flow four cycles
   // ahead may read the word in the cycle of the close. The admit of the flow
-  // in A0, if any, leaves that read out.
+  // in A0, if any, leaves that read out. A dropped arrival of the flow three
+  // cycles ahead lets the return read, because the arrival behind it is
+  // most often dropped too, and if it is not, its read fails the close.
   // A return leaves the read to its port's look-up of the same bank when the
   // next cycle's admit names that bank, because the admit's write in A3
   // would fail the close. It keeps the read when the last cycle's admit
@@ -624,7 +632,8 @@ module tm_flow_sched
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       ahead_held[p] = adm_ahead_valid && adm_ahead_flow == return_flow[p]
-                   && !(adm_valid && adm_flow == return_flow[p]);
+                   && !(adm_valid && adm_flow == return_flow[p])
+                   && !(adm_next_dropped && adm_next_flow == return_flow[p]);
       next_held[p] = adm_next_valid && bank_of(adm_next_flow) == return_bank[p]
                   && !(admit_last_valid && bank_of(admit_last_flow) == return_bank[p])
                   && lookup_request[p] && lookup_bank[p] == return_bank[p];
@@ -717,12 +726,15 @@ module tm_flow_sched
     .admit_write_merge   (admit_write_merge),
     .admit_merge_adds    (admit_merge_adds),
     .admit_next_flow     (admit_next_flow),
+    .admit_arriving_read (admit_arriving_read),
+    .admit_arriving_flow (adm_next_flow),
     .admit_enq_valid     (admit_enq_valid),
     .admit_enq_port      (admit_enq_port),
     .credit_spare        (credit_spare),
     .merged              (admit_merged),
     .close_valid         (close_valid),
     .close_failed        (close_failed),
+    .close_own_read      (close_own_read),
     .close_tag           (close_tag),
     .close_head          (close_head),
     .close_head_write    (close_head_write),
@@ -1264,41 +1276,61 @@ module tm_flow_sched
   end
 
   // admit valve
-  // A count follows one port. It rises by 3 in each cycle in which an admit
-  // of another flow holds back that port's look-up, return or idle close or
-  // fails its close in R4, or in which the return has waited for its own
-  // flow's arrivals for more than three cycles in a row, by 9 when another
-  // flow's admit fails a close that has failed before, and falls by 1 in
-  // any other cycle, so it climbs while admits take more than a quarter of
-  // the port's cycles. From the time it reaches 15 until it is back at 0,
+  // A count follows one port and one of its banks. It rises by 3 in each
+  // cycle in which an admit of another flow holds back that port's look-up,
+  // return or idle close of the bank or fails its close there in R4, or in
+  // which the port's return of the bank has waited for its own flow's
+  // writes for more than three cycles in a row, and falls by 1 in any other
+  // cycle, so it climbs while admits take more than a quarter of the port's
+  // cycles on the bank. Admits of flows that spread over the banks meet the
+  // port's requests of one bank only now and then, because those move from
+  // bank to bank. From the time the count reaches 31 until it is back at 0,
   // admits are taken in one cycle of four, and a close of the port that
   // still fails for another flow's admit stops them until the port closes.
-  logic [3:0] strain_q;
+  logic [4:0] strain_q;
   logic       stop_q;
   logic       stop_next;
   logic [3:0] other_failed;
-  logic [3:0] strain_next;
+  logic [4:0] strain_next;
   logic [1:0] victim_q;
   logic [1:0] followed;
+  logic [2:0] victim_bank_q;
+  logic [2:0] followed_bank;
   logic       throttle_next;
   logic       room_q;
   logic       idle_q;
   logic [3:0] interfered;
+  logic [3:0] interfered_there;
+  logic [3:0] failed_there;
+  logic [3:0][2:0] cause_bank;
   logic [1:0] first_victim;
 
-  // waits of a return for its own flow, counted from the fourth in a row
-  // A run of the flow's arrivals holds the return back for up to four cycles
-  // while it is on its way. Longer waits come from arrivals that are dropped
-  // or that each write the word, and would otherwise last as long as they
-  // do.
+  // A close that fails again for another flow's admit raises the count by 9
+  // when the admit lane also wrote its bank or enqueued on its port in the
+  // cycle before. Admits that hold a close back for long do so in every
+  // cycle, while those of flows spread over the ports and banks meet a retry
+  // only now and then.
+  logic [3:0] conflict_q;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      conflict_q <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        conflict_q[p] <= admit_enq_ports[p] || admit_write_banks[oldest_bank[p]];
+      end
+    end
+  end
+
+  // waits of a return for its own flow's writes, counted from the fourth in
+  // a row
+  // Only arrivals that each write the word hold the return for longer, and
+  // would otherwise hold it as long as they last. The waits for arrivals on
+  // their way end after four cycles at most.
   logic [3:0]      own_wait;
   logic [3:0][1:0] own_run_q;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      own_wait[p] = return_held[p] || (return_request[p] && ahead_held[p]);
-    end
-  end
+  assign own_wait = return_held;
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -1317,12 +1349,25 @@ module tm_flow_sched
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       logic own_close;
+      logic lookup_counted;
+      logic return_counted;
       own_close = admit_write_valid && admit_write_flow == oldest_flow[p];
-      other_failed[p] = failed_by_admit[p] && !own_close;
-      interfered[p] = (lookup_lost[p] && address_of(admit_read_flow) != lookup_address[p])
-                   || (return_lost[p] && admit_read_flow != return_flow[p])
-                   || (idle_blocked[p] && admit_write_banks[return_bank[p]] && admit_write_flow != return_flow[p])
-                   || (own_wait[p] && own_run_q[p] == 2'd3);
+      other_failed[p] = failed_by_admit[p] && !own_close && !close_own_read[p];
+      lookup_counted = lookup_lost[p] && address_of(admit_read_flow) != lookup_address[p];
+      return_counted = (return_lost[p] && admit_read_flow != return_flow[p])
+                    || (idle_blocked[p] && admit_write_banks[return_bank[p]] && admit_write_flow != return_flow[p])
+                    || (own_wait[p] && own_run_q[p] == 2'd3);
+      interfered[p] = lookup_counted || return_counted;
+      interfered_there[p] = (lookup_counted && lookup_bank[p] == victim_bank_q)
+                         || (return_counted && return_bank[p] == victim_bank_q);
+      failed_there[p] = other_failed[p] && oldest_bank[p] == victim_bank_q;
+      if (other_failed[p]) begin
+        cause_bank[p] = oldest_bank[p];
+      end else if (lookup_counted) begin
+        cause_bank[p] = lookup_bank[p];
+      end else begin
+        cause_bank[p] = return_bank[p];
+      end
     end
   end
 
@@ -1336,17 +1381,29 @@ module tm_flow_sched
   end
 
   always_comb begin
-    logic [4:0] raised;
-    followed = (strain_q == '0) ? first_victim : victim_q;
-    if (other_failed[followed] && missed_q[followed]) begin
-      raised = {1'b0, strain_q} + 5'd9;
-    end else if (interfered[followed] || other_failed[followed]) begin
-      raised = {1'b0, strain_q} + 5'd3;
+    logic [5:0] raised;
+    logic       hit;
+    logic       failed;
+    if (strain_q == '0) begin
+      followed = first_victim;
+      followed_bank = cause_bank[first_victim];
+      failed = other_failed[first_victim];
+      hit = interfered[first_victim] || failed;
     end else begin
-      raised = {1'b0, strain_q} - 5'(strain_q != '0);
+      followed = victim_q;
+      followed_bank = victim_bank_q;
+      failed = failed_there[victim_q];
+      hit = interfered_there[victim_q] || failed;
     end
-    strain_next = raised[4] ? 4'd15 : raised[3:0];
-    throttle_next = (strain_next == 4'd15) || (throttle_q && strain_next != '0);
+    if (failed && missed_q[followed] && conflict_q[followed]) begin
+      raised = {1'b0, strain_q} + 6'd9;
+    end else if (hit) begin
+      raised = {1'b0, strain_q} + 6'd3;
+    end else begin
+      raised = {1'b0, strain_q} - 6'(strain_q != '0);
+    end
+    strain_next = raised[5] ? 5'd31 : raised[4:0];
+    throttle_next = (strain_next == 5'd31) || (throttle_q && strain_next != '0);
     if (close_valid[victim_q] || strain_next == '0) begin
       stop_next = 1'b0;
     end else begin
@@ -1359,6 +1416,7 @@ module tm_flow_sched
       strain_q <= '0;
       stop_q <= 1'b0;
       victim_q <= '0;
+      victim_bank_q <= '0;
       throttle_q <= 1'b0;
       room_q <= 1'b0;
       idle_q <= 1'b0;
@@ -1366,6 +1424,7 @@ module tm_flow_sched
       strain_q <= strain_next;
       stop_q <= stop_next;
       victim_q <= followed;
+      victim_bank_q <= followed_bank;
       throttle_q <= throttle_next;
       room_q <= !clearing_q && !stop_next && (!throttle_next || rotation_q == 2'd3);
       idle_q <= !clearing_q && !admit_busy && !(|port_busy) && !return_busy && !sweep_busy
@@ -1384,14 +1443,13 @@ module tm_flow_sched
   end
 
   // a return's read never meets the admit lane's write of its word, which
-  // the port foresees from the admit's registers, and its close never meets
-  // a read of the word by an admit, which the port foresees from the arrival
-  // four cycles ahead
+  // the port foresees from the admit's registers, and a close that lands
+  // never meets a read of the word by the admit in A0
   always_ff @(posedge clk) begin
     if (checking_q && !restart) begin
       for (int p = 0; p < 4; p++) begin
         assert (!(return_grant[p] && admit_write_valid && admit_write_flow == return_flow[p]));
-        assert (!(close_pending[p] && admit_read_possible && admit_read_flow == oldest_flow[p]));
+        assert (!(close_valid[p] && admit_read_possible && admit_read_flow == oldest_flow[p]));
       end
     end
   end

@@ -36,6 +36,11 @@ module tm_flow_sched_admit
   input  logic                      next_in_flight,
   input  logic                      next_recorded,
 
+  // the admit of the next cycle, and whether it will read its word
+  input  logic                      arriving_valid,
+  input  logic [9:0]                arriving_flow,
+  output logic                      arriving_read,
+
   // what the admit's write adds to the deficit in the macro
   output logic                      added_valid,
   output logic [11:0]               added_deficit,
@@ -168,6 +173,13 @@ module tm_flow_sched_admit
   assign read_valid = a0.read;
   assign read_possible = adm_valid && !lane_admit;
   assign read_flow = adm_flow;
+
+  // the lane of the next cycle holds this cycle's admits in A0 to A3
+  assign arriving_read = arriving_valid
+                      && !(adm_valid && adm_flow == arriving_flow)
+                      && !(a1_q.valid && a1_q.flow == arriving_flow)
+                      && !(a2_q.valid && a2_q.flow == arriving_flow)
+                      && !(a3_q.valid && a3_q.flow == arriving_flow);
 
   // the admit in A1, which stood in A0 in the last cycle
   assign last_valid = a1_q.valid;
@@ -460,6 +472,30 @@ module tm_flow_sched_admit
       assert (known3_q.valid);
       assert (at_most_one(32'(hit)));
       assert (!in_flight || known3_q.queued);
+    end
+  end
+
+  // the look-ahead of the next admit's read against the read
+  // both registers load only this check, so synthesis leaves them out
+  logic       arriving_read_q;
+  logic [9:0] arriving_flow_q;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      arriving_read_q <= 1'b0;
+    end else begin
+      arriving_read_q <= arriving_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arriving_flow_q <= arriving_flow;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart) begin
+      assert (arriving_read_q == read_possible);
+      assert (!read_possible || arriving_flow_q == read_flow);
     end
   end
 

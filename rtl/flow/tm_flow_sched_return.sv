@@ -31,13 +31,17 @@ module tm_flow_sched_return
   input  logic                  admit_write_merge,
   input  logic                  admit_merge_adds,
   input  logic [9:0]            admit_next_flow,
+  input  logic                  admit_arriving_read,
+  input  logic [9:0]            admit_arriving_flow,
   input  logic                  admit_enq_valid,
   input  logic [1:0]            admit_enq_port,
   input  logic [3:0]            credit_spare,
 
-  // closes in R4, and closes that failed, whose port reads again
+  // closes in R4, and closes that failed, whose port reads again, among
+  // them those that met a read of their own flow's admit
   output logic [3:0]            close_valid,
   output logic [3:0]            close_failed,
+  output logic [3:0]            close_own_read,
   output logic [3:0][17:0]      close_tag,
   output logic [3:0][15:0]      close_head,
   output logic [3:0]            close_head_write,
@@ -124,6 +128,7 @@ module tm_flow_sched_return
   logic [SLOTS-1:0][11:0] r4_added_q;
   logic [SLOTS-1:0]       r4_next_flow_q;
   logic [SLOTS-1:0]       r4_next_bank_q;
+  logic [SLOTS-1:0]       r4_read_q;
   logic [3:0][2:0]        oldest_added;
   logic [3:0][2:0]        second_added;
 
@@ -167,12 +172,15 @@ module tm_flow_sched_return
       r4_added_q[s] <= r3_added[s];
       r4_next_flow_q[s] <= admit_next_flow == r3_flow[s];
       r4_next_bank_q[s] <= bank_of(admit_next_flow) == bank_of(r3_flow[s]);
+      r4_read_q[s] <= admit_arriving_read && admit_arriving_flow == r3_flow[s];
     end
   end
 
   // R4 close
   // a slot that cannot close fails, and every younger return of its port is
   // cancelled with it, so that the port's returns close in order
+  // A read of the slot's word by the admit in A0 would meet the close's
+  // write at the macro, so the close fails. R0 keeps most such reads away.
   // An admit of the slot's flow that keeps the weight gives its write to the
   // close, which adds the admit's deficit. The close writes the head, since
   // an admit records only beside a return whose length is not zero.
@@ -182,9 +190,11 @@ module tm_flow_sched_return
   logic [SLOTS-1:0][2:0]  bank;
   logic [SLOTS-1:0][11:0] after;
   logic [3:0]             failed;
+  logic [3:0]             own_read;
 
   always_comb begin
     failed = '0;
+    own_read = '0;
     for (int s = 0; s < SLOTS; s++) begin
       logic [13:0] left;
       flow[s] = oldest_flow[r4_port_q[s]];
@@ -197,9 +207,13 @@ module tm_flow_sched_return
       after[s] = deficit_sum(left);
       ready[s] = !(admit_write_valid && r4_next_bank_q[s] && !carries[s])
               && !(admit_enq_valid && admit_enq_port == r4_port_q[s])
-              && credit_spare[r4_port_q[s]];
+              && credit_spare[r4_port_q[s]]
+              && !r4_read_q[s];
       if (r4_valid_q[s] && !ready[s]) begin
         failed[r4_port_q[s]] = 1'b1;
+      end
+      if (r4_valid_q[s] && r4_read_q[s]) begin
+        own_read[r4_port_q[s]] = 1'b1;
       end
     end
   end
@@ -246,6 +260,7 @@ module tm_flow_sched_return
   end
 
   assign close_failed = failed;
+  assign close_own_read = own_read;
 
   always_comb begin
     merged = 1'b0;
