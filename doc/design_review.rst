@@ -367,8 +367,9 @@ freeze, and of the layout runs in ``runs/``.
        cycles held back the valve throttles the admits to one in four
        cycles. A return leaves its read to its port's look-up of the same
        bank before an admit's read of that bank, so that the admit's write
-       does not fail its close. The port departs 0.358, 0.360, 0.370 and
-       0.379 a cycle at one arrival in one, two, three and four cycles.
+       does not fail its close. The port departs 0.368, 0.365, 0.373 and
+       0.379 a cycle at one arrival in one, two, three and four cycles
+       (``a6ca2fa``).
      - ``loop_rate``, ``one_bank`` at one arrival in one to four cycles
      - fixed
    * - W3

@@ -100,6 +100,11 @@ bits ``[w*p+w-1 : w*p]``.
      - in
      - 1, 10
      - the admit of the next cycle (see `Macros and lanes`_)
+   * - ``adm_next_dropped``
+     - in
+     - 1
+     - the operation on ``adm_next_flow`` is an arrival that is dropped
+       (see `Return pipeline`_)
    * - ``adm_room``
      - out
      - 1
@@ -961,8 +966,18 @@ operation in its cycle 4 (``adm_ahead_valid`` and ``adm_ahead_flow``, an
 arrival or a settings write) is the admit in A0 four cycles later if it is
 passed. Its read is left out when an admit of the flow stands in A0 now,
 because that admit's decision is then kept in the cycle of the close, and
-R0 goes ahead in that case. A close therefore never meets a read of its
-word.
+R0 goes ahead in that case. R0 also goes ahead when the operation in cycle
+7 of the arrival path is a dropped arrival of the flow
+(``adm_next_dropped``). The arrival behind a dropped one is most often
+dropped as well, and a stream of dropped arrivals would otherwise hold the
+return for as long as it lasts. R0 therefore waits at most four cycles in a
+row for these operations: an operation of the flow that it waits for
+reaches cycle 7 three cycles later, and then either lets R0 go as a dropped
+arrival or stands in A0 one cycle after that. R3 forms from
+``adm_next_valid`` and ``adm_next_flow`` whether the admit in A0 of the next
+cycle reads the word of the flow that the slot will close, and a close that
+would meet that read fails in R4 instead (below), so no close that lands
+meets a read of its word.
 
 In R2 the next head is the returned length when it is not zero, and otherwise
 the word's head field, which holds the first length recorded during the
@@ -1017,7 +1032,10 @@ A slot fails in R4 when
 
 * the admit lane writes the same bank in this cycle, unless the close
   carries that write,
-* the admit lane enqueues on the port, or
+* the admit lane enqueues on the port,
+* the admit in A0 reads the word of the slot's flow, which happens only
+  for a passed arrival or a settings write of the flow three cycles behind
+  a dropped arrival of the flow, or
 * the port has fewer than two enqueue credits. One credit is kept for the
   admit lane, which cannot wait.
 
@@ -1029,22 +1047,23 @@ port's returns close in order and only that port loses time, about five
 cycles a failure. Two slots in R4 never meet, because the slots of one stage
 read different banks in the same cycle and name different ports.
 
-A port reads its returns again from the cycle after a failure. A close
-fails for its own flow's admits only beside an admit that writes a new
-weight, once for each write of the flow's settings, or that records a
-length with the flow's next admit one or two cycles behind, once in a
-flight at most. It otherwise lands at its first attempt unless another
-flow's admit writes the bank or the port lacks credits. Its read waits for
-its own flow's admits at most five cycles in a row: four while the first
-arrivals of a run are on their way and one for the run's read. Later
-admits of the run read nothing and write at every second admit at most,
-unless every packet carries 256 units or more. A close that meets only its
-own flow's admits therefore lands at most five cycles after its earliest
-R4 (R4 of the departure loop), and about five more for each failure above.
-The valve counts the waits from the fourth in a row on, so a run whose
-every admit writes is throttled after about eight cycles of waiting (see
-`Rates and back-pressure`_). Closes that fail for another flow's admits are
-bounded by the valve as well.
+A port reads its returns again from the cycle after a failure. A close fails
+for its own flow's admits only beside an admit that writes a new weight,
+once for each write of the flow's settings, or that records a length with
+the flow's next admit one or two cycles behind, once in a flight at most, or
+that reads the word three cycles behind a dropped arrival of the flow (see
+above). It otherwise lands at its first attempt unless another flow's admit
+writes the bank or the port lacks credits. Its read waits for its own flow's
+admits at most five cycles in a row: four while the first arrivals of a run
+are on their way and one for the run's read. Later admits of the run read
+nothing and write at every second admit at most, unless every packet carries
+256 units or more. A close that meets only its own flow's admits therefore
+lands at most five cycles after its earliest R4 (R4 of the departure loop),
+and about five more for each failure above. The valve counts the waits for
+the flow's writes from the fourth in a row on, so a run whose every admit
+writes is throttled after about 14 cycles of waiting (see `Rates and
+back-pressure`_). Closes that fail for another flow's admits are bounded by
+the valve as well.
 
 Idle closes
 -----------
@@ -1332,7 +1351,7 @@ waits, so the rate falls first at a large E.
 
 Arrivals add the admit lane's read, which every bank grants first, and its
 writes, on whose bank a close in R4 fails. The table below is the output of
-``make rates`` (see :doc:`verification`).
+``make rates`` at ``a6ca2fa`` (see :doc:`verification`).
 
 Departures per cycle of each of four ports (the mean of the four), from
 ``+test=rates +rates_table=ports +rates_e=E +rates_gap=G``. Each port p has
@@ -1356,27 +1375,27 @@ departure. The window is 1,000 cycles after 500 cycles of warm-up.
      - 0.571
      - 0.507
      - 0.486
-     - 0.430
+     - 0.434
    * - 2
      - 0.571
      - 0.501
      - 0.488
-     - 0.424
+     - 0.440
    * - 4
      - 0.500
      - 0.481
      - 0.453
-     - 0.424
+     - 0.426
    * - 6
      - 0.458
      - 0.440
      - 0.439
-     - 0.397
+     - 0.399
 
 Without arrivals every port therefore departs one flow per two cycles at the
 same time for E of at most 4 (at E = 1 and 2 a little more, four per seven
 cycles, as the look-up credits allow). With arrivals at one per cycle each
-port departs 0.40 to 0.43 per cycle for any E up to 6, 1.59 to 1.72 per cycle
+port departs 0.40 to 0.44 per cycle for any E up to 6, 1.60 to 1.76 per cycle
 for the four ports, which still drains a backlog. The enqueue-credit gate in
 R0 keeps closes that fail for want of a credit rare.
 
@@ -1417,59 +1436,75 @@ never share a bank.
    :header-rows: 1
 
    * - 24 flows of port 0 in bank 3, E = 1, arrivals of 64 to 256 bytes to
-       random ones of them, over 2,000 cycles
+       random ones of them, over 2,000 cycles (loop_rate's ``one_bank``
+       cases at ``a6ca2fa``)
      - departures per cycle
      - arrivals taken per cycle
    * - arrivals offered at every edge
-     - 0.358
-     - 0.292
+     - 0.368
+     - 0.275
    * - one per two cycles
-     - 0.360
-     - 0.281
+     - 0.365
+     - 0.275
    * - one per three cycles
-     - 0.370
-     - 0.264
+     - 0.373
+     - 0.260
    * - one per four cycles
      - 0.379
      - 0.250
 
 Valve. If admits keep a bank busy, its look-ups and returns wait, and its
-closes fail. A count of 4 bits follows one port at a time. It rises by 3 in
-each cycle in which an admit of another flow holds back that port's look-up
-or return (by its possible read) or its idle close (by its write) or fails
-its close in R4, or in which the port's return has waited for its own
-flow's arrivals for more than three cycles in a row (see `Return
-pipeline`_). It rises by 9 when another flow's admit fails a close of the
-port that has failed before, and falls by 1 in any other cycle, saturating
-at 15 and 0. From 0 it follows the
-lowest-numbered port that is held back. The count therefore climbs while
-the admits take more than a quarter of the port's cycles. When it reaches 15
-the valve throttles: ``adm_room`` is high in one cycle of four, at a fixed
-phase of the rotating port order, until the count is back at 0. The arrival
-path sends an admit only in a cycle after ``adm_room`` was high, so from
-about 12 cycles on the admits come at most once in four cycles, at a fixed
-phase. While it throttles, a return is not read in a cycle in which an admit
-stands in A3, because the next admit would reach A3 together with its close.
-If the followed port's close still fails for another flow's admit while the
-valve throttles, ``adm_room`` stays low until that port closes or the count
-is back at 0. ``adm_room`` is also low during the clear.
+closes fail. A count of 5 bits follows one port and one of its banks at a
+time. It rises by 3 in each cycle in which an admit of another flow holds
+back that port's look-up or return of the bank (by its possible read) or
+its idle close there (by its write) or fails its close of the bank in R4,
+or in which the port's return of the bank has waited for its own flow's
+writes for more than three cycles in a row (see `Return pipeline`_). It
+rises by 9 instead when another flow's admit fails a close of the port
+that has failed before and the admit lane also wrote the close's bank or
+enqueued on its port in the cycle before. It falls by 1 in any other cycle,
+saturating at 31 and 0. From 0 it follows the lowest-numbered port that is
+held back, and the bank of its request. The count therefore climbs while
+the admits take more than a quarter of the port's cycles on that bank.
+When it reaches 31 the valve throttles: ``adm_room`` is high in one cycle
+of four, at a fixed phase of the rotating port order, until the count is
+back at 0. The arrival path sends an admit only in a cycle after
+``adm_room`` was high, so from about 12 cycles on the admits come at most
+once in four cycles, at a fixed phase. While it throttles, a return is not
+read in a cycle in which an admit stands in A3, because the next admit
+would reach A3 together with its close. If the followed port's close still
+fails for another flow's admit while the valve throttles, ``adm_room``
+stays low until that port closes or the count is back at 0. ``adm_room``
+is also low during the clear, and for nothing else.
+
+Arrivals that spread over the banks do not congest one. An admit's read or
+write meets a port's request of a given bank in about one cycle in eight,
+and the port's next request is most often of another bank, so the count
+falls again within a few cycles. A close that fails for such an admit meets
+a conflict in the cycle before its retry only as often, so its retries
+add 3 each and seldom 9. In every loop_rate case of arrivals spread over the
+banks at one per cycle, on all four ports draining a backlog and on up to
+512 random flows, the valve never throttles and every arrival is taken at
+its edge (``a6ca2fa``).
 
 The valve bounds every close. A close that fails again for other flows'
-admits adds 9 to the count for every retry of five cycles, so the valve
-throttles after a few failures, and a close that fails after that stops the
-admits until it lands. A close fails for its own flow's admits only on a new
-weight or a recorded length (see `Return pipeline`_), and its read
-waits for them more than three cycles in a row only while they are dropped
-in a row or each carry 256 units or more. The valve then throttles them
-after a few cycles. It therefore holds back no other stream of one flow:
-its reads are merged, its writes deferred or at every second admit, and the
-stream is taken at one per cycle while the flow departs, with or without a
-deficit on its packets (a stream of 2,048-byte packets at one per cycle,
-128 units each, is taken at 120 in 120 cycles). Arrivals to new flows that spread over the banks hold back only a
-port's requests that meet their bank, and are taken at one per cycle. In
-the testbench's workload run, whose arrivals spread over the flows of all
-ports, the valve never closes, because a port's requests go to changing
-banks.
+admits that write its bank or enqueue on its port in every cycle adds 9 to
+the count for every retry of five cycles, so the valve throttles after
+about seven failures, and a close that fails after that stops the admits
+until it lands. A close fails for its own flow's admits only on a new
+weight, a recorded length or a read three cycles behind a dropped arrival
+(see `Return pipeline`_), and its read waits for them more than three
+cycles in a row only while they each carry 256 units or more. The valve
+then throttles them after about 14 cycles. It therefore holds back no
+other stream of one flow: its reads are merged, its writes deferred or at
+every second admit, and the stream is taken at one per cycle while the
+flow departs, with or without a deficit on its packets (a stream of
+2,048-byte packets at one per cycle, 128 units each, is taken at 120 in
+120 cycles). A dropped arrival holds its flow's return back for three
+cycles at most, while it moves from cycle 4 to cycle 7 of the arrival
+path, and never raises the count, so a backlogged flow whose arrivals at
+every edge are all dropped departs once per ``18 + E`` cycles while every
+arrival is taken (42 times in 800 cycles at E = 1, ``a6ca2fa``).
 
 With fewer backlogged flows the departure loop limits the port below these
 figures, since every wait for the bank lengthens each flow's loop. Port 0
@@ -1660,7 +1695,7 @@ steps of ``flow/synth.tcl`` (``read_slang``, ``synth -flatten -booth``,
 libraries of all three flavours, with flops grouped by register name in the
 netlist. The left column is the design with one look-up lane, one return lane
 and 12 in-flight entries. The right column is this design with rings of 9
-entries.
+entries, synthesized at ``a6ca2fa`` (``make tm_flow-synth``).
 
 .. list-table::
    :header-rows: 1
@@ -1701,7 +1736,7 @@ entries.
      - 280
    * - return lane (left), return pipeline (right)
      - 96
-     - 365
+     - 368
    * - ``V``
      - 72
      - 72
@@ -1713,7 +1748,7 @@ entries.
      - 25
    * - counters, valve, ``idle`` and ``clearing``
      - 45
-     - 61
+     - 69
    * - sweeper and its list, register window
      - 93
      - 61
@@ -1725,18 +1760,18 @@ entries.
      - 44
    * - total
      - 4,464
-     - 4,673
+     - 4,684
 
 Both columns group the flops by the same register names, so a register that
 moved between modules stays in its row (``V`` was in the admit lane on the
 left). The rings hold 11 bits an entry against 73 in the table, because the
 tag, class, weight, deficit and next length stay in the word or the return
 queue and the crossings are two counts a ring (see `Tags and virtual
-time`_), which saves 413. The return side grows by 441, of which each port's
+time`_), which saves 413. The return side grows by 444, of which each port's
 return queue holds 64 bits of lengths, the three pipeline slots take about
 95 each (the word's charge, weight and tag in R3, the increment and tag in
 R4), the additions of the last two cycles 36 and the sums and compares that
-R3 forms for each slot's close 42. The look-up results take
+R3 forms for each slot's close 45. The look-up results take
 16 flops on each port instead of one register for all, since the flow comes
 from the ring, and the class of each port's result goes to its own
 decrement lane, which replaces the queue of decrements (28 flops) of the
@@ -1746,14 +1781,15 @@ by 8 with the observe flop of each macro (see `Macros and lanes`_), and by
 48 with the port writers' deficit registers.
 The admit lane's views hold 8 bits each for the deficit not yet written
 (see `Admit lane`_) and the lane keeps the rings' two answers for A3, and
-the valve holds its count, its port and its
-throttle and stop bits (9). Beside those registers, the deficit left
+the valve holds its count, its port and bank and its
+throttle and stop bits (12). Beside those registers, the deficit left
 by a close takes the 36 flops of the additions (the newer shares its flow
-with the decision kept for one cycle), the 42 of the sums and compares for
+with the decision kept for one cycle), the 45 of the sums and compares for
 R4, and 12 for the patch of a close that
 an admit's read misses. Each port keeps a mark of a close failed by an
-admit and a count of its return's waits for its own flow (3 flops a port,
-12). The enqueue outputs hold 3 flops for the low bits of an admit's
+admit, a mark of the admit lane's write of its oldest entry's bank or
+enqueue on the port in the last cycle and a count of its return's waits for
+its own flow's writes (4 flops a port, 16). The enqueue outputs hold 3 flops for the low bits of an admit's
 flow, whose enqueue leaves from the admit lane's write registers. The ring entries no
 longer keep a mark of deficits written since the read, which saves 36.
 Because a close moves the ring's entries (see `In-flight rings`_), only the
@@ -1766,8 +1802,8 @@ cycle of its completion and keeps no reply register of its own. A ring of 7
 entries would save 88 flops and a ring of 8 entries 44, with the bound of
 `Rates and back-pressure`_ falling to ``7 / (12 + E)`` or ``8 / (12 + E)``.
 The assertion flops (``checking_q``) do not appear, since synthesis ignores
-the assertions that load them. The total is 27 flops below the budget of
-4,700, and the three scan chains take at most 1,558 flops each.
+the assertions that load them. The total is 16 flops below the budget of
+4,700, so the three scan chains take at most 1,562 flops each.
 
 The SRAM wrappers of the flow partition hold no bit-wise write mask. The
 metering group writes whole words, and ``tm_sram_lane`` forms each writer's
@@ -1793,8 +1829,10 @@ is in flight and recorded from registers loaded in A2, and does not depend
 on the admit's possible read. The valve's count and
 the failure marks are loaded from the close's failure, and the enqueue
 outputs pass one multiplexer level after their registers. The look-ahead
-of the arrival path compares a flow from a register of the metering
-pipeline with each port's return flow before the read grants, and the bank
+of the arrival path compares the flows of cycles 4 and 7 of the metering
+pipeline, both from registers, with each port's return flow before the read
+grants, R4 takes whether the next admit reads its slot's word from a
+register loaded in R3, and the bank
 of the next cycle's admit, also from registers of the metering pipeline, and
 that of the admit in A1 are compared with each port's return bank beside
 it. All figures rest on the abstract macro timing and are estimates.

@@ -263,24 +263,27 @@ both high. ``arr_ready`` comes from a register and does not depend on
 ``arr_valid``. The block can take an arrival at every edge, and an arrival
 that is not taken may be withdrawn or changed. ``arr_ready`` is low in reset
 and in the SRAM clear that follows it, during a BIST run and while
-``CONTROL.STOP_ARRIVALS`` is set. In service it also falls for a few cycles at
-a time, while the flow partition inserts a settings access or a refresh of its
-own into the arrival pipeline, and while a congested schedule bank holds
-admits back. A bank is congested when arrivals of other flows take more than
-about a quarter of the cycles in which a port's departures need that bank,
-or when a flow's own arrivals keep its head-length return from being read
-for more than three cycles in a row, which only arrivals that are dropped
-in a row or that each carry a deficit of 4,096 bytes or more do.
-``arr_ready`` is then high in one cycle of four until the congestion has
-passed, and low throughout while a head-length return of that port still
-cannot be closed, which lasts a few tens of cycles at most. Arrivals to
-flows that spread over the banks, and the arrivals of one flow at every
-edge with deficits below 4,096 bytes, never congest a bank. A return that
-meets only its own flow's arrivals is closed at its first attempt, by edge
-r + 11 for a return taken at edge r. An arrival in between that writes a
-new weight for the flow, or that is the flow's first packet admitted
-since its departure and has another packet of the flow one or two edges
-behind it, can cost the return five more cycles.
+``CONTROL.STOP_ARRIVALS`` is set. In service it also falls for a few cycles
+at a time, while the flow partition inserts a settings access or a refresh
+of its own into the arrival pipeline, and while a congested schedule bank
+holds admits back. A bank is congested for a port when arrivals of other
+flows take more than about a quarter of the cycles in which that port's
+departures need the bank, or when a flow's own arrivals keep its head-length
+return from being read for more than three cycles in a row, which only
+arrivals that each carry a deficit of 4,096 bytes or more do. ``arr_ready``
+is then high in one cycle of four until the congestion has passed, and low
+throughout while a head-length return of that port still cannot be closed,
+which lasts a few tens of cycles at most. Arrivals to flows that spread over
+the banks, arrivals that are dropped and the arrivals of one flow at every
+edge with deficits below 4,096 bytes never congest a bank, so only the
+insertions above hold them back. A return that meets only its own flow's
+arrivals is closed at its first attempt, by edge r + 11 for a return taken
+at edge r. An arrival in between that writes a new weight for the flow, that
+is the flow's first packet admitted since its departure and has another
+packet of the flow one or two edges behind it, or that is passed three edges
+after a dropped arrival of the flow with no passed arrival of the flow in
+the four edges before it, can cost the return five more cycles, and so can a
+settings access of the flow in the place of that arrival.
 
 An arrival taken at edge n gets its verdict in cycle n + 9. ``vrd_valid`` is
 high for that one cycle and is sampled at edge n + 9. The latency is fixed,
@@ -411,7 +414,7 @@ One port reaches one departure per two cycles only with at least
 depart one flow per two cycles each at the same time when E is at most 4
 (0.45 at E = 6). Arrivals take read and write cycles of the schedule macros
 from the departures, and at one arrival per cycle each of four busy ports
-departs 0.40 to 0.43 per cycle, 1.6 to 1.7 in all, for any E up to 6 (see
+departs 0.40 to 0.44 per cycle, 1.6 to 1.8 in all, for any E up to 6 (see
 :doc:`flow_sched`, "Rates and back-pressure"). Arrivals come at one per
 cycle, so the four ports together depart more than one packet per cycle only
 while they drain a backlog.

@@ -328,8 +328,7 @@ Runs
        (flow 600 + c in class c), and WRED of every class at a floor of 1
        and slope 6 drops 5/8 to 3/4 of the arrivals at those averages.
        Flow 17 is then offered an arrival at every edge with a random class,
-       and all 1,000 edges after the first 20 must take one. Every one of
-       these cases fails on the RTL at ``e2b91d8`` (see `Failing checks`_).
+       and all 1,000 edges after the first 20 must take one.
      - ``stream_arrivals_per_kcycle``, ``bank_departures_per_kcycle``,
        ``bank_quarter_departures_per_kcycle``,
        ``bank_half_departures_per_kcycle``,
@@ -509,72 +508,52 @@ pass on the changed RTL.
 Failing checks
 --------------
 
-At ``e2b91d8`` the loop_rate run fails in its four cases of the valve on
-spread arrivals and on dropped arrivals, and every other run passes.
-``signoff run signoff/huila_tm.toml -j 2 --only lock,design,bench`` with
-this bench passes 15 of its 16 bench items and reports the bench open,
-because the run stands in ``signoff/pending``. loop_rate ends with 16
-failures, and the bench takes 118 s with its build (21.7 s of simulation).
-The same command on ``signoff/tm_flow.toml`` gives the same loop_rate log,
-and ``signoff/tm_queue.toml`` was not run. A ``make rates-bench`` build run
-with ``+verilator+seed+1`` gives the same figures for these cases.
+No run fails on the RTL at ``a6ca2fa``. ``signoff run signoff/huila_tm.toml
+-j 2 --only lock,design,bench`` passes all 16 bench items, and the bench
+takes 122 s with its build. The cases of the valve on spread and on dropped
+arrivals pass with these figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 40 30
 
    * - case
-     - measured at ``e2b91d8``
+     - measured at ``a6ca2fa``
      - bound
    * - ``spread_ports``, seeds 1 to 6
-     - 3,914, 3,948, 3,930, 3,893, 3,819 and 3,903 arrivals in 4,000
-       cycles
+     - 4,000 arrivals in 4,000 cycles on every seed
      - 4,000
    * - ``spread_flows``, flows 0 to 511
-     - 2,965 in 3,000 cycles
+     - 3,000 in 3,000 cycles
      - 3,000
    * - ``spread_flows``, with 23 ``FLOW_SETTINGS`` reads
-     - 2,959 in 3,000 cycles (41 refused)
+     - 2,977 in 3,000 cycles (23 refused)
      - 2,977 (23 refused)
    * - ``spread_flows``, the first 64, 128, 192 and 256 flows
-     - 983, 1,000, 989 and 973 in 1,000 cycles
+     - 1,000 in 1,000 cycles each
      - 1,000
    * - ``dropped_stream``, red
-     - 552 in 800 cycles, flow 17 departs 29 times
+     - 800 in 800 cycles, flow 17 departs 42 times
      - 800, at least 38 departures
    * - ``dropped_stream``, WRED
-     - 552 in 800 cycles, flow 17 departs 29 times
+     - 800 in 800 cycles, flow 17 departs 42 times
      - 800, at least 38 departures
    * - ``dropped_classes``
-     - 891 in 1,000 cycles, 690 of 912 arrivals dropped
+     - 1,000 in 1,000 cycles, 762 of 1,021 arrivals dropped, 51
+       departures
      - 1,000
-
-::
-
-  BENCH FAIL at cycle 199367: spread ports, seed 5: 3819 arrivals taken and arr_ready low in 181 cycles of 4000 from cycle 195366, expected one a cycle with at most 0 refusals
-  BENCH FAIL at cycle 214360: 512 flows spread at random with 23 settings reads: 2959 arrivals taken and arr_ready low in 41 cycles of 3000 from cycle 211358, expected one a cycle with at most 23 refusals
-  BENCH FAIL at cycle 220887: flow 17 dropped red: 552 arrivals taken and arr_ready low in 248 cycles of 800 from cycle 220076, expected one a cycle with at most 0 refusals
-  BENCH FAIL at cycle 220887: dropped red: backlogged flow 17 departs 29 times in 800 cycles, the loop gives 42
-
-The window of the first 128 flows takes every arrival in this draw, and
-the case fails on its other windows. The Arrivals and verdicts section of
-:doc:`interface` still names arrivals that are dropped in a row as a cause
-of a congested bank. ``dropped_stream`` and ``dropped_classes`` are
-therefore judged by the Rates section of the specification, by which an
-arrival is taken in every cycle also when successive arrivals belong to one
-flow, and by the departure loop of one flow in ``18 + E`` cycles. The
-``signoff/pending`` rows of the run at every level stay until the valve
-takes these arrivals.
 
 The ``one_bank`` cases draw their arrivals from ``$urandom``, so
 a plain ``verilator --binary --timing`` build of the same bench (``make
-rates-bench``) draws others and gives slightly different counts (759
-departures at one arrival in four cycles).
+rates-bench``) draws others and gives slightly different counts (at
+``a6ca2fa`` 737, 736, 749 and 759 departures at one arrival in one to four
+cycles, and every other figure of the valve's cases the same).
 
-The earlier cases of loop_rate pass with these figures: ``one_bank`` departs 0.358,
-0.360 and 0.370 a cycle at one arrival in one, two and three cycles against
-a third, and 0.379 (757 in 2,000 cycles, 500 arrivals) at one arrival in
-four cycles against 0.375, ``shaped_turns`` 0.359 against a third,
+The earlier cases of loop_rate pass with these figures at ``a6ca2fa``:
+``one_bank`` departs 0.368, 0.365 and 0.373 a cycle (736, 729 and 745 in
+2,000 cycles) at one arrival in one, two and three cycles against a third,
+and 0.379 (757 in 2,000 cycles, 500 arrivals) at one arrival in four cycles
+against 0.375, ``shaped_turns`` 0.359 against a third,
 ``shaped_gaps`` 101 and 91 departures of flow 21 in 2,000 cycles at E = 1
 and 2 against 95 and 90, ``new_flows`` takes 3,000 arrivals in 3,000
 cycles, ``large_deficit_stream`` 120 arrivals in 120 cycles and
@@ -583,8 +562,7 @@ passes with ``clipped_deficit``, and the resets run passes from its random
 start. Each of these cases failed on the RTL before its repair, as the
 commit messages that added them and the repairs record. The design review's
 W6 and W7 have no bench case. Coverage, mutants and the netlist
-simulations have not been judged on this RTL, and their rows in
-``signoff/pending`` say so.
+simulations were not run on this RTL.
 
 Coverage
 --------

@@ -19,11 +19,10 @@ admits while a port's close still fails), a valve that holds back no
 arrival that congests nothing, the return that yields its bank's read to its
 port's look-up, port rings that fit the flow partition's three scan chains,
 the `STRAY_RETURNS` ceiling and scan access around the flow partition's 16
-SRAMs. Every bench run passes, also from a random start of every flop, but
-for loop_rate's cases of the admit valve on arrivals spread over the banks
-and on a backlogged flow whose arrivals are dropped, which fail at
-`e2b91d8` (verification document, Failing checks). Coverage and mutants
-pass at every level.
+SRAMs. Every bench run passes at `a6ca2fa`, also from a random start of
+every flop, with loop_rate's cases of the admit valve on arrivals spread
+over the banks and on a backlogged flow whose arrivals are dropped.
+Coverage and mutants passed at every level at `0c83d5b`.
 
 The queue partition is built from the current sources and signed off:
 SIGNOFF PASS at `40a0c81` (run 25). The flow partition with every
@@ -32,15 +31,15 @@ timing after the tree, but its global route overflows over one column of
 schedule macros (run 26). The top has not been built since run 21, so its
 layout figures come from the earlier schedule side, run 20 (`a3f8582`).
 Each row names its run; the runs are in [runs/](runs/index.rst). The text and
-the table describe commit `4ac9914` and the runs it names, and the queue
-partition's sign-off at `40a0c81`.
+the table describe commit `4ac9914` and the runs it names, the queue
+partition's sign-off at `40a0c81` and the bench at `a6ca2fa`.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
 | 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +11.6 ps (run 25, sign-off); `tm_flow` +17.0 ps after placement, +14.0 ps after the tree, -227.6 ps at global route after repair (run 26); earlier schedule side: top -29.2 ps at `dep0_valid` (run 20, sign-off) | 20, 25, 26 | open |
 | hold at FF | `tm_queue` +6.7 ps (run 25, sign-off); `tm_flow` +6.7 ps at global route (run 26, flow's report); top +0.1 ps (run 20) | 20, 25, 26 | met where built |
 | 60 ps setup slack into and out of every SRAM in `func` | `tm_queue` 474.1 ps into and 714.9 ps out of its macros, routed, extracted parasitics and propagated clocks (run 25); `tm_flow` +14.0 ps out of its macros after the tree and -78.2 ps at global route (run 26, estimated wires) | 25, 26 | open (estimate: typical-only macro views) |
-| arrivals, 1,000 per 1,000 cycles | 1,000 in the workload; at `e2b91d8` 954 to 987 with arrivals spread over the banks and 690 while a backlogged flow's arrivals are dropped | bench `workload`, `loop_rate` | open |
+| arrivals, 1,000 per 1,000 cycles | 1,000 in the workload, and 1,000 with arrivals spread over the banks and while a backlogged flow's arrivals are dropped (`a6ca2fa`) | bench `workload`, `loop_rate` | met |
 | departures, 500 per 1,000 cycles on the lowest port | 398 with every port draining a backlog | bench `workload` | open (review findings F1, V4) |
 | verdict within 10 cycles | 9 | bench `latency` | met |
 | BIST of all 36 SRAMs within 12,000 cycles, a failing macro named | 5,302 (5,352 started in traffic); `bist_stuck` names every stuck macro | bench `bist`, `bist_stuck` | met |
@@ -129,9 +128,9 @@ hold and levels (run 20).
 
 Open, in the order the next work takes them:
 
-- The admit valve holds back arrivals spread over the banks (954 to 987
-  per 1,000 cycles) and throttles the arrivals of a backlogged flow whose
-  arrivals are all dropped (690 per 1,000), in loop_rate's valve cases.
+- The valve's mends of `a6ca2fa` came after run 26: the flow partition
+  synthesizes to 4,684 flops with them (4,673 in run 26) and has not been
+  placed with them, so their timing is not checked.
 - The flow partition's global route (run 26): 853 overflows after repair,
   on top of the north row's back-to-back pair of schedule banks 1 and 2,
   which every net between the two north schedule channels must cross, and
