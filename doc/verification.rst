@@ -561,8 +561,8 @@ cycles, ``large_deficit_stream`` 120 arrivals in 120 cycles and
 passes with ``clipped_deficit``, and the resets run passes from its random
 start. Each of these cases failed on the RTL before its repair, as the
 commit messages that added them and the repairs record. The design review's
-W6 and W7 have no bench case. Coverage, mutants and the netlist
-simulations were not run on this RTL.
+W6 and W7 have no bench case. Mutants and the netlist simulations were not
+run on this RTL, and its coverage is given in `Coverage`_.
 
 Coverage
 --------
@@ -585,6 +585,13 @@ At ``0c83d5b``, with every schedule-side repair and its bench cases, the
 command gives 99.3% of the lines (2,478 of 2,495) and 98.5% of the branches
 (971 of 986) at the top, 99.3% and 98.3% for ``signoff/tm_flow.toml`` and
 99.1% and 99.1% for ``signoff/tm_queue.toml``.
+
+At ``a6ca2fa`` the top gives 99.3% of the lines (2,522 of 2,539) and 98.4%
+of the branches (981 of 997). A new miss is the branch of
+``tm_flow_sched.sv`` in which a return's wait count stays at 3: a return now
+waits for more than three cycles in a row only for its own flow's writes,
+which only a stream with 256 units or more on every packet makes, and no
+run sends one. ``tm_flow.toml`` and ``tm_queue.toml`` were not measured.
 
 Mutants
 -------

@@ -22,7 +22,8 @@ the `STRAY_RETURNS` ceiling and scan access around the flow partition's 16
 SRAMs. Every bench run passes at `a6ca2fa`, also from a random start of
 every flop, with loop_rate's cases of the admit valve on arrivals spread
 over the banks and on a backlogged flow whose arrivals are dropped.
-Coverage and mutants passed at every level at `0c83d5b`.
+Coverage and mutants passed at every level at `0c83d5b`, and the top's
+coverage passes at `a6ca2fa` (99.3% of lines, 98.4% of branches).
 
 The queue partition is built from the current sources and signed off:
 SIGNOFF PASS at `40a0c81` (run 25). The flow partition with every
