@@ -561,8 +561,9 @@ cycles, ``large_deficit_stream`` 120 arrivals in 120 cycles and
 passes with ``clipped_deficit``, and the resets run passes from its random
 start. Each of these cases failed on the RTL before its repair, as the
 commit messages that added them and the repairs record. The design review's
-W6 and W7 have no bench case. Mutants and the netlist simulations were not
-run on this RTL, and its coverage is given in `Coverage`_.
+W6 and W7 have no bench case. The netlist simulations were not run on
+this RTL, and its coverage and the top's mutants are given in `Coverage`_
+and `Mutants`_.
 
 Coverage
 --------
@@ -660,6 +661,13 @@ meeting. Top 99 lets a bank read in the cycle of the BIST's one-cycle flush
 is seldom active there, one case being a register window read granted in
 exactly that cycle, and no run arranges one. With the order run's check, the top's
 draw at ``4ac9914`` catches 28 of 30 and 16 of 20.
+
+At ``a6ca2fa`` the top's draw catches 28 of 30 and 16 of 20 and passes
+(``signoff run signoff/huila_tm.toml -j 2 --only
+lock,design,bench,coverage,mutants``, 1,450 s). Its survivors are top 14,
+25, 99 (now ``tm_flow_sched.sv:944``), 101, 106 and 108, the same changes as
+in the draw at ``0c83d5b``. The draws of ``tm_flow`` and ``tm_queue`` were
+not run on this RTL.
 
 .. list-table::
    :header-rows: 1

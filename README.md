@@ -23,7 +23,8 @@ SRAMs. Every bench run passes at `a6ca2fa`, also from a random start of
 every flop, with loop_rate's cases of the admit valve on arrivals spread
 over the banks and on a backlogged flow whose arrivals are dropped.
 Coverage and mutants passed at every level at `0c83d5b`, and the top's
-coverage passes at `a6ca2fa` (99.3% of lines, 98.4% of branches).
+coverage (99.3% of lines, 98.4% of branches) and mutants (28 of 30, 16 of
+20) pass at `a6ca2fa`.
 
 The queue partition is built from the current sources and signed off:
 SIGNOFF PASS at `40a0c81` (run 25). The flow partition with every
