@@ -358,8 +358,7 @@ Runs
        (flow 600 + c in class c), and WRED of every class at a floor of 1
        and slope 6 drops 5/8 to 3/4 of the arrivals at those averages.
        Flow 17 is then offered an arrival at every edge with a random class,
-       and all 1,000 edges after the first 20 must take one. Every one of
-       these cases fails on the RTL at ``e2b91d8`` (see `Failing checks`_).
+       and all 1,000 edges after the first 20 must take one.
      - ``stream_arrivals_per_kcycle``, ``bank_departures_per_kcycle``,
        ``bank_quarter_departures_per_kcycle``,
        ``bank_half_departures_per_kcycle``,
@@ -539,93 +538,67 @@ pass on the changed RTL.
 Failing checks
 --------------
 
-At ``e2b91d8`` the loop_rate run fails in its four cases of the valve on
-spread arrivals and on dropped arrivals, and every other run passes.
-``signoff run signoff/huila_tm.toml -j 2 --only lock,design,bench`` with
-this bench passes 15 of its 16 bench items and reports the bench open,
-because the run stands in ``signoff/pending``. loop_rate ends with 16
-failures, and the bench takes 118 s with its build (21.7 s of simulation).
-The same command on ``signoff/tm_flow.toml`` gives the same loop_rate log,
-and ``signoff/tm_queue.toml`` was not run. A ``make rates-bench`` build run
-with ``+verilator+seed+1`` gives the same figures for these cases.
+No run fails on the RTL at ``a6ca2fa``. ``signoff run signoff/huila_tm.toml
+-j 2 --only lock,design,bench`` passes all 16 bench items, and the bench
+takes 122 s with its build. The cases of the valve on spread and on dropped
+arrivals pass with these figures.
 
-With the return_race and fill_drain cases added since (W7 and the heap's
-interlock), ``signoff run signoff/huila_tm.toml -j 3 --only
-lock,design,bench,mutants`` on the RTL of ``acb40ae`` gives the same bench
-result and the same first loop_rate failure. The bench takes 113 s with its
-build and 18.7 s of simulation, of which fill_drain takes 2.4 s and 74,000
-of its 100,000 watchdog cycles. The mutant check stops with an error,
-because it requires every run to pass with no mutant on, and loop_rate does
-not. ``signoff run -j 2 --only lock,design,bench`` on ``signoff/tm_flow.toml``
-and ``signoff/tm_queue.toml`` passes 14 of 15 bench items at each level, with
-the same loop_rate failure and the same figures of the new cases. Their
-mutant checks were not run, and they need loop_rate to pass as well.
+The return_race and fill_drain cases for W7 and the heap's interlock were
+first run on the RTL of ``acb40ae``, before the valve's mends, where they
+passed at all three levels (``signoff run -j 2 --only lock,design,bench``).
+There the bench took 113 s with its build and 18.7 s of simulation, of
+which fill_drain took 2.4 s and 74,000 of its 100,000 watchdog cycles.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 40 30
 
    * - case
-     - measured at ``e2b91d8``
+     - measured at ``a6ca2fa``
      - bound
    * - ``spread_ports``, seeds 1 to 6
-     - 3,914, 3,948, 3,930, 3,893, 3,819 and 3,903 arrivals in 4,000
-       cycles
+     - 4,000 arrivals in 4,000 cycles on every seed
      - 4,000
    * - ``spread_flows``, flows 0 to 511
-     - 2,965 in 3,000 cycles
+     - 3,000 in 3,000 cycles
      - 3,000
    * - ``spread_flows``, with 23 ``FLOW_SETTINGS`` reads
-     - 2,959 in 3,000 cycles (41 refused)
+     - 2,977 in 3,000 cycles (23 refused)
      - 2,977 (23 refused)
    * - ``spread_flows``, the first 64, 128, 192 and 256 flows
-     - 983, 1,000, 989 and 973 in 1,000 cycles
+     - 1,000 in 1,000 cycles each
      - 1,000
    * - ``dropped_stream``, red
-     - 552 in 800 cycles, flow 17 departs 29 times
+     - 800 in 800 cycles, flow 17 departs 42 times
      - 800, at least 38 departures
    * - ``dropped_stream``, WRED
-     - 552 in 800 cycles, flow 17 departs 29 times
+     - 800 in 800 cycles, flow 17 departs 42 times
      - 800, at least 38 departures
    * - ``dropped_classes``
-     - 891 in 1,000 cycles, 690 of 912 arrivals dropped
+     - 1,000 in 1,000 cycles, 762 of 1,021 arrivals dropped, 51
+       departures
      - 1,000
-
-::
-
-  BENCH FAIL at cycle 199367: spread ports, seed 5: 3819 arrivals taken and arr_ready low in 181 cycles of 4000 from cycle 195366, expected one a cycle with at most 0 refusals
-  BENCH FAIL at cycle 214360: 512 flows spread at random with 23 settings reads: 2959 arrivals taken and arr_ready low in 41 cycles of 3000 from cycle 211358, expected one a cycle with at most 23 refusals
-  BENCH FAIL at cycle 220887: flow 17 dropped red: 552 arrivals taken and arr_ready low in 248 cycles of 800 from cycle 220076, expected one a cycle with at most 0 refusals
-  BENCH FAIL at cycle 220887: dropped red: backlogged flow 17 departs 29 times in 800 cycles, the loop gives 42
-
-The window of the first 128 flows takes every arrival in this draw, and
-the case fails on its other windows. The Arrivals and verdicts section of
-:doc:`interface` still names arrivals that are dropped in a row as a cause
-of a congested bank. ``dropped_stream`` and ``dropped_classes`` are
-therefore judged by the Rates section of the specification, by which an
-arrival is taken in every cycle also when successive arrivals belong to one
-flow, and by the departure loop of one flow in ``18 + E`` cycles. The
-``signoff/pending`` rows of the run at every level stay until the valve
-takes these arrivals.
 
 The ``one_bank`` cases draw their arrivals from ``$urandom``, so
 a plain ``verilator --binary --timing`` build of the same bench (``make
-rates-bench``) draws others and gives slightly different counts (759
-departures at one arrival in four cycles).
+rates-bench``) draws others and gives slightly different counts (at
+``a6ca2fa`` 737, 736, 749 and 759 departures at one arrival in one to four
+cycles, and every other figure of the valve's cases the same).
 
-The earlier cases of loop_rate pass with these figures: ``one_bank`` departs 0.358,
-0.360 and 0.370 a cycle at one arrival in one, two and three cycles against
-a third, and 0.379 (757 in 2,000 cycles, 500 arrivals) at one arrival in
-four cycles against 0.375, ``shaped_turns`` 0.359 against a third,
+The earlier cases of loop_rate pass with these figures at ``a6ca2fa``:
+``one_bank`` departs 0.368, 0.365 and 0.373 a cycle (736, 729 and 745 in
+2,000 cycles) at one arrival in one, two and three cycles against a third,
+and 0.379 (757 in 2,000 cycles, 500 arrivals) at one arrival in four cycles
+against 0.375, ``shaped_turns`` 0.359 against a third,
 ``shaped_gaps`` 101 and 91 departures of flow 21 in 2,000 cycles at E = 1
 and 2 against 95 and 90, ``new_flows`` takes 3,000 arrivals in 3,000
 cycles, ``large_deficit_stream`` 120 arrivals in 120 cycles and
 ``one_flow_stream`` and ``shaped_spacing`` every arrival. The order run
 passes with ``clipped_deficit``, and the resets run passes from its random
 start. Each of these cases failed on the RTL before its repair, as the
-commit messages that added them and the repairs record. Coverage, mutants and the netlist
-simulations have not been judged on this RTL, and their rows in
-``signoff/pending`` say so.
+commit messages that added them and the repairs record. The netlist
+simulations were not run on this RTL, and its coverage and the top's
+mutants are given in `Coverage`_ and `Mutants`_.
 
 The design review's W7 has its bench case, ``owed_send_meets_admit`` in
 return_race, which passes on the RTL of ``acb40ae`` in the sign-off run
@@ -669,6 +642,13 @@ At ``0c83d5b``, with every schedule-side repair and its bench cases, the
 command gives 99.3% of the lines (2,478 of 2,495) and 98.5% of the branches
 (971 of 986) at the top, 99.3% and 98.3% for ``signoff/tm_flow.toml`` and
 99.1% and 99.1% for ``signoff/tm_queue.toml``.
+
+At ``a6ca2fa`` the top gives 99.3% of the lines (2,522 of 2,539) and 98.4%
+of the branches (981 of 997). A new miss is the branch of
+``tm_flow_sched.sv`` in which a return's wait count stays at 3: a return now
+waits for more than three cycles in a row only for its own flow's writes,
+which only a stream with 256 units or more on every packet makes, and no
+run sends one. ``tm_flow.toml`` and ``tm_queue.toml`` were not measured.
 
 Mutants
 -------
@@ -778,6 +758,12 @@ has two credits, and the queues give credits back under a hold, because a
 hold stops only their look-ups. Even a read in the flush cycle would change
 no pin, because the flush clears every reader, so the word read is never
 used, and the clear then writes every word.
+
+The top's draw at ``a6ca2fa``, before the fill_drain cases, catches 28 of
+30 and 16 of 20 and passes (``signoff run signoff/huila_tm.toml -j 2 --only
+lock,design,bench,coverage,mutants``, 1,450 s), with survivors top 14, 25,
+99 (now ``tm_flow_sched.sv:944``), 101, 106 and 108. The draws of
+``tm_flow`` and ``tm_queue`` were not run on this RTL.
 
 .. list-table::
    :header-rows: 1
