@@ -227,30 +227,37 @@ Flow partition
 The macros stand in two rows whose pin channels open onto a band 32.16 um
 tall that runs the length of the partition. Each group of macros takes one
 half: the eight metering macros stand in the west half and the eight
-schedule macros in the east half, banks 0 to 3 of each group in the north
-row, flush with the north core edge, and banks 4 to 7 in the south row,
-flush with the south edge. In each row the macros at even positions (MY,
-pins east) and odd positions (R0, pins west) face each other across a
-channel that holds both wrappers and the select logic between them, so every
-channel holds two banks of one group. Neighbouring pairs stand back to back,
-and the outer macros are flush with the west and east core edges, so that
-every macro's back faces another macro or the core edge. The back-to-back
-macros of the south row stand under the middle of north channels, so no
-column of macros other than the outer ones spans both rows, and the band
-with one open row passes every column. The arrival pipeline, the
-configuration tables and the central logic of each side lie in the band and
-the channels of its own half.
+schedule macros in the east half. The north row's macros are flush with the
+north core edge and the south row's with the south edge. Macros with pins
+east (MY) and west (R0) face each other across a channel that holds both
+wrappers and the select logic between them, so every channel holds two banks
+of one group. Neighbouring pairs stand back to back, and the outer macros are
+flush with the west and east core edges, so that every macro's back faces
+another macro or the core edge. The back-to-back macros of the south row
+stand under north channels, so no column of macros other than the outer ones
+spans both rows, and the band with one open row passes every column.
 
-The north channels are 50.06 um wide, the eastern one 50.19 um. In the south
-row the channel of metering banks 4 and 5 is 14 um wide, the pair of
-metering bank 7 and schedule bank 4 stands under the middle of the western
-inner north channel, and schedule banks 5 and 6 stand under the middle of
-the eastern north channel. The schedule channel of banks 6 and 7 is
-therefore 16.82 um wide, and that of banks 4 and 5 takes the rest. The
-schedule's ports and central logic lie around the middle schedule channel
-of the north row, and a south column under it carried about 1,000 nets. A 50 um channel has 46 um of rows beside the
-macros' halos, about 1,500 um2, and five hold buffers (``HB1xp67``,
-0.058 um2) at each of a pair's inputs in use take about 50 um2 of it.
+Metering banks 0 to 3 stand in the north row and 4 to 7 in the south row, in
+two pairs each. Of the schedule banks only 0 and 1 stand in the north row, at
+the two ends of one channel 116.97 um wide that holds the schedule's ports,
+port rings and look-up lanes. Banks 2 to 7 stand in the south row. Banks 2
+and 3 face the wide channel beside the metering half, which holds the admit
+lane and the return pipeline, and banks 4 and 5, and 6 and 7, face two
+channels of 16.81 and 16.82 um at the east end that hold little but their
+wrappers. The port rings reach every schedule bank and the admit lane, and
+no column stands between them (see `Tracks for the buses`_). The arrival
+pipeline, the configuration tables and the metering side's central logic lie
+in the band and the channels of the west half.
+
+The metering channels in the north row are 50.06 um wide. In the south row
+the channel of metering banks 4 and 5 is 14 um wide, and the pair of
+metering bank 7 and schedule bank 2 stands under the middle of the eastern
+metering channel of the north row. The two back-to-back schedule pairs of
+the south row stand under the schedule's north channel, whose logic passes
+over them in the band and the north row. A 16.8 um channel has 12.8 um of
+rows beside the halos, about 430 um2, and in run 26 the channel of schedule
+banks 6 and 7, 16.82 um wide, was 28% full at global route, hold buffers
+included.
 
 .. list-table:: Macro positions (``build/tm_flow/reports/macros.txt``)
    :header-rows: 1
@@ -277,18 +284,26 @@ macros' halos, about 1,500 um2, and five hold buffers (``HB1xp67``,
      - R0, west
    * - 4
      - schedule bank 0, 137.876
-     - schedule bank 4, 104.480
+     - schedule bank 2, 104.480
      - MY, east
    * - 5
-     - schedule bank 1, 196.294
-     - schedule bank 5, 229.662
+     - schedule bank 1, 263.206
+     - schedule bank 3, 196.128
      - R0, west
    * - 6
-     - schedule bank 2, 204.654
-     - schedule bank 6, 238.022
+     -
+     - schedule bank 4, 204.488
      - MY, east
    * - 7
-     - schedule bank 3, 263.206
+     -
+     - schedule bank 5, 229.662
+     - R0, west
+   * - 8
+     -
+     - schedule bank 6, 238.022
+     - MY, east
+   * - 9
+     -
      - schedule bank 7, 263.206
      - R0, west
 
@@ -300,16 +315,19 @@ macros' halos, about 1,500 um2, and five hold buffers (``HB1xp67``,
      - positions 2 and 3
      - positions 4 and 5
      - positions 6 and 7
+     - positions 8 and 9
    * - north
      - 50.06 um, metering
      - 50.06 um, metering
-     - 50.06 um, schedule
-     - 50.19 um, schedule
+     - 116.97 um, schedule banks 0 and 1
+     -
+     -
    * - south
      - 14.00 um, metering
      - 52.72 um, metering
-     - 116.82 um, schedule
-     - 16.82 um, schedule
+     - 83.29 um, schedule banks 2 and 3
+     - 16.81 um, schedule banks 4 and 5
+     - 16.82 um, schedule banks 6 and 7
 
 Pairs of one group share a channel because the logic that joins banks lies
 within a group: the metering macros' read data meet in two 8:1 selects, and
@@ -317,16 +335,15 @@ the schedule macros' in four (the admit, lookup, sweep and window words).
 Where a channel held a metering and a schedule macro (run 2), that logic
 joined neighbouring channels across the macros between them.
 
-All ports stand on the north edge over the two inner north channels, in two
-groups, none over the back-to-back macros between them, each spread evenly
-1 um clear of the macros. The metering channel of banks 2 and 3 takes the
-arrival and control side (``cfg_*``, ``bist_*``, ``test_mode``, ``scan_*``,
-``hold``, ``flush``, ``clearing``, ``idle``, ``rst_n``, ``clk``, ``arr_*`` and
-``vrd_*``) from 80.46 to 128.52 um, and the schedule channel of banks 0 and 1
-the schedule's ports (``enq_*``, ``lku_*``, ``lkr_*`` and ``ret_*``) from
-147.24 to 195.29 um. Ports that stood over macros put their logic on both
-sides of them, and the nets from the pins then came down over blocked M2 and
-M4 (run 13).
+All ports stand on the north edge in two groups, none over a macro, each
+spread evenly 1 um clear of the macros. The metering channel of banks 2 and
+3 takes the arrival and control side (``cfg_*``, ``bist_*``, ``test_mode``,
+``scan_*``, ``hold``, ``flush``, ``clearing``, ``idle``, ``rst_n``, ``clk``,
+``arr_*`` and ``vrd_*``) from 80.46 to 128.52 um, and the schedule's north
+channel the schedule's ports (``enq_*``, ``lku_*``, ``lkr_*`` and ``ret_*``)
+from 147.24 to 262.21 um. Ports that stood over macros put their logic on
+both sides of them, and the nets from the pins then came down over blocked
+M2 and M4 (run 13).
 
 Tracks for the buses
 ~~~~~~~~~~~~~~~~~~~~
@@ -351,11 +368,35 @@ logic of both sides met at the middle of the partition. At the outline
 above, about 2,000 nets crossed every x between 120 and 190 um, and the
 columns there carried up to 1,560 nets each. Global routing of the placed
 partition then put 10,033 of its 12,361 overflows on macros, on the four
-columns nearest the middle. The columns at which the halves meet now carry
-only the traffic between the two sides and the ports, and the busiest
-columns are the schedule half's own, kept away from its ports.
+columns nearest the middle. With the groups in halves, the columns at which
+the halves meet carry only the traffic between the two sides and the ports.
 
-.. list-table:: Nets across the columns of macros after placement, and global-route overflow on and beside each column before the tree
+A column with one macro row open passes 65.76 um of core plus the two
+margins of 4.32 um, 74.4 um in all. That is 1,907 tracks on M2 (39 nm) and
+1,550 on M4 (48 nm), 2,592 once a quarter is held back. The cells in and
+beside the passage take about half of its M2 for their own wires (in the
+trial routes below, nets shorter than 25 um made half of the M2 wires across
+the busiest column). Within the schedule half about 1,500 to 1,800 nets span
+every x between 160 and 225 um, in run 26 and in the present layout alike,
+so a schedule column there runs close to full, and it overflows as soon as
+many of its nets cannot use the open row.
+
+A net whose pins on both sides of a column stand at the height of the
+column's macros must leave their row, pass in the band or the other row and
+return, up to 34 um each way. In run 26 schedule banks 1 and 2 stood back to
+back in the north row, between the channel of the ports and that of banks 2
+and 3. The placer spread the port rings and look-up lanes over both
+channels, with 256 of the rings' flops and the 64 look-up result registers
+east of the pair, so the rings' nets had pins in the north row on both sides
+of it. Their detours ran through the band beside the pair, whose M3 was
+full (324 and 311 wires on 315 tracks at y = 55 um, west and east of it),
+and the router left 633 of its 853 overflows over the pair. The present
+layout keeps the ports, the rings and the look-up lanes in one channel with
+no column in it. The south pairs separate the wide channel from two
+channels that hold mainly wrappers, and the band beside banks 3 and 4 keeps
+room on M3 (284 wires on 315 tracks and 297 on 338).
+
+.. list-table:: Nets across the columns of macros after placement, and overflow on and beside each column at global route after the tree (run 27, congestion report), before and after the stage's repair
    :header-rows: 1
 
    * - column
@@ -364,40 +405,41 @@ columns are the schedule half's own, kept away from its ports.
      - overflow
    * - south, metering banks 5 and 6
      - 26.68 to 43.40
-     - 603, 687
-     - 0
+     - 693, 693
+     - 0, 0
    * - north, metering banks 1 and 2
      - 62.74 to 79.46
-     - 798, 675
-     - 0
-   * - south, metering bank 7 and schedule bank 4
+     - 762, 712
+     - 0, 0
+   * - south, metering bank 7 and schedule bank 2
      - 96.12 to 112.84
-     - 468, 577
-     - 0
+     - 488, 397
+     - 0, 0
    * - north, metering bank 3 and schedule bank 0
      - 129.52 to 146.24
-     - 619, 690
-     - 0
-   * - north, schedule banks 1 and 2
-     - 196.29 to 213.01
-     - 855, 880
-     - 5
+     - 467, 485
+     - 0, 0
+   * - south, schedule banks 3 and 4
+     - 196.13 to 212.85
+     - 1,244, 1,174
+     - 21, 30
    * - south, schedule banks 5 and 6
      - 229.66 to 246.38
-     - 932, 854
-     - 5
+     - 808, 598
+     - 1, 1
 
-A column with one macro row open passes 65.76 um of core plus the two
-margins. Up to about 930 nets it routes without overflow, and at 1,000 to
-1,150 it overflowed on the macros. The ten overflows left stand at the band
-corners of the two schedule columns, where the traffic of two channels turns.
+Schedule banks 3 and 4 carry more nets than the pair of run 26 (1,131 and
+1,112) and still route, so the count alone does not decide. What failed in
+run 26 was one cluster of logic on both sides of a pair at the macros'
+height. The overflows left stand at the west face of bank 3, where the
+wrappers' wires from the wide channel turn into the band.
 
 Macro backs and pairing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The placer sees no cost in a wire across a macro, so logic that belongs to a
 channel can stand on the far side of a macro, and global routing then puts
-horizontal wires over the macro, where M2 and M4 have no track. Four things
+horizontal wires over the macro, where M2 and M4 have no track. Five things
 in the floorplan cause this, and the present layout removes each of them.
 
 A macro whose back faces open rows draws its wrapper behind it. In the
@@ -418,6 +460,12 @@ A group spread over the whole width puts its cross-bank logic across every
 column, and two such groups add up at the middle. Each group takes one half,
 so its wires cross only its own half's columns.
 
+The placer fills every channel to about the same density, so logic that
+outgrows its channel spills across the macros beside it and stays connected
+to its origin at the macros' height. The schedule's ports, rings and look-up
+lanes therefore have the widest channel, with no column under it (run 26 put
+a pair of schedule macros between them).
+
 Placement regions, blockages and moving the wrappers after placement were
 tried on the layout of run 5 and set aside. Regions let the wrappers fill the
 channels, moved wrappers left 600 to 1,200 leaving nets in every channel,
@@ -428,15 +476,53 @@ routing stopped with ``GRT-0229``.
 Flow partition results
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the netlist with 4,673 flops, placed with
-``make tm_flow-placed`` and routed globally before the tree in a session of
-its own with the settings of ``flow/route_global.tcl`` (signals on M2 to M5,
-25% of every layer held back, ten rounds). Setup is at SS with ideal clocks,
-on wires estimated from placement, and after global routing on the routes'
-estimated parasitics, before any repair. The first line is the present
-floorplan, and the others are the alternatives that it was chosen over.
+The floorplans were judged on the netlist of run 26 (``0c83d5b``), placed
+with ``make tm_flow-placed`` and routed globally before the tree in a session
+of its own with the settings of ``flow/route_global.tcl`` (signals on M2 to
+M5, 25% of every layer held back, ten rounds). Setup is at SS with ideal
+clocks, on wires estimated from placement, and after global routing on the
+routes' estimated parasitics, before any repair. The first line is the
+present floorplan (run 27).
 
-.. list-table:: Flow partition floorplans on one netlist
+.. list-table:: Flow partition floorplans on the netlist of run 26
+   :header-rows: 1
+
+   * - floorplan
+     - setup placed
+     - overflow before the tree (M2, M3, M4, M5)
+     - setup at global route
+   * - schedule banks 0 and 1 in the north row, 2 to 7 in the south row
+     - +16.9 ps
+     - 114 (73, 20, 18, 3)
+     - -164.5 ps
+   * - the same, the channel of banks 4 and 5 22.38 um wide
+     - +11.5 ps
+     - 287 (42, 44, 195, 6)
+     - -380.7 ps
+   * - four schedule banks in each row, the north pair of banks 1 and 2 at
+       229.66 um and the south pair 8 um west of it
+     - +17.5 ps
+     - 2,444 (1,282, 221, 898, 43)
+     - -265.5 ps
+   * - four schedule banks in each row, as in run 26
+     - +17.0 ps
+     - 451 (59, 73, 304, 15)
+     - -288.9 ps
+
+Every floorplan placed at 48%. The wider channel of banks 4 and 5 moved the
+pair of banks 3 and 4 6 um west, into the busier middle of the half, and
+raised the overflow on it. With the north pair near the east end and the south
+pair 8 um from it, the traffic that passes one pair in the north row and the
+other in the south row had to change rows in the 8 um between them, and
+both pairs overflowed. The flow itself then built the tree and routed the
+present floorplan (run 27): 40 overflows before the stage's repair
+(M2 9, M3 7, M4 13, M5 11) and 32 after it (M2 11, M3 12, M4 9, M5 0),
+against run 26's 706 and 853 on the floorplan before it.
+
+An earlier netlist, also with 4,673 flops, chose the layout of run 26 among
+the floorplans below, on the same settings.
+
+.. list-table:: Flow partition floorplans on an earlier netlist
    :header-rows: 1
 
    * - floorplan
@@ -493,13 +579,9 @@ within the schedule half, and none of these floorplans brings them under
 second timing-driven pass.
 
 With the south schedule pair under the middle north channel, the tree and
-its repairs took the partition to 8,702.6 um2 of cells and taps (49.7%), so
-the standard cells grew 15.9% over the scan netlist before global routing.
-The setup repair of the tree stage took over 40 minutes there. The flow's
-own global route after the tree then left 1,923 overflows before repair
-(M2 402, M3 174, M4 1,312, M5 35) against 1,518 before the tree, and setup
-read -689.8 ps. The tree and its global route have not yet been run on the
-present floorplan.
+its repairs took that netlist to 8,702.6 um2 of cells and taps (49.7%), and
+the flow's own global route after the tree left 1,923 overflows before
+repair (M2 402, M3 174, M4 1,312, M5 35) against 1,518 before the tree.
 
 Power grid
 ----------
@@ -855,22 +937,22 @@ reroute and reports the overflow that is left, with a congestion map
      - ``tm_flow`` usage, overflow
    * - M2
      - 45.5%, 0
-     - 51.2%, 0
+     - 52.5%, 73
    * - M3
      - 41.9%, 0
-     - 46.6%, 8
+     - 49.2%, 20
    * - M4
      - 11.3%, 0
-     - 35.1%, 2
+     - 35.5%, 18
    * - M5
      - 3.6%, 0
-     - 15.0%, 0
+     - 17.5%, 3
 
 The queue partition routes without overflow. The flow partition is left with
-10 overflows, at the band corners of the schedule half's two columns of
-macros (see `Tracks for the buses`_). Its figures come from the placed
-database of the present outline, routed in a session of its own with the
-settings of ``flow/route_global.tcl`` and without its repair.
+114 overflows, 108 of them on and beside the pair of schedule banks 3 and 4
+(see `Tracks for the buses`_). Its figures come from the placed database of
+run 27, routed in a session of its own with the settings of
+``flow/route_global.tcl`` and without its repair.
 
 Results
 -------

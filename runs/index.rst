@@ -562,3 +562,13 @@ is the standard-cell area over the core as the flow's report gives it.
      - 706, then 853
      - not run
      - 8,634 of 26,554 at global route (49% with the macros)
+   * - :doc:`r27_flow_floorplan`
+     - ``e2b91d8`` with run 27's floorplan (the netlist of ``0c83d5b``)
+     - ``tm_flow``
+     - global route, after its repair
+     - -136.4
+     - -21,911.3
+     - +7.1
+     - 40, then 32
+     - not run
+     - 8,594 of 26,554 at global route (49% with the macros)

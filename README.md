@@ -54,7 +54,7 @@ partition's sign-off at `40a0c81`.
 | utilization 52% per routed partition | 52.5% (`tm_queue`, run 25); `tm_flow` 49% at global route in its outline of 275.886 by 108.0 um, sized for 52% routed (run 26) | 25, 26 | open |
 | top channels at most 10 um | 16 channels, none over 10 um (routed top) | `check-channels`, run 20 | met |
 | flat timing across the levels, every mode at SS and FF | setup -46.5 ps (top's port 1 into the flow partition) and -30.0 ps (reset outputs); hold +12.1 ps at SS, +4.5 ps at FF; skew 81.3 ps at SS and 78.0 ps at FF against 50; `u_queue3/scan_out` 866.6 ps against 850 | `check-flat`, run 20 | open |
-| `tm_flow` global route without overflow | 853 after repair (706 before), on top of the north row's back-to-back pair of schedule banks 1 and 2 | 26 | open |
+| `tm_flow` global route without overflow | 32 after repair (40 before), at the south pair of schedule banks 3 and 4; setup -136.4 ps after the stage's repair | 27 | open |
 | `signoff run` of every level | `tm_queue` SIGNOFF PASS at `40a0c81` (run 25); `tm_flow` and top not built at this commit (run 20: flow SIGNOFF PASS, top FAIL on slack) | 20, 25 | open |
 
 ## Test command
@@ -126,12 +126,12 @@ hold and levels (run 20).
 
 Open, in the order the next work takes them:
 
-- The flow partition's global route (run 26): 853 overflows after repair,
-  on top of the north row's back-to-back pair of schedule banks 1 and 2,
-  which every net between the two north schedule channels must cross, and
-  -227.6 ps from the detours (admit lane into the port rings' lengths). The
-  next run needs fewer nets across that column, by the floorplan or by a
-  bank selection per channel in the RTL, and then routing and sign-off.
+- The flow partition's setup at global route (run 27): with schedule banks
+  0 and 1 alone in the north row the route leaves 32 overflows after repair
+  (853 in run 26), and setup reads -136.4 ps. The misses are one-cycle paths
+  (the register window's reply into `cfg_rdata`, the read word's carry chain
+  into the ports' `vtime`, the admit lane into the port rings), which no
+  floorplan tried shortens. They need RTL stages, then routing and sign-off.
 - The outline of 275.886 by 108.0 um exceeds the RTL freeze's die-area
   goals of the partition and the top (pending rows).
 - The top: not built since run 21; flat timing on run 20 missed by 46.5 ps
