@@ -1594,7 +1594,9 @@ returns the word with every write decided before its read. The two halves
 come from separate reads, so they match only while the flow is idle. While
 the flow is in flight the head field holds the first length recorded during
 the flight, or the departed packet's length when none is recorded. Other
-accesses complete in the cycle after they are taken.
+accesses complete in the cycle after they are taken. ``OCCUPANCY`` bits 5:0
+and ``WORD_STATE`` come from registers loaded in every cycle, so they give the
+rings as they stood in the cycle in which the read was taken.
 
 Reset, flush and clear
 ----------------------
@@ -1751,7 +1753,7 @@ entries, synthesized at ``a6ca2fa`` (``make tm_flow-synth``).
      - 69
    * - sweeper and its list, register window
      - 93
-     - 61
+     - 68
    * - one flop that synthesis leaves without a name
      - 1
      - 1
@@ -1760,7 +1762,7 @@ entries, synthesized at ``a6ca2fa`` (``make tm_flow-synth``).
      - 44
    * - total
      - 4,464
-     - 4,684
+     - 4,691
 
 Both columns group the flops by the same register names, so a register that
 moved between modules stays in its row (``V`` was in the admit lane on the
@@ -1798,12 +1800,14 @@ issue point needs a copy of its entry, and the copy holds the flow alone,
 all). The oldest entry is the register at position 0, the
 match point keeps one bit, and entry valid bits follow from the counts. The
 register window hands its reply to the arrival path's data register in the
-cycle of its completion and keeps no reply register of its own. A ring of 7
+cycle of its completion and keeps no reply register of its own. It
+registers its count of entries in use and the selected flow's match with the
+rings (7 flops). A ring of 7
 entries would save 88 flops and a ring of 8 entries 44, with the bound of
 `Rates and back-pressure`_ falling to ``7 / (12 + E)`` or ``8 / (12 + E)``.
 The assertion flops (``checking_q``) do not appear, since synthesis ignores
-the assertions that load them. The total is 16 flops below the budget of
-4,700, so the three scan chains take at most 1,562 flops each.
+the assertions that load them. The total is 9 flops below the budget of
+4,700, so the three scan chains take at most 1,564 flops each.
 
 The SRAM wrappers of the flow partition hold no bit-wise write mask. The
 metering group writes whole words, and ``tm_sram_lane`` forms each writer's
@@ -1816,7 +1820,11 @@ ports meet before the macro request registers, and the look-up decision in
 L2, which updates ``V[p]`` from the macro output through the bank
 multiplexer. They are not yet timed. Paths out of the macros kept at least
 518 ps of slack in the design with one lane, and the L2 decision adds an
-18-bit compare to one of them. The register window's grant compares its
+18-bit compare to one of them. The compare takes bit 17 of ``V - tag`` as
+the XOR of both bit 17s with the borrow out of the low 17 bits, which a tree
+of five and-or levels forms instead of the ripple of a subtraction. The
+crossing is formed from the compare and the top bits of ``V`` and the tag,
+not from the new ``V``. The register window's grant compares its
 flow with the return flow of each port that asks for an idle close, on its
 way to the macro request registers. The deficit that a close leaves is
 summed in R3 and registered, and R4 adds only the admit's report in A3,
@@ -1859,7 +1867,9 @@ formed ahead of it. The register window's reply reaches the
 arrival path's data register from the macro output through the bank
 multiplexer and three levels, fewer than the L2 decision. Its count of
 entries in use adds the four rings' counts, each encoded from where the
-ring's valid bits end, since they fill from the first entry.
+ring's valid bits end, since they fill from the first entry. That count and
+the compare of ``WORD_SELECT`` with every ring entry load registers in every
+cycle, so the other replies pass only the address multiplexer after them.
 
 A placement of this design by the stages of ``make tm_flow-placed`` in the
 wider outline of 275.886 by 108.0 um, with the metering macros in the west

@@ -96,11 +96,34 @@ package tm_flow_sched_pkg;
     return (bits & (bits - 32'd1)) == 32'd0;
   endfunction
 
-  // a is earlier than b when (a - b) mod 2^18 >= 2^17
+  // a[16:0] < b[16:0], reduced over a tree of five levels rather than the
+  // ripple that a subtraction maps to, because the compare follows the macro
+  // output in L2
+  function automatic logic borrow_out(input logic [16:0] a, input logic [16:0] b);
+    logic [31:0] less;
+    logic [31:0] equal;
+
+    less = '0;
+    equal = '1;
+    for (int i = 0; i < 17; i++) begin
+      less[i] = !a[i] && b[i];
+      equal[i] = a[i] ~^ b[i];
+    end
+
+    // each pass merges neighbouring pairs in place
+    for (int width = 16; width > 0; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        less[i] = less[2 * i + 1] || (equal[2 * i + 1] && less[2 * i]);
+        equal[i] = equal[2 * i + 1] && equal[2 * i];
+      end
+    end
+    return less[0];
+  endfunction
+
+  // a is earlier than b when (a - b) mod 2^18 >= 2^17, that is when bit 17 of
+  // the difference is set
   function automatic logic earlier(input logic [17:0] a, input logic [17:0] b);
-    logic [17:0] difference;
-    difference = a - b;
-    return difference[17];
+    return a[17] ^ b[17] ^ borrow_out(a[16:0], b[16:0]);
   endfunction
 
   function automatic logic [17:0] later_of(input logic [17:0] a, input logic [17:0] b);

@@ -11,6 +11,7 @@ module tm_flow_sched_fifo #(
   input  logic [WIDTH-1:0]      push_second_data,
   input  logic                  pop,
   output logic [WIDTH-1:0]      head,
+  output logic [WIDTH-1:0]      after_head,
   output logic                  empty,
   output logic [COUNT_BITS-1:0] count
 );
@@ -57,6 +58,7 @@ module tm_flow_sched_fifo #(
   end
 
   assign head = entry_q[0];
+  assign after_head = entry_q[1];
   assign empty = count_q == '0;
   assign count = count_q;
 

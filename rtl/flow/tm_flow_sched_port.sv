@@ -82,6 +82,7 @@ module tm_flow_sched_port
 
   // four slots
   logic [9:0] head;
+  logic [9:0] after_head;
   logic       empty;
   logic       pop;
   logic [2:0] slot_count;
@@ -98,14 +99,10 @@ module tm_flow_sched_port
     .push_second_data (10'd0),
     .pop              (pop),
     .head             (head),
+    .after_head       (after_head),
     .empty            (empty),
     .count            (slot_count)
   );
-
-  // verilator lint_off UNUSEDSIGNAL
-  logic unused_count;
-  assign unused_count = ^slot_count;
-  // verilator lint_on UNUSEDSIGNAL
 
   // ring
   // entries stand in look-up order with the oldest at position 0, and each
@@ -131,14 +128,32 @@ module tm_flow_sched_port
   // is queued that write is known from the admit's registers
   logic       waiting;
   logic       issue;
+  logic       head_admitted_q;
 
   assign waiting = !empty && !full && !clearing;
-  assign lookup_held = waiting && admit_pending_write && admit_flow == head;
+  assign lookup_held = waiting && admit_pending_write && head_admitted_q;
   assign lookup_request = waiting && !lookup_held;
   assign lookup_bank = bank_of(head);
   assign lookup_address = address_of(head);
   assign issue = lookup_request && lookup_grant;
   assign pop = issue;
+
+  // The compare of the head with the admit in A3 is made a cycle ahead, with
+  // the admit in A2 and each flow that can stand at the head next, because
+  // the hold starts the look-up arbitration.
+  logic head_pushed;
+
+  assign head_pushed = lku_valid && slot_count == (pop ? 3'd1 : 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (head_pushed) begin
+      head_admitted_q <= lku_flow == admit_next_flow;
+    end else if (pop) begin
+      head_admitted_q <= after_head == admit_next_flow;
+    end else begin
+      head_admitted_q <= head == admit_next_flow;
+    end
+  end
 
   // L1 and L2
   // their entries are the newest in the ring, so the lane keeps only valid
@@ -173,12 +188,16 @@ module tm_flow_sched_port
   assign lookup_data_bank = l2_bank_q;
 
   // L2 decision from the macro output
+  // the crossing is formed from the compare and the top bits of both times,
+  // to keep it off the select
   logic [17:0] vtime_q;
   logic [17:0] vtime_next;
+  logic        behind;
   logic        crossing;
 
-  assign vtime_next = later_of(vtime_q, lookup_data_word.tag);
-  assign crossing = l2_valid_q && vtime_next[17:16] != vtime_q[17:16];
+  assign behind = earlier(vtime_q, lookup_data_word.tag);
+  assign vtime_next = behind ? lookup_data_word.tag : vtime_q;
+  assign crossing = l2_valid_q && behind && lookup_data_word.tag[17:16] != vtime_q[17:16];
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -527,6 +546,9 @@ module tm_flow_sched_port
       end
       if (input_valid_q && awaited) begin
         assert (match_equal_q == (flow_q[matched_q] == input_flow_q));
+      end
+      if (waiting && admit_pending_write) begin
+        assert (head_admitted_q == (admit_flow == head));
       end
       assert (!(close_failed && closes));
       assert (owed_sum <= 3'd4);

@@ -55,13 +55,16 @@ module tm_flow_sched_regs
   // decode of the accesses that complete in the next cycle
   logic        in_flight;
   logic [5:0]  used;
+  logic        in_flight_q;
+  logic [5:0]  used_q;
   logic [31:0] value;
   logic        error;
 
-  // The entries in use go to the arrival path's data register in the cycle
-  // of the reply. The valid bits of each port's ring fill from its first
-  // entry, so each ring's count is encoded from where they end, and the four
-  // counts are added.
+  // The ring counts and the selected flow's match are registered, so that
+  // the reply to the arrival path's data register is a mux of flops. A read
+  // sees the rings as they stood in the cycle it was taken. The valid bits of
+  // each port's ring fill from its first entry, so each ring's count is
+  // encoded from where they end, and the four counts are added.
   localparam int RING_ENTRIES = ENTRIES / 4;
 
   logic [3:0][5:0] ring_used;
@@ -85,7 +88,14 @@ module tm_flow_sched_regs
       end
     end
     used = (ring_used[0] + ring_used[1]) + (ring_used[2] + ring_used[3]);
+  end
 
+  always_ff @(posedge clk) begin
+    in_flight_q <= in_flight;
+    used_q <= used;
+  end
+
+  always_comb begin
     value = 32'd0;
     error = 1'b0;
     case (scfg_addr)
@@ -102,7 +112,7 @@ module tm_flow_sched_regs
         error = scfg_write;
       end
       OCCUPANCY: begin
-        value = {5'd0, owed_count, 10'd0, used};
+        value = {5'd0, owed_count, 10'd0, used_q};
         error = scfg_write;
       end
       WORD_SELECT: begin
@@ -112,7 +122,7 @@ module tm_flow_sched_regs
         error = scfg_write;
       end
       WORD_STATE: begin
-        value = {31'd0, in_flight};
+        value = {31'd0, in_flight_q};
         error = scfg_write;
       end
       default: begin
