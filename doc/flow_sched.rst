@@ -692,10 +692,11 @@ brought to the macro. A close counts as later than a decision of the same cycle,
 the decision that is kept for one cycle. The state of the flow in A3 is the
 admit's view built this way.
 
-No close of a flow is decided while the admit in A0 may read the flow's
-word. A return close carries the write of an admit of the flow in A3 that
-keeps the weight, and is not decided beside one that writes a new weight
-(see `Return pipeline`_).
+A return close that is decided in the cycle in which the admit of its flow
+would read the word in A0 hands that admit the word, and the read is left
+out (see `Return pipeline`_). A return close carries the write of an admit
+of the flow in A3 that keeps the weight, and is not decided beside one that
+writes a new weight.
 An idle close is not decided while any admit of the flow stands in A3 (see
 `Return pipeline`_ and `Idle closes`_). A close decided in an admit's A0
 therefore meets only an admit whose read is left out.
@@ -711,8 +712,9 @@ the admit lane neither writes the bank nor enqueues on the sweeper's port
 and no close in R4 is made on that port or bank. It reads after the admit
 lane, the returns and the look-ups (see `Owed enqueues`_).
 
-The read is left out when an older admit of the flow is in A1 to A3, or when
-the last cycle's decision on a word was on the flow. That decision is kept
+The read is left out when an older admit of the flow is in A1 to A3, when
+the last cycle's decision on a word was on the flow, or when a return close
+hands the admit its word. That decision is kept
 for one cycle for this purpose. Leaving the read out merges a run of admits
 of one flow, up to four cycles apart, into one read. It also keeps the read
 away from the write of an admit of the flow decided in the same cycle, which
@@ -973,11 +975,22 @@ dropped as well, and a stream of dropped arrivals would otherwise hold the
 return for as long as it lasts. R0 therefore waits at most four cycles in a
 row for these operations: an operation of the flow that it waits for
 reaches cycle 7 three cycles later, and then either lets R0 go as a dropped
-arrival or stands in A0 one cycle after that. R3 forms from
+arrival or stands in A0 one cycle after that.
+
+A passed arrival or a settings write of the flow three cycles behind the
+dropped arrival still reaches A0 in the cycle of the close. R3 forms from
 ``adm_next_valid`` and ``adm_next_flow`` whether the admit in A0 of the next
-cycle reads the word of the flow that the slot will close, and a close that
-would meet that read fails in R4 instead (below), so no close that lands
-meets a read of its word.
+cycle would read the word of the flow that the slot will close, and keeps
+the class of the slot's word from R2 for it. In R4 the close then hands that
+admit its word. The admit leaves its read out and takes the state and the
+deficit that the close writes, the class, the slot's port and the weight
+that the arrival carries. That weight is the macro's, because no settings
+write of the flow is left in the lane, and a settings write in that place
+writes its weight in any case. The class and the port are written only for
+an idle flow, so the close's read holds them. The admit lane's A3 holds the dropped arrival in the cycle of such
+a close, so only the port's enqueue credits can fail it, and the admit
+leaves its read out only while they suffice. No close that lands therefore
+meets a read of its word, and none fails for one.
 
 In R2 the next head is the returned length when it is not zero, and otherwise
 the word's head field, which holds the first length recorded during the
@@ -1032,10 +1045,7 @@ A slot fails in R4 when
 
 * the admit lane writes the same bank in this cycle, unless the close
   carries that write,
-* the admit lane enqueues on the port,
-* the admit in A0 reads the word of the slot's flow, which happens only
-  for a passed arrival or a settings write of the flow three cycles behind
-  a dropped arrival of the flow, or
+* the admit lane enqueues on the port, or
 * the port has fewer than two enqueue credits. One credit is kept for the
   admit lane, which cannot wait.
 
@@ -1050,9 +1060,8 @@ read different banks in the same cycle and name different ports.
 A port reads its returns again from the cycle after a failure. A close fails
 for its own flow's admits only beside an admit that writes a new weight,
 once for each write of the flow's settings, or that records a length with
-the flow's next admit one or two cycles behind, once in a flight at most, or
-that reads the word three cycles behind a dropped arrival of the flow (see
-above). It otherwise lands at its first attempt unless another flow's admit
+the flow's next admit one or two cycles behind, once in a flight at most. It
+otherwise lands at its first attempt unless another flow's admit
 writes the bank or the port lacks credits. Its read waits for its own flow's
 admits at most five cycles in a row: four while the first arrivals of a run
 are on their way and one for the run's read. Later admits of the run read
@@ -1492,8 +1501,7 @@ admits that write its bank or enqueue on its port in every cycle adds 9 to
 the count for every retry of five cycles, so the valve throttles after
 about seven failures, and a close that fails after that stops the admits
 until it lands. A close fails for its own flow's admits only on a new
-weight, a recorded length or a read three cycles behind a dropped arrival
-(see `Return pipeline`_), and its read waits for them more than three
+weight or a recorded length (see `Return pipeline`_), and its read waits for them more than three
 cycles in a row only while they each carry 256 units or more. The valve
 then throttles them after about 14 cycles. It therefore holds back no
 other stream of one flow: its reads are merged, its writes deferred or at

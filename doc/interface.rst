@@ -278,12 +278,11 @@ the banks, arrivals that are dropped and the arrivals of one flow at every
 edge with deficits below 4,096 bytes never congest a bank, so only the
 insertions above hold them back. A return that meets only its own flow's
 arrivals is closed at its first attempt, by edge r + 11 for a return taken
-at edge r. An arrival in between that writes a new weight for the flow, that
-is the flow's first packet admitted since its departure and has another
-packet of the flow one or two edges behind it, or that is passed three edges
-after a dropped arrival of the flow with no passed arrival of the flow in
-the four edges before it, can cost the return five more cycles, and so can a
-settings access of the flow in the place of that arrival.
+at edge r. An arrival in between that writes a new weight for the flow, or
+that is the flow's first packet admitted since its departure and has another
+packet of the flow one or two edges behind it, can cost the return five more
+cycles, and so can a settings access of the flow in the place of that
+arrival.
 
 An arrival taken at edge n gets its verdict in cycle n + 9. ``vrd_valid`` is
 high for that one cycle and is sampled at edge n + 9. The latency is fixed,

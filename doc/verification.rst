@@ -236,7 +236,10 @@ Runs
        directed closes: a packet lands at each offset from -8 to +2 cycles
        of a return that closes after its read and from -9 to -3 of a zero
        return, which covers an admit whose read meets the close of its flow
-       (offsets -2 and -6); zero returns of flows 3 and 10 (one bank, ports
+       (offsets -2 and -6); a return with a dropped zero-length packet of
+       its flow at -5 and a passed one at -2 must be followed by the flow's
+       next departure as soon as with the dropped packet alone, so it
+       closes at its first attempt (r + 6); zero returns of flows 3 and 10 (one bank, ports
        0 and 1) are taken 1 cycle apart and together, and both flows must
        be idle, out of the rings and depart again; and in 40 trials a
        settings write that repeats a weight lands next to a passed packet

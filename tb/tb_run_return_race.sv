@@ -18,6 +18,15 @@ module tb_run_return_race;
   localparam int READ_AT_CLOSE = -2;
   localparam int READ_AT_IDLE_CLOSE = -6;
 
+  // A zero-length arrival of the flow at r - 5 is dropped and lets R0 read
+  // at r + 2, while the passed one at r - 2 is on its way to the admit's read
+  // in the cycle of the close. The source presents an arrival two edges
+  // after its cycle.
+  localparam int BEHIND_FLOW = 480;
+  localparam int DROPPED_AT = -5;
+  localparam int PASSED_AT = -2;
+  localparam int SOURCE_LEAD = 2;
+
   // flows 3 and 10 share bank 3, on ports 0 and 1
   localparam int BANK_FLOW_A = 3;
   localparam int BANK_FLOW_B = 10;
@@ -138,6 +147,7 @@ module tb_run_return_race;
     // closes that meet an admit of their flow
     close_meets_read(1'b0, -8, 2, READ_AT_CLOSE, CLOSE_FIRST);
     close_meets_read(1'b1, -9, -3, READ_AT_IDLE_CLOSE, CLOSE_FIRST + 20);
+    close_behind_drop();
     idle_closes_on_one_bank();
     kept_decision();
     weight_in_flight();
@@ -215,6 +225,67 @@ module tb_run_return_race;
     $display("%s return, later packets at these offsets from the return: %s", zero_return ? "zero" : "non-zero", listing(offsets));
     if (offsets.find_first_index(x) with (x == target) .size() == 0) begin
       huila_tm_tb.fail($sformatf("no later packet landed %0d cycles from the return", target));
+    end
+  endtask
+
+  // The flow departs again as soon after the return with the passed arrival
+  // behind the dropped one as with the dropped one alone, which closes at
+  // r + 6, so the return closes at its first attempt.
+  task automatic close_behind_drop();
+    longint delays [2];
+    for (int trial = 0; trial < 2; trial++) begin
+      int     flow;
+      longint departures_before;
+      longint returns_before;
+      longint accepted_before;
+      longint due;
+      longint dropped_at;
+      longint passed_at;
+      longint returned_at;
+      longint drops;
+      flow = BEHIND_FLOW + trial;
+      huila_tm_tb.return_latency[0] = CLOSE_LATENCY;
+      huila_tm_tb.snapshot_at_return[0] = 1'b0;
+      departures_before = huila_tm_tb.egress0.departures;
+      returns_before = huila_tm_tb.egress0.returns;
+      huila_tm_tb.source.send(flow, 100, RACE_CLASS, 0, 0);
+      huila_tm_tb.source.send(flow, 200, RACE_CLASS, 0, 0);
+      while (huila_tm_tb.egress0.departures == departures_before) begin
+        huila_tm_tb.common.cycles(1);
+      end
+
+      due = huila_tm_tb.cycle + CLOSE_LATENCY + 1;
+      accepted_before = huila_tm_tb.source.accepted;
+      drops = huila_tm_tb.model.drops;
+      huila_tm_tb.source.send_at(flow, 0, RACE_CLASS, 0, due + DROPPED_AT - SOURCE_LEAD);
+      if (trial == 1) begin
+        huila_tm_tb.source.send_at(flow, 300, RACE_CLASS, 0, due + PASSED_AT - SOURCE_LEAD);
+      end
+      dropped_at = -1;
+      passed_at = -1;
+      while (huila_tm_tb.egress0.departures < departures_before + 2) begin
+        huila_tm_tb.common.cycles(1);
+        if (dropped_at < 0 && huila_tm_tb.source.accepted == accepted_before + 1) begin
+          dropped_at = huila_tm_tb.source.last_accepted_at;
+        end
+        if (passed_at < 0 && huila_tm_tb.source.accepted == accepted_before + 2) begin
+          passed_at = huila_tm_tb.source.last_accepted_at;
+        end
+      end
+      returned_at = huila_tm_tb.egress0.last_return_at;
+      delays[trial] = huila_tm_tb.cycle - returned_at;
+      $display("return at %0d, arrivals of flow %0d at %0d and %0d from it, next departure %0d cycles after it",
+               returned_at, flow, dropped_at - returned_at, passed_at < 0 ? 0 : passed_at - returned_at, delays[trial]);
+      if (huila_tm_tb.egress0.returns != returns_before + 1 || huila_tm_tb.model.drops != drops + 1
+          || dropped_at - returned_at != DROPPED_AT || (trial == 1 && passed_at - returned_at != PASSED_AT)) begin
+        huila_tm_tb.fail($sformatf("flow %0d: the arrivals landed at %0d and %0d from the return, not %0d and %0d, so the run misses its case",
+                                   flow, dropped_at - returned_at, passed_at - returned_at, DROPPED_AT, PASSED_AT));
+      end
+      huila_tm_tb.common.wait_drained(2000);
+    end
+    if (delays[1] != delays[0]) begin
+      huila_tm_tb.fail($sformatf("a return with a passed arrival three edges behind a dropped one closes at r + %0d, not at r + 6",
+                                 6 + delays[1] - delays[0]));
     end
   endtask
 

@@ -391,7 +391,9 @@ module tm_flow_sched
   logic [3:0][1:0]             oldest_crossings;
   logic [3:0]                  close_valid;
   logic [3:0]                  close_failed;
-  logic [3:0]                  close_own_read;
+  logic                        close_handed;
+  logic [3:0]                  close_handed_class;
+  logic [1:0]                  close_handed_port;
   logic [3:0]                  port_busy;
   logic [RING-1:0]             ring_valid;
   logic [RING-1:0][9:0]        ring_flow;
@@ -470,6 +472,9 @@ module tm_flow_sched
     .added_valid   (admit_added_valid),
     .added_deficit (admit_added_deficit),
     .closes        (closes),
+    .handed_valid  (close_handed),
+    .handed_class  (close_handed_class),
+    .handed_port   (close_handed_port),
     .data_bank     (admit_data_bank),
     .data_word     (admit_data_word),
     .vtime         (vtime),
@@ -620,7 +625,7 @@ module tm_flow_sched
   // ahead may read the word in the cycle of the close. The admit of the flow
   // in A0, if any, leaves that read out. A dropped arrival of the flow three
   // cycles ahead lets the return read, because the arrival behind it is
-  // most often dropped too, and if it is not, its read fails the close.
+  // most often dropped too, and if it is not, the close hands it the word.
   // A return leaves the read to its port's look-up of the same bank when the
   // next cycle's admit names that bank, because the admit's write in A3
   // would fail the close. It keeps the read when the last cycle's admit
@@ -732,9 +737,11 @@ module tm_flow_sched
     .admit_enq_port      (admit_enq_port),
     .credit_spare        (credit_spare),
     .merged              (admit_merged),
+    .handed_valid        (close_handed),
+    .handed_class        (close_handed_class),
+    .handed_port         (close_handed_port),
     .close_valid         (close_valid),
     .close_failed        (close_failed),
-    .close_own_read      (close_own_read),
     .close_tag           (close_tag),
     .close_head          (close_head),
     .close_head_write    (close_head_write),
@@ -1352,7 +1359,7 @@ module tm_flow_sched
       logic lookup_counted;
       logic return_counted;
       own_close = admit_write_valid && admit_write_flow == oldest_flow[p];
-      other_failed[p] = failed_by_admit[p] && !own_close && !close_own_read[p];
+      other_failed[p] = failed_by_admit[p] && !own_close;
       lookup_counted = lookup_lost[p] && address_of(admit_read_flow) != lookup_address[p];
       return_counted = (return_lost[p] && admit_read_flow != return_flow[p])
                     || (idle_blocked[p] && admit_write_banks[return_bank[p]] && admit_write_flow != return_flow[p])
@@ -1449,7 +1456,7 @@ module tm_flow_sched
     if (checking_q && !restart) begin
       for (int p = 0; p < 4; p++) begin
         assert (!(return_grant[p] && admit_write_valid && admit_write_flow == return_flow[p]));
-        assert (!(close_valid[p] && admit_read_possible && admit_read_flow == oldest_flow[p]));
+        assert (!(close_valid[p] && admit_read_valid && admit_read_flow == oldest_flow[p]));
       end
     end
   end

@@ -48,6 +48,12 @@ module tm_flow_sched_admit
   // closes in this cycle, at most one for each port
   input  patch_t [3:0]              closes,
 
+  // a close of the flow in A0 that hands the admit its word, with the
+  // word's class and port
+  input  logic                      handed_valid,
+  input  logic [3:0]                handed_class,
+  input  logic [1:0]                handed_port,
+
   // read word of the bank read in A0, two cycles later, of which the lane
   // uses the fields up to the class
   output logic [2:0]                data_bank,
@@ -166,7 +172,7 @@ module tm_flow_sched_admit
     a0.port = adm_port;
     a0.weight = adm_weight;
     a0.deficit = adm_deficit[15:4];
-    a0.read = adm_valid && !lane_admit;
+    a0.read = adm_valid && !lane_admit && !handed_valid;
   end
 
   assign a0_charge = charge(adm_length, adm_deficit[15:4]);
@@ -203,6 +209,12 @@ module tm_flow_sched_admit
   assign close1 = close_of(closes, a1_q.flow);
   assign close2 = close_of(closes, a2_q.flow);
 
+  // A handed word is queued until the close, which then writes the state and
+  // the deficit. The class and port come from the close's read and cannot
+  // change while the flow is queued, and the macro's weight is the one that
+  // the arrival carries, since every settings write of the flow has passed
+  // the lane. A settings write cannot know the old weight, so it is marked
+  // deferred and writes in any case.
   always_comb begin
     known_t base;
 
@@ -213,6 +225,13 @@ module tm_flow_sched_admit
       base = record_q.state;
       base.deferred = 1'b0;
       base.unwritten = 8'd0;
+    end else if (handed_valid) begin
+      base.valid = 1'b1;
+      base.queued = 1'b1;
+      base.class_id = handed_class;
+      base.port = handed_port;
+      base.weight = adm_weight;
+      base.deferred = adm_kind;
     end
     known1_next = apply(base, close0);
     patch1_next = base.valid ? '0 : close0;

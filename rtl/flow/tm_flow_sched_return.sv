@@ -37,11 +37,9 @@ module tm_flow_sched_return
   input  logic [1:0]            admit_enq_port,
   input  logic [3:0]            credit_spare,
 
-  // closes in R4, and closes that failed, whose port reads again, among
-  // them those that met a read of their own flow's admit
+  // closes in R4, and closes that failed, whose port reads again
   output logic [3:0]            close_valid,
   output logic [3:0]            close_failed,
-  output logic [3:0]            close_own_read,
   output logic [3:0][17:0]      close_tag,
   output logic [3:0][15:0]      close_head,
   output logic [3:0]            close_head_write,
@@ -50,6 +48,12 @@ module tm_flow_sched_return
 
   // the admit's write carried by a close of its flow
   output logic                  merged,
+
+  // a close that hands its word to the admit of its flow in A0, with the
+  // word's class and port
+  output logic                  handed_valid,
+  output logic [3:0]            handed_class,
+  output logic [1:0]            handed_port,
 
   // every flow in R4, for the readers that keep away from its write
   output logic [3:0]            pending_valid,
@@ -68,6 +72,7 @@ module tm_flow_sched_return
   logic [SLOTS-1:0][1:0]  r3_port_q;
   logic [SLOTS-1:0][16:0] r3_charge_q;
   logic [SLOTS-1:0][7:0]  r3_weight_q;
+  logic [SLOTS-1:0][3:0]  r3_class_q;
   logic [SLOTS-1:0][17:0] r3_prev_q;
   logic [SLOTS-1:0]       r4_valid_q;
   logic [SLOTS-1:0][1:0]  r4_port_q;
@@ -129,6 +134,7 @@ module tm_flow_sched_return
   logic [SLOTS-1:0]       r4_next_flow_q;
   logic [SLOTS-1:0]       r4_next_bank_q;
   logic [SLOTS-1:0]       r4_read_q;
+  logic [3:0]             r4_class_q;
   logic [3:0][2:0]        oldest_added;
   logic [3:0][2:0]        second_added;
 
@@ -167,20 +173,38 @@ module tm_flow_sched_return
     end
   end
 
+  // the class of the slot whose flow the next admit reads, of which there is
+  // one at most, since the slots name different ports
+  logic [SLOTS-1:0] r3_read;
+  logic [3:0]       r3_read_class;
+
+  always_comb begin
+    r3_read_class = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      r3_read[s] = r3_valid_q[s] && admit_arriving_read && admit_arriving_flow == r3_flow[s];
+      r3_read_class = r3_read_class | ({4{r3_read[s]}} & r3_class_q[s]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       r4_added_q[s] <= r3_added[s];
       r4_next_flow_q[s] <= admit_next_flow == r3_flow[s];
       r4_next_bank_q[s] <= bank_of(admit_next_flow) == bank_of(r3_flow[s]);
-      r4_read_q[s] <= admit_arriving_read && admit_arriving_flow == r3_flow[s];
+      r4_read_q[s] <= r3_read[s];
     end
+    r4_class_q <= r3_read_class;
   end
 
   // R4 close
   // a slot that cannot close fails, and every younger return of its port is
   // cancelled with it, so that the port's returns close in order
-  // A read of the slot's word by the admit in A0 would meet the close's
-  // write at the macro, so the close fails. R0 keeps most such reads away.
+  // The admit of the slot's flow in A0 would read the word in the cycle of
+  // the close, and that read would meet the close's write at the macro. A
+  // slot that can close therefore hands the admit its word instead, and the
+  // admit leaves the read out. The admit lane's A3 then holds the dropped
+  // arrival that let R0 go, so only the credits can fail such a close, and
+  // they come from registers.
   // An admit of the slot's flow that keeps the weight gives its write to the
   // close, which adds the admit's deficit. The close writes the head, since
   // an admit records only beside a return whose length is not zero.
@@ -190,11 +214,12 @@ module tm_flow_sched_return
   logic [SLOTS-1:0][2:0]  bank;
   logic [SLOTS-1:0][11:0] after;
   logic [3:0]             failed;
-  logic [3:0]             own_read;
+  logic [SLOTS-1:0]       handed;
 
   always_comb begin
     failed = '0;
-    own_read = '0;
+    handed_valid = 1'b0;
+    handed_port = '0;
     for (int s = 0; s < SLOTS; s++) begin
       logic [13:0] left;
       flow[s] = oldest_flow[r4_port_q[s]];
@@ -207,16 +232,17 @@ module tm_flow_sched_return
       after[s] = deficit_sum(left);
       ready[s] = !(admit_write_valid && r4_next_bank_q[s] && !carries[s])
               && !(admit_enq_valid && admit_enq_port == r4_port_q[s])
-              && credit_spare[r4_port_q[s]]
-              && !r4_read_q[s];
+              && credit_spare[r4_port_q[s]];
       if (r4_valid_q[s] && !ready[s]) begin
         failed[r4_port_q[s]] = 1'b1;
       end
-      if (r4_valid_q[s] && r4_read_q[s]) begin
-        own_read[r4_port_q[s]] = 1'b1;
-      end
+      handed[s] = r4_valid_q[s] && r4_read_q[s] && credit_spare[r4_port_q[s]];
+      handed_valid = handed_valid || handed[s];
+      handed_port = handed_port | ({2{handed[s]}} & r4_port_q[s]);
     end
   end
+
+  assign handed_class = r4_class_q;
 
   always_comb begin
     close_valid = '0;
@@ -260,7 +286,6 @@ module tm_flow_sched_return
   end
 
   assign close_failed = failed;
-  assign close_own_read = own_read;
 
   always_comb begin
     merged = 1'b0;
@@ -276,6 +301,7 @@ module tm_flow_sched_return
   logic [SLOTS-1:0]       r2_keep;
   logic [SLOTS-1:0][16:0] r2_charge;
   logic [SLOTS-1:0][7:0]  r2_weight;
+  logic [SLOTS-1:0][3:0]  r2_class;
   logic [SLOTS-1:0][17:0] r2_prev;
 
   always_comb begin
@@ -299,6 +325,7 @@ module tm_flow_sched_return
       r2_keep[s] = r2_valid_q[s] && !failed[r2_port_q[s]];
       r2_charge[s] = charge(next_head, word.deficit);
       r2_weight[s] = word.weight;
+      r2_class[s] = word.class_id;
       r2_prev[s] = word.tag;
     end
   end
@@ -328,6 +355,7 @@ module tm_flow_sched_return
     r3_port_q <= r2_port_q;
     r3_charge_q <= r2_charge;
     r3_weight_q <= r2_weight;
+    r3_class_q <= r2_class;
     r3_prev_q <= r2_prev;
     r4_port_q <= r3_port_q;
     r4_prev_q <= r3_prev_q;
@@ -364,6 +392,15 @@ module tm_flow_sched_return
           assert (r4_flow_q[s] == flow[s]);
           assert (r4_next_flow_q[s] == (admit_write_flow == flow[s]));
         end
+      end
+    end
+  end
+
+  // a close that hands its word lands
+  always_ff @(posedge clk) begin
+    if (checking_q && !restart) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        assert (!(handed[s] && !ready[s]));
       end
     end
   end
