@@ -1095,6 +1095,8 @@ from placement, for use until the partitions are routed.
      - the partition's constraints
    * - ``<partition>.gds``
      - layout (routed partitions only)
+   * - ``<partition>_<corner>_clock.txt``
+     - mean clock arrival at the partition's registers
 
 Each Liberty file is written in an OpenROAD session with only its own corner
 loaded, because a session with several corners gives every view the slow
@@ -1108,7 +1110,11 @@ A placed partition has no tree, and its clock pin would present the whole
 ideal clock net (2.3 pF) to the top. Its views give the clock pin the input
 capacitance of the partition's future root buffer (``BUFx12f``) instead, and
 an insertion delay of zero. Both are estimates until the routed views
-replace them.
+replace them. A partition taken after its tree (``cts`` or ``grt``) keeps the
+tree as built, and its wires are estimated from placement with the clock
+wires at M5's resistance, as its own tree stage estimates them. With the
+platform's average resistance, run 26's flow partition read a mean insertion
+delay of 232.2 ps at SS, against 199.8 ps on M5.
 
 Clock tree
 ~~~~~~~~~~
@@ -1121,6 +1127,20 @@ register tree to match that tree's latency, which it takes from the views'
 pin capacitance. With the 2.3 pF of a placed partition's ideal clock net,
 the register tree came out 12 ns long with 699 delay buffers.
 
+The register tree is then balanced on its own. The tree builder names the
+repeaters of its long wires ``wire*``, and the step that moves far clock
+pins to a nearer buffer takes every clock load not named ``clkbuf_*`` for a
+register. In run 28 it gave one such repeater a ``BUFx4`` of its own, and the
+53 flops behind it, port 0's head-length buffer in the west channels, were
+clocked 100 ps after the others. The repeaters are therefore renamed as tree
+buffers before that step. A branch whose flops all lie more than 4 ps after
+the flops' mean, and 8 ps on average, is then moved up its tree to the net
+whose earlier arrival takes out about that much, in two passes, and a leaf
+whose flops lie more than 8 ps before the mean gets delay buffers ahead of it.
+In run 28 this took the top's flops from 377.1 to 430.4 ps at SS (a spread
+of 53.3 ps) to 385.0 to 404.1 ps, with 24 branches and leaves moved or
+delayed.
+
 The partitions are then balanced to the top's flops. The offset of a
 partition is the clock arrival at its pin, plus its mean insertion delay, less
 the mean arrival at the top's flops of ``clk``
@@ -1131,10 +1151,13 @@ which its view session writes beside each view (``<partition>_<corner>_clock.txt
 Up to run 21 the top took the view's ``max_clock_tree_path`` instead, the
 latest register with the late derate: 191.8 ps in run 21's queue partition at
 SS against a mean of 154.9 ps, so every partition was balanced about 37 ps
-early. While any partition is more than
-20 ps later than the flops, a delay buffer is added ahead of the register
-tree's root. Each partition that is then more than 20 ps earlier gets delay
-buffers ahead of its own driver. The tree builder ignores
+early. While any partition is more than 4 ps later than the flops, a delay
+buffer is added ahead of the register tree's root. Each partition that is
+then more than 4 ps earlier gets delay buffers (``BUFx4``, 13 to 25 ps each)
+ahead of its own driver, and the last of them takes the size from ``BUFx2``
+to ``BUFx6f`` that leaves the offset nearest zero, or is taken out again. Up
+to run 21 the balance was 20 ps, and run 20's flat timing found the flow
+partition's registers 16 ps after the top's. The tree builder ignores
 ``set_clock_latency`` on pins, so the balance is built into the tree, not
 constrained.
 

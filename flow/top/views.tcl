@@ -25,8 +25,11 @@ if {$stage ne "placed"} {
 read_sdc $work/$partition.sdc
 source $platform/setRC.tcl
 # Before detailed routing (cts, grt) the wires are estimated from placement, with the tree
-# as built.
+# as built. The clock wires take M5's resistance, as in the partition's own tree and global
+# route stages. With the platform's average, run 26's flow partition read a mean insertion
+# delay of 232.2 ps at SS against 199.8 ps on M5, and the top balanced it to the former.
 if {$stage in {placed cts grt}} {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
   read_spef $source/${stage}_$corner.spef
