@@ -1097,6 +1097,9 @@ from placement, for use until the partitions are routed.
      - layout (routed partitions only)
    * - ``<partition>_<corner>_clock.txt``
      - mean clock arrival at the partition's registers
+   * - ``<partition>_budgets.txt``
+     - the setup budget of every port in ``func``, from the partition's
+       constraints
 
 Each Liberty file is written in an OpenROAD session with only its own corner
 loaded, because a session with several corners gives every view the slow
@@ -1160,6 +1163,30 @@ to run 21 the balance was 20 ps, and run 20's flat timing found the flow
 partition's registers 16 ps after the top's. The tree builder ignores
 ``set_clock_latency`` on pins, so the balance is built into the tree, not
 constrained.
+
+Partition budgets in the top's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views carry each partition's own times, so the top's flow could spend on
+its side of a pin the slack that the partition kept inside, and flat timing
+then found the pin over the partition's budget (`Partition port budgets`_).
+Every flow session of the top therefore holds its side of each queue
+partition pin to the budget of ``constraints/tm_queue.sdc`` at SS, which the
+view session writes to ``tm_queue_budgets.txt``. An output's arc from the
+clock pin takes the partition's mean insertion delay plus the period, less
+the setup uncertainty and the budget, the latest time at which the budget
+lets the output change. An input's setup check takes the period less the
+uncertainty, the budget and the mean insertion delay, so the input must
+arrive within its budget of the partition's mean clock arrival. Only setup at
+SS is held so, and only in the flow's sessions: sign-off and
+``flow/top/timing.tcl`` time the views as they are. ``scan_en`` and
+``test_mode`` have no arc from the clock in the view and stay as they are.
+The flow partition's pins are left to their views, because flat timing
+judges them by their slack. On a placement of run 28 without them, the
+budgets turned ``u_queue0/flush`` from +168.1 ps to -113.3 ps and
+``dep0_valid`` from +131.4 ps to -91.7 ps, close to what flat timing had found
+over their budgets there (97 and 46 ps). Placed and repaired with them, every
+queue partition pin was within its budget in flat timing after the tree.
 
 Routing layers
 ~~~~~~~~~~~~~~

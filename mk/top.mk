@@ -69,7 +69,7 @@ endef
 $(foreach p,$(TOP_PARTITIONS),$(eval $(call route_spef,$(p))))
 
 define top_handoff
-$(TOP_BLOCKS)/$1/$1.lef $(TOP_BLOCKS)/$1/$1.v: $(TOP_BLOCKS)/$1/$1_SS.lib
+$(TOP_BLOCKS)/$1/$1.lef $(TOP_BLOCKS)/$1/$1.v $(TOP_BLOCKS)/$1/$1_budgets.txt: $(TOP_BLOCKS)/$1/$1_SS.lib
 
 $(TOP_VIEWS_DIR)/$1.sdc: constraints/$1.sdc
 	@mkdir -p $$(@D)
@@ -114,8 +114,10 @@ $(TOP_DIR)/$1.odb: $(TOP_DIR)/$1.hash
 	  || { tail -n 20 $(TOP_DIR)/logs/$1_image.log; exit 1; }
 endef
 
-# placement reads the slow views; the tree and everything after it repair hold at the fast ones
-TOP_VIEWS := $(foreach p,$(TOP_PARTITIONS),$(TOP_BLOCKS)/$(p)/$(p).lef $(TOP_BLOCKS)/$(p)/$(p)_SS.lib)
+# placement reads the slow views and the port budgets; the tree and everything after it repair
+# hold at the fast views
+TOP_VIEWS := $(foreach p,$(TOP_PARTITIONS),$(TOP_BLOCKS)/$(p)/$(p).lef $(TOP_BLOCKS)/$(p)/$(p)_SS.lib \
+  $(TOP_BLOCKS)/$(p)/$(p)_budgets.txt)
 TOP_FAST_VIEWS := $(foreach p,$(TOP_PARTITIONS),$(TOP_BLOCKS)/$(p)/$(p)_FF.lib)
 $(eval $(call top_stage,floorplan,flow/top/floorplan.tcl,$(TOP_DIR)/synth.v $(TOP_VIEWS)))
 $(eval $(call top_stage,scan,flow/top/scan.tcl,$(TOP_DIR)/floorplan.odb))

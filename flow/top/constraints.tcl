@@ -10,6 +10,55 @@ proc read_top_constraints {} {
   unset_case_analysis [get_ports scan_en]
   source $::platform/setRC.tcl
   set_dont_use [get_lib_cells $::dont_use]
+  hold_partition_budgets
+}
+
+# The top's side of each pin of the partitions in budget_masters is held to the partition's
+# budget, as flat timing holds it. An output then leaves the partition as late as its budget
+# allows, and an input must arrive within its budget of the partition's mean clock arrival.
+# Against the views alone, which carry the partition's own times, run 28's top left
+# u_queue0/flush 97 ps over its 700 ps in flat timing. Only setup at SS is held so.
+proc hold_partition_budgets {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $::budget_masters} {
+      continue
+    }
+    set name [$inst getName]
+    set latency [partition_latency $master SS]
+    set channel [open $::env(BLOCKS_DIR)/$master/${master}_budgets.txt]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    set period [lindex [lsearch -inline $lines {clock *}] 1]
+    set uncertainty [lindex [lsearch -inline $lines {uncertainty *}] 1]
+    if {![string is double -strict $period] || ![string is double -strict $uncertainty]} {
+      error "no clock in the budgets of $master"
+    }
+    set clock [get_pins $name/clk]
+    set scene [expr {[llength $::corners] > 1 ? {-scene SS} : {}}]
+    # pins without an arc from the clock in the view, such as test_mode, are left out
+    suppress_message STA 2516
+    set untimed {}
+    foreach line $lines {
+      lassign $line direction port budget
+      if {$direction eq "output"} {
+        set held [catch {set_assigned_delay -cell -max {*}$scene -from $clock -to [get_pins $name/$port] \
+          [expr {$latency + $period - $uncertainty - $budget}]}]
+      } elseif {$direction eq "input"} {
+        set held [catch {set_assigned_check -setup {*}$scene -from $clock -to [get_pins $name/$port] \
+          [expr {$period - $uncertainty - $budget - $latency}]}]
+      } else {
+        continue
+      }
+      if {$held} {
+        lappend untimed $port
+      }
+    }
+    unsuppress_message STA 2516
+    if {[llength $untimed]} {
+      puts "budgets of $name: no arc from clk to [join $untimed {, }]"
+    }
+  }
 }
 
 # With several corners open, every corner first gets the partitions' slow views with the rest

@@ -2,6 +2,9 @@
 set partitions {u_queue0 tm_queue u_queue1 tm_queue u_flow tm_flow u_queue2 tm_queue u_queue3 tm_queue}
 set partition_orientation R0
 set partition_masters {tm_queue tm_flow}
+# flat timing judges the queue partition's pins against its budgets, the flow partition's by
+# their slack
+set budget_masters {tm_queue}
 foreach master $partition_masters {
   lappend macro_lefs $::env(BLOCKS_DIR)/$master/$master.lef
   lappend macro_libs $::env(BLOCKS_DIR)/$master/${master}_SS.lib

@@ -61,6 +61,29 @@ set channel [open $handoff/${partition}_${corner}_clock.txt w]
 puts $channel [format "%.2f" [mean_clock_arrival clk]]
 close $channel
 
+# Port budgets of the functional constraints, which the top holds its side of each pin to
+# (hold_partition_budgets), from the slow session. The constraints are written back out so
+# that every port's delay can be read one by one.
+if {$corner eq "SS"} {
+  write_sdc -no_timestamp $work/${partition}_written.sdc
+  set budgets {}
+  set channel [open $work/${partition}_written.sdc]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^create_clock -name clk -period (\S+)} $line -> period]} {
+      set budgets [linsert $budgets 0 "clock $period"]
+    } elseif {[regexp {^set_clock_uncertainty -setup (\S+) clk$} $line -> uncertainty]} {
+      lappend budgets "uncertainty $uncertainty"
+    } elseif {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{clk\}\].* -max .*\[get_ports \{(\S+)\}\]$} \
+        $line -> direction delay port]} {
+      lappend budgets "$direction $port $delay"
+    }
+  }
+  close $channel
+  set channel [open $handoff/${partition}_budgets.txt w]
+  puts $channel [join $budgets \n]
+  close $channel
+}
+
 # abstract and netlist once, from the slow session
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $handoff/$partition.lef
