@@ -171,7 +171,10 @@ Running the checks
      - the top
    * - ``make checks-estimate``
      - netlists and parasitics estimated from each level's placed database,
-       in ``build/checks/estimate``
+       or from the stage that ``ESTIMATE_STAGE_<level>`` names (``final``
+       takes the level's extracted files as they are), in
+       ``build/checks/estimate``, with the clock wires on the layer of each
+       level's own tree stage (M5 in the partitions, M6 at the top)
    * - ``make checks-cases``
      - every failing case below
 

@@ -82,21 +82,38 @@ check-channels:
 	  || { grep -E '^(FAIL|Error)' $(CHECKS_DIR)/channels.log; exit 1; }
 	@tail -n 1 $(CHECKS_DIR)/channels.log
 
-# Netlists and parasitics estimated from each level's placed database, in the layout that
-# CHECKS_FROM expects. The top reads the partitions' views for their bus ports.
+# Netlists and parasitics estimated from each level's database, in the layout that CHECKS_FROM
+# expects: placed by default, or the stage that ESTIMATE_STAGE_<level> names (cts and grt
+# keep their tree, grt estimates from its routes). A final level is taken as it was extracted.
+# The clock wires take the layer of each level's own tree stage. The top reads the
+# partitions' views for their bus ports.
 ESTIMATE_DIR := $(CHECKS_DIR)/estimate
-checks-estimate:
-	@for level in tm_queue tm_flow huila_tm; do \
-	  mkdir -p $(ESTIMATE_DIR)/$$level; \
-	  env ODB=$(CHECKS_LAYOUT_FROM)/$$level/placed.odb NETLIST=$(ESTIMATE_DIR)/$$level/final.v \
-	    SPEF=$(ESTIMATE_DIR)/$$level/final_SS.spef \
-	    EXTRA_LIBS="$$(test $$level = huila_tm && ls $(CHECKS_LAYOUT_FROM)/huila_tm/blocks/*_SS.lib)" \
-	    $(OPENROAD) scripts/estimate_views.tcl > $(ESTIMATE_DIR)/$$level/estimate.log 2>&1 \
-	    || { tail -n 20 $(ESTIMATE_DIR)/$$level/estimate.log; exit 1; }; \
-	  cp $(ESTIMATE_DIR)/$$level/final_SS.spef $(ESTIMATE_DIR)/$$level/final_FF.spef; \
-	  echo "$$level: estimated views in $(ESTIMATE_DIR)/$$level"; \
-	done
+ESTIMATE_STAGE_tm_queue ?= placed
+ESTIMATE_STAGE_tm_flow ?= placed
+ESTIMATE_STAGE_huila_tm ?= placed
+ESTIMATE_CLOCK_LAYER_tm_queue := M5
+ESTIMATE_CLOCK_LAYER_tm_flow := M5
+ESTIMATE_CLOCK_LAYER_huila_tm := M6
 
+define estimate_level
+@mkdir -p $(ESTIMATE_DIR)/$1
+@if [ $(ESTIMATE_STAGE_$1) = final ]; then \
+  for file in final.v final_SS.spef final_FF.spef; do ln -sf $(abspath $(CHECKS_LAYOUT_FROM)/$1/$$file) $(ESTIMATE_DIR)/$1/$$file; done; \
+else \
+  env ODB=$(CHECKS_LAYOUT_FROM)/$1/$(ESTIMATE_STAGE_$1).odb NETLIST=$(ESTIMATE_DIR)/$1/final.v \
+    SPEF=$(ESTIMATE_DIR)/$1/final_SS.spef CLOCK_LAYER=$(ESTIMATE_CLOCK_LAYER_$1) \
+    GLOBAL_ROUTES=$(if $(filter grt,$(ESTIMATE_STAGE_$1)),1,0) \
+    EXTRA_LIBS="$(if $(filter huila_tm,$1),$$(ls $(CHECKS_LAYOUT_FROM)/huila_tm/blocks/*/*_SS.lib))" \
+    $(OPENROAD) scripts/estimate_views.tcl > $(ESTIMATE_DIR)/$1/estimate.log 2>&1 \
+    || { tail -n 20 $(ESTIMATE_DIR)/$1/estimate.log; exit 1; }; \
+  cp $(ESTIMATE_DIR)/$1/final_SS.spef $(ESTIMATE_DIR)/$1/final_FF.spef; \
+fi
+@echo "$1: views of $(ESTIMATE_STAGE_$1) in $(ESTIMATE_DIR)/$1"
+
+endef
+
+checks-estimate:
+	$(foreach level,tm_queue tm_flow huila_tm,$(call estimate_level,$(level)))
 # Each check must fail on its bad input. A case target passes when the check fails with
 # the expected message.
 CASES_DIR := $(CHECKS_DIR)/cases
