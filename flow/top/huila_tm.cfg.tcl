@@ -37,6 +37,10 @@ set m9_offset 1.0
 
 # placement and repair
 set place_density 0.55
+# the head-length buffers' registers stand in the upper rows (um) of the north channel within
+# a reach (um) of the flow partition's return pins
+set return_region_height 4.32
+set return_region_reach 40.0
 set setup_margin 20
 set macro_halo $partition_halo
 
