@@ -25,8 +25,11 @@ if {$stage ne "placed"} {
 read_sdc $work/$partition.sdc
 source $platform/setRC.tcl
 # Before detailed routing (cts, grt) the wires are estimated from placement, with the tree
-# as built.
+# as built. The clock wires take M5's resistance, as in the partition's own tree and global
+# route stages. With the platform's average, run 26's flow partition read a mean insertion
+# delay of 232.2 ps at SS against 199.8 ps on M5, and the top balanced it to the former.
 if {$stage in {placed cts grt}} {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
   read_spef $source/${stage}_$corner.spef
@@ -57,6 +60,29 @@ report_clock_latency > $work/${partition}_${corner}_latency.txt
 set channel [open $handoff/${partition}_${corner}_clock.txt w]
 puts $channel [format "%.2f" [mean_clock_arrival clk]]
 close $channel
+
+# Port budgets of the functional constraints, which the top holds its side of each pin to
+# (hold_partition_budgets), from the slow session. The constraints are written back out so
+# that every port's delay can be read one by one.
+if {$corner eq "SS"} {
+  write_sdc -no_timestamp $work/${partition}_written.sdc
+  set budgets {}
+  set channel [open $work/${partition}_written.sdc]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^create_clock -name clk -period (\S+)} $line -> period]} {
+      set budgets [linsert $budgets 0 "clock $period"]
+    } elseif {[regexp {^set_clock_uncertainty -setup (\S+) clk$} $line -> uncertainty]} {
+      lappend budgets "uncertainty $uncertainty"
+    } elseif {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{clk\}\].* -max .*\[get_ports \{(\S+)\}\]$} \
+        $line -> direction delay port]} {
+      lappend budgets "$direction $port $delay"
+    }
+  }
+  close $channel
+  set channel [open $handoff/${partition}_budgets.txt w]
+  puts $channel [join $budgets \n]
+  close $channel
+}
 
 # abstract and netlist once, from the slow session
 if {$corner eq "SS"} {
