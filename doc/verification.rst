@@ -249,7 +249,11 @@ Runs
        (offsets -2 and -6); a return with a dropped zero-length packet of
        its flow at -5 and a passed one at -2 must be followed by the flow's
        next departure as soon as with the dropped packet alone, so it
-       closes at its first attempt (r + 6); zero returns of flows 3 and 10 (one bank, ports
+       closes at its first attempt (r + 6); the same pair is swept with the
+       dropped packet at each offset from -8 to 0 and the passed one 1 to 4
+       edges behind it or left out (45 returns), and every next departure
+       must come at most three cycles later than after a return that meets
+       no arrival; zero returns of flows 3 and 10 (one bank, ports
        0 and 1) are taken 1 cycle apart and together, and both flows must
        be idle, out of the rings and depart again; and in 40 trials a
        settings write that repeats a weight lands next to a passed packet

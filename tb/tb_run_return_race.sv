@@ -27,6 +27,13 @@ module tb_run_return_race;
   localparam int PASSED_AT = -2;
   localparam int SOURCE_LEAD = 2;
 
+  // Sweep of the same pair: the dropped arrival at each offset from -8 to 0
+  // of the return, the passed one 1 to 4 edges behind it.
+  localparam int SWEEP_FLOW = 800;
+  localparam int SWEEP_DROPPED_FIRST = -8;
+  localparam int SWEEP_DROPPED_LAST = 0;
+  localparam int SWEEP_BEHIND = 4;
+
   // flows 3 and 10 share bank 3, on ports 0 and 1
   localparam int BANK_FLOW_A = 3;
   localparam int BANK_FLOW_B = 10;
@@ -166,6 +173,7 @@ module tb_run_return_race;
     close_meets_read(1'b0, -8, 2, READ_AT_CLOSE, CLOSE_FIRST);
     close_meets_read(1'b1, -9, -3, READ_AT_IDLE_CLOSE, CLOSE_FIRST + 20);
     close_behind_drop();
+    close_behind_drop_sweep();
     idle_closes_on_one_bank();
     kept_decision();
     weight_in_flight();
@@ -306,6 +314,114 @@ module tb_run_return_race;
       huila_tm_tb.fail($sformatf("a return with a passed arrival three edges behind a dropped one closes at r + %0d, not at r + 6",
                                  6 + delays[1] - delays[0]));
     end
+  endtask
+
+  // One return of a flow with a second packet queued, so that it is not
+  // zero, with a dropped zero-length arrival of the flow at the given offset
+  // from it if with_dropped is set and a passed one behind that if behind is
+  // not 0. The delay runs from the return to the flow's next departure, both
+  // from the egress unit's own edges.
+  task automatic sweep_trial(input int flow, input logic with_dropped, input int dropped, input int behind, output longint delay);
+    longint returns_before;
+    longint accepted_before;
+    longint drops;
+    longint due;
+    longint dropped_at;
+    longint passed_at;
+    longint returned_at;
+    int     arrivals;
+    logic   landed;
+    huila_tm_tb.return_latency[0] = CLOSE_LATENCY;
+    huila_tm_tb.snapshot_at_return[0] = 1'b0;
+    huila_tm_tb.common.log_start(0);
+    returns_before = huila_tm_tb.egress0.returns;
+    drops = huila_tm_tb.model.drops;
+    huila_tm_tb.source.send(flow, 100, RACE_CLASS, 0, 0);
+    huila_tm_tb.source.send(flow, 200, RACE_CLASS, 0, 0);
+    while (huila_tm_tb.common.log_size(0) == 0) begin
+      huila_tm_tb.common.cycles(1);
+    end
+
+    // arrivals placed against the return's edge
+    due = huila_tm_tb.cycle + CLOSE_LATENCY + 1;
+    accepted_before = huila_tm_tb.source.accepted;
+    arrivals = 0;
+    if (with_dropped) begin
+      huila_tm_tb.source.send_at(flow, 0, RACE_CLASS, 0, due + dropped - SOURCE_LEAD);
+      arrivals++;
+    end
+    if (behind != 0) begin
+      huila_tm_tb.source.send_at(flow, 300, RACE_CLASS, 0, due + dropped + behind - SOURCE_LEAD);
+      arrivals++;
+    end
+    dropped_at = -1;
+    passed_at = -1;
+    while (huila_tm_tb.common.log_size(0) < 2 && huila_tm_tb.cycle < due + 400) begin
+      huila_tm_tb.common.cycles(1);
+      if (dropped_at < 0 && with_dropped && huila_tm_tb.source.accepted == accepted_before + 1) begin
+        dropped_at = huila_tm_tb.source.last_accepted_at;
+      end
+      if (passed_at < 0 && behind != 0 && huila_tm_tb.source.accepted == accepted_before + arrivals) begin
+        passed_at = huila_tm_tb.source.last_accepted_at;
+      end
+    end
+    returned_at = huila_tm_tb.egress0.last_return_at;
+    if (huila_tm_tb.common.log_size(0) < 2) begin
+      huila_tm_tb.fail($sformatf("flow %0d did not depart again within 400 cycles of its return", flow));
+      delay = 0;
+    end else begin
+      delay = huila_tm_tb.common.log_at(0, 1) - returned_at;
+    end
+    landed = huila_tm_tb.egress0.returns == returns_before + 1 && huila_tm_tb.source.accepted == accepted_before + arrivals
+             && huila_tm_tb.common.log_flow(0, 0) == flow && (huila_tm_tb.common.log_size(0) < 2 || huila_tm_tb.common.log_flow(0, 1) == flow)
+             && (!with_dropped || dropped_at - returned_at == dropped) && (behind == 0 || passed_at - returned_at == dropped + behind);
+
+    // only the zero-length arrival dropped, and no deficit, once judged
+    huila_tm_tb.common.wait_drained(2000);
+    if (huila_tm_tb.model.drops != drops + (with_dropped ? 1 : 0) || huila_tm_tb.model.last_deficit[flow] != 0) begin
+      landed = 1'b0;
+    end
+    if (!landed) begin
+      huila_tm_tb.fail($sformatf("flow %0d: arrivals at %0d and %0d from the return, %0d drops and a deficit of %0d, not %0d and %0d with %0d and none, so the sweep misses its case",
+                                 flow, dropped_at < 0 ? 0 : dropped_at - returned_at, passed_at < 0 ? 0 : passed_at - returned_at, huila_tm_tb.model.drops - drops,
+                                 huila_tm_tb.model.last_deficit[flow], dropped, dropped + behind, with_dropped ? 1 : 0));
+    end
+  endtask
+
+  // The pair of close_behind_drop at every offset of the sweep, and the
+  // dropped arrival alone. Each delay is compared with that of a return that
+  // meets no arrival, which closes at the earliest, r + 6. Arrivals without a
+  // deficit keep a return from being read for three cycles in a row at most,
+  // and a failed close costs five, so a delay more than three cycles longer
+  // means that the return missed its first attempt. The bound of r + 11 on
+  // its own would let a failure at r + 6 pass.
+  task automatic close_behind_drop_sweep();
+    longint lone;
+    int     flow;
+    int     misses;
+    flow = SWEEP_FLOW;
+    misses = 0;
+    sweep_trial(flow, 1'b0, 0, 0, lone);
+    flow++;
+    $display("close sweep: a return that meets no arrival is followed by its flow's next departure %0d cycles later", lone);
+    for (int dropped = SWEEP_DROPPED_FIRST; dropped <= SWEEP_DROPPED_LAST; dropped++) begin
+      string row;
+      for (int behind = 0; behind <= SWEEP_BEHIND; behind++) begin
+        longint delay;
+        sweep_trial(flow, 1'b1, dropped, behind, delay);
+        row = {row, $sformatf(" %0d", delay - lone)};
+        if (delay - lone > 3) begin
+          misses++;
+          huila_tm_tb.fail($sformatf("flow %0d: with a dropped arrival at %0d from the return and %s, the flow departs again %0d cycles later, %0d more than after a lone return, so the return closes at r + %0d and not at its first attempt",
+                                     flow, dropped, behind == 0 ? "no passed one" : $sformatf("a passed one at %0d", dropped + behind),
+                                     delay, delay - lone, 6 + delay - lone));
+        end
+        flow++;
+      end
+      $display("close sweep: dropped arrival at %0d, next departure later than after a lone return by (dropped alone, then passed 1 to %0d behind)%s", dropped, SWEEP_BEHIND, row);
+    end
+    $display("close sweep: %0d of %0d returns missed their first attempt", misses, (SWEEP_DROPPED_LAST - SWEEP_DROPPED_FIRST + 1) * (SWEEP_BEHIND + 1));
+    huila_tm_tb.egress0.record = 1'b0;
   endtask
 
   // no mismatch, no stray beyond the wrong flow's, every class depth back at 0
