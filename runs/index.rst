@@ -572,3 +572,13 @@ is the standard-cell area over the core as the flow's report gives it.
      - 40, then 32
      - not run
      - 8,594 of 26,554 at global route (49% with the macros)
+   * - :doc:`r28_top_rebuild`
+     - ``e2b91d8`` and the top flow's changes up to ``5c79ac2``
+     - ``huila_tm``
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
