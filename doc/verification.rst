@@ -657,6 +657,11 @@ waits for more than three cycles in a row only for its own flow's writes,
 which only a stream with 256 units or more on every packet makes, and no
 run sends one. ``tm_flow.toml`` and ``tm_queue.toml`` were not measured.
 
+At ``fba5229`` the top gives 99.3% of the lines (2,557 of 2,574) and 98.4%
+of the branches (989 of 1,005), with the same branch of the wait count
+among the misses. The partitions' figures at this commit are those of their
+sign-off runs.
+
 Mutants
 -------
 
@@ -766,11 +771,18 @@ hold stops only their look-ups. Even a read in the flush cycle would change
 no pin, because the flush clears every reader, so the word read is never
 used, and the clear then writes every word.
 
-The top's draw at ``a6ca2fa``, before the fill_drain cases, catches 28 of
-30 and 16 of 20 and passes (``signoff run signoff/huila_tm.toml -j 2 --only
-lock,design,bench,coverage,mutants``, 1,450 s), with survivors top 14, 25,
-99 (now ``tm_flow_sched.sv:944``), 101, 106 and 108. The draws of
-``tm_flow`` and ``tm_queue`` were not run on this RTL.
+At ``fba5229`` (the RTL of ``37c2f6f``), ``signoff run
+signoff/huila_tm.toml -j 3 --only lock,design,bench,coverage,mutants``
+passes, and the top's draw catches 29 of 30 and 17 of 20 (997 s for the
+mutants). The tool proves top 27 (``tm_flow_cfg.sv:127``) and top 93
+(``tm_top_bist.sv:105``) equivalent. The survivors are top 14
+(``tm_queue_order.sv:14``), 100 (``tm_flow_sched.sv:974``, ``!restart``
+stuck at 1 in ``bank_ren``), 102 (``tm_sram.sv:156``) and 110
+(``tm_queue_heap.sv:264``). They make the same changes as top 14, 99, 101
+and 108 of the draw at ``0c83d5b``, and the arguments above and below apply
+to them unchanged. Top 25 and 106 of that draw are caught by fill_drain.
+The draws of ``tm_flow`` and ``tm_queue`` on this RTL are those of their
+sign-off runs.
 
 .. list-table::
    :header-rows: 1
