@@ -1702,10 +1702,11 @@ keeps about 100 of the 4,800 for flops that timing repair may clone, so its
 budget is 4,700. The counts below come from a synthesis of ``tm_flow`` by the
 steps of ``flow/synth.tcl`` (``read_slang``, ``synth -flatten -booth``,
 ``dfflibmap``, ``abc`` with ``flow/abc.script`` at 1,176 ps) on the SS
-libraries of all three flavours, with flops grouped by register name in the
-netlist. The left column is the design with one look-up lane, one return lane
-and 12 in-flight entries. The right column is this design with rings of 9
-entries, synthesized at ``a6ca2fa`` (``make tm_flow-synth``).
+libraries of all three flavours, with the flops of the netlist grouped by the
+register that each name stands for in the RTL. The left column is the design
+with one look-up lane, one return lane and 12 in-flight entries. The right
+column is this design with rings of 9
+entries, synthesized at ``37c2f6f`` (``make tm_flow-synth``).
 
 .. list-table::
    :header-rows: 1
@@ -1719,16 +1720,16 @@ entries, synthesized at ``a6ca2fa`` (``make tm_flow-synth``).
      - 1,104
    * - register bus and settings window
      - 160
-     - 160
+     - 62
    * - arrival path, with its macro group's registers
      - 904
-     - 904
+     - 977
    * - schedule macro registers: request, write selects, fail bit and
        (right) observe flop of each macro, the admit lane's writer, the
        close writer (left) or the port writers (right), bist expected word,
        fill and clear
      - 254
-     - 370
+     - 339
    * - in-flight table of 12 entries of 73 bits with its close index (left),
        rings of 36 entries of 11 bits with their counts (right)
      - 881
@@ -1736,17 +1737,17 @@ entries, synthesized at ``a6ca2fa`` (``make tm_flow-synth``).
    * - look-up slots, lanes and results, with the class-decrement queue on the
        left
      - 268
-     - 260
+     - 264
    * - admit lane and its view of the words
      - 332
-     - 355
+     - 379
    * - return inputs (left), return inputs, return queues, credits owed and
        the match and length look-ahead bits (right)
      - 108
      - 280
    * - return lane (left), return pipeline (right)
      - 96
-     - 368
+     - 382
    * - ``V``
      - 72
      - 72
@@ -1761,7 +1762,7 @@ entries, synthesized at ``a6ca2fa`` (``make tm_flow-synth``).
      - 69
    * - sweeper and its list, register window
      - 93
-     - 68
+     - 102
    * - one flop that synthesis leaves without a name
      - 1
      - 1
@@ -1770,33 +1771,46 @@ entries, synthesized at ``a6ca2fa`` (``make tm_flow-synth``).
      - 44
    * - total
      - 4,464
-     - 4,691
+     - 4,711
 
-Both columns group the flops by the same register names, so a register that
-moved between modules stays in its row (``V`` was in the admit lane on the
-left). The rings hold 11 bits an entry against 73 in the table, because the
+A register that moved between modules stays in the row of its unit (``V``
+was in the admit lane on the left). In the right column a flop is placed by
+the unit whose RTL holds its register, also where the netlist names it after
+a net that it drives. The metering group's write register appears as
+``u_cfg.window_word`` (64 flops) and the metering macros' fail bits as
+``bist_fail`` (8), and both count with the arrival path. The length and
+weight of the admit in A3 appear as ``admit_write_word`` (24) and count with
+the admit lane, the oldest flow of each ring appears as ``closes`` and the
+class kept for a handed word as ``close_handed_class``. The rings hold 11
+bits an entry against 73 in the table, because the
 tag, class, weight, deficit and next length stay in the word or the return
 queue and the crossings are two counts a ring (see `Tags and virtual
-time`_), which saves 413. The return side grows by 444, of which each port's
-return queue holds 64 bits of lengths, the three pipeline slots take about
-95 each (the word's charge, weight and tag in R3, the increment and tag in
-R4), the additions of the last two cycles 36 and the sums and compares that
-R3 forms for each slot's close 45. The look-up results take
+time`_), which saves 409. The return side grows by 458, of which each port's
+return queue holds 64 bits of lengths, the three pipeline slots take 99
+each (the word's charge, weight, class and tag in R3, the increment and tag
+in R4), the additions of the last two cycles 36 and the sums and compares
+that R3 forms for each slot's close 45. R4 keeps the class of the slot whose
+flow the next admit reads (4 flops), for the close that hands its word to
+that admit. The look-up results take
 16 flops on each port instead of one register for all, since the flow comes
 from the ring, and the class of each port's result goes to its own
 decrement lane, which replaces the queue of decrements (28 flops) of the
-design with one lane. The macro registers grow by 60 with the write selects
-of five writers on each macro and the port writers' head and field groups,
-by 8 with the observe flop of each macro (see `Macros and lanes`_), and by
-48 with the port writers' deficit registers.
+design with one lane. Each port's look-up lane also keeps the hold for the
+admit in A3, decided a cycle ahead (1 flop a port). The macro registers
+hold 15 flops on each macro (the read request, the write selects of five
+writers, the fail bit and the observe flop, see `Macros and lanes`_), 71 in
+the admit lane's writer and 132 in the port writers, of which 48 are their
+deficit registers. The rotating order of the read arbitration (2 flops) is
+counted with them.
 The admit lane's views hold 8 bits each for the deficit not yet written
 (see `Admit lane`_) and the lane keeps the rings' two answers for A3, and
 the valve holds its count, its port and bank and its
 throttle and stop bits (12). Beside those registers, the deficit left
 by a close takes the 36 flops of the additions (the newer shares its flow
 with the decision kept for one cycle), the 45 of the sums and compares for
-R4, and 12 for the patch of a close that
-an admit's read misses. Each port keeps a mark of a close failed by an
+R4, and 16 for the patch of a close that
+an admit's read misses, 12 of them for its deficit. Each port keeps a mark
+of a close failed by an
 admit, a mark of the admit lane's write of its oldest entry's bank or
 enqueue on the port in the last cycle and a count of its return's waits for
 its own flow's writes (4 flops a port, 16). The enqueue outputs hold 3 flops for the low bits of an admit's
@@ -1814,8 +1828,10 @@ rings (7 flops). A ring of 7
 entries would save 88 flops and a ring of 8 entries 44, with the bound of
 `Rates and back-pressure`_ falling to ``7 / (12 + E)`` or ``8 / (12 + E)``.
 The assertion flops (``checking_q``) do not appear, since synthesis ignores
-the assertions that load them. The total is 9 flops below the budget of
-4,700, so the three scan chains take at most 1,564 flops each.
+the assertions that load them. The total is 11 flops above the budget of
+4,700, so the flow partition is over its own budget. The scan stage stitches
+its three chains with 1,570, 1,570 and 1,571 flops, which stay within the
+limit of 1,600.
 
 The SRAM wrappers of the flow partition hold no bit-wise write mask. The
 metering group writes whole words, and ``tm_sram_lane`` forms each writer's
