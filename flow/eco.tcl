@@ -159,8 +159,22 @@ if {[info exists ::env(ECO_REPAIR)]} {
   }
   timing_report $reports/eco_$::env(ECO_REPAIR)_before_timing.txt
 
-  # cells as routed, to find what the repair adds, resizes or moves
+  # A later pass repairs only a result within 50 ps of met, and otherwise changes nothing, so
+  # that the passes end with the result as routed. The later passes are there for the wire
+  # buffers of the pass before, which took run 19's flow partition from -43.4 ps to met, while
+  # a pass on a result further off changed over 2,000 nets of the flow partition, whose routing
+  # again along the kept guides takes about an hour (run 29).
   set block [ord::get_db_block]
+  set routed_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$::env(ECO_REPAIR) ne "repair1" && $routed_slack < -50.0} {
+    puts [format "eco: routed setup slack %.1f ps, more than 50 ps from met, so no repair" $routed_slack]
+    write_db $::env(ECO_OUT)
+    set channel [open $::env(ECO_NETS) w]
+    close $channel
+    exit
+  }
+
+  # cells as routed, to find what the repair adds, resizes or moves
   set routed {}
   foreach inst [$block getInsts] {
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
