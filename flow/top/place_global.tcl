@@ -47,8 +47,11 @@ foreach inst [$block getInsts] {
 puts [format "return buffers: %d registers in x %.1f to %.1f um" $members \
   [expr {$pins_west / $dbu - $return_region_reach}] [expr {$pins_east / $dbu + $return_region_reach}]]
 
+# Placement by wire length and routability alone. With the partitions' routed views, the
+# timing-driven mode stopped in each of its iterations, virtual or not, with RSZ-2008 (wire step
+# options empty) on a long-wire repeater that its own repair had inserted (run 30). The
+# repair stage then buffers and sizes the top's paths.
 global_placement \
-  -timing_driven \
   -routability_driven \
   -density $place_density \
   -pad_left 1 \
