@@ -95,29 +95,30 @@ freeze, and of the layout runs in ``runs/``.
        centre through the gaps between them.
      - serious
      - The plan's facing pair of each bank still left 12,717 overflows
-       (run 5), because the logic that joins the banks (the 8:1 read
-       selects of each group) sat in neighbouring channels and was wired
-       over the macros between them. The schedule macros now stand in the
-       north row and the metering macros in the south row, two banks of one
-       group facing each shared channel, with every macro's back against
-       another macro or the core edge, and a 4.32 um margin leaves a
-       routing strip between each macro row and the die edge. This departs
-       from the plan's fix and has not been reviewed again.
+       (run 5), because the logic that joins the banks sat in neighbouring
+       channels and was wired over the macros between them. The metering
+       macros now stand in the west half and the schedule macros in the
+       east half, facing pairs sharing a channel with every macro's back
+       against another macro or the core edge. Schedule banks 0 and 1 stand
+       alone in the north row at the ends of the ports' channel, and banks 2
+       to 7 in the south row (run 27). This departs from the plan's fix and
+       has not been reviewed again.
      - flow partition floorplan and global route (``runs/``)
-     - open: 96 overflows after global-route repair (runs 19 and 20); the
-       ECO stage's routing now blocks V4 and M5 over the macros' free edge
-       strips, and run 20's flow partition ends without a marker and passes
-       sign-off (run 19 kept two at macro pin edges; 43 and none in run 17,
-       with three-cut macro-grid vias; 84 and 4 in run 16, 1,230 and 218 in run 13, 140 and 12 in run 12, 682 in
-       run 6, 40,941 in run 2)
+     - open: 453 overflows before global-route repair and 141 after it in
+       run 29, on and beside the south pair of schedule banks 3 and 4, and
+       6 markers after detailed routing (run 27 on run 26's netlist: 40 and
+       32; run 26's floorplan: 706 and 853; run 20, the earlier schedule
+       side: 96 after repair and no marker at sign-off)
    * - R9
      - Two scan chains could not hold the flow partition's flops.
      - serious
      - Three chains in each partition and one in the top; wrappers share
        registers across banks.
      - scan chain report of each placed partition
-     - met: chains of 1,465, 1,488 and 1,048, and the shift simulation
-       passes through all 16 (runs 19 and 20, final netlists)
+     - chains of 1,465 in each queue partition (run 25), 1,570, 1,570 and
+       1,571 in the flow partition (run 29) and 1,048 in the top (run 30),
+       all within 1,600; the shift simulation passed through all 16 on run
+       20's final netlists and has not run on runs 29 and 30
    * - R10
      - One flow could not depart again before its return, so a port with
        four flows reached 0.18 departures per cycle.

@@ -582,3 +582,33 @@ is the standard-cell area over the core as the flow's report gives it.
      - not recorded
      - not run
      - not recorded
+   * - :doc:`r29_flow_routed`
+     - ``37c2f6f``
+     - ``tm_flow``
+     - detailed route; ECO stage running
+     - -128.1 (``func``, routed, before the ECO stage)
+     - -59,767.9
+     - -1.0 (flow's constraints)
+     - 453, then 141
+     - 6
+     - 8,796 of 26,554 at global route (50% with the macros)
+   * - :doc:`r30_top_routed`
+     - ``9ff264a`` and ``374d905`` (``tm_queue``)
+     - ``tm_queue``
+     - sign-off
+     - +11.6 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,854 of 11,847
+   * - :doc:`r30_top_routed`
+     - ``873de5f``
+     - ``huila_tm``
+     - detailed route; ECO stage running
+     - -29.9
+     - -79.8
+     - +7.3
+     - 0
+     - 0
+     - 1,325 of 100,245 after placement

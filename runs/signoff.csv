@@ -35,12 +35,17 @@ tm_flow,synth_cells,45470
 tm_flow,timed_endpoints,33066
 tm_flow,wire_length_um,493415
 tm_queue,bench_arrivals_per_kcycle,1000
-tm_queue,bench_bank_departures_per_kcycle,357
-tm_queue,bench_bank_half_departures_per_kcycle,359
+tm_queue,bench_bank_departures_per_kcycle,368
+tm_queue,bench_bank_half_departures_per_kcycle,364
 tm_queue,bench_bank_quarter_departures_per_kcycle,378
-tm_queue,bench_bank_third_departures_per_kcycle,370
+tm_queue,bench_bank_third_departures_per_kcycle,372
 tm_queue,bench_bist_cycles,5302
 tm_queue,bench_departures_per_kcycle,398
+tm_queue,bench_dropped_classes_arrivals_per_kcycle,1000
+tm_queue,bench_dropped_red_arrivals_per_kcycle,1000
+tm_queue,bench_dropped_red_departures_per_kcycle,52
+tm_queue,bench_dropped_wred_arrivals_per_kcycle,1000
+tm_queue,bench_dropped_wred_departures_per_kcycle,52
 tm_queue,bench_gaps_e1_departures_per_kcycle,50
 tm_queue,bench_gaps_e2_departures_per_kcycle,45
 tm_queue,bench_large_stream_cycles,120
@@ -49,6 +54,18 @@ tm_queue,bench_one_path_departures_per_kcycle,253
 tm_queue,bench_shaped3_arrivals_per_kcycle,1000
 tm_queue,bench_shaped4_arrivals_per_kcycle,1000
 tm_queue,bench_shaped5_arrivals_per_kcycle,1000
+tm_queue,bench_spread128_arrivals_per_kcycle,1000
+tm_queue,bench_spread192_arrivals_per_kcycle,1000
+tm_queue,bench_spread256_arrivals_per_kcycle,1000
+tm_queue,bench_spread512_arrivals_per_kcycle,1000
+tm_queue,bench_spread512_reads_arrivals_per_kcycle,992
+tm_queue,bench_spread64_arrivals_per_kcycle,1000
+tm_queue,bench_spread_seed1_arrivals_per_kcycle,1000
+tm_queue,bench_spread_seed2_arrivals_per_kcycle,1000
+tm_queue,bench_spread_seed3_arrivals_per_kcycle,1000
+tm_queue,bench_spread_seed4_arrivals_per_kcycle,1000
+tm_queue,bench_spread_seed5_arrivals_per_kcycle,1000
+tm_queue,bench_spread_seed6_arrivals_per_kcycle,1000
 tm_queue,bench_stream_arrivals_per_kcycle,1000
 tm_queue,bench_turns_departures_per_kcycle,359
 tm_queue,bench_verdict_cycles,9
@@ -59,7 +76,7 @@ tm_queue,excepted_endpoints,0
 tm_queue,exceptions,4
 tm_queue,hold_slack_ns,0.006667
 tm_queue,period_ns,1.176
-tm_queue,power_mw,40.9647
+tm_queue,power_mw,40.9602
 tm_queue,setup_slack_ns,0.01158
 tm_queue,synth_cells,34836
 tm_queue,timed_endpoints,28665

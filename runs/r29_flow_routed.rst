@@ -1,0 +1,118 @@
+Run 29: the flow partition with every repair, routed and signed off
+===================================================================
+
+Run 29 takes the flow partition at ``37c2f6f`` from synthesis to GDS and
+sign-off. Its RTL carries every repair of the schedule side, the valve's
+mends (a count that follows one port and one of its banks, and a return
+that goes ahead of its flow's dropped arrivals), the close that hands its
+word to an admit of its flow, and three timing changes (the tag compare as
+a borrow tree, the look-up hold decided a cycle ahead, the register
+window's registered count). Its floorplan is run 27's: schedule banks 0
+and 1 alone in the north row, banks 2 to 7 in the south row, in the outline
+of 275.886 by 108.0 um.
+
+How it was run
+--------------
+
+``make tm_flow-grt THREADS=8`` and then ``make tm_flow-routed THREADS=8`` in
+a checkout of ``37c2f6f`` from an empty build folder, from 07:26.
+Synthesis to global route with its repair took 34 minutes and detailed
+routing 58 minutes. The first ECO stage was stopped while it routed its first pass,
+because each of its passes would have routed every net again (2,110 changed
+nets against a limit of 500), and ``972c019`` then let a later pass repair
+only a routed result within 50 ps of met. The stage was started again with
+that rule and stopped once more when the machine ran out of memory: its
+routing session (25 GB) ran beside the top's detailed route and the queue
+partition's ECO stage, and the kernel ended it. The third start ran beside
+the top alone.
+Its first pass changed the same 2,110 nets, and its routing of every net
+along the kept guides stood at 839 markers after its twelfth optimization
+iteration (the detailed route had 6 at that point) when this record was
+written.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 27 (run 26's netlist)
+     - run 29 (``37c2f6f``)
+   * - flops (synthesis)
+     - 4,673
+     - 4,711
+   * - scan chains after stitching (limit 1,600)
+     - 1,557, 1,558 and 1,558
+     - 1,570, 1,570 and 1,571
+   * - standard cells after placement (taps and ties included)
+     - 70,624 (8,775 buffers)
+     - 71,930 (9,546 buffers)
+   * - setup after placement (SS), out of the macros
+     - +16.9 ps
+     - +11.9 ps, +22.9 ps
+   * - setup after the tree (SS), hold, out of the macros
+     - +20.8 ps, +8.0 ps
+     - +11.6 ps, +8.1 ps, +11.6 ps
+   * - global route before repair: setup, overflow
+     - -154.3 ps, 40 (M2 9, M3 7, M4 13, M5 11)
+     - -231.3 ps on 1,834 endpoints, 453 (M2 321, M3 33, M4 77, M5 22)
+   * - global route after repair: setup, hold, overflow
+     - -136.4 ps, +7.1 ps, 32
+     - -173.8 ps on 1,347 endpoints (-48.1 ns), +1.2 ps, 141 (M2 79, M3
+       32, M4 19, M5 11)
+   * - detailed route: markers, setup with the flow's constraints, setup
+       with ``func``'s (``test_mode`` and ``scan_en`` held at 0)
+     - not run
+     - 6 (5 shorts, 1 cut spacing), -180.6 ps on 1,350 endpoints, -128.1
+       ps on 1,308 endpoints (-59.8 ns)
+
+The flow's own reports time ``test_mode`` and ``scan_en`` as signals, so
+that hold is repaired on the test logic too. Their worst paths before the
+repair at global route run through the test bypass of the schedule macros
+(``observe_q`` of bank 6 into the return pipeline's ``r3_charge_q``) and
+from ``test_mode`` into ``cfg_rdata``, which ``func`` holds still. With
+``func``'s constraints the routed partition misses by 128.1 ps, in two
+groups of one-cycle paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - worst slack, routed, ``func`` at SS
+   * - schedule macro read data through the bank select and the tag
+       compare into each port's ``vtime`` and ``crossing_q`` (bank 6 to
+       port 1)
+     - -128.1 ps
+   * - return pipeline's ``r4_port_q`` into the admit lane's record, the
+       port rings' lengths and entries and the ports' issue registers
+     - -95.9 ps
+
+The borrow tree took the compare's own depth down, but the read word still
+crosses the schedule half from the farthest bank to every port in one
+cycle, after 240 ps in the macro. Both groups are set by the RTL's cycle
+boundaries, not by the floorplan or the repair: the read word needs a
+register beside its bank before the compare, and the close's port needs a
+cycle before the rings and the admit lane use it. Each adds a cycle to the
+departure loop of the specification, so neither was tried in this run.
+
+Global route overflowed more than run 27's on the same floorplan (453
+before repair against 40). The overflows stand where run 27's did, on and
+beside the south pair of schedule banks 3 and 4 (x 190 to 220 um, at the
+pair's north end). The netlist has 1,306 more cells after placement than
+run 26's, mostly buffers. Detailed routing nevertheless closed to 6
+markers.
+
+.. image:: images/r29_tm_flow_route.png
+   :alt: flow partition after detailed routing, run 29
+
+.. image:: images/r29_tm_flow_congestion.png
+   :alt: global-route congestion of the flow partition before repair, run 29
+
+Not run or not met
+------------------
+
+The ECO stage, the final stage, GDS and the partition's sign-off had not
+ended when this record was written, so the partition's coverage and
+mutants on this RTL, its IR drop and its routed utilization are not known
+here. The scan shift simulation has not run on this netlist.

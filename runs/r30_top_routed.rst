@@ -1,0 +1,130 @@
+Run 30: the queue partition rebuilt and the top laid out on the repaired partitions
+=================================================================================
+
+Run 30 rebuilds the queue partition from an empty build folder and lays out
+the top on it and on the flow partition of run 29. It is the first top with
+every repair of the schedule side and with run 27's floorplan of the flow
+partition, whose pins over the schedule channel moved.
+
+Queue partition
+---------------
+
+``make tm_queue-routed THREADS=4`` in the main checkout at ``9ff264a`` from
+07:25, then ``make signoff-tm_queue SIGNOFF_CORES=4`` at ``374d905``. The
+queue partition's RTL, scripts and settings are those of run 25, and every
+figure came out as in run 25::
+
+    SIGNOFF PASS tm_queue: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 25
+     - run 30
+   * - sign-off setup (SS), hold (FF)
+     - +11.6 ps, +6.7 ps
+     - +11.6 ps, +6.7 ps
+   * - into and out of the macros, the flow's routed report
+     - 474.1 ps, 714.9 ps
+     - 474.1 ps, 714.9 ps
+   * - IR drop (VDD, VSS), utilization, placed cells
+     - 0.40%, 0.31%, 52.5%, 35,855
+     - 0.40%, 0.31%, 52.5%, 35,855
+   * - coverage (lines, branches), mutants (all, control)
+     - not run in run 25
+     - 99.1%, 99.1%, 28 of 30, 20 of 20
+
+The ECO stage's new rule for later passes (``972c019``) reran that stage.
+Its passes changed 145 nets, then 4, then none, as before, and the database
+it wrote was the same byte for byte, so make stopped there and the sign-off
+above stands for the scripts of ``972c019``.
+
+Top
+---
+
+A first top was built with ``make top-grt PARTITION_STAGE=placed
+THREADS=3`` from 08:25, on the placed views of both partitions, to try the
+top flow's changes of run 28 on the moved pins. It reached global route at
+08:42 with the following figures, and was then replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (SS)
+     - hold
+     - overflow
+   * - placed (timing-driven global placement)
+     - +23.8 ps
+     - +13.8 ps
+     - not run
+   * - tree
+     - +21.9 ps
+     - +9.9 ps
+     - not run
+   * - global route after repair
+     - +6.6 ps
+     - +7.8 ps
+     - 0
+
+The top itself was then built with ``make -o build/tm_queue/final.odb -o
+build/tm_flow/route.odb top-eco PARTITION_STAGE_tm_queue=final
+PARTITION_STAGE_tm_flow=route THREADS=3``: the queue partition's final
+views and the flow partition's views from its detail-routed database before
+its ECO stage, whose parasitics ``flow/extract.tcl`` extracted. The ``-o``
+options kept make from starting the partitions' own stages, which another
+make was running at the time. Timing-driven global placement stopped with::
+
+    [CRITICAL RSZ-2008] buffering pin wire957/Y: wire step options empty
+
+on a long-wire repeater that the placer's own repair had inserted. The same
+stop came with ``-keep_resize_below_overflow 0``, whose timing-driven
+iterations are virtual (``wire957``), and with ``set_opt_config
+-disable_buffer_pruning true`` (``wire990``). Each was tried in a session of
+its own on a copy of the power-grid database. Global placement by wire
+length and routability ran, and ``873de5f`` made it the top's placement.
+The repair stage then buffers ``scan_en`` and the long channel nets, which
+placement alone leaves at -20.4 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (SS), the flow's report
+     - hold
+     - overflow or markers
+   * - placed
+     - -0.3 ps, 7 endpoints (``scan_en`` into port 3's head-length buffer)
+     - +14.0 ps
+     - not run
+   * - tree
+     - +21.3 ps
+     - +9.3 ps
+     - not run
+   * - global route after repair
+     - -18.1 ps, 3 endpoints (port 0's enqueue pins)
+     - +9.0 ps
+     - 0
+   * - detailed route (71 minutes)
+     - -29.9 ps, 5 endpoints, -79.8 ps in all
+     - +7.3 ps
+     - 0 markers
+
+The tree balances the partitions within -5.0 and +3.9 ps of the top's
+flops, which span 368.4 to 414.7 ps at SS (``cts_partition_clocks.txt``).
+The paths that miss leave the register of port 0's tag steering for
+``u_queue0``'s ``enq_tag`` and ``enq_flow`` pins, which every session of
+the top's flow holds to the queue partition's input budget. Sign-off times
+the views as they are.
+
+.. image:: images/r30_huila_tm_route.png
+   :alt: top after detailed routing, run 30
+
+State at this record
+--------------------
+
+The top's ECO stage changed 749 nets in its first pass and was routing them
+again when this record was written. Its relink to the flow partition's final
+views, its final stage, its sign-off, flat timing, the scan shift
+simulation and the hand-off had not run.
