@@ -1360,7 +1360,8 @@ waits, so the rate falls first at a large E.
 
 Arrivals add the admit lane's read, which every bank grants first, and its
 writes, on whose bank a close in R4 fails. The table below is the output of
-``make rates`` at ``a6ca2fa`` (see :doc:`verification`).
+``make rates`` at ``fba5229``, the same as at ``a6ca2fa`` (see
+:doc:`verification`).
 
 Departures per cycle of each of four ports (the mean of the four), from
 ``+test=rates +rates_table=ports +rates_e=E +rates_gap=G``. Each port p has
