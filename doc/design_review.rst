@@ -117,8 +117,8 @@ freeze, and of the layout runs in ``runs/``.
      - scan chain report of each placed partition
      - chains of 1,465 in each queue partition (run 25), 1,570, 1,570 and
        1,571 in the flow partition (run 29) and 1,048 in the top (run 30),
-       all within 1,600; the shift simulation passed through all 16 on run
-       20's final netlists and has not run on runs 29 and 30
+       all within 1,600; the shift simulation passes through all 16 on the
+       placed netlists of runs 29 and 30 (and on run 20's final netlists)
    * - R10
      - One flow could not depart again before its return, so a port with
        four flows reached 0.18 departures per cycle.

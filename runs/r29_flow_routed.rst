@@ -26,9 +26,12 @@ routing session (25 GB) ran beside the top's detailed route and the queue
 partition's ECO stage, and the kernel ended it. The third start ran beside
 the top alone.
 Its first pass changed the same 2,110 nets, and its routing of every net
-along the kept guides stood at 839 markers after its twelfth optimization
-iteration (the detailed route had 6 at that point) when this record was
-written.
+along the kept guides stood at 793 markers after its fifteenth
+optimization iteration of 16 (the detailed route had 6 at that point) when
+this record was written. The markers fall by a few tens an iteration, so
+the first pass will end with several hundred against the detailed route's
+6, and the rule of the later passes, which drops a pass that leaves more
+markers than the one before, does not apply to the first.
 
 Results
 -------

@@ -121,10 +121,31 @@ the views as they are.
 .. image:: images/r30_huila_tm_route.png
    :alt: top after detailed routing, run 30
 
+Scan shift
+----------
+
+``make scan-shift SCAN_STAGE=placed`` wrote each level's netlist from its
+placed database (the top's of this run, the partitions' of runs 29 and 30),
+traced the chains and shifted a walking one through each::
+
+    trace: 16 of 16 chains traced, 23339 scan flops on chains
+    PASS chain 12: 1570 flops, parity 0, walking one after 1570, 3273 bits compared
+    PASS chain 13: 1570 flops, parity 0, walking one after 1570, 3273 bits compared
+    PASS chain 14: 1571 flops, parity 1, walking one after 1571, 3272 bits compared
+    PASS chain 15: 1048 flops, parity 0, walking one after 1048, 3795 bits compared
+    scan shift: 16 passed, 0 failed
+
+The queue partitions' twelve chains hold 1,465 flops each. The build of the
+simulation took 549 s and the shift 30 s. The chains are stitched before
+the tree, and no later stage restitches them, but the final netlists were
+not written at this record, so the shift has not run on them.
+
 State at this record
 --------------------
 
-The top's ECO stage changed 749 nets in its first pass and was routing them
-again when this record was written. Its relink to the flow partition's final
-views, its final stage, its sign-off, flat timing, the scan shift
-simulation and the hand-off had not run.
+The top's ECO stage changed 749 nets in its first pass and routed them to
+no marker, after which the flow's report read +7.8 ps of setup and +14.4 ps
+of hold. Its second pass changed 143 nets and was routing them when this
+record was written. Its relink to the flow partition's final views, its
+final stage, its sign-off, flat timing, the scan shift on the final
+netlists and the hand-off had not run.

@@ -32,8 +32,9 @@ The top is laid out on the queue partition's final views and the flow
 partition's routed views, and routes without a marker (run 30). The ECO
 stages of the flow partition and the top, the top's final stage and the
 sign-off of both had not ended at this commit. Each row names its run; the
-runs are in [runs/](runs/index.rst). The text and the table describe commit
-`873de5f`, its runs 29 and 30 and the bench at `fba5229`.
+runs are in [runs/](runs/index.rst). The text and the table describe runs
+29 and 30 with the RTL of `37c2f6f` and the scripts of `873de5f`, and the
+bench at `fba5229`.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
@@ -48,7 +49,7 @@ runs are in [runs/](runs/index.rst). The text and the table describe commit
 | no control output unknown after reset (four-state) | passes, and fails on its case | `make xcheck case-xcheck` on the RTL of `37c2f6f` | met |
 | coverage 90% of lines and branches | 99.3% and 98.4% (top, `fba5229`), 99.1% and 99.1% (`tm_queue`, `374d905`); `tm_flow` not run on this RTL (99.3% and 98.3% at `0c83d5b`) | sign-off `coverage` ([verification](doc/verification.rst)) | met where run |
 | mutants, 26 of 30 and 14 of 20 | 29 and 17 (top, `fba5229`), 28 and 20 (`tm_queue`, `374d905`); `tm_flow` not run on this RTL (27 and 19 at `0c83d5b`) | sign-off `mutants` | met where run |
-| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue partition, 1,570, 1,570 and 1,571 in the flow partition, 1,048 in the top; shifted through all 16 only on run 20's netlists | runs 25, 29, 30; `scan-shift`, run 20 | open |
+| 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue partition, 1,570, 1,570 and 1,571 in the flow partition, 1,048 in the top; all 16 traced and shifted on the placed netlists of runs 29 and 30 (final netlists not yet written) | `make scan-shift SCAN_STAGE=placed`, runs 29 and 30 | met on the placed netlists |
 | SLVT at most 32% of cells | 27.5% queue (final, `check-slvt`, run 25), none in the flow partition at global route, 3.4% top after placement (flow's reports) | 25, 29, 30 | met where measured |
 | clock pin slew 60 ps at TT | 20.0 ps in the queue partition (sign-off `clocks`) | 30 | open for `tm_flow` and the top |
 | static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.40% (VDD) and 0.31% (VSS); `tm_flow` and the top not yet measured on these layouts | sign-off `ir`, 30 | open |
