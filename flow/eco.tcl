@@ -159,14 +159,22 @@ if {[info exists ::env(ECO_REPAIR)]} {
   }
   timing_report $reports/eco_$::env(ECO_REPAIR)_before_timing.txt
 
-  # A later pass repairs only a result within 50 ps of met, and otherwise changes nothing, so
-  # that the passes end with the result as routed. The later passes are there for the wire
-  # buffers of the pass before, which took run 19's flow partition from -43.4 ps to met, while
-  # a pass on a result further off changed over 2,000 nets of the flow partition, whose routing
-  # again along the kept guides takes about an hour (run 29).
+  # A pass repairs only a routed result within 50 ps of met, and otherwise changes nothing, so
+  # that the stage ends with the result as routed. The later passes are there for the wire
+  # buffers of the pass before, which took run 19's flow partition from -43.4 ps to met. A
+  # repair further off changes more than its routing can take back: on run 29's flow
+  # partition, at -180.6 ps, it changed 2,110 nets, and routing every net again along the
+  # kept guides took over two hours and stood at 793 markers against the detailed route's 6.
   set block [ord::get_db_block]
+  set channel [open $out/eco_macros.txt w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      puts $channel [$inst getName]
+    }
+  }
+  close $channel
   set routed_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  if {$::env(ECO_REPAIR) ne "repair1" && $routed_slack < -50.0} {
+  if {$routed_slack < -50.0} {
     puts [format "eco: routed setup slack %.1f ps, more than 50 ps from met, so no repair" $routed_slack]
     write_db $::env(ECO_OUT)
     set channel [open $::env(ECO_NETS) w]
@@ -322,13 +330,6 @@ if {[info exists ::env(ECO_REPAIR)]} {
 
   # the repaired database keeps the routed wires and the global router's guides
   write_db $::env(ECO_OUT)
-  set channel [open $out/eco_macros.txt w]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      puts $channel [$inst getName]
-    }
-  }
-  close $channel
   set channel [open $::env(ECO_NETS) w]
   puts -nonewline $channel [join [dict keys $touched] "\n"]
   close $channel
