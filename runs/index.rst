@@ -585,8 +585,8 @@ is the standard-cell area over the core as the flow's report gives it.
    * - :doc:`r29_flow_routed`
      - ``37c2f6f``
      - ``tm_flow``
-     - detailed route; ECO stage running
-     - -128.1 (``func``, routed, before the ECO stage)
+     - final (the ECO stage keeps the detailed route)
+     - -128.1 (``func``, routed)
      - -59,767.9
      - -1.0 (flow's constraints)
      - 453, then 141

@@ -23,15 +23,24 @@ nets against a limit of 500), and ``972c019`` then let a later pass repair
 only a routed result within 50 ps of met. The stage was started again with
 that rule and stopped once more when the machine ran out of memory: its
 routing session (25 GB) ran beside the top's detailed route and the queue
-partition's ECO stage, and the kernel ended it. The third start ran beside
-the top alone.
-Its first pass changed the same 2,110 nets, and its routing of every net
-along the kept guides stood at 793 markers after its fifteenth
-optimization iteration of 16 (the detailed route had 6 at that point) when
-this record was written. The markers fall by a few tens an iteration, so
-the first pass will end with several hundred against the detailed route's
-6, and the rule of the later passes, which drops a pass that leaves more
-markers than the one before, does not apply to the first.
+partition's ECO stage, and the kernel ended it. The third start's first pass changed the same 2,110 nets, and its routing
+of every net along the kept guides stood at 793 markers after its fifteenth
+optimization iteration of 16, where the detailed route had had 6. That
+start was stopped, and ``07659a1`` applied the rule to the first pass as
+well. The fourth start then measured the routed result and left it as it
+was::
+
+    eco: routed setup slack -180.6 ps, more than 50 ps from met, so no repair
+    eco: pass 1 changed 0 nets
+    eco: round 1 stopped, its result dropped: [ERROR DRT-1231] Pin u_sched.closes\[13\]$_DFFE_PP_/SE does not have access point
+    eco: route.odb is the routed database
+
+Its one round at the macros, which blocks the markers' boxes on M4 and
+routes their net again, stopped on a pin without access point and was
+dropped, so the detailed route stands with its 6 markers. The final stage,
+GDS and the routed timing in every mode followed, and ``make
+signoff-tm_flow SIGNOFF_CORES=4`` ran in the main checkout at ``07659a1``,
+on a copy of this build folder.
 
 Results
 -------
@@ -69,6 +78,11 @@ Results
      - not run
      - 6 (5 shorts, 1 cut spacing), -180.6 ps on 1,350 endpoints, -128.1
        ps on 1,308 endpoints (-59.8 ns)
+   * - final, the flow's routed timing in ``func`` and ``bist`` (SS setup,
+       FF hold), and in ``shift``
+     - not run
+     - -128.1 ps on 1,308 endpoints, hold -1.0 ps on 2 endpoints; +5,119.1
+       ps in ``shift``
 
 The flow's own reports time ``test_mode`` and ``scan_en`` as signals, so
 that hold is repaired on the test logic too. Their worst paths before the
@@ -115,7 +129,6 @@ markers.
 Not run or not met
 ------------------
 
-The ECO stage, the final stage, GDS and the partition's sign-off had not
-ended when this record was written, so the partition's coverage and
-mutants on this RTL, its IR drop and its routed utilization are not known
-here. The scan shift simulation has not run on this netlist.
+The partition's sign-off was running when this record was written. The
+scan shift simulation passes through its three chains on the placed
+netlist (run 30) and has not run on the final one.

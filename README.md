@@ -24,23 +24,24 @@ and mutants pass there.
 
 The queue partition is rebuilt from an empty build folder and signed off:
 SIGNOFF PASS at `374d905` (run 30, the same figures as run 25). The flow
-partition with every repair is routed (run 29) and misses setup by 128.1 ps
-in `func` at SS before its ECO stage, on one-cycle paths that the RTL's
-cycle boundaries set: the schedule macros' read word into each port's
+partition with every repair is routed to 6 markers and through its final
+stage (run 29). It misses setup by 128.1 ps in `func` at SS, so its ECO
+stage leaves it as routed, on one-cycle paths that the RTL's cycle
+boundaries set: the schedule macros' read word into each port's
 virtual time, and the close's port into the port rings and the admit lane.
 The top is laid out on the queue partition's final views and the flow
-partition's routed views, and routes without a marker (run 30). The ECO
-stages of the flow partition and the top, the top's final stage and the
-sign-off of both had not ended at this commit. Each row names its run; the
+partition's routed views, and routes without a marker (run 30). The top's
+ECO and final stages and the sign-off of the flow partition and the top had
+not ended at this commit. Each row names its run; the
 runs are in [runs/](runs/index.rst). The text and the table describe runs
 29 and 30 with the RTL of `37c2f6f` and the scripts of `873de5f`, and the
 bench at `fba5229`.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +11.6 ps (sign-off); `tm_flow` -128.1 ps routed before its ECO stage (`func`, SS, extracted); top -29.9 ps routed before its ECO stage, at port 0's enqueue pins held to the queue partition's budget (flow's report) | 29, 30 | open |
-| hold at FF | `tm_queue` +6.7 ps (sign-off); `tm_flow` -1.0 ps on 2 endpoints routed before its ECO stage; top +7.3 ps routed (flow's reports) | 29, 30 | open |
-| 60 ps setup slack into and out of every SRAM in `func` | `tm_queue` 474.1 ps into and 714.9 ps out of its macros, routed; `tm_flow` +174.8 ps into and -128.1 ps out of its macros, routed before its ECO stage | 29, 30 | open (estimate: typical-only macro views) |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +11.6 ps (sign-off); `tm_flow` -128.1 ps routed (`func`, SS, the flow's report on extracted parasitics); top -29.9 ps routed before its ECO stage, at port 0's enqueue pins held to the queue partition's budget (flow's report) | 29, 30 | open |
+| hold at FF | `tm_queue` +6.7 ps (sign-off); `tm_flow` -1.0 ps on 2 endpoints routed; top +7.3 ps routed (flow's reports) | 29, 30 | open |
+| 60 ps setup slack into and out of every SRAM in `func` | `tm_queue` 474.1 ps into and 714.9 ps out of its macros, routed; `tm_flow` +174.8 ps into and -128.1 ps out of its macros, routed | 29, 30 | open (estimate: typical-only macro views) |
 | arrivals, 1,000 per 1,000 cycles | 1,000 in the workload, with arrivals spread over the banks (six seeds, flows 0 to 511) and while a backlogged flow's arrivals are dropped; 992 with 23 settings reads over APB | bench `workload`, `loop_rate` at `fba5229` | met |
 | departures, 500 per 1,000 cycles on the lowest port | 398 with every port draining a backlog | bench `workload` | open (review findings F1, V4) |
 | verdict within 10 cycles | 9 | bench `latency` | met |
