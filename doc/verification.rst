@@ -781,8 +781,20 @@ stuck at 1 in ``bank_ren``), 102 (``tm_sram.sv:156``) and 110
 (``tm_queue_heap.sv:264``). They make the same changes as top 14, 99, 101
 and 108 of the draw at ``0c83d5b``, and the arguments above and below apply
 to them unchanged. Top 25 and 106 of that draw are caught by fill_drain.
-The draws of ``tm_flow`` and ``tm_queue`` on this RTL are those of their
-sign-off runs.
+The queue partition's sign-off at ``374d905`` catches 28 of 30 and 20 of
+20, with survivors queue 13 and 24, proved equivalent below. The flow
+partition's sign-off at ``07659a1`` (the RTL of ``37c2f6f``) catches 26 of
+30 and 17 of 20, so its check passes, with survivors flow 1
+(``tm_flow_sched.sv:1392``, a bit of port 3's return bank inverted in the
+valve's compare), 5 (``tm_flow_meter_refresh.sv:178``, a bit of the
+saturation value), 17 (``tm_flow_sched.sv:1234``, a write-data bit into an
+enqueue tag), 22 (``tm_flow_sched_port.sv:477``, ``match_equal_q`` stuck at
+1) and control 97 (``tm_flow_sched_port.sv:152``, the look-up hold's
+compare after a pop inverted), 98 (``tm_flow_sched_admit.sv:376``) and 102
+(``tm_flow_sched.sv:1421``). Flow 5 makes the change of flow 4 at
+``076e492``, proved equivalent below. The others are not examined yet, and
+they need bench cases. The RTL's assertion on the look-up hold is not in
+the mutated netlist.
 
 .. list-table::
    :header-rows: 1

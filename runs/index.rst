@@ -585,12 +585,12 @@ is the standard-cell area over the core as the flow's report gives it.
    * - :doc:`r29_flow_routed`
      - ``37c2f6f``
      - ``tm_flow``
-     - final (the ECO stage keeps the detailed route)
-     - -128.1 (``func``, routed)
-     - -59,767.9
-     - -1.0 (flow's constraints)
+     - sign-off (FAIL)
+     - -128.1 (sign-off)
+     - -59,950
+     - -1.0 (sign-off)
      - 453, then 141
-     - 6
+     - 6 (sign-off), 2 shorts
      - 8,796 of 26,554 at global route (50% with the macros)
    * - :doc:`r30_top_routed`
      - ``9ff264a`` and ``374d905`` (``tm_queue``)

@@ -126,9 +126,54 @@ markers.
 .. image:: images/r29_tm_flow_congestion.png
    :alt: global-route congestion of the flow partition before repair, run 29
 
+Sign-off
+--------
+
+``make signoff-tm_flow SIGNOFF_CORES=4`` at ``07659a1``, 44 minutes::
+
+    SIGNOFF FAIL tm_flow (not signed off): 23 passed; failed: routing, lvs, slack, electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail setup/func/SS: -0.12812 ns (at least 0), u_sched.g_bank[6].u_sram.g_words128.u_macro/rdata_out[44] to u_sched.g_port[1].u_port.vtime[4]$_SDFFE_PP0P_/D; 1297 of 11214 endpoints miss, by 59.95 ns in all
+    fail output_setup/func/SS: -0.014288 ns (at least 0), u_sched.g_port[0].u_port.used_q[3]$_SDFF_PP0_/QN to lkr_flow[8]; 11 of 302 endpoints miss, by 0.05194 ns in all
+    fail hold/func/FF: -0.000972 ns (at least 0), u_sched.g_bank[0].u_sram.lane_wdata[220]$_SDFF_PP0_/QN to u_sched.g_bank[6].u_sram.g_words128.u_macro/wdata_in[28]; 2 of 11214 endpoints miss, by 0.001251 ns in all
+    fail slew/func/SS: 552 pins over; worst _106909_/A1 0.8572 ns (at most 0.25), _059497_/B 0.855 ns (at most 0.25)
+    fail capacitance/func/SS: 1 pins over; worst place20118/Y 62.67 fF (at most 60)
+    fail shorts: 2 shorts: net18076 to net19717 on M2 at 196.065 38.025 um, VSS to net19965 on M4 at 200.308 31.980 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 29
+   * - setup, SS (``func``, ``bist``); output setup; hold, FF
+     - -128.1 ps on 1,297 endpoints; -14.3 ps on 11 outputs; -1.0 ps on 2
+   * - slew and capacitance
+     - 552 pins over 250 ps at SS (worst 857.2 ps), one output at 62.7 fF
+   * - routing, LVS
+     - 6 markers (4 M4 shorts of one net with VSS at bank 3's macro edge,
+       one M2 short and one V3 cut spacing at x 196 um), 2 shorts
+   * - IR drop (VDD, VSS)
+     - 0.52%, 0.86% (limit 1%)
+   * - utilization, placed cells
+     - 50.0%, 70,602
+   * - coverage (lines, branches), mutants (all, control)
+     - 99.3%, 98.1%, 26 of 30, 17 of 20
+   * - clocks, DRC deck, equivalence, crossings, gate-level bench
+     - pass
+   * - power (workload, SS)
+     - 114.1 mW
+
+The ECO stage would have repaired the slew, the capacitance and the hold
+as well as setup, and the rule of ``07659a1`` leaves all of them to a
+result within 50 ps of met. A repair of the electrical limits alone, with
+setup left as routed, was not tried in this run. The draws of mutants leave
+flow 1, 5, 17 and 22 and control 97, 98 and 102. Control 97 inverts the
+look-up hold's compare after a pop (``head_admitted_q``), one of the timing
+changes of this RTL. The RTL's assertion on that register is not in the
+mutated netlist, and no bench case catches the inversion, so the bench
+needs one.
+
 Not run or not met
 ------------------
 
-The partition's sign-off was running when this record was written. The
-scan shift simulation passes through its three chains on the placed
-netlist (run 30) and has not run on the final one.
+The scan shift simulation passes through the partition's three chains on
+its placed netlist (run 30) and has not run on the final one.

@@ -30,17 +30,18 @@ stage leaves it as routed, on one-cycle paths that the RTL's cycle
 boundaries set: the schedule macros' read word into each port's
 virtual time, and the close's port into the port rings and the admit lane.
 The top is laid out on the queue partition's final views and the flow
-partition's routed views, and routes without a marker (run 30). The top's
-ECO and final stages and the sign-off of the flow partition and the top had
-not ended at this commit. Each row names its run; the
+partition's routed views, and routes without a marker (run 30). The flow
+partition's sign-off fails on setup, hold by 1.0 ps, slew, and its
+routing's 6 markers and 2 shorts (run 29). The top's ECO and final stages
+and its sign-off had not ended at this commit. Each row names its run; the
 runs are in [runs/](runs/index.rst). The text and the table describe runs
 29 and 30 with the RTL of `37c2f6f` and the scripts of `873de5f`, and the
 bench at `fba5229`.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +11.6 ps (sign-off); `tm_flow` -128.1 ps routed (`func`, SS, the flow's report on extracted parasitics); top -29.9 ps routed before its ECO stage, at port 0's enqueue pins held to the queue partition's budget (flow's report) | 29, 30 | open |
-| hold at FF | `tm_queue` +6.7 ps (sign-off); `tm_flow` -1.0 ps on 2 endpoints routed; top +7.3 ps routed (flow's reports) | 29, 30 | open |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +11.6 ps (sign-off); `tm_flow` -128.1 ps (sign-off); top -29.9 ps routed before its ECO stage, at port 0's enqueue pins held to the queue partition's budget (flow's report) | 29, 30 | open |
+| hold at FF | `tm_queue` +6.7 ps, `tm_flow` -1.0 ps on 2 endpoints (sign-off); top +14.4 ps after its first ECO pass (flow's report) | 29, 30 | open |
 | 60 ps setup slack into and out of every SRAM in `func` | `tm_queue` 474.1 ps into and 714.9 ps out of its macros, routed; `tm_flow` +174.8 ps into and -128.1 ps out of its macros, routed | 29, 30 | open (estimate: typical-only macro views) |
 | arrivals, 1,000 per 1,000 cycles | 1,000 in the workload, with arrivals spread over the banks (six seeds, flows 0 to 511) and while a backlogged flow's arrivals are dropped; 992 with 23 settings reads over APB | bench `workload`, `loop_rate` at `fba5229` | met |
 | departures, 500 per 1,000 cycles on the lowest port | 398 with every port draining a backlog | bench `workload` | open (review findings F1, V4) |
@@ -48,19 +49,19 @@ bench at `fba5229`.
 | BIST of all 36 SRAMs within 12,000 cycles, a failing macro named | 5,302 (5,352 started in traffic); `bist_stuck` names every stuck macro | bench `bist`, `bist_stuck` | met |
 | SRAM inputs observed and outputs bypassed in scan | 41 of 41 target faults and 2,656 of 2,656 pin-net faults around the flow partition's macros detected in one capture cycle | `make scan-faults` on the RTL of `37c2f6f` | met |
 | no control output unknown after reset (four-state) | passes, and fails on its case | `make xcheck case-xcheck` on the RTL of `37c2f6f` | met |
-| coverage 90% of lines and branches | 99.3% and 98.4% (top, `fba5229`), 99.1% and 99.1% (`tm_queue`, `374d905`); `tm_flow` not run on this RTL (99.3% and 98.3% at `0c83d5b`) | sign-off `coverage` ([verification](doc/verification.rst)) | met where run |
-| mutants, 26 of 30 and 14 of 20 | 29 and 17 (top, `fba5229`), 28 and 20 (`tm_queue`, `374d905`); `tm_flow` not run on this RTL (27 and 19 at `0c83d5b`) | sign-off `mutants` | met where run |
+| coverage 90% of lines and branches | 99.3% and 98.4% (top, `fba5229`), 99.1% and 99.1% (`tm_queue`, `374d905`), 99.3% and 98.1% (`tm_flow`, `07659a1`) | sign-off `coverage` ([verification](doc/verification.rst)) | met |
+| mutants, 26 of 30 and 14 of 20 | 29 and 17 (top, `fba5229`), 28 and 20 (`tm_queue`, `374d905`), 26 and 17 (`tm_flow`, `07659a1`) | sign-off `mutants` | met |
 | 16 scan chains, none over 1,600 flops, shift through all | 3 x 1,465 per queue partition, 1,570, 1,570 and 1,571 in the flow partition, 1,048 in the top; all 16 traced and shifted on the placed netlists of runs 29 and 30 (final netlists not yet written) | `make scan-shift SCAN_STAGE=placed`, runs 29 and 30 | met on the placed netlists |
 | SLVT at most 32% of cells | 27.5% queue (final, `check-slvt`, run 25), none in the flow partition at global route, 3.4% top after placement (flow's reports) | 25, 29, 30 | met where measured |
-| clock pin slew 60 ps at TT | 20.0 ps in the queue partition (sign-off `clocks`) | 30 | open for `tm_flow` and the top |
-| static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.40% (VDD) and 0.31% (VSS); `tm_flow` and the top not yet measured on these layouts | sign-off `ir`, 30 | open |
-| about 126,000 placed cells, 36 SRAMs | 227,235 cells (taps included: 35,855 per queue partition, 71,930 flow after placement, 11,885 top after placement), 36 SRAMs | 29, 30 | open |
+| clock pin slew 60 ps at TT | 20.0 ps (`tm_queue`), 21.3 ps (`tm_flow`) (sign-off `clocks`) | 29, 30 | open for the top |
+| static IR drop 1% in a partition, 2% at the top | `tm_queue` 0.40% (VDD) and 0.31% (VSS), `tm_flow` 0.52% and 0.86%; the top not yet measured on this layout | sign-off `ir`, 29, 30 | open for the top |
+| about 126,000 placed cells, 36 SRAMs | 225,907 cells (taps included: 35,855 per queue partition, 70,602 flow, 11,885 top after placement), 36 SRAMs | 29, 30 | open |
 | outline 6:1 | 799.524 by 126.63 um (6.3:1) | 30 | open |
-| utilization 52% per routed partition | 52.5% (`tm_queue`); `tm_flow` 50% at global route in its outline of 275.886 by 108.0 um (flow's report) | 29, 30 | open |
+| utilization 52% per routed partition | 52.5% (`tm_queue`), 50.0% (`tm_flow`, in its outline of 275.886 by 108.0 um) (sign-off) | 29, 30 | open |
 | top channels at most 10 um | 16 channels, none over 10 um (routed top of run 20); not checked on run 30 | `check-channels`, run 20 | open |
 | flat timing across the levels, every mode at SS and FF | not run on runs 29 and 30; run 20: setup -46.5 ps, skew 81.3 ps at SS against 50 | `check-flat`, run 20 | open |
 | `tm_flow` global route without overflow | 453 before repair and 141 after it, at the south pair of schedule banks 3 and 4; 6 markers after detailed routing | 29 | open |
-| `signoff run` of every level | `tm_queue` SIGNOFF PASS at `374d905`; `tm_flow` and the top not reached at this commit | 29, 30 | open |
+| `signoff run` of every level | `tm_queue` SIGNOFF PASS at `374d905`; `tm_flow` SIGNOFF FAIL at `07659a1` (routing, LVS, slack, electrical); the top not reached at this commit | 29, 30 | open |
 
 ECO scripts. The layouts use no ECO beyond the flow's own ECO stage
 (`flow/eco.tcl`), which every build runs after detailed routing, and the
