@@ -563,4 +563,6 @@ for {set round 1} {$round <= 2} {incr round} {
 
 file copy -force $drc $reports/eco_drc.rpt
 file copy -force $routed_odb $out/eco.odb
+# the copy keeps the date of its source, which make would take as older than the stage's hash
+file mtime $out/eco.odb [clock seconds]
 puts "eco: [file tail $routed_odb] is the routed database"

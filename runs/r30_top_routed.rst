@@ -35,10 +35,11 @@ figure came out as in run 25::
      - not run in run 25
      - 99.1%, 99.1%, 28 of 30, 20 of 20
 
-The ECO stage's new rule for later passes (``972c019``) reran that stage.
+The ECO stage's rules of ``972c019`` and ``07659a1`` reran that stage twice.
 Its passes changed 145 nets, then 4, then none, as before, and the database
-it wrote was the same byte for byte, so make stopped there and the sign-off
-above stands for the scripts of ``972c019``.
+it wrote was the same byte for byte each time, so make stopped there and the
+sign-off above stands for the scripts of ``07659a1``. The change after it
+sets only the date of a database that the stage keeps as routed.
 
 Top
 ---
