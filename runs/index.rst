@@ -605,10 +605,10 @@ is the standard-cell area over the core as the flow's report gives it.
    * - :doc:`r30_top_routed`
      - ``873de5f``
      - ``huila_tm``
-     - detailed route; ECO stage running
-     - -29.9
-     - -79.8
-     - +7.3
+     - ECO passes routed, stage stopped before its database
+     - +11.8
+     - 0
+     - +15.1
      - 0
      - 0
      - 1,325 of 100,245 after placement

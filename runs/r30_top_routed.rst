@@ -141,12 +141,34 @@ simulation took 549 s and the shift 30 s. The chains are stitched before
 the tree, and no later stage restitches them, but the final netlists were
 not written at this record, so the shift has not run on them.
 
-State at this record
---------------------
+ECO stage
+---------
 
-The top's ECO stage changed 749 nets in its first pass and routed them to
-no marker, after which the flow's report read +7.8 ps of setup and +14.4 ps
-of hold. Its second pass changed 143 nets and was routing them when this
-record was written. Its relink to the flow partition's final views, its
-final stage, its sign-off, flat timing, the scan shift on the final
-netlists and the hand-off had not run.
+The top's ECO stage made four passes, with the script of ``873de5f``. The
+first changed 749 nets and routed them to no marker, the second 143 and the
+third 32, and the fourth found nothing to change. The flow's report before
+the fourth pass, on the third pass's routing with extracted parasitics::
+
+    worst setup slack  11.8 ps
+    total negative     0.0 ps
+    failing endpoints  0
+    worst hold slack   15.1 ps
+
+The stage then stopped before it wrote ``eco.odb``::
+
+    eco: pass 4 changed 0 nets
+    [ERROR STA-0341] incomplete command at end of file.
+
+``flow/eco.tcl`` had been changed twice in the same checkout while the
+stage ran (``07659a1`` and ``1caf142``), and the session, which reads its
+script as it goes, met the changed file at its end. The routed database of
+the third pass (``eco_changed3.odb``) is in the build folder, but the stage
+must run again, with the script as committed, before the relink, the final
+stage and sign-off.
+
+Not run
+-------
+
+The top's relink to the flow partition's final views, its final stage, its
+sign-off, flat timing, the scan shift on the final netlists and the
+hand-off.

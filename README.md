@@ -32,16 +32,18 @@ virtual time, and the close's port into the port rings and the admit lane.
 The top is laid out on the queue partition's final views and the flow
 partition's routed views, and routes without a marker (run 30). The flow
 partition's sign-off fails on setup, hold by 1.0 ps, slew, and its
-routing's 6 markers and 2 shorts (run 29). The top's ECO and final stages
-and its sign-off had not ended at this commit. Each row names its run; the
+routing's 6 markers and 2 shorts (run 29). The top's ECO stage reached
++11.8 ps of setup and +15.1 ps of hold in the flow's report, but stopped
+before writing its database, because its script was changed while it ran,
+so the top's final stage and sign-off are still to run. Each row names its run; the
 runs are in [runs/](runs/index.rst). The text and the table describe runs
 29 and 30 with the RTL of `37c2f6f` and the scripts of `07659a1` (the
 top's ECO stage runs those of `873de5f`), and the bench at `fba5229`.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +11.6 ps (sign-off); `tm_flow` -128.1 ps (sign-off); top -29.9 ps routed before its ECO stage, at port 0's enqueue pins held to the queue partition's budget, and +7.8 ps after its first ECO pass (flow's report) | 29, 30 | open |
-| hold at FF | `tm_queue` +6.7 ps, `tm_flow` -1.0 ps on 2 endpoints (sign-off); top +14.4 ps after its first ECO pass (flow's report) | 29, 30 | open |
+| 1.176 ns at SS, setup slack not negative, every mode | `tm_queue` +11.6 ps (sign-off); `tm_flow` -128.1 ps (sign-off); top -29.9 ps routed before its ECO stage, at port 0's enqueue pins held to the queue partition's budget, and +11.8 ps after its third ECO pass (flow's report) | 29, 30 | open |
+| hold at FF | `tm_queue` +6.7 ps, `tm_flow` -1.0 ps on 2 endpoints (sign-off); top +15.1 ps after its third ECO pass (flow's report) | 29, 30 | open |
 | 60 ps setup slack into and out of every SRAM in `func` | `tm_queue` 474.1 ps into and 714.9 ps out of its macros, routed; `tm_flow` +174.8 ps into and -128.1 ps out of its macros, routed | 29, 30 | open (estimate: typical-only macro views) |
 | arrivals, 1,000 per 1,000 cycles | 1,000 in the workload, with arrivals spread over the banks (six seeds, flows 0 to 511) and while a backlogged flow's arrivals are dropped; 992 with 23 settings reads over APB | bench `workload`, `loop_rate` at `fba5229` | met |
 | departures, 500 per 1,000 cycles on the lowest port | 398 with every port draining a backlog | bench `workload` | open (review findings F1, V4) |
