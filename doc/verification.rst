@@ -258,10 +258,16 @@ Runs
        be idle, out of the rings and depart again; and in 40 trials a
        settings write that repeats a weight lands next to a passed packet
        whose flow closes in the cycle before its read, and the word must
-       keep that packet's deficit unless a close read it. No mismatch, and
-       every class depth returns to 0. Then a BIST run starts while port 3
-       owes a return that it then offers naming another flow, and must end
-       within 12,000 cycles with the return counted in ``STRAY``. Last, in
+       keep that packet's deficit unless a close read it. On port 1 nine
+       flows fill the ring with their returns held, so the look-ups of flows
+       910 and 911 wait in the slots, and a second packet of the shaped flow
+       911 lands at each of 15 offsets from the release. In one trial its
+       admit stands in A2 when 910 leaves its slot (taken 15 cycles ahead of
+       910's departure), and 911 must depart twice with its own lengths in
+       every trial. No mismatch, and every class depth returns to 0. Then a
+       BIST run starts while port 3 owes a return that it then offers
+       naming another flow, and must end within 12,000 cycles with the
+       return counted in ``STRAY``. Last, in
        ``owed_send_meets_admit`` from a reset, the sweeper sends owed words
        while an admit of the same flow is in flight. Every flow uses a
        shaper profile with neither refill nor burst, so every admit of a

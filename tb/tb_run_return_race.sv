@@ -74,6 +74,21 @@ module tb_run_return_race;
   localparam int OWED_SECOND = 80;
   localparam int OWED_PLAN [8] = '{1, 2, 0, 1, 2, 3, -1, 4};
 
+  // Port 1: nine flows fill the ring with their returns held, so the look-ups
+  // of X and then Y wait in the slots. Y is shaped as above, so its second
+  // packet adds a deficit and writes the queued word in A3. That packet lands
+  // at each offset in turn from the release of the returns, and in one trial
+  // it stands in A2 when X leaves its slot, so Y's look-up must wait a cycle
+  // for the write.
+  localparam int HELD_PORT = 1;
+  localparam int HELD_FILL_FIRST = 900;
+  localparam int HELD_FILL = 9;
+  localparam int HELD_X = 910;
+  localparam int HELD_Y = 911;
+  localparam int HELD_FIRST = -14;
+  localparam int HELD_LAST = 0;
+  localparam int HELD_TARGET = -15;
+
   int          schedule [longint][$];
 
   // one arrival a cycle; a taken cycle moves the arrival to the next free one
@@ -178,6 +193,7 @@ module tb_run_return_race;
     kept_decision();
     weight_in_flight();
     close_checks();
+    lookup_meets_admit();
     misnamed_return_in_drain();
     owed_send_meets_admit();
   endtask
@@ -699,6 +715,73 @@ module tb_run_return_race;
     value_scaled = ((length + 16 * deficit) * (weight + 1)) >> 4;
     return value_scaled > 65535 ? 65535 : value_scaled;
   endfunction
+
+  // Each trial logs the distance from X's departure to the acceptance of Y's
+  // second packet. Y must depart twice with its own lengths, whatever the
+  // distance, and one trial must reach the target distance.
+  task automatic lookup_meets_admit();
+    int distances[$];
+    huila_tm_tb.settings.shaper(KEPT_PROFILE, 0, 0, 0);
+    huila_tm_tb.settings.flow(HELD_Y, 0, KEPT_PROFILE, KEPT_WEIGHT);
+    huila_tm_tb.return_latency[HELD_PORT] = 0;
+    huila_tm_tb.snapshot_at_return[HELD_PORT] = 1'b0;
+    huila_tm_tb.ready_mode[HELD_PORT] = 0;
+    for (int offset = HELD_FIRST; offset <= HELD_LAST; offset++) begin
+      longint release_at;
+      longint x_at;
+      longint y_at [$];
+      int     y_lengths [$];
+
+      // ring full, X and Y in the slots
+      huila_tm_tb.common.log_start(HELD_PORT);
+      huila_tm_tb.hold_returns[HELD_PORT] = 1'b1;
+      for (int f = 0; f < HELD_FILL; f++) begin
+        huila_tm_tb.source.send(HELD_FILL_FIRST + f, 64, 0, HELD_PORT, 0);
+      end
+      while (huila_tm_tb.common.owed_on(HELD_PORT) < HELD_FILL) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      huila_tm_tb.source.send(HELD_X, 64, 0, HELD_PORT, 0);
+      huila_tm_tb.source.send(HELD_Y, 200, RACE_CLASS, HELD_PORT, 0);
+      huila_tm_tb.common.wait_verdicts(200);
+      huila_tm_tb.common.cycles(40);
+
+      // Y's second packet, and the returns released
+      release_at = huila_tm_tb.cycle + 20;
+      huila_tm_tb.source.send_at(HELD_Y, 300, RACE_CLASS, HELD_PORT, release_at + offset);
+      while (huila_tm_tb.cycle < release_at) begin
+        huila_tm_tb.common.cycles(1);
+      end
+      huila_tm_tb.hold_returns[HELD_PORT] = 1'b0;
+      huila_tm_tb.common.wait_drained(2000);
+
+      // departures of X and Y
+      x_at = -1;
+      for (int i = 0; i < huila_tm_tb.common.log_size(HELD_PORT); i++) begin
+        if (huila_tm_tb.common.log_flow(HELD_PORT, i) == HELD_X) begin
+          x_at = huila_tm_tb.common.log_at(HELD_PORT, i);
+        end else if (huila_tm_tb.common.log_flow(HELD_PORT, i) == HELD_Y) begin
+          y_at.push_back(huila_tm_tb.common.log_at(HELD_PORT, i));
+          case (HELD_PORT)
+            0: y_lengths.push_back(huila_tm_tb.egress0.log[i].length);
+            1: y_lengths.push_back(huila_tm_tb.egress1.log[i].length);
+            2: y_lengths.push_back(huila_tm_tb.egress2.log[i].length);
+            default: y_lengths.push_back(huila_tm_tb.egress3.log[i].length);
+          endcase
+        end
+      end
+      distances.push_back(int'(huila_tm_tb.source.last_accepted_at - x_at));
+      if (x_at < 0 || y_at.size() != 2 || y_at[0] < x_at || y_lengths[0] != 200 || y_lengths[1] != 300) begin
+        huila_tm_tb.fail($sformatf("look-up beside an admit, offset %0d: X departed at %0d, Y departed %0d times with lengths %s, expected X then Y with 200 and 300",
+                                   offset, x_at, y_at.size(), listing(y_lengths)));
+      end
+    end
+    $display("look-up beside an admit: Y's second packet taken at these distances from X's departure: %s", listing(distances));
+    if (distances.find_first_index(x) with (x == HELD_TARGET) .size() == 0) begin
+      huila_tm_tb.fail($sformatf("no second packet of Y was taken %0d cycles from X's departure", HELD_TARGET));
+    end
+    huila_tm_tb.settings.flow(HELD_Y, 0, 0, 0);
+  endtask
 
   // Port 3 owes the return of a departure when a BIST run starts, and
   // offers it in the drain naming another flow. The top takes it as the
