@@ -799,8 +799,14 @@ enqueue tag), 22 (``tm_flow_sched_port.sv:477``, ``match_equal_q`` stuck at
 compare after a pop inverted), 98 (``tm_flow_sched_admit.sv:376``) and 102
 (``tm_flow_sched.sv:1421``). Flow 5 makes the change of flow 4 at
 ``076e492``, proved equivalent below. The others are not examined yet, and
-they need bench cases. The RTL's assertion on the look-up hold is not in
-the mutated netlist.
+they need bench cases. For control 97, return_race's
+``lookup_meets_admit`` case fails on a copy of the RTL with that compare
+inverted and the RTL's assertion on the look-up hold removed, on the
+register-file model's check (``read and write of address 113 on one
+edge``), and passes on the unchanged RTL. loop_rate fails on that copy too,
+although the sign-off draw found no run failing on control 97, so its
+mutated netlist differs from the copy in a way not examined. The draw has
+not been run again with the new case.
 
 .. list-table::
    :header-rows: 1
