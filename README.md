@@ -17,10 +17,10 @@ and one of its banks, and a return that goes ahead of its flow's dropped
 arrivals), the close that hands its word to an admit of its flow, so that
 a return meeting only its own flow's arrivals closes at its first attempt,
 and three timing changes of the schedule side. Every bench run passes at
-`fba5229`, among them loop_rate's cases of arrivals spread over the banks
+`5c51d97`, among them loop_rate's cases of arrivals spread over the banks
 and of a backlogged flow whose arrivals are dropped, and return_race's
 sweep of a dropped and a passed arrival around a close. The top's coverage
-and mutants pass there.
+and mutants pass at `fba5229`, before return_race's last case.
 
 The queue partition is rebuilt from an empty build folder and signed off:
 SIGNOFF PASS at `374d905` (run 30, the same figures as run 25). The flow
