@@ -139,13 +139,16 @@ that failed before its mend.
 
 Open, in the order the next work takes them:
 
-- The flow partition's setup: -128.1 ps in `func` routed, out of the schedule
-  macros into each port's virtual time and from the close's port into the
-  port rings (run 29). Both paths need a register stage in the RTL, which
-  lengthens the departure loop of the specification by a cycle.
-- The ECO stages of the flow partition and the top, the top's final stage
-  on the flow partition's final views, sign-off of both, flat timing, the
-  scan shift simulation through all 16 chains and the hand-off (run 30).
+- The flow partition's sign-off (run 29): setup -128.1 ps in `func`, out of
+  the schedule macros into each port's virtual time and from the close's
+  port into the port rings. Both paths need a register stage in the RTL,
+  which lengthens the departure loop of the specification by a cycle. Its
+  slew (552 pins), hold (-1.0 ps) and 6 routing markers with 2 shorts remain,
+  since the ECO stage repairs nothing more than 50 ps from met.
+- The top (run 30): its ECO stage again with the committed script, then the
+  relink to the flow partition's final views, the final stage, sign-off,
+  flat timing, the scan shift on the final netlists and the hand-off.
+- Bench cases for the flow partition's surviving mutants (run 29).
 - The flow partition's 4,711 flops exceed its register budget of 4,700,
   while its chains stay within 1,600.
 - The outline of 275.886 by 108.0 um exceeds the RTL freeze's die-area
